@@ -1,0 +1,91 @@
+# fulton-emb build and test targets
+SHELL  := /bin/bash
+BUILD  ?= build
+TOP    := fulton_emb_top
+RTL    := rtl/fe_pkg.sv $(filter-out rtl/fe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PRIMS  := $(sort $(wildcard tb/prims/*.sv tb/prims/*.v))
+LPF    := constraints/fulton_emb.lpf
+STAGE  := python3 flow/stage.py
+export TMPDIR := /tmp
+export BUILD
+
+NEXTPNR_DEVICE := --85k --package CABGA756 --speed 8
+SEED ?= 1
+
+.PHONY: ci full model lint model-test cases-check sim unit synth pack pins mutate \
+        pnr pnr-seeds ooc coverage gate icarus-x bitstream full-sim clean
+
+# CI: lint, model tests, short top-level cases, synthesis, packing, planted faults
+ci: lint model-test cases-check unit sim synth pack pins mutate
+	@echo "make ci: all stages passed"
+
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(TOP) $(PRIMS) $(RTL)
+
+model-test:
+	python3 -m pytest -q model/tests
+
+# committed cases must equal what the generator writes
+cases-check:
+	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
+	python3 -m model.gen_cases --out $(BUILD)/cases
+	diff -r -q tests/cases $(BUILD)/cases
+
+unit:
+	$(MAKE) -C tb/unit all
+
+sim:
+	python3 tb/run_cases.py --tag short --sim verilator --jobs 4
+
+synth: $(BUILD)/synth/$(TOP).json
+$(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.tcl
+	mkdir -p $(BUILD)/synth
+	$(STAGE) synth --inputs $(RTL) flow/synth.tcl --outputs $@ -- \
+	  env SYNTH_OUT=$(BUILD)/synth SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" \
+	  yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
+
+pack: synth
+	mkdir -p $(BUILD)/pack
+	$(STAGE) pack --inputs $(BUILD)/synth/$(TOP).json $(LPF) -- \
+	  nextpnr-ecp5 $(NEXTPNR_DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf $(LPF) \
+	  --pack-only --log $(BUILD)/pack/pack.log
+
+pins: synth
+	python3 flow/check_pins.py --lpf $(LPF) --netlist $(BUILD)/synth/$(TOP).json
+
+mutate:
+	python3 flow/mutate.py run --table flow/mutations.tsv --work $(BUILD)/mutate
+
+# full-size runs, outside CI
+full: lint model-test sim unit synth pins pnr-seeds full-sim coverage gate icarus-x bitstream
+	@echo "make full: all stages passed"
+
+pnr: synth
+	flow/pnr.sh $(SEED)
+
+pnr-seeds: synth
+	flow/pnr_seeds.sh 1 2 3 4
+
+full-sim:
+	python3 tb/run_cases.py --tag full --sim verilator --jobs 4
+
+coverage:
+	flow/coverage.sh
+
+gate: synth
+	flow/gate_smoke.sh
+
+icarus-x:
+	python3 tb/run_cases.py --case smoke --sim icarus --jobs 1
+
+bitstream:
+	flow/bitstream.sh $(SEED)
+
+ooc:
+	flow/ooc.sh
+
+model:
+	$(MAKE) -C formal all
+
+clean:
+	rm -rf $(BUILD)/*

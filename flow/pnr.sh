@@ -1,0 +1,17 @@
+#!/bin/bash
+# Place and route of the whole design on the committed pins, one seed
+set -euo pipefail
+seed=${1:?seed}
+build=${BUILD:-build}
+out=$build/pnr/seed$seed
+mkdir -p "$out"
+
+status=0
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+  --json "$build/synth/fulton_emb_top.json" --lpf constraints/fulton_emb.lpf \
+  --placer static --seed "$seed" \
+  --textcfg "$out/fulton_emb.config" --report "$out/report.json" \
+  --placed-svg "$out/placed.svg" --log "$out/pnr.log" > /dev/null 2>&1 || status=$?
+
+python3 flow/pnr_summary.py --log "$out/pnr.log" --report "$out/report.json" --seed "$seed" \
+  --out "$out/summary.txt" --exit-status "$status"

@@ -1,0 +1,118 @@
+// Dual-clock FIFO with gray pointers, first-word-fall-through output.
+// Both sides are held in reset while either domain is in reset, so a reset
+// of one side never leaves the other with a stale pointer.
+module cdc_async_fifo #(
+  parameter int WIDTH      = 72,
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic             clk_wr,
+  input  logic             rst_wr_n,
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic [DEPTH_LOG2:0] wr_space,
+  output logic [31:0]      rd_popped,
+
+  input  logic             clk_rd,
+  input  logic             rst_rd_n,
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_empty
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int PW    = DEPTH_LOG2 + 1;
+
+  // combined resets, released in each domain
+  logic both_n, wr_rst_n, rd_rst_n;
+  assign both_n = rst_wr_n & rst_rd_n;
+
+  cdc_reset_sync wr_reset (.clk(clk_wr), .rst_in_n(both_n), .rst_out_n(wr_rst_n));
+  cdc_reset_sync rd_reset (.clk(clk_rd), .rst_in_n(both_n), .rst_out_n(rd_rst_n));
+
+  function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] b);
+    return b ^ (b >> 1);
+  endfunction
+
+  function automatic logic [PW-1:0] to_bin(input logic [PW-1:0] g);
+    logic [PW-1:0] b;
+    b[PW-1] = g[PW-1];
+    for (int i = PW - 2; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    return b;
+  endfunction
+
+  logic [WIDTH-1:0] mem [DEPTH];
+  logic [PW-1:0]    wr_bin, wr_gray, rd_gray_wr, rd_bin_wr, rd_bin_wr_prev;
+  logic [PW-1:0]    rd_bin, rd_gray_r, wr_gray_rd;
+  logic             full, stored;
+
+  // write side
+  logic [PW-1:0] wr_bin_plus1, wr_gray_plus1, rd_gray_full;
+  logic          push;
+
+  cdc_sync #(.WIDTH(PW)) sync_rd_ptr (.clk(clk_wr), .rst_n(wr_rst_n), .d(rd_gray_r), .q(rd_gray_wr));
+
+  // Full is registered and compared in gray code against both possible
+  // next pointers, so the block RAM write enable only sees one flop.
+  assign push         = wr_valid && wr_ready;
+  assign rd_gray_full = {~rd_gray_wr[PW-1:PW-2], rd_gray_wr[PW-3:0]};
+  assign wr_ready     = wr_rst_n && !full;
+  assign wr_space     = PW'(DEPTH) - (wr_bin - rd_bin_wr);
+
+  always_ff @(posedge clk_wr) begin
+    if (push) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+  end
+
+  always_ff @(posedge clk_wr or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_bin         <= '0;
+      wr_gray        <= '0;
+      wr_bin_plus1   <= PW'(1);
+      wr_gray_plus1  <= PW'(1);
+      full           <= 1'b0;
+      rd_bin_wr      <= '0;
+      rd_bin_wr_prev <= '0;
+      rd_popped      <= '0;
+    end else begin
+      if (push) begin
+        wr_bin        <= wr_bin_plus1;
+        wr_gray       <= wr_gray_plus1;
+        wr_bin_plus1  <= wr_bin_plus1 + 1'b1;
+        wr_gray_plus1 <= to_gray(wr_bin_plus1 + 1'b1);
+      end
+      full <= push ? wr_gray_plus1 == rd_gray_full : wr_gray == rd_gray_full;
+      rd_bin_wr      <= to_bin(rd_gray_wr);
+      rd_bin_wr_prev <= rd_bin_wr;
+      rd_popped      <= rd_popped + 32'(PW'(rd_bin_wr - rd_bin_wr_prev));
+    end
+  end
+
+  // read side
+
+  cdc_sync #(.WIDTH(PW)) sync_wr_ptr (.clk(clk_rd), .rst_n(rd_rst_n), .d(wr_gray), .q(wr_gray_rd));
+
+  assign stored   = rd_gray_r != wr_gray_rd;
+  assign rd_empty = !stored && !rd_valid;
+
+  // Output register is loaded from the memory with a synchronous read, so
+  // the memory maps to block RAM.
+  always_ff @(posedge clk_rd or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_bin    <= '0;
+      rd_gray_r <= '0;
+      rd_valid  <= 1'b0;
+    end else if (stored && (!rd_valid || rd_ready)) begin
+      rd_bin    <= rd_bin + 1'b1;
+      rd_gray_r <= to_gray(rd_bin + 1'b1);
+      rd_valid  <= 1'b1;
+    end else if (rd_ready) begin
+      rd_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_rd) begin
+    if (stored && (!rd_valid || rd_ready)) rd_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
+  end
+
+endmodule

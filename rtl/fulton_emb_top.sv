@@ -1,0 +1,451 @@
+// fulton-emb top level: pins, clocks, resets, crossings and the units
+module fulton_emb_top (
+  input  logic        clk_osc,
+  input  logic        reset_n,
+  output logic        irq_n,
+  output logic [1:0]  led,
+
+  input  logic        rx_clk,
+  input  logic [7:0]  rx_data,
+  output logic        tx_clk,
+  output logic [11:0] tx_data,
+
+  output logic        sd0_clk,
+  output logic [12:0] sd0_a,
+  output logic [1:0]  sd0_ba,
+  output logic        sd0_ras_n,
+  output logic        sd0_cas_n,
+  output logic        sd0_we_n,
+  inout  wire  [31:0] sd0_dq,
+  output logic        sd1_clk,
+  output logic [12:0] sd1_a,
+  output logic [1:0]  sd1_ba,
+  output logic        sd1_ras_n,
+  output logic        sd1_cas_n,
+  output logic        sd1_we_n,
+  inout  wire  [31:0] sd1_dq,
+  output logic        sd2_clk,
+  output logic [12:0] sd2_a,
+  output logic [1:0]  sd2_ba,
+  output logic        sd2_ras_n,
+  output logic        sd2_cas_n,
+  output logic        sd2_we_n,
+  inout  wire  [31:0] sd2_dq,
+  output logic        sd3_clk,
+  output logic [12:0] sd3_a,
+  output logic [1:0]  sd3_ba,
+  output logic        sd3_ras_n,
+  output logic        sd3_cas_n,
+  output logic        sd3_we_n,
+  inout  wire  [31:0] sd3_dq,
+  output logic [1:0]  sd_cke,
+
+  input  logic        qspi_sck,
+  input  logic        qspi_cs_n,
+  inout  wire  [3:0]  qspi_io
+);
+
+  import fe_pkg::*;
+
+  // clocks and resets
+  (* keep *) logic clk_core, clk_sdram, clk_sdram_capture, clk_rx, clk_rx_edge, clk_tx, clk_tx_edge;
+  logic lock_core, lock_sdram, lock_tx;
+  logic rst_core_hard_n, rst_core_n, rst_sdram_n, rst_rx_n, rst_tx_n;
+  logic [3:0] soft_reset;
+
+  clock_reset clocks (
+    .clk_osc, .rx_clk_pad(rx_clk), .reset_n,
+    .soft_core(soft_reset[0]), .soft_sdram(soft_reset[1]), .soft_rx(soft_reset[2]), .soft_tx(soft_reset[3]),
+    .clk_core, .clk_sdram, .clk_sdram_capture, .clk_rx, .clk_rx_edge, .clk_tx, .clk_tx_edge,
+    .lock_core, .lock_sdram, .lock_tx,
+    .rst_core_hard_n, .rst_core_n, .rst_sdram_n, .rst_rx_n, .rst_tx_n
+  );
+
+  // record path, rx to core
+  logic        rx_rec_valid, rx_rec_ready, seg_rec_valid, seg_rec_ready;
+  logic [49:0] rx_rec_data, seg_rec_data;
+  logic [31:0] rec_popped;
+
+  cdc_async_fifo #(.WIDTH(50), .DEPTH_LOG2(9)) record_fifo (
+    .clk_wr(clk_rx), .rst_wr_n(rst_rx_n), .wr_valid(rx_rec_valid), .wr_ready(rx_rec_ready),
+    .wr_data(rx_rec_data), .wr_space(), .rd_popped(rec_popped),
+    .clk_rd(clk_core), .rst_rd_n(rst_core_n), .rd_valid(seg_rec_valid), .rd_ready(seg_rec_ready),
+    .rd_data(seg_rec_data), .rd_empty()
+  );
+
+  // update path, rx to sdram
+  logic        rx_upd_valid, rx_upd_ready, pool_upd_valid, pool_upd_ready;
+  logic [33:0] rx_upd_data, pool_upd_data;
+
+  cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) update_fifo (
+    .clk_wr(clk_rx), .rst_wr_n(rst_rx_n), .wr_valid(rx_upd_valid), .wr_ready(rx_upd_ready),
+    .wr_data(rx_upd_data), .wr_space(), .rd_popped(),
+    .clk_rd(clk_sdram), .rst_rd_n(rst_sdram_n), .rd_valid(pool_upd_valid), .rd_ready(pool_upd_ready),
+    .rd_data(pool_upd_data), .rd_empty()
+  );
+
+  // control crossings
+  logic        link_hold, flush_done, flush_sdram, flush_sdram_ack_sdram, flush_sdram_ack;
+  logic        link_hold_rx, flush_done_rx, flush_sdram_s;
+  logic        retrain_req, retrain_req_rx;
+  logic [6:0]  rx_delay, rx_delay_rx;
+  logic        rx_up, rx_up_core, rx_up_tx, tx_up, tx_up_core;
+  logic        sdram_init_done, sdram_init_core;
+  logic        rx_in_reset_core, sdram_in_reset_core, flush_req;
+  logic [7:0]  flush_reason;
+  logic [3:0]  lock_core_s;
+
+  cdc_sync #(.WIDTH(9)) core_to_rx (
+    .clk(clk_rx), .rst_n(rst_rx_n),
+    .d({link_hold, flush_done, rx_delay}), .q({link_hold_rx, flush_done_rx, rx_delay_rx})
+  );
+  cdc_pulse retrain_crossing (
+    .clk_src(clk_core), .rst_src_n(rst_core_n), .event_in(retrain_req),
+    .clk_dst(clk_rx), .rst_dst_n(rst_rx_n), .event_out(retrain_req_rx)
+  );
+  cdc_sync core_to_sdram (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(flush_sdram), .q(flush_sdram_s));
+  cdc_sync #(.WIDTH(2)) sdram_to_core (
+    .clk(clk_core), .rst_n(rst_core_n), .d({flush_sdram_ack_sdram, sdram_init_done}),
+    .q({flush_sdram_ack, sdram_init_core})
+  );
+  cdc_sync #(.WIDTH(2)) status_to_core (
+    .clk(clk_core), .rst_n(rst_core_hard_n), .d({rx_up, tx_up}), .q({rx_up_core, tx_up_core})
+  );
+  cdc_sync rx_up_to_tx (.clk(clk_tx), .rst_n(rst_tx_n), .d(rx_up), .q(rx_up_tx));
+  cdc_sync #(.WIDTH(4)) locks_to_core (
+    .clk(clk_core), .rst_n(rst_core_hard_n), .d({lock_core, lock_sdram, lock_tx, 1'b0}), .q(lock_core_s)
+  );
+
+  // A domain in reset is seen in the core as a flush request; the reset
+  // synchronizers hold the flag until the domain has left reset.
+  cdc_sync #(.WIDTH(2), .RESET_VALUE(2'b11)) resets_to_core (
+    .clk(clk_core), .rst_n(rst_core_n), .d({~rst_rx_n, ~rst_sdram_n}),
+    .q({rx_in_reset_core, sdram_in_reset_core})
+  );
+  assign flush_req    = rx_in_reset_core | sdram_in_reset_core;
+  assign flush_reason = sdram_in_reset_core ? REASON_SDRAM_RESET : REASON_RX_RESET;
+
+  // credit limits and returned update credits
+  logic [31:0] rec_limit, upd_limit, rec_limit_tx, upd_limit_tx, upd_freed_sdram, upd_freed_rx;
+
+  cdc_handshake #(.WIDTH(64)) limits_to_tx (
+    .clk_src(clk_rx), .rst_src_n(rst_rx_n), .src_data({upd_limit, rec_limit}),
+    .clk_dst(clk_tx), .rst_dst_n(rst_tx_n), .dst_data({upd_limit_tx, rec_limit_tx}), .dst_update()
+  );
+  cdc_handshake #(.WIDTH(32)) freed_to_rx (
+    .clk_src(clk_sdram), .rst_src_n(rst_sdram_n), .src_data(upd_freed_sdram),
+    .clk_dst(clk_rx), .rst_dst_n(rst_rx_n), .dst_data(upd_freed_rx), .dst_update()
+  );
+
+  // receive link
+  logic        rx_ev_crc, rx_ev_header, rx_ev_retrain, rx_ev_update_in, rx_ev_discarded;
+  logic        rx_err_valid;
+  logic [31:0] rx_err_data;
+
+  link_rx receiver (
+    .clk(clk_rx), .clk_edge(clk_rx_edge), .rst_n(rst_rx_n),
+    .rx_data_pad(rx_data),
+    .rec_valid(rx_rec_valid), .rec_ready(rx_rec_ready), .rec_data(rx_rec_data), .rec_popped,
+    .upd_valid(rx_upd_valid), .upd_ready(rx_upd_ready), .upd_data(rx_upd_data), .upd_freed(upd_freed_rx),
+    .rec_limit, .upd_limit, .rx_up,
+    .link_hold(link_hold_rx), .flush_done(flush_done_rx), .retrain_req(retrain_req_rx), .rx_delay(rx_delay_rx),
+    .ev_crc_error(rx_ev_crc), .ev_header_error(rx_ev_header), .ev_retrain(rx_ev_retrain),
+    .ev_update_in(rx_ev_update_in), .ev_frame_discarded(rx_ev_discarded),
+    .err_valid(rx_err_valid), .err_data(rx_err_data)
+  );
+
+  // receive events and error log entries into the core
+  logic ev_crc_error, ev_header_error, ev_retrain, ev_update_in, ev_frame_discarded;
+  logic [4:0] rx_events, rx_events_core;
+
+  assign rx_events = {rx_ev_crc, rx_ev_header, rx_ev_retrain, rx_ev_update_in, rx_ev_discarded};
+  for (genvar e = 0; e < 5; e++) begin : g_rx_events
+    cdc_pulse #(.WIDTH(6)) crossing (
+      .clk_src(clk_rx), .rst_src_n(rst_rx_n), .event_in(rx_events[e]),
+      .clk_dst(clk_core), .rst_dst_n(rst_core_hard_n), .event_out(rx_events_core[e])
+    );
+  end
+  assign {ev_crc_error, ev_header_error, ev_retrain, ev_update_in, ev_frame_discarded} = rx_events_core;
+
+  logic        rx_err_core_valid;
+  logic [31:0] rx_err_core_data;
+
+  cdc_async_fifo #(.WIDTH(32), .DEPTH_LOG2(4)) rx_error_fifo (
+    .clk_wr(clk_rx), .rst_wr_n(rst_rx_n), .wr_valid(rx_err_valid), .wr_ready(), .wr_data(rx_err_data),
+    .wr_space(), .rd_popped(),
+    .clk_rd(clk_core), .rst_rd_n(rst_core_hard_n), .rd_valid(rx_err_core_valid), .rd_ready(1'b1),
+    .rd_data(rx_err_core_data), .rd_empty()
+  );
+
+  // descriptors and control
+  logic        desc_wr, desc_enable, serve_enable, mean_mode, flushing;
+  logic [5:0]  desc_table;
+  logic [21:0] desc_base, desc_count;
+
+  // segmenter to banks
+  logic [3:0]  bank_cmd_valid, bank_cmd_ready, bank_cmd_buf, bank_scan_done, bank_scan_done_buf;
+  logic [7:0]  bank_cmd_op, bank_idle;
+  logic [79:0] bank_cmd_key;
+  logic [47:0] bank_cmd_ref, bank_cmd_epoch;
+  logic [1:0]  bank_scan_stop;
+
+  // bag/weight writes
+  logic        rw_valid, rw_buf;
+  logic [11:0] rw_ref;
+  logic [7:0]  rw_bag, rw_weight;
+
+  // scatter control
+  logic        scat_start_valid, scat_start_ready, scat_start_buf, scat_start_acc_buf;
+  logic [11:0] scat_start_epoch, scat_done_epoch;
+  logic        scat_done, scat_done_dropped, scat_failed, scat_stop;
+  logic [7:0]  scat_failed_reason;
+
+  // output control
+  logic        out_cmd_valid, out_cmd_ready, out_cmd_acc_buf, out_cmd_discard, out_done;
+  logic [1:0]  out_cmd_kind, out_cmd_copy, out_done_copy, bs_rd_copy;
+  logic [15:0] out_cmd_batch;
+  logic [8:0]  out_cmd_bags;
+  logic [7:0]  out_cmd_reason, bs_rd_bag;
+  logic        bs_flag;
+  logic [12:0] bs_count;
+
+  logic        queues_empty;
+  logic        ev_lookup, ev_out_of_range, ev_batch_drop, seg_err_valid;
+  logic [31:0] seg_err_data;
+
+  batch_segmenter segmenter (
+    .clk(clk_core), .rst_n(rst_core_n),
+    .rec_valid(seg_rec_valid), .rec_ready(seg_rec_ready), .rec_data(seg_rec_data),
+    .desc_wr, .desc_table, .desc_enable, .desc_base, .desc_count, .serve_enable,
+    .bank_cmd_valid, .bank_cmd_ready, .bank_cmd_op, .bank_cmd_buf, .bank_cmd_key, .bank_cmd_ref,
+    .bank_cmd_epoch, .bank_scan_stop, .bank_scan_done, .bank_scan_done_buf, .bank_idle,
+    .rw_valid, .rw_buf, .rw_ref, .rw_bag, .rw_weight,
+    .scat_start_valid, .scat_start_ready, .scat_start_buf, .scat_start_acc_buf, .scat_start_epoch,
+    .scat_done, .scat_done_epoch, .scat_done_dropped, .scat_failed, .scat_failed_reason, .scat_stop,
+    .out_cmd_valid, .out_cmd_ready, .out_cmd_kind, .out_cmd_batch, .out_cmd_acc_buf, .out_cmd_copy,
+    .out_cmd_bags, .out_cmd_reason, .out_cmd_discard, .out_done, .out_done_copy,
+    .bs_rd_copy, .bs_rd_bag, .bs_flag, .bs_count,
+    .flush_req, .flush_reason, .link_hold, .flush_sdram, .flush_sdram_ack, .flush_done, .queues_empty,
+    .ev_lookup, .ev_out_of_range, .ev_batch_drop, .err_valid(seg_err_valid), .err_data(seg_err_data)
+  );
+
+  // dedup banks, request FIFOs, channels, return FIFOs
+  logic [3:0]  link_valid, link_ready, link_buf, link_end;
+  logic [47:0] link_ref, link_next;
+  logic [3:0]  req_valid, req_ready, ch_req_valid, ch_req_ready;
+  logic [45:0] req_data [4];
+  logic [45:0] ch_req_data [4];
+  logic [3:0]  ret_valid, ret_ready, sc_ret_valid, sc_ret_ready, ret_empty;
+  logic [71:0] ret_data [4];
+  logic [287:0] sc_ret_data;
+  logic [9:0]  ret_space [4];
+  logic [9:0]  req_space [4];
+  logic [3:0]  ev_update_written;
+
+  // update pool to channels
+  logic [3:0]  q_valid, q_ready;
+  logic [7:0]  q_kind;
+  logic [47:0] q_data;
+  logic [87:0] upd_slot_g;
+  logic [47:0] pool_rd_addr;
+  logic [127:0] pool_rd_data;
+  logic [3:0]  pool_free_valid;
+  logic [27:0] pool_free_slot;
+  logic [3:0]  ch_flush_ack, ch_init_done, ch_cke;
+  logic        ev_update_lost_sdram;
+
+  // pads per channel
+  logic [3:0]  sd_clk_pad, sd_ras_pad, sd_cas_pad, sd_we_pad;
+  logic [12:0] sd_a_pad [4];
+  logic [1:0]  sd_ba_pad [4];
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    dedup_bank #(.CHANNEL(c)) bank (
+      .clk(clk_core), .rst_n(rst_core_n),
+      .cmd_valid(bank_cmd_valid[c]), .cmd_ready(bank_cmd_ready[c]), .cmd_op(bank_cmd_op[2*c +: 2]),
+      .cmd_buf(bank_cmd_buf[c]), .cmd_key(bank_cmd_key[20*c +: 20]), .cmd_ref(bank_cmd_ref[12*c +: 12]),
+      .cmd_epoch(bank_cmd_epoch[12*c +: 12]), .scan_stop(bank_scan_stop),
+      .link_valid(link_valid[c]), .link_ready(link_ready[c]), .link_buf(link_buf[c]),
+      .link_ref(link_ref[12*c +: 12]), .link_end(link_end[c]), .link_next(link_next[12*c +: 12]),
+      .req_valid(req_valid[c]), .req_ready(req_ready[c]), .req_data(req_data[c]),
+      .scan_done(bank_scan_done[c]), .scan_done_buf(bank_scan_done_buf[c]),
+      .bank_idle(bank_idle[2*c +: 2]), .ev_probe()
+    );
+
+    cdc_async_fifo #(.WIDTH(46), .DEPTH_LOG2(9)) request_fifo (
+      .clk_wr(clk_core), .rst_wr_n(rst_core_n), .wr_valid(req_valid[c]), .wr_ready(req_ready[c]),
+      .wr_data(req_data[c]), .wr_space(req_space[c]), .rd_popped(),
+      .clk_rd(clk_sdram), .rst_rd_n(rst_sdram_n), .rd_valid(ch_req_valid[c]), .rd_ready(ch_req_ready[c]),
+      .rd_data(ch_req_data[c]), .rd_empty()
+    );
+
+    cdc_async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) return_fifo (
+      .clk_wr(clk_sdram), .rst_wr_n(rst_sdram_n), .wr_valid(ret_valid[c]), .wr_ready(ret_ready[c]),
+      .wr_data(ret_data[c]), .wr_space(ret_space[c]), .rd_popped(),
+      .clk_rd(clk_core), .rst_rd_n(rst_core_n), .rd_valid(sc_ret_valid[c]), .rd_ready(sc_ret_ready[c]),
+      .rd_data(sc_ret_data[72*c +: 72]), .rd_empty(ret_empty[c])
+    );
+  end
+
+  // The channels are instantiated by hand because each one binds its own
+  // inout DQ port, which a generate loop cannot index.
+`define FE_SDRAM_CHANNEL(c, dq) \
+  sdram_channel #(.CHANNEL(c)) channel``c ( \
+    .clk(clk_sdram), .clk_capture(clk_sdram_capture), .rst_n(rst_sdram_n), \
+    .req_valid(ch_req_valid[c]), .req_ready(ch_req_ready[c]), .req_data(ch_req_data[c]), \
+    .ret_valid(ret_valid[c]), .ret_ready(ret_ready[c]), .ret_data(ret_data[c]), .ret_space(ret_space[c]), \
+    .q_valid(q_valid[c]), .q_ready(q_ready[c]), .q_kind(q_kind[2*c +: 2]), .q_data(q_data[12*c +: 12]), \
+    .pool_rd_addr(pool_rd_addr[12*c +: 12]), .pool_rd_data(pool_rd_data[32*c +: 32]), \
+    .pool_free_valid(pool_free_valid[c]), .pool_free_slot(pool_free_slot[7*c +: 7]), \
+    .upd_slot_g(upd_slot_g[22*c +: 22]), \
+    .flush(flush_sdram_s), .flush_ack(ch_flush_ack[c]), .init_done(ch_init_done[c]), \
+    .ev_update_written(ev_update_written[c]), \
+    .sd_clk(sd_clk_pad[c]), .sd_a(sd_a_pad[c]), .sd_ba(sd_ba_pad[c]), .sd_ras_n(sd_ras_pad[c]), \
+    .sd_cas_n(sd_cas_pad[c]), .sd_we_n(sd_we_pad[c]), .sd_dq(dq), .cke(ch_cke[c]) \
+  );
+
+  `FE_SDRAM_CHANNEL(0, sd0_dq)
+  `FE_SDRAM_CHANNEL(1, sd1_dq)
+  `FE_SDRAM_CHANNEL(2, sd2_dq)
+  `FE_SDRAM_CHANNEL(3, sd3_dq)
+`undef FE_SDRAM_CHANNEL
+
+  assign queues_empty = (&ret_empty)
+                      && req_space[0] == 10'd512 && req_space[1] == 10'd512
+                      && req_space[2] == 10'd512 && req_space[3] == 10'd512;
+
+  assign flush_sdram_ack_sdram = &ch_flush_ack;
+  assign sdram_init_done       = &ch_init_done;
+  assign sd_cke                = {ch_cke[2], ch_cke[0]};
+
+  assign {sd0_clk, sd1_clk, sd2_clk, sd3_clk} = {sd_clk_pad[0], sd_clk_pad[1], sd_clk_pad[2], sd_clk_pad[3]};
+  assign {sd0_ras_n, sd1_ras_n, sd2_ras_n, sd3_ras_n} = {sd_ras_pad[0], sd_ras_pad[1], sd_ras_pad[2], sd_ras_pad[3]};
+  assign {sd0_cas_n, sd1_cas_n, sd2_cas_n, sd3_cas_n} = {sd_cas_pad[0], sd_cas_pad[1], sd_cas_pad[2], sd_cas_pad[3]};
+  assign {sd0_we_n, sd1_we_n, sd2_we_n, sd3_we_n} = {sd_we_pad[0], sd_we_pad[1], sd_we_pad[2], sd_we_pad[3]};
+  assign sd0_a = sd_a_pad[0];
+  assign sd1_a = sd_a_pad[1];
+  assign sd2_a = sd_a_pad[2];
+  assign sd3_a = sd_a_pad[3];
+  assign sd0_ba = sd_ba_pad[0];
+  assign sd1_ba = sd_ba_pad[1];
+  assign sd2_ba = sd_ba_pad[2];
+  assign sd3_ba = sd_ba_pad[3];
+
+  update_pool pool (
+    .clk(clk_sdram), .rst_n(rst_sdram_n),
+    .upd_valid(pool_upd_valid), .upd_ready(pool_upd_ready), .upd_data(pool_upd_data),
+    .q_valid, .q_ready, .q_kind, .q_data, .upd_slot_g, .pool_rd_addr, .pool_rd_data,
+    .pool_free_valid, .pool_free_slot, .freed_count(upd_freed_sdram), .flush(flush_sdram_s),
+    .ev_update_lost(ev_update_lost_sdram)
+  );
+
+  // reference store, scatter, reduction
+  logic        walk_buf, walk_load, walk_step, walk_end, links_pending;
+  logic [11:0] walk_head, walk_next;
+  logic [7:0]  walk_bag, walk_weight;
+  logic        ref_valid, ref_ready, ref_buf, array_idle;
+  logic [7:0]  ref_bag;
+  logic [15:0] ref_mult;
+  logic [511:0] ref_elem;
+  logic [3:0]  ev_row;
+  logic [51:0] rows_batch;
+
+  ref_store references (
+    .clk(clk_core), .rst_n(rst_core_n),
+    .rw_valid, .rw_buf, .rw_ref, .rw_bag, .rw_weight,
+    .link_valid, .link_ready, .link_buf, .link_ref, .link_end, .link_next,
+    .walk_buf, .walk_load, .walk_head, .walk_step, .walk_bag, .walk_weight, .walk_end, .walk_next,
+    .links_pending
+  );
+
+  scatter scatter_unit (
+    .clk(clk_core), .rst_n(rst_core_n),
+    .ret_valid(sc_ret_valid), .ret_ready(sc_ret_ready), .ret_data(sc_ret_data),
+    .start_valid(scat_start_valid), .start_ready(scat_start_ready), .start_buf(scat_start_buf),
+    .start_acc_buf(scat_start_acc_buf), .start_epoch(scat_start_epoch),
+    .stop(scat_stop), .done(scat_done), .done_epoch(scat_done_epoch), .done_dropped(scat_done_dropped),
+    .failed(scat_failed), .failed_reason(scat_failed_reason),
+    .walk_buf, .walk_load, .walk_head, .walk_step, .walk_bag, .walk_weight, .walk_end, .walk_next,
+    .links_pending,
+    .ref_valid, .ref_ready, .ref_buf, .ref_bag, .ref_mult, .ref_elem,
+    .array_idle, .ev_row, .rows_batch
+  );
+
+  logic        rd_valid, rd_ready, rd_buf, rd_data_valid, rd_touched;
+  logic [7:0]  rd_bag;
+  logic [2303:0] rd_sum;
+
+  reduce_array reduction (
+    .clk(clk_core), .rst_n(rst_core_n),
+    .ref_valid, .ref_ready, .ref_buf, .ref_bag, .ref_mult, .ref_elem, .idle(array_idle),
+    .rd_valid, .rd_ready, .rd_buf, .rd_bag, .rd_data_valid, .rd_touched, .rd_sum
+  );
+
+  // output unit and transmitter
+  logic        ev_batch_done, out_err_valid;
+  logic [31:0] out_err_data;
+
+  out_unit output_unit (
+    .clk_core, .rst_core_n, .clk_tx, .clk_tx_edge, .rst_tx_n,
+    .out_cmd_valid, .out_cmd_ready, .out_cmd_kind, .out_cmd_batch, .out_cmd_acc_buf, .out_cmd_copy,
+    .out_cmd_bags, .out_cmd_reason, .out_cmd_discard, .out_done, .out_done_copy,
+    .bs_rd_copy, .bs_rd_bag, .bs_flag, .bs_count,
+    .rd_valid, .rd_ready, .rd_buf, .rd_bag, .rd_data_valid, .rd_touched, .rd_sum,
+    .rec_limit(rec_limit_tx), .upd_limit(upd_limit_tx), .rx_up(rx_up_tx), .tx_up,
+    .tx_data_pad(tx_data), .tx_clk_pad(tx_clk),
+    .ev_batch_done, .err_valid(out_err_valid), .err_data(out_err_data)
+  );
+
+  // sdram events and counters into the core
+  logic        ev_update_lost;
+  logic [31:0] updates_written_sdram [4];
+  logic [127:0] updates_written_core;
+
+  cdc_pulse #(.WIDTH(6)) lost_crossing (
+    .clk_src(clk_sdram), .rst_src_n(rst_sdram_n), .event_in(ev_update_lost_sdram),
+    .clk_dst(clk_core), .rst_dst_n(rst_core_hard_n), .event_out(ev_update_lost)
+  );
+
+  for (genvar c = 0; c < 4; c++) begin : g_written
+    always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+      if (!rst_sdram_n)              updates_written_sdram[c] <= '0;
+      else if (ev_update_written[c]) updates_written_sdram[c] <= updates_written_sdram[c] + 1'b1;
+    end
+
+    cdc_handshake #(.WIDTH(32)) crossing (
+      .clk_src(clk_sdram), .rst_src_n(rst_sdram_n), .src_data(updates_written_sdram[c]),
+      .clk_dst(clk_core), .rst_dst_n(rst_core_hard_n), .dst_data(updates_written_core[32*c +: 32]),
+      .dst_update()
+    );
+  end
+
+  // registers and QSPI
+  logic [3:0]  qspi_io_out;
+  logic        qspi_io_oe;
+  logic [3:0]  err_valid_all;
+  logic [127:0] err_data_all;
+
+  assign err_valid_all = {1'b0, out_err_valid, rx_err_core_valid, seg_err_valid};
+  assign err_data_all  = {32'd0, out_err_data, rx_err_core_data, seg_err_data};
+  assign flushing      = link_hold;
+
+  reg_file registers (
+    .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out, .qspi_io_oe,
+    .clk(clk_core), .rst_n(rst_core_hard_n),
+    .soft_reset, .serve_enable, .mean_mode, .retrain_req, .rx_delay,
+    .desc_wr, .desc_table, .desc_enable, .desc_base, .desc_count,
+    .rx_up(rx_up_core), .tx_up(tx_up_core), .sdram_init_done(sdram_init_core),
+    .lock_core(lock_core_s[3]), .lock_sdram(lock_core_s[2]), .lock_tx(lock_core_s[1]), .flushing,
+    .ev_lookup, .ev_batch_done, .ev_batch_drop, .ev_out_of_range, .ev_crc_error, .ev_header_error,
+    .ev_retrain, .ev_update_in, .ev_update_lost, .ev_frame_discarded, .ev_row,
+    .rows_batch, .updates_written(updates_written_core),
+    .err_valid(err_valid_all), .err_data(err_data_all),
+    .irq_n
+  );
+
+  assign qspi_io = qspi_io_oe ? qspi_io_out : 4'bzzzz;
+
+  // board indicators
+  assign led = {~irq_n, rx_up_core & tx_up_core};
+
+endmodule
