@@ -9,7 +9,7 @@ import sys
 from pinplan import load_pins, trellis_iodb
 
 LVDS_BANKS = {2, 3, 6, 7}
-VCCIO = {"LVDS25": "2.5", "LVCMOS25": "2.5", "LVCMOS33": "3.3"}
+VCCIO = {"LVDS": "2.5", "LVCMOS25": "2.5", "LVCMOS33": "3.3"}
 CLOCK_INPUTS = {"clk_osc", "rx_clk", "qspi_sck"}
 CLOCK_PLAN = {"clk_osc": 25.0, "rx_clk": 300.0, "qspi_sck": 25.0, "clk_core": 90.0, "clk_sdram": 133.333,
               "clk_rx": 150.0, "clk_tx": 150.0, "clk_tx_edge": 300.0, "clk_rx_edge": 300.0}
@@ -85,7 +85,7 @@ def main():
             errors.append(f"{name}: I/O standard {standard} not in the plan")
             continue
         bank_vcc[pin["bank"]].add(VCCIO[standard])
-        if standard == "LVDS25":
+        if standard == "LVDS":
             if pin["bank"] not in LVDS_BANKS:
                 errors.append(f"{name}: LVDS on bank {pin['bank']}, which is not on the left or right side")
             if pin["pio"] not in ("A", "C"):
@@ -100,7 +100,7 @@ def main():
 
     # complement pins of differential pairs stay free
     for name, ball in locate.items():
-        if iobuf.get(name, {}).get("IO_TYPE") != "LVDS25" or ball not in pins:
+        if iobuf.get(name, {}).get("IO_TYPE") != "LVDS" or ball not in pins:
             continue
         pin = pins[ball]
         partner = {"A": "B", "C": "D"}.get(pin["pio"])

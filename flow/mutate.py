@@ -27,8 +27,8 @@ OPERATORS = {
     "increment-constant": (re.compile(r"(?<![\w'.])(\d+)(?![\w'.])"), lambda m: str(int(m.group(1)) + 1)),
     "swap-arithmetic": (re.compile(r" ([+-]) (?=\S)"), lambda m: " - " if m.group(1) == "+" else " + "),
     "move-site": (re.compile(r'SITE "([A-Z]+)(\d+)"'), lambda m: f'SITE "{m.group(1)}{int(m.group(2)) + 1}"'),
-    "change-iotype": (re.compile(r"IO_TYPE=(LVDS25|LVCMOS33)"),
-                      lambda m: "IO_TYPE=LVCMOS25" if m.group(1) == "LVDS25" else "IO_TYPE=LVCMOS18"),
+    "change-iotype": (re.compile(r"IO_TYPE=(LVDS|LVCMOS33)\b"),
+                      lambda m: "IO_TYPE=LVCMOS25" if m.group(1) == "LVDS" else "IO_TYPE=LVCMOS18"),
     "change-frequency": (re.compile(r"(\d+(?:\.\d+)?) MHz"), lambda m: f"{float(m.group(1)) / 2:g} MHz"),
 }
 RTL_OPERATORS = ["negate-condition", "swap-equality", "swap-logic", "increment-constant", "swap-arithmetic"]

@@ -96,7 +96,7 @@ def ball_at(pins, bank, row, pio):
 def iobuf(name):
     if name.startswith(("rx_", "tx_")):
         extra = " DIFFRESISTOR=100" if name.startswith("rx_") else ""
-        return f"IO_TYPE=LVDS25{extra}"
+        return f"IO_TYPE=LVDS{extra}"
     if name.startswith("sd") and not name.startswith("sd_cke"):
         if "_dq[" in name:
             return "IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST TERMINATION=OFF"

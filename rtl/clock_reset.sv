@@ -32,7 +32,7 @@ module clock_reset #(
 );
 
   // PLL A: 25 MHz x 18 / 5, VCO 720 MHz
-  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "90", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  (* BEL = "X124/Y94/EHXPLL_LR", FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "90", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
     .DPHASE_SOURCE("DISABLED"), .OUTDIVIDER_MUXA("DIVA"), .CLKOP_ENABLE("ENABLED"),
@@ -65,9 +65,9 @@ module clock_reset #(
   );
 
   // PLL C: 25 MHz x 12, VCO 600 MHz, transmit edge clock
-  logic tx_pll_out;
+  logic tx_pll_out, tx_bridged;
 
-  (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "300", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  (* BEL = "X2/Y94/EHXPLL_LL", FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "300", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
     .DPHASE_SOURCE("DISABLED"), .OUTDIVIDER_MUXA("DIVA"), .CLKOP_ENABLE("ENABLED"),
@@ -81,8 +81,12 @@ module clock_reset #(
     .REFCLK(), .CLKINTFB()
   );
 
-  // transmit gearing clocks
-  ECLKSYNCB tx_eclk (.ECLKI(tx_pll_out), .STOP(1'b0), .ECLKO(clk_tx_edge));
+  // The right side has one clock divider per edge-clock index, and the
+  // receive clock takes index 0 of bank 2. The transmit edge clock comes
+  // from the lower-left PLL through the edge-clock bridge, which puts it on
+  // index 1 of bank 3 and so on the second divider.
+  ECLKBRIDGECS tx_bridge (.CLK0(tx_pll_out), .CLK1(tx_pll_out), .SEL(1'b0), .ECSOUT(tx_bridged));
+  ECLKSYNCB tx_eclk (.ECLKI(tx_bridged), .STOP(1'b0), .ECLKO(clk_tx_edge));
   CLKDIVF #(.DIV("2.0")) tx_div (.CLKI(clk_tx_edge), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(clk_tx));
 
   // receive gearing clocks from the forwarded clock
