@@ -1,0 +1,439 @@
+"""Reference model of fulton-emb at the level of the link protocol.
+
+The engine reads a stimulus (the same text the testbench replays) and decides
+what the ASIC must receive: which batches complete, which are dropped and why,
+every bag vector, the distinct rows each batch reads per channel, and the
+counters that are fixed by the stimulus alone. Where a reset makes the outcome
+depend on timing, the batches concerned are marked `either`, and the engine
+refuses a stimulus whose later batches would read a row that the reset may have
+left in either of two states.
+"""
+from dataclasses import dataclass, field
+
+from . import bf16, link, slots
+
+FLUSH_REASONS = {"rx": link.RX_RESET, "core": link.CORE_RESET,
+                 "sdram": link.SDRAM_RESET, "board": link.CORE_RESET}
+RESET_DOMAINS = {"rx", "core", "sdram", "tx", "qspi", "board"}
+
+COUNTERS = ["LOOKUPS_IN", "BATCHES_DONE", "BATCHES_DROPPED", "OUT_OF_RANGE",
+            "CRC_ERRORS", "HEADER_ERRORS", "UPDATES_IN", "FRAMES_DISCARDED"]
+ROW_COUNTERS = [f"ROWS_READ[{c}]" for c in range(slots.CHANNELS)]
+LINK_COUNTERS = {"CRC_ERRORS", "HEADER_ERRORS", "FRAMES_DISCARDED"}
+
+
+class ScenarioError(ValueError):
+    pass
+
+
+def numbers(args, count):
+    if len(args) != count:
+        raise ScenarioError(f"expected {count} numbers, got {len(args)}")
+    return [int(a, 0) for a in args]
+
+
+@dataclass
+class Batch:
+    batch_id: int
+    bags: int
+    open_version: int
+    outcome: str = "open"
+    reason: int = 0
+    either_reason: int = 0
+    received: int = 0
+    drained: bool = False
+    dropped_in_segmenter: bool = False
+    sums: list = field(default_factory=list)
+    counts: list = field(default_factory=list)
+    flags: set = field(default_factory=set)
+    fetched: list = field(default_factory=list)
+    unique: list = field(default_factory=lambda: [set() for _ in range(slots.CHANNELS)])
+
+    def __post_init__(self):
+        self.sums = [[0] * slots.ELEMENTS for _ in range(self.bags)]
+        self.counts = [0] * self.bags
+
+    def rows(self):
+        return [len(u) for u in self.unique]
+
+
+@dataclass
+class Flush:
+    reason: int
+
+
+class Engine:
+    def __init__(self, mean=False):
+        self.mean = mean
+        self.descriptors = [slots.Descriptor() for _ in range(slots.TABLES)]
+        self.base_registers = [0] * slots.TABLES
+        self.history = {}
+        self.version = 0
+        self.sealed_version = 0
+        self.order = []
+        self.open_batch = None
+        self.pending_corrupt = []
+        self.link_down = False
+        self.sequence = 0
+        self.records = link.CreditLedger(link.RECORD_CAPACITY)
+        self.updates = link.CreditLedger(link.UPDATE_CAPACITY)
+        self.counters = dict.fromkeys(COUNTERS + ROW_COUNTERS, 0)
+        self.inexact = set()
+        self.line_number = 0
+
+    # stimulus
+
+    def run(self, text):
+        for self.line_number, line in enumerate(text.splitlines(), 1):
+            tokens = line.split("#", 1)[0].split()
+            if tokens:
+                self.command(tokens)
+        if self.open_batch is not None:
+            raise ScenarioError(f"batch {self.open_batch.batch_id} is still open at the end")
+        return self
+
+    def command(self, tokens):
+        name, args = tokens[0], tokens[1:]
+        try:
+            if name == "frame":
+                records, updates, length = (int(a, 0) for a in args[:3])
+                words = [int(w, 16) for w in args[3:]]
+                if len(words) != length:
+                    raise ScenarioError("frame word count does not match its length field")
+                self.frame(words, records, updates)
+            elif name == "reg_write":
+                self.reg_write(*numbers(args, 2))
+            elif name == "reg_expect":
+                numbers(args, 2)
+            elif name == "corrupt_next":
+                self.pending_corrupt.append(tuple(numbers(args, 2)))
+            elif name == "gap":
+                numbers(args, 1)
+            elif name == "wait_idle":
+                self.wait_idle()
+            elif name == "event":
+                self.event(args)
+            elif name != "mark":
+                raise ScenarioError(f"unknown command {name}")
+        except (IndexError, ValueError) as error:
+            if isinstance(error, ScenarioError):
+                raise ScenarioError(f"line {self.line_number}: {error}") from None
+            raise ScenarioError(f"line {self.line_number}: cannot parse {' '.join(tokens[:4])}: {error}") from None
+
+    # register bus
+
+    def reg_write(self, address, value):
+        if 0x100 <= address < 0x100 + 2 * slots.TABLES:
+            table = (address - 0x100) // 2
+            self.check_quiet("a descriptor write")
+            if address & 1 == 0:
+                self.base_registers[table] = value
+                return
+            base = self.base_registers[table]
+            if base is None:
+                raise ScenarioError(f"DESC_COUNT[{table}] written before its base after a reset")
+            self.descriptors[table] = slots.Descriptor(enable=bool(base >> 31), base=base & 0x3FFFFF,
+                                                       count=value & 0x3FFFFF)
+        elif address in (0x004, 0x005, 0x006):
+            pass
+        else:
+            raise ScenarioError(f"register write to 0x{address:03X} is not modelled")
+
+    def check_quiet(self, what):
+        for batch in self.order:
+            if isinstance(batch, Batch) and not batch.drained and batch.either_reason == 0:
+                raise ScenarioError(f"{what} while batch {batch.batch_id} may still be in the segmenter")
+
+    # receive link
+
+    def frame(self, words, record_cost, update_cost):
+        for byte, xor in self.pending_corrupt:
+            words[byte // 8] ^= xor << (8 * (byte % 8))
+        self.pending_corrupt = []
+
+        if self.link_down:
+            raise ScenarioError("frame sent after a header error without a retrain")
+        frame = link.parse_rx_frame(words)
+        if frame.sequence != self.sequence and frame.header_ok:
+            raise ScenarioError(f"sequence number {frame.sequence}, expected {self.sequence}")
+        self.sequence = (self.sequence + 1) & 0xFFFF
+        if not frame.sof_ok:
+            raise ScenarioError("a frame without its start byte is a framing error, which is not modelled")
+
+        # The receiver cannot trust the length after a header error, so it
+        # treats the following words as a framing error and retrains.
+        if not frame.header_ok:
+            self.counters["HEADER_ERRORS"] += 1
+            if any(w & 0xFF == link.SOF for w in words[1:]):
+                self.inexact.add("HEADER_ERRORS")
+            self.abort(link.HEADER)
+            self.link_down = True
+            return
+
+        payload_cost = link.frame_cost(frame.kind, frame.payload)
+        if payload_cost != (record_cost, update_cost) and frame.crc_ok:
+            raise ScenarioError("credit cost on the frame line does not match the frame")
+
+        written = 0
+        if frame.kind == link.LOOKUPS and self.open_batch is not None:
+            try:
+                records = link.parse_lookups(frame.payload)
+            except link.PayloadError:
+                records = None
+            if records is not None:
+                written = len(records)
+                self.records.write(written)
+                for record in records:
+                    self.lookup(record)
+            elif frame.crc_ok:
+                self.abort(link.PROTOCOL)
+
+        if not frame.crc_ok:
+            self.counters["CRC_ERRORS"] += 1
+            self.abort(link.CRC)
+            return
+
+        self.records.good_frame(frame.record_total, record_cost, written)
+        self.updates.good_frame(frame.update_total, update_cost)
+        try:
+            if frame.kind == link.OPEN:
+                self.open(*link.parse_open(frame.payload))
+            elif frame.kind == link.LOOKUPS:
+                if self.open_batch is None:
+                    self.counters["FRAMES_DISCARDED"] += 1
+            elif frame.kind == link.CLOSE:
+                self.close(*link.parse_close(frame.payload))
+            elif frame.kind == link.UPDATE:
+                for g, data in link.parse_update(frame.payload):
+                    self.update(g, data)
+            elif frame.kind != link.NOP:
+                raise link.PayloadError(f"unknown frame type 0x{frame.kind:02X}")
+        except link.PayloadError as error:
+            raise ScenarioError(f"good frame with a bad payload: {error}") from None
+
+    def open(self, batch_id, bags):
+        if self.open_batch is not None:
+            self.abort(link.PROTOCOL)
+        if not 1 <= bags <= link.BATCH_BAGS:
+            raise ScenarioError("OPEN with a bag count outside 1 to 256 is not modelled")
+        for batch in self.order:
+            if isinstance(batch, Batch) and batch.batch_id == batch_id and not batch.drained:
+                raise ScenarioError(f"batch id {batch_id} reused before the earlier one drained")
+        self.open_batch = Batch(batch_id=batch_id, bags=bags, open_version=self.version)
+        self.order.append(self.open_batch)
+
+    def close(self, batch_id, count):
+        batch = self.open_batch
+        if batch is None:
+            self.counters["FRAMES_DISCARDED"] += 1
+            return
+        if batch_id != batch.batch_id:
+            self.abort(link.PROTOCOL)
+            return
+        if count != batch.received:
+            self.abort(link.COUNT)
+            return
+        self.open_batch = None
+        if batch.outcome == "drop":
+            return
+        batch.outcome = "either" if batch.either_reason else "complete"
+        batch.reason = batch.either_reason
+        self.accumulate(batch)
+        self.counters["BATCHES_DONE"] += 1
+        for c in range(slots.CHANNELS):
+            self.counters[ROW_COUNTERS[c]] += len(batch.unique[c])
+
+    def abort(self, reason):
+        batch = self.open_batch
+        if batch is None:
+            return
+        self.open_batch = None
+        self.drop(batch, reason)
+
+    def drop(self, batch, reason):
+        if batch.outcome == "drop":
+            return
+        if batch.either_reason:
+            raise ScenarioError(f"batch {batch.batch_id} is dropped after a reset already made it uncertain")
+        batch.outcome, batch.reason = "drop", reason
+        self.counters["BATCHES_DROPPED"] += 1
+
+    # segmenter
+
+    def lookup(self, record):
+        batch = self.open_batch
+        batch.received += 1
+        if batch.received > link.BATCH_LOOKUPS:
+            self.inexact |= {"LOOKUPS_IN", "OUT_OF_RANGE"}
+            self.abort(link.COUNT)
+            return
+        if batch.dropped_in_segmenter:
+            return
+        self.counters["LOOKUPS_IN"] += 1
+
+        if record.bag >= batch.bags:
+            self.inexact |= {"LOOKUPS_IN", "OUT_OF_RANGE"}
+            batch.dropped_in_segmenter = True
+            self.drop(batch, link.BAG_RANGE)
+            return
+
+        batch.counts[record.bag] += 1
+        if self.descriptors[record.table] is None:
+            raise ScenarioError(f"table {record.table} is used before its descriptor is written again")
+        g = slots.resolve(self.descriptors[record.table], record.row, record.reserved)
+        if g is None:
+            self.counters["OUT_OF_RANGE"] += 1
+            batch.flags.add(record.bag)
+            return
+
+        batch.unique[g % slots.CHANNELS].add(g)
+        batch.fetched.append((record.bag, g, record.weight))
+
+    def accumulate(self, batch):
+        # Sums are formed only for a batch that can complete, because a dropped
+        # batch may hold lookups (from a corrupt frame) of rows never loaded.
+        for bag, g, weight in batch.fetched:
+            if bag in batch.flags:
+                continue
+            elements, scale = slots.unpack_slot(self.slot_at(g, batch.open_version, batch.batch_id))
+            factor = scale * weight
+            sums = batch.sums[bag]
+            for j, element in enumerate(elements):
+                sums[j] += element * factor
+        batch.fetched = []
+
+    def slot_at(self, g, version, batch_id):
+        visible = [data for stamp, data in self.history.get(g, []) if stamp < version]
+        if not visible:
+            raise ScenarioError(f"batch {batch_id} reads slot {g}, which was never loaded")
+        if visible[-1] is None:
+            raise ScenarioError(f"batch {batch_id} reads slot {g}, whose contents a reset left uncertain")
+        return visible[-1]
+
+    # updates
+
+    def update(self, g, data):
+        if g >= slots.GLOBAL_SLOTS:
+            raise ScenarioError("UPDATE beyond the device is not modelled")
+        slots.unpack_slot(data)
+        self.history.setdefault(g, []).append((self.version, bytes(data)))
+        self.version += 1
+        self.counters["UPDATES_IN"] += 1
+
+    def lose_updates(self, everything=False):
+        for g, history in self.history.items():
+            if everything or any(stamp >= self.sealed_version for stamp, _ in history):
+                history.append((self.version, None))
+        self.version += 1
+
+    # drain points and events
+
+    def wait_idle(self):
+        for batch in self.order:
+            if isinstance(batch, Batch) and batch is not self.open_batch and not batch.drained:
+                batch.drained = True
+                if batch.outcome == "complete":
+                    self.sealed_version = max(self.sealed_version, batch.open_version)
+
+    def event(self, args):
+        kind = args[0]
+        if kind == "reset":
+            domain, cycles = args[1], int(args[2], 0)
+            if domain not in RESET_DOMAINS or cycles < 1:
+                raise ScenarioError(f"bad reset event {' '.join(args)}")
+            self.reset(domain)
+        elif kind in ("link_loss", "retrain"):
+            # A stopped clock can leave a partial word in the receiver, so the
+            # error counters are no longer fixed after a link loss.
+            if kind == "link_loss":
+                numbers(args[1:], 1)
+                self.inexact |= LINK_COUNTERS
+            self.abort(link.LINK_LOSS)
+            self.retrain()
+        elif kind == "rx_drift":
+            numbers(args[1:], 1)
+        else:
+            raise ScenarioError(f"unknown event {kind}")
+
+    def retrain(self):
+        self.link_down = False
+        self.sequence = 0
+        self.records.retrain()
+        self.updates.retrain()
+
+    def reset(self, domain):
+        if domain == "qspi":
+            return
+        self.inexact |= set(self.counters)
+        if domain == "tx":
+            self.mark_either(link.TX_RESET)
+            return
+
+        reason = FLUSH_REASONS[domain]
+        self.mark_either(reason)
+        if self.open_batch is not None:
+            batch, self.open_batch = self.open_batch, None
+            batch.outcome, batch.reason = "either", reason
+        self.order.append(Flush(reason))
+        for batch in self.order:
+            if isinstance(batch, Batch):
+                batch.drained = True
+
+        if domain in ("rx", "sdram"):
+            self.lose_updates()
+        if domain == "board":
+            self.lose_updates(everything=True)
+        if domain in ("core", "board"):
+            self.descriptors = [None] * slots.TABLES
+            self.base_registers = [None] * slots.TABLES
+        self.retrain()
+
+    def mark_either(self, reason):
+        for batch in self.order:
+            if not isinstance(batch, Batch) or batch.drained:
+                continue
+            if batch.outcome == "drop":
+                raise ScenarioError(f"batch {batch.batch_id} was dropped before the reset and is not drained")
+            batch.either_reason = reason
+            if batch.outcome in ("complete", "either"):
+                batch.outcome, batch.reason = "either", reason
+
+    # results
+
+    def bag_values(self, batch, bag):
+        if bag in batch.flags:
+            return 1, [0] * slots.ELEMENTS
+        if self.mean:
+            return 0, [bf16.mean(s, batch.counts[bag]) for s in batch.sums[bag]]
+        return 0, [bf16.from_int(s) for s in batch.sums[bag]]
+
+    def batches(self):
+        return [b for b in self.order if isinstance(b, Batch)]
+
+    def exact_counters(self):
+        return {k: v for k, v in self.counters.items() if k not in self.inexact}
+
+    def expect_lines(self):
+        lines = []
+        for item in self.order:
+            if isinstance(item, Flush):
+                lines.append(f"flush {item.reason}")
+                continue
+            if item.outcome == "drop":
+                lines.append(f"batch {item.batch_id} {item.bags} drop {item.reason}")
+                continue
+            if item.outcome == "complete":
+                lines.append(f"batch {item.batch_id} {item.bags} complete")
+            else:
+                lines.append(f"batch {item.batch_id} {item.bags} either {item.reason}")
+            for bag in range(item.bags):
+                status, values = self.bag_values(item, bag)
+                lines.append(f"bag {item.batch_id} {bag} {status} " + " ".join(f"{v:04x}" for v in values))
+            lines.append(f"rows {item.batch_id} " + " ".join(str(n) for n in item.rows()))
+        for name, value in self.exact_counters().items():
+            lines.append(f"counter {name} {value}")
+        return lines
+
+
+def run(text, mean=False):
+    return Engine(mean=mean).run(text)

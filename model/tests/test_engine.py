@@ -1,0 +1,269 @@
+import pytest
+
+from model import bf16, engine, link, slots
+from model.engine import ScenarioError
+from model.scenario import Scenario
+
+
+def setup(seed=1):
+    scenario = Scenario(seed)
+    scenario.table(0, 0, 1000)
+    scenario.table(1, 3670000, 100)     # rows 16 and up fall beyond the device
+    scenario.table(2, 5000, 10, enable=False)
+    return scenario
+
+
+def run(scenario, mean=False):
+    return engine.run(scenario.stim.text(), mean=mean)
+
+
+def slot(elements, scale):
+    return slots.pack_slot(list(elements), scale)
+
+
+def expected_bag(scenario, records):
+    sums = [0] * 64
+    for r in records:
+        elements, scale = slots.unpack_slot(scenario.loaded[scenario.g(r.table, r.row)])
+        for j in range(64):
+            sums[j] += elements[j] * scale * r.weight
+    return [bf16.from_int(s) for s in sums]
+
+
+def test_simple_batch_matches_hand_sum():
+    scenario = setup()
+    records = [scenario.lookup(0, row, bag) for row, bag in [(1, 0), (2, 0), (1, 1), (3, 1)]]
+    scenario.batch(10, 2, records)
+    model = run(scenario)
+    batch = model.batches()[0]
+    assert batch.outcome == "complete"
+    assert model.bag_values(batch, 0) == (0, expected_bag(scenario, records[:2]))
+    assert model.bag_values(batch, 1) == (0, expected_bag(scenario, records[2:]))
+    assert batch.rows() == [0, 1, 1, 1]
+    assert model.exact_counters()["LOOKUPS_IN"] == 4
+
+
+def test_empty_bag_is_positive_zero():
+    scenario = setup()
+    scenario.batch(1, 3, [scenario.lookup(0, 5, 0)])
+    model = run(scenario)
+    batch = model.batches()[0]
+    assert model.bag_values(batch, 1) == (0, [0] * 64)
+    assert model.bag_values(batch, 2) == (0, [0] * 64)
+
+
+@pytest.mark.parametrize("table, row, reserved", [
+    (2, 1, 0),        # disabled table
+    (0, 1000, 0),     # row >= count
+    (0, 4, 1),        # reserved bits set
+    (1, 16, 0),       # g beyond the device
+    (5, 0, 0),        # table never described
+])
+def test_out_of_range_flags_the_bag(table, row, reserved):
+    scenario = setup()
+    good = scenario.lookup(0, 3, 1)
+    bad = scenario.lookup(table, row, 0, reserved=reserved)
+    scenario.batch(1, 2, [scenario.lookup(0, 7, 0), bad, good, scenario.lookup(0, 8, 0)])
+    model = run(scenario)
+    batch = model.batches()[0]
+    assert batch.outcome == "complete"
+    assert model.bag_values(batch, 0) == (1, [0] * 64)
+    assert model.bag_values(batch, 1) == (0, expected_bag(scenario, [good]))
+    # rows of a flagged bag are still fetched and counted
+    assert sum(batch.rows()) == 3
+    assert model.exact_counters()["OUT_OF_RANGE"] == 1
+
+
+def test_last_slot_of_device_is_in_range():
+    scenario = setup()
+    scenario.batch(1, 1, [scenario.lookup(1, 15, 0)])
+    batch = run(scenario).batches()[0]
+    assert batch.flags == set() and batch.rows() == [0, 0, 0, 1]
+
+
+def test_duplicates_count_once_per_channel():
+    scenario = setup()
+    rows = [0, 4, 8, 0, 4, 1, 1, 1, 2, 3]
+    scenario.batch(1, 4, [scenario.lookup(0, row, i % 4) for i, row in enumerate(rows)])
+    assert run(scenario).batches()[0].rows() == [3, 1, 1, 1]
+
+
+def test_largest_sums():
+    for element, total in [(127, 4096 * 127 * 255 * 255), (-128, 4096 * -128 * 255 * 255)]:
+        scenario = setup()
+        scenario.write([(0, slot([element] * 64, 255))])
+        scenario.batch(1, 1, [scenario.lookup(0, 0, 0, weight=255)] * 4096)
+        model = run(scenario)
+        assert model.bag_values(model.batches()[0], 0) == (0, [bf16.from_int(total)] * 64)
+
+
+def test_update_visibility_follows_open():
+    scenario = setup()
+    old, new, newer = slot([1] * 64, 1), slot([2] * 64, 1), slot([3] * 64, 1)
+    scenario.write([(7, old)])
+    scenario.write([(7, new)])
+    records = [scenario.lookup(0, 7, 0, weight=1)] * 300
+    scenario.batch(1, 1, records, between={1: lambda: scenario.write([(7, newer)])})
+    scenario.batch(2, 1, records[:1])
+    model = run(scenario)
+    first, second = model.batches()
+    assert model.bag_values(first, 0)[1] == [bf16.from_int(600)] * 64
+    assert model.bag_values(second, 0)[1] == [bf16.from_int(3)] * 64
+
+
+def test_crc_error_on_lookups_drops_batch():
+    scenario = setup()
+    records = [scenario.lookup(0, i, 0) for i in range(300)]
+    scenario.load(scenario.in_range(records))
+    scenario.stim.open(1, 1)
+    scenario.stim.lookups(records[:256])
+    scenario.stim.corrupt_next(28, 0x10)       # table field of the first record
+    scenario.stim.lookups(records[256:])
+    scenario.stim.close(1, 300)
+    scenario.batch(2, 1, records[:5])
+    model = run(scenario)
+    first, second = model.batches()
+    assert (first.outcome, first.reason) == ("drop", link.CRC)
+    assert second.outcome == "complete"
+    counters = model.exact_counters()
+    assert counters["CRC_ERRORS"] == 1 and counters["FRAMES_DISCARDED"] == 1
+    assert counters["BATCHES_DROPPED"] == 1 and counters["BATCHES_DONE"] == 1
+    assert counters["LOOKUPS_IN"] == 305 and counters["OUT_OF_RANGE"] == 1
+    assert model.records.returned == scenario.stim.record_total
+
+
+def test_header_error_drops_batch_and_needs_retrain():
+    scenario = setup()
+    scenario.load([0])
+    scenario.stim.open(1, 1)
+    scenario.stim.corrupt_next(2, 0x01)
+    scenario.stim.lookups([scenario.lookup(0, 0, 0)])
+    # another frame without a retrain first
+    with pytest.raises(ScenarioError, match="retrain"):
+        engine.run(scenario.stim.text() + scenario.stim.lines[-1] + "\n")
+    scenario.stim.event("retrain")
+    scenario.batch(2, 1, [scenario.lookup(0, 0, 0)])
+    model = run(scenario)
+    first, second = model.batches()
+    assert (first.outcome, first.reason) == ("drop", link.HEADER)
+    assert second.outcome == "complete"
+
+
+def test_count_mismatch_drops_batch():
+    scenario = setup()
+    scenario.batch(1, 1, [scenario.lookup(0, 1, 0)] * 3, count=4)
+    batch = run(scenario).batches()[0]
+    assert (batch.outcome, batch.reason) == ("drop", link.COUNT)
+
+
+def test_bag_beyond_bag_count_drops_batch():
+    scenario = setup()
+    scenario.batch(1, 4, [scenario.lookup(0, 1, 0), scenario.lookup(0, 1, 4), scenario.lookup(0, 1, 1)])
+    model = run(scenario)
+    batch = model.batches()[0]
+    assert (batch.outcome, batch.reason) == ("drop", link.BAG_RANGE)
+    assert "LOOKUPS_IN" not in model.exact_counters()
+
+
+def test_lost_frame_credits_come_back():
+    scenario = setup()
+    records = [scenario.lookup(0, 1, 0)] * 10
+    scenario.load([1])
+    scenario.stim.open(1, 1)
+    scenario.stim.corrupt_next(2, 0x01)       # header error: the frame is never seen
+    scenario.stim.lookups(records)
+    scenario.stim.event("retrain")
+    scenario.batch(2, 1, records)
+    model = run(scenario)
+    assert model.records.returned == scenario.stim.record_total == 2 + 10 + 1
+    assert model.updates.returned == scenario.stim.update_total
+
+
+def test_reset_marks_either_and_later_batches_exact():
+    scenario = setup()
+    scenario.batch(1, 1, [scenario.lookup(0, 1, 0)])
+    scenario.stim.wait_idle()
+    scenario.batch(2, 1, [scenario.lookup(0, 1, 0)])
+    scenario.stim.event("reset", "sdram", 100)
+    scenario.stim.wait_idle()
+    scenario.batch(3, 1, [scenario.lookup(0, 1, 0)])
+    model = run(scenario)
+    lines = [line for line in model.expect_lines() if not line.startswith(("bag", "rows"))]
+    assert lines[:4] == ["batch 1 1 complete", "batch 2 1 either 9", "flush 9", "batch 3 1 complete"]
+    assert not any(line.startswith("counter") for line in lines)
+
+
+def reset_with_update_in_flight(rewrite, last=None):
+    scenario = setup()
+    scenario.batch(1, 1, [scenario.lookup(0, 1, 0)])
+    scenario.stim.wait_idle()
+    scenario.load([1], fresh=True)
+    scenario.stim.event("reset", "rx", 100)
+    if rewrite:
+        scenario.load([1], fresh=True)
+    if last is None:
+        scenario.batch(2, 1, [scenario.lookup(0, 1, 0)])
+    else:
+        scenario.batch(2, 2, [scenario.lookup(*lookup) for lookup in last])
+    return scenario
+
+
+def test_reset_refuses_uncertain_rows():
+    with pytest.raises(ScenarioError, match="uncertain"):
+        run(reset_with_update_in_flight(rewrite=False))
+    assert run(reset_with_update_in_flight(rewrite=True)).batches()[-1].outcome == "complete"
+
+
+def test_uncertain_row_in_flagged_bag_is_harmless():
+    scenario = reset_with_update_in_flight(rewrite=False, last=[(0, 1, 0), (2, 0, 0), (0, 2, 1)])
+    batch = run(scenario).batches()[-1]
+    assert batch.outcome == "complete" and batch.flags == {0}
+
+
+def test_tx_reset_makes_open_batch_either():
+    scenario = setup()
+    records = [scenario.lookup(0, row, 0) for row in range(300)]
+    scenario.load(scenario.in_range(records))
+    scenario.stim.open(1, 1)
+    scenario.stim.lookups(records[:256])
+    scenario.stim.event("reset", "tx", 32)
+    scenario.stim.lookups(records[256:])
+    scenario.stim.close(1, 300)
+    scenario.stim.wait_idle()
+    scenario.batch(2, 1, records[:3])
+    first, second = run(scenario).batches()
+    assert (first.outcome, first.reason) == ("either", link.TX_RESET)
+    assert second.outcome == "complete"
+
+
+def test_core_reset_needs_descriptors_again():
+    scenario = setup()
+    scenario.batch(1, 1, [scenario.lookup(0, 1, 0)])
+    scenario.stim.wait_idle()
+    scenario.stim.event("reset", "core", 16)
+    scenario.batch(2, 1, [scenario.lookup(0, 1, 0)])
+    with pytest.raises(ScenarioError, match="descriptor"):
+        run(scenario)
+
+    scenario = setup()
+    scenario.batch(1, 1, [scenario.lookup(0, 1, 0)])
+    scenario.stim.wait_idle()
+    scenario.stim.event("reset", "core", 16)
+    scenario.table(0, 0, 1000)
+    scenario.batch(2, 1, [scenario.lookup(0, 1, 0)])
+    assert run(scenario).batches()[-1].outcome == "complete"
+
+
+def test_mean_mode():
+    scenario = setup()
+    scenario.write([(3, slot([1] * 63 + [-1], 1))])
+    scenario.batch(1, 1, [scenario.lookup(0, 3, 0, weight=1)] * 3 + [scenario.lookup(0, 3, 0, weight=0)] * 4)
+    model = run(scenario, mean=True)
+    assert model.bag_values(model.batches()[0], 0)[1] == [0x3EDB] * 63 + [0xBEDB]
+
+
+def test_unknown_command_fails():
+    with pytest.raises(ScenarioError):
+        engine.run("frame_x 1 2\n")
+    with pytest.raises(ScenarioError):
+        engine.run("frame 0 0 3 00\n")

@@ -1,0 +1,110 @@
+from pathlib import Path
+
+import pytest
+
+from model import gen_cases, link
+
+CASES_FOLDER = Path(gen_cases.SHORT_FOLDER)
+SHORT = [name for name, (tag, _) in gen_cases.CASES.items() if tag == "short"]
+
+
+@pytest.fixture(scope="module")
+def built():
+    return {name: gen_cases.build(name) for name in SHORT}
+
+
+def batches(built, name):
+    return built[name][3].batches()
+
+
+def test_committed_cases_are_current(built):
+    index = CASES_FOLDER / "index.txt"
+    assert index.exists(), "tests/cases is empty, run python3 -m model.gen_cases"
+    listed = [line.split() for line in index.read_text().splitlines() if not line.startswith("#")]
+    assert listed == [[name, "short"] for name in SHORT]
+    for name in SHORT:
+        _, stim, expect, _ = built[name]
+        assert (CASES_FOLDER / f"{name}.stim").read_text() == stim, name
+        assert (CASES_FOLDER / f"{name}.expect").read_text() == expect, name
+
+
+def test_generator_is_deterministic(built):
+    for name in ("zipf_dup4", "crc_error_credit"):
+        assert gen_cases.build(name)[:3] == built[name][:3]
+
+
+@pytest.mark.parametrize("ratio", [1, 2, 4, 16])
+def test_zipf_duplicate_ratio(built, ratio):
+    for batch in batches(built, f"zipf_dup{ratio}"):
+        assert batch.received == 256 and 256 // sum(batch.rows()) == ratio
+        assert 256 % sum(batch.rows()) == 0
+
+
+def test_shapes(built):
+    assert all(sum(b.rows()) == b.received for b in batches(built, "all_distinct"))
+    assert all(sum(b.rows()) == 1 and b.received == 4096 for b in batches(built, "one_row"))
+    for batch in batches(built, "one_bag"):
+        assert sum(1 for count in batch.counts if count) == 1
+
+
+def test_out_of_range_sits_in_late_bags(built):
+    found = [sorted(b.flags) for b in batches(built, "oor_late_bags")]
+    assert len(found) == 3
+    assert all(flags and min(flags) >= 199 for flags in found)
+
+
+def lookups_in(stim):
+    records = []
+    for line in stim.splitlines():
+        tokens = line.split()
+        if tokens and tokens[0] == "frame":
+            frame = link.parse_rx_frame([int(w, 16) for w in tokens[4:]])
+            if frame.kind == link.LOOKUPS:
+                records += link.parse_lookups(frame.payload)
+    return records
+
+
+def test_same_bag_patterns(built):
+    records = lookups_in(built["same_bag_1_2"][1])
+    pairs = [(r.table, r.row, r.bag) for r in records]
+    one_apart = sum(a == b for a, b in zip(pairs, pairs[1:]))
+    two_apart = sum(a == c and a != b for a, b, c in zip(pairs, pairs[1:], pairs[2:]))
+    assert one_apart >= 20 and two_apart >= 20
+
+
+def test_tiny_batches_turn_the_credit_over(built):
+    tag, stim, expect, model = built["tiny_batches_credit"]
+    assert model.records.returned > link.RECORD_CAPACITY
+    assert any(b.received == 0 for b in model.batches())
+
+
+@pytest.mark.parametrize("name, reason, flush", [
+    ("drop_after_close_sdram_reset", link.SDRAM_RESET, True),
+    ("sdram_reset_open_batch", link.SDRAM_RESET, True),
+    ("tx_reset_mid_batch", link.TX_RESET, False),
+    ("rx_reset_mid_traffic", link.RX_RESET, True),
+    ("core_reset_mid_traffic", link.CORE_RESET, True),
+])
+def test_resets_leave_exact_batches_after_the_drain(built, name, reason, flush):
+    lines = [line for line in built[name][2].splitlines() if line.startswith(("batch", "flush"))]
+    either = [line for line in lines if line.endswith(f"either {reason}")]
+    assert either
+    assert (f"flush {reason}" in lines) == flush
+    tail = lines[lines.index(either[-1]) + 1:]
+    assert [line for line in tail if line.startswith("batch")]
+    assert all(line.endswith("complete") for line in tail if line.startswith("batch"))
+
+
+def test_error_cases_drop_what_they_should(built):
+    reasons = [b.reason for b in batches(built, "crc_error_credit") if b.outcome == "drop"]
+    assert reasons == [link.CRC, link.CRC, link.CRC, link.HEADER]
+    reasons = [(b.outcome, b.reason) for b in batches(built, "bag_out_of_range")]
+    assert reasons == [("drop", link.BAG_RANGE), ("complete", 0), ("drop", link.BAG_RANGE), ("complete", 0)]
+    assert max(b.bags for b in batches(built, "bag_out_of_range")) == 256
+    reasons = [(b.outcome, b.reason) for b in batches(built, "link_loss_retrain")]
+    assert reasons.count(("drop", link.LINK_LOSS)) == 2
+
+
+def test_cases_stay_small(built):
+    total = sum(len(stim) + len(expect) for _, stim, expect, _ in built.values())
+    assert total < 4_000_000
