@@ -11,7 +11,11 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$build/synth/fulton_emb_top.json" --lpf constraints/fulton_emb.lpf \
   --placer static --seed "$seed" \
   --textcfg "$out/fulton_emb.config" --report "$out/report.json" \
-  --placed-svg "$out/placed.svg" --log "$out/pnr.log" > /dev/null 2>&1 || status=$?
+  --write "$out/routed.json" --log "$out/pnr.log" > /dev/null 2>&1 || status=$?
+
+if [ -f "$out/routed.json" ]; then
+  python3 flow/placement_png.py "$out/routed.json" "$out/placement.png"
+fi
 
 python3 flow/pnr_summary.py --log "$out/pnr.log" --report "$out/report.json" --seed "$seed" \
   --out "$out/summary.txt" --exit-status "$status"
