@@ -1,0 +1,370 @@
+fulton-emb interface
+====================
+
+The ASIC reaches fulton-emb through two LVDS links, the SDRAM devices sit on
+four 32-bit buses, and the board controller reads and writes registers over a
+QSPI port. This document gives what can be seen at those ports and
+registers. The link frames, credits and drop rules are in the specification
+(sections Receive link, Transmit link and Drops).
+
+
+Ports
+-----
+
+Every port is on a 3.3 V bank except the two links, which are on the 2.5 V
+banks of the right side. Differential ports are single ports placed on the
+true ball of their pair. The ball of every bit is in the ball table at the
+end of this document, which is generated together with the LPF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Standard
+     - Bank
+     - Ball
+     - Use
+   * - ``clk_osc``
+     - in
+     - LVCMOS33
+     - 6
+     - R7
+     - 25 MHz oscillator (PCLKT6_0)
+   * - ``reset_n``
+     - in
+     - LVCMOS33, pull-up
+     - 4
+     - AM28
+     - board reset, low active
+   * - ``irq_n``
+     - out
+     - LVCMOS33
+     - 4
+     - AM29
+     - interrupt, low active
+   * - ``led[1:0]``
+     - out
+     - LVCMOS33
+     - 4
+     - AK28, AL28
+     - status LEDs
+   * - ``rx_clk``
+     - in
+     - LVDS, 100 ohm
+     - 2
+     - P27
+     - forwarded receive clock, 300 MHz (PCLKT2_0)
+   * - ``rx_data[7:0]``
+     - in
+     - LVDS, 100 ohm
+     - 2
+     - table
+     - receive lanes, 600 Mb/s
+   * - ``tx_clk``
+     - out
+     - LVDS
+     - 3
+     - Y26
+     - transmit clock, 300 MHz, edge-aligned
+   * - ``tx_data[11:0]``
+     - out
+     - LVDS
+     - 3
+     - table
+     - transmit lanes, 600 Mb/s
+   * - ``sd0_clk``, ``sd1_clk``, ``sd2_clk``, ``sd3_clk``
+     - out
+     - LVCMOS33
+     - 6, 7, 0, 1
+     - AE3, P7, E16, B30
+     - SDRAM clocks, 133.33 MHz
+   * - ``sdN_a[12:0]``, ``sdN_ba[1:0]``
+     - out
+     - LVCMOS33
+     - 6, 7, 0, 1 for N = 0 to 3
+     - table
+     - address and bank
+   * - ``sdN_ras_n``, ``sdN_cas_n``, ``sdN_we_n``
+     - out
+     - LVCMOS33
+     - 6, 6, 0, 0 for N = 0 to 3
+     - table
+     - commands (``CS_N`` and ``DQM`` are tied low on the board)
+   * - ``sdN_dq[31:0]``
+     - inout
+     - LVCMOS33
+     - 6, 7, 0, 1 for N = 0 to 3
+     - table
+     - data
+   * - ``sd_cke[0]``
+     - out
+     - LVCMOS33
+     - 6
+     - U7
+     - clock enable of channels 0 and 1
+   * - ``sd_cke[1]``
+     - out
+     - LVCMOS33
+     - 0
+     - C17
+     - clock enable of channels 2 and 3
+   * - ``qspi_sck``
+     - in
+     - LVCMOS33
+     - 6
+     - P5
+     - QSPI clock, up to 25 MHz (PCLKT6_1)
+   * - ``qspi_cs_n``
+     - in
+     - LVCMOS33
+     - 6
+     - P4
+     - QSPI select, low active
+   * - ``qspi_io[3:0]``
+     - inout
+     - LVCMOS33
+     - 6
+     - U6, T6, R6, T7
+     - QSPI data
+
+Every output is low or high from the first cycle after configuration. While
+its domain is in reset, ``tx_data`` carries TRAIN words, the SDRAM pins hold
+NOP with ``sd_cke`` high, ``irq_n`` is high and ``qspi_io`` is not driven.
+
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Reads of unmapped addresses
+return 0 and writes to them are ignored. Counters wrap and are read
+atomically.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x46454D42
+   * - 0x001
+     - VERSION
+     - RO
+     - 0x00010000
+   * - 0x002
+     - CONTROL
+     - RW
+     - [0] core soft reset (self-clearing pulse), [1] SDRAM soft reset,
+       [2] receive soft reset, [3] transmit soft reset, [4] serve enable
+       (1 after reset), [5] mean mode (reserved, reads back, no effect),
+       [8] retrain request (self-clearing), [9] clear counters
+       (self-clearing)
+   * - 0x003
+     - STATUS
+     - RO
+     - [0] receive link up, [1] transmit link up, [2] SDRAM initialised,
+       [3] core PLL locked, [4] SDRAM PLL locked, [5] transmit PLL locked,
+       [6] flush in progress, [7] error log not empty, [8] error log
+       overflowed
+   * - 0x004
+     - IRQ_STATUS
+     - RW1C
+     - [0] error logged, [1] batch dropped, [2] link down, [3] error log
+       overflow
+   * - 0x005
+     - IRQ_ENABLE
+     - RW
+     - same bits, ``irq_n`` is low while any enabled status bit is set
+   * - 0x006
+     - RX_DELAY
+     - RW
+     - [6:0] input delay taps loaded into every receive lane when training
+       starts
+   * - 0x010
+     - LOOKUPS_IN
+     - RO
+     - lookups taken by the segmenter
+   * - 0x011
+     - BATCHES_DONE
+     - RO
+     - batches whose BATCH_END was sent
+   * - 0x012
+     - BATCHES_DROPPED
+     - RO
+     - batches reported with BATCH_DROP
+   * - 0x013
+     - OUT_OF_RANGE
+     - RO
+     - out-of-range lookups
+   * - 0x014
+     - CRC_ERRORS
+     - RO
+     - receive frames with a CRC error
+   * - 0x015
+     - HEADER_ERRORS
+     - RO
+     - receive headers that failed their check
+   * - 0x016
+     - RETRAINS
+     - RO
+     - receive link retrains
+   * - 0x017
+     - UPDATES_IN
+     - RO
+     - updates whose CRC passed
+   * - 0x018
+     - UPDATES_LOST
+     - RO
+     - updates cleared by an SDRAM reset
+   * - 0x019
+     - FRAMES_DISCARDED
+     - RO
+     - good frames of a batch that was not open
+   * - 0x020 + c
+     - ROWS_READ[c]
+     - RO
+     - rows returned by channel ``c`` since the counters were cleared
+   * - 0x024 + c
+     - LAST_BATCH_ROWS[c]
+     - RO
+     - rows of channel ``c`` in the last completed batch
+   * - 0x028 + c
+     - UPDATES_WRITTEN[c]
+     - RO
+     - updates written by channel ``c``
+   * - 0x030
+     - ERRLOG_COUNT
+     - RO
+     - entries waiting in the error log (depth 512)
+   * - 0x031
+     - ERRLOG_DATA
+     - RO, the read pops
+     - [31:24] code (the drop-reason numbering), [23:8] batch id,
+       [7:0] detail
+   * - 0x100 + 2t
+     - DESC_BASE[t]
+     - RW
+     - [21:0] base, [31] enable, for table ``t`` (0 to 63)
+   * - 0x101 + 2t
+     - DESC_COUNT[t]
+     - RW
+     - [21:0] row count
+
+For a batch that completes, ``LAST_BATCH_ROWS[c]`` equals the number of
+distinct in-range channel slots of channel ``c`` among its lookups, which is
+the unique count the reference model reports.
+
+
+QSPI protocol
+-------------
+
+The port runs in mode 0: the master drives on the falling edge of
+``qspi_sck`` and both sides sample on the rising edge. Every field is sent
+most significant nibble first on ``qspi_io[3:0]``. An access starts with
+``qspi_cs_n`` falling and ends with it rising.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Clocks driven by the master
+     - Then
+   * - write
+     - command 0x02 (2), address (4), data (8), 8 dummy clocks with
+       ``qspi_io`` released
+     - fulton-emb drives 1 status nibble
+   * - read
+     - command 0x0B (2), address (4), 8 dummy clocks with ``qspi_io``
+       released
+     - fulton-emb drives 1 status nibble, then 8 data nibbles
+
+Status 0xA means the access was carried out and 0x5 means it was not,
+because the core was in reset or the previous access had not finished. A
+refused read returns zero data. A write takes effect only when all eight
+data nibbles arrived before ``qspi_cs_n`` rose. Raising ``qspi_cs_n`` earlier
+abandons the access with no effect. The dummy clocks give the access 320 ns
+at 25 MHz to cross into the core and back.
+
+For example, reading STATUS is ``0``, ``B``, ``0``, ``0``, ``0``, ``3``,
+eight dummy clocks, then ``A`` and eight nibbles of the value.
+
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - An update and a lookup of the same slot
+     - The batch sees the update exactly when the update's frame came before
+       the batch's OPEN on the link and the update was not lost. The
+       ordering of the SDRAM channels does not matter.
+   * - Two updates of one slot
+     - Written in link order. Every batch opened after the second sees the
+       second.
+   * - Two lookups of one slot in one bag, or in two bags of one batch
+     - The slot is read once. Each lookup adds its own product to its own
+       bag, and the order of the additions is free because the sum is exact.
+   * - Two tables whose descriptors map rows onto the same slot
+     - The lookups share one read, as for one table.
+   * - A descriptor write while lookups are in flight
+     - Free order. A lookup is checked against the descriptor the segmenter
+       holds when it takes the lookup, so a batch may see either value for
+       lookups taken around the write. Each write of DESC_BASE or DESC_COUNT
+       updates the whole descriptor, taking the other half from its last
+       written value. To change a live table, disable it first.
+   * - Clearing serve enable during a batch
+     - Batches already open finish. The next OPEN waits in the record FIFO,
+       and the ASIC stops when its credit runs out.
+   * - A counter read while the counter counts
+     - The read returns the value before or after that event, never a mix.
+       Reading ``LAST_BATCH_ROWS`` one channel at a time can straddle the end
+       of a batch, and reading BATCHES_DONE before and after shows whether it
+       did.
+   * - Clear counters and an event in the same cycle
+     - The clear wins and that event is not counted.
+   * - A write of 1 to an IRQ_STATUS bit and a new event on that bit
+     - The event wins and the bit stays set.
+   * - An error-log read while an entry is added
+     - The read pops the oldest entry. The new entry goes behind it and is
+       counted in ERRLOG_COUNT by the next read at the latest. A read of an
+       empty log returns 0 and pops nothing. A full log drops the new entry
+       and sets STATUS[8] and IRQ_STATUS[3].
+   * - A credit frame and a retrain
+     - Limits belong to one link session, from LINK_UP to LINK_DOWN. The
+       transmitter sends no CREDIT between LINK_DOWN and the next LINK_UP,
+       and the first CREDIT after LINK_UP carries the limits of the new
+       session.
+   * - A credit frame and a transmit reset
+     - The frame may be lost, and the first CREDIT after the transmit link
+       is up again carries the current limits. The receive link and its
+       running totals are not affected.
+   * - A soft-reset write to CONTROL
+     - The write that sets the bit gets status 0xA. The reset starts after
+       it, and accesses during a core reset get 0x5. The SDRAM, receive and
+       transmit bits hold their domain in reset until they are written back
+       to 0.
+   * - A read in flight when the core enters reset (board, lock or soft)
+     - Status 0x5 and zero data.
+   * - A retrain request during traffic
+     - As a link loss: the open batch is dropped (LINK_LOSS), closed batches
+       carry on, and the link trains again.
+   * - An RX_DELAY write during traffic
+     - Takes effect at the next training.
+   * - An out-of-range lookup in a bag with good lookups
+     - The bag is flagged and sent as zeros with status bit 0. The good
+       rows are still read, because other bags may name them.
+   * - An update during an SDRAM reset or a receive reset
+     - Lost. The ASIC learns it from LINK_DOWN or FLUSH and resends.
+
+
+Ball table
+----------
+
+.. include:: pin_table.rst

@@ -1,0 +1,40 @@
+# Murphi protocol models, checked with rumur
+
+BUILD ?= ../build/formal
+MODELS := update_path insert_pipeline
+THREADS ?= 2
+TIME_LIMIT ?= 300
+
+export TMPDIR ?= /tmp
+
+.PHONY: all mutants clean
+.DELETE_ON_ERROR:
+
+all: $(MODELS:%=$(BUILD)/%.pass)
+
+$(BUILD)/%.c: %.m | $(BUILD)
+	rumur --threads $(THREADS) --deadlock-detection off --output $@ $<
+
+$(BUILD)/%.verifier: $(BUILD)/%.c
+	gcc -O2 -mcx16 -o $@ $< -lpthread
+
+# A model passes only when it ran to the end within the time limit and
+# rumur found no error. rumur counts a cover that was never hit as an error.
+$(BUILD)/%.pass: $(BUILD)/%.verifier
+	start=$$(date +%s); timeout $(TIME_LIMIT) $< > $(BUILD)/$*.log 2>&1; \
+	  status=$$?; echo "wall $$(( $$(date +%s) - start )) s" >> $(BUILD)/$*.log; \
+	  if [ $$status -eq 124 ]; then echo "$*: ran past $(TIME_LIMIT) s"; exit 1; fi; \
+	  grep 'not hit' $(BUILD)/$*.log; \
+	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(BUILD)/$*.log; then \
+	    echo "$*: failed (exit $$status), see $(BUILD)/$*.log"; exit 1; fi
+	@grep -E 'states, .* rules fired|^wall' $(BUILD)/$*.log | sed 's/^[[:space:]]*/$*: /'
+	@touch $@
+
+mutants:
+	./check_mutants.sh $(BUILD)
+
+$(BUILD):
+	mkdir -p $@
+
+clean:
+	rm -rf $(BUILD)
