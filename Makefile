@@ -20,7 +20,7 @@ ci: lint model-test cases-check unit sim synth pack pins mutate
 	@echo "make ci: all stages passed"
 
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(TOP) $(PRIMS) $(RTL)
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(TOP) flow/lint.vlt $(PRIMS) $(RTL)
 
 model-test:
 	python3 -m pytest -q model/tests
@@ -85,7 +85,7 @@ ooc:
 	flow/ooc.sh
 
 model:
-	$(MAKE) -C formal all
+	$(MAKE) -C formal all BUILD=$(abspath $(BUILD))/formal
 
 clean:
 	rm -rf $(BUILD)/*
