@@ -1,0 +1,448 @@
+// Transmit framer. After reset it sends at least 1024 training words, then
+// one 96-bit word every two cycles, idle between frames. A FIFO frame starts
+// only when all of its entries are in the FIFO, so it never stalls on the
+// wire. Credit and LINK_UP frames are built here and go out between frames.
+module out_framer (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         rst_queue_n,
+
+  // vector FIFO read side
+  input  logic         fifo_valid,
+  output logic         fifo_ready,
+  input  logic [64:0]  fifo_data,
+  input  logic         frame_ready,
+
+  input  logic [31:0]  rec_limit,
+  input  logic [31:0]  upd_limit,
+  input  logic         rx_up,
+
+  output logic         tx_up,
+  output logic         confirm,
+  output logic [47:0]  lane_bits
+);
+
+  import fe_pkg::*;
+
+  // Register value that reaches the standard 0xFFFFFFFF preset after four
+  // zero bytes. A frame body of 4 mod 8 bytes then fills whole chunks.
+  localparam logic [31:0] CRC_PRESET_PAD = 32'h9226F562;
+  localparam logic [31:0] CRC_PRESET     = 32'hFFFFFFFF;
+
+  localparam int CREDIT_INTERVAL = 240;
+
+  // serializer and word queue
+
+  logic        phase, take;
+  logic [10:0] train_count;
+  logic [95:0] out_word;
+  logic [95:0] word_slot [2];
+  logic [1:0]  word_confirm;
+  logic        word_write, word_read, word_valid;
+  logic [1:0]  word_count;
+  logic        push, push_confirm, push_ok;
+  logic [95:0] push_data;
+  logic [1:0]  confirm_delay;
+
+  // Two finished words wait for the serializer. The push side looks only at
+  // the registered count, which keeps the word multiplexer short.
+  assign take       = phase;
+  assign push_ok    = word_count != 2'd2;
+  assign word_valid = word_count != '0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase         <= 1'b0;
+      train_count   <= '0;
+      tx_up         <= 1'b0;
+      out_word      <= '0;
+      word_confirm  <= '0;
+      word_write    <= 1'b0;
+      word_read     <= 1'b0;
+      word_count    <= '0;
+      confirm_delay <= '0;
+      confirm       <= 1'b0;
+    end else begin
+      phase <= ~phase;
+
+      if (push) begin
+        word_confirm[word_write] <= push_confirm;
+        word_write <= ~word_write;
+      end
+      if (take && tx_up && word_valid) word_read <= ~word_read;
+      word_count <= word_count + 2'(push) - 2'(take && tx_up && word_valid);
+
+      // Confirm once the last word of a batch-final frame has left the
+      // serializer, two cycles after it was loaded.
+      confirm_delay <= {confirm_delay[0], take && tx_up && word_valid && word_confirm[word_read]};
+      confirm       <= confirm_delay[1];
+
+      if (take) begin
+        if (!tx_up) begin
+          out_word    <= {12{train_count[3:0] == 4'd15 ? ALIGN_BYTE : TRAIN_BYTE}};
+          train_count <= train_count + 1'b1;
+          if (train_count == 11'd1023) tx_up <= 1'b1;
+        end else if (word_valid) begin
+          out_word <= word_slot[word_read];
+        end else begin
+          out_word <= {12{IDLE_BYTE}};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) if (push) word_slot[word_write] <= push_data;
+
+  // Each lane sends its byte MSB first, upper nibble in the first cycle.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 12; k++) begin
+      lane_bits[4*k +: 4] <= phase ? {out_word[8*k], out_word[8*k+1], out_word[8*k+2], out_word[8*k+3]}
+                                   : {out_word[8*k+4], out_word[8*k+5], out_word[8*k+6], out_word[8*k+7]};
+    end
+  end
+
+  // Four-entry prefetch after the vector FIFO, with its head in a register.
+  // The block RAM output feeds the slot flip-flops directly, because its
+  // clock-to-output time leaves no room for logic in front of them. The
+  // prefetch empties with the FIFO on a core reset as well.
+  (* ram_style = "logic" *) logic [64:0] slot [4];
+  logic [1:0]  slot_write, slot_read;
+  logic [2:0]  slot_count;
+  logic        main_valid, entry_pop, slot_fill, slot_take;
+  logic [64:0] main_data;
+
+  assign fifo_ready = slot_count != 3'd4;
+  assign slot_fill  = fifo_valid && fifo_ready;
+  assign slot_take  = slot_count != '0 && (!main_valid || entry_pop);
+
+  always_ff @(posedge clk) begin
+    if (slot_fill) slot[slot_write] <= fifo_data;
+    if (slot_take) main_data <= slot[slot_read];
+  end
+
+  always_ff @(posedge clk or negedge rst_queue_n) begin
+    if (!rst_queue_n) begin
+      slot_write <= '0;
+      slot_read  <= '0;
+      slot_count <= '0;
+      main_valid <= 1'b0;
+    end else begin
+      if (slot_fill) slot_write <= slot_write + 1'b1;
+      if (slot_take) slot_read  <= slot_read + 1'b1;
+      slot_count <= slot_count + 3'(slot_fill) - 3'(slot_take);
+      if (slot_take)      main_valid <= 1'b1;
+      else if (entry_pop) main_valid <= 1'b0;
+    end
+  end
+
+  // complete frames waiting in the FIFO
+  logic [5:0] frames_waiting;
+  logic       frame_start;
+
+  always_ff @(posedge clk or negedge rst_queue_n) begin
+    if (!rst_queue_n) frames_waiting <= '0;
+    else              frames_waiting <= frames_waiting + 6'(frame_ready) - 6'(frame_start);
+  end
+
+  // credit and link-up scheduling
+  logic        link_both, link_both_q, linkup_due, credit_force, credit_due;
+  logic        limits_changed, interval_due;
+  logic [31:0] rec_sent, upd_sent;
+  logic [7:0]  words_since;
+
+  assign link_both = tx_up && rx_up;
+
+  // frame sequence
+
+  typedef enum logic [3:0] {IDLE, LOAD, HEAD0, HEAD1, HEAD_PUSH, LAST, GROUP0, GROUP1, GROUP2,
+                            TAIL_POP, TAIL_CRC, TAIL_PUSH} state_t;
+
+  typedef enum logic [1:0] {PICK_LINKUP, PICK_CREDIT, PICK_FIFO} pick_t;
+
+  (* fsm_encoding = "one-hot" *) state_t state;
+  pick_t       pick;
+  logic        is_credit, is_bag, is_final;
+  logic [95:0] header;
+  logic [7:0]  frame_type;
+  logic [31:0] crc, upd_frame;
+  logic [63:0] chunk, low, entry;
+  logic [31:0] high;
+  logic [2:0]  group;
+  logic        poison, entry_ok, feed, start_linkup, start_credit;
+  logic        last_end_valid;
+  logic [15:0] last_end_batch;
+
+  // Missing entries can only follow a core reset that emptied the FIFO in
+  // mid-frame. The frame is then finished with whatever the prefetch holds
+  // and a wrong CRC, so the far end discards it. The data is not gated, to
+  // keep that logic level out of the word path.
+  assign entry_ok = main_valid && !main_data[64];
+  assign entry    = main_data[63:0];
+
+  assign start_linkup = state == IDLE && tx_up && linkup_due;
+  assign start_credit = state == IDLE && tx_up && !linkup_due && credit_due;
+  assign frame_start  = state == IDLE && tx_up && !linkup_due && !credit_due
+                        && frames_waiting != '0 && main_valid;
+
+  // The word is chosen by state alone and push_ok only enables the write.
+  always_comb begin
+    push_data    = '0;
+    push_confirm = 1'b0;
+    entry_pop    = 1'b0;
+    chunk        = entry;
+    case (state)
+      LOAD:  entry_pop = pick == PICK_FIFO;
+      HEAD0: chunk = is_credit ? header[63:0] : {header[31:0], 32'd0};
+      HEAD1: chunk = is_credit ? {upd_frame, header[95:64]} : header[95:32];
+      HEAD_PUSH: push_data = header;
+      LAST: begin
+        push_confirm = is_final;
+        push_data    = is_credit ? {32'd0, ~crc ^ {32{poison}}, upd_frame} : {64'd0, ~crc ^ {32{poison}}};
+      end
+      GROUP0:   entry_pop = entry_ok;
+      GROUP1: begin
+        entry_pop = entry_ok && push_ok;
+        push_data = {entry[31:0], low};
+      end
+      GROUP2: begin
+        entry_pop = entry_ok && push_ok;
+        push_data = {entry, high};
+      end
+      TAIL_POP:  entry_pop = entry_ok;
+      TAIL_PUSH: push_data = {~crc ^ {32{poison}}, low};
+      default: ;
+    endcase
+  end
+
+  assign push = push_ok && (state == HEAD_PUSH || state == LAST || state == GROUP1
+                            || state == GROUP2 || state == TAIL_PUSH);
+
+  // The CRC takes its 8-byte chunk from a register, one cycle behind the
+  // sequence, so only the XOR tree lies between flip-flops. The step is
+  // written as one parity per output bit over a constant mask, because the
+  // byte-serial form from the package maps to a chain sixteen LUTs deep.
+  logic [63:0] chunk_q;
+
+  // bit 96*b+i is set when input bit i (state first, then data) feeds CRC bit b
+  function automatic logic [32*96-1:0] crc_step_masks();
+    logic [32*96-1:0] masks;
+    logic [31:0]      column;
+    masks = '0;
+    for (int i = 0; i < 96; i++) begin
+      column = i < 32 ? crc32_w64(32'd1 << i, 64'd0) : crc32_w64(32'd0, 64'd1 << (i - 32));
+      for (int b = 0; b < 32; b++) masks = masks | ((32*96)'(column[b]) << (96*b + i));
+    end
+    return masks;
+  endfunction
+
+  localparam logic [32*96-1:0] CRC_MASKS = crc_step_masks();
+
+  // The register starts each frame at zero and the preset enters with the
+  // first chunk as a constant, since the step is linear in the register. The
+  // clear then uses the flip-flop set/reset input instead of a multiplexer.
+  localparam logic [31:0] PRESET_PAD_STEP = crc32_w64(CRC_PRESET_PAD, 64'd0);
+  localparam logic [31:0] PRESET_STEP     = crc32_w64(CRC_PRESET, 64'd0);
+
+  // taps of CRC bit b, packed seven bits per input index, and their number
+  function automatic logic [96*7-1:0] crc_taps(input int b);
+    logic [96*7-1:0] taps;
+    int              n;
+    taps = '0;
+    n    = 0;
+    for (int i = 0; i < 96; i++) begin
+      if (CRC_MASKS[96*b + i]) begin
+        taps = taps | ((96*7)'(i) << (7*n));
+        n++;
+      end
+    end
+    return taps;
+  endfunction
+
+  function automatic int crc_tap_count(input int b);
+    int n;
+    n = 0;
+    for (int i = 0; i < 96; i++) if (CRC_MASKS[96*b + i]) n++;
+    return n;
+  endfunction
+
+  logic [31:0] crc_next;
+  logic        first_chunk;
+  logic [95:0] crc_in;
+
+  assign crc_in = {chunk_q, crc};
+
+  // Each parity is built as an explicit tree of four-input XORs with kept
+  // nodes. Left to itself, the mapper shares terms between the 32 bits and
+  // ends up seven LUTs deep.
+  for (genvar b = 0; b < 32; b++) begin : g_crc
+    localparam logic [96*7-1:0] TAPS  = crc_taps(b);
+    localparam int              COUNT = crc_tap_count(b);
+
+    (* keep *) logic [23:0] level1;
+    (* keep *) logic [5:0]  level2;
+
+    for (genvar t = 0; t < 24; t++) begin : g_level1
+      logic [3:0] term;
+      for (genvar k = 0; k < 4; k++) begin : g_term
+        if (4*t + k < COUNT) begin : g_tap
+          assign term[k] = crc_in[TAPS[7*(4*t+k) +: 7]];
+        end else begin : g_zero
+          assign term[k] = 1'b0;
+        end
+      end
+      assign level1[t] = ^term;
+    end
+
+    for (genvar t = 0; t < 6; t++) begin : g_level2
+      assign level2[t] = ^level1[4*t +: 4];
+    end
+
+    assign crc_next[b] = ^level2 ^ (first_chunk && (is_credit ? PRESET_STEP[b] : PRESET_PAD_STEP[b]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == LOAD) crc <= '0;
+    else if (feed)     crc <= crc_next;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)             first_chunk <= 1'b0;
+    else if (state == LOAD) first_chunk <= 1'b1;
+    else if (feed)          first_chunk <= 1'b0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= IDLE;
+      pick           <= PICK_FIFO;
+      is_credit      <= 1'b0;
+      is_bag         <= 1'b0;
+      is_final       <= 1'b0;
+      header         <= '0;
+      frame_type     <= '0;
+      chunk_q        <= '0;
+      feed           <= 1'b0;
+      upd_frame      <= '0;
+      low            <= '0;
+      high           <= '0;
+      group          <= '0;
+      poison         <= 1'b0;
+      last_end_valid <= 1'b0;
+      last_end_batch <= '0;
+      link_both_q    <= 1'b0;
+      linkup_due     <= 1'b0;
+      credit_force   <= 1'b0;
+      credit_due     <= 1'b0;
+      limits_changed <= 1'b0;
+      interval_due   <= 1'b0;
+      rec_sent       <= '0;
+      upd_sent       <= '0;
+      words_since    <= '0;
+    end else begin
+      link_both_q <= link_both;
+      if (link_both && !link_both_q) begin
+        linkup_due   <= 1'b1;
+        credit_force <= 1'b1;
+      end else if (!link_both) begin
+        linkup_due <= 1'b0;
+      end
+      if (take && link_both && words_since != 8'hFF) words_since <= words_since + 1'b1;
+      // Both conditions are registered once more. The frame they start takes
+      // longer than that to reach IDLE again, so no credit frame is doubled.
+      limits_changed <= rec_limit != rec_sent || upd_limit != upd_sent;
+      interval_due   <= 32'(words_since) >= CREDIT_INTERVAL;
+      credit_due     <= link_both && (credit_force || limits_changed || interval_due);
+
+      feed    <= state == HEAD0 || state == HEAD1 || (entry_pop && state != LOAD);
+      chunk_q <= chunk;
+
+      case (state)
+        // The choice is registered before the header is built, so the wide
+        // header load hangs off a single state decode.
+        IDLE: begin
+          poison <= 1'b0;
+          group  <= '0;
+          if (start_linkup) begin
+            linkup_due <= 1'b0;
+            pick       <= PICK_LINKUP;
+            state      <= LOAD;
+          end else if (start_credit) begin
+            credit_force <= 1'b0;
+            words_since  <= '0;
+            pick         <= PICK_CREDIT;
+            state        <= LOAD;
+          end else if (frame_start) begin
+            pick  <= PICK_FIFO;
+            state <= LOAD;
+          end
+        end
+        LOAD: begin
+          state     <= HEAD0;
+          is_credit <= pick == PICK_CREDIT;
+          is_bag    <= pick == PICK_FIFO && main_data[7:0] == TX_BAG;
+          is_final  <= pick == PICK_FIFO && (main_data[7:0] == TX_BATCH_END
+                                             || main_data[7:0] == TX_BATCH_DROP || main_data[7:0] == TX_FLUSH);
+          case (pick)
+            PICK_LINKUP: begin
+              frame_type <= TX_LINK_UP;
+              header     <= {32'd0, 48'd0, TX_LINK_UP, SOF_BYTE};
+            end
+            PICK_CREDIT: begin
+              rec_sent   <= rec_limit;
+              upd_sent   <= upd_limit;
+              upd_frame  <= upd_limit;
+              frame_type <= TX_CREDIT;
+              header     <= {rec_limit, 48'd0, TX_CREDIT, SOF_BYTE};
+            end
+            default: begin
+              frame_type <= main_data[7:0];
+              // descriptor: type, batch, bag, flag, reason, 17-bit extra
+              header <= {main_data[7:0] == TX_FLUSH ? {15'd0, !last_end_valid, last_end_batch}
+                                                    : {15'd0, main_data[57:41]},
+                         8'd0, main_data[40:33], 7'd0, main_data[32], main_data[31:0], SOF_BYTE};
+              if (!main_data[64]) state <= IDLE;
+            end
+          endcase
+        end
+        HEAD0: state <= HEAD1;
+        HEAD1: state <= HEAD_PUSH;
+        HEAD_PUSH: if (push_ok) begin
+          if (is_bag) state <= GROUP0;
+          else        state <= LAST;
+        end
+        LAST: if (push_ok) begin
+          if (frame_type == TX_BATCH_END) begin
+            last_end_valid <= 1'b1;
+            last_end_batch <= header[31:16];
+          end
+          state <= IDLE;
+        end
+        GROUP0: begin
+          low    <= entry;
+          poison <= poison | !entry_ok;
+          state  <= GROUP1;
+        end
+        GROUP1: if (push_ok) begin
+          high   <= entry[63:32];
+          poison <= poison | !entry_ok;
+          state  <= GROUP2;
+        end
+        GROUP2: if (push_ok) begin
+          poison <= poison | !entry_ok;
+          group  <= group + 1'b1;
+          if (group == 3'd4) state <= TAIL_POP;
+          else               state <= GROUP0;
+        end
+        TAIL_POP: begin
+          low    <= entry;
+          poison <= poison | !entry_ok;
+          state  <= TAIL_CRC;
+        end
+        TAIL_CRC: state <= TAIL_PUSH;
+        TAIL_PUSH: if (push_ok) state <= IDLE;
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,80 @@
+// Error log: four sources, one entry a cycle into a 512-entry FIFO
+module reg_errlog (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [3:0]   err_valid,
+  input  logic [127:0] err_data,
+  input  logic         pop,
+  output logic [31:0]  head,
+  output logic         head_valid,
+  output logic [9:0]   count,
+  output logic         logged,
+  output logic         overflow
+);
+
+  // Each source has one holding register. A source that logs again before
+  // its last entry moved on loses the new entry, which counts as overflow.
+  logic [3:0]  held;
+  logic [31:0] held_data [4];
+  logic [1:0]  pick;
+  logic        any_held, write;
+
+  always_comb begin
+    pick = '0;
+    for (int i = 3; i >= 0; i--) if (held[i]) pick = 2'(i);
+  end
+  assign any_held = |held;
+
+  // storage
+  (* ram_style = "block" *) logic [31:0] memory [512];
+  logic [9:0] write_ptr, read_ptr;
+  logic       stored;
+
+  assign write  = any_held && count != 10'd512;
+  assign stored = write_ptr != read_ptr;
+  assign count  = (write_ptr - read_ptr) + 10'(head_valid);
+
+  always_ff @(posedge clk) begin
+    if (write) memory[write_ptr[8:0]] <= held_data[pick];
+    if (stored && (!head_valid || pop)) head <= memory[read_ptr[8:0]];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held       <= '0;
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      head_valid <= 1'b0;
+      logged     <= 1'b0;
+      overflow   <= 1'b0;
+      for (int i = 0; i < 4; i++) held_data[i] <= '0;
+    end else begin
+      logged   <= write;
+      overflow <= 1'b0;
+
+      for (int i = 0; i < 4; i++) begin
+        if (err_valid[i]) begin
+          if (held[i] && !(any_held && pick == 2'(i))) overflow <= 1'b1;
+          else begin
+            held[i]      <= 1'b1;
+            held_data[i] <= err_data[32*i +: 32];
+          end
+        end else if (any_held && pick == 2'(i)) begin
+          held[i] <= 1'b0;
+        end
+      end
+
+      // a full log drops the entry it cannot take
+      if (any_held && count == 10'd512) overflow <= 1'b1;
+      if (write) write_ptr <= write_ptr + 1'b1;
+
+      if (stored && (!head_valid || pop)) begin
+        read_ptr   <= read_ptr + 1'b1;
+        head_valid <= 1'b1;
+      end else if (pop) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
