@@ -3,7 +3,8 @@
 // of one side never leaves the other with a stale pointer.
 module cdc_async_fifo #(
   parameter int WIDTH      = 72,
-  parameter int DEPTH_LOG2 = 9
+  parameter int DEPTH_LOG2 = 9,
+  parameter bit OUT_REG    = 1'b0
 ) (
   input  logic             clk_wr,
   input  logic             rst_wr_n,
@@ -89,30 +90,52 @@ module cdc_async_fifo #(
   end
 
   // read side
+  logic             ram_valid, ram_ready;
+  logic [WIDTH-1:0] ram_data;
 
   cdc_sync #(.WIDTH(PW)) sync_wr_ptr (.clk(clk_rd), .rst_n(rd_rst_n), .d(wr_gray), .q(wr_gray_rd));
 
-  assign stored   = rd_gray_r != wr_gray_rd;
-  assign rd_empty = !stored && !rd_valid;
+  assign stored = rd_gray_r != wr_gray_rd;
 
-  // Output register is loaded from the memory with a synchronous read, so
-  // the memory maps to block RAM.
+  // The memory output register is loaded with a synchronous read, so the
+  // memory maps to block RAM.
   always_ff @(posedge clk_rd or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_bin    <= '0;
       rd_gray_r <= '0;
-      rd_valid  <= 1'b0;
-    end else if (stored && (!rd_valid || rd_ready)) begin
+      ram_valid <= 1'b0;
+    end else if (stored && (!ram_valid || ram_ready)) begin
       rd_bin    <= rd_bin + 1'b1;
       rd_gray_r <= to_gray(rd_bin + 1'b1);
-      rd_valid  <= 1'b1;
-    end else if (rd_ready) begin
-      rd_valid <= 1'b0;
+      ram_valid <= 1'b1;
+    end else if (ram_ready) begin
+      ram_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk_rd) begin
-    if (stored && (!rd_valid || rd_ready)) rd_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
+    if (stored && (!ram_valid || ram_ready)) ram_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
   end
+
+  // An optional fabric register after the block RAM takes its long
+  // clock-to-output time off the reader's first path.
+  if (OUT_REG) begin : g_out_reg
+    always_ff @(posedge clk_rd or negedge rd_rst_n) begin
+      if (!rd_rst_n)               rd_valid <= 1'b0;
+      else if (!rd_valid || rd_ready) rd_valid <= ram_valid;
+    end
+
+    always_ff @(posedge clk_rd) begin
+      if (!rd_valid || rd_ready) rd_data <= ram_data;
+    end
+
+    assign ram_ready = !rd_valid || rd_ready;
+  end else begin : g_no_out_reg
+    assign rd_valid  = ram_valid;
+    assign rd_data   = ram_data;
+    assign ram_ready = rd_ready;
+  end
+
+  assign rd_empty = !stored && !ram_valid && !rd_valid;
 
 endmodule

@@ -85,7 +85,7 @@ module out_unit #(
   logic [64:0] fifo_rd_data;
   logic [31:0] fifo_popped;
 
-  cdc_async_fifo #(.WIDTH(65), .DEPTH_LOG2(9)) vector_fifo (
+  cdc_async_fifo #(.WIDTH(65), .DEPTH_LOG2(9), .OUT_REG(1)) vector_fifo (
     .clk_wr(clk_core), .rst_wr_n(rst_core_n),
     .wr_valid(fifo_wr_valid), .wr_ready(fifo_wr_ready), .wr_data(fifo_wr_data),
     .wr_space(fifo_space), .rd_popped(fifo_popped),
