@@ -1,0 +1,3 @@
+rtl/fe_pkg.sv
+rtl/reduce_engine.sv
+rtl/reduce_array.sv

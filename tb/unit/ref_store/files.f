@@ -1,0 +1,3 @@
+tb/prims/LUT4.v
+tb/prims/DP16KD.v
+rtl/ref_store.sv
