@@ -117,19 +117,42 @@ module cdc_async_fifo #(
     if (stored && (!ram_valid || ram_ready)) ram_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
   end
 
-  // An optional fabric register after the block RAM takes its long
-  // clock-to-output time off the reader's first path.
+  // An optional two-entry output stage takes the block RAM clock-to-output
+  // time off the reader's first path and, because its ready is a flop, the
+  // reader's ready logic off the memory's read enable.
   if (OUT_REG) begin : g_out_reg
+    logic             skid_valid;
+    logic [WIDTH-1:0] skid_data;
+    logic             out_free;
+
+    assign out_free  = !rd_valid || rd_ready;
+    assign ram_ready = !skid_valid;
+
     always_ff @(posedge clk_rd or negedge rd_rst_n) begin
-      if (!rd_rst_n)               rd_valid <= 1'b0;
-      else if (!rd_valid || rd_ready) rd_valid <= ram_valid;
+      if (!rd_rst_n) begin
+        rd_valid   <= 1'b0;
+        skid_valid <= 1'b0;
+      end else if (skid_valid) begin
+        if (out_free) begin
+          rd_valid   <= 1'b1;
+          skid_valid <= 1'b0;
+        end
+      end else if (ram_valid) begin
+        if (out_free) rd_valid   <= 1'b1;
+        else          skid_valid <= 1'b1;
+      end else if (out_free) begin
+        rd_valid <= 1'b0;
+      end
     end
 
     always_ff @(posedge clk_rd) begin
-      if (!rd_valid || rd_ready) rd_data <= ram_data;
+      if (skid_valid) begin
+        if (out_free) rd_data <= skid_data;
+      end else if (ram_valid) begin
+        if (out_free) rd_data   <= ram_data;
+        else          skid_data <= ram_data;
+      end
     end
-
-    assign ram_ready = !rd_valid || rd_ready;
   end else begin : g_no_out_reg
     assign rd_valid  = ram_valid;
     assign rd_data   = ram_data;

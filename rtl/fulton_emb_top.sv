@@ -340,7 +340,7 @@ module fulton_emb_top (
   );
 
   // reference store, scatter, reduction
-  logic        walk_buf, walk_load, walk_step, walk_end, links_pending;
+  logic        walk_buf, walk_load, walk_step, walk_clear, walk_end, links_pending;
   logic [11:0] walk_head, walk_next;
   logic [7:0]  walk_bag, walk_weight;
   logic        ref_valid, ref_ready, ref_buf, array_idle;
@@ -354,8 +354,8 @@ module fulton_emb_top (
     .clk(clk_core), .rst_n(rst_core_n),
     .rw_valid, .rw_buf, .rw_ref, .rw_bag, .rw_weight,
     .link_valid, .link_ready, .link_buf, .link_ref, .link_end, .link_next,
-    .walk_buf, .walk_load, .walk_head, .walk_step, .walk_bag, .walk_weight, .walk_end, .walk_next,
-    .links_pending
+    .walk_buf, .walk_load, .walk_head, .walk_step, .walk_clear, .walk_bag, .walk_weight, .walk_end,
+    .walk_next, .links_pending
   );
 
   scatter scatter_unit (
@@ -365,8 +365,8 @@ module fulton_emb_top (
     .start_acc_buf(scat_start_acc_buf), .start_epoch(scat_start_epoch),
     .stop(scat_stop), .done(scat_done), .done_epoch(scat_done_epoch), .done_dropped(scat_done_dropped),
     .failed(scat_failed), .failed_reason(scat_failed_reason),
-    .walk_buf, .walk_load, .walk_head, .walk_step, .walk_bag, .walk_weight, .walk_end, .walk_next,
-    .links_pending,
+    .walk_buf, .walk_load, .walk_head, .walk_step, .walk_clear, .walk_bag, .walk_weight, .walk_end,
+    .walk_next, .links_pending,
     .ref_valid, .ref_ready, .ref_buf, .ref_bag, .ref_mult, .ref_elem,
     .array_idle, .ev_row, .rows_batch
   );
@@ -375,7 +375,9 @@ module fulton_emb_top (
   logic [7:0]  rd_bag;
   logic [2303:0] rd_sum;
 
-  reduce_array reduction (
+  localparam int READ_LATENCY = 4;
+
+  reduce_array #(.READ_LATENCY(READ_LATENCY)) reduction (
     .clk(clk_core), .rst_n(rst_core_n),
     .ref_valid, .ref_ready, .ref_buf, .ref_bag, .ref_mult, .ref_elem, .idle(array_idle),
     .rd_valid, .rd_ready, .rd_buf, .rd_bag, .rd_data_valid, .rd_touched, .rd_sum
@@ -385,7 +387,7 @@ module fulton_emb_top (
   logic        ev_batch_done, out_err_valid;
   logic [31:0] out_err_data;
 
-  out_unit output_unit (
+  out_unit #(.READ_LATENCY(READ_LATENCY)) output_unit (
     .clk_core, .rst_core_n, .clk_tx, .clk_tx_edge, .rst_tx_n,
     .out_cmd_valid, .out_cmd_ready, .out_cmd_kind, .out_cmd_batch, .out_cmd_acc_buf, .out_cmd_copy,
     .out_cmd_bags, .out_cmd_reason, .out_cmd_discard, .out_done, .out_done_copy,
@@ -431,7 +433,7 @@ module fulton_emb_top (
 
   reg_file registers (
     .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out, .qspi_io_oe,
-    .clk(clk_core), .rst_n(rst_core_hard_n),
+    .clk(clk_core), .rst_n(rst_core_n),
     .soft_reset, .serve_enable, .mean_mode, .retrain_req, .rx_delay,
     .desc_wr, .desc_table, .desc_enable, .desc_base, .desc_count,
     .rx_up(rx_up_core), .tx_up(tx_up_core), .sdram_init_done(sdram_init_core),

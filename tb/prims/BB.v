@@ -1,0 +1,13 @@
+`timescale 1ps/1ps
+// Bidirectional buffer: T high releases the pad
+module BB (
+  input  I,
+  input  T,
+  output O,
+  inout  B
+);
+
+  assign B = T ? 1'bz : I;
+  assign O = B;
+
+endmodule

@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+"""Run every short case of tests/cases/index.txt on the top-level testbench."""
+import argparse
+import os
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+TB = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(TB)
+
+
+def read_index(path, tag):
+    cases = []
+    with open(path) as index:
+        for number, line in enumerate(index, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) != 2 or fields[1] not in ("short", "full"):
+                raise SystemExit(f"{path}:{number}: cannot parse '{line.strip()}'")
+            if fields[1] == tag:
+                cases.append(fields[0])
+    return cases
+
+
+def run_case(case, args, build):
+    log = os.path.join(build, "logs", f"{case}.{args.sim}.log")
+    command = [os.path.join(TB, "run_one.sh"), args.sim, case, args.cases_dir,
+               str(args.timeout_us), log] + args.plusarg
+    try:
+        result = subprocess.run(command, capture_output=True, text=True,
+                                timeout=args.wall_timeout, env=dict(os.environ, BUILD=build))
+        lines = result.stdout.strip().splitlines()
+        verdict = lines[-1] if lines else f"RESULT {case} FAIL no output from run_one.sh"
+        passed = result.returncode == 0 and verdict == f"RESULT {case} PASS"
+        if result.returncode == 0 and not passed:
+            verdict = f"RESULT {case} FAIL unexpected output: {verdict}"
+    except subprocess.TimeoutExpired:
+        verdict = f"RESULT {case} FAIL wall-clock time-out after {args.wall_timeout} s"
+        passed = False
+    return case, passed, verdict
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--sim", default="verilator", choices=["verilator", "icarus"])
+    parser.add_argument("--tag", default="short", choices=["short", "full"])
+    parser.add_argument("--cases-dir", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout-us", type=int, default=3000, help="simulated time limit per case")
+    parser.add_argument("--wall-timeout", type=int, default=900, help="wall-clock limit per case, seconds")
+    parser.add_argument("--plusarg", action="append", default=[], help="extra simulator plusarg")
+    parser.add_argument("cases", nargs="*", help="run only these cases")
+    args = parser.parse_args()
+
+    build = os.environ.get("BUILD", os.path.join(ROOT, "build", "tb"))
+    index = os.path.join(args.cases_dir, "index.txt")
+    if not args.cases and not os.path.isfile(index):
+        print(f"cannot open {index}")
+        print("0 passed, 1 failed")
+        return 1
+    cases = args.cases or read_index(index, args.tag)
+    if not cases:
+        print(f"no {args.tag} cases in {args.cases_dir}/index.txt")
+        print("0 passed, 1 failed")
+        return 1
+
+    os.makedirs(os.path.join(build, "logs"), exist_ok=True)
+    built = subprocess.run(["make", "-C", TB, "build", f"SIM={args.sim}", f"BUILD={build}"],
+                           capture_output=True, text=True)
+    if built.returncode != 0:
+        sys.stdout.write(built.stdout[-4000:] + built.stderr[-4000:])
+        for case in cases:
+            print(f"RESULT {case} FAIL testbench did not build")
+        print(f"0 passed, {len(cases)} failed")
+        return 1
+
+    passed = failed = 0
+    with ThreadPoolExecutor(max_workers=min(args.jobs, 4)) as pool:
+        for case, ok, verdict in pool.map(lambda case: run_case(case, args, build), cases):
+            print(verdict, flush=True)
+            passed += ok
+            failed += not ok
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

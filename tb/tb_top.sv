@@ -1,0 +1,904 @@
+`timescale 1ps/1ps
+// Top-level testbench: runs one case from tests/cases against fulton_emb_top.
+//
+// The stimulus drives the ASIC link model, the QSPI master and the resets in
+// file order. Every frame the FPGA sends back is checked for CRC and format
+// by the link model, and the bag, end, drop and flush frames are matched in
+// order against the expect file. The last line printed is the verdict.
+module tb_top;
+
+  import tb_pkg::*;
+
+  //--------------------------------------------------------------------------
+  // pins
+
+  logic        clk_osc;
+  logic        reset_n;
+  wire         irq_n;
+  wire  [1:0]  led;
+  wire         rx_clk;
+  wire  [7:0]  rx_data;
+  wire         tx_clk;
+  wire  [11:0] tx_data;
+  wire  [1:0]  sd_cke;
+  wire         qspi_sck, qspi_cs_n;
+  wire  [3:0]  qspi_io;
+
+  wire         sd0_clk, sd0_ras_n, sd0_cas_n, sd0_we_n;
+  wire  [12:0] sd0_a;
+  wire  [1:0]  sd0_ba;
+  wire  [31:0] sd0_dq;
+  wire         sd1_clk, sd1_ras_n, sd1_cas_n, sd1_we_n;
+  wire  [12:0] sd1_a;
+  wire  [1:0]  sd1_ba;
+  wire  [31:0] sd1_dq;
+  wire         sd2_clk, sd2_ras_n, sd2_cas_n, sd2_we_n;
+  wire  [12:0] sd2_a;
+  wire  [1:0]  sd2_ba;
+  wire  [31:0] sd2_dq;
+  wire         sd3_clk, sd3_ras_n, sd3_cas_n, sd3_we_n;
+  wire  [12:0] sd3_a;
+  wire  [1:0]  sd3_ba;
+  wire  [31:0] sd3_dq;
+
+  logic        refresh_waiver;
+
+  localparam longint OSC_HALF_PERIOD = 20000;
+
+  initial begin
+    clk_osc = 1'b0;
+    forever #(OSC_HALF_PERIOD) clk_osc = ~clk_osc;
+  end
+
+  //--------------------------------------------------------------------------
+  // design and models
+
+  fulton_emb_top dut (
+    .clk_osc, .reset_n, .irq_n, .led,
+    .rx_clk, .rx_data, .tx_clk, .tx_data,
+    .sd0_clk, .sd0_a, .sd0_ba, .sd0_ras_n, .sd0_cas_n, .sd0_we_n, .sd0_dq,
+    .sd1_clk, .sd1_a, .sd1_ba, .sd1_ras_n, .sd1_cas_n, .sd1_we_n, .sd1_dq,
+    .sd2_clk, .sd2_a, .sd2_ba, .sd2_ras_n, .sd2_cas_n, .sd2_we_n, .sd2_dq,
+    .sd3_clk, .sd3_a, .sd3_ba, .sd3_ras_n, .sd3_cas_n, .sd3_we_n, .sd3_dq,
+    .sd_cke,
+    .qspi_sck, .qspi_cs_n, .qspi_io
+  );
+
+  sdram_device #(.CHANNEL(0)) sdram0 (
+    .clk(sd0_clk), .cke(sd_cke[0]), .a(sd0_a), .ba(sd0_ba), .ras_n(sd0_ras_n), .cas_n(sd0_cas_n),
+    .we_n(sd0_we_n), .dq(sd0_dq), .refresh_waiver
+  );
+  sdram_device #(.CHANNEL(1)) sdram1 (
+    .clk(sd1_clk), .cke(sd_cke[0]), .a(sd1_a), .ba(sd1_ba), .ras_n(sd1_ras_n), .cas_n(sd1_cas_n),
+    .we_n(sd1_we_n), .dq(sd1_dq), .refresh_waiver
+  );
+  sdram_device #(.CHANNEL(2)) sdram2 (
+    .clk(sd2_clk), .cke(sd_cke[1]), .a(sd2_a), .ba(sd2_ba), .ras_n(sd2_ras_n), .cas_n(sd2_cas_n),
+    .we_n(sd2_we_n), .dq(sd2_dq), .refresh_waiver
+  );
+  sdram_device #(.CHANNEL(3)) sdram3 (
+    .clk(sd3_clk), .cke(sd_cke[1]), .a(sd3_a), .ba(sd3_ba), .ras_n(sd3_ras_n), .cas_n(sd3_cas_n),
+    .we_n(sd3_we_n), .dq(sd3_dq), .refresh_waiver
+  );
+
+  asic_link asic (.rx_clk, .rx_data, .tx_clk, .tx_data);
+
+  qspi_master host (.sck(qspi_sck), .cs_n(qspi_cs_n), .io(qspi_io));
+
+  //--------------------------------------------------------------------------
+  // verdict
+
+  string case_name;
+  string first_failure;
+  string activity;
+  int    frames_checked;
+
+  function automatic void fail(input string reason);
+    tb_error(reason);
+  endfunction
+
+  task automatic finish_run();
+    sdram0.check_end();
+    sdram1.check_end();
+    sdram2.check_end();
+    sdram3.check_end();
+    if (tb_errors() > 0) first_failure = tb_first_error();
+    if (tb_errors() > 0 && first_failure.len() == 0)
+      first_failure = $sformatf("%0d errors reported by the models", tb_errors());
+    $display("[%0t] %0d errors, %0d frames sent, %0d received, %0d totals rewritten, %0d receive relocks",
+             $time, tb_errors(), asic.frames_sent, frames_checked, asic.totals_rewritten, asic.relocks);
+    if (first_failure.len() == 0) $display("RESULT %s PASS", case_name);
+    else $display("RESULT %s FAIL %s", case_name, first_failure);
+    $finish;
+  endtask
+
+  // global time-out
+  longint timeout_us;
+
+  initial begin
+    if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 3000;
+    #(timeout_us * 1000000);
+    fail($sformatf("time-out after %0d us while %s", timeout_us, activity));
+    finish_run();
+  end
+
+  //--------------------------------------------------------------------------
+  // tokens
+
+  string tokens [$];
+
+  function automatic void split(input string line);
+    string current;
+    logic [7:0] c;
+    tokens.delete();
+    current = "";
+    for (int k = 0; k < line.len(); k++) begin
+      c = line[k];
+      if (c == 8'h23) break;
+      if (c == 8'h20 || c == 8'h09 || c == 8'h0A || c == 8'h0D) begin
+        if (current.len() > 0) tokens.push_back(current);
+        current = "";
+      end else begin
+        current = {current, string'(c)};
+      end
+    end
+    if (current.len() > 0) tokens.push_back(current);
+  endfunction
+
+  bit parse_ok;
+  string parse_where;
+
+  function automatic longint number(input int index);
+    logic [64:0] parsed;
+    bit negative;
+    string text;
+    if (index >= tokens.size()) begin
+      parse_ok = 0;
+      return 0;
+    end
+    text = tokens[index];
+    negative = text.len() > 1 && text[0] == 8'h2D;
+    if (negative) text = text.substr(1, text.len() - 1);
+    parsed = parse_number(text);
+    if (!parsed[64]) parse_ok = 0;
+    return negative ? -longint'(parsed[63:0]) : longint'(parsed[63:0]);
+  endfunction
+
+  function automatic logic [63:0] hex_word(input int index);
+    logic [64:0] parsed;
+    if (index >= tokens.size()) begin
+      parse_ok = 0;
+      return 0;
+    end
+    parsed = parse_hex(tokens[index]);
+    if (!parsed[64]) parse_ok = 0;
+    return parsed[63:0];
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // expect file
+
+  localparam int EXPECT_COMPLETE = 0;
+  localparam int EXPECT_DROP     = 1;
+  localparam int EXPECT_EITHER   = 2;
+  localparam int EXPECT_FLUSH    = 3;
+
+  int          expect_kind [$];
+  int          expect_id [$];
+  int          expect_bags [$];
+  int          expect_reason [$];
+  int          expect_bag_base [$];
+  logic [63:0] expect_rows [$];
+  bit          expect_has_rows [$];
+
+  logic [1031:0] bag_values [$];
+  bit            bag_present [$];
+
+  string  counter_names [$];
+  longint counter_values [$];
+  bit     latency_given, rate_given;
+  real    latency_limit_us, rate_limit_mlps;
+
+  function automatic int latest_batch_entry(input int id);
+    for (int e = expect_kind.size() - 1; e >= 0; e--)
+      if (expect_kind[e] != EXPECT_FLUSH && expect_id[e] == id) return e;
+    return -1;
+  endfunction
+
+  task automatic load_expect(input string path);
+    int fd, line_number, entry, slot;
+    string line, word;
+    logic [1031:0] value;
+    longint bag;
+
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      finish_run();
+    end
+    line_number = 0;
+    latency_given = 0;
+    rate_given = 0;
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      split(line);
+      if (tokens.size() == 0) continue;
+      parse_ok = 1;
+      word = tokens[0];
+      if (word == "batch" && tokens.size() >= 4) begin
+        expect_id.push_back(int'(number(1)));
+        expect_bags.push_back(int'(number(2)));
+        expect_bag_base.push_back(bag_values.size());
+        expect_rows.push_back(64'd0);
+        expect_has_rows.push_back(0);
+        if (tokens[3] == "complete" && tokens.size() == 4) begin
+          expect_kind.push_back(EXPECT_COMPLETE);
+          expect_reason.push_back(0);
+        end else if (tokens[3] == "drop" && tokens.size() == 5) begin
+          expect_kind.push_back(EXPECT_DROP);
+          expect_reason.push_back(int'(number(4)));
+        end else if (tokens[3] == "either" && tokens.size() == 5) begin
+          expect_kind.push_back(EXPECT_EITHER);
+          expect_reason.push_back(int'(number(4)));
+        end else begin
+          parse_ok = 0;
+          expect_kind.push_back(EXPECT_COMPLETE);
+          expect_reason.push_back(0);
+        end
+        if (expect_kind[expect_kind.size()-1] != EXPECT_DROP)
+          for (int b = 0; b < expect_bags[expect_bags.size()-1]; b++) begin
+            bag_values.push_back('0);
+            bag_present.push_back(0);
+          end
+      end else if (word == "flush" && tokens.size() == 2) begin
+        expect_kind.push_back(EXPECT_FLUSH);
+        expect_id.push_back(-1);
+        expect_bags.push_back(0);
+        expect_reason.push_back(int'(number(1)));
+        expect_bag_base.push_back(bag_values.size());
+        expect_rows.push_back(64'd0);
+        expect_has_rows.push_back(0);
+      end else if (word == "bag" && tokens.size() == 68) begin
+        entry = latest_batch_entry(int'(number(1)));
+        bag = number(2);
+        value = '0;
+        value[1031:1024] = 8'(number(3));
+        for (int j = 0; j < 64; j++) value[16*j +: 16] = 16'(hex_word(4 + j));
+        if (entry < 0 || expect_kind[entry] == EXPECT_DROP || bag < 0 || bag >= expect_bags[entry]) begin
+          parse_ok = 0;
+        end else begin
+          slot = expect_bag_base[entry] + int'(bag);
+          bag_values[slot] = value;
+          bag_present[slot] = 1;
+        end
+      end else if (word == "rows" && tokens.size() == 6) begin
+        entry = latest_batch_entry(int'(number(1)));
+        if (entry < 0) parse_ok = 0;
+        else begin
+          expect_rows[entry] = {16'(number(5)), 16'(number(4)), 16'(number(3)), 16'(number(2))};
+          expect_has_rows[entry] = 1;
+        end
+      end else if (word == "counter" && tokens.size() == 3) begin
+        counter_names.push_back(tokens[1]);
+        counter_values.push_back(number(2));
+        if (register_address(tokens[1]) < 0) parse_ok = 0;
+      end else if (word == "latency_us" && tokens.size() == 2) begin
+        latency_given = 1;
+        latency_limit_us = real'(number(1));
+      end else if (word == "rate_mlps" && tokens.size() == 2) begin
+        rate_given = 1;
+        rate_limit_mlps = real'(number(1));
+      end else begin
+        parse_ok = 0;
+      end
+      if (!parse_ok) begin
+        fail($sformatf("%s line %0d cannot be parsed: %s", path, line_number, line));
+        finish_run();
+      end
+    end
+    $fclose(fd);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // stimulus file
+
+  string stim_lines [$];
+
+  task automatic load_stim(input string path);
+    int fd, line_number, words;
+    string line, word;
+    bit ok;
+    longint value;
+
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("cannot open %s", path));
+      finish_run();
+    end
+    line_number = 0;
+    while ($fgets(line, fd) > 0) begin
+      line_number++;
+      split(line);
+      if (tokens.size() == 0) continue;
+      parse_ok = 1;
+      word = tokens[0];
+      if (word == "reg_write" || word == "reg_expect") begin
+        ok = tokens.size() == 3;
+        value = number(1);
+        value = number(2);
+      end else if (word == "frame") begin
+        words = int'(number(3));
+        ok = tokens.size() == 4 + words && words >= 1;
+        for (int k = 0; k < words && k + 4 < tokens.size(); k++) void'(hex_word(4 + k));
+        value = number(1);
+        value = number(2);
+      end else if (word == "corrupt_next") begin
+        ok = tokens.size() == 3;
+        value = number(1);
+        value = number(2);
+      end else if (word == "gap") begin
+        ok = tokens.size() == 2 && number(1) >= 1;
+      end else if (word == "wait_idle") begin
+        ok = tokens.size() == 1;
+      end else if (word == "mark") begin
+        ok = tokens.size() == 2;
+      end else if (word == "event" && tokens.size() >= 2) begin
+        if (tokens[1] == "reset")
+          ok = tokens.size() == 4 && reset_domain(tokens[2]) >= 0 && number(3) >= 1;
+        else if (tokens[1] == "link_loss")
+          ok = tokens.size() == 3 && number(2) >= 1;
+        else if (tokens[1] == "rx_drift")
+          ok = tokens.size() == 3 && number(2) > -10000 && number(2) < 10000;
+        else if (tokens[1] == "retrain")
+          ok = tokens.size() == 2;
+        else
+          ok = 0;
+      end else begin
+        ok = 0;
+      end
+      if (!ok || !parse_ok) begin
+        fail($sformatf("%s line %0d cannot be parsed: %s", path, line_number, line));
+        finish_run();
+      end
+      stim_lines.push_back(line);
+    end
+    $fclose(fd);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // registers
+
+  localparam int REG_CONTROL          = 'h002;
+  localparam int REG_IRQ_ENABLE       = 'h005;
+  localparam int REG_LAST_BATCH_ROWS  = 'h024;
+  localparam int QSPI_ATTEMPTS        = 2000;
+
+  logic [31:0] control_shadow;
+  logic [31:0] irq_enable_shadow;
+
+  function automatic int register_address(input string name);
+    string base;
+    int index, open_at;
+    base = name;
+    index = 0;
+    open_at = -1;
+    for (int k = 0; k < name.len(); k++) if (name[k] == 8'h5B) open_at = k;
+    if (open_at > 0 && name[name.len()-1] == 8'h5D && name.len() - open_at == 3) begin
+      base = name.substr(0, open_at - 1);
+      index = name[open_at + 1] - 8'h30;
+      if (index < 0 || index > 3) return -1;
+    end
+    // an if chain, because Icarus mishandles case on strings
+    if (base == "ID") return 'h000;
+    else if (base == "VERSION") return 'h001;
+    else if (base == "CONTROL") return 'h002;
+    else if (base == "STATUS") return 'h003;
+    else if (base == "IRQ_STATUS") return 'h004;
+    else if (base == "IRQ_ENABLE") return 'h005;
+    else if (base == "RX_DELAY") return 'h006;
+    else if (base == "LOOKUPS_IN") return 'h010;
+    else if (base == "BATCHES_DONE") return 'h011;
+    else if (base == "BATCHES_DROPPED") return 'h012;
+    else if (base == "OUT_OF_RANGE") return 'h013;
+    else if (base == "CRC_ERRORS") return 'h014;
+    else if (base == "HEADER_ERRORS") return 'h015;
+    else if (base == "RETRAINS") return 'h016;
+    else if (base == "UPDATES_IN") return 'h017;
+    else if (base == "UPDATES_LOST") return 'h018;
+    else if (base == "FRAMES_DISCARDED") return 'h019;
+    else if (base == "ROWS_READ") return 'h020 + index;
+    else if (base == "LAST_BATCH_ROWS") return 'h024 + index;
+    else if (base == "UPDATES_WRITTEN") return 'h028 + index;
+    else if (base == "ERRLOG_COUNT") return 'h030;
+    return -1;
+  endfunction
+
+  task automatic register_write(input int address, input logic [31:0] value);
+    bit ok;
+    activity = $sformatf("writing register 0x%03h", address);
+    host.write_register(16'(address), value, QSPI_ATTEMPTS, ok);
+    if (!ok) fail($sformatf("register 0x%03h write never acknowledged", address));
+    if (address == REG_CONTROL) control_shadow = value & ~32'h0000_0301;
+    if (address == REG_IRQ_ENABLE) irq_enable_shadow = value;
+  endtask
+
+  task automatic register_read(input int address, output logic [31:0] value);
+    bit ok;
+    activity = $sformatf("reading register 0x%03h", address);
+    host.read_register(16'(address), value, QSPI_ATTEMPTS, ok);
+    if (!ok) fail($sformatf("register 0x%03h read never acknowledged", address));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // batch bookkeeping from the frames sent
+
+  bit     opened [0:65535];
+  longint last_lookup_time [0:65535];
+  int     frame_batch [$];
+  int     current_batch;
+  longint lookups_sent;
+  longint first_lookup_time;
+  int     flush_events;
+
+  initial begin
+    for (int k = 0; k < 65536; k++) begin
+      opened[k] = 0;
+      last_lookup_time[k] = -1;
+    end
+    current_batch = -1;
+    lookups_sent = 0;
+    first_lookup_time = -1;
+    flush_events = 0;
+  end
+
+  // pairs each frame's end on the wire with the batch its lookups belong to
+  always @(asic.frames_sent) begin
+    while (asic.frame_end_time.size() > 0 && frame_batch.size() > 0) begin
+      if (frame_batch[0] >= 0) begin
+        last_lookup_time[frame_batch[0]] = asic.frame_end_time[0];
+        if (first_lookup_time < 0) first_lookup_time = asic.frame_end_time[0];
+      end
+      void'(frame_batch.pop_front());
+      void'(asic.frame_end_time.pop_front());
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // output checker
+
+  int     expect_position;
+  int     next_bag;
+  int     last_complete_entry;
+  longint last_bag_time;
+  longint last_end_time;
+  real    worst_latency_us;
+  int     flushes_seen;
+
+  // The core reports a flush when it leaves reset, also after a board
+  // reset when nothing was in flight. The expect file need not list that
+  // one, so the first FLUSH (8) after a board reset is let through.
+  bit     power_up_flush;
+
+  initial begin
+    expect_position = 0;
+    next_bag = 0;
+    frames_checked = 0;
+    last_complete_entry = -1;
+    last_bag_time = -1;
+    last_end_time = -1;
+    worst_latency_us = 0.0;
+    flushes_seen = 0;
+    power_up_flush = 1;
+  end
+
+  function automatic string describe(input int entry);
+    if (entry >= expect_kind.size()) return "the end of the expect file";
+    case (expect_kind[entry])
+      EXPECT_COMPLETE: return $sformatf("batch %0d complete", expect_id[entry]);
+      EXPECT_DROP:     return $sformatf("batch %0d dropped (%0d)", expect_id[entry], expect_reason[entry]);
+      EXPECT_EITHER:   return $sformatf("batch %0d complete or dropped (%0d)", expect_id[entry], expect_reason[entry]);
+      default:         return $sformatf("FLUSH (%0d)", expect_reason[entry]);
+    endcase
+  endfunction
+
+  function automatic void check_bag(input logic [1151:0] frame, input longint at);
+    int id, bag, entry, slot;
+    logic [1031:0] wanted;
+    entry = expect_position;
+    id = int'(frame[31:16]);
+    bag = int'(frame[39:32]);
+    if (entry >= expect_kind.size() || expect_kind[entry] == EXPECT_FLUSH
+        || expect_kind[entry] == EXPECT_DROP || expect_id[entry] != id) begin
+      fail($sformatf("BAG %0d of batch %0d arrived, expected %s", bag, id, describe(entry)));
+      return;
+    end
+    if (bag != next_bag) begin
+      fail($sformatf("batch %0d sent bag %0d, expected bag %0d", id, bag, next_bag));
+      next_bag = bag;
+    end
+    next_bag++;
+    if (bag >= expect_bags[entry]) begin
+      fail($sformatf("batch %0d sent bag %0d of %0d", id, bag, expect_bags[entry]));
+      return;
+    end
+    slot = expect_bag_base[entry] + bag;
+    if (!bag_present[slot]) begin
+      fail($sformatf("no expected values for batch %0d bag %0d", id, bag));
+      return;
+    end
+    wanted = bag_values[slot];
+    if (frame[47:40] != wanted[1031:1024])
+      fail($sformatf("batch %0d bag %0d status %0d, expected %0d", id, bag, frame[47:40], wanted[1031:1024]));
+    for (int j = 0; j < 64; j++)
+      if (frame[96 + 16*j +: 16] != wanted[16*j +: 16]) begin
+        fail($sformatf("batch %0d bag %0d element %0d is %04h, expected %04h", id, bag, j,
+                       frame[96 + 16*j +: 16], wanted[16*j +: 16]));
+        break;
+      end
+    last_bag_time = at;
+  endfunction
+
+  function automatic void check_end_frame(input logic [1151:0] frame, input longint at);
+    int id, entry;
+    real latency;
+    entry = expect_position;
+    id = int'(frame[31:16]);
+    if (entry >= expect_kind.size() || (expect_kind[entry] != EXPECT_COMPLETE && expect_kind[entry] != EXPECT_EITHER)
+        || expect_id[entry] != id) begin
+      fail($sformatf("BATCH_END of batch %0d arrived, expected %s", id, describe(entry)));
+      return;
+    end
+    if (next_bag != expect_bags[entry] || frame[95:64] != 32'(expect_bags[entry]))
+      fail($sformatf("batch %0d ended after %0d bags (frame says %0d), expected %0d", id, next_bag,
+                     frame[95:64], expect_bags[entry]));
+    if (last_lookup_time[id] >= 0 && last_bag_time >= 0) begin
+      latency = real'(last_bag_time - last_lookup_time[id]) / 1.0e6;
+      if (latency > worst_latency_us) worst_latency_us = latency;
+    end
+    last_complete_entry = entry;
+    last_end_time = at;
+    expect_position++;
+    next_bag = 0;
+  endfunction
+
+  function automatic void check_drop_frame(input logic [1151:0] frame);
+    int id, entry, reason;
+    entry = expect_position;
+    id = int'(frame[31:16]);
+    reason = int'(frame[55:48]);
+    if (entry >= expect_kind.size() || (expect_kind[entry] != EXPECT_DROP && expect_kind[entry] != EXPECT_EITHER)
+        || expect_id[entry] != id) begin
+      fail($sformatf("BATCH_DROP of batch %0d (%0d) arrived, expected %s", id, reason, describe(entry)));
+      return;
+    end
+    if (reason != expect_reason[entry])
+      fail($sformatf("batch %0d dropped with reason %0d, expected %0d", id, reason, expect_reason[entry]));
+    // Bags already on the wire before a transmit reset are allowed.
+    if (next_bag != 0 && expect_kind[entry] != EXPECT_EITHER && reason != 10)
+      fail($sformatf("batch %0d dropped after %0d of its bags", id, next_bag));
+    expect_position++;
+    next_bag = 0;
+  endfunction
+
+  function automatic void check_flush_frame(input logic [1151:0] frame);
+    int entry, reason;
+    reason = int'(frame[55:48]);
+    entry = expect_position;
+    while (entry < expect_kind.size() && expect_kind[entry] == EXPECT_EITHER) entry++;
+    if ((entry >= expect_kind.size() || expect_kind[entry] != EXPECT_FLUSH) && power_up_flush && reason == 8) begin
+      $display("[%0t] FLUSH (8) after a board reset, not in the expect file, accepted", $time);
+      power_up_flush = 0;
+      return;
+    end
+    if (entry >= expect_kind.size() || expect_kind[entry] != EXPECT_FLUSH) begin
+      fail($sformatf("FLUSH (%0d) arrived, expected %s", reason, describe(expect_position)));
+      return;
+    end
+    if (reason != expect_reason[entry])
+      fail($sformatf("FLUSH reason %0d, expected %0d", reason, expect_reason[entry]));
+    for (int e = expect_position; e < entry; e++)
+      $display("[%0t] %s covered by the flush", $time, describe(e));
+    flushes_seen++;
+    power_up_flush = 0;
+    expect_position = entry + 1;
+    next_bag = 0;
+  endfunction
+
+  initial begin
+    logic [1151:0] frame;
+    longint at;
+    forever begin
+      wait (asic.received_count != frames_checked);
+      frame = asic.received_frames.pop_front();
+      at = asic.received_times.pop_front();
+      frames_checked++;
+      case (frame[15:8])
+        8'h11: check_bag(frame, at);
+        8'h12: check_end_frame(frame, at);
+        8'h13: check_drop_frame(frame);
+        8'h15: check_flush_frame(frame);
+        8'h14, 8'h16: ;
+        default: fail($sformatf("frame type %02h from the FPGA", frame[15:8]));
+      endcase
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // four-state check of the control outputs after reset
+
+  bit  xcheck_armed;
+  int  xcheck_reports;
+  longint xcheck_start;
+
+  initial begin
+    xcheck_armed = 0;
+    xcheck_reports = 0;
+  end
+
+  // A reduction XOR is used because Icarus 13 reports $isunknown true on
+  // some fully known concatenations.
+  always @(posedge clk_osc) begin
+    if (xcheck_armed && $time >= xcheck_start && xcheck_reports < 5) begin
+      if (^{irq_n, led, sd_cke, tx_clk, tx_data} === 1'bx) begin
+        fail($sformatf("unknown value on irq_n, led, sd_cke or the transmit pins (%b %b %b %b %h)",
+                       irq_n, led, sd_cke, tx_clk, tx_data));
+        xcheck_reports++;
+      end
+      if (^{sd0_clk, sd0_ras_n, sd0_cas_n, sd0_we_n, sd1_clk, sd1_ras_n, sd1_cas_n, sd1_we_n,
+            sd2_clk, sd2_ras_n, sd2_cas_n, sd2_we_n, sd3_clk, sd3_ras_n, sd3_cas_n, sd3_we_n} === 1'bx) begin
+        fail("unknown value on an SDRAM clock or command pin");
+        xcheck_reports++;
+      end
+    end
+  end
+
+  // The outputs are checked from a little after the PLLs lock, which the
+  // reset synchronizers need before any domain leaves reset.
+  task automatic arm_xcheck();
+    longint lock_ps;
+    if (!$value$plusargs("pll_lock_ps=%d", lock_ps)) lock_ps = 5000000;
+    xcheck_start = $time + lock_ps + 20000000;
+    xcheck_armed = 1;
+  endtask
+
+  //--------------------------------------------------------------------------
+  // stimulus commands
+
+  localparam longint CORE_PERIOD  = 11111;
+  localparam longint SDRAM_PERIOD = 7500;
+  localparam longint LINK_PERIOD  = 6667;
+  localparam longint QSPI_PERIOD  = 50000;
+  localparam int     POLL         = 100000;
+
+  function automatic int reset_domain(input string name);
+    if (name == "core") return 0;
+    if (name == "sdram") return 1;
+    if (name == "rx") return 2;
+    if (name == "tx") return 3;
+    if (name == "board") return 4;
+    if (name == "qspi") return 5;
+    return -1;
+  endfunction
+
+  task automatic drain_link();
+    activity = "sending frames (waiting for credit or link up)";
+    while (asic.pending() != 0) #(POLL);
+  endtask
+
+  function automatic bit entry_pending(input int entry);
+    if (entry >= expect_kind.size()) return 0;
+    if (expect_kind[entry] == EXPECT_FLUSH) return flush_events > flushes_seen;
+    return opened[expect_id[entry]];
+  endfunction
+
+  task automatic wait_idle();
+    logic [31:0] value;
+    logic [63:0] rows;
+    drain_link();
+    activity = "waiting for the frames expected so far";
+    while (entry_pending(expect_position)) begin
+      activity = $sformatf("waiting for %s", describe(expect_position));
+      #(POLL);
+    end
+
+    // rows of the latest complete batch
+    if (last_complete_entry >= 0 && expect_has_rows[last_complete_entry]) begin
+      rows = expect_rows[last_complete_entry];
+      for (int c = 0; c < 4; c++) begin
+        register_read(REG_LAST_BATCH_ROWS + c, value);
+        if (value != {16'd0, rows[16*c +: 16]})
+          fail($sformatf("LAST_BATCH_ROWS[%0d] after batch %0d is %0d, expected %0d", c,
+                         expect_id[last_complete_entry], value, rows[16*c +: 16]));
+      end
+    end
+  endtask
+
+  task automatic soft_reset(input int bit_index, input longint hold);
+    register_write(REG_CONTROL, control_shadow | (32'd1 << bit_index));
+    #(hold);
+    if (bit_index != 0) register_write(REG_CONTROL, control_shadow);
+  endtask
+
+  task automatic qspi_abort(input int clocks);
+    logic [31:0] changed, value;
+    changed = irq_enable_shadow ^ 32'h1;
+    activity = "aborting a QSPI write";
+    host.abort_write(16'(REG_IRQ_ENABLE), changed, clocks);
+    register_read(REG_IRQ_ENABLE, value);
+    // Cut before the last data nibble, the write must not happen. Cut
+    // later, the port may or may not perform it, so only the readback is
+    // logged and the register restored.
+    if (clocks < 14 && value != irq_enable_shadow)
+      fail($sformatf("QSPI write cut after %0d clocks was performed", clocks));
+    if (clocks >= 14) $display("[%0t] IRQ_ENABLE after a write cut at %0d clocks reads %h", $time, clocks, value);
+    if (value != irq_enable_shadow) register_write(REG_IRQ_ENABLE, irq_enable_shadow);
+  endtask
+
+  task automatic reset_event(input string domain, input longint cycles);
+    case (reset_domain(domain))
+      0: begin
+        flush_events++;
+        asic.hold_link();
+        // The core soft reset bit is a self-clearing pulse of at least 16
+        // cycles, so the requested length cannot be set from the port.
+        $display("[%0t] core soft reset, a fixed pulse (%0d cycles asked)", $time, cycles);
+        soft_reset(0, 16 * CORE_PERIOD);
+      end
+      1: begin
+        flush_events++;
+        asic.hold_link();
+        refresh_waiver = 1;
+        soft_reset(1, cycles * SDRAM_PERIOD);
+        refresh_waiver = 0;
+      end
+      2: begin
+        flush_events++;
+        asic.hold_link();
+        soft_reset(2, cycles * LINK_PERIOD);
+      end
+      3: begin
+        asic.allow_cut();
+        soft_reset(3, cycles * LINK_PERIOD);
+      end
+      4: begin
+        asic.hold_link();
+        asic.allow_cut();
+        refresh_waiver = 1;
+        xcheck_armed = 0;
+        reset_n = 0;
+        #(cycles * 2 * OSC_HALF_PERIOD);
+        reset_n = 1;
+        power_up_flush = 1;
+        refresh_waiver = 0;
+        control_shadow = 32'h10;
+        irq_enable_shadow = 32'h0;
+        arm_xcheck();
+      end
+      default: qspi_abort(int'(cycles));
+    endcase
+  endtask
+
+  task automatic run_line(input string line);
+    string word;
+    longint value, address;
+    logic [31:0] read_value;
+    logic [63:0] frame_word;
+    logic [7:0] frame_type;
+    int words, batch;
+
+    split(line);
+    parse_ok = 1;
+    word = tokens[0];
+    if (word == "reg_write") begin
+      drain_link();
+      register_write(int'(number(1)), 32'(number(2)));
+    end else if (word == "reg_expect") begin
+      drain_link();
+      address = number(1);
+      register_read(int'(address), read_value);
+      if (read_value != 32'(number(2)))
+        fail($sformatf("register 0x%03h reads %08h, expected %08h", address, read_value, 32'(number(2))));
+    end else if (word == "frame") begin
+      words = int'(number(3));
+      batch = -1;
+      frame_type = hex_word(4) >> 8;
+      for (int k = 0; k < words; k++) begin
+        frame_word = hex_word(4 + k);
+        asic.push_word(frame_word);
+        if (k == 2 && frame_type == 8'h01) begin
+          current_batch = int'(frame_word[15:0]);
+          opened[current_batch] = 1;
+        end
+        if (k == 2 && frame_type == 8'h02) begin
+          batch = current_batch;
+          lookups_sent += longint'(frame_word[8:0]);
+        end
+      end
+      frame_batch.push_back(batch);
+      asic.push_frame(words, int'(number(1)), int'(number(2)));
+    end else if (word == "corrupt_next") begin
+      asic.push_corrupt(int'(number(1)), int'(number(2)));
+    end else if (word == "gap") begin
+      asic.push_gap(int'(number(1)));
+    end else if (word == "wait_idle") begin
+      wait_idle();
+    end else if (word == "mark") begin
+      $display("[%0t] mark %s", $time, tokens[1]);
+    end else if (word == "event") begin
+      drain_link();
+      if (tokens[1] == "reset") reset_event(tokens[2], number(3));
+      else if (tokens[1] == "link_loss") asic.lose_link(int'(number(2)));
+      else if (tokens[1] == "rx_drift") asic.set_drift(int'(number(2)));
+      else asic.retrain();
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // run
+
+  initial begin
+    string cases_dir;
+    logic [31:0] value;
+    real rate;
+
+    reset_n = 0;
+    refresh_waiver = 0;
+    control_shadow = 32'h10;
+    irq_enable_shadow = 32'h0;
+    first_failure = "";
+    activity = "loading the case";
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "unnamed";
+      fail("no +case= given");
+      finish_run();
+    end
+    if (!$value$plusargs("cases_dir=%s", cases_dir)) cases_dir = "tests/cases";
+    load_stim({cases_dir, "/", case_name, ".stim"});
+    load_expect({cases_dir, "/", case_name, ".expect"});
+    $display("[%0t] case %s: %0d stimulus lines, %0d expected batches or flushes", $time, case_name,
+             stim_lines.size(), expect_kind.size());
+
+    activity = "in board reset";
+    #(1000000);
+    reset_n = 1;
+    arm_xcheck();
+
+    for (int k = 0; k < stim_lines.size(); k++) begin
+      run_line(stim_lines[k]);
+    end
+
+    // final drain, then a quiet spell to catch stray frames
+    wait_idle();
+    activity = "in the final quiet spell";
+    #(20000000);
+    if (expect_position < expect_kind.size())
+      fail($sformatf("never received %s", describe(expect_position)));
+    if (next_bag != 0) fail($sformatf("a batch stopped after %0d bags", next_bag));
+
+    // counters
+    for (int k = 0; k < counter_names.size(); k++) begin
+      register_read(register_address(counter_names[k]), value);
+      if (value != 32'(counter_values[k]))
+        fail($sformatf("counter %s reads %0d, expected %0d", counter_names[k], value, counter_values[k]));
+    end
+
+    // full-run figures
+    if (latency_given) begin
+      $display("[%0t] worst last-in to last-out latency %0.1f us", $time, worst_latency_us);
+      if (worst_latency_us > latency_limit_us)
+        fail($sformatf("latency %0.1f us above %0.1f us", worst_latency_us, latency_limit_us));
+    end
+    if (rate_given) begin
+      if (first_lookup_time < 0 || last_end_time <= first_lookup_time) begin
+        fail("no lookup rate could be measured");
+      end else begin
+        rate = real'(lookups_sent) * 1.0e6 / real'(last_end_time - first_lookup_time);
+        $display("[%0t] sustained %0.2f M lookups/s", $time, rate);
+        if (rate < rate_limit_mlps) fail($sformatf("rate %0.2f M lookups/s below %0.2f", rate, rate_limit_mlps));
+      end
+    end
+
+    finish_run();
+  end
+
+endmodule

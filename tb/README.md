@@ -1,0 +1,123 @@
+# Top-level testbench
+
+`tb_top` drives `fulton_emb_top` through its pins. The 25 MHz oscillator and
+`reset_n` come from the testbench, the link pins from a model of the ASIC, the
+SDRAM pins from four channel models and the register port from a QSPI master.
+A case is a `.stim` and an `.expect` file in `tests/cases/`, written by the
+model's case generator. The testbench runs the stimulus in file order, checks
+every frame the FPGA sends back and prints one verdict line at the end:
+
+    RESULT smoke PASS
+    RESULT smoke FAIL batch 1 bag 0 element 3 is 49e1, expected 49e2
+
+## Running
+
+    make -C tb CASE=smoke SIM=verilator     # one case, log in build/tb/logs/
+    make -C tb CASE=smoke SIM=icarus        # the same in four-state
+    python3 tb/run_cases.py                 # every short case, four at a time
+    make -C tb model-checks                 # directed checks of the SDRAM model
+
+The Verilator build stops on an unconnected port of any instance, because
+Verilator would otherwise tie a missing input to zero without a word.
+`run_cases.py` prints one line per case and closes with `N passed, M failed`.
+It exits non-zero when a case fails, times out or cannot be run. A case passes
+only when the simulator prints `RESULT <case> PASS`, exits cleanly and no error
+appears anywhere in its log, so an assertion in the RTL fails the case too.
+
+| Plusarg | Default | Use |
+|---|---|---|
+| `+case=NAME` | none | case to run |
+| `+cases_dir=DIR` | `tests/cases` | where the case files are |
+| `+timeout_us=N` | 3000 | simulated time after which the case fails |
+| `+rx_lane_skew=DDDDDDDD` | all 0 | lag of each receive lane in bits, lane 0 first |
+| `+sdram_round_trip_ps=N` | 6200 | board and pad delay added to SDRAM read data |
+| `+sdram_trace` | off | print every SDRAM command |
+| `+pll_lock_ps=N` | 5000000 | PLL lock time |
+
+## Checking
+
+Frames are matched in order against the expect file. A complete batch must
+send its bags 0 to n-1 with the listed status and values, then a BATCH_END
+that counts them. A dropped batch sends one BATCH_DROP with the listed
+reason. A batch marked `either` may do both, and bags already sent before a
+transmit reset drop it are accepted. A FLUSH covers the `either` batches
+listed before it that never arrived. At every `wait_idle` the testbench waits
+until each batch opened so far has been answered and each flush caused by a
+reset has arrived, then compares LAST_BATCH_ROWS with the `rows` line of the
+latest complete batch. `counter` lines are read at the end of the run, after
+a quiet spell of 20 us in which any further frame would be unexpected.
+
+The core reports a flush whenever it leaves reset, also at power-up, when
+nothing was in flight. The expect files do not list that one, so the first
+FLUSH with reason 8 after a board reset is accepted if the expect file has no
+flush at that point.
+
+Under Icarus the clock and command pins, `tx_clk`, `tx_data`, `irq_n`, `led`
+and `sd_cke` must never be unknown from 20 us after the PLLs lock.
+
+## ASIC link model
+
+The transmit side sends TRAIN words (every 16th word ALIGN) until it receives
+LINK_UP, then IDLE words and the queued frames. A frame leaves only when its
+record and update costs fit under the last CREDIT limits. The model keeps its
+own running totals from zero after each LINK_UP and rewrites header word 1 of
+a frame, with its header check and CRC, when the stimulus assumed different
+totals. A header check or CRC that the stimulus got wrong on purpose stays
+wrong by the same bits. `corrupt_next` is applied after that rewrite.
+
+The model retrains when the stimulus asks for it (`retrain`, `link_loss`).
+When the stimulus resets the receive, core, SDRAM or whole FPGA, the model
+stops sending frames and sends IDLE until the FPGA reports the flush, then
+retrains. TRAIN words sent earlier could reach a receiver that is still up
+and read as a link loss. Without a FLUSH within 8192 words it retrains anyway.
+It also retrains when the FPGA's transmitter is up but no CREDIT frame has
+arrived for 1024 words, which is how it notices a receiver that dropped the
+link on a framing error.
+
+The receive side samples each lane half a bit after every forwarded clock
+edge, locks each lane's bit phase on eight TRAIN bytes in a row and deskews
+the lanes on ALIGN. A frame with a bad CRC, non-zero padding or a word between
+frames that is not IDLE, TRAIN, ALIGN or a frame start is an error, except for
+the one frame a transmit or board reset may cut short.
+
+## SDRAM model
+
+Each channel is modelled as one 32-bit device (two x16 parts sharing all
+commands). Storage is a fixed open-addressing table of 256 K words per
+channel, which fails loudly when full. Words never written read as
+`0xDEADBEEF` xor their address. The model checks the init sequence, every
+command against the bank state and the -7E timing (tRCD, tRP, tRC, tRAS,
+tRRD, tRFC, tWR, tMRD, tIS, tIH), whole-slot writes of exactly 18 words that
+start on a slot, read data still due on the bus when a WRITE arrives, and the
+refresh rate. Refresh is checked two ways: no gap above two tREFI outside an
+SDRAM or board reset, and every 64 consecutive refreshes within 64 times 7.0
+us plus 1 us. Retention follows the device's guarantee, so only AUTO REFRESH
+restores a row. Before the first refresh the rows are taken as refreshed in a
+steady pass at 7.0 us, so a refresh pause longer than the 6.7 ms of slack
+loses the rows next in line, and reading or refreshing such a row with data in
+it is an error.
+
+Read data reaches the FPGA pin tAC after the device clock edge, stays tOH
+after the next one and is unknown in between. The round trip added on top
+stands for the clock pad, the board in both directions and the input pad,
+6.2 ns being the middle of the range assumed by the SDRAM PHY's read capture
+budget.
+
+## Primitive models
+
+`prims/` holds simulation models of the ECP5 primitives the RTL instantiates.
+The PLL measures its input over two edges and then runs open loop, with each
+output at VCO / DIV and phase (CPHASE - (DIV - 1) + FPHASE / 8) VCO periods.
+LOCK rises 5 us after the input is measured, far sooner than the silicon, so
+that a run does not wait milliseconds. DELAYF steps 25 ps per tap over 128
+taps. DP16KD keeps widths 1, 2 and 4 apart from widths 9 and 18 and refuses a
+block that mixes the two groups. MULT18X18D models the input, pipeline and
+output registers but not the shift, cascade or C paths.
+
+## Known limits
+
+The Icarus run needs the RTL to stay inside the SystemVerilog that Icarus 13
+reads, which leaves out `inside` and assignment patterns with member names.
+At about 45 us of simulated time per second in Verilator, a short case of
+1 ms takes about 25 s. Lane skew has only been run against a stand-in for
+the FPGA, and the wait for FLUSH after a reset has not been run yet.
