@@ -1,0 +1,507 @@
+// Receive link: bit-level training with lane skew, frames, errors, credit and flush
+`timescale 1ns/1ps
+module tb;
+  import unit_pkg::*;
+
+  int checks = 0;
+  logic [31:0] rng = 32'h5EED1B0C;
+
+  function automatic logic [31:0] rand32();
+    rng = next_random(rng);
+    return rng;
+  endfunction
+
+  localparam logic [1:0] LOOKUP = 2'd0, OPEN = 2'd1, CLOSE = 2'd2, ABORT = 2'd3;
+  localparam logic [1:0] UPD_HDR = 2'd0, UPD_WORD = 2'd1, MARKER = 2'd2, RESYNC = 2'd3;
+  localparam logic [7:0] F_OPEN = 8'h01, F_LOOKUPS = 8'h02, F_CLOSE = 8'h03, F_UPDATE = 8'h04, F_NOP = 8'h05;
+  localparam logic [7:0] R_CRC = 8'd1, R_HEADER = 8'd2, R_PROTOCOL = 8'd3, R_COUNT = 8'd4;
+
+  // 300 MHz edge clock from the forwarded clock and its half
+  logic clk_edge = 0, clk = 0, rst_n = 0;
+  always #1.6667 clk_edge = ~clk_edge;
+  always @(posedge clk_edge) clk = ~clk;
+
+  logic [7:0]  rx_data_pad = 0;
+  logic        rec_valid, rec_ready = 0;
+  logic [49:0] rec_data;
+  logic [31:0] rec_popped = 0;
+  logic        rec_path_reset = 0;
+  logic        upd_valid, upd_ready = 0;
+  logic [33:0] upd_data;
+  logic [31:0] upd_freed = 0;
+  logic        upd_path_reset = 0;
+  logic [31:0] rec_limit, upd_limit;
+  logic        rx_up;
+  logic        link_hold = 1, flush_done = 0, retrain_req = 0;
+  logic [6:0]  rx_delay = 0;
+  logic        ev_crc_error, ev_header_error, ev_retrain, ev_update_in, ev_frame_discarded, err_valid;
+  logic [31:0] err_data;
+
+  link_rx dut (.*);
+
+  // CRCs of the link
+  function automatic logic [31:0] crc32_of(input logic [63:0] words [$]);
+    logic [31:0] c;
+    c = 32'hFFFFFFFF;
+    foreach (words[i]) for (int b = 0; b < 8; b++) begin
+      c ^= {24'd0, words[i][8*b +: 8]};
+      for (int k = 0; k < 8; k++) c = c[0] ? (c >> 1) ^ 32'hEDB88320 : c >> 1;
+    end
+    return ~c;
+  endfunction
+
+  function automatic logic [15:0] crc16_of(input logic [63:0] word0, input logic [63:0] word1);
+    logic [15:0] c;
+    logic [7:0] bytes [14];
+    c = 16'hFFFF;
+    for (int b = 0; b < 6; b++) bytes[b] = word0[8*b +: 8];
+    for (int b = 0; b < 8; b++) bytes[6 + b] = word1[8*b +: 8];
+    foreach (bytes[i]) begin
+      c ^= {bytes[i], 8'd0};
+      for (int k = 0; k < 8; k++) c = c[15] ? (c << 1) ^ 16'h1021 : c << 1;
+    end
+    return c;
+  endfunction
+
+  // ASIC side: words to send, training while the link is down
+  logic [63:0] to_send [$];
+  bit          asic_training = 1;
+  int          word_number = 0;
+  logic [31:0] total_records = 0, total_updates = 0;
+  logic [15:0] sequence_number = 0;
+
+  function automatic logic [63:0] next_link_word();
+    word_number++;
+    if (asic_training) return word_number % 16 == 0 ? {8{8'hF0}} : {8{8'h0F}};
+    if (to_send.size() != 0) return to_send.pop_front();
+    return 64'd0;
+  endfunction
+
+  // Lane k runs skew[k] bits behind the earliest lane: a few bits each, and
+  // one lane a whole word more.
+  int          skew [8] = '{0, 1, 3, 2, 10, 5, 0, 7};
+  logic [63:0] ring [64];
+  longint      bit_time = 0, produced = 0;
+
+  always @(clk_edge) begin
+    #0.833;
+    if (bit_time / 8 >= produced) begin
+      ring[int'(produced % 64)] = next_link_word();
+      produced++;
+    end
+    for (int k = 0; k < 8; k++) begin
+      longint b;
+      b = bit_time - longint'(skew[k]);
+      rx_data_pad[k] = b < 0 ? 1'b0 : ring[int'((b / 8) % 64)][8*k + 7 - int'(b % 8)];
+    end
+    bit_time++;
+  end
+
+  // expected streams
+  logic [49:0] records_due [$];
+  logic [33:0] updates_due [$];
+  int          epoch = 0;
+  bit          batch_open = 0;
+  bit          markers_seen [int];
+  int          crc_errors_due = 0, header_errors_due = 0, updates_in_due = 0, discarded_due = 0;
+
+  typedef enum int {GOOD, BAD_CRC, BAD_HEADER} damage_t;
+
+  // Builds one frame. A frame that will fail still counts in the running
+  // totals, which is how the receiver frees its credit later.
+  task automatic send_frame(input logic [7:0] kind, input logic [63:0] payload [$], input int record_cost,
+                            input int update_cost, input damage_t damage);
+    logic [63:0] word0, word1, frame [$];
+    total_records += 32'(record_cost);
+    total_updates += 32'(update_cost);
+    word0 = {16'd0, sequence_number, 4'd0, 12'(payload.size()), kind, 8'hA5};
+    word1 = {total_updates, total_records};
+    word0[63:48] = crc16_of(word0, word1);
+    if (damage == BAD_HEADER) word0[63:48] ^= 16'h0100;
+    sequence_number++;
+    frame = {word0, word1};
+    foreach (payload[i]) frame.push_back(payload[i]);
+    frame.push_back({32'd0, crc32_of(frame) ^ (damage == BAD_CRC ? 32'h0000_0010 : 32'd0)});
+    foreach (frame[i]) to_send.push_back(frame[i]);
+  endtask
+
+  task automatic send_open(input logic [15:0] id, input int bags, input damage_t damage);
+    logic [63:0] payload [$];
+    payload = {{39'd0, 9'(bags), id}};
+    if (damage == GOOD) begin
+      if (batch_open) records_due.push_back({ABORT, 24'd0, R_PROTOCOL, current_id});
+      records_due.push_back({OPEN, 8'd0, 12'(epoch), 3'd0, 9'(bags), id});
+      updates_due.push_back({MARKER, 20'd0, 12'(epoch)});
+      epoch++;
+      batch_open = 1;
+      current_id = id;
+      lookups_in_batch = 0;
+    end else expect_damage(damage);
+    send_frame(F_OPEN, payload, 2, 0, damage);
+  endtask
+
+  // a bag count of 0 or above 256 opens nothing
+  task automatic send_bad_open(input logic [15:0] id, input int bags);
+    logic [63:0] payload [$];
+    payload = {{39'd0, 9'(bags), id}};
+    send_frame(F_OPEN, payload, 2, 0, GOOD);
+  endtask
+
+  logic [15:0] current_id;
+  int          lookups_in_batch;
+
+  function automatic logic [47:0] random_record();
+    return {8'(rand32()), 2'b00, 6'(rand32()), 8'(rand32()), 24'(rand32())};
+  endfunction
+
+  task automatic send_lookups(input int n, input damage_t damage);
+    logic [63:0] payload [$];
+    logic [7:0]  bytes [$];
+    logic [47:0] record;
+    payload = {{55'd0, 9'(n)}};
+    for (int i = 0; i < n; i++) begin
+      record = random_record();
+      for (int b = 0; b < 6; b++) bytes.push_back(record[8*b +: 8]);
+      if (batch_open && damage != BAD_HEADER) records_due.push_back({LOOKUP, record});
+    end
+    while (bytes.size() % 8 != 0) bytes.push_back(8'd0);
+    for (int w = 0; w < bytes.size() / 8; w++) begin
+      logic [63:0] word;
+      for (int b = 0; b < 8; b++) word[8*b +: 8] = bytes[8*w + b];
+      payload.push_back(word);
+    end
+    if (batch_open && damage != BAD_HEADER) lookups_in_batch += n;
+    if (!batch_open && damage == GOOD) discarded_due++;
+    expect_damage(damage);
+    send_frame(F_LOOKUPS, payload, n, 0, damage);
+  endtask
+
+  task automatic send_close(input int count, input damage_t damage);
+    logic [63:0] payload [$];
+    payload = {{35'd0, 13'(count), current_id}};
+    if (damage == GOOD && batch_open) begin
+      if (count == lookups_in_batch) records_due.push_back({CLOSE, 19'd0, 13'(count), current_id});
+      else records_due.push_back({ABORT, 24'd0, R_COUNT, current_id});
+      batch_open = 0;
+    end else if (damage == GOOD) discarded_due++;
+    else expect_damage(damage);
+    send_frame(F_CLOSE, payload, 1, 0, damage);
+  endtask
+
+  task automatic send_updates(input int m, input damage_t damage);
+    logic [63:0] payload [$];
+    for (int u = 0; u < m; u++) begin
+      logic [21:0] g;
+      logic [7:0] slot [72];
+      g = 22'(rand32() % 3670016);
+      for (int i = 0; i < 72; i++) slot[i] = i < 65 ? 8'(rand32()) : 8'd0;
+      payload.push_back({42'd0, g});
+      for (int w = 0; w < 9; w++) begin
+        logic [63:0] word;
+        for (int b = 0; b < 8; b++) word[8*b +: 8] = slot[8*w + b];
+        payload.push_back(word);
+      end
+      if (damage == GOOD) begin
+        updates_due.push_back({UPD_HDR, 10'd0, g});
+        for (int w = 0; w < 18; w++)
+          updates_due.push_back({UPD_WORD, slot[4*w + 3], slot[4*w + 2], slot[4*w + 1], slot[4*w]});
+        updates_in_due++;
+      end
+    end
+    expect_damage(damage);
+    send_frame(F_UPDATE, payload, 0, m, damage);
+  endtask
+
+  task automatic send_nop();
+    logic [63:0] payload [$];
+    payload = {};
+    send_frame(F_NOP, payload, 0, 0, GOOD);
+  endtask
+
+  function automatic void expect_damage(input damage_t damage);
+    if (damage == BAD_CRC) begin
+      crc_errors_due++;
+      if (batch_open) records_due.push_back({ABORT, 24'd0, R_CRC, current_id});
+      batch_open = 0;
+    end else if (damage == BAD_HEADER) begin
+      header_errors_due++;
+      if (batch_open) records_due.push_back({ABORT, 24'd0, R_HEADER, current_id});
+      batch_open = 0;
+    end
+  endfunction
+
+  // record and update consumers; the record FIFO is popped slowly so that
+  // credit is held for a while
+  int          records_taken = 0, updates_taken = 0, update_headers_taken = 0;
+  int          record_fifo = 0;
+  bit          resync_due = 0;
+
+  always @(negedge clk) begin
+    rec_ready = (rand32() % 10) != 0;
+    upd_ready = (rand32() % 10) != 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n && (rec_valid || upd_valid)) fail("stream valid in reset");
+    // a MARKER written in the same cycle as its OPEN counts as ahead of it
+    if (upd_valid && upd_ready && rst_n) take_update(upd_data);
+    if (rec_valid && rec_ready && rst_n) take_record(rec_data);
+    if (record_fifo > 0 && rand32() % 3 == 0) begin
+      record_fifo--;
+      rec_popped <= rec_popped + 1;
+    end
+  end
+
+  function automatic void take_record(input logic [49:0] entry);
+    logic [49:0] want, mask;
+    records_taken++;
+    record_fifo++;
+    checks++;
+    if (records_due.size() == 0) begin
+      fail($sformatf("record %h not expected", entry));
+      return;
+    end
+    want = records_due.pop_front();
+    case (want[49:48])
+      OPEN:    mask = {2'b11, 8'd0, 12'hFFF, 3'd0, 9'h1FF, 16'hFFFF};
+      CLOSE:   mask = {2'b11, 19'd0, 13'h1FFF, 16'hFFFF};
+      ABORT:   mask = {2'b11, 24'd0, 8'hFF, 16'hFFFF};
+      default: mask = '1;
+    endcase
+    if ((entry & mask) !== want)
+      fail($sformatf("record %h, expected %h (kind %0d)", entry & mask, want, want[49:48]));
+    if (want[49:48] == OPEN && !markers_seen.exists(int'(want[39:28])))
+      fail($sformatf("OPEN of epoch %0d ahead of its MARKER", want[39:28]));
+  endfunction
+
+  function automatic void take_update(input logic [33:0] entry);
+    logic [33:0] want;
+    updates_taken++;
+    checks++;
+    if (resync_due) begin
+      if (entry[33:32] != RESYNC) fail($sformatf("update entry %h after a flush, RESYNC expected first", entry));
+      resync_due = 0;
+      return;
+    end
+    if (updates_due.size() == 0) begin
+      fail($sformatf("update entry %h not expected", entry));
+      return;
+    end
+    want = updates_due.pop_front();
+    if (entry !== want) fail($sformatf("update entry %h, expected %h", entry, want));
+    if (entry[33:32] == MARKER) markers_seen[int'(entry[11:0])] = 1;
+    if (entry[33:32] == UPD_HDR) update_headers_taken++;
+  endfunction
+
+  // update credit comes back a while after each update
+  always @(posedge clk) if (int'(upd_freed) < update_headers_taken && rand32() % 8 == 0) upd_freed <= upd_freed + 1;
+
+  // event counts
+  int crc_events = 0, header_events = 0, update_events = 0, discard_events = 0, retrain_events = 0;
+  always @(posedge clk) if (rst_n) begin
+    if (ev_crc_error) crc_events++;
+    if (ev_header_error) header_events++;
+    if (ev_update_in) update_events++;
+    if (ev_frame_discarded) discard_events++;
+    if (ev_retrain) retrain_events++;
+  end
+
+  // The ASIC trains while it sees the link down and sends once it is up.
+  bit link_down_seen = 0;
+  bit trace = $test$plusargs("trace_link");
+
+  always @(rx_up) if (trace) $display("[%0t] rx_up %b", $time, rx_up);
+  always @(posedge clk) if (trace && upd_valid && upd_ready && upd_data[33:32] >= 2) $display("[%0t] update entry %h", $time, upd_data);
+  always @(posedge clk) if (trace && rec_valid && rec_ready && rec_data[49:48] != 0) $display("[%0t] record %h", $time, rec_data);
+
+  always @(posedge clk) begin
+    if (!rx_up && !asic_training && rst_n) begin
+      asic_training = 1;
+      link_down_seen = 1;
+    end
+  end
+
+  task automatic wait_link_up(input string what);
+    int waited;
+    waited = 0;
+    while (!rx_up && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    checks++;
+    if (!rx_up) fail($sformatf("%s: no lock in 20000 cycles", what));
+    repeat (40) @(posedge clk);
+    asic_training = 0;
+  endtask
+
+  task automatic wait_quiet(input string what);
+    int waited;
+    waited = 0;
+    while ((to_send.size() != 0 || records_due.size() != 0 || updates_due.size() != 0 || resync_due
+            || record_fifo != 0 || int'(upd_freed) != update_headers_taken) && waited < 30000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (60) @(posedge clk);
+    checks++;
+    if (waited >= 30000)
+      fail($sformatf("%s: %0d words unsent, %0d records and %0d update entries missing", what,
+                     to_send.size(), records_due.size(), updates_due.size()));
+  endtask
+
+  // Limits after a good frame: the far end's totals plus capacity, less what
+  // is held (entries not popped and the ABORT credit of an open batch, and
+  // updates not freed).
+  task automatic check_credit(input string what);
+    logic [31:0] rec_want, upd_want;
+    rec_want = total_records + 32'd512 - 32'(batch_open) - (32'(records_taken) - rec_popped);
+    upd_want = total_updates + 32'd128 - (32'(update_headers_taken) - upd_freed);
+    checks++;
+    if (rec_limit !== rec_want || upd_limit !== upd_want)
+      fail($sformatf("%s: limits %0d/%0d, expected %0d/%0d", what, rec_limit, upd_limit, rec_want, upd_want));
+  endtask
+
+  // after a retrain both ends count from zero
+  task automatic restart_counts();
+    total_records = 0;
+    total_updates = 0;
+    sequence_number = 0;
+  endtask
+
+  // global time-out
+  initial begin
+    #10ms;
+    fail("global time-out");
+    verdict("link_rx", checks);
+    $finish;
+  end
+
+
+  initial begin
+    // reset, then the first cycle after it
+    repeat (20) @(posedge clk);
+    checks++;
+    if (rx_up !== 1'b0 || rec_valid !== 1'b0 || upd_valid !== 1'b0) fail("outputs active in reset");
+    @(posedge clk) rst_n = 1;
+    @(posedge clk);
+    checks++;
+    if (rx_up !== 1'b0 || rec_valid !== 1'b0 || upd_valid !== 1'b0) fail("outputs active in the first cycle after reset");
+
+    // held down until the flush after our own reset is done
+    repeat (3000) @(posedge clk);
+    checks++;
+    if (rx_up) fail("link up while link_hold was set");
+    link_hold = 0;
+    flush_done = 1;
+    resync_due = 1;
+    wait_link_up("first training");
+    checks++;
+    if (rec_limit !== 512 || upd_limit !== 128) fail($sformatf("first limits %0d/%0d", rec_limit, upd_limit));
+
+    // a good batch with updates before its OPEN
+    send_updates(3, GOOD);
+    send_open(16'h0100, 10, GOOD);
+    send_lookups(37, GOOD);
+    send_updates(1, GOOD);
+    send_lookups(5, GOOD);
+    send_close(42, GOOD);
+    send_nop();
+    wait_quiet("good batch");
+    check_credit("good batch");
+
+    // an open batch held: its reserved ABORT credit stays out
+    send_open(16'h0101, 4, GOOD);
+    send_lookups(250, GOOD);
+    send_nop();
+    wait_quiet("open batch");
+    check_credit("open batch");
+
+    // CRC error in an open batch: its records are out already, then ABORT;
+    // the batch's later frames are discarded
+    send_lookups(12, BAD_CRC);
+    send_lookups(3, GOOD);
+    send_close(265, GOOD);
+    send_nop();
+    wait_quiet("CRC error");
+    check_credit("CRC error");
+
+    // count mismatch, OPEN while open, bad bag count
+    send_open(16'h0102, 8, GOOD);
+    send_lookups(3, GOOD);
+    send_close(4, GOOD);
+    send_open(16'h0103, 8, GOOD);
+    send_lookups(2, GOOD);
+    send_open(16'h0104, 256, GOOD);
+    send_lookups(1, GOOD);
+    send_close(1, GOOD);
+    send_bad_open(16'h0106, 0);
+    send_bad_open(16'h0107, 300);
+    send_nop();
+    wait_quiet("count and protocol");
+    check_credit("count and protocol");
+
+    // a damaged update is never staged out, and a lost frame's credit
+    // comes back with the next good total
+    send_updates(2, BAD_CRC);
+    send_updates(8, GOOD);
+    send_lookups(30, BAD_CRC);
+    send_nop();
+    wait_quiet("damaged update");
+    check_credit("lost frames");
+
+    // header error in an open batch: ABORT, link down, retrain from zero
+    send_open(16'h0105, 3, GOOD);
+    send_lookups(6, GOOD);
+    link_down_seen = 0;
+    send_lookups(4, BAD_HEADER);
+    wait_quiet("header error");
+    begin
+      int waited;
+      waited = 0;
+      while (!link_down_seen && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      checks++;
+      if (!link_down_seen) fail("link not taken down by a header error");
+    end
+    restart_counts();
+    wait_link_up("retrain after header error");
+    send_nop();
+    wait_quiet("after retrain");
+    check_credit("after retrain");
+
+    // service flush: held down, then RESYNC first, epochs and counts from zero
+    flush_done = 0;
+    link_hold = 1;
+    repeat (2000) @(posedge clk);
+    checks++;
+    if (rx_up) fail("link up while link_hold was set for a flush");
+    restart_counts();
+    epoch = 0;
+    markers_seen.delete();
+    link_hold = 0;
+    flush_done = 1;
+    resync_due = 1;
+    wait_link_up("after the flush");
+    send_open(16'h0200, 2, GOOD);
+    send_lookups(9, GOOD);
+    send_close(9, GOOD);
+    send_nop();
+    wait_quiet("batch after the flush");
+    check_credit("after the flush");
+
+    repeat (100) @(posedge clk);
+    checks++;
+    if (crc_events != crc_errors_due || header_events != header_errors_due || update_events != updates_in_due)
+      fail($sformatf("events: CRC %0d/%0d, header %0d/%0d, updates %0d/%0d", crc_events, crc_errors_due,
+                     header_events, header_errors_due, update_events, updates_in_due));
+    checks++;
+    if (discard_events < discarded_due)
+      fail($sformatf("%0d discarded frames counted, at least %0d expected", discard_events, discarded_due));
+    $display("%0d records, %0d update entries, %0d retrains", records_taken, updates_taken, retrain_events);
+    verdict("link_rx", checks);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,5 @@
+rtl/cdc_sync.sv
+rtl/cdc_reset_sync.sv
+rtl/reg_qspi.sv
+rtl/reg_errlog.sv
+rtl/reg_file.sv

@@ -1,0 +1,2 @@
+rtl/fe_pkg.sv
+rtl/update_pool.sv

@@ -1,0 +1,223 @@
+// Update pool alone: routing, marker broadcast, slot limit, freed count and flush
+`timescale 1ns/1ps
+module tb;
+  import unit_pkg::*;
+  import fe_pkg::UPD_HDR, fe_pkg::UPD_WORD, fe_pkg::UPD_MARKER, fe_pkg::UPD_RESYNC;
+
+  int checks = 0;
+  logic [31:0] rng = 32'h5EED9001;
+
+  function automatic logic [31:0] rand32();
+    rng = next_random(rng);
+    return rng;
+  endfunction
+
+  logic clk = 0, rst_n = 0;
+  always #3.75 clk = ~clk;
+
+  logic         upd_valid, upd_ready;
+  logic [33:0]  upd_data;
+  logic [3:0]   q_valid, q_ready = 0, pool_rd_valid = 0, pool_rd_grant, pool_free_valid = 0;
+  logic [7:0]   q_kind;
+  logic [47:0]  q_data, pool_rd_addr = 0;
+  logic [87:0]  upd_slot_g;
+  logic [127:0] pool_rd_data;
+  logic [27:0]  pool_free_slot = 0;
+  logic [31:0]  freed_count;
+  logic         flush = 0, flush_done, ev_update_lost;
+
+  update_pool dut (.*);
+
+  // update stream and what each channel queue must show
+  logic [33:0] stream [$];
+  typedef struct { logic [1:0] kind; logic [11:0] epoch; logic [21:0] g; } entry_t;
+  entry_t due [4][$];
+  int updates_sent = 0, updates_accepted = 0;
+
+  always_comb begin
+    upd_valid = stream.size() != 0;
+    upd_data  = upd_valid ? stream[0] : '0;
+  end
+
+  always @(posedge clk) if (upd_valid && upd_ready && rst_n) begin
+    if (stream[0][33:32] == UPD_HDR) updates_accepted++;
+    void'(stream.pop_front());
+  end
+
+  always @(posedge clk) if (!rst_n && upd_valid && upd_ready) fail("update taken in reset");
+
+  task automatic send_update(input logic [21:0] g);
+    stream.push_back({UPD_HDR, 10'd0, g});
+    for (int w = 0; w < 18; w++) stream.push_back({UPD_WORD, rand32()});
+    due[g % 4].push_back('{UPD_HDR, 12'd0, g});
+    updates_sent++;
+  endtask
+
+  task automatic send_broadcast(input logic [1:0] kind, input logic [11:0] epoch);
+    stream.push_back({kind, 20'd0, epoch});
+    for (int c = 0; c < 4; c++) due[c].push_back('{kind, kind == UPD_MARKER ? epoch : 12'd0, 22'd0});
+  endtask
+
+  // channel models: take queue heads, hold each slot a while, then free it
+  int  pop_percent = 50;
+  bit  in_use [128];
+  int  slots_held = 0, max_held = 0, frees_sent = 0;
+  int  hold_slot [4][$];
+  longint hold_until [4][$];
+  longint cycle = 0;
+  bit  free_enable = 1;
+
+  always @(posedge clk) cycle++;
+
+  always @(negedge clk) for (int c = 0; c < 4; c++) q_ready[c] = int'(rand32() % 100) < pop_percent;
+
+  always @(posedge clk) if (rst_n) begin
+    for (int c = 0; c < 4; c++) if (q_valid[c] && q_ready[c]) take_head(c);
+  end
+
+  function automatic void take_head(input int c);
+    entry_t want;
+    logic [1:0] kind;
+    logic [6:0] slot;
+    kind = q_kind[2*c +: 2];
+    checks++;
+    if (due[c].size() == 0) begin
+      fail($sformatf("queue %0d gave kind %0d that nobody sent", c, kind));
+      return;
+    end
+    want = due[c].pop_front();
+    if (kind != want.kind) begin
+      fail($sformatf("queue %0d kind %0d, expected %0d", c, kind, want.kind));
+      return;
+    end
+    if (kind == UPD_MARKER && q_data[12*c +: 12] != want.epoch)
+      fail($sformatf("queue %0d MARKER %0d, expected %0d", c, q_data[12*c +: 12], want.epoch));
+    if (kind == UPD_HDR) begin
+      slot = q_data[12*c +: 7];
+      if (upd_slot_g[22*c +: 22] != want.g)
+        fail($sformatf("queue %0d update for slot %h, expected %h", c, upd_slot_g[22*c +: 22], want.g));
+      if (in_use[slot]) fail($sformatf("pool slot %0d handed out twice", slot));
+      in_use[slot] = 1;
+      slots_held++;
+      if (slots_held > max_held) max_held = slots_held;
+      hold_slot[c].push_back(int'(slot));
+      hold_until[c].push_back(cycle + 64'd20 + 64'(rand32() % 32'd200));
+    end
+  endfunction
+
+  // A channel frees at most one slot per slot write, 18 cycles at least.
+  longint last_free [4] = '{-100, -100, -100, -100};
+
+  always @(posedge clk) begin
+    pool_free_valid <= 0;
+    for (int c = 0; c < 4; c++)
+      if (free_enable && hold_slot[c].size() != 0 && hold_until[c][0] <= cycle && cycle - last_free[c] >= 18
+          && rand32() % 2 == 0) begin
+        int slot;
+        last_free[c] = cycle;
+        slot = hold_slot[c].pop_front();
+        void'(hold_until[c].pop_front());
+        in_use[slot] = 0;
+        slots_held--;
+        frees_sent++;
+        pool_free_valid[c] <= 1;
+        pool_free_slot[7*c +: 7] <= 7'(slot);
+      end
+  end
+
+  int lost_events = 0;
+  always @(posedge clk) if (ev_update_lost) lost_events++;
+
+  task automatic wait_drained(input string what, input int limit);
+    int waited;
+    waited = 0;
+    while ((stream.size() != 0 || due[0].size() + due[1].size() + due[2].size() + due[3].size() != 0
+            || slots_held != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (20) @(posedge clk);
+    checks++;
+    if (waited >= limit)
+      fail($sformatf("%s: %0d stream entries, %0d %0d %0d %0d queue entries, %0d slots held", what, stream.size(),
+                     due[0].size(), due[1].size(), due[2].size(), due[3].size(), slots_held));
+  endtask
+
+  initial begin
+    #20ms;
+    fail("global time-out");
+    verdict("update_pool", checks);
+    $finish;
+  end
+
+  initial begin
+    for (int s = 0; s < 128; s++) in_use[s] = 0;
+
+    // the first entry waits through reset and goes in the first cycle after it
+    send_broadcast(UPD_RESYNC, 0);
+    repeat (10) @(posedge clk);
+    @(posedge clk) rst_n = 1;
+
+    // mixed traffic: updates routed by g mod 4, markers to every queue
+    for (int e = 0; e < 20; e++) begin
+      send_broadcast(UPD_MARKER, 12'(e));
+      for (int k = 0; k < int'(rand32() % 12); k++) send_update(22'(rand32() % 3670016));
+    end
+    wait_drained("mixed traffic", 200000);
+    checks++;
+    if (freed_count != 32'(frees_sent)) fail($sformatf("freed_count %0d after %0d frees", freed_count, frees_sent));
+
+    // The pool holds 128 updates and no more: with nothing freed, the 129th
+    // header waits until a slot comes back.
+    free_enable = 0;
+    pop_percent = 100;
+    for (int k = 0; k < 140; k++) send_update(22'(rand32() % 3670016));
+    repeat (20000) @(posedge clk);
+    checks++;
+    if (max_held != 128 || updates_accepted != updates_sent - 12)
+      fail($sformatf("with no slot freed: %0d slots held, %0d of %0d updates taken", max_held, updates_accepted, updates_sent));
+    free_enable = 1;
+    wait_drained("slot limit", 200000);
+    checks++;
+    if (freed_count != 32'(frees_sent)) fail($sformatf("freed_count %0d after %0d frees", freed_count, frees_sent));
+
+    // Flush with updates queued: whatever the pool discards it counts as
+    // lost and returns as credit, so no update credit leaks.
+    pop_percent = 0;
+    for (int k = 0; k < 30; k++) send_update(22'(rand32() % 3670016));
+    send_broadcast(UPD_MARKER, 12'd7);
+    repeat (2000) @(posedge clk);
+    @(posedge clk) flush = 1;
+    begin
+      int waited;
+      waited = 0;
+      while (!flush_done && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      checks++;
+      if (!flush_done) fail("flush_done not raised");
+      checks++;
+      if (q_valid != 0) fail("queue heads valid during a flush");
+    end
+    @(posedge clk) flush = 0;
+    pop_percent = 50;
+    begin
+      int queued;
+      queued = 0;
+      for (int c = 0; c < 4; c++) foreach (due[c][k]) if (due[c][k].kind == UPD_HDR) queued++;
+      checks++;
+      if (lost_events != 0 && lost_events != queued)
+        fail($sformatf("flush lost %0d of %0d queued updates", lost_events, queued));
+      if (lost_events != 0) for (int c = 0; c < 4; c++) due[c].delete();
+    end
+    wait_drained("after the flush", 200000);
+    checks++;
+    if (freed_count != 32'(frees_sent + lost_events) || freed_count != 32'(updates_sent))
+      fail($sformatf("freed_count %0d, %0d frees and %0d lost for %0d updates", freed_count, frees_sent, lost_events, updates_sent));
+    $display("%0d updates, %0d lost in the flush, most slots held %0d", updates_sent, lost_events, max_held);
+    verdict("update_pool", checks);
+    $finish;
+  end
+
+endmodule
