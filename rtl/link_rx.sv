@@ -1,0 +1,88 @@
+// Receive link: eight LVDS lanes in, record and update streams out
+module link_rx (
+  input  logic        clk,
+  input  logic        clk_edge,
+  input  logic        rst_n,
+
+  input  logic [7:0]  rx_data_pad,
+
+  output logic        rec_valid,
+  input  logic        rec_ready,
+  output logic [49:0] rec_data,
+  input  logic [31:0] rec_popped,
+
+  output logic        upd_valid,
+  input  logic        upd_ready,
+  output logic [33:0] upd_data,
+  input  logic [31:0] upd_freed,
+
+  output logic [31:0] rec_limit,
+  output logic [31:0] upd_limit,
+
+  output logic        rx_up,
+  input  logic        link_hold,
+  input  logic        flush_done,
+  input  logic        retrain_req,
+  input  logic [6:0]  rx_delay,
+
+  output logic        ev_crc_error,
+  output logic        ev_header_error,
+  output logic        ev_retrain,
+  output logic        ev_update_in,
+  output logic        ev_frame_discarded,
+  output logic        err_valid,
+  output logic [31:0] err_data
+);
+
+  logic [31:0] nibbles;
+  logic        delay_loadn;
+  logic        delay_move;
+  logic        delay_direction;
+
+  for (genvar k = 0; k < 8; k++) begin : lane
+    rx_lane capture (
+      .clk            (clk),
+      .clk_edge       (clk_edge),
+      .rst_n          (rst_n),
+      .pad            (rx_data_pad[k]),
+      .delay_loadn    (delay_loadn),
+      .delay_move     (delay_move),
+      .delay_direction(delay_direction),
+      .nibble         (nibbles[4 * k +: 4])
+    );
+  end
+
+  rx_core core (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .nibbles           (nibbles),
+    .delay_loadn       (delay_loadn),
+    .delay_move        (delay_move),
+    .delay_direction   (delay_direction),
+    .rec_valid         (rec_valid),
+    .rec_ready         (rec_ready),
+    .rec_data          (rec_data),
+    .rec_popped        (rec_popped),
+    .rec_path_reset    (1'b0),
+    .upd_valid         (upd_valid),
+    .upd_ready         (upd_ready),
+    .upd_data          (upd_data),
+    .upd_freed         (upd_freed),
+    .upd_path_reset    (1'b0),
+    .rec_limit         (rec_limit),
+    .upd_limit         (upd_limit),
+    .rx_up             (rx_up),
+    .link_hold         (link_hold),
+    .flush_done        (flush_done),
+    .retrain_req       (retrain_req),
+    .rx_delay          (rx_delay),
+    .ev_crc_error      (ev_crc_error),
+    .ev_header_error   (ev_header_error),
+    .ev_retrain        (ev_retrain),
+    .ev_update_in      (ev_update_in),
+    .ev_frame_discarded(ev_frame_discarded),
+    .err_valid         (err_valid),
+    .err_data          (err_data)
+  );
+
+endmodule

@@ -1,0 +1,180 @@
+// Receive link logic behind the lane primitives
+module rx_core (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [31:0] nibbles,
+  output logic        delay_loadn,
+  output logic        delay_move,
+  output logic        delay_direction,
+
+  output logic        rec_valid,
+  input  logic        rec_ready,
+  output logic [49:0] rec_data,
+  input  logic [31:0] rec_popped,
+  input  logic        rec_path_reset,
+
+  output logic        upd_valid,
+  input  logic        upd_ready,
+  output logic [33:0] upd_data,
+  input  logic [31:0] upd_freed,
+  input  logic        upd_path_reset,
+
+  output logic [31:0] rec_limit,
+  output logic [31:0] upd_limit,
+
+  output logic        rx_up,
+  input  logic        link_hold,
+  input  logic        flush_done,
+  input  logic        retrain_req,
+  input  logic [6:0]  rx_delay,
+
+  output logic        ev_crc_error,
+  output logic        ev_header_error,
+  output logic        ev_retrain,
+  output logic        ev_update_in,
+  output logic        ev_frame_discarded,
+  output logic        err_valid,
+  output logic [31:0] err_data
+);
+
+  logic [63:0] word;
+  logic        word_valid;
+  logic        locked;
+  logic        relink;
+
+  logic        flush_event;
+  logic [11:0] epoch;
+  logic        rec_push;
+  logic [49:0] rec_entry;
+
+  logic        stage_space;
+  logic [8:0]  stage_base;
+  logic        stage_write;
+  logic [8:0]  stage_address;
+  logic [31:0] stage_data;
+  logic        job_commit;
+  logic [3:0]  job_updates;
+  logic [7:0]  job_mask;
+
+  logic        credit_sync;
+  logic [1:0]  credit_mode;
+  logic [31:0] credit_rec_total;
+  logic [31:0] credit_upd_total;
+  logic [3:0]  credit_upd_commit;
+  logic        batch_open;
+
+  logic        fresh;
+  logic        queue_overflow;
+
+  rx_align align (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .nibbles        (nibbles),
+    .rx_delay       (rx_delay),
+    .relink         (relink),
+    .streaming      (rx_up),
+    .delay_loadn    (delay_loadn),
+    .delay_move     (delay_move),
+    .delay_direction(delay_direction),
+    .word           (word),
+    .word_valid     (word_valid),
+    .locked         (locked)
+  );
+
+  rx_parser parser (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .word              (word),
+    .word_valid        (word_valid),
+    .locked            (locked),
+    .relink            (relink),
+    .rx_up             (rx_up),
+    .link_hold         (link_hold),
+    .flush_done        (flush_done),
+    .retrain_req       (retrain_req),
+    .flush_event       (flush_event),
+    .epoch             (epoch),
+    .rec_push          (rec_push),
+    .rec_entry         (rec_entry),
+    .stage_space       (stage_space),
+    .stage_base        (stage_base),
+    .queue_overflow    (queue_overflow),
+    .stage_write       (stage_write),
+    .stage_address     (stage_address),
+    .stage_data        (stage_data),
+    .job_commit        (job_commit),
+    .job_updates       (job_updates),
+    .job_mask          (job_mask),
+    .credit_sync       (credit_sync),
+    .credit_mode       (credit_mode),
+    .credit_rec_total  (credit_rec_total),
+    .credit_upd_total  (credit_upd_total),
+    .credit_upd_commit (credit_upd_commit),
+    .batch_open        (batch_open),
+    .ev_crc_error      (ev_crc_error),
+    .ev_header_error   (ev_header_error),
+    .ev_retrain        (ev_retrain),
+    .ev_frame_discarded(ev_frame_discarded),
+    .err_valid         (err_valid),
+    .err_data          (err_data)
+  );
+
+  rx_queue #(.WIDTH(50), .DEPTH(16)) records (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .clear    (rec_path_reset),
+    .push     (rec_push),
+    .push_data(rec_entry),
+    .overflow (queue_overflow),
+    .out_valid(rec_valid),
+    .out_ready(rec_ready),
+    .out_data (rec_data)
+  );
+
+  rx_update_stage updates (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .stage_write  (stage_write),
+    .stage_address(stage_address),
+    .stage_data   (stage_data),
+    .stage_base   (stage_base),
+    .stage_space  (stage_space),
+    .job_commit   (job_commit),
+    .job_updates  (job_updates),
+    .job_mask     (job_mask),
+    .epoch        (epoch),
+    .flush_event  (flush_event),
+    .path_reset   (upd_path_reset),
+    .upd_valid    (upd_valid),
+    .upd_ready    (upd_ready),
+    .upd_data     (upd_data),
+    .ev_update_in (ev_update_in)
+  );
+
+  // counts of the far side are not ours to trust until the first flush
+  // after our own reset has finished
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)           fresh <= 1'b1;
+    else if (flush_event) fresh <= 1'b0;
+
+  rx_credit credit (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .sync           (credit_sync),
+    .sync_mode      (credit_mode),
+    .sync_rec_total (credit_rec_total),
+    .sync_upd_total (credit_upd_total),
+    .sync_upd_commit(credit_upd_commit),
+    .batch_open     (batch_open),
+    .rec_push       (rec_push),
+    .fresh          (fresh),
+    .rec_popped     (rec_popped),
+    .upd_freed      (upd_freed),
+    .rec_path_reset (rec_path_reset),
+    .upd_path_reset (upd_path_reset),
+    .rec_limit      (rec_limit),
+    .upd_limit      (upd_limit)
+  );
+
+endmodule

@@ -1,0 +1,109 @@
+// Record and update credit limits
+//
+// A limit is the far end's running total as of the last good frame plus the
+// capacity, less what is still held: entries written into the record path and
+// not yet popped, the ABORT credit reserved by an open batch, and updates sent
+// to the pool and not yet freed. All counts are modulo 2^32.
+//
+//   rec_limit = rec_total + 512 - reserved - (rec_written - rec_popped)
+//   upd_limit = upd_total + 128 - (upd_written - upd_freed)
+//
+// rec_written counts every record entry the parser has pushed, but moves into
+// the limit only at a sync, together with the totals and the reservation, so
+// entries of a frame whose CRC is still unknown are covered by the far end's
+// own unreturned credit. Their credit comes back through the popped count and
+// never as lost credit, because the next good frame's total already includes
+// them. A retrain zeroes the totals and keeps what is still held.
+module rx_credit (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        sync,
+  input  logic [1:0]  sync_mode,
+  input  logic [31:0] sync_rec_total,
+  input  logic [31:0] sync_upd_total,
+  input  logic [3:0]  sync_upd_commit,
+  input  logic        batch_open,
+  input  logic        rec_push,
+
+  input  logic        fresh,
+  input  logic [31:0] rec_popped,
+  input  logic [31:0] upd_freed,
+  input  logic        rec_path_reset,
+  input  logic        upd_path_reset,
+
+  output logic [31:0] rec_limit,
+  output logic [31:0] upd_limit
+);
+
+  localparam logic [1:0]  SYNC_FRAME = 2'd1;
+  localparam logic [1:0]  SYNC_ZERO  = 2'd2;
+  localparam logic [31:0] REC_CAPACITY = 32'(fe_pkg::RECORD_CREDITS);
+  localparam logic [31:0] UPD_CAPACITY = 32'(fe_pkg::UPDATE_CREDITS);
+
+  logic [31:0] rec_total;
+  logic [31:0] upd_total;
+  logic [31:0] rec_pushed;
+  logic [31:0] rec_written;
+  logic [31:0] upd_written;
+  logic        reserved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_total   <= '0;
+      upd_total   <= '0;
+      rec_pushed  <= '0;
+      rec_written <= '0;
+      upd_written <= '0;
+      reserved    <= 1'b0;
+    end else begin
+      rec_pushed <= rec_pushed + {31'd0, rec_push};
+
+      if (sync) begin
+        rec_written <= rec_pushed;
+        upd_written <= upd_written + {28'd0, sync_upd_commit};
+        reserved    <= batch_open;
+        if (sync_mode == SYNC_FRAME) begin
+          rec_total <= sync_rec_total;
+          upd_total <= sync_upd_total;
+        end else if (sync_mode == SYNC_ZERO) begin
+          rec_total <= '0;
+          upd_total <= '0;
+        end
+      end
+
+      // after our own reset, or while the far side is reset, nothing we
+      // wrote before is held any more
+      if (rec_path_reset || fresh) begin
+        rec_pushed  <= rec_popped;
+        rec_written <= rec_popped;
+      end
+      if (upd_path_reset || fresh) upd_written <= upd_freed;
+    end
+  end
+
+  // two pipeline stages per limit
+  logic [31:0] rec_free_part;
+  logic [31:0] rec_total_part;
+  logic [31:0] upd_free_part;
+  logic [31:0] upd_total_part;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_free_part  <= '0;
+      rec_total_part <= '0;
+      upd_free_part  <= '0;
+      upd_total_part <= '0;
+      rec_limit      <= '0;
+      upd_limit      <= '0;
+    end else begin
+      rec_free_part  <= rec_popped - rec_written;
+      rec_total_part <= rec_total + REC_CAPACITY - {31'd0, reserved};
+      upd_free_part  <= upd_freed - upd_written;
+      upd_total_part <= upd_total + UPD_CAPACITY;
+      rec_limit      <= rec_total_part + rec_free_part;
+      upd_limit      <= upd_total_part + upd_free_part;
+    end
+  end
+
+endmodule

@@ -1,0 +1,42 @@
+// One receive lane: input delay and 1:4 DDR capture
+module rx_lane (
+  input  logic       clk,
+  input  logic       clk_edge,
+  input  logic       rst_n,
+  input  logic       pad,
+  input  logic       delay_loadn,
+  input  logic       delay_move,
+  input  logic       delay_direction,
+  output logic [3:0] nibble
+);
+
+  logic delayed;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  DELAYF #(
+    .DEL_MODE ("USER_DEFINED"),
+    .DEL_VALUE(0)
+  ) delay (
+    .A        (pad),
+    .LOADN    (delay_loadn),
+    .MOVE     (delay_move),
+    .DIRECTION(delay_direction),
+    .Z        (delayed),
+    .CFLAG    ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Q0 is the earliest bit and lands in nibble[3], so bytes read MSB first
+  IDDRX2F capture (
+    .D      (delayed),
+    .SCLK   (clk),
+    .ECLK   (clk_edge),
+    .RST    (!rst_n),
+    .ALIGNWD(1'b0),
+    .Q0     (nibble[3]),
+    .Q1     (nibble[2]),
+    .Q2     (nibble[1]),
+    .Q3     (nibble[0])
+  );
+
+endmodule
