@@ -1,0 +1,391 @@
+// One SDRAM channel: row fetches for the core, update writes from the pool,
+// and the batch-marker ordering between them. A request of epoch e is served
+// only after marker e has been passed, and an update that follows marker m is
+// written only when every epoch up to m has returned its END, so a batch sees
+// exactly the updates that arrived before its OPEN. Each row goes back as a
+// header beat and nine data beats, and only when the return FIFO has room for
+// all ten, because the SDRAM burst cannot be stalled.
+module sdram_channel
+  import fe_pkg::*;
+#(
+  // The channel number is part of the common port list but changes no logic.
+  /* verilator lint_off UNUSEDPARAM */
+  parameter int CHANNEL     = 0,
+  /* verilator lint_on UNUSEDPARAM */
+  parameter bit PRIMITIVES  = 1'b1,
+  parameter int INIT_CYCLES = 26667
+) (
+  input  logic        clk,
+  input  logic        clk_capture,
+  input  logic        rst_n,
+
+  // requests and returns
+  input  logic        req_valid,
+  output logic        req_ready,
+  input  logic [45:0] req_data,
+  output logic        ret_valid,
+  input  logic        ret_ready,
+  output logic [71:0] ret_data,
+  input  logic [9:0]  ret_space,
+
+  // update pool
+  input  logic        q_valid,
+  output logic        q_ready,
+  input  logic [1:0]  q_kind,
+  input  logic [11:0] q_data,
+  // Bits [1:0] of the global slot are this channel's own number.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [21:0] upd_slot_g,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        pool_rd_valid,
+  input  logic        pool_rd_grant,
+  output logic [11:0] pool_rd_addr,
+  input  logic [31:0] pool_rd_data,
+  output logic        pool_free_valid,
+  output logic [6:0]  pool_free_slot,
+
+  // control and status
+  input  logic        flush,
+  output logic        flush_ack,
+  input  logic        reset_req,
+  output logic        idle_at_boundary,
+  output logic        init_done,
+  output logic        ev_update_written,
+
+  // pads
+  output logic        sd_clk,
+  output logic [12:0] sd_a,
+  output logic [1:0]  sd_ba,
+  output logic        sd_ras_n,
+  output logic        sd_cas_n,
+  output logic        sd_we_n,
+  inout  wire  [31:0] sd_dq,
+  output logic        cke
+);
+
+  localparam int TAG_WIDTH = 24;
+  localparam logic [11:0] EPOCH_NONE = 12'hFFF;
+
+  // queue entry kinds as the pool presents them
+  localparam logic [1:0] QUEUE_UPDATE = 2'd0;
+
+  // request fields
+  logic        req_kind, req_dropped;
+  logic [11:0] req_epoch, req_head;
+  logic [19:0] req_slot;
+  logic [12:0] req_count;
+
+  assign req_kind    = req_data[45];
+  assign req_dropped = req_data[44];
+  assign req_epoch   = req_data[43:32];
+  assign req_slot    = req_data[31:12];
+  assign req_count   = req_data[24:12];
+  assign req_head    = req_data[11:0];
+
+  // marker tracking
+  logic [11:0] marker_epoch, served_epoch;
+  logic        resync_wait, flush_seen;
+  logic        epoch_allowed, updates_allowed;
+  logic [11:0] epoch_offset, marker_offset;
+
+  // An epoch is live when it lies after the last END we returned and not
+  // after the last marker we passed, counted modulo 4096. Both checks are
+  // registered, and are not used in the cycle after the request head or the
+  // tracking changed.
+  logic allowed_q, updates_q, tracking_hold;
+
+  assign epoch_offset    = req_epoch - served_epoch - 12'd1;
+  assign marker_offset   = marker_epoch - served_epoch;
+  assign epoch_allowed   = allowed_q && !tracking_hold && !resync_wait;
+  assign updates_allowed = !tracking_hold && (resync_wait || updates_q);
+
+  // scheduler
+  logic                 job_valid, job_ready, job_write;
+  logic [1:0]           job_bank;
+  logic [12:0]          job_row;
+  logic [8:0]           job_column;
+  logic [TAG_WIDTH-1:0] job_tag;
+  logic                 read_room, read_issue;
+  logic                 rd_valid;
+  logic [4:0]           rd_index;
+  logic [TAG_WIDTH-1:0] rd_tag;
+  logic                 wr_word_valid, write_done;
+  logic [4:0]           wr_word;
+  // A write tag carries only the pool slot.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [TAG_WIDTH-1:0] write_done_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                 reads_idle, scheduler_idle;
+  logic                 cmd_ras_n, cmd_cas_n, cmd_we_n, dq_drive;
+  logic [1:0]           cmd_ba;
+  logic [12:0]          cmd_addr;
+  logic [31:0]          dq_in, dq_out;
+
+  // slot mapping, shared by reads and writes
+  logic                 map_start, map_busy, map_done, map_taken;
+  logic [19:0]          map_slot;
+  logic                 map_write;
+  logic [TAG_WIDTH-1:0] map_tag;
+
+  // update prefetch
+  localparam int POOL_LATENCY = 4;
+
+  logic        buffer_busy, fetch_active, fetched_q;
+  logic [4:0]  fetch_word, fetched_word, stored_words;
+  logic [POOL_LATENCY-1:0] grant_pipe;
+  logic [4:0]  word_pipe [POOL_LATENCY];
+  logic [31:0] fetched_data;
+  logic [6:0]  fetch_slot;
+  logic [31:0] write_buffer [32];
+  logic        prefetch_done;
+
+  // returns
+  logic [9:0]  reserved;
+  logic [10:0] room_needed;
+  logic        reserved_zero, end_room, read_issued;
+  logic        end_write, row_beat;
+
+  // intake decisions
+  logic take_row, void_row, take_end, pop_queue, take_update;
+
+  always_comb begin
+    take_row = 1'b0;
+    void_row = 1'b0;
+    take_end = 1'b0;
+    if (req_valid && !reset_req) begin
+      if (req_kind == REQ_ROW) begin
+        void_row = flush;
+        take_row = !flush && epoch_allowed && !map_busy;
+      end else begin
+        take_end = (flush || epoch_allowed) && reads_idle && !map_busy && reserved_zero
+                && !row_beat && ret_ready && end_room;
+      end
+    end
+  end
+  assign req_ready = take_row || void_row || take_end;
+  assign end_write = take_end;
+
+  always_comb begin
+    pop_queue   = 1'b0;
+    take_update = 1'b0;
+    if (q_valid && !reset_req) begin
+      case (q_kind)
+        QUEUE_UPDATE: begin
+          take_update = updates_allowed && !map_busy && !buffer_busy;
+          pop_queue   = take_update;
+        end
+        default: pop_queue = 1'b1;
+      endcase
+    end
+  end
+  assign q_ready = pop_queue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marker_epoch  <= EPOCH_NONE;
+      served_epoch  <= EPOCH_NONE;
+      resync_wait   <= 1'b0;
+      flush_seen    <= 1'b0;
+      allowed_q     <= 1'b0;
+      updates_q     <= 1'b0;
+      tracking_hold <= 1'b1;
+    end else begin
+      flush_seen    <= flush;
+      allowed_q     <= epoch_offset < marker_offset;
+      updates_q     <= marker_epoch == served_epoch;
+      tracking_hold <= req_ready || pop_queue || (flush && !flush_seen);
+
+      if (take_end && !flush) served_epoch <= req_epoch;
+
+      if (pop_queue && q_kind == UPD_MARKER && !flush && !resync_wait) marker_epoch <= q_data;
+
+      if (pop_queue && q_kind == UPD_RESYNC) begin
+        resync_wait  <= 1'b0;
+        marker_epoch <= EPOCH_NONE;
+        served_epoch <= EPOCH_NONE;
+      end
+
+      // Markers left in the queues from before the flush are dropped until
+      // the RESYNC that the receiver writes first after it.
+      if (flush && !flush_seen) begin
+        resync_wait  <= 1'b1;
+        marker_epoch <= EPOCH_NONE;
+        served_epoch <= EPOCH_NONE;
+      end
+    end
+  end
+
+  // slot mapping
+  assign map_start = take_row || take_update;
+  assign map_slot  = take_update ? upd_slot_g[21:2] : req_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_write <= 1'b0;
+      map_tag   <= '0;
+    end else if (map_start) begin
+      map_write <= take_update;
+      map_tag   <= take_update ? TAG_WIDTH'(q_data[6:0]) : {req_epoch, req_head};
+    end
+  end
+
+  sdram_slot_map slot_map (
+    .clk, .rst_n,
+    .start(map_start), .slot(map_slot), .busy(map_busy),
+    .done_valid(map_done), .done_ready(map_taken),
+    .bank(job_bank), .row(job_row), .column(job_column)
+  );
+
+  assign job_valid = map_done && (!map_write || prefetch_done);
+  assign job_write = map_write;
+  assign job_tag   = map_tag;
+  assign map_taken = job_valid && job_ready;
+
+  // update prefetch into the write buffer
+  assign pool_rd_valid = fetch_active;
+  assign pool_rd_addr  = {fetch_slot, fetch_word};
+  assign prefetch_done = stored_words == 5'(SLOT_WORDS);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_busy  <= 1'b0;
+      fetch_active <= 1'b0;
+      fetch_slot   <= '0;
+      fetch_word   <= '0;
+      grant_pipe   <= '0;
+      for (int i = 0; i < POOL_LATENCY; i++) word_pipe[i] <= '0;
+      fetched_q    <= 1'b0;
+      fetched_word <= '0;
+      fetched_data <= '0;
+      stored_words <= '0;
+    end else begin
+      grant_pipe   <= {grant_pipe[POOL_LATENCY-2:0], fetch_active && pool_rd_grant};
+      word_pipe[0] <= fetch_word;
+      for (int i = 1; i < POOL_LATENCY; i++) word_pipe[i] <= word_pipe[i-1];
+      fetched_q    <= grant_pipe[POOL_LATENCY-1];
+      fetched_word <= word_pipe[POOL_LATENCY-1];
+      fetched_data <= pool_rd_data;
+
+      if (take_update) begin
+        buffer_busy  <= 1'b1;
+        fetch_active <= 1'b1;
+        fetch_slot   <= q_data[6:0];
+        fetch_word   <= '0;
+        stored_words <= '0;
+      end else if (fetch_active && pool_rd_grant) begin
+        fetch_word <= fetch_word + 1'b1;
+        if (fetch_word == 5'(SLOT_WORDS - 1)) fetch_active <= 1'b0;
+      end
+
+      if (fetched_q) stored_words <= stored_words + 1'b1;
+      if (write_done) buffer_busy <= 1'b0;
+    end
+  end
+
+  // Pool data arrives four cycles after the grant and is registered once
+  // more before the buffer write, because it crosses to the pool and back.
+  always_ff @(posedge clk) begin
+    if (fetched_q) write_buffer[fetched_word] <= fetched_data;
+  end
+
+  // write data, aligned with the WRITE command register
+  logic       word_valid_q;
+  logic [4:0] word_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid_q <= 1'b0;
+      word_q       <= '0;
+      dq_out       <= '0;
+    end else begin
+      word_valid_q <= wr_word_valid;
+      word_q       <= wr_word;
+      dq_out       <= word_valid_q ? write_buffer[word_q] : '0;
+    end
+  end
+
+  assign pool_free_valid   = write_done;
+  assign pool_free_slot    = write_done_tag[6:0];
+  assign ev_update_written = write_done;
+
+  // Room is checked against the beats already promised to issued reads. The
+  // count and the flag lag the READ by two cycles, which is safe because two
+  // READs are always at least one burst apart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_room     <= 1'b0;
+      end_room      <= 1'b0;
+      reserved_zero <= 1'b1;
+    end else begin
+      read_room     <= {1'b0, ret_space} >= room_needed;
+      end_room      <= ret_space >= 10'd3;
+      reserved_zero <= reserved == '0 && !read_issue && !read_issued;
+    end
+  end
+
+  sdram_scheduler #(
+    .TAG_WIDTH(TAG_WIDTH), .INIT_CYCLES(INIT_CYCLES)
+  ) scheduler (
+    .clk, .rst_n,
+    .job_valid, .job_ready, .job_write, .job_bank, .job_row, .job_column, .job_tag,
+    .read_room, .drain(reset_req),
+    .read_issue, .rd_valid, .rd_index, .rd_tag,
+    .wr_word_valid, .wr_word, .write_done, .write_done_tag,
+    .reads_idle, .idle(scheduler_idle), .init_done,
+    .ras_n(cmd_ras_n), .cas_n(cmd_cas_n), .we_n(cmd_we_n), .ba(cmd_ba), .addr(cmd_addr),
+    .dq_drive
+  );
+
+  sdram_phy #(.PRIMITIVES(PRIMITIVES)) phy (
+    .clk, .clk_capture, .rst_n,
+    .ras_n(cmd_ras_n), .cas_n(cmd_cas_n), .we_n(cmd_we_n), .ba(cmd_ba), .addr(cmd_addr),
+    .dq_out, .dq_drive, .dq_in,
+    .sd_clk, .sd_a, .sd_ba, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_dq
+  );
+
+  // return beats
+  logic [31:0] low_word;
+
+  assign row_beat = rd_valid && (rd_index == '0 || rd_index[0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ret_valid   <= 1'b0;
+      ret_data    <= '0;
+      low_word    <= '0;
+      reserved    <= '0;
+      room_needed <= 11'd11;
+      read_issued <= 1'b0;
+    end else begin
+      ret_valid <= row_beat || end_write;
+      if (rd_valid && !rd_index[0]) low_word <= dq_in;
+
+      if (rd_valid && rd_index == '0) begin
+        ret_data <= {RET_ROW, 1'b0, rd_tag[23:12], 13'd0, 32'd0, rd_tag[11:0]};
+      end else if (rd_valid) begin
+        ret_data <= {8'd0, dq_in, low_word};
+      end else begin
+        ret_data <= {RET_END, req_dropped || flush, req_epoch, req_count, 44'd0};
+      end
+
+      // room_needed is kept as reserved plus one row and a beat of margin
+      read_issued <= read_issue;
+      reserved    <= reserved + (read_issued ? 10'd10 : 10'd0) - 10'(row_beat);
+      room_needed <= room_needed + (read_issued ? 11'd10 : 11'd0) - 11'(row_beat);
+    end
+  end
+
+  // status
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_ack        <= 1'b0;
+      idle_at_boundary <= 1'b0;
+      cke              <= 1'b0;
+    end else begin
+      flush_ack        <= flush && flush_seen && reads_idle && !map_busy && reserved_zero;
+      idle_at_boundary <= reset_req && scheduler_idle && !map_busy && !buffer_busy;
+      cke              <= 1'b1;
+    end
+  end
+
+endmodule

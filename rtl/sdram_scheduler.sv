@@ -1,0 +1,597 @@
+// Command engine of one SDRAM channel. Whole-slot read and write jobs wait in
+// a small window. Among the reads we take one whose row is already open, then
+// one on a bank other than the burst in progress, so that its ACTIVATE hides
+// under that burst, and the oldest write is a barrier that no read passes.
+// Reads chain: the next READ is issued exactly 18 cycles after the previous
+// one, which cuts the full-page burst after 18 words, and BURST TERMINATE ends
+// the last one. The same engine runs the power-up sequence, a refresh every
+// 933 cycles and the close-down before a soft reset.
+module sdram_scheduler #(
+  parameter int WINDOW         = 4,
+  parameter int TAG_WIDTH      = 24,
+  parameter int READ_LATENCY   = 8,
+  parameter int INIT_CYCLES    = 26667,
+  parameter int REFRESH_CYCLES = 933
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 job_valid,
+  output logic                 job_ready,
+  input  logic                 job_write,
+  input  logic [1:0]           job_bank,
+  input  logic [12:0]          job_row,
+  input  logic [8:0]           job_column,
+  input  logic [TAG_WIDTH-1:0] job_tag,
+
+  input  logic                 read_room,
+  input  logic                 drain,
+
+  output logic                 read_issue,
+  output logic                 rd_valid,
+  output logic [4:0]           rd_index,
+  output logic [TAG_WIDTH-1:0] rd_tag,
+
+  output logic                 wr_word_valid,
+  output logic [4:0]           wr_word,
+  output logic                 write_done,
+  output logic [TAG_WIDTH-1:0] write_done_tag,
+
+  output logic                 reads_idle,
+  output logic                 idle,
+  output logic                 init_done,
+
+  output logic                 ras_n,
+  output logic                 cas_n,
+  output logic                 we_n,
+  output logic [1:0]           ba,
+  output logic [12:0]          addr,
+  output logic                 dq_drive
+);
+
+  // device timing in clk cycles (7.5 ns)
+  localparam int T_RCD = 2;
+  localparam int T_RP  = 2;
+  localparam int T_RAS = 5;
+  localparam int T_RC  = 8;
+  localparam int T_RRD = 2;
+  localparam int T_WR  = 2;
+  localparam int T_RFC = 9;
+  localparam int T_MRD = 2;
+  localparam int BURST = 18;
+
+  // CL3, sequential, full page, burst write
+  localparam logic [12:0] MODE_REGISTER = 13'h037;
+
+  // {ras_n, cas_n, we_n}
+  localparam logic [2:0] CMD_MODE      = 3'b000;
+  localparam logic [2:0] CMD_REFRESH   = 3'b001;
+  localparam logic [2:0] CMD_PRECHARGE = 3'b010;
+  localparam logic [2:0] CMD_ACTIVE    = 3'b011;
+  localparam logic [2:0] CMD_WRITE     = 3'b100;
+  localparam logic [2:0] CMD_READ      = 3'b101;
+  localparam logic [2:0] CMD_TERMINATE = 3'b110;
+  localparam logic [2:0] CMD_NOP       = 3'b111;
+
+
+  typedef enum logic [2:0] {
+    INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH_1, INIT_REFRESH_2, INIT_MODE, RUN
+  } init_state_t;
+
+  // Window slots never move. A small matrix records which slot is older,
+  // and each slot's row hit is registered, so the pick is a shallow function
+  // of flops and only steers which job is prepared next.
+  logic [WINDOW-1:0]    entry_valid, entry_write, entry_hit;
+  logic [1:0]           entry_bank   [WINDOW];
+  logic [12:0]          entry_row    [WINDOW];
+  logic [8:0]           entry_column [WINDOW];
+  logic [TAG_WIDTH-1:0] entry_tag    [WINDOW];
+  logic [WINDOW-1:0]    older [WINDOW];   // older[i][j]: slot j holds an older job than slot i
+
+  // bank state, timers and their ready flags
+  logic [3:0]  bank_open;
+  logic [12:0] bank_row  [4];
+  logic [3:0]  act_wait  [4];
+  logic [4:0]  pre_wait  [4];
+  logic [3:0]  act_ok, pre_ok, rcd_ok;
+  logic        rrd_ok;
+  logic [1:0]  write_wait;
+  logic        write_ok;
+
+  // burst in progress
+  logic        burst_active, burst_write, burst_last;
+  logic [3:0]  burst_hot;
+  logic [4:0]  burst_left;
+
+  // committed write
+  logic                 commit;
+  logic [1:0]           commit_bank;
+  logic [8:0]           commit_column;
+  logic [TAG_WIDTH-1:0] commit_tag;
+  logic                 words_active;
+  logic [4:0]           words_next;
+
+  // Selected job. It stays until it is issued, so that the ACTIVATE done
+  // for it is used. Its row match is registered and is not trusted in the
+  // first cycle after the job is selected.
+  logic                 sel_valid, sel_new, sel_write, sel_match;
+  logic [WINDOW-1:0]    sel_slot;
+  logic [1:0]           sel_bank;
+  logic [3:0]           sel_hot;
+  logic [12:0]          sel_row;
+  logic [8:0]           sel_column;
+  logic [TAG_WIDTH-1:0] sel_tag;
+  logic                 pick_valid, issued_last;
+  logic [WINDOW-1:0]    pick_slot;
+
+  init_state_t init_state;
+  logic [14:0] init_count;
+  localparam int RW = $clog2(REFRESH_CYCLES);
+
+  logic [RW-1:0] refresh_count;
+  logic        refresh_pending;
+  logic        has_write;
+
+  // reads in flight
+  logic [READ_LATENCY-1:0] read_shift;
+  logic                    delivering;
+  logic [4:0]              deliver_index;
+  logic [TAG_WIDTH-1:0]    tag_queue [4];
+  logic [1:0]              tag_write_ptr, tag_read_ptr;
+  logic [1:0]              tag_count;
+
+  // free slot for the next job
+  logic [WINDOW-1:0] read_entries, free_slot;
+
+  always_comb begin
+    logic found;
+    found     = 1'b0;
+    free_slot = '0;
+    for (int i = 0; i < WINDOW; i++) begin
+      if (!entry_valid[i] && !found) begin
+        found        = 1'b1;
+        free_slot[i] = 1'b1;
+      end
+    end
+    read_entries = entry_valid & ~entry_write;
+  end
+
+  // Pick the oldest eligible job with an open row, else the oldest on a
+  // bank other than the burst, else the oldest. No read passes a write. The
+  // candidate sets are registered first, which is safe because a job only
+  // becomes eligible late, never wrongly, and the slot is checked again
+  // when it is loaded.
+  logic [WINDOW-1:0] eligible, preferred, other, pick_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eligible  <= '0;
+      preferred <= '0;
+      other     <= '0;
+    end else begin
+      for (int i = 0; i < WINDOW; i++) begin
+        logic write_older, any_older, ok;
+        write_older  = |(entry_valid & entry_write & older[i]);
+        any_older    = |(entry_valid & older[i]);
+        ok           = entry_valid[i] && !write_older && (entry_write[i] ? !any_older : !drain);
+        eligible[i]  <= ok;
+        preferred[i] <= ok && entry_hit[i];
+        other[i]     <= ok && !(burst_active && burst_hot[entry_bank[i]]);
+      end
+    end
+  end
+
+  always_comb begin
+    logic [WINDOW-1:0] oldest_preferred, oldest_other, oldest_any;
+    for (int i = 0; i < WINDOW; i++) begin
+      oldest_preferred[i] = preferred[i] && !(|(preferred & older[i]));
+      oldest_other[i]     = other[i] && !(|(other & older[i]));
+      oldest_any[i]       = eligible[i] && !(|(eligible & older[i]));
+    end
+    pick_next = |preferred ? oldest_preferred : |other ? oldest_other : oldest_any;
+  end
+
+  // command decision
+  logic [2:0]  command;
+  logic        issue_read, issue_write, issue_commit, issue_terminate;
+  logic        issue_activate, issue_precharge, issue_precharge_all, issue_refresh, issue_mode;
+  logic        sel_open, sel_hit, sel_rcd_ok, sel_pre_ok, sel_act_ok, sel_bursting, sel_usable;
+  logic        closing, any_open, precharge_all_ok, all_rested, command_last;
+  logic        column_ready, activate_ready, precharge_ready, column_go;
+
+  assign sel_usable       = sel_valid && !sel_new && !(drain && !sel_write);
+  assign sel_open         = |(bank_open & sel_hot);
+  assign sel_rcd_ok       = |(rcd_ok & sel_hot);
+  assign sel_pre_ok       = |(pre_ok & sel_hot);
+  assign sel_act_ok       = |(act_ok & sel_hot);
+  assign sel_bursting     = burst_active && |(burst_hot & sel_hot);
+  assign sel_hit          = sel_open && sel_match;
+  assign closing          = refresh_pending || (drain && !has_write);
+  assign any_open         = |bank_open;
+  assign precharge_all_ok = &(pre_ok | ~bank_open);
+  assign all_rested       = &act_ok;
+
+  // The readiness of the selected job is registered to keep the decision
+  // shallow. A flag is one cycle old, so a job that was just issued is
+  // masked by sel_valid, and ACTIVATE and PRECHARGE are not decided in the
+  // cycle after any command, whose timers have not reached the flags yet.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_ready    <= 1'b0;
+      activate_ready  <= 1'b0;
+      precharge_ready <= 1'b0;
+    end else begin
+      column_ready    <= sel_usable && sel_hit && sel_rcd_ok;
+      activate_ready  <= sel_usable && !sel_open && sel_act_ok && rrd_ok;
+      precharge_ready <= sel_usable && sel_open && !sel_match && sel_pre_ok && !sel_bursting;
+    end
+  end
+
+  assign command_last = {ras_n, cas_n, we_n} != CMD_NOP;
+  assign column_go    = column_ready && sel_valid && (sel_write ? write_ok : read_room);
+
+  always_comb begin
+    issue_read          = 1'b0;
+    issue_write         = 1'b0;
+    issue_commit        = 1'b0;
+    issue_terminate     = 1'b0;
+    issue_activate      = 1'b0;
+    issue_precharge     = 1'b0;
+    issue_precharge_all = 1'b0;
+    issue_refresh       = 1'b0;
+    issue_mode          = 1'b0;
+
+    if (init_state != RUN) begin
+      case (init_state)
+        INIT_PRECHARGE: issue_precharge_all = 1'b1;
+        INIT_REFRESH_1, INIT_REFRESH_2: issue_refresh = all_rested;
+        INIT_MODE: issue_mode = all_rested;
+        default: ;
+      endcase
+    end else if (commit) begin
+      issue_write = 1'b1;
+    end else if (burst_last) begin
+      // The burst ends this cycle, with a chained READ or a terminate.
+      if (!burst_write && !closing && !sel_write && column_go) issue_read = 1'b1;
+      else issue_terminate = 1'b1;
+    end else if (!burst_active && closing) begin
+      if (any_open) issue_precharge_all = precharge_all_ok;
+      else if (refresh_pending) issue_refresh = all_rested;
+    end else if (!burst_active && column_go) begin
+      if (sel_write) issue_commit = 1'b1;
+      else issue_read = 1'b1;
+    end else if (!closing && !command_last) begin
+      issue_activate  = activate_ready;
+      issue_precharge = precharge_ready;
+    end
+
+    // the issue flags are exclusive, so the pins are plain ORs
+    command[2] = !(issue_activate || issue_precharge || issue_precharge_all || issue_refresh || issue_mode);
+    command[1] = !(issue_read || issue_write || issue_refresh || issue_mode);
+    command[0] = !(issue_write || issue_terminate || issue_precharge || issue_precharge_all || issue_mode);
+  end
+
+  // Bank and address are chosen from state alone, because they only matter
+  // when a command goes out and the decision above is the long path.
+  logic [1:0]  command_bank;
+  logic [12:0] command_addr;
+
+  always_comb begin
+    command_bank = commit ? commit_bank : sel_bank;
+    if (init_state == INIT_MODE)                                        command_addr = MODE_REGISTER;
+    else if (commit)                                                    command_addr = {4'b0000, commit_column};
+    else if (init_state == INIT_PRECHARGE || (closing && !burst_active)) command_addr = 13'h0400;
+    else if (sel_hit)                                                   command_addr = {4'b0000, sel_column};
+    else if (sel_open)                                                  command_addr = 13'h0000;
+    else                                                                command_addr = sel_row;
+  end
+
+  assign job_ready = |free_slot;
+
+  // window and selection
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_write <= '0;
+      entry_hit   <= '0;
+      has_write   <= 1'b0;
+      sel_valid   <= 1'b0;
+      sel_new     <= 1'b0;
+      sel_write   <= 1'b0;
+      sel_match   <= 1'b0;
+      sel_slot    <= '0;
+      sel_bank    <= '0;
+      sel_hot     <= '0;
+      sel_row     <= '0;
+      sel_column  <= '0;
+      sel_tag     <= '0;
+      pick_valid  <= 1'b0;
+      pick_slot   <= '0;
+      issued_last <= 1'b0;
+      for (int i = 0; i < WINDOW; i++) begin
+        older[i]        <= '0;
+        entry_bank[i]   <= '0;
+        entry_row[i]    <= '0;
+        entry_column[i] <= '0;
+        entry_tag[i]    <= '0;
+      end
+    end else begin
+      logic append;
+      append = job_valid && job_ready;
+
+      for (int i = 0; i < WINDOW; i++) begin
+        entry_hit[i] <= bank_open[entry_bank[i]] && bank_row[entry_bank[i]] == entry_row[i];
+        if ((issue_read || issue_commit) && sel_slot[i]) entry_valid[i] <= 1'b0;
+        if (drain && !entry_write[i]) entry_valid[i] <= 1'b0;
+        if (append && free_slot[i]) begin
+          entry_valid[i]  <= 1'b1;
+          entry_write[i]  <= job_write;
+          entry_bank[i]   <= job_bank;
+          entry_row[i]    <= job_row;
+          entry_column[i] <= job_column;
+          entry_tag[i]    <= job_tag;
+          older[i]        <= entry_valid;
+        end else if (append) begin
+          older[i] <= older[i] & ~free_slot;
+        end
+      end
+      has_write <= |(entry_valid & entry_write) || (job_valid && job_write);
+
+      // Pick one cycle, load the next. The candidate sets of the cycle after
+      // an issue still see the old burst bank and the issued job, so that
+      // pick is dropped.
+      issued_last <= issue_read || issue_commit;
+      pick_valid  <= |eligible && !sel_valid && !issued_last;
+      pick_slot   <= pick_next;
+
+      sel_new   <= 1'b0;
+      sel_match <= bank_row[sel_bank] == sel_row;
+      if (issue_read || issue_commit || (drain && !sel_write)) sel_valid <= 1'b0;
+      if (!sel_valid && pick_valid && |(pick_slot & entry_valid)) begin
+        sel_valid <= 1'b1;
+        sel_new   <= 1'b1;
+        sel_slot  <= pick_slot;
+        for (int i = 0; i < WINDOW; i++) begin
+          if (pick_slot[i]) begin
+            sel_write  <= entry_write[i];
+            sel_bank   <= entry_bank[i];
+            sel_hot    <= 4'(1) << entry_bank[i];
+            sel_row    <= entry_row[i];
+            sel_column <= entry_column[i];
+            sel_tag    <= entry_tag[i];
+          end
+        end
+      end
+    end
+  end
+
+  // bank timers, burst, init and refresh
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_open       <= '0;
+      act_ok          <= '1;
+      pre_ok          <= '1;
+      rcd_ok          <= '1;
+      rrd_ok          <= 1'b1;
+      write_wait      <= '0;
+      write_ok        <= 1'b1;
+      burst_active    <= 1'b0;
+      burst_write     <= 1'b0;
+      burst_last      <= 1'b0;
+      burst_hot       <= '0;
+      burst_left      <= '0;
+      commit          <= 1'b0;
+      commit_bank     <= '0;
+      commit_column   <= '0;
+      commit_tag      <= '0;
+      init_state      <= INIT_WAIT;
+      init_count      <= 15'(INIT_CYCLES - 1);
+      refresh_count   <= '0;
+      refresh_pending <= 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        bank_row[b] <= '0;
+        act_wait[b] <= '0;
+        pre_wait[b] <= '0;
+      end
+    end else begin
+      // timers count down; each ready flag is true when its timer is zero
+      for (int b = 0; b < 4; b++) begin
+        if (act_wait[b] != '0) act_wait[b] <= act_wait[b] - 1'b1;
+        if (pre_wait[b] != '0) pre_wait[b] <= pre_wait[b] - 1'b1;
+        act_ok[b] <= act_wait[b] <= 4'd1;
+        pre_ok[b] <= pre_wait[b] <= 5'd1;
+        rcd_ok[b] <= 1'b1;
+      end
+      rrd_ok <= 1'b1;
+      if (write_wait != '0) write_wait <= write_wait - 1'b1;
+      write_ok <= write_wait <= 2'd1;
+
+      if (burst_active && burst_left != '0) burst_left <= burst_left - 1'b1;
+      burst_last <= burst_active && burst_left == 5'd1;
+
+      // power-up sequence
+      case (init_state)
+        INIT_WAIT: begin
+          if (init_count == '0) init_state <= INIT_PRECHARGE;
+          else init_count <= init_count - 1'b1;
+        end
+        INIT_PRECHARGE: init_state <= INIT_REFRESH_1;
+        INIT_REFRESH_1: if (issue_refresh) init_state <= INIT_REFRESH_2;
+        INIT_REFRESH_2: if (issue_refresh) init_state <= INIT_MODE;
+        INIT_MODE: if (issue_mode) init_state <= RUN;
+        default: ;
+      endcase
+
+      // refresh interval
+      if (init_state == RUN) begin
+        if (refresh_count == '0) begin
+          refresh_count   <= RW'(REFRESH_CYCLES - 1);
+          refresh_pending <= 1'b1;
+        end else begin
+          refresh_count <= refresh_count - 1'b1;
+        end
+      end else begin
+        refresh_count <= RW'(REFRESH_CYCLES - 1);
+      end
+      if (issue_refresh && init_state == RUN) refresh_pending <= 1'b0;
+
+      // T_RCD and T_RRD are two cycles, so their flags are low for one cycle.
+      if (issue_activate) begin
+        for (int b = 0; b < 4; b++) begin
+          if (sel_hot[b]) begin
+            bank_open[b] <= 1'b1;
+            bank_row[b]  <= sel_row;
+            rcd_ok[b]    <= 1'b0;
+            act_wait[b]  <= 4'(T_RC - 1);
+            act_ok[b]    <= 1'b0;
+            pre_wait[b]  <= 5'(T_RAS - 1);
+            pre_ok[b]    <= 1'b0;
+          end
+        end
+        rrd_ok <= 1'b0;
+      end
+
+      if (issue_precharge || issue_precharge_all) begin
+        for (int b = 0; b < 4; b++) begin
+          if (issue_precharge_all || sel_hot[b]) begin
+            bank_open[b] <= 1'b0;
+            if (act_wait[b] <= 4'd1) begin
+              act_wait[b] <= 4'(T_RP - 1);
+              act_ok[b]   <= 1'b0;
+            end
+          end
+        end
+      end
+
+      if (issue_refresh || issue_mode) begin
+        for (int b = 0; b < 4; b++) begin
+          act_wait[b] <= issue_refresh ? 4'(T_RFC - 1) : 4'(T_MRD - 1);
+          act_ok[b]   <= 1'b0;
+        end
+      end
+
+      if (issue_read) begin
+        burst_active <= 1'b1;
+        burst_write  <= 1'b0;
+        burst_hot    <= sel_hot;
+        burst_left   <= 5'(BURST - 1);
+        burst_last   <= 1'b0;
+      end
+
+      commit <= issue_commit;
+      if (issue_commit) begin
+        commit_bank   <= sel_bank;
+        commit_column <= sel_column;
+        commit_tag    <= sel_tag;
+      end
+
+      // Precharge after a write waits for tWR past the last data word.
+      if (issue_write) begin
+        burst_active <= 1'b1;
+        burst_write  <= 1'b1;
+        burst_hot    <= 4'(1) << commit_bank;
+        burst_left   <= 5'(BURST - 1);
+        burst_last   <= 1'b0;
+        for (int b = 0; b < 4; b++) begin
+          if (commit_bank == 2'(b)) begin
+            pre_wait[b] <= 5'(BURST + T_WR - 2);
+            pre_ok[b]   <= 1'b0;
+          end
+        end
+      end
+
+      // Write data may follow read data only after the bus has turned round.
+      if (issue_terminate) begin
+        burst_active <= 1'b0;
+        if (!burst_write) begin
+          write_wait <= 2'd2;
+          write_ok   <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // command register feeding the pads
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      {ras_n, cas_n, we_n} <= CMD_NOP;
+      ba                   <= '0;
+      addr                 <= '0;
+      dq_drive             <= 1'b0;
+      write_done           <= 1'b0;
+      write_done_tag       <= '0;
+      init_done            <= 1'b0;
+    end else begin
+      {ras_n, cas_n, we_n} <= command;
+      ba                   <= command_bank;
+      addr                 <= command_addr;
+      dq_drive             <= issue_write || (burst_active && burst_write && burst_left != '0);
+      write_done           <= issue_terminate && burst_write;
+      write_done_tag       <= commit_tag;
+      init_done            <= init_state == RUN;
+    end
+  end
+
+  // write data words, one cycle ahead of the pads
+  assign wr_word_valid = issue_commit || words_active;
+  assign wr_word       = issue_commit ? 5'd0 : words_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_active <= 1'b0;
+      words_next   <= '0;
+    end else if (issue_commit) begin
+      words_active <= 1'b1;
+      words_next   <= 5'd1;
+    end else if (words_active) begin
+      words_next <= words_next + 1'b1;
+      if (words_next == 5'(BURST - 1)) words_active <= 1'b0;
+    end
+  end
+
+  // read data timing and tags
+  logic rd_first;
+  assign rd_first   = read_shift[READ_LATENCY-1];
+  assign rd_valid   = rd_first || delivering;
+  assign rd_index   = rd_first ? 5'd0 : deliver_index;
+  assign rd_tag     = tag_queue[tag_read_ptr];
+  assign read_issue = issue_read;
+
+  // At most two rows are in flight, so with four tag entries the one at the
+  // write pointer is always free and is written every cycle.
+  always_ff @(posedge clk) tag_queue[tag_write_ptr] <= sel_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_shift    <= '0;
+      delivering    <= 1'b0;
+      deliver_index <= '0;
+      tag_write_ptr <= '0;
+      tag_read_ptr  <= '0;
+      tag_count     <= '0;
+    end else begin
+      logic tag_pop;
+
+      read_shift <= {read_shift[READ_LATENCY-2:0], issue_read};
+      if (rd_first) begin
+        delivering    <= 1'b1;
+        deliver_index <= 5'd1;
+      end else if (delivering) begin
+        deliver_index <= deliver_index + 1'b1;
+        if (deliver_index == 5'(BURST - 1)) delivering <= 1'b0;
+      end
+
+      tag_pop = rd_valid && rd_index == 5'(BURST - 1);
+      if (issue_read) tag_write_ptr <= tag_write_ptr + 1'b1;
+      if (tag_pop) tag_read_ptr <= tag_read_ptr + 1'b1;
+      tag_count <= tag_count + 2'(issue_read) - 2'(tag_pop);
+    end
+  end
+
+  // The power-up sequence can be cut by a reset at any point, so a channel
+  // still in it counts as idle.
+  assign reads_idle = read_entries == '0 && tag_count == '0;
+  assign idle       = drain && (init_state != RUN || (entry_valid == '0 && !burst_active && !commit
+                   && !words_active && bank_open == '0 && all_rested && tag_count == '0));
+
+endmodule

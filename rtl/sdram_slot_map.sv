@@ -1,0 +1,85 @@
+// Channel slot to bank, row and column, by a two-bit-per-cycle division by 28
+module sdram_slot_map (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic [19:0] slot,
+  output logic        busy,
+
+  output logic        done_valid,
+  input  logic        done_ready,
+  output logic [1:0]  bank,
+  output logic [12:0] row,
+  output logic [8:0]  column
+);
+
+  // Dividing s by 28 is dividing s div 4 by 7 and putting s mod 4 back
+  // into the remainder, so each step only compares against 7.
+  localparam int STEPS = 9;
+
+  logic        running;
+  logic [3:0]  step;
+  logic [17:0] dividend;
+  logic [12:0] quotient;
+  logic [2:0]  remainder;
+  logic [1:0]  low_bits;
+
+  function automatic logic [3:0] divide_step(input logic [2:0] partial, input logic next_bit);
+    logic [3:0] shifted;
+    shifted = {partial, next_bit};
+    if (shifted >= 4'd7) return {1'b1, 3'(shifted - 4'd7)};
+    return {1'b0, shifted[2:0]};
+  endfunction
+
+  logic [3:0] first_step, second_step;
+  assign first_step  = divide_step(remainder, dividend[17]);
+  assign second_step = divide_step(first_step[2:0], dividend[16]);
+
+  assign busy = running || done_valid;
+
+  // last step result
+  logic [14:0] quotient_next;
+  logic [4:0]  slot_in_page;
+  assign quotient_next = {quotient[12:0], first_step[3], second_step[3]};
+  assign slot_in_page  = {second_step[2:0], low_bits};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running    <= 1'b0;
+      done_valid <= 1'b0;
+      step       <= '0;
+      dividend   <= '0;
+      quotient   <= '0;
+      remainder  <= '0;
+      low_bits   <= '0;
+      bank       <= '0;
+      row        <= '0;
+      column     <= '0;
+    end else begin
+      if (done_valid && done_ready) done_valid <= 1'b0;
+
+      if (start && !busy) begin
+        running   <= 1'b1;
+        step      <= '0;
+        dividend  <= slot[19:2];
+        low_bits  <= slot[1:0];
+        quotient  <= '0;
+        remainder <= '0;
+      end else if (running) begin
+        dividend  <= {dividend[15:0], 2'b00};
+        quotient  <= quotient_next[12:0];
+        remainder <= second_step[2:0];
+        step      <= step + 1'b1;
+        if (step == 4'(STEPS - 1)) begin
+          running    <= 1'b0;
+          done_valid <= 1'b1;
+          bank       <= quotient_next[1:0];
+          row        <= quotient_next[14:2];
+          column     <= 9'({slot_in_page, 4'b0000}) + 9'({slot_in_page, 1'b0});
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,374 @@
+// Shared store for table updates on their way to the SDRAM channels. Each
+// update from the receive path takes one of 128 slots, and an UPDATE entry
+// naming that slot goes to the queue of the channel that owns the row, while
+// batch markers and RESYNC go to all four queues. The channels fetch slot
+// words through one arbitrated read port and free the slot once written.
+module update_pool
+  import fe_pkg::*;
+#(
+  parameter int QUEUE_DEPTH_LOG2 = 9
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         upd_valid,
+  output logic         upd_ready,
+  input  logic [33:0]  upd_data,
+
+  output logic [3:0]   q_valid,
+  input  logic [3:0]   q_ready,
+  output logic [7:0]   q_kind,
+  output logic [47:0]  q_data,
+  output logic [87:0]  upd_slot_g,
+
+  input  logic [3:0]   pool_rd_valid,
+  output logic [3:0]   pool_rd_grant,
+  input  logic [47:0]  pool_rd_addr,
+  output logic [127:0] pool_rd_data,
+
+  input  logic [3:0]   pool_free_valid,
+  input  logic [27:0]  pool_free_slot,
+  output logic [31:0]  freed_count,
+
+  input  logic         flush,
+  output logic         flush_done,
+  output logic         ev_update_lost
+);
+
+  localparam int SLOTS       = UPDATE_CREDITS;
+  localparam int QUEUE_DEPTH = 1 << QUEUE_DEPTH_LOG2;
+  localparam int QP          = QUEUE_DEPTH_LOG2 + 1;
+  localparam int ENTRY_WIDTH = 34;
+
+  localparam logic [1:0] QUEUE_UPDATE = 2'd0;
+
+  // stream fields
+  logic [1:0]  in_kind;
+  logic [21:0] in_slot_g;
+  logic [11:0] in_epoch;
+  assign in_kind   = upd_data[33:32];
+  assign in_slot_g = upd_data[21:0];
+  assign in_epoch  = upd_data[11:0];
+
+  // free list
+  logic [7:0] fresh_slot;
+  logic [6:0] free_list [SLOTS];
+  logic [7:0] free_head, free_tail;
+  logic       slot_available;
+  logic [6:0] next_slot;
+
+  assign slot_available = !fresh_slot[7] || free_head != free_tail;
+  assign next_slot      = fresh_slot[7] ? free_list[free_head[6:0]] : fresh_slot[6:0];
+
+  // queues
+  logic [QP-1:0]          queue_write_ptr [4];
+  logic [QP-1:0]          queue_read_ptr  [4];
+  logic [3:0]             queue_room, queue_stored, head_valid, push_queue, head_pop, out_pending;
+  logic [ENTRY_WIDTH-1:0] head_entry [4];
+  logic [ENTRY_WIDTH-1:0] push_entry;
+
+  // update being filled
+  logic        filling;
+  logic [6:0]  fill_slot;
+  logic [21:0] fill_slot_g;
+  logic [4:0]  fill_word;
+
+  // flush drain, one discard every other cycle
+  logic       flush_phase;
+  logic       drain_step, drain_found;
+  logic [1:0] drain_queue;
+
+  always_comb begin
+    drain_found = 1'b0;
+    drain_queue = '0;
+    for (int c = 3; c >= 0; c--) begin
+      if (head_valid[c]) begin
+        drain_found = 1'b1;
+        drain_queue = 2'(c);
+      end
+    end
+  end
+
+  assign drain_step = flush && flush_phase;
+
+  // input decisions
+  logic accept, start_update, store_word, finish_update, abort_update, broadcast, lost_in_stream;
+
+  always_comb begin
+    accept         = 1'b0;
+    start_update   = 1'b0;
+    store_word     = 1'b0;
+    finish_update  = 1'b0;
+    abort_update   = 1'b0;
+    broadcast      = 1'b0;
+    lost_in_stream = 1'b0;
+    push_queue     = '0;
+    push_entry     = '0;
+
+    if (flush) begin
+      // Everything queued or arriving is discarded and every update counted.
+      if (drain_step && filling) begin
+        abort_update = 1'b1;
+      end else if (drain_step && !drain_found && upd_valid) begin
+        accept         = 1'b1;
+        lost_in_stream = in_kind == UPD_HDR;
+      end
+    end else if (filling) begin
+      if (upd_valid && in_kind == UPD_WORD) begin
+        if (fill_word == 5'(SLOT_WORDS - 1)) begin
+          finish_update = queue_room[fill_slot_g[1:0]];
+          accept        = finish_update;
+          push_entry    = {QUEUE_UPDATE, 5'd0, fill_slot, fill_slot_g[21:2]};
+          push_queue[fill_slot_g[1:0]] = finish_update;
+        end else begin
+          store_word = 1'b1;
+          accept     = 1'b1;
+        end
+      end else if (upd_valid) begin
+        // A header or marker inside an update ends it, and the partial
+        // update is dropped before the entry is taken next cycle.
+        abort_update = 1'b1;
+      end
+    end else if (upd_valid) begin
+      case (in_kind)
+        UPD_HDR: begin
+          start_update = slot_available;
+          accept       = slot_available;
+        end
+        UPD_WORD: accept = 1'b1;
+        default: begin
+          broadcast  = &queue_room;
+          accept     = broadcast;
+          push_entry = {in_kind, in_epoch, 20'd0};
+          push_queue = {4{broadcast}};
+        end
+      endcase
+    end
+  end
+
+  assign upd_ready = accept;
+
+  // slot contents: words 0 to 15 in block RAM, the scale byte beside it
+  logic [31:0] data_mem  [SLOTS * 16];
+  logic [7:0]  scale_mem [SLOTS];
+
+  always_ff @(posedge clk) begin
+    if (store_word && fill_word < 5'd16) data_mem[{fill_slot, fill_word[3:0]}] <= upd_data[31:0];
+    if (store_word && fill_word == 5'd16) scale_mem[fill_slot] <= upd_data[7:0];
+  end
+
+  // fill state and allocation
+  logic       internal_free;
+  logic [6:0] internal_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filling     <= 1'b0;
+      fill_slot   <= '0;
+      fill_slot_g <= '0;
+      fill_word   <= '0;
+      fresh_slot  <= '0;
+      flush_phase <= 1'b0;
+    end else begin
+      flush_phase <= flush && !flush_phase;
+
+      if (start_update) begin
+        filling     <= 1'b1;
+        fill_slot   <= next_slot;
+        fill_slot_g <= in_slot_g;
+        fill_word   <= '0;
+        if (!fresh_slot[7]) fresh_slot <= fresh_slot + 1'b1;
+      end
+      if (store_word) fill_word <= fill_word + 1'b1;
+      if (finish_update || abort_update) filling <= 1'b0;
+    end
+  end
+
+  // queue heads are popped by their channel, or by the drain during a flush
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      head_pop[c] = flush ? drain_step && !filling && drain_found && drain_queue == 2'(c)
+                          : head_valid[c] && q_ready[c];
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_queue
+    logic [ENTRY_WIDTH-1:0] queue_mem [QUEUE_DEPTH];
+    logic [ENTRY_WIDTH-1:0] head;
+    logic [QP-1:0]          used;
+
+    // Room is registered with two entries of margin, so that it may lag a
+    // push by a cycle.
+    assign used            = queue_write_ptr[c] - queue_read_ptr[c];
+    assign queue_stored[c] = used != '0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) queue_room[c] <= 1'b1;
+      else        queue_room[c] <= used < QP'(QUEUE_DEPTH - 2);
+    end
+
+    always_ff @(posedge clk) begin
+      if (push_queue[c]) queue_mem[queue_write_ptr[c][QUEUE_DEPTH_LOG2-1:0]] <= push_entry;
+    end
+
+    // The block RAM output is moved into a separate head register, so the
+    // channels never see the block RAM's slow clock-to-output.
+    logic [ENTRY_WIDTH-1:0] memory_out;
+    logic                   memory_out_valid, move, fetch;
+
+    assign move  = memory_out_valid && (!head_valid[c] || head_pop[c]);
+    assign fetch = queue_stored[c] && (!memory_out_valid || move);
+
+    always_ff @(posedge clk) begin
+      if (fetch) memory_out <= queue_mem[queue_read_ptr[c][QUEUE_DEPTH_LOG2-1:0]];
+      if (move)  head <= memory_out;
+    end
+    assign head_entry[c] = head;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_write_ptr[c] <= '0;
+        queue_read_ptr[c]  <= '0;
+        head_valid[c]      <= 1'b0;
+        memory_out_valid   <= 1'b0;
+      end else begin
+        if (push_queue[c]) queue_write_ptr[c] <= queue_write_ptr[c] + 1'b1;
+        if (fetch) queue_read_ptr[c] <= queue_read_ptr[c] + 1'b1;
+        memory_out_valid <= fetch || (memory_out_valid && !move);
+        if (move) head_valid[c] <= 1'b1;
+        else if (head_pop[c]) head_valid[c] <= 1'b0;
+      end
+    end
+    assign out_pending[c] = memory_out_valid;
+
+    assign q_valid[c]            = head_valid[c] && !flush;
+    assign q_kind[2*c +: 2]      = head_entry[c][33:32];
+    assign q_data[12*c +: 12]    = head_entry[c][31:20];
+    assign upd_slot_g[22*c +: 22] = {head_entry[c][19:0], 2'(c)};
+  end
+
+  // discarded slots go back to the free list like written ones
+  logic drained_update;
+  assign drained_update = head_pop[drain_queue] && flush && head_entry[drain_queue][33:32] == QUEUE_UPDATE;
+  assign internal_free  = abort_update || drained_update;
+  assign internal_slot  = abort_update ? fill_slot : head_entry[drain_queue][26:20];
+
+  // returned slots, one per cycle into the free list
+  logic [4:0] free_pending;
+  logic [6:0] pending_slot [5];
+  logic [4:0] free_pick;
+  logic       free_push;
+  logic [6:0] free_push_slot;
+
+  always_comb begin
+    free_pick      = '0;
+    free_push      = 1'b0;
+    free_push_slot = '0;
+    for (int i = 0; i < 5; i++) begin
+      if (free_pending[i]) begin
+        free_pick      = 5'(1) << i;
+        free_push      = 1'b1;
+        free_push_slot = pending_slot[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_pending <= '0;
+      for (int i = 0; i < 5; i++) pending_slot[i] <= '0;
+      free_head   <= '0;
+      free_tail   <= '0;
+      freed_count <= '0;
+    end else begin
+      free_pending <= free_pending & ~free_pick;
+      for (int c = 0; c < 4; c++) begin
+        if (pool_free_valid[c]) begin
+          free_pending[c] <= 1'b1;
+          pending_slot[c] <= pool_free_slot[7*c +: 7];
+        end
+      end
+      if (internal_free) begin
+        free_pending[4] <= 1'b1;
+        pending_slot[4] <= internal_slot;
+      end
+
+      if (free_push) free_tail <= free_tail + 1'b1;
+      if (start_update && fresh_slot[7]) free_head <= free_head + 1'b1;
+      if (free_push || lost_in_stream) freed_count <= freed_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free_push) free_list[free_tail[6:0]] <= free_push_slot;
+  end
+
+  // shared read port, round robin over the channels
+  logic [1:0]  turn;
+  logic        read_any;
+  logic [1:0]  read_channel;
+  logic [11:0] read_addr;
+  logic [31:0] read_word;
+  logic [7:0]  read_scale;
+  logic        read_tail, read_last;
+
+  always_comb begin
+    read_any     = 1'b0;
+    read_channel = turn;
+    for (int k = 3; k >= 0; k--) begin
+      if (pool_rd_valid[2'(turn + 2'(k))]) begin
+        read_any     = 1'b1;
+        read_channel = 2'(turn + 2'(k));
+      end
+    end
+    read_addr     = pool_rd_addr[12*read_channel +: 12];
+    pool_rd_grant = read_any ? 4'(1) << read_channel : '0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) turn <= '0;
+    else if (read_any) turn <= read_channel + 1'b1;
+  end
+
+  // granted address, registered before the memories
+  logic [11:0] read_addr_q;
+
+  always_ff @(posedge clk) begin
+    read_addr_q <= read_addr;
+    read_word   <= data_mem[{read_addr_q[11:5], read_addr_q[3:0]}];
+    read_scale  <= scale_mem[read_addr_q[11:5]];
+    read_tail   <= read_addr_q[4];
+    read_last   <= read_addr_q[0];
+  end
+
+  // Words 16 and 17 are rebuilt from the scale, because bytes 65 to 71 of a
+  // slot are zero and are not stored. The block RAM output is registered
+  // before the mux, so data reaches the channels four cycles after the grant.
+  logic [31:0] read_result;
+
+  logic [31:0] read_word_q;
+  logic [7:0]  read_scale_q;
+  logic        read_tail_q, read_last_q;
+
+  always_ff @(posedge clk) begin
+    read_word_q  <= read_word;
+    read_scale_q <= read_scale;
+    read_tail_q  <= read_tail;
+    read_last_q  <= read_last;
+    read_result  <= read_tail_q ? (read_last_q ? 32'd0 : {24'd0, read_scale_q}) : read_word_q;
+  end
+  assign pool_rd_data = {4{read_result}};
+
+  // status
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_done     <= 1'b0;
+      ev_update_lost <= 1'b0;
+    end else begin
+      flush_done     <= flush && !filling && head_valid == '0 && queue_stored == '0 && out_pending == '0
+                     && free_pending == '0;
+      ev_update_lost <= abort_update || drained_update || lost_in_stream;
+    end
+  end
+
+endmodule
