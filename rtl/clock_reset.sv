@@ -26,6 +26,7 @@ module clock_reset #(
 
   output logic rst_core_hard_n,
   output logic rst_core_n,
+  output logic rst_sdram_hard_n,
   output logic rst_sdram_n,
   output logic rst_rx_n,
   output logic rst_tx_n
@@ -94,16 +95,18 @@ module clock_reset #(
   CLKDIVF #(.DIV("2.0")) rx_div (.CLKI(clk_rx_edge), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(clk_rx));
 
   // resets
-  logic core_hard_in_n, core_in_n, sdram_in_n, rx_in_n, tx_in_n;
+  logic core_hard_in_n, core_in_n, sdram_hard_in_n, sdram_in_n, rx_in_n, tx_in_n;
 
   assign core_hard_in_n = reset_n & lock_core;
   assign core_in_n      = core_hard_in_n & ~soft_core;
-  assign sdram_in_n     = reset_n & lock_sdram & ~soft_sdram;
+  assign sdram_hard_in_n = reset_n & lock_sdram;
+  assign sdram_in_n     = sdram_hard_in_n & ~soft_sdram;
   assign rx_in_n        = reset_n & ~soft_rx;
   assign tx_in_n        = reset_n & lock_tx & ~soft_tx;
 
   cdc_reset_sync sync_core_hard (.clk(clk_core),  .rst_in_n(core_hard_in_n), .rst_out_n(rst_core_hard_n));
   cdc_reset_sync sync_core      (.clk(clk_core),  .rst_in_n(core_in_n),      .rst_out_n(rst_core_n));
+  cdc_reset_sync sync_sdram_hard (.clk(clk_sdram), .rst_in_n(sdram_hard_in_n), .rst_out_n(rst_sdram_hard_n));
   cdc_reset_sync sync_sdram     (.clk(clk_sdram), .rst_in_n(sdram_in_n),     .rst_out_n(rst_sdram_n));
   cdc_reset_sync sync_rx        (.clk(clk_rx),    .rst_in_n(rx_in_n),        .rst_out_n(rst_rx_n));
   cdc_reset_sync sync_tx        (.clk(clk_tx),    .rst_in_n(tx_in_n),        .rst_out_n(rst_tx_n));

@@ -50,15 +50,16 @@ module fulton_emb_top (
   // clocks and resets
   (* keep *) logic clk_core, clk_sdram, clk_sdram_capture, clk_rx, clk_rx_edge, clk_tx, clk_tx_edge;
   logic lock_core, lock_sdram, lock_tx;
-  logic rst_core_hard_n, rst_core_n, rst_sdram_n, rst_rx_n, rst_tx_n;
+  logic rst_core_hard_n, rst_core_n, rst_sdram_hard_n, rst_sdram_n, rst_rx_n, rst_tx_n;
   logic [3:0] soft_reset;
+  logic       sdram_reset_now;
 
   clock_reset clocks (
     .clk_osc, .rx_clk_pad(rx_clk), .reset_n,
-    .soft_core(soft_reset[0]), .soft_sdram(soft_reset[1]), .soft_rx(soft_reset[2]), .soft_tx(soft_reset[3]),
+    .soft_core(soft_reset[0]), .soft_sdram(sdram_reset_now), .soft_rx(soft_reset[2]), .soft_tx(soft_reset[3]),
     .clk_core, .clk_sdram, .clk_sdram_capture, .clk_rx, .clk_rx_edge, .clk_tx, .clk_tx_edge,
     .lock_core, .lock_sdram, .lock_tx,
-    .rst_core_hard_n, .rst_core_n, .rst_sdram_n, .rst_rx_n, .rst_tx_n
+    .rst_core_hard_n, .rst_core_n, .rst_sdram_hard_n, .rst_sdram_n, .rst_rx_n, .rst_tx_n
   );
 
   // record path, rx to core
@@ -103,7 +104,14 @@ module fulton_emb_top (
     .clk_src(clk_core), .rst_src_n(rst_core_n), .event_in(retrain_req),
     .clk_dst(clk_rx), .rst_dst_n(rst_rx_n), .event_out(retrain_req_rx)
   );
-  cdc_sync core_to_sdram (.clk(clk_sdram), .rst_n(rst_sdram_n), .d(flush_sdram), .q(flush_sdram_s));
+  // The channels void requests from the start of a service flush (link_hold),
+  // and the core's handshake sees their acknowledge only while it asks.
+  logic link_hold_s, channel_flush;
+
+  cdc_sync #(.WIDTH(2)) core_to_sdram (
+    .clk(clk_sdram), .rst_n(rst_sdram_n), .d({flush_sdram, link_hold}), .q({flush_sdram_s, link_hold_s})
+  );
+  assign channel_flush = flush_sdram_s | link_hold_s;
   cdc_sync #(.WIDTH(2)) sdram_to_core (
     .clk(clk_core), .rst_n(rst_core_n), .d({flush_sdram_ack_sdram, sdram_init_done}),
     .q({flush_sdram_ack, sdram_init_core})
@@ -128,9 +136,13 @@ module fulton_emb_top (
   // credit limits and returned update credits
   logic [31:0] rec_limit, upd_limit, rec_limit_tx, upd_limit_tx, upd_freed_sdram, upd_freed_rx;
 
-  cdc_handshake #(.WIDTH(64)) limits_to_tx (
-    .clk_src(clk_rx), .rst_src_n(rst_rx_n), .src_data({upd_limit, rec_limit}),
-    .clk_dst(clk_tx), .rst_dst_n(rst_tx_n), .dst_data({upd_limit_tx, rec_limit_tx}), .dst_update()
+  logic [16:0] last_open, last_open_tx;
+  logic [31:0] upd_accepted, upd_accepted_tx;
+
+  cdc_handshake #(.WIDTH(113)) limits_to_tx (
+    .clk_src(clk_rx), .rst_src_n(rst_rx_n), .src_data({last_open, upd_accepted, upd_limit, rec_limit}),
+    .clk_dst(clk_tx), .rst_dst_n(rst_tx_n),
+    .dst_data({last_open_tx, upd_accepted_tx, upd_limit_tx, rec_limit_tx}), .dst_update()
   );
   cdc_handshake #(.WIDTH(32)) freed_to_rx (
     .clk_src(clk_sdram), .rst_src_n(rst_sdram_n), .src_data(upd_freed_sdram),
@@ -147,7 +159,7 @@ module fulton_emb_top (
     .rx_data_pad(rx_data),
     .rec_valid(rx_rec_valid), .rec_ready(rx_rec_ready), .rec_data(rx_rec_data), .rec_popped,
     .upd_valid(rx_upd_valid), .upd_ready(rx_upd_ready), .upd_data(rx_upd_data), .upd_freed(upd_freed_rx),
-    .rec_limit, .upd_limit, .rx_up,
+    .rec_limit, .upd_limit, .last_open, .upd_accepted, .rx_up,
     .link_hold(link_hold_rx), .flush_done(flush_done_rx), .retrain_req(retrain_req_rx), .rx_delay(rx_delay_rx),
     .ev_crc_error(rx_ev_crc), .ev_header_error(rx_ev_header), .ev_retrain(rx_ev_retrain),
     .ev_update_in(rx_ev_update_in), .ev_frame_discarded(rx_ev_discarded),
@@ -251,7 +263,8 @@ module fulton_emb_top (
   logic [127:0] pool_rd_data;
   logic [3:0]  pool_free_valid;
   logic [27:0] pool_free_slot;
-  logic [3:0]  ch_flush_ack, ch_init_done, ch_cke;
+  logic [3:0]  ch_flush_ack, ch_init_done, ch_cke, ch_idle, pool_rd_valid, pool_rd_grant;
+  logic        sdram_reset_req, pool_discard, pool_flushed;
   logic        ev_update_lost_sdram;
 
   // pads per channel
@@ -295,10 +308,12 @@ module fulton_emb_top (
     .req_valid(ch_req_valid[c]), .req_ready(ch_req_ready[c]), .req_data(ch_req_data[c]), \
     .ret_valid(ret_valid[c]), .ret_ready(ret_ready[c]), .ret_data(ret_data[c]), .ret_space(ret_space[c]), \
     .q_valid(q_valid[c]), .q_ready(q_ready[c]), .q_kind(q_kind[2*c +: 2]), .q_data(q_data[12*c +: 12]), \
+    .pool_rd_valid(pool_rd_valid[c]), .pool_rd_grant(pool_rd_grant[c]), \
     .pool_rd_addr(pool_rd_addr[12*c +: 12]), .pool_rd_data(pool_rd_data[32*c +: 32]), \
     .pool_free_valid(pool_free_valid[c]), .pool_free_slot(pool_free_slot[7*c +: 7]), \
     .upd_slot_g(upd_slot_g[22*c +: 22]), \
-    .flush(flush_sdram_s), .flush_ack(ch_flush_ack[c]), .init_done(ch_init_done[c]), \
+    .flush(channel_flush), .flush_ack(ch_flush_ack[c]), .init_done(ch_init_done[c]), \
+    .reset_req(sdram_reset_req), .idle_at_boundary(ch_idle[c]), \
     .ev_update_written(ev_update_written[c]), \
     .sd_clk(sd_clk_pad[c]), .sd_a(sd_a_pad[c]), .sd_ba(sd_ba_pad[c]), .sd_ras_n(sd_ras_pad[c]), \
     .sd_cas_n(sd_cas_pad[c]), .sd_we_n(sd_we_pad[c]), .sd_dq(dq), .cke(ch_cke[c]) \
@@ -314,7 +329,7 @@ module fulton_emb_top (
                       && req_space[0] == 10'd512 && req_space[1] == 10'd512
                       && req_space[2] == 10'd512 && req_space[3] == 10'd512;
 
-  assign flush_sdram_ack_sdram = &ch_flush_ack;
+  assign flush_sdram_ack_sdram = flush_sdram_s & (&ch_flush_ack);
   assign sdram_init_done       = &ch_init_done;
   assign sd_cke                = {ch_cke[2], ch_cke[0]};
 
@@ -335,8 +350,19 @@ module fulton_emb_top (
     .clk(clk_sdram), .rst_n(rst_sdram_n),
     .upd_valid(pool_upd_valid), .upd_ready(pool_upd_ready), .upd_data(pool_upd_data),
     .q_valid, .q_ready, .q_kind, .q_data, .upd_slot_g, .pool_rd_addr, .pool_rd_data,
-    .pool_free_valid, .pool_free_slot, .freed_count(upd_freed_sdram), .flush(flush_sdram_s),
-    .ev_update_lost(ev_update_lost_sdram)
+    .pool_rd_valid, .pool_rd_grant,
+    .pool_free_valid, .pool_free_slot, .freed_count(upd_freed_sdram), .flush(pool_discard),
+    .flush_done(pool_flushed), .ev_update_lost(ev_update_lost_sdram)
+  );
+
+  // soft reset of the SDRAM domain at a command boundary
+  logic soft_sdram_s;
+
+  cdc_sync soft_sdram_sync (.clk(clk_sdram), .rst_n(rst_sdram_hard_n), .d(soft_reset[1]), .q(soft_sdram_s));
+
+  sdram_reset_ctrl sdram_reset (
+    .clk(clk_sdram), .rst_n(rst_sdram_hard_n), .soft_req(soft_sdram_s), .channels_idle(&ch_idle),
+    .pool_flushed, .reset_req(sdram_reset_req), .pool_discard, .reset_now(sdram_reset_now)
   );
 
   // reference store, scatter, reduction
@@ -393,7 +419,8 @@ module fulton_emb_top (
     .out_cmd_bags, .out_cmd_reason, .out_cmd_discard, .out_done, .out_done_copy,
     .bs_rd_copy, .bs_rd_bag, .bs_flag, .bs_count,
     .rd_valid, .rd_ready, .rd_buf, .rd_bag, .rd_data_valid, .rd_touched, .rd_sum,
-    .rec_limit(rec_limit_tx), .upd_limit(upd_limit_tx), .rx_up(rx_up_tx), .tx_up,
+    .rec_limit(rec_limit_tx), .upd_limit(upd_limit_tx), .upd_accepted(upd_accepted_tx),
+    .last_open(last_open_tx), .rx_up(rx_up_tx), .tx_up,
     .tx_data_pad(tx_data), .tx_clk_pad(tx_clk),
     .ev_batch_done, .err_valid(out_err_valid), .err_data(out_err_data)
   );

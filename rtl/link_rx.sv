@@ -18,6 +18,8 @@ module link_rx (
 
   output logic [31:0] rec_limit,
   output logic [31:0] upd_limit,
+  output logic [16:0] last_open,
+  output logic [31:0] upd_accepted,
 
   output logic        rx_up,
   input  logic        link_hold,
@@ -84,5 +86,22 @@ module link_rx (
     .err_valid         (err_valid),
     .err_data          (err_data)
   );
+
+  // link-up reports: the last OPEN passed on and the updates accepted since
+  // the link last came up, both taken from the output streams
+  logic rx_up_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_open    <= '0;
+      upd_accepted <= '0;
+      rx_up_seen   <= 1'b0;
+    end else begin
+      rx_up_seen <= rx_up;
+      if (rec_valid && rec_ready && rec_data[49:48] == fe_pkg::REC_OPEN) last_open <= {1'b1, rec_data[15:0]};
+      if (rx_up && !rx_up_seen) upd_accepted <= '0;
+      else if (upd_valid && upd_ready && upd_data[33:32] == fe_pkg::UPD_HDR) upd_accepted <= upd_accepted + 1'b1;
+    end
+  end
 
 endmodule
