@@ -217,7 +217,7 @@ def parse_update(payload):
 # transmit frames
 
 TX_WORD_BYTES = 12
-TX_BODY_BYTES = {BAG: 128, BATCH_END: 0, BATCH_DROP: 0, CREDIT: 4, FLUSH: 0, LINK_UP: 0}
+TX_BODY_BYTES = {BAG: 128, BATCH_END: 0, BATCH_DROP: 0, CREDIT: 8, FLUSH: 0, LINK_UP: 0}
 
 
 @dataclass

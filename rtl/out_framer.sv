@@ -15,7 +15,9 @@ module out_framer (
 
   input  logic [31:0]  rec_limit,
   input  logic [31:0]  upd_limit,
+  input  logic [31:0]  upd_accepted,
   input  logic         rx_up,
+  input  logic [16:0]  last_open,
 
   output logic         tx_up,
   output logic         confirm,
@@ -25,9 +27,9 @@ module out_framer (
   import fe_pkg::*;
 
   // Register value that reaches the standard 0xFFFFFFFF preset after four
-  // zero bytes. A frame body of 4 mod 8 bytes then fills whole chunks.
+  // zero bytes. Every frame body is 4 mod 8 bytes long, so it then fills
+  // whole chunks.
   localparam logic [31:0] CRC_PRESET_PAD = 32'h9226F562;
-  localparam logic [31:0] CRC_PRESET     = 32'hFFFFFFFF;
 
   localparam int CREDIT_INTERVAL = 240;
 
@@ -145,16 +147,17 @@ module out_framer (
   end
 
   // credit and link-up scheduling
-  logic        link_both, link_both_q, linkup_due, credit_force, credit_due;
-  logic        limits_changed, interval_due;
+  logic        link_both, link_both_q, link_rise, linkup_due, credit_force, credit_due;
+  logic        limits_changed, interval_due, status_sent;
   logic [31:0] rec_sent, upd_sent;
   logic [7:0]  words_since;
 
   assign link_both = tx_up && rx_up;
+  assign link_rise = link_both && !link_both_q;
 
   // frame sequence
 
-  typedef enum logic [3:0] {IDLE, LOAD, HEAD0, HEAD1, HEAD_PUSH, LAST, GROUP0, GROUP1, GROUP2,
+  typedef enum logic [3:0] {IDLE, LOAD, HEAD0, HEAD1, HEAD2, HEAD_PUSH, LAST, GROUP0, GROUP1, GROUP2,
                             TAIL_POP, TAIL_CRC, TAIL_PUSH} state_t;
 
   typedef enum logic [1:0] {PICK_LINKUP, PICK_CREDIT, PICK_FIFO} pick_t;
@@ -164,8 +167,8 @@ module out_framer (
   logic        is_credit, is_bag, is_final;
   logic [95:0] header;
   logic [7:0]  frame_type;
-  logic [31:0] crc, upd_frame;
-  logic [63:0] chunk, low, entry;
+  logic [31:0] crc;
+  logic [63:0] credit_body, chunk, low, entry;
   logic [31:0] high;
   logic [2:0]  group;
   logic        poison, entry_ok, feed, start_linkup, start_credit;
@@ -179,8 +182,10 @@ module out_framer (
   assign entry_ok = main_valid && !main_data[64];
   assign entry    = main_data[63:0];
 
+  // Credit is held back in the cycle the link comes up, because LINK_UP is
+  // flagged only from the next cycle and must reach the far end first.
   assign start_linkup = state == IDLE && tx_up && linkup_due;
-  assign start_credit = state == IDLE && tx_up && !linkup_due && credit_due;
+  assign start_credit = state == IDLE && tx_up && !linkup_due && !link_rise && credit_due;
   assign frame_start  = state == IDLE && tx_up && !linkup_due && !credit_due
                         && frames_waiting != '0 && main_valid;
 
@@ -192,12 +197,13 @@ module out_framer (
     chunk        = entry;
     case (state)
       LOAD:  entry_pop = pick == PICK_FIFO;
-      HEAD0: chunk = is_credit ? header[63:0] : {header[31:0], 32'd0};
-      HEAD1: chunk = is_credit ? {upd_frame, header[95:64]} : header[95:32];
+      HEAD0: chunk = {header[31:0], 32'd0};
+      HEAD1: chunk = header[95:32];
+      HEAD2: chunk = credit_body;
       HEAD_PUSH: push_data = header;
       LAST: begin
         push_confirm = is_final;
-        push_data    = is_credit ? {32'd0, ~crc ^ {32{poison}}, upd_frame} : {64'd0, ~crc ^ {32{poison}}};
+        push_data    = is_credit ? {~crc ^ {32{poison}}, credit_body} : {64'd0, ~crc ^ {32{poison}}};
       end
       GROUP0:   entry_pop = entry_ok;
       GROUP1: begin
@@ -241,7 +247,6 @@ module out_framer (
   // first chunk as a constant, since the step is linear in the register. The
   // clear then uses the flip-flop set/reset input instead of a multiplexer.
   localparam logic [31:0] PRESET_PAD_STEP = crc32_w64(CRC_PRESET_PAD, 64'd0);
-  localparam logic [31:0] PRESET_STEP     = crc32_w64(CRC_PRESET, 64'd0);
 
   // taps of CRC bit b, packed seven bits per input index, and their number
   function automatic logic [96*7-1:0] crc_taps(input int b);
@@ -297,7 +302,7 @@ module out_framer (
       assign level2[t] = ^level1[4*t +: 4];
     end
 
-    assign crc_next[b] = ^level2 ^ (first_chunk && (is_credit ? PRESET_STEP[b] : PRESET_PAD_STEP[b]));
+    assign crc_next[b] = ^level2 ^ (first_chunk && PRESET_PAD_STEP[b]);
   end
 
   always_ff @(posedge clk) begin
@@ -322,7 +327,7 @@ module out_framer (
       frame_type     <= '0;
       chunk_q        <= '0;
       feed           <= 1'b0;
-      upd_frame      <= '0;
+      credit_body    <= '0;
       low            <= '0;
       high           <= '0;
       group          <= '0;
@@ -335,25 +340,29 @@ module out_framer (
       credit_due     <= 1'b0;
       limits_changed <= 1'b0;
       interval_due   <= 1'b0;
+      status_sent    <= 1'b0;
       rec_sent       <= '0;
       upd_sent       <= '0;
       words_since    <= '0;
     end else begin
       link_both_q <= link_both;
-      if (link_both && !link_both_q) begin
+      if (link_rise) begin
         linkup_due   <= 1'b1;
         credit_force <= 1'b1;
       end else if (!link_both) begin
         linkup_due <= 1'b0;
       end
-      if (take && link_both && words_since != 8'hFF) words_since <= words_since + 1'b1;
+
+      // Credit also goes out while the receive link is down, because its
+      // status bit is how the far end learns that it must retrain.
+      if (take && tx_up && words_since != 8'hFF) words_since <= words_since + 1'b1;
       // Both conditions are registered once more. The frame they start takes
       // longer than that to reach IDLE again, so no credit frame is doubled.
-      limits_changed <= rec_limit != rec_sent || upd_limit != upd_sent;
+      limits_changed <= rec_limit != rec_sent || upd_limit != upd_sent || rx_up != status_sent;
       interval_due   <= 32'(words_since) >= CREDIT_INTERVAL;
-      credit_due     <= link_both && (credit_force || limits_changed || interval_due);
+      credit_due     <= tx_up && (credit_force || limits_changed || interval_due);
 
-      feed    <= state == HEAD0 || state == HEAD1 || (entry_pop && state != LOAD);
+      feed    <= state == HEAD0 || state == HEAD1 || state == HEAD2 || (entry_pop && state != LOAD);
       chunk_q <= chunk;
 
       case (state)
@@ -385,14 +394,15 @@ module out_framer (
           case (pick)
             PICK_LINKUP: begin
               frame_type <= TX_LINK_UP;
-              header     <= {32'd0, 48'd0, TX_LINK_UP, SOF_BYTE};
+              header     <= {15'd0, last_open, 48'd0, TX_LINK_UP, SOF_BYTE};
             end
             PICK_CREDIT: begin
-              rec_sent   <= rec_limit;
-              upd_sent   <= upd_limit;
-              upd_frame  <= upd_limit;
-              frame_type <= TX_CREDIT;
-              header     <= {rec_limit, 48'd0, TX_CREDIT, SOF_BYTE};
+              rec_sent    <= rec_limit;
+              upd_sent    <= upd_limit;
+              status_sent <= rx_up;
+              credit_body <= {upd_accepted, upd_limit};
+              frame_type  <= TX_CREDIT;
+              header      <= {rec_limit, 16'd0, 7'd0, rx_up, 24'd0, TX_CREDIT, SOF_BYTE};
             end
             default: begin
               frame_type <= main_data[7:0];
@@ -405,7 +415,11 @@ module out_framer (
           endcase
         end
         HEAD0: state <= HEAD1;
-        HEAD1: state <= HEAD_PUSH;
+        HEAD1: begin
+          if (is_credit) state <= HEAD2;
+          else           state <= HEAD_PUSH;
+        end
+        HEAD2: state <= HEAD_PUSH;
         HEAD_PUSH: if (push_ok) begin
           if (is_bag) state <= GROUP0;
           else        state <= LAST;

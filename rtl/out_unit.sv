@@ -39,7 +39,9 @@ module out_unit #(
   // transmit domain
   input  logic [31:0]       rec_limit,
   input  logic [31:0]       upd_limit,
+  input  logic [31:0]       upd_accepted,
   input  logic              rx_up,
+  input  logic [16:0]       last_open,
   output logic              tx_up,
   output logic [11:0]       tx_data_pad,
   output logic              tx_clk_pad,
@@ -115,7 +117,7 @@ module out_unit #(
   out_framer framer (
     .clk(clk_tx), .rst_n(rst_tx_n), .rst_queue_n,
     .fifo_valid(fifo_rd_valid), .fifo_ready(fifo_rd_ready), .fifo_data(fifo_rd_data),
-    .frame_ready, .rec_limit, .upd_limit, .rx_up,
+    .frame_ready, .rec_limit, .upd_limit, .upd_accepted, .rx_up, .last_open,
     .tx_up, .confirm(confirm_tx), .lane_bits
   );
 

@@ -91,9 +91,12 @@ def test_tx_bag_frame_round_trip():
 
 
 def test_tx_credit_frame():
-    frame = link.TxFrame(kind=link.CREDIT, extra=0xFFFFFFF0, body=(130).to_bytes(4, "little"))
+    body = (130).to_bytes(4, "little") + (77).to_bytes(4, "little")
+    frame = link.TxFrame(kind=link.CREDIT, extra=0xFFFFFFF0, body=body)
     parsed = link.parse_tx_frame(link.build_tx_frame(frame))
-    assert parsed.extra == 0xFFFFFFF0 and int.from_bytes(parsed.body, "little") == 130
+    assert parsed.extra == 0xFFFFFFF0
+    assert int.from_bytes(parsed.body[:4], "little") == 130
+    assert int.from_bytes(parsed.body[4:], "little") == 77
 
 
 def test_may_send_wraps():

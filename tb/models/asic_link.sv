@@ -398,7 +398,7 @@ module asic_link (
   function automatic int body_bytes_of(input logic [7:0] frame_type);
     case (frame_type)
       TYPE_BAG: return 140;
-      TYPE_CREDIT: return 16;
+      TYPE_CREDIT: return 20;
       default: return 12;
     endcase
   endfunction

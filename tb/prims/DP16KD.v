@@ -1,6 +1,7 @@
 `timescale 1ps/1ps
-// 18 Kb true dual-port block RAM, widths 1, 2, 4, 9 and 18, with the write
-// modes, output register, chip select and reset of the silicon
+// 18 Kb true dual-port block RAM, widths 1, 2, 4, 9 and 18, and the 512 x 36
+// pseudo dual-port mode, with the write modes, output register, chip select
+// and reset of the silicon
 module DP16KD #(
   parameter integer DATA_WIDTH_A = 18,
   parameter integer DATA_WIDTH_B = 18,
@@ -103,14 +104,26 @@ module DP16KD #(
   wire clock_a = (CLKAMUX == "INV") ? ~CLKA : CLKA;
   wire clock_b = (CLKBMUX == "INV") ? ~CLKB : CLKB;
 
-  reg [17:0] latch_a, latch_b, out_a, out_b;
+  // In the 36-bit mode port A only writes, with DIA on bits 17..0 and DIB
+  // on bits 35..18, and ADA3..ADA0 are the byte enables. Port B only reads,
+  // and the word leaves on DOA (bits 17..0) and DOB (bits 35..18) under the
+  // clock, enables, reset and output register of port B. This is the wiring
+  // of the yosys ECP5 memory mapping.
+  localparam WIDE = DATA_WIDTH_B == 36;
 
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = (REGMODE_A == "OUTREG") ? out_a : latch_a;
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = (REGMODE_B == "OUTREG") ? out_b : latch_b;
+  reg  [17:0] latch_a, out_a;
+  reg  [35:0] latch_b, out_b;
+  wire [17:0] port_a_out = (REGMODE_A == "OUTREG") ? out_a : latch_a;
+  wire [35:0] port_b_out = (REGMODE_B == "OUTREG") ? out_b : latch_b;
+
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = WIDE ? port_b_out[17:0] : port_a_out;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = WIDE ? port_b_out[35:18] : port_b_out[17:0];
 
   // The silicon's placement of narrow words inside an 18-bit row is not
   // modelled. Widths 1, 2 and 4 fill the 16 data bits in order and widths
-  // 9 and 18 use all 18, so mixing the two groups on one block is refused.
+  // 9, 18 and 36 use all 18, so mixing the two groups on one block is
+  // refused. A 36-bit word is the even row (bits 17..0) and the odd row
+  // above it, as in the yosys initial-value layout.
   reg [17:0] mem [0:1023];
 
   task automatic load_init(input integer index, input [319:0] value);
@@ -187,11 +200,15 @@ module DP16KD #(
     load_init(62, INITVAL_3E);
     load_init(63, INITVAL_3F);
     latch_a = 18'd0;
-    latch_b = 18'd0;
+    latch_b = 36'd0;
     out_a = 18'd0;
-    out_b = 18'd0;
+    out_b = 36'd0;
     if ((DATA_WIDTH_A >= 9) != (DATA_WIDTH_B >= 9))
       $error("DP16KD model: widths %0d and %0d on one block are not supported", DATA_WIDTH_A, DATA_WIDTH_B);
+    if (WIDE && DATA_WIDTH_A != 36)
+      $error("DP16KD model: a 36-bit read port needs the 36-bit write port A, not width %0d", DATA_WIDTH_A);
+    if (WIDE && REGMODE_A != REGMODE_B)
+      $error("DP16KD model: the 36-bit mode has one output register mode, REGMODE_A and REGMODE_B differ");
   end
 
   function automatic integer data_bit(input integer index);
@@ -235,6 +252,17 @@ module DP16KD #(
     end
   endtask
 
+  function automatic [35:0] read_wide(input [13:0] address);
+    read_wide = {mem[{address[13:5], 1'b1}], mem[{address[13:5], 1'b0}]};
+  endfunction
+
+  task automatic write_wide(input [13:0] address, input [35:0] data);
+    if (address[0]) mem[{address[13:5], 1'b0}][8:0]  <= data[8:0];
+    if (address[1]) mem[{address[13:5], 1'b0}][17:9] <= data[17:9];
+    if (address[2]) mem[{address[13:5], 1'b1}][8:0]  <= data[26:18];
+    if (address[3]) mem[{address[13:5], 1'b1}][17:9] <= data[35:27];
+  endtask
+
   function automatic [17:0] width_mask(input integer width);
     width_mask = (width == 18) ? 18'h3FFFF : ((18'd1 << width) - 18'd1);
   endfunction
@@ -254,7 +282,9 @@ module DP16KD #(
       if (RSTA) begin
         latch_a <= 18'd0;
       end else if (CEA && csa == chip_select(CSDECODE_A)) begin
-        if (WEA) begin
+        if (DATA_WIDTH_A == 36) begin
+          if (WEA) write_wide(ada, {dib, dia});
+        end else if (WEA) begin
           if (WRITEMODE_A == "READBEFOREWRITE") latch_a <= read_word(DATA_WIDTH_A, ada);
           else if (WRITEMODE_A == "WRITETHROUGH") latch_a <= dia & width_mask(DATA_WIDTH_A);
           write_word(DATA_WIDTH_A, ada, dia);
@@ -270,22 +300,25 @@ module DP16KD #(
 
   always @(posedge clock_b or posedge async_reset_b) begin
     if (async_reset_b) begin
-      latch_b <= 18'd0;
-      out_b <= 18'd0;
+      latch_b <= 36'd0;
+      out_b <= 36'd0;
     end else begin
       if (REGMODE_B == "OUTREG") begin
-        if (RSTB) out_b <= 18'd0;
+        if (RSTB) out_b <= 36'd0;
         else if (OCEB) out_b <= latch_b;
       end
       if (RSTB) begin
-        latch_b <= 18'd0;
+        latch_b <= 36'd0;
       end else if (CEB && csb == chip_select(CSDECODE_B)) begin
-        if (WEB) begin
-          if (WRITEMODE_B == "READBEFOREWRITE") latch_b <= read_word(DATA_WIDTH_B, adb);
-          else if (WRITEMODE_B == "WRITETHROUGH") latch_b <= dib & width_mask(DATA_WIDTH_B);
+        if (WIDE) begin
+          if (WEB) $error("DP16KD model: write on the read port of the 36-bit mode");
+          latch_b <= read_wide(adb);
+        end else if (WEB) begin
+          if (WRITEMODE_B == "READBEFOREWRITE") latch_b <= {18'd0, read_word(DATA_WIDTH_B, adb)};
+          else if (WRITEMODE_B == "WRITETHROUGH") latch_b <= {18'd0, dib & width_mask(DATA_WIDTH_B)};
           write_word(DATA_WIDTH_B, adb, dib);
         end else begin
-          latch_b <= read_word(DATA_WIDTH_B, adb);
+          latch_b <= {18'd0, read_word(DATA_WIDTH_B, adb)};
         end
       end
     end

@@ -36,8 +36,9 @@ module tb;
   logic [7:0]  rd_bag;
   logic        rd_data_valid = 0, rd_touched = 0;
   logic [64*36-1:0] rd_sum = '0;
-  logic [31:0] rec_limit = 512, upd_limit = 128;
+  logic [31:0] rec_limit = 512, upd_limit = 128, upd_accepted = 0;
   logic        rx_up = 1, tx_up;
+  logic [16:0] last_open = 0;
   logic [11:0] tx_data_pad;
   logic        tx_clk_pad;
   logic        ev_batch_done, err_valid;
@@ -240,7 +241,7 @@ module tb;
   int          training_words = 0, words_since_credit = 0, max_credit_gap = 0;
   int          link_ups = 0, credits = 0, frames_total = 0, bag_frames = 0;
   bit          expect_training = 1, link_up_due = 1, credit_gap_armed = 0;
-  logic [31:0] credit_rec = 0, credit_upd = 0;
+  logic [31:0] credit_rec = 0, credit_upd = 0, credit_accepted = 0;
   bit          credit_status = 0;
 
   always @(tx_clk_pad) begin
@@ -276,7 +277,7 @@ module tb;
 
   function automatic void take_word(input logic [95:0] word);
     if (trace) $display("[%0t] word %h in_frame %0d left %0d", $time, word, in_frame, frame_words_left);
-    if (tx_up && rx_up) words_since_credit++;
+    if (tx_up) words_since_credit++;
     if (!in_frame) begin
       if (word == {12{8'h0F}} || word == {12{8'hF0}}) begin
         if (!expect_training) fail("training word while the link was up");
@@ -316,7 +317,7 @@ module tb;
     logic [31:0] crc;
     frame_t got;
     kind = frame_bytes[1];
-    length = kind == BAG ? 140 : (kind == CREDIT ? 16 : 12);
+    length = kind == BAG ? 140 : (kind == CREDIT ? 20 : 12);
     frames_total++;
     checks++;
     if (kind < BAG || kind > LINK_UP) begin
@@ -334,17 +335,20 @@ module tb;
         link_ups++;
         if (!link_up_due) fail("LINK_UP frame not after training or a link rise");
         link_up_due = 0;
-        if (field32(2) !== 0 || field32(8) !== 0 || frame_bytes[6] != 0)
+        if (field32(2) !== 0 || frame_bytes[6] != 0)
           fail("LINK_UP frame with non-zero fields");
+        if (field32(8) !== {15'd0, last_open})
+          fail($sformatf("LINK_UP last open field %h, expected %h", field32(8), {15'd0, last_open}));
       end
       CREDIT: begin
         credits++;
         credit_rec = field32(8);
         credit_upd = field32(12);
+        credit_accepted = field32(16);
         credit_status = frame_bytes[5][0];
         if (credit_gap_armed && words_since_credit > max_credit_gap) max_credit_gap = words_since_credit;
         words_since_credit = 0;
-        credit_gap_armed = tx_up && rx_up;
+        credit_gap_armed = tx_up;
         if (link_up_due) fail("CREDIT frame ahead of LINK_UP");
         if (frame_bytes[5] !== {7'd0, rx_up})
           fail($sformatf("CREDIT status %h with rx_up %b, bit 0 must be the receive link state", frame_bytes[5], rx_up));
@@ -415,12 +419,14 @@ module tb;
   task automatic wait_credit(input string what);
     int waited;
     waited = 0;
-    while ((credit_rec != rec_limit || credit_upd != upd_limit) && waited < 4000) begin
+    while ((credit_rec != rec_limit || credit_upd != upd_limit || credit_accepted != upd_accepted) && waited < 4000) begin
       @(posedge clk_core);
       waited++;
     end
     checks++;
-    if (waited >= 4000) fail($sformatf("%s: CREDIT %0d/%0d, limits %0d/%0d", what, credit_rec, credit_upd, rec_limit, upd_limit));
+    if (waited >= 4000)
+      fail($sformatf("%s: CREDIT %0d/%0d/%0d, limits %0d/%0d, accepted %0d", what, credit_rec, credit_upd, credit_accepted,
+                     rec_limit, upd_limit, upd_accepted));
   endtask
 
   function automatic logic signed [35:0] random_sum();
@@ -543,6 +549,8 @@ module tb;
     rec_limit = rec_limit + 3;
     upd_limit = upd_limit + 1;
     wait_credit("both limits");
+    upd_accepted = upd_accepted + 32'h8000_0013;
+    wait_credit("accepted update total");
     core_cycles(3000);
     checks++;
     if (max_credit_gap > 256 + 12) fail($sformatf("%0d words between CREDIT frames", max_credit_gap));
@@ -550,11 +558,15 @@ module tb;
     // receive link down: the ASIC learns it from the CREDIT status bit
     seen_before = credits;
     rx_up = 0;
-    credit_gap_armed = 0;
     core_cycles(4000);
     checks++;
     if (credits == seen_before || credit_status !== 1'b0)
       fail($sformatf("no CREDIT frame with status bit 0 low while the receive link was down (%0d sent)", credits - seen_before));
+    checks++;
+    if (max_credit_gap > 256 + 12 || words_since_credit > 256 + 12)
+      fail($sformatf("%0d words between CREDIT frames with the receive link down, %0d since the last",
+                     max_credit_gap, words_since_credit));
+    last_open = {1'b1, 16'hB006};
     link_up_due = 1;
     rx_up = 1;
     core_cycles(2000);
@@ -573,6 +585,7 @@ module tb;
       end
     end
     @(posedge clk_tx) rst_tx_n = 0;
+    last_open = {1'b1, 16'hB007};
     expect_training = 1;
     training_words = 0;
     aligned = 0;
@@ -603,6 +616,8 @@ module tb;
     wait_frames("batch after the transmit reset", 100000);
 
     core_cycles(200);
+    checks++;
+    if (max_credit_gap > 256 + 12) fail($sformatf("%0d words between CREDIT frames", max_credit_gap));
     checks++;
     if (batch_done_events != batch_ends_seen)
       fail($sformatf("%0d ev_batch_done pulses for %0d BATCH_END frames", batch_done_events, batch_ends_seen));
