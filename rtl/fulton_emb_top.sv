@@ -67,7 +67,7 @@ module fulton_emb_top (
   logic [49:0] rx_rec_data, seg_rec_data;
   logic [31:0] rec_popped;
 
-  cdc_async_fifo #(.WIDTH(50), .DEPTH_LOG2(9)) record_fifo (
+  cdc_async_fifo #(.WIDTH(50), .DEPTH_LOG2(9), .OUT_REG(1)) record_fifo (
     .clk_wr(clk_rx), .rst_wr_n(rst_rx_n), .wr_valid(rx_rec_valid), .wr_ready(rx_rec_ready),
     .wr_data(rx_rec_data), .wr_space(), .rd_popped(rec_popped),
     .clk_rd(clk_core), .rst_rd_n(rst_core_n), .rd_valid(seg_rec_valid), .rd_ready(seg_rec_ready),
@@ -78,7 +78,7 @@ module fulton_emb_top (
   logic        rx_upd_valid, rx_upd_ready, pool_upd_valid, pool_upd_ready;
   logic [33:0] rx_upd_data, pool_upd_data;
 
-  cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(9)) update_fifo (
+  cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(9), .OUT_REG(1)) update_fifo (
     .clk_wr(clk_rx), .rst_wr_n(rst_rx_n), .wr_valid(rx_upd_valid), .wr_ready(rx_upd_ready),
     .wr_data(rx_upd_data), .wr_space(), .rd_popped(),
     .clk_rd(clk_sdram), .rst_rd_n(rst_sdram_n), .rd_valid(pool_upd_valid), .rd_ready(pool_upd_ready),
@@ -285,14 +285,14 @@ module fulton_emb_top (
       .bank_idle(bank_idle[2*c +: 2]), .ev_probe()
     );
 
-    cdc_async_fifo #(.WIDTH(46), .DEPTH_LOG2(9)) request_fifo (
+    cdc_async_fifo #(.WIDTH(46), .DEPTH_LOG2(9), .OUT_REG(1)) request_fifo (
       .clk_wr(clk_core), .rst_wr_n(rst_core_n), .wr_valid(req_valid[c]), .wr_ready(req_ready[c]),
       .wr_data(req_data[c]), .wr_space(req_space[c]), .rd_popped(),
       .clk_rd(clk_sdram), .rst_rd_n(rst_sdram_n), .rd_valid(ch_req_valid[c]), .rd_ready(ch_req_ready[c]),
       .rd_data(ch_req_data[c]), .rd_empty()
     );
 
-    cdc_async_fifo #(.WIDTH(72), .DEPTH_LOG2(9)) return_fifo (
+    cdc_async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .OUT_REG(1)) return_fifo (
       .clk_wr(clk_sdram), .rst_wr_n(rst_sdram_n), .wr_valid(ret_valid[c]), .wr_ready(ret_ready[c]),
       .wr_data(ret_data[c]), .wr_space(ret_space[c]), .rd_popped(),
       .clk_rd(clk_core), .rst_rd_n(rst_core_n), .rd_valid(sc_ret_valid[c]), .rd_ready(sc_ret_ready[c]),

@@ -122,7 +122,7 @@ module out_unit #(
   );
 
   out_tx_phy phy (
-    .clk(clk_tx), .clk_edge(clk_tx_edge), .rst_n(rst_tx_n),
+    .clk(clk_tx), .clk_edge(clk_tx_edge),
     .lane_bits, .tx_data_pad, .tx_clk_pad
   );
 
