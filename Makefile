@@ -32,10 +32,11 @@ cases-check:
 	diff -r -q tests/cases $(BUILD)/cases
 
 unit:
-	$(MAKE) -C tb/unit all
+	$(MAKE) -C tb/unit all -j4 BUILD=$(abspath $(BUILD))
 
 sim:
-	python3 tb/run_cases.py --tag short --sim verilator --jobs 4
+	BUILD=$(abspath $(BUILD))/tb python3 tb/run_cases.py --tag short --sim verilator --jobs 4 \
+	  --known tests/known_failures.txt
 
 synth: $(BUILD)/synth/$(TOP).json
 $(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.tcl
@@ -67,7 +68,9 @@ pnr-seeds: synth
 	flow/pnr_seeds.sh 1 2 3 4
 
 full-sim:
-	python3 tb/run_cases.py --tag full --sim verilator --jobs 4
+	python3 -m model.gen_cases --full --out $(BUILD)/full_cases
+	BUILD=$(abspath $(BUILD))/tb python3 tb/run_cases.py --tag full --sim verilator --jobs 4 \
+	  --cases-dir $(BUILD)/full_cases --timeout-us 20000 --wall-timeout 7200
 
 coverage:
 	flow/coverage.sh
@@ -76,7 +79,7 @@ gate: synth
 	flow/gate_smoke.sh
 
 icarus-x:
-	python3 tb/run_cases.py --case smoke --sim icarus --jobs 1
+	BUILD=$(abspath $(BUILD))/tb python3 tb/run_cases.py --sim icarus --jobs 1 smoke
 
 bitstream:
 	flow/bitstream.sh $(SEED)

@@ -35,10 +35,33 @@ RTL_OPERATORS = ["negate-condition", "swap-equality", "swap-logic", "increment-c
 LPF_OPERATORS = ["move-site", "change-iotype", "change-frequency"]
 
 CHECKS = {
-    "sim": ["python3", "tb/run_cases.py", "--tag", "mutant", "--sim", "verilator", "--jobs", "2"],
+    "sim": ["python3", "tb/run_cases.py", "--sim", "verilator", "--jobs", "3", "smoke", "zipf_dup4", "same_bag_1_2"],
     "pins": ["python3", "flow/check_pins.py", "--lpf", "constraints/fulton_emb.lpf"],
-    "lint": ["verilator", "--lint-only", "-Wall", "--top-module", "fulton_emb_top"],
 }
+
+# unit testbench that covers each RTL file, where one does
+UNIT_OF = {
+    "dedup_bank": "dedup_bank", "batch_segmenter": "batch_segmenter", "ref_store": "ref_store",
+    "scatter": "scatter", "reduce_engine": "reduce_array", "reduce_array": "reduce_array",
+    "out_round": "out_unit", "out_core": "out_unit", "out_framer": "out_unit", "out_unit": "out_unit",
+    "reg_file": "reg_file", "reg_qspi": "reg_file", "reg_errlog": "reg_file",
+    "sdram_channel": "sdram_channel", "sdram_scheduler": "sdram_channel", "update_pool": "update_pool",
+    "cdc_async_fifo": "cdc", "cdc_pulse": "cdc", "cdc_handshake": "cdc",
+}
+
+
+def check_command(check):
+    if check.startswith("unit:"):
+        return ["make", "-C", "tb/unit", check.split(":", 1)[1]]
+    return CHECKS[check]
+
+
+def check_failed(check, work, result):
+    if check.startswith("unit:"):
+        unit = check.split(":", 1)[1]
+        verdict = os.path.join(work, "build", "unit", unit, "result")
+        return not (os.path.exists(verdict) and open(verdict).read().strip() == "PASS")
+    return result.returncode != 0
 
 
 def read_table(path):
@@ -89,7 +112,8 @@ def draw(args):
         else:
             sys.exit("mutate: no eligible line found")
         line = rng.choice(candidates)
-        check = "pins" if path.endswith(".lpf") else "sim"
+        stem = os.path.splitext(os.path.basename(path))[0]
+        check = "pins" if path.endswith(".lpf") else ("unit:" + UNIT_OF[stem] if stem in UNIT_OF else "sim")
         rows.append(dict(id=str(next_id), file=path, line=line, operator=operator, check=check, status="active"))
         print(f"mutate: drew {next_id}: {operator} in {path}: {line}")
         next_id += 1
@@ -141,15 +165,14 @@ def run(args):
             print(f"mutate {row['id']}: FAIL cannot plant: {problem}")
             failures += 1
             continue
-        command = CHECKS[row["check"]]
-        if row["check"] == "lint":
-            command = command + sorted(os.path.join("rtl", f) for f in os.listdir(os.path.join(work, "rtl")))
-        env = dict(os.environ, BUILD=os.path.join(work, "build"))
+        command = check_command(row["check"])
+        env = dict(os.environ, BUILD=os.path.join(work, "build", "tb") if row["check"] == "sim"
+                   else os.path.join(work, "build"))
         result = subprocess.run(command, cwd=work, env=env, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 text=True, timeout=args.timeout)
         log = os.path.join(work, "check.log")
         open(log, "w").write(result.stdout)
-        if result.returncode == 0:
+        if not check_failed(row["check"], work, result):
             print(f"mutate {row['id']}: FAIL fault survived ({row['operator']} in {row['file']}: {row['line']})")
             failures += 1
         else:

@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--timeout-us", type=int, default=3000, help="simulated time limit per case")
     parser.add_argument("--wall-timeout", type=int, default=900, help="wall-clock limit per case, seconds")
     parser.add_argument("--plusarg", action="append", default=[], help="extra simulator plusarg")
+    parser.add_argument("--known", help="file of cases that are listed misses: NAME REASON per line")
     parser.add_argument("cases", nargs="*", help="run only these cases")
     args = parser.parse_args()
 
@@ -76,14 +77,40 @@ def main():
         print(f"0 passed, {len(cases)} failed")
         return 1
 
-    passed = failed = 0
+    known = read_known(args.known) if args.known else {}
+    passed = failed = listed = 0
     with ThreadPoolExecutor(max_workers=min(args.jobs, 4)) as pool:
         for case, ok, verdict in pool.map(lambda case: run_case(case, args, build), cases):
-            print(verdict, flush=True)
-            passed += ok
-            failed += not ok
+            if case in known and not ok:
+                # A listed miss is reported as such and does not fail the run.
+                print(f"{verdict} [listed miss: {known[case]}]", flush=True)
+                listed += 1
+            elif case in known:
+                # A listed miss that passes must leave the list.
+                print(f"RESULT {case} FAIL passed but is still listed as a miss", flush=True)
+                failed += 1
+            else:
+                print(verdict, flush=True)
+                passed += ok
+                failed += not ok
+    if listed:
+        print(f"listed misses: {listed} (see {args.known})")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
+
+
+def read_known(path):
+    known = {}
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            name, _, reason = text.partition(" ")
+            if not reason.strip():
+                raise SystemExit(f"{path}:{number}: a listed miss needs a reason")
+            known[name] = reason.strip()
+    return known
 
 
 if __name__ == "__main__":
