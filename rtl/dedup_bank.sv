@@ -573,7 +573,10 @@ module dedup_bank
 
   always_comb begin
     if (end_push)
-      req_in = {REQ_END, stop_now, scan_epoch, 7'b0, scan_count, 12'b0};
+      // The top slot bit marks the END of a batch dropped before it closed:
+      // the channel takes it for its marker order but returns nothing,
+      // because no scatter waits for that batch.
+      req_in = {REQ_END, stop_now, scan_epoch, scan_drop, 6'b0, scan_count, 12'b0};
     else
       req_in = {REQ_ROW, 1'b0, scan_epoch, emit_chosen[31:0]};
   end

@@ -70,7 +70,7 @@ module sdram_channel
   localparam logic [1:0] QUEUE_UPDATE = 2'd0;
 
   // request fields
-  logic        req_kind, req_dropped;
+  logic        req_kind, req_dropped, req_silent;
   logic [11:0] req_epoch, req_head;
   logic [19:0] req_slot;
   logic [12:0] req_count;
@@ -78,6 +78,7 @@ module sdram_channel
   assign req_kind    = req_data[45];
   assign req_dropped = req_data[44];
   assign req_epoch   = req_data[43:32];
+  assign req_silent  = req_data[31];
   assign req_slot    = req_data[31:12];
   assign req_count   = req_data[24:12];
   assign req_head    = req_data[11:0];
@@ -163,7 +164,7 @@ module sdram_channel
     end
   end
   assign req_ready = take_row || void_row || take_end;
-  assign end_write = take_end;
+  assign end_write = take_end && !req_silent;
 
   always_comb begin
     pop_queue   = 1'b0;

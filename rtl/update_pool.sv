@@ -146,7 +146,8 @@ module update_pool
     end
   end
 
-  assign upd_ready = accept;
+  // no transfer is accepted while the pool is in reset
+  assign upd_ready = accept && rst_n;
 
   // slot contents: words 0 to 15 in block RAM, the scale byte beside it
   logic [31:0] data_mem  [SLOTS * 16];

@@ -433,8 +433,9 @@ module asic_link (
       for (int b = body + 4; b < 12 * frame_length; b++)
         if (bytes[8*b +: 8] != 8'd0) good = 0;
       if (bytes[63:56] != 8'd0) good = 0;
-      if ((frame_type == TYPE_BAG || frame_type == TYPE_BATCH_DROP || frame_type == TYPE_LINK_UP)
-          && bytes[95:64] != 32'd0) good = 0;
+      if ((frame_type == TYPE_BAG || frame_type == TYPE_BATCH_DROP) && bytes[95:64] != 32'd0) good = 0;
+      // LINK_UP carries the last accepted OPEN in its low 17 bits
+      if (frame_type == TYPE_LINK_UP && bytes[95:81] != 15'd0) good = 0;
       if (!good) tb_error($sformatf("asic: frame type %02h has non-zero reserved bytes", frame_type));
     end
     if (!good) return;
