@@ -4,8 +4,8 @@ fulton-emb design review
 The architecture was reviewed before design work by working concrete cases
 through it and recomputing its budgets. Every fault below was shown with a
 failing case, and the plan was changed for each one that needed a fix. Later
-rows come from a second review of the fixed plan and from the protocol
-models. Severity is serious when a result can be wrong, lost or late, and
+rows come from a second review of the fixed plan, from the protocol models
+and, at the end, from integration of the RTL. Severity is serious when a result can be wrong, lost or late, and
 minor when only a margin or a build step is affected.
 
 .. list-table::
@@ -21,9 +21,10 @@ minor when only a margin or a build step is affected.
        period), so bag 200 of batch ``n`` leaves unflagged with a partial
        sum and good bags of ``n`` are zeroed.
      - serious
-     - Flags and counts three deep by epoch mod 3, touched bits tied to the
-       accumulator buffer, and a lifetime table for all batch state.
-     - ``late_flags_three_batches``
+     - Flags and counts three deep, touched bits tied to the accumulator
+       buffer, and a lifetime table for all batch state. The copy is taken
+       round robin at OPEN, because epochs wrap at 4096.
+     - ``oor_late_bags``
    * - A batch dropped after close (SDRAM reset mid-scatter) left touched
        bits set, so a later batch added onto its partial sums or never
        opened. A transmit reset at bag 100 did the same to bags 101 to 255.
@@ -38,7 +39,7 @@ minor when only a margin or a build step is affected.
      - serious
      - Crossing FIFOs take both resets and stay not-ready until both sides
        are out of reset. A receive or core reset forces a retrain.
-     - ``reset_rx``, ``reset_core``, each with an access in the first cycle
+     - ``rx_reset_mid_traffic``, ``core_reset_mid_traffic``, each with an access in the first cycle
        after release
    * - An epoch count could not tell a channel that it held every update
        of an epoch. With channel 0's queue full, an update for a channel 2
@@ -46,44 +47,45 @@ minor when only a margin or a build step is affected.
      - serious
      - Every OPEN sends a marker down the update path to all channels, and a
        channel reads batch ``e`` only after marker ``e``.
-     - update path model, ``update_skewed_channel``
+     - update path model, ``skewed_updates``
    * - An SDRAM soft reset during a write left the burst running with
        ``CS_N`` tied low, and a reset over 3.8 us rewrote the whole page.
      - serious
-     - A soft reset waits for a command boundary. A hard reset logs the open
-       pages as possibly lost.
-     - ``sdram_reset_during_update``
+     - A soft reset goes through a controller that stops every channel at a
+       command boundary, lets the update pool discard its queue and then
+       resets the domain. A hard reset cannot wait.
+     - ``sdram_reset_during_update`` (not written yet)
    * - One row in every lookup makes one 4096-entry list. A two-cycle pointer
        chase walks it at half rate and caps intake near 50 M lookups/s.
      - serious
      - One-cycle chase with the EBR output straight to its address, timed
        out of context first.
-     - scatter out-of-context timing, ``one_row_all`` at full length
+     - scatter out-of-context timing, ``one_row`` at full length
    * - The SDRAM reorder window issued batch 6's request ahead of batch 5's,
        and a return carried only its list head, so batch 5 completed early
        with a foreign row.
      - serious
      - Windows never span two batches. Requests and returns carry the epoch
        and ENDs are counted per channel per batch.
-     - ``rate_all_distinct`` with queued batches
+     - ``all_distinct_full`` with queued batches
    * - Accumulator forwarding covered only the next reference, so same-bag
        references two apart (A-B-A) lost an addend.
      - serious
      - Every read is compared with every write in flight.
-     - reduction engine testbench, ``same_bag_gap2``
+     - reduction engine testbench, ``same_bag_1_2``
    * - A 28-slot write FIFO per channel was shorter than an update's wait for
        its marker (about 110 us at 1 M rows/s), so the busiest channel
        stalled update credit.
      - serious
      - One shared 128-slot update pool, and the lower update rate under
        all-distinct traffic is stated.
-     - ``rate_rated_mix`` with 1 M updates/s
+     - ``rated_mix`` with 1 M updates/s
    * - The close-time scan read all 4096 entries of every bank, so
        256-lookup batches ran at 59 M lookups/s.
      - serious
      - One occupancy bit per group of eight, so scan and clear follow the
        unique count.
-     - ``rate_batch_160``
+     - ``batch256``
    * - QSPI SCK sat in a bank with no clock input, and the oscillator on a
        PLL-only input could not reach the other PLLs.
      - minor
@@ -95,39 +97,40 @@ minor when only a margin or a build step is affected.
      - minor
      - Refresh every 7.0 us, leaving 6.66 ms, and resets up to 6.4 ms keep
        data.
-     - SDRAM model retention check in ``reset_sdram``
+     - SDRAM model retention check in ``drop_after_close_sdram_reset``
    * - Drop after close (SDRAM reset) stopped the scan, leaving hash entries
        that batch ``n+2`` found as false hits.
      - serious
-     - Every bank finishes its scan clearing without emitting.
+     - Every bank finishes its scan clearing without emitting. Built.
      - insert model, ``drop_after_close_sdram_reset``
    * - Each receive frame rejected for its CRC or header kept its credit, so
        the ASIC ran out after enough errors.
      - serious
      - Running totals in every header, and lost credit is freed on the next
-       good header.
+       good frame. Built.
      - update path model, ``crc_error_credit``
    * - An SDRAM reset erased the open batch's marker, and the channels waited
        forever for it.
      - serious
      - Service flush drops every live batch and restarts marker tracking.
+       Built.
      - update path model, ``sdram_reset_open_batch``
    * - OPEN and CLOSE took record FIFO entries without credit, so a stream
        of empty batches overflowed the FIFO.
      - serious
      - OPEN costs 2 (one reserved for its ABORT) and CLOSE 1, and the marker
-       queues are sized from that bound (388 entries).
+       queues are sized from that bound (388 entries). Built.
      - update path model, ``tiny_batches_credit``
    * - A transmit reset lost batches that had finished but whose frames had
        not gone out, with no report.
      - serious
      - Every batch whose BATCH_END was not confirmed is reported dropped
-       (TX_RESET).
+       (TX_RESET). Built.
      - ``tx_reset_mid_batch``
    * - A lookup whose bag was not below the bag count wrote an accumulator
        that no readout clears, and a later batch added onto it.
      - serious
-     - The segmenter drops the open batch (BAG_RANGE).
+     - The segmenter drops the open batch (BAG_RANGE). Built.
      - ``bag_out_of_range``
    * - OPEN accepted and the link lost before the segmenter read it. The
        retrain zeroed the credit counts, so the new limit counted 2 entries
@@ -135,43 +138,46 @@ minor when only a margin or a build step is affected.
      - serious
      - A retrain zeroes the running totals only, and in-use counts are kept.
        The flush zeroes them once the FIFOs and pool are empty.
-     - update path model, ``credit_retrain_fifo_full``
+     - update path model, ``credit_retrain_fifo_full`` (not written yet)
    * - An UPDATE rejected by its header after the last batch. The ASIC had
        nothing more to send and waited forever for its update credit.
      - minor
      - An ASIC short of credit sends NOP.
-     - update path model, ``update_header_error_idle``
+     - update path model, ``update_header_error_idle`` (not written yet)
    * - The receiver could go down with no way for the ASIC to learn it, and
        an OPEN sent into the dead link was never reported.
      - serious
-     - LINK_DOWN frame, and after every LINK_UP the ASIC repeats the CLOSE of
-       its newest unreported batch. A CLOSE with no open batch reaches the
-       segmenter, which reports a newer batch as dropped.
-     - update path model, ``sdram_reset_open_in_flight``, ``lost_open_close``
+     - CREDIT frames go out while the transmit link is up and carry the
+       receive link state in status bit 0. LINK_UP names the last OPEN the
+       receiver passed on, and the ASIC takes every later batch as never
+       received.
+     - update path model, ``sdram_reset_open_in_flight`` (not written yet), ``lost_open_close`` (not written yet)
    * - After an SDRAM reset the scatter took the next batch's END while on
        the batch before it.
      - serious
      - The scatter reads a channel only while it waits for that channel's END
        of the batch in scatter.
-     - update path model, ``sdram_reset_two_batches``
+     - update path model, ``sdram_reset_two_batches`` (not written yet)
    * - An SDRAM reset cleared ENDs in the request FIFOs, so the scatter
        waited for them forever.
      - serious
      - The core counts cleared ENDs as returned and dropped.
-     - update path model, ``sdram_reset_two_batches``
+     - update path model, ``sdram_reset_two_batches`` (not written yet)
    * - A flush cleared the markers while an OPEN was still in the record
        FIFO, and that batch then waited for a marker that was gone.
      - serious
-     - The flush clears markers only once the record and update FIFOs are
-       empty, and ends only after FLUSH is sent and the pool is empty.
-     - update path model, ``reset_sdram`` with a full record FIFO
+     - The segmenter reads and discards the record FIFO until it is empty
+       before markers are cleared, and the channels drop markers only until
+       the RESYNC written after the flush.
+     - update path model, ``drop_after_close_sdram_reset`` with a full record FIFO
    * - An update lost to a CRC error with no batch open, or cleared by a
        reset, left the row stale with no notice to the ASIC.
      - serious
-     - Every CRC or header error takes the link down. The ASIC resends, after
-       LINK_DOWN or FLUSH, every update sent since its update credit was last
-       fully returned.
-     - ``update_crc_error``
+     - CREDIT frames count the updates accepted since the receive link came
+       up, and the ASIC resends any UPDATE frame the count skipped. After a
+       FLUSH or a receive link loss it resends every update sent since its
+       update credit was last fully returned.
+     - ``update_crc_error`` (not written yet)
    * - With forwarding from W alone, a key inserted again two cycles after
        its first insert got a second entry, so its row was read twice. A
        previous-write register cleared on a stall lost a reference from its
@@ -179,12 +185,12 @@ minor when only a margin or a build step is affected.
      - serious
      - C forwards from the previous write and the write in W, and the
        register holds through stalls.
-     - insert model, ``probe_chain``, ``one_row_all``
-   * - Refresh was costed at 0.2% of bus time. tRFC and the precharge take
-       about 10 of 933 cycles, 1.1%.
+     - insert model, dedup_bank unit testbench, ``one_row``
+   * - Refresh was costed at 0.2% of bus time. tRFC (9 cycles) and the
+       precharge take about 11 of 933 cycles, 1.2%.
      - minor
      - None needed, the SDRAM margin absorbs it.
-     - ``rate_rated_mix``
+     - ``rated_mix``
    * - The one-tenth growth limit of the mean mode (300 LUT4, no EBR or
        multiplier) cannot hold a divider fast enough for 288 M elements/s,
        about 1,000 LUT4.
@@ -192,3 +198,28 @@ minor when only a margin or a build step is affected.
      - None yet, the mode is reserved. The rate or the limit must give when
        it is built.
      - none until the mode is built
+   * - Both links on the right side took edge-clock index 0, and the side has
+       one clock divider per index, so the transmit divider could not be
+       routed.
+     - serious
+     - The transmit PLL moved to the lower-left corner and its edge clock
+       crosses the edge-clock bridge onto index 1 of bank 3. Fixed.
+     - gearing placement run, first full place and route
+   * - The LPF named the links ``LVDS25``, which is not an ECP5 standard, and
+       the bitstream writer stopped.
+     - minor
+     - ``IO_TYPE=LVDS`` on the 2.5 V banks. Fixed.
+     - gearing placement run
+   * - A batch dropped before it closed still returned an END, and the
+       scatter took it as the END of the next batch, which it then reported
+       dropped.
+     - serious
+     - The END of such a batch has request slot bit 19 set. The channel
+       uses it for its marker order and returns nothing. Fixed.
+     - ``crc_error_credit``, ``bag_out_of_range``
+   * - The CREDIT frame could not tell the ASIC that the receive link had
+       gone down, so the ASIC kept sending into a dead link.
+     - serious
+     - CREDIT status bit 0 is the receive link up bit, and CREDIT is sent
+       whenever the transmit link is up. Fixed.
+     - output unit testbench, ``link_loss_retrain``

@@ -12,8 +12,9 @@ Ports
 -----
 
 Every port is on a 3.3 V bank except the two links, which are on the 2.5 V
-banks of the right side. Differential ports are single ports placed on the
-true ball of their pair. The ball of every bit is in the ball table at the
+banks 2 and 3 of the right side with ``IO_TYPE=LVDS``, the ECP5 name for
+true LVDS. Differential ports are single ports placed on the true ball of
+their pair. The ball of every bit is in the ball table at the
 end of this document, which is generated together with the LPF.
 
 .. list-table::
@@ -130,7 +131,8 @@ end of this document, which is generated together with the LPF.
 
 Every output is low or high from the first cycle after configuration. While
 its domain is in reset, ``tx_data`` carries TRAIN words, the SDRAM pins hold
-NOP with ``sd_cke`` high, ``irq_n`` is high and ``qspi_io`` is not driven.
+NOP with ``sd_cke`` low and ``sdN_dq`` not driven, ``irq_n`` is high and
+``qspi_io`` is not driven.
 
 
 Registers
@@ -139,6 +141,15 @@ Registers
 Registers are 32 bits wide at word addresses. Reads of unmapped addresses
 return 0 and writes to them are ignored. Counters wrap and are read
 atomically.
+
+The register file takes the full core reset: the board reset, the core PLL
+losing lock and the core soft reset (CONTROL[0]). After it, CONTROL reads
+0x00000010, so the SDRAM, receive and transmit soft-reset bits are released
+too. IRQ_STATUS, IRQ_ENABLE, RX_DELAY, every counter at 0x010 to 0x023 and
+LAST_BATCH_ROWS read 0, the error log is empty, and every descriptor reads 0
+and is disabled. Only UPDATES_WRITTEN survives a core soft reset, because
+it is counted in the SDRAM domain. It is cleared by an SDRAM reset and not by
+the clear-counters bit.
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +169,11 @@ atomically.
    * - 0x002
      - CONTROL
      - RW
-     - [0] core soft reset (self-clearing pulse), [1] SDRAM soft reset,
+     - [0] core soft reset (self-clearing, reads 0), [1] SDRAM soft reset,
        [2] receive soft reset, [3] transmit soft reset, [4] serve enable
        (1 after reset), [5] mean mode (reserved, reads back, no effect),
-       [8] retrain request (self-clearing), [9] clear counters
-       (self-clearing)
+       [8] retrain request (self-clearing, reads 0), [9] clear counters
+       and STATUS[8] (self-clearing, reads 0)
    * - 0x003
      - STATUS
      - RO
@@ -173,8 +184,9 @@ atomically.
    * - 0x004
      - IRQ_STATUS
      - RW1C
-     - [0] error logged, [1] batch dropped, [2] link down, [3] error log
-       overflow
+     - [0] an entry went into the error log, [1] a batch was dropped in
+       the core, [2] the receive or transmit link went down while both were
+       up, [3] an error-log entry was lost
    * - 0x005
      - IRQ_ENABLE
      - RW
@@ -187,7 +199,7 @@ atomically.
    * - 0x010
      - LOOKUPS_IN
      - RO
-     - lookups taken by the segmenter
+     - lookups given a sequence number, in range or not
    * - 0x011
      - BATCHES_DONE
      - RO
@@ -195,7 +207,8 @@ atomically.
    * - 0x012
      - BATCHES_DROPPED
      - RO
-     - batches reported with BATCH_DROP
+     - batches dropped in the core (TX_RESET reports are logged but not
+       counted)
    * - 0x013
      - OUT_OF_RANGE
      - RO
@@ -211,15 +224,15 @@ atomically.
    * - 0x016
      - RETRAINS
      - RO
-     - receive link retrains
+     - times the receive link went down
    * - 0x017
      - UPDATES_IN
      - RO
-     - updates whose CRC passed
+     - updates of CRC-good frames passed on to the update pool
    * - 0x018
      - UPDATES_LOST
      - RO
-     - updates cleared by an SDRAM reset
+     - updates discarded by the pool before an SDRAM soft reset
    * - 0x019
      - FRAMES_DISCARDED
      - RO
@@ -231,11 +244,12 @@ atomically.
    * - 0x024 + c
      - LAST_BATCH_ROWS[c]
      - RO
-     - rows of channel ``c`` in the last completed batch
+     - rows of channel ``c`` in the last batch whose scatter finished
+       (13 bits)
    * - 0x028 + c
      - UPDATES_WRITTEN[c]
      - RO
-     - updates written by channel ``c``
+     - updates written by channel ``c`` since the last SDRAM reset
    * - 0x030
      - ERRLOG_COUNT
      - RO
@@ -254,9 +268,53 @@ atomically.
      - RW
      - [21:0] row count
 
+A write to DESC_BASE or DESC_COUNT reaches the segmenter as a whole
+descriptor, with the other half taken from its last written value (0 if it
+was never written since the last core reset). Reads return the written
+fields.
+
 For a batch that completes, ``LAST_BATCH_ROWS[c]`` equals the number of
 distinct in-range channel slots of channel ``c`` among its lookups, which is
 the unique count the reference model reports.
+
+Each error-log entry is ``{code[31:24], batch id[23:8], detail[7:0]}``, with
+the code numbered as the drop reasons. The batch id is 0 where no batch is
+concerned.
+
+.. list-table:: Error-log entries
+   :header-rows: 1
+
+   * - Code
+     - Written when
+     - Detail
+   * - 1 CRC
+     - a receive frame failed its CRC
+     - frame type
+   * - 2 HEADER
+     - a receive header failed its check
+     - 0
+   * - 3 PROTOCOL
+     - a frame was rejected by the receiver
+     - 1 OPEN while a batch was open, 2 bag count out of range, 3 CLOSE with
+       a wrong batch id, 4 LOOKUPS layout wrong, 5 update slot out of range,
+       6 update staging full, 7 record queue overrun
+   * - 4 COUNT
+     - a batch passed 4096 lookups, or its CLOSE count did not match
+     - 0
+   * - 6 LINK_LOSS
+     - the receive link went down
+     - 1 framing error, 2 training after traffic, 3 retrain request, 4
+       service flush, 5 lane lock lost
+   * - 1 to 9
+     - the segmenter dropped a batch (one entry per batch, with its reason)
+     - 0
+   * - 10 TX_RESET
+     - a batch was reported again after a transmit reset
+     - 0
+
+Every source has one holding register in front of the log. A source that
+logs again before its last entry has moved into the log loses the new
+entry, which counts as an overflow.
 
 
 QSPI protocol
@@ -337,9 +395,10 @@ Where requests meet
        empty log returns 0 and pops nothing. A full log drops the new entry
        and sets STATUS[8] and IRQ_STATUS[3].
    * - A credit frame and a retrain
-     - Limits belong to one link session, from LINK_UP to LINK_DOWN. The
-       transmitter sends no CREDIT between LINK_DOWN and the next LINK_UP,
-       and the first CREDIT after LINK_UP carries the limits of the new
+     - Limits belong to one link session, from a LINK_UP to the first CREDIT
+       whose status bit 0 is clear. CREDIT frames keep coming while the
+       receive link is down, with that bit clear, and the ASIC ignores their
+       limits. The first CREDIT after LINK_UP carries the limits of the new
        session.
    * - A credit frame and a transmit reset
      - The frame may be lost, and the first CREDIT after the transmit link
@@ -349,7 +408,7 @@ Where requests meet
      - The write that sets the bit gets status 0xA. The reset starts after
        it, and accesses during a core reset get 0x5. The SDRAM, receive and
        transmit bits hold their domain in reset until they are written back
-       to 0.
+       to 0 or a core reset clears CONTROL.
    * - A read in flight when the core enters reset (board, lock or soft)
      - Status 0x5 and zero data.
    * - A retrain request during traffic
@@ -361,7 +420,15 @@ Where requests meet
      - The bag is flagged and sent as zeros with status bit 0. The good
        rows are still read, because other bags may name them.
    * - An update during an SDRAM reset or a receive reset
-     - Lost. The ASIC learns it from LINK_DOWN or FLUSH and resends.
+     - Lost. The ASIC learns it from the CREDIT status bit or from FLUSH and
+       resends.
+   * - An update frame with a CRC error
+     - Dropped, and the link stays up. The accepted-update count in the next
+       CREDIT frame skips its updates, so the ASIC resends the frame.
+   * - An OPEN and the updates before it on the link
+     - The OPEN may reach the segmenter before its marker is in the update
+       stream. The batch's reads wait in the channels until they pass the
+       marker, so the batch still sees every one of those updates.
 
 
 Ball table

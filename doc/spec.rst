@@ -113,23 +113,35 @@ Clocks
      - forwarded receive clock on PCLKT2_0, ECLKSYNCB, CLKDIVF /2
    * - ``clk_tx_edge``, ``clk_tx``
      - 300, 150 MHz
-     - PLL C, 25 MHz x 12 (VCO 600 MHz), ECLKSYNCB, CLKDIVF /2
+     - PLL C, 25 MHz x 12 (VCO 600 MHz), ECLKBRIDGECS, ECLKSYNCB, CLKDIVF /2
    * - ``clk_qspi``
      - up to 25 MHz
      - QSPI SCK on PCLKT6_1
 
 The 25 MHz oscillator enters on PCLKT6_0 and reaches the three PLLs on a
-primary clock. PLL D is spare. The core runs 25% above the 72 M lookups/s
-rate (72 x 1.25 = 90) so that probe and forwarding stalls are absorbed.
+primary clock. The core PLL is placed in the lower-right corner and the
+transmit PLL in the lower-left corner (both fixed by BEL attributes in
+``clock_reset``). The SDRAM PLL carries no placement constraint and is left
+to the placer. The core runs 25% above the 72 M lookups/s rate (72 x 1.25 =
+90) so that probe and forwarding stalls are absorbed.
+
+Both links sit on the right side, which has one clock divider per edge-clock
+index, shared by banks 2 and 3. The receive edge clock takes index 0 of bank
+2. If the transmit edge clock also took index 0, the second CLKDIVF could not
+be reached, so the transmit PLL output crosses the edge-clock bridge
+(ECLKBRIDGECS) and lands on index 1 of bank 3, which feeds the other divider.
 
 Signals cross between domains only at these points: the record FIFO and the
 update FIFO (rx to core, rx to sdram), the request FIFOs and the return FIFOs
 (core to sdram and back), the vector FIFO (core to tx), the link state and
 credit word (rx to tx, one handshake), the flush and status levels, the
 register bus (qspi to core, toggle handshake), the event pulses and the
-resets. The receive link state and both credit limits cross to the transmit
-domain together as one word. If they crossed apart, the CREDIT after a
-LINK_UP could carry a limit from before the retrain.
+resets. Both credit limits, the accepted-update count and the last OPEN
+passed on cross to the transmit domain together as one handshake word, and
+the receive link state crosses on its own synchroniser. The receiver zeroes
+its running totals when the link goes down, at least 64 training words before
+it can come up again, so the CREDIT that follows a LINK_UP always carries
+limits of the new link session.
 
 
 Resets
@@ -138,7 +150,9 @@ Resets
 Each domain has its own synchroniser with asynchronous assertion and
 synchronous release. A domain is held in reset by the board ``reset_n``, by
 its PLL losing lock, or by its soft-reset bit in CONTROL. The core soft reset
-is a self-clearing pulse stretched to at least 16 core cycles.
+is a self-clearing pulse of 16 core cycles. The receive domain has no PLL of
+its own. The SDRAM soft reset goes through a small controller in the SDRAM
+domain, described below.
 
 No port accepts a transfer while the logic behind it is in reset. Every
 crossing FIFO takes the reset of both its domains, holds both pointers at
@@ -156,23 +170,31 @@ QSPI slave answers status 0x5 (not accepted) while the core is in reset.
        yet reached the pool are lost. Updates already in the pool are
        written.
    * - core
-     - Everything in flight in the core is lost. The segmenter raises a
-       service flush as it leaves reset, and the link retrains.
+     - Everything in flight in the core is lost. The register file gets the
+       same reset, so CONTROL, the interrupt registers, the counters and the
+       error log return to their reset values and every table descriptor is
+       disabled. The segmenter raises a service flush as it leaves reset, and
+       the link retrains. A frame that the transmitter had started is
+       finished with an inverted CRC, so the ASIC discards it.
    * - SDRAM
-     - A soft reset waits for a command boundary (burst ended, tWR met, all
-       banks precharged) and then reinitialises the devices. The request,
-       return and update FIFOs and the pool are cleared, the updates in them
-       are lost and counted in UPDATES_LOST, and a service flush runs. A
-       reset from lost lock or the board cannot wait, so the rows of the
-       pages open at that moment are logged as possibly lost.
+     - A soft reset first asks every channel to stop at a command boundary
+       (writes in progress finish, queued reads are dropped, all banks are
+       precharged). The update pool then discards its queues and counts the
+       updates in UPDATES_LOST, and only then is the domain reset, for as
+       long as CONTROL[1] stays set. The devices are initialised again, the
+       request, return and update FIFOs are cleared and a service flush runs.
+       A hard reset (board or SDRAM PLL lock) cannot wait, so a write in
+       progress may be cut.
    * - transmit
-     - Only the framer stops. The core finishes every readout it has started
-       and discards the vectors. When the transmit link is up again, every
-       batch whose BATCH_END was not confirmed as sent is reported with
-       BATCH_DROP (reason TX_RESET).
+     - The framer, the vector FIFO and the frames in it are lost. The core
+       finishes the readout in progress without writing, and takes no new
+       command until the transmit link is up again. Then every batch whose
+       batch-final frame was not confirmed as sent is reported with
+       BATCH_DROP (reason TX_RESET), and an unconfirmed FLUSH is sent again.
    * - QSPI
-     - The access in flight is dropped. A write takes effect only if all of
-       its data nibbles arrived.
+     - The slave follows the core reset. CS_N high abandons the access in
+       flight, and a write takes effect only if all of its data nibbles
+       arrived.
 
 Table data survives an SDRAM reset of up to 6.4 ms (see the derivation
 below).
@@ -182,35 +204,33 @@ Service flush
 -------------
 
 A receive, core or SDRAM reset causes a service flush, which drops every
-batch not yet handed to readout and brings all units back to a clean batch
-numbering. The steps are ordered, and each waits for the one before it.
+batch that has not finished its scatter and brings all units back to a clean
+batch numbering. The steps are ordered, and each waits for the one before it.
 
-1. The segmenter sees the flush request and holds the receive link down.
-2. The open batch and every closed batch not yet in readout are dropped.
-   Banks clear their occupied groups and emit END marked dropped. While the
-   flush drains, the channels answer every request without reading and
-   every END as dropped, whatever markers they have passed. The segmenter
-   keeps reading the record FIFO until it is empty and reports every batch
-   it finds there as dropped.
-3. When no batch is live outside readout and the record FIFO, the update
-   FIFO and every request FIFO are empty, the core asks the SDRAM domain to
-   discard every marker in the channel queues and forget the markers it has
-   passed.
-4. The output unit sends FLUSH. Then the flush waits until the update pool
-   is empty, because the updates that survived are now written without
-   waiting for markers.
-5. The receiver restarts its epoch count at 0, sets both credit in-use
-   counts to zero and takes the FIFO read count and the pool's freed count as
-   new baselines. It writes RESYNC into the update stream before anything
-   else, and the link may train again.
+1. The segmenter sees the flush request (a receive or SDRAM domain in reset,
+   or the core leaving reset) and holds the receive link down. From then on
+   the channels read nothing for the core. They discard row requests unread,
+   answer every END as dropped, drop every marker until the next RESYNC and
+   write the queued updates without waiting for markers.
+2. The open batch and every closed batch whose scatter has not finished are
+   dropped. Banks finish clearing their occupied groups without emitting,
+   the scatter discards what comes back, and the accumulator buffer is read
+   out in discard mode. A batch whose scatter had already finished is read
+   out and sent normally. The segmenter reads the record FIFO until it is
+   empty and throws every record away.
+3. When no dropped batch is left before readout, every bank is idle and the
+   record, request and return FIFOs are empty, the core asks the SDRAM
+   domain to confirm that every channel has finished its reads.
+4. The output unit sends FLUSH with the flush reason.
+5. The receiver restarts its epoch count at 0 and writes RESYNC into the
+   update stream ahead of any marker. The link may then train again.
 
-An SDRAM reset clears the request FIFOs with the ENDs that were in them. The
-scatter counts every END that the banks wrote and that the reset cleared as
-returned with the dropped flag, or it would wait for them forever.
-
-The FLUSH frame names the last batch whose BATCH_END was sent before the
-flush. Every later batch the ASIC had opened is dropped, and the ASIC will
-get no other report for it.
+The FLUSH frame names the last batch whose BATCH_END was sent before it.
+Every later batch that the ASIC had opened is dropped, and the ASIC will get
+no other report for it. Updates that reached the pool before the flush are
+written (an SDRAM soft reset discards them first), and a new batch reads only
+after the channel has passed the RESYNC and then its own marker, so those
+updates stay ahead of every new batch.
 
 
 Receive link
@@ -313,40 +333,52 @@ of the record FIFO. Update credits are the 128 slots of the update pool. The
 transmitter sends absolute limits, and the ASIC may send a frame only if its
 running total after the frame stays within the limit (compared mod 2^32).
 
-The receiver keeps, for each class, the running total it has accounted for
-and the credits in use, and it offers the limit ``accounted + capacity -
-in_use``. A LOOKUPS record, an OPEN and a CLOSE each hold one FIFO entry until
-the segmenter reads it. An OPEN costs two credits because it also reserves
-the entry for the ABORT that the receiver may have to write for that batch.
-The reserve is given back when the batch's CLOSE is accepted (the CLOSE
-entry uses it) or when its ABORT entry is read. An update holds its credit
-until its SDRAM write completes.
+The receiver keeps, for each class, the sender's running total from the
+last frame whose CRC passed (``rec_total``, ``upd_total``) and the credit
+still held, and offers these limits (mod 2^32):
 
-Every header carries the sender's running totals, so each header that passes
-its check tells the receiver how many credits went into frames it rejected
-or never saw. It sets ``accounted`` to the header's total and the lost credit
-is free at once. A CRC error does the same, because the header was good.
+.. code-block:: text
 
-A retrain sets the running totals at both ends to zero but leaves
-``in_use`` alone. For example, with 500 records still waiting in the FIFO
-behind a busy segmenter, the first limit after the retrain is 12, not 512.
-Only the service flush sets ``in_use`` to zero, and only once the FIFOs and
-the pool are empty.
+   rec_limit = rec_total + 512 - reserved - (rec_written - rec_popped)
+   upd_limit = upd_total + 128 - (upd_written - upd_freed)
 
-An ASIC that is short of credit must send NOP from time to time. Credit lost
-in a rejected frame comes back only with the next good header, and an ASIC
-with nothing else to send would otherwise wait forever.
+``rec_written`` counts the record entries the receiver has written and
+``rec_popped`` the entries the segmenter has read from the record FIFO.
+``reserved`` is 1 while a batch is open, because an OPEN costs two credits
+and the second one is kept for the ABORT that the receiver may have to write
+for it. It is released when the batch's CLOSE is written (the CLOSE entry
+uses it) or when the batch is aborted. ``upd_written`` counts the updates
+committed into staging and ``upd_freed`` the pool slots freed after their
+SDRAM write. ``rec_written``, ``upd_written`` and ``reserved`` move into the
+limit only at the end of each frame, together with the totals, so the entries
+of a frame whose CRC is still unknown stay covered by the sender's own
+unreturned credit.
+
+Every good frame carries the sender's totals, so the credit that went into a
+rejected or unseen frame comes back with the next good frame. A retrain sets
+the totals at both ends to zero but keeps what is still held. For example,
+with 500 records still waiting in the record FIFO and a batch open, the first
+limit after the retrain is 512 - 1 - 500 = 11.
+
+An ASIC that is short of credit sends NOP frames. Credit lost in a rejected
+frame comes back only with the next good frame, and an ASIC with nothing
+else to send would otherwise wait forever.
 
 Receiver rules
 ~~~~~~~~~~~~~~
 
-A header that fails its check, a CRC error and a framing error each take the
-receive link down and retrain it. The open batch is dropped with reason
-HEADER, CRC or LINK_LOSS, and the transmitter sends LINK_DOWN. The link goes
-down on every such error, and not only when a batch is open, so the ASIC
-always learns that a frame was lost and can resend its updates.
+A CRC error drops the open batch (ABORT, reason CRC), and the frame has no
+other effect, but the link stays up. A header that fails its check drops the
+open batch (HEADER). Its length is then unknown, so the words after it are
+checked as words between frames, and the first one that is not a start word
+or IDLE takes the link down. A framing error, TRAIN or ALIGN after traffic, a
+lost lane lock, a retrain request from CONTROL and the link hold of a service
+flush also take the link down. The open batch is then dropped (LINK_LOSS),
+the running totals are zeroed and the link trains again. The ASIC learns
+that the receive link is down from bit 0 of the status byte of the CREDIT
+frames, which keep coming while the transmit link is up.
 
-.. list-table:: Receiver actions on good frames
+.. list-table:: Receiver actions on frames whose CRC passed
    :header-rows: 1
 
    * - Frame
@@ -354,14 +386,16 @@ always learns that a frame was lost and can resend its updates.
      - No batch open
    * - OPEN
      - ABORT the open batch (PROTOCOL), then open the new one
-     - write MARKER(epoch) into the update stream, then OPEN into the record
-       FIFO, and open the batch. A full update FIFO makes the OPEN wait.
+     - write OPEN with the next epoch into the record FIFO and open the
+       batch. Its marker goes into the update stream in link order.
    * - LOOKUPS
-     - records go into the record FIFO
+     - records go into the record FIFO. A record count outside 1 to 256, or
+       a length other than ``1 + ceil(6n/8)``, aborts (PROTOCOL).
      - discarded and counted in FRAMES_DISCARDED
    * - CLOSE
-     - if its batch id and count match, write CLOSE, else ABORT (COUNT)
-     - write CLOSE, so that a batch whose OPEN was lost is reported
+     - batch id and count match: write CLOSE. Count differs: ABORT (COUNT).
+       Batch id differs: ABORT (PROTOCOL).
+     - discarded and counted in FRAMES_DISCARDED
    * - UPDATE
      - staged, then written into the update stream
      - same
@@ -369,28 +403,33 @@ always learns that a frame was lost and can resend its updates.
      - running totals only
      - same
 
-A bag count of 0 or above 256 rejects the OPEN (PROTOCOL) and opens nothing.
-A batch above 4096 lookups is aborted (COUNT). An update with ``g`` of
-3,670,016 or more is discarded and logged (PROTOCOL).
+An OPEN whose bag count is 0 or above 256 opens nothing and is logged
+(PROTOCOL). If a batch was open, it is aborted as for any OPEN. The 4097th
+record of a batch is replaced by an ABORT (COUNT). An update whose ``g`` is
+3,670,016 or more is dropped from its frame and logged (PROTOCOL), and the
+other updates of the frame are written. Staging holds three UPDATE frames.
+An UPDATE frame that arrives while all three wait for the update FIFO is
+dropped and logged (PROTOCOL), and its credit comes back with the next good
+frame.
 
 Lost batches and updates
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Batches are reported in OPEN order, so a result for batch ``b`` also tells
 the ASIC that every earlier batch without a result was dropped. The newest
-batch needs more care, because its frames can go into a link that is already
-down before the ASIC sees LINK_DOWN. After every LINK_UP, the ASIC repeats
-the CLOSE of its newest batch if that batch has no result yet. The segmenter
-passes a CLOSE with no open batch as follows: if its batch id is newer than
-the last one it opened or reported, it reports that batch as dropped
-(reason LINK_LOSS), and otherwise it ignores it. After a flush the segmenter
-has no last batch, and the FLUSH frame has already settled every earlier
-batch.
+batches need more care, because their frames can go into a link that is
+already down. The LINK_UP frame names the last batch whose OPEN the receiver
+passed on to the record FIFO. The ASIC treats every batch it opened after
+that one and before the link went down as never received, and it gets no
+report for them.
 
-The update credit doubles as the write confirmation. When the ASIC's update
-limit minus its running total equals 128, every update it has sent is in the
-SDRAM. The ASIC keeps every update sent since that last happened, and after
-every LINK_DOWN or FLUSH it resends them before its next OPEN. Updates are
+Each CREDIT frame carries the number of updates the receiver has passed on
+since its link last came up. The ASIC resends every UPDATE frame whose
+updates that count skipped. The update credit doubles as the write
+confirmation. When the ASIC's update limit minus its running total equals
+128, every update it has sent is in the SDRAM. The ASIC keeps every update
+sent since that last happened, and after a FLUSH or a CREDIT frame that shows
+the receive link down, it resends them before its next OPEN. Updates are
 whole-slot writes, so writing one twice does no harm.
 
 
@@ -402,8 +441,9 @@ Twelve LVDS pairs at 600 Mb/s and an edge-aligned 300 MHz clock. A word is
 link, and the transmitter trains for at least 1024 words after its reset or
 a PLL unlock.
 
-A frame is a 12-byte header, a body, and the CRC-32 (as zlib) over all
-preceding bytes of the frame, followed by zeros up to the word boundary.
+A frame is a body of ``L`` bytes, starting with a 12-byte header, then the
+CRC-32 (as zlib) over bytes 0 to ``L - 1`` in bytes ``L`` to ``L + 3``,
+then zeros up to the word boundary.
 
 .. list-table:: Transmit header (12 bytes)
    :header-rows: 1
@@ -419,7 +459,8 @@ preceding bytes of the frame, followed by zeros up to the word boundary.
    * - [39:32]
      - bag
    * - [47:40]
-     - status, bit 0 is the out-of-range flag
+     - status. Bit 0 is the out-of-range flag in BAG and the receive link
+       up bit in CREDIT.
    * - [55:48]
      - reason
    * - [95:64]
@@ -431,60 +472,76 @@ preceding bytes of the frame, followed by zeros up to the word boundary.
    * - Type
      - Name
      - Header [95:64]
-     - Body
+     - After the header
+     - L
      - Words
    * - 0x11
      - BAG
      - 0
      - 64 bf16 values, element ``j`` in bytes 12+2j (low) and 13+2j
+     - 140
      - 12
    * - 0x12
      - BATCH_END
      - number of BAG frames sent
      - none
+     - 12
      - 2
    * - 0x13
      - BATCH_DROP
      - 0
      - none
+     - 12
      - 2
    * - 0x14
      - CREDIT
      - record limit
-     - update limit, 4 bytes
+     - update limit (bytes 12 to 15), updates accepted since the receive
+       link last came up (bytes 16 to 19)
+     - 20
      - 2
    * - 0x15
      - FLUSH
      - last batch id whose BATCH_END was sent before the flush, bit 16 set
        when there is none
      - none
+     - 12
      - 2
    * - 0x16
      - LINK_UP
-     - 0
+     - ``{15'b0, valid, batch id}``, the last batch whose OPEN the receiver
+       passed on, valid clear when there is none
      - none
-     - 2
-   * - 0x17
-     - LINK_DOWN
-     - 0
-     - none
+     - 12
      - 2
 
-LINK_UP starts a new link session, and the ASIC sets its running totals and
-limits to zero when it sees it. A CREDIT frame follows at once with the
-first limits of the session. LINK_DOWN tells the ASIC to stop and send
-TRAIN. Both are sent once per change of the receive link state, and no
-CREDIT is sent between LINK_DOWN and the next LINK_UP.
+The batch id, bag and reason fields are zero where a frame has no use for
+them. FLUSH carries the flush reason.
 
-A CREDIT frame also goes out whenever a limit changes and at least every 256
-words while the link is up, never inside another frame. A late or lost
-CREDIT frame is harmless because limits are absolute. FLUSH is always sent
-before the next LINK_UP, so the ASIC never takes it as covering a batch of
-the new link session.
+LINK_UP goes out when both links are up after either was down, and it starts
+a new link session. The ASIC sets its running totals and limits to zero when
+it sees it, and a CREDIT frame follows at once with the first limits of the
+session. CREDIT frames go out whenever the transmit link is up, whether the
+receive link is up or not: when a limit changes, when the receive link up
+bit changes, and at least every 240 words. LINK_UP and CREDIT are sent
+between frames only, ahead of any frame waiting in the vector FIFO. A late
+or lost CREDIT frame is harmless because limits are absolute. The ASIC
+retrains when it sees the status bit clear, and it ignores the limits until
+the next LINK_UP.
 
 Batches leave in OPEN order. A completed batch sends BAG frames for bags 0 to
 ``bag_count - 1`` and then BATCH_END. A dropped batch sends only BATCH_DROP,
-in its place in the order.
+in its place in the order. A frame from the vector FIFO starts only when all
+of its words are in the FIFO, so it never stalls on the wire.
+
+The output unit takes a new batch only while the transmit link is up. It
+keeps every batch-final frame (BATCH_END, BATCH_DROP, FLUSH) until the
+transmitter confirms that its last word has left. After a transmit reset,
+every batch whose final frame was not confirmed, including the batch in
+output at the time, is reported again as BATCH_DROP (TX_RESET) and logged,
+and an unconfirmed FLUSH is sent again as it was. The FLUSH header names the
+last BATCH_END the transmitter has sent since its own reset. A frame cut by a
+core reset is finished with an inverted CRC.
 
 .. list-table:: Drop reasons and error codes
    :header-rows: 1
@@ -550,10 +607,20 @@ A page of 2048 bytes holds 28 slots (2016 bytes) and no slot crosses a page.
 A channel holds 4 x 8192 x 28 = 917,504 slots. For example ``g = 1000``
 gives channel 0, ``s = 250``, page 8, bank 0, row 2, column 18 x 26 = 468.
 
-An out-of-range lookup flags its bag and is never fetched or inserted. A
-lookup whose bag is not below the batch's bag count drops the open batch
-with BAG_RANGE, because its accumulator and flag would belong to a bag that
-will never be read and would be added into a later batch.
+The segmenter checks each lookup in this order.
+
+1. A lookup with no open batch, or of a batch already dropped, is
+   discarded.
+2. A bag not below the batch's bag count drops the open batch (BAG_RANGE),
+   because its accumulator and flag would belong to a bag that is never read
+   and would be added into a later batch.
+3. The 4097th lookup of a batch drops it (COUNT). A lookup that fails both
+   this and the bag check gives BAG_RANGE.
+4. The bounds check. An out-of-range lookup flags its bag and is never
+   inserted or fetched.
+
+Every lookup that passes steps 1 to 3 gets the next sequence number and is
+counted in LOOKUPS_IN, whether it is in range or not.
 
 
 Arithmetic
@@ -608,13 +675,16 @@ lives.
      - start of scatter
      - end of readout
    * - Bag flags and counts
-     - 3, by epoch mod 3
+     - 3, taken round robin
      - open
      - end of readout
 
-Batch ``n+2`` may open once batch ``n`` has finished its scatter. Its hash
-buffers are clean by then because the close-time scan clears every entry it
-emits. The scatter of batch ``n+2`` waits until batch ``n`` has been read
+The bag-state copies are handed out round robin at OPEN, not by epoch mod
+3, because the 12-bit epoch wraps at 4096, which is not a multiple of 3. An
+OPEN waits in the segmenter until its copy has been cleared, its hash buffer
+is free and serve enable is set. Batch ``n+2`` may open once batch ``n`` has
+finished its scatter. Its hash buffers are clean by then because the
+close-time scan clears every entry it emits. The scatter of batch ``n+2`` waits until batch ``n`` has been read
 out. Accumulators are never cleared in bulk: the first reference to a bag
 writes its product, and the readout clears the touched bit.
 
@@ -627,10 +697,13 @@ dropped.
 Drops
 ~~~~~
 
-A drop before close (CRC, header, framing, PROTOCOL, COUNT, BAG_RANGE) stops
-the batch at once. Its banks clear their occupied groups and emit END
-dropped, its flag and count copy is reset, and BATCH_DROP goes out in its
-place.
+A drop before close (CRC, HEADER, LINK_LOSS, PROTOCOL, COUNT, BAG_RANGE)
+stops the batch at once. An OPEN that reaches the segmenter while a batch is
+open drops that batch (PROTOCOL) before it opens. The banks clear the
+batch's occupied groups and write an END with request slot bit 19 set. The
+channel uses that END for its marker order but returns nothing, because no
+scatter waits for a batch that never closed. The batch's flag and count copy
+is cleared, and BATCH_DROP goes out in its place.
 
 A drop after close (SDRAM reset, flush) stops emitting requests but lets
 every bank finish its scan clearing, so no stale entry survives into the
@@ -638,36 +711,96 @@ next batch that uses the buffer. The scatter stops, the reduction pipelines
 drain, and the accumulator buffer is read out in discard mode over all 256
 bags (256 cycles) before it is released.
 
-A transmit reset stops only the framer. The readout of the batch in output
-goes on and discards, and every batch whose BATCH_END was not confirmed is
-reported as dropped (TX_RESET) once the transmit link is up again.
+A core reset clears every table descriptor to disabled, and the host must
+write them again.
 
 
 Updates and markers
 -------------------
 
 An update must be visible to exactly the batches whose OPEN follows the
-update's frame on the link. For every accepted OPEN the receiver writes
-MARKER(epoch) into the update stream before it writes the OPEN into the
-record FIFO. The update pool copies each marker into all channel queues and
-each update into the queue of its channel (``g mod 4``).
+update's frame on the link. Every OPEN that the receiver passes on has a
+MARKER(epoch) in the update stream, and the marker keeps its link-order
+place among the updates: a marker is written only after every update whose
+frame came before the OPEN. The OPEN itself goes into the record FIFO at
+once, so it may reach the core before its marker is written. The update
+pool copies each marker into all channel queues and each update into the
+queue of its channel (``g mod 4``).
 
 A channel follows three rules.
 
 * It passes a marker whenever the marker is at the head of its queue.
-* It reads a request of epoch ``e`` only after it has passed marker ``e``.
-* It writes an update only when every batch whose marker it has passed has
-  finished reading on that channel (its END has been answered).
+* It reads a request of epoch ``e`` only after it has passed marker ``e``,
+  so the reads of a batch wait in the request FIFO until then.
+* It writes an update that follows marker ``m`` only when every batch up to
+  and including marker ``m`` has finished reading on that channel (its END
+  has been taken).
 
 A batch therefore reads exactly the updates that arrived before its OPEN,
 however far another channel's queue lags. RESYNC clears the passed markers,
 and the receiver writes it first after every flush.
 
 Each channel queue must hold every update in the pool (128) and every marker
-not yet passed. Markers can wait for OPEN entries in the record FIFO (at most
-256, since each costs two of the 512 credits) and for the three live
-batches, so a queue holds at most 128 + 256 + 3 + 1 = 388 entries and is 512
+not yet passed. A marker not yet passed belongs to an OPEN still in the
+record FIFO (at most 256, since each costs two of the 512 credits) or to one
+of the three live batches, so a queue holds at most 128 + 256 + 3 + 1 = 388 entries and is 512
 deep.
+
+
+SDRAM channels
+--------------
+
+Each channel keeps a window of four whole-slot jobs. It prefers a read whose
+row is open, then a read on another bank than the burst in progress, so that
+the ACTIVATE hides under that burst. A write is a barrier that no later read
+passes. Reads chain, each READ 18 cycles after the one before, which ends the
+full-page burst after 18 words, and BURST TERMINATE ends the last one. A row
+goes back only when the return FIFO has room for all ten beats, because a
+burst cannot be stalled.
+
+.. list-table:: SDRAM timing used by the scheduler (clk_sdram cycles of 7.5 ns)
+   :header-rows: 1
+
+   * - Parameter
+     - Cycles
+   * - CAS latency
+     - 3
+   * - tRCD, tRP
+     - 2
+   * - tRAS
+     - 5
+   * - tRC
+     - 8
+   * - tRRD
+     - 2
+   * - tWR
+     - 2
+   * - tRFC
+     - 9
+   * - tMRD
+     - 2
+   * - refresh interval
+     - 933 (7.0 us)
+   * - power-up wait
+     - 26,667 (200 us)
+
+Command and address leave through ODDRX1F registers. The SDRAM clock is
+``clk_sdram`` inverted through an ODDRX1F, so the devices sample half a
+period after we launch. Write data and its enable come from fabric flops
+placed beside the pads, because one pad cell cannot hold an ODDRX1F and an
+IDDRX1F on different clocks, and the IDDRX1F runs on the read-capture phase
+(2.5 ns after ``clk_sdram``). Their routed delay to the pad must stay below
+1.5 ns.
+
+An update is copied from the pool into the channel's write buffer before its
+WRITE is issued. The pool serves the slot reads of the four channels through
+one port with a round-robin grant, and the data arrives 4 cycles after the
+grant.
+
+An SDRAM soft reset goes through a controller that asks every channel to
+stop at a command boundary, then lets the update pool discard its queues,
+and only then resets the domain. A hard reset from the board or the PLL lock
+cannot wait for any of this.
 
 
 Dedup insert pipeline
@@ -695,15 +828,55 @@ while the request FIFO accepts, clearing the entry and, when the group is
 empty, its occupancy bit.
 
 
+Reference walk and readout
+--------------------------
+
+The scatter walks the reference lists through the read port of the
+reference store. ``walk_buf`` selects the buffer and stays put for a batch.
+The entry addressed in one cycle appears on ``walk_bag``, ``walk_weight``,
+``walk_end`` and ``walk_next`` in the next, straight from the EBR with no
+register, so a list advances one entry per clock.
+
+.. list-table:: Walk controls (one cycle each)
+   :header-rows: 1
+
+   * - Control
+     - Next entry on the output
+   * - ``walk_load``
+     - ``walk_head`` if the entry now on the output ends its list or the
+       output is cleared, otherwise the current entry's next pointer
+   * - ``walk_step``
+     - the current entry's next pointer, or a cleared output if the current
+       entry ends its list
+   * - ``walk_clear``
+     - a cleared output, which reads as the end of a list
+   * - none
+     - unchanged
+
+The scatter raises ``walk_load`` whenever a complete row is waiting, and the
+row is taken in a cycle where ``walk_end`` is also set, so the walk moves
+from the last entry of one list to the head of the next with no gap. It
+holds ``walk_clear`` while it is idle or discarding a batch. The walk of a
+batch starts only when no next-pointer write for its buffer is still queued
+(``links_pending`` low) and never in the first cycle of the batch.
+
+The output unit reads a bag from the reduction array with ``rd_valid`` and
+``rd_ready``. The sums and the touched bit come back exactly 4 cycles after
+the cycle in which the read was accepted. The read clears the bag's touched
+bit, and an untouched bag reads as zero. From the cycle after a read is
+waiting, the readout owns the accumulator port and ``ref_ready`` stays low.
+
+
 Registers, counters and error log
 ---------------------------------
 
 The registers are listed in the interface document. Counters are 32 bits,
 wrap, and read atomically. The error log is 512 entries deep, each entry
 ``{code[31:24], batch id[23:8], detail[7:0]}`` with the drop-reason codes.
-Every drop, every rejected frame, every lost update and every possibly lost
-SDRAM page writes an entry. A full log drops new entries and sets the
-overflow bit.
+Every batch dropped in the core, every TX_RESET report, every rejected
+receive frame and every receive link loss writes an entry. The detail codes
+are listed in the interface document. Updates lost to an SDRAM reset are
+only counted. A full log drops new entries and sets the overflow bit.
 
 
 Sizes and margins
@@ -738,7 +911,7 @@ Per channel, 4.75 M slots/s x 18 data cycles = 85.5 M of 133.33 M cycles, 64%
 of the bus.
 
 Refresh runs every 933 cycles (7.0 us). Each refresh needs all banks
-precharged (2 cycles) and tRFC (8 cycles), about 10 of 933 cycles, so 1.1%
+precharged (2 cycles) and tRFC (9 cycles), about 11 of 933 cycles, so 1.2%
 of the bus, which the margin above absorbs.
 
 An SDRAM reset keeps table data when it is short enough. A full refresh pass
@@ -805,9 +978,10 @@ Resume after a retrain
 Lock takes 64 words after the bit slip search, a few microseconds. Dropping
 the open batch clears at most 512 occupied groups per bank, 5.7 us. The
 first limits follow LINK_UP at once. After a reset the flush also waits for
-the record FIFO (512 entries, 5.7 us), for two discard readouts (2 x 2.8
-us), and for the update pool, at worst 128 updates on one channel at about
-0.2 us each (26 us). Serving resumes within 45 us, inside the 100 us limit.
+the record FIFO (512 entries, 5.7 us) and for two discard readouts (2 x 2.8
+us). The first new batch then reads behind the updates that survived, at
+worst 128 updates on one channel at about 0.2 us each (26 us). Serving
+resumes within 45 us, inside the 100 us limit.
 
 Accumulators
 ~~~~~~~~~~~~
@@ -819,30 +993,34 @@ overflows, and the bf16 exponent stays below 127 + 35.
 Resources
 ~~~~~~~~~
 
+The LUT and EBR counts in the requirements' unit table are estimates. The
+built design uses 180 DP16KD and, after synthesis, about 36,000 LUT4 plus
+2,700 carry cells. The exact figures of each run are in the run records.
+
 .. list-table::
    :header-rows: 1
 
    * - Resource
-     - Planned
+     - Requirements' estimate
+     - Built
      - Device
-     - Use
    * - LUT4
-     - about 49,400
+     - 49,400
+     - about 36,000, plus 2,700 carry cells
      - 83,640
-     - 59%
-   * - EBR
-     - 171
+   * - EBR (DP16KD)
+     - 150
+     - 180
      - 208
-     - 82%
    * - MULT18X18D
-     - 65
+     - 80
+     - 65 planned
      - 156
-     - 42%
 
-The EBR count is above the 150 of the requirements' unit table, because a
-bank needs 16 EBRs for two 4096 x 36 buffers (not 12) and the update pool
-needs 5. The multiplier count is below the table's 80 because each engine
-needs one multiplier per lane (8) and the scatter one.
+The EBR count is above the estimate because, among other things, a bank
+needs 16 EBRs for two 4096 x 36 buffers (not 12). The multiplier count is
+below it because each engine needs one multiplier per lane (8) and the
+scatter one.
 
 The one-tenth growth limit of the mean mode is hard to meet at full rate.
 The output unit produces 4.5 M bags x 64 = 288 M elements/s, 3.2 per core
@@ -884,9 +1062,13 @@ fault per run, the core and transmit resets, the return FIFOs (taken as zero
 deep), the rx-to-tx credit delay (limits reach the ASIC at once, and a late
 limit is only lower), the ASIC's resend of updates, and the lookups'
 bags and weights. A CRC or header error in the model drops the open batch
-but leaves the link up. The retrain that the receiver adds after such an
-error behaves as the modelled link loss. The first lookup of each batch is row 0 and update ``u``
-writes row ``u - 1``.
+but leaves the link up, as the built receiver does for a CRC error. The
+retrain that usually follows a header error behaves as the modelled link
+loss. The model writes a marker and its OPEN in one step and lets a batch
+dropped before close pass through the scatter. The built design changed both
+during integration (see Updates and markers, and Drops), and the CREDIT
+status bit was added then too. The first lookup of each batch is row 0 and
+update ``u`` writes row ``u - 1``.
 
 The pipeline model (``formal/insert_pipeline.m``) runs cycle by cycle with
 the three stages, the forwarding above, the probe and a refusable
@@ -927,28 +1109,30 @@ Faults the models found, and the rules that fix them:
        zeroed the credit counts, so the limit allowed 4 more entries into a
        FIFO that still held 2.
      - A retrain zeroes the running totals only. In-use counts survive it.
-     - ``credit_retrain_fifo_full``
+     - ``credit_retrain_fifo_full`` (not written yet)
    * - An UPDATE rejected by its header after the last batch. The ASIC
        waited for update credit that only a good header could return.
      - An ASIC short of credit sends NOP.
-     - ``update_header_error_idle``
+     - ``update_header_error_idle`` (not written yet)
    * - SDRAM reset while the ASIC still saw the link up. It sent an OPEN into
        the dead link after FLUSH, and that batch never got a result.
-     - LINK_DOWN frame (type 0x17), and the ASIC repeats the CLOSE of its
-       newest unreported batch after LINK_UP.
-     - ``sdram_reset_open_in_flight``
+     - Bit 0 of the CREDIT status byte tells the ASIC that the receive link
+       is down, and LINK_UP names the last OPEN the receiver passed on.
+     - ``sdram_reset_open_in_flight`` (not written yet)
    * - SDRAM reset with batch 0 fully returned and batch 1 dropped while
        open. The scatter took batch 1's END while still on batch 0.
      - The scatter reads a channel only while it waits for that channel's
        END of the batch in scatter.
-     - ``sdram_reset_two_batches``
+     - ``sdram_reset_two_batches`` (not written yet)
 
 The model also forced these rules, each written into the model first and
 then shown to matter by removing it: the core counts the ENDs an SDRAM
 reset cleared as returned, the flush waits for the record and update FIFOs
 to empty before markers are cleared, a CLOSE with no open batch is passed to
 the segmenter, forwarding covers the previous write as well as the write in
-W, and the forwarding register holds through a stall.
+W, and the forwarding register holds through a stall. The built receiver
+discards a CLOSE with no open batch instead of passing it on, because the
+LINK_UP frame now tells the ASIC which OPEN was the last one passed on.
 
 
 Verification plan
@@ -968,42 +1152,42 @@ every frame with the model. Cases are files in ``tests/cases``.
      - Top-level cases
    * - Insert forwarding, probes
      - dedup bank testbench, insert model
-     - ``zipf_dup4``, ``one_row_all``, ``probe_chain``
+     - ``zipf_dup4``, ``one_row``, dedup_bank unit testbench
    * - Accumulator forwarding
      - reduction engine testbench
-     - ``one_bag_all``, ``same_bag_gap1``, ``same_bag_gap2``
+     - ``one_bag``, ``same_bag_1_2``
    * - One-cycle list walk
      - out-of-context timing of the scatter
-     - ``one_row_all`` at full length
+     - ``one_row`` at full length
    * - Update order
      - update path model
-     - ``update_vs_lookup``, ``update_skewed_channel``
+     - ``update_then_read``, ``skewed_updates``
    * - Credit
      - update path model
      - ``crc_error_credit``, ``tiny_batches_credit``,
-       ``credit_retrain_fifo_full``, ``update_header_error_idle``
+       ``credit_retrain_fifo_full`` (not written yet), ``update_header_error_idle`` (not written yet)
    * - Drops and flush
      - update path model, insert model
      - ``drop_after_close_sdram_reset``, ``sdram_reset_open_batch``,
-       ``sdram_reset_two_batches``, ``sdram_reset_open_in_flight``,
-       ``tx_reset_mid_batch``, ``bag_out_of_range``, ``lost_open_close``
+       ``sdram_reset_two_batches`` (not written yet), ``sdram_reset_open_in_flight`` (not written yet),
+       ``tx_reset_mid_batch``, ``bag_out_of_range``, ``lost_open_close`` (not written yet)
    * - Three-deep bag state
      -
-     - ``late_flags_three_batches``
+     - ``oor_late_bags``
    * - Resets alone
      -
-     - ``reset_rx``, ``reset_core``, ``reset_sdram``, ``reset_tx``,
-       ``reset_qspi``, each mid-traffic and with an access in the first cycle
+     - ``rx_reset_mid_traffic``, ``core_reset_mid_traffic``, ``drop_after_close_sdram_reset``, ``tx_reset_mid_batch``,
+       ``qspi_abort``, each mid-traffic and with an access in the first cycle
        after release
    * - Clock drift
      -
-     - ``rx_clock_drift``
+     - ``rx_drift``
    * - Rates
      -
-     - ``rate_rated_mix``, ``rate_all_distinct``, ``rate_batch_160``
+     - ``rated_mix``, ``all_distinct_full``, ``batch256``
    * - Arithmetic
      - rounding testbench against the model
-     - ``bf16_ties``, ``empty_bag``, ``flagged_bag``
+     - bf16 unit tests of the model, model unit tests, model unit tests
 
 CI (``make ci``) lints, runs the model's unit tests and the short top-level
 cases (stalls, CRC errors, link loss, each reset alone, drifting receive
