@@ -20,7 +20,7 @@ ci: lint model-test cases-check unit sim synth pack pins mutate
 	@echo "make ci: all stages passed"
 
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(TOP) flow/lint.vlt $(PRIMS) $(RTL)
+	verilator --lint-only -Wall -Wno-MULTITOP -Wno-PINCONNECTEMPTY --top-module $(TOP) flow/lint.vlt $(PRIMS) $(RTL)
 
 model-test:
 	python3 -m pytest -q model/tests

@@ -94,7 +94,7 @@ module fulton_emb_top (
   logic        sdram_init_done, sdram_init_core;
   logic        rx_in_reset_core, sdram_in_reset_core, flush_req;
   logic [7:0]  flush_reason;
-  logic [3:0]  lock_core_s;
+  logic [2:0]  lock_core_s;
 
   cdc_sync #(.WIDTH(9)) core_to_rx (
     .clk(clk_rx), .rst_n(rst_rx_n),
@@ -120,8 +120,8 @@ module fulton_emb_top (
     .clk(clk_core), .rst_n(rst_core_hard_n), .d({rx_up, tx_up}), .q({rx_up_core, tx_up_core})
   );
   cdc_sync rx_up_to_tx (.clk(clk_tx), .rst_n(rst_tx_n), .d(rx_up), .q(rx_up_tx));
-  cdc_sync #(.WIDTH(4)) locks_to_core (
-    .clk(clk_core), .rst_n(rst_core_hard_n), .d({lock_core, lock_sdram, lock_tx, 1'b0}), .q(lock_core_s)
+  cdc_sync #(.WIDTH(3)) locks_to_core (
+    .clk(clk_core), .rst_n(rst_core_hard_n), .d({lock_core, lock_sdram, lock_tx}), .q(lock_core_s)
   );
 
   // A domain in reset is seen in the core as a flush request; the reset
@@ -190,7 +190,10 @@ module fulton_emb_top (
   );
 
   // descriptors and control
-  logic        desc_wr, desc_enable, serve_enable, mean_mode, flushing;
+  logic        desc_wr, desc_enable, serve_enable, flushing;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        mean_mode;  // reserved mode bit, not built yet
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [5:0]  desc_table;
   logic [21:0] desc_base, desc_count;
 
@@ -248,8 +251,9 @@ module fulton_emb_top (
   logic [45:0] req_data [4];
   logic [45:0] ch_req_data [4];
   logic [3:0]  ret_valid, ret_ready, sc_ret_valid, sc_ret_ready, ret_empty;
+  logic [3:0]  fifo_ret_valid, fifo_ret_ready;
   logic [71:0] ret_data [4];
-  logic [287:0] sc_ret_data;
+  logic [287:0] sc_ret_data, fifo_ret_data;
   logic [9:0]  ret_space [4];
   logic [9:0]  req_space [4];
   logic [3:0]  ev_update_written;
@@ -295,9 +299,30 @@ module fulton_emb_top (
     cdc_async_fifo #(.WIDTH(72), .DEPTH_LOG2(9), .OUT_REG(1)) return_fifo (
       .clk_wr(clk_sdram), .rst_wr_n(rst_sdram_n), .wr_valid(ret_valid[c]), .wr_ready(ret_ready[c]),
       .wr_data(ret_data[c]), .wr_space(ret_space[c]), .rd_popped(),
-      .clk_rd(clk_core), .rst_rd_n(rst_core_n), .rd_valid(sc_ret_valid[c]), .rd_ready(sc_ret_ready[c]),
-      .rd_data(sc_ret_data[72*c +: 72]), .rd_empty(ret_empty[c])
+      .clk_rd(clk_core), .rst_rd_n(rst_core_n), .rd_valid(fifo_ret_valid[c]), .rd_ready(fifo_ret_ready[c]),
+      .rd_data(fifo_ret_data[72*c +: 72]), .rd_empty(ret_empty[c])
     );
+  end
+
+  // Return side of a service flush. Every batch still in scatter is dropped,
+  // and after an SDRAM or core reset some of its ENDs never come back, so
+  // while the flush runs the return FIFOs are emptied here and the scatter is
+  // answered with END(dropped) on every channel it still waits for.
+  logic        scatter_abandon;
+  logic [11:0] scatter_epoch;
+  logic [71:0] abandon_beat;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n)                               scatter_epoch <= '0;
+    else if (scat_start_valid && scat_start_ready) scatter_epoch <= scat_start_epoch;
+
+  assign scatter_abandon = link_hold && scat_stop;
+  assign abandon_beat    = {RET_END, 1'b1, scatter_epoch, 57'd0};
+
+  for (genvar c = 0; c < 4; c++) begin : g_return
+    assign fifo_ret_ready[c]       = link_hold || sc_ret_ready[c];
+    assign sc_ret_valid[c]         = link_hold ? scatter_abandon : fifo_ret_valid[c];
+    assign sc_ret_data[72*c +: 72] = link_hold ? abandon_beat : fifo_ret_data[72*c +: 72];
   end
 
   // The channels are instantiated by hand because each one binds its own
@@ -331,7 +356,11 @@ module fulton_emb_top (
 
   assign flush_sdram_ack_sdram = flush_sdram_s & (&ch_flush_ack);
   assign sdram_init_done       = &ch_init_done;
+  // One CKE pin serves each pair of channels, and the channels of a pair
+  // drive identical CKE sequences, so the odd channels' copies go unused.
   assign sd_cke                = {ch_cke[2], ch_cke[0]};
+  logic unused_cke;
+  assign unused_cke = ch_cke[3] ^ ch_cke[1];
 
   assign {sd0_clk, sd1_clk, sd2_clk, sd3_clk} = {sd_clk_pad[0], sd_clk_pad[1], sd_clk_pad[2], sd_clk_pad[3]};
   assign {sd0_ras_n, sd1_ras_n, sd2_ras_n, sd3_ras_n} = {sd_ras_pad[0], sd_ras_pad[1], sd_ras_pad[2], sd_ras_pad[3]};
@@ -374,7 +403,7 @@ module fulton_emb_top (
   logic [15:0] ref_mult;
   logic [511:0] ref_elem;
   logic [3:0]  ev_row;
-  logic [51:0] rows_batch;
+  logic [51:0] rows_batch, rows_last;
 
   ref_store references (
     .clk(clk_core), .rst_n(rst_core_n),
@@ -396,6 +425,12 @@ module fulton_emb_top (
     .ref_valid, .ref_ready, .ref_buf, .ref_bag, .ref_mult, .ref_elem,
     .array_idle, .ev_row, .rows_batch
   );
+
+  // LAST_BATCH_ROWS is a register and survives a core soft reset like the
+  // counters, and a dropped batch leaves it alone.
+  always_ff @(posedge clk_core or negedge rst_core_hard_n)
+    if (!rst_core_hard_n)                    rows_last <= '0;
+    else if (scat_done && !scat_done_dropped) rows_last <= rows_batch;
 
   logic        rd_valid, rd_ready, rd_buf, rd_data_valid, rd_touched;
   logic [7:0]  rd_bag;
@@ -464,10 +499,10 @@ module fulton_emb_top (
     .soft_reset, .serve_enable, .mean_mode, .retrain_req, .rx_delay,
     .desc_wr, .desc_table, .desc_enable, .desc_base, .desc_count,
     .rx_up(rx_up_core), .tx_up(tx_up_core), .sdram_init_done(sdram_init_core),
-    .lock_core(lock_core_s[3]), .lock_sdram(lock_core_s[2]), .lock_tx(lock_core_s[1]), .flushing,
+    .lock_core(lock_core_s[2]), .lock_sdram(lock_core_s[1]), .lock_tx(lock_core_s[0]), .flushing,
     .ev_lookup, .ev_batch_done, .ev_batch_drop, .ev_out_of_range, .ev_crc_error, .ev_header_error,
     .ev_retrain, .ev_update_in, .ev_update_lost, .ev_frame_discarded, .ev_row,
-    .rows_batch, .updates_written(updates_written_core),
+    .rows_batch(rows_last), .updates_written(updates_written_core),
     .err_valid(err_valid_all), .err_data(err_data_all),
     .irq_n
   );
