@@ -54,7 +54,7 @@ minor when only a margin or a build step is affected.
      - A soft reset goes through a controller that stops every channel at a
        command boundary, lets the update pool discard its queue and then
        resets the domain. A hard reset cannot wait.
-     - ``sdram_reset_during_update`` (not written yet)
+     - ``sdram_reset_during_update``
    * - One row in every lookup makes one 4096-entry list. A two-cycle pointer
        chase walks it at half rate and caps intake near 50 M lookups/s.
      - serious
@@ -138,12 +138,12 @@ minor when only a margin or a build step is affected.
      - serious
      - A retrain zeroes the running totals only, and in-use counts are kept.
        The flush zeroes them once the FIFOs and pool are empty.
-     - update path model, ``credit_retrain_fifo_full`` (not written yet)
+     - update path model, ``credit_retrain_fifo_full``
    * - An UPDATE rejected by its header after the last batch. The ASIC had
        nothing more to send and waited forever for its update credit.
      - minor
      - An ASIC short of credit sends NOP.
-     - update path model, ``update_header_error_idle`` (not written yet)
+     - update path model, ``update_header_error_idle``
    * - The receiver could go down with no way for the ASIC to learn it, and
        an OPEN sent into the dead link was never reported.
      - serious
@@ -151,18 +151,18 @@ minor when only a margin or a build step is affected.
        receive link state in status bit 0. LINK_UP names the last OPEN the
        receiver passed on, and the ASIC takes every later batch as never
        received.
-     - update path model, ``sdram_reset_open_in_flight`` (not written yet), ``lost_open_close`` (not written yet)
+     - update path model, ``sdram_reset_open_in_flight``, ``lost_open_close``
    * - After an SDRAM reset the scatter took the next batch's END while on
        the batch before it.
      - serious
      - The scatter reads a channel only while it waits for that channel's END
        of the batch in scatter.
-     - update path model, ``sdram_reset_two_batches`` (not written yet)
+     - update path model, ``sdram_reset_two_batches``
    * - An SDRAM reset cleared ENDs in the request FIFOs, so the scatter
        waited for them forever.
      - serious
      - The core counts cleared ENDs as returned and dropped.
-     - update path model, ``sdram_reset_two_batches`` (not written yet)
+     - update path model, ``sdram_reset_two_batches``
    * - A flush cleared the markers while an OPEN was still in the record
        FIFO, and that batch then waited for a marker that was gone.
      - serious
@@ -177,7 +177,7 @@ minor when only a margin or a build step is affected.
        up, and the ASIC resends any UPDATE frame the count skipped. After a
        FLUSH or a receive link loss it resends every update sent since its
        update credit was last fully returned.
-     - ``update_crc_error`` (not written yet)
+     - ``update_crc_error``
    * - With forwarding from W alone, a key inserted again two cycles after
        its first insert got a second entry, so its row was read twice. A
        previous-write register cleared on a stall lost a reference from its

@@ -214,13 +214,17 @@ batch numbering. The steps are ordered, and each waits for the one before it.
    write the queued updates without waiting for markers.
 2. The open batch and every closed batch whose scatter has not finished are
    dropped. Banks finish clearing their occupied groups without emitting,
-   the scatter discards what comes back, and the accumulator buffer is read
-   out in discard mode. A batch whose scatter had already finished is read
+   and the accumulator buffer is read out in discard mode. While the link is
+   held down, the top level empties the four return FIFOs and hands the
+   scatter an END marked dropped, with its own epoch, on every channel it
+   still waits for, because a reset may have cleared the real ENDs. A batch whose scatter had already finished is read
    out and sent normally. The segmenter reads the record FIFO until it is
    empty and throws every record away.
 3. When no dropped batch is left before readout, every bank is idle and the
-   record, request and return FIFOs are empty, the core asks the SDRAM
-   domain to confirm that every channel has finished its reads.
+   record, request, return and update FIFOs and the update pool are empty,
+   the core asks the SDRAM domain to confirm that every channel has finished
+   its reads. Waiting for the pool lets the receiver rebase its update
+   credit exactly.
 4. The output unit sends FLUSH with the flush reason.
 5. The receiver restarts its epoch count at 0 and writes RESYNC into the
    update stream ahead of any marker. The link may then train again.
@@ -410,7 +414,11 @@ record of a batch is replaced by an ABORT (COUNT). An update whose ``g`` is
 other updates of the frame are written. Staging holds three UPDATE frames.
 An UPDATE frame that arrives while all three wait for the update FIFO is
 dropped and logged (PROTOCOL), and its credit comes back with the next good
-frame.
+frame. This happens only when the ASIC sends beyond its update credit. The
+pool takes one entry of the update FIFO per SDRAM cycle, 19 entries per
+update, which is 7.0 M updates/s against the 7.2 M/s of back-to-back UPDATE
+frames of eight. The update FIFO is therefore 4096 entries deep, enough for
+the whole credit of 128 updates (2432 entries) and the markers between them.
 
 Lost batches and updates
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -523,11 +531,14 @@ a new link session. The ASIC sets its running totals and limits to zero when
 it sees it, and a CREDIT frame follows at once with the first limits of the
 session. CREDIT frames go out whenever the transmit link is up, whether the
 receive link is up or not: when a limit changes, when the receive link up
-bit changes, and at least every 240 words. LINK_UP and CREDIT are sent
-between frames only, ahead of any frame waiting in the vector FIFO. A late
-or lost CREDIT frame is harmless because limits are absolute. The ASIC
-retrains when it sees the status bit clear, and it ignores the limits until
-the next LINK_UP.
+bit changes, and at least every 240 words. While frames wait in the vector
+FIFO, a limit change alone sends CREDIT at most once every 24 words. The
+record limit moves with nearly every lookup, and CREDIT frames would
+otherwise take a third of the framer's time from BAG frames. LINK_UP and
+CREDIT are sent between frames only, ahead of any frame waiting in the
+vector FIFO. A late or lost CREDIT frame is harmless because limits are
+absolute. The ASIC retrains when it sees the status bit clear, and it
+ignores the limits until the next LINK_UP.
 
 Batches leave in OPEN order. A completed batch sends BAG frames for bags 0 to
 ``bag_count - 1`` and then BATCH_END. A dropped batch sends only BATCH_DROP,
@@ -865,6 +876,8 @@ The output unit reads a bag from the reduction array with ``rd_valid`` and
 the cycle in which the read was accepted. The read clears the bag's touched
 bit, and an untouched bag reads as zero. From the cycle after a read is
 waiting, the readout owns the accumulator port and ``ref_ready`` stays low.
+It gives the port back right after the read when a reference is waiting, so
+a bag read costs the walk one cycle.
 
 
 Registers, counters and error log
@@ -978,10 +991,11 @@ Resume after a retrain
 Lock takes 64 words after the bit slip search, a few microseconds. Dropping
 the open batch clears at most 512 occupied groups per bank, 5.7 us. The
 first limits follow LINK_UP at once. After a reset the flush also waits for
-the record FIFO (512 entries, 5.7 us) and for two discard readouts (2 x 2.8
-us). The first new batch then reads behind the updates that survived, at
+the record FIFO (512 entries, 5.7 us), for the update FIFO (at most the 2432
+entries of a full update credit, 18 us) and for two discard readouts (2 x
+2.8 us). The first new batch then reads behind the updates that survived, at
 worst 128 updates on one channel at about 0.2 us each (26 us). Serving
-resumes within 45 us, inside the 100 us limit.
+resumes within 65 us, inside the 100 us limit.
 
 Accumulators
 ~~~~~~~~~~~~
@@ -994,7 +1008,7 @@ Resources
 ~~~~~~~~~
 
 The LUT and EBR counts in the requirements' unit table are estimates. The
-built design uses 180 DP16KD and, after synthesis, about 36,000 LUT4 plus
+built design uses 187 DP16KD and, after synthesis, about 36,000 LUT4 plus
 2,700 carry cells. The exact figures of each run are in the run records.
 
 .. list-table::
@@ -1010,7 +1024,7 @@ built design uses 180 DP16KD and, after synthesis, about 36,000 LUT4 plus
      - 83,640
    * - EBR (DP16KD)
      - 150
-     - 180
+     - 187
      - 208
    * - MULT18X18D
      - 80
@@ -1018,9 +1032,9 @@ built design uses 180 DP16KD and, after synthesis, about 36,000 LUT4 plus
      - 156
 
 The EBR count is above the estimate because, among other things, a bank
-needs 16 EBRs for two 4096 x 36 buffers (not 12). The multiplier count is
-below it because each engine needs one multiplier per lane (8) and the
-scatter one.
+needs 16 EBRs for two 4096 x 36 buffers (not 12) and the update FIFO takes
+8 to hold the whole update credit. The multiplier count is below it because
+each engine needs one multiplier per lane (8) and the scatter one.
 
 The one-tenth growth limit of the mean mode is hard to meet at full rate.
 The output unit produces 4.5 M bags x 64 = 288 M elements/s, 3.2 per core
@@ -1109,21 +1123,21 @@ Faults the models found, and the rules that fix them:
        zeroed the credit counts, so the limit allowed 4 more entries into a
        FIFO that still held 2.
      - A retrain zeroes the running totals only. In-use counts survive it.
-     - ``credit_retrain_fifo_full`` (not written yet)
+     - ``credit_retrain_fifo_full``
    * - An UPDATE rejected by its header after the last batch. The ASIC
        waited for update credit that only a good header could return.
      - An ASIC short of credit sends NOP.
-     - ``update_header_error_idle`` (not written yet)
+     - ``update_header_error_idle``
    * - SDRAM reset while the ASIC still saw the link up. It sent an OPEN into
        the dead link after FLUSH, and that batch never got a result.
      - Bit 0 of the CREDIT status byte tells the ASIC that the receive link
        is down, and LINK_UP names the last OPEN the receiver passed on.
-     - ``sdram_reset_open_in_flight`` (not written yet)
+     - ``sdram_reset_open_in_flight``
    * - SDRAM reset with batch 0 fully returned and batch 1 dropped while
        open. The scatter took batch 1's END while still on batch 0.
      - The scatter reads a channel only while it waits for that channel's
        END of the batch in scatter.
-     - ``sdram_reset_two_batches`` (not written yet)
+     - ``sdram_reset_two_batches``
 
 The model also forced these rules, each written into the model first and
 then shown to matter by removing it: the core counts the ENDs an SDRAM
@@ -1132,7 +1146,9 @@ to empty before markers are cleared, a CLOSE with no open batch is passed to
 the segmenter, forwarding covers the previous write as well as the write in
 W, and the forwarding register holds through a stall. The built receiver
 discards a CLOSE with no open batch instead of passing it on, because the
-LINK_UP frame now tells the ASIC which OPEN was the last one passed on.
+LINK_UP frame now tells the ASIC which OPEN was the last one passed on. The
+built core does not count cleared ENDs. The top level answers the scatter
+with dropped ENDs while the link is held down, which has the same effect.
 
 
 Verification plan
@@ -1165,12 +1181,12 @@ every frame with the model. Cases are files in ``tests/cases``.
    * - Credit
      - update path model
      - ``crc_error_credit``, ``tiny_batches_credit``,
-       ``credit_retrain_fifo_full`` (not written yet), ``update_header_error_idle`` (not written yet)
+       ``credit_retrain_fifo_full``, ``update_header_error_idle``
    * - Drops and flush
      - update path model, insert model
      - ``drop_after_close_sdram_reset``, ``sdram_reset_open_batch``,
-       ``sdram_reset_two_batches`` (not written yet), ``sdram_reset_open_in_flight`` (not written yet),
-       ``tx_reset_mid_batch``, ``bag_out_of_range``, ``lost_open_close`` (not written yet)
+       ``sdram_reset_two_batches``, ``sdram_reset_open_in_flight``,
+       ``tx_reset_mid_batch``, ``bag_out_of_range``, ``lost_open_close``
    * - Three-deep bag state
      -
      - ``oor_late_bags``

@@ -99,7 +99,7 @@ def iobuf(name):
         return f"IO_TYPE=LVDS{extra}"
     if name.startswith("sd") and not name.startswith("sd_cke"):
         if "_dq[" in name:
-            return "IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST TERMINATION=OFF"
+            return "IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST"
         return "IO_TYPE=LVCMOS33 DRIVE=8 SLEWRATE=FAST"
     if name in ("reset_n", "qspi_cs_n"):
         return "IO_TYPE=LVCMOS33 PULLMODE=UP"

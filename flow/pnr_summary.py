@@ -16,10 +16,10 @@ def parse(log_path, report_path):
     text = open(log_path).read()
     fmax = {}
     for name, mhz, verdict, target in re.findall(
-            r"Max frequency for clock '([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", text):
+            r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", text):
         fmax[name] = (float(mhz), verdict, float(target))
     crossings = {}
-    for src, dst, ns in re.findall(r"Max delay posedge (\S+) -> posedge (\S+): ([0-9.]+) ns", text):
+    for src, dst, ns in re.findall(r"Max delay (\S+ ?\S*)\s+-> (\S+ ?\S*)\s*: ([0-9.]+) ns", text):
         crossings[(src, dst)] = float(ns)
     used = {}
     for name, count, total in re.findall(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)", text, re.M):
@@ -31,7 +31,9 @@ def parse(log_path, report_path):
 
 
 def net_key(name):
-    # nextpnr names a clock after its net, which may carry a hierarchy prefix
+    # nextpnr names a clock after its net, which may carry a global-buffer or
+    # hierarchy prefix
+    name = name.replace("$glbnet$", "")
     for target in TARGETS:
         if name == target or name.endswith("." + target) or name.endswith("/" + target):
             return target

@@ -15,6 +15,8 @@ from . import bf16, link, slots
 FLUSH_REASONS = {"rx": link.RX_RESET, "core": link.CORE_RESET,
                  "sdram": link.SDRAM_RESET, "board": link.CORE_RESET}
 RESET_DOMAINS = {"rx", "core", "sdram", "tx", "qspi", "board"}
+CONTROL = 0x002
+SERVE_ENABLE = 1 << 4
 
 COUNTERS = ["LOOKUPS_IN", "BATCHES_DONE", "BATCHES_DROPPED", "OUT_OF_RANGE",
             "CRC_ERRORS", "HEADER_ERRORS", "UPDATES_IN", "FRAMES_DISCARDED"]
@@ -74,6 +76,7 @@ class Engine:
         self.open_batch = None
         self.pending_corrupt = []
         self.link_down = False
+        self.serving = True
         self.sequence = 0
         self.records = link.CreditLedger(link.RECORD_CAPACITY)
         self.updates = link.CreditLedger(link.UPDATE_CAPACITY)
@@ -90,6 +93,8 @@ class Engine:
                 self.command(tokens)
         if self.open_batch is not None:
             raise ScenarioError(f"batch {self.open_batch.batch_id} is still open at the end")
+        if not self.serving:
+            raise ScenarioError("serve enable is still clear at the end")
         return self
 
     def command(self, tokens):
@@ -134,6 +139,12 @@ class Engine:
                 raise ScenarioError(f"DESC_COUNT[{table}] written before its base after a reset")
             self.descriptors[table] = slots.Descriptor(enable=bool(base >> 31), base=base & 0x3FFFFF,
                                                        count=value & 0x3FFFFF)
+        elif address == CONTROL:
+            # Clearing serve enable only holds OPENs back in the record FIFO,
+            # so it changes timing and credit but no result.
+            if value & ~SERVE_ENABLE:
+                raise ScenarioError(f"CONTROL write 0x{value:08X} is not modelled, only serve enable is")
+            self.serving = bool(value & SERVE_ENABLE)
         elif address in (0x004, 0x005, 0x006):
             pass
         else:
@@ -329,6 +340,8 @@ class Engine:
     # drain points and events
 
     def wait_idle(self):
+        if not self.serving and any(isinstance(b, Batch) and not b.drained for b in self.order):
+            raise ScenarioError("drain point with serve enable clear and a batch still to come out")
         for batch in self.order:
             if isinstance(batch, Batch) and batch is not self.open_batch and not batch.drained:
                 batch.drained = True
@@ -384,6 +397,7 @@ class Engine:
         if domain == "board":
             self.lose_updates(everything=True)
         if domain in ("core", "board"):
+            self.serving = True
             self.descriptors = [None] * slots.TABLES
             self.base_registers = [None] * slots.TABLES
         self.retrain()

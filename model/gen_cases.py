@@ -445,6 +445,196 @@ def first_cycle_after_reset(scenario):
         batch_id += 1
 
 
+# cases from the protocol models
+
+def rows_on_channels(scenario, pool, channels):
+    """One pool row for each of the given channels."""
+    picked = {}
+    for pair in pool:
+        channel = scenario.g(*pair) % slots.CHANNELS
+        if channel in channels and channel not in picked:
+            picked[channel] = pair
+    return [picked[c] for c in channels]
+
+
+@case("short")
+def credit_retrain_fifo_full(scenario):
+    stim = scenario.stim
+    pool = row_pool(scenario, 160)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+
+    # Each 256-bag readout holds the transmit link for about 41 us, and an
+    # OPEN waits for the bag state of the batch three before it, so the OPEN
+    # of batch 5 sits at the head of the record FIFO for tens of microseconds.
+    for batch_id in range(1, 5):
+        scenario.batch(batch_id, 256, zipf_batch(scenario, 256, 2, pool, 256))
+
+    # 502 entries stuck in the FIFO when the link drops
+    stim.open(5, 16)
+    stim.lookups(zipf_batch(scenario, 500, 4, pool, 16))
+    stim.event("link_loss", 200)
+
+    # The first limit after the retrain leaves room for 10 entries, so
+    # these frames must wait until the segmenter has read batch 5.
+    scenario.batch(6, 16, zipf_batch(scenario, 1024, 8, pool, 16))
+    scenario.batch(7, 4, zipf_batch(scenario, 64, 2, pool, 4))
+
+
+@case("short")
+def update_header_error_idle(scenario):
+    stim = scenario.stim
+    pool = row_pool(scenario, 160)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+
+    # With serve enable clear, batch 1 never reads, so every update behind
+    # its marker stays in the pool and the ASIC ends with no update credit.
+    stim.reg_write(engine.CONTROL, 0)
+    scenario.batch(1, 4, records_for(scenario, pool[:16], [i % 4 for i in range(16)]))
+    fresh = [(scenario.g(*p), scenario.random_slot()) for p in pool[:128]]
+    scenario.write(fresh[:120])
+    stim.corrupt_next(3, 0x10)
+    stim.updates(fresh[120:])
+
+    # CREDIT shows the receive link down, the ASIC retrains and, still
+    # short of update credit, sends NOP
+    stim.event("retrain")
+    stim.nop()
+    stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+
+    # resend of every update since the credit was last whole
+    scenario.write(fresh)
+    pairs = pool[120:128] * 2 + pool[:8] + pool[128:136]
+    scenario.batch(2, 8, records_for(scenario, pairs, spread_bags(scenario.rng, len(pairs), 8)))
+
+
+@case("short")
+def sdram_reset_open_in_flight(scenario):
+    stim = scenario.stim
+    pool = row_pool(scenario, 300)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+
+    # updates the pool may discard, a batch in fetch, and an OPEN as the
+    # last frame before the reset
+    fresh = [(scenario.g(*p), scenario.random_slot()) for p in pool[:24]]
+    scenario.write(fresh)
+    scenario.batch(1, 32, zipf_batch(scenario, 512, 4, pool, 32))
+    stim.open(2, 16)
+    stim.event("reset", "sdram", 64)
+    stim.wait_idle()
+
+    # After FLUSH the ASIC resends its updates and sends the lost batch
+    # again under a new id.
+    scenario.write(fresh)
+    pairs = pool[:24] * 4 + scenario.rng.sample(pool[24:], 40)
+    scenario.rng.shuffle(pairs)
+    scenario.batch(3, 16, records_for(scenario, pairs, spread_bags(scenario.rng, len(pairs), 16)))
+    scenario.batch(4, 16, zipf_batch(scenario, 256, 4, pool, 16))
+
+
+@case("short")
+def lost_open_close(scenario):
+    stim = scenario.stim
+    pool = row_pool(scenario, 200)
+    scenario.load([scenario.g(*p) for p in pool])
+    scenario.batch(1, 16, zipf_batch(scenario, 256, 4, pool, 16))
+
+    # OPEN lost to its CRC, then its lookups and CLOSE with no batch open
+    records = zipf_batch(scenario, 400, 4, pool, 16)
+    stim.corrupt_next(3 * 8, 0x01)
+    stim.open(2, 16)
+    stim.lookups(records)
+    stim.close(2, len(records))
+    scenario.batch(3, 16, records)
+
+    # OPEN lost to its header, the rest of the batch after the retrain
+    records = zipf_batch(scenario, 300, 4, pool, 8)
+    stim.corrupt_next(3, 0x10)
+    stim.open(4, 8)
+    stim.event("retrain")
+    stim.lookups(records)
+    stim.close(4, len(records))
+    scenario.batch(5, 8, records)
+
+
+@case("short")
+def sdram_reset_two_batches(scenario):
+    stim = scenario.stim
+    rng = scenario.rng
+    pool = row_pool(scenario, 64)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+
+    # Two rows come back within a microsecond of CLOSE, and the walk of
+    # 4096 references takes about 45 us, so the reset lands in the walk.
+    pairs = rows_on_channels(scenario, pool, [0, 2]) * 2048
+    rng.shuffle(pairs)
+    scenario.batch(1, 64, records_for(scenario, pairs, spread_bags(rng, len(pairs), 64)))
+    stim.open(2, 16)
+    stim.lookups(zipf_batch(scenario, 256, 4, pool, 16))
+    stim.event("reset", "sdram", 64)
+    stim.wait_idle()
+
+    scenario.batch(3, 64, records_for(scenario, pairs, spread_bags(rng, len(pairs), 64)))
+    scenario.batch(4, 16, zipf_batch(scenario, 256, 4, pool, 16))
+
+
+@case("short")
+def sdram_reset_during_update(scenario):
+    stim = scenario.stim
+    pool = row_pool(scenario, 100)
+    page = page_slots(2, 40)
+    busy = [4 * s + 2 for s in range(2000, 2112)]
+    scenario.load([scenario.g(*p) for p in pool] + page + busy)
+    seal(scenario, 0, pool + [(0, g) for g in page])
+
+    # 120 updates for channel 2 arrive faster than it writes them, with the
+    # page slots last, so writes are still queued when the reset lands. The
+    # reset is longer than the 3.8 us that let a cut burst run over the page.
+    fresh = [(g, scenario.random_slot()) for g in busy + page[10:18]]
+    scenario.write(fresh)
+    stim.event("reset", "sdram", 600)
+    stim.wait_idle()
+
+    scenario.write(fresh)
+    pairs = [(0, g) for g in page + busy[::8]] + pool[:16]
+    scenario.batch(1, 8, records_for(scenario, pairs, spread_bags(scenario.rng, len(pairs), 8)))
+    scenario.batch(2, 4, records_for(scenario, [(0, g) for g in page[8:20]], [i % 4 for i in range(12)]))
+
+
+@case("short")
+def update_crc_error(scenario):
+    stim = scenario.stim
+    rng = scenario.rng
+    pool = row_pool(scenario, 200)
+    scenario.load([scenario.g(*p) for p in pool])
+    scenario.batch(1, 8, records_for(scenario, pool[:32], spread_bags(rng, 32, 8)))
+
+    # UPDATE with a bad CRC and no batch open, a good one, then the resend
+    # the accepted-update count asks for
+    lost = [(scenario.g(*p), scenario.random_slot()) for p in pool[:8]]
+    stim.corrupt_next(8 * 33 + 5, 0x40)
+    stim.updates(lost)
+    scenario.write([(scenario.g(*p), scenario.random_slot()) for p in pool[8:16]])
+    scenario.write(lost)
+    scenario.batch(2, 8, records_for(scenario, pool[:32], spread_bags(rng, 32, 8)))
+
+    # the same with a batch open, which is dropped (CRC)
+    records = zipf_batch(scenario, 512, 4, pool, 16)
+    lost = [(scenario.g(*p), scenario.random_slot()) for p in pool[16:24]]
+    stim.open(3, 16)
+    stim.lookups(records[:256])
+    stim.corrupt_next(8 * 33 + 5, 0x40)
+    stim.updates(lost)
+    stim.lookups(records[256:])
+    stim.close(3, len(records))
+    scenario.write(lost)
+    pairs = pool[16:24] * 4 + rng.sample(pool[24:], 96)
+    scenario.batch(4, 16, records_for(scenario, pairs, spread_bags(rng, len(pairs), 16)))
+
+
 # full cases
 
 def rated(scenario, batches, lookups, bags, ratio, pool_size, updates_per_batch=0):

@@ -832,8 +832,10 @@ module batch_segmenter
             flush_state <= FLUSH_RELEASE;
             flush_sdram <= 1'b0;
           end
+        // Beats the channels wrote just before their acknowledge may still
+        // be crossing, and are drained before the link comes back.
         FLUSH_RELEASE:
-          if (!flush_sdram_ack) flush_state <= FLUSH_REPORT;
+          if (!flush_sdram_ack && queues_empty) flush_state <= FLUSH_REPORT;
         FLUSH_REPORT:
           if (report_go && out_cmd_ready) begin
             flush_state <= FLUSH_IDLE;

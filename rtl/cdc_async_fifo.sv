@@ -56,9 +56,18 @@ module cdc_async_fifo #(
 
   // Full is registered and compared in gray code against both possible
   // next pointers, so the block RAM write enable only sees one flop.
+  // The write side is enabled by its own flop, not by the reset synchronizer
+  // output, which synthesis would share between FIFOs with the same resets.
+  (* keep *) logic wr_enabled;
+
+  always_ff @(posedge clk_wr or negedge wr_rst_n) begin
+    if (!wr_rst_n) wr_enabled <= 1'b0;
+    else           wr_enabled <= 1'b1;
+  end
+
   assign push         = wr_valid && wr_ready;
   assign rd_gray_full = {~rd_gray_wr[PW-1:PW-2], rd_gray_wr[PW-3:0]};
-  assign wr_ready     = wr_rst_n && !full;
+  assign wr_ready     = wr_enabled && !full;
   assign wr_space     = PW'(DEPTH) - (wr_bin - rd_bin_wr);
 
   always_ff @(posedge clk_wr) begin

@@ -63,26 +63,39 @@ module fulton_emb_top (
   );
 
   // record path, rx to core
-  logic        rx_rec_valid, rx_rec_ready, seg_rec_valid, seg_rec_ready;
-  logic [49:0] rx_rec_data, seg_rec_data;
+  logic        rx_rec_valid, rx_rec_ready, fifo_rec_valid, fifo_rec_ready, seg_rec_valid, seg_rec_ready;
+  logic [49:0] rx_rec_data, fifo_rec_data, seg_rec_data;
   logic [31:0] rec_popped;
 
   cdc_async_fifo #(.WIDTH(50), .DEPTH_LOG2(9), .OUT_REG(1)) record_fifo (
     .clk_wr(clk_rx), .rst_wr_n(rst_rx_n), .wr_valid(rx_rec_valid), .wr_ready(rx_rec_ready),
     .wr_data(rx_rec_data), .wr_space(), .rd_popped(rec_popped),
-    .clk_rd(clk_core), .rst_rd_n(rst_core_n), .rd_valid(seg_rec_valid), .rd_ready(seg_rec_ready),
-    .rd_data(seg_rec_data), .rd_empty()
+    .clk_rd(clk_core), .rst_rd_n(rst_core_n), .rd_valid(fifo_rec_valid), .rd_ready(fifo_rec_ready),
+    .rd_data(fifo_rec_data), .rd_empty()
+  );
+
+  // The segmenter sits in the middle of the device and the record FIFO at
+  // the receiver, so a registered stage cuts the segmenter's advance logic
+  // off the FIFO's output register.
+  skid_buffer #(.WIDTH(50)) record_stage (
+    .clk(clk_core), .rst_n(rst_core_n),
+    .in_valid(fifo_rec_valid), .in_ready(fifo_rec_ready), .in_data(fifo_rec_data),
+    .out_valid(seg_rec_valid), .out_ready(seg_rec_ready), .out_data(seg_rec_data), .empty()
   );
 
   // update path, rx to sdram
-  logic        rx_upd_valid, rx_upd_ready, pool_upd_valid, pool_upd_ready;
+  logic        rx_upd_valid, rx_upd_ready, pool_upd_valid, pool_upd_ready, update_fifo_empty;
   logic [33:0] rx_upd_data, pool_upd_data;
 
-  cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(9), .OUT_REG(1)) update_fifo (
+  // The pool takes one entry per SDRAM cycle, 19 per update, which is a little
+  // slower than back-to-back UPDATE frames arrive. The FIFO therefore holds the
+  // whole update credit (128 x 19 entries) and the markers, so the staging
+  // buffers never fill while the far end keeps to its credit.
+  cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(12), .OUT_REG(1)) update_fifo (
     .clk_wr(clk_rx), .rst_wr_n(rst_rx_n), .wr_valid(rx_upd_valid), .wr_ready(rx_upd_ready),
     .wr_data(rx_upd_data), .wr_space(), .rd_popped(),
     .clk_rd(clk_sdram), .rst_rd_n(rst_sdram_n), .rd_valid(pool_upd_valid), .rd_ready(pool_upd_ready),
-    .rd_data(pool_upd_data), .rd_empty()
+    .rd_data(pool_upd_data), .rd_empty(update_fifo_empty)
   );
 
   // control crossings
@@ -112,9 +125,11 @@ module fulton_emb_top (
     .clk(clk_sdram), .rst_n(rst_sdram_n), .d({flush_sdram, link_hold}), .q({flush_sdram_s, link_hold_s})
   );
   assign channel_flush = flush_sdram_s | link_hold_s;
-  cdc_sync #(.WIDTH(2)) sdram_to_core (
-    .clk(clk_core), .rst_n(rst_core_n), .d({flush_sdram_ack_sdram, sdram_init_done}),
-    .q({flush_sdram_ack, sdram_init_core})
+  logic update_path_idle, update_path_idle_core;
+
+  cdc_sync #(.WIDTH(3)) sdram_to_core (
+    .clk(clk_core), .rst_n(rst_core_n), .d({flush_sdram_ack_sdram, sdram_init_done, update_path_idle}),
+    .q({flush_sdram_ack, sdram_init_core, update_path_idle_core})
   );
   cdc_sync #(.WIDTH(2)) status_to_core (
     .clk(clk_core), .rst_n(rst_core_hard_n), .d({rx_up, tx_up}), .q({rx_up_core, tx_up_core})
@@ -277,16 +292,33 @@ module fulton_emb_top (
   logic [1:0]  sd_ba_pad [4];
 
   for (genvar c = 0; c < 4; c++) begin : g_channel
+    // A registered stage between the segmenter and each bank keeps the
+    // bank's read enable off the segmenter's dispatch logic. While a command
+    // waits in it, the bank is not reported idle.
+    logic        cmd_valid, cmd_ready, cmd_buf, stage_empty;
+    logic [1:0]  cmd_op, idle_raw;
+    logic [19:0] cmd_key;
+    logic [11:0] cmd_ref, cmd_epoch;
+
+    skid_buffer #(.WIDTH(47)) command_stage (
+      .clk(clk_core), .rst_n(rst_core_n),
+      .in_valid(bank_cmd_valid[c]), .in_ready(bank_cmd_ready[c]),
+      .in_data({bank_cmd_op[2*c +: 2], bank_cmd_buf[c], bank_cmd_key[20*c +: 20], bank_cmd_ref[12*c +: 12],
+                bank_cmd_epoch[12*c +: 12]}),
+      .out_valid(cmd_valid), .out_ready(cmd_ready), .out_data({cmd_op, cmd_buf, cmd_key, cmd_ref, cmd_epoch}),
+      .empty(stage_empty)
+    );
+
+    assign bank_idle[2*c +: 2] = idle_raw & {2{stage_empty}};
+
     dedup_bank #(.CHANNEL(c)) bank (
       .clk(clk_core), .rst_n(rst_core_n),
-      .cmd_valid(bank_cmd_valid[c]), .cmd_ready(bank_cmd_ready[c]), .cmd_op(bank_cmd_op[2*c +: 2]),
-      .cmd_buf(bank_cmd_buf[c]), .cmd_key(bank_cmd_key[20*c +: 20]), .cmd_ref(bank_cmd_ref[12*c +: 12]),
-      .cmd_epoch(bank_cmd_epoch[12*c +: 12]), .scan_stop(bank_scan_stop),
+      .cmd_valid, .cmd_ready, .cmd_op, .cmd_buf, .cmd_key, .cmd_ref, .cmd_epoch, .scan_stop(bank_scan_stop),
       .link_valid(link_valid[c]), .link_ready(link_ready[c]), .link_buf(link_buf[c]),
       .link_ref(link_ref[12*c +: 12]), .link_end(link_end[c]), .link_next(link_next[12*c +: 12]),
       .req_valid(req_valid[c]), .req_ready(req_ready[c]), .req_data(req_data[c]),
       .scan_done(bank_scan_done[c]), .scan_done_buf(bank_scan_done_buf[c]),
-      .bank_idle(bank_idle[2*c +: 2]), .ev_probe()
+      .bank_idle(idle_raw), .ev_probe()
     );
 
     cdc_async_fifo #(.WIDTH(46), .DEPTH_LOG2(9), .OUT_REG(1)) request_fifo (
@@ -308,7 +340,6 @@ module fulton_emb_top (
   // and after an SDRAM or core reset some of its ENDs never come back, so
   // while the flush runs the return FIFOs are emptied here and the scatter is
   // answered with END(dropped) on every channel it still waits for.
-  logic        scatter_abandon;
   logic [11:0] scatter_epoch;
   logic [71:0] abandon_beat;
 
@@ -316,12 +347,11 @@ module fulton_emb_top (
     if (!rst_core_n)                               scatter_epoch <= '0;
     else if (scat_start_valid && scat_start_ready) scatter_epoch <= scat_start_epoch;
 
-  assign scatter_abandon = link_hold && scat_stop;
-  assign abandon_beat    = {RET_END, 1'b1, scatter_epoch, 57'd0};
+  assign abandon_beat = {RET_END, 1'b1, scatter_epoch, 57'd0};
 
   for (genvar c = 0; c < 4; c++) begin : g_return
     assign fifo_ret_ready[c]       = link_hold || sc_ret_ready[c];
-    assign sc_ret_valid[c]         = link_hold ? scatter_abandon : fifo_ret_valid[c];
+    assign sc_ret_valid[c]         = link_hold ? scat_stop : fifo_ret_valid[c];
     assign sc_ret_data[72*c +: 72] = link_hold ? abandon_beat : fifo_ret_data[72*c +: 72];
   end
 
@@ -350,7 +380,22 @@ module fulton_emb_top (
   `FE_SDRAM_CHANNEL(3, sd3_dq)
 `undef FE_SDRAM_CHANNEL
 
-  assign queues_empty = (&ret_empty)
+  // The receiver takes the pool's freed count as its new baseline when the
+  // flush ends, so the flush also waits until the update FIFO and the pool
+  // are empty. Every header the pool accepts is freed exactly once, written
+  // or discarded.
+  logic [31:0] pool_taken;
+
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n)
+    if (!rst_sdram_n) begin
+      pool_taken       <= '0;
+      update_path_idle <= 1'b0;
+    end else begin
+      if (pool_upd_valid && pool_upd_ready && pool_upd_data[33:32] == UPD_HDR) pool_taken <= pool_taken + 1'b1;
+      update_path_idle <= update_fifo_empty && pool_taken == upd_freed_sdram;
+    end
+
+  assign queues_empty = (&ret_empty) && update_path_idle_core
                       && req_space[0] == 10'd512 && req_space[1] == 10'd512
                       && req_space[2] == 10'd512 && req_space[3] == 10'd512;
 

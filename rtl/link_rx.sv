@@ -89,18 +89,27 @@ module link_rx (
 
   // link-up reports: the last OPEN passed on and the updates accepted since
   // the link last came up, both taken from the output streams
-  logic rx_up_seen;
+  // The stream handshakes are registered first, because the FIFOs they come
+  // from may sit far from this counter.
+  logic        rx_up_seen, open_taken, header_taken;
+  logic [15:0] open_id;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_open    <= '0;
       upd_accepted <= '0;
       rx_up_seen   <= 1'b0;
+      open_taken   <= 1'b0;
+      header_taken <= 1'b0;
+      open_id      <= '0;
     end else begin
-      rx_up_seen <= rx_up;
-      if (rec_valid && rec_ready && rec_data[49:48] == fe_pkg::REC_OPEN) last_open <= {1'b1, rec_data[15:0]};
+      rx_up_seen   <= rx_up;
+      open_taken   <= rec_valid && rec_ready && rec_data[49:48] == fe_pkg::REC_OPEN;
+      header_taken <= upd_valid && upd_ready && upd_data[33:32] == fe_pkg::UPD_HDR;
+      open_id      <= rec_data[15:0];
+      if (open_taken) last_open <= {1'b1, open_id};
       if (rx_up && !rx_up_seen) upd_accepted <= '0;
-      else if (upd_valid && upd_ready && upd_data[33:32] == fe_pkg::UPD_HDR) upd_accepted <= upd_accepted + 1'b1;
+      else if (header_taken)    upd_accepted <= upd_accepted + 1'b1;
     end
   end
 

@@ -91,7 +91,9 @@ module out_core #(
 
   assign resend_idle  = resend == tail;
   assign pending_full = (tail - head) == 4'(PENDING);
-  assign confirm_pop  = confirm && head != resend;
+  // Confirmations still crossing when the link drops arrive after resend
+  // has fallen back to head, so they are checked against tail.
+  assign confirm_pop  = confirm && head != tail;
 
   // readout issue and slot run
 

@@ -32,6 +32,7 @@ module out_framer (
   localparam logic [31:0] CRC_PRESET_PAD = 32'h9226F562;
 
   localparam int CREDIT_INTERVAL = 240;
+  localparam int CREDIT_SPACING  = 24;
 
   // serializer and word queue
 
@@ -63,7 +64,6 @@ module out_framer (
       word_read     <= 1'b0;
       word_count    <= '0;
       confirm_delay <= '0;
-      confirm       <= 1'b0;
     end else begin
       phase <= ~phase;
 
@@ -74,10 +74,7 @@ module out_framer (
       if (take && tx_up && word_valid) word_read <= ~word_read;
       word_count <= word_count + 2'(push) - 2'(take && tx_up && word_valid);
 
-      // Confirm once the last word of a batch-final frame has left the
-      // serializer, two cycles after it was loaded.
       confirm_delay <= {confirm_delay[0], take && tx_up && word_valid && word_confirm[word_read]};
-      confirm       <= confirm_delay[1];
 
       if (take) begin
         if (!tx_up) begin
@@ -94,6 +91,12 @@ module out_framer (
   end
 
   always_ff @(posedge clk) if (push) word_slot[word_write] <= push_data;
+
+  // A batch-final frame is confirmed on the edge that loads the second half
+  // of its last word into the pad registers. A transmit reset before that
+  // edge cuts the word and clears the confirmation with it, and one after it
+  // finds the word already on its way out.
+  assign confirm = confirm_delay[1];
 
   // Each lane sends its byte MSB first, upper nibble in the first cycle.
   always_ff @(posedge clk) begin
@@ -148,7 +151,7 @@ module out_framer (
 
   // credit and link-up scheduling
   logic        link_both, link_both_q, link_rise, linkup_due, credit_force, credit_due;
-  logic        limits_changed, interval_due, status_sent;
+  logic        limits_changed, status_changed, spacing_done, interval_due, status_sent;
   logic [31:0] rec_sent, upd_sent;
   logic [7:0]  words_since;
 
@@ -339,6 +342,8 @@ module out_framer (
       credit_force   <= 1'b0;
       credit_due     <= 1'b0;
       limits_changed <= 1'b0;
+      status_changed <= 1'b0;
+      spacing_done   <= 1'b0;
       interval_due   <= 1'b0;
       status_sent    <= 1'b0;
       rec_sent       <= '0;
@@ -356,11 +361,18 @@ module out_framer (
       // Credit also goes out while the receive link is down, because its
       // status bit is how the far end learns that it must retrain.
       if (take && tx_up && words_since != 8'hFF) words_since <= words_since + 1'b1;
-      // Both conditions are registered once more. The frame they start takes
+      // The conditions are registered once more. The frame they start takes
       // longer than that to reach IDLE again, so no credit frame is doubled.
-      limits_changed <= rec_limit != rec_sent || upd_limit != upd_sent || rx_up != status_sent;
+      // The limits move with nearly every record popped, so while vector
+      // frames wait a limit change alone sends credit at most once every
+      // CREDIT_SPACING words. Otherwise credit would win every turn in IDLE
+      // and take a third of the framer's time from BAG frames.
+      limits_changed <= rec_limit != rec_sent || upd_limit != upd_sent;
+      status_changed <= rx_up != status_sent;
+      spacing_done   <= 32'(words_since) >= CREDIT_SPACING || frames_waiting == '0;
       interval_due   <= 32'(words_since) >= CREDIT_INTERVAL;
-      credit_due     <= tx_up && (credit_force || limits_changed || interval_due);
+      credit_due     <= tx_up && (credit_force || status_changed || interval_due
+                                  || (limits_changed && spacing_done));
 
       feed    <= state == HEAD0 || state == HEAD1 || state == HEAD2 || (entry_pop && state != LOAD);
       chunk_q <= chunk;

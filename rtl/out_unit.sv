@@ -106,9 +106,16 @@ module out_unit #(
     .clk_dst(clk_tx), .rst_dst_n(rst_queue_n), .event_out(frame_ready)
   );
 
+  // The confirmation count follows the core reset alone. A transmit reset
+  // would otherwise lose a confirmation still in the crossing, and its batch
+  // would be reported dropped after its BATCH_END had gone out.
+  logic rst_confirm_n;
+
+  cdc_reset_sync tx_confirm_reset (.clk(clk_tx), .rst_in_n(rst_core_n), .rst_out_n(rst_confirm_n));
+
   cdc_pulse #(.WIDTH(4)) confirm_crossing (
-    .clk_src(clk_tx), .rst_src_n(rst_queue_n), .event_in(confirm_tx),
-    .clk_dst(clk_core), .rst_dst_n(rst_link_core_n), .event_out(confirm_core)
+    .clk_src(clk_tx), .rst_src_n(rst_confirm_n), .event_in(confirm_tx),
+    .clk_dst(clk_core), .rst_dst_n(rst_core_n), .event_out(confirm_core)
   );
 
   // transmit side

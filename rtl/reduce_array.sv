@@ -34,15 +34,20 @@ module reduce_array #(
   end
 
   // Read port owner. Both ready outputs are registered and low in reset.
-  logic readout;
+  // After a read the port goes back at once if a reference is waiting, so a
+  // bag read costs the walk one cycle and not two. With no reference waiting
+  // the readout keeps it, and a discard readout still reads a bag a cycle.
+  logic readout, readout_next;
+
+  assign readout_next = rd_valid && !(readout && ref_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       readout   <= 1'b0;
       ref_ready <= 1'b0;
     end else begin
-      readout   <= rd_valid;
-      ref_ready <= !rd_valid;
+      readout   <= readout_next;
+      ref_ready <= !readout_next;
     end
   end
 

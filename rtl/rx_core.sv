@@ -152,11 +152,20 @@ module rx_core (
     .ev_update_in (ev_update_in)
   );
 
-  // counts of the far side are not ours to trust until the first flush
-  // after our own reset has finished
+  // Counts of the far side are not ours to trust from our own reset, or from
+  // the start of a service flush, until the flush has finished, because a
+  // reset elsewhere may have cleared the record FIFO or the pool under them.
+  logic hold_seen;
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)           fresh <= 1'b1;
-    else if (flush_event) fresh <= 1'b0;
+    if (!rst_n) begin
+      fresh     <= 1'b1;
+      hold_seen <= 1'b0;
+    end else begin
+      hold_seen <= link_hold;
+      if (link_hold && !hold_seen) fresh <= 1'b1;
+      else if (flush_event)        fresh <= 1'b0;
+    end
 
   rx_credit credit (
     .clk            (clk),

@@ -2,12 +2,13 @@
 //
 // Each channel's return stream is assembled into its own row register (header
 // beat, then nine data beats). A completed row waits there until the walk
-// takes its list head, and its elements stay put until the first reference of
-// the row reaches the output register, where they are copied once and held for
-// the rest of the list. The walk issues one reference per clock and switches
-// from the end of one list to the head of the next ready row with no gap. A
-// batch is done when all four channels have returned END for its epoch, every
-// row has been walked and the reduction array has drained.
+// takes its list head. Its elements then follow the first reference down the
+// walk pipeline and are held in the output register for the rest of the list,
+// so the row register takes the channel's next row at once. The walk issues
+// one reference per clock and switches from the end of one list to the head
+// of the next ready row with no gap. A batch is done when all four channels
+// have returned END for its epoch, every row has been walked and the
+// reduction array has drained.
 module scatter
   import fe_pkg::*;
 (
@@ -82,7 +83,6 @@ module scatter
   logic [7:0]   row_scale [4];
   logic [511:0] row_elem [4];
   logic [3:0]   row_full;
-  logic [3:0]   row_taken;
   logic [12:0]  row_count [4];
 
   // return beats
@@ -114,10 +114,10 @@ module scatter
   logic        take;
 
   logic        entry_valid, entry_first;
-  logic [1:0]  entry_channel;
   logic        stage_valid, stage_first;
-  logic [1:0]  stage_channel;
   logic [7:0]  stage_bag, stage_weight, stage_scale;
+  logic [7:0]  entry_scale;
+  logic [511:0] entry_elem, stage_elem;
 
   assign advance    = !ref_valid || ref_ready;
   assign armed      = active && !discard && next_valid && !pending;
@@ -137,7 +137,7 @@ module scatter
 
   always_comb begin
     for (int c = 0; c < 4; c++) completing[c] = accept[c] && (beat[c] == 4'd9) && !discard;
-    candidate = (row_full | completing) & ~row_taken;
+    candidate = row_full | completing;
     if (next_valid) candidate[next_channel] = 1'b0;
     found  = 1'b0;
     choice = next_channel;
@@ -198,26 +198,30 @@ module scatter
   end
 
   always_ff @(posedge clk) begin
-    if (take) entry_channel <= next_channel;
+    if (take) begin
+      entry_scale <= row_scale[next_channel];
+      entry_elem  <= row_elem[next_channel];
+    end
     if (advance) begin
-      stage_bag     <= walk_bag;
-      stage_weight  <= walk_weight;
-      stage_channel <= entry_channel;
-      if (entry_first) stage_scale <= row_scale[entry_channel];
+      stage_bag    <= walk_bag;
+      stage_weight <= walk_weight;
+      if (entry_first) begin
+        stage_scale <= entry_scale;
+        stage_elem  <= entry_elem;
+      end
     end
     if (advance && stage_valid) begin
       ref_bag  <= stage_bag;
       ref_mult <= stage_weight * stage_scale;
     end
-    if (copy_row) ref_elem <= row_elem[stage_channel];
+    if (copy_row) ref_elem <= stage_elem;
   end
 
   // row assembly
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < 4; c++) beat[c] <= '0;
-      row_full  <= '0;
-      row_taken <= '0;
+      row_full <= '0;
     end else begin
       row_full <= row_full | completing;
       for (int c = 0; c < 4; c++) begin
@@ -228,15 +232,8 @@ module scatter
             beat[c] <= (beat[c] == 4'd9) ? 4'd0 : beat[c] + 4'd1;
         end
       end
-      if (take) row_taken[next_channel] <= 1'b1;
-      if (copy_row) begin
-        row_full[stage_channel]  <= 1'b0;
-        row_taken[stage_channel] <= 1'b0;
-      end
-      if (discard) begin
-        row_full  <= '0;
-        row_taken <= '0;
-      end
+      if (take) row_full[next_channel] <= 1'b0;
+      if (discard) row_full <= '0;
     end
   end
 

@@ -713,10 +713,14 @@ module tb_top;
     end
   endtask
 
+  // The write that raises a level reset also updates the shadow, so the
+  // value to restore is taken before it.
   task automatic soft_reset(input int bit_index, input longint hold);
-    register_write(REG_CONTROL, control_shadow | (32'd1 << bit_index));
+    logic [31:0] restore;
+    restore = control_shadow;
+    register_write(REG_CONTROL, restore | (32'd1 << bit_index));
     #(hold);
-    if (bit_index != 0) register_write(REG_CONTROL, control_shadow);
+    if (bit_index != 0) register_write(REG_CONTROL, restore);
   endtask
 
   task automatic qspi_abort(input int clocks);

@@ -254,6 +254,40 @@ def test_core_reset_needs_descriptors_again():
     assert run(scenario).batches()[-1].outcome == "complete"
 
 
+def test_serve_enable_holds_back_no_result():
+    scenario = setup()
+    records = [scenario.lookup(0, row, row % 2) for row in range(8)]
+    scenario.stim.reg_write(engine.CONTROL, 0)
+    scenario.batch(1, 2, records)
+    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+    scenario.stim.wait_idle()
+    model = run(scenario)
+    batch = model.batches()[0]
+    assert batch.outcome == "complete"
+    assert model.bag_values(batch, 1) == (0, expected_bag(scenario, records[1::2]))
+
+
+@pytest.mark.parametrize("value", [0x01, 0x02, 0x04, 0x08, 0x20, 0x100, 0x200])
+def test_control_bits_other_than_serve_enable_are_refused(value):
+    scenario = setup()
+    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | value)
+    with pytest.raises(ScenarioError, match="CONTROL"):
+        run(scenario)
+
+
+def test_serve_enable_must_be_set_again():
+    scenario = setup()
+    scenario.stim.reg_write(engine.CONTROL, 0)
+    scenario.batch(1, 1, [scenario.lookup(0, 1, 0)])
+    with pytest.raises(ScenarioError, match="serve enable"):
+        run(scenario)
+
+    scenario.stim.wait_idle()
+    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+    with pytest.raises(ScenarioError, match="drain point"):
+        run(scenario)
+
+
 def test_mean_mode():
     scenario = setup()
     scenario.write([(3, slot([1] * 63 + [-1], 1))])

@@ -84,6 +84,8 @@ def test_tiny_batches_turn_the_credit_over(built):
     ("tx_reset_mid_batch", link.TX_RESET, False),
     ("rx_reset_mid_traffic", link.RX_RESET, True),
     ("core_reset_mid_traffic", link.CORE_RESET, True),
+    ("sdram_reset_open_in_flight", link.SDRAM_RESET, True),
+    ("sdram_reset_two_batches", link.SDRAM_RESET, True),
 ])
 def test_resets_leave_exact_batches_after_the_drain(built, name, reason, flush):
     lines = [line for line in built[name][2].splitlines() if line.startswith(("batch", "flush"))]
@@ -108,3 +110,21 @@ def test_error_cases_drop_what_they_should(built):
 def test_cases_stay_small(built):
     total = sum(len(stim) + len(expect) for _, stim, expect, _ in built.values())
     assert total < 4_000_000
+
+
+def test_protocol_model_cases(built):
+    outcomes = {b.batch_id: (b.outcome, b.reason) for b in batches(built, "credit_retrain_fifo_full")}
+    assert outcomes.pop(5) == ("drop", link.LINK_LOSS)
+    assert set(outcomes.values()) == {("complete", 0)}
+    assert batches(built, "credit_retrain_fifo_full")[5].received == 500
+
+    # a lost OPEN leaves no batch behind
+    assert [b.batch_id for b in batches(built, "lost_open_close")] == [1, 3, 5]
+    assert "counter FRAMES_DISCARDED 6" in built["lost_open_close"][2].splitlines()
+
+    reasons = [(b.batch_id, b.outcome, b.reason) for b in batches(built, "update_crc_error")]
+    assert reasons == [(1, "complete", 0), (2, "complete", 0), (3, "drop", link.CRC), (4, "complete", 0)]
+
+    lines = [line for line in built["sdram_reset_during_update"][2].splitlines() if line.startswith(("batch", "flush"))]
+    assert lines == ["batch 0 4 complete", f"flush {link.SDRAM_RESET}", "batch 1 8 complete", "batch 2 4 complete"]
+    assert all(b.outcome == "complete" for b in batches(built, "update_header_error_idle"))

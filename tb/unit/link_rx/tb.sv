@@ -31,6 +31,8 @@ module tb;
   logic [31:0] upd_freed = 0;
   logic        upd_path_reset = 0;
   logic [31:0] rec_limit, upd_limit;
+  logic [16:0] last_open;
+  logic [31:0] upd_accepted;
   logic        rx_up;
   logic        link_hold = 1, flush_done = 0, retrain_req = 0;
   logic [6:0]  rx_delay = 0;
