@@ -66,13 +66,16 @@ module tb;
     );
   end
 
-  // The pool takes the same flush as the channels, as in the top level.
+  // As in the top level, the pool discards its queue only for an SDRAM soft
+  // reset; a service flush reaches the channels alone.
+  logic pool_discard = 0;
+
   update_pool pool (
     .clk, .rst_n, .upd_valid, .upd_ready, .upd_data,
     .q_valid, .q_ready, .q_kind, .q_data, .upd_slot_g,
     .pool_rd_valid, .pool_rd_grant, .pool_rd_addr, .pool_rd_data,
     .pool_free_valid, .pool_free_slot, .freed_count,
-    .flush, .flush_done(pool_flush_done), .ev_update_lost
+    .flush(pool_discard), .flush_done(pool_flush_done), .ev_update_lost
   );
 
   // address map of the specification
@@ -641,7 +644,9 @@ module tb;
     end
     refresh_waiver = 1;
     close_refresh_window();
-    @(posedge clk) rst_n = 0;
+    // The reset leaves a flop just after a clock edge in the top level, so
+    // the testbench moves it 1 ns off the edge as well.
+    @(posedge clk) #1ns rst_n = 0;
     wait_cycles(2);
     reset_req = 0;
     stream.delete();
@@ -655,7 +660,7 @@ module tb;
     send_marker(0);
     for (int k = 0; k < 28; k++) send_read(1, 0, 20'(28 * page + k));
     for (int c = 0; c < 4; c++) send_end(c, 0);
-    @(posedge clk) rst_n = 1;
+    @(posedge clk) #1ns rst_n = 1;
     wait (init_done == 4'hF);
     wait_cycles(3000);
     refresh_waiver = 0;
