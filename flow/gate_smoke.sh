@@ -1,8 +1,20 @@
 #!/bin/bash
 # Smoke case on the synthesized netlist, with yosys' ECP5 cell models
 set -euo pipefail
-build=${BUILD:-build}
-out=$build/gate
-mkdir -p "$out"
-yosys -q -p "read_json $build/synth/fulton_emb_top.json; write_verilog -noattr $out/fulton_emb_top_gate.v"
-python3 tb/run_cases.py --case smoke --sim verilator --netlist "$out/fulton_emb_top_gate.v" --jobs 1
+cd "$(dirname "$0")/.."
+build=$(realpath -m "${BUILD:-build}")
+json=${1:-$build/synth/fulton_emb_top.json}
+netlist=$build/gate/fulton_emb_top_gate.v
+
+mkdir -p "$build/gate"
+yosys -q -p "read_json $json; write_verilog -noattr $netlist.new"
+
+# Keep the old file when nothing changed, because a new one costs a
+# testbench build of about 25 minutes.
+if cmp -s "$netlist.new" "$netlist"; then
+  rm "$netlist.new"
+else
+  mv "$netlist.new" "$netlist"
+fi
+
+BUILD=$build python3 tb/run_cases.py --netlist "$netlist" --jobs 1 --wall-timeout 7200 smoke

@@ -93,7 +93,11 @@ module sdram_phy #(
     for (genvar i = 0; i < 32; i++) begin : g_dq
       logic pad_in;
 
-      BB dq_buffer (.I(dq_out_pad[i]), .T(!dq_enable_pad[i]), .O(pad_in), .B(sd_dq[i]));
+      // A plain tristate, which synthesis turns into the pad's own enable.
+      // An instantiated BB was elaborated from its simulation model and left
+      // the enable stuck on.
+      assign sd_dq[i] = dq_enable_pad[i] ? dq_out_pad[i] : 1'bz;
+      assign pad_in   = sd_dq[i];
 
       // The falling-edge sample is not used in single data rate.
       /* verilator lint_off PINCONNECTEMPTY */

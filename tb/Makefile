@@ -7,12 +7,37 @@ CASES_DIR ?= $(ROOT)/tests/cases
 TIMEOUT_US ?= 3000
 PLUSARGS  ?=
 
+COVERAGE  ?= 0
+NETLIST   ?=
+
 PACKAGES := $(wildcard $(ROOT)/rtl/*_pkg.sv)
 RTL      := $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard $(ROOT)/rtl/*.sv))
-TB       := $(ROOT)/tb/tb_pkg.sv $(wildcard $(ROOT)/tb/prims/*.v) $(wildcard $(ROOT)/tb/models/*.sv) \
+PRIMS    := $(wildcard $(ROOT)/tb/prims/*.v)
+TB       := $(ROOT)/tb/tb_pkg.sv $(PRIMS) $(wildcard $(ROOT)/tb/models/*.sv) \
             $(ROOT)/tb/tb_top.sv
-SOURCES  := $(ROOT)/tb/tb_pkg.sv $(wildcard $(ROOT)/tb/prims/*.v) $(RTL) \
+
+# A gate-level build swaps the RTL for a synthesized netlist and the cell
+# models of yosys, minus the cells that tb/prims already models.
+ifneq ($(NETLIST),)
+YOSYS_SHARE := $(shell yosys-config --datdir)
+CELLS       := $(BUILD)/cells/ecp5_cells.v
+GATES       := $(BUILD)/cells/netlist.v
+DESIGN      := $(CELLS) $(GATES)
+else
+DESIGN      := $(RTL)
+endif
+
+SOURCES  := $(ROOT)/tb/tb_pkg.sv $(PRIMS) $(DESIGN) \
             $(wildcard $(ROOT)/tb/models/*.sv) $(ROOT)/tb/tb_top.sv
+
+VERILATOR_FLAGS := -Wwarn-PINMISSING -Werror-PINMISSING
+ifneq ($(NETLIST),)
+# yosys leaves the unused pins of a cell open, so only the RTL build checks them
+VERILATOR_FLAGS := -Wno-PINMISSING
+endif
+ifeq ($(COVERAGE),1)
+VERILATOR_FLAGS += --coverage-line
+endif
 
 VERILATOR_BIN := $(BUILD)/verilator/sim
 ICARUS_BIN    := $(BUILD)/icarus/sim.vvp
@@ -39,7 +64,7 @@ $(VERILATOR_BIN): $(SOURCES)
 	@mkdir -p $(BUILD)/verilator
 	verilator --binary --timing -j 2 --timescale 1ps/1ps --top-module tb_top \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-INITIALDLY \
-	  -Wwarn-PINMISSING -Werror-PINMISSING \
+	  $(VERILATOR_FLAGS) \
 	  -Mdir $(BUILD)/verilator -o sim $(SOURCES) > $(BUILD)/verilator/build.log 2>&1 \
 	  || { tail -40 $(BUILD)/verilator/build.log; exit 1; }
 
@@ -48,8 +73,41 @@ $(ICARUS_BIN): $(SOURCES)
 	iverilog -g2012 -s tb_top -o $@ $(SOURCES) > $(BUILD)/icarus/build.log 2>&1 \
 	  || { tail -40 $(BUILD)/icarus/build.log; exit 1; }
 
+ifneq ($(NETLIST),)
+# The cell models are inlined so that the modules tb/prims defines can be
+# dropped, along with any attribute line just above them. cells_sim.v pulls
+# in cells_ff.vh and cells_io.vh twice, so only the first copy of a module is
+# kept. simcells.v gives the $_TBUF_ that write_verilog leaves as an instance.
+$(CELLS): $(PRIMS)
+	@mkdir -p $(dir $@)
+	verilator -E -P -I$(YOSYS_SHARE)/ecp5 $(YOSYS_SHARE)/ecp5/cells_sim.v \
+	  | awk -v skip="$(basename $(notdir $(PRIMS)))" ' \
+	      BEGIN { count = split(skip, names, " "); for (i = 1; i <= count; i++) drop[names[i]] = 1 } \
+	      /^[ \t]*\(\*.*\*\)[ \t]*$$/ { held = held $$0 "\n"; next } \
+	      /^[ \t]*module[ \t]/ { name = $$2; sub(/[(#;].*/, "", name); dropping = (name in drop) || (name in seen); seen[name] = 1 } \
+	      !dropping { printf "%s%s\n", held, $$0 } \
+	      { held = "" } \
+	      /endmodule/ { dropping = 0 }' > $@.tmp
+	verilator -E -P $(YOSYS_SHARE)/simcells.v >> $@.tmp
+	mv $@.tmp $@
+
+# Inferred block RAMs carry a routing mux setting per pin, which the DP16KD
+# model does not take. Only the settings that pass the pin straight through
+# are removed, so an inverted pin still stops the build.
+$(GATES): $(abspath $(NETLIST))
+	@mkdir -p $(dir $@)
+	awk '/^  [^ ]+ #\($$/ { cell = $$1 } \
+	     /^  \) / { cell = "" } \
+	     cell == "DP16KD" && /^    \.[A-Z0-9]+MUX\("[A-Z0-9]+"\),$$/ { \
+	       pin = $$0; sub(/^ *\./, "", pin); sub(/MUX.*/, "", pin); \
+	       value = $$0; sub(/^[^"]*"/, "", value); sub(/".*/, "", value); \
+	       if (pin == value) next } \
+	     { print }' $< > $@.tmp
+	mv $@.tmp $@
+endif
+
 clean:
-	rm -rf $(BUILD)/verilator $(BUILD)/icarus $(BUILD)/logs
+	rm -rf $(BUILD)/verilator $(BUILD)/icarus $(BUILD)/logs $(BUILD)/cells
 
 # Directed checks of the SDRAM device model in both simulators. The broken
 # sequences print errors on purpose; only the closing line decides.

@@ -26,8 +26,15 @@ def read_index(path, tag):
 
 def run_case(case, args, build):
     log = os.path.join(build, "logs", f"{case}.{args.sim}.log")
+    plusargs = list(args.plusarg)
+    if args.coverage:
+        # A stale file from an earlier run must never stand in for this one.
+        data = coverage_file(build, case)
+        if os.path.exists(data):
+            os.remove(data)
+        plusargs.append(f"+verilator+coverage+file+{data}")
     command = [os.path.join(TB, "run_one.sh"), args.sim, case, args.cases_dir,
-               str(args.timeout_us), log] + args.plusarg
+               str(args.timeout_us), log] + plusargs
     try:
         result = subprocess.run(command, capture_output=True, text=True,
                                 timeout=args.wall_timeout, env=dict(os.environ, BUILD=build))
@@ -39,7 +46,14 @@ def run_case(case, args, build):
     except subprocess.TimeoutExpired:
         verdict = f"RESULT {case} FAIL wall-clock time-out after {args.wall_timeout} s"
         passed = False
+    if passed and args.coverage and not os.path.isfile(coverage_file(build, case)):
+        verdict = f"RESULT {case} FAIL no coverage data in {coverage_file(build, case)}"
+        passed = False
     return case, passed, verdict
+
+
+def coverage_file(build, case):
+    return os.path.join(build, "data", f"{case}.dat")
 
 
 def main():
@@ -52,10 +66,28 @@ def main():
     parser.add_argument("--wall-timeout", type=int, default=900, help="wall-clock limit per case, seconds")
     parser.add_argument("--plusarg", action="append", default=[], help="extra simulator plusarg")
     parser.add_argument("--known", help="file of cases that are listed misses: NAME REASON per line")
+    parser.add_argument("--coverage", action="store_true",
+                        help="build with line coverage in BUILD/coverage, one data file per case")
+    parser.add_argument("--netlist", help="simulate this synthesized netlist in BUILD/gate instead of the RTL")
     parser.add_argument("cases", nargs="*", help="run only these cases")
     args = parser.parse_args()
 
+    if (args.coverage or args.netlist) and args.sim != "verilator":
+        parser.error("--coverage and --netlist need --sim verilator")
+    if args.coverage and args.netlist:
+        parser.error("--coverage measures the RTL and cannot take --netlist")
+    if args.netlist and not os.path.isfile(args.netlist):
+        parser.error(f"no netlist at {args.netlist}")
+
     build = os.environ.get("BUILD", os.path.join(ROOT, "build", "tb"))
+    make_options = []
+    if args.coverage:
+        build = os.path.join(build, "coverage")
+        make_options.append("COVERAGE=1")
+        os.makedirs(os.path.join(build, "data"), exist_ok=True)
+    if args.netlist:
+        build = os.path.join(build, "gate")
+        make_options.append(f"NETLIST={os.path.abspath(args.netlist)}")
     index = os.path.join(args.cases_dir, "index.txt")
     if not args.cases and not os.path.isfile(index):
         print(f"cannot open {index}")
@@ -68,7 +100,7 @@ def main():
         return 1
 
     os.makedirs(os.path.join(build, "logs"), exist_ok=True)
-    built = subprocess.run(["make", "-C", TB, "build", f"SIM={args.sim}", f"BUILD={build}"],
+    built = subprocess.run(["make", "-C", TB, "build", f"SIM={args.sim}", f"BUILD={build}"] + make_options,
                            capture_output=True, text=True)
     if built.returncode != 0:
         sys.stdout.write(built.stdout[-4000:] + built.stderr[-4000:])
