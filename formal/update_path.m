@@ -173,7 +173,7 @@ var
   update_fate_of: array [update_t] of update_fate;
 
 
--- queue helpers
+-- queue operations
 
 procedure record_push(kind: record_kind; b: batch_t; r: row_t; e: epoch_t; use_row: boolean; use_epoch: boolean);
 begin

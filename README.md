@@ -68,7 +68,7 @@ Figures name the commit and the run record they come from. The CI run
 | All-distinct rate | 26.67 M lookups/s against 18 | 8fa1819 | runs/005 |
 | Out-of-context timing | every unit but the transmit side at a third above its clock | see record | runs/003 |
 | Pins | 239 ports on their balls and standards, checked against the package database and the netlist | 8fa1819 | `make pins`, `doc/pins.rst` |
-| Transmit clock in the full device | 161.3 MHz (seed 1), 161.1 MHz (seed 2) against 150 | 8fa1819 | runs/006 |
+| Transmit clock in the full device | 161.3 / 161.1 / 159.4 MHz (seeds 1, 2, 4) against 150 | 8fa1819 | runs/006 |
 | Bitstream | the seed 1 configuration packs with ecppack (1.57 MB, timing not met) | 8fa1819 | runs/006 |
 | Line coverage of the RTL over the short cases | 96.7 % (3110 of 3217 lines) against 90 % | 2f5692f | `make coverage` |
 | SDRAM bus efficiency on random slots | 96.0 to 97.3 % of cycles carry data (unit testbench) | 0727c36 | `tb/unit/sdram_channel` |
@@ -77,9 +77,9 @@ Figures name the commit and the run record they come from. The CI run
 
 | Item | Best figure | Target | Commit | Record |
 |---|---|---|---|---|
-| Core clock in the full device | 83.3 MHz (seed 1), 82.9 MHz (seed 2) | 90 MHz | 8fa1819 | runs/006 |
-| SDRAM clock in the full device | 94.7 MHz (seed 1), 85.8 MHz (seed 2) | 133.33 MHz | 8fa1819 | runs/006 |
-| Receive clock in the full device | 147.5 MHz (seed 1), 131.5 MHz (seed 2) | 150 MHz | 8fa1819 | runs/006 |
+| Core clock in the full device | 83.3 / 82.9 / 75.7 MHz (seeds 1, 2, 4) | 90 MHz | 8fa1819 | runs/006 |
+| SDRAM clock in the full device | 94.7 / 85.8 / 87.3 MHz (seeds 1, 2, 4) | 133.33 MHz | 8fa1819 | runs/006 |
+| Receive clock in the full device | 147.5 / 131.5 / 124.1 MHz (seeds 1, 2, 4) | 150 MHz | 8fa1819 | runs/006 |
 | Sustained rate at the rated mix | 64.81 M lookups/s | 72 | 8fa1819 | runs/005 |
 | Rate with 256-lookup batches | 63.97 M lookups/s | 72 | 8fa1819 | runs/005 |
 | Rate with one row in every lookup | 62.39 M lookups/s (includes 185 us of SDRAM power-up) | 72 | 8fa1819 | runs/005 |
@@ -94,7 +94,7 @@ Figures name the commit and the run record they come from. The CI run
 3. **Hold time is not checked.** nextpnr 0.11 reports no hold analysis for this device, and no other hold check has been written.
 4. **Line coverage counts procedural lines only.** Verilator's line coverage does not count continuous assignments, so six files with no procedural code (clock_reset, out_tx_phy, out_unit, rx_lane and the two packages) carry no coverage points; `rx_queue` is at 77.8 % and `out_framer` at 89.1 %.
 5. **The gate-level smoke test and the four-state run are not signed off.** The smoke case passed on the netlist of commit 8fa1819, but that netlist had every SDRAM DQ output enable stuck on (the PHY's BB cell was elaborated from its simulation model); the two-state simulator hid it. The PHY now uses a plain tristate; the gate-level run on the new netlist has not been made. The top-level testbench does not compile in Icarus 13 (the RTL uses assignment patterns and `inside` that it rejects, and the testbench uses queues of structs), so `make icarus-x` fails; four-state runs were made only at unit level (crossing library, reduction array, output unit). No check yet looks for constant tristate enables in the netlist.
-6. **Seeds 3 and 4 of run 006 had not finished routing** when the figures were recorded, and no seed meets every clock, so the four-seed sign-off (`make pnr-seeds`) fails.
+6. **No seed meets every clock**, so the four-seed sign-off (`make pnr-seeds`) fails. Seed 3 of run 006 was stopped before its routing finished.
 7. **A rejected UPDATE frame is not reported by frame.** The CREDIT frame carries the number of updates accepted since the link came up; an ASIC that sends further UPDATE frames before reading it cannot tell which frame was lost.
 8. **UPDATES_LOST read 128 in the SDRAM-reset-during-update case, where at most 120 updates could be lost.** The model does not check this counter, so the case passes; the pool's drain count needs a look.
 9. **A hard SDRAM reset (board reset or PLL lock loss) cannot wait for a command boundary.** A page open at that moment may be corrupted, and no log of possibly lost rows exists.

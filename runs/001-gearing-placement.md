@@ -3,7 +3,7 @@
 A small test design (the clock module, eight IDDRX2F receive lanes with
 DELAYF, twelve ODDRX2F transmit lanes and the transmit clock) was placed on
 the committed LPF to find out early whether the clock plan fits the device.
-It was built from `build/lead/gear/` by hand and is not part of the flow.
+It was built by hand in a scratch build folder and is not part of the flow.
 
 ## First attempt
 

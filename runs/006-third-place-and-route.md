@@ -1,17 +1,18 @@
 # Run 006: place and route at commit 8fa1819, four seeds
 
 The netlist synthesized at commit 8fa1819 was placed and routed with seeds 1
-to 4 side by side (`make pnr-seeds`), static placer, committed LPF. Seeds 1
-and 2 finished in about 50 minutes each; seeds 3 and 4 were still routing
-when this record was written and are not reported.
+to 4 side by side (`make pnr-seeds`), static placer, committed LPF. Seeds 1,
+2 and 4 finished in 50 to 60 minutes each. Seed 3 still had 44,000 overused
+wires after 37 minutes of routing and was stopped to free the machine, so it
+is not reported.
 
-| Clock | Target | Run 004 | Seed 1 | Seed 2 |
-|---|---|---|---|---|
-| clk_core | 90.0 | 59.5 | 83.3 | 82.9 |
-| clk_sdram | 133.3 | 94.8 | 94.7 | 85.8 |
-| clk_rx | 150.0 | 115.4 | 147.5 | 131.5 |
-| clk_tx | 150.0 | 174.9 | 161.3 | 161.1 |
-| qspi_sck | 25.0 | 113.3 | 116.4 | 119.6 |
+| Clock | Target | Run 004 | Seed 1 | Seed 2 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90.0 | 59.5 | 83.3 | 82.9 | 75.7 |
+| clk_sdram | 133.3 | 94.8 | 94.7 | 85.8 | 87.3 |
+| clk_rx | 150.0 | 115.4 | 147.5 | 131.5 | 124.1 |
+| clk_tx | 150.0 | 174.9 | 161.3 | 161.1 | 159.4 |
+| qspi_sck | 25.0 | 113.3 | 116.4 | 119.6 | 111.2 |
 
 ```
 Info: 	          TRELLIS_IO:     239/    365    65%
@@ -42,7 +43,7 @@ die. The four SDRAM channels sit on the left and top banks and the links on
 the right, so the update and request paths cross the device.
 
 Not done: a further run with fixes for these three paths, hold-time
-analysis, and the results of seeds 3 and 4. The netlist of this run also had
+analysis, and a finished seed 3. The netlist of this run also had
 the SDRAM DQ output enables stuck on (see below), which does not change these
 paths.
 
