@@ -17,7 +17,7 @@ UNITS = [
     ("sdram2", r"sd2_(dq|a|ba|clk)$", ["channel2.phy.", "channel2.scheduler."]),
     ("sdram3", r"sd3_(dq|a|ba|clk)$", ["channel3.phy.", "channel3.scheduler."]),
     ("receive", r"rx_(data|clk)$",
-     ["receiver.", "record_fifo.", "update_fifo.", "rx_error_fifo.", "clocks.sync_rx."]),
+     ["receiver.", "rx_error_fifo.", "clocks.sync_rx."]),
     ("transmit", r"tx_(data|clk)$",
      ["output_unit.", "clocks.sync_tx."]),
 ]
@@ -317,10 +317,15 @@ print("\n".join(lines), flush=True)
 if over:
     raise FloorplanError("floorplan: over-full " + "; ".join(over))
 
-# The region is also kept as an attribute, which the placement picture reads
-# back from the routed netlist.
+# The core's cells are counted but not held in its region, because holding
+# them out of the side strips cost 9 to 12 % of the core clock. The region is
+# also kept as an attribute, which the placement picture reads back from the
+# routed netlist.
 for unit in order:
-    ctx.createRectangularRegion(unit, *regions[unit])
+    if unit != CORE:
+        ctx.createRectangularRegion(unit, *regions[unit])
 for name, unit in assignment.items():
+    if unit == CORE:
+        continue
     ctx.constrainCellToRegion(name, unit)
     ctx.cells[name].setAttr("FLOORPLAN_REGION", " ".join([unit, *map(str, regions[unit])]))

@@ -4,7 +4,7 @@
 module cdc_async_fifo #(
   parameter int WIDTH      = 72,
   parameter int DEPTH_LOG2 = 9,
-  parameter bit OUT_REG    = 1'b0
+  parameter int OUT_REG    = 0
 ) (
   input  logic             clk_wr,
   input  logic             rst_wr_n,
@@ -147,7 +147,40 @@ module cdc_async_fifo #(
   // An optional two-entry output stage takes the block RAM clock-to-output
   // time off the reader's first path and, because its ready is a flop, the
   // reader's ready logic off the memory's read enable.
-  if (OUT_REG) begin : g_out_reg
+  if (OUT_REG == 2) begin : g_out_pair
+    // Two entries loaded straight from the block RAM output and read through
+    // a mux, so neither the reader's ready nor a mux sits between the block
+    // RAM's slow clock-to-output and a flop. The reader sees the mux instead.
+    logic [WIDTH-1:0] entry [2];
+    logic             write_sel, read_sel, pair_full, load, take;
+    logic [1:0]       count, count_next;
+
+    assign ram_ready  = !pair_full;
+    assign load       = ram_valid && !pair_full;
+    assign take       = rd_valid && rd_ready;
+    assign count_next = count + 2'(load) - 2'(take);
+    assign rd_data    = entry[read_sel];
+
+    always_ff @(posedge clk_rd or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        count     <= '0;
+        pair_full <= 1'b0;
+        rd_valid  <= 1'b0;
+        write_sel <= 1'b0;
+        read_sel  <= 1'b0;
+      end else begin
+        count     <= count_next;
+        pair_full <= count_next == 2'd2;
+        rd_valid  <= count_next != '0;
+        write_sel <= write_sel ^ load;
+        read_sel  <= read_sel ^ take;
+      end
+    end
+
+    always_ff @(posedge clk_rd) begin
+      if (load) entry[write_sel] <= ram_data;
+    end
+  end else if (OUT_REG == 1) begin : g_out_reg
     logic             skid_valid;
     logic [WIDTH-1:0] skid_data;
     logic             out_free;

@@ -96,7 +96,7 @@ module fulton_emb_top (
   // slower than back-to-back UPDATE frames arrive. The FIFO therefore holds the
   // whole update credit (128 x 19 entries) and the markers, so the staging
   // buffers never fill while the far end keeps to its credit.
-  cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(12), .OUT_REG(1)) update_fifo (
+  cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(12), .OUT_REG(2)) update_fifo (
     .clk_wr(clk_rx), .rst_wr_n(rst_rx_n), .wr_valid(rx_upd_valid), .wr_ready(rx_upd_ready),
     .wr_data(rx_upd_data), .wr_space(), .rd_popped(),
     .clk_rd(clk_sdram), .rst_rd_n(rst_sdram_n), .rd_valid(fifo_upd_valid), .rd_ready(fifo_upd_ready),
@@ -362,7 +362,7 @@ module fulton_emb_top (
       .bank_idle(idle_raw), .ev_probe()
     );
 
-    cdc_async_fifo #(.WIDTH(46), .DEPTH_LOG2(9), .OUT_REG(1)) request_fifo (
+    cdc_async_fifo #(.WIDTH(46), .DEPTH_LOG2(9), .OUT_REG(2)) request_fifo (
       .clk_wr(clk_core), .rst_wr_n(rst_core_n), .wr_valid(req_valid[c]), .wr_ready(req_ready[c]),
       .wr_data(req_data[c]), .wr_space(req_space[c]), .rd_popped(),
       .clk_rd(clk_sdram), .rst_rd_n(rst_sdram_channel_n[c]), .rd_valid(ch_req_valid[c]), .rd_ready(ch_req_ready[c]),
@@ -613,7 +613,7 @@ module fulton_emb_top (
   logic [7:0]  rd_bag;
   logic [2303:0] rd_sum;
 
-  localparam int READ_LATENCY = 4;
+  localparam int READ_LATENCY = 5;
 
   reduce_array #(.READ_LATENCY(READ_LATENCY)) reduction (
     .clk(clk_core), .rst_n(rst_core_n),

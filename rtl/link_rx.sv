@@ -45,11 +45,17 @@ module link_rx #(
   logic        delay_move;
   logic        delay_direction;
 
+  // The lane cells sit at the pads, far from the rest of the receiver, so
+  // they take a reset copy of their own.
+  logic rst_lane_n;
+
+  cdc_reset_sync #(.STAGES(2)) lane_reset (.clk(clk), .rst_in_n(rst_n), .rst_out_n(rst_lane_n));
+
   for (genvar k = 0; k < 8; k++) begin : lane
     rx_lane #(.PRIMITIVES(PRIMITIVES)) capture (
       .clk            (clk),
       .clk_edge       (clk_edge),
-      .rst_n          (rst_n),
+      .rst_n          (rst_lane_n),
       .pad            (rx_data_pad[k]),
       .delay_loadn    (delay_loadn),
       .delay_move     (delay_move),

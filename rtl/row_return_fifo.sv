@@ -41,8 +41,13 @@ module row_return_fifo
     if (ret_valid && !held) held_beat <= ret_data;
   end
 
-  // room in beats, less the beat waiting for its partner
-  assign ret_space = {wr_space, 1'b0} - 10'(held);
+  // Room in beats, less the beat waiting for its partner. It is registered
+  // to keep the pointer arithmetic off the channel's room checks, and the
+  // channel allows for the extra cycle of lag.
+  always_ff @(posedge clk_sdram or negedge rst_sdram_n) begin
+    if (!rst_sdram_n) ret_space <= '0;
+    else              ret_space <= {wr_space, 1'b0} - 10'(held);
+  end
 
   cdc_async_fifo #(.WIDTH(144), .DEPTH_LOG2(8), .OUT_REG(1)) fifo (
     .clk_wr(clk_sdram), .rst_wr_n(rst_sdram_n), .wr_valid, .wr_ready(ret_ready),

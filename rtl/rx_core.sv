@@ -68,9 +68,19 @@ module rx_core (
   logic        fresh;
   logic        queue_overflow;
 
+  // local reset copies
+  // Each block takes its own copy of the receive reset, released two cycles
+  // later, so that no single flop drives reset pins across the whole
+  // receiver.
+  logic rst_align_n, rst_parser_n, rst_updates_n;
+
+  cdc_reset_sync #(.STAGES(2)) align_reset   (.clk(clk), .rst_in_n(rst_n), .rst_out_n(rst_align_n));
+  cdc_reset_sync #(.STAGES(2)) parser_reset  (.clk(clk), .rst_in_n(rst_n), .rst_out_n(rst_parser_n));
+  cdc_reset_sync #(.STAGES(2)) updates_reset (.clk(clk), .rst_in_n(rst_n), .rst_out_n(rst_updates_n));
+
   rx_align align (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_align_n),
     .nibbles        (nibbles),
     .rx_delay       (rx_delay),
     .relink         (relink),
@@ -85,7 +95,7 @@ module rx_core (
 
   rx_parser parser (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (rst_parser_n),
     .word              (word),
     .word_valid        (word_valid),
     .locked            (locked),
@@ -135,7 +145,7 @@ module rx_core (
 
   rx_update_stage updates (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_updates_n),
     .stage_write  (stage_write),
     .stage_address(stage_address),
     .stage_data   (stage_data),

@@ -109,7 +109,7 @@ module sdram_channel
   assign req_head    = req_data[11:0];
 
   // marker tracking
-  logic [11:0] marker_epoch, served_epoch;
+  logic [11:0] marker_epoch, served_epoch, served_next;
   logic        resync_wait, flush_seen;
   logic        epoch_allowed, updates_allowed;
   logic [11:0] epoch_offset, marker_offset;
@@ -123,7 +123,7 @@ module sdram_channel
   logic        end_served;
   logic [11:0] end_epoch;
 
-  assign epoch_offset    = req_epoch - served_epoch - 12'd1;
+  assign epoch_offset    = req_epoch - served_next;
   assign marker_offset   = marker_epoch - served_epoch;
   assign epoch_allowed   = allowed_q && !tracking_hold && !resync_wait;
   assign updates_allowed = !tracking_hold && (resync_wait || updates_q);
@@ -224,6 +224,7 @@ module sdram_channel
     if (!rst_n) begin
       marker_epoch  <= EPOCH_NONE;
       served_epoch  <= EPOCH_NONE;
+      served_next   <= '0;
       resync_wait   <= 1'b0;
       flush_seen    <= 1'b0;
       allowed_q     <= 1'b0;
@@ -239,7 +240,10 @@ module sdram_channel
       end_served    <= take_end && !flush_q && !(pop_queue && queue_kind == UPD_RESYNC);
       end_epoch     <= req_epoch;
 
-      if (end_served) served_epoch <= end_epoch;
+      if (end_served) begin
+        served_epoch <= end_epoch;
+        served_next  <= end_epoch + 12'd1;
+      end
 
       if (pop_queue && queue_kind == UPD_MARKER && !flush_q && !resync_wait) marker_epoch <= queue_data;
 
@@ -247,6 +251,7 @@ module sdram_channel
         resync_wait  <= 1'b0;
         marker_epoch <= EPOCH_NONE;
         served_epoch <= EPOCH_NONE;
+        served_next  <= '0;
       end
 
       // Markers left in the queues from before the flush are dropped until
@@ -255,6 +260,7 @@ module sdram_channel
         resync_wait  <= 1'b1;
         marker_epoch <= EPOCH_NONE;
         served_epoch <= EPOCH_NONE;
+        served_next  <= '0;
       end
     end
   end
@@ -346,7 +352,8 @@ module sdram_channel
 
   // Room is checked against the beats already promised to issued reads. The
   // count and the flag lag the READ by two cycles, which is safe because two
-  // READs are always at least one burst apart.
+  // READs are always at least one burst apart. The room itself arrives a
+  // cycle late from the return FIFO, so two beats of margin more are kept.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_room     <= 1'b0;
@@ -354,7 +361,7 @@ module sdram_channel
       reserved_zero <= 1'b1;
     end else begin
       read_room     <= {1'b0, ret_space} >= room_needed;
-      end_room      <= ret_space >= 10'd3;
+      end_room      <= ret_space >= 10'd5;
       reserved_zero <= reserved == '0 && !read_issue && !read_issued;
     end
   end
@@ -390,7 +397,7 @@ module sdram_channel
       ret_data    <= '0;
       low_word    <= '0;
       reserved    <= '0;
-      room_needed <= 11'd11;
+      room_needed <= 11'd13;
       read_issued <= 1'b0;
     end else begin
       ret_valid <= row_beat || end_write;
@@ -404,7 +411,7 @@ module sdram_channel
         ret_data <= {RET_END, req_dropped || flush_q, req_epoch, req_count, 44'd0};
       end
 
-      // room_needed is kept as reserved plus one row and a beat of margin
+      // room_needed is kept as reserved plus one row and three beats of margin
       read_issued <= read_issue;
       reserved    <= reserved + (read_issued ? 10'd10 : 10'd0) - 10'(row_beat);
       room_needed <= room_needed + (read_issued ? 11'd10 : 11'd0) - 11'(row_beat);

@@ -88,8 +88,7 @@ module update_pool
   logic       slot_available;
   logic [6:0] next_slot;
 
-  assign slot_available = !fresh_slot[7] || free_head != free_tail;
-  assign next_slot      = fresh_slot[7] ? free_list[free_head[6:0]] : fresh_slot[6:0];
+  assign next_slot = fresh_slot[7] ? free_list[free_head[6:0]] : fresh_slot[6:0];
 
   // queues
   logic [QP-1:0]          queue_write_ptr [4];
@@ -103,6 +102,7 @@ module update_pool
   logic [6:0]  fill_slot;
   logic [21:0] fill_slot_g;
   logic [4:0]  fill_word;
+  logic        fill_last;
 
   // flush drain, one discard every other cycle
   logic       flush_phase;
@@ -157,7 +157,7 @@ module update_pool
       end
     end else if (filling) begin
       if (arriving && in_kind == UPD_WORD) begin
-        if (fill_word == 5'(SLOT_WORDS - 1)) begin
+        if (fill_last) begin
           finish_update = queue_room[fill_slot_g[1:0]];
           accept        = finish_update;
           push_entry    = {QUEUE_UPDATE, 5'd0, fill_slot, fill_slot_g[21:2]};
@@ -209,6 +209,7 @@ module update_pool
       fill_slot   <= '0;
       fill_slot_g <= '0;
       fill_word   <= '0;
+      fill_last   <= 1'b0;
       fresh_slot  <= '0;
       flush_phase <= 1'b0;
     end else begin
@@ -222,6 +223,8 @@ module update_pool
         if (!fresh_slot[7]) fresh_slot <= fresh_slot + 1'b1;
       end
       if (store_word) fill_word <= fill_word + 1'b1;
+      if (start_update)    fill_last <= 1'b0;
+      else if (store_word) fill_last <= fill_word == 5'(SLOT_WORDS - 2);
       if (finish_update || abort_update) filling <= 1'b0;
     end
   end
@@ -312,6 +315,7 @@ module update_pool
   logic       free_push;
   logic [6:0] free_push_slot;
   logic [7:0] held;
+  logic       freed_step;
 
   always_comb begin
     free_pick      = '0;
@@ -333,7 +337,9 @@ module update_pool
       free_head   <= '0;
       free_tail   <= '0;
       freed_count <= '0;
+      freed_step  <= 1'b0;
       held        <= '0;
+      slot_available <= 1'b1;
     end else begin
       free_pending <= free_pending & ~free_pick;
       for (int c = 0; c < 4; c++) begin
@@ -349,8 +355,16 @@ module update_pool
 
       if (free_push) free_tail <= free_tail + 1'b1;
       if (start_update && fresh_slot[7]) free_head <= free_head + 1'b1;
-      if (free_push || lost_in_stream) freed_count <= freed_count + 1'b1;
+      // The count moves a cycle after the free, to keep the accept logic off
+      // the counter's enable.
+      freed_step <= free_push || lost_in_stream;
+      if (freed_step) freed_count <= freed_count + 1'b1;
       held <= held + 8'(start_update) - 8'(free_push);
+
+      // A slot is free unless all are held. Both outcomes of this cycle's
+      // allocation are worked out from flops, so start_update only picks one.
+      slot_available <= start_update ? held + 8'd1 - 8'(free_push) != 8'(SLOTS)
+                                     : held - 8'(free_push) != 8'(SLOTS);
     end
   end
 
@@ -361,9 +375,9 @@ module update_pool
   // Slot reads, one whole slot at a time, round robin over the channels. A
   // request is seen here until four cycles after its grant, well inside the
   // 18 cycles of the stream, so a stale request is never granted.
-  logic       streaming, stream_start, stream_last, pick_any;
-  logic [1:0] turn, pick, stream_channel;
-  logic [6:0] stream_slot;
+  logic       streaming, stream_start, stream_last, pick_any, pick_any_q;
+  logic [1:0] turn, pick, pick_q, stream_channel;
+  logic [6:0] stream_slot, pick_slot_q;
   logic [4:0] stream_word;
 
   always_comb begin
@@ -377,8 +391,24 @@ module update_pool
     end
   end
 
+  // The pick is registered. A stream lasts 18 cycles, so the pick used at
+  // its end was made while every request it saw was still standing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_any_q <= 1'b0;
+      pick_q     <= '0;
+    end else begin
+      pick_any_q <= pick_any && !stream_start;
+      pick_q     <= pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_slot_q <= read_slot[pick];
+  end
+
   assign stream_last  = streaming && stream_word == 5'(SLOT_WORDS - 1);
-  assign stream_start = pick_any && (!streaming || stream_last);
+  assign stream_start = pick_any_q && (!streaming || stream_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -389,13 +419,13 @@ module update_pool
       turn           <= '0;
       pool_rd_grant  <= '0;
     end else begin
-      pool_rd_grant <= stream_start ? 4'(1) << pick : '0;
+      pool_rd_grant <= stream_start ? 4'(1) << pick_q : '0;
       if (stream_start) begin
         streaming      <= 1'b1;
-        stream_channel <= pick;
-        stream_slot    <= read_slot[pick];
+        stream_channel <= pick_q;
+        stream_slot    <= pick_slot_q;
         stream_word    <= '0;
-        turn           <= pick + 1'b1;
+        turn           <= pick_q + 1'b1;
       end else if (stream_last) begin
         streaming <= 1'b0;
       end else if (streaming) begin

@@ -744,7 +744,7 @@ module tb_top;
   longint references_at_stop;
   int     read_wait;
   bit     read_urgent_seen;
-  logic [4:0] reads_accepted;
+  logic [7:0] reads_accepted;
   bit     stop_before;
   logic [51:0] rows_before;
   int     stop_watch_bit;
@@ -812,9 +812,10 @@ module tb_top;
         read_wait++;
         if (read_wait == 13) fail($sformatf("a read of bag %0d waited more than 12 cycles", dut.rd_bag));
       end
-      reads_accepted = {reads_accepted[3:0], dut.rd_valid && dut.rd_ready};
-      if (dut.rd_data_valid != reads_accepted[4])
-        fail($sformatf("rd_data_valid is %b, expected %b four cycles after the read", dut.rd_data_valid, reads_accepted[4]));
+      reads_accepted = {reads_accepted[6:0], dut.rd_valid && dut.rd_ready};
+      if (dut.rd_data_valid != reads_accepted[dut.READ_LATENCY])
+        fail($sformatf("rd_data_valid is %b, expected %b %0d cycles after the read", dut.rd_data_valid,
+                       reads_accepted[dut.READ_LATENCY], dut.READ_LATENCY));
     end
 
     // LAST_BATCH_ROWS, which only a board reset clears

@@ -4,6 +4,7 @@ tb/prims/IDDRX2F.v
 tb/prims/DELAYF.v
 tb/unit/link_rx/DP16KD.v
 rtl/rx_crc_pkg.sv
+rtl/cdc_reset_sync.sv
 rtl/rx_lane.sv
 rtl/rx_align.sv
 rtl/rx_queue.sv
