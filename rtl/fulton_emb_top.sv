@@ -613,7 +613,7 @@ module fulton_emb_top (
   logic [7:0]  rd_bag;
   logic [2303:0] rd_sum;
 
-  localparam int READ_LATENCY = 5;
+  localparam int READ_LATENCY = 4;
 
   reduce_array #(.READ_LATENCY(READ_LATENCY)) reduction (
     .clk(clk_core), .rst_n(rst_core_n),

@@ -5,11 +5,9 @@
 // Each (buffer, bag) has a touched bit that the first reference sets and the
 // readout read clears, so the first reference writes its product and an
 // untouched bag reads out as zero. A readout returns its sums READ_LATENCY
-// cycles after the cycle in which it was accepted. Every operation is
-// registered once before the engines, so that the engines' operand registers
-// can sit beside their multipliers and block RAMs.
+// cycles after the cycle in which it was accepted.
 module reduce_array #(
-  parameter int READ_LATENCY = 5
+  parameter int READ_LATENCY = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -30,8 +28,8 @@ module reduce_array #(
   output logic [2303:0] rd_sum
 );
 
-  if (READ_LATENCY != 5) begin : g_latency_check
-    $error("reduce_array: the pipeline gives a read latency of 5");
+  if (READ_LATENCY != 4) begin : g_latency_check
+    $error("reduce_array: the pipeline gives a read latency of 4");
   end
 
   // accumulator port
@@ -42,28 +40,14 @@ module reduce_array #(
     else        running <= 1'b1;
   end
 
-  logic       port_valid;
   logic       in_valid;
   logic       in_add;
   logic [8:0] in_address;
-  logic [15:0]  in_mult;
-  logic [511:0] in_elem;
 
   assign rd_ready   = running && !ref_valid;
-  assign port_valid = ref_valid || (rd_valid && rd_ready);
-
-  // input stage
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) in_valid <= 1'b0;
-    else        in_valid <= port_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    in_add     <= ref_valid;
-    in_address <= ref_valid ? {ref_buf, ref_bag} : {rd_buf, rd_bag};
-    in_mult    <= ref_mult;
-    in_elem    <= ref_elem;
-  end
+  assign in_valid   = ref_valid || (rd_valid && rd_ready);
+  assign in_add     = ref_valid;
+  assign in_address = ref_valid ? {ref_buf, ref_bag} : {rd_buf, rd_bag};
 
   // Touched bits, looked up and updated in stage A and handed to the engines
   // in stage B
@@ -100,13 +84,13 @@ module reduce_array #(
   end
 
   // Idle counts references only, so a readout of the other buffer does not
-  // hold up the end of a scatter. A reference is in the accumulator RAM five
+  // hold up the end of a scatter. A reference is in the accumulator RAM four
   // cycles after it enters.
-  logic [4:0] adds;
+  logic [3:0] adds;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) adds <= '0;
-    else        adds <= {adds[3:0], ref_valid};
+    else        adds <= {adds[2:0], ref_valid};
   end
 
   assign idle = adds == '0 && !ref_valid;
@@ -120,8 +104,8 @@ module reduce_array #(
       .in_valid   (in_valid),
       .in_add     (in_add),
       .in_address (in_address),
-      .in_mult    (in_mult),
-      .in_elem    (in_elem[64*e +: 64]),
+      .in_mult    (ref_mult),
+      .in_elem    (ref_elem[64*e +: 64]),
       .touched    (b_touched),
       .sum        (rd_sum[288*e +: 288]),
       .idle       ()

@@ -51,17 +51,22 @@ module reduce_engine (
 
   always_ff @(posedge clk) read_data <= accumulator[a_address];
 
-  // stage B: products formed
+  // stage B: operands moved next to the multipliers
+  // The products are formed between B and C, so the operand registers of
+  // stage A can sit by the array's inputs and those of B by the multipliers.
   logic         b_valid, b_add;
   logic [8:0]   b_address;
-  logic [35:0]  b_product [8];
+  logic [63:0]  b_elem;
+  logic [15:0]  b_mult;
 
   always_ff @(posedge clk) begin
     b_add     <= a_add;
     b_address <= a_address;
-    for (int j = 0; j < 8; j++)
-      b_product[j] <= a_add ? 36'($signed(a_elem[8*j +: 8]) * $signed({1'b0, a_mult})) : 36'd0;
+    b_elem    <= a_elem;
   end
+
+  (* keep *)
+  always_ff @(posedge clk) b_mult <= a_mult;
 
   // stage C: adder operands. Stage D holds the new sum, written at the next
   // edge, and E and F keep the two writes before it for the reads that were
@@ -117,7 +122,8 @@ module reduce_engine (
     c_add     <= b_add;
     c_address <= b_address;
     c_read    <= read_data;
-    for (int j = 0; j < 8; j++) c_product[j] <= b_product[j];
+    for (int j = 0; j < 8; j++)
+      c_product[j] <= b_add ? 36'($signed(b_elem[8*j +: 8]) * $signed({1'b0, b_mult})) : 36'd0;
   end
 
   // forwarding and add

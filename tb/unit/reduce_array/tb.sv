@@ -130,9 +130,8 @@ module tb;
     end
 
     // Idle counts references only. It drops behind every reference and is
-    // high again one cycle after the last one's read latency, whatever the
-    // readout does.
-    if (cycle <= last_ref_cycle + longint'(latency)) begin
+    // high again five cycles after the last, whatever the readout does.
+    if (cycle <= last_ref_cycle + 4) begin
       checks++;
       check(!idle, $sformatf("idle high %0d cycles after a reference was taken", cycle - last_ref_cycle));
     end else begin
