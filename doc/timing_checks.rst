@@ -16,6 +16,15 @@ against the FREQUENCY constraints of the LPF, using the maximum delays of the
 delay of each clock crossing. The summary compares each clock with its target
 and lists the crossing delays.
 
+nextpnr prints one critical path per clock, so a run shows only the worst
+path of each. ``flow/setup_paths.py`` lists every endpoint below its clock's
+target from the SDF, with the maximum delays, grouped by the units at both
+ends of the path, and prints the worst path of each group. On the SDFs of
+run 015 it gives the same figure as nextpnr for every clock (91.06, 105.53,
+147.95 and 172.80 MHz on seed 1), so the two analyses agree. It is a
+diagnostic that finds all the paths a netlist must fix before the next run.
+The clock figures of record stay nextpnr's own.
+
 Hold
 ----
 
