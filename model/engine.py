@@ -26,6 +26,13 @@ COUNTERS = ["LOOKUPS_IN", "BATCHES_DONE", "BATCHES_DROPPED", "OUT_OF_RANGE",
 ROW_COUNTERS = [f"ROWS_READ[{c}]" for c in range(slots.CHANNELS)]
 LINK_COUNTERS = {"CRC_ERRORS", "HEADER_ERRORS", "FRAMES_DISCARDED"}
 
+ERRLOG_DATA = 0x031
+ERRLOG_DEPTH = 512
+
+# link loss details of the error log
+LOSS_TRAINING = 2
+LOSS_RETRAIN_REQUEST = 3
+
 
 class ScenarioError(ValueError):
     pass
@@ -87,6 +94,10 @@ class Engine:
         self.counters = dict.fromkeys(COUNTERS + ROW_COUNTERS, 0)
         self.inexact = set()
         self.line_number = 0
+        self.error_log = []
+        self.unmodelled = None
+        self.retrains = 0
+        self.updates_written = [0] * slots.CHANNELS
 
     # stimulus
 
@@ -113,7 +124,7 @@ class Engine:
             elif name == "reg_write":
                 self.reg_write(*numbers(args, 2))
             elif name == "reg_expect":
-                numbers(args, 2)
+                self.register_read(*numbers(args, 2))
             elif name == "corrupt_next":
                 self.pending_corrupt.append(tuple(numbers(args, 2)))
             elif name == "gap":
@@ -159,7 +170,9 @@ class Engine:
                 self.check_quiet("clearing the counters")
                 self.counters = dict.fromkeys(self.counters, 0)
                 self.inexact = set()
+                self.retrains = 0
             if value & RETRAIN_REQUEST:
+                self.link_down_entry(LOSS_RETRAIN_REQUEST)
                 self.abort(link.LINK_LOSS)
                 self.retrain()
         elif address in (0x004, 0x005, 0x006):
@@ -192,6 +205,7 @@ class Engine:
         # treats the following words as a framing error and retrains.
         if not frame.header_ok:
             self.counters["HEADER_ERRORS"] += 1
+            self.note_unmodelled("a header error")
             if any(w & 0xFF == link.SOF for w in words[1:]):
                 self.inexact.add("HEADER_ERRORS")
             self.abort(link.HEADER)
@@ -221,6 +235,7 @@ class Engine:
 
         if not frame.crc_ok:
             self.counters["CRC_ERRORS"] += 1
+            self.log(link.CRC, self.open_id(), frame.kind)
             self.abort(link.CRC)
             return
 
@@ -289,6 +304,9 @@ class Engine:
             raise ScenarioError(f"batch {batch.batch_id} is dropped after a reset already made it uncertain")
         batch.outcome, batch.reason = "drop", reason
         self.counters["BATCHES_DROPPED"] += 1
+        if reason in (link.PROTOCOL, link.COUNT):
+            self.note_unmodelled("a protocol or count drop")
+        self.log(reason, batch.batch_id, 0)
 
     # segmenter
 
@@ -352,6 +370,7 @@ class Engine:
         self.history.setdefault(g, []).append((self.version, bytes(data)))
         self.version += 1
         self.counters["UPDATES_IN"] += 1
+        self.updates_written[g % slots.CHANNELS] += 1
 
     def lose_updates(self, everything=False):
         for g, history in self.history.items():
@@ -391,6 +410,9 @@ class Engine:
             if kind == "link_loss":
                 numbers(args[1:], 1)
                 self.inexact |= LINK_COUNTERS
+                self.note_unmodelled("a link loss")
+            else:
+                self.link_down_entry(LOSS_TRAINING)
             self.abort(link.LINK_LOSS)
             self.retrain()
         elif kind == "rx_drift":
@@ -408,6 +430,7 @@ class Engine:
         if domain == "qspi":
             return
         self.inexact |= set(self.counters)
+        self.note_unmodelled(f"a {domain} reset")
         if domain == "tx":
             self.mark_either(link.TX_RESET)
             return
@@ -441,6 +464,52 @@ class Engine:
             batch.either_reason = reason
             if batch.outcome in ("complete", "either"):
                 batch.outcome, batch.reason = "either", reason
+
+    # error log and link counts
+
+    def open_id(self):
+        return 0 if self.open_batch is None else self.open_batch.batch_id
+
+    def log(self, code, batch_id, detail):
+        if len(self.error_log) < ERRLOG_DEPTH:
+            self.error_log.append(code << 24 | batch_id << 8 | detail)
+
+    def register_read(self, address, value):
+        if address == ERRLOG_DATA and self.error_log:
+            self.error_log.pop(0)
+
+    def note_unmodelled(self, what):
+        if self.unmodelled is None:
+            self.unmodelled = what
+
+    def check_modelled(self, what):
+        if self.unmodelled is not None:
+            raise ScenarioError(f"{what} after {self.unmodelled} is not modelled")
+
+    # The receiver writes the link loss entry as the link goes down, before
+    # the segmenter takes the ABORT and logs the drop.
+    def link_down_entry(self, detail):
+        self.log(link.LINK_LOSS, self.open_id(), detail)
+        self.retrains += 1
+
+    def log_entries(self):
+        """Error-log entries in the order they are written.
+
+        A receiver entry and the segmenter's entry for the same drop reach
+        the log in that order only when records wait in the record FIFO
+        ahead of the ABORT, so a case that reads both must keep it busy.
+        """
+        self.check_modelled("the error log")
+        return list(self.error_log)
+
+    def link_counts(self):
+        """RETRAINS and the UPDATES_WRITTEN of each channel.
+
+        The write counts are final only once every channel has read after its
+        last write, which the case must arrange.
+        """
+        self.check_modelled("RETRAINS and UPDATES_WRITTEN")
+        return self.retrains, list(self.updates_written)
 
     # results
 

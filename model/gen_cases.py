@@ -1043,6 +1043,67 @@ def core_reset_mid_walk(scenario):
     reset_mid_walk(scenario, "core", 16)
 
 
+# resume after a retrain
+
+RETRAINS = 0x016
+RESUME_CHANNEL = 1
+
+
+def model_registers(scenario):
+    """Register reads that the model fixes at this point of the stimulus."""
+    stim = scenario.stim
+    model = engine.run(stim.text())
+    retrains, written = model.link_counts()
+    entries = model.log_entries()
+    stim.reg_expect(RETRAINS, retrains)
+    for channel in range(slots.CHANNELS):
+        stim.reg_expect(UPDATES_WRITTEN + channel, written[channel])
+
+    # entry logged, batch dropped in the core, link went down
+    irq = (1 if entries else 0) | (2 if model.counters["BATCHES_DROPPED"] else 0) | (4 if retrains else 0)
+    stim.reg_expect(IRQ_STATUS, irq)
+    stim.reg_expect(STATUS, LINKS_READY | (LOG_NOT_EMPTY if entries else 0))
+    stim.reg_expect(ERRLOG_COUNT, len(entries))
+    for entry in entries:
+        stim.reg_expect(ERRLOG_DATA, entry)
+    stim.reg_expect(ERRLOG_COUNT, 0)
+
+
+@case("short")
+def resume_after_retrain(scenario):
+    stim = scenario.stim
+    pool = row_pool(scenario, 160)
+    slow = slot_rows(0, range(2000, 2256))
+    scenario.load([scenario.g(*p) for p in pool + slow])
+    seal(scenario, 0, pool)
+
+    # Batch 4 takes the bag state of batch 1, so its OPEN waits at the head of
+    # the record FIFO until the readout of batch 1 ends, and its records fill
+    # the FIFO behind it. Every row of batch 1 is on channel 0, which delays
+    # its readout until about the time the link is lost.
+    scenario.batch(1, 256, records_for(scenario, slow, spread_bags(scenario.rng, 256, 256)))
+    for batch_id in range(2, 4):
+        scenario.batch(batch_id, 256, zipf_batch(scenario, 256, 2, pool, 256))
+    stim.open(4, 16)
+
+    # A full update credit on one channel, behind the marker of batch 4. The
+    # updates need no record credit, so they go out while the lookups below
+    # wait for the record FIFO.
+    updated = [(0, 4 * s + RESUME_CHANNEL) for s in range(6000, 6128)]
+    scenario.write([(scenario.g(*pair), scenario.random_slot()) for pair in updated])
+    stim.lookups(zipf_batch(scenario, 500, 4, pool, 16))
+    stim.event("retrain")
+
+    # Every row of the first new batch is on that channel, so its first read
+    # comes after the 128 writes.
+    same_channel = [pair for pair in pool if scenario.g(*pair) % slots.CHANNELS == RESUME_CHANNEL]
+    pairs = updated[::8] + same_channel[:16]
+    scenario.batch(5, 4, records_for(scenario, pairs, spread_bags(scenario.rng, len(pairs), 4)))
+    stim.wait_idle()
+    model_registers(scenario)
+    return ["resume_us 100"]
+
+
 # full cases
 
 def rated(scenario, batches, lookups, bags, ratio, pool_size, updates_per_batch=0):

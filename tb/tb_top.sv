@@ -212,6 +212,8 @@ module tb_top;
   longint counter_values [$];
   bit     latency_given, rate_given;
   real    latency_limit_us, rate_limit_mlps;
+  bit     resume_given;
+  real    resume_limit_us;
 
   function automatic int latest_batch_entry(input int id);
     for (int e = expect_kind.size() - 1; e >= 0; e--)
@@ -233,6 +235,7 @@ module tb_top;
     line_number = 0;
     latency_given = 0;
     rate_given = 0;
+    resume_given = 0;
     while ($fgets(line, fd) > 0) begin
       line_number++;
       split(line);
@@ -308,6 +311,9 @@ module tb_top;
       end else if (word == "rate_mlps" && tokens.size() == 2) begin
         rate_given = 1;
         rate_limit_mlps = real'(number(1));
+      end else if (word == "resume_us" && tokens.size() == 2) begin
+        resume_given = 1;
+        resume_limit_us = real'(number(1));
       end else begin
         parse_ok = 0;
       end
@@ -902,6 +908,89 @@ module tb_top;
   endtask
 
   //--------------------------------------------------------------------------
+  // resume after a retrain
+
+  real    worst_resume_us;
+  int     resumes_measured;
+
+  initial begin
+    worst_resume_us = 0.0;
+    resumes_measured = 0;
+  end
+
+  function automatic longint device_reads_all();
+    return sdram0.slot_reads + sdram1.slot_reads + sdram2.slot_reads + sdram3.slot_reads;
+  endfunction
+
+  // first expect entry of a batch not yet answered
+  function automatic int pending_entry(input int id);
+    for (int e = expect_position; e < expect_kind.size(); e++)
+      if (expect_kind[e] != EXPECT_FLUSH && expect_id[e] == id) return e;
+    return -1;
+  endfunction
+
+  // Slot reads of every batch before the entry. A batch that may have been
+  // cut by a reset read an unknown number of rows, so it leaves this at -1.
+  function automatic longint reads_before(input int entry);
+    longint total;
+    total = 0;
+    for (int e = 0; e < entry; e++) begin
+      if (expect_kind[e] == EXPECT_EITHER) return -1;
+      if (expect_kind[e] == EXPECT_COMPLETE)
+        for (int c = 0; c < 4; c++) total += longint'(expect_rows[e][16*c +: 16]);
+    end
+    return total;
+  endfunction
+
+  // Each retrain after the link has been up is timed from the ASIC's first
+  // TRAIN word to the first SDRAM read of the first batch it opens after the
+  // retrain. That read is the one that takes the device count past the rows
+  // of every batch before it.
+  initial begin
+    longint start, link_up_at, open_at, threshold;
+    int id, entry;
+    real resume_us;
+
+    wait (asic.link_up);
+    forever begin
+      @(posedge asic.training);
+      start = $time;
+      link_up_at = -1;
+
+      do begin
+        @(posedge asic.sending or posedge asic.link_up);
+        if (asic.link_up && link_up_at < 0) link_up_at = $time;
+      end while (!(asic.sending && asic.send_buffer[0][15:8] == 8'h01));
+      open_at = $time;
+      id = int'(asic.send_buffer[2][15:0]);
+      entry = pending_entry(id);
+      threshold = entry < 0 ? -1 : reads_before(entry);
+
+      if (entry < 0 || expect_kind[entry] != EXPECT_COMPLETE || threshold < 0
+          || expect_rows[entry] == 64'd0) begin
+        $display("[%0t] resume after the retrain at %0t not measured: batch %0d does not read a known row count",
+                 $time, start, id);
+      end else begin
+        while (device_reads_all() <= threshold) #(1000);
+        resume_us = real'($time - start) / 1.0e6;
+        resumes_measured++;
+        if (resume_us > worst_resume_us) worst_resume_us = resume_us;
+        $display("[%0t] resume after the retrain at %0t: %0.2f us, LINK_UP after %0.2f us, batch %0d opened at %0.2f us",
+                 $time, start, resume_us, real'(link_up_at - start) / 1.0e6, id,
+                 real'(open_at - start) / 1.0e6);
+      end
+    end
+  end
+
+  function automatic void check_resume();
+    if (!resume_given) return;
+    if (resumes_measured == 0) fail("no resume after a retrain was measured");
+    else if (worst_resume_us > resume_limit_us)
+      fail($sformatf("resume after a retrain took %0.2f us, above %0.0f us", worst_resume_us, resume_limit_us));
+    else $display("[%0t] worst resume after a retrain %0.2f us", $time, worst_resume_us);
+  endfunction
+
+  //--------------------------------------------------------------------------
   // stimulus commands
 
   localparam longint CORE_PERIOD  = 11111;
@@ -1189,6 +1278,8 @@ module tb_top;
       if (worst_latency_us > latency_limit_us)
         fail($sformatf("latency %0.1f us above %0.1f us", worst_latency_us, latency_limit_us));
     end
+    check_resume();
+
     // The target applies to the steady state, which starts at the first
     // BATCH_END because the SDRAM power-up and the first batch are behind it.
     if (rate_given) begin

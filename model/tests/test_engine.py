@@ -349,3 +349,32 @@ def test_unknown_command_fails():
         engine.run("frame_x 1 2\n")
     with pytest.raises(ScenarioError):
         engine.run("frame 0 0 3 00\n")
+
+
+def test_retrain_logs_link_loss_then_drop():
+    scenario = setup()
+    records = [scenario.lookup(0, 1, 0)] * 10
+    scenario.load([1, 2, 3, 6])
+    scenario.stim.open(7, 1)
+    scenario.stim.lookups(records)
+    scenario.stim.event("retrain")
+    scenario.stim.corrupt_next(20, 0x20)
+    scenario.stim.nop()
+    scenario.batch(8, 1, records)
+    scenario.stim.reg_expect(engine.ERRLOG_DATA, 0)
+    model = run(scenario)
+    # the first entry was read, the drop entry of batch 7 and the NOP's CRC entry remain
+    assert model.log_entries() == [0x06000700, 0x01000005]
+    assert model.link_counts() == (1, [0, 1, 2, 1])
+
+
+def test_log_after_reset_is_not_modelled():
+    scenario = setup()
+    scenario.batch(1, 1, [scenario.lookup(0, 1, 0)])
+    scenario.stim.event("reset", "rx", 16)
+    scenario.stim.wait_idle()
+    model = run(scenario)
+    with pytest.raises(ScenarioError, match="rx reset"):
+        model.log_entries()
+    with pytest.raises(ScenarioError, match="rx reset"):
+        model.link_counts()
