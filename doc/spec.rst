@@ -1385,14 +1385,58 @@ cap.
 Resume after a retrain
 ~~~~~~~~~~~~~~~~~~~~~~
 
+The resume time runs from the first TRAIN word that the ASIC sends after
+the link was lost, at the receive pins, to the first READ command of the
+first batch whose OPEN follows the retrain, at the SDRAM pins. The ASIC is
+taken to send that OPEN and its lookups as soon as its credit allows. After
+a receive, core or SDRAM reset the ASIC trains once it has seen FLUSH, and
+the interval starts at that TRAIN word. The requirements set the limit at
+100 us.
+
 Lock takes 64 words after the bit slip search, a few microseconds. Dropping
 the open batch clears at most 512 occupied groups per bank, 5.7 us. The
 first limits follow LINK_UP at once. After a reset the flush also waits for
 the record FIFO (512 entries, 5.7 us), for the update FIFO (at most the 2432
 entries of a full update credit, 18 us) and for two discard readouts (2 x
-2.8 us). The first new batch then reads behind the updates that survived, at
-worst 128 updates on one channel at about 0.2 us each (26 us). Serving
-resumes within 65 us, inside the 100 us limit.
+2.8 us). The first new batch then reads behind the updates that survived,
+at worst 128 updates on one channel at about 0.2 us each (26 us). These
+steps add up to 65 us.
+
+That sum leaves out the bag state. An OPEN waits for its bag-state copy,
+and the copy is freed only at the end of the readout of the batch three
+before it (see Batch life). When the loss lands just as a 256-bag batch
+starts its readout and two more batches wait behind it, the first new batch
+takes the copy of the batch right behind it, so it waits for two readouts of
+256 x 17 + 18 = 4370 core cycles (48.6 us each). Its records wait in the
+record FIFO meanwhile. With about 10 us for the new batch to pass the
+segmenter, its bank and its channel, the resume time at that point is about
+1.3 + 2 x 48.6 + 10 = 108 us, above the limit.
+
+The short case ``resume_after_retrain`` sets up that point. Batch 1 has 256
+bags and 256 distinct rows on channel 0, so its readout starts late, and
+batches 2 and 3 have 256 bags each. The OPEN of batch 4 waits for the bag
+state of batch 1 with 500 records behind it, 503 of the 512 entries, and 128
+updates for channel 1 follow that OPEN on the link. The retrain comes 5.8 us
+into the readout of batch 1, and every row of batch 5, the first new batch,
+is on channel 1. The testbench reads the error log, RETRAINS, UPDATES_WRITTEN,
+IRQ_STATUS and STATUS against the model afterwards.
+
+.. list-table:: Resume after a retrain, ``resume_after_retrain`` at commit 4349fe4
+   :header-rows: 1
+
+   * - Event
+     - Time after the first TRAIN word
+   * - LINK_UP at the ASIC
+     - 1.23 us
+   * - OPEN of batch 5 on the link
+     - 1.28 us
+   * - First READ of batch 5
+     - 101.95 us
+
+The case fails on the 100 us limit and is a listed miss. Every batch result,
+counter and register it reads matched the model. A fourth bag-state copy
+would let the new batch open while the second readout runs, at the cost of
+the flag and count memory of one more batch. It has not been tried.
 
 Accumulators
 ~~~~~~~~~~~~
