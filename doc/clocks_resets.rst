@@ -1,0 +1,376 @@
+Clocks and resets
+=================
+
+fulton-emb has two clock sources. The 25 MHz board oscillator feeds three
+PLLs, which make the core, SDRAM and transmit clocks. The ASIC's forwarded
+clock on the receive link makes the receive clocks, so the receive domain
+runs only while the ASIC drives it. The QSPI clock comes from the board
+controller and runs only during an access. Every clock is built in
+``clock_reset``, except ``qspi_sck``, which goes straight from its pad to the
+register file.
+
+Each domain has its own reset synchronizer. The board reset, a PLL losing
+lock and the soft-reset bits of CONTROL all enter those synchronizers, and a
+reset of one domain is turned into a service flush by the core. How a flush
+runs, and what a reset of each domain alone does to the traffic, is in the
+specification (sections Resets and Service flush).
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Phase
+     - Buffer
+     - Domain contents
+   * - ``clk_osc``
+     - oscillator on ball R7 (PCLKT6_0)
+     - 25 MHz
+     - reference
+     - primary clock input
+     - the three PLLs only
+   * - ``clk_core``
+     - PLL A CLKOP, lower-right corner
+     - 90.000 MHz
+     - 0
+     - global
+     - segmenter, dedup banks, reference store, scatter, reduction array,
+       output core, register file, core sides of every crossing
+   * - ``clk_sdram``
+     - PLL B CLKOP, placed by nextpnr
+     - 133.333 MHz
+     - 0
+     - global
+     - four SDRAM channels with their command and write-data registers,
+       update pool, SDRAM reset control, flush flags, SDRAM sides of the
+       request, return and update FIFOs
+   * - ``clk_sdram_capture``
+     - PLL B CLKOS
+     - 133.333 MHz
+     - 2.5 ns after ``clk_sdram``
+     - global
+     - the IDDRX1F of every DQ pin, nothing else
+   * - ``clk_rx_edge``
+     - ``rx_clk`` on ball P27 (PCLKT2_0), ECLKSYNCB
+     - 300 MHz
+     - centred in the data eye by the ASIC
+     - edge clock, bank 2 index 0
+     - ECLK of the eight IDDRX2F and the CLKDIVF
+   * - ``clk_rx``
+     - CLKDIVF /2 of ``clk_rx_edge``
+     - 150 MHz
+     - aligned to ``clk_rx_edge``
+     - global
+     - receive lanes, aligner, parser, credit, update staging, write sides
+       of the record, update and error FIFOs
+   * - ``clk_tx_edge``
+     - PLL C CLKOP, lower-left corner, ECLKBRIDGECS, ECLKSYNCB
+     - 300 MHz
+     - 0
+     - edge clock, bank 3 index 1
+     - ECLK of the twelve data ODDRX2F, the ``tx_clk`` ODDRX2F and the CLKDIVF
+   * - ``clk_tx``
+     - CLKDIVF /2 of ``clk_tx_edge``
+     - 150 MHz
+     - aligned to ``clk_tx_edge``
+     - global
+     - framer, transmit PHY, read side of the vector FIFO
+   * - ``qspi_sck``
+     - ball P5 (PCLKT6_1)
+     - up to 25 MHz, only during an access
+     - mode 0
+     - global
+     - QSPI slave shift, command and answer logic
+
+The three PLLs share the oscillator on a primary clock.
+
+.. list-table:: PLL settings
+   :header-rows: 1
+
+   * - PLL
+     - CLKI_DIV
+     - CLKFB_DIV
+     - Output divider
+     - VCO
+     - CPHASE
+   * - A (core)
+     - 5
+     - 18
+     - CLKOP 8
+     - 720 MHz
+     - CLKOP 7
+   * - B (SDRAM)
+     - 3
+     - 16
+     - CLKOP 6, CLKOS 6
+     - 800 MHz
+     - CLKOP 5, CLKOS 7
+   * - C (transmit)
+     - 1
+     - 12
+     - CLKOP 2
+     - 600 MHz
+     - CLKOP 1
+
+A PLL output lies ``CPHASE - (DIV - 1)`` VCO periods after the zero phase,
+so every CLKOP above has phase 0 and CLKOS of PLL B is two 1.25 ns steps
+late. Each PLL feeds back from its own CLKOP, and the placer is left to put
+PLL B anywhere. PLL A and PLL C are fixed by BEL attributes in
+``clock_reset``. PLL C sits in the lower-left corner and reaches the right
+side through the edge-clock bridge, because the right side has one clock
+divider per edge-clock index and index 0 belongs to the receive clock.
+
+``make pack`` on the RTL of commit 0795aa2 puts ``clk_tx_edge`` on bank 3
+ECLK1 and ``clk_rx_edge`` on bank 2 ECLK0, and promotes ``clk_core``,
+``clk_sdram``, ``clk_sdram_capture``, ``clk_rx``, ``clk_tx`` and
+``qspi_sck`` to the global network, six of the 56 DCCA:
+
+.. code-block:: text
+
+   Info: Promoted 'clk_tx_edge' to bank 3 ECLK1.
+   Info: Promoted 'clk_rx_edge' to bank 2 ECLK0.
+   Info:     promoting clock net clk_core to global network
+   Info:                 DCCA:       6/     56    10%
+
+The receive lanes and the framer run on the CLKDIVF output net itself, so
+each gearing cell sees its own divided clock at the port and not a second
+clock of the same frequency.
+
+Clocks at the pins
+~~~~~~~~~~~~~~~~~~
+
+The SDRAM clock pins carry ``clk_sdram`` inverted through an ODDRX1F, so a
+device samples command, address and write data half a period (3.75 ns) after
+we launch them. Read data is caught on ``clk_sdram_capture`` and taken into
+``clk_sdram`` on the next edge, which leaves 7.5 - 2.5 = 5.0 ns for that
+path. ``tx_clk`` is a 300 MHz clock driven by its own ODDRX2F on
+``clk_tx_edge``. It is edge-aligned with the data, so the ASIC shifts it by
+half a bit (0.83 ns) to sample in the middle of the eye. The receive link is
+the other way round. The ASIC centres ``rx_clk`` in the eye, and each lane
+has a DELAYF loaded from RX_DELAY at the start of training. The margins of
+each pin are in the I/O timing budgets (sections Receive link, Transmit
+link, SDRAM channels and QSPI port).
+
+The QSPI slave samples on the rising edge of ``qspi_sck`` and drives on the
+falling edge. ``qspi_cs_n`` high clears the access state asynchronously, so
+the slave needs no clock between accesses.
+
+
+Resets
+------
+
+Every synchronizer is a ``cdc_reset_sync``, which asserts asynchronously and
+releases after three flip-flops of its own clock. Its last flip-flop holds
+the reset active high, the polarity of the LSR pin, and a synchronizer with
+several far-apart loads has one last flip-flop per load group, all released
+in the same cycle. The inputs are ANDed in ``clock_reset`` as shown below.
+
+.. list-table:: Reset nets
+   :header-rows: 1
+
+   * - Net
+     - Clock
+     - Asserted by
+     - Resets
+   * - ``rst_core_hard_n``
+     - ``clk_core``
+     - ``reset_n`` low, PLL A unlocked
+     - core ends of the event pulses, error FIFO, lost-update and
+       write-count crossings, link and lock status synchronizers,
+       LAST_BATCH_ROWS
+   * - ``rst_core_n``
+     - ``clk_core``
+     - as above, or CONTROL[0]
+     - segmenter, banks, reference store, scatter, reduction array, output
+       core, register file with counters and error log, core ends of the
+       record, request and return FIFOs
+   * - ``rst_sdram_hard_n``
+     - ``clk_sdram``
+     - ``reset_n`` low, PLL B unlocked
+     - SDRAM reset control and the synchronizer of CONTROL[1]
+   * - ``rst_sdram_n``, ``rst_sdram_pool_n``, ``rst_sdram_channel_n[3:0]``
+     - ``clk_sdram``
+     - as above, or the SDRAM reset control once a soft reset reaches
+       its last step
+     - SDRAM channels, update pool, flush flags, UPDATES_WRITTEN counts,
+       SDRAM ends of the request, return and update FIFOs (six copies of one
+       synchronizer)
+   * - ``rst_rx_n``, ``rst_rx_link_n``
+     - ``clk_rx``
+     - ``reset_n`` low, CONTROL[2]
+     - link receiver with its credit and update staging
+       (``rst_rx_link_n``), receive ends of the record, update and error
+       FIFOs and of the credit handshake (``rst_rx_n``)
+   * - ``rst_tx_n``
+     - ``clk_tx``
+     - ``reset_n`` low, PLL C unlocked, CONTROL[3]
+     - framer, transmit PHY, read side of the vector FIFO
+
+A few more synchronizers sit inside units and take a combination of these
+nets.
+
+.. list-table:: Local synchronizers
+   :header-rows: 1
+
+   * - Where
+     - Clock
+     - Input
+     - Resets
+   * - every ``cdc_async_fifo``
+     - each side's own
+     - both sides' resets ANDed
+     - both pointers, so neither side moves while the other is in reset
+   * - ``out_unit``, core side
+     - ``clk_core``
+     - ``rst_core_n`` and ``rst_tx_n``
+     - transmit-up synchronizer and frame-count pulse source
+   * - ``out_unit``, transmit side
+     - ``clk_tx``
+     - ``rst_core_n`` and ``rst_tx_n``
+     - frame queue count
+   * - ``out_unit``, confirmation
+     - ``clk_tx``
+     - ``rst_core_n``
+     - source of the sent-frame confirmation pulses
+   * - ``reg_qspi``
+     - ``qspi_sck``
+     - ``rst_core_n``
+     - request and commit toggles, core-ready flag
+
+Soft resets
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - CONTROL bit
+     - Domain
+     - Held for
+     - Path
+   * - [0]
+     - core
+     - 16 core cycles (178 ns), self-clearing
+     - counter with no reset of its own, so the reset it raises cannot cut
+       its own pulse short
+   * - [1]
+     - SDRAM
+     - while the bit is 1
+     - synchronized into ``clk_sdram``, then the SDRAM reset control:
+       stop every channel at a command boundary (at least 8 cycles), let the
+       pool discard its queues, then reset the domain
+   * - [2]
+     - receive
+     - while the bit is 1
+     - straight into the receive synchronizer
+   * - [3]
+     - transmit
+     - while the bit is 1
+     - straight into the transmit synchronizer
+
+The retrain request (CONTROL[8]) is not a reset. It is a seven-cycle pulse
+that crosses to the receiver and takes the link down.
+
+Power-up
+~~~~~~~~
+
+Every flip-flop starts at its configuration value, and every output is at a
+defined level from then on (the pin states in reset are in the interface
+document, section Ports). The order after configuration is as follows.
+
+1. The PLLs lock. Until a PLL locks, its domains stay in reset whatever
+   ``reset_n`` does.
+2. With ``reset_n`` high, each domain leaves reset three cycles of its own
+   clock after its last input rises: 33 ns for the core, 22.5 ns for the
+   SDRAM domain, 20 ns for the receive and transmit domains. The receive
+   domain needs the forwarded clock, so it stays in reset until the ASIC
+   drives ``rx_clk``. The domains are independent, and no order among them
+   is assumed.
+3. The core leaves reset into a service flush, as after every core reset.
+   Nothing is in flight, so it ends within microseconds, and its FLUSH
+   (reason 8) goes out once the transmit link is up.
+4. Each SDRAM channel raises CKE in its first cycle out of reset and sends
+   NOP for 26,667 cycles (200 us), then precharges all banks, gives two refreshes and loads the mode register.
+   STATUS[2] rises when all four are done.
+5. The transmitter sends at least 1024 training words (13.7 us) after its
+   reset, and the receiver locks 64 words after its bit-slip search. The
+   transmitter sends LINK_UP when both links are up.
+
+For example, in the ``smoke`` case at commit 0795aa2 (``reset_n`` released
+at 1 us, PLL lock after 5 us in the model) the ASIC sees LINK_UP at 18.89 us
+and the power-up FLUSH at 18.98 us, while no row can be read until the SDRAM
+channels finish their 200 us wait. The reads of an early batch wait in the
+request FIFOs meanwhile.
+
+What the host sees
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Register port
+     - Registers afterwards
+     - STATUS during and after
+   * - board or PLL A lock
+     - status 0x5 while the core is in reset
+     - every register at its reset value, LAST_BATCH_ROWS 0, descriptors
+       disabled. UPDATES_WRITTEN is 0 after a board reset and kept after a
+       PLL A unlock.
+     - [3] follows PLL A, [6] set during the flush, [2] clear until the
+       SDRAM is initialised again
+   * - core soft reset
+     - status 0x5 for the 16 cycles and the synchronizer
+     - as above, except that LAST_BATCH_ROWS and UPDATES_WRITTEN keep their
+       values
+     - [6] set during the flush, [0] clear until the link trains again
+   * - SDRAM soft reset
+     - normal
+     - UPDATES_LOST counts the discarded updates, UPDATES_WRITTEN 0
+     - [2] clear for the 200 us initialisation, [6] and [0] as above
+   * - PLL B lock
+     - normal
+     - UPDATES_WRITTEN 0, no UPDATES_LOST count because the hard reset
+       cannot wait for the pool
+     - [4] follows the lock, [2] clear until initialised again
+   * - receive soft reset
+     - normal
+     - counters go on
+     - [0] clear, [6] set during the flush
+   * - transmit soft reset or PLL C lock
+     - normal
+     - a TX_RESET entry in the error log for each batch reported again
+     - [1] clear until the transmitter trains again, [5] follows PLL C
+   * - QSPI (CS_N high early)
+     - the access is abandoned
+     - unchanged
+     - unchanged
+
+Special cases
+~~~~~~~~~~~~~
+
+A receive reset writes no LINK_LOSS entry and does not count in RETRAINS in
+the RTL, because the reset clears the receiver's link state instead of
+taking the link down. The drops it causes are logged by the segmenter with
+reason RX_RESET.
+
+``reset_n`` has no filter and asserts every synchronizer asynchronously, so
+a glitch on it resets the whole device, including a hard SDRAM reset.
+
+The QSPI slave leaves reset only on SCK edges. After a core reset its first
+three rising edges release it, which fall in the command phase of the first
+access, so that access is answered normally.
+
+A hard SDRAM reset (board or PLL B) cannot wait for a command boundary, so a
+write burst in progress is cut and a page left open stays open through the
+200 us wait. The short case ``board_reset_mid_traffic`` shows this and is a
+listed miss (known issue 9 of the README).
+
+``LAST_BATCH_ROWS`` sits on ``rst_core_hard_n`` and so survives a core soft
+reset. The interface document (section Registers) lists it among the
+registers that read 0 after any core reset, so one of the two has to be
+changed. No short case reads it straight after a core soft reset.
