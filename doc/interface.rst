@@ -435,3 +435,139 @@ Ball table
 ----------
 
 .. include:: pin_table.rst
+
+
+Collisions by resource
+----------------------
+
+The table in Where requests meet gives the outcomes that the ASIC sees. The
+rows below add the collisions found in the RTL behind the register port,
+the error log, the SDRAM channels and the resets. Where a row says the order
+is free, both outcomes are correct and a test must accept either.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Clear counters and an error-log overflow in the same cycle
+     - The clear wins for STATUS[8], so it reads 0. IRQ_STATUS[3] is still
+       set by the overflow.
+   * - An ERRLOG_DATA read cut short by ``qspi_cs_n``
+     - The entry is popped only when the master clocks out all eight data
+       nibbles. A read abandoned earlier leaves the entry at the head, and
+       the next read returns it again.
+   * - Two entries reaching the error log in the same cycle
+     - They are written one per cycle in source order: segmenter, receiver,
+       output unit.
+   * - The receiver's entry and the segmenter's entry for one dropped batch
+       (a CRC error or a link loss with a batch open)
+     - Free order in general. The receiver logs when it writes the ABORT and
+       the segmenter when it reads it, so with records queued ahead of the
+       ABORT the receiver's entry comes first. With an empty record FIFO the
+       two can arrive together and the segmenter's is written first.
+   * - UPDATES_WRITTEN read while its channel writes
+     - The count crosses from the SDRAM domain as one word, so the read
+       returns a value the channel held a few cycles before, never a mix.
+       It is final only once the channel has read a row after its last
+       write.
+   * - An RX_DELAY write just as training starts
+     - The seven bits cross one by one, so the lanes may load a mix of the
+       old and new value for that training attempt. The next training loads
+       the new value. Write RX_DELAY first and then request a retrain.
+   * - A retrain request while the receive link is already down
+     - Training starts again. Nothing is logged and RETRAINS does not count
+       it, because the link did not go down.
+   * - A descriptor write during a core reset
+     - Refused with status 0x5. The reset clears every descriptor anyway.
+
+Table reload during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A table is reloaded with UPDATE frames, and each batch sees exactly the
+updates whose frames came before its OPEN. A reload spread over several
+batches is therefore seen row by row: a batch opened halfway through reads
+new contents for the rows already sent and old contents for the rest. For
+example, if 2000 rows of table 1 are reloaded in 250 UPDATE frames and batch
+7 opens after frame 100, batch 7 reads the new copy of the first 800 rows
+only.
+
+To switch a whole table at once, load the new copy at another base and then
+change the descriptor once no batch that uses the table is open, as in the
+descriptor row of Where requests meet. The update credit shows when the new
+copy is written: once the ASIC's update limit minus its running total is
+back at 128, every update it sent is in the SDRAM.
+
+SDRAM channels
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Two lookups of one slot in one batch
+     - One READ, because the dedup bank merges them. ROWS_READ and
+       LAST_BATCH_ROWS count the slot once.
+   * - Two batches reading the same slot
+     - Two READs, one per batch, in batch order, because a channel serves
+       batches strictly in order.
+   * - An UPDATE of a slot between the OPEN and the CLOSE of a batch that
+       reads it
+     - The batch reads the old contents. The write waits in the channel's
+       queue until that batch has finished reading on the channel, and the
+       next batch reads the new contents.
+   * - A queued update write and a later read in the scheduler's window
+     - The write is a barrier. No read issued after it is reordered ahead of
+       it, whatever bank it is on.
+   * - Two channels asking the update pool for slot data in one cycle
+     - Granted in round-robin order, one slot of 18 words at a time. The
+       other channel keeps asking and waits for that slot to pass.
+   * - A refresh due during a read or write burst
+     - The refresh waits for the burst in progress to end and for all banks
+       to be precharged.
+   * - A returned row and a full return FIFO
+     - The channel starts a row only when the FIFO has room for all ten
+       beats, so a burst never stalls. The next READ waits instead.
+
+Resets against traffic and accesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A core or board reset during a QSPI write
+     - Status 0x5. The register file is reset with the core, so the written
+       value does not survive even if it reached the register first. An
+       action it had already started (a retrain, a domain soft reset) has
+       taken place.
+   * - A core or board reset during a QSPI read
+     - Status 0x5 and zero data, as in Where requests meet. An ERRLOG_DATA
+       read pops nothing, and the reset empties the log anyway.
+   * - The first access after a core reset
+     - Answered normally. The slave's own reset releases on the first three
+       SCK edges of that access, inside its command phase.
+   * - An SDRAM, receive or transmit reset during a QSPI access
+     - The access completes normally. Registers fed by that domain (STATUS,
+       UPDATES_WRITTEN) may change between two reads.
+   * - CONTROL[1] set and cleared again before the channels have stopped
+     - The reset is cancelled, but the reads queued in each channel's window
+       (up to four slots) were dropped when the stop began, and no flush
+       follows, so the batch in fetch can miss rows. The SDRAM reset control
+       waits at least 8 SDRAM cycles and until every channel is at a command
+       boundary before the pool discards, and from then on the reset goes
+       ahead. The host must keep CONTROL[1] set until STATUS[2] reads 0,
+       which shows that the domain was reset. No case covers a cancelled
+       reset.
+   * - Receive and SDRAM resets overlapping
+     - One flush, which waits until both domains are out of reset. It
+       reports SDRAM_RESET if the SDRAM domain was in reset when the flush
+       started and RX_RESET otherwise. A reset that begins after the flush
+       has passed its quiet point causes a second flush.
+   * - A core reset during a flush
+     - The flush starts again from the beginning with reason CORE_RESET.
