@@ -117,6 +117,21 @@ from the end of its last LOOKUPS frame on the link to its last BAG frame.
 The worst one is printed for every case with a rate, and a case with a
 `latency_us` line fails when it is above that.
 
+## Resume after a retrain
+
+Every retrain after the link was first up is timed from the first TRAIN
+word the ASIC sends to the first SDRAM READ of the first batch whose OPEN it
+sends afterwards. That READ is found by counting the device reads: it is the
+one that takes the total of the four SDRAM models past the `rows` lines of
+every batch before it in the expect file. A batch marked `either` before it
+makes the count unknown, and the log then says that the retrain was not
+measured. Each measured retrain prints one line:
+
+    [483101667] resume after the retrain at 381150000: 101.95 us, LINK_UP after 1.23 us, batch 5 opened at 1.28 us
+
+A case with a `resume_us` line fails when the worst figure is above it or
+when no retrain was measured.
+
 ## ASIC link model
 
 The transmit side sends TRAIN words (every 16th word ALIGN) until it receives
