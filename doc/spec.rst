@@ -1388,10 +1388,13 @@ Resume after a retrain
 The resume time runs from the first TRAIN word that the ASIC sends after
 the link was lost, at the receive pins, to the first READ command of the
 first batch whose OPEN follows the retrain, at the SDRAM pins. The ASIC is
-taken to send that OPEN and its lookups as soon as its credit allows. After
-a receive, core or SDRAM reset the ASIC trains once it has seen FLUSH, and
-the interval starts at that TRAIN word. The requirements set the limit at
-100 us.
+taken to send that OPEN and its lookups as soon as its credit allows. The
+requirements set the limit at 100 us for a lost or corrupted link, that is a
+link loss, a framing or header error, an ASIC retrain or a retrain request.
+After a receive or core reset the ASIC trains once it has seen FLUSH, the
+interval starts at that TRAIN word, and the same limit is applied. An SDRAM
+or board reset is not a link fault. The channels need their 200 us
+initialisation before any read, so the limit cannot apply to it.
 
 Lock takes 64 words after the bit slip search, a few microseconds. Dropping
 the open batch clears at most 512 occupied groups per bank, 5.7 us. The
@@ -1434,7 +1437,42 @@ IRQ_STATUS and STATUS against the model afterwards.
      - 101.95 us
 
 The case fails on the 100 us limit and is a listed miss. Every batch result,
-counter and register it reads matched the model. A fourth bag-state copy
+counter and register it reads matched the model.
+
+The testbench times every retrain of every short case, and only
+``resume_after_retrain`` checks the limit. The other figures of the same run
+show that ``credit_retrain_fifo_full``, a link loss with 502 entries in the
+record FIFO behind an OPEN that waits for its bag state, is over the limit
+as well.
+
+.. list-table:: Resume times in the short cases at commit 4349fe4
+   :header-rows: 1
+
+   * - Case
+     - Cause of the retrain
+     - Resume time
+   * - ``resume_after_retrain``
+     - ASIC retrain at the worst point above
+     - 101.95 us
+   * - ``credit_retrain_fifo_full``
+     - link loss, record FIFO full
+     - 100.57 us
+   * - ``link_loss_in_long_walk``
+     - link loss during a long walk
+     - 89.05 us
+   * - ``crc_error_credit``
+     - header error
+     - 8.74 us
+   * - ``first_cycle_after_reset``
+     - receive reset, core reset, SDRAM reset
+     - 2.57, 9.96 and 199.78 us
+   * - ``sdram_reset_during_update``
+     - SDRAM reset
+     - 199.77 us
+   * - ``board_reset_idle``
+     - board reset
+     - 187.36 us
+ A fourth bag-state copy
 would let the new batch open while the second readout runs, at the cost of
 the flag and count memory of one more batch. It has not been tried.
 
