@@ -933,11 +933,13 @@ module tb_top;
   // cut by a reset read an unknown number of rows, so it leaves this at -1.
   function automatic longint reads_before(input int entry);
     longint total;
+    logic [63:0] rows;
     total = 0;
     for (int e = 0; e < entry; e++) begin
       if (expect_kind[e] == EXPECT_EITHER) return -1;
+      rows = expect_rows[e];
       if (expect_kind[e] == EXPECT_COMPLETE)
-        for (int c = 0; c < 4; c++) total += longint'(expect_rows[e][16*c +: 16]);
+        for (int c = 0; c < 4; c++) total += longint'(rows[16*c +: 16]);
     end
     return total;
   endfunction
