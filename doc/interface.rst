@@ -472,8 +472,8 @@ Registers
    * - UPDATES_WRITTEN read while its channel writes
      - The count crosses from the SDRAM domain as one word, so the read
        returns a value the channel held a few cycles before, never a mix.
-       It is final only once the channel has read a row after its last
-       write.
+       Updates still queued behind a marker are not in it, and only the
+       update credit shows when every update has been written.
    * - An RX_DELAY write just as training starts
      - The seven bits cross one by one, so the lanes may load a mix of the
        old and new value for that training attempt. The next training loads
