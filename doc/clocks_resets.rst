@@ -353,10 +353,11 @@ What the host sees
 Special cases
 ~~~~~~~~~~~~~
 
-A receive reset writes no LINK_LOSS entry and does not count in RETRAINS in
-the RTL, because the reset clears the receiver's link state instead of
-taking the link down. The drops it causes are logged by the segmenter with
-reason RX_RESET.
+A receive reset writes no LINK_LOSS entry and does not count in RETRAINS,
+because the reset clears the receiver's link state instead of taking the
+link down. IRQ_STATUS[2] is still set. The drops it causes are logged by the
+segmenter with reason RX_RESET. The short case ``rx_reset_idle_log`` reads
+these registers after a receive reset with nothing in flight.
 
 ``reset_n`` has no filter and asserts every synchronizer asynchronously, so
 a glitch on it resets the whole device, including a hard SDRAM reset.

@@ -97,6 +97,7 @@ class Engine:
         self.error_log = []
         self.unmodelled = None
         self.retrains = 0
+        self.link_went_down = False
         self.updates_written = [0] * slots.CHANNELS
 
     # stimulus
@@ -430,7 +431,10 @@ class Engine:
         if domain == "qspi":
             return
         self.inexact |= set(self.counters)
-        self.note_unmodelled(f"a {domain} reset")
+        if domain == "rx" and self.idle():
+            self.link_went_down = True
+        else:
+            self.note_unmodelled(f"a {domain} reset")
         if domain == "tx":
             self.mark_either(link.TX_RESET)
             return
@@ -491,6 +495,14 @@ class Engine:
     def link_down_entry(self, detail):
         self.log(link.LINK_LOSS, self.open_id(), detail)
         self.retrains += 1
+        self.link_went_down = True
+
+    # A receive reset clears the receiver instead of taking its link down,
+    # so with no batch or update in flight it logs nothing and is not a
+    # retrain.
+    def idle(self):
+        in_flight = any(isinstance(b, Batch) and not b.drained for b in self.order)
+        return self.open_batch is None and not in_flight and self.version == self.sealed_version
 
     def log_entries(self):
         """Error-log entries in the order they are written.

@@ -1060,13 +1060,14 @@ def model_registers(scenario):
         stim.reg_expect(UPDATES_WRITTEN + channel, written[channel])
 
     # entry logged, batch dropped in the core, link went down
-    irq = (1 if entries else 0) | (2 if model.counters["BATCHES_DROPPED"] else 0) | (4 if retrains else 0)
+    irq = (1 if entries else 0) | (2 if model.counters["BATCHES_DROPPED"] else 0) | (4 if model.link_went_down else 0)
     stim.reg_expect(IRQ_STATUS, irq)
     stim.reg_expect(STATUS, LINKS_READY | (LOG_NOT_EMPTY if entries else 0))
     stim.reg_expect(ERRLOG_COUNT, len(entries))
     for entry in entries:
         stim.reg_expect(ERRLOG_DATA, entry)
-    stim.reg_expect(ERRLOG_COUNT, 0)
+    if entries:
+        stim.reg_expect(ERRLOG_COUNT, 0)
 
 
 @case("short")
@@ -1102,6 +1103,20 @@ def resume_after_retrain(scenario):
     stim.wait_idle()
     model_registers(scenario)
     return ["resume_us 100"]
+
+
+@case("short")
+def rx_reset_idle_log(scenario):
+    stim = scenario.stim
+    pool = row_pool(scenario, 16)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+
+    # nothing in flight, so nothing to log
+    stim.event("reset", "rx", 32)
+    stim.wait_idle()
+    model_registers(scenario)
+    scenario.batch(1, 4, records_for(scenario, pool[:8], [i % 4 for i in range(8)]))
 
 
 # full cases

@@ -378,3 +378,14 @@ def test_log_after_reset_is_not_modelled():
         model.log_entries()
     with pytest.raises(ScenarioError, match="rx reset"):
         model.link_counts()
+
+
+def test_idle_receive_reset_keeps_the_log():
+    scenario = setup()
+    scenario.batch(1, 1, [scenario.lookup(0, 1, 0)])
+    scenario.stim.wait_idle()
+    scenario.stim.event("reset", "rx", 16)
+    scenario.stim.wait_idle()
+    model = run(scenario)
+    assert model.log_entries() == [] and model.link_went_down
+    assert model.link_counts() == (0, [0, 1, 0, 0])
