@@ -489,17 +489,18 @@ Table reload during traffic
 
 A table is reloaded with UPDATE frames, and each batch sees exactly the
 updates whose frames came before its OPEN. A reload spread over several
-batches is therefore seen row by row: a batch opened halfway through reads
+batches is therefore seen row by row. A batch opened halfway through reads
 new contents for the rows already sent and old contents for the rest. For
 example, if 2000 rows of table 1 are reloaded in 250 UPDATE frames and batch
 7 opens after frame 100, batch 7 reads the new copy of the first 800 rows
 only.
 
 To switch a whole table at once, load the new copy at another base and then
-change the descriptor once no batch that uses the table is open, as in the
-descriptor row of Where requests meet. The update credit shows when the new
-copy is written: once the ASIC's update limit minus its running total is
-back at 128, every update it sent is in the SDRAM.
+change the descriptor once every batch that uses the table has been
+answered, because the segmenter checks a lookup against the descriptor it
+holds when it takes the lookup (see the descriptor row of Where requests
+meet). The new copy is all in the SDRAM once the ASIC's update limit minus
+its running total is back at 128.
 
 SDRAM channels
 ~~~~~~~~~~~~~~
