@@ -1419,8 +1419,8 @@ The short case ``resume_after_retrain`` sets up that point. Batch 1 has 256
 bags and 256 distinct rows on channel 0, so its readout starts late, and
 batches 2 and 3 have 256 bags each. The OPEN of batch 4 waits for the bag
 state of batch 1 with 500 records behind it, 503 of the 512 entries, and 128
-updates for channel 1 follow that OPEN on the link. The retrain comes 5.8 us
-into the readout of batch 1, and every row of batch 5, the first new batch,
+updates for channel 1 follow that OPEN on the link. The retrain comes about
+5.8 us after the scatter of batch 1 ends, early in its readout, and every row of batch 5, the first new batch,
 is on channel 1. The testbench reads the error log, RETRAINS, UPDATES_WRITTEN,
 IRQ_STATUS and STATUS against the model afterwards.
 
@@ -1437,7 +1437,9 @@ IRQ_STATUS and STATUS against the model afterwards.
      - 101.95 us
 
 The case fails on the 100 us limit and is a listed miss. Every batch result,
-counter and register it reads matched the model.
+counter and register it reads matched the model. A fourth bag-state copy
+would let the new batch open while the second readout runs, at the cost of
+the flag and count memory of one more batch. It has not been tried.
 
 The testbench times every retrain of every short case, and only
 ``resume_after_retrain`` checks the limit. The other figures of the same run
@@ -1472,9 +1474,6 @@ as well.
    * - ``board_reset_idle``
      - board reset
      - 187.36 us
- A fourth bag-state copy
-would let the new batch open while the second readout runs, at the cost of
-the flag and count memory of one more batch. It has not been tried.
 
 Accumulators
 ~~~~~~~~~~~~
