@@ -1418,10 +1418,11 @@ segmenter, its bank and its channel, the resume time at that point is about
 The short case ``resume_after_retrain`` sets up that point. Batch 1 has 256
 bags and 256 distinct rows on channel 0, so its readout starts late, and
 batches 2 and 3 have 256 bags each. The OPEN of batch 4 waits for the bag
-state of batch 1 with 500 records behind it, 503 of the 512 entries, and 128
-updates for channel 1 follow that OPEN on the link. The retrain comes about
-5.8 us after the scatter of batch 1 ends, early in its readout, and every row of batch 5, the first new batch,
-is on channel 1. The testbench reads the error log, RETRAINS, UPDATES_WRITTEN,
+state of batch 1 with 500 records behind it, 502 of the 512 entries once the
+ABORT is written, and 128 updates for channel 1 follow that OPEN on the
+link. The retrain comes about 5.8 us after the scatter of batch 1 ends,
+early in its readout, and every row of batch 5, the first new batch, is on
+channel 1. The testbench reads the error log, RETRAINS, UPDATES_WRITTEN,
 IRQ_STATUS and STATUS against the model afterwards.
 
 .. list-table:: Resume after a retrain, ``resume_after_retrain`` at commit 4349fe4
