@@ -1448,7 +1448,7 @@ show that ``credit_retrain_fifo_full``, a link loss with 502 entries in the
 record FIFO behind an OPEN that waits for its bag state, is over the limit
 as well.
 
-.. list-table:: Resume times in the short cases at commit 4349fe4
+.. list-table:: Resume times in the short cases at commit 63c8169
    :header-rows: 1
 
    * - Case
