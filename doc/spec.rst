@@ -1443,10 +1443,10 @@ would let the new batch open while the second readout runs, at the cost of
 the flag and count memory of one more batch. It has not been tried.
 
 The testbench times every retrain of every short case, and only
-``resume_after_retrain`` checks the limit. The other figures of the same run
-show that ``credit_retrain_fifo_full``, a link loss with 502 entries in the
-record FIFO behind an OPEN that waits for its bag state, is over the limit
-as well.
+``resume_after_retrain`` checks the limit. The run of all short cases at
+commit 63c8169 shows that ``credit_retrain_fifo_full``, a link loss with 502
+entries in the record FIFO behind an OPEN that waits for its bag state, is
+over the limit as well.
 
 .. list-table:: Resume times in the short cases at commit 63c8169
    :header-rows: 1
