@@ -294,8 +294,9 @@ document, section Ports). The order after configuration is as follows.
    Nothing is in flight, so it ends within microseconds, and its FLUSH
    (reason 8) goes out once the transmit link is up.
 4. Each SDRAM channel raises CKE in its first cycle out of reset and sends
-   NOP for 26,667 cycles (200 us), then precharges all banks, gives two refreshes and loads the mode register.
-   STATUS[2] rises when all four are done.
+   NOP for 26,667 cycles (200 us), then precharges all banks, gives two
+   refreshes and loads the mode register. STATUS[2] rises when all four are
+   done.
 5. The transmitter sends at least 1024 training words (13.7 us) after its
    reset, and the receiver locks 64 words after its bit-slip search. The
    transmitter sends LINK_UP when both links are up.
@@ -321,8 +322,8 @@ What the host sees
      - every register at its reset value, LAST_BATCH_ROWS 0, descriptors
        disabled. UPDATES_WRITTEN is 0 after a board reset and kept after a
        PLL A unlock.
-     - [3] follows PLL A, [6] set during the flush, [2] clear until the
-       SDRAM is initialised again
+     - [3] follows PLL A, [6] set during the flush, and after a board reset
+       [2] clear until the SDRAM is initialised again
    * - core soft reset
      - status 0x5 for the 16 cycles and the synchronizer
      - as above, except that LAST_BATCH_ROWS and UPDATES_WRITTEN keep their
