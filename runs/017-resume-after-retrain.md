@@ -37,7 +37,9 @@ case is listed in `tests/known_failures.txt`, and the specification (Resume
 after a retrain) gives the definition, the derivation with the bag-state
 wait and the figures. Every batch result, counter, error-log entry and
 register the case reads matched the model. A copy of the case with RETRAINS
-and one log entry expected wrong failed on both reads.
+and one log entry expected wrong failed on both reads. Under Icarus
+(`make -C tb CASE=resume_after_retrain SIM=icarus`, commit 0c7b999, about
+20 minutes) the case gives the same 101.95 us and the same single error.
 
 `make sim` at commit 63c8169: 44 passed, 2 listed misses
 (`board_reset_mid_traffic`, `resume_after_retrain`). The same run timed every
