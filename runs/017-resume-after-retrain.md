@@ -46,7 +46,9 @@ and one log entry expected wrong failed on both reads. Under Icarus
 retrain of the other cases, and `credit_retrain_fifo_full`, a link loss with
 the record FIFO full, took 100.57 us, also over the limit but not checked
 there. SDRAM and board resets took 187 to 200 us, which the 200 us
-initialisation of the channels sets.
+initialisation of the channels sets. After `rx_reset_idle_log` was added,
+the short cases at commit b5f7421 (`tb/run_cases.py` as `make sim` runs it,
+two at a time) gave 45 passed and the same 2 listed misses.
 
 Not checked: the exact worst point (the retrain at the first cycle of the
 readout, about 108 us by the derivation) and a fourth bag-state copy, which
