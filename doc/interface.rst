@@ -134,6 +134,15 @@ its domain is in reset, ``tx_data`` carries TRAIN words, the SDRAM pins hold
 NOP with ``sd_cke`` low and ``sdN_dq`` not driven, ``irq_n`` is high and
 ``qspi_io`` is not driven.
 
+When ``reset_n`` falls with the SDRAM PLL locked, the SDRAM pins do not
+follow at once. Each channel finishes its burst in progress with ``sd_cke``
+high, issues PRECHARGE ALL and only then enters reset, within 40
+``clk_sdram`` cycles (300 ns) of the fall. When the SDRAM PLL loses lock the
+pins go to the reset state at once, and a channel that had a bank open or a
+burst running issues PRECHARGE ALL in the fourth cycle after its release,
+before the 200 us power-up wait. The specification's section Hard SDRAM
+reset gives the sequence.
+
 
 Registers
 ---------
@@ -147,9 +156,10 @@ losing lock and the core soft reset (CONTROL[0]). After it, CONTROL reads
 0x00000010, so the SDRAM, receive and transmit soft-reset bits are released
 too. IRQ_STATUS, IRQ_ENABLE, RX_DELAY, every counter at 0x010 to 0x023 and
 LAST_BATCH_ROWS read 0, the error log is empty, and every descriptor reads 0
-and is disabled. Only UPDATES_WRITTEN survives a core soft reset, because
+and is disabled. UPDATES_WRITTEN survives a core soft reset, because
 it is counted in the SDRAM domain. It is cleared by an SDRAM reset and not by
-the clear-counters bit.
+the clear-counters bit. TABLE_SUSPECT and STATUS[9] survive every reset and
+are cleared only by CONTROL[10].
 
 .. list-table::
    :header-rows: 1
@@ -173,14 +183,15 @@ the clear-counters bit.
        [2] receive soft reset, [3] transmit soft reset, [4] serve enable
        (1 after reset), [5] mean mode (reserved, reads back, no effect),
        [8] retrain request (self-clearing, reads 0), [9] clear counters
-       and STATUS[8] (self-clearing, reads 0)
+       and STATUS[8] (self-clearing, reads 0), [10] clear TABLE_SUSPECT
+       (self-clearing, reads 0)
    * - 0x003
      - STATUS
      - RO
      - [0] receive link up, [1] transmit link up, [2] SDRAM initialised,
        [3] core PLL locked, [4] SDRAM PLL locked, [5] transmit PLL locked,
        [6] flush in progress, [7] error log not empty, [8] error log
-       overflowed
+       overflowed, [9] TABLE_SUSPECT not zero
    * - 0x004
      - IRQ_STATUS
      - RW1C
@@ -196,6 +207,12 @@ the clear-counters bit.
      - RW
      - [6:0] input delay taps loaded into every receive lane when training
        starts
+   * - 0x007
+     - TABLE_SUSPECT
+     - RO
+     - [3:0] channel ``c`` was cut by a loss of the SDRAM PLL lock since the
+       last clear, [7:4] channel ``c`` had a bank open or a burst running at
+       that cut. Survives every reset, 0 after configuration.
    * - 0x010
      - LOOKUPS_IN
      - RO
@@ -311,6 +328,10 @@ concerned.
    * - 10 TX_RESET
      - a batch was reported again after a transmit reset
      - 0
+   * - 11 SDRAM_CUT
+     - TABLE_SUSPECT gained a bit in [3:0] not yet logged since the last
+       core reset, or is not zero after a core reset
+     - TABLE_SUSPECT[7:0]
 
 Every source has one holding register in front of the log. A source that
 logs again before its last entry has moved into the log loses the new
@@ -422,6 +443,20 @@ Where requests meet
    * - An update during an SDRAM reset or a receive reset
      - Lost. The ASIC learns it from the CREDIT status bit or from FLUSH and
        resends.
+   * - A board reset during an SDRAM write burst
+     - The burst writes its whole slot, then PRECHARGE ALL closes the banks
+       before ``sd_cke`` falls. Every row holds its last written value, and
+       TABLE_SUSPECT does not change. Updates not yet written are lost and
+       not counted.
+   * - A loss of the SDRAM PLL lock during traffic
+     - The rows of the pages open on each channel may be corrupt, and every
+       row of a channel if the lock stayed lost for more than 6.4 ms. The
+       cut channels are set in TABLE_SUSPECT, STATUS[9] rises and an
+       SDRAM_CUT entry is logged once the core is running.
+   * - A CONTROL[10] write and a cut in the same SDRAM cycle
+     - The cut wins and its bits stay set. The clear takes effect about 4
+       SDRAM cycles after the write, and TABLE_SUSPECT reads the new value
+       after a further handshake of about 10 core cycles.
    * - An update frame with a CRC error
      - Dropped, and the link stays up. The accepted-update count in the next
        CREDIT frame skips its updates, so the ASIC resends the frame.

@@ -240,8 +240,10 @@ Each domain has its own synchroniser with asynchronous assertion and
 synchronous release. A domain is held in reset by the board ``reset_n``, by
 its PLL losing lock, or by its soft-reset bit in CONTROL. The core soft reset
 is a self-clearing pulse of 16 core cycles. The receive domain has no PLL of
-its own. The SDRAM soft reset goes through a small controller in the SDRAM
-domain, described below.
+its own. The SDRAM domain is the exception. Only the SDRAM PLL losing lock
+resets it at once, while the board reset and the SDRAM soft reset go through
+a small controller in the SDRAM domain that first brings the devices to a
+safe state (Hard SDRAM reset below).
 
 The last flop of a synchroniser holds the reset active high, the polarity of
 the LSR pin, so no LUT sits between it and the flops it resets. Units far
@@ -282,8 +284,8 @@ QSPI slave answers status 0x5 (not accepted) while the core is in reset.
        updates in UPDATES_LOST, and only then is the domain reset, for as
        long as CONTROL[1] stays set. The devices are initialised again, the
        request, return and update FIFOs are cleared and a service flush runs.
-       A hard reset (board or SDRAM PLL lock) cannot wait, so a write in
-       progress may be cut.
+       A board reset does not wait for the queued writes, and a loss of the
+       SDRAM PLL lock cannot wait at all (Hard SDRAM reset below).
    * - transmit
      - The framer, the vector FIFO and the frames in it are lost. The core
        finishes the readout in progress without writing, and takes no new
@@ -297,6 +299,108 @@ QSPI slave answers status 0x5 (not accepted) while the core is in reset.
 
 Table data survives an SDRAM reset of up to 6.4 ms (see the derivation
 below).
+
+Hard SDRAM reset
+~~~~~~~~~~~~~~~~
+
+An SDRAM device must not see its clock enable fall inside a burst, and a row
+must not stay open longer than tRAS max (120 us, against the 200 us of the
+power-up wait). A write burst that is left running also goes on writing
+whatever is on DQ into the rest of its 512-column page. So the SDRAM domain
+is never reset with a page open while its clock runs. A board reset reaches
+the SDRAM reset controller as a level (``reset_n`` through a two-flop
+synchroniser), and the controller closes the devices before it resets the
+domain.
+
+1. The controller raises the stop request and a close request to every
+   channel. A channel takes no new request, pops nothing from its update
+   queue and starts no ACTIVATE, READ or WRITE. Queued reads and writes are
+   abandoned, including a write whose slot is already in the write buffer.
+2. A burst in progress runs to its end with ``sd_cke`` high. A read burst is
+   ended with BURST TERMINATE at its 18th word instead of a chained READ. A
+   WRITE already committed goes out and writes its whole slot.
+3. When tRAS and tWR allow, the channel issues PRECHARGE ALL. A refresh that
+   falls due meanwhile is issued as usual.
+4. Each channel reports that it is closed once every bank is idle, tRP and
+   tRFC have passed and no read data is due. The controller takes the
+   channels' flag through the registered tree of the stop, from the eighth
+   cycle of the close on, and then resets the domain. Only now do ``sd_cke``
+   fall, the command pins go to NOP and DQ float.
+5. The domain stays in reset while ``reset_n`` is low. Two ``clk_sdram``
+   cycles after ``reset_n`` rises the controller lets the domain go, and the
+   channels run the normal power-up sequence (200 us of NOP with ``sd_cke``
+   high, PRECHARGE ALL, two AUTO REFRESH, LOAD MODE).
+
+The close ends within 40 ``clk_sdram`` cycles (300 ns) of the fall of
+``reset_n``. The worst case is a WRITE committed just as the close request
+arrives (about 5 cycles), whose 18-word burst and tWR take 20 cycles, then
+PRECHARGE ALL, tRP and the seven registers of the flag. Once started, a close
+always ends in a domain reset, so a board reset shorter than the close still
+resets the SDRAM domain. The core, which left reset earlier, then sees the
+SDRAM reset as a second flush (reason SDRAM_RESET) after its own.
+
+A board reset with the SDRAM PLL locked leaves every table row as it was last
+written, as long as the reset and the power-up wait stay within the 6.4 ms of
+retention slack. A write in progress is completed, and updates not yet
+written are lost. They are not counted in UPDATES_LOST, because the register
+file is reset as well. The ASIC resends them after the FLUSH, following the
+rules of Lost batches and updates.
+
+A loss of the SDRAM PLL lock leaves no clock to close the devices with. The
+domain reset is asserted at once, so ``sd_cke`` falls, the command pins show
+NOP and DQ floats, whatever the devices are doing. A burst in progress is
+suspended by the low clock enable, or runs on if the PLL output keeps
+toggling off frequency, and resumes when ``sd_cke`` rises again. A write
+burst then writes undriven DQ into its page, and every open row stays open
+beyond tRAS max. After the PLL locks again the domain is released and each
+channel that had a bank open or a burst running at the cut issues PRECHARGE
+ALL in the fourth cycle after release, with ``sd_cke`` already high, to stop
+both as early as possible. Then the normal power-up sequence follows. A
+channel cut this way may have lost every row of its open pages (up to four
+pages of 28 slots), and every row it holds if the lock was lost for longer
+than 6.4 ms, which the design cannot measure.
+
+Each channel keeps two flags in flops that no reset clears (they start at 0
+from configuration). The first records that the channel was out of its
+power-up sequence and not closed, and the second that it had a bank open or
+a burst running. Both are sampled every cycle the channel is initialised and
+held through a reset and the power-up sequence after it. In the first cycle
+after a release, a channel whose first flag is set reports a cut. A clean
+close clears the first flag, so a board reset or an SDRAM soft reset never
+reports one. The cuts are collected in TABLE_SUSPECT, a register of the
+SDRAM domain that no reset clears, so it survives a board reset that follows
+a lock loss. Its bits are:
+
+.. list-table:: TABLE_SUSPECT
+   :header-rows: 1
+
+   * - Bits
+     - Set when
+   * - [3:0]
+     - channel ``c`` was cut (bit ``c``)
+   * - [7:4]
+     - channel ``c`` had a bank open or a burst running at the cut (bit
+       ``4 + c``)
+
+A bit stays set until the host clears the register. The register crosses to
+the core in a handshake, where it reads at TABLE_SUSPECT (0x007) and sets
+STATUS[9] while it is not zero. Whenever the crossed value gains a bit in
+[3:0] that the core has not yet logged, the core writes an error-log entry
+with code 11 (SDRAM_CUT), batch id 0 and the whole register as its detail.
+The core's record of logged bits is cleared by a core reset, so after a
+board or core reset a non-zero TABLE_SUSPECT is logged once more. A further
+cut of a channel that is already flagged is not logged again.
+
+For example, a lock loss during traffic, with a page open on channels 0 and
+2 and channels 1 and 3 idle between jobs, gives TABLE_SUSPECT = 0x5F and the
+log entry 0x0B00005F.
+
+The host recovers by reloading the table rows of every channel flagged in
+[3:0] (the rows ``g`` with ``g mod 4 = c``), or the whole table, and then
+writing 1 to CONTROL[10]. The clear crosses to the SDRAM domain as a pulse
+and zeroes TABLE_SUSPECT. A cut in the same cycle wins over the clear, so
+its bits stay set. The host should read TABLE_SUSPECT again after the clear
+and reload once more if it is not zero.
 
 
 Service flush
@@ -720,6 +824,8 @@ core reset is finished with an inverted CRC.
      - SDRAM_RESET
    * - 10
      - TX_RESET
+   * - 11
+     - SDRAM_CUT (error log only, never a drop reason)
 
 
 Lookups, slots and addresses
@@ -990,8 +1096,9 @@ the SDRAM reset request is up, so no pop meets the pool's discard.
 
 An SDRAM soft reset goes through a controller that asks every channel to
 stop at a command boundary, then lets the update pool discard its queues,
-and only then resets the domain. A hard reset from the board or the PLL lock
-cannot wait for any of this.
+and only then resets the domain. A board reset goes through the same
+controller, which closes the devices without waiting for queued writes, and
+a loss of the SDRAM PLL lock resets the domain at once (Hard SDRAM reset).
 
 
 Dedup insert pipeline
@@ -1188,8 +1295,10 @@ wrap, and read atomically. The error log is 512 entries deep, each entry
 ``{code[31:24], batch id[23:8], detail[7:0]}`` with the drop-reason codes.
 Every batch dropped in the core, every TX_RESET report, every rejected
 receive frame and every receive link loss writes an entry. The detail codes
-are listed in the interface document. Updates lost to an SDRAM reset are
-only counted. A full log drops new entries and sets the overflow bit.
+are listed in the interface document. A channel cut by a loss of the SDRAM
+PLL lock writes an SDRAM_CUT entry (Hard SDRAM reset). Updates lost to an
+SDRAM reset are only counted. A full log drops new entries and sets the
+overflow bit.
 
 
 Sizes and margins
@@ -1611,6 +1720,12 @@ every frame with the model. Cases are files in ``tests/cases``.
      - ``drop_after_close_sdram_reset``, ``sdram_reset_open_batch``,
        ``sdram_reset_two_batches``, ``sdram_reset_open_in_flight``,
        ``tx_reset_mid_batch``, ``bag_out_of_range``, ``lost_open_close``
+   * - Hard SDRAM reset
+     - SDRAM device model (tRAS max at every edge, clock enable low inside a
+       burst or with a bank open, write bursts cut short or run on)
+     - ``board_reset_mid_traffic``, ``board_reset_idle``. A loss of the
+       SDRAM PLL lock is not simulated, because the testbench's PLL model
+       never drops its lock.
    * - Three-deep bag state
      -
      - ``oor_late_bags``
