@@ -166,6 +166,8 @@ module sdram_device #(
   longint activated [0:3];
   longint precharged [0:3];
   longint last_write_cycle [0:3];
+  bit     open_too_long [0:3];
+  bit     cke_was_high;
   longint last_activate;
   longint last_refresh;
   longint mode_cycle;
@@ -207,7 +209,9 @@ module sdram_device #(
       activated[b] = -T_RAS_MAX;
       precharged[b] = -T_RP;
       last_write_cycle[b] = -100;
+      open_too_long[b] = 0;
     end
+    cke_was_high = 0;
     for (int k = 0; k < 8; k++) pipe_valid[k] = 0;
     last_activate = -T_RC;
     last_refresh = -T_RFC;
@@ -290,7 +294,7 @@ module sdram_device #(
     if (bank_active[b]) begin
       if ($time - activated[b] < T_RAS)
         violation(8, $sformatf("PRECHARGE of bank %0d %0d ps after ACTIVE (tRAS)", b, $time - activated[b]));
-      if ($time - activated[b] > T_RAS_MAX)
+      if ($time - activated[b] > T_RAS_MAX && !open_too_long[b])
         violation(8, $sformatf("bank %0d open for %0d ns (tRAS max)", b, ($time - activated[b]) / 1000));
       if (cycle - last_write_cycle[b] < T_WR_CYCLES)
         violation(9, $sformatf("PRECHARGE of bank %0d %0d cycles after write data (tWR)", b, cycle - last_write_cycle[b]));
@@ -369,6 +373,7 @@ module sdram_device #(
         bank_active[b] = 1;
         bank_row[b] = int'(a);
         activated[b] = $time;
+        open_too_long[b] = 0;
         last_activate = $time;
       end
 
@@ -453,10 +458,32 @@ module sdram_device #(
       code = CMD_NOP;
     end
     // With CKE low the device ignores commands, which is how the pins sit
-    // while the controller is in reset. Only a burst cut this way is wrong.
+    // while the controller is in reset. The controller must have finished
+    // its burst, closed every bank and let tRP, tRFC and the read data run
+    // out before that.
     if (cke !== 1'b1) begin
       if (burst != BURST_NONE) violation(27, "CKE low during a burst");
+      if (cke_was_high) begin
+        for (int b = 0; b < 4; b++) begin
+          if (bank_active[b]) violation(30, $sformatf("CKE low with bank %0d open", b));
+          else if ($time - precharged[b] < T_RP)
+            violation(30, $sformatf("CKE low %0d ps after PRECHARGE of bank %0d (tRP)", $time - precharged[b], b));
+        end
+        if ($time - last_refresh < T_RFC)
+          violation(30, $sformatf("CKE low %0d ps after AUTO REFRESH (tRFC)", $time - last_refresh));
+        if (last_read_data_cycle >= cycle) violation(30, "CKE low while read data is still due");
+      end
       code = CMD_NOP;
+    end
+    cke_was_high = cke === 1'b1;
+
+    // tRAS max is checked at every edge too, because a row left open by a
+    // reset may never see its PRECHARGE
+    for (int b = 0; b < 4; b++) begin
+      if (bank_active[b] && !open_too_long[b] && $time - activated[b] > T_RAS_MAX) begin
+        violation(8, $sformatf("bank %0d open for more than %0d ns (tRAS max)", b, T_RAS_MAX / 1000));
+        open_too_long[b] = 1;
+      end
     end
 
     if (trace && code != CMD_NOP)
@@ -534,6 +561,10 @@ module sdram_device #(
   function automatic void check_end();
     if (mode_set && $time - last_refresh > 2 * T_REFI && !waiver_seen && !refresh_waiver)
       violation(10, $sformatf("no AUTO REFRESH for the last %0d ns of the run", ($time - last_refresh) / 1000));
+    for (int b = 0; b < 4; b++)
+      if (bank_active[b] && !open_too_long[b] && $time - activated[b] > T_RAS_MAX)
+        violation(8, $sformatf("bank %0d still open after %0d ns at the end of the run (tRAS max)",
+                               b, ($time - activated[b]) / 1000));
   endfunction
 
 endmodule
