@@ -453,10 +453,11 @@ Where requests meet
        row of a channel if the lock stayed lost for more than 6.4 ms. The
        cut channels are set in TABLE_SUSPECT, STATUS[9] rises and an
        SDRAM_CUT entry is logged once the core is running.
-   * - A CONTROL[10] write and a cut in the same SDRAM cycle
-     - The cut wins and its bits stay set. The clear takes effect about 4
-       SDRAM cycles after the write, and TABLE_SUSPECT reads the new value
-       after a further handshake of about 10 core cycles.
+   * - A CONTROL[10] write and a cut at the same time
+     - The clear holds TABLE_SUSPECT at zero for about 12 SDRAM cycles,
+       starting about 4 SDRAM cycles after the write. A cut in that window
+       wins and its bits stay set. TABLE_SUSPECT reads the new value after
+       a further handshake of about 10 core cycles.
    * - An update frame with a CRC error
      - Dropped, and the link stays up. The accepted-update count in the next
        CREDIT frame skips its updates, so the ASIC resends the frame.

@@ -206,7 +206,8 @@ matches no path, on logic where the synchroniser forbids it, on a first
 synchroniser flip-flop that feeds anything but flip-flops of its own clock, on
 a delay or skew above its bound, and on any report or netlist it cannot read.
 Board inputs are left to the interface budgets, except ``reset_n``, which
-enters the same reset synchronisers as the PLL lock outputs. The delays are
+enters the same reset synchronisers as the PLL lock outputs and, for the
+SDRAM reset controller, a two-flop level synchroniser. The delays are
 nextpnr's arrival times at the destination pin, counted from the source
 flip-flop's clock pin, so clock skew between domains is not in them.
 ``flow/pnr.sh`` runs the check at the end of a place and route that meets its
@@ -319,8 +320,9 @@ domain.
 2. A burst in progress runs to its end with ``sd_cke`` high. A read burst is
    ended with BURST TERMINATE at its 18th word instead of a chained READ. A
    WRITE already committed goes out and writes its whole slot.
-3. When tRAS and tWR allow, the channel issues PRECHARGE ALL. A refresh that
-   falls due meanwhile is issued as usual.
+3. When tRAS and tWR allow, the channel issues PRECHARGE ALL. No AUTO
+   REFRESH or power-up command starts during a close, so a channel that has
+   reported itself closed stays closed until the reset arrives.
 4. Each channel reports that it is closed once every bank is idle, tRP and
    tRFC have passed and no read data is due. The controller takes the
    channels' flag through the registered tree of the stop, from the eighth
@@ -332,12 +334,19 @@ domain.
    high, PRECHARGE ALL, two AUTO REFRESH, LOAD MODE).
 
 The close ends within 40 ``clk_sdram`` cycles (300 ns) of the fall of
-``reset_n``. The worst case is a WRITE committed just as the close request
-arrives (about 5 cycles), whose 18-word burst and tWR take 20 cycles, then
-PRECHARGE ALL, tRP and the seven registers of the flag. Once started, a close
-always ends in a domain reset, so a board reset shorter than the close still
-resets the SDRAM domain. The core, which left reset earlier, then sees the
-SDRAM reset as a second flush (reason SDRAM_RESET) after its own.
+``reset_n``. The close request reaches a channel's scheduler 4 cycles after
+the fall (two synchroniser flops, the controller and the channel's input
+flop). The worst case is a READ issued in that cycle. Its burst ends 18
+cycles later, and its last word is in the channel 8 cycles after that, so
+the channel's own flag rises at about cycle 30. Another 5 registers (the
+tree, the controller and its reset output) bring the reset to the pins at
+about cycle 36. A WRITE committed in the same cycle ends earlier, because
+its PRECHARGE ALL only waits for tWR. Within a channel the bound is 30
+cycles from its close request input to its flag, which the channel unit
+testbench checks. Once started, a close always ends in a domain reset, so a
+board reset shorter than the close still resets the SDRAM domain. The core,
+which left reset earlier, then sees the SDRAM reset as a second flush
+(reason SDRAM_RESET) after its own.
 
 A board reset with the SDRAM PLL locked leaves every table row as it was last
 written, as long as the reset and the power-up wait stay within the 6.4 ms of
@@ -397,10 +406,13 @@ log entry 0x0B00005F.
 
 The host recovers by reloading the table rows of every channel flagged in
 [3:0] (the rows ``g`` with ``g mod 4 = c``), or the whole table, and then
-writing 1 to CONTROL[10]. The clear crosses to the SDRAM domain as a pulse
-and zeroes TABLE_SUSPECT. A cut in the same cycle wins over the clear, so
-its bits stay set. The host should read TABLE_SUSPECT again after the clear
-and reload once more if it is not zero.
+writing 1 to CONTROL[10]. The clear is held for eight core cycles and
+crosses to the SDRAM domain as a level through a two-flop synchroniser,
+which zeroes TABLE_SUSPECT while it is high. A level is used, and not a
+counted pulse, because the two ends have different resets and a pulse
+counter reset on one side only would replay old events. A cut while the
+clear is high wins, so its bits stay set. The host should read
+TABLE_SUSPECT again after the clear and reload once more if it is not zero.
 
 
 Service flush

@@ -26,7 +26,8 @@ module clock_reset #(
 
   output logic rst_core_hard_n,
   output logic rst_core_n,
-  output logic rst_sdram_hard_n,
+  output logic rst_sdram_lock_n,
+  output logic board_reset_sdram,
   output logic rst_sdram_n,
   output logic rst_sdram_pool_n,
   output logic [3:0] rst_sdram_channel_n,
@@ -98,18 +99,21 @@ module clock_reset #(
   CLKDIVF #(.DIV("2.0")) rx_div (.CLKI(clk_rx_edge), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(clk_rx));
 
   // resets
-  logic core_hard_in_n, core_in_n, sdram_hard_in_n, sdram_in_n, rx_in_n, tx_in_n;
+  logic core_hard_in_n, core_in_n, sdram_in_n, rx_in_n, tx_in_n;
 
+  // The board reset reaches the SDRAM domain only through its reset
+  // controller (soft_sdram), which closes the devices first. Only a lock
+  // loss resets the domain at once, because then no clock is left to close
+  // them with.
   assign core_hard_in_n = reset_n & lock_core;
   assign core_in_n      = core_hard_in_n & ~soft_core;
-  assign sdram_hard_in_n = reset_n & lock_sdram;
-  assign sdram_in_n     = sdram_hard_in_n & ~soft_sdram;
+  assign sdram_in_n     = lock_sdram & ~soft_sdram;
   assign rx_in_n        = reset_n & ~soft_rx;
   assign tx_in_n        = reset_n & lock_tx & ~soft_tx;
 
   cdc_reset_sync sync_core_hard (.clk(clk_core),  .rst_in_n(core_hard_in_n), .rst_out_n(rst_core_hard_n));
   cdc_reset_sync sync_core      (.clk(clk_core),  .rst_in_n(core_in_n),      .rst_out_n(rst_core_n));
-  cdc_reset_sync sync_sdram_hard (.clk(clk_sdram), .rst_in_n(sdram_hard_in_n), .rst_out_n(rst_sdram_hard_n));
+  cdc_reset_sync sync_sdram_lock (.clk(clk_sdram), .rst_in_n(lock_sdram), .rst_out_n(rst_sdram_lock_n));
   cdc_reset_sync sync_tx        (.clk(clk_tx),    .rst_in_n(tx_in_n),        .rst_out_n(rst_tx_n));
 
   // The SDRAM channels sit at the left and top banks and the receiver at the
@@ -121,6 +125,11 @@ module clock_reset #(
   );
   cdc_reset_sync #(.COPIES(2)) sync_rx (
     .clk(clk_rx), .rst_in_n(rx_in_n), .rst_out_n({rst_rx_link_n, rst_rx_n})
+  );
+
+  // board reset as a level for the SDRAM reset controller
+  cdc_sync #(.RESET_VALUE(1'b1)) sync_board_sdram (
+    .clk(clk_sdram), .rst_n(rst_sdram_lock_n), .d(!reset_n), .q(board_reset_sdram)
   );
 
 endmodule

@@ -50,17 +50,18 @@ module fulton_emb_top (
   // clocks and resets
   (* keep *) logic clk_core, clk_sdram, clk_sdram_capture, clk_rx, clk_rx_edge, clk_tx, clk_tx_edge;
   logic lock_core, lock_sdram, lock_tx;
-  logic rst_core_hard_n, rst_core_n, rst_sdram_hard_n, rst_sdram_n, rst_sdram_pool_n, rst_rx_n, rst_rx_link_n, rst_tx_n;
+  logic rst_core_hard_n, rst_core_n, rst_sdram_lock_n, rst_sdram_n, rst_sdram_pool_n, rst_rx_n, rst_rx_link_n, rst_tx_n;
   logic [3:0] rst_sdram_channel_n;
   logic [3:0] soft_reset;
-  logic       sdram_reset_now;
+  logic       sdram_reset_now, board_reset_sdram;
 
   clock_reset clocks (
     .clk_osc, .rx_clk_pad(rx_clk), .reset_n,
     .soft_core(soft_reset[0]), .soft_sdram(sdram_reset_now), .soft_rx(soft_reset[2]), .soft_tx(soft_reset[3]),
     .clk_core, .clk_sdram, .clk_sdram_capture, .clk_rx, .clk_rx_edge, .clk_tx, .clk_tx_edge,
     .lock_core, .lock_sdram, .lock_tx,
-    .rst_core_hard_n, .rst_core_n, .rst_sdram_hard_n, .rst_sdram_n, .rst_sdram_pool_n, .rst_sdram_channel_n,
+    .rst_core_hard_n, .rst_core_n, .rst_sdram_lock_n, .board_reset_sdram, .rst_sdram_n, .rst_sdram_pool_n,
+    .rst_sdram_channel_n,
     .rst_rx_n, .rst_rx_link_n, .rst_tx_n
   );
 
@@ -324,7 +325,8 @@ module fulton_emb_top (
   logic [3:0]  pool_free_valid;
   logic [27:0] pool_free_slot;
   logic [3:0]  ch_flush_ack, ch_init_done, ch_cke, ch_idle, pool_rd_valid, pool_rd_grant, pool_rd_data_valid;
-  logic        sdram_reset_req, pool_discard, pool_flushed, pool_idle;
+  logic        sdram_reset_req, sdram_close_req, pool_discard, pool_flushed, pool_idle;
+  logic [3:0]  ch_cut, ch_cut_open;
   logic        ev_update_lost_sdram;
 
   // pads per channel
@@ -409,7 +411,8 @@ module fulton_emb_top (
     .pool_free_valid(pool_free_valid[c]), .pool_free_slot(pool_free_slot[7*c +: 7]), \
     .upd_slot_g(upd_slot_g[22*c +: 22]), \
     .flush(channel_flush[c]), .flush_ack(ch_flush_ack[c]), .init_done(ch_init_done[c]), \
-    .reset_req(sdram_reset_req), .idle_at_boundary(ch_idle[c]), \
+    .reset_req(sdram_reset_req), .close_req(sdram_close_req), .idle_at_boundary(ch_idle[c]), \
+    .cut(ch_cut[c]), .cut_open(ch_cut_open[c]), \
     .ev_update_written(ev_update_written[c]), \
     .sd_clk(sd_clk_pad[c]), .sd_a(sd_a_pad[c]), .sd_ba(sd_ba_pad[c]), .sd_ras_n(sd_ras_pad[c]), \
     .sd_cas_n(sd_cas_pad[c]), .sd_we_n(sd_we_pad[c]), .sd_dq(dq), .cke(ch_cke[c]) \
@@ -534,14 +537,36 @@ module fulton_emb_top (
     .flush(pool_discard), .flush_done(pool_flushed), .ev_update_lost(ev_update_lost_sdram)
   );
 
-  // soft reset of the SDRAM domain at a command boundary
+  // SDRAM soft reset at a command boundary, board reset after a close
   logic soft_sdram_s;
 
-  cdc_sync soft_sdram_sync (.clk(clk_sdram), .rst_n(rst_sdram_hard_n), .d(soft_reset[1]), .q(soft_sdram_s));
+  cdc_sync soft_sdram_sync (.clk(clk_sdram), .rst_n(rst_sdram_lock_n), .d(soft_reset[1]), .q(soft_sdram_s));
 
   sdram_reset_ctrl sdram_reset (
-    .clk(clk_sdram), .rst_n(rst_sdram_hard_n), .soft_req(soft_sdram_s), .channels_idle,
-    .pool_flushed, .reset_req(sdram_reset_req), .pool_discard, .reset_now(sdram_reset_now)
+    .clk(clk_sdram), .rst_n(rst_sdram_lock_n), .soft_req(soft_sdram_s), .hard_req(board_reset_sdram),
+    .channels_idle, .pool_flushed, .reset_req(sdram_reset_req), .close_req(sdram_close_req),
+    .pool_discard, .reset_now(sdram_reset_now)
+  );
+
+  // Channels cut by a lock loss. The word has no reset, so it outlives
+  // every reset of either domain, and only the host's clear zeroes it. A
+  // cut while the clear is up keeps its bits.
+  logic       suspect_clear, suspect_clear_sdram;
+  logic [7:0] table_suspect_core;
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0] table_suspect = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  cdc_sync suspect_clear_sync (
+    .clk(clk_sdram), .rst_n(rst_sdram_lock_n), .d(suspect_clear), .q(suspect_clear_sdram)
+  );
+
+  always_ff @(posedge clk_sdram)
+    table_suspect <= (suspect_clear_sdram ? 8'd0 : table_suspect) | {ch_cut_open, ch_cut};
+
+  cdc_handshake #(.WIDTH(8)) suspect_to_core (
+    .clk_src(clk_sdram), .rst_src_n(rst_sdram_lock_n), .src_data(table_suspect),
+    .clk_dst(clk_core), .rst_dst_n(rst_core_hard_n), .dst_data(table_suspect_core), .dst_update()
   );
 
   // reference store, scatter, reduction
@@ -678,6 +703,7 @@ module fulton_emb_top (
     .desc_wr, .desc_table, .desc_enable, .desc_base, .desc_count,
     .rx_up(rx_up_core), .tx_up(tx_up_core), .sdram_init_done(sdram_init_core),
     .lock_core(lock_core_s[2]), .lock_sdram(lock_core_s[1]), .lock_tx(lock_core_s[0]), .flushing,
+    .table_suspect(table_suspect_core), .suspect_clear,
     .ev_lookup, .ev_batch_done, .ev_batch_drop, .ev_out_of_range, .ev_crc_error, .ev_header_error,
     .ev_retrain, .ev_update_in, .ev_update_lost, .ev_frame_discarded, .ev_row,
     .rows_batch(rows_last), .updates_written(updates_written_core),

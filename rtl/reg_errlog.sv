@@ -1,9 +1,11 @@
-// Error log: four sources, one entry a cycle into a 512-entry FIFO
-module reg_errlog (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic [3:0]   err_valid,
-  input  logic [127:0] err_data,
+// Error log: a few sources, one entry a cycle into a 512-entry FIFO
+module reg_errlog #(
+  parameter int SOURCES = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [SOURCES-1:0]    err_valid,
+  input  logic [32*SOURCES-1:0] err_data,
   input  logic         pop,
   output logic [31:0]  head,
   output logic         head_valid,
@@ -14,14 +16,16 @@ module reg_errlog (
 
   // Each source has one holding register. A source that logs again before
   // its last entry moved on loses the new entry, which counts as overflow.
-  logic [3:0]  held;
-  logic [31:0] held_data [4];
-  logic [1:0]  pick;
-  logic        any_held, write;
+  localparam int PW = $clog2(SOURCES);
+
+  logic [SOURCES-1:0] held;
+  logic [31:0]        held_data [SOURCES];
+  logic [PW-1:0]      pick;
+  logic               any_held, write;
 
   always_comb begin
     pick = '0;
-    for (int i = 3; i >= 0; i--) if (held[i]) pick = 2'(i);
+    for (int i = SOURCES - 1; i >= 0; i--) if (held[i]) pick = PW'(i);
   end
   assign any_held = |held;
 
@@ -47,19 +51,19 @@ module reg_errlog (
       head_valid <= 1'b0;
       logged     <= 1'b0;
       overflow   <= 1'b0;
-      for (int i = 0; i < 4; i++) held_data[i] <= '0;
+      for (int i = 0; i < SOURCES; i++) held_data[i] <= '0;
     end else begin
       logged   <= write;
       overflow <= 1'b0;
 
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < SOURCES; i++) begin
         if (err_valid[i]) begin
-          if (held[i] && !(any_held && pick == 2'(i))) overflow <= 1'b1;
+          if (held[i] && !(any_held && pick == PW'(i))) overflow <= 1'b1;
           else begin
             held[i]      <= 1'b1;
             held_data[i] <= err_data[32*i +: 32];
           end
-        end else if (any_held && pick == 2'(i)) begin
+        end else if (any_held && pick == PW'(i)) begin
           held[i] <= 1'b0;
         end
       end

@@ -37,6 +37,10 @@ module reg_file (
   input  logic         lock_tx,
   input  logic         flushing,
 
+  // SDRAM channels cut by a lock loss, and the host's clear of them
+  input  logic [7:0]   table_suspect,
+  output logic         suspect_clear,
+
   // events
   input  logic         ev_lookup,
   input  logic         ev_batch_done,
@@ -122,13 +126,35 @@ module reg_file (
     desc_q     <= desc_ram_q;
   end
 
+  // SDRAM cut entries. A bit not logged since the last core reset writes
+  // one entry with the whole suspect word as its detail.
+  localparam logic [7:0] CODE_SDRAM_CUT = 8'd11;
+
+  logic [3:0] suspect_logged;
+  logic       cut_valid;
+  logic [7:0] cut_detail;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      suspect_logged <= '0;
+      cut_valid      <= 1'b0;
+      cut_detail     <= '0;
+    end else begin
+      suspect_logged <= table_suspect[3:0];
+      cut_valid      <= |(table_suspect[3:0] & ~suspect_logged);
+      cut_detail     <= table_suspect;
+    end
+  end
+
   // error log
   logic [31:0] log_head, log_head_q;
   logic        log_head_valid, log_pop, log_written, log_overflow;
   logic [9:0]  log_count;
 
-  reg_errlog error_log (
-    .clk, .rst_n, .err_valid, .err_data, .pop(log_pop),
+  reg_errlog #(.SOURCES(5)) error_log (
+    .clk, .rst_n,
+    .err_valid({cut_valid, err_valid}), .err_data({CODE_SDRAM_CUT, 16'd0, cut_detail, err_data}),
+    .pop(log_pop),
     .head(log_head), .head_valid(log_head_valid), .count(log_count),
     .logged(log_written), .overflow(log_overflow)
   );
@@ -158,6 +184,10 @@ module reg_file (
   logic [3:0]  irq_status, irq_enable, irq_set;
   logic        log_overflowed, links_up_q;
   logic [2:0]  retrain_count;
+
+  // The TABLE_SUSPECT clear is a level of eight cycles, because it crosses
+  // into a domain that a core reset does not reset.
+  logic [2:0]  clear_count;
   logic [2:0]  level_reset;
 
   // The core soft reset counter has no reset of its own, because the core
@@ -183,11 +213,12 @@ module reg_file (
     if (addr_q == 16'h0000)      read_value = ID_VALUE;
     else if (addr_q == 16'h0001) read_value = VERSION_VALUE;
     else if (is_control)         read_value = {26'd0, mean_mode, serve_enable, level_reset, 1'b0};
-    else if (addr_q == 16'h0003) read_value = {23'd0, log_overflowed, log_head_valid, flushing, lock_tx,
-                                               lock_sdram, lock_core, sdram_init_done, tx_up, rx_up};
+    else if (addr_q == 16'h0003) read_value = {22'd0, table_suspect != '0, log_overflowed, log_head_valid, flushing,
+                                               lock_tx, lock_sdram, lock_core, sdram_init_done, tx_up, rx_up};
     else if (is_irq_status)      read_value = {28'd0, irq_status};
     else if (is_irq_enable)      read_value = {28'd0, irq_enable};
     else if (is_rx_delay)        read_value = {25'd0, rx_delay};
+    else if (addr_q == 16'h0007) read_value = {24'd0, table_suspect};
     else if (addr_q[15:4] == 12'h001 && addr_q[3:0] <= 4'd9) read_value = counter[addr_q[3:0]];
     else if (addr_q[15:2] == 14'h0008) read_value = counter[4'd10 + 4'(addr_q[1:0])];
     else if (addr_q[15:2] == 14'h0009) read_value = {19'd0, rows_batch[13*addr_q[1:0] +: 13]};
@@ -210,6 +241,8 @@ module reg_file (
       pop_armed      <= 1'b0;
       reset_armed    <= 1'b0;
       log_pop        <= 1'b0;
+      clear_count    <= '0;
+      suspect_clear  <= 1'b0;
       level_reset    <= '0;
       serve_enable   <= 1'b1;
       mean_mode      <= 1'b0;
@@ -233,6 +266,8 @@ module reg_file (
       log_pop        <= 1'b0;
       clear_counters <= 1'b0;
       desc_wr        <= 1'b0;
+      suspect_clear  <= clear_count != '0;
+      if (clear_count != '0) clear_count <= clear_count - 1'b1;
       links_up_q     <= rx_up && tx_up;
       if (retrain_count != '0) retrain_count <= retrain_count - 1'b1;
       if (log_overflow) log_overflowed <= 1'b1;
@@ -267,6 +302,7 @@ module reg_file (
                 clear_counters <= 1'b1;
                 log_overflowed <= 1'b0;
               end
+              if (wdata_q[10]) clear_count <= 3'd7;
             end
             if (is_irq_enable) irq_enable <= wdata_q[3:0];
             if (is_rx_delay)   rx_delay   <= wdata_q[6:0];

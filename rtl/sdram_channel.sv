@@ -6,7 +6,9 @@
 // header beat and nine data beats, and only when the return FIFO has room for
 // all ten, because the SDRAM burst cannot be stalled. The pool, the reset
 // control and the flush logic are far away, so their signals are registered
-// here on arrival and ours leave from flops.
+// here on arrival and ours leave from flops. For a board reset the channel
+// closes instead of stopping, and after a reset it tells whether it was cut
+// without either.
 module sdram_channel
   import fe_pkg::*;
 #(
@@ -51,8 +53,11 @@ module sdram_channel
   input  logic        flush,
   output logic        flush_ack,
   input  logic        reset_req,
+  input  logic        close_req,
   output logic        idle_at_boundary,
   output logic        init_done,
+  output logic        cut,
+  output logic        cut_open,
   output logic        ev_update_written,
 
   // pads
@@ -73,7 +78,7 @@ module sdram_channel
   localparam logic [1:0] QUEUE_UPDATE = 2'd0;
 
   // inputs from shared logic, registered on arrival
-  logic        flush_q, reset_req_q;
+  logic        flush_q, reset_req_q, close_q;
   logic [1:0]  queue_kind;
   logic [11:0] queue_data;
   logic [19:0] queue_slot;
@@ -82,9 +87,11 @@ module sdram_channel
     if (!rst_n) begin
       flush_q     <= 1'b0;
       reset_req_q <= 1'b0;
+      close_q     <= 1'b0;
     end else begin
       flush_q     <= flush;
       reset_req_q <= reset_req;
+      close_q     <= close_req;
     end
   end
 
@@ -144,7 +151,7 @@ module sdram_channel
   /* verilator lint_off UNUSEDSIGNAL */
   logic [TAG_WIDTH-1:0] write_done_tag;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic                 reads_idle, scheduler_idle;
+  logic                 reads_idle, scheduler_idle, scheduler_closed, scheduler_busy;
   logic                 cmd_ras_n, cmd_cas_n, cmd_we_n, dq_drive;
   logic [1:0]           cmd_ba;
   logic [12:0]          cmd_addr;
@@ -169,6 +176,12 @@ module sdram_channel
   logic [10:0] room_needed;
   logic        reserved_zero, end_room, read_issued;
   logic        end_write, row_beat;
+
+  // Cut flags, without reset. They start at 0 from configuration.
+  /* verilator lint_off PROCASSINIT */
+  logic in_service = 1'b0;
+  logic had_open   = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   // intake decisions
   logic take_row, void_row, take_end, pop_queue, take_update;
@@ -364,10 +377,10 @@ module sdram_channel
   ) scheduler (
     .clk, .rst_n,
     .job_valid, .job_ready, .job_write, .job_bank, .job_row, .job_column, .job_tag,
-    .read_room, .drain(reset_req_q),
+    .read_room, .drain(reset_req_q), .close(close_q), .cut_open(had_open),
     .read_issue, .rd_valid, .rd_index, .rd_tag,
     .wr_word_valid, .wr_word, .write_done, .write_done_tag,
-    .reads_idle, .idle(scheduler_idle), .init_done,
+    .reads_idle, .idle(scheduler_idle), .closed(scheduler_closed), .busy(scheduler_busy), .init_done,
     .ras_n(cmd_ras_n), .cas_n(cmd_cas_n), .we_n(cmd_we_n), .ba(cmd_ba), .addr(cmd_addr),
     .dq_drive
   );
@@ -419,8 +432,32 @@ module sdram_channel
       cke              <= 1'b0;
     end else begin
       flush_ack        <= flush_q && flush_seen && reads_idle && !map_busy && reserved_zero;
-      idle_at_boundary <= reset_req_q && scheduler_idle && !map_busy && !buffer_busy;
+      idle_at_boundary <= (reset_req_q && scheduler_idle && !map_busy && !buffer_busy) || (close_q && scheduler_closed);
       cke              <= 1'b1;
+    end
+  end
+
+  // Cut detection. The two flags change only while the channel is
+  // initialised, so a reset that was not preceded by a stop or close finds
+  // them set. A lock loss is the only such reset.
+  logic running;
+
+  always_ff @(posedge clk) begin
+    if (init_done) begin
+      in_service <= !idle_at_boundary;
+      had_open   <= scheduler_busy;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running  <= 1'b0;
+      cut      <= 1'b0;
+      cut_open <= 1'b0;
+    end else begin
+      running  <= 1'b1;
+      cut      <= !running && in_service;
+      cut_open <= !running && had_open;
     end
   end
 

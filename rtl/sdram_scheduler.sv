@@ -5,7 +5,8 @@
 // Reads chain: the next READ is issued exactly 18 cycles after the previous
 // one, which cuts the full-page burst after 18 words, and BURST TERMINATE ends
 // the last one. The same engine runs the power-up sequence, a refresh every
-// 933 cycles and the close-down before a soft reset.
+// 933 cycles, the stop before a soft reset and the close before a board
+// reset.
 module sdram_scheduler #(
   parameter int WINDOW         = 4,
   parameter int TAG_WIDTH      = 24,
@@ -26,6 +27,8 @@ module sdram_scheduler #(
 
   input  logic                 read_room,
   input  logic                 drain,
+  input  logic                 close,
+  input  logic                 cut_open,
 
   output logic                 read_issue,
   output logic                 rd_valid,
@@ -39,6 +42,8 @@ module sdram_scheduler #(
 
   output logic                 reads_idle,
   output logic                 idle,
+  output logic                 closed,
+  output logic                 busy,
   output logic                 init_done,
 
   output logic                 ras_n,
@@ -126,6 +131,13 @@ module sdram_scheduler #(
 
   init_state_t init_state;
   logic [14:0] init_count;
+
+  // After a cut with a page open, PRECHARGE ALL goes out early in the
+  // power-up wait, once the clock enable has been high for a few cycles,
+  // to end a burst the devices may still be running.
+  localparam int CUT_CLOSE_CYCLE = 4;
+
+  logic cut_close;
   localparam int RW = $clog2(REFRESH_CYCLES);
 
   logic [RW-1:0] refresh_count;
@@ -206,7 +218,7 @@ module sdram_scheduler #(
   assign sel_act_ok       = |(act_ok & sel_hot);
   assign sel_bursting     = burst_active && |(burst_hot & sel_hot);
   assign sel_hit          = sel_open && sel_match;
-  assign closing          = refresh_pending || (drain && !has_write);
+  assign closing          = refresh_pending || (drain && !has_write) || close;
   assign any_open         = |bank_open;
   assign precharge_all_ok = &(pre_ok | ~bank_open);
   assign all_rested       = &act_ok;
@@ -243,9 +255,10 @@ module sdram_scheduler #(
 
     if (init_state != RUN) begin
       case (init_state)
+        INIT_WAIT: issue_precharge_all = cut_close;
         INIT_PRECHARGE: issue_precharge_all = 1'b1;
-        INIT_REFRESH_1, INIT_REFRESH_2: issue_refresh = all_rested;
-        INIT_MODE: issue_mode = all_rested;
+        INIT_REFRESH_1, INIT_REFRESH_2: issue_refresh = all_rested && !close;
+        INIT_MODE: issue_mode = all_rested && !close;
         default: ;
       endcase
     end else if (commit) begin
@@ -255,8 +268,10 @@ module sdram_scheduler #(
       if (!burst_write && !closing && !sel_write && column_go) issue_read = 1'b1;
       else issue_terminate = 1'b1;
     end else if (!burst_active && closing) begin
+      // No refresh starts in a close, so that a closed channel stays closed
+      // until its reset arrives.
       if (any_open) issue_precharge_all = precharge_all_ok;
-      else if (refresh_pending) issue_refresh = all_rested;
+      else if (refresh_pending && !close) issue_refresh = all_rested;
     end else if (!burst_active && column_go) begin
       if (sel_write) issue_commit = 1'b1;
       else issue_read = 1'b1;
@@ -280,7 +295,7 @@ module sdram_scheduler #(
     command_bank = commit ? commit_bank : sel_bank;
     if (init_state == INIT_MODE)                                        command_addr = MODE_REGISTER;
     else if (commit)                                                    command_addr = {4'b0000, commit_column};
-    else if (init_state == INIT_PRECHARGE || (closing && !burst_active)) command_addr = 13'h0400;
+    else if (init_state != RUN || (closing && !burst_active))          command_addr = 13'h0400;
     else if (sel_hit)                                                   command_addr = {4'b0000, sel_column};
     else if (sel_open)                                                  command_addr = 13'h0000;
     else                                                                command_addr = sel_row;
@@ -386,6 +401,7 @@ module sdram_scheduler #(
       commit_tag      <= '0;
       init_state      <= INIT_WAIT;
       init_count      <= 15'(INIT_CYCLES - 1);
+      cut_close       <= 1'b0;
       refresh_count   <= '0;
       refresh_pending <= 1'b0;
       for (int b = 0; b < 4; b++) begin
@@ -410,6 +426,7 @@ module sdram_scheduler #(
       burst_last <= burst_active && burst_left == 5'd1;
 
       // power-up sequence
+      cut_close <= cut_open && init_state == INIT_WAIT && init_count == 15'(INIT_CYCLES - CUT_CLOSE_CYCLE);
       case (init_state)
         INIT_WAIT: begin
           if (init_count == '0) init_state <= INIT_PRECHARGE;
@@ -593,5 +610,13 @@ module sdram_scheduler #(
   assign reads_idle = read_entries == '0 && tag_count == '0;
   assign idle       = drain && (init_state != RUN || (entry_valid == '0 && !burst_active && !commit
                    && !words_active && bank_open == '0 && all_rested && tag_count == '0));
+  assign busy       = bank_open != '0 || burst_active || commit || words_active;
+
+  // closed for a board reset, queued jobs left where they are
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) closed <= 1'b0;
+    else        closed <= close && (init_state != RUN || (!burst_active && !commit && !words_active
+                                    && bank_open == '0 && all_rested && tag_count == '0));
+  end
 
 endmodule

@@ -189,7 +189,7 @@ module tb_four_state;
   //--------------------------------------------------------------------------
   // run
 
-  wire all_released = dut.rst_core_hard_n === 1'b1 && dut.rst_core_n === 1'b1 && dut.rst_sdram_hard_n === 1'b1
+  wire all_released = dut.rst_core_hard_n === 1'b1 && dut.rst_core_n === 1'b1 && dut.rst_sdram_lock_n === 1'b1
                    && dut.rst_sdram_n === 1'b1 && dut.rst_rx_n === 1'b1 && dut.rst_tx_n === 1'b1;
 
   longint check_us, release_limit_us, released_at, pll_lock_ps;

@@ -36,6 +36,8 @@ module tb;
   logic [127:0] updates_written = 0;
   logic [3:0]  err_valid = 0;
   logic [127:0] err_data = 0;
+  logic [7:0]  table_suspect = 0;
+  logic        suspect_clear;
   logic        irq_n;
 
   reg_file dut (.*);

@@ -33,8 +33,8 @@ module tb;
   logic [87:0] upd_slot_g;
   logic [127:0] pool_rd_data;
   logic [27:0] pool_free_slot;
-  logic        flush = 0, reset_req = 0, refresh_waiver = 0;
-  logic [3:0]  flush_ack, idle_at_boundary, init_done, ev_update_written, cke;
+  logic        flush = 0, reset_req = 0, close_req = 0, refresh_waiver = 0;
+  logic [3:0]  flush_ack, idle_at_boundary, init_done, ev_update_written, cke, cut, cut_open;
   logic        sd_clk [4], sd_ras_n [4], sd_cas_n [4], sd_we_n [4];
   logic [12:0] sd_a [4];
   logic [1:0]  sd_ba [4];
@@ -55,8 +55,8 @@ module tb;
       .pool_rd_valid(pool_rd_valid[c]), .pool_rd_slot(pool_rd_slot[7*c +: 7]), .pool_rd_grant(pool_rd_grant[c]),
       .pool_rd_data_valid(pool_rd_data_valid[c]), .pool_rd_data(pool_rd_data[32*c +: 32]),
       .pool_free_valid(pool_free_valid[c]), .pool_free_slot(pool_free_slot[7*c +: 7]),
-      .flush, .flush_ack(flush_ack[c]), .reset_req, .idle_at_boundary(idle_at_boundary[c]),
-      .init_done(init_done[c]), .ev_update_written(ev_update_written[c]),
+      .flush, .flush_ack(flush_ack[c]), .reset_req, .close_req, .idle_at_boundary(idle_at_boundary[c]),
+      .init_done(init_done[c]), .cut(cut[c]), .cut_open(cut_open[c]), .ev_update_written(ev_update_written[c]),
       .sd_clk(sd_clk[c]), .sd_a(sd_a[c]), .sd_ba(sd_ba[c]), .sd_ras_n(sd_ras_n[c]),
       .sd_cas_n(sd_cas_n[c]), .sd_we_n(sd_we_n[c]), .sd_dq(sd_dq[32*c +: 32]), .cke(cke[c])
     );
@@ -339,6 +339,13 @@ module tb;
     for (int c = 0; c < 4; c++) if (req_valid[c] && req_ready[c]) fail($sformatf("channel %0d took a request in reset", c));
     if (upd_valid && upd_ready) fail("update pool takes an update while in reset (upd_ready high)");
   end
+
+  // Within the close bound of the specification, from the request at the
+  // channel's input to its flag.
+  localparam int CLOSE_CYCLES = 30;
+
+  bit cut_seen = 0;
+  always @(posedge clk) if (cut != '0 || cut_open != '0) cut_seen = 1;
 
   // command monitor at the device pins
   localparam logic [2:0] CMD_REFRESH = 3'b001, CMD_WRITE = 3'b100;
@@ -667,6 +674,61 @@ module tb;
     refresh_waiver = 0;
     refresh_counting = 1;
     wait_done("page read after the soft reset", 50000);
+
+    // Board-reset close in the middle of an update write burst. The burst
+    // must end whole and every bank be precharged within the close bound,
+    // and the page then reads back with the updates written before it.
+    for (int k = 0; k < 28; k++) send_update(4 * (28 * page + k) + 1, random_slot());
+    begin
+      int before_writes, waited;
+      before_writes = write_commands[1];
+      waited = 0;
+      while (write_commands[1] < before_writes + 3 && waited < 100000) begin
+        @(posedge sd_clk[1]);
+        waited++;
+      end
+      checks++;
+      if (waited >= 100000) fail("no update write seen on channel 1 before the close");
+    end
+    repeat (5) @(posedge clk);
+    @(negedge clk) begin
+      close_req = 1;
+      reset_req = 1;
+    end
+    begin
+      int waited;
+      waited = 0;
+      while (idle_at_boundary != 4'hF && waited < 1000) begin
+        @(posedge clk);
+        waited++;
+      end
+      $display("close: every channel closed %0d cycles after the request", waited);
+      checks++;
+      if (waited > CLOSE_CYCLES) fail($sformatf("close took %0d cycles, the bound is %0d", waited, CLOSE_CYCLES));
+    end
+    refresh_waiver = 1;
+    close_refresh_window();
+    @(posedge clk) #1ns rst_n = 0;
+    wait_cycles(2);
+    close_req = 0;
+    reset_req = 0;
+    stream.delete();
+    for (int c = 0; c < 4; c++) forget_unwritten(c);
+    reset_bookkeeping();
+    wait_cycles(20);
+
+    send_marker(0);
+    for (int k = 0; k < 28; k++) send_read(1, 0, 20'(28 * page + k));
+    for (int c = 0; c < 4; c++) send_end(c, 0);
+    cut_seen = 0;
+    @(posedge clk) #1ns rst_n = 1;
+    wait (init_done == 4'hF);
+    checks++;
+    if (cut_seen) fail("a channel reported a cut after a clean close");
+    wait_cycles(3000);
+    refresh_waiver = 0;
+    refresh_counting = 1;
+    wait_done("page read after the close", 50000);
 
     // run on for the refresh average
     for (int round = 0; round < 40; round++) begin
