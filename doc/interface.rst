@@ -454,7 +454,7 @@ Where requests meet
        cut channels are set in TABLE_SUSPECT, STATUS[9] rises and an
        SDRAM_CUT entry is logged once the core is running.
    * - A CONTROL[10] write and a cut at the same time
-     - The clear holds TABLE_SUSPECT at zero for about 12 SDRAM cycles,
+     - The clear holds TABLE_SUSPECT at zero for about 10 SDRAM cycles,
        starting about 4 SDRAM cycles after the write. A cut in that window
        wins and its bits stay set. TABLE_SUSPECT reads the new value after
        a further handshake of about 10 core cycles.

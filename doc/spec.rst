@@ -406,7 +406,7 @@ log entry 0x0B00005F.
 
 The host recovers by reloading the table rows of every channel flagged in
 [3:0] (the rows ``g`` with ``g mod 4 = c``), or the whole table, and then
-writing 1 to CONTROL[10]. The clear is held for eight core cycles and
+writing 1 to CONTROL[10]. The clear is held for seven core cycles and
 crosses to the SDRAM domain as a level through a two-flop synchroniser,
 which zeroes TABLE_SUSPECT while it is high. A level is used, and not a
 counted pulse, because the two ends have different resets and a pulse

@@ -185,7 +185,7 @@ module reg_file (
   logic        log_overflowed, links_up_q;
   logic [2:0]  retrain_count;
 
-  // The TABLE_SUSPECT clear is a level of eight cycles, because it crosses
+  // The TABLE_SUSPECT clear is a level of seven cycles, because it crosses
   // into a domain that a core reset does not reset.
   logic [2:0]  clear_count;
   logic [2:0]  level_reset;

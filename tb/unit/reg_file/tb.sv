@@ -440,9 +440,37 @@ module tb;
     checks++;
     if (irq_n !== 1'b1) fail("IRQ_N after all cleared");
 
+    // SDRAM cut: status bit, register, one entry per newly cut channel, and
+    // the clear as a level of seven cycles
+    table_suspect = 8'h5F;
+    repeat (6) @(posedge clk);
+    read_reg(16'h0003, value);
+    checks++;
+    if (value[9] !== 1'b1) fail($sformatf("STATUS %h with TABLE_SUSPECT set", value));
+    expect_reg(16'h0007, 32'h5F, "TABLE_SUSPECT");
+    expect_reg(16'h0030, 1, "ERRLOG_COUNT after a cut");
+    expect_reg(16'h0031, 32'h0B00005F, "SDRAM_CUT entry");
+    table_suspect = 8'h7F;
+    repeat (6) @(posedge clk);
+    expect_reg(16'h0030, 0, "ERRLOG_COUNT after a page bit without a new channel");
+    clear_cycles = 0;
+    write_reg(16'h0002, 32'h410);
+    repeat (12) @(posedge clk);
+    checks++;
+    if (clear_cycles != 7) fail($sformatf("TABLE_SUSPECT clear high for %0d cycles", clear_cycles));
+    expect_reg(16'h0002, 32'h10, "CONTROL after the clear");
+    table_suspect = 8'h00;
+    repeat (6) @(posedge clk);
+    read_reg(16'h0003, value);
+    checks++;
+    if (value[9] !== 1'b0) fail($sformatf("STATUS %h after the clear", value));
+
     verdict("reg_file", checks);
     $finish;
   end
+
+  int clear_cycles = 0;
+  always @(posedge clk) if (suspect_clear) clear_cycles++;
 
   task automatic read_while_counting();
     logic [31:0] value;

@@ -72,7 +72,7 @@ Figures name the commit and the run record they come from. The CI run
 
 | Item | Figure | Commit | Record |
 |---|---|---|---|
-| Short top-level cases against the reference model | 44 of 45 pass (functional, error, credit, register, reset, walk and readout cases); `board_reset_mid_traffic` is a listed miss (known issue 9) | 6ac0869 | `make sim` |
+| Short top-level cases against the reference model | 45 of 45 pass (functional, error, credit, register, reset, walk and readout cases) | 1900a18 | `make sim` |
 | Unit testbenches | 11 of 11 pass | 6ac0869 | `make unit` |
 | Model unit tests | 122 pass | e95f999 | `make model-test` |
 | Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | e95f999 | `make mutate` |
@@ -118,12 +118,12 @@ Figures name the commit and the run record they come from. The CI run
 1. **Timing is not met in the full device on every clock.** The committed seed is seed 1. Run 015 (commit 6ac0869) gives 91.06 MHz on the core clock, 105.53 on the SDRAM clock and 147.95 on the receive clock there, and 89.45 / 112.74 / 111.36 and 86.25 / 102.56 / 133.48 MHz on seeds 2 and 3. Run 014 (commit 39ae234) gave 90.29 / 108.87 / 129.33 MHz on its only finished seed, seed 3. The transmit and QSPI clocks meet their targets and hold passes on every finished seed. The paths named by run 006 are gone, and the fixes made between runs 014 and 015 moved the clocks less than placement did. The worst paths now lie inside units spread over the die: a reduction engine's element register 67 tiles from its multiplier, the update FIFO's eight block RAMs along one row (195 of 208 are in use), the update pool's free list and the receive parser. Keeping each unit together without starving the core of block RAM sites is the next step (runs/014, runs/015).
 2. **The floorplan costs the core clock and is only an option.** `flow/floorplan.py`, a nextpnr pre-place script, derives regions beside each bank from the device and the netlist and keeps units in them (`FLOORPLAN=1 make pnr`, `doc/floorplan.rst`). On the netlist of commit b0521be its last version (only each channel's PHY and command scheduler at its bank, the receiver and transmitter at theirs) met the receive clock on seeds 1 and 2 (159.3 and 166.4 MHz against 120.0 and 124.5 without regions) and gained a little on the SDRAM and transmit clocks, but lost 9 to 12 % on the core clock (80.3 and 76.9 MHz against 88.0 and 87.1). Earlier versions that held whole channels lost 20 to 45 MHz on the core and SDRAM clocks. Leaving the core-side FIFO ends free of the link regions is the next trial. The flow runs without regions, so the committed picture has none to draw (runs/014).
 3. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives global clock arcs zero delay in its SDF and gets hold wrong for clocks taken through fabric, so `flow/hold_check.py` checks minimum delays from the SDF and adds 0.30 ns of skew, a figure of ours and not the data sheet's. The worst slack, 0.059 ns, is within that assumption; at 0.4 ns about 2,300 endpoints would fail. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
-4. **Five RTL files stay under 90 % line coverage** although the total is 96.9 %: `clock_reset` 69.6 %, `fe_pkg` 0 %, `rx_queue` 68.4 %, `rx_update_stage` 89.0 % and `sdram_reset_ctrl` 83.3 %. Their remaining lines are tied off, have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a board reset, whose case fails (runs/007). The figure predates the rate rework, whose RTL was not measured.
+4. **Five RTL files stay under 90 % line coverage** although the total is 96.9 %: `clock_reset` 69.6 %, `fe_pkg` 0 %, `rx_queue` 68.4 %, `rx_update_stage` 89.0 % and `sdram_reset_ctrl` 83.3 %. Their remaining lines are tied off, have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a board reset, whose case failed at the time (runs/007). The figure predates the rate rework, whose RTL was not measured.
 5. **The gate-level smoke test and the four-state run are narrow and predate the rate rework.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. Neither is part of CI, and neither was rerun on the RTL of the rate rework (runs/008).
 6. **No seed meets every clock, and not every seed finishes routing**, so the four-seed sign-off (`make pnr-seeds`) fails. In run 014 seeds 1, 2 and 4 were still routing after 2 hours 38 minutes with 14,000 to 16,000 wires overused and no downward trend, and were stopped. In run 015 seed 4 stayed near 178,000 overused wires for over an hour and was stopped, and seed 1 took 92 minutes to route. A router2 trial stalled near 13,000 overused wires. The router struggles where the spread-out units cross, so the floorplan work of known issue 2 is also the cure for this.
 7. **A rejected UPDATE frame is not reported by frame.** The CREDIT frame carries the number of updates accepted since the link came up; an ASIC that sends further UPDATE frames before reading it cannot tell which frame was lost. A numbering and go-back-N resend rule is proposed in `doc/update_replay.rst` and model-checked (runs/012), with an independent review's findings fixed in it, but neither the rule nor its nine top-level cases are built.
-8. **UPDATES_LOST read 128 in the SDRAM-reset-during-update case, where at most 120 updates could be lost.** The model does not check this counter, so the case passes; the pool's drain count needs a look.
-9. **A hard SDRAM reset (board reset or PLL lock loss) cannot wait for a command boundary.** A page open at that moment may be corrupted, and no log of possibly lost rows exists. `board_reset_mid_traffic` fails on it and is listed in `tests/known_failures.txt`: pages open at the reset stay open past tRAS max through the 200 us re-initialisation, and a reset during a write burst drops CKE inside the burst. `board_reset_idle` passes since the reset copies became flops (commit 39ae234).
+8. **UPDATES_LOST read 128 in the SDRAM-reset-during-update case, where at most 120 updates could be lost.** The model does not check this counter, so the case passes. The likely cause is the crossing and not the pool. `lost_crossing` is a `cdc_pulse` whose source takes the SDRAM reset and whose destination takes only the hard core reset. After an SDRAM reset the source count starts again at 0, and the destination counts on until it wraps, which adds 64 minus (pulses seen mod 64) events. With 120 lost updates that is 8, giving 128. This has not been confirmed in simulation or fixed.
+9. **A loss of the SDRAM PLL lock is not simulated.** A board reset now closes the SDRAM channels before their reset (burst finished, PRECHARGE ALL, CKE high until then), and `board_reset_mid_traffic` passes. A lock loss leaves no clock to do that, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). The testbench's PLL model never loses lock, so the cut flags, the early PRECHARGE ALL and the crossing of TABLE_SUSPECT are not exercised in any simulation. Only the register side (STATUS[9], TABLE_SUSPECT, the log entry and the clear) is checked, in the register file unit testbench.
 10. **The SDRAM I/O budget does not close.** In the routes of run 006, 22 and 31 DQ write-data nets of channels 0 and 3 are longer than the 1.5 ns the PHY allows from its flop to the pad (up to 2.71 ns), because nothing places those flops beside their pads; synthesis also merges the 32 DQ enable flops of a channel into one. Read capture keeps +107 ps of hold only with the data sheet's loaded tOH of 3.0 ns, and -1093 ps at its no-load 1.8 ns; one VCO step earlier on the capture clock closes both on paper but has not been simulated (`doc/io_budgets.rst`).
 11. **Receive lane delays are not trained.** Every DELAYF takes the tap count of RX_DELAY. The receive budget misses by 396 ps with one static count on its assumed figures; per-lane eye training is proposed in `doc/io_budgets.rst` and not built.
 12. **Unit LUT counts exceed the requirements' estimates** (dedup bank 2,347 against 1,600, output unit about 5,000 against 3,000, receiver 3,149 against 2,500); the design uses 195 block RAMs against the estimated 150. The estimates are not targets.
