@@ -139,7 +139,7 @@ follow at once. Each channel finishes its burst in progress with ``sd_cke``
 high, issues PRECHARGE ALL and only then enters reset, within 40
 ``clk_sdram`` cycles (300 ns) of the fall. When the SDRAM PLL loses lock the
 pins go to the reset state at once, and a channel that had a bank open or a
-burst running issues PRECHARGE ALL in the fourth cycle after its release,
+burst running puts PRECHARGE ALL on its pins six cycles after its release,
 before the 200 us power-up wait. The specification's section Hard SDRAM
 reset gives the sequence.
 

@@ -328,10 +328,11 @@ domain.
    channels' flag through the registered tree of the stop, from the eighth
    cycle of the close on, and then resets the domain. Only now do ``sd_cke``
    fall, the command pins go to NOP and DQ float.
-5. The domain stays in reset while ``reset_n`` is low. Two ``clk_sdram``
-   cycles after ``reset_n`` rises the controller lets the domain go, and the
-   channels run the normal power-up sequence (200 us of NOP with ``sd_cke``
-   high, PRECHARGE ALL, two AUTO REFRESH, LOAD MODE).
+5. The domain stays in reset while ``reset_n`` is low. The controller sees
+   ``reset_n`` rise two ``clk_sdram`` cycles later and lets the domain go,
+   which leaves reset three cycles after that. The channels then run the
+   normal power-up sequence (200 us of NOP with ``sd_cke`` high, PRECHARGE
+   ALL, two AUTO REFRESH, LOAD MODE).
 
 The close ends within 40 ``clk_sdram`` cycles (300 ns) of the fall of
 ``reset_n``. The close request reaches a channel's scheduler 4 cycles after
@@ -362,9 +363,9 @@ suspended by the low clock enable, or runs on if the PLL output keeps
 toggling off frequency, and resumes when ``sd_cke`` rises again. A write
 burst then writes undriven DQ into its page, and every open row stays open
 beyond tRAS max. After the PLL locks again the domain is released and each
-channel that had a bank open or a burst running at the cut issues PRECHARGE
-ALL in the fourth cycle after release, with ``sd_cke`` already high, to stop
-both as early as possible. Then the normal power-up sequence follows. A
+channel that had a bank open or a burst running at the cut puts PRECHARGE
+ALL on its pins six cycles after release, with ``sd_cke`` high since the
+first, to stop both as early as possible. Then the normal power-up sequence follows. A
 channel cut this way may have lost every row of its open pages (up to four
 pages of 28 slots), and every row it holds if the lock was lost for longer
 than 6.4 ms, which the design cannot measure.
@@ -401,8 +402,10 @@ board or core reset a non-zero TABLE_SUSPECT is logged once more. A further
 cut of a channel that is already flagged is not logged again.
 
 For example, a lock loss during traffic, with a page open on channels 0 and
-2 and channels 1 and 3 idle between jobs, gives TABLE_SUSPECT = 0x5F and the
-log entry 0x0B00005F.
+2 while channels 1 and 3 had just closed every bank for a refresh, gives
+TABLE_SUSPECT = 0x5F and the log entry 0x0B00005F. Note that a channel keeps
+its pages open between jobs until the next refresh, so in traffic the upper
+bits are usually set too.
 
 The host recovers by reloading the table rows of every channel flagged in
 [3:0] (the rows ``g`` with ``g mod 4 = c``), or the whole table, and then

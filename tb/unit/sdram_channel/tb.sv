@@ -675,60 +675,68 @@ module tb;
     refresh_counting = 1;
     wait_done("page read after the soft reset", 50000);
 
-    // Board-reset close in the middle of an update write burst. The burst
-    // must end whole and every bank be precharged within the close bound,
-    // and the page then reads back with the updates written before it.
-    for (int k = 0; k < 28; k++) send_update(4 * (28 * page + k) + 1, random_slot());
-    begin
-      int before_writes, waited;
-      before_writes = write_commands[1];
-      waited = 0;
-      while (write_commands[1] < before_writes + 3 && waited < 100000) begin
-        @(posedge sd_clk[1]);
-        waited++;
+    // Board-reset close while updates are written. Every bank must be
+    // precharged within the close bound, and the page then reads back with
+    // the updates written before it.
+    for (int trial = 0; trial < 2; trial++) begin
+      for (int k = 0; k < 28; k++) send_update(4 * (28 * page + k) + 1, random_slot());
+      begin
+        int before_writes, waited;
+        before_writes = write_commands[1];
+        waited = 0;
+        while (write_commands[1] < before_writes + 3 && waited < 100000) begin
+          @(posedge sd_clk[1]);
+          waited++;
+        end
+        checks++;
+        if (waited >= 100000) fail("no update write seen on channel 1 before the close");
       end
-      checks++;
-      if (waited >= 100000) fail("no update write seen on channel 1 before the close");
-    end
-    repeat (5) @(posedge clk);
-    @(negedge clk) begin
-      close_req = 1;
-      reset_req = 1;
-    end
-    begin
-      int waited;
-      waited = 0;
-      while (idle_at_boundary != 4'hF && waited < 1000) begin
-        @(posedge clk);
-        waited++;
-      end
-      $display("close: every channel closed %0d cycles after the request", waited);
-      checks++;
-      if (waited > CLOSE_CYCLES) fail($sformatf("close took %0d cycles, the bound is %0d", waited, CLOSE_CYCLES));
-    end
-    refresh_waiver = 1;
-    close_refresh_window();
-    @(posedge clk) #1ns rst_n = 0;
-    wait_cycles(2);
-    close_req = 0;
-    reset_req = 0;
-    stream.delete();
-    for (int c = 0; c < 4; c++) forget_unwritten(c);
-    reset_bookkeeping();
-    wait_cycles(20);
 
-    send_marker(0);
-    for (int k = 0; k < 28; k++) send_read(1, 0, 20'(28 * page + k));
-    for (int c = 0; c < 4; c++) send_end(c, 0);
-    cut_seen = 0;
-    @(posedge clk) #1ns rst_n = 1;
-    wait (init_done == 4'hF);
-    checks++;
-    if (cut_seen) fail("a channel reported a cut after a clean close");
-    wait_cycles(3000);
-    refresh_waiver = 0;
-    refresh_counting = 1;
-    wait_done("page read after the close", 50000);
+      // The first close arrives in the middle of a write burst, which must end
+      // whole. The second arrives while the next update is fetched from the
+      // pool, which a soft stop would wait for and a close must not.
+      if (trial == 0) wait (channel[1].dut.scheduler.burst_active && channel[1].dut.scheduler.burst_write);
+      else            wait (channel[1].dut.take_update);
+      repeat (3) @(posedge clk);
+      @(negedge clk) begin
+        close_req = 1;
+        reset_req = 1;
+      end
+      begin
+        int waited;
+        waited = 0;
+        while (idle_at_boundary != 4'hF && waited < 1000) begin
+          @(posedge clk);
+          waited++;
+        end
+        $display("close %0d: every channel closed %0d cycles after the request", trial, waited);
+        checks++;
+        if (waited > CLOSE_CYCLES) fail($sformatf("close took %0d cycles, the bound is %0d", waited, CLOSE_CYCLES));
+      end
+      refresh_waiver = 1;
+      close_refresh_window();
+      @(posedge clk) #1ns rst_n = 0;
+      wait_cycles(2);
+      close_req = 0;
+      reset_req = 0;
+      stream.delete();
+      for (int c = 0; c < 4; c++) forget_unwritten(c);
+      reset_bookkeeping();
+      wait_cycles(20);
+
+      send_marker(0);
+      for (int k = 0; k < 28; k++) send_read(1, 0, 20'(28 * page + k));
+      for (int c = 0; c < 4; c++) send_end(c, 0);
+      cut_seen = 0;
+      @(posedge clk) #1ns rst_n = 1;
+      wait (init_done == 4'hF);
+      checks++;
+      if (cut_seen) fail("a channel reported a cut after a clean close");
+      wait_cycles(3000);
+      refresh_waiver = 0;
+      refresh_counting = 1;
+      wait_done("page read after the close", 50000);
+    end
 
     // run on for the refresh average
     for (int round = 0; round < 40; round++) begin
