@@ -72,8 +72,8 @@ Figures name the commit and the run record they come from. The CI run
 
 | Item | Figure | Commit | Record |
 |---|---|---|---|
-| Short top-level cases against the reference model | 45 of 45 pass (functional, error, credit, register, reset, walk and readout cases) | 1900a18 | `make sim` |
-| Unit testbenches | 11 of 11 pass | 6ac0869 | `make unit` |
+| Short top-level cases against the reference model | 45 of 45 pass (functional, error, credit, register, reset, walk and readout cases) | e99629f | `make sim` |
+| Unit testbenches | 11 of 11 pass | e99629f | `make unit` |
 | Model unit tests | 122 pass | e95f999 | `make model-test` |
 | Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | e95f999 | `make mutate` |
 | Murphi models | update path 3,593,479 states in 123 s, insert pipeline 697,551 states in 15 s, no error | 9f28964 | `make model` |
@@ -123,7 +123,7 @@ Figures name the commit and the run record they come from. The CI run
 6. **No seed meets every clock, and not every seed finishes routing**, so the four-seed sign-off (`make pnr-seeds`) fails. In run 014 seeds 1, 2 and 4 were still routing after 2 hours 38 minutes with 14,000 to 16,000 wires overused and no downward trend, and were stopped. In run 015 seed 4 stayed near 178,000 overused wires for over an hour and was stopped, and seed 1 took 92 minutes to route. A router2 trial stalled near 13,000 overused wires. The router struggles where the spread-out units cross, so the floorplan work of known issue 2 is also the cure for this.
 7. **A rejected UPDATE frame is not reported by frame.** The CREDIT frame carries the number of updates accepted since the link came up; an ASIC that sends further UPDATE frames before reading it cannot tell which frame was lost. A numbering and go-back-N resend rule is proposed in `doc/update_replay.rst` and model-checked (runs/012), with an independent review's findings fixed in it, but neither the rule nor its nine top-level cases are built.
 8. **UPDATES_LOST read 128 in the SDRAM-reset-during-update case, where at most 120 updates could be lost.** The model does not check this counter, so the case passes. The likely cause is the crossing and not the pool. `lost_crossing` is a `cdc_pulse` whose source takes the SDRAM reset and whose destination takes only the hard core reset. After an SDRAM reset the source count starts again at 0, and the destination counts on until it wraps, which adds 64 minus (pulses seen mod 64) events. With 120 lost updates that is 8, giving 128. This has not been confirmed in simulation or fixed.
-9. **A loss of the SDRAM PLL lock is not simulated.** A board reset now closes the SDRAM channels before their reset (burst finished, PRECHARGE ALL, CKE high until then), and `board_reset_mid_traffic` passes. A lock loss leaves no clock to do that, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). The testbench's PLL model never loses lock, so the cut flags, the early PRECHARGE ALL and the crossing of TABLE_SUSPECT are not exercised in any simulation. Only the register side (STATUS[9], TABLE_SUSPECT, the log entry and the clear) is checked, in the register file unit testbench.
+9. **A loss of the SDRAM PLL lock is not simulated.** A board reset now closes the SDRAM channels before their reset (burst finished, PRECHARGE ALL, CKE high until then), and `board_reset_mid_traffic` passes. A lock loss leaves no clock to do that, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). The testbench's PLL model never loses lock, so the cut flags, the early PRECHARGE ALL and the crossing of TABLE_SUSPECT are not exercised in any committed simulation (one ad hoc run of the channel side is described in runs/017). Only the register side (STATUS[9], TABLE_SUSPECT, the log entry and the clear) is checked, in the register file unit testbench.
 10. **The SDRAM I/O budget does not close.** In the routes of run 006, 22 and 31 DQ write-data nets of channels 0 and 3 are longer than the 1.5 ns the PHY allows from its flop to the pad (up to 2.71 ns), because nothing places those flops beside their pads; synthesis also merges the 32 DQ enable flops of a channel into one. Read capture keeps +107 ps of hold only with the data sheet's loaded tOH of 3.0 ns, and -1093 ps at its no-load 1.8 ns; one VCO step earlier on the capture clock closes both on paper but has not been simulated (`doc/io_budgets.rst`).
 11. **Receive lane delays are not trained.** Every DELAYF takes the tap count of RX_DELAY. The receive budget misses by 396 ps with one static count on its assumed figures; per-lane eye training is proposed in `doc/io_budgets.rst` and not built.
 12. **Unit LUT counts exceed the requirements' estimates** (dedup bank 2,347 against 1,600, output unit about 5,000 against 3,000, receiver 3,149 against 2,500); the design uses 195 block RAMs against the estimated 150. The estimates are not targets.

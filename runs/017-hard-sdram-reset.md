@@ -28,7 +28,7 @@ that tRP, tRFC and the read data have run out (commit d617846).
 
 ## Results
 
-| Check | Before (0795aa2) | After (1900a18, 0705e65) |
+| Check | Before (0795aa2) | After (1900a18 and again at e99629f) |
 |---|---|---|
 | `board_reset_mid_traffic` | FAIL, 11 banks open at CKE low, 11 past tRAS max | PASS |
 | `make sim` | 44 of 45, one listed miss | 45 of 45 |
