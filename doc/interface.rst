@@ -212,7 +212,10 @@ are cleared only by CONTROL[10].
      - RO
      - [3:0] channel ``c`` was cut by a loss of the SDRAM PLL lock since the
        last clear, [7:4] channel ``c`` had a bank open or a burst running at
-       that cut. Survives every reset, 0 after configuration.
+       that cut. Held in the SDRAM domain, where it survives every reset
+       and is 0 after configuration. The core's copy reads 0 for about 10
+       core cycles after a board reset or a core PLL lock loss, until the handshake
+       has brought the value over again.
    * - 0x010
      - LOOKUPS_IN
      - RO
