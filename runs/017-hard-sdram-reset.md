@@ -76,5 +76,9 @@ is checked by the register file unit testbench alone.
 
 ## Not run
 
-No place and route of the whole design was run on this RTL. `make synth`
-passes (7.5 minutes). The four-state and gate-level runs were not repeated.
+No place and route of the whole design was run on this RTL, so the
+crossing check has not seen the four new TABLE_SUSPECT crossings of
+`flow/crossings.tsv`. `make synth` passes (7.5 minutes). `make icarus-x`
+passes at commit 85940f5 (`228030 pin checks, 0 unknown`, and the planted X
+is caught), so the flops without reset start known. The gate-level smoke
+test and line coverage were not repeated.
