@@ -191,22 +191,29 @@ module fulton_emb_top (
 
   // credit limits and returned update credits
   logic [31:0] rec_limit, upd_limit, rec_limit_tx, upd_limit_tx, upd_freed_sdram, upd_freed_rx;
+  logic [31:0] written_sdram, written_rx;
 
   logic [16:0] last_open, last_open_tx;
-  logic [31:0] upd_accepted, upd_accepted_tx;
+  logic [31:0] write_count, write_count_tx;
+  logic [15:0] frame_next, frame_next_tx;
+  logic [7:0]  update_expected, update_expected_tx;
+  logic        update_restart, update_restart_tx;
 
-  cdc_handshake #(.WIDTH(113)) limits_to_tx (
-    .clk_src(clk_rx), .rst_src_n(rst_rx_n), .src_data({last_open, upd_accepted, upd_limit, rec_limit}),
+  cdc_handshake #(.WIDTH(138)) limits_to_tx (
+    .clk_src(clk_rx), .rst_src_n(rst_rx_n),
+    .src_data({update_restart, update_expected, frame_next, last_open, write_count, upd_limit, rec_limit}),
     .clk_dst(clk_tx), .rst_dst_n(rst_tx_n),
-    .dst_data({last_open_tx, upd_accepted_tx, upd_limit_tx, rec_limit_tx}), .dst_update()
+    .dst_data({update_restart_tx, update_expected_tx, frame_next_tx, last_open_tx, write_count_tx, upd_limit_tx,
+               rec_limit_tx}),
+    .dst_update()
   );
-  cdc_handshake #(.WIDTH(32)) freed_to_rx (
-    .clk_src(clk_sdram), .rst_src_n(rst_sdram_n), .src_data(upd_freed_sdram),
-    .clk_dst(clk_rx), .rst_dst_n(rst_rx_n), .dst_data(upd_freed_rx), .dst_update()
+  cdc_handshake #(.WIDTH(64)) freed_to_rx (
+    .clk_src(clk_sdram), .rst_src_n(rst_sdram_n), .src_data({written_sdram, upd_freed_sdram}),
+    .clk_dst(clk_rx), .rst_dst_n(rst_rx_n), .dst_data({written_rx, upd_freed_rx}), .dst_update()
   );
 
   // receive link
-  logic        rx_ev_crc, rx_ev_header, rx_ev_retrain, rx_ev_update_in, rx_ev_discarded;
+  logic        rx_ev_crc, rx_ev_header, rx_ev_retrain, rx_ev_update_in, rx_ev_discarded, rx_ev_out_of_order;
   logic        rx_err_valid;
   logic [31:0] rx_err_data;
 
@@ -215,25 +222,34 @@ module fulton_emb_top (
     .rx_data_pad(rx_data),
     .rec_valid(rx_rec_valid), .rec_ready(rx_rec_ready), .rec_data(rx_rec_data), .rec_popped,
     .upd_valid(rx_upd_valid), .upd_ready(rx_upd_ready), .upd_data(rx_upd_data), .upd_freed(upd_freed_rx),
-    .upd_staged, .rec_limit, .upd_limit, .last_open, .upd_accepted, .rx_up,
+    .written_total(written_rx), .upd_staged, .rec_limit, .upd_limit, .write_count, .frame_next,
+    .update_expected, .update_restart, .last_open, .rx_up,
     .link_hold(link_hold_rx), .flush_done(flush_done_rx), .retrain_req(retrain_req_rx), .rx_delay(rx_delay_rx),
     .ev_crc_error(rx_ev_crc), .ev_header_error(rx_ev_header), .ev_retrain(rx_ev_retrain),
-    .ev_update_in(rx_ev_update_in), .ev_frame_discarded(rx_ev_discarded),
+    .ev_update_in(rx_ev_update_in), .ev_frame_discarded(rx_ev_discarded), .ev_out_of_order(rx_ev_out_of_order),
     .err_valid(rx_err_valid), .err_data(rx_err_data)
   );
 
   // receive events and error log entries into the core
-  logic ev_crc_error, ev_header_error, ev_retrain, ev_update_in, ev_frame_discarded;
-  logic [4:0] rx_events, rx_events_core;
+  logic ev_crc_error, ev_header_error, ev_retrain, ev_update_in, ev_frame_discarded, ev_out_of_order;
+  logic [5:0] rx_events, rx_events_core;
 
-  assign rx_events = {rx_ev_crc, rx_ev_header, rx_ev_retrain, rx_ev_update_in, rx_ev_discarded};
-  for (genvar e = 0; e < 5; e++) begin : g_rx_events
+  assign rx_events = {rx_ev_out_of_order, rx_ev_crc, rx_ev_header, rx_ev_retrain, rx_ev_update_in, rx_ev_discarded};
+  for (genvar e = 0; e < 6; e++) begin : g_rx_events
     cdc_pulse #(.WIDTH(6)) crossing (
       .clk_src(clk_rx), .rst_src_n(rst_rx_n), .event_in(rx_events[e]),
       .clk_dst(clk_core), .rst_dst_n(rst_core_hard_n), .event_out(rx_events_core[e])
     );
   end
-  assign {ev_crc_error, ev_header_error, ev_retrain, ev_update_in, ev_frame_discarded} = rx_events_core;
+  assign {ev_out_of_order, ev_crc_error, ev_header_error, ev_retrain, ev_update_in, ev_frame_discarded} =
+    rx_events_core;
+
+  logic [8:0] update_sequence;
+
+  cdc_handshake #(.WIDTH(9)) sequence_to_core (
+    .clk_src(clk_rx), .rst_src_n(rst_rx_n), .src_data({update_restart, update_expected}),
+    .clk_dst(clk_core), .rst_dst_n(rst_core_hard_n), .dst_data(update_sequence), .dst_update()
+  );
 
   logic        rx_err_core_valid;
   logic [31:0] rx_err_core_data;
@@ -530,7 +546,7 @@ module fulton_emb_top (
     .upd_valid(pool_upd_valid), .upd_ready(pool_upd_ready), .upd_data(pool_upd_data),
     .q_valid, .q_pop, .q_kind, .q_data, .upd_slot_g,
     .pool_rd_valid, .pool_rd_slot, .pool_rd_grant, .pool_rd_data_valid, .pool_rd_data,
-    .pool_free_valid, .pool_free_slot, .freed_count(upd_freed_sdram), .idle(pool_idle),
+    .pool_free_valid, .pool_free_slot, .freed_count(upd_freed_sdram), .written_total(written_sdram), .idle(pool_idle),
     .flush(pool_discard), .flush_done(pool_flushed), .ev_update_lost(ev_update_lost_sdram)
   );
 
@@ -631,8 +647,9 @@ module fulton_emb_top (
     .out_cmd_bags, .out_cmd_reason, .out_cmd_discard, .out_done, .out_done_copy,
     .bs_rd_copy, .bs_rd_bag, .bs_flag, .bs_count,
     .rd_valid, .rd_ready, .rd_urgent, .rd_buf, .rd_bag, .rd_data_valid, .rd_touched, .rd_sum,
-    .rec_limit(rec_limit_tx), .upd_limit(upd_limit_tx), .upd_accepted(upd_accepted_tx),
-    .last_open(last_open_tx), .rx_up(rx_up_tx), .tx_up,
+    .rec_limit(rec_limit_tx), .upd_limit(upd_limit_tx), .write_count(write_count_tx), .frame_next(frame_next_tx),
+    .update_expected(update_expected_tx), .update_restart(update_restart_tx), .last_open(last_open_tx),
+    .rx_up(rx_up_tx), .tx_up,
     .tx_data_pad(tx_data), .tx_clk_pad(tx_clk),
     .ev_batch_done, .err_valid(out_err_valid), .err_data(out_err_data)
   );
@@ -641,8 +658,11 @@ module fulton_emb_top (
   logic        ev_update_lost;
   logic [127:0] updates_written_core;
 
+  // The source count takes only the hard reset. The pool counts its losses
+  // just before the SDRAM soft reset, and a count cleared under the
+  // destination would be caught up to the next multiple of 64 as extra losses.
   cdc_pulse #(.WIDTH(6)) lost_crossing (
-    .clk_src(clk_sdram), .rst_src_n(rst_sdram_n), .event_in(ev_update_lost_sdram),
+    .clk_src(clk_sdram), .rst_src_n(rst_sdram_hard_n), .event_in(ev_update_lost_sdram),
     .clk_dst(clk_core), .rst_dst_n(rst_core_hard_n), .event_out(ev_update_lost)
   );
 
@@ -679,8 +699,8 @@ module fulton_emb_top (
     .rx_up(rx_up_core), .tx_up(tx_up_core), .sdram_init_done(sdram_init_core),
     .lock_core(lock_core_s[2]), .lock_sdram(lock_core_s[1]), .lock_tx(lock_core_s[0]), .flushing,
     .ev_lookup, .ev_batch_done, .ev_batch_drop, .ev_out_of_range, .ev_crc_error, .ev_header_error,
-    .ev_retrain, .ev_update_in, .ev_update_lost, .ev_frame_discarded, .ev_row,
-    .rows_batch(rows_last), .updates_written(updates_written_core),
+    .ev_retrain, .ev_update_in, .ev_update_lost, .ev_frame_discarded, .ev_update_out_of_order(ev_out_of_order),
+    .ev_row, .rows_batch(rows_last), .updates_written(updates_written_core), .update_sequence,
     .err_valid(err_valid_all), .err_data(err_data_all),
     .irq_n
   );

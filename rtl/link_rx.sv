@@ -18,12 +18,16 @@ module link_rx #(
   input  logic        upd_ready,
   output logic [33:0] upd_data,
   input  logic [31:0] upd_freed,
+  input  logic [31:0] written_total,
   output logic        upd_staged,
 
   output logic [31:0] rec_limit,
   output logic [31:0] upd_limit,
+  output logic [31:0] write_count,
+  output logic [15:0] frame_next,
+  output logic [7:0]  update_expected,
+  output logic        update_restart,
   output logic [16:0] last_open,
-  output logic [31:0] upd_accepted,
 
   output logic        rx_up,
   input  logic        link_hold,
@@ -36,6 +40,7 @@ module link_rx #(
   output logic        ev_retrain,
   output logic        ev_update_in,
   output logic        ev_frame_discarded,
+  output logic        ev_out_of_order,
   output logic        err_valid,
   output logic [31:0] err_data
 );
@@ -74,10 +79,15 @@ module link_rx #(
     .upd_ready         (upd_ready),
     .upd_data          (upd_data),
     .upd_freed         (upd_freed),
+    .written_total     (written_total),
     .upd_path_reset    (1'b0),
     .upd_staged        (upd_staged),
     .rec_limit         (rec_limit),
     .upd_limit         (upd_limit),
+    .write_count       (write_count),
+    .frame_next        (frame_next),
+    .update_expected   (update_expected),
+    .update_restart    (update_restart),
     .rx_up             (rx_up),
     .link_hold         (link_hold),
     .flush_done        (flush_done),
@@ -88,33 +98,26 @@ module link_rx #(
     .ev_retrain        (ev_retrain),
     .ev_update_in      (ev_update_in),
     .ev_frame_discarded(ev_frame_discarded),
+    .ev_out_of_order   (ev_out_of_order),
     .err_valid         (err_valid),
     .err_data          (err_data)
   );
 
-  // link-up reports: the last OPEN passed on and the updates accepted since
-  // the link last came up, both taken from the output streams
-  // The stream handshakes are registered first, because the FIFOs they come
-  // from may sit far from this counter.
-  logic        rx_up_seen, open_taken, header_taken;
+  // last OPEN passed on, for LINK_UP
+  // The stream handshake is registered first, because the FIFO it comes
+  // from may sit far from this register.
+  logic        open_taken;
   logic [15:0] open_id;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_open    <= '0;
-      upd_accepted <= '0;
-      rx_up_seen   <= 1'b0;
-      open_taken   <= 1'b0;
-      header_taken <= 1'b0;
-      open_id      <= '0;
+      last_open  <= '0;
+      open_taken <= 1'b0;
+      open_id    <= '0;
     end else begin
-      rx_up_seen   <= rx_up;
-      open_taken   <= rec_valid && rec_ready && rec_data[49:48] == fe_pkg::REC_OPEN;
-      header_taken <= upd_valid && upd_ready && upd_data[33:32] == fe_pkg::UPD_HDR;
-      open_id      <= rec_data[15:0];
+      open_taken <= rec_valid && rec_ready && rec_data[49:48] == fe_pkg::REC_OPEN;
+      open_id    <= rec_data[15:0];
       if (open_taken) last_open <= {1'b1, open_id};
-      if (rx_up && !rx_up_seen) upd_accepted <= '0;
-      else if (header_taken)    upd_accepted <= upd_accepted + 1'b1;
     end
   end
 

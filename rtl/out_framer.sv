@@ -15,7 +15,10 @@ module out_framer (
 
   input  logic [31:0]  rec_limit,
   input  logic [31:0]  upd_limit,
-  input  logic [31:0]  upd_accepted,
+  input  logic [31:0]  write_count,
+  input  logic [15:0]  frame_next,
+  input  logic [7:0]   update_expected,
+  input  logic         update_restart,
   input  logic         rx_up,
   input  logic [16:0]  last_open,
 
@@ -151,8 +154,10 @@ module out_framer (
 
   // credit and link-up scheduling
   logic        link_both, link_both_q, link_rise, linkup_due, credit_force, credit_due;
-  logic        limits_changed, status_changed, spacing_done, interval_due, status_sent;
-  logic [31:0] rec_sent, upd_sent;
+  logic        limits_changed, numbers_changed, status_changed, spacing_done, interval_due;
+  logic        status_sent, restart_sent, rx_retrained;
+  logic [31:0] rec_sent, upd_sent, write_sent;
+  logic [7:0]  expected_sent;
   logic [7:0]  words_since;
 
   assign link_both = tx_up && rx_up;
@@ -342,12 +347,17 @@ module out_framer (
       credit_force   <= 1'b0;
       credit_due     <= 1'b0;
       limits_changed <= 1'b0;
+      numbers_changed <= 1'b0;
       status_changed <= 1'b0;
       spacing_done   <= 1'b0;
       interval_due   <= 1'b0;
       status_sent    <= 1'b0;
+      restart_sent   <= 1'b0;
+      rx_retrained   <= 1'b0;
       rec_sent       <= '0;
       upd_sent       <= '0;
+      write_sent     <= '0;
+      expected_sent  <= '0;
       words_since    <= '0;
     end else begin
       link_both_q <= link_both;
@@ -357,6 +367,10 @@ module out_framer (
       end else if (!link_both) begin
         linkup_due <= 1'b0;
       end
+
+      // LINK_UP bit 17 tells the far end that the receive link has trained
+      // since the last LINK_UP, so both ends restart frame numbers and totals
+      if (!rx_up) rx_retrained <= 1'b1;
 
       // Credit also goes out while the receive link is down, because its
       // status bit is how the far end learns that it must retrain.
@@ -368,11 +382,12 @@ module out_framer (
       // CREDIT_SPACING words. Otherwise credit would win every turn in IDLE
       // and take a third of the framer's time from BAG frames.
       limits_changed <= rec_limit != rec_sent || upd_limit != upd_sent;
-      status_changed <= rx_up != status_sent;
+      numbers_changed <= write_count != write_sent || update_expected != expected_sent;
+      status_changed <= rx_up != status_sent || update_restart != restart_sent;
       spacing_done   <= 32'(words_since) >= CREDIT_SPACING || frames_waiting == '0;
       interval_due   <= 32'(words_since) >= CREDIT_INTERVAL;
       credit_due     <= tx_up && (credit_force || status_changed || interval_due
-                                  || (limits_changed && spacing_done));
+                                  || ((limits_changed || numbers_changed) && spacing_done));
 
       feed    <= state == HEAD0 || state == HEAD1 || state == HEAD2 || (entry_pop && state != LOAD);
       chunk_q <= chunk;
@@ -406,15 +421,20 @@ module out_framer (
           case (pick)
             PICK_LINKUP: begin
               frame_type <= TX_LINK_UP;
-              header     <= {15'd0, last_open, 48'd0, TX_LINK_UP, SOF_BYTE};
+              header     <= {14'd0, rx_retrained, last_open, 48'd0, TX_LINK_UP, SOF_BYTE};
+              rx_retrained <= 1'b0;
             end
             PICK_CREDIT: begin
               rec_sent    <= rec_limit;
               upd_sent    <= upd_limit;
-              status_sent <= rx_up;
-              credit_body <= {upd_accepted, upd_limit};
-              frame_type  <= TX_CREDIT;
-              header      <= {rec_limit, 16'd0, 7'd0, rx_up, 24'd0, TX_CREDIT, SOF_BYTE};
+              write_sent    <= write_count;
+              expected_sent <= update_expected;
+              status_sent   <= rx_up;
+              restart_sent  <= update_restart;
+              credit_body   <= {write_count, upd_limit};
+              frame_type    <= TX_CREDIT;
+              header        <= {rec_limit, 16'd0, 6'd0, update_restart, rx_up, update_expected, frame_next,
+                                TX_CREDIT, SOF_BYTE};
             end
             default: begin
               frame_type <= main_data[7:0];

@@ -40,7 +40,10 @@ module out_unit #(
   // transmit domain
   input  logic [31:0]       rec_limit,
   input  logic [31:0]       upd_limit,
-  input  logic [31:0]       upd_accepted,
+  input  logic [31:0]       write_count,
+  input  logic [15:0]       frame_next,
+  input  logic [7:0]        update_expected,
+  input  logic              update_restart,
   input  logic              rx_up,
   input  logic [16:0]       last_open,
   output logic              tx_up,
@@ -125,7 +128,8 @@ module out_unit #(
   out_framer framer (
     .clk(clk_tx), .rst_n(rst_tx_n), .rst_queue_n,
     .fifo_valid(fifo_rd_valid), .fifo_ready(fifo_rd_ready), .fifo_data(fifo_rd_data),
-    .frame_ready, .rec_limit, .upd_limit, .upd_accepted, .rx_up, .last_open,
+    .frame_ready, .rec_limit, .upd_limit, .write_count, .frame_next, .update_expected, .update_restart,
+    .rx_up, .last_open,
     .tx_up, .confirm(confirm_tx), .lane_bits
   );
 

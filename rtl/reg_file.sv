@@ -48,9 +48,11 @@ module reg_file (
   input  logic         ev_update_in,
   input  logic         ev_update_lost,
   input  logic         ev_frame_discarded,
+  input  logic         ev_update_out_of_order,
   input  logic [3:0]   ev_row,
   input  logic [51:0]  rows_batch,
   input  logic [127:0] updates_written,
+  input  logic [8:0]   update_sequence,
 
   input  logic [3:0]   err_valid,
   input  logic [127:0] err_data,
@@ -60,7 +62,7 @@ module reg_file (
 
   localparam logic [31:0] ID_VALUE      = 32'h46454D42;
   localparam logic [31:0] VERSION_VALUE = 32'h00010000;
-  localparam int          COUNTERS      = 14;
+  localparam int          COUNTERS      = 15;
 
   // QSPI side
   logic        req_toggle, req_write, commit_toggle, ack_toggle;
@@ -140,7 +142,7 @@ module reg_file (
   logic [COUNTERS-1:0] count_event;
   logic                clear_counters;
 
-  assign count_event = {ev_row, ev_frame_discarded, ev_update_lost, ev_update_in, ev_retrain,
+  assign count_event = {ev_update_out_of_order, ev_row, ev_frame_discarded, ev_update_lost, ev_update_in, ev_retrain,
                         ev_header_error, ev_crc_error, ev_out_of_range, ev_batch_drop,
                         ev_batch_done, ev_lookup};
 
@@ -188,6 +190,8 @@ module reg_file (
     else if (is_irq_status)      read_value = {28'd0, irq_status};
     else if (is_irq_enable)      read_value = {28'd0, irq_enable};
     else if (is_rx_delay)        read_value = {25'd0, rx_delay};
+    else if (addr_q == 16'h0007) read_value = {23'd0, update_sequence};
+    else if (addr_q == 16'h001A) read_value = counter[14];
     else if (addr_q[15:4] == 12'h001 && addr_q[3:0] <= 4'd9) read_value = counter[addr_q[3:0]];
     else if (addr_q[15:2] == 14'h0008) read_value = counter[4'd10 + 4'(addr_q[1:0])];
     else if (addr_q[15:2] == 14'h0009) read_value = {19'd0, rows_batch[13*addr_q[1:0] +: 13]};

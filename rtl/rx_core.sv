@@ -18,11 +18,16 @@ module rx_core (
   input  logic        upd_ready,
   output logic [33:0] upd_data,
   input  logic [31:0] upd_freed,
+  input  logic [31:0] written_total,
   input  logic        upd_path_reset,
   output logic        upd_staged,
 
   output logic [31:0] rec_limit,
   output logic [31:0] upd_limit,
+  output logic [31:0] write_count,
+  output logic [15:0] frame_next,
+  output logic [7:0]  update_expected,
+  output logic        update_restart,
 
   output logic        rx_up,
   input  logic        link_hold,
@@ -35,6 +40,7 @@ module rx_core (
   output logic        ev_retrain,
   output logic        ev_update_in,
   output logic        ev_frame_discarded,
+  output logic        ev_out_of_order,
   output logic        err_valid,
   output logic [31:0] err_data
 );
@@ -112,11 +118,15 @@ module rx_core (
     .credit_rec_total  (credit_rec_total),
     .credit_upd_total  (credit_upd_total),
     .credit_upd_commit (credit_upd_commit),
+    .credit_frame_next (frame_next),
+    .credit_expected   (update_expected),
+    .credit_restart    (update_restart),
     .batch_open        (batch_open),
     .ev_crc_error      (ev_crc_error),
     .ev_header_error   (ev_header_error),
     .ev_retrain        (ev_retrain),
     .ev_frame_discarded(ev_frame_discarded),
+    .ev_out_of_order   (ev_out_of_order),
     .err_valid         (err_valid),
     .err_data          (err_data)
   );
@@ -216,10 +226,12 @@ module rx_core (
     .fresh          (fresh),
     .rec_popped     (rec_popped),
     .upd_freed      (upd_freed),
+    .written_total  (written_total),
     .rec_path_reset (rec_path_reset),
     .upd_path_reset (upd_path_reset),
     .rec_limit      (rec_limit),
-    .upd_limit      (upd_limit)
+    .upd_limit      (upd_limit),
+    .write_count    (write_count)
   );
 
 endmodule

@@ -14,6 +14,10 @@
 // own unreturned credit. Their credit comes back through the popped count and
 // never as lost credit, because the next good frame's total already includes
 // them. A retrain zeroes the totals and keeps what is still held.
+//
+// The write count is the pool's count of updates known to be written, taken
+// from the end of the last service flush. It never moves back, because an
+// SDRAM reset clears the pool's count before the flush takes the link down.
 module rx_credit (
   input  logic        clk,
   input  logic        rst_n,
@@ -29,11 +33,13 @@ module rx_credit (
   input  logic        fresh,
   input  logic [31:0] rec_popped,
   input  logic [31:0] upd_freed,
+  input  logic [31:0] written_total,
   input  logic        rec_path_reset,
   input  logic        upd_path_reset,
 
   output logic [31:0] rec_limit,
-  output logic [31:0] upd_limit
+  output logic [31:0] upd_limit,
+  output logic [31:0] write_count
 );
 
   localparam logic [1:0]  SYNC_FRAME = 2'd1;
@@ -103,6 +109,31 @@ module rx_credit (
       upd_total_part <= upd_total + UPD_CAPACITY;
       rec_limit      <= rec_total_part + rec_free_part;
       upd_limit      <= upd_total_part + upd_free_part;
+    end
+  end
+
+  // write count
+  logic [31:0] write_base;
+  logic [31:0] write_candidate;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] write_step;     // only the sign is used
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign write_step = write_candidate - write_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_base      <= '0;
+      write_candidate <= '0;
+      write_count     <= '0;
+    end else begin
+      write_candidate <= written_total - write_base;
+      if (upd_path_reset || fresh) begin
+        write_base  <= written_total;
+        write_count <= '0;
+      end else if (!write_step[31]) begin
+        write_count <= write_candidate;
+      end
     end
   end
 

@@ -7,7 +7,9 @@
 // word after it passes. After a header error the frame length is unknown, so
 // its payload fails as words between frames and the link retrains. Lookups go
 // out as they arrive, while OPEN, CLOSE and staged updates take effect only
-// once the trailer CRC has passed.
+// once the trailer CRC has passed. UPDATE frames are taken strictly in the
+// order of their update numbers, and one with any number other than the
+// expected one is dropped whole.
 module rx_parser (
   input  logic        clk,
   input  logic        rst_n,
@@ -47,6 +49,9 @@ module rx_parser (
   output logic [31:0] credit_rec_total,
   output logic [31:0] credit_upd_total,
   output logic [3:0]  credit_upd_commit,
+  output logic [15:0] credit_frame_next,
+  output logic [7:0]  credit_expected,
+  output logic        credit_restart,
   output logic        batch_open,
 
   // events and error log
@@ -54,6 +59,7 @@ module rx_parser (
   output logic        ev_header_error,
   output logic        ev_retrain,
   output logic        ev_frame_discarded,
+  output logic        ev_out_of_order,
   output logic        err_valid,
   output logic [31:0] err_data
 );
@@ -82,6 +88,7 @@ module rx_parser (
   localparam logic [7:0] PROTO_UPDATE_SLOT     = 8'd5;
   localparam logic [7:0] PROTO_STAGING_FULL    = 8'd6;
   localparam logic [7:0] PROTO_QUEUE_FULL      = 8'd7;
+  localparam logic [7:0] PROTO_OPEN_NUMBER     = 8'd8;
 
   function automatic logic [49:0] abort_entry(input logic [15:0] id, input logic [7:0] reason);
     return {REC_ABORT, 24'd0, reason, id};
@@ -113,17 +120,17 @@ module rx_parser (
   logic        bags_ok;
 
   logic [7:0]  in_type;
-  logic [11:0] in_length;
+  logic [7:0]  in_length;
   logic [8:0]  in_count;
   logic [8:0]  in_bags;
 
   assign in_type   = word[15:8];
-  assign in_length = word[27:16];
+  assign in_length = word[23:16];
   assign in_count  = word[8:0];
   assign in_bags   = word[24:16];
 
   // length classes, combined with the type one stage later
-  logic is_nop, is_plain;
+  logic is_nop, number_ok;
   logic length_zero, length_one, length_lookups, length_update;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -145,7 +152,7 @@ module rx_parser (
       is_align        <= 1'b0;
       is_sof          <= 1'b0;
       is_nop          <= 1'b0;
-      is_plain        <= 1'b0;
+      number_ok       <= 1'b0;
       length_zero     <= 1'b0;
       length_one      <= 1'b0;
       length_lookups  <= 1'b0;
@@ -179,14 +186,15 @@ module rx_parser (
         is_align        <= (word == {8{ALIGN_BYTE}});
         is_sof          <= (word[7:0] == SOF_BYTE);
         is_nop          <= (in_type == RX_NOP);
-        is_plain        <= (word[31:28] == 4'd0);
-        length_zero     <= (in_length == 12'd0);
-        length_one      <= (in_length == 12'd1);
-        length_lookups  <= (in_length >= 12'd2) && (in_length <= 12'd193);
-        length_update   <= (in_length == 12'd10) || (in_length == 12'd20) ||
-                           (in_length == 12'd30) || (in_length == 12'd40) ||
-                           (in_length == 12'd50) || (in_length == 12'd60) ||
-                           (in_length == 12'd70) || (in_length == 12'd80);
+        // only UPDATE and OPEN carry an update number
+        number_ok       <= (word[31:24] == 8'd0) || (in_type == RX_UPDATE) || (in_type == RX_OPEN);
+        length_zero     <= (in_length == 8'd0);
+        length_one      <= (in_length == 8'd1);
+        length_lookups  <= (in_length >= 8'd2) && (in_length <= 8'd193);
+        length_update   <= (in_length == 8'd10) || (in_length == 8'd20) ||
+                           (in_length == 8'd30) || (in_length == 8'd40) ||
+                           (in_length == 8'd50) || (in_length == 8'd60) ||
+                           (in_length == 8'd70) || (in_length == 8'd80);
         is_open         <= (in_type == RX_OPEN);
         is_close        <= (in_type == RX_CLOSE);
         is_lookups      <= (in_type == RX_LOOKUPS);
@@ -211,6 +219,8 @@ module rx_parser (
   logic [7:0]  p1_type;
   logic [11:0] p1_length;
   logic        p1_length_zero;
+  logic [7:0]  p1_number;
+  logic [15:0] p1_sequence_next;
   logic [15:0] pair_state;
   logic        pair_ok;
   logic        pair_match;
@@ -244,6 +254,8 @@ module rx_parser (
       p1_type        <= '0;
       p1_length      <= '0;
       p1_length_zero <= 1'b0;
+      p1_number      <= '0;
+      p1_sequence_next <= '0;
       pair_state     <= '0;
       pair_ok        <= 1'b0;
       crc_run        <= '0;
@@ -263,8 +275,10 @@ module rx_parser (
         p1_lookups     <= is_lookups;
         p1_update      <= is_update;
         p1_type        <= w[15:8];
-        p1_length      <= w[27:16];
-        p1_length_zero <= (w[27:16] == 12'd0);
+        p1_length      <= {4'd0, w[23:16]};
+        p1_length_zero <= (w[23:16] == 8'd0);
+        p1_number      <= w[31:24];
+        p1_sequence_next <= w[47:32] + 16'd1;
         step_run       <= step;
         step_in_frame  <= frame_word;
       end
@@ -360,6 +374,8 @@ module rx_parser (
   logic        f_first;
   logic        f_open_at_start;
   logic [7:0]  f_type;
+  logic [7:0]  f_number;
+  logic [15:0] f_sequence_next;
 
   // payload fields
   logic [15:0] f_id;
@@ -388,12 +404,12 @@ module rx_parser (
 
   logic        frame_end;
   logic        crc_good;
-  logic        end_open, end_refused, end_close, end_discard, end_abort;
+  logic        end_open, end_refused, end_close, end_discard, end_abort, end_in_order;
   logic [7:0]  end_reason;
   logic [7:0]  end_detail;
   logic        in_frame;
 
-  assign is_header = is_sof && is_plain &&
+  assign is_header = is_sof && number_ok &&
                      (((is_open || is_close) && length_one) || (is_nop && length_zero) ||
                       (is_lookups && length_lookups) || (is_update && length_update));
 
@@ -437,6 +453,14 @@ module rx_parser (
   logic [12:0] close_count;
   logic        loss_pending;
 
+  // expected update number and the restart flag of a service flush
+  logic [7:0]  update_expected;
+  logic        update_restart;
+
+  // An OPEN with the wrong update number is aborted right after its own
+  // entry, one cycle later when an ABORT of the old batch goes first.
+  logic [1:0]  reject_stage;
+
   // error log sources, merged one cycle later
   logic        link_error;
   logic [31:0] link_error_data;
@@ -451,6 +475,7 @@ module rx_parser (
   logic [3:0]  sync_upd_commit;
   logic [31:0] sync_rec_total;
   logic [31:0] sync_upd_total;
+  logic [15:0] sync_frame_next;
 
   // record extraction for the current LOOKUPS word
   logic [47:0] record_first;
@@ -496,6 +521,17 @@ module rx_parser (
       f_first             <= 1'b0;
       f_open_at_start     <= 1'b0;
       f_type              <= '0;
+      f_number            <= '0;
+      f_sequence_next     <= '0;
+      end_in_order        <= 1'b0;
+      reject_stage        <= '0;
+      update_expected     <= '0;
+      update_restart      <= 1'b1;
+      sync_frame_next     <= '0;
+      credit_frame_next   <= '0;
+      credit_expected     <= '0;
+      credit_restart      <= 1'b1;
+      ev_out_of_order     <= 1'b0;
       f_id                <= '0;
       f_bags              <= '0;
       f_count             <= '0;
@@ -589,6 +625,7 @@ module rx_parser (
       ev_header_error    <= 1'b0;
       ev_retrain         <= 1'b0;
       ev_frame_discarded <= 1'b0;
+      ev_out_of_order    <= 1'b0;
       link_error         <= 1'b0;
       frame_error        <= 1'b0;
       lookup_error       <= 1'b0;
@@ -597,6 +634,7 @@ module rx_parser (
       frame_end          <= 1'b0;
       f_compare          <= 1'b0;
       f_layout_check     <= 1'b0;
+      reject_stage       <= reject_stage >> 1;
       if (w_cycle) lookup_armed <= 1'b0;
 
       // merge of the two push sources
@@ -624,12 +662,23 @@ module rx_parser (
           credit_rec_total  <= sync_rec_total;
           credit_upd_total  <= sync_upd_total;
           credit_upd_commit <= sync_upd_commit;
+          credit_expected   <= update_expected;
+          credit_restart    <= update_restart;
+          if (sync_mode == SYNC_FRAME)     credit_frame_next <= sync_frame_next;
+          else if (sync_mode == SYNC_ZERO) credit_frame_next <= '0;
           sync_mode         <= SYNC_KEEP;
           sync_upd_commit   <= '0;
         end
       end
 
-      if (flush_event) epoch <= '0;
+      // the numbering restarts once the service flush has finished
+      if (flush_event) begin
+        epoch           <= '0;
+        update_expected <= '0;
+        update_restart  <= 1'b1;
+        sync_pending    <= 1'b1;
+        sync_wait       <= 3'd4;
+      end
 
       // -------------------------------------------------------------------
       // lookup records, first of the word in W and second in O
@@ -677,6 +726,8 @@ module rx_parser (
           f_lookups       <= p1_lookups;
           f_update        <= p1_update;
           f_type          <= p1_type;
+          f_number        <= p1_number;
+          f_sequence_next <= p1_sequence_next;
           f_length        <= p1_length;
           f_remaining     <= p1_length;
           f_at_trailer    <= p1_length_zero;
@@ -815,6 +866,7 @@ module rx_parser (
           end_open    <= f_open && f_bags_ok;
           end_refused <= f_open && !f_bags_ok;
           end_close   <= f_close && batch_open && f_id_match && f_count_match;
+          end_in_order <= (f_number == update_expected);
           end_discard <= (f_close && !batch_open) || (f_lookups && !f_open_at_start);
           end_abort   <= batch_open && (f_open ||
                                         (f_close && !(f_id_match && f_count_match)) ||
@@ -873,6 +925,7 @@ module rx_parser (
           if (sync_mode != SYNC_ZERO) sync_mode <= SYNC_FRAME;
           sync_rec_total <= f_rec_total;
           sync_upd_total <= f_upd_total;
+          sync_frame_next <= f_sequence_next;
           if (end_discard) ev_frame_discarded <= 1'b1;
 
           // an ABORT of the open batch, or a CLOSE or OPEN
@@ -912,17 +965,23 @@ module rx_parser (
             batch_full  <= 1'b0;
             epoch       <= epoch + 12'd1;
           end
+          if (end_open && !end_in_order) reject_stage <= end_abort ? 2'b10 : 2'b01;
           if (end_refused && !end_abort) begin
             frame_error      <= 1'b1;
             frame_error_data <= log_entry(REASON_PROTOCOL, f_id, PROTO_BAG_COUNT);
           end
 
-          if (f_update) begin
+          // The number is checked before the staging space. A frame out of
+          // order is not logged, because a logged loss always comes first.
+          if (f_update && !end_in_order) ev_out_of_order <= 1'b1;
+          if (f_update && end_in_order) begin
             if (f_stage_ok) begin
               job_commit      <= 1'b1;
               job_updates     <= f_updates;
               job_mask        <= f_mask;
               sync_upd_commit <= mask_count;
+              update_expected <= update_expected + 8'd1;
+              update_restart  <= 1'b0;
             end
             if (!f_stage_ok || f_bad_slot) begin
               frame_error      <= 1'b1;
@@ -943,6 +1002,19 @@ module rx_parser (
         open_epoch         <= second_epoch;
       end
 
+      // ABORT of an OPEN whose update number was wrong
+      if (reject_stage[0]) begin
+        control_push     <= 1'b1;
+        control_kind     <= REC_ABORT;
+        control_id       <= batch_id;
+        control_reason   <= REASON_PROTOCOL;
+        batch_open       <= 1'b0;
+        frame_error      <= 1'b1;
+        frame_error_data <= log_entry(REASON_PROTOCOL, batch_id, PROTO_OPEN_NUMBER);
+        sync_pending     <= 1'b1;
+        sync_wait        <= 3'd4;
+      end
+
       // -------------------------------------------------------------------
       // link up and down
       if (go_down) begin
@@ -958,7 +1030,7 @@ module rx_parser (
       end
 
       // the open batch is dropped once the pending OPEN, if any, is out
-      if (loss_pending && !second_entry_valid) begin
+      if (loss_pending && !second_entry_valid && reject_stage == '0) begin
         loss_pending <= 1'b0;
         if (batch_open && !count_over) begin
           control_push  <= 1'b1;

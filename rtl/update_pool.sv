@@ -32,6 +32,7 @@ module update_pool
   input  logic [3:0]   pool_free_valid,
   input  logic [27:0]  pool_free_slot,
   output logic [31:0]  freed_count,
+  output logic [31:0]  written_total,
   output logic         idle,
 
   input  logic         flush,
@@ -349,7 +350,9 @@ module update_pool
 
       if (free_push) free_tail <= free_tail + 1'b1;
       if (start_update && fresh_slot[7]) free_head <= free_head + 1'b1;
-      if (free_push || lost_in_stream) freed_count <= freed_count + 1'b1;
+      // Discarded slots are not counted, so their credit comes back only
+      // through the rebase of the service flush, once the link is down.
+      if (free_push && !free_pick[4]) freed_count <= freed_count + 1'b1;
       held <= held + 8'(start_update) - 8'(free_push);
     end
   end
@@ -357,6 +360,82 @@ module update_pool
   always_ff @(posedge clk) begin
     if (free_push) free_list[free_tail[6:0]] <= free_push_slot;
   end
+
+  // Written count: the arrival index of the oldest update not yet written.
+  // Each channel writes its updates in queue order, so a small ring per
+  // channel holds the indexes of its updates from the push until the
+  // channel frees the slot. The index of the next update to be pushed
+  // stands in when every ring is empty. At most 128 updates are held, so
+  // ages fit in eight bits. Drained and aborted updates never move the
+  // count, because they are never written.
+  logic [31:0] pushed_count;
+  logic [7:0]  ring_write [4];
+  logic [7:0]  ring_read  [4];
+  logic [7:0]  oldest     [4];
+  logic [3:0]  ring_used;
+  logic [7:0]  age        [4];
+  logic [7:0]  age_pair   [2];
+  logic [7:0]  age_max;
+  logic [31:0] pushed_stage [4];
+
+  for (genvar c = 0; c < 4; c++) begin : g_ring
+    logic [7:0] ring [SLOTS];
+
+    always_ff @(posedge clk) begin
+      if (push_queue[c] && finish_update) ring[ring_write[c][6:0]] <= pushed_count[7:0];
+      oldest[c] <= ring[ring_read[c][6:0]];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ring_write[c] <= '0;
+        ring_read[c]  <= '0;
+        ring_used[c]  <= 1'b0;
+        age[c]        <= '0;
+      end else begin
+        if (push_queue[c] && finish_update) ring_write[c] <= ring_write[c] + 1'b1;
+        if (free_in_valid[c])               ring_read[c]  <= ring_read[c] + 1'b1;
+        ring_used[c] <= ring_write[c] != ring_read[c];
+        age[c]       <= ring_used[c] ? pushed_stage[0][7:0] - oldest[c] : '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pushed_count  <= '0;
+      pushed_stage  <= '{default: '0};
+      age_pair      <= '{default: '0};
+      age_max       <= '0;
+      written_total <= '0;
+    end else begin
+      if (finish_update) pushed_count <= pushed_count + 1'b1;
+      pushed_stage[0] <= pushed_count;
+      for (int i = 1; i < 4; i++) pushed_stage[i] <= pushed_stage[i-1];
+      age_pair[0]   <= (age[0] > age[1]) ? age[0] : age[1];
+      age_pair[1]   <= (age[2] > age[3]) ? age[2] : age[3];
+      age_max       <= (age_pair[0] > age_pair[1]) ? age_pair[0] : age_pair[1];
+      written_total <= pushed_stage[3] - {24'd0, age_max};
+    end
+  end
+
+`ifndef SYNTHESIS
+  // the slot a channel frees must be the one its ring holds at the front
+  logic [6:0] ring_slot [4][$];
+
+  always @(posedge clk or negedge rst_n) begin
+    for (int c = 0; c < 4; c++) begin
+      if (!rst_n) ring_slot[c].delete();
+      else if (push_queue[c] && finish_update) ring_slot[c].push_back(fill_slot);
+      if (free_in_valid[c]) begin
+        if (ring_slot[c].size() == 0)
+          $error("update_pool: channel %0d freed slot %0d with no update held", c, free_in_slot[c]);
+        else if (ring_slot[c].pop_front() != free_in_slot[c])
+          $error("update_pool: channel %0d freed slot %0d out of order", c, free_in_slot[c]);
+      end
+    end
+  end
+`endif
 
   // Slot reads, one whole slot at a time, round robin over the channels. A
   // request is seen here until four cycles after its grant, well inside the

@@ -1,4 +1,4 @@
-// Receive link: bit-level training with lane skew, frames, errors, credit and flush
+// Receive link: bit-level training with lane skew, frames, errors, credit, numbering and flush
 `timescale 1ns/1ps
 module tb;
   import unit_pkg::*;
@@ -15,6 +15,7 @@ module tb;
   localparam logic [1:0] UPD_HDR = 2'd0, UPD_WORD = 2'd1, MARKER = 2'd2, RESYNC = 2'd3;
   localparam logic [7:0] F_OPEN = 8'h01, F_LOOKUPS = 8'h02, F_CLOSE = 8'h03, F_UPDATE = 8'h04, F_NOP = 8'h05;
   localparam logic [7:0] R_CRC = 8'd1, R_HEADER = 8'd2, R_PROTOCOL = 8'd3, R_COUNT = 8'd4;
+  localparam logic [7:0] DETAIL_OPEN_NUMBER = 8'd8;
 
   // 300 MHz edge clock from the forwarded clock and its half
   logic clk_edge = 0, clk = 0, rst_n = 0;
@@ -29,16 +30,26 @@ module tb;
   logic        upd_valid, upd_ready = 0;
   logic [33:0] upd_data;
   logic [31:0] upd_freed = 0;
+  logic [31:0] written_total;
   logic        upd_path_reset = 0;
   logic        upd_staged;
-  logic [31:0] rec_limit, upd_limit;
+  logic [31:0] rec_limit, upd_limit, write_count;
+  logic [15:0] frame_next;
+  logic [7:0]  update_expected;
+  logic        update_restart;
   logic [16:0] last_open;
-  logic [31:0] upd_accepted;
   logic        rx_up;
   logic        link_hold = 1, flush_done = 0, retrain_req = 0;
   logic [6:0]  rx_delay = 0;
-  logic        ev_crc_error, ev_header_error, ev_retrain, ev_update_in, ev_frame_discarded, err_valid;
+  logic        ev_crc_error, ev_header_error, ev_retrain, ev_update_in, ev_frame_discarded, ev_out_of_order;
+  logic        err_valid;
   logic [31:0] err_data;
+
+  // The pool's written count runs at an offset from the freed count, and
+  // can be pulled back to show that the write count never follows it down.
+  logic [31:0] written_offset = 32'd1000;
+  bit          written_pulled = 0;
+  assign written_total = written_pulled ? 32'd5 : upd_freed + written_offset;
 
   link_rx dut (.*);
 
@@ -72,6 +83,7 @@ module tb;
   int          word_number = 0;
   logic [31:0] total_records = 0, total_updates = 0;
   logic [15:0] sequence_number = 0;
+  logic [7:0]  update_number = 0;
 
   function automatic logic [63:0] next_link_word();
     word_number++;
@@ -107,17 +119,18 @@ module tb;
   bit          batch_open = 0;
   bit          markers_seen [int];
   int          crc_errors_due = 0, header_errors_due = 0, updates_in_due = 0, discarded_due = 0;
+  int          out_of_order_due = 0, open_number_logs_due = 0;
 
   typedef enum int {GOOD, BAD_CRC, BAD_HEADER} damage_t;
 
   // Builds one frame. A frame that will fail still counts in the running
   // totals, which is how the receiver frees its credit later.
   task automatic send_frame(input logic [7:0] kind, input logic [63:0] payload [$], input int record_cost,
-                            input int update_cost, input damage_t damage);
+                            input int update_cost, input damage_t damage, input logic [7:0] number = 8'd0);
     logic [63:0] word0, word1, frame [$];
     total_records += 32'(record_cost);
     total_updates += 32'(update_cost);
-    word0 = {16'd0, sequence_number, 4'd0, 12'(payload.size()), kind, 8'hA5};
+    word0 = {16'd0, sequence_number, number, 8'(payload.size()), kind, 8'hA5};
     word1 = {total_updates, total_records};
     word0[63:48] = crc16_of(word0, word1);
     if (damage == BAD_HEADER) word0[63:48] ^= 16'h0100;
@@ -140,7 +153,22 @@ module tb;
       current_id = id;
       lookups_in_batch = 0;
     end else expect_damage(damage);
-    send_frame(F_OPEN, payload, 2, 0, damage);
+    send_frame(F_OPEN, payload, 2, 0, damage, update_number);
+  endtask
+
+  // An OPEN whose number is not the expected one opens its batch and
+  // aborts it at once, after the ABORT of a batch that was open.
+  task automatic send_open_wrong_number(input logic [15:0] id, input int bags);
+    logic [63:0] payload [$];
+    payload = {{39'd0, 9'(bags), id}};
+    if (batch_open) records_due.push_back({ABORT, 24'd0, R_PROTOCOL, current_id});
+    records_due.push_back({OPEN, 8'd0, 12'(epoch), 3'd0, 9'(bags), id});
+    records_due.push_back({ABORT, 24'd0, R_PROTOCOL, id});
+    updates_due.push_back({MARKER, 20'd0, 12'(epoch)});
+    epoch++;
+    batch_open = 0;
+    open_number_logs_due++;
+    send_frame(F_OPEN, payload, 2, 0, GOOD, update_number + 8'd1);
   endtask
 
   // a bag count of 0 or above 256 opens nothing
@@ -191,8 +219,12 @@ module tb;
     send_frame(F_CLOSE, payload, 1, 0, damage);
   endtask
 
-  task automatic send_updates(input int m, input damage_t damage);
+  // A frame with a wrong number is dropped whole and counted, and an
+  // ASIC resends a damaged frame under the same number.
+  task automatic send_updates(input int m, input damage_t damage, input bit wrong_number = 0);
     logic [63:0] payload [$];
+    bit          taken;
+    taken = damage == GOOD && !wrong_number;
     for (int u = 0; u < m; u++) begin
       logic [21:0] g;
       logic [7:0] slot [72];
@@ -204,7 +236,7 @@ module tb;
         for (int b = 0; b < 8; b++) word[8*b +: 8] = slot[8*w + b];
         payload.push_back(word);
       end
-      if (damage == GOOD) begin
+      if (taken) begin
         updates_due.push_back({UPD_HDR, 10'd0, g});
         for (int w = 0; w < 18; w++)
           updates_due.push_back({UPD_WORD, slot[4*w + 3], slot[4*w + 2], slot[4*w + 1], slot[4*w]});
@@ -212,7 +244,9 @@ module tb;
       end
     end
     expect_damage(damage);
-    send_frame(F_UPDATE, payload, 0, m, damage);
+    if (wrong_number) out_of_order_due++;
+    send_frame(F_UPDATE, payload, 0, m, damage, wrong_number ? update_number - 8'd3 : update_number);
+    if (taken) update_number++;
   endtask
 
   task automatic send_nop();
@@ -306,7 +340,10 @@ module tb;
 
   // event counts
   int crc_events = 0, header_events = 0, update_events = 0, discard_events = 0, retrain_events = 0;
+  int out_of_order_events = 0, open_number_logs = 0;
   always @(posedge clk) if (rst_n) begin
+    if (ev_out_of_order) out_of_order_events++;
+    if (err_valid && err_data[31:24] == R_PROTOCOL && err_data[7:0] == DETAIL_OPEN_NUMBER) open_number_logs++;
     if (ev_crc_error) crc_events++;
     if (ev_header_error) header_events++;
     if (ev_update_in) update_events++;
@@ -369,7 +406,17 @@ module tb;
     checks++;
     if (rec_limit !== rec_want || upd_limit !== upd_want)
       fail($sformatf("%s: limits %0d/%0d, expected %0d/%0d", what, rec_limit, upd_limit, rec_want, upd_want));
+    checks++;
+    if (frame_next !== sequence_number || update_expected !== update_number)
+      fail($sformatf("%s: F %0d and E %0d, expected %0d and %0d", what, frame_next, update_expected,
+                     sequence_number, update_number));
+    checks++;
+    if (write_count !== upd_freed - freed_at_flush)
+      fail($sformatf("%s: write count %0d, expected %0d", what, write_count, upd_freed - freed_at_flush));
   endtask
+
+  logic [31:0] freed_at_flush = 0;
+  logic [63:0] no_payload [$];
 
   // after a retrain both ends count from zero
   task automatic restart_counts();
@@ -406,6 +453,9 @@ module tb;
     resync_due = 1;
     wait_link_up("first training");
     checks++;
+    if (update_expected !== 8'd0 || update_restart !== 1'b1)
+      fail($sformatf("E %0d and restart %b after the first flush", update_expected, update_restart));
+    checks++;
     if (rec_limit !== 512 || upd_limit !== 128) fail($sformatf("first limits %0d/%0d", rec_limit, upd_limit));
 
     // a good batch with updates before its OPEN
@@ -418,6 +468,8 @@ module tb;
     send_nop();
     wait_quiet("good batch");
     check_credit("good batch");
+    checks++;
+    if (update_restart) fail("restart flag still set after an accepted UPDATE frame");
 
     // an open batch held: its reserved ABORT credit stays out
     send_open(16'h0101, 4, GOOD);
@@ -459,6 +511,61 @@ module tb;
     wait_quiet("damaged update");
     check_credit("lost frames");
 
+    // numbering: frames behind a lost one are dropped for their number and
+    // their credit comes back at once
+    send_updates(1, BAD_CRC);
+    send_updates(2, GOOD, 1);
+    send_updates(3, GOOD, 1);
+    send_updates(2, GOOD);
+    send_nop();
+    wait_quiet("out of order");
+    check_credit("out of order");
+
+    // an OPEN with a wrong number, with and without a batch open
+    send_open_wrong_number(16'h0110, 4);
+    send_lookups(3, GOOD);
+    send_close(3, GOOD);
+    send_open(16'h0111, 4, GOOD);
+    send_lookups(2, GOOD);
+    send_open_wrong_number(16'h0112, 4);
+    send_nop();
+    wait_quiet("OPEN number");
+    check_credit("OPEN number");
+
+    // the write count never moves back
+    begin
+      logic [31:0] write_before;
+      write_before = write_count;
+      written_pulled = 1;
+      repeat (200) @(posedge clk);
+      checks++;
+      if (write_count !== write_before)
+        fail($sformatf("write count went from %0d to %0d", write_before, write_count));
+      written_pulled = 0;
+    end
+
+    // a NOP with a nonzero number field has a bad header
+    no_payload = {};
+    link_down_seen = 0;
+    header_errors_due++;
+    send_frame(F_NOP, no_payload, 0, 0, GOOD, 8'd5);
+    wait_quiet("NOP number");
+    begin
+      int waited;
+      waited = 0;
+      while (!link_down_seen && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+      checks++;
+      if (!link_down_seen) fail("link not taken down by a NOP with a number");
+    end
+    restart_counts();
+    wait_link_up("retrain after a NOP with a number");
+    send_nop();
+    wait_quiet("after the NOP retrain");
+    check_credit("after the NOP retrain");
+
     // header error in an open batch: ABORT, link down, retrain from zero
     send_open(16'h0105, 3, GOOD);
     send_lookups(6, GOOD);
@@ -490,10 +597,17 @@ module tb;
     restart_counts();
     epoch = 0;
     markers_seen.delete();
+    update_number = 0;
+    freed_at_flush = upd_freed;
     link_hold = 0;
     flush_done = 1;
     resync_due = 1;
     wait_link_up("after the flush");
+    checks++;
+    if (update_expected !== 8'd0 || update_restart !== 1'b1 || write_count !== 32'd0)
+      fail($sformatf("E %0d, restart %b and write count %0d after a flush", update_expected, update_restart,
+                     write_count));
+    send_updates(2, GOOD);
     send_open(16'h0200, 2, GOOD);
     send_lookups(9, GOOD);
     send_close(9, GOOD);
@@ -509,6 +623,10 @@ module tb;
     checks++;
     if (discard_events < discarded_due)
       fail($sformatf("%0d discarded frames counted, at least %0d expected", discard_events, discarded_due));
+    checks++;
+    if (out_of_order_events != out_of_order_due || open_number_logs != open_number_logs_due)
+      fail($sformatf("%0d frames out of order and %0d OPEN number logs, expected %0d and %0d",
+                     out_of_order_events, open_number_logs, out_of_order_due, open_number_logs_due));
     $display("%0d records, %0d update entries, %0d retrains", records_taken, updates_taken, retrain_events);
     verdict("link_rx", checks);
     $finish;

@@ -36,7 +36,10 @@ module tb;
   logic [7:0]  rd_bag;
   logic        rd_data_valid = 0, rd_touched = 0;
   logic [64*36-1:0] rd_sum = '0;
-  logic [31:0] rec_limit = 512, upd_limit = 128, upd_accepted = 0;
+  logic [31:0] rec_limit = 512, upd_limit = 128, write_count = 0;
+  logic [15:0] frame_next = 0;
+  logic [7:0]  update_expected = 0;
+  logic        update_restart = 0;
   logic        rx_up = 1, tx_up;
   logic [16:0] last_open = 0;
   logic [11:0] tx_data_pad;
@@ -275,6 +278,8 @@ module tb;
   int          link_ups = 0, credits = 0, frames_total = 0, bag_frames = 0;
   bit          expect_training = 1, link_up_due = 1, credit_gap_armed = 0;
   logic [31:0] credit_rec = 0, credit_upd = 0, credit_accepted = 0;
+  logic [24:0] credit_numbers = 0;
+  bit          retrained_due = 0;
   bit          credit_status = 0;
 
   always @(tx_clk_pad) begin
@@ -370,8 +375,9 @@ module tb;
         link_up_due = 0;
         if (field32(2) !== 0 || frame_bytes[6] != 0)
           fail("LINK_UP frame with non-zero fields");
-        if (field32(8) !== {15'd0, last_open})
-          fail($sformatf("LINK_UP last open field %h, expected %h", field32(8), {15'd0, last_open}));
+        if (field32(8) !== {14'd0, retrained_due, last_open})
+          fail($sformatf("LINK_UP last open field %h, expected %h", field32(8), {14'd0, retrained_due, last_open}));
+        retrained_due = 0;
       end
       CREDIT: begin
         credits++;
@@ -379,11 +385,12 @@ module tb;
         credit_upd = field32(12);
         credit_accepted = field32(16);
         credit_status = frame_bytes[5][0];
+        credit_numbers = {frame_bytes[5][1], frame_bytes[4], frame_bytes[3], frame_bytes[2]};
         if (credit_gap_armed && words_since_credit > max_credit_gap) max_credit_gap = words_since_credit;
         words_since_credit = 0;
         credit_gap_armed = tx_up;
         if (link_up_due) fail("CREDIT frame ahead of LINK_UP");
-        if (frame_bytes[5] !== {7'd0, rx_up})
+        if (frame_bytes[5][7:2] !== 6'd0 || frame_bytes[5][0] !== rx_up)
           fail($sformatf("CREDIT status %h with rx_up %b, bit 0 must be the receive link state", frame_bytes[5], rx_up));
       end
       default: begin
@@ -452,14 +459,15 @@ module tb;
   task automatic wait_credit(input string what);
     int waited;
     waited = 0;
-    while ((credit_rec != rec_limit || credit_upd != upd_limit || credit_accepted != upd_accepted) && waited < 4000) begin
+    while ((credit_rec != rec_limit || credit_upd != upd_limit || credit_accepted != write_count
+            || credit_numbers != {update_restart, update_expected, frame_next}) && waited < 4000) begin
       @(posedge clk_core);
       waited++;
     end
     checks++;
     if (waited >= 4000)
       fail($sformatf("%s: CREDIT %0d/%0d/%0d, limits %0d/%0d, accepted %0d", what, credit_rec, credit_upd, credit_accepted,
-                     rec_limit, upd_limit, upd_accepted));
+                     rec_limit, upd_limit, write_count));
   endtask
 
   function automatic logic signed [35:0] random_sum();
@@ -611,8 +619,15 @@ module tb;
     rec_limit = rec_limit + 3;
     upd_limit = upd_limit + 1;
     wait_credit("both limits");
-    upd_accepted = upd_accepted + 32'h8000_0013;
-    wait_credit("accepted update total");
+    write_count = write_count + 32'h8000_0013;
+    wait_credit("write count");
+    update_expected = 8'h7F;
+    wait_credit("expected update number");
+    update_restart = 1;
+    wait_credit("restart bit set");
+    frame_next = 16'hBEEF;
+    update_restart = 0;
+    wait_credit("restart bit clear and frame number");
     core_cycles(3000);
     checks++;
     if (max_credit_gap > 256 + 12) fail($sformatf("%0d words between CREDIT frames", max_credit_gap));
@@ -620,6 +635,7 @@ module tb;
     // receive link down: the ASIC learns it from the CREDIT status bit
     seen_before = credits;
     rx_up = 0;
+    retrained_due = 1;
     core_cycles(4000);
     checks++;
     if (credits == seen_before || credit_status !== 1'b0)

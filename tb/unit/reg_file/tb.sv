@@ -31,7 +31,9 @@ module tb;
   logic        rx_up = 0, tx_up = 0, sdram_init_done = 0, lock_core = 0, lock_sdram = 0, lock_tx = 0, flushing = 0;
   logic        ev_lookup, ev_batch_done, ev_batch_drop, ev_out_of_range, ev_crc_error;
   logic        ev_header_error, ev_retrain, ev_update_in, ev_update_lost, ev_frame_discarded;
+  logic        ev_update_out_of_order;
   logic [3:0]  ev_row;
+  logic [8:0]  update_sequence = 9'h1A5;
   logic [51:0] rows_batch = 0;
   logic [127:0] updates_written = 0;
   logic [3:0]  err_valid = 0;
@@ -140,16 +142,17 @@ module tb;
   end
 
   // event pulses, counted by the testbench as they are sent
-  localparam int EVENTS = 14;
+  localparam int EVENTS = 15;
   int event_sent [EVENTS];
   logic [EVENTS-1:0] event_pulse = 0;
   localparam logic [15:0] EVENT_ADDRESS [EVENTS] = '{16'h010, 16'h011, 16'h012, 16'h013, 16'h014, 16'h015,
-    16'h016, 16'h017, 16'h018, 16'h019, 16'h020, 16'h021, 16'h022, 16'h023};
+    16'h016, 16'h017, 16'h018, 16'h019, 16'h020, 16'h021, 16'h022, 16'h023, 16'h01A};
 
   always_comb begin
     {ev_frame_discarded, ev_update_lost, ev_update_in, ev_retrain, ev_header_error, ev_crc_error,
      ev_out_of_range, ev_batch_drop, ev_batch_done, ev_lookup} = event_pulse[9:0];
     ev_row = event_pulse[13:10];
+    ev_update_out_of_order = event_pulse[14];
   end
 
   task automatic pulse_events(input int cycles, input int percent);
@@ -229,7 +232,6 @@ module tb;
     expect_reg(16'h0002, 32'h0000_0010, "CONTROL after reset");
     expect_reg(16'h0004, 0, "IRQ_STATUS after reset");
     expect_reg(16'h0006, 0, "RX_DELAY after reset");
-    expect_reg(16'h0007, 0, "unmapped");
     expect_reg(16'h0040, 0, "unmapped");
     expect_reg(16'h8000, 0, "unmapped");
     checks++;
@@ -305,6 +307,7 @@ module tb;
     for (int e = 0; e < EVENTS; e++) event_sent[e] = 0;
     pulse_events(3000, 30);
     for (int e = 0; e < EVENTS; e++) expect_reg(EVENT_ADDRESS[e], 32'(event_sent[e]), "event counter");
+    expect_reg(16'h0007, {23'd0, update_sequence}, "UPDATE_SEQ_EXPECTED");
 
     // a counter read while it counts every cycle is taken whole
     burst_on = 1;

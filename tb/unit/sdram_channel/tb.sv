@@ -75,7 +75,7 @@ module tb;
     .clk, .rst_n, .upd_valid, .upd_ready, .upd_data,
     .q_valid, .q_pop, .q_kind, .q_data, .upd_slot_g,
     .pool_rd_valid, .pool_rd_slot, .pool_rd_grant, .pool_rd_data_valid, .pool_rd_data,
-    .pool_free_valid, .pool_free_slot, .freed_count, .idle(pool_idle),
+    .pool_free_valid, .pool_free_slot, .freed_count, .written_total(), .idle(pool_idle),
     .flush(pool_discard), .flush_done(pool_flush_done), .ev_update_lost
   );
 

@@ -1,4 +1,4 @@
-// Update pool alone: routing, marker broadcast, slot reads, slot limit, freed count, idle and flush
+// Update pool alone: routing, marker broadcast, slot reads, slot limit, freed and written counts, idle and flush
 `timescale 1ns/1ps
 module tb;
   import unit_pkg::*;
@@ -24,7 +24,7 @@ module tb;
   logic [87:0]  upd_slot_g;
   logic [127:0] pool_rd_data;
   logic [27:0]  pool_free_slot = 0;
-  logic [31:0]  freed_count;
+  logic [31:0]  freed_count, written_total;
   logic         idle;
   logic         flush = 0, flush_done, ev_update_lost;
 
@@ -32,7 +32,7 @@ module tb;
 
   // update stream and what each channel queue must show
   logic [33:0] stream [$];
-  typedef struct { logic [1:0] kind; logic [11:0] epoch; logic [21:0] g; logic [575:0] words; } entry_t;
+  typedef struct { logic [1:0] kind; logic [11:0] epoch; logic [21:0] g; logic [575:0] words; int index; } entry_t;
   entry_t due [4][$];
   int updates_sent = 0, updates_accepted = 0;
 
@@ -61,13 +61,14 @@ module tb;
       stream.push_back({UPD_WORD, word});
       words[32*w +: 32] = w < 16 ? word : w == 16 ? {24'd0, word[7:0]} : 32'd0;
     end
-    due[g % 4].push_back('{UPD_HDR, 12'd0, g, words});
+    due[g % 4].push_back('{UPD_HDR, 12'd0, g, words, updates_sent});
+    unwritten[updates_sent] = 1;
     updates_sent++;
   endtask
 
   task automatic send_broadcast(input logic [1:0] kind, input logic [11:0] epoch);
     stream.push_back({kind, 20'd0, epoch});
-    for (int c = 0; c < 4; c++) due[c].push_back('{kind, kind == UPD_MARKER ? epoch : 12'd0, 22'd0, '0});
+    for (int c = 0; c < 4; c++) due[c].push_back('{kind, kind == UPD_MARKER ? epoch : 12'd0, 22'd0, '0, 0});
   endtask
 
   // Channel models as the channel is built: the queue head is registered on
@@ -145,6 +146,7 @@ module tb;
         fail($sformatf("queue %0d update for slot %h, expected %h", c, head_g_seen[c], want.g));
       if (in_use[slot]) fail($sformatf("pool slot %0d handed out twice", slot));
       in_use[slot] = 1;
+      index_of_slot[slot] = want.index;
       slots_held++;
       if (slots_held > max_held) max_held = slots_held;
       reading[c] = 1;
@@ -201,6 +203,7 @@ module tb;
         slot = hold_slot[c].pop_front();
         void'(hold_until[c].pop_front());
         in_use[slot] = 0;
+        unwritten.delete(index_of_slot[slot]);
         slots_held--;
         frees_sent++;
         pool_free_valid[c] <= 1;
@@ -208,6 +211,26 @@ module tb;
       end
   end
 
+
+  // The written count may lag, but it must never pass the arrival index of
+  // an update that has not been freed, and it catches up once all is quiet.
+  bit unwritten [int];
+  int index_of_slot [128];
+
+  function automatic int oldest_unwritten();
+    int first;
+    if (unwritten.first(first) != 0) return first;
+    return updates_sent;
+  endfunction
+
+  always @(posedge clk) if (rst_n && int'(written_total) > oldest_unwritten())
+    fail($sformatf("written count %0d passes unwritten update %0d", written_total, oldest_unwritten()));
+
+  task automatic check_written(input string what);
+    checks++;
+    if (int'(written_total) != oldest_unwritten())
+      fail($sformatf("%s: written count %0d, expected %0d", what, written_total, oldest_unwritten()));
+  endtask
 
   int lost_events = 0;
   always @(posedge clk) if (ev_update_lost) lost_events++;
@@ -263,6 +286,7 @@ module tb;
       for (int k = 0; k < int'(rand32() % 12); k++) send_update(22'(rand32() % 3670016));
     end
     wait_drained("mixed traffic", 200000);
+    check_written("mixed traffic");
     checks++;
     if (freed_count != 32'(frees_sent)) fail($sformatf("freed_count %0d after %0d frees", freed_count, frees_sent));
 
@@ -277,11 +301,12 @@ module tb;
       fail($sformatf("with no slot freed: %0d slots held, %0d of %0d updates taken", max_held, updates_accepted, updates_sent));
     free_enable = 1;
     wait_drained("slot limit", 200000);
+    check_written("slot limit");
     checks++;
     if (freed_count != 32'(frees_sent)) fail($sformatf("freed_count %0d after %0d frees", freed_count, frees_sent));
 
     // Flush with updates queued: whatever the pool discards it counts as
-    // lost and returns as credit, so no update credit leaks.
+    // lost, and neither the freed nor the written count moves for it.
     pop_percent = 0;
     for (int k = 0; k < 30; k++) send_update(22'(rand32() % 3670016));
     send_broadcast(UPD_MARKER, 12'd7);
@@ -312,8 +337,12 @@ module tb;
     end
     wait_drained("after the flush", 200000);
     checks++;
-    if (freed_count != 32'(frees_sent + lost_events) || freed_count != 32'(updates_sent))
+    if (freed_count != 32'(frees_sent) || frees_sent + lost_events != updates_sent)
       fail($sformatf("freed_count %0d, %0d frees and %0d lost for %0d updates", freed_count, frees_sent, lost_events, updates_sent));
+    check_written("after the flush");
+    checks++;
+    if (lost_events != 0 && int'(written_total) == updates_sent)
+      fail("written count covers the discarded updates");
     checks++;
     if (slots_read != frees_sent) fail($sformatf("%0d slots read back, %0d freed", slots_read, frees_sent));
     $display("%0d updates, %0d read back, %0d lost in the flush, most slots held %0d", updates_sent, slots_read,
