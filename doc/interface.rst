@@ -147,9 +147,10 @@ losing lock and the core soft reset (CONTROL[0]). After it, CONTROL reads
 0x00000010, so the SDRAM, receive and transmit soft-reset bits are released
 too. IRQ_STATUS, IRQ_ENABLE, RX_DELAY, every counter at 0x010 to 0x023 and
 LAST_BATCH_ROWS read 0, the error log is empty, and every descriptor reads 0
-and is disabled. Only UPDATES_WRITTEN survives a core soft reset, because
-it is counted in the SDRAM domain. It is cleared by an SDRAM reset and not by
-the clear-counters bit.
+and is disabled. Only UPDATES_WRITTEN and UPDATE_SEQ_EXPECTED survive a
+core soft reset, because they are kept in the SDRAM and receive domains.
+UPDATES_WRITTEN is cleared by an SDRAM reset and not by the clear-counters
+bit.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +197,11 @@ the clear-counters bit.
      - RW
      - [6:0] input delay taps loaded into every receive lane when training
        starts
+   * - 0x007
+     - UPDATE_SEQ_EXPECTED
+     - RO
+     - [7:0] expected update number ``E``, [8] restart bit. A retrain keeps
+       both, and a service flush sets ``E`` to 0 and the bit.
    * - 0x010
      - LOOKUPS_IN
      - RO
@@ -228,7 +234,7 @@ the clear-counters bit.
    * - 0x017
      - UPDATES_IN
      - RO
-     - updates of CRC-good frames passed on to the update pool
+     - updates of accepted UPDATE frames passed on to the update pool
    * - 0x018
      - UPDATES_LOST
      - RO
@@ -237,6 +243,11 @@ the clear-counters bit.
      - FRAMES_DISCARDED
      - RO
      - good frames of a batch that was not open
+   * - 0x01A
+     - UPDATE_FRAMES_OUT_OF_ORDER
+     - RO
+     - UPDATE frames with a good CRC dropped because their number was not
+       ``E``
    * - 0x020 + c
      - ROWS_READ[c]
      - RO
@@ -297,7 +308,8 @@ concerned.
      - a frame was rejected by the receiver
      - 1 OPEN while a batch was open, 2 bag count out of range, 3 CLOSE with
        a wrong batch id, 4 LOOKUPS layout wrong, 5 update slot out of range,
-       6 update staging full, 7 record queue overrun
+       6 update staging full, 7 record queue overrun, 8 OPEN whose update
+       number was not ``E``
    * - 4 COUNT
      - a batch passed 4096 lookups, or its CLOSE count did not match
      - 0
@@ -420,11 +432,13 @@ Where requests meet
      - The bag is flagged and sent as zeros with status bit 0. The good
        rows are still read, because other bags may name them.
    * - An update during an SDRAM reset or a receive reset
-     - Lost. The ASIC learns it from the CREDIT status bit or from FLUSH and
-       resends.
+     - It may be lost. The first CREDIT frame after LINK_UP shows the
+       restart bit, and the ASIC resends every update its write count has
+       not confirmed, numbered from 0.
    * - An update frame with a CRC error
-     - Dropped, and the link stays up. The accepted-update count in the next
-       CREDIT frame skips its updates, so the ASIC resends the frame.
+     - Dropped, and the link stays up. The UPDATE frames behind it are
+       dropped for their numbers, the next CREDIT frame shows ``E`` at the
+       lost frame, and the ASIC resends from there.
    * - An OPEN and the updates before it on the link
      - The OPEN may reach the segmenter before its marker is in the update
        stream. The batch's reads wait in the channels until they pass the

@@ -138,9 +138,10 @@ sdram), the request FIFOs and the return FIFOs (core to sdram and back), the
 vector FIFO (core to tx), the link state and credit word (rx to tx, one
 handshake), the flush and status levels, the register bus (qspi to core,
 toggle handshake), the event pulses and the resets. Clock crossings below
-lists every one. Both credit limits, the accepted-update count and the last
-OPEN passed on cross to the transmit domain together as one handshake word,
-and the receive link state crosses on its own synchroniser. The receiver
+lists every one. Both credit limits, the write count, the frame and update
+numbers of the CREDIT frame and the last OPEN passed on cross to the transmit
+domain together as one handshake word, and the receive link state crosses on
+its own synchroniser. The receiver
 zeroes its running totals when the link goes down, at least 64 training words
 before it can come up again, so the CREDIT that follows a LINK_UP always
 carries limits of the new link session.
@@ -327,7 +328,10 @@ batch numbering. The steps are ordered, and each waits for the one before it.
    exactly.
 4. The output unit sends FLUSH with the flush reason.
 5. The receiver restarts its epoch count at 0 and writes RESYNC into the
-   update stream ahead of any marker. The link may then train again.
+   update stream ahead of any marker. It also restarts the expected update
+   number at 0, sets the restart bit of its CREDIT frames and takes the
+   pool's written count as the new base of the write count. The link may
+   then train again.
 
 The FLUSH frame names the last batch whose BATCH_END was sent before it.
 Every later batch that the ASIC had opened is dropped, and the ASIC will get
@@ -409,8 +413,12 @@ A frame is two header words, ``length`` payload words and a trailer word.
      - [15:8]
      - type
    * - header 0
-     - [27:16]
+     - [23:16]
      - payload length in words
+   * - header 0
+     - [31:24]
+     - update number in UPDATE, the number of the next UPDATE frame in
+       OPEN, zero in every other type
    * - header 0
      - [47:32]
      - frame sequence number, +1 per frame
@@ -494,7 +502,10 @@ and the second one is kept for the ABORT that the receiver may have to write
 for it. It is released when the batch's CLOSE is written (the CLOSE entry
 uses it) or when the batch is aborted. ``upd_written`` counts the updates
 committed into staging and ``upd_freed`` the pool slots freed after their
-SDRAM write. ``rec_written``, ``upd_written`` and ``reserved`` move into the
+SDRAM write. Slots of updates the pool discards are not counted, because an
+SDRAM soft reset discards while the link is still up. Their credit comes
+back when the service flush rebases ``upd_written`` on ``upd_freed``, with
+the link held down. ``rec_written``, ``upd_written`` and ``reserved`` move into the
 limit only at the end of each frame, together with the totals, so the entries
 of a frame whose CRC is still unknown stay covered by the sender's own
 unreturned credit.
@@ -542,13 +553,18 @@ frames, which keep coming while the transmit link is up.
        Batch id differs: ABORT (PROTOCOL).
      - discarded and counted in FRAMES_DISCARDED
    * - UPDATE
-     - staged, then written into the update stream
+     - numbered ``E``: staged, then written into the update stream, and
+       ``E`` advances. Any other number: dropped whole and counted in
+       UPDATE_FRAMES_OUT_OF_ORDER.
      - same
    * - NOP
      - running totals only
      - same
 
-An OPEN whose bag count is 0 or above 256 opens nothing and is logged
+An OPEN whose update number is not ``E`` opens its batch and aborts it at
+once (PROTOCOL, detail 8), after the ABORT of a batch that was open. A NOP,
+LOOKUPS or CLOSE with a nonzero [31:24] fails its header as a bad length
+does. An OPEN whose bag count is 0 or above 256 opens nothing and is logged
 (PROTOCOL). If a batch was open, it is aborted as for any OPEN. The 4097th
 record of a batch is replaced by an ABORT (COUNT). An update whose ``g`` is
 3,670,016 or more is dropped from its frame and logged (PROTOCOL), and the
@@ -572,14 +588,10 @@ passed on to the record FIFO. The ASIC treats every batch it opened after
 that one and before the link went down as never received, and it gets no
 report for them.
 
-Each CREDIT frame carries the number of updates the receiver has passed on
-since its link last came up. The ASIC resends every UPDATE frame whose
-updates that count skipped. The update credit doubles as the write
-confirmation. When the ASIC's update limit minus its running total equals
-128, every update it has sent is in the SDRAM. The ASIC keeps every update
-sent since that last happened, and after a FLUSH or a CREDIT frame that shows
-the receive link down, it resends them before its next OPEN. Updates are
-whole-slot writes, so writing one twice does no harm.
+UPDATE frames are numbered and taken strictly in order, and the ASIC resends
+go-back-N from the expected number ``E`` that each CREDIT frame reports. The
+write count of the CREDIT frame confirms updates as written. The rule, its
+sizes and its model are described in Numbered update frames.
 
 
 Transmit link
@@ -609,7 +621,7 @@ then zeros up to the word boundary.
      - bag
    * - [47:40]
      - status. Bit 0 is the out-of-range flag in BAG and the receive link
-       up bit in CREDIT.
+       up bit in CREDIT. Bit 1 is the restart bit in CREDIT.
    * - [55:48]
      - reason
    * - [95:64]
@@ -645,8 +657,7 @@ then zeros up to the word boundary.
    * - 0x14
      - CREDIT
      - record limit
-     - update limit (bytes 12 to 15), updates accepted since the receive
-       link last came up (bytes 16 to 19)
+     - update limit (bytes 12 to 15), write count (bytes 16 to 19)
      - 20
      - 2
    * - 0x15
@@ -658,14 +669,16 @@ then zeros up to the word boundary.
      - 2
    * - 0x16
      - LINK_UP
-     - ``{15'b0, valid, batch id}``, the last batch whose OPEN the receiver
-       passed on, valid clear when there is none
+     - ``{14'b0, retrained, valid, batch id}``, the last batch whose OPEN the
+       receiver passed on, valid clear when there is none. Retrained is set
+       when the receive link has trained since the previous LINK_UP.
      - none
      - 12
      - 2
 
 The batch id, bag and reason fields are zero where a frame has no use for
-them. FLUSH carries the flush reason.
+them. FLUSH carries the flush reason. CREDIT carries ``F`` in the batch id
+field and ``E`` in the bag field.
 
 LINK_UP goes out when both links are up after either was down, and it starts
 a new link session. The ASIC sets its running totals and limits to zero when
@@ -1187,9 +1200,10 @@ The registers are listed in the interface document. Counters are 32 bits,
 wrap, and read atomically. The error log is 512 entries deep, each entry
 ``{code[31:24], batch id[23:8], detail[7:0]}`` with the drop-reason codes.
 Every batch dropped in the core, every TX_RESET report, every rejected
-receive frame and every receive link loss writes an entry. The detail codes
-are listed in the interface document. Updates lost to an SDRAM reset are
-only counted. A full log drops new entries and sets the overflow bit.
+receive frame and every receive link loss writes an entry, except an UPDATE
+frame dropped for its number, which is only counted. The detail codes are
+listed in the interface document. Updates lost to an SDRAM reset are only
+counted. A full log drops new entries and sets the overflow bit.
 
 
 Sizes and margins
@@ -1457,8 +1471,8 @@ model finds an error, misses a cover, or runs past five minutes.
 ``make -C formal mutants`` plants one known fault for each check and fails
 unless every one is caught.
 
-``make model`` also runs the replay model of numbered UPDATE frames, a rule
-that is proposed and not built, described in Numbered update frames.
+``make model`` also runs the replay model of numbered UPDATE frames,
+described in Numbered update frames.
 
 The message model (``formal/update_path.m``) covers the ASIC, the receiver,
 the record and update FIFOs, the segmenter, the update pool, the channels,

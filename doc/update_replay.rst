@@ -2,77 +2,74 @@
 Numbered update frames
 =======================
 
-This is the proposed replay rule for UPDATE frames, which is not yet built,
-and the specification and the interface document describe the receiver as
-built.
-
-Today a CREDIT frame reports how many updates the receiver has accepted
-since the link came up. An ASIC that has sent further UPDATE frames cannot
-tell from that count which frame was lost, and it cannot confirm an update
-as written until its whole update credit is back. Under this rule every
-UPDATE frame carries a number, the receiver takes them strictly in order,
-and the ASIC resends go-back-N from the first frame the receiver is still
-waiting for.
+Every UPDATE frame carries an update number, the receiver takes UPDATE
+frames strictly in that order, and the ASIC resends go-back-N from the first
+frame the receiver is still waiting for. CREDIT frames report how far the
+receiver has got and which updates are in the SDRAM, so the ASIC knows what
+to resend after a lost frame, a retrain or a reset.
 
 Numbering
 ---------
 
 The ASIC numbers its UPDATE frames 0, 1, 2 and so on, modulo 256, one number
 per frame whatever its update count. The number goes in header 0 [31:24],
-and the payload length shrinks to [23:16]. The longest frame is LOOKUPS with
-256 records (193 payload words), so eight bits still hold every length.
+and the payload length is [23:16]. The longest frame is LOOKUPS with 256
+records (193 payload words), so eight bits hold every length.
 
-The receiver keeps the expected number ``E``. An UPDATE frame whose CRC
-passes and whose number is ``E`` is accepted. Its updates are staged and
-written as today, and ``E`` advances by one. Every other UPDATE frame with a
-good CRC is dropped whole and counted in UPDATE_FRAMES_OUT_OF_ORDER. None of
-its updates is staged. It is not logged, because it always follows a loss
-that was logged already, and one loss can cost up to 127 such drops.
+The receiver (``rx_parser``) keeps the expected number ``E``. An UPDATE frame
+whose CRC passes and whose number is ``E`` is accepted. Its updates are
+staged and written as before, and ``E`` advances by one. Every other UPDATE
+frame with a good CRC is dropped whole and counted in
+UPDATE_FRAMES_OUT_OF_ORDER. None of its updates is staged. It is not logged,
+because it always follows a loss that was logged already, and one loss can
+cost up to 127 such drops.
 
 An OPEN frame carries in [31:24] the number of the UPDATE frame that follows
 it, so the receiver can tell whether every update sent before the batch has
 arrived. It does not take a number of its own. NOP, LOOKUPS and CLOSE carry
-zero there.
+zero there, and a nonzero value fails the header.
 
-Each frame still carries a 16-bit frame number in header 0 [47:32], 0 in
+Each frame still carries its 16-bit frame number in header 0 [47:32], 0 in
 the first frame after a LINK_UP that restarts the numbering (see Link
 sessions) and one more in each frame.
 
 CREDIT fields
 -------------
 
-Every CREDIT frame reports the receiver's numbering. All fields move at the
-end of a frame together with the running totals, so one CREDIT frame
-describes one moment. A change of ``E`` or of the write count sends a CREDIT
-frame as a limit change does.
+Every CREDIT frame reports the receiver's numbering. ``F``, ``E`` and the
+restart bit move at the end of a frame together with the running totals, so
+one CREDIT frame describes one moment. A change of ``E`` or of the write
+count sends a CREDIT frame as a limit change does, and a change of the
+restart bit as a change of the link bit does.
 
-.. list-table:: CREDIT fields that change
+.. list-table:: CREDIT fields of the numbering
    :header-rows: 1
 
    * - Field
-     - Today
-     - Proposed
+     - Contents
    * - header [31:16]
-     - batch id, 0
      - ``F``, the frame number after the last frame whose CRC passed (0 when
        none has passed in this link session)
    * - header [39:32]
-     - bag, 0
      - ``E``
    * - status bit 1
-     - 0
-     - numbering restarted: set with ``E = 0`` by a service flush, cleared
-       when the first UPDATE frame after it is accepted
+     - restart bit: set with ``E = 0`` by a service flush, cleared when the
+       first UPDATE frame after it is accepted
    * - bytes 16 to 19
-     - updates accepted since the receive link came up
      - write count: the number of updates since the last flush below which
        every update is in the SDRAM
 
 The write count is the arrival index, counted from the flush, of the oldest
-accepted update not yet written. The pool takes it as the least index among
-the heads of its four channel queues, or as the index of the next update it
-will take from the update FIFO when the queues are empty. Markers do not
-count.
+accepted update not yet written. The pool keeps, for each channel, a ring of
+the indexes of the updates it has queued for that channel, and drops the
+front entry when the channel frees the slot. The write count is the least
+index at the front of the four rings, or the index of the next update to be
+queued when every ring is empty. Markers do not count, and neither do
+updates that are discarded, because they are never freed. The figure is
+worked out over six registered stages and is therefore a few cycles old,
+which only makes it lower. The receiver subtracts the pool's count at the end
+of the last flush and never lets the result move back, because an SDRAM reset
+clears the pool's count before the flush holds the link down.
 
 Going back
 ----------
@@ -122,7 +119,7 @@ is lost while no batch is open, the OPEN is good and the batch reads the old
 slot, and the resent update lands behind its marker.
 
 The receiver therefore compares the number in an OPEN with ``E``. An OPEN
-whose number is ``E`` opens its batch as today. An OPEN whose number is not
+whose number is ``E`` opens its batch. An OPEN whose number is not
 ``E`` opens its batch and aborts it at once (PROTOCOL, detail 8), so the ASIC
 gets BATCH_DROP in the batch's place in the order and sends the batch again
 behind its go-back. The abort costs no round trip in normal operation. An
@@ -136,8 +133,8 @@ order on the link is thus the order of first sending.
 
 Note that an OPEN lost to a CRC error while no batch is open opens nothing,
 so UPDATE frames sent after it are still accepted. The batch is sent again
-later and reads those updates as well. That is the rule today for every
-batch sent again, and it is left as it is.
+later and reads those updates as well. That is the rule for every batch
+sent again, numbered or not.
 
 Write confirmation
 ------------------
@@ -178,6 +175,12 @@ ASIC keeps its frame numbers and totals. Without the bit, the ASIC would
 number from 0 while the receiver still reported the old ``F`` (say 5000),
 and it would go back on every CREDIT frame until its frame 0 arrived.
 
+The framer sets the bit from a flag that rises whenever it sees the receive
+link down and falls when LINK_UP is built. The flag is cleared by a transmit
+reset, so a receive link loss that starts and ends while the transmit domain
+is held in reset is missed, and LINK_UP then shows bit 17 clear although the
+receiver zeroed its totals.
+
 Flush
 -----
 
@@ -187,15 +190,18 @@ be lost, and because the four channel queues drain independently, the lost
 ones need not be the newest. No single number can tell the ASIC what to
 resend, so it resends from its write confirmation.
 
-The flush changes in three places:
+The flush differs from the one without numbering in three places:
 
 * Discarded updates (drained, aborted in fill or lost in the stream) are not
-  counted in ``freed_count``. Their slots come back through the flush rebase,
-  while the link is held down. An SDRAM soft reset discards while the
-  receive link is still up, and freed slots would show as returned credit
-  before the link went down.
-* Step 5 waits until the transmitter confirms that FLUSH has left. It then
-  sets ``E`` to 0 and the restart bit, and the link may train.
+  counted in ``freed_count`` and never move the write count. Their slots
+  come back through the flush rebase, while the link is held down. An SDRAM
+  soft reset discards while the receive link is still up, and freed slots
+  would show as returned credit before the link went down.
+* At step 5 the receiver sets ``E`` to 0 and the restart bit, and the link
+  may train. The rule asks for step 5 to wait until the transmitter confirms
+  that FLUSH has left. That wait is not built: the receiver restarts when
+  the segmenter ends the flush, which is when FLUSH is handed to the output
+  unit, so FLUSH may still wait in the vector FIFO when the link trains.
 * The ASIC applies the flush rule on the restart bit, not on FLUSH. FLUSH
   can be corrupted on the transmit link, and LINK_UP and CREDIT are sent
   ahead of the vector FIFO, so FLUSH can arrive after the first CREDIT frame
@@ -228,10 +234,11 @@ Receiver outcomes
      - dropped and counted in UPDATE_FRAMES_OUT_OF_ORDER only. The number
        is checked first.
    * - OPEN numbered ``E``
-     - as today
+     - as without numbering (Receiver rules in the specification)
    * - OPEN with any other number
      - opens the batch and aborts it (PROTOCOL, detail 8). A batch that was
-       open is aborted first as for any OPEN (PROTOCOL, detail 1).
+       open is aborted first as for any OPEN (PROTOCOL, detail 1). An OPEN
+       with a bag count out of range opens nothing whatever its number.
    * - NOP, LOOKUPS or CLOSE with a nonzero [31:24]
      - header error, as for a bad length: the open batch is dropped (HEADER)
        and the link goes down at the next word that is not a start word or
@@ -267,26 +274,10 @@ Receiver outcomes
 Registers
 ---------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Contents
-   * - 0x007
-     - UPDATE_SEQ_EXPECTED
-     - RO
-     - [7:0] ``E``, [8] restart bit. A retrain keeps both, and a service
-       flush sets ``E`` to 0 and the bit.
-   * - 0x01A
-     - UPDATE_FRAMES_OUT_OF_ORDER
-     - RO
-     - UPDATE frames with a good CRC dropped because their number was not
-       ``E``
-
-UPDATES_IN counts the updates of accepted UPDATE frames only. PROTOCOL
-detail 8 is an OPEN whose number was not ``E``.
+UPDATE_SEQ_EXPECTED (0x007) reads ``E`` and the restart bit, and
+UPDATE_FRAMES_OUT_OF_ORDER (0x01A) counts the frames dropped for their
+number (fulton-emb interface, section Registers). UPDATES_IN counts the
+updates of accepted UPDATE frames only.
 
 Sizes
 -----
@@ -385,83 +376,27 @@ model`` on 2 threads of a shared machine.
      - 33,908,201
      - 107 s
 
-Faults the model found
-~~~~~~~~~~~~~~~~~~~~~~
+The model found three faults in earlier forms of the rule, each fixed by a
+rule above: confirmation from full credit instead of the write count, a
+single NOP while the ASIC waits, and no window. ``make -C formal mutants``
+plants ten faults in the replay model, among them each of those rules as it
+stood before its fix, and every one was caught on commit 80a1720 (run 012).
+The link swap among them is an assumption rather than a fault, because the
+LVDS link cannot reorder frames.
 
-.. list-table::
-   :header-rows: 1
+The model checks the rule, not the RTL. In the RTL the numbering, the
+CREDIT fields and the write count are checked by the unit testbenches of
+the receiver (``tb/unit/link_rx``), the output unit and the pool
+(``tb/unit/update_pool``).
 
-   * - Failing case
-     - Rule that fixes it
-     - Case
-   * - UPDATE 0 failed its CRC and UPDATE 1 was dropped for its number. The
-       next CREDIT frame gave all credit back, so the ASIC took both as
-       written. A reset followed, and the ASIC resent from update 2, so
-       updates 0 and 1 were never written.
-     - Confirmation counts only updates below ``E``, now from the write
-       count.
-     - ``update_drop_then_sdram_reset``
-   * - The last UPDATE frame and the NOP behind it were both lost. The ASIC
-       sent one NOP at a time and waited for this one to be taken.
-     - Another NOP after every CREDIT frame while the ASIC waits.
-     - ``update_last_frame_and_nop_lost``
-   * - UPDATE 0 lost and UPDATE 1 dropped, then NOPs and more losses until
-       the frame numbers had wrapped. The ASIC took frame 0 for one still on
-       its way and did not go back, while the credit of both frames came
-       back. Update 3 carried the number of update 0 and was accepted in its
-       place.
-     - The window of 128 frames past the last ``E`` seen.
-     - ``update_window_late_resend``
+Top-level cases
+---------------
 
-Planted faults
-~~~~~~~~~~~~~~
-
-``make -C formal mutants`` plants each fault below in a copy of the model
-and fails unless the copy finds an error other than a missed cover. The two
-batch faults are planted in the copy with the batch. Each of the last five
-is the rule as it stood before the fixes above, and each one reproduces the
-failing case that the fix answers.
-
-.. list-table:: Planted faults, run on commit 80a1720
-   :header-rows: 1
-
-   * - Planted fault
-     - Caught by
-   * - The receiver accepts any number inside the window ahead of ``E``.
-     - Update accepted out of order, after update 0 was lost.
-   * - A retrain restarts ``E`` at 0.
-     - Full credit shown with an accepted update not written.
-   * - The write count also counts updates dropped for their number.
-     - Full credit shown with an accepted update not written.
-   * - No window.
-     - The ASIC keeps more than the bound of 3 updates.
-   * - The link swaps two frames.
-     - The update limit goes back, because the older running total arrives
-       last.
-   * - The receiver opens a batch whatever the number in its OPEN.
-     - The batch missed the update sent before its OPEN.
-   * - A batch sent again goes ahead of the resent UPDATE frames.
-     - The batch missed the update sent before its OPEN.
-   * - No restart bit, and the ASIC restarts its numbering on FLUSH.
-     - The ASIC takes the restarted ``E`` for a retrain. The first error
-       found depends on the thread schedule: an expected number past every
-       update sent, or an update accepted twice.
-   * - Discarded slots count as freed while the link is up.
-     - Full credit shown with an accepted update not written.
-   * - The ASIC confirms only on full credit.
-     - The ASIC keeps more than the bound of 3 updates.
-
-The link swap is an assumption rather than a fault. The LVDS link cannot
-reorder frames, so it has no test.
-
-Cases to write
---------------
-
-The receiver, the reference model and the testbench's ASIC model do not
-number UPDATE frames, so none of these cases is written. Each checks at its
-end that every update was written exactly once and in order (except across a
-flush), that UPDATES_IN counts each accepted update once, and that the ASIC
-holds all its update credit again.
+The cases below need a reference model and a testbench ASIC model that
+number UPDATE frames and go back, and none of them is in ``tests/cases``
+yet. Each checks at its end that every update was written exactly once and
+in order (except across a flush), that UPDATES_IN counts each accepted
+update once, and that the ASIC holds all its update credit again.
 
 .. list-table::
    :header-rows: 1

@@ -367,8 +367,11 @@ module update_pool
   // channel frees the slot. The index of the next update to be pushed
   // stands in when every ring is empty. At most 128 updates are held, so
   // ages fit in eight bits. Drained and aborted updates never move the
-  // count, because they are never written.
+  // count, because they are never written. The push into a ring and the
+  // count move together a cycle after the queue push, to keep the write
+  // enable off the input decision.
   logic [31:0] pushed_count;
+  logic [3:0]  ring_push;
   logic [7:0]  ring_write [4];
   logic [7:0]  ring_read  [4];
   logic [7:0]  oldest     [4];
@@ -382,7 +385,7 @@ module update_pool
     logic [7:0] ring [SLOTS];
 
     always_ff @(posedge clk) begin
-      if (push_queue[c] && finish_update) ring[ring_write[c][6:0]] <= pushed_count[7:0];
+      if (ring_push[c]) ring[ring_write[c][6:0]] <= pushed_count[7:0];
       oldest[c] <= ring[ring_read[c][6:0]];
     end
 
@@ -393,7 +396,7 @@ module update_pool
         ring_used[c]  <= 1'b0;
         age[c]        <= '0;
       end else begin
-        if (push_queue[c] && finish_update) ring_write[c] <= ring_write[c] + 1'b1;
+        if (ring_push[c])     ring_write[c] <= ring_write[c] + 1'b1;
         if (free_in_valid[c])               ring_read[c]  <= ring_read[c] + 1'b1;
         ring_used[c] <= ring_write[c] != ring_read[c];
         age[c]       <= ring_used[c] ? pushed_stage[0][7:0] - oldest[c] : '0;
@@ -404,12 +407,14 @@ module update_pool
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pushed_count  <= '0;
+      ring_push     <= '0;
       pushed_stage  <= '{default: '0};
       age_pair      <= '{default: '0};
       age_max       <= '0;
       written_total <= '0;
     end else begin
-      if (finish_update) pushed_count <= pushed_count + 1'b1;
+      ring_push <= finish_update ? push_queue : '0;
+      if (ring_push != '0) pushed_count <= pushed_count + 1'b1;
       pushed_stage[0] <= pushed_count;
       for (int i = 1; i < 4; i++) pushed_stage[i] <= pushed_stage[i-1];
       age_pair[0]   <= (age[0] > age[1]) ? age[0] : age[1];
