@@ -165,6 +165,11 @@ module fulton_emb_top (
     .clk(clk_core), .rst_n(rst_core_hard_n), .d({rx_up, tx_up}), .q({rx_up_core, tx_up_core})
   );
   cdc_sync rx_up_to_tx (.clk(clk_tx), .rst_n(rst_tx_n), .d(rx_up), .q(rx_up_tx));
+
+  // toggles each time a FLUSH frame has left the transmitter
+  logic flush_sent, flush_sent_rx;
+
+  cdc_sync flush_sent_to_rx (.clk(clk_rx), .rst_n(rst_rx_n), .d(flush_sent), .q(flush_sent_rx));
   cdc_sync #(.WIDTH(3)) locks_to_core (
     .clk(clk_core), .rst_n(rst_core_hard_n), .d({lock_core, lock_sdram, lock_tx}), .q(lock_core_s)
   );
@@ -224,7 +229,8 @@ module fulton_emb_top (
     .upd_valid(rx_upd_valid), .upd_ready(rx_upd_ready), .upd_data(rx_upd_data), .upd_freed(upd_freed_rx),
     .written_total(written_rx), .upd_staged, .rec_limit, .upd_limit, .write_count, .frame_next,
     .update_expected, .update_restart, .last_open, .rx_up,
-    .link_hold(link_hold_rx), .flush_done(flush_done_rx), .retrain_req(retrain_req_rx), .rx_delay(rx_delay_rx),
+    .link_hold(link_hold_rx), .flush_done(flush_done_rx), .flush_sent(flush_sent_rx), .retrain_req(retrain_req_rx),
+    .rx_delay(rx_delay_rx),
     .ev_crc_error(rx_ev_crc), .ev_header_error(rx_ev_header), .ev_retrain(rx_ev_retrain),
     .ev_update_in(rx_ev_update_in), .ev_frame_discarded(rx_ev_discarded), .ev_out_of_order(rx_ev_out_of_order),
     .err_valid(rx_err_valid), .err_data(rx_err_data)
@@ -649,7 +655,7 @@ module fulton_emb_top (
     .rd_valid, .rd_ready, .rd_urgent, .rd_buf, .rd_bag, .rd_data_valid, .rd_touched, .rd_sum,
     .rec_limit(rec_limit_tx), .upd_limit(upd_limit_tx), .write_count(write_count_tx), .frame_next(frame_next_tx),
     .update_expected(update_expected_tx), .update_restart(update_restart_tx), .last_open(last_open_tx),
-    .rx_up(rx_up_tx), .tx_up,
+    .rx_up(rx_up_tx), .tx_up, .flush_sent,
     .tx_data_pad(tx_data), .tx_clk_pad(tx_clk),
     .ev_batch_done, .err_valid(out_err_valid), .err_data(out_err_data)
   );

@@ -32,6 +32,7 @@ module link_rx #(
   output logic        rx_up,
   input  logic        link_hold,
   input  logic        flush_done,
+  input  logic        flush_sent,
   input  logic        retrain_req,
   input  logic [6:0]  rx_delay,
 
@@ -91,6 +92,7 @@ module link_rx #(
     .rx_up             (rx_up),
     .link_hold         (link_hold),
     .flush_done        (flush_done),
+    .flush_sent        (flush_sent),
     .retrain_req       (retrain_req),
     .rx_delay          (rx_delay),
     .ev_crc_error      (ev_crc_error),

@@ -24,6 +24,7 @@ module out_framer (
 
   output logic         tx_up,
   output logic         confirm,
+  output logic         flush_sent,
   output logic [47:0]  lane_bits
 );
 
@@ -43,12 +44,12 @@ module out_framer (
   logic [10:0] train_count;
   logic [95:0] out_word;
   logic [95:0] word_slot [2];
-  logic [1:0]  word_confirm;
+  logic [1:0]  word_confirm, word_flush;
   logic        word_write, word_read, word_valid;
   logic [1:0]  word_count;
-  logic        push, push_confirm, push_ok;
+  logic        push, push_confirm, push_flush, push_ok;
   logic [95:0] push_data;
-  logic [1:0]  confirm_delay;
+  logic [1:0]  confirm_delay, flush_delay;
 
   // Two finished words wait for the serializer. The push side looks only at
   // the registered count, which keeps the word multiplexer short.
@@ -63,6 +64,9 @@ module out_framer (
       tx_up         <= 1'b0;
       out_word      <= '0;
       word_confirm  <= '0;
+      word_flush    <= '0;
+      flush_delay   <= '0;
+      flush_sent    <= 1'b0;
       word_write    <= 1'b0;
       word_read     <= 1'b0;
       word_count    <= '0;
@@ -72,12 +76,15 @@ module out_framer (
 
       if (push) begin
         word_confirm[word_write] <= push_confirm;
+        word_flush[word_write]   <= push_flush;
         word_write <= ~word_write;
       end
       if (take && tx_up && word_valid) word_read <= ~word_read;
       word_count <= word_count + 2'(push) - 2'(take && tx_up && word_valid);
 
       confirm_delay <= {confirm_delay[0], take && tx_up && word_valid && word_confirm[word_read]};
+      flush_delay   <= {flush_delay[0], take && tx_up && word_valid && word_flush[word_read]};
+      if (flush_delay[1]) flush_sent <= ~flush_sent;
 
       if (take) begin
         if (!tx_up) begin
@@ -172,7 +179,7 @@ module out_framer (
 
   (* fsm_encoding = "one-hot" *) state_t state;
   pick_t       pick;
-  logic        is_credit, is_bag, is_final;
+  logic        is_credit, is_bag, is_final, is_flush;
   logic [95:0] header;
   logic [7:0]  frame_type;
   logic [31:0] crc;
@@ -201,6 +208,7 @@ module out_framer (
   always_comb begin
     push_data    = '0;
     push_confirm = 1'b0;
+    push_flush   = 1'b0;
     entry_pop    = 1'b0;
     chunk        = entry;
     case (state)
@@ -211,6 +219,7 @@ module out_framer (
       HEAD_PUSH: push_data = header;
       LAST: begin
         push_confirm = is_final;
+        push_flush   = is_flush;
         push_data    = is_credit ? {~crc ^ {32{poison}}, credit_body} : {64'd0, ~crc ^ {32{poison}}};
       end
       GROUP0:   entry_pop = entry_ok;
@@ -331,6 +340,7 @@ module out_framer (
       is_credit      <= 1'b0;
       is_bag         <= 1'b0;
       is_final       <= 1'b0;
+      is_flush       <= 1'b0;
       header         <= '0;
       frame_type     <= '0;
       chunk_q        <= '0;
@@ -418,6 +428,7 @@ module out_framer (
           is_bag    <= pick == PICK_FIFO && main_data[7:0] == TX_BAG;
           is_final  <= pick == PICK_FIFO && (main_data[7:0] == TX_BATCH_END
                                              || main_data[7:0] == TX_BATCH_DROP || main_data[7:0] == TX_FLUSH);
+          is_flush  <= pick == PICK_FIFO && main_data[7:0] == TX_FLUSH;
           case (pick)
             PICK_LINKUP: begin
               frame_type <= TX_LINK_UP;

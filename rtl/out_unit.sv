@@ -47,6 +47,7 @@ module out_unit #(
   input  logic              rx_up,
   input  logic [16:0]       last_open,
   output logic              tx_up,
+  output logic              flush_sent,
   output logic [11:0]       tx_data_pad,
   output logic              tx_clk_pad,
 
@@ -130,7 +131,7 @@ module out_unit #(
     .fifo_valid(fifo_rd_valid), .fifo_ready(fifo_rd_ready), .fifo_data(fifo_rd_data),
     .frame_ready, .rec_limit, .upd_limit, .write_count, .frame_next, .update_expected, .update_restart,
     .rx_up, .last_open,
-    .tx_up, .confirm(confirm_tx), .lane_bits
+    .tx_up, .confirm(confirm_tx), .flush_sent, .lane_bits
   );
 
   out_tx_phy phy (

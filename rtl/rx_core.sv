@@ -32,6 +32,7 @@ module rx_core (
   output logic        rx_up,
   input  logic        link_hold,
   input  logic        flush_done,
+  input  logic        flush_sent,
   input  logic        retrain_req,
   input  logic [6:0]  rx_delay,
 
@@ -99,6 +100,7 @@ module rx_core (
     .rx_up             (rx_up),
     .link_hold         (link_hold),
     .flush_done        (flush_done),
+    .flush_sent        (flush_sent),
     .retrain_req       (retrain_req),
     .flush_event       (flush_event),
     .epoch             (epoch),

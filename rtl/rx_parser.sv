@@ -24,6 +24,7 @@ module rx_parser (
   // link control
   input  logic        link_hold,
   input  logic        flush_done,
+  input  logic        flush_sent,
   input  logic        retrain_req,
   output logic        flush_event,
   output logic [11:0] epoch,
@@ -304,6 +305,7 @@ module rx_parser (
   logic hold, flush_level, retrain_level;
   logic hold_seen, flush_done_seen, retrain_seen;
   logic need_flush;
+  logic flush_sent_level, flush_sent_seen, flush_ended, flush_left;
   logic retrain_edge;
   logic link_fail;
   logic [7:0] fail_cause;
@@ -313,7 +315,10 @@ module rx_parser (
 
   assign rx_up        = up;
   assign retrain_edge = retrain_level && !retrain_seen;
-  assign flush_event  = flush_level && !flush_done_seen;
+  // The flush ends for the receiver once the core has finished it and the
+  // FLUSH frame has left the transmitter (flush_sent toggles), because the
+  // ASIC must not see the restarted numbering ahead of FLUSH.
+  assign flush_event  = need_flush && flush_ended && flush_left;
   // a loss is seen in one cycle and acted on in the next, with up already low
   assign down_detect  = up && (link_fail || retrain_edge || hold || !locked);
   assign relink       = go_down || (!up && retrain_edge);
@@ -333,6 +338,10 @@ module rx_parser (
       flush_done_seen <= 1'b1;
       retrain_seen    <= 1'b0;
       need_flush      <= 1'b1;
+      flush_sent_level <= 1'b0;
+      flush_sent_seen  <= 1'b0;
+      flush_ended     <= 1'b0;
+      flush_left      <= 1'b0;
     end else begin
       hold            <= link_hold;
       flush_level     <= flush_done;
@@ -340,8 +349,17 @@ module rx_parser (
       hold_seen       <= hold;
       flush_done_seen <= flush_level;
       retrain_seen    <= retrain_level;
+      flush_sent_level <= flush_sent;
+      flush_sent_seen  <= flush_sent_level;
       if (hold && !hold_seen) need_flush <= 1'b1;
       else if (flush_event)   need_flush <= 1'b0;
+      if (hold && !hold_seen) begin
+        flush_ended <= 1'b0;
+        flush_left  <= 1'b0;
+      end else begin
+        if (flush_level && !flush_done_seen)   flush_ended <= 1'b1;
+        if (flush_sent_level != flush_sent_seen) flush_left <= 1'b1;
+      end
       up      <= up_next;
       go_down <= down_detect;
       if (hold)              down_cause <= LOSS_HOLD;

@@ -39,7 +39,7 @@ module tb;
   logic        update_restart;
   logic [16:0] last_open;
   logic        rx_up;
-  logic        link_hold = 1, flush_done = 0, retrain_req = 0;
+  logic        link_hold = 1, flush_done = 0, flush_sent = 0, retrain_req = 0;
   logic [6:0]  rx_delay = 0;
   logic        ev_crc_error, ev_header_error, ev_retrain, ev_update_in, ev_frame_discarded, ev_out_of_order;
   logic        err_valid;
@@ -451,6 +451,8 @@ module tb;
     link_hold = 0;
     flush_done = 1;
     resync_due = 1;
+    repeat (10) @(posedge clk);
+    flush_sent = ~flush_sent;
     wait_link_up("first training");
     checks++;
     if (update_expected !== 8'd0 || update_restart !== 1'b1)
@@ -602,6 +604,13 @@ module tb;
     link_hold = 0;
     flush_done = 1;
     resync_due = 1;
+
+    // the receiver restarts only once FLUSH has left the transmitter
+    repeat (2000) @(posedge clk);
+    checks++;
+    if (rx_up || update_expected == 8'd0)
+      fail($sformatf("link up %b and E %0d before FLUSH left", rx_up, update_expected));
+    flush_sent = ~flush_sent;
     wait_link_up("after the flush");
     checks++;
     if (update_expected !== 8'd0 || update_restart !== 1'b1 || write_count !== 32'd0)

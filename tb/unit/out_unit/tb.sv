@@ -40,7 +40,7 @@ module tb;
   logic [15:0] frame_next = 0;
   logic [7:0]  update_expected = 0;
   logic        update_restart = 0;
-  logic        rx_up = 1, tx_up;
+  logic        rx_up = 1, tx_up, flush_sent;
   logic [16:0] last_open = 0;
   logic [11:0] tx_data_pad;
   logic        tx_clk_pad;
@@ -280,6 +280,13 @@ module tb;
   logic [31:0] credit_rec = 0, credit_upd = 0, credit_accepted = 0;
   logic [24:0] credit_numbers = 0;
   bit          retrained_due = 0;
+  int          flush_frames = 0, flush_toggles = 0;
+  logic        flush_sent_before = 0;
+
+  always @(posedge clk_tx) begin
+    if (rst_tx_n && flush_sent != flush_sent_before) flush_toggles++;
+    flush_sent_before <= flush_sent;
+  end
   bit          credit_status = 0;
 
   always @(tx_clk_pad) begin
@@ -415,6 +422,7 @@ module tb;
       return;
     end
     want = expected.pop_front();
+    if (got.kind == FLUSH) flush_frames++;
     if (want.kind == FLUSH) want.extra = last_end_valid ? {16'd0, last_end_batch} : 32'h0001_0000;
     if (got.kind != want.kind || got.batch != want.batch || got.bag != want.bag || got.status != want.status
         || got.reason != want.reason || (got.kind != FLUSH && got.extra != want.extra))
@@ -696,6 +704,9 @@ module tb;
     core_cycles(200);
     checks++;
     if (max_credit_gap > 256 + 12) fail($sformatf("%0d words between CREDIT frames", max_credit_gap));
+    checks++;
+    if (flush_toggles != flush_frames || flush_frames == 0)
+      fail($sformatf("flush_sent toggled %0d times for %0d FLUSH frames", flush_toggles, flush_frames));
     checks++;
     if (batch_done_events != batch_ends_seen)
       fail($sformatf("%0d ev_batch_done pulses for %0d BATCH_END frames", batch_done_events, batch_ends_seen));
