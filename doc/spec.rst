@@ -327,11 +327,11 @@ batch numbering. The steps are ordered, and each waits for the one before it.
    Waiting for the update path lets the receiver rebase its update credit
    exactly.
 4. The output unit sends FLUSH with the flush reason.
-5. The receiver restarts its epoch count at 0 and writes RESYNC into the
-   update stream ahead of any marker. It also restarts the expected update
-   number at 0, sets the restart bit of its CREDIT frames and takes the
-   pool's written count as the new base of the write count. The link may
-   then train again.
+5. Once the transmitter confirms that FLUSH has left, the receiver restarts
+   its epoch count at 0 and writes RESYNC into the update stream ahead of
+   any marker. It also restarts the expected update number at 0, sets the
+   restart bit of its CREDIT frames and takes the pool's written count as
+   the new base of the write count. The link may then train again.
 
 The FLUSH frame names the last batch whose BATCH_END was sent before it.
 Every later batch that the ASIC had opened is dropped, and the ASIC will get
@@ -1405,8 +1405,11 @@ first limits follow LINK_UP at once. After a reset the flush also waits for
 the record FIFO (512 entries, 5.7 us), for the update FIFO (at most the 2432
 entries of a full update credit, 18 us) and for two discard readouts (2 x
 2.8 us). The first new batch then reads behind the updates that survived, at
-worst 128 updates on one channel at about 0.2 us each (26 us). Serving
-resumes within 65 us, inside the 100 us limit.
+worst 128 updates on one channel at about 0.2 us each (26 us). The link
+trains again only after FLUSH has left, behind at most the 512 entries of
+the vector FIFO (32 BAG frames of 12 words at 13.3 ns a word, with the CREDIT
+frames between them about 5.5 us). Serving resumes within 71 us, inside the
+100 us limit.
 
 Accumulators
 ~~~~~~~~~~~~

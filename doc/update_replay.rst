@@ -197,11 +197,13 @@ The flush differs from the one without numbering in three places:
   come back through the flush rebase, while the link is held down. An SDRAM
   soft reset discards while the receive link is still up, and freed slots
   would show as returned credit before the link went down.
-* At step 5 the receiver sets ``E`` to 0 and the restart bit, and the link
-  may train. The rule asks for step 5 to wait until the transmitter confirms
-  that FLUSH has left. That wait is not built: the receiver restarts when
-  the segmenter ends the flush, which is when FLUSH is handed to the output
-  unit, so FLUSH may still wait in the vector FIFO when the link trains.
+* Step 5 waits until the transmitter confirms that FLUSH has left. The
+  framer toggles a flag (``flush_sent``) when the last word of a FLUSH frame
+  goes out, and the receiver ends its flush only when it has seen both the
+  end of the core's flush and a toggle since the link hold began. It then
+  sets ``E`` to 0 and the restart bit, and the link may train. A transmit
+  reset clears the flag, and if that shows as a toggle during a flush, the
+  receiver restarts before FLUSH has left, as it would without the wait.
 * The ASIC applies the flush rule on the restart bit, not on FLUSH. FLUSH
   can be corrupted on the transmit link, and LINK_UP and CREDIT are sent
   ahead of the vector FIFO, so FLUSH can arrive after the first CREDIT frame
