@@ -397,7 +397,7 @@ module update_pool
         age[c]        <= '0;
       end else begin
         if (ring_push[c])     ring_write[c] <= ring_write[c] + 1'b1;
-        if (free_in_valid[c])               ring_read[c]  <= ring_read[c] + 1'b1;
+        if (free_in_valid[c]) ring_read[c]  <= ring_read[c] + 1'b1;
         ring_used[c] <= ring_write[c] != ring_read[c];
         age[c]       <= ring_used[c] ? pushed_stage[0][7:0] - oldest[c] : '0;
       end
