@@ -68,8 +68,16 @@ the framer was timed alone.
 | `make cases-check` with the same model change | no difference | b047e3d |
 
 The committed testbench ASIC model does not number frames, so `make sim` on
-these commits alone fails the cases that send more than one UPDATE frame or
-an OPEN after an UPDATE frame.
+these commits alone fails every case at the power-up LINK_UP, whose bit 17
+the model takes for a reserved bit. The six cases run before the run was
+stopped all failed that way:
+
+```
+RESULT smoke FAIL asic: frame type 16 has non-zero reserved bytes
+```
+
+Behind that, the cases that send a second UPDATE frame or an OPEN after an
+UPDATE frame would fail on the numbering.
 
 Each new unit check was seen to fail on a broken copy of the RTL
 (`UNIT_REPLACE`):
