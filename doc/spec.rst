@@ -1628,6 +1628,12 @@ every frame with the model. Cases are files in ``tests/cases``.
      - ``drop_after_close_sdram_reset``, ``sdram_reset_open_batch``,
        ``sdram_reset_two_batches``, ``sdram_reset_open_in_flight``,
        ``tx_reset_mid_batch``, ``bag_out_of_range``, ``lost_open_close``
+   * - Numbering of UPDATE frames
+     - replay model, receive link testbench (order, drops, OPEN number,
+       header number, flush wait), update pool testbench (write count,
+       discards), output unit testbench (CREDIT fields, LINK_UP bit 17,
+       FLUSH sent)
+     - none yet, the cases are listed in Numbered update frames
    * - Three-deep bag state
      -
      - ``oor_late_bags``
