@@ -57,12 +57,27 @@ missed 120 MHz before the change as well. The whole output unit cannot be
 placed out of context, because its DDR output cells need top-level ports, so
 the framer was timed alone.
 
+## Resources
+
+`make synth` of the whole design, before on 0795aa2 and after on b4ef92b.
+The 64 distributed RAM cells are the four rings of the write count (4 x 128
+x 8 bits). The specification's resource table was not updated.
+
+| Cell | Before | After |
+|---|---|---|
+| LUT4 | 40,062 | 40,574 |
+| TRELLIS_FF | 47,446 | 48,179 |
+| CCU2C | 2,693 | 2,842 |
+| TRELLIS_DPR16X4 | 305 | 369 |
+| DP16KD | 195 | 195 |
+
 ## Tests
 
 | Command | Result | Commit |
 |---|---|---|
-| `make lint` | passes | b047e3d |
-| `make unit` | 11 of 11 pass | b047e3d |
+| `make lint` | passes | b4ef92b |
+| `make unit` | 11 of 11 pass | b4ef92b |
+| `make synth` | passes | b4ef92b |
 | `make sim` with the testbench ASIC model and `model/link.py` numbering frames (not committed) | 44 pass, `board_reset_mid_traffic` a listed miss | b047e3d |
 | `make model-test` with the same model change | 122 pass | b047e3d |
 | `make cases-check` with the same model change | no difference | b047e3d |
@@ -94,5 +109,6 @@ Each new unit check was seen to fail on a broken copy of the RTL
 No top-level case exercises the numbering, because the reference model and
 the testbench ASIC model do not go back yet. No place and route of the whole
 device was run, so the receive clock in the full device (147.95 MHz in run
-015) is not known for these commits. `make model` was not rerun, because the
+015) is not known for these commits, and neither is the routed check of the
+new crossings against `flow/crossings.tsv`. `make model` was not rerun, because the
 models did not change.
