@@ -692,12 +692,12 @@ moved far.
      - RX_DELAY
      - RW
      - [6:0] tap count loaded into every lane when training is disabled
-   * - 0x007
+   * - 0x009
      - RX_TRAIN
      - RW
      - [0] eye search enable (1 after reset), [1] narrow search on a retrain
        (1 after reset), [14:8] minimum eye width in taps (16 after reset)
-   * - 0x008 + k
+   * - 0x038 + k
      - RX_EYE[k]
      - RO
      - lane ``k`` after the last search: [6:0] centre tap, [14:8] eye width

@@ -15,12 +15,16 @@ module out_framer (
 
   input  logic [31:0]  rec_limit,
   input  logic [31:0]  upd_limit,
-  input  logic [31:0]  upd_accepted,
+  input  logic [31:0]  write_count,
+  input  logic [15:0]  frame_next,
+  input  logic [7:0]   update_expected,
+  input  logic         update_restart,
   input  logic         rx_up,
   input  logic [16:0]  last_open,
 
   output logic         tx_up,
   output logic         confirm,
+  output logic         flush_sent,
   output logic [47:0]  lane_bits
 );
 
@@ -40,12 +44,12 @@ module out_framer (
   logic [10:0] train_count;
   logic [95:0] out_word;
   logic [95:0] word_slot [2];
-  logic [1:0]  word_confirm;
+  logic [1:0]  word_confirm, word_flush;
   logic        word_write, word_read, word_valid;
   logic [1:0]  word_count;
-  logic        push, push_confirm, push_ok;
+  logic        push, push_confirm, push_flush, push_ok;
   logic [95:0] push_data;
-  logic [1:0]  confirm_delay;
+  logic [1:0]  confirm_delay, flush_delay;
 
   // Two finished words wait for the serializer. The push side looks only at
   // the registered count, which keeps the word multiplexer short.
@@ -60,6 +64,9 @@ module out_framer (
       tx_up         <= 1'b0;
       out_word      <= '0;
       word_confirm  <= '0;
+      word_flush    <= '0;
+      flush_delay   <= '0;
+      flush_sent    <= 1'b0;
       word_write    <= 1'b0;
       word_read     <= 1'b0;
       word_count    <= '0;
@@ -69,12 +76,15 @@ module out_framer (
 
       if (push) begin
         word_confirm[word_write] <= push_confirm;
+        word_flush[word_write]   <= push_flush;
         word_write <= ~word_write;
       end
       if (take && tx_up && word_valid) word_read <= ~word_read;
       word_count <= word_count + 2'(push) - 2'(take && tx_up && word_valid);
 
       confirm_delay <= {confirm_delay[0], take && tx_up && word_valid && word_confirm[word_read]};
+      flush_delay   <= {flush_delay[0], take && tx_up && word_valid && word_flush[word_read]};
+      if (flush_delay[1]) flush_sent <= ~flush_sent;
 
       if (take) begin
         if (!tx_up) begin
@@ -151,8 +161,10 @@ module out_framer (
 
   // credit and link-up scheduling
   logic        link_both, link_both_q, link_rise, linkup_due, credit_force, credit_due;
-  logic        limits_changed, status_changed, spacing_done, interval_due, status_sent;
-  logic [31:0] rec_sent, upd_sent;
+  logic        limits_changed, numbers_changed, status_changed, spacing_done, interval_due;
+  logic        status_sent, restart_sent, rx_retrained;
+  logic [31:0] rec_sent, upd_sent, write_sent;
+  logic [7:0]  expected_sent;
   logic [7:0]  words_since;
 
   assign link_both = tx_up && rx_up;
@@ -167,7 +179,7 @@ module out_framer (
 
   (* fsm_encoding = "one-hot" *) state_t state;
   pick_t       pick;
-  logic        is_credit, is_bag, is_final;
+  logic        is_credit, is_bag, is_final, is_flush;
   logic [95:0] header;
   logic [7:0]  frame_type;
   logic [31:0] crc;
@@ -196,6 +208,7 @@ module out_framer (
   always_comb begin
     push_data    = '0;
     push_confirm = 1'b0;
+    push_flush   = 1'b0;
     entry_pop    = 1'b0;
     chunk        = entry;
     case (state)
@@ -206,6 +219,7 @@ module out_framer (
       HEAD_PUSH: push_data = header;
       LAST: begin
         push_confirm = is_final;
+        push_flush   = is_flush;
         push_data    = is_credit ? {~crc ^ {32{poison}}, credit_body} : {64'd0, ~crc ^ {32{poison}}};
       end
       GROUP0:   entry_pop = entry_ok;
@@ -326,6 +340,7 @@ module out_framer (
       is_credit      <= 1'b0;
       is_bag         <= 1'b0;
       is_final       <= 1'b0;
+      is_flush       <= 1'b0;
       header         <= '0;
       frame_type     <= '0;
       chunk_q        <= '0;
@@ -342,12 +357,17 @@ module out_framer (
       credit_force   <= 1'b0;
       credit_due     <= 1'b0;
       limits_changed <= 1'b0;
+      numbers_changed <= 1'b0;
       status_changed <= 1'b0;
       spacing_done   <= 1'b0;
       interval_due   <= 1'b0;
       status_sent    <= 1'b0;
+      restart_sent   <= 1'b0;
+      rx_retrained   <= 1'b0;
       rec_sent       <= '0;
       upd_sent       <= '0;
+      write_sent     <= '0;
+      expected_sent  <= '0;
       words_since    <= '0;
     end else begin
       link_both_q <= link_both;
@@ -357,6 +377,10 @@ module out_framer (
       end else if (!link_both) begin
         linkup_due <= 1'b0;
       end
+
+      // LINK_UP bit 17 tells the far end that the receive link has trained
+      // since the last LINK_UP, so both ends restart frame numbers and totals
+      if (!rx_up) rx_retrained <= 1'b1;
 
       // Credit also goes out while the receive link is down, because its
       // status bit is how the far end learns that it must retrain.
@@ -368,11 +392,12 @@ module out_framer (
       // CREDIT_SPACING words. Otherwise credit would win every turn in IDLE
       // and take a third of the framer's time from BAG frames.
       limits_changed <= rec_limit != rec_sent || upd_limit != upd_sent;
-      status_changed <= rx_up != status_sent;
+      numbers_changed <= write_count != write_sent || update_expected != expected_sent;
+      status_changed <= rx_up != status_sent || update_restart != restart_sent;
       spacing_done   <= 32'(words_since) >= CREDIT_SPACING || frames_waiting == '0;
       interval_due   <= 32'(words_since) >= CREDIT_INTERVAL;
       credit_due     <= tx_up && (credit_force || status_changed || interval_due
-                                  || (limits_changed && spacing_done));
+                                  || ((limits_changed || numbers_changed) && spacing_done));
 
       feed    <= state == HEAD0 || state == HEAD1 || state == HEAD2 || (entry_pop && state != LOAD);
       chunk_q <= chunk;
@@ -403,18 +428,24 @@ module out_framer (
           is_bag    <= pick == PICK_FIFO && main_data[7:0] == TX_BAG;
           is_final  <= pick == PICK_FIFO && (main_data[7:0] == TX_BATCH_END
                                              || main_data[7:0] == TX_BATCH_DROP || main_data[7:0] == TX_FLUSH);
+          is_flush  <= pick == PICK_FIFO && main_data[7:0] == TX_FLUSH;
           case (pick)
             PICK_LINKUP: begin
               frame_type <= TX_LINK_UP;
-              header     <= {15'd0, last_open, 48'd0, TX_LINK_UP, SOF_BYTE};
+              header     <= {14'd0, rx_retrained, last_open, 48'd0, TX_LINK_UP, SOF_BYTE};
+              rx_retrained <= 1'b0;
             end
             PICK_CREDIT: begin
               rec_sent    <= rec_limit;
               upd_sent    <= upd_limit;
-              status_sent <= rx_up;
-              credit_body <= {upd_accepted, upd_limit};
-              frame_type  <= TX_CREDIT;
-              header      <= {rec_limit, 16'd0, 7'd0, rx_up, 24'd0, TX_CREDIT, SOF_BYTE};
+              write_sent    <= write_count;
+              expected_sent <= update_expected;
+              status_sent   <= rx_up;
+              restart_sent  <= update_restart;
+              credit_body   <= {write_count, upd_limit};
+              frame_type    <= TX_CREDIT;
+              header        <= {rec_limit, 16'd0, 6'd0, update_restart, rx_up, update_expected, frame_next,
+                                TX_CREDIT, SOF_BYTE};
             end
             default: begin
               frame_type <= main_data[7:0];
