@@ -121,8 +121,8 @@ Figures name the commit and the run record they come from. The CI run
 4. **Five RTL files stay under 90 % line coverage** although the total is 96.9 %: `clock_reset` 69.6 %, `fe_pkg` 0 %, `rx_queue` 68.4 %, `rx_update_stage` 89.0 % and `sdram_reset_ctrl` 83.3 %. Their remaining lines are tied off, have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a board reset, whose case failed at the time (runs/007). The figure predates the rate rework, whose RTL was not measured.
 5. **The gate-level smoke test and the four-state run are narrow and predate the rate rework.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. Neither is part of CI, and neither was rerun on the RTL of the rate rework (runs/008).
 6. **No seed meets every clock, and not every seed finishes routing**, so the four-seed sign-off (`make pnr-seeds`) fails. In run 014 seeds 1, 2 and 4 were still routing after 2 hours 38 minutes with 14,000 to 16,000 wires overused and no downward trend, and were stopped. In run 015 seed 4 stayed near 178,000 overused wires for over an hour and was stopped, and seed 1 took 92 minutes to route. A router2 trial stalled near 13,000 overused wires. The router struggles where the spread-out units cross, so the floorplan work of known issue 2 is also the cure for this.
-7. **The numbering of UPDATE frames has no top-level case yet.** The receiver numbers UPDATE frames, reports `E`, `F`, the restart bit and the write count in CREDIT and sets LINK_UP bit 17 (`doc/update_replay.rst`), checked only by the unit testbenches of the receiver, the output unit and the pool (runs/017). The reference model and the testbench's ASIC model do not number frames. Until they do, `make sim` fails every short case at the first LINK_UP, whose bit 17 the ASIC model takes for a reserved bit, and behind that every case that sends a second UPDATE frame or an OPEN after one. None of the cases listed in `doc/update_replay.rst` is written. LINK_UP bit 17 misses a receive retrain that lies wholly inside a transmit reset.
-8. **Event counters can overcount after a reset of the receive domain.** Each event crosses to the core as a gray count whose source is reset with its domain, and the core then catches up to the next multiple of 64 as extra events. This made UPDATES_LOST read 128 for 74 updates lost in `sdram_reset_during_update` (runs/017); the loss count now takes only the SDRAM hard reset at its source. The receive events (CRC_ERRORS, RETRAINS, UPDATES_IN and the others) still cross from a source that a receive reset clears, so they can overcount in the same way. No case shows it, because `rx_reset_mid_traffic` passes 320 updates, a multiple of 64, before its reset (UPDATES_IN read 340 for the 340 updates of the case).
+7. **The numbering of UPDATE frames has no top-level case yet.** The receiver numbers UPDATE frames, reports `E`, `F`, the restart bit and the write count in CREDIT and sets LINK_UP bit 17 (`doc/update_replay.rst`), checked only by the unit testbenches of the receiver, the output unit and the pool (runs/019). The reference model and the testbench's ASIC model do not number frames. Until they do, `make sim` fails every short case at the first LINK_UP, whose bit 17 the ASIC model takes for a reserved bit, and behind that every case that sends a second UPDATE frame or an OPEN after one. None of the cases listed in `doc/update_replay.rst` is written. LINK_UP bit 17 misses a receive retrain that lies wholly inside a transmit reset.
+8. **Event counters can overcount after a reset of the receive domain.** Each event crosses to the core as a gray count whose source is reset with its domain, and the core then catches up to the next multiple of 64 as extra events. This made UPDATES_LOST read 128 for 74 updates lost in `sdram_reset_during_update` (runs/019); the loss count now takes only the SDRAM hard reset at its source. The receive events (CRC_ERRORS, RETRAINS, UPDATES_IN and the others) still cross from a source that a receive reset clears, so they can overcount in the same way. No case shows it, because `rx_reset_mid_traffic` passes 320 updates, a multiple of 64, before its reset (UPDATES_IN read 340 for the 340 updates of the case).
 9. **A loss of the SDRAM PLL lock is not simulated.** A board reset now closes the SDRAM channels before their reset (burst finished, PRECHARGE ALL, CKE high until then), and `board_reset_mid_traffic` passes. A lock loss leaves no clock to do that, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). The testbench's PLL model never loses lock, so the cut flags, the early PRECHARGE ALL and the crossing of TABLE_SUSPECT are not exercised in any committed simulation (one ad hoc run of the channel side is described in runs/018). Only the register side (STATUS[9], TABLE_SUSPECT, the log entry and the clear) is checked, in the register file unit testbench.
 10. **The SDRAM I/O budget does not close.** In the routes of run 006, 22 and 31 DQ write-data nets of channels 0 and 3 are longer than the 1.5 ns the PHY allows from its flop to the pad (up to 2.71 ns), because nothing places those flops beside their pads; synthesis also merges the 32 DQ enable flops of a channel into one. Read capture keeps +107 ps of hold only with the data sheet's loaded tOH of 3.0 ns, and -1093 ps at its no-load 1.8 ns; one VCO step earlier on the capture clock closes both on paper but has not been simulated (`doc/io_budgets.rst`).
 11. **Receive lane delays are not trained.** Every DELAYF takes the tap count of RX_DELAY. The receive budget misses by 396 ps with one static count on its assumed figures; per-lane eye training is proposed in `doc/io_budgets.rst` and not built.

@@ -1,4 +1,4 @@
-# Run 017: numbered UPDATE frames in the RTL
+# Run 019: numbered UPDATE frames in the RTL
 
 The receiver now takes UPDATE frames in the order of their update numbers
 (Numbered update frames). The parser keeps the expected number `E` and its
