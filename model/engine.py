@@ -26,6 +26,12 @@ COUNTERS = ["LOOKUPS_IN", "BATCHES_DONE", "BATCHES_DROPPED", "OUT_OF_RANGE",
 ROW_COUNTERS = [f"ROWS_READ[{c}]" for c in range(slots.CHANNELS)]
 LINK_COUNTERS = {"CRC_ERRORS", "HEADER_ERRORS", "FRAMES_DISCARDED"}
 
+# Counts of the update numbering. A flush or a late go-back leaves them
+# inside a range rather than at one value, so each keeps a low and a high.
+UPDATE_COUNTERS = ["UPDATES_IN", "UPDATES_LOST", "UPDATE_FRAMES_OUT_OF_ORDER"]
+NO_LIMIT = 0xFFFFFFFF
+OPEN_NOT_E = 8
+
 
 class ScenarioError(ValueError):
     pass
@@ -68,6 +74,13 @@ class Flush:
     reason: int
 
 
+@dataclass
+class Replay:
+    """UPDATE frames from the first lost one on, all still to be taken in order."""
+    frames: list = field(default_factory=list)
+    good_after: int = 0
+
+
 class Engine:
     def __init__(self, mean=False):
         self.mean = mean
@@ -87,6 +100,21 @@ class Engine:
         self.counters = dict.fromkeys(COUNTERS + ROW_COUNTERS, 0)
         self.inexact = set()
         self.line_number = 0
+
+        # update numbering
+        self.expected = 0
+        self.expected_spread = 0
+        self.restart = False
+        self.replay = None
+        self.timer_only = False
+        self.counters["UPDATES_LOST"] = 0
+        self.counters["UPDATE_FRAMES_OUT_OF_ORDER"] = 0
+        self.spread = dict.fromkeys(UPDATE_COUNTERS, 0)
+        self.unconfirmed_updates = 0
+        self.unconfirmed_frames = 0
+        self.stim_batch_open = False
+        self.frames_since_idle = 0
+        self.cut_pending = False
 
     # stimulus
 
@@ -116,6 +144,23 @@ class Engine:
                 numbers(args, 2)
             elif name == "corrupt_next":
                 self.pending_corrupt.append(tuple(numbers(args, 2)))
+            elif name == "corrupt_nop":
+                # Only a lost NOP, so nothing else changes.
+                numbers(args, 2)
+                self.counters["CRC_ERRORS"] += 1
+            elif name == "go_back":
+                self.go_back()
+            elif name == "replay_timer":
+                self.timer_only = numbers(args, 1)[0] > 0
+            elif name == "beyond_credit":
+                self.beyond_credit(*numbers(args, 2))
+            elif name == "cut_next":
+                numbers(args, 1)
+                self.cut_pending = True
+            elif name in ("corrupt_flush", "expect_window_stop"):
+                numbers(args, 0)
+            elif name == "expect_go_back":
+                numbers(args, 1)
             elif name == "gap":
                 numbers(args, 1)
             elif name == "wait_idle":
@@ -162,6 +207,7 @@ class Engine:
             if value & RETRAIN_REQUEST:
                 self.abort(link.LINK_LOSS)
                 self.retrain()
+                self.take_replay()
         elif address in (0x004, 0x005, 0x006):
             pass
         else:
@@ -175,6 +221,7 @@ class Engine:
     # receive link
 
     def frame(self, words, record_cost, update_cost):
+        sent = link.parse_rx_frame(words)
         for byte, xor in self.pending_corrupt:
             words[byte // 8] ^= xor << (8 * (byte % 8))
         self.pending_corrupt = []
@@ -185,6 +232,21 @@ class Engine:
         if frame.sequence != self.sequence and frame.header_ok:
             raise ScenarioError(f"sequence number {frame.sequence}, expected {self.sequence}")
         self.sequence = (self.sequence + 1) & 0xFFFF
+
+        if sent.kind == link.OPEN:
+            self.stim_batch_open = True
+        elif sent.kind == link.CLOSE:
+            self.stim_batch_open = False
+
+        # A frame cut by a link loss never arrives, and the link retrains.
+        if self.cut_pending:
+            self.cut_pending = False
+            self.inexact |= LINK_COUNTERS
+            self.abort(link.LINK_LOSS)
+            self.lose_frame(sent)
+            self.retrain()
+            self.take_replay()
+            return
         if not frame.sof_ok:
             raise ScenarioError("a frame without its start byte is a framing error, which is not modelled")
 
@@ -196,6 +258,7 @@ class Engine:
                 self.inexact.add("HEADER_ERRORS")
             self.abort(link.HEADER)
             self.link_down = True
+            self.lose_frame(sent)
             return
 
         payload_cost = link.frame_cost(frame.kind, frame.payload)
@@ -222,13 +285,23 @@ class Engine:
         if not frame.crc_ok:
             self.counters["CRC_ERRORS"] += 1
             self.abort(link.CRC)
+            self.lose_frame(sent)
             return
 
         self.records.good_frame(frame.record_total, record_cost, written)
         self.updates.good_frame(frame.update_total, update_cost)
+        replay = self.replay
         try:
             if frame.kind == link.OPEN:
-                self.open(*link.parse_open(frame.payload))
+                batch_id, bags = link.parse_open(frame.payload)
+                if replay is None:
+                    self.open(batch_id, bags)
+                elif replay.good_after == 0:
+                    self.open(batch_id, bags)
+                    self.abort(link.PROTOCOL)
+                else:
+                    raise ScenarioError(f"OPEN of batch {batch_id} behind a lost UPDATE frame, which the ASIC "
+                                        "may or may not have sent again by then")
             elif frame.kind == link.LOOKUPS:
                 # The frame that carries the 4097th lookup arrived in an open batch.
                 if not was_open:
@@ -236,12 +309,79 @@ class Engine:
             elif frame.kind == link.CLOSE:
                 self.close(*link.parse_close(frame.payload))
             elif frame.kind == link.UPDATE:
-                for g, data in link.parse_update(frame.payload):
-                    self.update(g, data)
+                updates = link.parse_update(frame.payload)
+                if replay is None:
+                    self.accept_frame(updates)
+                else:
+                    self.drop_frame(updates)
             elif frame.kind != link.NOP:
                 raise link.PayloadError(f"unknown frame type 0x{frame.kind:02X}")
         except link.PayloadError as error:
             raise ScenarioError(f"good frame with a bad payload: {error}") from None
+        if replay is not None:
+            replay.good_after += 1
+
+    # update numbering
+
+    def accept_frame(self, updates):
+        for g, data in updates:
+            self.update(g, data)
+        self.expected = (self.expected + 1) % link.UPDATE_NUMBERS
+        self.restart = False
+        self.unconfirmed_updates += len(updates)
+        self.unconfirmed_frames += 1
+        self.frames_since_idle += 1
+
+    def lose_frame(self, sent):
+        if sent.kind != link.UPDATE:
+            return
+        if self.replay is None:
+            self.replay = Replay()
+        self.replay.frames.append(link.parse_update(sent.payload))
+        if self.timer_only:
+            self.spread["UPDATE_FRAMES_OUT_OF_ORDER"] = NO_LIMIT
+
+    def drop_frame(self, updates):
+        # The first good frame behind a loss is always dropped, because no
+        # CREDIT frame can show the loss before it arrives. Later ones may
+        # come after the go-back.
+        if self.replay.good_after == 0:
+            self.counters["UPDATE_FRAMES_OUT_OF_ORDER"] += 1
+        else:
+            self.widen("UPDATE_FRAMES_OUT_OF_ORDER", 1)
+        self.replay.frames.append(updates)
+
+    def widen(self, name, amount):
+        if self.spread[name] != NO_LIMIT:
+            self.spread[name] = min(NO_LIMIT, self.spread[name] + amount)
+
+    def take_replay(self):
+        """Frames of an open go-back, taken in order once the ASIC has resent them."""
+        frames = self.replay.frames if self.replay else []
+        self.replay = None
+        for updates in frames:
+            self.accept_frame(updates)
+        return frames
+
+    def go_back(self):
+        # Every frame taken since the ASIC last saw E may go again and be
+        # dropped. The last one always does, since no CREDIT can show it yet.
+        if self.replay is None and self.frames_since_idle:
+            self.counters["UPDATE_FRAMES_OUT_OF_ORDER"] += 1
+            self.widen("UPDATE_FRAMES_OUT_OF_ORDER", self.frames_since_idle - 1)
+        elif self.replay is not None:
+            self.widen("UPDATE_FRAMES_OUT_OF_ORDER", self.frames_since_idle + len(self.replay.frames))
+
+    def beyond_credit(self, frames, dropped):
+        # A full staging refuses one of these frames, and the ones behind it
+        # go back with it, so none of them can be placed before the next
+        # drain point. The stimulus says how many are dropped at least.
+        if frames < 1 or not 0 <= dropped < frames:
+            raise ScenarioError("beyond_credit needs a frame count above the frames surely dropped")
+        if self.replay is None:
+            self.replay = Replay(good_after=1)
+        self.counters["UPDATE_FRAMES_OUT_OF_ORDER"] += dropped
+        self.spread["UPDATE_FRAMES_OUT_OF_ORDER"] = NO_LIMIT
 
     def open(self, batch_id, bags):
         if self.open_batch is not None:
@@ -364,6 +504,14 @@ class Engine:
     def wait_idle(self):
         if not self.serving and any(isinstance(b, Batch) and not b.drained for b in self.order):
             raise ScenarioError("drain point with serve enable clear and a batch still to come out")
+
+        # The testbench waits here until E has passed every UPDATE frame,
+        # and with no batch open also until every update is confirmed.
+        self.take_replay()
+        self.frames_since_idle = 0
+        if not self.stim_batch_open:
+            self.unconfirmed_updates = 0
+            self.unconfirmed_frames = 0
         for batch in self.order:
             if isinstance(batch, Batch) and batch is not self.open_batch and not batch.drained:
                 batch.drained = True
@@ -393,6 +541,7 @@ class Engine:
                 self.inexact |= LINK_COUNTERS
             self.abort(link.LINK_LOSS)
             self.retrain()
+            self.take_replay()
         elif kind == "rx_drift":
             numbers(args[1:], 1)
         else:
@@ -407,7 +556,7 @@ class Engine:
     def reset(self, domain):
         if domain == "qspi":
             return
-        self.inexact |= set(self.counters)
+        self.inexact |= set(self.counters) - set(UPDATE_COUNTERS)
         if domain == "tx":
             self.mark_either(link.TX_RESET)
             return
@@ -422,8 +571,7 @@ class Engine:
             if isinstance(batch, Batch):
                 batch.drained = True
 
-        if domain in ("rx", "sdram"):
-            self.lose_updates()
+        self.flush_numbering(domain)
         if domain == "board":
             self.lose_updates(everything=True)
         if domain in ("core", "board"):
@@ -431,6 +579,41 @@ class Engine:
             self.descriptors = [None] * slots.TABLES
             self.base_registers = [None] * slots.TABLES
         self.retrain()
+
+    def flush_numbering(self, domain):
+        """Restart of E, and the resend of every update not confirmed.
+
+        The ASIC resends at least the frames of an open go-back and at most
+        every update since the last point where all were confirmed. Resent
+        updates carry the data they had, in their first order and ahead of
+        the next OPEN, so the slots end as if none had been lost.
+        """
+        window = self.replay.frames if self.replay else []
+        self.replay = None
+        window_updates = sum(len(f) for f in window)
+        taken_updates, taken_frames = self.unconfirmed_updates, self.unconfirmed_frames
+
+        if domain in ("core", "board"):
+            # the counters restart with the register file
+            self.counters.update(dict.fromkeys(UPDATE_COUNTERS, 0))
+            self.spread = dict.fromkeys(UPDATE_COUNTERS, 0)
+            self.spread["UPDATES_IN"] = taken_updates
+        else:
+            self.widen("UPDATES_IN", window_updates + taken_updates)
+        if domain == "sdram":
+            self.widen("UPDATES_LOST", min(link.UPDATE_CAPACITY, window_updates + taken_updates))
+
+        self.expected = 0
+        self.restart = True
+        self.expected_spread = taken_frames
+        for updates in window:
+            for g, data in updates:
+                self.update(g, data)
+            self.expected = (self.expected + 1) % link.UPDATE_NUMBERS
+            self.restart = False
+        self.unconfirmed_updates = window_updates + taken_updates
+        self.unconfirmed_frames = len(window) + taken_frames
+        self.frames_since_idle = 0
 
     def mark_either(self, reason):
         for batch in self.order:
@@ -455,7 +638,26 @@ class Engine:
         return [b for b in self.order if isinstance(b, Batch)]
 
     def exact_counters(self):
-        return {k: v for k, v in self.counters.items() if k not in self.inexact}
+        return {k: v for k, v in self.counters.items()
+                if k not in self.inexact and self.spread.get(k, 0) == 0}
+
+    def counter_ranges(self):
+        """Counters known only within a range, as (low, high)."""
+        ranges = {}
+        for name, spread in self.spread.items():
+            if spread and name not in self.inexact:
+                low = self.counters[name]
+                ranges[name] = (low, NO_LIMIT if spread == NO_LIMIT else low + spread)
+        return ranges
+
+    def sequence_register(self):
+        """UPDATE_SEQ_EXPECTED as a (low, high) range, or None when not fixed."""
+        if self.restart and self.expected_spread:
+            return None
+        low = self.expected | self.restart << 8
+        if self.expected + self.expected_spread >= link.UPDATE_NUMBERS:
+            return None
+        return low, low + self.expected_spread
 
     def expect_lines(self):
         lines = []
@@ -477,6 +679,13 @@ class Engine:
             lines.append(f"references {item.batch_id} {item.references}")
         for name, value in self.exact_counters().items():
             lines.append(f"counter {name} {value}")
+        for name, (low, high) in self.counter_ranges().items():
+            lines.append(f"counter_range {name} {low} {high}")
+        sequence = self.sequence_register()
+        if sequence and sequence[0] == sequence[1]:
+            lines.append(f"counter UPDATE_SEQ_EXPECTED {sequence[0]}")
+        elif sequence:
+            lines.append(f"counter_range UPDATE_SEQ_EXPECTED {sequence[0]} {sequence[1]}")
         return lines
 
 

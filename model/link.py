@@ -37,6 +37,8 @@ TX_RESET = 10
 
 RECORD_CAPACITY = 512
 UPDATE_CAPACITY = 128
+UPDATE_NUMBERS = 256
+UPDATE_WINDOW = 127
 LOOKUPS_PER_FRAME = 256
 UPDATES_PER_FRAME = 8
 BATCH_LOOKUPS = 4096
@@ -92,8 +94,10 @@ def header_check(word0, word1):
     return crc16_ccitt_false(word0.to_bytes(8, "little")[:6] + word1.to_bytes(8, "little"))
 
 
-def build_rx_frame(kind, payload, sequence, record_total, update_total):
-    word0 = SOF | kind << 8 | len(payload) << 16 | (sequence & 0xFFFF) << 32
+def build_rx_frame(kind, payload, sequence, record_total, update_total, number=0):
+    if len(payload) > 0xFF:
+        raise ValueError("payload longer than the 8-bit length field")
+    word0 = SOF | kind << 8 | len(payload) << 16 | (number & 0xFF) << 24 | (sequence & 0xFFFF) << 32
     word1 = (record_total & MASK32) | (update_total & MASK32) << 32
     word0 |= header_check(word0, word1) << 48
     words = [word0, word1] + list(payload)
@@ -151,6 +155,7 @@ class RxFrame:
     crc_ok: bool = False
     kind: int = 0
     length: int = 0
+    number: int = 0
     sequence: int = 0
     record_total: int = 0
     update_total: int = 0
@@ -163,13 +168,16 @@ def parse_rx_frame(words):
         return frame
     word0, word1 = words[0], words[1]
     frame.sof_ok = (word0 & 0xFF) == SOF
-    frame.header_ok = (frame.sof_ok and (word0 >> 28) & 0xF == 0
-                       and header_check(word0, word1) == word0 >> 48)
+    frame.header_ok = frame.sof_ok and header_check(word0, word1) == word0 >> 48
     frame.kind = (word0 >> 8) & 0xFF
-    frame.length = (word0 >> 16) & 0xFFF
+    frame.length = (word0 >> 16) & 0xFF
+    frame.number = (word0 >> 24) & 0xFF
     frame.sequence = (word0 >> 32) & 0xFFFF
     frame.record_total = word1 & MASK32
     frame.update_total = word1 >> 32
+    # Only UPDATE and OPEN carry a number, elsewhere the field must be zero.
+    if frame.number and frame.kind in (NOP, LOOKUPS, CLOSE):
+        frame.header_ok = False
     if not frame.header_ok or len(words) != frame.length + 3:
         frame.header_ok = False
         return frame

@@ -17,6 +17,8 @@ class StimWriter:
         self.sequence = 0
         self.record_total = 0
         self.update_total = 0
+        self.update_frames = 0
+        self.cut_pending = False
 
     def comment(self, text):
         self.lines.append(f"# {text}")
@@ -36,13 +38,21 @@ class StimWriter:
         for address, value in descriptor_writes(table, base, count, enable):
             self.reg_write(address, value)
 
-    def frame(self, kind, payload):
+    # UPDATE and OPEN frames leave their number at zero. The ASIC model
+    # numbers them as it sends, because a go-back or a flush changes the
+    # numbers in a way only the run decides.
+    def frame(self, kind, payload, number=0):
         records, updates = link.frame_cost(kind, payload)
         self.record_total = (self.record_total + records) & link.MASK32
         self.update_total = (self.update_total + updates) & link.MASK32
-        words = link.build_rx_frame(kind, payload, self.sequence, self.record_total, self.update_total)
+        if kind == link.UPDATE:
+            self.update_frames += 1
+        words = link.build_rx_frame(kind, payload, self.sequence, self.record_total, self.update_total, number)
         self.sequence = (self.sequence + 1) & 0xFFFF
         self.lines.append(f"frame {records} {updates} {len(words)} " + " ".join(f"{w:016x}" for w in words))
+        if self.cut_pending:
+            self.cut_pending = False
+            self.restart()
         return words
 
     def open(self, batch_id, bags):
@@ -59,11 +69,37 @@ class StimWriter:
         for start in range(0, len(updates), link.UPDATES_PER_FRAME):
             self.frame(link.UPDATE, link.update_payload(updates[start:start + link.UPDATES_PER_FRAME]))
 
-    def nop(self):
-        return self.frame(link.NOP, [])
+    def nop(self, number=0):
+        return self.frame(link.NOP, [], number)
 
     def corrupt_next(self, byte, xor):
         self.lines.append(f"corrupt_next {byte} 0x{xor:02X}")
+
+    def corrupt_nop(self, byte, xor):
+        self.lines.append(f"corrupt_nop {byte} 0x{xor:02X}")
+
+    def cut_next(self, words):
+        """Stop the link clock after this many words of the next frame."""
+        self.lines.append(f"cut_next {words}")
+        self.cut_pending = True
+
+    def corrupt_flush(self):
+        self.lines.append("corrupt_flush")
+
+    def expect_go_back(self, number):
+        self.lines.append(f"expect_go_back {number}")
+
+    def expect_window_stop(self):
+        self.lines.append("expect_window_stop")
+
+    def go_back(self):
+        self.lines.append("go_back")
+
+    def replay_timer(self, words):
+        self.lines.append(f"replay_timer {words}")
+
+    def beyond_credit(self, frames, dropped=0):
+        self.lines.append(f"beyond_credit {frames} {dropped}")
 
     def gap(self, words):
         self.lines.append(f"gap {words}")

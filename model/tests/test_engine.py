@@ -190,15 +190,19 @@ def test_reset_marks_either_and_later_batches_exact():
     model = run(scenario)
     lines = [line for line in model.expect_lines() if not line.startswith(("bag", "rows", "references"))]
     assert lines[:4] == ["batch 1 1 complete", "batch 2 1 either 9", "flush 9", "batch 3 1 complete"]
-    assert not any(line.startswith("counter") for line in lines)
+    counted = {line.split()[1] for line in lines if line.startswith("counter")}
+    assert counted <= set(engine.UPDATE_COUNTERS) | {"UPDATE_SEQ_EXPECTED"}
 
 
-def reset_with_update_in_flight(rewrite, last=None):
+def reset_with_update_in_flight(rewrite, last=None, domain="board"):
     scenario = setup()
     scenario.batch(1, 1, [scenario.lookup(0, 1, 0)])
     scenario.stim.wait_idle()
     scenario.load([1], fresh=True)
-    scenario.stim.event("reset", "rx", 100)
+    scenario.stim.event("reset", domain, 100)
+    if domain == "board":
+        for table, base, count, enable in [(0, 0, 1000, True), (1, 3670000, 100, True), (2, 5000, 10, False)]:
+            scenario.table(table, base, count, enable)
     if rewrite:
         scenario.load([1], fresh=True)
     if last is None:
@@ -212,6 +216,14 @@ def test_reset_refuses_uncertain_rows():
     with pytest.raises(ScenarioError, match="uncertain"):
         run(reset_with_update_in_flight(rewrite=False))
     assert run(reset_with_update_in_flight(rewrite=True)).batches()[-1].outcome == "complete"
+
+
+def test_flush_resend_keeps_rows():
+    # The ASIC resends every update not confirmed, so a receive reset leaves
+    # no row in doubt, but the count of resent updates is open.
+    model = run(reset_with_update_in_flight(rewrite=False, domain="rx"))
+    assert model.batches()[-1].outcome == "complete"
+    assert model.counter_ranges()["UPDATES_IN"] == (2, 3)
 
 
 def test_uncertain_row_in_flagged_bag_is_harmless():
@@ -349,3 +361,65 @@ def test_unknown_command_fails():
         engine.run("frame_x 1 2\n")
     with pytest.raises(ScenarioError):
         engine.run("frame 0 0 3 00\n")
+
+
+# numbered update frames
+
+def lost_update(scenario):
+    scenario.load([1, 2, 3])
+    scenario.stim.wait_idle()
+    scenario.stim.corrupt_next(42, 0x08)
+    scenario.write([(4, scenario.random_slot())])
+
+
+def test_update_number_in_header():
+    words = link.build_rx_frame(link.UPDATE, [0] * 10, 3, 0, 1, number=200)
+    frame = link.parse_rx_frame(words)
+    assert frame.header_ok and frame.crc_ok and (frame.number, frame.length) == (200, 10)
+    nop = link.parse_rx_frame(link.build_rx_frame(link.NOP, [], 0, 0, 0, number=1))
+    assert not nop.header_ok
+
+
+def test_open_behind_lost_update_is_aborted():
+    scenario = setup()
+    lost_update(scenario)
+    scenario.batch(1, 1, [scenario.lookup(0, 4, 0)])
+    scenario.stim.wait_idle()
+    scenario.batch(2, 1, [scenario.lookup(0, 4, 0)])
+    model = run(scenario)
+    first, second = model.batches()
+    assert (first.outcome, first.reason) == ("drop", link.PROTOCOL)
+    assert second.outcome == "complete"
+    assert model.exact_counters()["UPDATE_FRAMES_OUT_OF_ORDER"] == 0
+
+
+def test_second_open_behind_lost_update_is_refused():
+    scenario = setup()
+    lost_update(scenario)
+    scenario.batch(1, 1, [scenario.lookup(0, 4, 0)])
+    scenario.batch(2, 1, [scenario.lookup(0, 4, 0)])
+    with pytest.raises(ScenarioError, match="lost UPDATE frame"):
+        run(scenario)
+
+
+def test_frames_behind_a_loss_give_a_range():
+    scenario = setup()
+    lost_update(scenario)
+    scenario.write([(5, scenario.random_slot())])
+    scenario.write([(6, scenario.random_slot())])
+    scenario.stim.wait_idle()
+    model = run(scenario)
+    assert model.counter_ranges()["UPDATE_FRAMES_OUT_OF_ORDER"] == (1, 2)
+    assert model.exact_counters()["UPDATES_IN"] == 6
+    assert model.sequence_register() == (4, 4)
+
+
+def test_sdram_reset_bounds_the_lost_updates():
+    scenario = setup()
+    scenario.load([1, 2, 3])
+    scenario.stim.wait_idle()
+    scenario.load(list(range(10, 50)), fresh=True)
+    scenario.stim.event("reset", "sdram", 64)
+    model = run(scenario)
+    assert model.counter_ranges()["UPDATES_LOST"] == (0, 40)
+    assert model.sequence_register() is None

@@ -99,7 +99,8 @@ def test_resets_leave_exact_batches_after_the_drain(built, name, reason, flush):
 
 def test_error_cases_drop_what_they_should(built):
     reasons = [b.reason for b in batches(built, "crc_error_credit") if b.outcome == "drop"]
-    assert reasons == [link.CRC, link.CRC, link.CRC, link.HEADER]
+    # batch 4 opens behind a lost UPDATE frame, so its number is not E
+    assert reasons == [link.CRC, link.CRC, link.PROTOCOL, link.CRC, link.HEADER]
     reasons = [(b.outcome, b.reason) for b in batches(built, "bag_out_of_range")]
     assert reasons == [("drop", link.BAG_RANGE), ("complete", 0), ("drop", link.BAG_RANGE), ("complete", 0)]
     assert max(b.bags for b in batches(built, "bag_out_of_range")) == 256
