@@ -1318,7 +1318,6 @@ def update_tx_reset_frame_report(scenario):
     stim.gap(500)
     stim.event("reset", "tx", 64)
     single_updates(scenario, pool[8:16])
-    stim.wait_idle()
     read_back(scenario, 2, pool[:16], bags=4)
 
 
@@ -1413,11 +1412,12 @@ def update_stream_reset_resume(scenario):
         scenario.batch(batch_id, 256, records, between=between)
         if batch_id == 165:
             stim.wait_idle()
+    # A small batch right behind the reset, so that its BATCH_END shows when
+    # serving resumed after the retrain.
     stim.event("reset", "sdram", 64)
+    scenario.batch(176, 4, zipf_batch(scenario, 16, 1, pool, 4))
     stim.wait_idle()
-    stim.mark("resume")
-    scenario.batch(176, 256, zipf_batch(scenario, 4096, 4, pool, 256))
-    stim.wait_idle()
+    scenario.batch(177, 256, zipf_batch(scenario, 4096, 4, pool, 256))
     return ["resume_us 100"]
 
 

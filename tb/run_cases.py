@@ -2,6 +2,7 @@
 """Run every short case of tests/cases/index.txt on the top-level testbench."""
 import argparse
 import os
+import re
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -55,6 +56,20 @@ def run_case(case, args, build):
     return case, passed, verdict
 
 
+# Register 0x007 (UPDATE_SEQ_EXPECTED) or 0x01A (UPDATE_FRAMES_OUT_OF_ORDER)
+# in the register file shows a receiver that numbers UPDATE frames.
+NUMBERING_PATTERN = re.compile(r"16'h00(07|1[aA])\b|update_seq|seq_expected|out_of_order", re.IGNORECASE)
+
+
+def receiver_numbers(register_file=os.path.join(ROOT, "rtl", "reg_file.sv")):
+    with open(register_file) as source:
+        return bool(NUMBERING_PATTERN.search(source.read()))
+
+
+# A listed miss with this reason applies only to an unnumbered run.
+UNNUMBERED_MISS = "without numbering:"
+
+
 def coverage_file(build, case):
     return os.path.join(build, "data", f"{case}.dat")
 
@@ -72,8 +87,16 @@ def main():
     parser.add_argument("--coverage", action="store_true",
                         help="build with line coverage in BUILD/coverage, one data file per case")
     parser.add_argument("--netlist", help="simulate this synthesized netlist in BUILD/gate instead of the RTL")
+    parser.add_argument("--numbering", default="auto", choices=["auto", "on", "off"],
+                        help="numbered UPDATE frames in the ASIC model, auto from the register file")
     parser.add_argument("cases", nargs="*", help="run only these cases")
     args = parser.parse_args()
+
+    numbering = args.numbering == "on" or (args.numbering == "auto" and receiver_numbers())
+    if not numbering:
+        args.plusarg.append("+unnumbered_updates")
+    print(f"UPDATE frames {'numbered' if numbering else 'unnumbered, no UPDATE_SEQ_EXPECTED in the register file'}",
+          flush=True)
 
     if (args.coverage or args.netlist) and args.sim != "verilator":
         parser.error("--coverage and --netlist need --sim verilator")
@@ -113,6 +136,8 @@ def main():
         return 1
 
     known = read_known(args.known) if args.known else {}
+    if numbering:
+        known = {name: reason for name, reason in known.items() if not reason.startswith(UNNUMBERED_MISS)}
     passed = failed = listed = 0
     with ThreadPoolExecutor(max_workers=min(args.jobs, 4)) as pool:
         for case, ok, verdict in pool.map(lambda case: run_case(case, args, build), cases):

@@ -210,8 +210,9 @@ module tb_top;
 
   string  counter_names [$];
   longint counter_values [$];
-  bit     latency_given, rate_given;
-  real    latency_limit_us, rate_limit_mlps;
+  longint counter_highs [$];
+  bit     latency_given, rate_given, resume_given;
+  real    latency_limit_us, rate_limit_mlps, resume_limit_us;
 
   function automatic int latest_batch_entry(input int id);
     for (int e = expect_kind.size() - 1; e >= 0; e--)
@@ -233,6 +234,7 @@ module tb_top;
     line_number = 0;
     latency_given = 0;
     rate_given = 0;
+    resume_given = 0;
     while ($fgets(line, fd) > 0) begin
       line_number++;
       split(line);
@@ -301,7 +303,16 @@ module tb_top;
       end else if (word == "counter" && tokens.size() == 3) begin
         counter_names.push_back(tokens[1]);
         counter_values.push_back(number(2));
+        counter_highs.push_back(number(2));
         if (register_address(tokens[1]) < 0) parse_ok = 0;
+      end else if (word == "counter_range" && tokens.size() == 4) begin
+        counter_names.push_back(tokens[1]);
+        counter_values.push_back(number(2));
+        counter_highs.push_back(number(3));
+        if (register_address(tokens[1]) < 0 || number(3) < number(2)) parse_ok = 0;
+      end else if (word == "resume_us" && tokens.size() == 2) begin
+        resume_given = 1;
+        resume_limit_us = real'(number(1));
       end else if (word == "latency_us" && tokens.size() == 2) begin
         latency_given = 1;
         latency_limit_us = real'(number(1));
@@ -352,10 +363,16 @@ module tb_top;
         for (int k = 0; k < words && k + 4 < tokens.size(); k++) void'(hex_word(4 + k));
         value = number(1);
         value = number(2);
-      end else if (word == "corrupt_next") begin
+      end else if (word == "corrupt_next" || word == "corrupt_nop") begin
         ok = tokens.size() == 3;
         value = number(1);
         value = number(2);
+      end else if (word == "go_back" || word == "corrupt_flush" || word == "expect_window_stop") begin
+        ok = tokens.size() == 1;
+      end else if (word == "replay_timer" || word == "cut_next" || word == "expect_go_back") begin
+        ok = tokens.size() == 2 && number(1) >= 0;
+      end else if (word == "beyond_credit") begin
+        ok = tokens.size() == 3 && number(1) >= 1 && number(2) >= 0;
       end else if (word == "gap") begin
         ok = tokens.size() == 2 && number(1) >= 1;
       end else if (word == "wait_idle") begin
@@ -420,6 +437,7 @@ module tb_top;
     else if (base == "IRQ_STATUS") return 'h004;
     else if (base == "IRQ_ENABLE") return 'h005;
     else if (base == "RX_DELAY") return 'h006;
+    else if (base == "UPDATE_SEQ_EXPECTED") return 'h007;
     else if (base == "LOOKUPS_IN") return 'h010;
     else if (base == "BATCHES_DONE") return 'h011;
     else if (base == "BATCHES_DROPPED") return 'h012;
@@ -430,6 +448,7 @@ module tb_top;
     else if (base == "UPDATES_IN") return 'h017;
     else if (base == "UPDATES_LOST") return 'h018;
     else if (base == "FRAMES_DISCARDED") return 'h019;
+    else if (base == "UPDATE_FRAMES_OUT_OF_ORDER") return 'h01A;
     else if (base == "ROWS_READ") return 'h020 + index;
     else if (base == "LAST_BATCH_ROWS") return 'h024 + index;
     else if (base == "UPDATES_WRITTEN") return 'h028 + index;
@@ -594,6 +613,7 @@ module tb_top;
       if (latency > worst_latency_us) worst_latency_us = latency;
     end
     last_complete_entry = entry;
+    note_resume(at);
     last_end_time = at;
     if (first_end_time < 0) first_end_time = at;
     else steady_lookups += longint'(batch_lookups[id]);
@@ -639,6 +659,9 @@ module tb_top;
     for (int e = expect_position; e < entry; e++)
       $display("[%0t] %s covered by the flush", $time, describe(e));
     flushes_seen++;
+    flush_frame_time = $time;
+    resume_link_up_time = -1;
+    resume_us = -1.0;
     power_up_flush = 0;
     expect_position = entry + 1;
     if (rows_position < entry + 1) rows_position = entry + 1;
@@ -902,6 +925,173 @@ module tb_top;
   endtask
 
   //--------------------------------------------------------------------------
+  // numbered updates: slots, writes and the resume time
+
+  localparam int SLOT_TABLE = 16384;
+
+  bit     stim_batch_open;
+  int     core_resets;
+  int     board_resets;
+  int          slot_key [0:SLOT_TABLE-1];
+  logic [575:0] slot_newest [0:SLOT_TABLE-1];
+  int     slots_noted;
+  longint device_writes [0:3];
+  longint flush_frame_time;
+  longint resume_link_up_time;
+  real    resume_us;
+
+  initial begin
+    stim_batch_open = 0;
+    core_resets = 0;
+    board_resets = 0;
+    slots_noted = 0;
+    for (int k = 0; k < SLOT_TABLE; k++) slot_key[k] = -1;
+    for (int c = 0; c < 4; c++) device_writes[c] = 0;
+    flush_frame_time = -1;
+    resume_link_up_time = -1;
+    resume_us = -1.0;
+  end
+
+  function automatic void clear_slot_table();
+    for (int k = 0; k < SLOT_TABLE; k++) slot_key[k] = -1;
+    slots_noted = 0;
+  endfunction
+
+  function automatic int slot_entry(input int g);
+    int index;
+    index = int'((32'(g) * 32'h9E3779B1) >> 18);
+    while (slot_key[index] >= 0 && slot_key[index] != g) index = (index + 1) % SLOT_TABLE;
+    return index;
+  endfunction
+
+  // newest contents of every slot, in the order the stimulus first sends them
+  function automatic void note_update_frame(input int words);
+    int g, entry;
+    logic [575:0] data;
+    for (int u = 0; 2 + 10 * u + 10 <= words - 1; u++) begin
+      g = int'(hex_word(4 + 2 + 10 * u) & 64'h3FFFFF);
+      for (int w = 0; w < 9; w++) data[64*w +: 64] = hex_word(4 + 3 + 10 * u + w);
+      entry = slot_entry(g);
+      if (slot_key[entry] < 0) begin
+        if (slots_noted >= SLOT_TABLE / 2) begin
+          fail("more updated slots than the slot table holds");
+          return;
+        end
+        slot_key[entry] = g;
+        slots_noted++;
+      end
+      slot_newest[entry] = data;
+    end
+  endfunction
+
+  function automatic logic [31:0] device_word(input int channel, input int bank, input int row, input int column);
+    case (channel)
+      0: return sdram0.read_word(bank, row, column);
+      1: return sdram1.read_word(bank, row, column);
+      2: return sdram2.read_word(bank, row, column);
+      default: return sdram3.read_word(bank, row, column);
+    endcase
+  endfunction
+
+  // Every slot the run updated must hold its newest update, which shows
+  // that no update was lost or written out of order after it.
+  function automatic void check_slots();
+    int g, slot, page, bad;
+    logic [31:0] word;
+    bad = 0;
+    for (int k = 0; k < SLOT_TABLE; k++) begin
+      if (slot_key[k] < 0) continue;
+      g = slot_key[k];
+      slot = g / 4;
+      page = slot / 28;
+      for (int w = 0; w < 18; w++) begin
+        word = device_word(g % 4, page % 4, page / 4, 18 * (slot % 28) + w);
+        if (word != slot_newest[k][32*w +: 32]) begin
+          if (bad == 0)
+            fail($sformatf("slot %0d word %0d holds %08h, its newest update wrote %08h", g, w, word,
+                           slot_newest[k][32*w +: 32]));
+          bad++;
+          break;
+        end
+      end
+    end
+    $display("[%0t] %0d updated slots compared with the SDRAM, %0d wrong", $time, slots_noted, bad);
+  endfunction
+
+  // WRITE commands seen on the SDRAM pins, one per slot
+  always @(posedge sd0_clk) if (sd_cke[0] === 1'b1 && {sd0_ras_n, sd0_cas_n, sd0_we_n} === 3'b100) count_write(0);
+  always @(posedge sd1_clk) if (sd_cke[0] === 1'b1 && {sd1_ras_n, sd1_cas_n, sd1_we_n} === 3'b100) count_write(1);
+  always @(posedge sd2_clk) if (sd_cke[1] === 1'b1 && {sd2_ras_n, sd2_cas_n, sd2_we_n} === 3'b100) count_write(2);
+  always @(posedge sd3_clk) if (sd_cke[1] === 1'b1 && {sd3_ras_n, sd3_cas_n, sd3_we_n} === 3'b100) count_write(3);
+
+  function automatic void count_write(input int channel);
+    device_writes[channel]++;
+    asic.device_writes++;
+  endfunction
+
+  function automatic void check_go_back(input int number);
+    bit found;
+    found = 0;
+    while (asic.go_back_numbers.size() > 0) begin
+      if (asic.go_back_numbers[0] == number) found = 1;
+      void'(asic.go_back_numbers.pop_front());
+    end
+    if (!found) fail($sformatf("the ASIC never went back to update frame %0d on a CREDIT frame", number));
+  endfunction
+
+  // resume time, from the LINK_UP after a FLUSH to the next BATCH_END
+  always @(asic.last_link_up_time)
+    if (flush_frame_time >= 0 && resume_link_up_time < 0 && asic.last_link_up_time > flush_frame_time)
+      resume_link_up_time = asic.last_link_up_time;
+
+  function automatic void note_resume(input longint at);
+    if (resume_link_up_time >= 0 && resume_us < 0) resume_us = real'(at - resume_link_up_time) / 1.0e6;
+  endfunction
+
+  // end of a case: registers against the ASIC's own count and the SDRAM
+  task automatic check_numbering();
+    logic [31:0] value;
+    bit settled;
+    asic.check_end();
+    check_slots();
+
+    if (asic.unnumbered) return;
+    register_read(register_address("UPDATE_SEQ_EXPECTED"), value);
+    if (value != {23'd0, asic.credit_restart, asic.credit_expected})
+      fail($sformatf("UPDATE_SEQ_EXPECTED reads %03h, the last CREDIT showed E %0d and restart %0d", value,
+                     asic.credit_expected, asic.credit_restart));
+
+    // Without a flush or a core reset, every update taken was written once.
+    settled = flush_events == 0 && board_resets == 0;
+    if (settled && core_resets == 0) begin
+      register_read(register_address("UPDATES_IN"), value);
+      if (value != 32'(asic.updates_accepted))
+        fail($sformatf("UPDATES_IN reads %0d, the ASIC saw %0d updates taken", value, asic.updates_accepted));
+      register_read(register_address("UPDATE_FRAMES_OUT_OF_ORDER"), value);
+      if (value > 32'(asic.update_copies - asic.frames_taken))
+        fail($sformatf("UPDATE_FRAMES_OUT_OF_ORDER reads %0d, above the %0d copies not taken", value,
+                       asic.update_copies - asic.frames_taken));
+    end
+    if (settled) begin
+      for (int c = 0; c < 4; c++) begin
+        register_read(register_address($sformatf("UPDATES_WRITTEN[%0d]", c)), value);
+        if (value != 32'(asic.channel_accepted[c]) || device_writes[c] != asic.channel_accepted[c])
+          fail($sformatf("channel %0d wrote %0d updates (%0d WRITE commands), the ASIC saw %0d taken", c, value,
+                         device_writes[c], asic.channel_accepted[c]));
+      end
+    end else begin
+      $display("[%0t] UPDATES_WRITTEN and UPDATES_IN not compared, a flush may write an update twice", $time);
+    end
+
+    if (resume_given) begin
+      if (resume_us < 0) fail("no BATCH_END after a LINK_UP that followed a FLUSH, so no resume time");
+      else if (resume_us > resume_limit_us)
+        fail($sformatf("serving resumed %0.1f us after LINK_UP, above %0.1f us", resume_us, resume_limit_us));
+      else $display("[%0t] serving resumed %0.1f us after LINK_UP", $time, resume_us);
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
   // stimulus commands
 
   localparam longint CORE_PERIOD  = 11111;
@@ -938,6 +1128,14 @@ module tb_top;
     activity = "waiting for the frames expected so far";
     while (entry_pending(expect_position)) begin
       activity = $sformatf("waiting for %s", describe(expect_position));
+      #(POLL);
+    end
+
+    // Every UPDATE frame below E, and with no batch open every update
+    // confirmed, because the model takes this point as settled.
+    while (asic.unaccepted() != 0 || asic.sending || (!stim_batch_open && asic.kept_count != 0)) begin
+      activity = $sformatf("waiting for %0d UPDATE frames below E and %0d confirmed", asic.unaccepted(),
+                           asic.kept_count);
       #(POLL);
     end
 
@@ -986,6 +1184,7 @@ module tb_top;
     case (reset_domain(domain))
       0: begin
         flush_events++;
+        core_resets++;
         asic.hold_link();
         // The core soft reset bit is a self-clearing pulse of at least 16
         // cycles, so the requested length cannot be set from the port.
@@ -1006,9 +1205,14 @@ module tb_top;
       end
       3: begin
         asic.allow_cut();
+        asic.expect_tx_reset();
         soft_reset(3, cycles * LINK_PERIOD);
       end
       4: begin
+        core_resets++;
+        board_resets++;
+        clear_slot_table();
+        asic.clear_update_tallies(1);
         asic.hold_link();
         asic.allow_cut();
         refresh_waiver = 1;
@@ -1074,8 +1278,10 @@ module tb_top;
       drain_link();
       register_write(int'(number(1)), 32'(number(2)));
       // CONTROL bit 9 clears ROWS_READ, so the device counts start again too
-      if (int'(number(1)) == REG_CONTROL && ((number(2) >> 9) & 1) == 1)
+      if (int'(number(1)) == REG_CONTROL && ((number(2) >> 9) & 1) == 1) begin
         for (int c = 0; c < 4; c++) reads_at_clear[c] = device_reads_total(c);
+        asic.clear_update_tallies(0);
+      end
     end else if (word == "reg_expect") begin
       drain_link();
       address = number(1);
@@ -1101,9 +1307,28 @@ module tb_top;
         end
       end
       frame_batch.push_back(batch);
+      if (frame_type == 8'h01) stim_batch_open = 1;
+      if (frame_type == 8'h03) stim_batch_open = 0;
+      if (frame_type == 8'h04) note_update_frame(words);
       asic.push_frame(words, int'(number(1)), int'(number(2)));
     end else if (word == "corrupt_next") begin
       asic.push_corrupt(int'(number(1)), int'(number(2)));
+    end else if (word == "corrupt_nop") begin
+      asic.push_corrupt_nop(int'(number(1)), int'(number(2)));
+    end else if (word == "go_back") begin
+      asic.push_go_back();
+    end else if (word == "replay_timer") begin
+      asic.push_replay_timer(int'(number(1)));
+    end else if (word == "beyond_credit") begin
+      asic.push_beyond_credit(int'(number(1)));
+    end else if (word == "cut_next") begin
+      asic.push_cut(int'(number(1)));
+    end else if (word == "corrupt_flush") begin
+      asic.damage_next_flush();
+    end else if (word == "expect_go_back") begin
+      check_go_back(int'(number(1)));
+    end else if (word == "expect_window_stop") begin
+      if (asic.window_stops == 0) fail("the window never stopped the ASIC");
     end else if (word == "gap") begin
       asic.push_gap(int'(number(1)));
     end else if (word == "wait_idle") begin
@@ -1168,14 +1393,20 @@ module tb_top;
 
     // counters, and the device reads behind ROWS_READ
     for (int k = 0; k < counter_names.size(); k++) begin
+      if (asic.unnumbered && (counter_names[k] == "UPDATE_SEQ_EXPECTED"
+                              || counter_names[k] == "UPDATE_FRAMES_OUT_OF_ORDER")) continue;
       register_read(register_address(counter_names[k]), value);
-      if (value != 32'(counter_values[k]))
+      if (counter_highs[k] == counter_values[k] && value != 32'(counter_values[k]))
         fail($sformatf("counter %s reads %0d, expected %0d", counter_names[k], value, counter_values[k]));
+      else if (longint'(value) < counter_values[k] || longint'(value) > counter_highs[k])
+        fail($sformatf("counter %s reads %0d, expected %0d to %0d", counter_names[k], value, counter_values[k],
+                       counter_highs[k]));
       address = register_address(counter_names[k]) - REG_ROWS_READ;
       if (address >= 0 && address < 4 && device_reads(address) != counter_values[k])
         fail($sformatf("SDRAM channel %0d saw %0d slot reads, expected %0d", address, device_reads(address),
                        counter_values[k]));
     end
+    check_numbering();
 `ifndef GATE_LEVEL
     check_walk_end();
 `else

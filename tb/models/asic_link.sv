@@ -4,6 +4,9 @@
 // The transmit side serializes 64-bit words onto eight lanes with a
 // center-aligned forwarded DDR clock, trains until the FPGA answers with
 // LINK_UP, and sends queued frames when the absolute credit limits allow.
+// It numbers UPDATE frames, keeps each one until the write count of a CREDIT
+// frame confirms it, and goes back to frame E when a CREDIT frame shows that
+// a later frame was taken.
 // The receive side samples the twelve return lanes half a bit after each
 // forwarded clock edge, finds the bit phase of every lane on TRAIN words,
 // deskews the lanes on ALIGN, and checks every frame's CRC and format before
@@ -38,7 +41,25 @@ module asic_link (
   //--------------------------------------------------------------------------
   // transmit side
 
-  // queued stimulus: 0 frame, 1 gap, 2 corrupt
+  localparam logic [7:0] TYPE_OPEN   = 8'h01;
+  localparam logic [7:0] TYPE_UPDATE = 8'h04;
+  localparam logic [7:0] TYPE_NOP    = 8'h05;
+  localparam int KEPT_FRAMES = 512;
+  localparam int UPDATE_FRAME_WORDS = 83;
+  localparam int UPDATE_CREDIT = 128;
+  localparam int WINDOW = 127;
+  localparam int CUT_WORDS = 200;
+
+  // queued stimulus commands
+  localparam int CMD_FRAME         = 0;
+  localparam int CMD_GAP           = 1;
+  localparam int CMD_CORRUPT       = 2;
+  localparam int CMD_CORRUPT_NOP   = 3;
+  localparam int CMD_GO_BACK       = 4;
+  localparam int CMD_REPLAY_TIMER  = 5;
+  localparam int CMD_BEYOND_CREDIT = 6;
+  localparam int CMD_CUT           = 7;
+
   int          command_kind [$];
   int          command_arg0 [$];
   int          command_arg1 [$];
@@ -48,16 +69,25 @@ module asic_link (
   logic [63:0] send_buffer [0:MAX_FRAME_WORDS-1];
   int          send_length, send_position;
   bit          sending;
+  bit          sending_stim;
   int          gap_left;
   bit          corrupt_pending;
   int          corrupt_byte;
   logic [7:0]  corrupt_xor;
+  bit          corrupt_nop_pending;
+  int          corrupt_nop_byte;
+  logic [7:0]  corrupt_nop_xor;
+  int          cut_armed;
+  int          cut_at;
+  bit          damaged;
 
   bit          training;
   bit          held;
   int          held_words;
   bit          link_up;
+  bit          synced;
   int          train_words;
+  logic [15:0] sequence_number;
   logic [31:0] record_total, update_total;
   logic [31:0] record_limit, update_limit;
   int          stop_words;
@@ -67,6 +97,62 @@ module asic_link (
   int          totals_rewritten;
   longint      frame_end_time [$];
 
+  // UPDATE frames kept from the first one not confirmed, oldest at
+  // kept_head. The first `accepted` of them are below E, and the ones from
+  // `resend_at` on go out again before anything new.
+  logic [63:0] kept_words [0:KEPT_FRAMES-1][0:UPDATE_FRAME_WORDS-1];
+  int          kept_length [0:KEPT_FRAMES-1];
+  logic [7:0]  kept_number [0:KEPT_FRAMES-1];
+  int          kept_updates [0:KEPT_FRAMES-1];
+  logic [31:0] kept_index [0:KEPT_FRAMES-1];
+  logic [15:0] kept_sequence [0:KEPT_FRAMES-1];
+  bit          kept_sent [0:KEPT_FRAMES-1];
+  int          kept_head, kept_count, accepted, resend_at;
+  logic [7:0]  next_number;
+  logic [31:0] next_index;
+  logic [7:0]  seen_expected;
+
+  // last CREDIT frame of the session
+  logic [15:0] credit_frame_after;
+  logic [7:0]  credit_expected;
+  bit          credit_restart;
+  logic [31:0] credit_write_count;
+  bit          credit_seen;
+
+  int          replay_timer_words;
+  int          replay_timer_count;
+  int          beyond_credit_frames;
+  bit          nop_due;
+  bit          window_blocked;
+
+  // tallies the testbench compares with the registers and the SDRAM
+  longint      updates_accepted;
+  longint      channel_accepted [0:3];
+  longint      device_writes;
+  longint      writes_at_restart;
+  int          go_backs;
+  int          timer_go_backs;
+  int          window_stops;
+  int          nops_made;
+  int          copies_sent;
+  int          update_copies;
+  int          frames_taken;
+  int          go_back_numbers [$];
+
+  // flush and transmit reset checks
+  bit          flush_expected;
+  bit          flush_seen;
+  bit          flush_damage_armed;
+  bit          flush_damaged;
+  bit          tx_reset_expected;
+  bit          tx_reset_link_up;
+  longint      last_link_up_time;
+
+  // +unnumbered_updates sends UPDATE and OPEN frames with a zero number and
+  // no go-back, as before the numbering rule, to run cases on a receiver
+  // that does not number
+  bit          unnumbered;
+
   initial begin
     string skew_text;
     rx_clk = 1'b0;
@@ -75,18 +161,61 @@ module asic_link (
     held = 0;
     held_words = 0;
     link_up = 0;
+    synced = 0;
     train_words = 0;
+    sequence_number = 0;
     record_total = 0;
     update_total = 0;
     record_limit = 0;
     update_limit = 0;
     sending = 0;
+    sending_stim = 0;
     gap_left = 0;
     corrupt_pending = 0;
+    corrupt_nop_pending = 0;
+    cut_armed = -1;
+    cut_at = -1;
+    damaged = 0;
     stop_words = 0;
     drift_ppm = 0.0;
     frames_sent = 0;
     totals_rewritten = 0;
+    kept_head = 0;
+    kept_count = 0;
+    accepted = 0;
+    resend_at = 0;
+    next_number = 0;
+    next_index = 0;
+    seen_expected = 0;
+    credit_frame_after = 0;
+    credit_expected = 0;
+    credit_restart = 0;
+    credit_write_count = 0;
+    credit_seen = 0;
+    replay_timer_words = 0;
+    replay_timer_count = 0;
+    beyond_credit_frames = 0;
+    nop_due = 0;
+    window_blocked = 0;
+    updates_accepted = 0;
+    for (int c = 0; c < 4; c++) channel_accepted[c] = 0;
+    device_writes = 0;
+    writes_at_restart = 0;
+    go_backs = 0;
+    timer_go_backs = 0;
+    window_stops = 0;
+    nops_made = 0;
+    copies_sent = 0;
+    update_copies = 0;
+    frames_taken = 0;
+    flush_expected = 0;
+    flush_seen = 0;
+    flush_damage_armed = 0;
+    flush_damaged = 0;
+    tx_reset_expected = 0;
+    tx_reset_link_up = 0;
+    last_link_up_time = -1;
+    unnumbered = $test$plusargs("unnumbered_updates");
     for (int k = 0; k < 8; k++) lane_skew[k] = 0;
     // +rx_lane_skew=DDDDDDDD gives each lane's lag in bits, lane 0 first
     if ($value$plusargs("rx_lane_skew=%s", skew_text))
@@ -98,42 +227,75 @@ module asic_link (
     frame_words.push_back(word);
   endfunction
 
+  function automatic void push_command(input int kind, input int arg0, input int arg1, input int arg2);
+    command_kind.push_back(kind);
+    command_arg0.push_back(arg0);
+    command_arg1.push_back(arg1);
+    command_arg2.push_back(arg2);
+  endfunction
+
   function automatic void push_frame(input int words, input int records, input int updates);
-    command_kind.push_back(0);
-    command_arg0.push_back(words);
-    command_arg1.push_back(records);
-    command_arg2.push_back(updates);
+    push_command(CMD_FRAME, words, records, updates);
   endfunction
 
   function automatic void push_gap(input int words);
-    command_kind.push_back(1);
-    command_arg0.push_back(words);
-    command_arg1.push_back(0);
-    command_arg2.push_back(0);
+    push_command(CMD_GAP, words, 0, 0);
   endfunction
 
   function automatic void push_corrupt(input int byte_index, input int xor_value);
-    command_kind.push_back(2);
-    command_arg0.push_back(byte_index);
-    command_arg1.push_back(xor_value);
-    command_arg2.push_back(0);
+    push_command(CMD_CORRUPT, byte_index, xor_value, 0);
+  endfunction
+
+  function automatic void push_corrupt_nop(input int byte_index, input int xor_value);
+    push_command(CMD_CORRUPT_NOP, byte_index, xor_value, 0);
+  endfunction
+
+  function automatic void push_go_back();
+    push_command(CMD_GO_BACK, 0, 0, 0);
+  endfunction
+
+  function automatic void push_replay_timer(input int words);
+    push_command(CMD_REPLAY_TIMER, words, 0, 0);
+  endfunction
+
+  function automatic void push_beyond_credit(input int frames);
+    push_command(CMD_BEYOND_CREDIT, frames, 0, 0);
+  endfunction
+
+  function automatic void push_cut(input int words);
+    push_command(CMD_CUT, words, 0, 0);
+  endfunction
+
+  function automatic void pop_command();
+    void'(command_kind.pop_front());
+    void'(command_arg0.pop_front());
+    void'(command_arg1.pop_front());
+    void'(command_arg2.pop_front());
   endfunction
 
   function automatic int pending();
     return command_kind.size() + (sending ? 1 : 0) + (gap_left > 0 ? 1 : 0);
   endfunction
 
+  // UPDATE frames sent and not yet below E
+  function automatic int unaccepted();
+    return kept_count - accepted;
+  endfunction
+
+  function automatic int kept_slot(input int offset);
+    return (kept_head + offset) % KEPT_FRAMES;
+  endfunction
+
   // A frame half sent when the link drops is lost on the wire.
   function automatic void retrain();
     if (sending) begin
       $display("[%0t] asic: frame cut by a retrain after %0d of %0d words", $time, send_position, send_length);
-      sending = 0;
-      frames_sent++;
-      frame_end_time.push_back($time);
+      end_of_frame($time);
     end
     training = 1;
     held = 0;
     link_up = 0;
+    synced = 0;
     train_words = 0;
   endfunction
 
@@ -145,6 +307,10 @@ module asic_link (
     held = 1;
     held_words = 0;
     link_up = 0;
+    synced = 0;
+    flush_expected = 1;
+    flush_seen = 0;
+    flush_damaged = 0;
   endfunction
 
   function automatic void lose_link(input int words);
@@ -155,40 +321,104 @@ module asic_link (
     drift_ppm = real'(ppm);
   endfunction
 
-  // Frame words are rewritten when our running totals differ from the ones
-  // the stimulus assumed. A deliberately wrong header check or CRC in the
-  // stimulus stays wrong by the same bits.
-  function automatic void load_frame(input int words, input int records, input int updates);
-    logic [63:0] header1, old_header1;
-    logic [15:0] old_check, fixed_check;
-    logic [31:0] old_crc, fixed_crc, crc;
+  function automatic void damage_next_flush();
+    flush_damage_armed = 1;
+  endfunction
 
-    for (int k = 0; k < words; k++) send_buffer[k] = frame_words.pop_front();
+  function automatic void expect_tx_reset();
+    tx_reset_expected = 1;
+  endfunction
+
+  function automatic void clear_update_tallies(input bit written_too);
+    updates_accepted = 0;
+    if (written_too)
+      for (int c = 0; c < 4; c++) channel_accepted[c] = 0;
+  endfunction
+
+  // A NOP is due when a frame other than a NOP ends, and after every CREDIT.
+  function automatic void end_of_frame(input longint at);
+    sending = 0;
+    frames_sent++;
+    if (sending_stim) frame_end_time.push_back(at);
+    sending_stim = 0;
+    if (send_buffer[0][15:8] != TYPE_NOP) nop_due = 1;
+  endfunction
+
+  function automatic logic [31:0] crc_of(input int words);
+    logic [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    for (int k = 0; k < words - 1; k++)
+      for (int b = 0; b < 8; b++) crc = crc32_step(crc, send_buffer[k][8*b +: 8]);
+    return ~crc;
+  endfunction
+
+  // The header words of the frame in send_buffer are rewritten with our
+  // sequence number, running totals and, for UPDATE and OPEN, update
+  // number. A deliberately wrong header check or CRC in the stimulus stays
+  // wrong by the same bits.
+  function automatic void rewrite_header(input int words, input bit numbered, input logic [7:0] number);
+    logic [63:0] header0, header1;
+    logic [15:0] check_error;
+    logic [31:0] crc_error;
+
+    header0 = send_buffer[0];
+    header0[47:32] = sequence_number;
+    if (numbered) header0[31:24] = number;
+    header1 = {update_total, record_total};
+    if (words < 3 || (header0 == send_buffer[0] && header1 == send_buffer[1])) return;
+
+    check_error = header_check(send_buffer[0], send_buffer[1]) ^ send_buffer[0][63:48];
+    crc_error = crc_of(words) ^ send_buffer[words-1][31:0];
+    header0[63:48] = header_check(header0, header1) ^ check_error;
+    send_buffer[0] = header0;
+    send_buffer[1] = header1;
+    send_buffer[words-1][31:0] = crc_of(words) ^ crc_error;
+    totals_rewritten++;
+  endfunction
+
+  function automatic void start_frame(input int words, input bit stim);
     send_length = words;
     send_position = 0;
+    sending = 1;
+    sending_stim = stim;
+    sequence_number = sequence_number + 16'd1;
+    copies_sent++;
+  endfunction
+
+  // stimulus frame from the queue
+  function automatic void load_frame(input int words, input int records, input int updates);
+    logic [7:0] frame_type;
+    int slot;
+
+    for (int k = 0; k < words; k++) send_buffer[k] = frame_words.pop_front();
+    frame_type = send_buffer[0][15:8];
     record_total = record_total + 32'(records);
     update_total = update_total + 32'(updates);
 
-    header1 = {update_total, record_total};
-    old_header1 = send_buffer[1];
-    if (words >= 3 && header1 != old_header1) begin
-      old_check = header_check(send_buffer[0], old_header1) ^ send_buffer[0][63:48];
-      crc = 32'hFFFFFFFF;
-      for (int k = 0; k < words - 1; k++)
-        for (int b = 0; b < 8; b++) crc = crc32_step(crc, send_buffer[k][8*b +: 8]);
-      old_crc = ~crc ^ send_buffer[words-1][31:0];
-
-      send_buffer[1] = header1;
-      fixed_check = header_check(send_buffer[0], header1) ^ old_check;
-      send_buffer[0][63:48] = fixed_check;
-      crc = 32'hFFFFFFFF;
-      for (int k = 0; k < words - 1; k++)
-        for (int b = 0; b < 8; b++) crc = crc32_step(crc, send_buffer[k][8*b +: 8]);
-      fixed_crc = ~crc ^ old_crc;
-      send_buffer[words-1][31:0] = fixed_crc;
-      totals_rewritten++;
+    if (frame_type == TYPE_UPDATE && unnumbered) begin
+      rewrite_header(words, 0, 8'd0);
+    end else if (frame_type == TYPE_UPDATE) begin
+      if (kept_count == KEPT_FRAMES || words > UPDATE_FRAME_WORDS)
+        tb_error($sformatf("asic: %0d UPDATE frames kept, or a frame of %0d words, beyond the model", kept_count, words));
+      slot = kept_slot(kept_count);
+      for (int k = 0; k < words; k++) kept_words[slot][k] = send_buffer[k];
+      kept_length[slot] = words;
+      kept_number[slot] = next_number;
+      kept_updates[slot] = updates;
+      kept_index[slot] = next_index;
+      kept_sequence[slot] = sequence_number;
+      kept_sent[slot] = 1;
+      kept_count++;
+      resend_at = kept_count;
+      update_copies++;
+      rewrite_header(words, 1, next_number);
+      next_number = next_number + 8'd1;
+      next_index = next_index + 32'(updates);
+    end else begin
+      rewrite_header(words, frame_type == TYPE_OPEN && !unnumbered, next_number);
     end
 
+    damaged = corrupt_pending;
     if (corrupt_pending) begin
       if (corrupt_byte / 8 < words)
         send_buffer[corrupt_byte / 8][8 * (corrupt_byte % 8) +: 8] ^= corrupt_xor;
@@ -196,8 +426,43 @@ module asic_link (
         tb_error($sformatf("asic: corrupt_next byte %0d is beyond a %0d-word frame", corrupt_byte, words));
       corrupt_pending = 0;
     end
+    if (cut_armed >= 0) begin
+      cut_at = cut_armed;
+      cut_armed = -1;
+    end
+    start_frame(words, 1);
+  endfunction
 
-    sending = 1;
+  // copy of a kept UPDATE frame, with the header of now
+  function automatic void load_resend();
+    int slot;
+    slot = kept_slot(resend_at);
+    for (int k = 0; k < kept_length[slot]; k++) send_buffer[k] = kept_words[slot][k];
+    update_total = update_total + 32'(kept_updates[slot]);
+    rewrite_header(kept_length[slot], 1, kept_number[slot]);
+    damaged = 0;
+    kept_sequence[slot] = sequence_number;
+    kept_sent[slot] = 1;
+    resend_at++;
+    update_copies++;
+    start_frame(kept_length[slot], 0);
+  endfunction
+
+  function automatic void load_nop();
+    send_buffer[0] = {16'd0, 16'd0, 8'd0, 8'd0, TYPE_NOP, 8'hA5};
+    send_buffer[1] = 64'd0;
+    send_buffer[2] = 64'd0;
+    send_buffer[0][63:48] = header_check(send_buffer[0], send_buffer[1]);
+    send_buffer[2][31:0] = crc_of(3);
+    rewrite_header(3, 0, 8'd0);
+    damaged = corrupt_nop_pending;
+    if (corrupt_nop_pending) begin
+      send_buffer[corrupt_nop_byte / 8][8 * (corrupt_nop_byte % 8) +: 8] ^= corrupt_nop_xor;
+      corrupt_nop_pending = 0;
+      $display("[%0t] asic: NOP damaged as the stimulus asks", $time);
+    end
+    nops_made++;
+    start_frame(3, 0);
   endfunction
 
   function automatic bit credit_allows(input int records, input int updates);
@@ -207,11 +472,114 @@ module asic_link (
     return !record_room[31] && !update_room[31];
   endfunction
 
+  // A new UPDATE frame numbered s may go while s - e < 128 for the last E seen.
+  function automatic bit window_allows();
+    logic [7:0] ahead;
+    ahead = next_number - seen_expected;
+    return ahead <= 8'(WINDOW);
+  endfunction
+
+  function automatic void go_back(input string why);
+    if (resend_at > accepted) begin
+      $display("[%0t] asic: going back to update frame %0d (%s), %0d frames again", $time,
+               kept_number[kept_slot(accepted)], why, resend_at - accepted);
+      resend_at = accepted;
+    end
+  endfunction
+
+  // the next thing to send while the link is up
+  function automatic bit start_next();
+    int slot;
+    bit waiting, blocked;
+
+    if (!synced) return 0;
+
+    // resends go ahead of everything
+    if (resend_at < kept_count) begin
+      slot = kept_slot(resend_at);
+      if (credit_allows(0, kept_updates[slot]) || beyond_credit_frames > 0) begin
+        load_resend();
+        return 1;
+      end
+      blocked = 1;
+    end else begin
+      blocked = 0;
+      while (command_kind.size() > 0 && command_kind[0] != CMD_FRAME && command_kind[0] != CMD_GAP) begin
+        case (command_kind[0])
+          CMD_CORRUPT: begin
+            corrupt_pending = 1;
+            corrupt_byte = command_arg0[0];
+            corrupt_xor = 8'(command_arg1[0]);
+          end
+          CMD_CORRUPT_NOP: begin
+            corrupt_nop_pending = 1;
+            corrupt_nop_byte = command_arg0[0];
+            corrupt_nop_xor = 8'(command_arg1[0]);
+          end
+          CMD_GO_BACK: go_back("asked by the stimulus");
+          CMD_REPLAY_TIMER: begin
+            replay_timer_words = command_arg0[0];
+            replay_timer_count = 0;
+          end
+          CMD_BEYOND_CREDIT: beyond_credit_frames = command_arg0[0];
+          default: cut_armed = command_arg0[0];
+        endcase
+        pop_command();
+      end
+      if (resend_at < kept_count) return start_next();
+
+      if (command_kind.size() > 0 && command_kind[0] == CMD_GAP) begin
+        gap_left = command_arg0[0];
+        pop_command();
+        return 0;
+      end
+      if (command_kind.size() > 0) begin
+        if (frame_words[0][15:8] == TYPE_UPDATE && !window_allows()) begin
+          if (!window_blocked) begin
+            window_stops++;
+            $display("[%0t] asic: window reached, update frame %0d waits for E past %0d", $time, next_number,
+                     seen_expected);
+          end
+          window_blocked = 1;
+          blocked = 1;
+        end else if (credit_allows(command_arg1[0], command_arg2[0]) || beyond_credit_frames > 0) begin
+          window_blocked = 0;
+          if (beyond_credit_frames > 0) beyond_credit_frames--;
+          load_frame(command_arg0[0], command_arg1[0], command_arg2[0]);
+          pop_command();
+          return 1;
+        end else begin
+          blocked = 1;
+        end
+      end
+    end
+
+    // While it waits for credit or for the fate of an UPDATE frame, the ASIC
+    // sends a NOP, and another one after every CREDIT frame.
+    waiting = blocked || unaccepted() > 0;
+    if (waiting && nop_due && !unnumbered) begin
+      nop_due = 0;
+      load_nop();
+      return 1;
+    end
+    if (!waiting) nop_due = 0;
+    return 0;
+  endfunction
+
   function automatic logic [63:0] next_word();
     logic [63:0] word;
-    bit decided;
     word = 64'd0;
-    decided = 0;
+
+    if (replay_timer_words > 0 && link_up && unaccepted() > 0) begin
+      replay_timer_count++;
+      if (replay_timer_count >= replay_timer_words) begin
+        replay_timer_count = 0;
+        timer_go_backs++;
+        go_back("timer");
+      end
+    end else begin
+      replay_timer_count = 0;
+    end
 
     if (held && !sending) begin
       held_words++;
@@ -219,64 +587,171 @@ module asic_link (
         $display("[%0t] asic: no FLUSH within %0d words of the reset, retraining", $time, HOLD_WORDS);
         retrain();
       end
-      decided = 1;
-    end else if (training) begin
+      return word;
+    end
+    if (training) begin
       word = (train_words % 16 == 15) ? ALIGN_WORD : TRAIN_WORD;
       train_words++;
-      decided = 1;
-    end else if (sending) begin
-      word = send_buffer[send_position];
-      send_position++;
-      if (send_position == send_length) begin
-        sending = 0;
-        frames_sent++;
-        frame_end_time.push_back($time + longint'(8.0 * UI_NOMINAL));
-      end
-      decided = 1;
-    end else if (gap_left > 0) begin
-      gap_left--;
-      decided = 1;
+      return word;
     end
+    if (!sending && gap_left > 0) begin
+      gap_left--;
+      return word;
+    end
+    if (!sending && link_up && !start_next()) return word;
+    if (!sending) return word;
 
-    while (!decided && command_kind.size() > 0) begin
-      case (command_kind[0])
-        1: begin
-          gap_left = command_arg0[0] - 1;
-          void'(command_kind.pop_front());
-          void'(command_arg0.pop_front());
-          void'(command_arg1.pop_front());
-          void'(command_arg2.pop_front());
-          decided = 1;
-        end
-        2: begin
-          corrupt_pending = 1;
-          corrupt_byte = command_arg0[0];
-          corrupt_xor = 8'(command_arg1[0]);
-          void'(command_kind.pop_front());
-          void'(command_arg0.pop_front());
-          void'(command_arg1.pop_front());
-          void'(command_arg2.pop_front());
-        end
-        default: begin
-          if (link_up && credit_allows(command_arg1[0], command_arg2[0])) begin
-            load_frame(command_arg0[0], command_arg1[0], command_arg2[0]);
-            void'(command_kind.pop_front());
-            void'(command_arg0.pop_front());
-            void'(command_arg1.pop_front());
-            void'(command_arg2.pop_front());
-            word = send_buffer[0];
-            send_position = 1;
-            if (send_length == 1) begin
-              sending = 0;
-              frames_sent++;
-              frame_end_time.push_back($time + longint'(8.0 * UI_NOMINAL));
-            end
-          end
-          decided = 1;
-        end
-      endcase
+    word = send_buffer[send_position];
+    send_position++;
+    if (send_position == cut_at) begin
+      $display("[%0t] asic: link stopped after %0d words of a frame, as the stimulus asks", $time, cut_at);
+      cut_at = -1;
+      lose_link(CUT_WORDS);
+    end else if (send_position == send_length) begin
+      end_of_frame($time + longint'(8.0 * UI_NOMINAL));
     end
     return word;
+  endfunction
+
+  // CREDIT frame of the numbering rule. The first one after LINK_UP gives E
+  // for the resend, or shows the restart of a flush.
+  function automatic void take_credit(input logic [159:0] bytes);
+    logic [15:0] frame_after;
+    logic [7:0]  expected;
+    bit          restart;
+    logic [31:0] write_count;
+    logic [31:0] credit_held;
+    logic [31:0] taken_index;
+    int slot;
+
+    frame_after = bytes[31:16];
+    expected = bytes[39:32];
+    restart = bytes[41];
+    write_count = bytes[159:128];
+    credit_frame_after = frame_after;
+    credit_expected = expected;
+    credit_restart = restart;
+    credit_write_count = write_count;
+    credit_seen = 1;
+    nop_due = 1;
+
+    if (!synced) begin
+      synced = 1;
+      if (flush_expected) begin
+        if (!restart || expected != 0)
+          tb_error($sformatf("asic: first CREDIT after a flush shows E %0d and restart %0d, expected 0 and 1",
+                             expected, restart));
+        flush_expected = 0;
+      end
+      if (tx_reset_link_up) begin
+        if (!sending && unaccepted() == 0 && frame_after != sequence_number)
+          tb_error($sformatf("asic: first CREDIT after a transmit reset carries F %0d, expected %0d",
+                             frame_after, sequence_number));
+        tx_reset_link_up = 0;
+      end
+      if (restart) begin
+        // flush rule: number again from 0, from the first update not confirmed
+        $display("[%0t] asic: restart shown, %0d frames and %0d updates sent again from number 0", $time,
+                 kept_count, next_index - (kept_count > 0 ? kept_index[kept_head] : next_index));
+        taken_index = 0;
+        for (int k = 0; k < kept_count; k++) begin
+          slot = kept_slot(k);
+          kept_number[slot] = 8'(k);
+          kept_index[slot] = taken_index;
+          kept_sent[slot] = 0;
+          taken_index = taken_index + 32'(kept_updates[slot]);
+        end
+        next_number = 8'(kept_count);
+        next_index = taken_index;
+        accepted = 0;
+        resend_at = 0;
+        seen_expected = 0;
+        writes_at_restart = device_writes;
+        return;
+      end
+      // retrain rule: everything from E goes again
+      for (int k = 0; k < kept_count; k++) kept_sent[kept_slot(k)] = 0;
+    end
+
+    // frames now below E
+    seen_expected = expected;
+    while (accepted < kept_count
+           && 8'(expected - kept_number[kept_slot(accepted)]) >= 8'd1
+           && 8'(expected - kept_number[kept_slot(accepted)]) <= 8'd128) begin
+      slot = kept_slot(accepted);
+      updates_accepted += kept_updates[slot];
+      for (int u = 0; u < kept_updates[slot]; u++)
+        channel_accepted[kept_words[slot][2 + 10*u][1:0]]++;
+      frames_taken++;
+      accepted++;
+    end
+    if (resend_at < accepted) resend_at = accepted;
+    if (accepted < kept_count && kept_number[kept_slot(accepted)] != expected)
+      tb_error($sformatf("asic: CREDIT shows E %0d, but the first frame not taken is %0d", expected,
+                         kept_number[kept_slot(accepted)]));
+    if (!restart && accepted == kept_count && next_number != expected)
+      tb_error($sformatf("asic: CREDIT shows E %0d past the last frame sent, %0d", expected, next_number - 8'd1));
+
+    // write confirmation
+    taken_index = kept_count > accepted ? kept_index[kept_slot(accepted)] : next_index;
+    if (!restart) begin
+      if (write_count > taken_index)
+        tb_error($sformatf("asic: write count %0d passes the %0d updates taken since the flush", write_count,
+                           taken_index));
+      if (longint'(write_count) > device_writes - writes_at_restart)
+        tb_error($sformatf("asic: write count %0d, but the SDRAM saw only %0d writes since the restart", write_count,
+                           device_writes - writes_at_restart));
+      while (accepted > 0 && kept_index[kept_head] + 32'(kept_updates[kept_head]) <= write_count) begin
+        kept_head = (kept_head + 1) % KEPT_FRAMES;
+        kept_count--;
+        accepted--;
+        resend_at--;
+      end
+    end
+    credit_held = update_limit - update_total;
+    if (credit_held > 32'(UPDATE_CREDIT))
+      tb_error($sformatf("asic: update limit %0d is %0d past the running total, above the credit", update_limit,
+                         credit_held));
+
+    // go back when a good frame was taken after the last copy of frame E
+    if (replay_timer_words == 0 && accepted < kept_count && accepted < resend_at
+        && kept_sent[kept_slot(accepted)]) begin
+      slot = kept_slot(accepted);
+      if (16'(frame_after - kept_sequence[slot] - 16'd1) < 16'h8000) begin
+        go_backs++;
+        go_back_numbers.push_back(int'(kept_number[slot]));
+        go_back($sformatf("CREDIT shows E %0d and F %0d", expected, frame_after));
+      end
+    end
+  endfunction
+
+  // state at the end of a case, after the quiet spell
+  function automatic void check_end();
+    logic [31:0] credit_held;
+    if (unnumbered) begin
+      $display("[%0t] asic: unnumbered updates, the numbering is not checked", $time);
+      return;
+    end
+    if (!credit_seen) begin
+      tb_error("asic: no CREDIT frame in the whole run");
+      return;
+    end
+    credit_held = update_limit - update_total;
+    if (credit_held != 32'(UPDATE_CREDIT))
+      tb_error($sformatf("asic: %0d of the %0d update credits back at the end", credit_held, UPDATE_CREDIT));
+    if (kept_count != 0)
+      tb_error($sformatf("asic: %0d UPDATE frames still not confirmed at the end, %0d of them below E", kept_count,
+                         accepted));
+    if (credit_expected != next_number)
+      tb_error($sformatf("asic: last CREDIT shows E %0d, expected %0d", credit_expected, next_number));
+    if (credit_write_count != next_index)
+      tb_error($sformatf("asic: last CREDIT shows write count %0d, expected %0d", credit_write_count, next_index));
+    if (credit_frame_after != sequence_number && !damaged)
+      tb_error($sformatf("asic: last CREDIT shows F %0d, expected %0d", credit_frame_after, sequence_number));
+    if (corrupt_nop_pending) tb_error("asic: the stimulus asked for a damaged NOP, and no NOP went out");
+    if (flush_damage_armed) tb_error("asic: the stimulus asked for a damaged FLUSH, and no FLUSH came");
+    $display("[%0t] asic: %0d updates taken in %0d frames, %0d copies sent, %0d NOPs made, %0d go-backs on CREDIT, %0d on the timer, %0d window stops",
+             $time, updates_accepted, frames_taken, copies_sent, nops_made, go_backs, timer_go_backs, window_stops);
   endfunction
 
   // serializer
@@ -434,8 +909,9 @@ module asic_link (
         if (bytes[8*b +: 8] != 8'd0) good = 0;
       if (bytes[63:56] != 8'd0) good = 0;
       if ((frame_type == TYPE_BAG || frame_type == TYPE_BATCH_DROP) && bytes[95:64] != 32'd0) good = 0;
-      // LINK_UP carries the last accepted OPEN in its low 17 bits
-      if (frame_type == TYPE_LINK_UP && bytes[95:81] != 15'd0) good = 0;
+      // LINK_UP carries the last accepted OPEN in its low 17 bits and the
+      // receive retrain in bit 17
+      if (frame_type == TYPE_LINK_UP && bytes[95:82] != 14'd0) good = 0;
       if (!good) tb_error($sformatf("asic: frame type %02h has non-zero reserved bytes", frame_type));
     end
     if (!good) return;
@@ -447,24 +923,51 @@ module asic_link (
         if (!training) begin
           record_limit = bytes[95:64];
           update_limit = bytes[127:96];
+          // numbering of a receive link that is down belongs to no session
+          if (bytes[40] && link_up && !unnumbered) take_credit(bytes[159:0]);
         end
       end
       TYPE_FLUSH: begin
-        if (held) begin
-          $display("[%0t] asic: FLUSH received, retraining", $time);
-          retrain();
+        if (flush_damage_armed) begin
+          // The ASIC drops it as a frame with a bad CRC. The testbench
+          // still matches it against the expect file.
+          flush_damage_armed = 0;
+          flush_damaged = 1;
+          $display("[%0t] asic: FLUSH damaged on the link as the stimulus asks, ignored", $time);
+        end else begin
+          flush_seen = 1;
+          if (held) begin
+            $display("[%0t] asic: FLUSH received, retraining", $time);
+            retrain();
+          end
         end
       end
       TYPE_LINK_UP: begin
         words_since_credit = 0;
+        last_link_up_time = $time;
+        if (tx_reset_expected) begin
+          tx_reset_expected = 0;
+          tx_reset_link_up = 1;
+          synced = unnumbered;
+          if (bytes[81]) tb_error("asic: LINK_UP after a transmit reset alone has bit 17 set");
+          if (unnumbered) tx_reset_link_up = 0;
+        end
         if (training) begin
+          if (flush_expected && !flush_seen && !flush_damaged && !unnumbered)
+            tb_error("asic: LINK_UP after a flush arrived before its FLUSH");
           training = 0;
           link_up = 1;
-          record_total = 0;
-          update_total = 0;
+          synced = unnumbered;
+          if (unnumbered) flush_expected = 0;
+          // Only a LINK_UP with bit 17 restarts the frame numbers and totals.
+          if (bytes[81] || unnumbered) begin
+            sequence_number = 0;
+            record_total = 0;
+            update_total = 0;
+          end
           record_limit = 0;
           update_limit = 0;
-          $display("[%0t] asic: LINK_UP received, link up", $time);
+          $display("[%0t] asic: LINK_UP received, link up, bit 17 %0d", $time, bytes[81]);
         end
       end
       default: ;

@@ -47,7 +47,9 @@ listed before it that never arrived. At every `wait_idle` the testbench waits
 until each batch opened so far has been answered and each flush caused by a
 reset has arrived, then compares LAST_BATCH_ROWS with the `rows` line of the
 latest complete batch. `counter` lines are read at the end of the run, after
-a quiet spell of 20 us in which any further frame would be unexpected.
+a quiet spell of 20 us in which any further frame would be unexpected. A
+`counter_range NAME LOW HIGH` line takes any value from LOW to HIGH, for the
+counts that a flush or a late go-back leaves open.
 
 Each SDRAM model counts its READ commands, one per slot, and wherever the
 expect file gives `ROWS_READ[c]` the count of channel `c` must equal it, so
@@ -122,10 +124,11 @@ The worst one is printed for every case with a rate, and a case with a
 The transmit side sends TRAIN words (every 16th word ALIGN) until it receives
 LINK_UP, then IDLE words and the queued frames. A frame leaves only when its
 record and update costs fit under the last CREDIT limits. The model keeps its
-own running totals from zero after each LINK_UP and rewrites header word 1 of
-a frame, with its header check and CRC, when the stimulus assumed different
-totals. A header check or CRC that the stimulus got wrong on purpose stays
-wrong by the same bits. `corrupt_next` is applied after that rewrite.
+own frame numbers and running totals, from zero after a LINK_UP with bit 17
+set, and rewrites the header words of a frame, with its header check and CRC,
+to carry them. A header check or CRC that the stimulus got wrong on purpose
+stays wrong by the same bits. `corrupt_next` is applied after that rewrite,
+to the next frame taken from the stimulus, never to a resent copy.
 
 The model retrains when the stimulus asks for it (`retrain`, `link_loss`).
 When the stimulus resets the receive, core, SDRAM or whole FPGA, the model
@@ -141,6 +144,68 @@ edge, locks each lane's bit phase on eight TRAIN bytes in a row and deskews
 the lanes on ALIGN. A frame with a bad CRC, non-zero padding or a word between
 frames that is not IDLE, TRAIN, ALIGN or a frame start is an error, except for
 the one frame a transmit or board reset may cut short.
+
+## Numbered UPDATE frames
+
+The model numbers UPDATE frames as it sends them and puts the number of the
+next one into every OPEN, so the stimulus leaves that byte at zero. In NOP,
+LOOKUPS and CLOSE the stimulus byte goes out as it is. The model keeps every
+UPDATE frame until the write count of a CREDIT frame covers all its updates,
+and it goes back to frame E when a CREDIT frame shows E at a frame whose last
+copy is numbered below F. Resent frames go ahead of anything new, and a new
+UPDATE frame waits while it would be 128 or more past the last E seen. While
+it waits for credit or for E to pass a frame, the model sends a NOP, and one
+more after every CREDIT frame.
+
+The first CREDIT frame after LINK_UP decides the resend. With the restart bit
+set, every frame not confirmed is numbered again from 0 and resent. Without
+it, the frames from E go again. Nothing is sent after LINK_UP until that
+CREDIT frame has arrived.
+
+| Stimulus command | Effect |
+|---|---|
+| `corrupt_nop BYTE XOR` | damages the next NOP the model makes itself |
+| `go_back` | goes back to the last E seen, at once |
+| `replay_timer WORDS` | goes back only every WORDS words while a frame is not below E, 0 restores the CREDIT rule |
+| `beyond_credit FRAMES DROPPED` | the next FRAMES frames ignore the credit, DROPPED is for the model |
+| `cut_next WORDS` | stops the link clock after WORDS words of the next frame, then retrains |
+| `corrupt_flush` | the model drops the next FLUSH as damaged, the checker still matches it |
+| `expect_go_back NUMBER` | fails unless a CREDIT frame sent the model back to frame NUMBER since the last such line |
+| `expect_window_stop` | fails unless the window has stopped a frame |
+
+`wait_idle` also waits until E has passed every UPDATE frame sent, and, with
+no batch open in the stimulus, until the write count confirms every update.
+The model takes that point as settled.
+
+The model checks the numbering on every CREDIT frame and at the end of a
+case. A flush is any receive, core, SDRAM or board reset.
+
+| Check | When |
+|---|---|
+| E and restart bit 0 and 1 in the first CREDIT frame after LINK_UP | after a flush |
+| FLUSH before LINK_UP, unless the FLUSH was damaged on purpose | after a flush |
+| LINK_UP with bit 17 clear, and F equal to the next frame number in the first CREDIT frame | after a transmit reset |
+| E equal to the number of the first frame kept and not yet below it | every CREDIT frame |
+| write count not past the updates below E, and not past the WRITE commands on the SDRAM pins since the restart | every CREDIT frame |
+| update limit at most 128 past the running total | every CREDIT frame |
+| all update credit back, nothing kept, and E, F and write count of the last CREDIT frame equal to the model's own | end |
+| UPDATE_SEQ_EXPECTED equal to E and the restart bit of the last CREDIT frame | end |
+| every slot updated in the run holds its newest update in the SDRAM model | end |
+| UPDATES_IN equal to the updates below E, and UPDATE_FRAMES_OUT_OF_ORDER at most the copies not taken | end, without a flush or core reset |
+| UPDATES_WRITTEN[c] and the WRITE commands of channel c equal to the updates taken for it | end, without a flush |
+
+The newest contents of a slot come from the stimulus, so a board reset
+clears that list. With `resume_us N` in the expect file, the case fails
+when the first BATCH_END after the LINK_UP that follows the last FLUSH comes
+more than N us after that LINK_UP.
+
+`run_cases.py` turns numbering on when the register file has
+UPDATE_SEQ_EXPECTED or UPDATE_FRAMES_OUT_OF_ORDER, or with `--numbering on`,
+and prints which it chose. Otherwise it passes `+unnumbered_updates`, and the
+model sends zero numbers, never goes back, restarts its totals on every
+LINK_UP and skips every check of the table above except the slot contents.
+UPDATE_SEQ_EXPECTED and UPDATE_FRAMES_OUT_OF_ORDER lines of the expect files
+are skipped too.
 
 ## SDRAM model
 
