@@ -1207,7 +1207,7 @@ def staging_full(scenario, frames, dropped):
     read_back(scenario, 1, pool[:16], bags=4)
     stim.replay_timer(20000)
     stim.beyond_credit(frames, dropped)
-    scenario.load([scenario.g(*pool[k % len(pool)]) for k in range(8 * frames)], fresh=True)
+    scenario.write([(scenario.g(*pool[k % len(pool)]), scenario.random_slot()) for k in range(8 * frames)])
     stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
     stim.wait_idle()
     stim.replay_timer(0)

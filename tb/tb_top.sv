@@ -511,6 +511,17 @@ module tb_top;
   //--------------------------------------------------------------------------
   // output checker
 
+  // flush and LINK_UP times behind the resume time
+  longint flush_frame_time;
+  longint resume_link_up_time;
+  real    resume_us;
+
+  initial begin
+    flush_frame_time = -1;
+    resume_link_up_time = -1;
+    resume_us = -1.0;
+  end
+
   int     expect_position;
   int     next_bag;
   int     last_complete_entry;
@@ -936,9 +947,6 @@ module tb_top;
   logic [575:0] slot_newest [0:SLOT_TABLE-1];
   int     slots_noted;
   longint device_writes [0:3];
-  longint flush_frame_time;
-  longint resume_link_up_time;
-  real    resume_us;
 
   initial begin
     stim_batch_open = 0;
@@ -947,9 +955,6 @@ module tb_top;
     slots_noted = 0;
     for (int k = 0; k < SLOT_TABLE; k++) slot_key[k] = -1;
     for (int c = 0; c < 4; c++) device_writes[c] = 0;
-    flush_frame_time = -1;
-    resume_link_up_time = -1;
-    resume_us = -1.0;
   end
 
   function automatic void clear_slot_table();

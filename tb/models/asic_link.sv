@@ -491,6 +491,7 @@ module asic_link (
   function automatic bit start_next();
     int slot;
     bit waiting, blocked;
+    logic [63:0] head_word;
 
     if (!synced) return 0;
 
@@ -534,7 +535,8 @@ module asic_link (
         return 0;
       end
       if (command_kind.size() > 0) begin
-        if (frame_words[0][15:8] == TYPE_UPDATE && !window_allows()) begin
+        head_word = frame_words[0];
+        if (head_word[15:8] == TYPE_UPDATE && !window_allows()) begin
           if (!window_blocked) begin
             window_stops++;
             $display("[%0t] asic: window reached, update frame %0d waits for E past %0d", $time, next_number,
