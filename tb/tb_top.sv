@@ -1059,6 +1059,12 @@ module tb_top;
     bit settled;
     asic.check_end();
     check_slots();
+    if (resume_given) begin
+      if (resume_us < 0) fail("no BATCH_END after a LINK_UP that followed a FLUSH, so no resume time");
+      else if (resume_us > resume_limit_us)
+        fail($sformatf("serving resumed %0.1f us after LINK_UP, above %0.1f us", resume_us, resume_limit_us));
+      else $display("[%0t] serving resumed %0.1f us after LINK_UP", $time, resume_us);
+    end
 
     if (asic.unnumbered) return;
     register_read(register_address("UPDATE_SEQ_EXPECTED"), value);
@@ -1088,12 +1094,6 @@ module tb_top;
       $display("[%0t] UPDATES_WRITTEN and UPDATES_IN not compared, a flush may write an update twice", $time);
     end
 
-    if (resume_given) begin
-      if (resume_us < 0) fail("no BATCH_END after a LINK_UP that followed a FLUSH, so no resume time");
-      else if (resume_us > resume_limit_us)
-        fail($sformatf("serving resumed %0.1f us after LINK_UP, above %0.1f us", resume_us, resume_limit_us));
-      else $display("[%0t] serving resumed %0.1f us after LINK_UP", $time, resume_us);
-    end
   endtask
 
   //--------------------------------------------------------------------------
