@@ -652,9 +652,18 @@ module asic_link (
         tx_reset_link_up = 0;
       end
       if (restart) begin
+        // Frames below E and not confirmed were in the pool, which holds 128
+        // updates. A frame stays kept until its last update is confirmed, so
+        // up to 7 more of its updates can come on top.
+        taken_index = 0;
+        for (int k = 0; k < accepted; k++) taken_index = taken_index + 32'(kept_updates[kept_slot(k)]);
+        if (taken_index > 32'(UPDATE_CREDIT + 7))
+          tb_error($sformatf("asic: %0d updates below E not confirmed at the restart, above the pool's %0d",
+                             taken_index, UPDATE_CREDIT));
+
         // flush rule: number again from 0, from the first update not confirmed
-        $display("[%0t] asic: restart shown, %0d frames and %0d updates sent again from number 0", $time,
-                 kept_count, next_index - (kept_count > 0 ? kept_index[kept_head] : next_index));
+        $display("[%0t] asic: restart shown, %0d frames and %0d updates sent again from number 0, %0d of them below E",
+                 $time, kept_count, next_index - (kept_count > 0 ? kept_index[kept_head] : next_index), taken_index);
         taken_index = 0;
         for (int k = 0; k < kept_count; k++) begin
           slot = kept_slot(k);

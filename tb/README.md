@@ -183,6 +183,7 @@ case. A flush is any receive, core, SDRAM or board reset.
 | Check | When |
 |---|---|
 | E and restart bit 0 and 1 in the first CREDIT frame after LINK_UP | after a flush |
+| at most 135 updates below E still kept (the pool's 128, and 7 more of a frame partly confirmed) | after a flush |
 | FLUSH before LINK_UP, unless the FLUSH was damaged on purpose | after a flush |
 | LINK_UP with bit 17 clear, and F equal to the next frame number in the first CREDIT frame | after a transmit reset |
 | E equal to the number of the first frame kept and not yet below it | every CREDIT frame |
