@@ -366,3 +366,10 @@ reads, which leaves out `inside` and assignment patterns with member names.
 At about 45 us of simulated time per second in Verilator, a short case of
 1 ms takes about 25 s. Lane skew has only been run against a stand-in for
 the FPGA, and the wait for FLUSH after a reset has not been run yet.
+
+The numbered mode of the ASIC model has run only against a receiver that
+does not number UPDATE frames (commit 0795aa2). There the second UPDATE
+frame or the first OPEN carries a nonzero number, which that receiver reads
+as part of the length, so every case stops with a header error. The go-back,
+the window, the flush rule and the checks of the numbering table have
+therefore not yet seen a receiver that follows the rule.
