@@ -124,6 +124,7 @@ module asic_link (
   int          beyond_credit_frames;
   bit          nop_due;
   bit          window_blocked;
+  bit          resend_from_expected;
 
   // tallies the testbench compares with the registers and the SDRAM
   longint      updates_accepted;
@@ -197,6 +198,7 @@ module asic_link (
     beyond_credit_frames = 0;
     nop_due = 0;
     window_blocked = 0;
+    resend_from_expected = 0;
     updates_accepted = 0;
     for (int c = 0; c < 4; c++) channel_accepted[c] = 0;
     device_writes = 0;
@@ -498,7 +500,11 @@ module asic_link (
     // resends go ahead of everything
     if (resend_at < kept_count) begin
       slot = kept_slot(resend_at);
-      if (credit_allows(0, kept_updates[slot]) || beyond_credit_frames > 0) begin
+      if (8'(kept_number[slot] - seen_expected) > 8'(WINDOW)) begin
+        if (!window_blocked) window_stops++;
+        window_blocked = 1;
+      end else if (credit_allows(0, kept_updates[slot]) || beyond_credit_frames > 0) begin
+        window_blocked = 0;
         load_resend();
         return 1;
       end
@@ -529,8 +535,9 @@ module asic_link (
       end
       if (resend_at < kept_count) return start_next();
 
+      // this word is the first IDLE word of the gap
       if (command_kind.size() > 0 && command_kind[0] == CMD_GAP) begin
-        gap_left = command_arg0[0];
+        gap_left = command_arg0[0] - 1;
         pop_command();
         return 0;
       end
@@ -676,12 +683,11 @@ module asic_link (
         next_index = taken_index;
         accepted = 0;
         resend_at = 0;
+        resend_from_expected = 0;
         seen_expected = 0;
         writes_at_restart = device_writes;
         return;
       end
-      // retrain rule: everything from E goes again
-      for (int k = 0; k < kept_count; k++) kept_sent[kept_slot(k)] = 0;
     end
 
     // frames now below E
@@ -696,7 +702,8 @@ module asic_link (
       frames_taken++;
       accepted++;
     end
-    if (resend_at < accepted) resend_at = accepted;
+    if (resend_at < accepted || resend_from_expected) resend_at = accepted;
+    resend_from_expected = 0;
     if (accepted < kept_count && kept_number[kept_slot(accepted)] != expected)
       tb_error($sformatf("asic: CREDIT shows E %0d, but the first frame not taken is %0d", expected,
                          kept_number[kept_slot(accepted)]));
@@ -970,11 +977,14 @@ module asic_link (
           link_up = 1;
           synced = unnumbered;
           if (unnumbered) flush_expected = 0;
-          // Only a LINK_UP with bit 17 restarts the frame numbers and totals.
+          // Only a LINK_UP with bit 17 restarts the frame numbers and totals,
+          // and then every frame from E goes again.
           if (bytes[81] || unnumbered) begin
             sequence_number = 0;
             record_total = 0;
             update_total = 0;
+            resend_from_expected = !unnumbered;
+            for (int k = 0; k < kept_count; k++) kept_sent[kept_slot(k)] = 0;
           end
           record_limit = 0;
           update_limit = 0;
