@@ -1,7 +1,10 @@
 // Lossless event crossing: the source counts events in gray code, the
 // destination emits one pulse per cycle until it has caught up
 module cdc_pulse #(
-  parameter int WIDTH = 4
+  parameter int WIDTH = 4,
+  // Both sides held in reset while either is, for a source whose reset the
+  // destination does not share
+  parameter bit JOINT_RESET = 1'b0
 ) (
   input  logic clk_src,
   input  logic rst_src_n,
@@ -12,9 +15,23 @@ module cdc_pulse #(
 );
 
   logic [WIDTH-1:0] src_bin, src_gray, dst_gray, dst_seen_bin, dst_target_bin;
+  logic             src_rst_n, dst_rst_n;
 
-  always_ff @(posedge clk_src or negedge rst_src_n) begin
-    if (!rst_src_n) begin
+  // A source count cleared by its own reset would look to the destination
+  // like up to 2^WIDTH - 1 new events. With JOINT_RESET the destination
+  // restarts with it, and only events still in the synchronizer are lost.
+  if (JOINT_RESET) begin : g_joint
+    logic both_n;
+    assign both_n = rst_src_n & rst_dst_n;
+    cdc_reset_sync src_reset (.clk(clk_src), .rst_in_n(both_n), .rst_out_n(src_rst_n));
+    cdc_reset_sync dst_reset (.clk(clk_dst), .rst_in_n(both_n), .rst_out_n(dst_rst_n));
+  end else begin : g_own
+    assign src_rst_n = rst_src_n;
+    assign dst_rst_n = rst_dst_n;
+  end
+
+  always_ff @(posedge clk_src or negedge src_rst_n) begin
+    if (!src_rst_n) begin
       src_bin  <= '0;
       src_gray <= '0;
     end else if (event_in) begin
@@ -24,7 +41,7 @@ module cdc_pulse #(
   end
 
   cdc_sync #(.WIDTH(WIDTH)) sync_gray (
-    .clk(clk_dst), .rst_n(rst_dst_n), .d(src_gray), .q(dst_gray)
+    .clk(clk_dst), .rst_n(dst_rst_n), .d(src_gray), .q(dst_gray)
   );
 
   always_comb begin
@@ -34,8 +51,8 @@ module cdc_pulse #(
 
   // Event bursts faster than 2^WIDTH-1 per synchronizer delay would alias,
   // so callers keep WIDTH well above the burst they can produce.
-  always_ff @(posedge clk_dst or negedge rst_dst_n) begin
-    if (!rst_dst_n) begin
+  always_ff @(posedge clk_dst or negedge dst_rst_n) begin
+    if (!dst_rst_n) begin
       dst_seen_bin <= '0;
       event_out    <= 1'b0;
     end else begin

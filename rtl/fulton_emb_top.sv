@@ -243,7 +243,7 @@ module fulton_emb_top (
 
   assign rx_events = {rx_ev_out_of_order, rx_ev_crc, rx_ev_header, rx_ev_retrain, rx_ev_update_in, rx_ev_discarded};
   for (genvar e = 0; e < 6; e++) begin : g_rx_events
-    cdc_pulse #(.WIDTH(6)) crossing (
+    cdc_pulse #(.WIDTH(6), .JOINT_RESET(1)) crossing (
       .clk_src(clk_rx), .rst_src_n(rst_rx_n), .event_in(rx_events[e]),
       .clk_dst(clk_core), .rst_dst_n(rst_core_hard_n), .event_out(rx_events_core[e])
     );
@@ -689,11 +689,12 @@ module fulton_emb_top (
   logic        ev_update_lost;
   logic [127:0] updates_written_core;
 
-  // The source count takes only the hard reset. The pool counts its losses
-  // just before the SDRAM soft reset, and a count cleared under the
-  // destination would be caught up to the next multiple of 64 as extra losses.
-  cdc_pulse #(.WIDTH(6)) lost_crossing (
-    .clk_src(clk_sdram), .rst_src_n(rst_sdram_hard_n), .event_in(ev_update_lost_sdram),
+  // The source count takes only the SDRAM lock reset. The pool counts its
+  // losses just before the SDRAM soft reset, and a count cleared under the
+  // destination would be caught up to the next multiple of 64 as extra
+  // losses. A board reset clears both sides together.
+  cdc_pulse #(.WIDTH(6), .JOINT_RESET(1)) lost_crossing (
+    .clk_src(clk_sdram), .rst_src_n(rst_sdram_lock_n), .event_in(ev_update_lost_sdram),
     .clk_dst(clk_core), .rst_dst_n(rst_core_hard_n), .event_out(ev_update_lost)
   );
 
