@@ -4,7 +4,11 @@
 module cdc_async_fifo #(
   parameter int WIDTH      = 72,
   parameter int DEPTH_LOG2 = 9,
-  parameter int OUT_REG    = 0
+  parameter int OUT_REG    = 0,
+  // The memory is cut into slices this wide, and the write goes through a
+  // register stage, for a deep FIFO whose block RAMs spread along a row.
+  // A slice of 4 bits keeps 4096 words in one block RAM with no depth mux.
+  parameter int SLICE      = 0
 ) (
   input  logic             clk_wr,
   input  logic             rst_wr_n,
@@ -43,7 +47,6 @@ module cdc_async_fifo #(
     return b;
   endfunction
 
-  logic [WIDTH-1:0] mem [DEPTH];
   logic [PW-1:0]    wr_bin, wr_gray, rd_gray_wr, rd_bin_wr, rd_bin_wr_prev;
   logic [PW-1:0]    rd_gray_r, wr_gray_rd;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -73,8 +76,32 @@ module cdc_async_fifo #(
   assign wr_ready     = wr_enabled && !full;
   assign wr_space     = PW'(DEPTH) - (wr_bin - rd_bin_wr);
 
-  always_ff @(posedge clk_wr) begin
-    if (push) mem[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+  // memory write, direct or through a register stage
+  logic                  mem_write;
+  logic [DEPTH_LOG2-1:0] mem_address;
+  logic [WIDTH-1:0]      mem_data;
+  logic [PW-1:0]         wr_gray_out;
+
+  if (SLICE > 0) begin : g_write_reg
+    always_ff @(posedge clk_wr or negedge wr_rst_n) begin
+      if (!wr_rst_n) begin
+        mem_write   <= 1'b0;
+        wr_gray_out <= '0;
+      end else begin
+        mem_write   <= push;
+        wr_gray_out <= wr_gray;
+      end
+    end
+
+    always_ff @(posedge clk_wr) begin
+      mem_address <= wr_bin[DEPTH_LOG2-1:0];
+      mem_data    <= wr_data;
+    end
+  end else begin : g_write_direct
+    assign mem_write   = push;
+    assign mem_address = wr_bin[DEPTH_LOG2-1:0];
+    assign mem_data    = wr_data;
+    assign wr_gray_out = wr_gray;
   end
 
   always_ff @(posedge clk_wr or negedge wr_rst_n) begin
@@ -105,7 +132,9 @@ module cdc_async_fifo #(
   logic             ram_valid, ram_ready;
   logic [WIDTH-1:0] ram_data;
 
-  cdc_sync #(.WIDTH(PW)) sync_wr_ptr (.clk(clk_rd), .rst_n(rd_rst_n), .d(wr_gray), .q(wr_gray_rd));
+  // The write pointer is published from the same stage as the memory
+  // write, so a word is never shown before it is written.
+  cdc_sync #(.WIDTH(PW)) sync_wr_ptr (.clk(clk_rd), .rst_n(rd_rst_n), .d(wr_gray_out), .q(wr_gray_rd));
 
   // The stored flag is a flop, compared against both possible next read
   // pointers like the write side's full flag, so the block RAM read enable
@@ -140,8 +169,31 @@ module cdc_async_fifo #(
     end
   end
 
-  always_ff @(posedge clk_rd) begin
-    if (pop) ram_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
+  if (SLICE > 0) begin : g_sliced
+    for (genvar k = 0; k * SLICE < WIDTH; k++) begin : g_slice
+      localparam int LOW = k * SLICE;
+      localparam int W   = (WIDTH - LOW < SLICE) ? WIDTH - LOW : SLICE;
+
+      logic [W-1:0] mem [DEPTH];
+
+      always_ff @(posedge clk_wr) begin
+        if (mem_write) mem[mem_address] <= mem_data[LOW +: W];
+      end
+
+      always_ff @(posedge clk_rd) begin
+        if (pop) ram_data[LOW +: W] <= mem[rd_bin[DEPTH_LOG2-1:0]];
+      end
+    end
+  end else begin : g_whole
+    logic [WIDTH-1:0] mem [DEPTH];
+
+    always_ff @(posedge clk_wr) begin
+      if (mem_write) mem[mem_address] <= mem_data;
+    end
+
+    always_ff @(posedge clk_rd) begin
+      if (pop) ram_data <= mem[rd_bin[DEPTH_LOG2-1:0]];
+    end
   end
 
   // An optional two-entry output stage takes the block RAM clock-to-output
@@ -151,7 +203,7 @@ module cdc_async_fifo #(
     // Two entries loaded straight from the block RAM output and read through
     // a mux, so neither the reader's ready nor a mux sits between the block
     // RAM's slow clock-to-output and a flop. The reader sees the mux instead.
-    logic [WIDTH-1:0] entry [2];
+    logic [WIDTH-1:0] entry_0, entry_1;
     logic             write_sel, read_sel, pair_full, load, take;
     logic [1:0]       count, count_next;
 
@@ -159,7 +211,7 @@ module cdc_async_fifo #(
     assign load       = ram_valid && !pair_full;
     assign take       = rd_valid && rd_ready;
     assign count_next = count + 2'(load) - 2'(take);
-    assign rd_data    = entry[read_sel];
+    assign rd_data    = read_sel ? entry_1 : entry_0;
 
     always_ff @(posedge clk_rd or negedge rd_rst_n) begin
       if (!rd_rst_n) begin
@@ -177,8 +229,11 @@ module cdc_async_fifo #(
       end
     end
 
+    // two registers rather than an array, which synthesis would put in
+    // distributed RAM with its slower write setup
     always_ff @(posedge clk_rd) begin
-      if (load) entry[write_sel] <= ram_data;
+      if (load && !write_sel) entry_0 <= ram_data;
+      if (load && write_sel)  entry_1 <= ram_data;
     end
   end else if (OUT_REG == 1) begin : g_out_reg
     logic             skid_valid;

@@ -97,7 +97,7 @@ module fulton_emb_top (
   // slower than back-to-back UPDATE frames arrive. The FIFO therefore holds the
   // whole update credit (128 x 19 entries) and the markers, so the staging
   // buffers never fill while the far end keeps to its credit.
-  cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(12), .OUT_REG(2)) update_fifo (
+  cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(12), .OUT_REG(2), .SLICE(4)) update_fifo (
     .clk_wr(clk_rx), .rst_wr_n(rst_rx_n), .wr_valid(rx_upd_valid), .wr_ready(rx_upd_ready),
     .wr_data(rx_upd_data), .wr_space(), .rd_popped(),
     .clk_rd(clk_sdram), .rst_rd_n(rst_sdram_n), .rd_valid(fifo_upd_valid), .rd_ready(fifo_upd_ready),

@@ -456,8 +456,8 @@ module rx_parser (
 
   // record pushes come from two sources that never meet in one cycle, each
   // with its own register, and are merged one cycle later
-  logic        lookup_push;
-  logic [49:0] lookup_entry;
+  logic        lookup_push, lookup_over;
+  logic [47:0] lookup_record_q;
   logic        control_push;
   logic [1:0]  control_kind;
   logic [15:0] control_id;
@@ -520,6 +520,10 @@ module rx_parser (
   assign lookup_slot = batch_open && !count_over &&
                        ((w_live && lookup_armed) || (o_live && second_record_valid));
   assign lookup_record = w_cycle ? record_first : second_record;
+
+  // The record is taken every cycle and picked by the push a cycle later,
+  // which keeps the push decision off the enables of its 48 bits.
+  always_ff @(posedge clk) lookup_record_q <= lookup_record;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -591,7 +595,7 @@ module rx_parser (
       batch_full          <= 1'b0;
       epoch               <= '0;
       lookup_push         <= 1'b0;
-      lookup_entry        <= '0;
+      lookup_over         <= 1'b0;
       control_push        <= 1'b0;
       control_kind        <= REC_ABORT;
       control_id          <= '0;
@@ -657,7 +661,8 @@ module rx_parser (
 
       // merge of the two push sources
       rec_push <= lookup_push || control_push;
-      if (lookup_push)                   rec_entry <= lookup_entry;
+      if (lookup_push && lookup_over)    rec_entry <= abort_entry(batch_id, REASON_COUNT);
+      else if (lookup_push)              rec_entry <= {REC_LOOKUP, lookup_record_q};
       else if (control_kind == REC_OPEN) rec_entry <= {REC_OPEN, 8'd0, open_epoch, 3'd0, open_bags, control_id};
       else if (control_kind == REC_CLOSE) rec_entry <= {REC_CLOSE, 19'd0, close_count, control_id};
       else                               rec_entry <= abort_entry(control_id, control_reason);
@@ -710,11 +715,10 @@ module rx_parser (
       end
       if (lookup_slot) begin
         lookup_push <= 1'b1;
+        lookup_over <= batch_full;
         if (batch_full) begin
-          lookup_entry <= abort_entry(batch_id, REASON_COUNT);
           count_over   <= 1'b1;
         end else begin
-          lookup_entry <= {REC_LOOKUP, lookup_record};
           batch_count  <= batch_count + 13'd1;
           batch_full   <= (batch_count == 13'(LOOKUPS_MAX - 1));
         end

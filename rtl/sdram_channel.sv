@@ -310,7 +310,6 @@ module sdram_channel
   // before the buffer write.
   assign pool_rd_valid = fetch_active;
   assign pool_rd_slot  = fetch_slot;
-  assign prefetch_done = stored_words == 5'(SLOT_WORDS);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,6 +319,7 @@ module sdram_channel
       grant_q      <= 1'b0;
       fetched_q    <= 1'b0;
       stored_words <= '0;
+      prefetch_done <= 1'b0;
     end else begin
       grant_q   <= pool_rd_grant;
       fetched_q <= pool_rd_data_valid;
@@ -334,6 +334,10 @@ module sdram_channel
       end
 
       if (fetched_q) stored_words <= stored_words + 1'b1;
+
+      // set with the last word, as a compare of the count would be
+      if (take_update)                                          prefetch_done <= 1'b0;
+      else if (fetched_q && stored_words == 5'(SLOT_WORDS - 1)) prefetch_done <= 1'b1;
       if (write_done) buffer_busy <= 1'b0;
     end
   end

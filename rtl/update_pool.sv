@@ -364,10 +364,12 @@ module update_pool
       if (freed_step) freed_count <= freed_count + 1'b1;
       held <= held + 8'(start_update) - 8'(free_push);
 
-      // A slot is free unless all are held. Both outcomes of this cycle's
-      // allocation are worked out from flops, so start_update only picks one.
-      slot_available <= start_update ? held + 8'd1 - 8'(free_push) != 8'(SLOTS)
-                                     : held - 8'(free_push) != 8'(SLOTS);
+      // A slot is free unless all are held. The next count is compared with
+      // SLOTS case by case, with no adder: it reaches SLOTS only from
+      // SLOTS - 1 with an allocation and no free, or from SLOTS with both or
+      // neither.
+      slot_available <= !(start_update && !free_push && held == 8'(SLOTS - 1))
+                     && !(start_update == free_push && held == 8'(SLOTS));
     end
   end
 
