@@ -45,10 +45,12 @@ sim:
 	BUILD=$(abspath $(BUILD))/tb python3 tb/run_cases.py --tag short --sim verilator --jobs 4 \
 	  --known tests/known_failures.txt
 
-synth: $(BUILD)/synth/$(TOP).json
-$(BUILD)/synth/$(TOP).json: $(RTL) flow/synth.tcl
+# The stage script decides from the content of the sources, so make always
+# calls it; a source edited while synthesis ran is newer than the netlist
+# by date but not in it.
+synth:
 	mkdir -p $(BUILD)/synth
-	$(STAGE) synth --inputs $(RTL) flow/synth.tcl --outputs $@ -- \
+	$(STAGE) synth --inputs $(RTL) flow/synth.tcl --outputs $(BUILD)/synth/$(TOP).json -- \
 	  env SYNTH_OUT=$(BUILD)/synth SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" \
 	  yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
 
