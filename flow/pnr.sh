@@ -9,9 +9,9 @@ mkdir -p "$out"
 # The unit regions of flow/floorplan.py lost 9 to 12 % on the core clock in
 # every trial, although the last one met the receive clock, so they are only
 # used with FLOORPLAN=1.
-pre_place=()
+pre_place=(--pre-place flow/pad_flops.py)
 if [ "${FLOORPLAN:-0}" = 1 ]; then
-  pre_place=(--pre-place flow/floorplan.py)
+  pre_place+=(--pre-place flow/floorplan.py)
 fi
 
 # The floorplan script prints its region table on standard output, so the
@@ -29,6 +29,8 @@ fi
 
 python3 flow/pnr_summary.py --log "$out/pnr.log" --report "$out/report.json" --seed "$seed" \
   --out "$out/summary.txt" --exit-status "$status"
+
+python3 flow/check_pad_routes.py --sdf "$out/routed.sdf" | tee "$out/pad_routes.txt"
 
 python3 flow/check_crossings.py check --netlist "$out/routed.json" --report "$out/report.json" \
   --crossings flow/crossings.tsv | tee "$out/crossings.txt"

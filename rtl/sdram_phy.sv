@@ -1,34 +1,13 @@
-// SDRAM pad logic for one channel: command and address in ODDRX1F output
-// registers, a forwarded inverted clock, write data and its enable in fabric
-// flops beside the pads, and read data captured by IDDRX1F on the capture
-// phase and moved back to clk.
+// SDRAM pad logic of one channel. Command, address and the forwarded clock
+// leave through ODDRX1F cells on clk, and read data is captured by an IDDRX1F
+// on clk_capture and moved back to clk. The forwarded clock is clk inverted,
+// so the devices sample half a period after we launch.
 //
-// The forwarded clock is clk inverted (ODDRX1F with D0 = 0, D1 = 1), so the
-// devices sample command, address and write data half a period (3.75 ns)
-// after we launch them, which gives equal setup and hold margins.
-//
-// DQ cannot use ODDRX1F for write data, because one IOLOGIC has one clock and
-// the IDDRX1F on the same pin runs on clk_capture. Write data and the output
-// enable therefore come from fabric flops that must be placed next to the
-// pads, and the routed delay from those flops to the pad must stay below
-// 1.5 ns (setup at the device is then 3.75 - 1.5 - 0.5 skew = 1.75 ns against
-// tIS = 1.5 ns).
-//
-// Read capture budget (clk at 133.33 MHz, T = 7.5 ns, CL3, all board and
-// buffer figures assumed until the board layout exists):
-//   clock pad delay after its ODDRX1F edge  3.5 to 4.5 ns (assumed)
-//   clock flight to the devices            0.4 to 0.8 ns (assumed)
-//   device tAC / tOH                        5.4 / 2.7 ns
-//   DQ flight back to the FPGA             0.4 to 0.8 ns (assumed)
-//   pad to IDDRX1F input                   0.8 to 1.2 ns (assumed)
-// A word launched by device clock edge k is valid at the IDDRX1F from
-// E + 3.75 + 4.5 + 0.8 + 5.4 + 0.8 + 1.2 = E + 16.45 ns until
-// E + 11.25 + 3.5 + 0.4 + 2.7 + 0.4 + 0.8 = E + 19.05 ns, where E is the clk
-// rising edge whose falling edge produced edge k. The 2.6 ns window is centred
-// at E + 2T + 2.75 ns. We capture at E + 2T + 2.5 ns, which is clk_capture
-// 2.5 ns (120 degrees, two 1.25 ns VCO steps) after clk, leaving 1.05 ns of
-// setup and 1.55 ns of hold for the input register. The capture register
-// output reaches the clk re-time flop 5 ns later.
+// An I/O cell has one clock, and the DQ cells already take clk_capture for the
+// read capture, so write data and its enable stay in fabric. Each pad has its
+// own data and enable flop, and flow/pad_flops.py fixes them to the slice
+// beside the pad, because the route from these flops to the pad must stay
+// under 1.5 ns.
 //
 // A READ decided in scheduler cycle t is held in the scheduler's register in
 // t+1, leaves the ODDRX1F in t+2, and its first word is in dq_in in cycle t+8.
@@ -65,17 +44,20 @@ module sdram_phy #(
   assign command_bits = {ras_n, cas_n, we_n, ba, addr};
   assign {sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a} = command_pins;
 
-  // write data and enable beside the pads, one enable flop per pin
-  (* keep *) logic [31:0] dq_out_pad;
-  (* keep *) logic [31:0] dq_enable_pad;
+  // write data and enable, one pair per pad
+  logic [31:0] dq_out_pad, dq_enable_pad;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dq_out_pad    <= '0;
-      dq_enable_pad <= '0;
-    end else begin
-      dq_out_pad    <= dq_out;
-      dq_enable_pad <= {32{dq_drive}};
+  for (genvar i = 0; i < 32; i++) begin : g_write
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) dq_out_pad[i] <= 1'b0;
+      else        dq_out_pad[i] <= dq_out[i];
+    end
+
+    // Synthesis merges equal flops, and keep on the wire alone does not stop
+    // it, so the attribute sits on each enable flop's own process.
+    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) dq_enable_pad[i] <= 1'b0;
+      else        dq_enable_pad[i] <= dq_drive;
     end
   end
 
