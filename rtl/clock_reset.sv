@@ -1,6 +1,6 @@
 // Clock generation and per-domain reset synchronizers
 module clock_reset #(
-  parameter int SDRAM_CAPTURE_CPHASE = 7
+  parameter int SDRAM_CAPTURE_CPHASE = 6
 ) (
   input  logic clk_osc,
   input  logic rx_clk_pad,
@@ -50,8 +50,9 @@ module clock_reset #(
     .REFCLK(), .CLKINTFB()
   );
 
-  // PLL B: 25 MHz x 16 / 3, VCO 800 MHz; CLKOS is the read-capture phase,
-  // one CPHASE step being one VCO period (1.25 ns)
+  // PLL B: 25 MHz x 16 / 3, VCO 800 MHz
+  // CLKOS captures the read data one VCO step (1.25 ns) after CLKOP. The
+  // window at the IDDRX1F centres there for the devices' unloaded hold time.
   (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "133.333", FREQUENCY_PIN_CLKOS = "133.333", ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
