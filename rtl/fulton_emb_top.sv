@@ -130,9 +130,13 @@ module fulton_emb_top (
   logic [7:0]  flush_reason;
   logic [2:0]  lock_core_s;
 
-  cdc_sync #(.WIDTH(9)) core_to_rx (
+  cdc_sync #(.WIDTH(2)) core_to_rx (
     .clk(clk_rx), .rst_n(rst_rx_n),
-    .d({link_hold, flush_done, rx_delay}), .q({link_hold_rx, flush_done_rx, rx_delay_rx})
+    .d({link_hold, flush_done}), .q({link_hold_rx, flush_done_rx})
+  );
+  cdc_handshake #(.WIDTH(7)) delay_to_rx (
+    .clk_src(clk_core), .rst_src_n(rst_core_n), .src_data(rx_delay),
+    .clk_dst(clk_rx), .rst_dst_n(rst_rx_n), .dst_data(rx_delay_rx), .dst_update()
   );
   cdc_pulse retrain_crossing (
     .clk_src(clk_core), .rst_src_n(rst_core_n), .event_in(retrain_req),

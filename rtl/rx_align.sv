@@ -29,7 +29,7 @@ module rx_align (
   typedef enum logic [1:0] {DELAY_LOAD, DELAY_STEP, DELAY_DONE} delay_state_t;
   delay_state_t delay_state;
   logic [6:0]   delay_left;
-  logic [2:0]   delay_timer;
+  logic [4:0]   delay_timer;
 
   assign delay_direction = 1'b0;
 
@@ -46,10 +46,12 @@ module rx_align (
       delay_loadn <= 1'b0;
       delay_move  <= 1'b0;
     end else begin
-      delay_timer <= delay_timer + 3'd1;
+      delay_timer <= delay_timer + 5'd1;
       case (delay_state)
+        // RX_DELAY reaches us through a handshake that takes about ten
+        // cycles after a receive reset, so the load waits 32.
         DELAY_LOAD:
-          if (delay_timer == 3'd7) begin
+          if (delay_timer == 5'd31) begin
             delay_loadn <= 1'b1;
             delay_left  <= rx_delay;
             delay_state <= DELAY_STEP;
