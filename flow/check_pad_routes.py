@@ -41,8 +41,10 @@ def read_sdf(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sdf", required=True)
-    parser.add_argument("--limit-ps", type=float, default=1500.0,
-                        help="longest route from a write data or enable flop to its pad")
+    parser.add_argument("--data-limit-ps", type=float, default=1500.0,
+                        help="longest route from a write data flop to its pad")
+    parser.add_argument("--enable-limit-ps", type=float, default=1270.0,
+                        help="longest path from an enable flop through its inverter to the pad")
     args = parser.parse_args()
 
     routes, paths = read_sdf(args.sdf)
@@ -97,7 +99,8 @@ def main():
     failed = 0
     for channel in range(CHANNELS):
         row = figures[channel]
-        over = [pin for kind in ("data", "enable") for delay, pin in row[kind] if delay > args.limit_ps]
+        over = [pin for delay, pin in row["data"] if delay > args.data_limit_ps]
+        over += [pin for delay, pin in row["enable"] if delay > args.enable_limit_ps]
         failed += len(over)
 
         def span(kind):
@@ -106,10 +109,11 @@ def main():
 
         print(f"{channel:>7}  {span('data'):>16}  {span('enable'):>18}  {span('input'):>19}  "
               f"{span('retime'):>23}  {len(over)}")
+    limits = f"{args.data_limit_ps:.0f} ps for data, {args.enable_limit_ps:.0f} ps for the enable"
     if failed:
-        print(f"check_pad_routes: {failed} write routes above {args.limit_ps:.0f} ps")
+        print(f"check_pad_routes: {failed} write paths over the limit ({limits})")
         return 1
-    print(f"check_pad_routes: every write data and enable route within {args.limit_ps:.0f} ps")
+    print(f"check_pad_routes: every write path within its limit ({limits})")
     return 0
 
 

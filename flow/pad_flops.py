@@ -1,11 +1,21 @@
 # SDRAM DQ write flops fixed beside their pads, run by nextpnr-ecp5 --pre-place
+import heapq
 import re
 
 # The DQ input register runs on the capture phase and an I/O cell has one
-# clock, so the write data and its enable stay in fabric. Each pad gets the
-# nearest free slice: FF0 holds the data, FF1 the enable, and K1 the enable
-# inverter that nextpnr puts in front of the pad's T input.
+# clock, so the write data and its enable stay in fabric. Each pad's data
+# flop, enable flop and the enable inverter that nextpnr puts in front of the
+# pad's T input are fixed to the free sites with the fastest pip path to
+# their sink, searched backwards through the routing graph. Sites in the same
+# tile differ by up to 800 ps because only some of them have a direct wire to
+# a given pad.
 PADS = re.compile(r"^sd\d_dq\[\d+\]\$tr_io$")
+SEARCH_PS = 1200
+SEARCH_WIRES = 20000
+
+# The search counts pip delays only and misses the length of long wires, so
+# sites further than this from the pad are not taken.
+NEAR_TILES = 4
 
 
 class PadFlopError(Exception):
@@ -27,44 +37,61 @@ def driver(cell, port, kind):
     return net.driver.cell
 
 
-def tile(name):
-    x, y, _ = name.split("/")
-    return int(x[1:]), int(y[1:])
+def near(bel, pio):
+    site, pad = ctx.getBelLocation(bel), ctx.getBelLocation(pio)
+    return abs(site.x - pad.x) + abs(site.y - pad.y) <= NEAR_TILES
 
 
-# slices by tile
-slices = {}
-for bel in ctx.getBels():
-    name = str(bel)
-    if ctx.getBelType(bel) == "TRELLIS_FF" and name.endswith(".FF0"):
-        slices.setdefault(tile(name), []).append(name[:-len(".FF0")])
+def nearest(sink, kind, pin, used, pio):
+    best = {sink: 0}
+    heap = [(0, sink)]
+    visited = 0
+    while heap and visited < SEARCH_WIRES:
+        cost, wire = heapq.heappop(heap)
+        if cost > best[wire]:
+            continue
+        visited += 1
+        for bel_pin in ctx.getWireBelPins(wire):
+            bel = str(bel_pin.bel)
+            if str(bel_pin.pin) == pin and ctx.getBelType(bel) == kind and bel not in used and near(bel, pio):
+                return cost, bel
+        for pip in ctx.getPipsUphill(wire):
+            source = ctx.getPipSrcWire(pip)
+            step = cost + ctx.getPipDelay(pip).maxDelay()
+            if step <= SEARCH_PS and step < best.get(source, SEARCH_PS + 1):
+                best[source] = step
+                heapq.heappush(heap, (step, source))
+    raise PadFlopError(f"no free {kind} within {SEARCH_PS} ps of {sink}")
+
 
 # pads with their data flop, enable flop and inverter
 pads = []
 for name, cell in pairs(ctx.cells):
     if cell.type != "TRELLIS_IO" or not PADS.match(name):
         continue
-    bel = dict(pairs(cell.attrs)).get("BEL")
-    if bel is None:
+    pio = dict(pairs(cell.attrs)).get("BEL")
+    if pio is None:
         raise PadFlopError(f"{name} has no pin")
     data = driver(cell, "I", "TRELLIS_FF")
     inverter = driver(cell, "T", "TRELLIS_COMB")
     enable = driver(inverter, "A", "TRELLIS_FF")
-    pads.append((name, tile(bel), data, enable, inverter))
+    pads.append((name, pio, data, enable, inverter))
 if not pads:
     raise PadFlopError("no SDRAM DQ pad found")
 
-# nearest free slice, pads in name order
+# inverter next to T, enable flop next to the inverter, data flop next to I
 used = set()
-for name, (x, y), data, enable, inverter in sorted(pads, key=lambda pad: pad[0]):
-    choices = sorted((abs(tx - x) + abs(ty - y), slice_name)
-                     for (tx, ty), names in slices.items() if abs(tx - x) + abs(ty - y) <= 6
-                     for slice_name in names if slice_name not in used)
-    if not choices:
-        raise PadFlopError(f"{name}: no free slice near X{x}/Y{y}")
-    distance, slice_name = choices[0]
-    used.add(slice_name)
-    for cell, bel in ((data, "FF0"), (enable, "FF1"), (inverter, "K1")):
-        cell.setAttr("BEL", f"{slice_name}.{bel}")
-    print(f"pad flops: {name} X{x}/Y{y} -> {slice_name} ({distance} tiles)")
+for name, pio, data, enable, inverter in sorted(pads, key=lambda pad: pad[0]):
+    lut_cost, lut = nearest(ctx.getBelPinWire(pio, "T"), "TRELLIS_COMB", "F", used, pio)
+    used.add(lut)
+    enable_cost, enable_bel = nearest(ctx.getBelPinWire(lut, "A"), "TRELLIS_FF", "Q", used, pio)
+    used.add(enable_bel)
+    data_cost, data_bel = nearest(ctx.getBelPinWire(pio, "I"), "TRELLIS_FF", "Q", used, pio)
+    used.add(data_bel)
+
+    inverter.setAttr("BEL", lut)
+    enable.setAttr("BEL", enable_bel)
+    data.setAttr("BEL", data_bel)
+    print(f"pad flops: {name} {pio} data {data_bel} ({data_cost} ps), enable {enable_bel} "
+          f"({enable_cost} ps), inverter {lut} ({lut_cost} ps)")
 print(f"pad flops: {len(pads)} pads fixed")
