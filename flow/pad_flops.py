@@ -15,7 +15,7 @@ SEARCH_WIRES = 20000
 
 # The search counts pip delays only and misses the length of long wires, so
 # sites further than this from the pad are not taken.
-NEAR_TILES = 4
+NEAR_TILES = 5
 
 
 class PadFlopError(Exception):
