@@ -12,8 +12,9 @@ All terms are worst case and add linearly, jitter included, so the margins
 are pessimistic. Every figure carries its source.
 
 * **data sheet**: a figure read from a cited data sheet.
-* **routed**: a delay of our routed design, taken from the SDF of run 006
-  seed 1 (netlist of commit 8fa1819).
+* **routed**: a delay of our routed design. The SDRAM figures are taken
+  from the SDF of run 018, the other interfaces' from run 006 seed 1
+  (netlist of commit 8fa1819).
 * **assumed**: everything else. The source column says where an assumed
   figure comes from when it is more than a guess, for example the vendor's
   technical note or the Project Trellis timing database.
@@ -39,17 +40,17 @@ are pessimistic. Every figure carries its source.
      - closes on assumed figures
    * - SDRAM, worst of four channels
      - 133.33 MHz
-     - -1094 ps
-     - does not close
+     - +37 ps
+     - closes on assumed figures, routes of the four PHYs alone
    * - QSPI port
      - 25 MHz
      - +2916 ps
      - closes on assumed figures
 
-The SDRAM figure is the write data of channels 0 and 3, whose routes from
-their output flip-flops to the pads are longer than the 1.5 ns that the
-specification allows. Channels 1 and 2 close on assumed figures, and the read
-capture closes only with the capture phase moved (see below).
+The SDRAM figure is the output enable of channel 1, whose path from its
+flip-flop through the enable inverter to the pad must stay within 1270 ps.
+It comes from the four SDRAM PHYs placed and routed alone on their pins
+(run 018). The routes of the whole device are recorded there as well.
 
 
 Where the figures come from
@@ -294,11 +295,33 @@ SDRAM channels
 Each channel runs at 133.33 MHz (7.5 ns). Command and address leave through
 ODDRX1F registers on the rising edge of ``clk_sdram``. The SDRAM clock pin is
 ``clk_sdram`` inverted through another ODDRX1F, so the devices sample half a
-period (3750 ps) after we launch. Write data and its enable come from fabric
-flip-flops on ``clk_sdram`` that are meant to sit beside the pads. Read data
-is captured by an IDDRX1F on ``clk_sdram_capture``, the second PLL output,
-which is two VCO steps (2500 ps) after ``clk_sdram``, and is moved back to
-``clk_sdram`` by a fabric flip-flop.
+period (3750 ps) after we launch. Write data and its output enable come from
+fabric flip-flops on ``clk_sdram``, one data and one enable flip-flop per pad.
+Before placement ``flow/pad_flops.py`` fixes both, and the enable inverter
+that nextpnr puts in front of the pad, to the free sites within five tiles
+that have the fastest path to their sink in the routing graph. Read data is
+captured by an IDDRX1F on ``clk_sdram_capture``, the second PLL output, one
+VCO step (1250 ps) after ``clk_sdram``, and is moved back to ``clk_sdram``
+by a fabric flip-flop.
+
+The I/O cell has output and tristate registers of its own (nextpnr packs
+them from OFS1P3DX cells), but only one clock, and in the DQ cells that
+clock is ``clk_sdram_capture`` for the read capture. Write data launched on
+the capture phase would reach the devices 1250 ps late, which leaves
+-175 ps of setup (the command setup below, less 1250 ps and 100 ps of phase
+error between the PLL outputs). Launched on its falling edge it leaves
+-1100 ps of hold. Capturing the read data on ``clk_sdram`` instead gives
+-986 ps of setup on the rising edge and -2343 ps of hold (no load) on the
+falling edge. So the DQ cells keep the capture, and the write flip-flops sit
+beside them.
+
+Where the sites are makes a large difference. Only some slices have a
+direct wire to a given pad's T input (about 180 ps against 700 to 1100 ps
+for the others in the same tile), so the script searches the routing graph
+backwards from each sink, adding pip delays, and takes the first free site.
+Pip delays leave out the length of long wires, which is why the search stops
+at five tiles. On the four PHYs alone (run 018) one enable path routed at
+1271 ps with four tiles, and the worst was 1233 ps with five.
 
 Terms shared by the tables below, all assumed:
 
@@ -322,8 +345,11 @@ Command, address and write data
 The output buffers of clock and data are of one type and cancel within the
 pin-to-pin skew. Command and address come from the same ODDRX1F cell as the
 clock, so they start 3750 ps ahead of it. Write data starts from a fabric
-flip-flop and has to cross the fabric to its pad, while the clock has the
-ODDRX1F's clock-to-out and 100 ps to its pad.
+flip-flop and crosses a few tiles to its pad, while the clock has the
+ODDRX1F's clock-to-out and 100 ps to its pad. The output enable also passes
+the inverter in front of the pad's T input (166 to 180 ps, counted in its
+path) and the pad's output enable buffer, which is up to 349 ps slower than
+its output buffer (2542 against 2193 ps).
 
 .. list-table:: Command, address and write data at the devices (ps)
    :header-rows: 1
@@ -333,8 +359,10 @@ ODDRX1F's clock-to-out and 100 ps to its pad.
      - Command hold
      - Write data setup
      - Write data hold
+     - Enable setup
      - Source
    * - Half period from launch to the SDRAM clock edge
+     - 3750
      - 3750
      - 3750
      - 3750
@@ -345,20 +373,31 @@ ODDRX1F's clock-to-out and 100 ps to its pad.
      -
      - 739 + 100
      - -(743 + 100)
+     - 739 + 100
      - assumed (Trellis), routed
-   * - Data path, flip-flop clock to out
+   * - Flip-flop clock to out
      -
      -
      - -395
      - 329
+     - -395
      - routed
-   * - Data path, flip-flop to pad (worst channel)
+   * - Flip-flop to pad, worst pad of four channels
      -
      -
-     - -2713
-     - 508
-     - routed
+     - -974
+     - 563
+     - -1233
+     - routed (run 018)
+   * - Output enable buffer slower than the output buffer
+     -
+     -
+     -
+     -
+     - -349
+     - assumed (Trellis)
    * - Pin-to-pin skew
+     - -200
      - -200
      - -200
      - -200
@@ -369,8 +408,10 @@ ODDRX1F's clock-to-out and 100 ps to its pad.
      - -100
      - -100
      - -100
+     - -100
      - assumed
    * - Duty cycle of ``clk_sdram``
+     - -375
      - -375
      - -375
      - -375
@@ -381,8 +422,10 @@ ODDRX1F's clock-to-out and 100 ps to its pad.
      - -300
      - -300
      - -300
+     - -300
      - assumed
    * - PLL jitter
+     - -100
      - -100
      - -100
      - -100
@@ -393,47 +436,57 @@ ODDRX1F's clock-to-out and 100 ps to its pad.
      - -800
      - -1500
      - -800
+     - -1500
      - data sheet
    * - **Margin left**
      - **+1175**
      - **+1875**
-     - **-1094**
-     - **+1869**
+     - **+645**
+     - **+1924**
+     - **+37**
      -
 
-The write data setup is 1619 ps minus the longest route from a write data
-flip-flop to its pad. The specification limits that route to 1.5 ns, which
-would leave 119 ps. Run 006 does not keep to it.
+So the write data keeps 1619 ps of setup minus its longest route, and the
+enable 1270 ps minus its longest path. The specification limits the write
+data route to 1.5 ns. ``flow/check_pad_routes.py`` reads both from the SDF
+at the end of every place and route and fails on a data route above 1500 ps
+or an enable path above 1270 ps. The enable only has to be on before the
+first word of a burst, since it changes with the data, so this is a setup
+limit alone.
 
-.. list-table:: Write data routes of run 006 seed 1
+.. list-table:: Write routes of run 018, the four PHYs alone, seed 1 (ps)
    :header-rows: 1
 
    * - Channel
-     - Route to pad (ps)
-     - Routes above 1.5 ns
-     - Setup margin (ps)
+     - Data flip-flop to pad
+     - Enable flip-flop to pad
+     - Data setup margin
+     - Enable setup margin
    * - 0
-     - 1033 to 2713
-     - 22 of 32
-     - -1094
+     - 563 to 954
+     - 538 to 1194
+     - +665
+     - +76
    * - 1
-     - 580 to 1383
-     - 0
-     - +236
+     - 563 to 974
+     - 538 to 1233
+     - +645
+     - +37
    * - 2
-     - 508 to 1128
-     - 0
-     - +491
+     - 684
+     - 1090 to 1215
+     - +935
+     - +55
    * - 3
-     - 1109 to 2711
-     - 31 of 32
-     - -1092
+     - 684
+     - 1090 to 1215
+     - +935
+     - +55
 
-Nothing in the constraints places these flip-flops, and no check of the flow
-reads the routes. The netlist of run 006 also had the DQ output enables
-tied on (see the record of run 006, Stuck DQ enable found by the gate-level
-smoke test), so its enable paths tell us nothing, and they are not budgeted
-here.
+For comparison, seed 1 of run 013 (netlist of commit 9f28964), where
+nothing placed these flip-flops and each channel had one enable flip-flop,
+routed the write data in up to 3551 ps and the enable in up to 3409 ps. The
+whole device on the first placement rule (run 018) is in the run record.
 
 Read capture
 ~~~~~~~~~~~~
@@ -494,7 +547,7 @@ well below that load, so the devices may hold their data for less than
      - Hold, tOH 3.0 ns
      - Hold, tOH 1.8 ns
      - Source
-   * - Window edge to capture edge at P = 2500 (as built)
+   * - Window edge to capture edge at P = 2500
      - 2694
      - 1179
      - -21
@@ -519,12 +572,12 @@ well below that load, so the devices may hold their data for less than
      - -375
      - -375
      - assumed
-   * - **Margin left at P = 2500**
+   * - **Margin left at P = 2500 (before commit a35131a)**
      - **+1514**
      - **+107**
      - **-1093**
      -
-   * - **Margin left at P = 1250**
+   * - **Margin left at P = 1250 (as built)**
      - **+264**
      - **+1357**
      - **+157**
@@ -532,41 +585,71 @@ well below that load, so the devices may hold their data for less than
 
 The capture phase of 2500 ps was chosen for pad delays of 3.5 to 4.5 ns,
 which the SDRAM PHY assumed before the Trellis figures were at hand. With
-the Trellis figures the window comes about 0.8 ns earlier. One VCO step less
-(``SDRAM_CAPTURE_CPHASE`` 6, 1250 ps) centres the capture for the no-load
-hold time and closes both cases, by 157 ps at worst. The fine phase steps
-of 156 ps gain nothing over it. As built, the read capture closes only if
-the devices hold their data for close to the loaded 3.0 ns.
+the Trellis figures the window comes about 0.8 ns earlier, and at 2500 ps
+the read capture closed only if the devices hold their data for close to
+the loaded 3.0 ns. Since commit a35131a the capture clock is one VCO step
+earlier (``SDRAM_CAPTURE_CPHASE`` 6, 1250 ps), which centres the capture for
+the no-load hold time and closes both cases, by 157 ps at worst. The fine
+phase steps of 156 ps gain nothing over it.
 
 The captured word reaches the re-time flip-flop on ``clk_sdram`` through the
-IDDRX1F (281 ps, nextpnr models 500) and 294 to 876 ps of routing, against
-5000 ps at P = 2500 and 6250 ps at P = 1250, so it has more than 3 ns to
-spare in both cases.
+IDDRX1F (281 ps, nextpnr models 500) and 512 to 1519 ps of routing (run 018,
+the four PHYs alone), against 6250 ps at P = 1250, so it has more than 4 ns
+to spare.
 
 The testbench adds one round trip (``+sdram_round_trip_ps``, clock pad,
 board both ways and input pad) to the read data and models no setup or hold
 at the IDDRX1F. So it checks the cycle in which the RTL takes the word, not
-the margins. We ran the smoke case at commit ab10caa with several round
-trips. It passes from 3600 to 8300 ps and fails at 3500 and 8400 ps, which
-matches the window of 3550 to 8350 ps that the arithmetic above gives for
-the device model's tAC of 5.4 ns and tOH of 2.7 ns.
+the margins. We ran the smoke case with several round trips at both phases.
+At P = 2500 (commit ab10caa) it passes from 3600 to 8300 ps, which matches
+the window of 3550 to 8350 ps that the arithmetic above gives for the device
+model's tAC of 5.4 ns and tOH of 2.7 ns. At P = 1250 (commit a35131a) the
+passing range moves 1200 to 1250 ps earlier, to 2400 to 7100 ps.
 
-.. list-table:: Smoke case against the read round trip, commit ab10caa
+.. list-table:: Smoke case against the read round trip
    :header-rows: 1
 
    * - Round trip (ps)
-     - Result
-   * - 3000, 3500
-     - fail (batch 1 bag 0 element 0 is 0000, expected c978)
-   * - 3600, 4400, 5700, 6200, 8300
+     - P = 2500, commit ab10caa
+     - P = 1250, commit a35131a
+   * - 2200, 2300
+     -
+     - fail
+   * - 2400, 2500
+     -
      - pass
+   * - 3000
+     - fail
+     - pass
+   * - 3500
+     - fail
+     -
+   * - 3600, 4400, 5700
+     - pass
+     -
+   * - 4430, 5660
+     -
+     - pass
+   * - 6200
+     - pass
+     - pass
+   * - 7100
+     -
+     - pass
+   * - 7150, 7200
+     -
+     - fail
+   * - 8300
+     - pass
+     -
    * - 8400, 9000
-     - fail (same message)
+     - fail
+     -
 
-With the Trellis figures the round trip lies between 4430 and 5660 ps,
-inside the passing range. At P = 1250 the passing range would move to 2300
-to 7100 ps, which still holds it. That is arithmetic only, because the phase
-is not a parameter of the top level and the change was not simulated.
+Every failing run reports batch 1 bag 0 element 0 as 0000 against c978. The
+case all_distinct, which reads every row from SDRAM, also passes at 2400 and
+7100 ps with P = 1250. With the Trellis figures the round trip lies between
+4430 and 5660 ps, about 2 ns inside the passing range on both sides.
 
 
 QSPI port
@@ -734,10 +817,13 @@ Limits
 ------
 
 These budgets were worked by hand from the figures above. No timing tool
-checked them, and no board or silicon was measured. The routed figures are
-those of one seed of run 006, whose netlist predates the plain tristate DQ
-pads. The clock networks, the pad buffers and the delay line step are
-assumed throughout, and the ECP5 generic DDR figures come from the technical
-note rather than the data sheet's tables. Not budgeted: the DQ output enable
-at bus turnaround, ``sd_cke``, the board controller's exact part, and the
-ASIC, whose figures are all assumed.
+checked them, and no board or silicon was measured. The routed figures of
+the links and the QSPI port are those of one seed of run 006, whose netlist
+predates the plain tristate DQ pads. The SDRAM write routes are those of the
+four PHYs placed and routed alone (run 018), which leaves the rest of the
+device out of the routing around the pads. The clock networks, the pad
+buffers and the delay line step are assumed throughout, and the ECP5 generic
+DDR figures come from the technical note rather than the data sheet's
+tables. Not budgeted: the release of the DQ output enable at bus
+turnaround, ``sd_cke``, the board controller's exact part, and the ASIC,
+whose figures are all assumed.

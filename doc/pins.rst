@@ -32,8 +32,15 @@ Bank Side         VCCIO Pins  Used Contents
 An SDRAM channel has 51 signals (32 DQ, 13 address, 2 bank, RAS, CAS, WE and
 the clock), so two channels do not fit in their 48-pin banks. For those two we
 move the three command pins (RAS, CAS, WE) into the neighbouring bank of the
-same voltage. They are registered in their I/O cells like every other SDRAM
-output, so the move adds only the board trace difference to their skew.
+same voltage. Like the address and bank pins they are registered in their I/O
+cells, so the move adds only the board trace difference to their skew.
+
+The DQ pins are the exception. Their I/O cells capture read data on the
+capture phase, and an I/O cell has one clock, so write data and its enable
+come from fabric flip-flops. Before placement ``flow/pad_flops.py`` fixes
+each pad's flip-flops and enable inverter within five tiles of the pad, on
+the sites with the fastest routing to it (I/O timing budgets, section SDRAM
+channels).
 
 Differential pairs
 ------------------
