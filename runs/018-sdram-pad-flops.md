@@ -28,7 +28,10 @@ hold. So the flops stay in fabric and are fixed in place.
   have a direct wire to a given pad. The second version (commits c2499da,
   d0b9889) searches the routing graph backwards from each sink, adding pip
   delays, and takes the first free site within five tiles for the inverter,
-  then the enable flop next to the inverter, then the data flop.
+  then the enable flop next to the inverter, then the data flop. A pad that
+  is not driven by a flop stops the run. On a small design with the write
+  data unregistered nextpnr exits with `PadFlopError: sd0_dq[0]$tr_io: I is
+  not driven by a TRELLIS_FF`.
 - `flow/check_pad_routes.py` reads the SDF and fails on a write data route
   above 1500 ps or an enable path (flop, inverter and both routes) above
   1270 ps. It runs at the end of `flow/pnr.sh` and of `flow/phy_pads.sh`.
