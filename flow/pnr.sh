@@ -27,10 +27,15 @@ if [ -f "$out/routed.json" ]; then
   python3 flow/placement_png.py "$out/routed.json" "$out/placement.png"
 fi
 
+# The pad routes are checked ahead of the summary, which stops the script
+# when a clock fails, and their verdict is returned at the end.
+pad_status=0
+python3 flow/check_pad_routes.py --sdf "$out/routed.sdf" | tee "$out/pad_routes.txt" || pad_status=$?
+
 python3 flow/pnr_summary.py --log "$out/pnr.log" --report "$out/report.json" --seed "$seed" \
   --out "$out/summary.txt" --exit-status "$status"
 
-python3 flow/check_pad_routes.py --sdf "$out/routed.sdf" | tee "$out/pad_routes.txt"
-
 python3 flow/check_crossings.py check --netlist "$out/routed.json" --report "$out/report.json" \
   --crossings flow/crossings.tsv | tee "$out/crossings.txt"
+
+exit "$pad_status"
