@@ -68,12 +68,16 @@ check_pad_routes: every write path within its limit (1500 ps for data, 1270 ps f
 | Routing search, four tiles | 563 to 954 | 538 to 1271 | 1 |
 | Routing search, five tiles | 563 to 974 | 538 to 1233 | 0 |
 | Routing search, five tiles, seed 2 | 563 to 932 | 538 to 1228 | 0 |
+| Routing search, five tiles, seed 3 | 563 to 954 | 538 to 1215 | 0 |
+| Routing search, five tiles, seed 4 | 563 to 954 | 538 to 1270 | 0 |
 | Routing search, six tiles | 563 to 954 | 538 to 1320 | 1 |
 
 The K0 row was checked against the first 1500 ps limit, before the enable
 limit of 1270 ps was derived. A four-tile search that took the pads on the
 C and D sites first did worse (538 to 1688 ps). With the routes of seed 1 the SDRAM budget closes
-on assumed figures by +37 ps, the enable path of channel 1.
+on assumed figures by +37 ps, the enable path of channel 1. Seed 4 leaves
+exactly 0 ps on the enable of channels 2 and 3, so the rule has no margin
+to spare against other placements.
 
 ## Whole device
 
