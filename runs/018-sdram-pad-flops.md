@@ -92,10 +92,58 @@ channel  data to pad (ps)  enable to pad (ps)  pad to IDDRX1F (ps)  IDDRX1F to r
 check_pad_routes: 173 write paths over the limit (1500 ps for data, 1270 ps for the enable)
 ```
 
-Seed 1 of the whole design with the first placement rule (netlist of commit
-a35131a, started with `flow/pnr.sh 1`) and with the routing search (netlist
-of commit 2221879, the same RTL as bf9d79c) were still routing when this
-record was written.
+After, seed 1 of the whole design with the first placement rule (`flow/pnr.sh
+1` at commit a2ce2fc, netlist of commit a35131a, 74 minutes of routing):
+
+```
+channel  data to pad (ps)  enable to pad (ps)  pad to IDDRX1F (ps)  IDDRX1F to re-time (ps)  over limit
+      0       717 to 1023         746 to 1666             50 to 50               504 to 988  12
+      1       717 to 1031         688 to 1587             50 to 50               504 to 899  12
+      2        740 to 809        1272 to 1504             50 to 50               673 to 783  32
+      3        740 to 809        1214 to 1504             50 to 50               672 to 868  31
+check_pad_routes: 87 write paths over the limit (1500 ps for data, 1270 ps for the enable)
+```
+
+| Seed 1, whole device | Run 013 (9f28964) | First rule (a35131a) |
+|---|---|---|
+| Write data to pad (ps) | 563 to 3551 | 717 to 1031 |
+| Data routes above 1500 ps | 46 | 0 |
+| Enable path (ps) | 1151 to 3409 | 688 to 1666 |
+| Enable paths above 1270 ps | 127 | 87 |
+| Read capture to re-time, worst (ps) | 1212 | 988 |
+
+Every write data route is now inside the specification's 1.5 ns, and the
+data setup at the devices is +588 ps on these routes. The enable paths are
+shorter than before but still up to 396 ps over their limit, as the
+four-PHY run of the same rule predicted (746 to 1520 ps). The routing
+search fixes that on the four PHYs alone. Its whole-device run (netlist of
+commit 2221879 with `flow/pad_flops.py` of commit d0b9889) was still
+routing when this record was written.
+
+The clocks of the same run, against run 015 seed 1 of commit 6ac0869:
+
+```
+  clk_core   target   90.000 MHz  achieved    94.20 MHz  PASS
+  clk_sdram  target  133.333 MHz  achieved   110.80 MHz  FAIL
+  clk_rx     target  150.000 MHz  achieved   110.73 MHz  FAIL
+  clk_tx     target  150.000 MHz  achieved   177.34 MHz  PASS
+  hold PASS (worst hold slack 0.059 ns)
+```
+
+| Clock (MHz) | Run 015 seed 1 | This run, seed 1 |
+|---|---|---|
+| clk_core | 91.06 | 94.20 |
+| clk_sdram | 105.53 | 110.80 |
+| clk_rx | 147.95 | 110.73 |
+| clk_tx | 172.8 | 177.34 |
+
+The worst SDRAM path runs inside the update pool (a 5.66 ns net from
+(34,13) to (80,92)) and the worst receive path inside the parser across
+the die, as in known issue 1 of the README, and neither touches the PHY.
+The receive clock moves this much between seeds of one netlist (run 015
+gave 111.36 on seed 2). The crossing check, run by hand with the crossing
+list of commit a35131a, passes 971 paths in 60 listed crossings, with the
+read capture at 1.49 ns against its 5.00 ns bound.
 
 ## Out of context
 
