@@ -50,7 +50,9 @@ are pessimistic. Every figure carries its source.
 The SDRAM figure is the output enable of channel 1, whose path from its
 flip-flop through the enable inverter to the pad must stay within 1270 ps.
 It comes from the four SDRAM PHYs placed and routed alone on their pins
-(run 018). The routes of the whole device are recorded there as well.
+(run 018). The whole device has so far been routed only with the first,
+simpler placement rule of that run. Its write data routes are all within
+1.5 ns, but its enable paths reach 1666 ps, 396 ps over their limit.
 
 
 Where the figures come from
