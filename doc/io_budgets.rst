@@ -40,8 +40,8 @@ are pessimistic. Every figure carries its source.
      - closes on assumed figures
    * - SDRAM, worst of four channels
      - 133.33 MHz
-     - +37 ps
-     - closes on assumed figures, routes of the four PHYs alone
+     - +37 ps (-315 ps on the whole device)
+     - closes on the routes of the four PHYs alone, not on the whole device
    * - QSPI port
      - 25 MHz
      - +2916 ps
@@ -50,9 +50,9 @@ are pessimistic. Every figure carries its source.
 The SDRAM figure is the output enable of channel 1, whose path from its
 flip-flop through the enable inverter to the pad must stay within 1270 ps.
 It comes from the four SDRAM PHYs placed and routed alone on their pins
-(run 018). The whole device has so far been routed only with the first,
-simpler placement rule of that run. Its write data routes are all within
-1.5 ns, but its enable paths reach 1666 ps, 396 ps over their limit.
+(run 018). On the whole device (run 018, seed 1) the write data routes are
+all within 1.5 ns, but 36 enable paths reach up to 1585 ps, so the SDRAM
+budget of the whole device still misses by 315 ps.
 
 
 Where the figures come from

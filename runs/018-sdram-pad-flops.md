@@ -116,9 +116,29 @@ Every write data route is now inside the specification's 1.5 ns, and the
 data setup at the devices is +588 ps on these routes. The enable paths are
 shorter than before but still up to 396 ps over their limit, as the
 four-PHY run of the same rule predicted (746 to 1520 ps). The routing
-search fixes that on the four PHYs alone. Its whole-device run (netlist of
-commit 2221879 with `flow/pad_flops.py` of commit d0b9889) was still
-routing when this record was written.
+search fixes that on the four PHYs alone, and only partly on the whole
+device. Seed 1 with the search (`flow/pnr.sh 1` at commit d0b9889, netlist
+of commit 2221879, 70 minutes of routing):
+
+```
+channel  data to pad (ps)  enable to pad (ps)  pad to IDDRX1F (ps)  IDDRX1F to re-time (ps)  over limit
+      0        563 to 945         538 to 1385             50 to 50              512 to 1023  2
+      1        563 to 932         538 to 1310             50 to 50               558 to 894  1
+      2        684 to 684        1090 to 1585             50 to 50              673 to 1009  22
+      3        684 to 958        1044 to 1520             50 to 50              673 to 1005  11
+check_pad_routes: 36 write paths over the limit (1500 ps for data, 1270 ps for the enable)
+  clk_core   target   90.000 MHz  achieved    90.50 MHz  PASS
+  clk_sdram  target  133.333 MHz  achieved   110.63 MHz  FAIL
+  clk_rx     target  150.000 MHz  achieved   113.07 MHz  FAIL
+  clk_tx     target  150.000 MHz  achieved   176.21 MHz  PASS
+  hold PASS (worst hold slack 0.017 ns)
+```
+
+The write data keeps +661 ps of setup, but 36 enable paths, mostly on the
+top banks (channels 2 and 3), are up to 315 ps over their limit, so the
+SDRAM budget of the whole device still misses by 315 ps. The rest of the
+design routes through the same tiles and takes the direct wires that the
+search counted on. The crossing check was not run on this seed.
 
 The clocks of the same run, against run 015 seed 1 of commit 6ac0869:
 
@@ -166,8 +186,9 @@ passing with every DQ pin toggling and no contention on any channel.
 
 ## Not checked
 
-The placement rule was only seen working on the four PHYs alone. The whole
-device routes more nets through the same tiles, and its figures are not in
-yet. No timing simulation with pad delays was run, and the round-trip sweep
+The placement rule meets its limits on the four PHYs alone but not on the
+whole device, where 36 enable paths stay over 1270 ps. Fixing the routes
+themselves, or moving the enable into a register that needs no inverter,
+is the next step. No timing simulation with pad delays was run, and the round-trip sweep
 checks only the cycle in which the word is taken. The release of the enable
 at bus turnaround is not budgeted.
