@@ -52,7 +52,7 @@ Clocks
    * - ``clk_sdram_capture``
      - PLL B CLKOS
      - 133.333 MHz
-     - 2.5 ns after ``clk_sdram``
+     - 1.25 ns after ``clk_sdram``
      - global
      - the IDDRX1F of every DQ pin, nothing else
    * - ``clk_rx_edge``
@@ -109,7 +109,7 @@ The three PLLs share the oscillator on a primary clock.
      - 16
      - CLKOP 6, CLKOS 6
      - 800 MHz
-     - CLKOP 5, CLKOS 7
+     - CLKOP 5, CLKOS 6
    * - C (transmit)
      - 1
      - 12
@@ -118,7 +118,7 @@ The three PLLs share the oscillator on a primary clock.
      - CLKOP 1
 
 A PLL output lies ``CPHASE - (DIV - 1)`` VCO periods after the zero phase,
-so every CLKOP above has phase 0 and CLKOS of PLL B is two 1.25 ns steps
+so every CLKOP above has phase 0 and CLKOS of PLL B is one 1.25 ns step
 late. Each PLL feeds back from its own CLKOP, and the placer is left to put
 PLL B anywhere. PLL A and PLL C are fixed by BEL attributes in
 ``clock_reset``. PLL C sits in the lower-left corner and reaches the right

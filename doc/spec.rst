@@ -184,9 +184,9 @@ from the source flip-flop's clock edge to the first destination flip-flop.
 * A reset synchroniser asserts asynchronously and releases through three
   flip-flops of its own domain. Its input may pass through logic (an AND of
   resets), but it must end on reset pins only.
-* ``clk_sdram_capture`` runs 2.5 ns (two 1.25 ns VCO steps of PLL B) after
+* ``clk_sdram_capture`` runs 1.25 ns (one VCO step of PLL B) after
   ``clk_sdram``. Read data leaves the IDDRX1F on the capture edge and is taken
-  on the next ``clk_sdram`` edge, so the path has 7.5 - 2.5 = 5.0 ns.
+  on the next ``clk_sdram`` edge, so the path has 7.5 - 1.25 = 6.25 ns.
 
 The gearing cells of both links have their fabric port on a divided clock.
 Each IDDRX2F and ODDRX2F takes ECLK from its edge clock and SCLK from the
@@ -1106,7 +1106,7 @@ Command and address leave through ODDRX1F registers. The SDRAM clock is
 period after we launch. Write data and its enable come from fabric flops
 placed beside the pads, because one pad cell cannot hold an ODDRX1F and an
 IDDRX1F on different clocks, and the IDDRX1F runs on the read-capture phase
-(2.5 ns after ``clk_sdram``). Their routed delay to the pad must stay below
+(1.25 ns after ``clk_sdram``). Their routed delay to the pad must stay below
 1.5 ns.
 
 An update is copied from the pool into the channel's write buffer before its
