@@ -176,8 +176,10 @@ number from 0 while the receiver still reported the old ``F`` (say 5000),
 and it would go back on every CREDIT frame until its frame 0 arrived.
 
 The framer sets the bit from a flag that rises whenever it sees the receive
-link down and falls when LINK_UP is built. The flag is cleared by a transmit
-reset, so a receive link loss that starts and ends while the transmit domain
+link down and falls when LINK_UP is built. The framer's copy of the receive
+link state resets to up, because a copy that reset to down would raise the
+flag in the first cycles after every transmit reset. The flag is cleared by
+a transmit reset, so a receive link loss that starts and ends while the transmit domain
 is held in reset is missed, and LINK_UP then shows bit 17 clear although the
 receiver zeroed its totals.
 

@@ -165,7 +165,10 @@ module fulton_emb_top (
   cdc_sync #(.WIDTH(2)) status_to_core (
     .clk(clk_core), .rst_n(rst_core_hard_n), .d({rx_up, tx_up}), .q({rx_up_core, tx_up_core})
   );
-  cdc_sync rx_up_to_tx (.clk(clk_tx), .rst_n(rst_tx_n), .d(rx_up), .q(rx_up_tx));
+  // The copy in the transmit domain resets to up. A transmit reset alone
+  // would otherwise show the framer a receive link loss for two cycles, and
+  // LINK_UP would set bit 17 although the receiver kept its totals.
+  cdc_sync #(.RESET_VALUE(1'b1)) rx_up_to_tx (.clk(clk_tx), .rst_n(rst_tx_n), .d(rx_up), .q(rx_up_tx));
 
   // toggles each time a FLUSH frame has left the transmitter
   logic flush_sent, flush_sent_rx;
