@@ -270,7 +270,7 @@ QSPI slave answers status 0x5 (not accepted) while the core is in reset.
    * - receive
      - The link goes down and a service flush runs. The record FIFO and the
        update FIFO are cleared, so updates that had passed their CRC but not
-       yet reached the pool are lost. Updates already in the pool are
+       yet reached the pool whole are lost. Updates already in the pool are
        written.
    * - core
      - Everything in flight in the core is lost. The register file gets the
@@ -495,6 +495,15 @@ on a flag that shows an earlier state. Three rules keep it safe.
   the channels' acknowledge has risen and fallen, which takes at least
   200 ns from the hold with the sixteen-cycle wait, so that look already
   covers the last commit.
+
+A receive reset can clear the last words of the update that the pool is
+filling, and that fill would then hold the update path busy for good. The
+SDRAM domain keeps its own copy of the update FIFO's read-side reset and
+marks the stream as cut. Once the FIFO and both stages are empty, the pool
+drops the open fill and frees its slot without counting it as freed or in
+UPDATES_LOST. Nothing of the new session can be taken for the rest of the
+cut update, because the receiver writes nothing into the update FIFO until
+its RESYNC at the end of the flush.
 
 A simulation assertion in the top level checks, at the end of every flush,
 that no update is left in staging, the FIFO (judged by its pointers), the

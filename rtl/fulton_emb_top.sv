@@ -515,6 +515,26 @@ module fulton_emb_top (
       update_path_idle   <= !staged_delay[1] && update_fifo_idle && update_stages_idle && pool_idle;
     end
 
+  // cut update stream
+  //
+  // A receive reset clears the update FIFO and can take the last words of
+  // the update that the pool is filling, so the pool would never go idle and
+  // the flush would never end. A copy of the FIFO's read-side reset marks
+  // the stream as cut, and once the FIFO and both stages are empty the pool
+  // drops the open fill. Nothing enters the FIFO again before the flush ends.
+  logic stream_reset_n, stream_cut, pool_cut, pool_filling;
+
+  cdc_reset_sync stream_reset (.clk(clk_sdram), .rst_in_n(rst_rx_n & rst_sdram_n), .rst_out_n(stream_reset_n));
+
+  always_ff @(posedge clk_sdram or negedge stream_reset_n)
+    if (!stream_reset_n) begin
+      stream_cut <= 1'b1;
+      pool_cut   <= 1'b0;
+    end else begin
+      pool_cut <= stream_cut && update_fifo_idle && update_stages_idle;
+      if (pool_cut && !pool_filling) stream_cut <= 1'b0;
+    end
+
 `ifndef SYNTHESIS
   // No update of the old link session may be on its way to the SDRAM when a
   // flush ends. The FIFO is judged by its pointers, not its flags.
@@ -559,7 +579,8 @@ module fulton_emb_top (
     .q_valid, .q_pop, .q_kind, .q_data, .upd_slot_g,
     .pool_rd_valid, .pool_rd_slot, .pool_rd_grant, .pool_rd_data_valid, .pool_rd_data,
     .pool_free_valid, .pool_free_slot, .freed_count(upd_freed_sdram), .written_total(written_sdram), .idle(pool_idle),
-    .flush(pool_discard), .flush_done(pool_flushed), .ev_update_lost(ev_update_lost_sdram)
+    .flush(pool_discard), .flush_done(pool_flushed), .ev_update_lost(ev_update_lost_sdram),
+    .stream_cut(pool_cut), .filling(pool_filling)
   );
 
   // SDRAM soft reset at a command boundary, board reset after a close

@@ -37,7 +37,10 @@ module update_pool
 
   input  logic         flush,
   output logic         flush_done,
-  output logic         ev_update_lost
+  output logic         ev_update_lost,
+
+  input  logic         stream_cut,
+  output logic         filling
 );
 
   localparam int SLOTS       = UPDATE_CREDITS;
@@ -56,7 +59,7 @@ module update_pool
   assign in_epoch  = upd_data[11:0];
 
   // inputs from the channels and the reset control, registered on arrival
-  logic       discard;
+  logic       discard, cut;
   logic [3:0] pop_in, free_in_valid, read_request;
   logic [6:0] free_in_slot [4];
   logic [6:0] read_slot    [4];
@@ -64,11 +67,13 @@ module update_pool
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       discard       <= 1'b0;
+      cut           <= 1'b0;
       pop_in        <= '0;
       free_in_valid <= '0;
       read_request  <= '0;
     end else begin
       discard       <= flush;
+      cut           <= stream_cut;
       pop_in        <= q_pop;
       free_in_valid <= pool_free_valid;
       read_request  <= pool_rd_valid;
@@ -99,7 +104,6 @@ module update_pool
   logic [ENTRY_WIDTH-1:0] push_entry;
 
   // update being filled
-  logic        filling;
   logic [6:0]  fill_slot;
   logic [21:0] fill_slot_g;
   logic [4:0]  fill_word;
@@ -135,7 +139,7 @@ module update_pool
   assign arriving = upd_valid && running;
 
   // input decisions
-  logic accept, start_update, store_word, finish_update, abort_update, broadcast, lost_in_stream;
+  logic accept, start_update, store_word, finish_update, abort_update, cut_abort, broadcast, lost_in_stream;
 
   always_comb begin
     accept         = 1'b0;
@@ -143,6 +147,7 @@ module update_pool
     store_word     = 1'b0;
     finish_update  = 1'b0;
     abort_update   = 1'b0;
+    cut_abort      = 1'b0;
     broadcast      = 1'b0;
     lost_in_stream = 1'b0;
     push_queue     = '0;
@@ -171,6 +176,12 @@ module update_pool
         // A header or marker inside an update ends it, and the partial
         // update is dropped before the entry is taken next cycle.
         abort_update = 1'b1;
+      end else if (cut) begin
+        // The rest of this update was cleared from the update FIFO by a
+        // receive reset. It is dropped like a partial one but not counted
+        // as lost, because it never reached the pool whole.
+        abort_update = 1'b1;
+        cut_abort    = 1'b1;
       end
     end else if (arriving) begin
       case (in_kind)
@@ -564,7 +575,7 @@ module update_pool
       idle           <= held == '0;
       flush_done     <= discard && !filling && head_valid == '0 && queue_stored == '0 && out_pending == '0
                      && free_pending == '0 && free_in_valid == '0;
-      ev_update_lost <= abort_update || drained_update || lost_in_stream;
+      ev_update_lost <= (abort_update && !cut_abort) || drained_update || lost_in_stream;
     end
   end
 

@@ -27,6 +27,7 @@ module tb;
   logic [31:0]  freed_count, written_total;
   logic         idle;
   logic         flush = 0, flush_done, ev_update_lost;
+  logic         stream_cut = 0, filling;
 
   update_pool dut (.*);
 
@@ -239,13 +240,13 @@ module tb;
   // less the frees and the updates a discard dropped from their slots. The
   // pool must not show idle while any is in use, allowing the two cycles its
   // flag takes to fall after a header.
-  int allocated = 0, lost_in_stream = 0;
+  int allocated = 0, lost_in_stream = 0, cut_dropped = 0;
   int in_use_before [2] = '{0, 0};
 
   always @(posedge clk) if (rst_n) begin
     if (in_use_before[1] > 0 && idle) fail($sformatf("pool idle with %0d slots in use", in_use_before[1]));
     in_use_before[1] = in_use_before[0];
-    in_use_before[0] = allocated - frees_sent - (lost_events - lost_in_stream);
+    in_use_before[0] = allocated - frees_sent - (lost_events - lost_in_stream) - cut_dropped;
   end
 
   task automatic wait_drained(input string what, input int limit);
@@ -305,6 +306,39 @@ module tb;
     checks++;
     if (freed_count != 32'(frees_sent)) fail($sformatf("freed_count %0d after %0d frees", freed_count, frees_sent));
 
+    // Stream cut inside an update, as a receive reset leaves it. The fill is
+    // dropped once the cut is raised, its slot comes back without counting
+    // as freed or lost, and updates after it are written as usual.
+    begin
+      int lost_before, waited;
+      logic [31:0] freed_before;
+      lost_before  = lost_events;
+      freed_before = freed_count;
+      stream.push_back({UPD_HDR, 10'd0, 22'd5});
+      for (int w = 0; w < 7; w++) stream.push_back({UPD_WORD, rand32()});
+      repeat (200) @(posedge clk);
+      checks++;
+      if (!filling || idle) fail("a partial update holds no slot");
+      @(posedge clk) stream_cut = 1;
+      waited = 0;
+      while (filling && waited < 20) begin
+        @(posedge clk);
+        waited++;
+      end
+      cut_dropped = 1;
+      @(posedge clk) stream_cut = 0;
+      repeat (20) @(posedge clk);
+      checks++;
+      if (filling || !idle) fail("stream cut: the partial update still holds its slot");
+      checks++;
+      if (lost_events != lost_before || freed_count != freed_before)
+        fail($sformatf("stream cut: %0d updates lost and %0d freed", lost_events - lost_before,
+                       freed_count - freed_before));
+    end
+    for (int k = 0; k < 10; k++) send_update(22'(rand32() % 3670016));
+    wait_drained("after a cut stream", 200000);
+    check_written("after a cut stream");
+
     // Flush with updates queued: whatever the pool discards it counts as
     // lost, and neither the freed nor the written count moves for it.
     pop_percent = 0;
@@ -345,6 +379,7 @@ module tb;
       fail("written count covers the discarded updates");
     checks++;
     if (slots_read != frees_sent) fail($sformatf("%0d slots read back, %0d freed", slots_read, frees_sent));
+
     $display("%0d updates, %0d read back, %0d lost in the flush, most slots held %0d", updates_sent, slots_read,
              lost_events, max_held);
     verdict("update_pool", checks);
