@@ -396,9 +396,8 @@ the receiver (``tb/unit/link_rx``), the output unit and the pool
 Top-level cases
 ---------------
 
-The cases below need a reference model and a testbench ASIC model that
-number UPDATE frames and go back, and none of them is in ``tests/cases``
-yet. Each checks at its end that every update was written exactly once and
+The cases below run on a reference model and a testbench ASIC model that
+number UPDATE frames and go back. Each checks at its end that every update was written exactly once and
 in order (except across a flush), that UPDATES_IN counts each accepted
 update once, and that the ASIC holds all its update credit again.
 

@@ -122,6 +122,7 @@ module asic_link (
   int          replay_timer_words;
   int          replay_timer_count;
   int          beyond_credit_frames;
+  bit          over_credit;
   bit          nop_due;
   bit          window_blocked;
   bit          resend_from_expected;
@@ -196,6 +197,7 @@ module asic_link (
     replay_timer_words = 0;
     replay_timer_count = 0;
     beyond_credit_frames = 0;
+    over_credit = 0;
     nop_due = 0;
     window_blocked = 0;
     resend_from_expected = 0;
@@ -505,6 +507,7 @@ module asic_link (
         window_blocked = 1;
       end else if (credit_allows(0, kept_updates[slot]) || beyond_credit_frames > 0) begin
         window_blocked = 0;
+        if (!credit_allows(0, kept_updates[slot])) over_credit = 1;
         load_resend();
         return 1;
       end
@@ -553,6 +556,7 @@ module asic_link (
           blocked = 1;
         end else if (credit_allows(command_arg1[0], command_arg2[0]) || beyond_credit_frames > 0) begin
           window_blocked = 0;
+          if (!credit_allows(command_arg1[0], command_arg2[0])) over_credit = 1;
           if (beyond_credit_frames > 0) beyond_credit_frames--;
           load_frame(command_arg0[0], command_arg1[0], command_arg2[0]);
           pop_command();
@@ -726,10 +730,16 @@ module asic_link (
         resend_at--;
       end
     end
+    // The difference is signed, because an ASIC sent beyond its credit is
+    // legitimately behind the limit until the receiver catches up.
     credit_held = update_limit - update_total;
-    if (credit_held > 32'(UPDATE_CREDIT))
+    if ($signed(credit_held) > UPDATE_CREDIT)
       tb_error($sformatf("asic: update limit %0d is %0d past the running total, above the credit", update_limit,
                          credit_held));
+    if ($signed(credit_held) < 0 && !over_credit)
+      tb_error($sformatf("asic: update limit %0d is %0d behind the running total, though every update went within credit",
+                         update_limit, -$signed(credit_held)));
+    if ($signed(credit_held) >= 0) over_credit = 0;
 
     // go back when a good frame was taken after the last copy of frame E
     if (replay_timer_words == 0 && accepted < kept_count && accepted < resend_at
