@@ -76,7 +76,8 @@ module tb;
     .q_valid, .q_pop, .q_kind, .q_data, .upd_slot_g,
     .pool_rd_valid, .pool_rd_slot, .pool_rd_grant, .pool_rd_data_valid, .pool_rd_data,
     .pool_free_valid, .pool_free_slot, .freed_count, .written_total(), .idle(pool_idle),
-    .flush(pool_discard), .flush_done(pool_flush_done), .ev_update_lost
+    .flush(pool_discard), .flush_done(pool_flush_done), .ev_update_lost,
+    .stream_cut(1'b0), .filling()
   );
 
   // address map of the specification
