@@ -1851,9 +1851,11 @@ every frame with the model. Cases are files in ``tests/cases``.
    * - Numbering of UPDATE frames
      - replay model, receive link testbench (order, drops, OPEN number,
        header number, flush wait), update pool testbench (write count,
-       discards), output unit testbench (CREDIT fields, LINK_UP bit 17,
-       FLUSH sent)
-     - none yet, the cases are listed in Numbered update frames
+       discards, stream cut), output unit testbench (CREDIT fields, LINK_UP
+       bit 17, FLUSH sent)
+     - the cases listed in Numbered update frames (Top-level cases).
+       ``update_flush_renumber`` and ``update_flush_frame_corrupt`` cut the
+       update stream with a receive reset.
    * - Three-deep bag state
      -
      - ``oor_late_bags``
