@@ -1,4 +1,4 @@
-# Run 020: numbered update cases on the integrated design
+# Run 021: numbered update cases on the integrated design
 
 After the numbered UPDATE frames of the RTL and of the testbench were merged
 (commit 1cdf9d8), seven short cases failed for three causes. Two were in the
