@@ -8,8 +8,10 @@ rows come from a second review of the fixed plan, from the protocol models,
 from integration of the RTL, from the review of the rate rework (two row
 registers per channel, the next list head read ahead and the readout in free
 walk cycles) and, last, from the review of the proposed numbering of UPDATE
-frames (Numbered update frames). That rule is not built, so the cases that
-cover its rows are not yet written. Severity is serious when a result can be
+frames (Numbered update frames). That rule is now built, and its rows are
+covered by the numbered-update cases named there. The short ones pass at
+commit 38b2e96; the full-length one has not been run on the built rule.
+Severity is serious when a result can be
 wrong, lost or late, and minor when only a margin or a build step is
 affected.
 
@@ -313,7 +315,7 @@ affected.
        number is not ``E`` opens its batch and aborts it (PROTOCOL, detail
        8). Resent UPDATE frames go ahead of every batch sent again.
      - replay model, ``update_lost_before_open``,
-       ``update_retrain_before_open`` (not yet written)
+       ``update_retrain_before_open``
    * - After a receive reset the flush released the link hold when FLUSH was
        only queued behind BAG frames, and LINK_UP and CREDIT overtook it.
        The ASIC took ``E = 0`` with full credit as a retrain, confirmed six
@@ -324,7 +326,7 @@ affected.
        after the flush is accepted, and the ASIC applies the flush rule on
        it. Step 5 waits until FLUSH has left.
      - replay model, ``update_flush_behind_bags``,
-       ``update_flush_frame_corrupt`` (not yet written)
+       ``update_flush_frame_corrupt``
    * - An SDRAM soft reset discarded the pool's queues while the receive
        link was still up, and the discarded slots counted as freed. A
        CREDIT frame with the link up showed full credit and ``E`` past the
@@ -333,7 +335,7 @@ affected.
      - serious
      - Discarded updates do not count as freed. Their credit comes back
        through the flush rebase while the link is held down.
-     - replay model, ``update_sdram_discard_credit`` (not yet written)
+     - replay model, ``update_sdram_discard_credit``
    * - Write confirmation needed a moment of full credit, which a steady
        update stream at the rated mix never gives. After a reset every
        update since the last idle moment had to be resent before the next
@@ -341,7 +343,7 @@ affected.
      - serious
      - CREDIT bytes 16 to 19 carry an in-order write count, and the ASIC
        confirms against it.
-     - replay model, ``update_stream_reset_resume`` (not yet written)
+     - replay model, ``update_stream_reset_resume`` (full-length, not yet run on the built rule)
    * - Two outcomes were not given: a wrongly numbered UPDATE frame while
        staging is full, and a nonzero [31:24] in a frame other than UPDATE
        or OPEN.
@@ -349,7 +351,7 @@ affected.
      - The number is checked first and the frame is only counted. A nonzero
        [31:24] elsewhere is a header error.
      - ``update_wrong_number_staging_full``,
-       ``header_number_nonzero_other_type`` (not yet written)
+       ``header_number_nonzero_other_type``
    * - After a transmit reset alone the ASIC restarted its frame numbers at
        LINK_UP while the receiver kept ``F``, so it went back on every
        CREDIT frame until its frame 0 arrived, and the interface promised
@@ -357,4 +359,4 @@ affected.
      - minor
      - LINK_UP bit 17 says whether the receive link trained. Only then do
        frame numbers and running totals restart.
-     - ``update_tx_reset_frame_report`` (not yet written)
+     - ``update_tx_reset_frame_report``

@@ -154,10 +154,11 @@ atomically.
 The register file takes the full core reset: the board reset, the core PLL
 losing lock and the core soft reset (CONTROL[0]). After it, CONTROL reads
 0x00000010, so the SDRAM, receive and transmit soft-reset bits are released
-too. IRQ_STATUS, IRQ_ENABLE, RX_DELAY, every counter at 0x010 to 0x023 and
-LAST_BATCH_ROWS read 0, the error log is empty, and every descriptor reads 0
-and is disabled. Only UPDATES_WRITTEN and UPDATE_SEQ_EXPECTED survive a
-core soft reset, because they are kept in the SDRAM and receive domains.
+too. IRQ_STATUS, IRQ_ENABLE, RX_DELAY and every counter at 0x010 to 0x023
+read 0, the error log is empty, and every descriptor reads 0 and is
+disabled. UPDATES_WRITTEN and UPDATE_SEQ_EXPECTED survive a core soft reset,
+because they are kept in the SDRAM and receive domains, and so does
+LAST_BATCH_ROWS, which only the board reset and a core PLL lock loss clear.
 UPDATES_WRITTEN is cleared by an SDRAM reset and not by the clear-counters
 bit. TABLE_SUSPECT and STATUS[9] survive every reset and are cleared only by
 CONTROL[10].

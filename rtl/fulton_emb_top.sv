@@ -652,8 +652,7 @@ module fulton_emb_top (
     .array_idle, .ev_row, .rows_batch
   );
 
-  // LAST_BATCH_ROWS is a register and survives a core soft reset like the
-  // counters. The segmenter can drop a batch in the cycles around the end of
+  // LAST_BATCH_ROWS survives a core soft reset, which clears the counters. The segmenter can drop a batch in the cycles around the end of
   // its scatter, so each finished scatter's rows wait in batch order and are
   // taken only when a normal readout of that batch starts. At most two
   // scatters can be finished and not yet read out, one per accumulator
