@@ -12,17 +12,21 @@ Region       Bank, side     Contents
 ``sdram1``   7, left upper  PHY and command scheduler of channel 1
 ``sdram2``   0, top left    PHY and command scheduler of channel 2
 ``sdram3``   1, top right   PHY and command scheduler of channel 3
-``receive``  2, right upper link receiver, record, update and error FIFOs,
-                            receive reset synchronizer
+``receive``  2, right upper link receiver, error FIFO, receive reset
+                            synchronizer
 ``transmit`` 3, right lower output unit without its core (vector FIFO,
                             framer, transmit PHY, crossings), transmit
                             reset synchronizer
 ``core``     between them   segmenter, record stage, dedup banks and their
                             command stages, reference store, scatter,
-                            reduction array, output core (rounding)
+                            reduction array, output core (rounding), counted
+                            but not held
 ============ ============== =================================================
 
 The rest is left free, and the placer puts it where its connections pull it.
+The core's cells are counted in the region table, so an over-full side
+region still stops the run, but since version 4 they are not held in the
+core region, and neither are the record and update FIFOs.
 It consists of the update pool, the fetch logic, slot map and write buffer of
 each channel, the request and return FIFOs of the channels, the register
 file, the SDRAM reset control, the small crossings and the clock and reset
@@ -30,9 +34,9 @@ block. The section on SDRAM channels below explains why the channel FIFOs and
 fetch logic are not kept at the banks.
 
 The floorplan is the nextpnr pre-place script ``flow/floorplan.py``, which
-``flow/pnr.sh`` runs when ``FLOORPLAN=1`` is set. The version below still
-loses 9 to 12 % on the core clock against the same netlist without regions
-(run 014), so the default flow places without it. It reads the device and the
+``flow/pnr.sh`` runs when ``FLOORPLAN=1`` is set. Every version so far has
+lost 7 to 12 % on the core clock against the same netlist without regions
+(runs 014 and 022), so the default flow places without it. It reads the device and the
 packed netlist in the run itself, so the regions follow the netlist when a
 unit grows or shrinks, and it holds no coordinate typed by hand.
 
@@ -157,6 +161,35 @@ flags in the same cycle. The floorplan therefore keeps only the PHY and the
 command scheduler at each bank. A registered request and grant between the
 channels and the pool would let the whole channel move to its bank, and that
 is a change of the RTL.
+
+Version 4
+---------
+
+The third version, run on commit b0521be, held the core in the middle
+region and the record and update FIFOs in the receive region. It met the
+receive clock but lost 9 to 12 % of the core clock. Version 4 frees both:
+only the side units are held. On the netlist of commit f1e3aec (run 022) it
+gave the results below, against seeds 1, 2 and 4 of the same netlist
+without regions (90.11 to 93.49 MHz core, 118.09 to 119.60 SDRAM, 126.95 to
+142.45 receive):
+
+============ ====== =============== ===============
+Clock        Target Seed 1, regions Seed 2, regions
+============ ====== =============== ===============
+core         90.0   82.82           84.25
+SDRAM        133.3  122.28          126.90
+receive      150.0  165.89          176.77
+transmit     150.0  177.78          173.43
+============ ====== =============== ===============
+
+The receive clock meets with 10 % and more to spare, where no seed without
+regions has met it since run 015, and the SDRAM clock gains 3 to 7 MHz. The
+core still loses 7 to 11 %. Its failing paths are logic 8 to 10 LUTs deep
+(the segmenter's stage-3 advance into the command stages, the dedup bank's
+scan take into the segmenter) that met without regions only because their
+nets were short, so the next step is in the RTL of those two units rather
+than in the regions. Routing took 109 and 114 minutes against 49 to 57
+without regions.
 
 Checks
 ------
