@@ -435,8 +435,8 @@ module update_pool
     if (!rst_n) begin
       pushed_count  <= '0;
       ring_push     <= '0;
-      pushed_stage  <= '{default: '0};
-      age_pair      <= '{default: '0};
+      for (int k = 0; k < 4; k++) pushed_stage[k] <= '0;
+      for (int k = 0; k < 2; k++) age_pair[k] <= '0;
       age_max       <= '0;
       written_total <= '0;
     end else begin
