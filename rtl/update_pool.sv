@@ -451,8 +451,9 @@ module update_pool
     end
   end
 
-`ifndef SYNTHESIS
-  // the slot a channel frees must be the one its ring holds at the front
+`ifdef VERILATOR
+  // The slot a channel frees must be the one its ring holds at the front.
+  // Icarus has no queues of arrays, so the four-state run goes without it.
   logic [6:0] ring_slot [4][$];
 
   always @(posedge clk or negedge rst_n) begin
