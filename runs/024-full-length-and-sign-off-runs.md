@@ -30,3 +30,31 @@ the rated mix with an SDRAM soft reset in the middle. It passes: all 6,144
 updated slots hold their newest contents at the end, and serving resumed
 164.5 us after LINK_UP, inside its bound of 271 us (the 200 us SDRAM
 initialisation plus the 71 us of the resume derivation).
+
+## Gate level, four-state and coverage
+
+The gate-level smoke case (`flow/gate_smoke.sh`, Verilator on the netlist
+that yosys writes from the synthesized JSON of 38b2e96) passes. Every DQ pin
+of all four channels rose and fell, no bus was driven from both ends, and
+the six slots the case updates read back correct:
+
+```
+sd1_dq: pad enables rose 64 times, 32 of 32 pins rose and fell, SDRAM read data on the pins for 272 ns in 1 bursts, both ends driving for 0 ps
+RESULT smoke PASS
+```
+
+The four-state run (`flow/icarus_x.sh`) first stopped at build: Icarus
+cannot read an assignment pattern in the reset of two register arrays of
+the update pool, or the queue array of its free-order assertion. The reset
+was written as loops (commit fa184d0, the unit synthesizes to the same 2478
+cells) and the assertion is now compiled for Verilator only (bfa1de2). The
+run then passes, `228030 pin checks, 0 unknown`, and the planted unknown on
+`tx_data` is caught (`23684 unknown outputs`).
+
+Line coverage over the 63 passing short cases is 97.3 % (3953 of 4062
+counted lines) against 90 %. The report first stopped on the queue
+dimension of the same assertion (`cannot read '$];'`), and its parser now
+reads it (commit 30d2fbc); its self-test passes again, each of its
+five broken inputs failing as it should. Four files stay under 90 %:
+`clock_reset` 83.3 %, `fe_pkg` 0 % (three CRC functions with no caller),
+`rx_queue` 68.4 % and `sdram_reset_ctrl` 84.8 %.
