@@ -367,12 +367,15 @@ The QSPI slave leaves reset only on SCK edges. After a core reset its first
 three rising edges release it, which fall in the command phase of the first
 access, so that access is answered normally.
 
-A hard SDRAM reset (board or PLL B) cannot wait for a command boundary, so a
-write burst in progress is cut and a page left open stays open through the
-200 us wait. The short case ``board_reset_mid_traffic`` shows this and is a
-listed miss (known issue 9 of the README).
+A board reset closes the SDRAM channels before their domain reset: the
+burst in progress finishes, PRECHARGE ALL closes every bank and CKE stays
+high until then, within 40 ``clk_sdram`` cycles of ``reset_n`` falling. A
+loss of the PLL B lock leaves no clock for that, so each channel reports the
+cut after relock in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry
+(specification, section Hard SDRAM reset). The short case
+``board_reset_mid_traffic`` covers the board reset, and no case loses the
+lock.
 
 ``LAST_BATCH_ROWS`` sits on ``rst_core_hard_n`` and so survives a core soft
-reset. The interface document (section Registers) lists it among the
-registers that read 0 after any core reset, so one of the two has to be
-changed. No short case reads it straight after a core soft reset.
+reset, as the interface document (section Registers) states. No short case
+reads it straight after a core soft reset.
