@@ -6,8 +6,8 @@ build=${BUILD:-build}
 out=$build/pnr/seed$seed
 mkdir -p "$out"
 
-# The unit regions of flow/floorplan.py lost 9 to 12 % on the core clock in
-# every trial, although the last one met the receive clock, so they are only
+# The unit regions of flow/floorplan.py lost 7 to 12 % on the core clock in
+# every trial, although the last two met the receive clock, so they are only
 # used with FLOORPLAN=1.
 pre_place=(--pre-place flow/pad_flops.py)
 if [ "${FLOORPLAN:-0}" = 1 ]; then
@@ -27,15 +27,16 @@ if [ -f "$out/routed.json" ]; then
   python3 flow/placement_png.py "$out/routed.json" "$out/placement.png"
 fi
 
-# The pad routes are checked ahead of the summary, which stops the script
-# when a clock fails, and their verdict is returned at the end.
-pad_status=0
-python3 flow/check_pad_routes.py --sdf "$out/routed.sdf" | tee "$out/pad_routes.txt" || pad_status=$?
+# The pad routes, the crossings and the list of failing endpoints are
+# checked ahead of the summary, which stops the script when a clock fails,
+# and their verdict is returned at the end.
+checks=0
+python3 flow/check_pad_routes.py --sdf "$out/routed.sdf" | tee "$out/pad_routes.txt" || checks=1
+python3 flow/check_crossings.py check --netlist "$out/routed.json" --report "$out/report.json" \
+  --crossings flow/crossings.tsv | tee "$out/crossings.txt" || checks=1
+python3 flow/setup_paths.py --sdf "$out/routed.sdf" --out "$out/setup.txt" > /dev/null || checks=1
 
 python3 flow/pnr_summary.py --log "$out/pnr.log" --report "$out/report.json" --seed "$seed" \
   --out "$out/summary.txt" --exit-status "$status"
 
-python3 flow/check_crossings.py check --netlist "$out/routed.json" --report "$out/report.json" \
-  --crossings flow/crossings.tsv | tee "$out/crossings.txt"
-
-exit "$pad_status"
+exit "$checks"

@@ -142,6 +142,9 @@ def main():
         required = period * (1 - args.margin) + early - value
         results[label].append((required - times[root][0], root, (cell, data)))
 
+    if not results:
+        raise hold_check.CannotCheck(f"{args.sdf}: no register-to-register path on a clock with a target")
+
     def trace(root, endpoint):
         path = [endpoint]
         while arrival[path[-1]][root][1] is not None:

@@ -10,9 +10,11 @@ The specification is `doc/spec.rst` (its clock crossing table is generated into
 `doc/crossing_table.rst`), the ports and registers are in `doc/interface.rst`,
 the pin and bank plan in `doc/pins.rst`, the I/O timing budgets in
 `doc/io_budgets.rst`, how setup and hold are checked in
-`doc/timing_checks.rst`, the floorplan option in `doc/floorplan.rst`, and the review of the plan in `doc/design_review.rst`.
-The numbering and go-back-N resend of UPDATE frames is described in
-`doc/update_replay.rst`. Run records with report excerpts are in `runs/`.
+`doc/timing_checks.rst`, the clock and reset plan in `doc/clocks_resets.rst`,
+the floorplan option in `doc/floorplan.rst`, and the review of the plan in
+`doc/design_review.rst`. The numbering and go-back-N resend of UPDATE frames
+is described in `doc/update_replay.rst`. Run records with report excerpts
+are in `runs/`.
 
 ## Layout
 
@@ -44,13 +46,14 @@ three at a time.
 |---|---|
 | `make ci` | the CI run |
 | `make full` | full-length cases, place and route on four seeds, coverage, gate-level smoke test, four-state run, bitstream (outside CI) |
-| `make full-sim` | the six full-length cases with their rate and latency targets |
+| `make full-sim` | the seven full-length cases: six with their rate and latency targets, and the update stream with an SDRAM reset |
 | `make model` | Murphi models with rumur, outside CI (each under five minutes) |
 | `make -C formal mutants` | planted faults in the Murphi models, each of which must be caught |
 | `make ooc` | out-of-context timing of each unit |
 | `make pnr SEED=n` | place and route of the whole design with one seed, with the hold check on its SDF |
 | `make pnr-seeds` | seeds 1 to 4 side by side and the four-seed summary |
 | `make crossings SEED=n` | clock crossing check of a routed seed against `flow/crossings.tsv` |
+| `python3 flow/setup_paths.py --sdf FILE` | every endpoint below its clock's target in a routed SDF, grouped by the units at both ends (diagnostic) |
 | `make hold-probe` | the hold check on a late-capture and a late-launch probe and two broken SDF files (part of CI) |
 | `make pad-oe` | tristate pad enables of the netlist, then the broken netlists the check must fail (part of CI) |
 | `make cdc-probe` | the crossing check on a two-clock probe, seen to pass and to fail on three bad inputs (about a minute) |
