@@ -88,3 +88,8 @@ segmenter's stage-3 advance (8 LUT levels from `sequence_number` into the
 command stage's enables) and the dedup bank's scan take into the segmenter
 (10 levels). They are for the next netlist. The flow keeps running without
 regions.
+
+The picture of the second seed with regions is
+`runs/022-floorplan-v4-seed2.png`: the channel regions are the strips on the
+left and top edges (teal, green, ochre, brown), the receiver magenta and the
+transmitter violet on the right, and the free core logic blue over the rest.
