@@ -250,4 +250,6 @@ free         blue
 
 The picture is written next to the log of every place and route (about
 12 kB). The picture of the second version's seed 1 is committed with run 014
-(``runs/014-floorplan-trial-seed1.png``).
+(``runs/014-floorplan-trial-seed1.png``) and that of version 4's seed 2 with
+run 022 (``runs/022-floorplan-v4-seed2.png``). Since version 4 the core
+region is only counted, so it is not drawn, and core logic is blue.
