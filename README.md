@@ -67,69 +67,78 @@ inputs changes (`flow/stage.py`), not their dates.
 
 ## Status
 
-Figures name the commit and the run record they come from. The CI run
-(`.ci/run` on a clean clone with an empty HOME) passed at commit deacec9 in
-8.3 minutes, with place-and-route runs going on the same machine.
+Figures name the commit and the run record they come from. Commit 38b2e96
+is the netlist of the last place and route (run 023). The commits after it
+change no logic: two register resets of the update pool written as loops
+(the unit synthesizes to the same cells), one simulation-only assertion
+moved to Verilator, comments, documents, run records and flow scripts. The
+CI run (`.ci/run` on a clean clone with an empty HOME) passed at commit
+1a9ee80 in 7.7 minutes, with place-and-route runs going on the same
+machine.
 
 ### Met
 
 | Item | Figure | Commit | Record |
 |---|---|---|---|
-| Short top-level cases against the reference model | 45 of 45 pass (functional, error, credit, register, reset, walk and readout cases) | e99629f | `make sim` |
-| Unit testbenches | 11 of 11 pass | e99629f | `make unit` |
-| Model unit tests | 122 pass | e95f999 | `make model-test` |
-| Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | e95f999 | `make mutate` |
+| Short top-level cases against the reference model | 63 of 64 pass (functional, error, credit, register, reset, walk, readout, hard SDRAM reset and 17 numbered-update cases); `resume_after_retrain` is a listed miss (known issue 7) | 38b2e96 | `make sim` |
+| Unit testbenches | 11 of 11 pass | 38b2e96 | `make unit` |
+| Model unit tests | 131 pass | 38b2e96 | `make model-test` |
+| Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | 38b2e96 | `make mutate` |
 | Murphi models | update path 3,593,479 states in 123 s, insert pipeline 697,551 states in 15 s, no error | 9f28964 | `make model` |
-| Murphi model of the UPDATE frame replay rule | 5,165,461 states in 79 s, and 6,486,715 states in 107 s for the copy with a batch, no error; 17 of 17 planted faults in the models caught | 80a1720 | `make model`, runs/012 |
-| Steady-state rate at the rated mix | 80.86 M lookups/s against 72 | 6ac0869 | runs/011 |
-| Rate with 256-lookup batches | 75.37 M lookups/s against 72 | 6ac0869 | runs/011 |
-| Rate with one row in every lookup | 81.79 M lookups/s against 72 | 6ac0869 | runs/011 |
-| Rate with every lookup in one bag | 79.88 M lookups/s against 72 | 6ac0869 | runs/011 |
-| Rate with Zipf at 16 duplicates | 81.86 M lookups/s against 72 | 6ac0869 | runs/011 |
-| All-distinct rate | 28.14 M lookups/s against 18 | 6ac0869 | runs/011 |
-| Bag values, row counts and SDRAM reads in the full-length cases | all six cases exact, ROWS_READ equal to each channel's READ count | 6ac0869 | runs/011 |
-| Last-in to last-out latency at the rated mix | 109.2 us against 200 us | 6ac0869 | runs/011 |
-| Out-of-context timing | every unit but the transmit side and the receiver with its lanes as flops at a third above its clock | see records | runs/003, runs/013 |
-| Pins | 239 ports on their balls and standards, checked against the package database and the netlist | 6ac0869 | `make pins`, `doc/pins.rst` |
-| Core clock in the full device, committed seed | 91.06 MHz against 90 (seed 1) | 6ac0869 | runs/015 |
-| Transmit clock in the full device | 172.8 MHz against 150 (seed 1), every finished seed above 150 | 6ac0869 | runs/015 |
-| Bitstream | seed 3's configuration packs with ecppack (1.66 MB, timing not met) | 39ae234 | runs/014 |
-| Hold in the full device | no violation on the four finished seeds (run 014 seed 3, run 015 seeds 1 to 3), worst slack 0.017 ns with an assumed 0.30 ns clock skew (known issue 3) | 39ae234, 6ac0869 | runs/014, runs/015 |
-| Routed delay and skew of the clock crossings | 971 paths in 60 listed crossings, every timed one within its bound, none unlisted or through forbidden logic (seed 3) | 39ae234 | runs/014 |
-| Line coverage of the RTL over the passing short cases | 96.9 % (3456 of 3567 statement lines) against 90 % | 1d674a0 | runs/007 |
+| Murphi model of the UPDATE frame numbering | 5,165,461 states in 79 s, and 6,486,715 states in 107 s for the copy with a batch, no error; 17 of 17 planted faults in the models caught | 80a1720 | `make model`, runs/012 |
+| Steady-state rate at the rated mix | 80.81 M lookups/s against 72 | 38b2e96 | runs/024 |
+| Rate with 256-lookup batches | 75.35 M lookups/s against 72 | 38b2e96 | runs/024 |
+| Rate with one row in every lookup | 81.79 M lookups/s against 72 | 38b2e96 | runs/024 |
+| Rate with every lookup in one bag | 79.88 M lookups/s against 72 | 38b2e96 | runs/024 |
+| Rate with Zipf at 16 duplicates | 81.86 M lookups/s against 72 | 38b2e96 | runs/024 |
+| All-distinct rate | 28.14 M lookups/s against 18 | 38b2e96 | runs/024 |
+| Bag values, row counts and SDRAM reads in the full-length cases | all six cases exact, ROWS_READ equal to each channel's READ count | 38b2e96 | runs/024 |
+| Last-in to last-out latency at the rated mix | 109.3 us against 200 us | 38b2e96 | runs/024 |
+| Numbered UPDATE frames (go-back-N) | built; 17 short cases and the full-length update stream with an SDRAM reset pass, 6,144 updated slots hold their newest contents | 38b2e96 | runs/019, runs/021, runs/024 |
+| Hard SDRAM reset | a board reset finishes the burst, closes every bank and keeps CKE high; the device model checks tRAS max and CKE, `board_reset_mid_traffic` passes | 38b2e96 | runs/018 |
+| Pins | 239 ports on their balls and standards, checked against the package database and the netlist | 38b2e96 | `make pins`, `doc/pins.rst` |
+| Transmit clock in the full device | 180.21 MHz against 150 (run 023 seed 3); every finished seed of runs 022 and 023 at 173 MHz or more | 38b2e96 | runs/023 |
+| Hold in the full device | no violation on any finished seed (run 022 seeds 1, 2 and 4 and both floorplan seeds, run 023 seed 3), worst slack 0.059 ns with an assumed 0.30 ns clock skew (known issue 3) | 38b2e96, f1e3aec | runs/023, runs/022 |
+| Routed delay and skew of the clock crossings | 1079 paths in 71 listed crossings, every timed one within its bound, none unlisted or through forbidden logic (run 023 seed 3, with the list of 39473b1) | 38b2e96, 39473b1 | runs/023 |
+| Line coverage of the RTL over the passing short cases | 97.3 % (3953 of 4062 counted lines) against 90 % | 38b2e96 | runs/024 |
 | SDRAM bus efficiency on random slots | 96.2 to 97.1 % of cycles carry data (unit testbench) | 9f28964 | `tb/unit/sdram_channel` |
-| Tristate pad enables | 132 pads (SDRAM DQ, QSPI data), none constant | 3a50c91 | `make pad-oe`, runs/008 |
-| Gate-level smoke test | passes on the netlist, every DQ enable toggles, no DQ contention (9 min) | 3a50c91 | `make gate`, runs/008 |
-| Four-state run | no unknown control output in 240 us from the release of every reset, 228,030 pin checks (10 min) | 3a50c91 | `make icarus-x`, runs/008 |
-| I/O budgets | transmit +323 ps, QSPI +2916 ps, on assumed figures | 6a8cd0d | `doc/io_budgets.rst` |
+| Tristate pad enables | 129 DQ and QSPI enable nets, one flop per SDRAM pad, none constant | 38b2e96 | `make pad-oe`, runs/020 |
+| SDRAM write data routes | 563 to 958 ps from flop to pad on the whole device, all within 1.5 ns (data setup +661 ps) | 2221879 | runs/020 |
+| Gate-level smoke test | passes on the netlist, every DQ pin of the four channels toggles, no DQ contention | 38b2e96 | `make gate`, runs/024 |
+| Four-state run | no unknown control output in 240 us from the release of every reset, 228,030 pin checks; the planted unknown is caught | bfa1de2 | `make icarus-x`, runs/024 |
+| I/O budgets | transmit +323 ps, QSPI +2916 ps, SDRAM read capture setup +264 ps and hold +157 ps (unloaded tOH), on assumed figures | 2221879 | `doc/io_budgets.rst` |
 
 ### Open
 
 | Item | Best figure | Target | Commit | Record |
 |---|---|---|---|---|
-| Core clock in the full device, committed seed and one other | 91.06 MHz on seed 1, 89.45 and 86.25 on seeds 2 and 3 (run 015); 90.29 on seed 3 of run 014 | 90 MHz on two seeds | 6ac0869, 39ae234 | runs/015, runs/014 |
-| SDRAM clock in the full device | 105.53 MHz on seed 1, best 112.74 on seed 2 (run 015) | 133.33 MHz | 6ac0869 | runs/015 |
-| Receive clock in the full device | 147.95 MHz on seed 1 (run 015); 163.5 with regions at b0521be | 150 MHz | 6ac0869 | runs/015, runs/014 |
-| Four-seed sign-off | no seed meets every clock; seeds 1 to 3 of run 015 and seed 3 of run 014 finished, the others were stopped (known issue 6) | every seed finished, committed seed and one other meet every clock | | runs/015, runs/014 |
+| Core clock in the full device, committed seed and one other | 89.22 MHz on seed 3 of run 023; 90.11, 93.49 and 91.37 on seeds 1, 2 and 4 of run 022 | 90 MHz on two seeds of one netlist | 38b2e96, f1e3aec | runs/023, runs/022 |
+| SDRAM clock in the full device | 129.45 MHz on seed 3 of run 023; 119.60 best of run 022, 105.53 in run 015 | 133.33 MHz | 38b2e96 | runs/023 |
+| Receive clock in the full device | 154.18 MHz on seed 3 of run 023, the only finished seed of that netlist; 165.89 and 176.77 with regions (run 022) | 150 MHz on the committed seed and one other | 38b2e96, f1e3aec | runs/023, runs/022 |
+| Four-seed sign-off | run 023: seed 3 placed and routed in 89 minutes, seeds 1, 2 and 4 still routing at landing after 1 hour 50 minutes (known issue 6) | every seed finished, committed seed and one other meet every clock | 38b2e96 | runs/023 |
+| Floorplan regions in the flow | version 4 (side units only) meets the receive clock (165.9 / 176.8 MHz) and gains 3 to 7 MHz on the SDRAM clock, but loses 7 to 11 % on the core clock; option only | each unit in a region beside its pads, timing no worse | f1e3aec | runs/022 |
+| Resume after a retrain | 102.96 us at the worst point (`resume_after_retrain`) | 100 us | 38b2e96 | runs/017, `make sim` |
 | Transmit side out of context | 177.4 to 188.5 MHz | 200 MHz | 54a7dea | runs/003 |
 | Receive link budget with one static tap count | -396 ps (per-lane training proposed, +354 ps) | 0 ps or more | 6a8cd0d | `doc/io_budgets.rst` |
-| SDRAM I/O budget | -1094 ps on the write data of channels 0 and 3 (run 006 routes) | 0 ps or more | 6a8cd0d | `doc/io_budgets.rst` |
-| Floorplan regions in the flow | last version meets the receive clock (159.3 / 166.4 MHz) but loses 9 to 12 % on the core clock (seeds 1 and 2); option only | each unit in a region beside its pads, timing no worse | b0521be | runs/014 |
+| SDRAM output-enable routes | -315 ps on the whole device (36 enable paths over 1270 ps); +37 ps with the four PHYs placed alone | 0 ps or more | 2221879 | runs/020 |
+| `make full` from a clean checkout, release 1.0 | not run; waits for the timing above | | | |
 
 ## Known issues
 
-1. **Timing is not met in the full device on every clock.** The committed seed is seed 1. Run 015 (commit 6ac0869) gives 91.06 MHz on the core clock, 105.53 on the SDRAM clock and 147.95 on the receive clock there, and 89.45 / 112.74 / 111.36 and 86.25 / 102.56 / 133.48 MHz on seeds 2 and 3. Run 014 (commit 39ae234) gave 90.29 / 108.87 / 129.33 MHz on its only finished seed, seed 3. The transmit and QSPI clocks meet their targets and hold passes on every finished seed. The paths named by run 006 are gone, and the fixes made between runs 014 and 015 moved the clocks less than placement did. The worst paths now lie inside units spread over the die: a reduction engine's element register 67 tiles from its multiplier, the update FIFO's eight block RAMs along one row (195 of 208 are in use), the update pool's free list and the receive parser. Keeping each unit together without starving the core of block RAM sites is the next step (runs/014, runs/015).
-2. **The floorplan costs the core clock and is only an option.** `flow/floorplan.py`, a nextpnr pre-place script, derives regions beside each bank from the device and the netlist and keeps units in them (`FLOORPLAN=1 make pnr`, `doc/floorplan.rst`). On the netlist of commit b0521be its last version (only each channel's PHY and command scheduler at its bank, the receiver and transmitter at theirs) met the receive clock on seeds 1 and 2 (159.3 and 166.4 MHz against 120.0 and 124.5 without regions) and gained a little on the SDRAM and transmit clocks, but lost 9 to 12 % on the core clock (80.3 and 76.9 MHz against 88.0 and 87.1). Earlier versions that held whole channels lost 20 to 45 MHz on the core and SDRAM clocks. Leaving the core-side FIFO ends free of the link regions is the next trial. The flow runs without regions, so the committed picture has none to draw (runs/014).
-3. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives global clock arcs zero delay in its SDF and gets hold wrong for clocks taken through fabric, so `flow/hold_check.py` checks minimum delays from the SDF and adds 0.30 ns of skew, a figure of ours and not the data sheet's. The worst slack, 0.059 ns, is within that assumption; at 0.4 ns about 2,300 endpoints would fail. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
-4. **Five RTL files stay under 90 % line coverage** although the total is 96.9 %: `clock_reset` 69.6 %, `fe_pkg` 0 %, `rx_queue` 68.4 %, `rx_update_stage` 89.0 % and `sdram_reset_ctrl` 83.3 %. Their remaining lines are tied off, have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a board reset, whose case failed at the time (runs/007). The figure predates the rate rework, whose RTL was not measured.
-5. **The gate-level smoke test and the four-state run are narrow and predate the rate rework.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. Neither is part of CI, and neither was rerun on the RTL of the rate rework (runs/008).
-6. **No seed meets every clock, and not every seed finishes routing**, so the four-seed sign-off (`make pnr-seeds`) fails. In run 014 seeds 1, 2 and 4 were still routing after 2 hours 38 minutes with 14,000 to 16,000 wires overused and no downward trend, and were stopped. In run 015 seed 4 stayed near 178,000 overused wires for over an hour and was stopped, and seed 1 took 92 minutes to route. A router2 trial stalled near 13,000 overused wires. The router struggles where the spread-out units cross, so the floorplan work of known issue 2 is also the cure for this.
-7. **The numbering of UPDATE frames has no top-level case yet.** The receiver numbers UPDATE frames, reports `E`, `F`, the restart bit and the write count in CREDIT and sets LINK_UP bit 17 (`doc/update_replay.rst`), checked only by the unit testbenches of the receiver, the output unit and the pool (runs/019). The reference model and the testbench's ASIC model do not number frames. Until they do, `make sim` fails every short case at the first LINK_UP, whose bit 17 the ASIC model takes for a reserved bit, and behind that every case that sends a second UPDATE frame or an OPEN after one. None of the cases listed in `doc/update_replay.rst` is written. LINK_UP bit 17 misses a receive retrain that lies wholly inside a transmit reset.
-8. **Event counters can overcount after a reset of the receive domain.** Each event crosses to the core as a gray count whose source is reset with its domain, and the core then catches up to the next multiple of 64 as extra events. This made UPDATES_LOST read 128 for 74 updates lost in `sdram_reset_during_update` (runs/019); the loss count now takes only the SDRAM hard reset at its source. The receive events (CRC_ERRORS, RETRAINS, UPDATES_IN and the others) still cross from a source that a receive reset clears, so they can overcount in the same way. No case shows it, because `rx_reset_mid_traffic` passes 320 updates, a multiple of 64, before its reset (UPDATES_IN read 340 for the 340 updates of the case).
-9. **A loss of the SDRAM PLL lock is not simulated.** A board reset now closes the SDRAM channels before their reset (burst finished, PRECHARGE ALL, CKE high until then), and `board_reset_mid_traffic` passes. A lock loss leaves no clock to do that, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). The testbench's PLL model never loses lock, so the cut flags, the early PRECHARGE ALL and the crossing of TABLE_SUSPECT are not exercised in any committed simulation (one ad hoc run of the channel side is described in runs/018). Only the register side (STATUS[9], TABLE_SUSPECT, the log entry and the clear) is checked, in the register file unit testbench.
-10. **The SDRAM I/O budget does not close.** In the routes of run 006, 22 and 31 DQ write-data nets of channels 0 and 3 are longer than the 1.5 ns the PHY allows from its flop to the pad (up to 2.71 ns), because nothing places those flops beside their pads; synthesis also merges the 32 DQ enable flops of a channel into one. Read capture keeps +107 ps of hold only with the data sheet's loaded tOH of 3.0 ns, and -1093 ps at its no-load 1.8 ns; one VCO step earlier on the capture clock closes both on paper but has not been simulated (`doc/io_budgets.rst`).
-11. **Receive lane delays are not trained.** Every DELAYF takes the tap count of RX_DELAY. The receive budget misses by 396 ps with one static count on its assumed figures; per-lane eye training is proposed in `doc/io_budgets.rst` and not built.
-12. **Unit LUT counts exceed the requirements' estimates** (dedup bank 2,347 against 1,600, output unit about 5,000 against 3,000, receiver 3,149 against 2,500); the design uses 195 block RAMs against the estimated 150. The estimates are not targets.
-13. **Mean-pooling mode is not built.** Its result is defined in the specification, and the rounding stage has its insertion point; the output unit's growth limit of one tenth has not been measured against an implementation.
-14. **Most unit testbenches run only in Verilator.** Icarus lacks the queues of structs and associative arrays they use.
-15. **`rx_delay` crosses to the receive domain as seven independent level bits**, which the aligner can load half-changed if the link retrains on its own during a write of RX_DELAY; a handshake would remove it. `flow/pnr.sh` ends with the crossing check, but a run whose clocks fail stops at the summary before it, so the check is run by hand with `make crossings`.
+1. **The SDRAM and receive clocks are not met in the full device.** On the netlist of commit 38b2e96 (run 023), seed 3 gives 89.22 MHz on the core clock, 129.45 on the SDRAM clock, 154.18 on the receive clock and 180.21 on the transmit clock, and the other seeds had not finished routing at landing. On the netlist of f1e3aec (run 022) the core clock met on seeds 1, 2 and 4 (90.11, 93.49 and 91.37 MHz) with the SDRAM clock at 118.09 to 119.60 and the receive clock at 126.95 to 142.45. `flow/setup_paths.py` lists every failing endpoint from the SDF, and on run 023 seed 3 only three groups are left: the pool's cut-stream flag into its accept and the near update stage's enables (SDRAM, -0.225 ns), the request FIFO's block RAM output 3.6 ns from its pair registers (SDRAM, -0.157 ns) and the segmenter's stage-3 advance, 9 LUT levels deep (core, -0.097 ns). Each place-and-route iteration since run 015 has fixed the paths the one before found (SDRAM 105.53, 119.60, 129.45 MHz), so the next netlist carries these three. The committed seed is seed 1, the Makefile default, which was still routing (runs/022, runs/023).
+2. **The floorplan costs the core clock and is only an option.** `flow/floorplan.py`, a nextpnr pre-place script, derives regions beside each bank from the device and the netlist (`FLOORPLAN=1 make pnr`, `doc/floorplan.rst`). Version 4 holds only the side units and leaves the core free. On the netlist of f1e3aec it met the receive clock on both seeds (165.89 and 176.77 MHz) and gained 3 to 7 MHz on the SDRAM clock, but lost 7 to 11 % on the core clock (82.82 and 84.25 MHz) and routed in 109 and 114 minutes (runs/022). The core's failing paths there are logic 8 to 10 LUTs deep (the segmenter's stage-3 advance, the dedup bank's scan take into the segmenter), which is where the next netlist must change. On the netlist of 38b2e96 floorplan seed 1 was still routing at landing, and seed 2 stopped in the floorplan script (`no cell matches g_channel[3].command_stage.`) although seed 1 of the same netlist passed it; the cause was not looked into (runs/023). The flow runs without regions, so the committed picture has none to draw.
+3. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives global clock arcs zero delay in its SDF and gets hold wrong for clocks taken through fabric, so `flow/hold_check.py` checks minimum delays from the SDF and adds 0.30 ns of skew, a figure of ours and not the data sheet's. Every finished seed of runs 022 and 023 passes with a worst slack of 0.059 ns, within that assumption. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
+4. **Four RTL files stay under 90 % line coverage** although the total is 97.3 %: `clock_reset` 83.3 %, `fe_pkg` 0 %, `rx_queue` 68.4 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines are tied off, have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a PLL lock loss, which no case simulates (runs/024).
+5. **The gate-level smoke test and the four-state run are narrow.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. The pool's free-order assertion is not compiled in the four-state run, because Icarus has no queues of arrays. Neither run is part of CI (runs/024).
+6. **Not every seed finishes routing in reasonable time**, so the four-seed sign-off (`make pnr-seeds`) is not complete. Run 022 routed its finished seeds in 49 to 57 minutes, but its seed 3 still had 6,541 overused wires after 2 hours 4 minutes and was stopped. In run 023 seed 3 routed in 77 minutes, and seeds 1, 2 and 4 still had 32,924, 17,112 and 16,454 overused wires after 1 hour 50 minutes at landing, falling by a few thousand every ten minutes. The router slows near the end rather than stopping outright; the floorplan seeds routed in 109 and 114 minutes. The cause has not been found (runs/022, runs/023).
+7. **Serving resumes 102.96 us after a retrain at the worst point, against 100 us.** `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). A fourth bag-state copy is the likely fix and has not been tried. `credit_retrain_fifo_full` measures 100.57 us but has no limit line. The case is listed in `tests/known_failures.txt`.
+8. **Events in a crossing synchronizer at a receive reset are lost.** The receive event counts and the update-loss count now cross with both sides reset together (`JOINT_RESET` of `cdc_pulse`), which removed the overcount of up to 63 that made UPDATES_LOST read 128 and UPDATES_IN 56 too many (`drop_after_close_full_registers` and `drop_at_scatter_end_sweep` pass since commit 1cdf9d8). The price is that a few events still in the synchronizer at the reset are not counted; no case measures it.
+9. **A loss of the SDRAM PLL lock is not simulated.** A lock loss leaves no clock to close the channels, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). The testbench's PLL model never loses lock, so the cut flags, the early PRECHARGE ALL and the crossing of TABLE_SUSPECT are not exercised in any committed simulation (one ad hoc run of the channel side is described in runs/018). The design cannot tell how long the lock was lost, a second cut of a channel already flagged is not logged again, a board reset shorter than about 300 ns runs a second flush, and updates lost to a board reset are not counted, because the register file is reset as well.
+10. **The SDRAM output-enable routes miss their budget on the whole device.** Each DQ pad now has its own data and enable flop, fixed beside the pad by `flow/pad_flops.py`, and the write data routes close (563 to 958 ps, +661 ps). The enable path, through the inverter nextpnr adds before the pad, reaches 1585 ps against 1270 ps on 36 paths (-315 ps), because the rest of the design takes the direct wires the site search counted on; with the four PHYs placed alone it closes at +37 ps. The 1270 ps limit rests on assumed output-enable buffer figures. The read capture moved one VCO step earlier (1.25 ns) and passes RTL simulation from 2400 to 7100 ps of round trip, but no timing simulation with pad delays was run (runs/020, `doc/io_budgets.rst`).
+11. **Receive lane delays are not trained.** Every DELAYF takes the tap count of RX_DELAY, which now crosses to the receive domain through a handshake. The receive budget misses by 396 ps with one static count on its assumed figures; per-lane eye training is proposed in `doc/io_budgets.rst` and not built.
+12. **Numbered UPDATE frames: corner cases not covered.** LINK_UP bit 17 misses a receive retrain that lies wholly inside a transmit reset. A transmit reset can look to the receiver like FLUSH having left, and end its flush wait early. An update with an out-of-range slot puts the pool's write count out of step with the ASIC's until the next flush. The write count assumes each channel frees its slots in queue order, which a Verilator-only assertion checks (runs/019, runs/021).
+13. **An SDRAM soft reset cancelled early drops queued reads without a flush.** If the host clears CONTROL[1] before the channels stop, the reads already queued are dropped and a batch could miss rows. The interface document gives the host rule (keep the bit set until STATUS[2] reads 0); no case covers it.
+14. **The model's error-log order can differ from the RTL's.** When the record FIFO is empty, the segmenter's drop entry can be logged before the receiver's entry for the same drop; the model assumes the receiver's comes first, which holds only when records are queued ahead of the ABORT.
+15. **Unit LUT counts exceed the requirements' estimates** (dedup bank 2,347 against 1,600, output unit about 5,000 against 3,000, receiver 3,149 against 2,500); the design uses 196 block RAMs against the estimated 150. The estimates are not targets.
+16. **Mean-pooling mode is not built.** Its result is defined in the specification, and the rounding stage has its insertion point; the output unit's growth limit of one tenth has not been measured against an implementation.
+17. **Most unit testbenches run only in Verilator.** Icarus lacks the queues of structs and associative arrays they use.
