@@ -27,10 +27,10 @@ memories under their new generate-block names and tells the two
 SDRAM-to-core handshakes apart (`check_crossings: pass, 1079 crossing paths
 in 71 listed crossings`).
 
-The other seeds routed more slowly than those of run 022. At landing, 1
-hour 50 minutes into routing, seeds 1, 2 and 4 still had 32,924, 17,112
-and 16,454 overused wires and floorplan seed 1 had 10,047, each falling by
-a few thousand every ten minutes. Their figures are not in this record.
+The other seeds routed more slowly than those of run 022. When this record
+was written, 1 hour 50 minutes into routing, seeds 1, 2 and 4 still had
+32,924, 17,112 and 16,454 overused wires and floorplan seed 1 had 10,047,
+each falling by a few thousand every ten minutes. Their figures are not in this record.
 
 ```
 clk_core: target 90.00 MHz, 69360 endpoints, 1 failing, worst slack -0.097 ns (89.22 MHz)
