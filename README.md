@@ -73,7 +73,7 @@ change no logic: two register resets of the update pool written as loops
 (the unit synthesizes to the same cells), one simulation-only assertion
 moved to Verilator, comments, documents, run records and flow scripts. The
 CI run (`.ci/run` on a clean clone with an empty HOME) passed at commit
-1a9ee80 in 7.7 minutes, with place-and-route runs going on the same
+370adf9 in 7.7 minutes, with place-and-route runs going on the same
 machine.
 
 ### Met
@@ -114,8 +114,8 @@ machine.
 |---|---|---|---|---|
 | Core clock in the full device, committed seed and one other | 89.22 MHz on seed 3 of run 023; 90.11, 93.49 and 91.37 on seeds 1, 2 and 4 of run 022 | 90 MHz on two seeds of one netlist | 38b2e96, f1e3aec | runs/023, runs/022 |
 | SDRAM clock in the full device | 129.45 MHz on seed 3 of run 023; 119.60 best of run 022, 105.53 in run 015 | 133.33 MHz | 38b2e96 | runs/023 |
-| Receive clock in the full device | 154.18 MHz on seed 3 of run 023, the only finished seed of that netlist; 165.89 and 176.77 with regions (run 022) | 150 MHz on the committed seed and one other | 38b2e96, f1e3aec | runs/023, runs/022 |
-| Four-seed sign-off | run 023: seed 3 placed and routed in 89 minutes, seeds 1, 2 and 4 still routing after 1 hour 50 minutes when this status was written (known issue 6) | every seed finished, committed seed and one other meet every clock | 38b2e96 | runs/023 |
+| Receive clock in the full device | 154.18 MHz on seed 3 of run 023 and 164.74 on its floorplan seed 1; 165.89 and 176.77 with regions (run 022) | 150 MHz on the committed seed and one other | 38b2e96, f1e3aec | runs/023, runs/022 |
+| Four-seed sign-off | run 023: seed 3 placed and routed in 89 minutes, seeds 1, 2 and 4 still routing after 2 hours when this status was written (known issue 6) | every seed finished, committed seed and one other meet every clock | 38b2e96 | runs/023 |
 | Floorplan regions in the flow | version 4 (side units only) meets the receive clock (165.9 / 176.8 MHz) and gains 3 to 7 MHz on the SDRAM clock, but loses 7 to 11 % on the core clock; option only | each unit in a region beside its pads, timing no worse | f1e3aec | runs/022 |
 | Resume after a retrain | 102.96 us at the worst point (`resume_after_retrain`) | 100 us | 38b2e96 | runs/017, `make sim` |
 | Transmit side out of context | 177.4 to 188.5 MHz | 200 MHz | 54a7dea | runs/003 |
@@ -126,11 +126,11 @@ machine.
 ## Known issues
 
 1. **Timing is not closed in the full device.** On the netlist of commit 38b2e96 (run 023), seed 3 gives 89.22 MHz on the core clock, 129.45 on the SDRAM clock, 154.18 on the receive clock and 180.21 on the transmit clock, and the other seeds had not finished routing when this status was written. On the netlist of f1e3aec (run 022) the core clock met on seeds 1, 2 and 4 (90.11, 93.49 and 91.37 MHz) with the SDRAM clock at 118.09 to 119.60 and the receive clock at 126.95 to 142.45. `flow/setup_paths.py` lists every failing endpoint from the SDF, and on run 023 seed 3 only three groups are left: the pool's cut-stream flag into its accept and the near update stage's enables (SDRAM, -0.225 ns), the request FIFO's block RAM output 3.6 ns from its pair registers (SDRAM, -0.157 ns) and the segmenter's stage-3 advance, 9 LUT levels deep (core, -0.097 ns). Each place-and-route iteration since run 015 has fixed the paths the one before found (SDRAM 105.53, 119.60, 129.45 MHz), so the next netlist carries these three. The committed seed is seed 1, the Makefile default, which was still routing (runs/022, runs/023).
-2. **The floorplan costs the core clock and is only an option.** `flow/floorplan.py`, a nextpnr pre-place script, derives regions beside each bank from the device and the netlist (`FLOORPLAN=1 make pnr`, `doc/floorplan.rst`). Version 4 holds only the side units and leaves the core free. On the netlist of f1e3aec it met the receive clock on both seeds (165.89 and 176.77 MHz) and gained 3 to 7 MHz on the SDRAM clock, but lost 7 to 11 % on the core clock (82.82 and 84.25 MHz) and routed in 109 and 114 minutes (runs/022). The core's failing paths there are logic 8 to 10 LUTs deep (the segmenter's stage-3 advance, the dedup bank's scan take into the segmenter), which is where the next netlist must change. On the netlist of 38b2e96 floorplan seed 1 was still routing when this status was written, and seed 2 stopped in the floorplan script (`no cell matches g_channel[3].command_stage.`) although seed 1 of the same netlist passed it; the cause was not looked into (runs/023). The flow runs without regions, so the committed picture has none to draw.
+2. **The floorplan costs the core clock and is only an option.** `flow/floorplan.py`, a nextpnr pre-place script, derives regions beside each bank from the device and the netlist (`FLOORPLAN=1 make pnr`, `doc/floorplan.rst`). Version 4 holds only the side units and leaves the core free. On the netlist of f1e3aec it met the receive clock on both seeds (165.89 and 176.77 MHz) and gained 3 to 7 MHz on the SDRAM clock, but lost 7 to 11 % on the core clock (82.82 and 84.25 MHz) and routed in 109 and 114 minutes (runs/022). The core's failing paths there are logic 8 to 10 LUTs deep (the segmenter's stage-3 advance, the dedup bank's scan take into the segmenter), which is where the next netlist must change. On the netlist of 38b2e96 floorplan seed 1 met the core and receive clocks (91.12 and 164.74 MHz) but gave only 112.40 MHz on the SDRAM clock, after 114 minutes of routing, and seed 2 stopped in the floorplan script (`no cell matches g_channel[3].command_stage.`) although seed 1 of the same netlist passed it; the cause was not looked into (runs/023). The flow runs without regions, so the committed picture has none to draw.
 3. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives global clock arcs zero delay in its SDF and gets hold wrong for clocks taken through fabric, so `flow/hold_check.py` checks minimum delays from the SDF and adds 0.30 ns of skew, a figure of ours and not the data sheet's. Every finished seed of runs 022 and 023 passes with a worst slack of 0.059 ns, within that assumption. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
 4. **Four RTL files stay under 90 % line coverage** although the total is 97.3 %: `clock_reset` 83.3 %, `fe_pkg` 0 %, `rx_queue` 68.4 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines are tied off, have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a PLL lock loss, which no case simulates (runs/024).
 5. **The gate-level smoke test and the four-state run are narrow.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. The pool's free-order assertion is not compiled in the four-state run, because Icarus has no queues of arrays. Neither run is part of CI (runs/024).
-6. **Not every seed finishes routing in reasonable time**, so the four-seed sign-off (`make pnr-seeds`) is not complete. Run 022 routed its finished seeds in 49 to 57 minutes, but its seed 3 still had 6,541 overused wires after 2 hours 4 minutes and was stopped. In run 023 seed 3 routed in 77 minutes, and seeds 1, 2 and 4 still had 32,924, 17,112 and 16,454 overused wires after 1 hour 50 minutes when this status was written, falling by a few thousand every ten minutes. The router slows near the end rather than stopping outright; the floorplan seeds routed in 109 and 114 minutes. The cause has not been found (runs/022, runs/023).
+6. **Not every seed finishes routing in reasonable time**, so the four-seed sign-off (`make pnr-seeds`) is not complete. Run 022 routed its finished seeds in 49 to 57 minutes, but its seed 3 still had 6,541 overused wires after 2 hours 4 minutes and was stopped. In run 023 seed 3 routed in 77 minutes, and seeds 1, 2 and 4 still had 28,149, 11,653 and 8,709 overused wires after 2 hours when this status was written, falling by a few thousand every ten minutes. The router slows near the end rather than stopping outright; the floorplan seeds routed in 109 and 114 minutes. The cause has not been found (runs/022, runs/023).
 7. **Serving resumes 102.96 us after a retrain at the worst point, against 100 us.** `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). A fourth bag-state copy is the likely fix and has not been tried. `credit_retrain_fifo_full` measures 100.57 us but has no limit line. The case is listed in `tests/known_failures.txt`.
 8. **Events in a crossing synchronizer at a receive reset are lost.** The receive event counts and the update-loss count now cross with both sides reset together (`JOINT_RESET` of `cdc_pulse`), which removed the overcount of up to 63 that made UPDATES_LOST read 128 and UPDATES_IN 56 too many (`drop_after_close_full_registers` and `drop_at_scatter_end_sweep` pass since commit 1cdf9d8). The price is that a few events still in the synchronizer at the reset are not counted; no case measures it.
 9. **A loss of the SDRAM PLL lock is not simulated.** A lock loss leaves no clock to close the channels, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). The testbench's PLL model never loses lock, so the cut flags, the early PRECHARGE ALL and the crossing of TABLE_SUSPECT are not exercised in any committed simulation (one ad hoc run of the channel side is described in runs/018). The design cannot tell how long the lock was lost, a second cut of a channel already flagged is not logged again, a board reset shorter than about 300 ns runs a second flush, and updates lost to a board reset are not counted, because the register file is reset as well.

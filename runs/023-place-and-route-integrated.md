@@ -28,9 +28,13 @@ SDRAM-to-core handshakes apart (`check_crossings: pass, 1079 crossing paths
 in 71 listed crossings`).
 
 The other seeds routed more slowly than those of run 022. When this record
-was written, 1 hour 50 minutes into routing, seeds 1, 2 and 4 still had
-32,924, 17,112 and 16,454 overused wires and floorplan seed 1 had 10,047,
-each falling by a few thousand every ten minutes. Their figures are not in this record.
+was written, 2 hours into routing, seeds 1, 2 and 4 still had 28,149,
+11,653 and 8,709 overused wires, each falling by a few thousand every ten
+minutes. Floorplan seed 1 finished after 114 minutes of routing (`Router1
+time 6848.89s`) with core 91.12 MHz, SDRAM 112.40, receive 164.74 and
+transmit 175.25: on this netlist the regions met both the core and the
+receive clocks, but the SDRAM clock fell 17 MHz short of seed 3. Its hold
+check and crossing check had not run yet. Their figures are not in this record.
 
 ```
 clk_core: target 90.00 MHz, 69360 endpoints, 1 failing, worst slack -0.097 ns (89.22 MHz)
