@@ -126,7 +126,7 @@ machine.
 ## Known issues
 
 1. **Timing is not closed in the full device.** On the netlist of commit 38b2e96 (run 023), seed 3 gives 89.22 MHz on the core clock, 129.45 on the SDRAM clock, 154.18 on the receive clock and 180.21 on the transmit clock, and the other seeds had not finished routing when this status was written. On the netlist of f1e3aec (run 022) the core clock met on seeds 1, 2 and 4 (90.11, 93.49 and 91.37 MHz) with the SDRAM clock at 118.09 to 119.60 and the receive clock at 126.95 to 142.45. `flow/setup_paths.py` lists every failing endpoint from the SDF, and on run 023 seed 3 only three groups are left: the pool's cut-stream flag into its accept and the near update stage's enables (SDRAM, -0.225 ns), the request FIFO's block RAM output 3.6 ns from its pair registers (SDRAM, -0.157 ns) and the segmenter's stage-3 advance, 9 LUT levels deep (core, -0.097 ns). Each place-and-route iteration since run 015 has fixed the paths the one before found (SDRAM 105.53, 119.60, 129.45 MHz), so the next netlist carries these three. The committed seed is seed 1, the Makefile default, which was still routing (runs/022, runs/023).
-2. **The floorplan costs the core clock and is only an option.** `flow/floorplan.py`, a nextpnr pre-place script, derives regions beside each bank from the device and the netlist (`FLOORPLAN=1 make pnr`, `doc/floorplan.rst`). Version 4 holds only the side units and leaves the core free. On the netlist of f1e3aec it met the receive clock on both seeds (165.89 and 176.77 MHz) and gained 3 to 7 MHz on the SDRAM clock, but lost 7 to 11 % on the core clock (82.82 and 84.25 MHz) and routed in 109 and 114 minutes (runs/022). The core's failing paths there are logic 8 to 10 LUTs deep (the segmenter's stage-3 advance, the dedup bank's scan take into the segmenter), which is where the next netlist must change. On the netlist of 38b2e96 floorplan seed 1 met the core and receive clocks (91.12 and 164.74 MHz) but gave only 112.40 MHz on the SDRAM clock, after 114 minutes of routing, and seed 2 stopped in the floorplan script (`no cell matches g_channel[3].command_stage.`) although seed 1 of the same netlist passed it; the cause was not looked into (runs/023). The flow runs without regions, so the committed picture has none to draw.
+2. **The floorplan is only an option.** `flow/floorplan.py`, a nextpnr pre-place script, derives regions beside each bank from the device and the netlist (`FLOORPLAN=1 make pnr`, `doc/floorplan.rst`). Version 4 holds only the side units and leaves the core free. On the netlist of f1e3aec it met the receive clock on both seeds (165.89 and 176.77 MHz) and gained 3 to 7 MHz on the SDRAM clock, but lost 7 to 11 % on the core clock (82.82 and 84.25 MHz) and routed in 109 and 114 minutes (runs/022). The core's failing paths there are logic 8 to 10 LUTs deep (the segmenter's stage-3 advance, the dedup bank's scan take into the segmenter), which is where the next netlist must change. On the netlist of 38b2e96 floorplan seed 1 met the core and receive clocks (91.12 and 164.74 MHz) but gave only 112.40 MHz on the SDRAM clock, after 114 minutes of routing, and seed 2 stopped in the floorplan script (`no cell matches g_channel[3].command_stage.`) although seed 1 of the same netlist passed it; the cause was not looked into (runs/023). The flow runs without regions, so the committed picture has none to draw.
 3. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives global clock arcs zero delay in its SDF and gets hold wrong for clocks taken through fabric, so `flow/hold_check.py` checks minimum delays from the SDF and adds 0.30 ns of skew, a figure of ours and not the data sheet's. Every finished seed of runs 022 and 023 passes with a worst slack of 0.059 ns, within that assumption. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
 4. **Four RTL files stay under 90 % line coverage** although the total is 97.3 %: `clock_reset` 83.3 %, `fe_pkg` 0 %, `rx_queue` 68.4 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines are tied off, have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a PLL lock loss, which no case simulates (runs/024).
 5. **The gate-level smoke test and the four-state run are narrow.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. The pool's free-order assertion is not compiled in the four-state run, because Icarus has no queues of arrays. Neither run is part of CI (runs/024).
