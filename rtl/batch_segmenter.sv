@@ -145,6 +145,9 @@ module batch_segmenter
   logic        open_valid, open_dropped;
   logic [1:0]  open_slot;
   logic [12:0] sequence_number;
+  // sequence_number == LOOKUPS_MAX, kept in a flop beside the count so that
+  // the lookup check at stage 3 does not wait for a 13-bit compare
+  logic        sequence_full;
 
   flush_state_t flush_state;
   logic [7:0]   flush_cause;
@@ -418,7 +421,7 @@ module batch_segmenter
 
   // lookups outside an open batch, or of a dropped one, are discarded
   assign lookup_skip = !l3_live || !open_valid || open_dropped;
-  assign lookup_bad  = !l3_bag_ok || sequence_number == 13'(LOOKUPS_MAX);
+  assign lookup_bad  = !l3_bag_ok || sequence_full;
   assign lookup_go   = l3_valid && l3_kind == REC_LOOKUP && !lookup_skip && !lookup_bad && l3_in_range;
 
   assign open_ok = serve_enable && slot_state[alloc_ptr] == SLOT_FREE && !buf_busy[l3_data[28]];
@@ -670,6 +673,7 @@ module batch_segmenter
       open_dropped    <= 1'b0;
       open_slot       <= '0;
       sequence_number <= '0;
+      sequence_full   <= 1'b0;
       clear_bag       <= '0;
       err_valid       <= 1'b0;
       err_data        <= '0;
@@ -701,10 +705,13 @@ module batch_segmenter
         open_dropped    <= 1'b0;
         open_slot       <= alloc_ptr;
         sequence_number <= '0;
+        sequence_full   <= 1'b0;
       end
 
-      if (l3_valid && l3_done && l3_kind == REC_LOOKUP && !lookup_skip && !lookup_bad)
+      if (l3_valid && l3_done && l3_kind == REC_LOOKUP && !lookup_skip && !lookup_bad) begin
         sequence_number <= sequence_number + 13'd1;
+        sequence_full   <= sequence_number == 13'(LOOKUPS_MAX - 1);
+      end
 
       // close sent to every bank
       if (l3_valid && l3_kind == REC_CLOSE && open_valid && !open_dropped && all_sent && !drop_now) begin
@@ -859,5 +866,12 @@ module batch_segmenter
           flush_state <= FLUSH_IDLE;
       endcase
     end
+
+`ifndef SYNTHESIS
+  // The full flag stands for the compare it replaces on every cycle.
+  always @(posedge clk)
+    if (sequence_full != (sequence_number == 13'(LOOKUPS_MAX)))
+      $error("batch_segmenter: sequence_full %0d with sequence_number %0d", sequence_full, sequence_number);
+`endif
 
 endmodule

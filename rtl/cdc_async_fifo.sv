@@ -199,42 +199,60 @@ module cdc_async_fifo #(
   // An optional two-entry output stage takes the block RAM clock-to-output
   // time off the reader's first path and, because its ready is a flop, the
   // reader's ready logic off the memory's read enable.
-  if (OUT_REG == 2) begin : g_out_pair
-    // Two entries loaded straight from the block RAM output and read through
-    // a mux, so neither the reader's ready nor a mux sits between the block
-    // RAM's slow clock-to-output and a flop. The reader sees the mux instead.
-    logic [WIDTH-1:0] entry_0, entry_1;
-    logic             write_sel, read_sel, pair_full, load, take;
-    logic [1:0]       count, count_next;
+  // With OUT_REG 3 one plain register rank sits between the block RAM and
+  // the pair, loaded whenever the pair has room, so that the block RAM's
+  // slow clock-to-output only ever meets a short route to flops that the
+  // placer keeps beside it.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic             pair_in_valid, pair_in_ready, rank_busy;  // unused without a pair
+  logic [WIDTH-1:0] pair_in_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-    assign ram_ready  = !pair_full;
-    assign load       = ram_valid && !pair_full;
-    assign take       = rd_valid && rd_ready;
-    assign count_next = count + 2'(load) - 2'(take);
-    assign rd_data    = read_sel ? entry_1 : entry_0;
+  if (OUT_REG == 3) begin : g_ram_rank
+    logic             rank_valid;
+    logic [WIDTH-1:0] rank_data;
+    logic             rank_load;
+
+    assign rank_load     = ram_valid && (!rank_valid || pair_in_ready);
+    assign ram_ready     = !rank_valid || pair_in_ready;
+    assign pair_in_valid = rank_valid;
+    assign pair_in_data  = rank_data;
+    assign rank_busy     = rank_valid;
 
     always_ff @(posedge clk_rd or negedge rd_rst_n) begin
-      if (!rd_rst_n) begin
-        count     <= '0;
-        pair_full <= 1'b0;
-        rd_valid  <= 1'b0;
-        write_sel <= 1'b0;
-        read_sel  <= 1'b0;
-      end else begin
-        count     <= count_next;
-        pair_full <= count_next == 2'd2;
-        rd_valid  <= count_next != '0;
-        write_sel <= write_sel ^ load;
-        read_sel  <= read_sel ^ take;
-      end
+      if (!rd_rst_n)                  rank_valid <= 1'b0;
+      else if (rank_load)             rank_valid <= 1'b1;
+      else if (pair_in_ready)         rank_valid <= 1'b0;
     end
 
-    // two registers rather than an array, which synthesis would put in
-    // distributed RAM with its slower write setup
     always_ff @(posedge clk_rd) begin
-      if (load && !write_sel) entry_0 <= ram_data;
-      if (load && write_sel)  entry_1 <= ram_data;
+      if (rank_load) rank_data <= ram_data;
     end
+  end else begin : g_ram_direct
+    assign pair_in_valid = ram_valid;
+    assign pair_in_data  = ram_data;
+    assign rank_busy     = 1'b0;
+    if (OUT_REG == 2) begin : g_ready
+      assign ram_ready = pair_in_ready;
+    end else begin : g_no_pair
+      assign pair_in_ready = 1'b0;
+    end
+  end
+
+  if (OUT_REG == 2 || OUT_REG == 3) begin : g_out_pair
+    // Two entries loaded straight from the block RAM output (or its register
+    // rank) and read through a mux, so neither the reader's ready nor a mux
+    // sits between the slow source and a flop. The reader sees the mux
+    // instead.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic pair_empty;  // the pair's valid stands for it
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    pair_buffer #(.WIDTH(WIDTH)) pair (
+      .clk(clk_rd), .rst_n(rd_rst_n),
+      .in_valid(pair_in_valid), .in_ready(pair_in_ready), .in_data(pair_in_data),
+      .out_valid(rd_valid), .out_ready(rd_ready), .out_data(rd_data), .empty(pair_empty)
+    );
   end else if (OUT_REG == 1) begin : g_out_reg
     logic             skid_valid;
     logic [WIDTH-1:0] skid_data;
@@ -274,6 +292,6 @@ module cdc_async_fifo #(
     assign ram_ready = rd_ready;
   end
 
-  assign rd_empty = !stored && !ram_valid && !rd_valid;
+  assign rd_empty = !stored && !ram_valid && !rank_busy && !rd_valid;
 
 endmodule

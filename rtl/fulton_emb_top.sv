@@ -106,14 +106,16 @@ module fulton_emb_top (
 
   // The update FIFO sits by the receiver and the pool near the middle of the
   // device, so two registered stages carry the stream between them and the
-  // pool's accept logic stays off the FIFO's read side.
+  // pool's accept logic stays off the FIFO's read side. The near stage is a
+  // pair read through a mux, so the pool's accept reaches only its pointers
+  // and count, not the enables of its data registers.
   skid_buffer #(.WIDTH(34)) update_stage_far (
     .clk(clk_sdram), .rst_n(rst_sdram_n),
     .in_valid(fifo_upd_valid), .in_ready(fifo_upd_ready), .in_data(fifo_upd_data),
     .out_valid(staged_upd_valid), .out_ready(staged_upd_ready), .out_data(staged_upd_data),
     .empty(update_stage_empty[0])
   );
-  skid_buffer #(.WIDTH(34)) update_stage_near (
+  pair_buffer #(.WIDTH(34)) update_stage_near (
     .clk(clk_sdram), .rst_n(rst_sdram_pool_n),
     .in_valid(staged_upd_valid), .in_ready(staged_upd_ready), .in_data(staged_upd_data),
     .out_valid(pool_upd_valid), .out_ready(pool_upd_ready), .out_data(pool_upd_data),
@@ -393,7 +395,7 @@ module fulton_emb_top (
       .bank_idle(idle_raw), .ev_probe()
     );
 
-    cdc_async_fifo #(.WIDTH(46), .DEPTH_LOG2(9), .OUT_REG(2)) request_fifo (
+    cdc_async_fifo #(.WIDTH(46), .DEPTH_LOG2(9), .OUT_REG(3)) request_fifo (
       .clk_wr(clk_core), .rst_wr_n(rst_core_n), .wr_valid(req_valid[c]), .wr_ready(req_ready[c]),
       .wr_data(req_data[c]), .wr_space(req_space[c]), .rd_popped(),
       .clk_rd(clk_sdram), .rst_rd_n(rst_sdram_channel_n[c]), .rd_valid(ch_req_valid[c]), .rd_ready(ch_req_ready[c]),
