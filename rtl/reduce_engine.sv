@@ -45,11 +45,21 @@ module reduce_engine (
   always_ff @(posedge clk) a_elem <= in_elem;
 
   // accumulator RAM, 512 x 288 as eight 512 x 36 EBRs
-  (* no_rw_check *)
-  logic [287:0] accumulator [512];
-  logic [287:0] read_data;
+  // The read word leaves through each block's output register and reaches
+  // the adders in stage C without a fabric register, which keeps 2304 flops
+  // out of the crowded rows beside the block RAMs. A read that meets the
+  // write of the same address returns an undefined word, which the
+  // forwarding below never uses.
+  logic [287:0] c_read;
+  logic         d_write;
+  logic [8:0]   d_address;
 
-  always_ff @(posedge clk) read_data <= accumulator[a_address];
+  for (genvar k = 0; k < 8; k++) begin : g_bank
+    ebr_sdp36 accumulator (
+      .clk, .write(d_write), .write_address(d_address), .write_data(sum[36*k +: 36]),
+      .read_address(a_address), .read_data(c_read[36*k +: 36])
+    );
+  end
 
   // stage B: operands moved next to the multipliers
   // The products are formed between B and C, so the operand registers of
@@ -73,11 +83,9 @@ module reduce_engine (
   // issued before they landed.
   logic         c_valid, c_add, c_keep;
   logic [8:0]   c_address;
-  logic [287:0] c_read;
   logic [35:0]  c_product [8];
   logic         c_take_d, c_take_e, c_take_f, c_take_read;
-  logic         d_valid, d_write;
-  logic [8:0]   d_address;
+  logic         d_valid;
   logic         e_write;
   logic [8:0]   e_address;
   logic [287:0] e_sum, f_sum;
@@ -121,7 +129,6 @@ module reduce_engine (
   always_ff @(posedge clk) begin
     c_add     <= b_add;
     c_address <= b_address;
-    c_read    <= read_data;
     for (int j = 0; j < 8; j++)
       c_product[j] <= b_add ? 36'($signed(b_elem[8*j +: 8]) * $signed({1'b0, b_mult})) : 36'd0;
   end
@@ -143,10 +150,6 @@ module reduce_engine (
     e_address <= d_address;
     e_sum     <= sum;
     f_sum     <= e_sum;
-  end
-
-  always_ff @(posedge clk) begin
-    if (d_write) accumulator[d_address] <= sum;
   end
 
   assign idle = !(a_valid || b_valid || c_valid || d_valid);

@@ -38,9 +38,8 @@ module rx_update_stage (
   //
   // The block RAM is instantiated so that its output register can be used,
   // because the unregistered output alone takes most of a 200 MHz cycle. Read
-  // data comes out two cycles after the address, and in 36-bit mode both
-  // halves need the register set. A word is never read while it is written,
-  // because a job is read only after its frame has ended.
+  // data comes out two cycles after the address. A word is never read while
+  // it is written, because a job is read only after its frame has ended.
   logic [8:0]  read_address;
   logic [35:0] write_word;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -51,51 +50,9 @@ module rx_update_stage (
   assign write_word    = {4'd0, stage_data};
   assign read_data_out = read_word[31:0];
 
-  DP16KD #(
-    .DATA_WIDTH_A(36),
-    .DATA_WIDTH_B(36),
-    .REGMODE_A   ("OUTREG"),
-    .REGMODE_B   ("OUTREG"),
-    .RESETMODE   ("SYNC"),
-    .CSDECODE_A  ("0b000"),
-    .CSDECODE_B  ("0b000"),
-    .WRITEMODE_A ("NORMAL"),
-    .WRITEMODE_B ("NORMAL"),
-    .GSR         ("DISABLED")
-  ) staging (
-    .CLKA(clk), .CEA(1'b1), .OCEA(1'b1), .WEA(stage_write), .RSTA(1'b0),
-    .CSA0(1'b0), .CSA1(1'b0), .CSA2(1'b0),
-    .ADA0(1'b1), .ADA1(1'b1), .ADA2(1'b1), .ADA3(1'b1), .ADA4(1'b0),
-    .ADA5(stage_address[0]), .ADA6(stage_address[1]), .ADA7(stage_address[2]),
-    .ADA8(stage_address[3]), .ADA9(stage_address[4]), .ADA10(stage_address[5]),
-    .ADA11(stage_address[6]), .ADA12(stage_address[7]), .ADA13(stage_address[8]),
-    .DIA0(write_word[0]), .DIA1(write_word[1]), .DIA2(write_word[2]), .DIA3(write_word[3]),
-    .DIA4(write_word[4]), .DIA5(write_word[5]), .DIA6(write_word[6]), .DIA7(write_word[7]),
-    .DIA8(write_word[8]), .DIA9(write_word[9]), .DIA10(write_word[10]), .DIA11(write_word[11]),
-    .DIA12(write_word[12]), .DIA13(write_word[13]), .DIA14(write_word[14]),
-    .DIA15(write_word[15]), .DIA16(write_word[16]), .DIA17(write_word[17]),
-    .DIB0(write_word[18]), .DIB1(write_word[19]), .DIB2(write_word[20]), .DIB3(write_word[21]),
-    .DIB4(write_word[22]), .DIB5(write_word[23]), .DIB6(write_word[24]), .DIB7(write_word[25]),
-    .DIB8(write_word[26]), .DIB9(write_word[27]), .DIB10(write_word[28]),
-    .DIB11(write_word[29]), .DIB12(write_word[30]), .DIB13(write_word[31]),
-    .DIB14(write_word[32]), .DIB15(write_word[33]), .DIB16(write_word[34]),
-    .DIB17(write_word[35]),
-    .CLKB(clk), .CEB(1'b1), .OCEB(1'b1), .WEB(1'b0), .RSTB(1'b0),
-    .CSB0(1'b0), .CSB1(1'b0), .CSB2(1'b0),
-    .ADB0(1'b0), .ADB1(1'b0), .ADB2(1'b0), .ADB3(1'b0), .ADB4(1'b0),
-    .ADB5(read_address[0]), .ADB6(read_address[1]), .ADB7(read_address[2]),
-    .ADB8(read_address[3]), .ADB9(read_address[4]), .ADB10(read_address[5]),
-    .ADB11(read_address[6]), .ADB12(read_address[7]), .ADB13(read_address[8]),
-    .DOA0(read_word[0]), .DOA1(read_word[1]), .DOA2(read_word[2]), .DOA3(read_word[3]),
-    .DOA4(read_word[4]), .DOA5(read_word[5]), .DOA6(read_word[6]), .DOA7(read_word[7]),
-    .DOA8(read_word[8]), .DOA9(read_word[9]), .DOA10(read_word[10]), .DOA11(read_word[11]),
-    .DOA12(read_word[12]), .DOA13(read_word[13]), .DOA14(read_word[14]), .DOA15(read_word[15]),
-    .DOA16(read_word[16]), .DOA17(read_word[17]),
-    .DOB0(read_word[18]), .DOB1(read_word[19]), .DOB2(read_word[20]), .DOB3(read_word[21]),
-    .DOB4(read_word[22]), .DOB5(read_word[23]), .DOB6(read_word[24]), .DOB7(read_word[25]),
-    .DOB8(read_word[26]), .DOB9(read_word[27]), .DOB10(read_word[28]), .DOB11(read_word[29]),
-    .DOB12(read_word[30]), .DOB13(read_word[31]), .DOB14(read_word[32]), .DOB15(read_word[33]),
-    .DOB16(read_word[34]), .DOB17(read_word[35])
+  ebr_sdp36 staging (
+    .clk, .write(stage_write), .write_address(stage_address), .write_data(write_word),
+    .read_address, .read_data(read_word)
   );
 
   // job ring

@@ -3,6 +3,7 @@ rtl/fe_pkg.sv
 tb/prims/IDDRX2F.v
 tb/prims/DELAYF.v
 tb/unit/link_rx/DP16KD.v
+rtl/ebr_sdp36.sv
 rtl/rx_crc_pkg.sv
 rtl/cdc_reset_sync.sv
 rtl/rx_lane.sv
