@@ -77,7 +77,13 @@ hold-probe:
 	flow/hold_probe.sh
 
 # full-size runs, outside CI
-full: lint model-test sim unit synth pins pad-oe pnr-seeds full-sim coverage gate icarus-x bitstream
+# The four seeds run beside the full-length cases and the sign-off
+# simulations, and the bitstream waits for the committed seed. A stage that
+# fails does not stop the others.
+full:
+	$(MAKE) lint model-test sim unit synth pins pad-oe
+	$(MAKE) -k -j5 --output-sync=target pnr-seeds full-sim coverage gate icarus-x
+	$(MAKE) bitstream
 	@echo "make full: all stages passed"
 
 pnr: synth
