@@ -81,7 +81,7 @@ hold-probe:
 # simulations, and the bitstream waits for the committed seed. A stage that
 # fails does not stop the others.
 full:
-	$(MAKE) lint model-test sim unit synth pins pad-oe
+	$(MAKE) -j3 --output-sync=target lint model-test sim unit synth pins pad-oe
 	$(MAKE) -k -j5 --output-sync=target pnr-seeds full-sim coverage gate icarus-x
 	$(MAKE) bitstream
 	@echo "make full: all stages passed"
