@@ -73,7 +73,12 @@ module fifo_bench #(
   int               write_checks = 0, read_checks = 0, event_checks = 0;
   int               written = 0, rate_windows = 0, write_waits = 0, read_waits = 0;
 
-  initial wr_data = fresh_word(serial);
+  // +seed=N draws another stimulus
+  initial begin
+    logic [31:0] offset;
+    if ($value$plusargs("seed=%d", offset)) rng = SEED ^ offset;
+    wr_data = fresh_word(serial);
+  end
 
   assign checks   = write_checks + read_checks + event_checks;
   assign words    = written;
@@ -118,7 +123,7 @@ module fifo_bench #(
       check((^{wr_ready, wr_space, rd_popped}) !== 1'bx, $sformatf("%s: unknown write-side output", tag));
       check(int'(wr_space) <= DEPTH + STAGES - (pushes - pops),
             $sformatf("%s: wr_space %0d with %0d words not yet read", tag, wr_space, pushes - pops));
-      check(rd_popped <= 32'(pops + STAGES), $sformatf("%s: rd_popped %0d after %0d reads", tag, rd_popped, pops));
+      check(rd_popped <= 32'(pops + STAGES), $sformatf("%s: rd_popped %0d ahead of %0d reads", tag, rd_popped, pops));
     end
 
     // open again once the reset synchronizer lets go (three edges and the enable flop)
@@ -263,7 +268,11 @@ module pair_bench #(
   int               clock_checks = 0, event_checks = 0;
   int               written = 0, rate_windows = 0, write_waits = 0, read_waits = 0;
 
-  initial in_data = fresh_word(serial);
+  initial begin
+    logic [31:0] offset;
+    if ($value$plusargs("seed=%d", offset)) rng = SEED ^ offset;
+    in_data = fresh_word(serial);
+  end
 
   assign checks   = clock_checks + event_checks;
   assign words    = written;
@@ -530,7 +539,10 @@ module tb;
   // FIFOs
   initial begin
     int total_checks;
+    logic [31:0] seed;
 
+    if (!$value$plusargs("seed=%d", seed)) seed = 0;
+    $display("seed %0d", seed);
     #1;
     rst_wr_n = 0;
     rst_rd_n = 0;
