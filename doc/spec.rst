@@ -624,7 +624,10 @@ still held, and offers these limits (mod 2^32):
    upd_limit = upd_total + 128 - (upd_written - upd_freed)
 
 ``rec_written`` counts the record entries the receiver has written and
-``rec_popped`` the entries the segmenter has read from the record FIFO.
+``rec_popped`` the entries read out of the record FIFO's block RAM. Up to
+three of those can still wait in the FIFO's output stage for the segmenter,
+so the limit may run up to three entries ahead of the segmenter's own reads.
+It never offers space the block RAM does not have.
 ``reserved`` is 1 while a batch is open, because an OPEN costs two credits
 and the second one is kept for the ABORT that the receiver may have to write
 for it. It is released when the batch's CLOSE is written (the CLOSE entry
@@ -642,7 +645,8 @@ Every good frame carries the sender's totals, so the credit that went into a
 rejected or unseen frame comes back with the next good frame. A retrain sets
 the totals at both ends to zero but keeps what is still held. For example,
 with 500 records still waiting in the record FIFO and a batch open, the first
-limit after the retrain is 512 - 1 - 500 = 11.
+limit after the retrain is 512 - 1 - 500 = 11, or up to 14 if the last
+three entries read from the block RAM still sit in the output stage.
 
 An ASIC that is short of credit sends NOP frames. Credit lost in a rejected
 frame comes back only with the next good frame, and an ASIC with nothing
