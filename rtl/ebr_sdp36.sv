@@ -1,7 +1,5 @@
 // 512 x 36 block RAM, written on one port and read on the other
-module ebr_sdp36 #(
-  parameter bit OUTPUT_REGISTER = 1'b1
-) (
+module ebr_sdp36 (
   input  logic        clk,
   input  logic        write,
   input  logic [8:0]  write_address,
@@ -12,14 +10,13 @@ module ebr_sdp36 #(
 
   // In the 36-bit mode port A writes, with ADA3..ADA0 as byte enables, and
   // port B reads. Both ports need the register mode set for the read word
-  // to leave through the output register.
-  localparam string REGMODE = OUTPUT_REGISTER ? "OUTREG" : "NOREG";
+  // to leave through the output register, two cycles after the address.
 
   DP16KD #(
     .DATA_WIDTH_A(36),
     .DATA_WIDTH_B(36),
-    .REGMODE_A   (REGMODE),
-    .REGMODE_B   (REGMODE),
+    .REGMODE_A   ("OUTREG"),
+    .REGMODE_B   ("OUTREG"),
     .RESETMODE   ("SYNC"),
     .CSDECODE_A  ("0b000"),
     .CSDECODE_B  ("0b000"),
