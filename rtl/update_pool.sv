@@ -99,15 +99,46 @@ module update_pool
   // queues
   logic [QP-1:0]          queue_write_ptr [4];
   logic [QP-1:0]          queue_read_ptr  [4];
-  logic [3:0]             queue_room, queue_stored, head_valid, push_queue, head_pop, out_pending;
+  logic [3:0]             queue_room, queue_stored, queue_nonempty, head_valid, push_queue, head_pop, out_pending;
   logic [ENTRY_WIDTH-1:0] head_entry [4];
   logic [ENTRY_WIDTH-1:0] push_entry;
+
+  // The push is written into the queue a cycle after the input decision,
+  // so the decision drives two flops per queue rather than the queue's
+  // pointer and block RAM enables.
+  logic [3:0]             push_q;
+  logic [ENTRY_WIDTH-1:0] push_entry_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) push_q <= '0;
+    else        push_q <= push_queue;
+  end
+
+  always_ff @(posedge clk) begin
+    push_entry_q <= push_entry;
+  end
 
   // update being filled
   logic [6:0]  fill_slot;
   logic [21:0] fill_slot_g;
   logic [4:0]  fill_word;
   logic        fill_last;
+
+  // The room that the input decision sees, from flops: the room of the
+  // queue of the update being filled, and of all four for a marker. The
+  // first is a cycle stale after an update starts, when its last word is
+  // still 17 words away.
+  logic fill_room, all_room;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_room <= 1'b0;
+      all_room  <= 1'b0;
+    end else begin
+      fill_room <= queue_room[fill_slot_g[1:0]];
+      all_room  <= &queue_room;
+    end
+  end
 
   // flush drain, one discard every other cycle
   logic       flush_phase;
@@ -164,7 +195,7 @@ module update_pool
     end else if (filling) begin
       if (arriving && in_kind == UPD_WORD) begin
         if (fill_last) begin
-          finish_update = queue_room[fill_slot_g[1:0]];
+          finish_update = fill_room;
           accept        = finish_update;
           push_entry    = {QUEUE_UPDATE, 5'd0, fill_slot, fill_slot_g[21:2]};
           push_queue[fill_slot_g[1:0]] = finish_update;
@@ -191,7 +222,7 @@ module update_pool
         end
         UPD_WORD: accept = 1'b1;
         default: begin
-          broadcast  = &queue_room;
+          broadcast  = all_room;
           accept     = broadcast;
           push_entry = {in_kind, in_epoch, 20'd0};
           push_queue = {4{broadcast}};
@@ -264,18 +295,19 @@ module update_pool
     logic [ENTRY_WIDTH-1:0] head;
     logic [QP-1:0]          used;
 
-    // Room is registered with two entries of margin, so that it may lag a
-    // push by a cycle.
-    assign used            = queue_write_ptr[c] - queue_read_ptr[c];
-    assign queue_stored[c] = queue_write_ptr[c] != queue_read_ptr[c];
+    // Room is registered with four entries of margin, because it lags the
+    // write pointer by a cycle, the write pointer lags the input decision
+    // by a cycle, and the decision sees room through one more flop.
+    assign used              = queue_write_ptr[c] - queue_read_ptr[c];
+    assign queue_nonempty[c] = queue_write_ptr[c] != queue_read_ptr[c];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) queue_room[c] <= 1'b1;
-      else        queue_room[c] <= used < QP'(QUEUE_DEPTH - 2);
+      else        queue_room[c] <= used < QP'(QUEUE_DEPTH - 4);
     end
 
     always_ff @(posedge clk) begin
-      if (push_queue[c]) queue_mem[queue_write_ptr[c][QUEUE_DEPTH_LOG2-1:0]] <= push_entry;
+      if (push_q[c]) queue_mem[queue_write_ptr[c][QUEUE_DEPTH_LOG2-1:0]] <= push_entry_q;
     end
 
     // The block RAM output is moved into a separate head register, so the
@@ -292,15 +324,30 @@ module update_pool
     end
     assign head_entry[c] = head;
 
+    // Whether an entry is stored is a flop, worked out from the pointers
+    // as they stand and the fetch of this cycle. It leaves out a write of
+    // this cycle, so it sees a new entry a cycle late but never claims one
+    // that is not there: the write pointer only moves ahead, and never by a
+    // whole queue. The read pointer is kept with its successor, so that no
+    // adder stands in front of the compare.
+    logic [QP-1:0] read_ptr_next;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         queue_write_ptr[c] <= '0;
         queue_read_ptr[c]  <= '0;
+        read_ptr_next      <= QP'(1);
+        queue_stored[c]    <= 1'b0;
         head_valid[c]      <= 1'b0;
         memory_out_valid   <= 1'b0;
       end else begin
-        if (push_queue[c]) queue_write_ptr[c] <= queue_write_ptr[c] + 1'b1;
-        if (fetch) queue_read_ptr[c] <= queue_read_ptr[c] + 1'b1;
+        if (push_q[c]) queue_write_ptr[c] <= queue_write_ptr[c] + 1'b1;
+        if (fetch) begin
+          queue_read_ptr[c] <= read_ptr_next;
+          read_ptr_next     <= read_ptr_next + 1'b1;
+        end
+        queue_stored[c] <= fetch ? queue_write_ptr[c] != read_ptr_next
+                                 : queue_write_ptr[c] != queue_read_ptr[c];
         memory_out_valid <= fetch || (memory_out_valid && !move);
         if (move) head_valid[c] <= 1'b1;
         else if (head_pop[c]) head_valid[c] <= 1'b0;
@@ -576,8 +623,8 @@ module update_pool
       idle           <= 1'b1;
     end else begin
       idle           <= held == '0;
-      flush_done     <= discard && !filling && head_valid == '0 && queue_stored == '0 && out_pending == '0
-                     && free_pending == '0 && free_in_valid == '0;
+      flush_done     <= discard && !filling && head_valid == '0 && queue_nonempty == '0 && push_q == '0
+                     && out_pending == '0 && free_pending == '0 && free_in_valid == '0;
       ev_update_lost <= (abort_update && !cut_abort) || drained_update || lost_in_stream;
     end
   end
