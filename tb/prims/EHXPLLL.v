@@ -64,14 +64,17 @@ module EHXPLLL #(
     else feedback_output_div = CLKOP_DIV;
   endfunction
 
-  real input_period, vco_period, start_time;
+  real input_period, vco_period, start_time, period_scale;
   realtime last_rise;
-  integer rises;
-  reg running;
+  integer rises, epoch;
+  reg running, stopped;
 
   initial begin
     CLKOP = 0; CLKOS = 0; CLKOS2 = 0; CLKOS3 = 0; LOCK = 0;
     running = 0;
+    stopped = 0;
+    period_scale = 1.0;
+    epoch = 0;
     rises = 0;
   end
 
@@ -102,21 +105,51 @@ module EHXPLLL #(
     if (running) LOCK = 1;
   end
 
+  // Lock loss, called by the testbench. LOCK falls at once and the outputs
+  // stop low (mode 0) or run 30 % slow (mode 1) for hold_ps. They then run at
+  // their set frequency again, on a new phase grid shared by every output,
+  // and LOCK rises settle_ps later, as a PLL flags lock only once its
+  // outputs have settled.
+  localparam real SLOW_SCALE = 1.3;
+
+  task automatic drop_lock(input longint hold_ps, input integer mode, input longint settle_ps);
+    LOCK = 0;
+    if (mode == 0) begin
+      stopped = 1;
+    end else begin
+      period_scale = SLOW_SCALE;
+      start_time = $realtime;
+      epoch = epoch + 1;
+    end
+    #(hold_ps);
+
+    stopped = 0;
+    period_scale = 1.0;
+    start_time = $realtime;
+    epoch = epoch + 1;
+    #(settle_ps);
+    LOCK = 1;
+  endtask
+
   // CPHASE = DIV - 1 is zero phase; each CPHASE step is one VCO period and
-  // each FPHASE step an eighth of one.
+  // each FPHASE step an eighth of one. An output leaves its grid at its next
+  // edge, so a stop or a change of frequency ends on a whole pulse.
   task automatic run_output(input integer div, input integer cphase, input integer fphase,
                             input integer which);
-    real half, edge_time;
+    real half, step, edge_time;
     longint wait_ps;
+    integer grid;
     forever begin
-      wait (running);
-      half = vco_period * div / 2.0;
-      edge_time = start_time + vco_period * ((cphase - (div - 1)) + fphase / 8.0);
+      wait (running && !stopped);
+      grid = epoch;
+      step = vco_period * period_scale;
+      half = step * div / 2.0;
+      edge_time = start_time + step * ((cphase - (div - 1)) + fphase / 8.0);
       while (edge_time < $realtime) edge_time = edge_time + 2.0 * half;
-      while (running) begin
+      while (running && !stopped && epoch == grid) begin
         wait_ps = longint'(edge_time - $realtime);
         if (wait_ps > 0) #(wait_ps);
-        if (running) begin
+        if (running && !stopped && epoch == grid) begin
           case (which)
             0: CLKOP  = ~CLKOP;
             1: CLKOS  = ~CLKOS;
