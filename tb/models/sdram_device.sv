@@ -179,6 +179,17 @@ module sdram_device #(
   bit init_precharged, mode_set, early_command_seen;
   int init_refreshes;
 
+  // Set by the testbench around a loss of the SDRAM PLL lock, when the
+  // clock enable may fall inside a burst or with a bank open. The burst is
+  // then suspended, and a write burst that resumes takes whatever is on DQ.
+  bit     cut_allowed;
+  longint cut_at;
+  longint last_read_at;
+  longint cke_rise_cycle;
+  longint first_command_cycle;
+  logic [2:0] first_command;
+  bit     first_command_all;
+
   // bursts
   typedef enum int {BURST_NONE, BURST_READ, BURST_WRITE} burst_kind_t;
   burst_kind_t burst;
@@ -212,6 +223,13 @@ module sdram_device #(
       open_too_long[b] = 0;
     end
     cke_was_high = 0;
+    cut_allowed = 0;
+    cut_at = -1;
+    last_read_at = -1;
+    cke_rise_cycle = -1;
+    first_command_cycle = -1;
+    first_command = 3'b111;
+    first_command_all = 0;
     for (int k = 0; k < 8; k++) pipe_valid[k] = 0;
     last_activate = -T_RC;
     last_refresh = -T_RFC;
@@ -246,15 +264,30 @@ module sdram_device #(
     capture_edge = 0;
   end
 
+  // The reset of a lock loss takes the pins to NOP at once, whatever the
+  // clock is doing.
+  function automatic void begin_cut();
+    cut_allowed = 1;
+    cut_at = $time;
+  endfunction
+
+  function automatic void end_cut();
+    cut_allowed = 0;
+  endfunction
+
+  function automatic bit in_cut();
+    return cut_allowed && ($time == cut_at || cke !== 1'b1);
+  endfunction
+
   always @(a or ba or ras_n or cas_n or we_n or cke) begin
-    if (last_rise >= 0 && $time - last_rise < T_IH)
+    if (last_rise >= 0 && $time - last_rise < T_IH && !in_cut())
       violation(2, $sformatf("command or address changed %0d ps after the clock (tIH)", $time - last_rise));
     last_command_change = $time;
   end
 
   always @(dq) begin
     if (!dq_drive) begin
-      if (capture_edge && $time - last_rise < T_IH)
+      if (capture_edge && $time - last_rise < T_IH && !in_cut())
         violation(3, $sformatf("write data changed %0d ps after the clock (tIH)", $time - last_rise));
       last_dq_change = $time;
     end
@@ -392,6 +425,7 @@ module sdram_device #(
         if (code == CMD_READ) begin
           burst = BURST_READ;
           slot_reads++;
+          last_read_at = $time;
         end else begin
           burst = BURST_WRITE;
         end
@@ -449,7 +483,7 @@ module sdram_device #(
 
     cycle++;
     if (first_clock < 0) first_clock = $time;
-    if (last_rise >= 0 && $time - last_command_change < T_IS)
+    if (last_rise >= 0 && $time - last_command_change < T_IS && !in_cut())
       violation(2, $sformatf("command or address changed %0d ps before the clock (tIS)", $time - last_command_change));
 
     code = {ras_n, cas_n, we_n};
@@ -462,8 +496,8 @@ module sdram_device #(
     // its burst, closed every bank and let tRP, tRFC and the read data run
     // out before that.
     if (cke !== 1'b1) begin
-      if (burst != BURST_NONE) violation(27, "CKE low during a burst");
-      if (cke_was_high) begin
+      if (burst != BURST_NONE && !cut_allowed) violation(27, "CKE low during a burst");
+      if (cke_was_high && !cut_allowed) begin
         for (int b = 0; b < 4; b++) begin
           if (bank_active[b]) violation(30, $sformatf("CKE low with bank %0d open", b));
           else if ($time - precharged[b] < T_RP)
@@ -474,6 +508,16 @@ module sdram_device #(
         if (last_read_data_cycle >= cycle) violation(30, "CKE low while read data is still due");
       end
       code = CMD_NOP;
+    end
+    // first command after the clock enable rises, for the lock-loss check
+    if (cke === 1'b1 && !cke_was_high) begin
+      cke_rise_cycle = cycle;
+      first_command_cycle = -1;
+    end
+    if (cke === 1'b1 && code != CMD_NOP && first_command_cycle < 0) begin
+      first_command_cycle = cycle;
+      first_command = code;
+      first_command_all = a[10];
     end
     cke_was_high = cke === 1'b1;
 
@@ -494,7 +538,9 @@ module sdram_device #(
     slot = int'(cycle % 8);
     pipe_valid[slot] = 0;
     capture_edge = 0;
-    if (burst == BURST_READ) begin
+    if (cke !== 1'b1) begin
+      // clock suspend
+    end else if (burst == BURST_READ) begin
       pipe_valid[slot] = 1;
       pipe_data[slot] = read_word(burst_bank, burst_row, burst_column);
       last_read_data_cycle = cycle + CL;
@@ -504,10 +550,10 @@ module sdram_device #(
       capture_edge = 1;
       if ($time - last_dq_change < T_IS)
         violation(3, $sformatf("write data changed %0d ps before the clock (tIS)", $time - last_dq_change));
-      if ($isunknown(dq)) violation(28, $sformatf("unknown write data at column %0d", burst_column));
-      if (burst_words == SLOT_WORDS)
+      if ($isunknown(dq) && !cut_allowed) violation(28, $sformatf("unknown write data at column %0d", burst_column));
+      if (burst_words == SLOT_WORDS && !cut_allowed)
         violation(29, $sformatf("write burst still running after %0d words, the next slot is overwritten", SLOT_WORDS));
-      write_word(burst_bank, burst_row, burst_column, dq);
+      write_word(burst_bank, burst_row, burst_column, $isunknown(dq) ? 32'hBAD0_0000 ^ 32'(burst_column) : dq);
       last_write_cycle[burst_bank] = cycle;
       burst_column = (burst_column + 1) % 512;
       burst_words++;
