@@ -106,10 +106,10 @@ module EHXPLLL #(
   end
 
   // Lock loss, called by the testbench. LOCK falls at once and the outputs
-  // stop low (mode 0) or run 30 % slow (mode 1) for hold_ps. They then run at
-  // their set frequency again, on a new phase grid shared by every output,
-  // and LOCK rises settle_ps later, as a PLL flags lock only once its
-  // outputs have settled.
+  // stop low (mode 0) or run with 30 % longer periods (mode 1) for hold_ps.
+  // They then run at their set frequency again, on a new phase grid shared
+  // by every output, and LOCK rises settle_ps later, as a PLL flags lock
+  // only once its outputs have settled.
   localparam real SLOW_SCALE = 1.3;
 
   task automatic drop_lock(input longint hold_ps, input integer mode, input longint settle_ps);
