@@ -363,6 +363,9 @@ module tb_top;
         ok = tokens.size() == 3;
         value = number(1);
         value = number(2);
+      end else if (word == "reg_expect_set") begin
+        ok = tokens.size() >= 4;
+        for (int k = 1; k < tokens.size(); k++) value = number(k);
       end else if (word == "frame") begin
         words = int'(number(3));
         ok = tokens.size() == 4 + words && words >= 1;
@@ -397,6 +400,10 @@ module tb_top;
           ok = tokens.size() == 3 && number(2) > -10000 && number(2) < 10000;
         else if (tokens[1] == "retrain")
           ok = tokens.size() == 2;
+        else if (tokens[1] == "lock_loss")
+          ok = ((tokens.size() == 5 && tokens[2] == "core") || (tokens.size() == 6 && tokens[2] == "sdram"))
+               && number(3) >= 1 && (tokens[4] == "stop" || tokens[4] == "slow")
+               && (tokens.size() == 5 || (number(5) >= 0 && number(5) <= 15));
         else
           ok = 0;
       end else begin
@@ -444,6 +451,7 @@ module tb_top;
     else if (base == "IRQ_ENABLE") return 'h005;
     else if (base == "RX_DELAY") return 'h006;
     else if (base == "UPDATE_SEQ_EXPECTED") return 'h007;
+    else if (base == "TABLE_SUSPECT") return 'h008;
     else if (base == "LOOKUPS_IN") return 'h010;
     else if (base == "BATCHES_DONE") return 'h011;
     else if (base == "BATCHES_DROPPED") return 'h012;
@@ -467,7 +475,7 @@ module tb_top;
     activity = $sformatf("writing register 0x%03h", address);
     host.write_register(16'(address), value, QSPI_ATTEMPTS, ok);
     if (!ok) fail($sformatf("register 0x%03h write never acknowledged", address));
-    if (address == REG_CONTROL) control_shadow = value & ~32'h0000_0301;
+    if (address == REG_CONTROL) control_shadow = value & ~32'h0000_0701;
     if (address == REG_IRQ_ENABLE) irq_enable_shadow = value;
   endtask
 
@@ -531,6 +539,7 @@ module tb_top;
   int     expect_position;
   int     next_bag;
   int     last_complete_entry;
+  bit     rows_cleared;
   longint last_bag_time;
   longint last_end_time;
   longint first_end_time;
@@ -552,6 +561,7 @@ module tb_top;
     next_bag = 0;
     frames_checked = 0;
     last_complete_entry = -1;
+    rows_cleared = 0;
     last_bag_time = -1;
     last_end_time = -1;
     first_end_time = -1;
@@ -630,6 +640,7 @@ module tb_top;
       if (latency > worst_latency_us) worst_latency_us = latency;
     end
     last_complete_entry = entry;
+    rows_cleared = 0;
     note_resume(at);
     last_end_time = at;
     if (first_end_time < 0) first_end_time = at;
@@ -722,6 +733,12 @@ module tb_top;
     return expect_kind[entry] == EXPECT_COMPLETE || expect_kind[entry] == EXPECT_EITHER;
   endfunction
 
+  // A batch dropped by a flush (RX_RESET, CORE_RESET, SDRAM_RESET) was
+  // closed, so its scatter may have started and then ends dropped.
+  function automatic bit flush_drop_entry(input int entry);
+    return expect_kind[entry] == EXPECT_DROP && expect_reason[entry] >= 7 && expect_reason[entry] <= 9;
+  endfunction
+
   // A write is seen as a change of value, so batches in between that wrote
   // the same rows again pass unseen. A batch marked either may never write.
   function automatic void check_rows_write(input logic [51:0] written, input logic [51:0] earlier);
@@ -749,13 +766,17 @@ module tb_top;
   // batch whose scatter has not ended, so the scatters that end before a
   // FLUSH are the first ones of its group. The FLUSH moves past them all.
   function automatic void check_scatter_end(input bit dropped, input longint references);
-    while (scatter_position < expect_kind.size() && !batch_entry(scatter_position)) scatter_position++;
+    while (scatter_position < expect_kind.size() && !batch_entry(scatter_position)
+           && !flush_drop_entry(scatter_position))
+      scatter_position++;
     if (scatter_position >= expect_kind.size()) begin
       fail($sformatf("a scatter ended with %0d references and no batch left to end", references));
       return;
     end
     if (dropped && expect_kind[scatter_position] == EXPECT_COMPLETE)
       fail($sformatf("the scatter of batch %0d ended dropped", expect_id[scatter_position]));
+    else if (!dropped && expect_kind[scatter_position] == EXPECT_DROP)
+      fail($sformatf("the scatter of batch %0d ended normally, the batch must be dropped", expect_id[scatter_position]));
     else if (!dropped && expect_references[scatter_position] < 0)
       fail($sformatf("no references line for batch %0d", expect_id[scatter_position]));
     else if (!dropped && references != expect_references[scatter_position])
@@ -971,7 +992,7 @@ module tb_top;
     logic [63:0] rows;
     total = 0;
     for (int e = 0; e < entry; e++) begin
-      if (expect_kind[e] == EXPECT_EITHER) return -1;
+      if (expect_kind[e] == EXPECT_EITHER || flush_drop_entry(e)) return -1;
       rows = expect_rows[e];
       if (expect_kind[e] == EXPECT_COMPLETE)
         for (int c = 0; c < 4; c++) total += longint'(rows[16*c +: 16]);
@@ -1235,8 +1256,14 @@ module tb_top;
       #(POLL);
     end
 
-    // rows of the latest complete batch
-    if (last_complete_entry >= 0 && expect_has_rows[last_complete_entry]) begin
+    // rows of the latest complete batch, zero after a core lock loss
+    if (rows_cleared) begin
+      for (int c = 0; c < 4; c++) begin
+        register_read(REG_LAST_BATCH_ROWS + c, value);
+        if (value != 0)
+          fail($sformatf("LAST_BATCH_ROWS[%0d] after the core PLL lost its lock is %0d, expected 0", c, value));
+      end
+    end else if (last_complete_entry >= 0 && expect_has_rows[last_complete_entry]) begin
       rows = expect_rows[last_complete_entry];
       for (int c = 0; c < 4; c++) begin
         register_read(REG_LAST_BATCH_ROWS + c, value);
@@ -1359,6 +1386,163 @@ module tb_top;
 `endif
   endtask
 
+  //--------------------------------------------------------------------------
+  // PLL lock loss
+
+  localparam longint LOCK_SETTLE_PS   = 1000000;
+  localparam longint READ_RECENT_PS   = 60000;
+  localparam longint AIM_LIMIT_PS     = 500000000;
+  localparam longint EARLY_WINDOW_PS  = 2000000;
+  localparam int     EARLY_CLOCK      = 6;
+
+`ifndef GATE_LEVEL
+  function automatic longint last_read_at(input int channel);
+    case (channel)
+      0: return sdram0.last_read_at;
+      1: return sdram1.last_read_at;
+      2: return sdram2.last_read_at;
+      default: return sdram3.last_read_at;
+    endcase
+  endfunction
+
+  function automatic bit banks_closed(input int channel);
+    case (channel)
+      0: return sdram0.all_idle();
+      1: return sdram1.all_idle();
+      2: return sdram2.all_idle();
+      default: return sdram3.all_idle();
+    endcase
+  endfunction
+
+  // Every channel of the mask within a read burst, every other one closed.
+  function automatic bit channels_as_aimed(input int open_mask);
+    for (int c = 0; c < 4; c++) begin
+      if (open_mask[c] && !(last_read_at(c) >= 0 && $time - last_read_at(c) <= READ_RECENT_PS)) return 0;
+      if (!open_mask[c] && !banks_closed(c)) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void allow_cut(input bit allowed);
+    if (allowed) begin
+      sdram0.begin_cut();
+      sdram1.begin_cut();
+      sdram2.begin_cut();
+      sdram3.begin_cut();
+    end else begin
+      sdram0.end_cut();
+      sdram1.end_cut();
+      sdram2.end_cut();
+      sdram3.end_cut();
+    end
+  endfunction
+
+  task automatic first_command_after_cke(input int channel, output longint rise, output longint first,
+                                         output logic [2:0] code, output bit all_banks);
+    case (channel)
+      0: begin rise = sdram0.cke_rise_cycle; first = sdram0.first_command_cycle;
+               code = sdram0.first_command; all_banks = sdram0.first_command_all; end
+      1: begin rise = sdram1.cke_rise_cycle; first = sdram1.first_command_cycle;
+               code = sdram1.first_command; all_banks = sdram1.first_command_all; end
+      2: begin rise = sdram2.cke_rise_cycle; first = sdram2.first_command_cycle;
+               code = sdram2.first_command; all_banks = sdram2.first_command_all; end
+      default: begin rise = sdram3.cke_rise_cycle; first = sdram3.first_command_cycle;
+                     code = sdram3.first_command; all_banks = sdram3.first_command_all; end
+    endcase
+  endtask
+
+  // A channel cut with a page open puts PRECHARGE ALL on its pins at the
+  // sixth clock with CKE high after the relock. Every other channel starts
+  // its 200 us wait.
+  task automatic check_early_precharge(input int open_mask);
+    longint rise, first;
+    logic [2:0] code;
+    bit all_banks;
+    for (int c = 0; c < 4; c++) begin
+      first_command_after_cke(c, rise, first, code, all_banks);
+      if (rise < 0)
+        fail($sformatf("CKE of channel %0d did not rise again after the SDRAM PLL relocked", c));
+      else if (open_mask[c] && (first < 0 || code != 3'b010 || !all_banks))
+        fail($sformatf("channel %0d was cut with a page open and sent no PRECHARGE ALL after the relock", c));
+      else if (open_mask[c] && first - rise + 1 != EARLY_CLOCK)
+        fail($sformatf("channel %0d sent PRECHARGE ALL at clock %0d with CKE high, expected at clock %0d", c,
+                       first - rise + 1, EARLY_CLOCK));
+      else if (open_mask[c])
+        $display("[%0t] channel %0d: PRECHARGE ALL at clock %0d with CKE high after the relock", $time, c,
+                 first - rise + 1);
+      else if (first >= 0)
+        fail($sformatf("channel %0d sent command %b at clock %0d after the relock, inside its power-up wait", c,
+                       code, first - rise + 1));
+    end
+  endtask
+`endif
+
+  // An SDRAM lock loss waits until the channels are as the case aimed, so
+  // that the cut flags it expects do not depend on where traffic stands.
+  task automatic lock_loss(input string pll, input longint hold_ns, input string mode, input int open_mask);
+    longint start;
+    int mode_code;
+    mode_code = mode == "slow" ? 1 : 0;
+`ifdef GATE_LEVEL
+    fail("lock_loss needs the PLL instances of the RTL");
+`else
+    if (pll == "sdram") begin
+      activity = $sformatf("waiting for read bursts on channels %b and the rest closed", 4'(open_mask));
+      start = $time;
+      while (!channels_as_aimed(open_mask)) begin
+        if ($time - start > AIM_LIMIT_PS) begin
+          fail($sformatf("the channels never had read bursts on %b and the rest closed", 4'(open_mask)));
+          return;
+        end
+        #(1000);
+      end
+      report_walk($sformatf("SDRAM PLL lock loss (%s, %0d ns, read bursts on %b)", mode, hold_ns, 4'(open_mask)));
+      flush_events++;
+      asic.hold_link();
+      refresh_waiver = 1;
+      allow_cut(1);
+      activity = "in the SDRAM PLL lock loss";
+      dut.clocks.pll_sdram.drop_lock(hold_ns * 1000, mode_code, LOCK_SETTLE_PS);
+      refresh_waiver = 0;
+      #(EARLY_WINDOW_PS);
+      check_early_precharge(open_mask);
+      allow_cut(0);
+    end else begin
+      report_walk($sformatf("core PLL lock loss (%s, %0d ns)", mode, hold_ns));
+      flush_events++;
+      core_resets++;
+      asic.hold_link();
+      activity = "in the core PLL lock loss";
+      dut.clocks.pll_core.drop_lock(hold_ns * 1000, mode_code, LOCK_SETTLE_PS);
+      control_shadow = 32'h10;
+      irq_enable_shadow = 32'h0;
+      rows_cleared = 1;
+      last_complete_entry = -1;
+    end
+`endif
+  endtask
+
+  // Reads the register once per listed value and takes the values in any
+  // order, for error-log entries whose order the specification leaves free.
+  task automatic check_register_set(input int address);
+    logic [31:0] wanted [$];
+    logic [31:0] read_value;
+    int reads, found;
+    for (int k = 2; k < tokens.size(); k++) wanted.push_back(32'(number(k)));
+    reads = wanted.size();
+    for (int k = 0; k < reads; k++) begin
+      register_read(address, read_value);
+      found = -1;
+      for (int w = 0; w < wanted.size() && found < 0; w++) if (wanted[w] == read_value) found = w;
+      if (found < 0) begin
+        fail($sformatf("register 0x%03h reads %08h, not one of the %0d values still expected", address,
+                       read_value, wanted.size()));
+        return;
+      end
+      wanted.delete(found);
+    end
+  endtask
+
   task automatic run_line(input string line);
     string word;
     longint value, address;
@@ -1384,6 +1568,10 @@ module tb_top;
       register_read(int'(address), read_value);
       if (read_value != 32'(number(2)))
         fail($sformatf("register 0x%03h reads %08h, expected %08h", address, read_value, 32'(number(2))));
+    end else if (word == "reg_expect_set") begin
+      drain_link();
+      address = number(1);
+      check_register_set(int'(address));
     end else if (word == "frame") begin
       words = int'(number(3));
       batch = -1;
@@ -1440,6 +1628,8 @@ module tb_top;
         asic.lose_link(int'(number(2)));
       end
       else if (tokens[1] == "rx_drift") asic.set_drift(int'(number(2)));
+      else if (tokens[1] == "lock_loss")
+        lock_loss(tokens[2], number(3), tokens[4], tokens.size() > 5 ? int'(number(5)) : 0);
       else asic.retrain();
     end
   endtask

@@ -51,6 +51,12 @@ a quiet spell of 20 us in which any further frame would be unexpected. A
 `counter_range NAME LOW HIGH` line takes any value from LOW to HIGH, for the
 counts that a flush or a late go-back leaves open.
 
+In the stimulus, `reg_expect ADDRESS VALUE` reads a register once and
+compares it. `reg_expect_set ADDRESS V1 V2 ...` reads it once per value and
+takes the values in any order. The generator uses it for error-log entries
+whose order the specification leaves free, such as the receiver's LINK_LOSS
+and the segmenter's drop entry of one flush.
+
 Each SDRAM model counts its READ commands, one per slot, and wherever the
 expect file gives `ROWS_READ[c]` the count of channel `c` must equal it, so
 the devices saw exactly the reads that the counters report.
@@ -74,7 +80,7 @@ is not checked.
 | Check | Rule |
 |---|---|
 | LAST_BATCH_ROWS | Each change of the register behind it (`rows_batch` of the register file) must equal the `rows` line of the next batch in the expect file. A batch whose rows equal the value before passes unseen, and a batch marked `either` may never write. |
-| scatter ends | Scatters end in batch order, dropped or not, and a complete batch must not end dropped. At a scatter end that is not dropped, the references taken by the array since `scat_start` must equal the batch's `references` line. A FLUSH moves the check past every batch before it, because a flush drops each batch whose scatter has not ended. |
+| scatter ends | Scatters end in batch order, dropped or not, and a complete batch must not end dropped. A batch listed as dropped by a flush (reasons 7 to 9) was closed, so its scatter may end, and it must end dropped. At a scatter end that is not dropped, the references taken by the array since `scat_start` must equal the batch's `references` line. A FLUSH moves the check past every batch before it, because a flush drops each batch whose scatter has not ended. |
 | every scatter seen | A complete batch whose scatter end was never seen fails the case. |
 | no stray reference | No reference reaches the array while no scatter runs. |
 | read timing | A read (`rd_valid`) is accepted within 12 cycles, never in a cycle with a reference, and its data (`rd_data_valid`) comes exactly 4 cycles later. |
@@ -133,6 +139,34 @@ measured. Each measured retrain prints one line:
 
 A case with a `resume_us` line fails when the worst figure is above it or
 when no retrain was measured.
+
+## PLL lock loss
+
+`event lock_loss core HOLD_NS MODE` and `event lock_loss sdram HOLD_NS MODE
+OPEN` drop the LOCK output of PLL A or PLL B for HOLD_NS. With MODE `stop`
+the PLL outputs stop low, with `slow` they run with 30 % longer periods.
+After HOLD_NS the outputs run at their set frequency again and LOCK rises
+1 us later. The event calls a task of the PLL model inside the design, so it
+runs on the RTL only and fails a gate-level run.
+
+An SDRAM lock loss is aimed. The testbench waits until every channel in the
+mask OPEN has issued a READ within the last 60 ns, so its burst is still
+running, and every other channel has all banks closed, and only then drops
+the lock. The cut flags of TABLE_SUSPECT therefore follow from the case and
+not from where the traffic happens to stand. The wait fails the case after
+500 us. During the lock loss the SDRAM models accept CKE falling inside a
+burst or with a bank open, and the testbench raises the refresh waiver.
+2 us after LOCK rises it checks the first command of each channel after CKE
+rose again.
+
+| Channel | First command after the relock |
+|---|---|
+| in OPEN | PRECHARGE ALL at the sixth clock with CKE high |
+| not in OPEN | none, since the 200 us power-up wait has begun |
+
+A core lock loss resets the register file, so the testbench restores its
+copies of CONTROL and IRQ_ENABLE, and the next `wait_idle` expects
+LAST_BATCH_ROWS to read 0 on every channel until a batch completes.
 
 ## ASIC link model
 
@@ -211,7 +245,7 @@ case. A flush is any receive, core, SDRAM or board reset.
 | UPDATES_WRITTEN[c] and the WRITE commands of channel c equal to the updates taken for it | end, without a flush |
 
 The newest contents of a slot come from the stimulus, so a board reset
-clears that list. With `resume_us N` in the expect file, the case fails
+clears that list. A flush here includes a lock loss of the core or SDRAM PLL. With `resume_us N` in the expect file, the case fails
 when the first BATCH_END after the LINK_UP that follows the last FLUSH comes
 more than N us after that LINK_UP.
 
@@ -240,6 +274,12 @@ steady pass at 7.0 us, so a refresh pause longer than the 6.7 ms of slack
 loses the rows next in line, and reading or refreshing such a row with data in
 it is an error.
 
+While the testbench has opened a cut window for a lock loss, CKE may fall
+inside a burst or with a bank open. The burst is then suspended and resumes
+when CKE rises, a write burst takes whatever is on DQ (a fixed pattern for an
+undriven bus) and may run past its slot, and the pins are not checked for
+setup and hold at the moment of the cut or while CKE is low.
+
 Read data reaches the FPGA pin tAC after the device clock edge, stays tOH
 after the next one and is unknown in between. The round trip added on top
 stands for the clock pad, the board in both directions and the input pad,
@@ -252,7 +292,11 @@ budget.
 The PLL measures its input over two edges and then runs open loop, with each
 output at VCO / DIV and phase (CPHASE - (DIV - 1) + FPHASE / 8) VCO periods.
 LOCK rises 5 us after the input is measured, far sooner than the silicon, so
-that a run does not wait milliseconds. DELAYF steps 25 ps per tap over 128
+that a run does not wait milliseconds. Its task `drop_lock` takes LOCK low for
+a lock loss (see PLL lock loss above). The outputs leave their grid at their
+next edge, so a clock stops or changes frequency on a whole pulse, and every
+output of the PLL restarts on one new phase grid, which keeps CLKOS of PLL B
+1.25 ns behind CLKOP. DELAYF steps 25 ps per tap over 128
 taps. DP16KD keeps widths 1, 2 and 4 apart from widths 9 and 18 and refuses a
 block that mixes the two groups. MULT18X18D models the input, pipeline and
 output registers but not the shift, cascade or C paths.
@@ -381,6 +425,10 @@ reads, which leaves out `inside` and assignment patterns with member names.
 At about 45 us of simulated time per second in Verilator, a short case of
 1 ms takes about 25 s. Lane skew has only been run against a stand-in for
 the FPGA, and the wait for FLUSH after a reset has not been run yet.
+
+Only the core and SDRAM PLLs can lose lock in a case. A lock loss of the
+transmit PLL, and one during the power-up wait of the SDRAM, are not
+covered.
 
 The numbered mode of the ASIC model has run only against a receiver that
 does not number UPDATE frames (commit 0795aa2). There the second UPDATE
