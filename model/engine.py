@@ -20,6 +20,7 @@ SERVE_ENABLE = 1 << 4
 MEAN_MODE = 1 << 5
 RETRAIN_REQUEST = 1 << 8
 CLEAR_COUNTERS = 1 << 9
+CLEAR_SUSPECT = 1 << 10
 
 COUNTERS = ["LOOKUPS_IN", "BATCHES_DONE", "BATCHES_DROPPED", "OUT_OF_RANGE",
             "CRC_ERRORS", "HEADER_ERRORS", "UPDATES_IN", "FRAMES_DISCARDED"]
@@ -32,6 +33,14 @@ ERRLOG_DEPTH = 512
 # link loss details of the error log
 LOSS_TRAINING = 2
 LOSS_RETRAIN_REQUEST = 3
+LOSS_FLUSH_HOLD = 4
+
+# loss of a PLL lock
+LOCK_PLLS = {"core", "sdram"}
+LOCK_MODES = {"stop", "slow"}
+SDRAM_CUT = 11
+RETENTION_SLACK_NS = 6_400_000
+ALL_CHANNELS = (1 << slots.CHANNELS) - 1
 
 # Counts of the update numbering. A flush or a late go-back leaves them
 # inside a range rather than at one value, so each keeps a low and a high.
@@ -128,6 +137,15 @@ class Engine:
         self.frames_since_idle = 0
         self.cut_pending = False
 
+        # SDRAM cuts and the rows of the last batch read out
+        self.suspect = 0
+        self.suspect_logged = 0
+        self.sdram_ready = False
+        self.settled_version = 0
+        self.log_group = 0
+        self.free_order = False
+        self.rows_from = 0
+
     # stimulus
 
     def run(self, text):
@@ -154,6 +172,12 @@ class Engine:
                 self.reg_write(*numbers(args, 2))
             elif name == "reg_expect":
                 self.register_read(*numbers(args, 2))
+            elif name == "reg_expect_set":
+                values = [int(a, 0) for a in args]
+                if len(values) < 3:
+                    raise ScenarioError("reg_expect_set needs an address and two values or more")
+                for value in values[1:]:
+                    self.register_read(values[0], value)
             elif name == "corrupt_next":
                 self.pending_corrupt.append(tuple(numbers(args, 2)))
             elif name == "corrupt_nop":
@@ -204,10 +228,12 @@ class Engine:
             # Clearing serve enable only holds OPENs back in the record FIFO,
             # so it changes timing and credit but no result. Mean mode is
             # reserved and reads back with no effect.
-            if value & ~(SERVE_ENABLE | MEAN_MODE | RETRAIN_REQUEST | CLEAR_COUNTERS):
-                raise ScenarioError(f"CONTROL write 0x{value:08X} is not modelled, "
-                                    "only serve enable, mean mode, retrain request and clear counters are")
+            if value & ~(SERVE_ENABLE | MEAN_MODE | RETRAIN_REQUEST | CLEAR_COUNTERS | CLEAR_SUSPECT):
+                raise ScenarioError(f"CONTROL write 0x{value:08X} is not modelled, only serve enable, mean mode, "
+                                    "retrain request, clear counters and clear TABLE_SUSPECT are")
             self.serving = bool(value & SERVE_ENABLE)
+            if value & CLEAR_SUSPECT:
+                self.suspect = 0
             if value & CLEAR_COUNTERS:
                 # The counts are fixed again from here, provided nothing is
                 # still on its way through the core.
@@ -532,11 +558,15 @@ class Engine:
         if not self.stim_batch_open:
             self.unconfirmed_updates = 0
             self.unconfirmed_frames = 0
+            self.settled_version = self.version
         for batch in self.order:
             if isinstance(batch, Batch) and batch is not self.open_batch and not batch.drained:
                 batch.drained = True
                 if batch.outcome == "complete":
                     self.sealed_version = max(self.sealed_version, batch.open_version)
+                    # a batch that read a row shows every channel initialised
+                    if any(batch.rows()):
+                        self.sdram_ready = True
 
     def event(self, args):
         kind = args[0]
@@ -567,6 +597,8 @@ class Engine:
             self.take_replay()
         elif kind == "rx_drift":
             numbers(args[1:], 1)
+        elif kind == "lock_loss":
+            self.lock_loss(args[1:])
         else:
             raise ScenarioError(f"unknown event {kind}")
 
@@ -599,13 +631,137 @@ class Engine:
                 batch.drained = True
 
         self.flush_numbering(domain)
+        if domain in ("sdram", "board"):
+            self.sdram_ready = False
         if domain == "board":
+            self.rows_from = len(self.order)
+            self.suspect_logged = 0
             self.lose_updates(everything=True)
         if domain in ("core", "board"):
             self.serving = True
             self.descriptors = [None] * slots.TABLES
             self.base_registers = [None] * slots.TABLES
         self.retrain()
+
+    # loss of a PLL lock
+
+    def lock_loss(self, args):
+        if len(args) < 3 or args[0] not in LOCK_PLLS or args[2] not in LOCK_MODES:
+            raise ScenarioError(f"bad lock loss event {' '.join(args)}")
+        pll, hold_ns, extra = args[0], int(args[1], 0), args[3:]
+        if hold_ns < 1 or len(extra) != (1 if pll == "sdram" else 0):
+            raise ScenarioError(f"bad lock loss event {' '.join(args)}")
+        if pll == "sdram":
+            self.sdram_cut(hold_ns, int(extra[0], 0))
+        else:
+            self.core_lock_loss()
+
+    def in_flight(self):
+        return [b for b in self.order if isinstance(b, Batch) and not b.drained]
+
+    def sdram_cut(self, hold_ns, open_mask):
+        """The SDRAM domain reset at once, with no close of the devices.
+
+        The testbench drops the lock while every channel of `open_mask` has a
+        read burst on its pins and every other channel has its banks closed.
+        That needs one closed batch in its fetch, with rows on exactly those
+        channels, and no update left unwritten, so that the drop, the log and
+        the cut flags all follow from the stimulus.
+        """
+        if not 0 <= open_mask <= ALL_CHANNELS:
+            raise ScenarioError(f"channel mask {open_mask} of a lock loss")
+        if not self.sdram_ready:
+            raise ScenarioError("SDRAM lock loss before a batch has shown the channels initialised")
+        if self.open_batch is not None:
+            raise ScenarioError("SDRAM lock loss with a batch open, whose drop the receiver and the flush share")
+        if self.version != self.settled_version or self.replay is not None:
+            raise ScenarioError("SDRAM lock loss with updates not yet confirmed as written")
+        flying = self.in_flight()
+        if len(flying) > 1:
+            raise ScenarioError("SDRAM lock loss with more than one batch in flight")
+        if flying:
+            batch = flying[0]
+            reading = sum(1 << c for c in range(slots.CHANNELS) if batch.unique[c])
+            if batch.outcome != "complete" or reading != open_mask or not reading:
+                raise ScenarioError(f"batch {batch.batch_id} reads on channels {reading:04b}, "
+                                    f"the lock loss aims at read bursts on {open_mask:04b}")
+        elif open_mask:
+            raise ScenarioError("SDRAM lock loss aimed at read bursts with no batch in flight")
+
+        # The batch in its fetch is dropped by the flush, and the receiver
+        # logs the link hold. The two entries come from different units, so
+        # their order is free.
+        self.free_order = True
+        self.log_group += 1
+        for batch in flying:
+            self.counters["BATCHES_DONE"] -= 1
+            self.inexact |= set(ROW_COUNTERS)
+            self.drop(batch, link.SDRAM_RESET)
+        self.link_down_entry(LOSS_FLUSH_HOLD)
+        self.free_order = False
+
+        self.order.append(Flush(link.SDRAM_RESET))
+        for batch in self.order:
+            if isinstance(batch, Batch):
+                batch.drained = True
+        self.flush_numbering("sdram")
+        self.updates_written = [0] * slots.CHANNELS
+        self.sdram_ready = False
+        self.retrain()
+
+        # Rows of the open pages may be lost, and every row of a channel if
+        # the lock stayed lost beyond the retention slack. The model does not
+        # know which pages were open, so it takes every row of the channel.
+        lost = open_mask if hold_ns < RETENTION_SLACK_NS else ALL_CHANNELS
+        for g, history in self.history.items():
+            if lost >> (g % slots.CHANNELS) & 1:
+                history.append((self.version, None))
+        self.version += 1
+        self.settled_version = self.version
+
+        self.suspect |= ALL_CHANNELS | open_mask << slots.CHANNELS
+        self.log_cut()
+
+    def log_cut(self):
+        fresh = self.suspect & ALL_CHANNELS & ~self.suspect_logged
+        if fresh:
+            self.log(SDRAM_CUT, 0, self.suspect)
+            self.suspect_logged |= fresh
+
+    def core_lock_loss(self):
+        """The core reset by its PLL, with the register file and LAST_BATCH_ROWS.
+
+        Batches still in flight are lost without a report of their own, and
+        the FLUSH covers them. The receive link accepts nothing while the
+        core is in reset, so it goes down inside the reset, and its entry and
+        its count in RETRAINS go with the rest of the register file. After
+        the reset the log holds only the SDRAM_CUT entry of a TABLE_SUSPECT
+        that is not zero, logged once more.
+        """
+        if self.open_batch is not None:
+            raise ScenarioError("core lock loss with a batch open, whose drop the receiver may log")
+        flying = self.in_flight()
+        self.mark_either(link.CORE_RESET)
+        self.order.append(Flush(link.CORE_RESET))
+        for batch in self.order:
+            if isinstance(batch, Batch):
+                batch.drained = True
+
+        # register file reset, then the resend of the updates not confirmed
+        self.counters = dict.fromkeys(self.counters, 0)
+        self.inexact = set(ROW_COUNTERS) if flying else set()
+        self.error_log = []
+        self.retrains = 0
+        self.link_went_down = False
+        self.rows_from = len(self.order)
+        self.suspect_logged = 0
+        self.flush_numbering("core")
+        self.serving = True
+        self.descriptors = [None] * slots.TABLES
+        self.base_registers = [None] * slots.TABLES
+        self.retrain()
+
+        self.log_cut()
 
     def flush_numbering(self, domain):
         """Restart of E, and the resend of every update not confirmed.
@@ -658,8 +814,10 @@ class Engine:
         return 0 if self.open_batch is None else self.open_batch.batch_id
 
     def log(self, code, batch_id, detail):
+        if not self.free_order:
+            self.log_group += 1
         if len(self.error_log) < ERRLOG_DEPTH:
-            self.error_log.append(code << 24 | batch_id << 8 | detail)
+            self.error_log.append((code << 24 | batch_id << 8 | detail, self.log_group))
 
     def register_read(self, address, value):
         if address == ERRLOG_DATA and self.error_log:
@@ -695,7 +853,28 @@ class Engine:
         ahead of the ABORT, so a case that reads both must keep it busy.
         """
         self.check_modelled("the error log")
-        return list(self.error_log)
+        return [entry for entry, _ in self.error_log]
+
+    def log_groups(self):
+        """Error-log entries as groups in log order, each group in free order."""
+        self.check_modelled("the error log")
+        groups = []
+        for n, (entry, group) in enumerate(self.error_log):
+            if n and group == self.error_log[n - 1][1]:
+                groups[-1].append(entry)
+            else:
+                groups.append([entry])
+        return groups
+
+    def last_batch_rows(self):
+        """LAST_BATCH_ROWS, from the last complete batch since it was cleared."""
+        rows = [0] * slots.CHANNELS
+        for item in self.order[self.rows_from:]:
+            if isinstance(item, Batch) and item.outcome == "either":
+                raise ScenarioError(f"LAST_BATCH_ROWS after batch {item.batch_id}, which may or may not complete")
+            if isinstance(item, Batch) and item.outcome == "complete":
+                rows = item.rows()
+        return rows
 
     def link_counts(self):
         """RETRAINS and the UPDATES_WRITTEN of each channel.

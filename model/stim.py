@@ -34,6 +34,10 @@ class StimWriter:
     def reg_expect(self, address, value):
         self.lines.append(f"reg_expect 0x{address:03X} 0x{value:08X}")
 
+    def reg_expect_set(self, address, values):
+        """Reads of one register that must return these values in any order."""
+        self.lines.append(f"reg_expect_set 0x{address:03X} " + " ".join(f"0x{v:08X}" for v in values))
+
     def descriptor(self, table, base, count, enable=True):
         for address, value in descriptor_writes(table, base, count, enable):
             self.reg_write(address, value)
@@ -112,7 +116,8 @@ class StimWriter:
 
         # Both ends zero their counts on a retrain, so totals and sequence
         # numbers start again from zero.
-        if tokens[0] in RETRAIN_EVENTS or (tokens[0] in RESET_EVENTS and tokens[1] in RETRAIN_RESETS):
+        if (tokens[0] in RETRAIN_EVENTS or (tokens[0] in RESET_EVENTS and tokens[1] in RETRAIN_RESETS)
+                or tokens[0] == "lock_loss"):
             self.restart()
 
     def restart(self):

@@ -279,7 +279,7 @@ def test_serve_enable_holds_back_no_result():
     assert model.bag_values(batch, 1) == (0, expected_bag(scenario, records[1::2]))
 
 
-@pytest.mark.parametrize("value", [0x01, 0x02, 0x04, 0x08, 0x40, 0x400])
+@pytest.mark.parametrize("value", [0x01, 0x02, 0x04, 0x08, 0x40, 0x800])
 def test_unmodelled_control_bits_are_refused(value):
     scenario = setup()
     scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | value)
@@ -463,3 +463,115 @@ def test_sdram_reset_bounds_the_lost_updates():
     model = run(scenario)
     assert model.counter_ranges()["UPDATES_LOST"] == (0, 40)
     assert model.sequence_register() is None
+
+
+# loss of a PLL lock
+
+def cut_scenario(mask=0b0101, rows=(0, 2, 4, 6), hold=20_000):
+    """A sealed batch, then one closed batch in its fetch when the lock drops."""
+    scenario = setup()
+    scenario.load(range(8))
+    scenario.batch(1, 1, [scenario.lookup(0, row, 0) for row in range(8)])
+    scenario.stim.wait_idle()
+    if rows:
+        scenario.batch(2, 2, [scenario.lookup(0, row, row % 2) for row in rows])
+    scenario.stim.event("lock_loss", "sdram", hold, "stop", mask)
+    scenario.stim.wait_idle()
+    return scenario
+
+
+def test_sdram_cut_drops_the_batch_in_fetch_and_flags_the_channels():
+    scenario = cut_scenario()
+    model = run(scenario)
+    lines = [line for line in model.expect_lines() if line.startswith(("batch", "flush"))]
+    assert lines == ["batch 1 1 complete", "batch 2 2 drop 9", "flush 9"]
+    assert model.suspect == 0x5F
+    assert model.log_groups() == [[0x09000200, 0x06000004], [0x0B00005F]]
+    assert model.link_counts() == (1, [0, 0, 0, 0])
+    assert model.last_batch_rows() == [2, 2, 2, 2]
+    exact = model.exact_counters()
+    assert exact["BATCHES_DONE"] == 1 and exact["BATCHES_DROPPED"] == 1
+    assert not set(engine.ROW_COUNTERS) & set(exact)
+
+
+def test_sdram_cut_leaves_the_closed_channels_exact():
+    scenario = cut_scenario()
+    scenario.batch(3, 1, [scenario.lookup(0, row, 0) for row in (1, 3, 5, 7)])
+    assert run(scenario).batches()[-1].outcome == "complete"
+    with pytest.raises(ScenarioError, match="uncertain"):
+        scenario.batch(4, 1, [scenario.lookup(0, 2, 0)])
+        run(scenario)
+
+
+def test_long_sdram_cut_loses_every_channel():
+    scenario = cut_scenario(hold=7_000_000)
+    scenario.batch(3, 1, [scenario.lookup(0, 1, 0)])
+    with pytest.raises(ScenarioError, match="uncertain"):
+        run(scenario)
+
+
+def test_reload_and_clear_after_a_cut():
+    scenario = cut_scenario()
+    scenario.load(range(8), fresh=True)
+    scenario.stim.wait_idle()
+    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | engine.CLEAR_SUSPECT)
+    scenario.batch(3, 1, [scenario.lookup(0, row, 0) for row in range(8)])
+    model = run(scenario)
+    assert model.suspect == 0 and model.batches()[-1].outcome == "complete"
+
+
+@pytest.mark.parametrize("mask, rows, message", [
+    (0b0001, (0, 2, 4, 6), "read bursts"),      # channel 2 reads too
+    (0, (0, 2), "read bursts on 0000"),
+    (0b0101, (), "no batch in flight"),
+])
+def test_sdram_cut_must_match_the_batch_in_fetch(mask, rows, message):
+    scenario = setup()
+    scenario.load(range(8))
+    scenario.batch(1, 1, [scenario.lookup(0, row, 0) for row in range(8)])
+    scenario.stim.wait_idle()
+    if rows:
+        scenario.batch(2, 2, [scenario.lookup(0, row, row % 2) for row in rows])
+    scenario.stim.event("lock_loss", "sdram", 20_000, "stop", mask)
+    with pytest.raises(ScenarioError, match=message):
+        run(scenario)
+
+
+def test_sdram_cut_refuses_updates_in_flight_and_an_uninitialised_sdram():
+    scenario = setup()
+    scenario.stim.event("lock_loss", "sdram", 20_000, "stop", 0)
+    with pytest.raises(ScenarioError, match="initialised"):
+        run(scenario)
+    scenario = setup()
+    scenario.load(range(4))
+    scenario.batch(1, 1, [scenario.lookup(0, row, 0) for row in range(4)])
+    scenario.stim.wait_idle()
+    scenario.load([1], fresh=True)
+    scenario.stim.event("lock_loss", "sdram", 20_000, "slow", 0)
+    with pytest.raises(ScenarioError, match="updates"):
+        run(scenario)
+
+
+def test_core_lock_loss_keeps_the_cut_flags_and_clears_the_rest():
+    scenario = cut_scenario(mask=0, rows=())
+    scenario.load(range(8), fresh=True)
+    scenario.batch(3, 4, [scenario.lookup(0, row, row % 4) for row in range(8)])
+    scenario.stim.event("lock_loss", "core", 20_000, "stop")
+    scenario.stim.wait_idle()
+    model = run(scenario)
+    lines = [line for line in model.expect_lines() if line.startswith(("batch", "flush"))]
+    assert lines[-2:] == ["batch 3 4 either 8", "flush 8"]
+    assert model.suspect == 0x0F
+    assert model.log_groups() == [[0x0B00000F]]
+    assert model.link_counts() == (0, [2, 2, 2, 2])
+    assert model.last_batch_rows() == [0, 0, 0, 0]
+    assert all(value == 0 for name, value in model.exact_counters().items() if name in engine.COUNTERS)
+    assert model.descriptors[0] is None
+
+
+def test_core_lock_loss_refuses_an_open_batch():
+    scenario = setup()
+    scenario.stim.open(1, 1)
+    scenario.stim.event("lock_loss", "core", 20_000, "stop")
+    with pytest.raises(ScenarioError, match="batch open"):
+        run(scenario)
