@@ -1121,6 +1121,126 @@ def rx_reset_idle_log(scenario):
     scenario.batch(1, 4, records_for(scenario, pool[:8], [i % 4 for i in range(8)]))
 
 
+# loss of a PLL lock
+
+TABLE_SUSPECT = 0x008
+LAST_BATCH_ROWS = 0x024
+SUSPECT_NOT_ZERO = 1 << 9
+CUT_HOLD_NS = 20_000
+
+
+def lock_registers(scenario, counters=engine.COUNTERS):
+    """Registers after a lock loss, as the model has them at this point.
+
+    The case must have a complete batch since the last reset of the SDRAM
+    domain, so that STATUS shows the channels initialised.
+    """
+    stim = scenario.stim
+    model = engine.run(stim.text())
+    if not model.sdram_ready:
+        raise engine.ScenarioError("STATUS read before a batch has shown the SDRAM initialised")
+    retrains, written = model.link_counts()
+    groups = model.log_groups()
+    stim.reg_expect(TABLE_SUSPECT, model.suspect)
+    stim.reg_expect(STATUS, LINKS_READY | (LOG_NOT_EMPTY if groups else 0)
+                    | (SUSPECT_NOT_ZERO if model.suspect else 0))
+    stim.reg_expect(RETRAINS, retrains)
+    for channel, rows in enumerate(model.last_batch_rows()):
+        stim.reg_expect(LAST_BATCH_ROWS + channel, rows)
+        stim.reg_expect(UPDATES_WRITTEN + channel, written[channel])
+    exact = model.exact_counters()
+    for name in counters:
+        if name in exact:
+            stim.reg_expect(COUNTER_ADDRESSES[name], exact[name])
+    stim.reg_expect(ERRLOG_COUNT, sum(len(group) for group in groups))
+    for group in groups:
+        if len(group) == 1:
+            stim.reg_expect(ERRLOG_DATA, group[0])
+        else:
+            stim.reg_expect_set(ERRLOG_DATA, group)
+    if groups:
+        stim.reg_expect(ERRLOG_COUNT, 0)
+
+
+COUNTER_ADDRESSES = {"LOOKUPS_IN": 0x010, "BATCHES_DONE": 0x011, "BATCHES_DROPPED": 0x012, "OUT_OF_RANGE": 0x013,
+                     "CRC_ERRORS": 0x014, "HEADER_ERRORS": 0x015, "UPDATES_IN": 0x017, "FRAMES_DISCARDED": 0x019}
+
+
+@case("short")
+def sdram_lock_loss_open_pages(scenario):
+    stim = scenario.stim
+    busy = slot_rows(0, range(100, 260)) + slot_rows(2, range(100, 260))
+    quiet = slot_rows(1, range(40)) + slot_rows(3, range(40))
+    scenario.load([scenario.g(*pair) for pair in busy + quiet])
+    seal(scenario, 0, quiet + busy)
+
+    # Rows of channels 0 and 2 only, so the lock drops while both read and
+    # channels 1 and 3 have closed their pages for a refresh. This is the
+    # example of the specification, TABLE_SUSPECT 0x5F.
+    scenario.batch(1, 32, zipf_batch(scenario, 960, 3, busy, 32))
+    stim.event("lock_loss", "sdram", CUT_HOLD_NS, "stop", 0b0101)
+    stim.wait_idle()
+
+    # Channels 1 and 3 had no page open, so their rows are intact.
+    scenario.batch(2, 8, records_for(scenario, quiet, spread_bags(scenario.rng, len(quiet), 8)))
+    stim.wait_idle()
+    lock_registers(scenario)
+
+    # The host reloads every row of the channels cut, then clears the flags.
+    scenario.load([scenario.g(*pair) for pair in busy + quiet], fresh=True)
+    stim.wait_idle()
+    stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | engine.CLEAR_COUNTERS)
+    stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | engine.CLEAR_SUSPECT)
+    stim.reg_expect(TABLE_SUSPECT, 0)
+    stim.reg_expect(STATUS, LINKS_READY)
+    pairs = busy[::4] + quiet[::2]
+    scenario.batch(3, 16, records_for(scenario, pairs, spread_bags(scenario.rng, len(pairs), 16)))
+    # The FLUSH waits for the relock, so serving resumes within the 200 us
+    # initialisation and the 71 us of the resume derivation.
+    return ["flush_resume_us 271"]
+
+
+@case("short")
+def core_lock_loss_survivors(scenario):
+    stim = scenario.stim
+    pool = row_pool(scenario, 200)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+
+    # An SDRAM lock loss with every page closed, and the outputs running
+    # slow, leaves TABLE_SUSPECT at 0x0F and every row intact.
+    stim.gap(1000)
+    stim.event("lock_loss", "sdram", CUT_HOLD_NS, "slow", 0)
+    stim.wait_idle()
+    scenario.batch(1, 16, zipf_batch(scenario, 256, 2, pool, 16))
+    updated = pool[:24]
+    scenario.load([scenario.g(*p) for p in updated], fresh=True)
+    scenario.batch(2, 8, records_for(scenario, updated, spread_bags(scenario.rng, len(updated), 8)))
+    stim.wait_idle()
+
+    # Core lock loss with a batch in its walk. UPDATES_WRITTEN and
+    # TABLE_SUSPECT survive, LAST_BATCH_ROWS and the rest of the register
+    # file are cleared, and the cut is logged once more.
+    scenario.batch(3, 64, zipf_batch(scenario, 1024, 8, pool, 64))
+    stim.event("lock_loss", "core", CUT_HOLD_NS, "stop")
+    stim.wait_idle()
+    model = engine.run(stim.text())
+    for channel in range(slots.CHANNELS):
+        stim.reg_expect(LAST_BATCH_ROWS + channel, 0)
+        stim.reg_expect(UPDATES_WRITTEN + channel, model.link_counts()[1][channel])
+    stim.reg_expect(TABLE_SUSPECT, 0x0F)
+    stim.reg_expect(engine.CONTROL, engine.SERVE_ENABLE)
+    stim.reg_expect(0x100, 0)
+
+    describe_tables(scenario)
+    scenario.batch(4, 16, zipf_batch(scenario, 256, 4, pool, 16))
+    stim.wait_idle()
+    lock_registers(scenario)
+    stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | engine.CLEAR_SUSPECT)
+    stim.reg_expect(TABLE_SUSPECT, 0)
+    scenario.batch(5, 4, records_for(scenario, pool[:16], [k % 4 for k in range(16)]))
+
+
 # numbered update frames
 
 UPDATE_SEQ_EXPECTED = 0x007
