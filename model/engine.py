@@ -564,7 +564,8 @@ class Engine:
                 batch.drained = True
                 if batch.outcome == "complete":
                     self.sealed_version = max(self.sealed_version, batch.open_version)
-                    # a batch that read a row shows every channel initialised
+                    # The channels start their power-up together, so a batch
+                    # that read a row shows them initialised.
                     if any(batch.rows()):
                         self.sdram_ready = True
 
@@ -635,8 +636,10 @@ class Engine:
             self.sdram_ready = False
         if domain == "board":
             self.rows_from = len(self.order)
-            self.suspect_logged = 0
             self.lose_updates(everything=True)
+        if domain in ("core", "board"):
+            self.suspect_logged = 0
+            self.log_cut()
         if domain in ("core", "board"):
             self.serving = True
             self.descriptors = [None] * slots.TABLES

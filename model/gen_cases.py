@@ -1129,11 +1129,13 @@ SUSPECT_NOT_ZERO = 1 << 9
 CUT_HOLD_NS = 20_000
 
 
-def lock_registers(scenario, counters=engine.COUNTERS):
+def lock_registers(scenario, counters=engine.COUNTERS + ["UPDATES_LOST"]):
     """Registers after a lock loss, as the model has them at this point.
 
     The case must have a complete batch since the last reset of the SDRAM
-    domain, so that STATUS shows the channels initialised.
+    domain, so that STATUS shows the channels initialised, and must not have
+    cleared the counters since a batch was dropped, because IRQ_STATUS[1]
+    is taken from BATCHES_DROPPED.
     """
     stim = scenario.stim
     model = engine.run(stim.text())
@@ -1141,7 +1143,9 @@ def lock_registers(scenario, counters=engine.COUNTERS):
         raise engine.ScenarioError("STATUS read before a batch has shown the SDRAM initialised")
     retrains, written = model.link_counts()
     groups = model.log_groups()
+    irq = (1 if groups else 0) | (2 if model.counters["BATCHES_DROPPED"] else 0) | (4 if model.link_went_down else 0)
     stim.reg_expect(TABLE_SUSPECT, model.suspect)
+    stim.reg_expect(IRQ_STATUS, irq)
     stim.reg_expect(STATUS, LINKS_READY | (LOG_NOT_EMPTY if groups else 0)
                     | (SUSPECT_NOT_ZERO if model.suspect else 0))
     stim.reg_expect(RETRAINS, retrains)
@@ -1163,7 +1167,8 @@ def lock_registers(scenario, counters=engine.COUNTERS):
 
 
 COUNTER_ADDRESSES = {"LOOKUPS_IN": 0x010, "BATCHES_DONE": 0x011, "BATCHES_DROPPED": 0x012, "OUT_OF_RANGE": 0x013,
-                     "CRC_ERRORS": 0x014, "HEADER_ERRORS": 0x015, "UPDATES_IN": 0x017, "FRAMES_DISCARDED": 0x019}
+                     "CRC_ERRORS": 0x014, "HEADER_ERRORS": 0x015, "UPDATES_IN": 0x017, "UPDATES_LOST": 0x018,
+                     "FRAMES_DISCARDED": 0x019}
 
 
 @case("short")
