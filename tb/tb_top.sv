@@ -1524,6 +1524,8 @@ module tb_top;
 
   // Reads the register once per listed value and takes the values in any
   // order, for error-log entries whose order the specification leaves free.
+  // Every read is made even after a mismatch, so the reads behind stay in
+  // step with the log.
   task automatic check_register_set(input int address);
     logic [31:0] wanted [$];
     logic [31:0] read_value;
@@ -1534,12 +1536,11 @@ module tb_top;
       register_read(address, read_value);
       found = -1;
       for (int w = 0; w < wanted.size() && found < 0; w++) if (wanted[w] == read_value) found = w;
-      if (found < 0) begin
+      if (found < 0)
         fail($sformatf("register 0x%03h reads %08h, not one of the %0d values still expected", address,
                        read_value, wanted.size()));
-        return;
-      end
-      wanted.delete(found);
+      else
+        wanted.delete(found);
     end
   endtask
 
