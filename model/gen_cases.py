@@ -1243,6 +1243,10 @@ def core_lock_loss_survivors(scenario):
     lock_registers(scenario)
     stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | engine.CLEAR_SUSPECT)
     stim.reg_expect(TABLE_SUSPECT, 0)
+
+    # The walk cut by the reset leaves ROWS_READ open, so the counters start
+    # again for the last batch.
+    stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | engine.CLEAR_COUNTERS)
     scenario.batch(5, 4, records_for(scenario, pool[:16], [k % 4 for k in range(16)]))
 
 
