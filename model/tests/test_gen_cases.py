@@ -174,3 +174,14 @@ def test_walk_cases(built):
     assert lefts == list(range(6, -11, -1))
     outcomes = [(b.outcome, b.reason) for b in batches(built, "drop_at_scatter_end_sweep")]
     assert outcomes.count(("either", link.RX_RESET)) == 18
+
+
+def test_lock_loss_cases(built):
+    outcomes = [(b.outcome, b.reason) for b in batches(built, "sdram_lock_loss_open_pages")]
+    assert outcomes == [("complete", 0), ("drop", link.SDRAM_RESET), ("complete", 0), ("complete", 0)]
+    stim = built["sdram_lock_loss_open_pages"][1]
+    assert "reg_expect 0x008 0x0000005F" in stim and "reg_expect 0x031 0x0B00005F" in stim
+    outcomes = {b.batch_id: (b.outcome, b.reason) for b in batches(built, "core_lock_loss_survivors")}
+    assert outcomes[3] == ("either", link.CORE_RESET)
+    stim = built["core_lock_loss_survivors"][1]
+    assert "event lock_loss sdram 20000 slow 0" in stim and "reg_expect 0x031 0x0B00000F" in stim
