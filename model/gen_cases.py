@@ -1223,7 +1223,7 @@ def core_lock_loss_survivors(scenario):
     scenario.batch(2, 8, records_for(scenario, updated, spread_bags(scenario.rng, len(updated), 8)))
     stim.wait_idle()
 
-    # Core lock loss with a batch in its walk. UPDATES_WRITTEN and
+    # Core lock loss with a batch in flight. UPDATES_WRITTEN and
     # TABLE_SUSPECT survive, LAST_BATCH_ROWS and the rest of the register
     # file are cleared, and the cut is logged once more.
     scenario.batch(3, 64, zipf_batch(scenario, 1024, 8, pool, 64))
