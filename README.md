@@ -133,7 +133,7 @@ machine.
 6. **Not every seed finishes routing in reasonable time**, so the four-seed sign-off (`make pnr-seeds`) is not complete. Run 022 routed its finished seeds in 49 to 57 minutes, but its seed 3 still had 6,541 overused wires after 2 hours 4 minutes and was stopped. In run 023 seed 3 routed in 77 minutes, and seeds 1, 2 and 4 still had 28,149, 11,653 and 8,709 overused wires after 2 hours when this status was written, falling by a few thousand every ten minutes. The router slows near the end rather than stopping outright; the floorplan seeds routed in 109 and 114 minutes. The cause has not been found (runs/022, runs/023).
 7. **Serving resumes 102.96 us after a retrain at the worst point, against 100 us.** `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). A fourth bag-state copy is the likely fix and has not been tried. `credit_retrain_fifo_full` measures 100.57 us but has no limit line. The case is listed in `tests/known_failures.txt`.
 8. **Events in a crossing synchronizer at a receive reset are lost.** The receive event counts and the update-loss count now cross with both sides reset together (`JOINT_RESET` of `cdc_pulse`), which removed the overcount of up to 63 that made UPDATES_LOST read 128 and UPDATES_IN 56 too many (`drop_after_close_full_registers` and `drop_at_scatter_end_sweep` pass since commit 1cdf9d8). The price is that a few events still in the synchronizer at the reset are not counted; no case measures it.
-9. **A loss of the SDRAM PLL lock is not simulated.** A lock loss leaves no clock to close the channels, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). The testbench's PLL model never loses lock, so the cut flags, the early PRECHARGE ALL and the crossing of TABLE_SUSPECT are not exercised in any committed simulation (one ad hoc run of the channel side is described in runs/018). The design cannot tell how long the lock was lost, a second cut of a channel already flagged is not logged again, a board reset shorter than about 300 ns runs a second flush, and updates lost to a board reset are not counted, because the register file is reset as well.
+9. **A PLL lock loss is simulated in two cases only.** A lock loss leaves no clock to close the channels, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). `sdram_lock_loss_open_pages` drops the SDRAM PLL's lock during read bursts on channels 0 and 2 and checks the drop, flush, log entries, cut flags, the first command of every channel after relock, the untouched channels' rows, and the reload and clear; `core_lock_loss_survivors` covers a slow-clock cut with the pages closed and a core lock loss with a batch in flight. Both pass. The design cannot tell how long the lock was lost, a second cut of a channel already flagged is not logged again, a board reset shorter than about 300 ns runs a second flush, and updates lost to a board reset are not counted, because the register file is reset as well. No case covers these four.
 10. **The SDRAM output-enable routes miss their budget on the whole device.** Each DQ pad now has its own data and enable flop, fixed beside the pad by `flow/pad_flops.py`, and the write data routes close (563 to 958 ps, +661 ps). The enable path, through the inverter nextpnr adds before the pad, reaches 1585 ps against 1270 ps on 36 paths (-315 ps), because the rest of the design takes the direct wires the site search counted on; with the four PHYs placed alone it closes at +37 ps. The 1270 ps limit rests on assumed output-enable buffer figures. The read capture moved one VCO step earlier (1.25 ns) and passes RTL simulation from 2400 to 7100 ps of round trip, but no timing simulation with pad delays was run (runs/020, `doc/io_budgets.rst`).
 11. **Receive lane delays are not trained.** Every DELAYF takes the tap count of RX_DELAY, which now crosses to the receive domain through a handshake. The receive budget misses by 396 ps with one static count on its assumed figures; per-lane eye training is proposed in `doc/io_budgets.rst` and not built.
 12. **Numbered UPDATE frames: corner cases not covered.** LINK_UP bit 17 misses a receive retrain that lies wholly inside a transmit reset. A transmit reset can look to the receiver like FLUSH having left, and end its flush wait early. An update with an out-of-range slot puts the pool's write count out of step with the ASIC's until the next flush. The write count assumes each channel frees its slots in queue order, which a Verilator-only assertion checks (runs/019, runs/021).
