@@ -1,4 +1,4 @@
-// Update pool alone: routing, marker broadcast, slot reads, slot limit, freed and written counts, idle and flush
+// Update pool alone: routing, marker broadcast, slot reads, slot limit, full queues, head latency, freed and written counts, idle and flush
 `timescale 1ns/1ps
 module tb;
   import unit_pkg::*;
@@ -33,6 +33,7 @@ module tb;
 
   // update stream and what each channel queue must show
   logic [33:0] stream [$];
+  int          stream_target [$];
   typedef struct { logic [1:0] kind; logic [11:0] epoch; logic [21:0] g; logic [575:0] words; int index; } entry_t;
   entry_t due [4][$];
   int updates_sent = 0, updates_accepted = 0;
@@ -42,24 +43,80 @@ module tb;
     upd_data  = upd_valid ? stream[0] : '0;
   end
 
-  always @(posedge clk) if (upd_valid && upd_ready && rst_n) begin
-    if (stream[0][33:32] == UPD_HDR) updates_accepted++;
-    if (stream[0][33:32] == UPD_HDR && dut.discard) lost_in_stream++;
-    else if (stream[0][33:32] == UPD_HDR) allocated++;
-    void'(stream.pop_front());
+  // Queue entries held by the testbench's count: entries taken into a queue
+  // (a marker, or the last word of an update) less the heads popped. The
+  // block RAM holds 512 and the fetch and head registers one each, so more
+  // than 514 means an entry was written over.
+  localparam int HELD_LIMIT = 514;
+  int pushed [4] = '{0, 0, 0, 0};
+  int popped [4] = '{0, 0, 0, 0};
+  int held_most [4] = '{0, 0, 0, 0};
+
+  // Head latency of an empty queue, counted in clock edges from the accept.
+  // The documented stages are the push register, the write pointer, the
+  // stored flag, the block RAM output register and the head register, so the
+  // head shows at the fifth edge. It can never show before the fourth,
+  // because the entry is written only a cycle after the decision.
+  localparam int HEAD_LATENCY_LOW = 4, HEAD_LATENCY_HIGH = 5;
+  int latency_age [4] = '{-1, -1, -1, -1};
+  int latency_seen [4] = '{0, 0, 0, 0};
+  int latency_low = 1000, latency_high = 0;
+
+  always @(posedge clk) begin
+    for (int c = 0; c < 4; c++) if (latency_age[c] >= 0) begin
+      latency_age[c]++;
+      if (q_valid[c]) begin
+        checks++;
+        latency_seen[c]++;
+        if (latency_age[c] < latency_low) latency_low = latency_age[c];
+        if (latency_age[c] > latency_high) latency_high = latency_age[c];
+        if (latency_age[c] < HEAD_LATENCY_LOW)
+          fail($sformatf("head of queue %0d shown %0d cycles after the accept, before it was written", c,
+                         latency_age[c]));
+        latency_age[c] = -1;
+      end else if (latency_age[c] >= HEAD_LATENCY_HIGH) begin
+        checks++;
+        fail($sformatf("head of queue %0d not shown %0d cycles after the accept", c, latency_age[c]));
+        latency_age[c] = -1;
+      end
+    end
+
+    if (upd_valid && upd_ready && rst_n) begin
+      int target;
+      target = stream_target.pop_front();
+      if (stream[0][33:32] == UPD_HDR) updates_accepted++;
+      if (stream[0][33:32] == UPD_HDR && dut.discard) lost_in_stream++;
+      else if (stream[0][33:32] == UPD_HDR) allocated++;
+      void'(stream.pop_front());
+
+      if (!dut.discard && target >= 0)
+        for (int c = 0; c < 4; c++) if (target == 4 || target == c) begin
+          if (pushed[c] == popped[c] && !q_valid[c] && latency_age[c] < 0) latency_age[c] = 0;
+          pushed[c]++;
+          if (pushed[c] - popped[c] > held_most[c]) held_most[c] = pushed[c] - popped[c];
+          if (pushed[c] - popped[c] > HELD_LIMIT)
+            fail($sformatf("queue %0d holds %0d entries", c, pushed[c] - popped[c]));
+        end
+    end
   end
 
   always @(posedge clk) if (!rst_n && upd_valid && upd_ready) fail("update taken in reset");
+
+  // stream entry, and the queue it goes to (4 for all)
+  task automatic put(input logic [33:0] entry, input int target);
+    stream.push_back(entry);
+    stream_target.push_back(target);
+  endtask
 
   // A slot reads back its 16 words, the scale byte alone in word 16 and
   // zero in word 17, whatever the stream carried there.
   task automatic send_update(input logic [21:0] g);
     logic [575:0] words;
-    stream.push_back({UPD_HDR, 10'd0, g});
+    put({UPD_HDR, 10'd0, g}, -1);
     for (int w = 0; w < 18; w++) begin
       logic [31:0] word;
       word = rand32();
-      stream.push_back({UPD_WORD, word});
+      put({UPD_WORD, word}, w == 17 ? int'(g[1:0]) : -1);
       words[32*w +: 32] = w < 16 ? word : w == 16 ? {24'd0, word[7:0]} : 32'd0;
     end
     due[g % 4].push_back('{UPD_HDR, 12'd0, g, words, updates_sent});
@@ -68,7 +125,7 @@ module tb;
   endtask
 
   task automatic send_broadcast(input logic [1:0] kind, input logic [11:0] epoch);
-    stream.push_back({kind, 20'd0, epoch});
+    put({kind, 20'd0, epoch}, 4);
     for (int c = 0; c < 4; c++) due[c].push_back('{kind, kind == UPD_MARKER ? epoch : 12'd0, 22'd0, '0, 0});
   endtask
 
@@ -76,7 +133,9 @@ module tb;
   // arrival, a pop is a one-cycle pulse from a flop, and after a pop the
   // stale head is left alone for three cycles. Each update taken is read
   // back from the pool, held a while and then freed.
-  int  pop_percent = 50;
+  int  pop_chance [4] = '{50, 50, 50, 50};
+  int  gap_percent = 0;
+  bit  [3:0] pop_enable = 4'hF;
   bit  in_use [128];
   int  slots_held = 0, max_held = 0, frees_sent = 0, slots_read = 0;
   int  hold_slot [4][$];
@@ -104,10 +163,12 @@ module tb;
     for (int c = 0; c < 4; c++) begin
       bit take;
       take = rst_n && head_valid_seen[c] && pop_wait[c] == 0 && !flush
-             && (head_kind_seen[c] != UPD_HDR || !reading[c]) && int'(rand32() % 100) < pop_percent;
+             && (head_kind_seen[c] != UPD_HDR || !reading[c]) && pop_enable[c]
+             && int'(rand32() % 100) < pop_chance[c];
       q_pop[c] <= take;
       if (take) begin
         pop_wait[c] = 3;
+        if (gap_percent != 0 && int'(rand32() % 100) < gap_percent) pop_wait[c] = 3 + int'(rand32() % 40);
         take_head(c);
       end else if (pop_wait[c] != 0) pop_wait[c]--;
     end
@@ -124,12 +185,17 @@ module tb;
     end
   end
 
+  task automatic set_pops(input int percent);
+    for (int c = 0; c < 4; c++) pop_chance[c] = percent;
+  endtask
+
   function automatic void take_head(input int c);
     entry_t want;
     logic [1:0] kind;
     logic [6:0] slot;
     kind = head_kind_seen[c];
     checks++;
+    popped[c]++;
     if (due[c].size() == 0) begin
       fail($sformatf("queue %0d gave kind %0d that nobody sent", c, kind));
       return;
@@ -266,6 +332,111 @@ module tb;
                      due[0].size(), due[1].size(), due[2].size(), due[3].size(), slots_held));
   endtask
 
+  // Markers with an update after about one in eight, so that runs of
+  // markers arrive back to back
+  int next_epoch = 100;
+
+  task automatic send_markers(input int markers);
+    for (int m = 0; m < markers; m++) begin
+      send_broadcast(UPD_MARKER, 12'(next_epoch++));
+      if (rand32() % 8 == 0) send_update(22'(rand32() % 3670016));
+    end
+  endtask
+
+  // random pop chance and gaps on every channel
+  task automatic shuffle_pops();
+    for (int c = 0; c < 4; c++) pop_chance[c] = 10 + int'(rand32() % 91);
+    gap_percent = 30;
+  endtask
+
+  function automatic int held(input int c);
+    return pushed[c] - popped[c];
+  endfunction
+
+  // Waits until the stream has stood still for 300 cycles with an entry
+  // offered, and checks that a queue filled up to the room margin
+  task automatic wait_stall(input string what);
+    int still, waited, fullest;
+    still = 0;
+    waited = 0;
+    while (still < 300 && waited < 200000) begin
+      @(posedge clk);
+      waited++;
+      if (upd_valid && !upd_ready) still++;
+      else still = 0;
+    end
+    fullest = 0;
+    for (int c = 0; c < 4; c++) if (held(c) > held(fullest)) fullest = c;
+    checks++;
+    if (still < 300) fail($sformatf("%s: the stream never stalled", what));
+    checks++;
+    if (held(fullest) < 512 - 4)
+      fail($sformatf("%s: stalled with queue %0d holding only %0d entries", what, fullest, held(fullest)));
+    $display("[%0t] %s: stalled after %0d cycles, queues hold %0d %0d %0d %0d", $time, what, waited,
+             held(0), held(1), held(2), held(3));
+  endtask
+
+  // The flush is raised at the edge that takes the last entry of a marker or
+  // an update (offset 0) or some cycles later. flush_done must rise once
+  // the queues are empty and every queued update counted as lost, and then
+  // stay high with no queue head while the flush is held.
+  task automatic flush_after_push(input bit update, input int offset);
+    string what;
+    int lost_before, waited;
+    what = $sformatf("flush %0d cycles after a marker", offset);
+    if (update) what = $sformatf("flush %0d cycles after an update", offset);
+    set_pops(100);
+    gap_percent = 0;
+    wait_drained(what, 200000);
+    set_pops(0);
+    repeat (10) @(posedge clk);
+    lost_before = lost_events;
+
+    // The accept is judged 1 ns after the falling edge, once the stream's
+    // valid and the pool's ready have settled.
+    @(negedge clk);
+    if (update) send_update(22'(rand32() % 3670016));
+    else send_broadcast(UPD_MARKER, 12'(next_epoch++));
+    waited = 0;
+    #1;
+    while (!(upd_valid && upd_ready && stream.size() == 1) && waited < 100) begin
+      @(negedge clk);
+      #1;
+      waited++;
+    end
+    checks++;
+    if (waited >= 100) fail($sformatf("%s: the entry was not taken", what));
+    repeat (offset) @(negedge clk);
+    flush = 1;
+
+    waited = 0;
+    while (!flush_done && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    checks++;
+    if (!flush_done) fail($sformatf("%s: flush_done not raised", what));
+    checks++;
+    if (q_valid != 0 || lost_events - lost_before != int'(update))
+      fail($sformatf("%s: flush_done with queue heads %b and %0d updates lost of %0d", what, q_valid,
+                     lost_events - lost_before, update));
+    repeat (40) begin
+      @(posedge clk);
+      checks++;
+      if (!flush_done || q_valid != 0)
+        fail($sformatf("%s: flush_done %0d and queue heads %b after flush_done rose", what, flush_done, q_valid));
+    end
+    checks++;
+    if (lost_events - lost_before != int'(update))
+      fail($sformatf("%s: %0d updates lost of %0d", what, lost_events - lost_before, update));
+    @(negedge clk) flush = 0;
+    for (int c = 0; c < 4; c++) begin
+      due[c].delete();
+      popped[c] = pushed[c];
+    end
+    repeat (10) @(posedge clk);
+  endtask
+
   initial begin
     #20ms;
     fail("global time-out");
@@ -294,7 +465,7 @@ module tb;
     // The pool holds 128 updates and no more: with nothing freed, the 129th
     // header waits until a slot comes back.
     free_enable = 0;
-    pop_percent = 100;
+    set_pops(100);
     for (int k = 0; k < 140; k++) send_update(22'(rand32() % 3670016));
     repeat (20000) @(posedge clk);
     checks++;
@@ -314,8 +485,8 @@ module tb;
       logic [31:0] freed_before;
       lost_before  = lost_events;
       freed_before = freed_count;
-      stream.push_back({UPD_HDR, 10'd0, 22'd5});
-      for (int w = 0; w < 7; w++) stream.push_back({UPD_WORD, rand32()});
+      put({UPD_HDR, 10'd0, 22'd5}, -1);
+      for (int w = 0; w < 7; w++) put({UPD_WORD, rand32()}, -1);
       repeat (200) @(posedge clk);
       checks++;
       if (!filling || idle) fail("a partial update holds no slot");
@@ -339,9 +510,90 @@ module tb;
     wait_drained("after a cut stream", 200000);
     check_written("after a cut stream");
 
+    // One channel stops popping while the others pop with random gaps, so
+    // its queue fills and the pool stops taking entries. Every entry must
+    // come out once and in order when the channel pops again.
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      int stalled;
+      string what;
+      stalled = int'(rand32() % 4);
+      what = $sformatf("queue %0d full", stalled);
+      shuffle_pops();
+      pop_enable = ~(4'b1 << stalled);
+      send_markers(700);
+      wait_stall(what);
+      checks++;
+      if (held(stalled) < 512 - 4) fail($sformatf("%s: it holds only %0d entries", what, held(stalled)));
+      pop_enable = 4'hF;
+      wait_drained(what, 400000);
+      check_written(what);
+    end
+
+    // every queue full, then popped again one channel at a time
+    begin
+      automatic int order [4] = '{2, 0, 3, 1};
+      shuffle_pops();
+      pop_enable = 0;
+      send_markers(700);
+      wait_stall("all queues full");
+      foreach (order[k]) begin
+        int waited;
+        pop_enable[order[k]] = 1;
+        waited = 0;
+        while (held(order[k]) != 0 && waited < 100000) begin
+          @(posedge clk);
+          waited++;
+        end
+        checks++;
+        if (held(order[k]) != 0)
+          fail($sformatf("all queues full: queue %0d still holds %0d entries", order[k], held(order[k])));
+      end
+      wait_drained("all queues full", 400000);
+      check_written("all queues full");
+    end
+
+    // One channel pops rarely, so its queue stays at the room margin and
+    // the pool keeps stopping and starting. Markers come in runs to fill
+    // every cycle the room allows.
+    begin
+      int refused;
+      shuffle_pops();
+      pop_chance[1] = 3;
+      send_markers(1500);
+      refused = 0;
+      while (stream.size() != 0) begin
+        @(posedge clk);
+        if (upd_valid && !upd_ready) refused++;
+      end
+      checks++;
+      if (held_most[1] < 512 - 4 || refused < 1000)
+        fail($sformatf("slow queue: at most %0d entries held, %0d cycles refused", held_most[1], refused));
+      shuffle_pops();
+      wait_drained("slow queue", 400000);
+      check_written("slow queue");
+    end
+    $display("most entries held per queue %0d %0d %0d %0d", held_most[0], held_most[1], held_most[2], held_most[3]);
+
+    // Head latency: single entries into empty queues
+    set_pops(100);
+    gap_percent = 0;
+    for (int k = 0; k < 40; k++) begin
+      if (k % 2 == 0) send_broadcast(UPD_MARKER, 12'(next_epoch++));
+      else send_update(22'(rand32() % 3670016));
+      repeat (60) @(posedge clk);
+    end
+    wait_drained("head latency", 200000);
+    check_written("head latency");
+    checks++;
+    if (latency_seen[0] < 20 || latency_seen[1] < 20 || latency_seen[2] < 20 || latency_seen[3] < 20)
+      fail($sformatf("head latency measured only %0d %0d %0d %0d times", latency_seen[0], latency_seen[1],
+                     latency_seen[2], latency_seen[3]));
+    $display("head latency of an empty queue %0d to %0d cycles, measured %0d %0d %0d %0d times", latency_low,
+             latency_high, latency_seen[0], latency_seen[1], latency_seen[2], latency_seen[3]);
+
     // Flush with updates queued: whatever the pool discards it counts as
     // lost, and neither the freed nor the written count moves for it.
-    pop_percent = 0;
+    set_pops(0);
     for (int k = 0; k < 30; k++) send_update(22'(rand32() % 3670016));
     send_broadcast(UPD_MARKER, 12'd7);
     repeat (2000) @(posedge clk);
@@ -359,7 +611,7 @@ module tb;
       if (q_valid != 0) fail("queue heads left after the discard");
     end
     @(posedge clk) flush = 0;
-    pop_percent = 50;
+    set_pops(50);
     begin
       int queued;
       queued = 0;
@@ -367,7 +619,10 @@ module tb;
       checks++;
       if (lost_events != 0 && lost_events != queued)
         fail($sformatf("flush lost %0d of %0d queued updates", lost_events, queued));
-      if (lost_events != 0) for (int c = 0; c < 4; c++) due[c].delete();
+      if (lost_events != 0) for (int c = 0; c < 4; c++) begin
+        due[c].delete();
+        popped[c] = pushed[c];
+      end
     end
     wait_drained("after the flush", 200000);
     checks++;
@@ -379,6 +634,14 @@ module tb;
       fail("written count covers the discarded updates");
     checks++;
     if (slots_read != frees_sent) fail($sformatf("%0d slots read back, %0d freed", slots_read, frees_sent));
+
+    // flush right after a push into empty queues
+    for (int offset = 0; offset < 4; offset++) begin
+      flush_after_push(0, offset);
+      flush_after_push(1, offset);
+    end
+    set_pops(50);
+    wait_drained("flush after a push", 200000);
 
     $display("%0d updates, %0d read back, %0d lost in the flush, most slots held %0d", updates_sent, slots_read,
              lost_events, max_held);
