@@ -531,22 +531,22 @@ module tb;
 
     // every queue full, then popped again one channel at a time
     begin
-      automatic int order [4] = '{2, 0, 3, 1};
       shuffle_pops();
       pop_enable = 0;
       send_markers(700);
       wait_stall("all queues full");
-      foreach (order[k]) begin
-        int waited;
-        pop_enable[order[k]] = 1;
+      for (int k = 0; k < 4; k++) begin
+        int channel, waited;
+        channel = (2 + 3 * k) % 4;
+        pop_enable[channel] = 1;
         waited = 0;
-        while (held(order[k]) != 0 && waited < 100000) begin
+        while (held(channel) != 0 && waited < 100000) begin
           @(posedge clk);
           waited++;
         end
         checks++;
-        if (held(order[k]) != 0)
-          fail($sformatf("all queues full: queue %0d still holds %0d entries", order[k], held(order[k])));
+        if (held(channel) != 0)
+          fail($sformatf("all queues full: queue %0d still holds %0d entries", channel, held(channel)));
       end
       wait_drained("all queues full", 400000);
       check_written("all queues full");
