@@ -50,7 +50,7 @@ sim:
 # by date but not in it.
 synth:
 	mkdir -p $(BUILD)/synth
-	$(STAGE) synth --inputs $(RTL) flow/synth.tcl --outputs $(BUILD)/synth/$(TOP).json -- \
+	$(STAGE) synth --inputs $(RTL) flow/synth.tcl flow/ecp5_blackbox.v --outputs $(BUILD)/synth/$(TOP).json -- \
 	  env SYNTH_OUT=$(BUILD)/synth SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" \
 	  yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
 

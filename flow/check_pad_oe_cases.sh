@@ -31,7 +31,17 @@ for design in tristate bb_instance; do
     yosys -q -l "$build/$design/synth.log" -c flow/synth.tcl
 done
 python3 flow/check_pad_oe.py "$build/tristate/two_pads.json"
-expect_fail bb_instance "pad\[1\]: .* is tied on" "$build/bb_instance/two_pads.json"
+python3 flow/check_pad_oe.py "$build/bb_instance/two_pads.json"
+grep -q "TRELLIS_IO" "$build/bb_instance/two_pads.json" \
+  || { echo "pad-oe cases: bb_instance did not keep its I/O cells"; exit 1; }
+
+# the same design read without the black box, as the flow once did
+mkdir -p "$build/bb_elaborated"
+cells=$(yosys-config --datdir)/ecp5
+yosys -q -l "$build/bb_elaborated/synth.log" -p "read_slang --allow-lib-module-redef -I $cells \
+  -v $cells/cells_bb.v -v $cells/cells_sim.v $cases/bb_instance.sv --top two_pads; \
+  synth_ecp5 -nowidelut -top two_pads -json $build/bb_elaborated/two_pads.json"
+expect_fail bb_elaborated "pad\[1\]: .* is tied on" "$build/bb_elaborated/two_pads.json"
 
 # The whole-design netlist with one enable tied on and one pad driven
 # straight, so the check is seen to fail on the netlist it guards.
@@ -41,6 +51,9 @@ design = json.load(open(sys.argv[1]))
 top = next(m for m in design["modules"].values() if int(str(m.get("attributes", {}).get("top", "0")), 2))
 buffers = sorted(name for name, cell in top["cells"].items() if cell["type"] == "$_TBUF_")
 top["cells"][buffers[0]]["connections"]["E"] = ["1"]
+cells = sorted(name for name, cell in top["cells"].items() if cell["type"] == "TRELLIS_IO"
+               and cell.get("parameters", {}).get("DIR") == "BIDIR")
+top["cells"][cells[0]]["connections"]["T"] = ["0"]
 plain = top["cells"][buffers[1]]
 plain["type"] = "$_BUF_"
 plain["connections"] = {"A": plain["connections"]["A"], "Y": plain["connections"]["Y"]}
@@ -50,6 +63,8 @@ PYTHON
 expect_fail top_tied "is tied on" "$build/top_tied.json"
 grep -q "without an output enable" "$build/top_tied.txt" \
   || { echo "pad-oe cases: the straight driver was not reported"; exit 1; }
+grep -q "sd._dq\[[0-9]*\]: TRELLIS_IO .* is tied on" "$build/top_tied.txt" \
+  || { echo "pad-oe cases: the DQ I/O cell with T tied low was not reported"; exit 1; }
 
 # no pads, and a file that is not a netlist
 python3 - "$build/tristate/two_pads.json" "$build/no_pads.json" <<'PYTHON'

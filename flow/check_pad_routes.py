@@ -5,7 +5,9 @@ import collections
 import re
 import sys
 
+# a DQ pad written as a plain tristate, or the I/O cell of the channel's PHY
 PAD = re.compile(r"^(sd(\d)_dq\[(\d+)\])\$tr_io$")
+PHY_PAD = re.compile(r"^channel(\d)\.phy\.g_io\.g_dq\[(\d+)\]\.dq_buffer$")
 INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT (\S+) (\S+) \(([\d.]+):([\d.]+):([\d.]+)\)")
 INSTANCE = re.compile(r"^\s*\(INSTANCE (\S+)\)")
 IOPATH = re.compile(r"^\s*\(IOPATH (\S+) (\S+) \(([\d.]+):([\d.]+):([\d.]+)\)")
@@ -44,7 +46,7 @@ def main():
     parser.add_argument("--data-limit-ps", type=float, default=1500.0,
                         help="longest route from a write data flop to its pad")
     parser.add_argument("--enable-limit-ps", type=float, default=1270.0,
-                        help="longest path from an enable flop through its inverter to the pad")
+                        help="longest path from the release flop, through any inverter, to the pad's T")
     args = parser.parse_args()
 
     routes, paths = read_sdf(args.sdf)
@@ -63,10 +65,17 @@ def main():
     seen = set()
     for sink in list(by_sink):
         cell, _, port = sink.rpartition("/")
-        match = PAD.match(cell)
-        if not match or port != "I":
+        if port != "I":
             continue
-        pad, channel, pin = match.group(1), int(match.group(2)), int(match.group(3))
+        match = PAD.match(cell)
+        if match:
+            channel, pin = int(match.group(2)), int(match.group(3))
+        else:
+            match = PHY_PAD.match(cell)
+            if not match:
+                continue
+            channel, pin = int(match.group(1)), int(match.group(2))
+        pad = f"sd{channel}_dq[{pin}]"
         seen.add((channel, pin))
 
         source, (_, data) = single(by_sink[sink], f"{pad} write data")
@@ -74,12 +83,17 @@ def main():
             raise SystemExit(f"check_pad_routes: {pad} write data comes from {source}, not a flop")
 
         inverter = f"{cell}$invert_T"
-        _, (_, to_pad) = single(by_sink.get(f"{cell}/T", []), f"{pad} enable")
-        _, (_, to_lut) = single(by_sink.get(f"{inverter}/A", []), f"{pad} enable flop")
-        if (inverter, "A", "F") not in paths:
-            raise SystemExit(f"check_pad_routes: {pad}: no delay for {inverter}")
-        lut = paths[(inverter, "A", "F")][1]
-        enable = to_lut + lut + to_pad
+        control, (_, to_pad) = single(by_sink.get(f"{cell}/T", []), f"{pad} enable")
+        if control == f"{inverter}/F":
+            _, (_, to_lut) = single(by_sink.get(f"{inverter}/A", []), f"{pad} enable flop")
+            if (inverter, "A", "F") not in paths:
+                raise SystemExit(f"check_pad_routes: {pad}: no delay for {inverter}")
+            lut = paths[(inverter, "A", "F")][1]
+            enable = to_lut + lut + to_pad
+        elif control.endswith("/Q"):
+            enable = to_pad
+        else:
+            raise SystemExit(f"check_pad_routes: {pad} T comes from {control}, not a flop or its inverter")
 
         _, (_, into) = single(by_source.get(f"{cell}/O", []), f"{pad} input")
         _, (_, retime) = single(by_source.get(f"{cell}$IOL/RXDATA0", []), f"{pad} capture")

@@ -3,13 +3,13 @@ import heapq
 import re
 
 # The DQ input register runs on the capture phase and an I/O cell has one
-# clock, so the write data and its enable stay in fabric. Each pad's data
-# flop, enable flop and the enable inverter that nextpnr puts in front of the
-# pad's T input are fixed to the free sites with the fastest pip path to
-# their sink, searched backwards through the routing graph. Sites in the same
-# tile differ by up to 800 ps because only some of them have a direct wire to
-# a given pad.
-PADS = re.compile(r"^sd\d_dq\[\d+\]\$tr_io$")
+# clock, so the write data and its tristate control stay in fabric. Each
+# pad's data flop and release flop (and the inverter that nextpnr puts in
+# front of T when the pad was written as a plain tristate) are fixed to the
+# free sites with the fastest pip path to their sink, searched backwards
+# through the routing graph. Sites in the same tile differ by up to 800 ps
+# because only some of them have a direct wire to a given pad.
+PADS = re.compile(r"^sd\d_dq\[\d+\]$")
 SEARCH_PS = 1200
 SEARCH_WIRES = 20000
 
@@ -35,6 +35,12 @@ def driver(cell, port, kind):
     if net is None or net.driver.cell is None or net.driver.cell.type != kind:
         raise PadFlopError(f"{cell.name}: {port} is not driven by a {kind}")
     return net.driver.cell
+
+
+def pad_name(cell):
+    ports = dict(pairs(cell.ports))
+    net = ports["B"].net if "B" in ports else None
+    return str(net.name) if net is not None else ""
 
 
 def near(bel, pio):
@@ -64,34 +70,43 @@ def nearest(sink, kind, pin, used, pio):
     raise PadFlopError(f"no free {kind} within {SEARCH_PS} ps of {sink}")
 
 
-# pads with their data flop, enable flop and inverter
+# pads with their data flop, release flop and any inverter
 pads = []
 for name, cell in pairs(ctx.cells):
-    if cell.type != "TRELLIS_IO" or not PADS.match(name):
+    if cell.type != "TRELLIS_IO" or not PADS.match(pad_name(cell)):
         continue
     pio = dict(pairs(cell.attrs)).get("BEL")
     if pio is None:
         raise PadFlopError(f"{name} has no pin")
     data = driver(cell, "I", "TRELLIS_FF")
-    inverter = driver(cell, "T", "TRELLIS_COMB")
-    enable = driver(inverter, "A", "TRELLIS_FF")
-    pads.append((name, pio, data, enable, inverter))
+    ports = dict(pairs(cell.ports))
+    control = ports["T"].net.driver.cell if ports["T"].net is not None else None
+    if control is not None and control.type == "TRELLIS_COMB":
+        inverter, release = control, driver(control, "A", "TRELLIS_FF")
+    else:
+        inverter, release = None, driver(cell, "T", "TRELLIS_FF")
+    pads.append((pad_name(cell), pio, data, release, inverter))
 if not pads:
     raise PadFlopError("no SDRAM DQ pad found")
 
-# inverter next to T, enable flop next to the inverter, data flop next to I
+# release flop (or inverter, then flop) next to T, data flop next to I
 used = set()
-for name, pio, data, enable, inverter in sorted(pads, key=lambda pad: pad[0]):
-    lut_cost, lut = nearest(ctx.getBelPinWire(pio, "T"), "TRELLIS_COMB", "F", used, pio)
-    used.add(lut)
-    enable_cost, enable_bel = nearest(ctx.getBelPinWire(lut, "A"), "TRELLIS_FF", "Q", used, pio)
-    used.add(enable_bel)
+for name, pio, data, release, inverter in sorted(pads, key=lambda pad: pad[0]):
+    note = ""
+    sink = ctx.getBelPinWire(pio, "T")
+    if inverter is not None:
+        lut_cost, lut = nearest(sink, "TRELLIS_COMB", "F", used, pio)
+        used.add(lut)
+        inverter.setAttr("BEL", lut)
+        sink = ctx.getBelPinWire(lut, "A")
+        note = f", inverter {lut} ({lut_cost} ps)"
+    release_cost, release_bel = nearest(sink, "TRELLIS_FF", "Q", used, pio)
+    used.add(release_bel)
     data_cost, data_bel = nearest(ctx.getBelPinWire(pio, "I"), "TRELLIS_FF", "Q", used, pio)
     used.add(data_bel)
 
-    inverter.setAttr("BEL", lut)
-    enable.setAttr("BEL", enable_bel)
+    release.setAttr("BEL", release_bel)
     data.setAttr("BEL", data_bel)
-    print(f"pad flops: {name} {pio} data {data_bel} ({data_cost} ps), enable {enable_bel} "
-          f"({enable_cost} ps), inverter {lut} ({lut_cost} ps)")
+    print(f"pad flops: {name} {pio} data {data_bel} ({data_cost} ps), release {release_bel} "
+          f"({release_cost} ps){note}")
 print(f"pad flops: {len(pads)} pads fixed")

@@ -44,8 +44,10 @@ module sdram_phy #(
   assign command_bits = {ras_n, cas_n, we_n, ba, addr};
   assign {sd_ras_n, sd_cas_n, sd_we_n, sd_ba, sd_a} = command_pins;
 
-  // write data and enable, one pair per pad
-  logic [31:0] dq_out_pad, dq_enable_pad;
+  // write data and tristate control, one pair per pad
+  // The pad's T input releases the pad when high, so the flop holds the
+  // inverse of the drive and feeds T with no inverter between them.
+  logic [31:0] dq_out_pad, dq_release_pad;
 
   for (genvar i = 0; i < 32; i++) begin : g_write
     always_ff @(posedge clk or negedge rst_n) begin
@@ -54,10 +56,10 @@ module sdram_phy #(
     end
 
     // Synthesis merges equal flops, and keep on the wire alone does not stop
-    // it, so the attribute sits on each enable flop's own process.
+    // it, so the attribute sits on each release flop's own process.
     (* keep *) always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) dq_enable_pad[i] <= 1'b0;
-      else        dq_enable_pad[i] <= dq_drive;
+      if (!rst_n) dq_release_pad[i] <= 1'b1;
+      else        dq_release_pad[i] <= !dq_drive;
     end
   end
 
@@ -75,11 +77,11 @@ module sdram_phy #(
     for (genvar i = 0; i < 32; i++) begin : g_dq
       logic pad_in;
 
-      // A plain tristate, which synthesis turns into the pad's own enable.
-      // An instantiated BB was elaborated from its simulation model and left
-      // the enable stuck on.
-      assign sd_dq[i] = dq_enable_pad[i] ? dq_out_pad[i] : 1'bz;
-      assign pad_in   = sd_dq[i];
+      // The I/O cell itself, because a plain tristate gets an inverter in
+      // front of T. Synthesis reads it as a black box (flow/ecp5_blackbox.v).
+      TRELLIS_IO #(.DIR("BIDIR")) dq_buffer (
+        .B(sd_dq[i]), .I(dq_out_pad[i]), .T(dq_release_pad[i]), .O(pad_in)
+      );
 
       // The falling-edge sample is not used in single data rate.
       /* verilator lint_off PINCONNECTEMPTY */

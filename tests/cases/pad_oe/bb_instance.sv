@@ -1,5 +1,6 @@
-// Two bidirectional pads through instantiated BB cells, which synthesis
-// elaborates from the cell library's simulation model with the enable tied on
+// Two bidirectional pads through instantiated BB cells. Read after the cell
+// library's simulation model alone, they lost their enable; with the I/O
+// cell as a black box ahead of the library, T stays live.
 module two_pads (
   input  logic       clk,
   input  logic [1:0] data_out,
