@@ -152,7 +152,8 @@ path. ``tx_clk`` is a 300 MHz clock driven by its own ODDRX2F on
 ``clk_tx_edge``. It is edge-aligned with the data, so the ASIC shifts it by
 half a bit (0.83 ns) to sample in the middle of the eye. The receive link is
 the other way round. The ASIC centres ``rx_clk`` in the eye, and each lane
-has a DELAYF loaded from RX_DELAY at the start of training. The margins of
+has a DELAYF that the eye search of each training sets to the middle of
+that lane's eye (specification, section Lane training). The margins of
 each pin are in the I/O timing budgets (sections Receive link, Transmit
 link, SDRAM channels and QSPI port).
 

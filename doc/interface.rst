@@ -155,8 +155,10 @@ The register file takes the full core reset: the board reset, the core PLL
 losing lock and the core soft reset (CONTROL[0]). After it, CONTROL reads
 0x00000010, so the SDRAM, receive and transmit soft-reset bits are released
 too. IRQ_STATUS, IRQ_ENABLE, RX_DELAY and every counter at 0x010 to 0x023
-read 0, the error log is empty, and every descriptor reads 0 and is
-disabled. UPDATES_WRITTEN and UPDATE_SEQ_EXPECTED survive a core soft reset,
+read 0, RX_TRAIN reads 0x00001003, the error log is empty, and every
+descriptor reads 0 and is disabled. RX_EYE is kept in the receive domain,
+survives a core soft reset and reads 0 after a board or receive reset until
+the first search has ended. UPDATES_WRITTEN and UPDATE_SEQ_EXPECTED survive a core soft reset,
 because they are kept in the SDRAM and receive domains, and so does
 LAST_BATCH_ROWS, which only the board reset and a core PLL lock loss clear.
 UPDATES_WRITTEN is cleared by an SDRAM reset and not by the clear-counters
@@ -207,8 +209,8 @@ CONTROL[10].
    * - 0x006
      - RX_DELAY
      - RW
-     - [6:0] input delay taps loaded into every receive lane when training
-       starts
+     - [6:0] input delay taps loaded into every receive lane when a
+       training starts with the eye search disabled
    * - 0x007
      - UPDATE_SEQ_EXPECTED
      - RO
@@ -223,6 +225,12 @@ CONTROL[10].
        and is 0 after configuration. The core's copy reads 0 for about 10
        core cycles after a board reset or a core PLL lock loss, until the handshake
        has brought the value over again.
+   * - 0x009
+     - RX_TRAIN
+     - RW
+     - [0] eye search enable (1 after reset), [1] narrow search on a
+       retrain (1 after reset), [14:8] minimum eye width in taps (16 after
+       reset). Read at the start of each training.
    * - 0x010
      - LOOKUPS_IN
      - RO
@@ -251,7 +259,8 @@ CONTROL[10].
    * - 0x016
      - RETRAINS
      - RO
-     - times the receive link went down
+     - times the receive link went down, and eye searches that gave up
+       on a lane
    * - 0x017
      - UPDATES_IN
      - RO
@@ -291,6 +300,12 @@ CONTROL[10].
      - RO, the read pops
      - [31:24] code (the drop-reason numbering), [23:8] batch id,
        [7:0] detail
+   * - 0x038 + k
+     - RX_EYE[k]
+     - RO
+     - receive lane ``k`` after the last eye search: [6:0] centre tap,
+       [15:8] eye width in taps (0 to 128), [16] eye incomplete. With the
+       search disabled, [6:0] is RX_DELAY and the rest 0.
    * - 0x100 + 2t
      - DESC_BASE[t]
      - RW
@@ -337,7 +352,8 @@ concerned.
    * - 6 LINK_LOSS
      - the receive link went down
      - 1 framing error, 2 training after traffic, 3 retrain request, 4
-       service flush, 5 lane lock lost
+       service flush, 5 lane lock lost, 6 a lane eye narrower than
+       RX_TRAIN[14:8] in two searches (batch id 0, the link stays down)
    * - 1 to 9
      - the segmenter dropped a batch (one entry per batch, with its reason)
      - 0

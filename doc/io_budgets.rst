@@ -26,14 +26,14 @@ are pessimistic. Every figure carries its source.
      - Rate
      - Margin
      - Status
-   * - Receive link, one static tap count (as built)
-     - 8 x 600 Mb/s
-     - -396 ps
-     - does not close
-   * - Receive link, per-lane training (proposed below)
+   * - Receive link, per-lane eye search (as built)
      - 8 x 600 Mb/s
      - +354 ps
      - closes on assumed figures
+   * - Receive link, one static tap count (search disabled)
+     - 8 x 600 Mb/s
+     - -396 ps
+     - does not close
    * - Transmit link
      - 12 x 600 Mb/s
      - +323 ps
@@ -128,9 +128,11 @@ The ASIC sends eight lanes at 600 Mb/s (unit interval 1667 ps) with a
 300 MHz clock whose edges sit in the middle of each bit. The clock enters on
 PCLKT2_0 and drives the edge clock through ECLKSYNCB. Each lane passes a
 DELAYF and is deserialized 1:4 by an IDDRX2F, which samples on both edges of
-the edge clock. All eight DELAYF cells are loaded with the same tap count
-(RX_DELAY, 0 after reset) each time the link trains, and nothing moves them
-afterwards.
+the edge clock. Every training sets each DELAYF to the middle of its lane's
+eye by a search on the training pattern (specification, section Lane
+training), and nothing moves it while the link is up. With the search
+disabled, all eight cells take the same tap count (RX_DELAY, 0 after
+reset).
 
 The clock reaches the IDDRX2F later than the data, by its insertion through
 the input buffer, ECLKSYNCB and the edge clock tree. The delay line has to
@@ -145,8 +147,8 @@ The table gives one side of the eye, setup or hold. Both sides are the same
 because the sample point is placed in the middle of the IDDRX2F's own setup
 and hold (284 and 98 ps, split evenly). It compares three ways of setting
 the delay: one count worked out from documents, one count measured on a
-board and then used on every board, and the per-lane training proposed at
-the end of this document.
+board and then used on every board, and the per-lane eye search that is
+built.
 
 .. list-table:: Receive link, one side of the eye (ps)
    :header-rows: 1
@@ -234,14 +236,20 @@ We conclude that one static tap count does not close the receive budget. It
 has no value that can be known before the boards exist, its reset value of
 0 leaves the sample point about one insertion (0.5 to 1.2 of a bit) late,
 and even a count measured on real boards keeps only 39 ps on our
-assumptions. Per-lane training closes with 354 ps and is proposed below.
+assumptions. The per-lane search closes with 354 ps, which is why it is
+built.
 
-The testbench cannot tell a good count from a bad one. Its ASIC model
-centres the clock exactly, applies lane skew only in whole bits
-(``+rx_lane_skew``) and adds no jitter, and its ECLKSYNCB has no insertion.
-The sample point then sits 833 ps from each data edge, and a delay of a
-whole number of 25 ps taps never lands on an edge, so every RX_DELAY value
-passes. This follows from the models and was not run.
+The testbench's ASIC model makes a wrong tap fail. Each lane lags the
+clock by its own fraction of a bit (67 to 1542 ps, 0.04 to 0.93 of a bit),
+every data edge moves by +320, -320 or 0 ps in turn, standing for the terms
+that close the eye, and the forwarded clock arrives 1400 ps late for the
+insertion, the middle of the assumed 0.8 to 2.0 ns. The DELAYF model steps
+25 ps over 128 taps, the step this budget assumes. Every lane then has an
+eye of 41 taps (1027 ps), close to the 1035 ps that the budget leaves, and
+no single tap count lies inside all eight eyes, so RX_DELAY alone cannot
+bring the link up. The reference model predicts every tap of the search
+from the same figures (``model/lanes.py``), and the short cases check the
+centres it finds.
 
 
 Transmit link
@@ -735,84 +743,6 @@ net, with SCK and data matched within 500 ps.
 The first answer nibble is the tightest, because its enable path is longer
 than the data path. The testbench's QSPI master runs at 20 MHz with no board
 delay, so it does not exercise these margins.
-
-
-Proposal: receive lane training
--------------------------------
-
-We propose that every training of the receive link searches each lane's eye
-with its own DELAYF on the training pattern and leaves the lane at the
-centre of the eye. The search runs after the delay load and before the bit
-slip search, while the ASIC sends TRAIN and ALIGN words.
-
-1. All delay lines are loaded to tap 0.
-2. All lanes step through taps 0 to 127 together. At each tap we wait
-   8 cycles for the delay to settle and then watch 16 words. A lane passes
-   the tap when every run of equal bits it samples is exactly 4 or 8 bits
-   long, which is all that TRAIN and ALIGN words produce. A sample point
-   near an edge of the eye makes runs of other lengths.
-3. Each lane keeps the longest run of passing taps that has a failing tap
-   on both sides, and takes its middle. The sweep covers about 1.9 bits, so
-   it always holds one whole eye. A lane with no such run takes the middle
-   of its longest run and reports the eye as incomplete. The sweep is still
-   1.5 bits long if the step is as short as 20 ps.
-4. All delay lines are loaded to tap 0 again, and each lane is stepped to
-   its own centre.
-5. The slip search, deskew and lock follow as today.
-
-After a board, receive or core reset the search sweeps all 128 taps. On a
-retrain the delay lines keep their taps, and each lane steps back 24 taps
-from its last centre, sweeps 49 taps forward and steps to its new centre,
-because the link must be serving again soon and the delays will not have
-moved far.
-
-.. list-table:: Proposed registers
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Contents
-   * - 0x006
-     - RX_DELAY
-     - RW
-     - [6:0] tap count loaded into every lane when training is disabled
-   * - 0x009
-     - RX_TRAIN
-     - RW
-     - [0] eye search enable (1 after reset), [1] narrow search on a retrain
-       (1 after reset), [14:8] minimum eye width in taps (16 after reset)
-   * - 0x038 + k
-     - RX_EYE[k]
-     - RO
-     - lane ``k`` after the last search: [6:0] centre tap, [14:8] eye width
-       in taps, [16] eye incomplete
-
-A lane whose eye is narrower than the minimum keeps the link down, counts
-as a failed training and writes a LINK_LOSS entry with a new detail code 6.
-
-The full search takes 128 taps of 48 ``clk_rx`` cycles (8 to step, 8 to
-settle, 32 for 16 words), 41 us at 150 MHz, and stepping back to the
-centres takes up to 127 moves of 8 cycles, 6.8 us, so 48 us in all. The
-narrow search takes 49 taps and at most 72 single moves, 20 us. The
-specification's 65 us for resuming after a retrain has no eye search in it.
-With the narrow search a retrain is back in service 85 us after training
-starts, inside the 100 us of the requirements. A full search would make it
-113 us, which is why retrains use the narrow one.
-
-The logic is a run-length checker, three 7-bit tap registers and a 7-bit
-step counter per lane, with one shared sequencer, about 500 LUT4 and 350
-flip-flops in ``clk_rx``. The RX_EYE values do not change while the link is
-locked and can cross to the core with the link state. Today one
-``delay_move`` and one ``delay_loadn`` flip-flop drive all eight lanes over
-1.4 to 3.1 ns of routing (run 006). The search needs one move signal per
-lane, and those eight flip-flops can sit beside their lanes. ``clk_rx``
-reached 147.5 MHz against 150 MHz in run 006, so the new paths must be
-registered at every stage.
-
-The testbench would also need to change to show that the search works. The
-ASIC model must give each lane a lag of a fraction of a bit and some jitter,
-and ECLKSYNCB an insertion delay, so that a wrong tap count fails.
 
 
 Limits

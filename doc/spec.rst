@@ -228,11 +228,9 @@ crossings do not yet follow the rules, and the check fails on the first.
   edge and the AND can glitch into the synchroniser. Whether an acknowledge
   taken from such a glitch does harm has not been worked out. Registering both
   ANDs in the SDRAM domain before the synchroniser removes the logic.
-* ``rx_delay`` crosses as seven independent level bits. If the receiver
-  retrains on its own while RX_DELAY is being written, the aligner can load a
-  mix of old and new bits for that one training attempt, and the next retrain
-  loads the settled value. Carrying RX_DELAY in a handshake would remove this.
-  The check cannot see it, because each bit is a proper level crossing.
+* RX_DELAY and RX_TRAIN now cross together in one handshake, and the
+  RX_EYE values ride with the expected update number in the other
+  direction, so neither can be taken half written.
 
 
 Resets
@@ -519,7 +517,8 @@ of every word, most significant bit first, so a word takes two ``clk_rx``
 cycles.
 
 While the link is down the ASIC sends TRAIN words (every byte 0x0F) with an
-ALIGN word (every byte 0xF0) every 16th word. The receiver finds the bit slip
+ALIGN word (every byte 0xF0) every 16th word. The receiver first sets each
+lane's input delay by an eye search (Lane training), then finds the bit slip
 of each lane on TRAIN, deskews the lanes on ALIGN (up to two words of skew),
 and declares lock after 64 correct words in a row. The transmitter then
 sends LINK_UP and fresh limits, and the ASIC sends IDLE words (all zero)
@@ -605,6 +604,78 @@ receiver lose its place. LOOKUPS records go into the record FIFO as they
 arrive, before the CRC is known, because a bad CRC drops the whole open
 batch anyway. OPEN, CLOSE and UPDATE act only after their CRC has passed, and
 updates wait in staging until then.
+
+Lane training
+~~~~~~~~~~~~~
+
+Each lane passes a DELAYF of 128 taps (about 25 ps each) before its
+IDDRX2F, and every training searches each lane's eye with its own delay
+line. The lane is then sampled in the middle of its own eye, so the clock
+insertion and the skew of every lane drop out of the receive budget (I/O
+timing budgets, section Receive link).
+
+The search steps all lanes through their taps together. At each tap the
+lanes settle for 8 ``clk_rx`` cycles and are watched for 32 cycles (16
+words). A lane passes the tap when every transition it samples falls on the
+same bit of its nibble and it never goes two nibbles without one. Its runs
+of equal bits are then all 4 or 8 bits long, the only runs that TRAIN and
+ALIGN words make, while a sample point near an edge of the eye moves some
+transitions by a bit and fails. Each lane keeps the widest run of passing
+taps that has a failing tap on both sides, the first of two equal ones, and
+moves to its middle (rounded down). A lane that has no such run takes its
+widest run and reports the eye as incomplete. For example, lane 3 of the
+testbench's ASIC model passes taps 8 to 48 and 75 to 115 in a full search,
+keeps the first run and moves to tap 28.
+
+.. list-table:: Eye searches
+   :header-rows: 1
+
+   * - Search
+     - Used
+     - Taps swept
+     - Longest time at 150 MHz
+   * - full
+     - after a board or receive reset, after a failed search, after a
+       training with the search disabled, with RX_TRAIN[1] clear, and
+       after a narrow search that left an eye incomplete
+     - 0 to 127
+     - 48.0 us: 128 taps of 48 cycles, then up to 127 moves of 8 cycles
+       to the centres
+   * - narrow
+     - every other training
+     - 49, from 24 below the last centre (kept within 0 to 79)
+     - 19.7 us: up to 24 moves, 49 taps of 48 cycles, up to 48 moves
+
+On the figures of the receive budget an eye is about 1035 ps (41 taps)
+wide, the unit interval less twice the jitter and the duty-cycle distortion
+and the IDDRX2F setup and hold. The 49 taps of the narrow search therefore
+leave 4 taps (100 ps) of drift on each side between trainings, four times
+what the budget allows. An eye that moved further, or is wider than 47
+taps, loses an edge in the narrow search and gets a full search.
+
+A lane that sees three nibbles in a row without a transition (a run of 12
+bits or more) cannot be receiving the pattern, because a sampling error moves
+a transition by one bit at most. The ASIC sends IDLE after a reset until it
+sees FLUSH, and frames until it notices a loss, so the search then starts
+again. A lane whose eye is narrower than the minimum (RX_TRAIN[14:8], 16 taps
+after reset), or that passed no tap, gets one more full search. If that
+fails too, the receiver writes a LINK_LOSS entry with detail 6, counts it in
+RETRAINS and keeps the link down until the next retrain request or receive
+reset. RX_EYE then shows the last search.
+
+With the search disabled (RX_TRAIN[0] clear) every lane is loaded with
+RX_DELAY, as before the search was built, and RX_EYE reads that tap with a
+width of 0. RX_DELAY and RX_TRAIN are read 32 cycles into each training,
+after their handshake has crossed, so a change takes effect at the next
+training, which a retrain request starts. The centres survive retrains and
+core, SDRAM and transmit resets, and only a board or receive reset clears
+them.
+
+The logic is a transition checker, an eye tracker and three delay control
+flip-flops per lane, with one sequencer for all lanes. The control
+flip-flops sit in each lane beside its DELAYF and are fed from registers,
+and every path of the search in ``clk_rx`` starts and ends at a register.
+
 
 Credits
 ~~~~~~~
@@ -1543,8 +1614,10 @@ interval starts at that TRAIN word, and the same limit is applied. An SDRAM
 or board reset is not a link fault. The channels need their 200 us
 initialisation before any read, so the limit cannot apply to it.
 
-Lock takes 64 words after the bit slip search, a few microseconds. Dropping
-the open batch clears at most 512 occupied groups per bank, 5.7 us. The
+A retrain first runs the narrow eye search, at most 19.7 us (Lane
+training), and lock takes 64 words after the bit slip search, a few
+microseconds more. Dropping the open batch clears at most 512 occupied
+groups per bank, 5.7 us. The
 first limits follow LINK_UP at once. After a reset the flush also waits for
 the record FIFO (512 entries, 5.7 us), for the update FIFO (at most the 2432
 entries of a full update credit, 18 us) and for two discard readouts (2 x
@@ -1552,7 +1625,14 @@ entries of a full update credit, 18 us) and for two discard readouts (2 x
 worst 128 updates on one channel at about 0.2 us each (26 us). The link
 trains again only after FLUSH has left, behind at most the 512 entries of
 the vector FIFO (32 BAG frames of 12 words at 13.3 ns a word, with the CREDIT
-frames between them about 5.5 us). These steps add up to 71 us.
+frames between them about 5.5 us). These steps add up to 91 us, 20 us of
+them the eye search.
+
+After a receive or board reset the search is a full one (48.0 us), but the
+flush waits above then lie before the first TRAIN word, because the ASIC
+trains only once it has seen FLUSH. What follows that word is the search,
+lock, the 26 us of updates and the pass of the new batch through the
+segmenter, its bank and its channel (about 10 us), about 85 us.
 
 That sum leaves out the bag state. An OPEN waits for its bag-state copy,
 and the copy is freed only at the end of the readout of the batch three
@@ -1562,7 +1642,10 @@ takes the copy of the batch right behind it, so it waits for two readouts of
 256 x 17 + 18 = 4370 core cycles (48.6 us each). Its records wait in the
 record FIFO meanwhile. With about 10 us for the new batch to pass the
 segmenter, its bank and its channel, the resume time at that point is about
-1.3 + 2 x 48.6 + 10 = 108 us, above the limit.
+1.3 + 2 x 48.6 + 10 = 108 us, above the limit. The narrow eye search runs
+while the two readouts go on and ends long before the copy is free, so it
+adds nothing at this point. Where the link and not the bag state decides,
+it adds at most its own 19.7 us.
 
 The short case ``resume_after_retrain`` sets up that point. Batch 1 has 256
 bags and 256 distinct rows on channel 0, so its readout starts late, and
