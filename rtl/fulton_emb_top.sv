@@ -127,6 +127,7 @@ module fulton_emb_top (
   logic        link_hold_rx, flush_done_rx, flush_sdram_s;
   logic        retrain_req, retrain_req_rx;
   logic [6:0]  rx_delay, rx_delay_rx;
+  logic [8:0]  rx_train, rx_train_flipped, rx_train_rx;
   logic        rx_up, rx_up_core, rx_up_tx, tx_up, tx_up_core;
   logic        sdram_init_done, sdram_init_core;
   logic        rx_in_reset_core, sdram_in_reset_core, flush_req;
@@ -137,10 +138,15 @@ module fulton_emb_top (
     .clk(clk_rx), .rst_n(rst_rx_n),
     .d({link_hold, flush_done}), .q({link_hold_rx, flush_done_rx})
   );
-  cdc_handshake #(.WIDTH(7)) delay_to_rx (
-    .clk_src(clk_core), .rst_src_n(rst_core_n), .src_data(rx_delay),
-    .clk_dst(clk_rx), .rst_dst_n(rst_rx_n), .dst_data(rx_delay_rx), .dst_update()
+  // The training settings cross flipped against their reset value, so a
+  // receive copy that still reads 0 after a reset trains with the defaults.
+  localparam logic [8:0] RX_TRAIN_RESET = {7'd16, 1'b1, 1'b1};
+
+  cdc_handshake #(.WIDTH(16)) delay_to_rx (
+    .clk_src(clk_core), .rst_src_n(rst_core_n), .src_data({rx_train ^ RX_TRAIN_RESET, rx_delay}),
+    .clk_dst(clk_rx), .rst_dst_n(rst_rx_n), .dst_data({rx_train_flipped, rx_delay_rx}), .dst_update()
   );
+  assign rx_train_rx = rx_train_flipped ^ RX_TRAIN_RESET;
   cdc_pulse retrain_crossing (
     .clk_src(clk_core), .rst_src_n(rst_core_n), .event_in(retrain_req),
     .clk_dst(clk_rx), .rst_dst_n(rst_rx_n), .event_out(retrain_req_rx)
@@ -231,6 +237,7 @@ module fulton_emb_top (
   logic        rx_ev_crc, rx_ev_header, rx_ev_retrain, rx_ev_update_in, rx_ev_discarded, rx_ev_out_of_order;
   logic        rx_err_valid;
   logic [31:0] rx_err_data;
+  logic [127:0] rx_eye, rx_eye_core;
 
   link_rx receiver (
     .clk(clk_rx), .clk_edge(clk_rx_edge), .rst_n(rst_rx_link_n),
@@ -240,7 +247,8 @@ module fulton_emb_top (
     .written_total(written_rx), .upd_staged, .rec_limit, .upd_limit, .write_count, .frame_next,
     .update_expected, .update_restart, .last_open, .rx_up,
     .link_hold(link_hold_rx), .flush_done(flush_done_rx), .flush_sent(flush_sent_rx), .retrain_req(retrain_req_rx),
-    .rx_delay(rx_delay_rx),
+    .rx_delay(rx_delay_rx), .train_enable(rx_train_rx[0]), .train_narrow(rx_train_rx[1]),
+    .train_min_width(rx_train_rx[8:2]), .eye(rx_eye),
     .ev_crc_error(rx_ev_crc), .ev_header_error(rx_ev_header), .ev_retrain(rx_ev_retrain),
     .ev_update_in(rx_ev_update_in), .ev_frame_discarded(rx_ev_discarded), .ev_out_of_order(rx_ev_out_of_order),
     .err_valid(rx_err_valid), .err_data(rx_err_data)
@@ -262,9 +270,10 @@ module fulton_emb_top (
 
   logic [8:0] update_sequence;
 
-  cdc_handshake #(.WIDTH(9)) sequence_to_core (
-    .clk_src(clk_rx), .rst_src_n(rst_rx_n), .src_data({update_restart, update_expected}),
-    .clk_dst(clk_core), .rst_dst_n(rst_core_hard_n), .dst_data(update_sequence), .dst_update()
+  // the lane eyes change only while the link trains, so they share this crossing
+  cdc_handshake #(.WIDTH(137)) sequence_to_core (
+    .clk_src(clk_rx), .rst_src_n(rst_rx_n), .src_data({rx_eye, update_restart, update_expected}),
+    .clk_dst(clk_core), .rst_dst_n(rst_core_hard_n), .dst_data({rx_eye_core, update_sequence}), .dst_update()
   );
 
   logic        rx_err_core_valid;
@@ -755,7 +764,7 @@ module fulton_emb_top (
   reg_file registers (
     .qspi_sck, .qspi_cs_n, .qspi_io_in(qspi_io), .qspi_io_out, .qspi_io_oe,
     .clk(clk_core), .rst_n(rst_core_n),
-    .soft_reset, .serve_enable, .mean_mode, .retrain_req, .rx_delay,
+    .soft_reset, .serve_enable, .mean_mode, .retrain_req, .rx_delay, .rx_train, .rx_eye(rx_eye_core),
     .desc_wr, .desc_table, .desc_enable, .desc_base, .desc_count,
     .rx_up(rx_up_core), .tx_up(tx_up_core), .sdram_init_done(sdram_init_core),
     .lock_core(lock_core_s[2]), .lock_sdram(lock_core_s[1]), .lock_tx(lock_core_s[0]), .flushing,

@@ -35,6 +35,10 @@ module link_rx #(
   input  logic        flush_sent,
   input  logic        retrain_req,
   input  logic [6:0]  rx_delay,
+  input  logic        train_enable,
+  input  logic        train_narrow,
+  input  logic [6:0]  train_min_width,
+  output logic [127:0] eye,
 
   output logic        ev_crc_error,
   output logic        ev_header_error,
@@ -47,9 +51,9 @@ module link_rx #(
 );
 
   logic [31:0] nibbles;
-  logic        delay_loadn;
-  logic        delay_move;
-  logic        delay_direction;
+  logic [7:0]  delay_loadn;
+  logic [7:0]  delay_move;
+  logic [7:0]  delay_direction;
 
   // The lane cells sit at the pads, far from the rest of the receiver, so
   // they take a reset copy of their own.
@@ -63,9 +67,9 @@ module link_rx #(
       .clk_edge       (clk_edge),
       .rst_n          (rst_lane_n),
       .pad            (rx_data_pad[k]),
-      .delay_loadn    (delay_loadn),
-      .delay_move     (delay_move),
-      .delay_direction(delay_direction),
+      .delay_loadn    (delay_loadn[k]),
+      .delay_move     (delay_move[k]),
+      .delay_direction(delay_direction[k]),
       .nibble         (nibbles[4 * k +: 4])
     );
   end
@@ -101,6 +105,10 @@ module link_rx #(
     .flush_sent        (flush_sent),
     .retrain_req       (retrain_req),
     .rx_delay          (rx_delay),
+    .train_enable      (train_enable),
+    .train_narrow      (train_narrow),
+    .train_min_width   (train_min_width),
+    .eye               (eye),
     .ev_crc_error      (ev_crc_error),
     .ev_header_error   (ev_header_error),
     .ev_retrain        (ev_retrain),

@@ -20,6 +20,8 @@ module reg_file (
   output logic         mean_mode,
   output logic         retrain_req,
   output logic [6:0]   rx_delay,
+  output logic [8:0]   rx_train,
+  input  logic [127:0] rx_eye,
 
   // descriptors
   output logic         desc_wr,
@@ -97,12 +99,13 @@ module reg_file (
   assign commit_now = commit_sync != commit_seen;
 
   // register decode
-  logic is_control, is_irq_status, is_irq_enable, is_rx_delay, is_desc;
+  logic is_control, is_irq_status, is_irq_enable, is_rx_delay, is_rx_train, is_desc;
 
   assign is_control    = addr_q == 16'h0002;
   assign is_irq_status = addr_q == 16'h0004;
   assign is_irq_enable = addr_q == 16'h0005;
   assign is_rx_delay   = addr_q == 16'h0006;
+  assign is_rx_train   = addr_q == 16'h0009;
   assign is_desc       = addr_q[15:7] == 9'h002;
 
   logic do_write;
@@ -210,6 +213,11 @@ module reg_file (
   // read data
   logic [31:0] read_value;
 
+  // RX_EYE[k]: centre, width and the incomplete flag of lane k
+  logic [15:0] eye_lane;
+
+  assign eye_lane = rx_eye[16 * addr_q[2:0] +: 16];
+
   always_comb begin
     read_value = '0;
     if (addr_q == 16'h0000)      read_value = ID_VALUE;
@@ -222,6 +230,8 @@ module reg_file (
     else if (is_rx_delay)        read_value = {25'd0, rx_delay};
     else if (addr_q == 16'h0007) read_value = {23'd0, update_sequence};
     else if (addr_q == 16'h0008) read_value = {24'd0, table_suspect};
+    else if (is_rx_train)        read_value = {17'd0, rx_train[8:2], 6'd0, rx_train[1:0]};
+    else if (addr_q[15:3] == 13'h0007) read_value = {15'd0, eye_lane[15:7], 1'b0, eye_lane[6:0]};
     else if (addr_q == 16'h001A) read_value = counter[14];
     else if (addr_q[15:4] == 12'h001 && addr_q[3:0] <= 4'd9) read_value = counter[addr_q[3:0]];
     else if (addr_q[15:2] == 14'h0008) read_value = counter[4'd10 + 4'(addr_q[1:0])];
@@ -251,6 +261,7 @@ module reg_file (
       serve_enable   <= 1'b1;
       mean_mode      <= 1'b0;
       rx_delay       <= '0;
+      rx_train       <= {7'd16, 1'b1, 1'b1};
       retrain_count  <= '0;
       clear_counters <= 1'b1;
       irq_status     <= '0;
@@ -310,6 +321,7 @@ module reg_file (
             end
             if (is_irq_enable) irq_enable <= wdata_q[3:0];
             if (is_rx_delay)   rx_delay   <= wdata_q[6:0];
+            if (is_rx_train)   rx_train   <= {wdata_q[14:8], wdata_q[1:0]};
             if (is_desc) begin
               desc_written[addr_q[6:0]] <= 1'b1;
               partner_written <= desc_written[addr_q[6:0] ^ 7'd1];

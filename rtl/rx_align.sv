@@ -1,80 +1,436 @@
-// Receive word alignment: bit slip, lane deskew and lock
+// Receive lane training and word alignment
 //
-// Every lane keeps its last 16 bits and, on a strobe shared by all lanes,
-// cuts one byte out of them at its own slip offset. While training, a lane
-// reading neither TRAIN nor ALIGN steps its offset by one bit.
-// An ALIGN seen on every lane within four byte times sets the per-lane delay
-// that lines the bytes up into words, and 64 clean training words in a row
-// declare lock. Once locked, the offsets and delays stay put until relink.
+// Every training first searches each lane's eye on the TRAIN and ALIGN
+// pattern: all lanes step their delay lines together, a lane passes a tap
+// when every transition it samples falls on the same bit of the nibble and
+// no run is longer than eight bits, and each lane then moves to the middle
+// of its widest eye. Then every lane cuts bytes out of its last 16 bits at
+// its own slip offset, an ALIGN seen on every lane within four byte times
+// lines the bytes up into words, and 64 clean training words in a row
+// declare lock. Once locked, taps, offsets and delays stay put until relink.
 module rx_align (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic [31:0] nibbles,
-  input  logic [6:0]  rx_delay,
-  input  logic        relink,
-  input  logic        streaming,
-  output logic        delay_loadn,
-  output logic        delay_move,
-  output logic        delay_direction,
-  output logic [63:0] word,
-  output logic        word_valid,
-  output logic        locked
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [31:0]  nibbles,
+  input  logic [6:0]   rx_delay,
+  input  logic         train_enable,
+  input  logic         train_narrow,
+  input  logic [6:0]   train_min_width,
+  input  logic         relink,
+  input  logic         streaming,
+  output logic [7:0]   delay_loadn,
+  output logic [7:0]   delay_move,
+  output logic [7:0]   delay_direction,
+  output logic [127:0] eye,
+  output logic         eye_failed,
+  output logic [63:0]  word,
+  output logic         word_valid,
+  output logic         locked
 );
 
   localparam int LANES = 8;
   localparam logic [7:0] TRAIN = fe_pkg::TRAIN_BYTE;
   localparam logic [7:0] ALIGN = fe_pkg::ALIGN_BYTE;
 
-  // delay load and step
-  typedef enum logic [1:0] {DELAY_LOAD, DELAY_STEP, DELAY_DONE} delay_state_t;
-  delay_state_t delay_state;
-  logic [6:0]   delay_left;
-  logic [4:0]   delay_timer;
+  // search sizes in taps
+  localparam logic [6:0] FULL_MOVES   = 7'd127;
+  localparam logic [6:0] NARROW_MOVES = 7'd48;
+  localparam logic [6:0] NARROW_BACK  = 7'd24;
+  localparam logic [6:0] NARROW_LAST  = 7'd79;
 
-  assign delay_direction = 1'b0;
+  // tap slot: move 0-7, settle 8-15, observe 16-47
+  localparam logic [5:0] SLOT_LAST     = 6'd47;
+  localparam logic [5:0] WINDOW_CLEAR  = 6'd15;
+  localparam logic [5:0] VERDICT_TAKE  = 6'd3;
+
+  typedef enum logic [3:0] {
+    S_WAIT, S_LOAD, S_GOTO, S_SWEEP, S_LAST, S_TRAILING, S_CENTRE, S_DECIDE, S_FAILED, S_DONE
+  } search_state_t;
+
+  typedef enum logic [1:0] {AFTER_SWEEP, AFTER_READY} goto_next_t;
+
+  search_state_t state;
+  goto_next_t    goto_next;
+  logic [5:0]    timer;
+  logic          narrow_run, static_run;
+  logic          centres_valid, retried;
+  logic [6:0]    moves_left;
+  logic          first_tap;
+  logic [6:0]    sweep_index, window_index;
+  logic          verdict_pending;
+  logic [7:0]    min_width_q;
+  logic [6:0]    delay_q;
+
+  logic [6:0]    tap       [LANES];
+  logic [6:0]    target    [LANES];
+  logic [LANES-1:0] at_target;
+
+  // lane checkers
+  // Transitions are taken per bit of the nibble, so a lane whose
+  // transitions all fall on one bit samples runs of 4 and 8 only. Three
+  // nibbles without a transition (a run of 12 or more) mean the ASIC is
+  // not sending the pattern, which sampling errors alone cannot cause.
+  logic [3:0]       transitions [LANES];
+  logic [LANES-1:0] last_bit;
+  logic [3:0]       phases      [LANES];
+  logic [1:0]       quiet       [LANES];
+  logic [LANES-1:0] long_run, absent;
+  logic [LANES-1:0] pass_q, absent_q;
+  logic             observe, observe_q, window_clear;
+  logic             absent_any;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      delay_state <= DELAY_LOAD;
-      delay_left  <= '0;
-      delay_timer <= '0;
-      delay_loadn <= 1'b0;
-      delay_move  <= 1'b0;
-    end else if (relink) begin
-      delay_state <= DELAY_LOAD;
-      delay_timer <= '0;
-      delay_loadn <= 1'b0;
-      delay_move  <= 1'b0;
+      last_bit <= '0;
+      for (int k = 0; k < LANES; k++) transitions[k] <= '0;
     end else begin
-      delay_timer <= delay_timer + 5'd1;
-      case (delay_state)
-        // RX_DELAY reaches us through a handshake that takes about ten
-        // cycles after a receive reset, so the load waits 32.
-        DELAY_LOAD:
-          if (delay_timer == 5'd31) begin
-            delay_loadn <= 1'b1;
-            delay_left  <= rx_delay;
-            delay_state <= DELAY_STEP;
+      for (int k = 0; k < LANES; k++) begin
+        transitions[k] <= nibbles[4 * k +: 4] ^ {last_bit[k], nibbles[4 * k + 1 +: 3]};
+        last_bit[k]    <= nibbles[4 * k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      observe_q <= 1'b0;
+      long_run  <= '0;
+      absent    <= '0;
+      pass_q    <= '0;
+      absent_q  <= '0;
+      absent_any <= 1'b0;
+      for (int k = 0; k < LANES; k++) begin
+        phases[k] <= '0;
+        quiet[k]  <= '0;
+      end
+    end else begin
+      observe_q <= observe;
+      for (int k = 0; k < LANES; k++) begin
+        if (window_clear) begin
+          phases[k]   <= '0;
+          quiet[k]    <= '0;
+          long_run[k] <= 1'b0;
+          absent[k]   <= 1'b0;
+        end else if (observe_q) begin
+          phases[k] <= phases[k] | transitions[k];
+          if (transitions[k] != '0) begin
+            quiet[k] <= '0;
+          end else begin
+            if (quiet[k] != 2'd3) quiet[k] <= quiet[k] + 2'd1;
+            if (quiet[k] != 2'd0) long_run[k] <= 1'b1;
+            if (quiet[k] >= 2'd2) absent[k]   <= 1'b1;
           end
-        DELAY_STEP:
-          // one tap per MOVE pulse, four cycles high and four low
-          if (delay_timer[1:0] == 2'd3) begin
-            if (delay_move) begin
-              delay_move <= 1'b0;
-            end else if (delay_left != 0) begin
-              delay_move <= 1'b1;
-              delay_left <= delay_left - 7'd1;
+        end
+        pass_q[k]   <= phases[k] != '0 && (phases[k] & (phases[k] - 4'd1)) == '0 && !long_run[k];
+        absent_q[k] <= absent[k];
+      end
+      absent_any <= |absent_q;
+    end
+  end
+
+  // per-lane eye trackers
+  // A run of passing taps is closed when a failing tap lies on both sides.
+  // The widest closed run wins, the first of equal ones, and an open run
+  // counts only while no closed one has been seen.
+  logic [7:0]       run_length  [LANES];
+  logic [6:0]       run_start   [LANES];
+  logic [LANES-1:0] run_closed;
+  logic [7:0]       best_width  [LANES];
+  logic [6:0]       best_start  [LANES];
+  logic [LANES-1:0] best_closed;
+  logic [6:0]       half_width  [LANES];
+  logic [6:0]       eye_centre  [LANES];
+  logic [7:0]       eye_width   [LANES];
+  logic [LANES-1:0] eye_open_end;
+  logic [LANES-1:0] lane_narrow;
+  logic             any_narrow, any_incomplete;
+
+  function automatic logic better(input logic [7:0] length, input logic closed,
+                                  input logic [7:0] best, input logic best_is_closed);
+    return length != 0 && ((closed && !best_is_closed) || (closed == best_is_closed && length > best));
+  endfunction
+
+  function automatic logic [6:0] window_start(input logic [6:0] centre);
+    if (centre < NARROW_BACK)       return '0;
+    else if (centre > NARROW_LAST + NARROW_BACK) return NARROW_LAST;
+    else                            return centre - NARROW_BACK;
+  endfunction
+
+  always_comb begin
+    any_narrow     = 1'b0;
+    any_incomplete = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      any_narrow     = any_narrow || lane_narrow[k];
+      any_incomplete = any_incomplete || eye_open_end[k];
+    end
+  end
+
+  for (genvar k = 0; k < LANES; k++) begin : g_eye
+    assign eye[16 * k +: 16] = {eye_open_end[k], eye_width[k], eye_centre[k]};
+  end
+
+  // search sequencer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state           <= S_WAIT;
+      goto_next       <= AFTER_SWEEP;
+      timer           <= '0;
+      narrow_run      <= 1'b0;
+      static_run      <= 1'b0;
+      centres_valid   <= 1'b0;
+      retried         <= 1'b0;
+      moves_left      <= '0;
+      first_tap       <= 1'b0;
+      sweep_index     <= '0;
+      window_index    <= '0;
+      verdict_pending <= 1'b0;
+      min_width_q     <= '0;
+      delay_q         <= '0;
+      observe         <= 1'b0;
+      window_clear    <= 1'b0;
+      eye_failed      <= 1'b0;
+      at_target       <= '0;
+      delay_loadn     <= '0;
+      delay_move      <= '0;
+      delay_direction <= '0;
+      run_closed      <= '0;
+      best_closed     <= '0;
+      eye_open_end    <= '0;
+      lane_narrow     <= '0;
+      for (int k = 0; k < LANES; k++) begin
+        tap[k]        <= '0;
+        target[k]     <= '0;
+        run_length[k] <= '0;
+        run_start[k]  <= '0;
+        best_width[k] <= '0;
+        best_start[k] <= '0;
+        half_width[k] <= '0;
+        eye_centre[k] <= '0;
+        eye_width[k]  <= '0;
+      end
+    end else begin
+      timer        <= timer + 6'd1;
+      observe      <= 1'b0;
+      window_clear <= 1'b0;
+      eye_failed   <= 1'b0;
+      for (int k = 0; k < LANES; k++) at_target[k] <= tap[k] == target[k];
+
+      case (state)
+        // RX_DELAY and RX_TRAIN reach us through a handshake that takes
+        // about ten cycles after a receive reset, so the search waits 32.
+        S_WAIT:
+          if (timer == 6'd31) begin
+            min_width_q <= {1'b0, train_min_width};
+            delay_q     <= rx_delay;
+            static_run  <= !train_enable;
+            narrow_run  <= train_enable && train_narrow && centres_valid;
+            timer       <= '0;
+            state       <= train_enable && train_narrow && centres_valid ? S_GOTO : S_LOAD;
+            goto_next   <= AFTER_SWEEP;
+            for (int k = 0; k < LANES; k++) target[k] <= window_start(eye_centre[k]);
+          end
+
+        // all lanes back to tap 0
+        S_LOAD: begin
+          delay_loadn <= timer < 6'd4 ? '0 : '1;
+          for (int k = 0; k < LANES; k++) begin
+            tap[k]    <= '0;
+            target[k] <= static_run ? delay_q : '0;
+          end
+          if (timer == 6'd7) begin
+            timer <= '0;
+            if (static_run) begin
+              state     <= S_GOTO;
+              goto_next <= AFTER_READY;
             end else begin
-              delay_state <= DELAY_DONE;
+              state <= S_SWEEP;
+            end
+            first_tap       <= 1'b1;
+            sweep_index     <= '0;
+            moves_left      <= narrow_run ? NARROW_MOVES : FULL_MOVES;
+            verdict_pending <= 1'b0;
+            run_closed      <= '0;
+            best_closed     <= '0;
+            for (int k = 0; k < LANES; k++) begin
+              run_length[k] <= '0;
+              best_width[k] <= '0;
+              best_start[k] <= '0;
             end
           end
+        end
+
+        // each lane one tap at a time towards its target, MOVE four cycles
+        // high and four low
+        S_GOTO: begin
+          if (timer[2:0] == 3'd0) begin
+            for (int k = 0; k < LANES; k++) begin
+              if (tap[k] != target[k]) begin
+                delay_move[k]      <= 1'b1;
+                delay_direction[k] <= tap[k] > target[k];
+                tap[k]             <= tap[k] > target[k] ? tap[k] - 7'd1 : tap[k] + 7'd1;
+              end
+            end
+          end
+          if (timer[2:0] == 3'd4) delay_move <= '0;
+          if (timer[2:0] == 3'd7 && &at_target) begin
+            timer <= '0;
+            if (goto_next == AFTER_READY) begin
+              state <= S_DONE;
+            end else begin
+              state           <= S_SWEEP;
+              first_tap       <= 1'b1;
+              sweep_index     <= '0;
+              moves_left      <= narrow_run ? NARROW_MOVES : FULL_MOVES;
+              verdict_pending <= 1'b0;
+              run_closed      <= '0;
+              best_closed     <= '0;
+              for (int k = 0; k < LANES; k++) begin
+                run_length[k] <= '0;
+                best_width[k] <= '0;
+                best_start[k] <= '0;
+              end
+            end
+          end
+        end
+
+        // one tap per slot, the verdict of the previous tap taken early in
+        // the next slot
+        S_SWEEP, S_LAST: begin
+          if (state == S_SWEEP && timer == 6'd0 && !first_tap) begin
+            delay_direction <= '0;
+            delay_move      <= '1;
+            moves_left      <= moves_left - 7'd1;
+            sweep_index     <= sweep_index + 7'd1;
+            for (int k = 0; k < LANES; k++) tap[k] <= tap[k] + 7'd1;
+          end
+          if (timer == 6'd4) delay_move <= '0;
+          if (state == S_SWEEP && timer == WINDOW_CLEAR) begin
+            window_clear <= 1'b1;
+            window_index <= sweep_index;
+          end
+          if (state == S_SWEEP && timer > WINDOW_CLEAR) observe <= 1'b1;
+
+          // The ASIC is not sending the pattern yet (IDLE after a reset, or
+          // frames until it notices the loss), so the search starts again.
+          if (timer == VERDICT_TAKE && verdict_pending) begin
+            verdict_pending <= 1'b0;
+            if (absent_any) begin
+              timer     <= '0;
+              state     <= narrow_run ? S_GOTO : S_LOAD;
+              goto_next <= AFTER_SWEEP;
+              for (int k = 0; k < LANES; k++) target[k] <= window_start(eye_centre[k]);
+            end else begin
+              for (int k = 0; k < LANES; k++) begin
+                if (pass_q[k]) begin
+                  if (run_length[k] == 0) run_start[k] <= window_index;
+                  run_length[k] <= run_length[k] + 8'd1;
+                end else begin
+                  if (better(run_length[k], run_closed[k], best_width[k], best_closed[k])) begin
+                    best_width[k]  <= run_length[k];
+                    best_start[k]  <= run_start[k];
+                    best_closed[k] <= run_closed[k];
+                  end
+                  run_length[k] <= '0;
+                  run_closed[k] <= 1'b1;
+                end
+              end
+              if (state == S_LAST) begin
+                timer <= '0;
+                state <= S_TRAILING;
+              end
+            end
+          end else if (state == S_SWEEP && timer == SLOT_LAST) begin
+            timer           <= '0;
+            first_tap       <= 1'b0;
+            verdict_pending <= 1'b1;
+            if (moves_left == '0) state <= S_LAST;
+          end
+        end
+
+        // the last run has no failing tap after it
+        S_TRAILING: begin
+          for (int k = 0; k < LANES; k++) begin
+            if (better(run_length[k], 1'b0, best_width[k], best_closed[k])) begin
+              best_width[k]  <= run_length[k];
+              best_start[k]  <= run_start[k];
+              best_closed[k] <= 1'b0;
+            end
+          end
+          state <= S_CENTRE;
+          timer <= '0;
+        end
+
+        // centre tap relative to the first tap of the sweep, then absolute
+        S_CENTRE: begin
+          if (timer == 6'd0) begin
+            for (int k = 0; k < LANES; k++) begin
+              half_width[k]   <= best_width[k] == 0 ? '0 : 7'((best_width[k] - 8'd1) >> 1);
+              eye_width[k]    <= best_width[k];
+              eye_open_end[k] <= !best_closed[k];
+              lane_narrow[k]  <= best_width[k] == 0 || best_width[k] < min_width_q;
+            end
+          end else if (timer == 6'd1) begin
+            for (int k = 0; k < LANES; k++) eye_centre[k] <= best_start[k] + half_width[k];
+          end else begin
+            for (int k = 0; k < LANES; k++) eye_centre[k] <= eye_centre[k] + target[k];
+            state <= S_DECIDE;
+          end
+        end
+
+        // A narrow search that lost an edge is followed by a full one, and
+        // a lane too narrow gets one full search more before the link is
+        // given up.
+        S_DECIDE: begin
+          timer     <= '0;
+          goto_next <= AFTER_READY;
+          for (int k = 0; k < LANES; k++) target[k] <= eye_centre[k];
+          if (narrow_run && any_incomplete) begin
+            narrow_run <= 1'b0;
+            state      <= S_LOAD;
+          end else if (any_narrow && !retried) begin
+            retried    <= 1'b1;
+            narrow_run <= 1'b0;
+            state      <= S_LOAD;
+          end else if (any_narrow) begin
+            eye_failed    <= 1'b1;
+            centres_valid <= 1'b0;
+            state         <= S_FAILED;
+          end else begin
+            centres_valid <= 1'b1;
+            retried       <= 1'b0;
+            state         <= S_GOTO;
+          end
+        end
+
+        // S_FAILED holds the link down until the next relink
         default: ;
       endcase
+
+      // A static load shows RX_DELAY with no eye, and the next search is
+      // a full one.
+      if (state == S_GOTO && static_run && goto_next == AFTER_READY && timer == 6'd0) begin
+        for (int k = 0; k < LANES; k++) begin
+          eye_centre[k] <= delay_q;
+          eye_width[k]  <= '0;
+        end
+        eye_open_end  <= '0;
+        centres_valid <= 1'b0;
+      end
+
+      if (relink) begin
+        state           <= S_WAIT;
+        timer           <= '0;
+        retried         <= 1'b0;
+        observe         <= 1'b0;
+        delay_loadn     <= '1;
+        delay_move      <= '0;
+        verdict_pending <= 1'b0;
+      end
     end
   end
 
   logic training_ready;
-  assign training_ready = (delay_state == DELAY_DONE);
+  assign training_ready = (state == S_DONE);
 
   // byte strobe shared by all lanes
   logic strobe;

@@ -4,9 +4,9 @@ module rx_core (
   input  logic        rst_n,
 
   input  logic [31:0] nibbles,
-  output logic        delay_loadn,
-  output logic        delay_move,
-  output logic        delay_direction,
+  output logic [7:0]  delay_loadn,
+  output logic [7:0]  delay_move,
+  output logic [7:0]  delay_direction,
 
   output logic        rec_valid,
   input  logic        rec_ready,
@@ -35,6 +35,10 @@ module rx_core (
   input  logic        flush_sent,
   input  logic        retrain_req,
   input  logic [6:0]  rx_delay,
+  input  logic        train_enable,
+  input  logic        train_narrow,
+  input  logic [6:0]  train_min_width,
+  output logic [127:0] eye,
 
   output logic        ev_crc_error,
   output logic        ev_header_error,
@@ -50,6 +54,7 @@ module rx_core (
   logic        word_valid;
   logic        locked;
   logic        relink;
+  logic        eye_failed;
 
   logic        flush_event;
   logic [11:0] epoch;
@@ -90,11 +95,16 @@ module rx_core (
     .rst_n          (rst_align_n),
     .nibbles        (nibbles),
     .rx_delay       (rx_delay),
+    .train_enable   (train_enable),
+    .train_narrow   (train_narrow),
+    .train_min_width(train_min_width),
     .relink         (relink),
     .streaming      (rx_up),
     .delay_loadn    (delay_loadn),
     .delay_move     (delay_move),
     .delay_direction(delay_direction),
+    .eye            (eye),
+    .eye_failed     (eye_failed),
     .word           (word),
     .word_valid     (word_valid),
     .locked         (locked)
@@ -106,6 +116,7 @@ module rx_core (
     .word              (word),
     .word_valid        (word_valid),
     .locked            (locked),
+    .eye_failed        (eye_failed),
     .relink            (relink),
     .rx_up             (rx_up),
     .link_hold         (link_hold),

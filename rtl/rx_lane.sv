@@ -1,4 +1,4 @@
-// One receive lane: input delay and 1:4 DDR capture
+// One receive lane: input delay, its control flops and 1:4 DDR capture
 module rx_lane #(
   parameter bit PRIMITIVES = 1'b1
 ) (
@@ -12,6 +12,23 @@ module rx_lane #(
   output logic [3:0] nibble
 );
 
+  // delay line controls, one rank beside the lane
+  // They are kept in the stand-in too, so that timing the receiver alone
+  // still sees the paths from the search into every lane.
+  (* keep *) logic loadn_q, move_q, direction_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loadn_q     <= 1'b0;
+      move_q      <= 1'b0;
+      direction_q <= 1'b0;
+    end else begin
+      loadn_q     <= delay_loadn;
+      move_q      <= delay_move;
+      direction_q <= delay_direction;
+    end
+  end
+
   if (PRIMITIVES) begin : g_io
     logic delayed;
 
@@ -21,9 +38,9 @@ module rx_lane #(
       .DEL_VALUE(0)
     ) delay (
       .A        (pad),
-      .LOADN    (delay_loadn),
-      .MOVE     (delay_move),
-      .DIRECTION(delay_direction),
+      .LOADN    (loadn_q),
+      .MOVE     (move_q),
+      .DIRECTION(direction_q),
       .Z        (delayed),
       .CFLAG    ()
     );

@@ -18,6 +18,7 @@ module rx_parser (
   input  logic [63:0] word,
   input  logic        word_valid,
   input  logic        locked,
+  input  logic        eye_failed,
   output logic        relink,
   output logic        rx_up,
 
@@ -80,6 +81,7 @@ module rx_parser (
   localparam logic [7:0] LOSS_RETRAIN  = 8'd3;
   localparam logic [7:0] LOSS_HOLD     = 8'd4;
   localparam logic [7:0] LOSS_LOCK     = 8'd5;
+  localparam logic [7:0] LOSS_EYE      = 8'd6;
 
   // protocol error detail
   localparam logic [7:0] PROTO_OPEN_WHILE_OPEN = 8'd1;
@@ -1039,6 +1041,12 @@ module rx_parser (
 
       // -------------------------------------------------------------------
       // link up and down
+      // a lane eye too narrow keeps the link down, logged as a loss
+      if (eye_failed) begin
+        ev_retrain      <= 1'b1;
+        link_error      <= 1'b1;
+        link_error_data <= log_entry(REASON_LINK_LOSS, 16'd0, LOSS_EYE);
+      end
       if (go_down) begin
         loss_pending        <= 1'b1;
         ev_retrain          <= 1'b1;
