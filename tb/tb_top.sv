@@ -397,6 +397,15 @@ module tb_top;
           ok = tokens.size() == 3 && number(2) > -10000 && number(2) < 10000;
         else if (tokens[1] == "retrain")
           ok = tokens.size() == 2;
+        else if (tokens[1] == "rx_lane")
+          ok = tokens.size() == 5 && number(2) >= 0 && number(2) < 8 && number(3) >= 0 && number(3) < 2000
+               && number(4) >= 0 && number(4) < 800;
+        // The link model keeps one clock edge of each direction in flight,
+        // so the insertion and its 1000 ps pin offset stay under two bits.
+        else if (tokens[1] == "rx_insertion")
+          ok = tokens.size() == 3 && number(2) >= 0 && number(2) < 2300;
+        else if (tokens[1] == "wait_us")
+          ok = tokens.size() == 3 && number(2) >= 1;
         else
           ok = 0;
       end else begin
@@ -1440,6 +1449,12 @@ module tb_top;
         asic.lose_link(int'(number(2)));
       end
       else if (tokens[1] == "rx_drift") asic.set_drift(int'(number(2)));
+      else if (tokens[1] == "rx_lane") asic.set_lane(int'(number(2)), int'(number(3)), int'(number(4)));
+      else if (tokens[1] == "rx_insertion") asic.set_insertion(int'(number(2)));
+      else if (tokens[1] == "wait_us") begin
+        activity = "waiting as the stimulus asks";
+        #(number(2) * 1000000);
+      end
       else asic.retrain();
     end
   endtask

@@ -4,6 +4,9 @@
 // The transmit side serializes 64-bit words onto eight lanes with a
 // center-aligned forwarded DDR clock, trains until the FPGA answers with
 // LINK_UP, and sends queued frames when the absolute credit limits allow.
+// Each lane lags the clock by its own fraction of a bit and has its own
+// jitter, and the clock arrives late by the FPGA's clock insertion, so only
+// a lane delay near the middle of each eye samples without errors.
 // It numbers UPDATE frames, keeps each one until the write count of a CREDIT
 // frame confirms it, and goes back to frame E when a CREDIT frame shows that
 // a later frame was taken.
@@ -30,6 +33,18 @@ module asic_link (
   localparam int  HOLD_WORDS = 8192;
   localparam int  MAX_FRAME_WORDS = 1024;
   localparam int  MAX_SKEW_BITS = 31;
+
+  // Lane timing at the FPGA pins, in ps. The clock insertion through
+  // ECLKSYNCB and the edge clock tree is added to the forwarded clock here,
+  // because the primitive models have none. Jitter moves each data edge by
+  // +J, -J or 0 in turn, standing for every term that closes the eye, so
+  // the edges of the eye are exact and the reference model can predict
+  // every tap of the search. The reference model keeps the same defaults
+  // (model/lanes.py), and its tests compare them with these.
+  localparam int  CLOCK_INSERTION_PS = 1400;
+  localparam int  LANE_JITTER_PS = 320;
+  localparam int  LANE_LAG_PS [0:7] = '{67, 267, 492, 692, 917, 1117, 1317, 1542};
+  localparam int  PIN_OFFSET_PS = 1000;
 
   localparam logic [7:0] TYPE_BAG        = 8'h11;
   localparam logic [7:0] TYPE_BATCH_END  = 8'h12;
@@ -93,6 +108,9 @@ module asic_link (
   int          stop_words;
   real         drift_ppm;
   int          lane_skew [0:7];
+  int          lane_lag [0:7];
+  int          lane_jitter [0:7];
+  int          clock_insertion;
   int          frames_sent;
   int          totals_rewritten;
   longint      frame_end_time [$];
@@ -157,8 +175,6 @@ module asic_link (
 
   initial begin
     string skew_text;
-    rx_clk = 1'b0;
-    rx_data = 8'd0;
     training = 1;
     held = 0;
     held_words = 0;
@@ -220,7 +236,12 @@ module asic_link (
     tx_reset_link_up = 0;
     last_link_up_time = -1;
     unnumbered = $test$plusargs("unnumbered_updates");
-    for (int k = 0; k < 8; k++) lane_skew[k] = 0;
+    for (int k = 0; k < 8; k++) begin
+      lane_skew[k] = 0;
+      lane_lag[k] = LANE_LAG_PS[k];
+      lane_jitter[k] = LANE_JITTER_PS;
+    end
+    clock_insertion = CLOCK_INSERTION_PS;
     // +rx_lane_skew=DDDDDDDD gives each lane's lag in bits, lane 0 first
     if ($value$plusargs("rx_lane_skew=%s", skew_text))
       for (int k = 0; k < 8 && k < skew_text.len(); k++) lane_skew[k] = skew_text[k] - 8'h30;
@@ -323,6 +344,17 @@ module asic_link (
 
   function automatic void set_drift(input int ppm);
     drift_ppm = real'(ppm);
+  endfunction
+
+  function automatic void set_lane(input int lane, input int lag_ps, input int jitter_ps);
+    lane_lag[lane] = lag_ps;
+    lane_jitter[lane] = jitter_ps;
+    $display("[%0t] asic: lane %0d lags %0d ps with %0d ps of jitter", $time, lane, lag_ps, jitter_ps);
+  endfunction
+
+  function automatic void set_insertion(input int insertion_ps);
+    clock_insertion = insertion_ps;
+    $display("[%0t] asic: clock insertion %0d ps", $time, insertion_ps);
   endfunction
 
   function automatic void damage_next_flush();
@@ -786,6 +818,9 @@ module asic_link (
   logic [7:0] lane_history [0:MAX_SKEW_BITS];
   int         history_position;
   real        edge_time;
+  logic       clock_source;
+  logic [7:0] lane_bits;
+  longint     bit_count;
 
   task automatic wait_until(input real when);
     longint delay;
@@ -800,6 +835,9 @@ module asic_link (
 
     for (int k = 0; k <= MAX_SKEW_BITS; k++) lane_history[k] = 8'd0;
     history_position = 0;
+    clock_source = 1'b0;
+    lane_bits = 8'd0;
+    bit_count = 0;
     edge_time = 0.0;
     #1000;
     edge_time = $realtime;
@@ -808,8 +846,9 @@ module asic_link (
       ui = UI_NOMINAL / (1.0 + drift_ppm * 1.0e-6);
 
       if (stop_words > 0) begin
-        rx_clk = 1'b0;
-        rx_data = 8'd0;
+        clock_source = 1'b0;
+        lane_bits = 8'd0;
+        bit_count++;
         edge_time = edge_time + stop_words * 8 * ui;
         wait_until(edge_time);
         stop_words = 0;
@@ -822,13 +861,49 @@ module asic_link (
         history_position = (history_position + 1) % (MAX_SKEW_BITS + 1);
         lane_history[history_position] = bits;
         for (int k = 0; k < 8; k++)
-          rx_data[k] = lane_history[(history_position + MAX_SKEW_BITS + 1 - lane_skew[k]) % (MAX_SKEW_BITS + 1)][k];
+          lane_bits[k] = lane_history[(history_position + MAX_SKEW_BITS + 1 - lane_skew[k]) % (MAX_SKEW_BITS + 1)][k];
+        bit_count++;
         edge_time = edge_time + ui / 2.0;
         wait_until(edge_time);
-        rx_clk = ~rx_clk;
+        clock_source = ~clock_source;
         edge_time = edge_time + ui / 2.0;
         wait_until(edge_time);
       end
+    end
+  end
+
+  // pins, each a transport delay behind the serializer
+  // Every third bit takes the same edge shift, and each of the three goes
+  // through its own delayed copy. Verilator drops a pending delayed
+  // assignment when the next one to the same variable has another delay,
+  // so one copy with a varying delay would lose edges.
+  logic [64:0] clock_high = '0, clock_low = '0;
+  longint      clock_edges = 0;
+
+  always @(clock_source) begin
+    clock_edges++;
+    if (clock_source) clock_high <= #(PIN_OFFSET_PS + clock_insertion) {clock_edges, 1'b1};
+    else              clock_low  <= #(PIN_OFFSET_PS + clock_insertion) {clock_edges, 1'b0};
+  end
+
+  assign rx_clk = clock_high[64:1] > clock_low[64:1] ? clock_high[0] : clock_low[0];
+
+  for (genvar k = 0; k < 8; k++) begin : g_pin
+    logic [64:0] steady = '0, late = '0, early = '0;
+
+    always @(bit_count) begin
+      case (bit_count % 3)
+        1:       late   <= #(PIN_OFFSET_PS + lane_lag[k] + lane_jitter[k]) {bit_count, lane_bits[k]};
+        2:       early  <= #(PIN_OFFSET_PS + lane_lag[k] - lane_jitter[k]) {bit_count, lane_bits[k]};
+        default: steady <= #(PIN_OFFSET_PS + lane_lag[k]) {bit_count, lane_bits[k]};
+      endcase
+    end
+
+    // the copy holding the newest bit drives the pin
+    always @(steady or late or early) begin
+      if (steady[64:1] >= late[64:1] && steady[64:1] >= early[64:1]) rx_data[k] = steady[0];
+      else if (late[64:1] >= early[64:1])                              rx_data[k] = late[0];
+      else                                                             rx_data[k] = early[0];
     end
   end
 

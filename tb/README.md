@@ -154,6 +154,24 @@ It also retrains when the FPGA's transmitter is up but no CREDIT frame has
 arrived for 1024 words, which is how it notices a receiver that dropped the
 link on a framing error.
 
+Each lane of the transmit side lags the forwarded clock by its own part of
+a bit (67 to 1542 ps), every data edge moves by +320, -320 or 0 ps in turn,
+and the clock arrives 1400 ps late for the FPGA's clock insertion. Every
+lane then has an eye of 41 DELAYF taps, and no single tap count lies inside
+all eight, so only a trained receiver comes up. A case can change these
+figures and wait for a search to end:
+
+| Stimulus command | Effect |
+|---|---|
+| `event rx_lane LANE LAG JITTER` | lag and jitter of one lane in ps (LAG below 2000, JITTER below 800) |
+| `event rx_insertion PS` | clock insertion in ps, below 2300 so that one clock edge of each direction is in flight |
+| `event wait_us N` | waits N us, for instance for the 48 us full search after a receive reset |
+
+A copy of `lane_training_disabled` with these default lanes (its `rx_lane`,
+`rx_insertion` and RX_EYE lines removed) times out without a LINK_UP after
+the retrain that loads RX_DELAY with the search disabled, and passes with
+the search left on.
+
 The receive side samples each lane half a bit after every forwarded clock
 edge, locks each lane's bit phase on eight TRAIN bytes in a row and deskews
 the lanes on ALIGN. A frame with a bad CRC, non-zero padding or a word between
