@@ -151,17 +151,38 @@ module rx_align (
   endfunction
 
   function automatic logic [6:0] window_start(input logic [6:0] centre);
-    if (centre < NARROW_BACK)       return '0;
+    if (centre < NARROW_BACK)                    return '0;
     else if (centre > NARROW_LAST + NARROW_BACK) return NARROW_LAST;
-    else                            return centre - NARROW_BACK;
+    else                                         return centre - NARROW_BACK;
   endfunction
 
-  always_comb begin
-    any_narrow     = 1'b0;
-    any_incomplete = 1'b0;
-    for (int k = 0; k < LANES; k++) begin
-      any_narrow     = any_narrow || lane_narrow[k];
-      any_incomplete = any_incomplete || eye_open_end[k];
+  // Every decision of the sequencer is taken from registers. The tracker
+  // inputs change only at a verdict, one slot apart, and the tap counts
+  // only at a move, eight cycles apart, so a compare a cycle old is exact.
+  logic [LANES-1:0] replace_run, replace_trailing, run_empty, above;
+  logic [6:0]       window_base [LANES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replace_run      <= '0;
+      replace_trailing <= '0;
+      run_empty        <= '1;
+      above            <= '0;
+      at_target        <= '0;
+      any_narrow       <= 1'b0;
+      any_incomplete   <= 1'b0;
+      for (int k = 0; k < LANES; k++) window_base[k] <= '0;
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        replace_run[k]      <= better(run_length[k], run_closed[k], best_width[k], best_closed[k]);
+        replace_trailing[k] <= better(run_length[k], 1'b0, best_width[k], best_closed[k]);
+        run_empty[k]        <= run_length[k] == 0;
+        above[k]            <= tap[k] > target[k];
+        at_target[k]        <= tap[k] == target[k];
+        window_base[k]      <= window_start(eye_centre[k]);
+      end
+      any_narrow     <= |lane_narrow;
+      any_incomplete <= |eye_open_end;
     end
   end
 
@@ -170,6 +191,8 @@ module rx_align (
   end
 
   // search sequencer
+  logic take, move_slot, drop_slot, goto_check;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= S_WAIT;
@@ -189,7 +212,10 @@ module rx_align (
       observe         <= 1'b0;
       window_clear    <= 1'b0;
       eye_failed      <= 1'b0;
-      at_target       <= '0;
+      take            <= 1'b0;
+      move_slot       <= 1'b0;
+      drop_slot       <= 1'b0;
+      goto_check      <= 1'b0;
       delay_loadn     <= '0;
       delay_move      <= '0;
       delay_direction <= '0;
@@ -213,7 +239,12 @@ module rx_align (
       observe      <= 1'b0;
       window_clear <= 1'b0;
       eye_failed   <= 1'b0;
-      for (int k = 0; k < LANES; k++) at_target[k] <= tap[k] == target[k];
+
+      // slot strobes, a cycle ahead
+      take       <= (state == S_SWEEP || state == S_LAST) && verdict_pending && timer == VERDICT_TAKE - 6'd1;
+      move_slot  <= state == S_GOTO && timer[2:0] == 3'd1;
+      drop_slot  <= timer[2:0] == 3'd5;
+      goto_check <= state == S_GOTO && timer[2:0] == 3'd6;
 
       case (state)
         // RX_DELAY and RX_TRAIN reach us through a handshake that takes
@@ -227,7 +258,7 @@ module rx_align (
             timer       <= '0;
             state       <= train_enable && train_narrow && centres_valid ? S_GOTO : S_LOAD;
             goto_next   <= AFTER_SWEEP;
-            for (int k = 0; k < LANES; k++) target[k] <= window_start(eye_centre[k]);
+            for (int k = 0; k < LANES; k++) target[k] <= window_base[k];
           end
 
         // all lanes back to tap 0
@@ -238,13 +269,7 @@ module rx_align (
             target[k] <= static_run ? delay_q : '0;
           end
           if (timer == 6'd7) begin
-            timer <= '0;
-            if (static_run) begin
-              state     <= S_GOTO;
-              goto_next <= AFTER_READY;
-            end else begin
-              state <= S_SWEEP;
-            end
+            timer           <= '0;
             first_tap       <= 1'b1;
             sweep_index     <= '0;
             moves_left      <= narrow_run ? NARROW_MOVES : FULL_MOVES;
@@ -256,23 +281,37 @@ module rx_align (
               best_width[k] <= '0;
               best_start[k] <= '0;
             end
+            // A static load shows RX_DELAY with no eye, and the next
+            // search is a full one.
+            if (static_run) begin
+              state         <= S_GOTO;
+              goto_next     <= AFTER_READY;
+              eye_open_end  <= '0;
+              centres_valid <= 1'b0;
+              for (int k = 0; k < LANES; k++) begin
+                eye_centre[k] <= delay_q;
+                eye_width[k]  <= '0;
+              end
+            end else begin
+              state <= S_SWEEP;
+            end
           end
         end
 
         // each lane one tap at a time towards its target, MOVE four cycles
         // high and four low
         S_GOTO: begin
-          if (timer[2:0] == 3'd0) begin
+          if (move_slot) begin
             for (int k = 0; k < LANES; k++) begin
-              if (tap[k] != target[k]) begin
+              if (!at_target[k]) begin
                 delay_move[k]      <= 1'b1;
-                delay_direction[k] <= tap[k] > target[k];
-                tap[k]             <= tap[k] > target[k] ? tap[k] - 7'd1 : tap[k] + 7'd1;
+                delay_direction[k] <= above[k];
+                tap[k]             <= above[k] ? tap[k] - 7'd1 : tap[k] + 7'd1;
               end
             end
           end
-          if (timer[2:0] == 3'd4) delay_move <= '0;
-          if (timer[2:0] == 3'd7 && &at_target) begin
+          if (drop_slot) delay_move <= '0;
+          if (goto_check && &at_target) begin
             timer <= '0;
             if (goto_next == AFTER_READY) begin
               state <= S_DONE;
@@ -303,7 +342,7 @@ module rx_align (
             sweep_index     <= sweep_index + 7'd1;
             for (int k = 0; k < LANES; k++) tap[k] <= tap[k] + 7'd1;
           end
-          if (timer == 6'd4) delay_move <= '0;
+          if (drop_slot) delay_move <= '0;
           if (state == S_SWEEP && timer == WINDOW_CLEAR) begin
             window_clear <= 1'b1;
             window_index <= sweep_index;
@@ -312,20 +351,20 @@ module rx_align (
 
           // The ASIC is not sending the pattern yet (IDLE after a reset, or
           // frames until it notices the loss), so the search starts again.
-          if (timer == VERDICT_TAKE && verdict_pending) begin
+          if (take) begin
             verdict_pending <= 1'b0;
             if (absent_any) begin
               timer     <= '0;
               state     <= narrow_run ? S_GOTO : S_LOAD;
               goto_next <= AFTER_SWEEP;
-              for (int k = 0; k < LANES; k++) target[k] <= window_start(eye_centre[k]);
+              for (int k = 0; k < LANES; k++) target[k] <= window_base[k];
             end else begin
               for (int k = 0; k < LANES; k++) begin
                 if (pass_q[k]) begin
-                  if (run_length[k] == 0) run_start[k] <= window_index;
+                  if (run_empty[k]) run_start[k] <= window_index;
                   run_length[k] <= run_length[k] + 8'd1;
                 end else begin
-                  if (better(run_length[k], run_closed[k], best_width[k], best_closed[k])) begin
+                  if (replace_run[k]) begin
                     best_width[k]  <= run_length[k];
                     best_start[k]  <= run_start[k];
                     best_closed[k] <= run_closed[k];
@@ -347,18 +386,20 @@ module rx_align (
           end
         end
 
-        // the last run has no failing tap after it
-        S_TRAILING: begin
-          for (int k = 0; k < LANES; k++) begin
-            if (better(run_length[k], 1'b0, best_width[k], best_closed[k])) begin
-              best_width[k]  <= run_length[k];
-              best_start[k]  <= run_start[k];
-              best_closed[k] <= 1'b0;
+        // the last run has no failing tap after it, and its compare is
+        // ready two cycles after the last verdict
+        S_TRAILING:
+          if (timer == 6'd2) begin
+            for (int k = 0; k < LANES; k++) begin
+              if (replace_trailing[k]) begin
+                best_width[k]  <= run_length[k];
+                best_start[k]  <= run_start[k];
+                best_closed[k] <= 1'b0;
+              end
             end
+            state <= S_CENTRE;
+            timer <= '0;
           end
-          state <= S_CENTRE;
-          timer <= '0;
-        end
 
         // centre tap relative to the first tap of the sweep, then absolute
         S_CENTRE: begin
@@ -371,8 +412,9 @@ module rx_align (
             end
           end else if (timer == 6'd1) begin
             for (int k = 0; k < LANES; k++) eye_centre[k] <= best_start[k] + half_width[k];
-          end else begin
+          end else if (timer == 6'd2) begin
             for (int k = 0; k < LANES; k++) eye_centre[k] <= eye_centre[k] + target[k];
+          end else begin
             state <= S_DECIDE;
           end
         end
@@ -405,17 +447,6 @@ module rx_align (
         // S_FAILED holds the link down until the next relink
         default: ;
       endcase
-
-      // A static load shows RX_DELAY with no eye, and the next search is
-      // a full one.
-      if (state == S_GOTO && static_run && goto_next == AFTER_READY && timer == 6'd0) begin
-        for (int k = 0; k < LANES; k++) begin
-          eye_centre[k] <= delay_q;
-          eye_width[k]  <= '0;
-        end
-        eye_open_end  <= '0;
-        centres_valid <= 1'b0;
-      end
 
       if (relink) begin
         state           <= S_WAIT;
