@@ -10,7 +10,7 @@ left in either of two states.
 """
 from dataclasses import dataclass, field
 
-from . import bf16, link, slots
+from . import bf16, lanes, link, slots
 
 FLUSH_REASONS = {"rx": link.RX_RESET, "core": link.CORE_RESET,
                  "sdram": link.SDRAM_RESET, "board": link.CORE_RESET}
@@ -32,6 +32,8 @@ ERRLOG_DEPTH = 512
 # link loss details of the error log
 LOSS_TRAINING = 2
 LOSS_RETRAIN_REQUEST = 3
+LOSS_EYE = 6
+LANE_EVENTS = {"rx_lane", "rx_insertion"}
 
 # Counts of the update numbering. A flush or a late go-back leaves them
 # inside a range rather than at one value, so each keeps a low and a high.
@@ -128,6 +130,12 @@ class Engine:
         self.frames_since_idle = 0
         self.cut_pending = False
 
+        # receive lane training
+        self.receiver = lanes.Receiver()
+        self.powered_up = False
+        self.eye_failed = False
+        self.link_first_up = False
+
     # stimulus
 
     def run(self, text):
@@ -144,6 +152,11 @@ class Engine:
     def command(self, tokens):
         name, args = tokens[0], tokens[1:]
         try:
+            # The first training starts as the receiver leaves reset, so only
+            # lane settings at the very top of a stimulus come before it.
+            if not self.powered_up and not (name == "event" and args and args[0] in LANE_EVENTS):
+                self.powered_up = True
+                self.train_link()
             if name == "frame":
                 records, updates, length = (int(a, 0) for a in args[:3])
                 words = [int(w, 16) for w in args[3:]]
@@ -217,12 +230,25 @@ class Engine:
                 self.counters = dict.fromkeys(self.counters, 0)
                 self.inexact = set()
                 self.retrains = 0
-            if value & RETRAIN_REQUEST:
+            if value & RETRAIN_REQUEST and self.eye_failed:
+                # The link is already down, so the request only trains again.
+                self.train_link()
+            elif value & RETRAIN_REQUEST:
                 self.link_down_entry(LOSS_RETRAIN_REQUEST)
                 self.abort(link.LINK_LOSS)
                 self.retrain()
                 self.take_replay()
-        elif address in (0x004, 0x005, 0x006):
+        elif address in (lanes.RX_DELAY, lanes.RX_TRAIN):
+            # Both take effect at the next training, so a case writes them
+            # once the link is up and then asks for a retrain.
+            if not self.link_first_up:
+                raise ScenarioError(f"register 0x{address:03X} written before the first drain point, "
+                                    "while the first training may still read it")
+            if address == lanes.RX_DELAY:
+                self.receiver.delay = value & 0x7F
+            else:
+                self.receiver.train = value & 0x7F03
+        elif address in (0x004, 0x005):
             pass
         else:
             raise ScenarioError(f"register write to 0x{address:03X} is not modelled")
@@ -242,6 +268,8 @@ class Engine:
 
         if self.link_down:
             raise ScenarioError("frame sent after a header error without a retrain")
+        if self.eye_failed:
+            raise ScenarioError("frame sent while a failed eye search holds the link down")
         frame = link.parse_rx_frame(words)
         if frame.sequence != self.sequence and frame.header_ok:
             raise ScenarioError(f"sequence number {frame.sequence}, expected {self.sequence}")
@@ -522,6 +550,9 @@ class Engine:
     # drain points and events
 
     def wait_idle(self):
+        if self.eye_failed:
+            raise ScenarioError("drain point while a failed eye search holds the link down")
+        self.link_first_up = True
         if not self.serving and any(isinstance(b, Batch) and not b.drained for b in self.order):
             raise ScenarioError("drain point with serve enable clear and a batch still to come out")
 
@@ -553,6 +584,8 @@ class Engine:
             if domain not in ("rx", "sdram") or cycles < 1 or references < 1:
                 raise ScenarioError(f"bad reset event {' '.join(args)}")
             self.reset(domain)
+        elif kind in ("link_loss", "retrain") and self.eye_failed:
+            raise ScenarioError(f"{kind} while a failed eye search holds the link down is not modelled")
         elif kind in ("link_loss", "retrain"):
             # A stopped clock can leave a partial word in the receiver, so the
             # error counters are no longer fixed after a link loss.
@@ -567,6 +600,13 @@ class Engine:
             self.take_replay()
         elif kind == "rx_drift":
             numbers(args[1:], 1)
+        elif kind == "rx_lane":
+            lane, lag, jitter = numbers(args[1:], 3)
+            self.receiver.lanes[lane] = lanes.Lane(lag, jitter)
+        elif kind == "rx_insertion":
+            self.receiver.insertion = numbers(args[1:], 1)[0]
+        elif kind == "wait_us":
+            numbers(args[1:], 1)
         else:
             raise ScenarioError(f"unknown event {kind}")
 
@@ -575,6 +615,24 @@ class Engine:
         self.sequence = 0
         self.records.retrain()
         self.updates.retrain()
+        self.train_link()
+
+    def train_link(self):
+        """Eye search of a training. A lane still too narrow after its second
+        search keeps the link down until a retrain request, with a LINK_LOSS
+        entry and a count in RETRAINS."""
+        try:
+            up = self.receiver.training()
+        except lanes.LaneError as error:
+            raise ScenarioError(str(error)) from None
+        self.eye_failed = not up
+        if not up:
+            self.log(link.LINK_LOSS, 0, LOSS_EYE)
+            self.retrains += 1
+
+    def eye_registers(self):
+        """RX_EYE[k] as the last search left them."""
+        return [eye.register() for eye in self.receiver.eyes]
 
     def reset(self, domain):
         if domain == "qspi":
@@ -587,6 +645,14 @@ class Engine:
         if domain == "tx":
             self.mark_either(link.TX_RESET)
             return
+        if domain in ("core", "sdram") and self.eye_failed:
+            # The receiver stays in its failed search, while this model
+            # would train again.
+            raise ScenarioError(f"a {domain} reset while a failed eye search holds the link down is not modelled")
+        if domain in ("rx", "board"):
+            self.receiver.reset()
+        if domain in ("core", "board"):
+            self.receiver.reset_registers()
 
         reason = FLUSH_REASONS[domain]
         self.mark_either(reason)
