@@ -106,6 +106,7 @@ machine.
 | SDRAM write data routes | 563 to 958 ps from flop to pad on the whole device, all within 1.5 ns (data setup +661 ps) | 2221879 | runs/020 |
 | Gate-level smoke test | passes on the netlist, every DQ pin of the four channels toggles, no DQ contention | 38b2e96 | `make gate`, runs/024 |
 | Four-state run | no unknown control output in 240 us from the release of every reset, 228,030 pin checks; the planted unknown is caught | bfa1de2 | `make icarus-x`, runs/024 |
+| Receive link budget with the per-lane eye search | +354 ps on assumed figures (one static tap count: -396 ps); the four lane-training cases pass, and a static count cannot bring up the testbench's skewed lanes | 3f6a7e5, f9bb7b5 | `doc/io_budgets.rst`, `make sim` |
 | I/O budgets | transmit +323 ps, QSPI +2916 ps, SDRAM read capture setup +264 ps and hold +157 ps (unloaded tOH), on assumed figures | 2221879 | `doc/io_budgets.rst` |
 
 ### Open
@@ -119,7 +120,6 @@ machine.
 | Floorplan regions in the flow | version 4 (side units only) meets the receive clock (165.9 / 176.8 MHz) and gains 3 to 7 MHz on the SDRAM clock, but loses 7 to 11 % on the core clock; option only | each unit in a region beside its pads, timing no worse | f1e3aec | runs/022 |
 | Resume after a retrain | 102.96 us at the worst point (`resume_after_retrain`) | 100 us | 38b2e96 | runs/017, `make sim` |
 | Transmit side out of context | 177.4 to 188.5 MHz | 200 MHz | 54a7dea | runs/003 |
-| Receive link budget with one static tap count | -396 ps (per-lane training proposed, +354 ps) | 0 ps or more | 6a8cd0d | `doc/io_budgets.rst` |
 | SDRAM output-enable routes | -315 ps on the whole device (36 enable paths over 1270 ps); +37 ps with the four PHYs placed alone | 0 ps or more | 2221879 | runs/020 |
 | `make full` from a clean checkout, release 1.0 | not run; waits for the timing above | | | |
 
@@ -135,7 +135,7 @@ machine.
 8. **Events in a crossing synchronizer at a receive reset are lost.** The receive event counts and the update-loss count now cross with both sides reset together (`JOINT_RESET` of `cdc_pulse`), which removed the overcount of up to 63 that made UPDATES_LOST read 128 and UPDATES_IN 56 too many (`drop_after_close_full_registers` and `drop_at_scatter_end_sweep` pass since commit 1cdf9d8). The price is that a few events still in the synchronizer at the reset are not counted; no case measures it.
 9. **A loss of the SDRAM PLL lock is not simulated.** A lock loss leaves no clock to close the channels, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). The testbench's PLL model never loses lock, so the cut flags, the early PRECHARGE ALL and the crossing of TABLE_SUSPECT are not exercised in any committed simulation (one ad hoc run of the channel side is described in runs/018). The design cannot tell how long the lock was lost, a second cut of a channel already flagged is not logged again, a board reset shorter than about 300 ns runs a second flush, and updates lost to a board reset are not counted, because the register file is reset as well.
 10. **The SDRAM output-enable routes miss their budget on the whole device.** Each DQ pad now has its own data and enable flop, fixed beside the pad by `flow/pad_flops.py`, and the write data routes close (563 to 958 ps, +661 ps). The enable path, through the inverter nextpnr adds before the pad, reaches 1585 ps against 1270 ps on 36 paths (-315 ps), because the rest of the design takes the direct wires the site search counted on; with the four PHYs placed alone it closes at +37 ps. The 1270 ps limit rests on assumed output-enable buffer figures. The read capture moved one VCO step earlier (1.25 ns) and passes RTL simulation from 2400 to 7100 ps of round trip, but no timing simulation with pad delays was run (runs/020, `doc/io_budgets.rst`).
-11. **Receive lane delays are not trained.** Every DELAYF takes the tap count of RX_DELAY, which now crosses to the receive domain through a handshake. The receive budget misses by 396 ps with one static count on its assumed figures; per-lane eye training is proposed in `doc/io_budgets.rst` and not built.
+11. **Receive lane training has run only against the testbench's link model.** Every training searches each lane's eye and samples it in the middle (specification, section Lane training), which closes the receive budget with +354 ps on assumed figures. The model's eyes have exact edges and its taps are exactly 25 ps, so the search has not met the jitter of a real eye, and no case lets a lane drift out of its eye while the link is up. The reference model refuses a core or SDRAM reset while a failed search holds the link down, so that state is not checked against it.
 12. **Numbered UPDATE frames: corner cases not covered.** LINK_UP bit 17 misses a receive retrain that lies wholly inside a transmit reset. A transmit reset can look to the receiver like FLUSH having left, and end its flush wait early. An update with an out-of-range slot puts the pool's write count out of step with the ASIC's until the next flush. The write count assumes each channel frees its slots in queue order, which a Verilator-only assertion checks (runs/019, runs/021).
 13. **An SDRAM soft reset cancelled early drops queued reads without a flush.** If the host clears CONTROL[1] before the channels stop, the reads already queued are dropped and a batch could miss rows. The interface document gives the host rule (keep the bit set until STATUS[2] reads 0); no case covers it.
 14. **The model's error-log order can differ from the RTL's.** When the record FIFO is empty, the segmenter's drop entry can be logged before the receiver's entry for the same drop; the model assumes the receiver's comes first, which holds only when records are queued ahead of the ABORT.
