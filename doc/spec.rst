@@ -1950,6 +1950,12 @@ every frame with the model. Cases are files in ``tests/cases``.
    * - Clock drift
      -
      - ``rx_drift``
+   * - Receive lane training
+     - model unit tests of the search
+     - ``lane_search_after_reset``, ``lane_narrow_retrain``,
+       ``lane_eye_too_narrow``, ``lane_training_disabled``, and every other
+       case, because no single tap count samples all the lanes of the ASIC
+       model
    * - Rates
      -
      - ``rated_mix``, ``all_distinct_full``, ``batch256``, ``one_row_full``,
