@@ -25,6 +25,8 @@ module tb;
   logic [3:0]  soft_reset;
   logic        serve_enable, mean_mode, retrain_req;
   logic [6:0]  rx_delay;
+  logic [8:0]  rx_train;
+  logic [127:0] rx_eye;
   logic        desc_wr, desc_enable;
   logic [5:0]  desc_table;
   logic [21:0] desc_base, desc_count;
@@ -43,6 +45,19 @@ module tb;
   logic        irq_n;
 
   reg_file dut (.*);
+
+  // lane eyes: centre, width and incomplete flag of each lane
+  logic [6:0] eye_centre [8];
+  logic [7:0] eye_width [8];
+  logic       eye_incomplete [8];
+
+  initial
+    for (int k = 0; k < 8; k++) begin
+      eye_centre[k]     = 7'(13 * k + 5);
+      eye_width[k]      = 8'(128 - 9 * k);
+      eye_incomplete[k] = k[0];
+      rx_eye[16 * k +: 16] = {eye_incomplete[k], eye_width[k], eye_centre[k]};
+    end
 
   // bus: master drives or the slave does, never both
   logic [3:0] master_io = 0;
@@ -234,6 +249,7 @@ module tb;
     expect_reg(16'h0002, 32'h0000_0010, "CONTROL after reset");
     expect_reg(16'h0004, 0, "IRQ_STATUS after reset");
     expect_reg(16'h0006, 0, "RX_DELAY after reset");
+    expect_reg(16'h0009, 32'h0000_1003, "RX_TRAIN after reset");
     expect_reg(16'h0040, 0, "unmapped");
     expect_reg(16'h8000, 0, "unmapped");
     checks++;
@@ -274,6 +290,17 @@ module tb;
     expect_reg(16'h0006, 32'h55, "RX_DELAY");
     checks++;
     if (rx_delay !== 7'h55) fail("rx_delay output");
+    write_reg(16'h0009, 32'hFFFF_FFFF);
+    expect_reg(16'h0009, 32'h0000_7F03, "RX_TRAIN all ones");
+    checks++;
+    if (rx_train !== 9'h1FF) fail("rx_train output all ones");
+    write_reg(16'h0009, 32'h0000_0802);
+    expect_reg(16'h0009, 32'h0000_0802, "RX_TRAIN");
+    checks++;
+    if (rx_train !== {7'd8, 2'b10}) fail("rx_train output");
+    for (int k = 0; k < 8; k++)
+      expect_reg(16'(16'h0038 + k), 32'(eye_centre[k]) | 32'(eye_width[k]) << 8 | 32'(eye_incomplete[k]) << 16,
+                 $sformatf("RX_EYE[%0d]", k));
 
     // descriptors
     desc_seen.delete();
