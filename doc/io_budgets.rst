@@ -48,7 +48,8 @@ are pessimistic. Every figure carries its source.
      - closes on assumed figures
 
 The SDRAM figure is the output enable of channel 1, whose path from its
-flip-flop through the enable inverter to the pad must stay within 1270 ps.
+flip-flop to the pad's T input must stay within 1270 ps. Before commit
+f3e8294 an inverter stood in that path.
 It comes from the four SDRAM PHYs placed and routed alone on their pins
 (run 020). On the whole device (run 020, seed 1) the write data routes are
 all within 1.5 ns, but 36 enable paths reach up to 1585 ps, so the SDRAM
@@ -306,10 +307,13 @@ Each channel runs at 133.33 MHz (7.5 ns). Command and address leave through
 ODDRX1F registers on the rising edge of ``clk_sdram``. The SDRAM clock pin is
 ``clk_sdram`` inverted through another ODDRX1F, so the devices sample half a
 period (3750 ps) after we launch. Write data and its output enable come from
-fabric flip-flops on ``clk_sdram``, one data and one enable flip-flop per pad.
-Before placement ``flow/pad_flops.py`` fixes both, and the enable inverter
-that nextpnr puts in front of the pad, to the free sites within five tiles
-that have the fastest path to their sink in the routing graph. Read data is
+fabric flip-flops on ``clk_sdram``, one data and one release flip-flop per
+pad. Each DQ pad is an instantiated I/O cell whose T input (high releases the
+pad) is driven straight from its release flip-flop, which holds the inverse
+of the drive. Written as a plain tristate, the pad got an inverter in front
+of T from nextpnr, which cost a LUT and a second route. Before placement
+``flow/pad_flops.py`` fixes both flip-flops to the free sites within five
+tiles that have the fastest path to their sink in the routing graph. Read data is
 captured by an IDDRX1F on ``clk_sdram_capture``, the second PLL output, one
 VCO step (1250 ps) after ``clk_sdram``, and is moved back to ``clk_sdram``
 by a fabric flip-flop.
@@ -357,9 +361,9 @@ pin-to-pin skew. Command and address come from the same ODDRX1F cell as the
 clock, so they start 3750 ps ahead of it. Write data starts from a fabric
 flip-flop and crosses a few tiles to its pad, while the clock has the
 ODDRX1F's clock-to-out and 100 ps to its pad. The output enable also passes
-the inverter in front of the pad's T input (166 to 180 ps, counted in its
-path) and the pad's output enable buffer, which is up to 349 ps slower than
-its output buffer (2542 against 2193 ps).
+the pad's output enable buffer, which is up to 349 ps slower than its output
+buffer (2542 against 2193 ps). Before commit f3e8294 it passed an inverter
+in front of T as well (166 to 180 ps, counted in its path).
 
 .. list-table:: Command, address and write data at the devices (ps)
    :header-rows: 1

@@ -37,8 +37,9 @@ cells, so the move adds only the board trace difference to their skew.
 
 The DQ pins are the exception. Their I/O cells capture read data on the
 capture phase, and an I/O cell has one clock, so write data and its enable
-come from fabric flip-flops. Before placement ``flow/pad_flops.py`` fixes
-each pad's flip-flops and enable inverter within five tiles of the pad, on
+come from fabric flip-flops. The enable flip-flop drives the pad's T input
+directly. Before placement ``flow/pad_flops.py`` fixes each pad's
+flip-flops within five tiles of the pad, on
 the sites with the fastest routing to it (I/O timing budgets, section SDRAM
 channels).
 
