@@ -7,7 +7,7 @@ import sys
 
 # a DQ pad written as a plain tristate, or the I/O cell of the channel's PHY
 PAD = re.compile(r"^(sd(\d)_dq\[(\d+)\])\$tr_io$")
-PHY_PAD = re.compile(r"^channel(\d)\.phy\.g_io\.g_dq\[(\d+)\]\.dq_buffer$")
+PHY_PAD = re.compile(r"^(?:channel(\d)\.phy|phy(\d))\.g_io\.g_dq\[(\d+)\]\.dq_buffer$")
 INTERCONNECT = re.compile(r"^\s*\(INTERCONNECT (\S+) (\S+) \(([\d.]+):([\d.]+):([\d.]+)\)")
 INSTANCE = re.compile(r"^\s*\(INSTANCE (\S+)\)")
 IOPATH = re.compile(r"^\s*\(IOPATH (\S+) (\S+) \(([\d.]+):([\d.]+):([\d.]+)\)")
@@ -74,7 +74,7 @@ def main():
             match = PHY_PAD.match(cell)
             if not match:
                 continue
-            channel, pin = int(match.group(1)), int(match.group(2))
+            channel, pin = int(match.group(1) or match.group(2)), int(match.group(3))
         pad = f"sd{channel}_dq[{pin}]"
         seen.add((channel, pin))
 

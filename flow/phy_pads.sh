@@ -7,7 +7,7 @@ out=$build/phy_pads/seed$seed
 mkdir -p "$out"
 
 cells=$(yosys-config --datdir)/ecp5
-yosys -q -l "$out/synth.log" -p "read_slang --allow-lib-module-redef -I $cells -v $cells/cells_bb.v -v $cells/cells_sim.v \
+yosys -q -l "$out/synth.log" -p "read_slang --allow-lib-module-redef -I $cells -v flow/ecp5_blackbox.v -v $cells/cells_bb.v -v $cells/cells_sim.v \
   rtl/sdram_phy.sv flow/phy_pads.sv --top phy_pads; synth_ecp5 -nowidelut -top phy_pads -json $out/phy_pads.json"
 
 # Only the SDRAM and oscillator lines of the LPF are kept, because the rest

@@ -35,25 +35,25 @@ module phy_pads (
   sdram_phy phy0 (
     .clk(clk_sdram), .clk_capture(clk_capture), .rst_n(rst_n),
     .ras_n(state[32]), .cas_n(state[33]), .we_n(state[34]), .ba(state[35+:2]), .addr(state[37+:13]),
-    .dq_out(state[0+:32]), .dq_drive(state[50]), .dq_in(dq_in[0]),
+    .dq_out(state[0+:32]), .dq_release(state[50]), .dq_in(dq_in[0]),
     .sd_clk(sd0_clk), .sd_a(sd0_a), .sd_ba(sd0_ba), .sd_ras_n(sd0_ras_n), .sd_cas_n(sd0_cas_n), .sd_we_n(sd0_we_n), .sd_dq(sd0_dq)
   );
   sdram_phy phy1 (
     .clk(clk_sdram), .clk_capture(clk_capture), .rst_n(rst_n),
     .ras_n(state[96]), .cas_n(state[97]), .we_n(state[98]), .ba(state[99+:2]), .addr(state[101+:13]),
-    .dq_out(state[64+:32]), .dq_drive(state[114]), .dq_in(dq_in[1]),
+    .dq_out(state[64+:32]), .dq_release(state[114]), .dq_in(dq_in[1]),
     .sd_clk(sd1_clk), .sd_a(sd1_a), .sd_ba(sd1_ba), .sd_ras_n(sd1_ras_n), .sd_cas_n(sd1_cas_n), .sd_we_n(sd1_we_n), .sd_dq(sd1_dq)
   );
   sdram_phy phy2 (
     .clk(clk_sdram), .clk_capture(clk_capture), .rst_n(rst_n),
     .ras_n(state[160]), .cas_n(state[161]), .we_n(state[162]), .ba(state[163+:2]), .addr(state[165+:13]),
-    .dq_out(state[128+:32]), .dq_drive(state[178]), .dq_in(dq_in[2]),
+    .dq_out(state[128+:32]), .dq_release(state[178]), .dq_in(dq_in[2]),
     .sd_clk(sd2_clk), .sd_a(sd2_a), .sd_ba(sd2_ba), .sd_ras_n(sd2_ras_n), .sd_cas_n(sd2_cas_n), .sd_we_n(sd2_we_n), .sd_dq(sd2_dq)
   );
   sdram_phy phy3 (
     .clk(clk_sdram), .clk_capture(clk_capture), .rst_n(rst_n),
     .ras_n(state[224]), .cas_n(state[225]), .we_n(state[226]), .ba(state[227+:2]), .addr(state[229+:13]),
-    .dq_out(state[192+:32]), .dq_drive(state[242]), .dq_in(dq_in[3]),
+    .dq_out(state[192+:32]), .dq_release(state[242]), .dq_in(dq_in[3]),
     .sd_clk(sd3_clk), .sd_a(sd3_a), .sd_ba(sd3_ba), .sd_ras_n(sd3_ras_n), .sd_cas_n(sd3_cas_n), .sd_we_n(sd3_we_n), .sd_dq(sd3_dq)
   );
   always_ff @(posedge clk_sdram) result <= ^{dq_in[0], dq_in[1], dq_in[2], dq_in[3]};

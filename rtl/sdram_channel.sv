@@ -152,7 +152,7 @@ module sdram_channel
   logic [TAG_WIDTH-1:0] write_done_tag;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                 reads_idle, scheduler_idle, scheduler_closed, scheduler_busy;
-  logic                 cmd_ras_n, cmd_cas_n, cmd_we_n, dq_drive;
+  logic                 cmd_ras_n, cmd_cas_n, cmd_we_n, dq_release;
   logic [1:0]           cmd_ba;
   logic [12:0]          cmd_addr;
   logic [31:0]          dq_in, dq_out;
@@ -393,13 +393,13 @@ module sdram_channel
     .wr_word_valid, .wr_word, .write_done, .write_done_tag,
     .reads_idle, .idle(scheduler_idle), .closed(scheduler_closed), .busy(scheduler_busy), .init_done,
     .ras_n(cmd_ras_n), .cas_n(cmd_cas_n), .we_n(cmd_we_n), .ba(cmd_ba), .addr(cmd_addr),
-    .dq_drive
+    .dq_release
   );
 
   sdram_phy #(.PRIMITIVES(PRIMITIVES)) phy (
     .clk, .clk_capture, .rst_n,
     .ras_n(cmd_ras_n), .cas_n(cmd_cas_n), .we_n(cmd_we_n), .ba(cmd_ba), .addr(cmd_addr),
-    .dq_out, .dq_drive, .dq_in,
+    .dq_out, .dq_release, .dq_in,
     .sd_clk, .sd_a, .sd_ba, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_dq
   );
 

@@ -26,7 +26,7 @@ module sdram_phy #(
   input  logic [1:0]  ba,
   input  logic [12:0] addr,
   input  logic [31:0] dq_out,
-  input  logic        dq_drive,
+  input  logic        dq_release,
   output logic [31:0] dq_in,
 
   output logic        sd_clk,
@@ -46,7 +46,10 @@ module sdram_phy #(
 
   // write data and tristate control, one pair per pad
   // The pad's T input releases the pad when high, so the flop holds the
-  // inverse of the drive and feeds T with no inverter between them.
+  // inverse of the drive and feeds T with no inverter between them. The
+  // inverse comes from the scheduler's own flop, because a LUT in front of
+  // these flops would be packed with one of them, which the pad placement
+  // fixes alone.
   logic [31:0] dq_out_pad, dq_release_pad;
 
   for (genvar i = 0; i < 32; i++) begin : g_write
@@ -59,7 +62,7 @@ module sdram_phy #(
     // it, so the attribute sits on each release flop's own process.
     (* keep *) always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) dq_release_pad[i] <= 1'b1;
-      else        dq_release_pad[i] <= !dq_drive;
+      else        dq_release_pad[i] <= dq_release;
     end
   end
 

@@ -51,7 +51,7 @@ module sdram_scheduler #(
   output logic                 we_n,
   output logic [1:0]           ba,
   output logic [12:0]          addr,
-  output logic                 dq_drive
+  output logic                 dq_release
 );
 
   // device timing in clk cycles (7.5 ns)
@@ -534,7 +534,7 @@ module sdram_scheduler #(
       {ras_n, cas_n, we_n} <= CMD_NOP;
       ba                   <= '0;
       addr                 <= '0;
-      dq_drive             <= 1'b0;
+      dq_release           <= 1'b1;
       write_done           <= 1'b0;
       write_done_tag       <= '0;
       init_done            <= 1'b0;
@@ -542,7 +542,7 @@ module sdram_scheduler #(
       {ras_n, cas_n, we_n} <= command;
       ba                   <= command_bank;
       addr                 <= command_addr;
-      dq_drive             <= issue_write || (burst_active && burst_write && burst_left != '0);
+      dq_release           <= !(issue_write || (burst_active && burst_write && burst_left != '0));
       write_done           <= issue_terminate && burst_write;
       write_done_tag       <= commit_tag;
       init_done            <= init_state == RUN;
