@@ -1661,17 +1661,24 @@ early in its readout, and every row of batch 5, the first new batch, is on
 channel 1. The testbench reads the error log, RETRAINS, UPDATES_WRITTEN,
 IRQ_STATUS and STATUS against the model afterwards.
 
-.. list-table:: Resume after a retrain, ``resume_after_retrain`` at commit 4349fe4
+.. list-table:: Resume after a retrain, ``resume_after_retrain`` at commits 4349fe4 and 3fdf976
    :header-rows: 1
 
    * - Event
-     - Time after the first TRAIN word
+     - 4349fe4
+     - 3fdf976, with the narrow eye search
    * - LINK_UP at the ASIC
      - 1.23 us
+     - 19.58 us
    * - OPEN of batch 5 on the link
      - 1.28 us
+     - 19.63 us
    * - First READ of batch 5
      - 101.95 us
+     - 103.21 us
+
+The eye search of a retrain ends while the new batch would still wait for
+its bag-state copy, so it moves LINK_UP but hardly the first read.
 
 The case fails on the 100 us limit and is a listed miss. Every batch result,
 counter and register it reads matched the model. A fourth bag-state copy

@@ -118,7 +118,7 @@ machine.
 | Receive clock in the full device | 154.18 MHz on seed 3 of run 023 and 164.74 on its floorplan seed 1; 165.89 and 176.77 with regions (run 022) | 150 MHz on the committed seed and one other | 38b2e96, f1e3aec | runs/023, runs/022 |
 | Four-seed sign-off | run 023: seed 3 placed and routed in 89 minutes, seeds 1, 2 and 4 still routing after 2 hours when this status was written (known issue 6) | every seed finished, committed seed and one other meet every clock | 38b2e96 | runs/023 |
 | Floorplan regions in the flow | version 4 (side units only) meets the receive clock (165.9 / 176.8 MHz) and gains 3 to 7 MHz on the SDRAM clock, but loses 7 to 11 % on the core clock; option only | each unit in a region beside its pads, timing no worse | f1e3aec | runs/022 |
-| Resume after a retrain | 102.96 us at the worst point (`resume_after_retrain`) | 100 us | 38b2e96 | runs/017, `make sim` |
+| Resume after a retrain | 103.21 us at the worst point (`resume_after_retrain`), LINK_UP 19.58 us after the first TRAIN word | 100 us | 3fdf976 | runs/017, `make sim` |
 | Transmit side out of context | 177.4 to 188.5 MHz | 200 MHz | 54a7dea | runs/003 |
 | SDRAM output-enable routes | -315 ps on the whole device (36 enable paths over 1270 ps); +37 ps with the four PHYs placed alone | 0 ps or more | 2221879 | runs/020 |
 | `make full` from a clean checkout, release 1.0 | not run; waits for the timing above | | | |
@@ -131,7 +131,7 @@ machine.
 4. **Four RTL files stay under 90 % line coverage** although the total is 97.3 %: `clock_reset` 83.3 %, `fe_pkg` 0 %, `rx_queue` 68.4 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines are tied off, have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a PLL lock loss, which no case simulates (runs/024).
 5. **The gate-level smoke test and the four-state run are narrow.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. The pool's free-order assertion is not compiled in the four-state run, because Icarus has no queues of arrays. Neither run is part of CI (runs/024).
 6. **Not every seed finishes routing in reasonable time**, so the four-seed sign-off (`make pnr-seeds`) is not complete. Run 022 routed its finished seeds in 49 to 57 minutes, but its seed 3 still had 6,541 overused wires after 2 hours 4 minutes and was stopped. In run 023 seed 3 routed in 77 minutes, and seeds 1, 2 and 4 still had 28,149, 11,653 and 8,709 overused wires after 2 hours when this status was written, falling by a few thousand every ten minutes. The router slows near the end rather than stopping outright; the floorplan seeds routed in 109 and 114 minutes. The cause has not been found (runs/022, runs/023).
-7. **Serving resumes 102.96 us after a retrain at the worst point, against 100 us.** `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). A fourth bag-state copy is the likely fix and has not been tried. `credit_retrain_fifo_full` measures 100.57 us but has no limit line. The case is listed in `tests/known_failures.txt`.
+7. **Serving resumes 103.21 us after a retrain at the worst point, against 100 us.** `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). A fourth bag-state copy is the likely fix and has not been tried. `credit_retrain_fifo_full` measures 100.57 us but has no limit line. The case is listed in `tests/known_failures.txt`.
 8. **Events in a crossing synchronizer at a receive reset are lost.** The receive event counts and the update-loss count now cross with both sides reset together (`JOINT_RESET` of `cdc_pulse`), which removed the overcount of up to 63 that made UPDATES_LOST read 128 and UPDATES_IN 56 too many (`drop_after_close_full_registers` and `drop_at_scatter_end_sweep` pass since commit 1cdf9d8). The price is that a few events still in the synchronizer at the reset are not counted; no case measures it.
 9. **A PLL lock loss is simulated in two cases only.** A lock loss leaves no clock to close the channels, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). `sdram_lock_loss_open_pages` drops the SDRAM PLL's lock during read bursts on channels 0 and 2 and checks the drop, flush, log entries, cut flags, the first command of every channel after relock, the untouched channels' rows, and the reload and clear; `core_lock_loss_survivors` covers a slow-clock cut with the pages closed and a core lock loss with a batch in flight. Both pass. The design cannot tell how long the lock was lost, a second cut of a channel already flagged is not logged again, a board reset shorter than about 300 ns runs a second flush, and updates lost to a board reset are not counted, because the register file is reset as well. No case covers these four.
 10. **The SDRAM output-enable routes miss their budget on the whole device.** Each DQ pad now has its own data and enable flop, fixed beside the pad by `flow/pad_flops.py`, and the write data routes close (563 to 958 ps, +661 ps). The enable path, through the inverter nextpnr adds before the pad, reaches 1585 ps against 1270 ps on 36 paths (-315 ps), because the rest of the design takes the direct wires the site search counted on; with the four PHYs placed alone it closes at +37 ps. The 1270 ps limit rests on assumed output-enable buffer figures. The read capture moved one VCO step earlier (1.25 ns) and passes RTL simulation from 2400 to 7100 ps of round trip, but no timing simulation with pad delays was run (runs/020, `doc/io_budgets.rst`).
