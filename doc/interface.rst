@@ -49,7 +49,7 @@ end of this document, which is generated together with the LPF.
      - LVCMOS33
      - 4
      - AK28, AL28
-     - status LEDs
+     - status LEDs, high when lit: [0] both links up, [1] ``irq_n`` low
    * - ``rx_clk``
      - in
      - LVDS, 100 ohm
@@ -76,25 +76,25 @@ end of this document, which is generated together with the LPF.
      - transmit lanes, 600 Mb/s
    * - ``sd0_clk``, ``sd1_clk``, ``sd2_clk``, ``sd3_clk``
      - out
-     - LVCMOS33
+     - LVCMOS33, 8 mA, fast slew
      - 6, 7, 0, 1
      - AE3, P7, E16, B30
      - SDRAM clocks, 133.33 MHz
    * - ``sdN_a[12:0]``, ``sdN_ba[1:0]``
      - out
-     - LVCMOS33
+     - LVCMOS33, 8 mA, fast slew
      - 6, 7, 0, 1 for N = 0 to 3
      - table
      - address and bank
    * - ``sdN_ras_n``, ``sdN_cas_n``, ``sdN_we_n``
      - out
-     - LVCMOS33
+     - LVCMOS33, 8 mA, fast slew
      - 6, 6, 0, 0 for N = 0 to 3
      - table
      - commands (``CS_N`` and ``DQM`` are tied low on the board)
    * - ``sdN_dq[31:0]``
      - inout
-     - LVCMOS33
+     - LVCMOS33, 8 mA, fast slew
      - 6, 7, 0, 1 for N = 0 to 3
      - table
      - data
@@ -118,7 +118,7 @@ end of this document, which is generated together with the LPF.
      - QSPI clock, up to 25 MHz (PCLKT6_1)
    * - ``qspi_cs_n``
      - in
-     - LVCMOS33
+     - LVCMOS33, pull-up
      - 6
      - P4
      - QSPI select, low active
@@ -163,7 +163,10 @@ because they are kept in the SDRAM and receive domains, and so does
 LAST_BATCH_ROWS, which only the board reset and a core PLL lock loss clear.
 UPDATES_WRITTEN is cleared by an SDRAM reset and not by the clear-counters
 bit. TABLE_SUSPECT and STATUS[9] survive every reset and are cleared only by
-CONTROL[10].
+CONTROL[10]. RX_EYE, UPDATE_SEQ_EXPECTED, UPDATES_WRITTEN and TABLE_SUSPECT
+reach the core through handshakes, and the core's copies read 0 for about 10
+core cycles after a board reset or a core PLL lock loss, until the
+handshakes have crossed again.
 
 .. list-table::
    :header-rows: 1
@@ -223,14 +226,13 @@ CONTROL[10].
        last clear, [7:4] channel ``c`` had a bank open or a burst running at
        that cut. Held in the SDRAM domain, where it survives every reset
        and is 0 after configuration. The core's copy reads 0 for about 10
-       core cycles after a board reset or a core PLL lock loss, until the handshake
-       has brought the value over again.
+       core cycles after a board reset or a core PLL lock loss.
    * - 0x009
      - RX_TRAIN
      - RW
      - [0] eye search enable (1 after reset), [1] narrow search on a
        retrain (1 after reset), [14:8] minimum eye width in taps (16 after
-       reset). Read at the start of each training.
+       reset). Read with RX_DELAY at the start of each training.
    * - 0x010
      - LOOKUPS_IN
      - RO
@@ -320,6 +322,12 @@ descriptor, with the other half taken from its last written value (0 if it
 was never written since the last core reset). Reads return the written
 fields.
 
+Every write to CONTROL loads bits [5:1] from the written value, so a write
+that only requests a pulse (bits 0, 8, 9 or 10) must carry the current
+values of bits [5:1]. Reading CONTROL first gives them, because the pulse
+bits read 0. Bits set together in one write act independently, except for
+the combinations listed in Collisions by resource.
+
 For a batch that completes, ``LAST_BATCH_ROWS[c]`` equals the number of
 distinct in-range channel slots of channel ``c`` among its lookups, which is
 the unique count the reference model reports.
@@ -353,7 +361,9 @@ concerned.
      - the receive link went down
      - 1 framing error, 2 training after traffic, 3 retrain request, 4
        service flush, 5 lane lock lost, 6 a lane eye narrower than
-       RX_TRAIN[14:8] in two searches (batch id 0, the link stays down)
+       RX_TRAIN[14:8], or with no passing tap, in two searches in a row,
+       the second a full one (batch id 0). After detail 6 the link stays
+       down until a retrain request or a receive reset.
    * - 1 to 9
      - the segmenter dropped a batch (one entry per batch, with its reason)
      - 0
@@ -361,13 +371,19 @@ concerned.
      - a batch was reported again after a transmit reset
      - 0
    * - 11 SDRAM_CUT
-     - TABLE_SUSPECT gained a bit in [3:0] not yet logged since the last
-       core reset, or is not zero after a core reset
+     - a bit of TABLE_SUSPECT[3:0] rose in the core's copy, or
+       TABLE_SUSPECT[3:0] is not zero after a core reset. A channel cut
+       again while its bit is still set writes no entry, and one cut again
+       after a clear writes a new one.
      - TABLE_SUSPECT[7:0]
 
 Every source has one holding register in front of the log. A source that
 logs again before its last entry has moved into the log loses the new
-entry, which counts as an overflow.
+entry, which counts as an overflow. The receiver passes on at most one entry
+per receive cycle. When several of its entries fall in the same cycle, only
+the first of LINK_LOSS, a rejected frame (CRC, HEADER or PROTOCOL), COUNT
+and PROTOCOL detail 7 is written. The others are lost without counting as
+an overflow, while CRC_ERRORS and HEADER_ERRORS still count their events.
 
 
 QSPI protocol
@@ -397,8 +413,12 @@ Status 0xA means the access was carried out and 0x5 means it was not,
 because the core was in reset or the previous access had not finished. A
 refused read returns zero data. A write takes effect only when all eight
 data nibbles arrived before ``qspi_cs_n`` rose. Raising ``qspi_cs_n`` earlier
-abandons the access with no effect. The dummy clocks give the access 320 ns
-at 25 MHz to cross into the core and back.
+abandons the access with no effect. Two actions wait for the last clock of
+the access (the status nibble of a write, the last data nibble of a read):
+the core soft reset of CONTROL[0] and the pop of an ERRLOG_DATA read. A
+write abandoned in its dummy clocks therefore takes effect without the core
+soft reset. The dummy clocks give the access 320 ns at 25 MHz to cross
+into the core and back.
 
 For example, reading STATUS is ``0``, ``B``, ``0``, ``0``, ``0``, ``3``,
 eight dummy clocks, then ``A`` and eight nibbles of the value.
@@ -445,8 +465,13 @@ Where requests meet
    * - An error-log read while an entry is added
      - The read pops the oldest entry. The new entry goes behind it and is
        counted in ERRLOG_COUNT by the next read at the latest. A read of an
-       empty log returns 0 and pops nothing. A full log drops the new entry
-       and sets STATUS[8] and IRQ_STATUS[3].
+       empty log returns 0 and pops nothing, except when an entry reaches
+       the head of the log in the last two core cycles of the read. That
+       read then returns either the new entry or the entry popped last, and
+       pops nothing, so the next read returns the new entry again. To avoid
+       this, read ERRLOG_DATA only after ERRLOG_COUNT or STATUS[7] has shown
+       an entry. A full log drops the new entry and sets STATUS[8] and
+       IRQ_STATUS[3].
    * - A credit frame and a retrain
      - Limits belong to one link session, from a LINK_UP to the first CREDIT
        whose status bit 0 is clear. CREDIT frames keep coming while the
@@ -532,7 +557,7 @@ Registers
        the next read returns it again.
    * - Two entries reaching the error log in the same cycle
      - They are written one per cycle in source order: segmenter, receiver,
-       output unit.
+       output unit, SDRAM_CUT.
    * - The receiver's entry and the segmenter's entry for one dropped batch
        (a CRC error or a link loss with a batch open)
      - Free order in general. The receiver logs when it writes the ABORT and
@@ -544,13 +569,34 @@ Registers
        returns a value the channel held a few cycles before, never a mix.
        Updates still queued behind a marker are not in it, and only the
        update credit shows when every update has been written.
-   * - An RX_DELAY write just as training starts
-     - The seven bits cross one by one, so the lanes may load a mix of the
-       old and new value for that training attempt. The next training loads
-       the new value. Write RX_DELAY first and then request a retrain.
+   * - An RX_DELAY or RX_TRAIN write just as training starts
+     - Both registers cross as one word, so the training uses the whole old
+       or the whole new value of each write, never a mix of bits. Of two
+       writes in a row it may see the first without the second. Write both
+       and then request a retrain.
+   * - An RX_EYE read as an eye search ends
+     - The width and the centre of a lane are written in different receive
+       cycles, so the read can return a new width with an old or partly
+       computed centre. The values are final once STATUS[0] reads 1 or the
+       LINK_LOSS entry with detail 6 is logged.
    * - A retrain request while the receive link is already down
-     - Training starts again. Nothing is logged and RETRAINS does not count
-       it, because the link did not go down.
+     - Training starts again, also in the middle of an eye search or after
+       a search gave up (LINK_LOSS detail 6). Nothing is logged and RETRAINS
+       does not count it, because the link did not go down.
+   * - CONTROL[8] written with CONTROL[2] set, or while it is set
+     - The request waits in its crossing and reaches the receiver a few
+       cycles after the receive reset ends, where it only restarts the
+       training that the reset began. Nothing is logged.
+   * - CONTROL[0] written together with any of CONTROL[3:1]
+     - The domain bits take effect when the write reaches the core, and
+       the core reset clears them again about nine QSPI clocks later, after
+       the status nibble. For CONTROL[1] this is the cancelled SDRAM reset
+       described under Resets against traffic and accesses. Set the domain
+       bits in a write of their own.
+   * - CONTROL[10] written while the SDRAM PLL is unlocked
+     - The clear crosses through a synchroniser that the lock loss holds in
+       reset, so it is lost or cut short. Write it again once STATUS[4]
+       reads 1, and read TABLE_SUSPECT afterwards.
    * - A descriptor write during a core reset
      - Refused with status 0x5. The reset clears every descriptor anyway.
 

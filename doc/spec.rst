@@ -393,12 +393,13 @@ a lock loss. Its bits are:
 
 A bit stays set until the host clears the register. The register crosses to
 the core in a handshake, where it reads at TABLE_SUSPECT (0x008) and sets
-STATUS[9] while it is not zero. Whenever the crossed value gains a bit in
-[3:0] that the core has not yet logged, the core writes an error-log entry
-with code 11 (SDRAM_CUT), batch id 0 and the whole register as its detail.
-The core's record of logged bits is cleared by a core reset, so after a
-board or core reset a non-zero TABLE_SUSPECT is logged once more. A further
-cut of a channel that is already flagged is not logged again.
+STATUS[9] while it is not zero. Whenever a bit of [3:0] rises in the
+crossed value, the core writes an error-log entry with code 11 (SDRAM_CUT),
+batch id 0 and the whole register as its detail. The core compares with the
+value of the previous cycle, which a core reset clears, so after a board or
+core reset a non-zero TABLE_SUSPECT is logged once more. A further cut of a
+channel that is still flagged is not logged again, while a channel cut again
+after a clear is.
 
 For example, a lock loss during traffic, with a page open on channels 0 and
 2 while channels 1 and 3 had just closed every bank for a refresh, gives
