@@ -256,7 +256,7 @@ module rx_align (
             static_run  <= !train_enable;
             narrow_run  <= train_enable && train_narrow && centres_valid;
             timer       <= '0;
-            state       <= train_enable && train_narrow && centres_valid ? S_GOTO : S_LOAD;
+            state       <= search_state_t'(train_enable && train_narrow && centres_valid ? S_GOTO : S_LOAD);
             goto_next   <= AFTER_SWEEP;
             for (int k = 0; k < LANES; k++) target[k] <= window_base[k];
           end
@@ -355,7 +355,7 @@ module rx_align (
             verdict_pending <= 1'b0;
             if (absent_any) begin
               timer     <= '0;
-              state     <= narrow_run ? S_GOTO : S_LOAD;
+              state     <= search_state_t'(narrow_run ? S_GOTO : S_LOAD);
               goto_next <= AFTER_SWEEP;
               for (int k = 0; k < LANES; k++) target[k] <= window_base[k];
             end else begin

@@ -10,9 +10,13 @@ DELAY_MODEL = Path(__file__).resolve().parents[2] / "tb" / "prims" / "DELAYF.v"
 
 
 def localparam(text, name):
-    match = re.search(rf"localparam\s+(?:integer|int)\s+{name}\s*(?:\[[^]]*\])?\s*=\s*([^;]+);", text)
+    match = re.search(rf"localparam\s+(?:integer|int)\s+{name}\s*=\s*([^;]+);", text)
+    if match:
+        return [int(v) for v in re.findall(r"-?\d+", match.group(1))]
+    # a packed vector of 16-bit fields, element 0 in the low bits
+    match = re.search(rf"localparam\s+logic\s*\[[^]]*\]\s*{name}\s*=\s*\{{([^;]+)\}};", text)
     assert match, f"no localparam {name}"
-    return [int(v) for v in re.findall(r"-?\d+", match.group(1))]
+    return [int(v) for v in re.findall(r"16'd(\d+)", match.group(1))][::-1]
 
 
 def test_defaults_match_the_asic_model():

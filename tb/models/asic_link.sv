@@ -43,7 +43,10 @@ module asic_link (
   // (model/lanes.py), and its tests compare them with these.
   localparam int  CLOCK_INSERTION_PS = 1400;
   localparam int  LANE_JITTER_PS = 320;
-  localparam int  LANE_LAG_PS [0:7] = '{67, 267, 492, 692, 917, 1117, 1317, 1542};
+  // lane 0 in the low bits, a packed vector because Icarus takes no
+  // unpacked array parameter
+  localparam logic [127:0] LANE_LAG_PS = {16'd1542, 16'd1317, 16'd1117, 16'd917,
+                                          16'd692, 16'd492, 16'd267, 16'd67};
   localparam int  PIN_OFFSET_PS = 1000;
 
   localparam logic [7:0] TYPE_BAG        = 8'h11;
@@ -238,7 +241,7 @@ module asic_link (
     unnumbered = $test$plusargs("unnumbered_updates");
     for (int k = 0; k < 8; k++) begin
       lane_skew[k] = 0;
-      lane_lag[k] = LANE_LAG_PS[k];
+      lane_lag[k] = int'(LANE_LAG_PS[16*k +: 16]);
       lane_jitter[k] = LANE_JITTER_PS;
     end
     clock_insertion = CLOCK_INSERTION_PS;
