@@ -79,8 +79,9 @@ module fulton_emb_top (
 
   // The segmenter sits in the middle of the device and the record FIFO at
   // the receiver, so a registered stage cuts the segmenter's advance logic
-  // off the FIFO's output register.
-  skid_buffer #(.WIDTH(50)) record_stage (
+  // off the FIFO's output register. It is a pointer pair, because the
+  // advance is deep and must not reach the enables of the 50 data bits.
+  pair_buffer #(.WIDTH(50)) record_stage (
     .clk(clk_core), .rst_n(rst_core_n),
     .in_valid(fifo_rec_valid), .in_ready(fifo_rec_ready), .in_data(fifo_rec_data),
     .out_valid(seg_rec_valid), .out_ready(seg_rec_ready), .out_data(seg_rec_data), .empty()

@@ -213,33 +213,71 @@ module reg_file (
   // read data
   logic [31:0] read_value;
 
-  // RX_EYE[k]: centre, width and the incomplete flag of lane k
-  logic [15:0] eye_lane;
+  // The address is decoded, and the wide register groups picked, into
+  // flops in the ACCESS cycle, so the read mux in FINISH is a flat OR. The
+  // groups are sampled two cycles before the rest of the read, which no
+  // host can tell apart.
+  localparam int READ_GROUPS = 17;
 
-  assign eye_lane = rx_eye[16 * addr_q[2:0] +: 16];
+  logic [READ_GROUPS-1:0] read_select;
+  logic [READ_GROUPS-1:0] select_next;
+  logic [31:0]            counter_pick, written_pick;
+  logic [15:0]            eye_pick;
+  logic [12:0]            rows_pick;
 
   always_comb begin
+    select_next     = '0;
+    select_next[0]  = addr_q == 16'h0000;
+    select_next[1]  = addr_q == 16'h0001;
+    select_next[2]  = is_control;
+    select_next[3]  = addr_q == 16'h0003;
+    select_next[4]  = is_irq_status;
+    select_next[5]  = is_irq_enable;
+    select_next[6]  = is_rx_delay;
+    select_next[7]  = addr_q == 16'h0007;
+    select_next[8]  = addr_q == 16'h0008;
+    select_next[9]  = is_rx_train;
+    select_next[10] = addr_q[15:3] == 13'h0007;
+    select_next[11] = addr_q == 16'h001A || (addr_q[15:4] == 12'h001 && addr_q[3:0] <= 4'd9)
+                   || addr_q[15:2] == 14'h0008;
+    select_next[12] = addr_q[15:2] == 14'h0009;
+    select_next[13] = addr_q[15:2] == 14'h000A;
+    select_next[14] = addr_q == 16'h0030;
+    select_next[15] = addr_q == 16'h0031;
+    select_next[16] = is_desc;
+  end
+
+  always_ff @(posedge clk) begin
+    read_select  <= select_next;
+    if (addr_q == 16'h001A)         counter_pick <= counter[14];
+    else if (addr_q[5:4] == 2'b01)  counter_pick <= counter[addr_q[3:0]];
+    else                            counter_pick <= counter[4'd10 + 4'(addr_q[1:0])];
+    written_pick <= updates_written[32*addr_q[1:0] +: 32];
+    eye_pick     <= rx_eye[16 * addr_q[2:0] +: 16];
+    rows_pick    <= rows_batch[13*addr_q[1:0] +: 13];
+  end
+
+  // RX_EYE[k] gives the centre, width and incomplete flag of lane k
+  always_comb begin
     read_value = '0;
-    if (addr_q == 16'h0000)      read_value = ID_VALUE;
-    else if (addr_q == 16'h0001) read_value = VERSION_VALUE;
-    else if (is_control)         read_value = {26'd0, mean_mode, serve_enable, level_reset, 1'b0};
-    else if (addr_q == 16'h0003) read_value = {22'd0, table_suspect != '0, log_overflowed, log_head_valid, flushing,
-                                               lock_tx, lock_sdram, lock_core, sdram_init_done, tx_up, rx_up};
-    else if (is_irq_status)      read_value = {28'd0, irq_status};
-    else if (is_irq_enable)      read_value = {28'd0, irq_enable};
-    else if (is_rx_delay)        read_value = {25'd0, rx_delay};
-    else if (addr_q == 16'h0007) read_value = {23'd0, update_sequence};
-    else if (addr_q == 16'h0008) read_value = {24'd0, table_suspect};
-    else if (is_rx_train)        read_value = {17'd0, rx_train[8:2], 6'd0, rx_train[1:0]};
-    else if (addr_q[15:3] == 13'h0007) read_value = {15'd0, eye_lane[15:7], 1'b0, eye_lane[6:0]};
-    else if (addr_q == 16'h001A) read_value = counter[14];
-    else if (addr_q[15:4] == 12'h001 && addr_q[3:0] <= 4'd9) read_value = counter[addr_q[3:0]];
-    else if (addr_q[15:2] == 14'h0008) read_value = counter[4'd10 + 4'(addr_q[1:0])];
-    else if (addr_q[15:2] == 14'h0009) read_value = {19'd0, rows_batch[13*addr_q[1:0] +: 13]};
-    else if (addr_q[15:2] == 14'h000A) read_value = updates_written[32*addr_q[1:0] +: 32];
-    else if (addr_q == 16'h0030) read_value = {22'd0, log_count};
-    else if (addr_q == 16'h0031) read_value = log_head_valid ? log_head_q : '0;
-    else if (is_desc)            read_value = desc_written[addr_q[6:0]] ? desc_q : '0;
+    if (read_select[0])  read_value |= ID_VALUE;
+    if (read_select[1])  read_value |= VERSION_VALUE;
+    if (read_select[2])  read_value |= {26'd0, mean_mode, serve_enable, level_reset, 1'b0};
+    if (read_select[3])  read_value |= {22'd0, table_suspect != '0, log_overflowed, log_head_valid, flushing,
+                                        lock_tx, lock_sdram, lock_core, sdram_init_done, tx_up, rx_up};
+    if (read_select[4])  read_value |= {28'd0, irq_status};
+    if (read_select[5])  read_value |= {28'd0, irq_enable};
+    if (read_select[6])  read_value |= {25'd0, rx_delay};
+    if (read_select[7])  read_value |= {23'd0, update_sequence};
+    if (read_select[8])  read_value |= {24'd0, table_suspect};
+    if (read_select[9])  read_value |= {17'd0, rx_train[8:2], 6'd0, rx_train[1:0]};
+    if (read_select[10]) read_value |= {15'd0, eye_pick[15:7], 1'b0, eye_pick[6:0]};
+    if (read_select[11]) read_value |= counter_pick;
+    if (read_select[12]) read_value |= {19'd0, rows_pick};
+    if (read_select[13]) read_value |= written_pick;
+    if (read_select[14]) read_value |= {22'd0, log_count};
+    if (read_select[15] && log_head_valid) read_value |= log_head_q;
+    if (read_select[16] && desc_written[addr_q[6:0]]) read_value |= desc_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
