@@ -40,20 +40,20 @@ are pessimistic. Every figure carries its source.
      - closes on assumed figures
    * - SDRAM, worst of four channels
      - 133.33 MHz
-     - +37 ps (-315 ps on the whole device)
-     - closes on the routes of the four PHYs alone, not on the whole device
+     - +104 ps on the whole device
+     - closes on assumed figures and the routes of run 032
    * - QSPI port
      - 25 MHz
      - +2916 ps
      - closes on assumed figures
 
-The SDRAM figure is the output enable of channel 1, whose path from its
-flip-flop to the pad's T input must stay within 1270 ps. Before commit
-f3e8294 an inverter stood in that path.
-It comes from the four SDRAM PHYs placed and routed alone on their pins
-(run 020). On the whole device (run 020, seed 1) the write data routes are
-all within 1.5 ns, but 36 enable paths reach up to 1585 ps, so the SDRAM
-budget of the whole device still misses by 315 ps.
+The SDRAM figure is the output enable, whose path from its flip-flop to
+the pad's T input must stay within 1270 ps. On the whole device (run 032,
+commit 88ab52e, all four seeds) the release paths route in 184 to 1166 ps
+and the write data in up to 1029 ps, so the worst enable keeps 104 ps.
+Before commit f3e8294 an inverter stood in the enable path, and on the
+whole device 21 to 42 enable paths per seed reached up to 1645 ps (run
+029); only the four PHYs placed alone closed then, by 37 ps (run 020).
 
 
 Where the figures come from
@@ -399,10 +399,10 @@ in front of T as well (166 to 180 ps, counted in its path).
    * - Flip-flop to pad, worst pad of four channels
      -
      -
-     - -974
+     - -1029
      - 563
-     - -1233
-     - routed (run 020)
+     - -1166
+     - routed (run 032, four seeds)
    * - Output enable buffer slower than the output buffer
      -
      -
@@ -455,9 +455,9 @@ in front of T as well (166 to 180 ps, counted in its path).
    * - **Margin left**
      - **+1175**
      - **+1875**
-     - **+645**
+     - **+590**
      - **+1924**
-     - **+37**
+     - **+104**
      -
 
 So the write data keeps 1619 ps of setup minus its longest route, and the
