@@ -73,8 +73,8 @@ is the netlist of the last place and route (run 034); the commits after it
 change no logic (documents and run records). `make full` last ran from a
 clean checkout at commit 88ab52e (run 032), whose netlist differs from
 2c9221d in the register read mux and the record stage only. The CI run
-(`.ci/run` on a clean clone with an empty HOME) passed at commits 21a04e7
-and 7bb87df in 9.1 and 8.3 minutes, with place-and-route runs going on the
+(`.ci/run` on a clean clone with an empty HOME) passed at commits 21a04e7,
+7bb87df and d7c7ac2 in 9.1, 8.3 and 8.7 minutes, with place-and-route runs going on the
 same machine. The placement of the committed seed (seed 1) of run 034 is
 `runs/034-placement-seed1.png`.
 
@@ -129,7 +129,7 @@ Release 1.0 is not named: no seed meets every clock (known issue 1).
 
 ## Known issues
 
-1. **Timing is not closed in the full device.** No seed of any netlist meets every clock. On the last netlist (commit 2c9221d, run 034) the core clock meets on seed 3 (93.33 MHz) and reaches 88.88 and 88.32 on seeds 1 and 4, the SDRAM clock reaches 124.21 to 131.41 MHz and the receive clock 133.16 to 149.12; the transmit clock meets on every seed. The SDRAM clock met once, at 138.60 MHz on seed 3 of run 032. The SDRAM clock has now had six netlists of targeted fixes, each removing the paths the run before found, with best figures of 119.60 (run 022), 129.45 (run 023), 123.59 (run 025, one seed), 130.09 (run 029), 138.60 (run 032) and 131.41 MHz (run 034), and what is left moves from seed to seed: the channels' return word select (5 ns of route on run 034 seed 1), the pool's slot read path and its input decision loop with the near update stage, and the scheduler's 10-level paths. The receive clock fails in the parser's frame decode (5 to 9 LUT levels with a high-fanout net) and, since the eye search went in, in its per-lane flags (runs 032 and 034); the floorplan regions met it on one seed of run 033. The core lost 13 to 21 MHz to the RX_EYE read mux and the record stage in run 032, which commit 2c9221d fixed. `flow/setup_paths.py` lists every failing endpoint from the SDF, and each run record gives the groups that are left (runs/028 to runs/034). Seed 2 of run 034 was still routing when this status was written.
+1. **Timing is not closed in the full device.** No seed of any netlist meets every clock. On the last netlist (commit 2c9221d, run 034) the core clock meets on seed 3 (93.33 MHz) and reaches 88.88 and 88.32 on seeds 1 and 4, the SDRAM clock reaches 124.21 to 131.41 MHz and the receive clock 133.16 to 149.12; the transmit clock meets on every seed. The SDRAM clock met once, at 138.60 MHz on seed 3 of run 032. The SDRAM clock has now had six netlists of targeted fixes, each removing the paths the run before found, with best figures of 119.60 (run 022), 129.45 (run 023), 123.59 (run 025, one seed), 130.09 (run 029), 138.60 (run 032) and 131.41 MHz (run 034), and what is left moves from seed to seed: the channels' return word select (5 ns of route on run 034 seed 1), the pool's slot read path and its input decision loop with the near update stage, and the scheduler's 10-level paths. The receive clock fails in the parser's frame decode (5 to 9 LUT levels with a high-fanout net) and, since the eye search went in, in its per-lane flags (runs 032 and 034); the floorplan regions met it on one seed of run 033. The core lost 13 to 21 MHz to the RX_EYE read mux and the record stage in run 032, which commit 2c9221d fixed. `flow/setup_paths.py` lists every failing endpoint from the SDF, and each run record gives the groups that are left (runs/028 to runs/034). Seed 2 of run 034 was stopped after 113 minutes of routing with 14,045 overused wires.
 2. **The floorplan is only an option.** `flow/floorplan.py`, a nextpnr pre-place script, derives regions beside each bank from the device and the netlist (`FLOORPLAN=1 make pnr`, `doc/floorplan.rst`). Version 4 holds only the side units and leaves the core free. On the netlist of 88ab52e (run 033) it met the receive clock on seed 2 (156.86 MHz, 147.56 on seed 1), gained 8.5 and 18.9 MHz on the receive clock over the same seeds without regions, and routed in 124 and 131 minutes, about twice as slowly. Earlier netlists showed the same pattern with a larger core loss (runs 022 and 023). The flow runs without regions, so the committed picture has none to draw.
 3. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives global clock arcs zero delay in its SDF and gets hold wrong for clocks taken through fabric, so `flow/hold_check.py` checks minimum delays from the SDF and adds 0.30 ns of skew, a figure of ours and not the data sheet's. Every seed of runs 028, 029 and 032 passes with a worst slack of 0.017 ns, within that assumption. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
 4. **Three RTL files stay under 90 % line coverage** although the total is 97.8 %: `fe_pkg` 0 %, `rx_queue` 68.4 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a reset sequence that no case drives (`make coverage` at 2c9221d).

@@ -5,12 +5,13 @@ found: the register read now decodes its address and picks the counter,
 eye, written and row groups into flops a cycle ahead of a flat OR, and the
 record stage in front of the segmenter is a pointer pair, whose read reaches
 only its pointers and count. It has 42,082 LUT4 and 46,877 flip-flops
-before packing, and 196 block RAMs.
+before packing, and 196 block RAMs. Seed 2 routed slowly and was stopped
+by hand, so the four-seed report of this netlist is incomplete.
 
 | Seed | clk_core (90) | clk_sdram (133.33) | clk_rx (150) | clk_tx (150) | Routing | Hold | Crossings | Pad routes over limit |
 |---|---|---|---|---|---|---|---|---|
 | 1 | 88.88 | 124.21 | 149.12 | 182.95 | 83 min | pass, 0.017 ns | pass | 0 |
-| 2 | still routing after 100 minutes, about 16,000 overused wires, when this record was written | | | | | | | |
+| 2 | stopped after 113 minutes of routing with 14,045 overused wires | | | | | | | |
 | 3 | **93.33** | 126.79 | 133.16 | 178.35 | 85 min | pass, 0.059 ns | pass | 0 |
 | 4 | 88.32 | 131.41 | 138.73 | 175.07 | 86 min | pass, 0.017 ns | pass | 1 (1417 ps) |
 
