@@ -274,7 +274,10 @@ Soft resets
      - straight into the transmit synchronizer
 
 The retrain request (CONTROL[8]) is not a reset. It is a seven-cycle pulse
-that crosses to the receiver and takes the link down.
+that crosses to the receiver and takes the link down. Its event crossing
+holds both sides in reset while either the core or the receive domain is,
+so a reset on one side cannot replay requests made before it. A request
+still in the synchronizer at such a reset is lost.
 
 Power-up
 ~~~~~~~~

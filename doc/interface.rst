@@ -464,14 +464,11 @@ Where requests meet
      - The event wins and the bit stays set.
    * - An error-log read while an entry is added
      - The read pops the oldest entry. The new entry goes behind it and is
-       counted in ERRLOG_COUNT by the next read at the latest. A read of an
-       empty log returns 0 and pops nothing, except when an entry reaches
-       the head of the log in the last two core cycles of the read. That
-       read then returns either the new entry or the entry popped last, and
-       pops nothing, so the next read returns the new entry again. To avoid
-       this, read ERRLOG_DATA only after ERRLOG_COUNT or STATUS[7] has shown
-       an entry. A full log drops the new entry and sets STATUS[8] and
-       IRQ_STATUS[3].
+       counted in ERRLOG_COUNT by the next read at the latest. The value
+       returned and the decision to pop are taken in the same core cycle, so
+       a read of an empty log returns 0 and pops nothing, even when an entry
+       reaches the head later in the same access. A full log drops the new
+       entry and sets STATUS[8] and IRQ_STATUS[3].
    * - A credit frame and a retrain
      - Limits belong to one link session, from a LINK_UP to the first CREDIT
        whose status bit 0 is clear. CREDIT frames keep coming while the

@@ -148,7 +148,7 @@ module fulton_emb_top (
     .clk_dst(clk_rx), .rst_dst_n(rst_rx_n), .dst_data({rx_train_flipped, rx_delay_rx}), .dst_update()
   );
   assign rx_train_rx = rx_train_flipped ^ RX_TRAIN_RESET;
-  cdc_pulse retrain_crossing (
+  cdc_pulse #(.JOINT_RESET(1)) retrain_crossing (
     .clk_src(clk_core), .rst_src_n(rst_core_n), .event_in(retrain_req),
     .clk_dst(clk_rx), .rst_dst_n(rst_rx_n), .event_out(retrain_req_rx)
   );

@@ -164,7 +164,10 @@ module reg_file (
     .logged(log_written), .overflow(log_overflow)
   );
 
-  always_ff @(posedge clk) log_head_q <= log_head;
+  // The value read and the pop decision are taken in the same cycle, so an
+  // entry that reaches the head later in the access is neither returned nor
+  // popped.
+  always_ff @(posedge clk) if (state == ACCESS) log_head_q <= log_head_valid ? log_head : '0;
 
   // counters
   logic [31:0]         counter [COUNTERS];
@@ -276,7 +279,7 @@ module reg_file (
     if (read_select[12]) read_value |= {19'd0, rows_pick};
     if (read_select[13]) read_value |= written_pick;
     if (read_select[14]) read_value |= {22'd0, log_count};
-    if (read_select[15] && log_head_valid) read_value |= log_head_q;
+    if (read_select[15]) read_value |= log_head_q;
     if (read_select[16] && desc_written[addr_q[6:0]]) read_value |= desc_q;
   end
 
