@@ -14,12 +14,13 @@ if [ "${FLOORPLAN:-0}" = 1 ]; then
   pre_place+=(--pre-place flow/floorplan.py)
 fi
 
+# PNR_OPTIONS adds nextpnr options for a trial run, such as --tmg-ripup.
 # The floorplan script prints its region table on standard output, so the
 # log is taken from there rather than from --log.
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$build/synth/fulton_emb_top.json" --lpf constraints/fulton_emb.lpf \
-  "${pre_place[@]}" --placer static --seed "$seed" \
+  "${pre_place[@]}" --placer static --seed "$seed" ${PNR_OPTIONS:-} \
   --textcfg "$out/fulton_emb.config" --report "$out/report.json" --detailed-timing-report --sdf "$out/routed.sdf" \
   --write "$out/routed.json" > "$out/pnr.log" 2>&1 || status=$?
 
