@@ -142,9 +142,8 @@ module sdram_channel
   logic [8:0]           job_column;
   logic [TAG_WIDTH-1:0] job_tag;
   logic                 read_room, read_issue;
-  logic                 rd_valid;
-  logic [4:0]           rd_index;
-  logic [TAG_WIDTH-1:0] rd_tag;
+  logic                 beat_header, beat_data, beat_idle, beat_row, beat_low;
+  logic [TAG_WIDTH-1:0] beat_tag;
   logic                 wr_word_valid, write_done;
   logic [4:0]           wr_word;
   // A write tag carries only the pool slot.
@@ -389,7 +388,7 @@ module sdram_channel
     .clk, .rst_n,
     .job_valid, .job_ready, .job_write, .job_bank, .job_row, .job_column, .job_tag,
     .read_room, .drain(reset_req_q), .close(close_q), .cut_open(had_open),
-    .read_issue, .rd_valid, .rd_index, .rd_tag,
+    .read_issue, .beat_header, .beat_data, .beat_idle, .beat_row, .beat_low, .beat_tag,
     .wr_word_valid, .wr_word, .write_done, .write_done_tag,
     .reads_idle, .idle(scheduler_idle), .closed(scheduler_closed), .busy(scheduler_busy), .init_done,
     .ras_n(cmd_ras_n), .cas_n(cmd_cas_n), .we_n(cmd_we_n), .ba(cmd_ba), .addr(cmd_addr),
@@ -404,9 +403,15 @@ module sdram_channel
   );
 
   // return beats
+  // The word selects are one-hot flops from the scheduler, so each return
+  // bit is a flat AND-OR of flops.
   logic [31:0] low_word;
+  logic [71:0] header_word, data_word, end_word;
 
-  assign row_beat = rd_valid && (rd_index == '0 || rd_index[0]);
+  assign row_beat    = beat_row;
+  assign header_word = {RET_ROW, 1'b0, beat_tag[23:12], 13'd0, 32'd0, beat_tag[11:0]};
+  assign data_word   = {8'd0, dq_in, low_word};
+  assign end_word    = {RET_END, req_dropped || flush_q, req_epoch, req_count, 44'd0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -418,15 +423,9 @@ module sdram_channel
       read_issued <= 1'b0;
     end else begin
       ret_valid <= row_beat || end_write;
-      if (rd_valid && !rd_index[0]) low_word <= dq_in;
-
-      if (rd_valid && rd_index == '0) begin
-        ret_data <= {RET_ROW, 1'b0, rd_tag[23:12], 13'd0, 32'd0, rd_tag[11:0]};
-      end else if (rd_valid) begin
-        ret_data <= {8'd0, dq_in, low_word};
-      end else begin
-        ret_data <= {RET_END, req_dropped || flush_q, req_epoch, req_count, 44'd0};
-      end
+      if (beat_low) low_word <= dq_in;
+      ret_data  <= ({72{beat_header}} & header_word) | ({72{beat_data}} & data_word)
+                 | ({72{beat_idle}} & end_word);
 
       // room_needed is kept as reserved plus one row and three beats of margin
       read_issued <= read_issue;

@@ -31,9 +31,12 @@ module sdram_scheduler #(
   input  logic                 cut_open,
 
   output logic                 read_issue,
-  output logic                 rd_valid,
-  output logic [4:0]           rd_index,
-  output logic [TAG_WIDTH-1:0] rd_tag,
+  output logic                 beat_header,
+  output logic                 beat_data,
+  output logic                 beat_idle,
+  output logic                 beat_row,
+  output logic                 beat_low,
+  output logic [TAG_WIDTH-1:0] beat_tag,
 
   output logic                 wr_word_valid,
   output logic [4:0]           wr_word,
@@ -567,7 +570,10 @@ module sdram_scheduler #(
   end
 
   // read data timing and tags
-  logic rd_first;
+  logic                 rd_first, rd_valid;
+  logic [4:0]           rd_index;
+  logic [TAG_WIDTH-1:0] rd_tag;
+
   assign rd_first   = read_shift[READ_LATENCY-1];
   assign rd_valid   = rd_first || delivering;
   assign rd_index   = rd_first ? 5'd0 : deliver_index;
@@ -578,6 +584,19 @@ module sdram_scheduler #(
   // write pointer is always free and is written every cycle.
   always_ff @(posedge clk) tag_queue[tag_write_ptr] <= sel_tag;
 
+  logic       tag_pop;
+  logic       first_next, delivering_next, valid_next;
+  logic [4:0] deliver_next, index_next;
+
+  always_comb begin
+    tag_pop         = rd_valid && rd_index == 5'(BURST - 1);
+    first_next      = read_shift[READ_LATENCY-2];
+    delivering_next = rd_first || (delivering && deliver_index != 5'(BURST - 1));
+    deliver_next    = rd_first ? 5'd1 : delivering ? deliver_index + 1'b1 : deliver_index;
+    valid_next      = first_next || delivering_next;
+    index_next      = first_next ? 5'd0 : deliver_next;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_shift    <= '0;
@@ -587,23 +606,47 @@ module sdram_scheduler #(
       tag_read_ptr  <= '0;
       tag_count     <= '0;
     end else begin
-      logic tag_pop;
+      read_shift    <= {read_shift[READ_LATENCY-2:0], issue_read};
+      delivering    <= delivering_next;
+      deliver_index <= deliver_next;
 
-      read_shift <= {read_shift[READ_LATENCY-2:0], issue_read};
-      if (rd_first) begin
-        delivering    <= 1'b1;
-        deliver_index <= 5'd1;
-      end else if (delivering) begin
-        deliver_index <= deliver_index + 1'b1;
-        if (deliver_index == 5'(BURST - 1)) delivering <= 1'b0;
-      end
-
-      tag_pop = rd_valid && rd_index == 5'(BURST - 1);
       if (issue_read) tag_write_ptr <= tag_write_ptr + 1'b1;
       if (tag_pop) tag_read_ptr <= tag_read_ptr + 1'b1;
       tag_count <= tag_count + 2'(issue_read) - 2'(tag_pop);
     end
   end
+
+  // Return beat selects, worked out a cycle ahead from the next read state,
+  // so the channel builds its return word from flops alone. The header tag
+  // is read at the pointer of the next cycle. Its entry was written at the
+  // READ, at least seven cycles before.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_header <= 1'b0;
+      beat_data   <= 1'b0;
+      beat_idle   <= 1'b1;
+      beat_row    <= 1'b0;
+      beat_low    <= 1'b0;
+      beat_tag    <= '0;
+    end else begin
+      beat_header <= valid_next && index_next == '0;
+      beat_data   <= valid_next && index_next != '0;
+      beat_idle   <= !valid_next;
+      beat_row    <= valid_next && (index_next == '0 || index_next[0]);
+      beat_low    <= valid_next && !index_next[0];
+      beat_tag    <= tag_queue[tag_read_ptr + 2'(tag_pop)];
+    end
+  end
+
+`ifndef SYNTHESIS
+  // the early selects must match the read state they stand for
+  always @(posedge clk or negedge rst_n) begin
+    if (rst_n && (beat_header != (rd_valid && rd_index == '0) || beat_data != (rd_valid && rd_index != '0)
+        || beat_idle != !rd_valid || beat_row != (rd_valid && (rd_index == '0 || rd_index[0]))
+        || beat_low != (rd_valid && !rd_index[0]) || (beat_header && beat_tag != rd_tag)))
+      $error("sdram_scheduler: return beat selects disagree with the read state");
+  end
+`endif
 
   // The power-up sequence can be cut by a reset at any point, so a channel
   // still in it counts as idle.
