@@ -234,7 +234,10 @@ module update_pool
   assign upd_ready = accept;
 
   // slot contents: words 0 to 15 in block RAM, the scale byte beside it
-  logic [31:0] data_mem  [SLOTS * 16];
+  // A slot is never read while it is filled, so read-during-write is left
+  // undefined. Otherwise synthesis puts a collision bypass mux behind the
+  // block RAM output, on the slot read path.
+  (* no_rw_check *) logic [31:0] data_mem [SLOTS * 16];
   logic [7:0]  scale_mem [SLOTS];
 
   always_ff @(posedge clk) begin
@@ -446,6 +449,7 @@ module update_pool
   // enable off the input decision.
   logic [31:0] pushed_count;
   logic [3:0]  ring_push;
+  logic        ring_pushed;
   logic [7:0]  ring_write [4];
   logic [7:0]  ring_read  [4];
   logic [7:0]  oldest     [4];
@@ -482,13 +486,17 @@ module update_pool
     if (!rst_n) begin
       pushed_count  <= '0;
       ring_push     <= '0;
+      ring_pushed   <= 1'b0;
       for (int k = 0; k < 4; k++) pushed_stage[k] <= '0;
       for (int k = 0; k < 2; k++) age_pair[k] <= '0;
       age_max       <= '0;
       written_total <= '0;
     end else begin
-      ring_push <= finish_update ? push_queue : '0;
-      if (ring_push != '0) pushed_count <= pushed_count + 1'b1;
+      // The count has its own copy of the push, because the ring pushes
+      // are spread out with the four rings.
+      ring_push   <= finish_update ? push_queue : '0;
+      ring_pushed <= finish_update;
+      if (ring_pushed) pushed_count <= pushed_count + 1'b1;
       pushed_stage[0] <= pushed_count;
       for (int i = 1; i < 4; i++) pushed_stage[i] <= pushed_stage[i-1];
       age_pair[0]   <= (age[0] > age[1]) ? age[0] : age[1];
@@ -614,6 +622,14 @@ module update_pool
   end
 
   assign pool_rd_data = {4{read_result}};
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (store_word && fill_word < 5'd16 && streaming && !stream_word[4]
+        && {fill_slot, fill_word[3:0]} == {stream_slot, stream_word[3:0]})
+      $error("update_pool: slot %0d word %0d read while written", fill_slot, fill_word);
+  end
+`endif
 
   // status
   always_ff @(posedge clk or negedge rst_n) begin
