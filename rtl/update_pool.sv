@@ -100,6 +100,7 @@ module update_pool
   logic [QP-1:0]          queue_write_ptr [4];
   logic [QP-1:0]          queue_read_ptr  [4];
   logic [3:0]             queue_room, queue_stored, queue_nonempty, head_valid, push_queue, head_pop, out_pending;
+  logic [3:0]             head_valid_next;
   logic [ENTRY_WIDTH-1:0] head_entry [4];
   logic [ENTRY_WIDTH-1:0] push_entry;
 
@@ -230,55 +231,6 @@ module update_pool
       endcase
     end
   end
-
-  // The ready to the update stage is a lookup of the head kind in three
-  // flops, worked out a cycle ahead from the next state of the decision
-  // above. The stage reads its head through a mux and moves its pointers on
-  // this ready, so the full decision would close a loop across both units.
-  function automatic logic accept_if(input logic [1:0] kind, input logic busy, input logic last,
-                                     input logic room, input logic available, input logic broadcast_room);
-    if (busy)                  return kind == UPD_WORD && (!last || room);
-    else if (kind == UPD_HDR)  return available;
-    else if (kind == UPD_WORD) return 1'b1;
-    else                       return broadcast_room;
-  endfunction
-
-  logic       filling_next, fill_last_next, available_next, fill_room_next, all_room_next;
-  logic [3:0] head_valid_next;
-  logic       accept_header, accept_word, accept_other, accept_drain;
-
-  always_comb begin
-    filling_next   = (finish_update || abort_update) ? 1'b0 : start_update ? 1'b1 : filling;
-    fill_last_next = start_update ? 1'b0 : store_word ? fill_word == 5'(SLOT_WORDS - 2) : fill_last;
-    available_next = !(start_update && !free_push && held == 8'(SLOTS - 1))
-                  && !(start_update == free_push && held == 8'(SLOTS));
-    fill_room_next = queue_room[fill_slot_g[1:0]];
-    all_room_next  = &queue_room;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      accept_header <= 1'b1;
-      accept_word   <= 1'b1;
-      accept_other  <= 1'b0;
-      accept_drain  <= 1'b0;
-    end else begin
-      accept_header <= accept_if(UPD_HDR, filling_next, fill_last_next, fill_room_next, available_next, all_room_next);
-      accept_word   <= accept_if(UPD_WORD, filling_next, fill_last_next, fill_room_next, available_next, all_room_next);
-      accept_other  <= accept_if(UPD_MARKER, filling_next, fill_last_next, fill_room_next, available_next, all_room_next);
-      accept_drain  <= discard && !flush_phase && !filling_next && head_valid_next == '0;
-    end
-  end
-
-  assign upd_ready = arriving && (discard ? accept_drain
-                                          : in_kind == UPD_HDR ? accept_header
-                                          : in_kind == UPD_WORD ? accept_word : accept_other);
-
-`ifndef SYNTHESIS
-  always @(posedge clk) begin
-    if (upd_ready != accept) $error("update_pool: early accept %0d disagrees with the decision %0d", upd_ready, accept);
-  end
-`endif
 
   // slot contents: words 0 to 15 in block RAM, the scale byte beside it
   // A slot is never read while it is filled, so read-during-write is left
@@ -484,6 +436,54 @@ module update_pool
   always_ff @(posedge clk) begin
     if (free_push) free_list[free_tail[6:0]] <= free_push_slot;
   end
+
+  // The ready to the update stage is a lookup of the head kind in three
+  // flops, worked out a cycle ahead from the next state of the input
+  // decision. The stage reads its head through a mux and moves its pointers on
+  // this ready, so the full decision would close a loop across both units.
+  function automatic logic accept_if(input logic [1:0] kind, input logic busy, input logic last,
+                                     input logic room, input logic available, input logic broadcast_room);
+    if (busy)                  return kind == UPD_WORD && (!last || room);
+    else if (kind == UPD_HDR)  return available;
+    else if (kind == UPD_WORD) return 1'b1;
+    else                       return broadcast_room;
+  endfunction
+
+  logic       filling_next, fill_last_next, available_next, fill_room_next, all_room_next;
+  logic       accept_header, accept_word, accept_other, accept_drain;
+
+  always_comb begin
+    filling_next   = (finish_update || abort_update) ? 1'b0 : start_update ? 1'b1 : filling;
+    fill_last_next = start_update ? 1'b0 : store_word ? fill_word == 5'(SLOT_WORDS - 2) : fill_last;
+    available_next = !(start_update && !free_push && held == 8'(SLOTS - 1))
+                  && !(start_update == free_push && held == 8'(SLOTS));
+    fill_room_next = queue_room[fill_slot_g[1:0]];
+    all_room_next  = &queue_room;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_header <= 1'b1;
+      accept_word   <= 1'b1;
+      accept_other  <= 1'b0;
+      accept_drain  <= 1'b0;
+    end else begin
+      accept_header <= accept_if(UPD_HDR, filling_next, fill_last_next, fill_room_next, available_next, all_room_next);
+      accept_word   <= accept_if(UPD_WORD, filling_next, fill_last_next, fill_room_next, available_next, all_room_next);
+      accept_other  <= accept_if(UPD_MARKER, filling_next, fill_last_next, fill_room_next, available_next, all_room_next);
+      accept_drain  <= discard && !flush_phase && !filling_next && head_valid_next == '0;
+    end
+  end
+
+  assign upd_ready = arriving && (discard ? accept_drain
+                                          : in_kind == UPD_HDR ? accept_header
+                                          : in_kind == UPD_WORD ? accept_word : accept_other);
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (upd_ready != accept) $error("update_pool: early accept %0d disagrees with the decision %0d", upd_ready, accept);
+  end
+`endif
 
   // Written count: the arrival index of the oldest update not yet written.
   // Each channel writes its updates in queue order, so a small ring per
