@@ -639,9 +639,15 @@ module sdram_scheduler #(
   end
 
 `ifndef SYNTHESIS
-  // the early selects must match the read state they stand for
+  // The early selects must match the read state they stand for. Both are
+  // unknown until the first reset, so the check waits for one.
+  /* verilator lint_off PROCASSINIT */
+  logic check_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always @(posedge clk or negedge rst_n) begin
-    if (rst_n && (beat_header != (rd_valid && rd_index == '0) || beat_data != (rd_valid && rd_index != '0)
+    if (!rst_n) check_armed <= 1'b1;
+    else if (check_armed && (beat_header != (rd_valid && rd_index == '0) || beat_data != (rd_valid && rd_index != '0)
         || beat_idle != !rd_valid || beat_row != (rd_valid && (rd_index == '0 || rd_index[0]))
         || beat_low != (rd_valid && !rd_index[0]) || (beat_header && beat_tag != rd_tag)))
       $error("sdram_scheduler: return beat selects disagree with the read state");

@@ -293,7 +293,10 @@ module update_pool
 `endif
 
   for (genvar c = 0; c < 4; c++) begin : g_queue
-    logic [ENTRY_WIDTH-1:0] queue_mem [QUEUE_DEPTH];
+    // An entry is fetched two cycles after its write at the earliest, and
+    // room is kept, so read-during-write never happens and is left undefined
+    // to keep a collision bypass mux off the head path.
+    (* no_rw_check *) logic [ENTRY_WIDTH-1:0] queue_mem [QUEUE_DEPTH];
     logic [ENTRY_WIDTH-1:0] head;
     logic [QP-1:0]          used;
 
@@ -354,6 +357,14 @@ module update_pool
         head_valid[c] <= head_valid_next[c];
       end
     end
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (push_q[c] && fetch
+          && queue_write_ptr[c][QUEUE_DEPTH_LOG2-1:0] == queue_read_ptr[c][QUEUE_DEPTH_LOG2-1:0])
+        $error("update_pool: queue %0d entry read while written", c);
+    end
+`endif
+
     assign out_pending[c]     = memory_out_valid;
     assign head_valid_next[c] = move || (head_valid[c] && !head_pop[c]);
 
