@@ -1160,6 +1160,11 @@ full-page burst after 18 words, and BURST TERMINATE ends the last one. A row
 goes back only when the return FIFO has room for all ten beats, because a
 burst cannot be stalled.
 
+The scheduler works out a cycle ahead which word the channel returns next
+(header, data or END) and registers the choice one-hot, together with the
+beat flag and the header's tag, so the return word is built from flops
+alone. The return timing is unchanged by this.
+
 .. list-table:: SDRAM timing used by the scheduler (clk_sdram cycles of 7.5 ns)
    :header-rows: 1
 
@@ -1199,7 +1204,14 @@ WRITE is issued. The channel asks for the slot and keeps asking until the
 pool's grant reaches it. The pool streams one slot at a time, its 18 words
 on consecutive cycles, and takes the asking channels in round-robin order.
 A word leaves the pool three cycles after its address is formed and is
-registered once more in the channel.
+registered once more in the channel. No slot is read while it is being
+filled, and no queue entry is read in the cycle of its write, so the pool's
+block RAMs have no read-during-write bypass.
+
+The pool takes one entry of the update stream per cycle. Its ready to the
+near update stage looks up the head's kind in flops that are set a cycle
+ahead from the pool's next state, so the stage's head mux and pointers
+never wait on the whole input decision.
 
 A channel sees its queue head one cycle after the pool shows it, and pops
 it with a one-cycle pulse from a flop that the pool registers before use.
