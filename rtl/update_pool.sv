@@ -100,6 +100,7 @@ module update_pool
   logic [QP-1:0]          queue_write_ptr [4];
   logic [QP-1:0]          queue_read_ptr  [4];
   logic [3:0]             queue_room, queue_stored, queue_nonempty, head_valid, push_queue, head_pop, out_pending;
+  logic [3:0]             head_valid_next;
   logic [ENTRY_WIDTH-1:0] head_entry [4];
   logic [ENTRY_WIDTH-1:0] push_entry;
 
@@ -231,10 +232,11 @@ module update_pool
     end
   end
 
-  assign upd_ready = accept;
-
   // slot contents: words 0 to 15 in block RAM, the scale byte beside it
-  logic [31:0] data_mem  [SLOTS * 16];
+  // A slot is never read while it is filled, so read-during-write is left
+  // undefined. Otherwise synthesis puts a collision bypass mux behind the
+  // block RAM output, on the slot read path.
+  (* no_rw_check *) logic [31:0] data_mem [SLOTS * 16];
   logic [7:0]  scale_mem [SLOTS];
 
   always_ff @(posedge clk) begin
@@ -291,7 +293,10 @@ module update_pool
 `endif
 
   for (genvar c = 0; c < 4; c++) begin : g_queue
-    logic [ENTRY_WIDTH-1:0] queue_mem [QUEUE_DEPTH];
+    // An entry is fetched two cycles after its write at the earliest, and
+    // room is kept, so read-during-write never happens and is left undefined
+    // to keep a collision bypass mux off the head path.
+    (* no_rw_check *) logic [ENTRY_WIDTH-1:0] queue_mem [QUEUE_DEPTH];
     logic [ENTRY_WIDTH-1:0] head;
     logic [QP-1:0]          used;
 
@@ -349,11 +354,19 @@ module update_pool
         queue_stored[c] <= fetch ? queue_write_ptr[c] != read_ptr_next
                                  : queue_write_ptr[c] != queue_read_ptr[c];
         memory_out_valid <= fetch || (memory_out_valid && !move);
-        if (move) head_valid[c] <= 1'b1;
-        else if (head_pop[c]) head_valid[c] <= 1'b0;
+        head_valid[c] <= head_valid_next[c];
       end
     end
-    assign out_pending[c] = memory_out_valid;
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (push_q[c] && fetch
+          && queue_write_ptr[c][QUEUE_DEPTH_LOG2-1:0] == queue_read_ptr[c][QUEUE_DEPTH_LOG2-1:0])
+        $error("update_pool: queue %0d entry read while written", c);
+    end
+`endif
+
+    assign out_pending[c]     = memory_out_valid;
+    assign head_valid_next[c] = move || (head_valid[c] && !head_pop[c]);
 
     assign q_valid[c]            = head_valid[c];
     assign q_kind[2*c +: 2]      = head_entry[c][33:32];
@@ -435,6 +448,54 @@ module update_pool
     if (free_push) free_list[free_tail[6:0]] <= free_push_slot;
   end
 
+  // The ready to the update stage is a lookup of the head kind in three
+  // flops, worked out a cycle ahead from the next state of the input
+  // decision. The stage reads its head through a mux and moves its pointers on
+  // this ready, so the full decision would close a loop across both units.
+  function automatic logic accept_if(input logic [1:0] kind, input logic busy, input logic last,
+                                     input logic room, input logic available, input logic broadcast_room);
+    if (busy)                  return kind == UPD_WORD && (!last || room);
+    else if (kind == UPD_HDR)  return available;
+    else if (kind == UPD_WORD) return 1'b1;
+    else                       return broadcast_room;
+  endfunction
+
+  logic       filling_next, fill_last_next, available_next, fill_room_next, all_room_next;
+  logic       accept_header, accept_word, accept_other, accept_drain;
+
+  always_comb begin
+    filling_next   = (finish_update || abort_update) ? 1'b0 : start_update ? 1'b1 : filling;
+    fill_last_next = start_update ? 1'b0 : store_word ? fill_word == 5'(SLOT_WORDS - 2) : fill_last;
+    available_next = !(start_update && !free_push && held == 8'(SLOTS - 1))
+                  && !(start_update == free_push && held == 8'(SLOTS));
+    fill_room_next = queue_room[fill_slot_g[1:0]];
+    all_room_next  = &queue_room;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accept_header <= 1'b1;
+      accept_word   <= 1'b1;
+      accept_other  <= 1'b0;
+      accept_drain  <= 1'b0;
+    end else begin
+      accept_header <= accept_if(UPD_HDR, filling_next, fill_last_next, fill_room_next, available_next, all_room_next);
+      accept_word   <= accept_if(UPD_WORD, filling_next, fill_last_next, fill_room_next, available_next, all_room_next);
+      accept_other  <= accept_if(UPD_MARKER, filling_next, fill_last_next, fill_room_next, available_next, all_room_next);
+      accept_drain  <= discard && !flush_phase && !filling_next && head_valid_next == '0;
+    end
+  end
+
+  assign upd_ready = arriving && (discard ? accept_drain
+                                          : in_kind == UPD_HDR ? accept_header
+                                          : in_kind == UPD_WORD ? accept_word : accept_other);
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (upd_ready != accept) $error("update_pool: early accept %0d disagrees with the decision %0d", upd_ready, accept);
+  end
+`endif
+
   // Written count: the arrival index of the oldest update not yet written.
   // Each channel writes its updates in queue order, so a small ring per
   // channel holds the indexes of its updates from the push until the
@@ -446,6 +507,7 @@ module update_pool
   // enable off the input decision.
   logic [31:0] pushed_count;
   logic [3:0]  ring_push;
+  logic        ring_pushed;
   logic [7:0]  ring_write [4];
   logic [7:0]  ring_read  [4];
   logic [7:0]  oldest     [4];
@@ -482,13 +544,17 @@ module update_pool
     if (!rst_n) begin
       pushed_count  <= '0;
       ring_push     <= '0;
+      ring_pushed   <= 1'b0;
       for (int k = 0; k < 4; k++) pushed_stage[k] <= '0;
       for (int k = 0; k < 2; k++) age_pair[k] <= '0;
       age_max       <= '0;
       written_total <= '0;
     end else begin
-      ring_push <= finish_update ? push_queue : '0;
-      if (ring_push != '0) pushed_count <= pushed_count + 1'b1;
+      // The count has its own copy of the push, because the ring pushes
+      // are spread out with the four rings.
+      ring_push   <= finish_update ? push_queue : '0;
+      ring_pushed <= finish_update;
+      if (ring_pushed) pushed_count <= pushed_count + 1'b1;
       pushed_stage[0] <= pushed_count;
       for (int i = 1; i < 4; i++) pushed_stage[i] <= pushed_stage[i-1];
       age_pair[0]   <= (age[0] > age[1]) ? age[0] : age[1];
@@ -614,6 +680,14 @@ module update_pool
   end
 
   assign pool_rd_data = {4{read_result}};
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (store_word && fill_word < 5'd16 && streaming && !stream_word[4]
+        && {fill_slot, fill_word[3:0]} == {stream_slot, stream_word[3:0]})
+      $error("update_pool: slot %0d word %0d read while written", fill_slot, fill_word);
+  end
+`endif
 
   // status
   always_ff @(posedge clk or negedge rst_n) begin
