@@ -55,7 +55,6 @@ module rx_align (
   logic          narrow_run, static_run;
   logic          centres_valid, retried;
   logic [6:0]    moves_left;
-  logic          first_tap;
   logic [6:0]    sweep_index, window_index;
   logic          verdict_pending;
   logic [7:0]    min_width_q;
@@ -159,8 +158,12 @@ module rx_align (
   // Every decision of the sequencer is taken from registers. The tracker
   // inputs change only at a verdict, one slot apart, and the tap counts
   // only at a move, eight cycles apart, so a compare a cycle old is exact.
+  // The lanes are combined a cycle later still (all_at_target). A move
+  // lands in cycle 2 of its slot, at_target follows in cycle 4 and
+  // all_at_target in cycle 5, one cycle ahead of the check in cycle 6.
   logic [LANES-1:0] replace_run, replace_trailing, run_empty, above;
   logic [6:0]       window_base [LANES];
+  logic             all_at_target;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -169,6 +172,7 @@ module rx_align (
       run_empty        <= '1;
       above            <= '0;
       at_target        <= '0;
+      all_at_target    <= 1'b0;
       any_narrow       <= 1'b0;
       any_incomplete   <= 1'b0;
       for (int k = 0; k < LANES; k++) window_base[k] <= '0;
@@ -181,6 +185,7 @@ module rx_align (
         at_target[k]        <= tap[k] == target[k];
         window_base[k]      <= window_start(eye_centre[k]);
       end
+      all_at_target  <= &at_target;
       any_narrow     <= |lane_narrow;
       any_incomplete <= |eye_open_end;
     end
@@ -191,7 +196,8 @@ module rx_align (
   end
 
   // search sequencer
-  logic take, move_slot, drop_slot, goto_check;
+  logic             take, drop_slot, goto_done, sweep_step;
+  logic [LANES-1:0] lane_move;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,7 +209,6 @@ module rx_align (
       centres_valid   <= 1'b0;
       retried         <= 1'b0;
       moves_left      <= '0;
-      first_tap       <= 1'b0;
       sweep_index     <= '0;
       window_index    <= '0;
       verdict_pending <= 1'b0;
@@ -213,9 +218,10 @@ module rx_align (
       window_clear    <= 1'b0;
       eye_failed      <= 1'b0;
       take            <= 1'b0;
-      move_slot       <= 1'b0;
+      lane_move       <= '0;
       drop_slot       <= 1'b0;
-      goto_check      <= 1'b0;
+      goto_done       <= 1'b0;
+      sweep_step      <= 1'b0;
       delay_loadn     <= '0;
       delay_move      <= '0;
       delay_direction <= '0;
@@ -242,9 +248,11 @@ module rx_align (
 
       // slot strobes, a cycle ahead
       take       <= (state == S_SWEEP || state == S_LAST) && verdict_pending && timer == VERDICT_TAKE - 6'd1;
-      move_slot  <= state == S_GOTO && timer[2:0] == 3'd1;
       drop_slot  <= timer[2:0] == 3'd5;
-      goto_check <= state == S_GOTO && timer[2:0] == 3'd6;
+      goto_done  <= state == S_GOTO && timer[2:0] == 3'd6 && all_at_target;
+      sweep_step <= state == S_SWEEP && timer == SLOT_LAST && moves_left != '0 && !relink;
+      for (int k = 0; k < LANES; k++)
+        lane_move[k] <= state == S_GOTO && timer[2:0] == 3'd1 && !at_target[k];
 
       case (state)
         // RX_DELAY and RX_TRAIN reach us through a handshake that takes
@@ -270,7 +278,6 @@ module rx_align (
           end
           if (timer == 6'd7) begin
             timer           <= '0;
-            first_tap       <= 1'b1;
             sweep_index     <= '0;
             moves_left      <= narrow_run ? NARROW_MOVES : FULL_MOVES;
             verdict_pending <= 1'b0;
@@ -301,23 +308,20 @@ module rx_align (
         // each lane one tap at a time towards its target, MOVE four cycles
         // high and four low
         S_GOTO: begin
-          if (move_slot) begin
-            for (int k = 0; k < LANES; k++) begin
-              if (!at_target[k]) begin
-                delay_move[k]      <= 1'b1;
-                delay_direction[k] <= above[k];
-                tap[k]             <= above[k] ? tap[k] - 7'd1 : tap[k] + 7'd1;
-              end
+          for (int k = 0; k < LANES; k++) begin
+            if (lane_move[k]) begin
+              delay_move[k]      <= 1'b1;
+              delay_direction[k] <= above[k];
+              tap[k]             <= above[k] ? tap[k] - 7'd1 : tap[k] + 7'd1;
             end
           end
           if (drop_slot) delay_move <= '0;
-          if (goto_check && &at_target) begin
+          if (goto_done) begin
             timer <= '0;
             if (goto_next == AFTER_READY) begin
               state <= S_DONE;
             end else begin
               state           <= S_SWEEP;
-              first_tap       <= 1'b1;
               sweep_index     <= '0;
               moves_left      <= narrow_run ? NARROW_MOVES : FULL_MOVES;
               verdict_pending <= 1'b0;
@@ -335,7 +339,8 @@ module rx_align (
         // one tap per slot, the verdict of the previous tap taken early in
         // the next slot
         S_SWEEP, S_LAST: begin
-          if (state == S_SWEEP && timer == 6'd0 && !first_tap) begin
+          // the slot after SLOT_LAST, when taps are left to sweep
+          if (sweep_step) begin
             delay_direction <= '0;
             delay_move      <= '1;
             moves_left      <= moves_left - 7'd1;
@@ -380,7 +385,6 @@ module rx_align (
             end
           end else if (state == S_SWEEP && timer == SLOT_LAST) begin
             timer           <= '0;
-            first_tap       <= 1'b0;
             verdict_pending <= 1'b1;
             if (moves_left == '0) state <= S_LAST;
           end
@@ -459,6 +463,31 @@ module rx_align (
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // stale flag checks
+  // Each registered flag must still match its live compare in the cycle
+  // that uses it, or the sequencer has outrun the settling argument above.
+  always @(posedge clk)
+    if (!relink) begin
+      if (state == S_GOTO && (goto_done || timer[2:0] == 3'd7) && goto_done != (tap == target))
+        $error("rx_align: all_at_target stale at the goto check");
+      if (state == S_GOTO)
+        for (int k = 0; k < LANES; k++)
+          if ((lane_move[k] || timer[2:0] == 3'd2) &&
+              (lane_move[k] != (tap[k] != target[k]) || (lane_move[k] && above[k] != (tap[k] > target[k]))))
+            $error("rx_align: lane %0d move flags stale", k);
+      if (take && !absent_any)
+        for (int k = 0; k < LANES; k++)
+          if (run_empty[k] != (run_length[k] == 0) ||
+              replace_run[k] != better(run_length[k], run_closed[k], best_width[k], best_closed[k]))
+            $error("rx_align: lane %0d tracker flags stale at the verdict", k);
+      if (state == S_TRAILING && timer == 6'd2)
+        for (int k = 0; k < LANES; k++)
+          if (replace_trailing[k] != better(run_length[k], 1'b0, best_width[k], best_closed[k]))
+            $error("rx_align: lane %0d trailing flag stale", k);
+    end
+`endif
 
   logic training_ready;
   assign training_ready = (state == S_DONE);
