@@ -1236,7 +1236,11 @@ meanwhile. A refused next-pointer write stalls all three stages.
 
 The close-time scan visits occupied groups only and emits one entry per cycle
 while the request FIFO accepts, clearing the entry and, when the group is
-empty, its occupancy bit.
+empty, its occupancy bit. The way EBRs are read in every cycle, because a
+read enable driven by the scan's handshake was too slow for the core clock.
+A group is therefore read again each cycle until the emit registers take it,
+and the next group is read only after that. A group with one entry takes two
+cycles, and a group with more takes one cycle per entry.
 
 
 Reference walk and readout
@@ -1557,13 +1561,14 @@ Latency at the rated mix
 A full batch of 4096 lookups has 1024 distinct rows, 256 per channel, and
 about 14 updates per channel arrive during its 57 us period. The fetch takes
 (256 + 14) x 18 cycles / 133.33 MHz / 0.7 = 52.1 us and overlaps the scan
-(256 cycles, 2.8 us) and the scatter, which follows the returns. The readout
-then takes 256 x 17 + 18 = 4370 core cycles, 48.6 us, longer than the
-41.0 us that the transmit link needs for 256 BAG frames. The readout of the
-batch before has finished by then, because it started a batch period
-earlier. The fixed path (crossings, first SDRAM access, last list walk,
-pipeline drain) is about 0.6 us, an assumed figure. Last lookup in to last
-vector out is therefore about 101 us, within the 200 us limit.
+(at most 512 cycles, 5.7 us, two for each group of one entry) and the
+scatter, which follows the returns. The readout then takes 256 x 17 + 18 =
+4370 core cycles, 48.6 us, longer than the 41.0 us that the transmit link
+needs for 256 BAG frames. The readout of the batch before has finished by
+then, because it started a batch period earlier. The fixed path (crossings,
+first SDRAM access, last list walk, pipeline drain) is about 0.6 us, an
+assumed figure. Last lookup in to last vector out is therefore about 101 us,
+within the 200 us limit.
 
 Smallest batch at full rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -116,7 +116,6 @@ module dedup_bank
   logic [WAYS-1:0] ram_we [2];
   logic [32:0]  ram_wdata [2];
   logic [8:0]   ram_raddr [2];
-  logic         ram_re    [2];
   logic [1:0][WAYS*ENTRY-1:0] ram_rdata;
 
   // The EBR returns undefined data when both ports hit one address in the same
@@ -131,8 +130,7 @@ module dedup_bank
         if (ram_we[b][w]) mem[ram_waddr[b]] <= ram_wdata[b];
 
       always_ff @(posedge clk)
-        if (ram_re[b])
-          rdata <= (ram_we[b][w] && ram_waddr[b] == ram_raddr[b]) ? 'x : mem[ram_raddr[b]];
+        rdata <= (ram_we[b][w] && ram_waddr[b] == ram_raddr[b]) ? 'x : mem[ram_raddr[b]];
 
       assign ram_rdata[b][w*ENTRY +: ENTRY] = rdata;
     end
@@ -455,11 +453,14 @@ module dedup_bank
   // A drop clears each candidate group straight away. A close reads it first
   // and clears it in the cycle after its data moved into the emit registers.
   // The scan reads every group once, so the late clear never meets a read.
+  // The EBR read enable is tied high for timing, so a pending group is read
+  // again every cycle until the emit registers take it, and the next group is
+  // issued only once none is pending.
   assign emit_pick = lowest8(emit_mask);
   assign emit_send = emit_mask != 0 && !stop_now && req_count != 2'd2;
   assign emit_free = emit_mask == 0 || stop_now || (emit_send && at_most_one(emit_mask));
   assign emit_load = read_pending && emit_free;
-  assign issue     = cand_valid && (scan_drop || !read_pending || emit_load);
+  assign issue     = cand_valid && (scan_drop || !read_pending);
 
   assign scan_drained = !fetch_valid && pending == 0 && chunk_bits == 0 && !cand_valid
                         && !read_pending && emit_mask == 0 && !clear_valid;
@@ -624,8 +625,7 @@ module dedup_bank
   // either the insert pipeline or the scan.
   for (genvar b = 0; b < 2; b++) begin : g_port
     always_comb begin
-      ram_raddr[b] = scan_on[b] ? cand_group : s1_group;
-      ram_re[b]    = scan_on[b] ? issue && !scan_drop : 1'b1;
+      ram_raddr[b] = !scan_on[b] ? s1_group : read_pending ? read_group : cand_group;
 
       if (init_active) begin
         ram_we[b]    = '1;
