@@ -151,9 +151,9 @@ module batch_segmenter
 
   flush_state_t flush_state;
   logic [7:0]   flush_cause;
-  logic         flushing;
-
-  assign flushing = flush_state != FLUSH_IDLE;
+  // decodes of the flush state (not idle, drain) kept in flops, because both
+  // feed the stall of the last stage
+  logic         flushing, flush_drain;
 
   // descriptors
   // Each descriptor keeps the number of rows that are both below its count
@@ -201,6 +201,7 @@ module batch_segmenter
   logic [1:0]  l1_copy, l2_copy;
   logic [8:0]  l1_bags;
   logic        l2_bag_ok, l3_bag_ok;
+  logic        l3_lookup_ok;
   logic [21:0] l2_global;
   logic        l2_checked;
   logic        l2_near1, l2_near2, near1, near2;
@@ -208,9 +209,9 @@ module batch_segmenter
   logic [21:0] l3_global;
 
   // stage 1 view of the batch, moved by the records as they enter
-  logic       view_open;
-  logic [1:0] view_copy, view_next;
-  logic [8:0] view_bags;
+  logic       view_open, view_open_reg;
+  logic [1:0] view_copy, view_copy_reg, view_next, view_next_reg;
+  logic [8:0] view_bags, view_bags_reg;
 
   logic take;
   logic open_go, drop_done;
@@ -220,26 +221,41 @@ module batch_segmenter
   assign take      = rec_valid && rec_ready && !flushing;
   assign rec_ready = flushing || (advance && !(rec_data[49:48] == REC_OPEN && slot_state[view_next] != SLOT_FREE));
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      view_open <= 1'b0;
-      view_copy <= '0;
-      view_next <= '0;
-      view_bags <= '0;
-    end else if (flush_state == FLUSH_DRAIN) begin
-      view_open <= 1'b0;
-      view_next <= alloc_ptr;
-    end else if (take) begin
-      case (rec_data[49:48])
+  // The registers take a record as it leaves stage 1, and the record still in
+  // stage 1 is applied on top of them. We do it this way so that the stall,
+  // the slowest signal of the core clock, reaches their enables directly.
+  always_comb begin
+    view_open = view_open_reg;
+    view_copy = view_copy_reg;
+    view_next = view_next_reg;
+    view_bags = view_bags_reg;
+    if (l1_valid)
+      case (l1_kind)
         REC_OPEN: begin
-          view_open <= 1'b1;
-          view_copy <= view_next;
-          view_next <= next_slot(view_next);
-          view_bags <= rec_data[24:16];
+          view_open = 1'b1;
+          view_copy = view_next_reg;
+          view_next = next_slot(view_next_reg);
+          view_bags = l1_data[24:16];
         end
-        REC_CLOSE, REC_ABORT: view_open <= 1'b0;
+        REC_CLOSE, REC_ABORT: view_open = 1'b0;
         default: ;
       endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      view_open_reg <= 1'b0;
+      view_copy_reg <= '0;
+      view_next_reg <= '0;
+      view_bags_reg <= '0;
+    end else if (flush_drain) begin
+      view_open_reg <= 1'b0;
+      view_next_reg <= alloc_ptr;
+    end else if (advance) begin
+      view_open_reg <= view_open;
+      view_copy_reg <= view_copy;
+      view_next_reg <= view_next;
+      view_bags_reg <= view_bags;
     end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -396,6 +412,7 @@ module batch_segmenter
       l3_data     <= l2_data;
       l3_live     <= l2_live;
       l3_bag_ok   <= l2_bag_ok;
+      l3_lookup_ok <= l2_kind == REC_LOOKUP && l2_live && l2_bag_ok;
       l3_in_range <= l2_in_range;
       l3_global   <= l2_global;
     end
@@ -422,7 +439,7 @@ module batch_segmenter
   // lookups outside an open batch, or of a dropped one, are discarded
   assign lookup_skip = !l3_live || !open_valid || open_dropped;
   assign lookup_bad  = !l3_bag_ok || sequence_full;
-  assign lookup_go   = l3_valid && l3_kind == REC_LOOKUP && !lookup_skip && !lookup_bad && l3_in_range;
+  assign lookup_go   = l3_valid && l3_lookup_ok && open_valid && !open_dropped && !sequence_full && l3_in_range;
 
   assign open_ok = serve_enable && slot_state[alloc_ptr] == SLOT_FREE && !buf_busy[l3_data[28]];
 
@@ -448,7 +465,7 @@ module batch_segmenter
         default: ;
       endcase
     end
-    if (flush_state == FLUSH_DRAIN && !l3_valid && open_valid && !open_dropped) begin
+    if (flush_drain && !l3_valid && open_valid && !open_dropped) begin
       drop_now    = 1'b1;
       drop_reason = flush_cause;
     end
@@ -478,7 +495,7 @@ module batch_segmenter
 
   // a dropped batch ends with its CLOSE, ABORT or the next OPEN
   assign end_dropped = open_valid && open_dropped
-                       && ((l3_valid && l3_kind != REC_LOOKUP) || (flush_state == FLUSH_DRAIN && !l3_valid));
+                       && ((l3_valid && l3_kind != REC_LOOKUP) || (flush_drain && !l3_valid));
 
   // bank commands
   always_comb begin
@@ -790,7 +807,7 @@ module batch_segmenter
       end
 
       // flush: every batch that has not finished scatter is dropped
-      if (flush_state == FLUSH_DRAIN)
+      if (flush_drain)
         for (int s = 0; s < SLOTS; s++)
           if (slot_state[s] == SLOT_CLOSED || slot_state[s] == SLOT_SCATTER) begin
             slot_state[s]  <= SLOT_FAILED;
@@ -828,6 +845,8 @@ module batch_segmenter
     if (!rst_n) begin
       flush_state <= FLUSH_DRAIN;
       flush_cause <= REASON_CORE_RESET;
+      flushing    <= 1'b1;
+      flush_drain <= 1'b1;
       link_hold   <= 1'b1;
       flush_sdram <= 1'b0;
       flush_done  <= 1'b0;
@@ -837,11 +856,16 @@ module batch_segmenter
           if (flush_req) begin
             flush_state <= FLUSH_DRAIN;
             flush_cause <= flush_reason;
+            flushing    <= 1'b1;
+            flush_drain <= 1'b1;
             link_hold   <= 1'b1;
             flush_done  <= 1'b0;
           end
         FLUSH_DRAIN:
-          if (!l3_valid && !open_valid) flush_state <= FLUSH_QUIET;
+          if (!l3_valid && !open_valid) begin
+            flush_state <= FLUSH_QUIET;
+            flush_drain <= 1'b0;
+          end
         FLUSH_QUIET:
           if (quiet) begin
             flush_state <= FLUSH_SDRAM;
@@ -859,11 +883,15 @@ module batch_segmenter
         FLUSH_REPORT:
           if (report_go && out_cmd_ready) begin
             flush_state <= FLUSH_IDLE;
+            flushing    <= 1'b0;
             link_hold   <= 1'b0;
             flush_done  <= 1'b1;
           end
-        default:
+        default: begin
           flush_state <= FLUSH_IDLE;
+          flushing    <= 1'b0;
+          flush_drain <= 1'b0;
+        end
       endcase
     end
 
@@ -872,6 +900,11 @@ module batch_segmenter
   always @(posedge clk)
     if (sequence_full != (sequence_number == 13'(LOOKUPS_MAX)))
       $error("batch_segmenter: sequence_full %0d with sequence_number %0d", sequence_full, sequence_number);
+
+  // So do the flush flags for the state decodes.
+  always @(posedge clk)
+    if (flushing != (flush_state != FLUSH_IDLE) || flush_drain != (flush_state == FLUSH_DRAIN))
+      $error("batch_segmenter: flushing %0d, flush_drain %0d in flush state %0d", flushing, flush_drain, flush_state);
 `endif
 
 endmodule
