@@ -409,6 +409,9 @@ module tb;
     expect_reg(16'h0031, 32'hCAFE0001, "log head after cut reads");
     expect_reg(16'h0031, 32'hCAFE0002, "log second after cut reads");
 
+    // an entry logged at every core cycle of a read of the empty log
+    read_empty_log_race();
+
     // writes cut count_before the last data nibble do nothing
     write_reg(16'h0002, 32'h0000_0010);
     desc_seen.delete();
@@ -515,6 +518,71 @@ module tb;
         fail($sformatf("LOOKUPS_IN read %h while the count went %h to %h", value, count_before, count_after));
       last_value = int'(value);
     end
+  endtask
+
+  // A read of ERRLOG_DATA on an empty log, with one entry logged a set number
+  // of core cycles after CS_N falls. The sweep runs past the end of the
+  // access, so it covers every cycle from the request reaching the core to
+  // its acknowledge. Each read starts on a core clock edge, so an offset
+  // means the same cycle of the access every time.
+  localparam int RACE_CYCLES = 96;
+
+  task automatic read_empty_log_race();
+    logic [31:0] old_entry, new_entry, value, count, next;
+    logic [3:0]  status;
+    int          first_empty, returned, left;
+    first_empty = -1;
+    returned = 0;
+    left = 0;
+    for (int offset = 0; offset <= RACE_CYCLES; offset++) begin
+      // a popped entry still in the head register
+      old_entry = {8'd1, 16'(offset), 8'hA5};
+      new_entry = {8'd6, 16'(offset), 8'd3};
+      log_push(offset % 4, old_entry);
+      repeat (6) @(posedge clk);
+      expect_reg(16'h0031, old_entry, "entry ahead of the race");
+      expect_reg(16'h0030, 0, "ERRLOG_COUNT ahead of the race");
+
+      @(posedge clk);
+      fork
+        access(0, 16'h0031, 0, 99, status, value);
+        begin
+          repeat (offset) @(posedge clk);
+          log_push(offset % 4, new_entry);
+        end
+      join
+      checks++;
+      if (status !== ACK) fail($sformatf("race read at offset %0d status %h", offset, status));
+      read_reg(16'h0030, count);
+      read_reg(16'h0031, next);
+
+      // returned and popped, or left in the log whole
+      checks++;
+      if (value === new_entry) begin
+        returned++;
+        if (first_empty >= 0)
+          fail($sformatf("offset %0d returned the entry, offset %0d earlier had left it", offset, first_empty));
+        if (count !== 0 || next !== 0)
+          fail($sformatf("offset %0d returned %h without its pop: ERRLOG_COUNT %0d, next read %h",
+                         offset, value, count, next));
+      end else if (value === 0) begin
+        left++;
+        if (first_empty < 0) first_empty = offset;
+        if (count !== 1 || next !== new_entry)
+          fail($sformatf("offset %0d returned 0: ERRLOG_COUNT %0d, next read %h, expected 1 and %h",
+                         offset, count, next, new_entry));
+      end else if (value === old_entry)
+        fail($sformatf("offset %0d returned the entry popped before, %h", offset, value));
+      else
+        fail($sformatf("offset %0d returned %h, expected 0 or %h", offset, value, new_entry));
+      expect_reg(16'h0030, 0, "ERRLOG_COUNT after the race");
+    end
+
+    // The sweep must cross the cycle where the read takes its value.
+    $display("empty-log race: entry returned for %0d offsets, left for %0d, first left at %0d",
+             returned, left, first_empty);
+    checks++;
+    if (returned == 0 || left == 0) fail("empty-log race sweep missed the read's decision cycle");
   endtask
 
   task automatic pulse_one_drop();
