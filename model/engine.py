@@ -152,6 +152,7 @@ class Engine:
         self.powered_up = False
         self.eye_failed = False
         self.link_first_up = False
+        self.just_requested = False
 
     # stimulus
 
@@ -168,6 +169,7 @@ class Engine:
 
     def command(self, tokens):
         name, args = tokens[0], tokens[1:]
+        requested, self.just_requested = self.just_requested, False
         try:
             # The first training starts as the receiver leaves reset, so only
             # lane settings at the very top of a stimulus come before it.
@@ -213,6 +215,11 @@ class Engine:
                 numbers(args, 1)
             elif name == "wait_idle":
                 self.wait_idle()
+            elif name == "event" and args == ["retrain"] and requested:
+                # The ASIC is told of a retrain request and trains into a
+                # receiver that the request has already taken down, so
+                # nothing more is logged or counted.
+                pass
             elif name == "event":
                 self.event(args)
             elif name != "mark":
@@ -263,6 +270,7 @@ class Engine:
                 self.abort(link.LINK_LOSS)
                 self.retrain()
                 self.take_replay()
+                self.just_requested = True
         elif address in (lanes.RX_DELAY, lanes.RX_TRAIN):
             # Both take effect at the next training, so a case writes them
             # once the link is up and then asks for a retrain.
@@ -670,16 +678,18 @@ class Engine:
         if domain == "qspi":
             return
         self.inexact |= set(self.counters) - set(UPDATE_COUNTERS)
+        idle_core = domain == "core" and self.idle() and not self.suspect
         if domain == "rx" and self.idle():
             self.link_went_down = True
-        else:
+        elif not idle_core:
             self.note_unmodelled(f"a {domain} reset")
         if domain == "tx":
             self.mark_either(link.TX_RESET)
             return
-        if domain in ("core", "sdram") and self.eye_failed:
-            # The receiver stays in its failed search, while this model
-            # would train again.
+        # An idle core reset leaves the receiver in its failed search, and
+        # only a retrain request or a receive reset trains again.
+        held_down = idle_core and self.eye_failed
+        if domain in ("core", "sdram") and self.eye_failed and not held_down:
             raise ScenarioError(f"a {domain} reset while a failed eye search holds the link down is not modelled")
         if domain in ("rx", "board"):
             self.receiver.reset()
@@ -709,7 +719,21 @@ class Engine:
             self.serving = True
             self.descriptors = [None] * slots.TABLES
             self.base_registers = [None] * slots.TABLES
-        self.retrain()
+        if held_down:
+            self.sequence = 0
+            self.records.retrain()
+            self.updates.retrain()
+        else:
+            self.retrain()
+
+        # With nothing in flight, a core reset leaves an empty register file.
+        # The link goes down inside the reset, as after a core lock loss, so
+        # its entry and its count go with the rest of the register file.
+        if idle_core:
+            self.counters.update({name: 0 for name in self.counters if name not in UPDATE_COUNTERS})
+            self.error_log = []
+            self.retrains = 0
+            self.link_went_down = False
 
     # loss of a PLL lock
 

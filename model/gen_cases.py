@@ -1133,6 +1133,73 @@ def rx_reset_idle_log(scenario):
     scenario.batch(1, 4, records_for(scenario, pool[:8], [i % 4 for i in range(8)]))
 
 
+@case("short")
+def retrain_request_resets(scenario):
+    stim = scenario.stim
+    pool = row_pool(scenario, 16)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+
+    # two retrain requests on an idle link, each logged and counted
+    for batch_id in (1, 2):
+        stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | engine.RETRAIN_REQUEST)
+        stim.event("retrain")
+        stim.wait_idle()
+        stim.event("wait_us", 60)
+        scenario.batch(batch_id, 4, records_for(scenario, pool[:8], [i % 4 for i in range(8)]))
+        stim.wait_idle()
+    model_registers(scenario)
+    stim.reg_write(IRQ_STATUS, 0xF)
+
+    # The requests are long past, so neither reset may take the link down
+    # again once it has trained. The receive reset logs nothing and keeps
+    # RETRAINS, and the core reset leaves an empty log and RETRAINS at 0.
+    stim.event("reset", "rx", 32)
+    stim.wait_idle()
+    stim.event("wait_us", 60)
+    model_registers(scenario)
+    scenario.batch(3, 4, records_for(scenario, pool[8:], [i % 4 for i in range(8)]))
+    stim.wait_idle()
+
+    stim.event("reset", "core", 16)
+    stim.wait_idle()
+    describe_tables(scenario)
+    stim.event("wait_us", 60)
+    model_registers(scenario)
+    scenario.batch(4, 4, records_for(scenario, pool[:8], [i % 4 for i in range(8)]))
+    stim.wait_idle()
+
+    # A request whose searches fail on a narrow lane 3 leaves the link down
+    # until the next request. A core reset then must not train again, which
+    # a replayed request would do, logging a second detail 6 entry.
+    stim.event("rx_lane", 3, lanes.LANE_LAG_PS[3], NARROW_JITTER)
+    stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | engine.RETRAIN_REQUEST)
+    stim.event("retrain")
+    stim.event("wait_us", 150)
+    model = engine.run(stim.text())
+    if not model.eye_failed:
+        raise engine.ScenarioError("lane 3 does not fail its searches")
+    entries = model.log_entries()
+    stim.reg_expect(RETRAINS, model.retrains)
+    stim.reg_expect(ERRLOG_COUNT, len(entries))
+    for entry in entries:
+        stim.reg_expect(ERRLOG_DATA, entry)
+
+    stim.event("reset", "core", 16)
+    describe_tables(scenario)
+    stim.event("wait_us", 150)
+    model = engine.run(stim.text())
+    stim.reg_expect(STATUS, LINKS_READY & ~1)
+    stim.reg_expect(RETRAINS, model.retrains)
+    stim.reg_expect(ERRLOG_COUNT, len(model.log_entries()))
+
+    # a lower minimum and a request let the link up again
+    stim.reg_write(lanes.RX_TRAIN, 8 << 8 | 0b11)
+    stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | engine.RETRAIN_REQUEST)
+    seal(scenario, 5, pool)
+    stim.reg_expect(RETRAINS, engine.run(stim.text()).retrains)
+
+
 # loss of a PLL lock
 
 TABLE_SUSPECT = 0x008
