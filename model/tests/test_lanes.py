@@ -119,11 +119,23 @@ def test_static_tap_refuses_lanes_too_far_apart():
         lanes.static_tap(lanes.default_lanes(), lanes.CLOCK_INSERTION_PS)
 
 
-def test_engine_refuses_a_core_reset_while_the_link_is_held_down():
+def test_engine_keeps_the_link_held_down_through_an_idle_core_reset():
     stim = "\n".join([
         "event rx_lane 3 692 670",
         "reg_write 0x004 0x0000000F",
         "event reset core 32",
+    ])
+    model = engine.run(stim)
+    assert model.eye_failed
+    assert model.log_entries() == []
+    assert model.retrains == 0
+
+
+def test_engine_refuses_an_sdram_reset_while_the_link_is_held_down():
+    stim = "\n".join([
+        "event rx_lane 3 692 670",
+        "reg_write 0x004 0x0000000F",
+        "event reset sdram 32",
     ])
     with pytest.raises(engine.ScenarioError, match="failed eye search"):
         engine.run(stim)
