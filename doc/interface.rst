@@ -581,9 +581,9 @@ Registers
        a search gave up (LINK_LOSS detail 6). Nothing is logged and RETRAINS
        does not count it, because the link did not go down.
    * - CONTROL[8] written with CONTROL[2] set, or while it is set
-     - The request waits in its crossing and reaches the receiver a few
-       cycles after the receive reset ends, where it only restarts the
-       training that the reset began. Nothing is logged.
+     - The request is lost, because its crossing is held in reset with the
+       receive domain. The training that the receive reset begins takes its
+       place. Nothing is logged.
    * - CONTROL[0] written together with any of CONTROL[3:1]
      - The domain bits take effect when the write reaches the core, and
        the core reset clears them again about nine QSPI clocks later, after
