@@ -196,8 +196,15 @@ module rx_align (
   end
 
   // search sequencer
+  // The tracker, eye and delay registers are written only on the strobes
+  // below, each set a cycle ahead from the state and timer, so that no
+  // state decode reaches their enables. A strobe set a cycle ahead holds
+  // because no state leaves in the cycle that sets it, and a relink in
+  // that cycle drops it.
   logic             take, drop_slot, goto_done, sweep_step;
   logic [LANES-1:0] lane_move;
+  logic             clear_search, verdict, trailing_take;
+  logic             centre_width, centre_start, centre_offset, static_show;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,8 +215,6 @@ module rx_align (
       static_run      <= 1'b0;
       centres_valid   <= 1'b0;
       retried         <= 1'b0;
-      moves_left      <= '0;
-      sweep_index     <= '0;
       window_index    <= '0;
       verdict_pending <= 1'b0;
       min_width_q     <= '0;
@@ -222,24 +227,14 @@ module rx_align (
       drop_slot       <= 1'b0;
       goto_done       <= 1'b0;
       sweep_step      <= 1'b0;
-      delay_loadn     <= '0;
-      delay_move      <= '0;
-      delay_direction <= '0;
-      run_closed      <= '0;
-      best_closed     <= '0;
-      eye_open_end    <= '0;
-      lane_narrow     <= '0;
-      for (int k = 0; k < LANES; k++) begin
-        tap[k]        <= '0;
-        target[k]     <= '0;
-        run_length[k] <= '0;
-        run_start[k]  <= '0;
-        best_width[k] <= '0;
-        best_start[k] <= '0;
-        half_width[k] <= '0;
-        eye_centre[k] <= '0;
-        eye_width[k]  <= '0;
-      end
+      clear_search    <= 1'b0;
+      verdict         <= 1'b0;
+      trailing_take   <= 1'b0;
+      centre_width    <= 1'b0;
+      centre_start    <= 1'b0;
+      centre_offset   <= 1'b0;
+      static_show     <= 1'b0;
+      for (int k = 0; k < LANES; k++) target[k] <= '0;
     end else begin
       timer        <= timer + 6'd1;
       observe      <= 1'b0;
@@ -248,11 +243,23 @@ module rx_align (
 
       // slot strobes, a cycle ahead
       take       <= (state == S_SWEEP || state == S_LAST) && verdict_pending && timer == VERDICT_TAKE - 6'd1;
-      drop_slot  <= timer[2:0] == 3'd5;
+      drop_slot  <= (state == S_GOTO || state == S_SWEEP || state == S_LAST) && timer[2:0] == 3'd5 && !relink;
       goto_done  <= state == S_GOTO && timer[2:0] == 3'd6 && all_at_target;
       sweep_step <= state == S_SWEEP && timer == SLOT_LAST && moves_left != '0 && !relink;
       for (int k = 0; k < LANES; k++)
-        lane_move[k] <= state == S_GOTO && timer[2:0] == 3'd1 && !at_target[k];
+        lane_move[k] <= state == S_GOTO && timer[2:0] == 3'd1 && !at_target[k] && !relink;
+
+      // The verdict reads absent_any in the cycle that it settles, so its
+      // strobe takes the input of that register (absent_q) instead.
+      clear_search  <= !relink && ((state == S_LOAD && timer == 6'd6) ||
+                                   (state == S_GOTO && timer[2:0] == 3'd6 && all_at_target && goto_next == AFTER_SWEEP));
+      verdict       <= !relink && (state == S_SWEEP || state == S_LAST) && verdict_pending &&
+                       timer == VERDICT_TAKE - 6'd1 && absent_q == '0;
+      trailing_take <= !relink && state == S_TRAILING && timer == 6'd1;
+      centre_width  <= !relink && state == S_TRAILING && timer == 6'd2;
+      centre_start  <= !relink && state == S_CENTRE && timer == 6'd0;
+      centre_offset <= !relink && state == S_CENTRE && timer == 6'd1;
+      static_show   <= !relink && state == S_LOAD && timer == 6'd6 && static_run;
 
       case (state)
         // RX_DELAY and RX_TRAIN reach us through a handshake that takes
@@ -271,34 +278,16 @@ module rx_align (
 
         // all lanes back to tap 0
         S_LOAD: begin
-          delay_loadn <= timer < 6'd4 ? '0 : '1;
-          for (int k = 0; k < LANES; k++) begin
-            tap[k]    <= '0;
-            target[k] <= static_run ? delay_q : '0;
-          end
+          for (int k = 0; k < LANES; k++) target[k] <= static_run ? delay_q : '0;
           if (timer == 6'd7) begin
             timer           <= '0;
-            sweep_index     <= '0;
-            moves_left      <= narrow_run ? NARROW_MOVES : FULL_MOVES;
             verdict_pending <= 1'b0;
-            run_closed      <= '0;
-            best_closed     <= '0;
-            for (int k = 0; k < LANES; k++) begin
-              run_length[k] <= '0;
-              best_width[k] <= '0;
-              best_start[k] <= '0;
-            end
             // A static load shows RX_DELAY with no eye, and the next
             // search is a full one.
             if (static_run) begin
               state         <= S_GOTO;
               goto_next     <= AFTER_READY;
-              eye_open_end  <= '0;
               centres_valid <= 1'b0;
-              for (int k = 0; k < LANES; k++) begin
-                eye_centre[k] <= delay_q;
-                eye_width[k]  <= '0;
-              end
             end else begin
               state <= S_SWEEP;
             end
@@ -307,47 +296,20 @@ module rx_align (
 
         // each lane one tap at a time towards its target, MOVE four cycles
         // high and four low
-        S_GOTO: begin
-          for (int k = 0; k < LANES; k++) begin
-            if (lane_move[k]) begin
-              delay_move[k]      <= 1'b1;
-              delay_direction[k] <= above[k];
-              tap[k]             <= above[k] ? tap[k] - 7'd1 : tap[k] + 7'd1;
-            end
-          end
-          if (drop_slot) delay_move <= '0;
+        S_GOTO:
           if (goto_done) begin
             timer <= '0;
             if (goto_next == AFTER_READY) begin
               state <= S_DONE;
             end else begin
               state           <= S_SWEEP;
-              sweep_index     <= '0;
-              moves_left      <= narrow_run ? NARROW_MOVES : FULL_MOVES;
               verdict_pending <= 1'b0;
-              run_closed      <= '0;
-              best_closed     <= '0;
-              for (int k = 0; k < LANES; k++) begin
-                run_length[k] <= '0;
-                best_width[k] <= '0;
-                best_start[k] <= '0;
-              end
             end
           end
-        end
 
         // one tap per slot, the verdict of the previous tap taken early in
         // the next slot
         S_SWEEP, S_LAST: begin
-          // the slot after SLOT_LAST, when taps are left to sweep
-          if (sweep_step) begin
-            delay_direction <= '0;
-            delay_move      <= '1;
-            moves_left      <= moves_left - 7'd1;
-            sweep_index     <= sweep_index + 7'd1;
-            for (int k = 0; k < LANES; k++) tap[k] <= tap[k] + 7'd1;
-          end
-          if (drop_slot) delay_move <= '0;
           if (state == S_SWEEP && timer == WINDOW_CLEAR) begin
             window_clear <= 1'b1;
             window_index <= sweep_index;
@@ -363,25 +325,9 @@ module rx_align (
               state     <= search_state_t'(narrow_run ? S_GOTO : S_LOAD);
               goto_next <= AFTER_SWEEP;
               for (int k = 0; k < LANES; k++) target[k] <= window_base[k];
-            end else begin
-              for (int k = 0; k < LANES; k++) begin
-                if (pass_q[k]) begin
-                  if (run_empty[k]) run_start[k] <= window_index;
-                  run_length[k] <= run_length[k] + 8'd1;
-                end else begin
-                  if (replace_run[k]) begin
-                    best_width[k]  <= run_length[k];
-                    best_start[k]  <= run_start[k];
-                    best_closed[k] <= run_closed[k];
-                  end
-                  run_length[k] <= '0;
-                  run_closed[k] <= 1'b1;
-                end
-              end
-              if (state == S_LAST) begin
-                timer <= '0;
-                state <= S_TRAILING;
-              end
+            end else if (state == S_LAST) begin
+              timer <= '0;
+              state <= S_TRAILING;
             end
           end else if (state == S_SWEEP && timer == SLOT_LAST) begin
             timer           <= '0;
@@ -394,34 +340,13 @@ module rx_align (
         // ready two cycles after the last verdict
         S_TRAILING:
           if (timer == 6'd2) begin
-            for (int k = 0; k < LANES; k++) begin
-              if (replace_trailing[k]) begin
-                best_width[k]  <= run_length[k];
-                best_start[k]  <= run_start[k];
-                best_closed[k] <= 1'b0;
-              end
-            end
             state <= S_CENTRE;
             timer <= '0;
           end
 
-        // centre tap relative to the first tap of the sweep, then absolute
-        S_CENTRE: begin
-          if (timer == 6'd0) begin
-            for (int k = 0; k < LANES; k++) begin
-              half_width[k]   <= best_width[k] == 0 ? '0 : 7'((best_width[k] - 8'd1) >> 1);
-              eye_width[k]    <= best_width[k];
-              eye_open_end[k] <= !best_closed[k];
-              lane_narrow[k]  <= best_width[k] == 0 || best_width[k] < min_width_q;
-            end
-          end else if (timer == 6'd1) begin
-            for (int k = 0; k < LANES; k++) eye_centre[k] <= best_start[k] + half_width[k];
-          end else if (timer == 6'd2) begin
-            for (int k = 0; k < LANES; k++) eye_centre[k] <= eye_centre[k] + target[k];
-          end else begin
-            state <= S_DECIDE;
-          end
-        end
+        // centre computed in the tracker block
+        S_CENTRE:
+          if (timer == 6'd3) state <= S_DECIDE;
 
         // A narrow search that lost an edge is followed by a full one, and
         // a lane too narrow gets one full search more before the link is
@@ -457,9 +382,132 @@ module rx_align (
         timer           <= '0;
         retried         <= 1'b0;
         observe         <= 1'b0;
-        delay_loadn     <= '1;
-        delay_move      <= '0;
         verdict_pending <= 1'b0;
+      end
+    end
+  end
+
+  // sweep position
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      moves_left  <= '0;
+      sweep_index <= '0;
+    end else if (clear_search) begin
+      moves_left  <= narrow_run ? NARROW_MOVES : FULL_MOVES;
+      sweep_index <= '0;
+    end else if (sweep_step) begin
+      moves_left  <= moves_left - 7'd1;
+      sweep_index <= sweep_index + 7'd1;
+    end
+  end
+
+  // delay line controls, MOVE four cycles high and four low
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_loadn     <= '0;
+      delay_move      <= '0;
+      delay_direction <= '0;
+      for (int k = 0; k < LANES; k++) tap[k] <= '0;
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        if (lane_move[k]) begin
+          delay_move[k]      <= 1'b1;
+          delay_direction[k] <= above[k];
+          tap[k]             <= above[k] ? tap[k] - 7'd1 : tap[k] + 7'd1;
+        end
+      end
+      if (sweep_step) begin
+        delay_direction <= '0;
+        delay_move      <= '1;
+        for (int k = 0; k < LANES; k++) tap[k] <= tap[k] + 7'd1;
+      end
+      if (drop_slot) delay_move <= '0;
+      if (state == S_LOAD) begin
+        delay_loadn <= timer < 6'd4 ? '0 : '1;
+        for (int k = 0; k < LANES; k++) tap[k] <= '0;
+      end
+      if (relink) begin
+        delay_loadn <= '1;
+        delay_move  <= '0;
+      end
+    end
+  end
+
+  // eye trackers and centres
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_closed   <= '0;
+      best_closed  <= '0;
+      eye_open_end <= '0;
+      lane_narrow  <= '0;
+      for (int k = 0; k < LANES; k++) begin
+        run_length[k] <= '0;
+        run_start[k]  <= '0;
+        best_width[k] <= '0;
+        best_start[k] <= '0;
+        half_width[k] <= '0;
+        eye_centre[k] <= '0;
+        eye_width[k]  <= '0;
+      end
+    end else begin
+      if (clear_search) begin
+        run_closed  <= '0;
+        best_closed <= '0;
+        for (int k = 0; k < LANES; k++) begin
+          run_length[k] <= '0;
+          best_width[k] <= '0;
+          best_start[k] <= '0;
+        end
+      end
+
+      if (verdict) begin
+        for (int k = 0; k < LANES; k++) begin
+          if (pass_q[k]) begin
+            if (run_empty[k]) run_start[k] <= window_index;
+            run_length[k] <= run_length[k] + 8'd1;
+          end else begin
+            if (replace_run[k]) begin
+              best_width[k]  <= run_length[k];
+              best_start[k]  <= run_start[k];
+              best_closed[k] <= run_closed[k];
+            end
+            run_length[k] <= '0;
+            run_closed[k] <= 1'b1;
+          end
+        end
+      end
+
+      // the last run has no failing tap after it
+      if (trailing_take) begin
+        for (int k = 0; k < LANES; k++) begin
+          if (replace_trailing[k]) begin
+            best_width[k]  <= run_length[k];
+            best_start[k]  <= run_start[k];
+            best_closed[k] <= 1'b0;
+          end
+        end
+      end
+
+      // centre tap relative to the first tap of the sweep, then absolute
+      if (centre_width) begin
+        for (int k = 0; k < LANES; k++) begin
+          half_width[k]   <= best_width[k] == 0 ? '0 : 7'((best_width[k] - 8'd1) >> 1);
+          eye_width[k]    <= best_width[k];
+          eye_open_end[k] <= !best_closed[k];
+          lane_narrow[k]  <= best_width[k] == 0 || best_width[k] < min_width_q;
+        end
+      end
+      if (centre_start)
+        for (int k = 0; k < LANES; k++) eye_centre[k] <= best_start[k] + half_width[k];
+      if (centre_offset)
+        for (int k = 0; k < LANES; k++) eye_centre[k] <= eye_centre[k] + target[k];
+
+      if (static_show) begin
+        eye_open_end <= '0;
+        for (int k = 0; k < LANES; k++) begin
+          eye_centre[k] <= delay_q;
+          eye_width[k]  <= '0;
+        end
       end
     end
   end
@@ -486,6 +534,28 @@ module rx_align (
         for (int k = 0; k < LANES; k++)
           if (replace_trailing[k] != better(run_length[k], 1'b0, best_width[k], best_closed[k]))
             $error("rx_align: lane %0d trailing flag stale", k);
+    end
+
+  // Each strobe set a cycle ahead must equal the state decode that it
+  // replaces, in every cycle.
+  always @(posedge clk) begin
+      if (clear_search != ((state == S_LOAD && timer == 6'd7) ||
+                           (state == S_GOTO && goto_done && goto_next == AFTER_SWEEP)))
+        $error("rx_align: clear_search strobe stale");
+      if (verdict != ((state == S_SWEEP || state == S_LAST) && take && !absent_any))
+        $error("rx_align: verdict strobe stale");
+      if (trailing_take != (state == S_TRAILING && timer == 6'd2))
+        $error("rx_align: trailing strobe stale");
+      if (centre_width != (state == S_CENTRE && timer == 6'd0) ||
+          centre_start != (state == S_CENTRE && timer == 6'd1) ||
+          centre_offset != (state == S_CENTRE && timer == 6'd2))
+        $error("rx_align: centre strobes stale");
+      if (static_show != (state == S_LOAD && timer == 6'd7 && static_run))
+        $error("rx_align: static strobe stale");
+      if (drop_slot != ((state == S_GOTO || state == S_SWEEP || state == S_LAST) && timer[2:0] == 3'd6))
+        $error("rx_align: drop strobe stale");
+      if ((lane_move != '0 && state != S_GOTO) || (sweep_step && state != S_SWEEP))
+        $error("rx_align: move strobe outside its state");
     end
 `endif
 
