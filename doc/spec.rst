@@ -676,6 +676,16 @@ The logic is a transition checker, an eye tracker and three delay control
 flip-flops per lane, with one sequencer for all lanes. The control
 flip-flops sit in each lane beside its DELAYF and are fed from registers,
 and every path of the search in ``clk_rx`` starts and ends at a register.
+The sequencer never drives the enables of the tracker, eye, sweep-position
+or delay-control registers from its state directly. It sets a one-cycle
+strobe for each write (tracker clear, verdict, trailing run, the three
+centre steps, the static load, the end of a MOVE pulse) a cycle ahead, in a
+cycle from which no state can leave except on a retrain, and a retrain in
+that cycle drops the strobe. The verdict strobe takes the lanes' absent
+flags one register earlier than the sequencer's own check, so both see the
+same value. The writes happen in the same cycles as before, and a
+simulation check compares each strobe with the state decode it replaces in
+every cycle.
 
 
 Credits
