@@ -1165,6 +1165,16 @@ The scheduler works out a cycle ahead which word the channel returns next
 beat flag and the header's tag, so the return word is built from flops
 alone. The return timing is unchanged by this.
 
+Whether the selected job may take its READ or WRITE is also registered a
+cycle ahead, in one flag that folds together the open row, tRCD, the return
+room and the read-to-write turnaround. Each term is the value that its own
+flop would load, and the selected job cannot change while the flag is set,
+so the flag equals the live check in every cycle and no command moves.
+A simulation check compares the two. A marker or RESYNC at the queue head is
+acted on from the head's registered kind alone, without the update intake
+decision, which gives the same result because an update head can never be
+taken as one.
+
 .. list-table:: SDRAM timing used by the scheduler (clk_sdram cycles of 7.5 ns)
    :header-rows: 1
 

@@ -141,7 +141,7 @@ module sdram_channel
   logic [12:0]          job_row;
   logic [8:0]           job_column;
   logic [TAG_WIDTH-1:0] job_tag;
-  logic                 read_room, read_issue;
+  logic                 read_room_next, read_issue;
   logic                 beat_header, beat_data, beat_idle, beat_row, beat_low;
   logic [TAG_WIDTH-1:0] beat_tag;
   logic                 wr_word_valid, write_done;
@@ -249,7 +249,7 @@ module sdram_channel
       allowed_q     <= epoch_offset < marker_offset;
       updates_q     <= marker_epoch == served_epoch;
       tracking_hold <= req_ready || pop_queue || (flush_q && !flush_seen) || end_served;
-      end_served    <= take_end && !flush_q && !(pop_queue && queue_kind == UPD_RESYNC);
+      end_served    <= take_end && !flush_q && !(other_usable && queue_kind == UPD_RESYNC);
       end_epoch     <= req_epoch;
 
       if (end_served) begin
@@ -257,9 +257,11 @@ module sdram_channel
         served_next  <= end_epoch + 12'd1;
       end
 
-      if (pop_queue && queue_kind == UPD_MARKER && !flush_q && !resync_wait) marker_epoch <= queue_data;
+      // A marker or RESYNC is popped by other_usable alone, as update_usable
+      // comes from the same head kind, so take_update stays off these paths.
+      if (other_usable && queue_kind == UPD_MARKER && !flush_q && !resync_wait) marker_epoch <= queue_data;
 
-      if (pop_queue && queue_kind == UPD_RESYNC) begin
+      if (other_usable && queue_kind == UPD_RESYNC) begin
         resync_wait  <= 1'b0;
         marker_epoch <= EPOCH_NONE;
         served_epoch <= EPOCH_NONE;
@@ -370,13 +372,14 @@ module sdram_channel
   // count and the flag lag the READ by two cycles, which is safe because two
   // READs are always at least one burst apart. The room itself arrives a
   // cycle late from the return FIFO, so two beats of margin more are kept.
+  // The scheduler registers the room flag into its column flag.
+  assign read_room_next = {1'b0, ret_space} >= room_needed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_room     <= 1'b0;
       end_room      <= 1'b0;
       reserved_zero <= 1'b1;
     end else begin
-      read_room     <= {1'b0, ret_space} >= room_needed;
       end_room      <= ret_space >= 10'd5;
       reserved_zero <= reserved == '0 && !read_issue && !read_issued;
     end
@@ -387,7 +390,7 @@ module sdram_channel
   ) scheduler (
     .clk, .rst_n,
     .job_valid, .job_ready, .job_write, .job_bank, .job_row, .job_column, .job_tag,
-    .read_room, .drain(reset_req_q), .close(close_q), .cut_open(had_open),
+    .read_room_next, .drain(reset_req_q), .close(close_q), .cut_open(had_open),
     .read_issue, .beat_header, .beat_data, .beat_idle, .beat_row, .beat_low, .beat_tag,
     .wr_word_valid, .wr_word, .write_done, .write_done_tag,
     .reads_idle, .idle(scheduler_idle), .closed(scheduler_closed), .busy(scheduler_busy), .init_done,

@@ -25,7 +25,7 @@ module sdram_scheduler #(
   input  logic [8:0]           job_column,
   input  logic [TAG_WIDTH-1:0] job_tag,
 
-  input  logic                 read_room,
+  input  logic                 read_room_next,
   input  logic                 drain,
   input  logic                 close,
   input  logic                 cut_open,
@@ -212,7 +212,7 @@ module sdram_scheduler #(
   logic        issue_activate, issue_precharge, issue_precharge_all, issue_refresh, issue_mode;
   logic        sel_open, sel_hit, sel_rcd_ok, sel_pre_ok, sel_act_ok, sel_bursting, sel_usable;
   logic        closing, any_open, precharge_all_ok, all_rested, command_last;
-  logic        column_ready, activate_ready, precharge_ready, column_go;
+  logic        column_ready_next, write_ok_next, column_go_q, activate_ready, precharge_ready, column_go;
 
   assign sel_usable       = sel_valid && !sel_new && !(drain && !sel_write);
   assign sel_open         = |(bank_open & sel_hot);
@@ -230,20 +230,27 @@ module sdram_scheduler #(
   // shallow. A flag is one cycle old, so a job that was just issued is
   // masked by sel_valid, and ACTIVATE and PRECHARGE are not decided in the
   // cycle after any command, whose timers have not reached the flags yet.
+  //
+  // The column flag also takes the return room and the write turnaround,
+  // from the values their own flops load. The selected job cannot change
+  // under a set flag, because a job is only loaded while sel_valid is low.
+  assign column_ready_next = sel_usable && sel_hit && sel_rcd_ok;
+  assign write_ok_next     = write_wait <= 2'd1 && !(issue_terminate && !burst_write);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      column_ready    <= 1'b0;
+      column_go_q     <= 1'b0;
       activate_ready  <= 1'b0;
       precharge_ready <= 1'b0;
     end else begin
-      column_ready    <= sel_usable && sel_hit && sel_rcd_ok;
+      column_go_q     <= column_ready_next && (sel_write ? write_ok_next : read_room_next);
       activate_ready  <= sel_usable && !sel_open && sel_act_ok && rrd_ok;
       precharge_ready <= sel_usable && sel_open && !sel_match && sel_pre_ok && !sel_bursting;
     end
   end
 
   assign command_last = {ras_n, cas_n, we_n} != CMD_NOP;
-  assign column_go    = column_ready && sel_valid && (sel_write ? write_ok : read_room);
+  assign column_go    = column_go_q && sel_valid;
 
   always_comb begin
     issue_read          = 1'b0;
@@ -423,7 +430,7 @@ module sdram_scheduler #(
       end
       rrd_ok <= 1'b1;
       if (write_wait != '0) write_wait <= write_wait - 1'b1;
-      write_ok <= write_wait <= 2'd1;
+      write_ok <= write_ok_next;
 
       if (burst_active && burst_left != '0) burst_left <= burst_left - 1'b1;
       burst_last <= burst_active && burst_left == 5'd1;
@@ -523,10 +530,7 @@ module sdram_scheduler #(
       // Write data may follow read data only after the bus has turned round.
       if (issue_terminate) begin
         burst_active <= 1'b0;
-        if (!burst_write) begin
-          write_wait <= 2'd2;
-          write_ok   <= 1'b0;
-        end
+        if (!burst_write) write_wait <= 2'd2;
       end
     end
   end
@@ -651,6 +655,25 @@ module sdram_scheduler #(
         || beat_idle != !rd_valid || beat_row != (rd_valid && (rd_index == '0 || rd_index[0]))
         || beat_low != (rd_valid && !rd_index[0]) || (beat_header && beat_tag != rd_tag)))
       $error("sdram_scheduler: return beat selects disagree with the read state");
+  end
+
+  // column flag against its live terms
+  logic column_ready_check, read_room_check;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_ready_check <= 1'b0;
+      read_room_check    <= 1'b0;
+    end else begin
+      column_ready_check <= column_ready_next;
+      read_room_check    <= read_room_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (check_armed
+        && column_go != (column_ready_check && sel_valid && (sel_write ? write_ok : read_room_check)))
+      $error("sdram_scheduler: column flag disagrees with its live terms");
   end
 `endif
 
