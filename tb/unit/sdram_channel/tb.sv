@@ -355,15 +355,28 @@ module tb;
   bit     refresh_counting = 0;
   int     write_commands [4];
 
+  // read-to-write turnaround, in clk_sdram cycles from BURST TERMINATE
+  localparam logic [2:0] CMD_TERMINATE = 3'b110;
+  localparam int TURNAROUND_MIN = 4;
+  int     since_terminate [4] = '{1000, 1000, 1000, 1000};
+  int     turnarounds [4];
+
   for (genvar c = 0; c < 4; c++) begin : monitor
     always @(posedge sd_clk[c]) if (cke[c] === 1'b1) begin
+      if (since_terminate[c] < 1000) since_terminate[c]++;
       case ({sd_ras_n[c], sd_cas_n[c], sd_we_n[c]})
+        CMD_TERMINATE: since_terminate[c] = 0;
         CMD_REFRESH: if (refresh_counting) begin
           if (refreshes[c] == 0) first_refresh[c] = longint'($realtime * 1000);
           last_refresh[c] = longint'($realtime * 1000);
           refreshes[c]++;
         end
-        CMD_WRITE: write_commands[c]++;
+        CMD_WRITE: begin
+          write_commands[c]++;
+          if (since_terminate[c] < TURNAROUND_MIN)
+            fail($sformatf("channel %0d: WRITE %0d cycles after BURST TERMINATE", c, since_terminate[c]));
+          if (since_terminate[c] < 12) turnarounds[c]++;
+        end
         default: ;
       endcase
     end
@@ -623,6 +636,48 @@ module tb;
     wait_cycles(4000);
     send_marker(1);
     wait_done("epochs after the flush", 50000);
+
+    // Flush with stalled reads and no requests left to void: the update is
+    // taken while reads still wait in the window, so its WRITE follows the
+    // last read burst across the bus turnaround.
+    pop_percent[3] = 0;
+    for (int k = 0; k < 60; k++) send_read(3, 2, random_channel_slot());
+    for (int c = 0; c < 4; c++) send_end(c, 2);
+    send_marker(2);
+    send_update(4 * int'(random_channel_slot()) + 3, random_slot());
+    wait_cycles(3000);
+    written_before = updates_written[3];
+    @(posedge clk) flush = 1;
+    voiding = 1;
+    wait_cycles(5);
+    pop_percent[3] = 100;
+    begin
+      int waited;
+      waited = 0;
+      while (waited < 20000 && !(all_done() && flush_ack == 4'hF)) begin
+        @(posedge clk);
+        waited++;
+      end
+      checks++;
+      if (!all_done()) fail("turnaround flush: requests not answered");
+      checks++;
+      if (flush_ack != 4'hF) fail($sformatf("turnaround flush: flush_ack %b", flush_ack));
+    end
+    wait_cycles(2000);
+    checks++;
+    if (updates_written[3] != written_before + 1)
+      fail($sformatf("turnaround flush: %0d updates written on channel 3, 1 expected",
+                     updates_written[3] - written_before));
+    checks++;
+    if (turnarounds[3] == 0) fail("turnaround flush: no WRITE close behind a BURST TERMINATE");
+    for (int c = 0; c < 4; c++) forget_unwritten(c);
+    @(posedge clk) flush = 0;
+    voiding = 0;
+    marker_position.delete();
+    marker_accepted.delete();
+    wait_cycles(10);
+    send_resync();
+    wait_cycles(100);
 
     // Soft reset during an update write: every slot of the page is written
     // again, the reset is asked for in the middle of one burst, and the page
