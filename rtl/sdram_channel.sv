@@ -78,20 +78,27 @@ module sdram_channel
   localparam logic [1:0] QUEUE_UPDATE = 2'd0;
 
   // inputs from shared logic, registered on arrival
-  logic        flush_q, reset_req_q, close_q;
+  // The stop and close requests come from one flop for all four channels
+  // and take two flops here, so that the last one can sit beside the
+  // scheduler.
+  logic        flush_q, reset_req_q, close_q, reset_req_far, close_far;
   logic [1:0]  queue_kind;
   logic [11:0] queue_data;
   logic [19:0] queue_slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flush_q     <= 1'b0;
-      reset_req_q <= 1'b0;
-      close_q     <= 1'b0;
+      flush_q       <= 1'b0;
+      reset_req_far <= 1'b0;
+      close_far     <= 1'b0;
+      reset_req_q   <= 1'b0;
+      close_q       <= 1'b0;
     end else begin
-      flush_q     <= flush;
-      reset_req_q <= reset_req;
-      close_q     <= close_req;
+      flush_q       <= flush;
+      reset_req_far <= reset_req;
+      close_far     <= close_req;
+      reset_req_q   <= reset_req_far;
+      close_q       <= close_far;
     end
   end
 

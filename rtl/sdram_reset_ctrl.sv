@@ -22,7 +22,7 @@ module sdram_reset_ctrl (
   typedef enum logic [2:0] {IDLE, STOPPING, DISCARDING, RESETTING, CLOSING, HOLDING} state_t;
   state_t state, state_next;
 
-  // The idle flag shows a stop only after six registers, so it is ignored
+  // The idle flag shows a stop only after seven registers, so it is ignored
   // for the first eight cycles of a stop or close in case it still shows an
   // earlier one.
   localparam int SETTLE_CYCLES = 8;
