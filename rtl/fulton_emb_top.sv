@@ -97,8 +97,10 @@ module fulton_emb_top (
   // The pool takes one entry per SDRAM cycle, 19 per update, which is a little
   // slower than back-to-back UPDATE frames arrive. The FIFO therefore holds the
   // whole update credit (128 x 19 entries) and the markers, so the staging
-  // buffers never fill while the far end keeps to its credit.
-  cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(12), .OUT_REG(2), .SLICE(4)) update_fifo (
+  // buffers never fill while the far end keeps to its credit. Its
+  // block RAM slices spread over a wide area, so a register rank sits behind
+  // them.
+  cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(12), .OUT_REG(3), .SLICE(4)) update_fifo (
     .clk_wr(clk_rx), .rst_wr_n(rst_rx_n), .wr_valid(rx_upd_valid), .wr_ready(rx_upd_ready),
     .wr_data(rx_upd_data), .wr_space(), .rd_popped(),
     .clk_rd(clk_sdram), .rst_rd_n(rst_sdram_n), .rd_valid(fifo_upd_valid), .rd_ready(fifo_upd_ready),
@@ -560,7 +562,7 @@ module fulton_emb_top (
     flush_done_before <= flush_done;
     if (flush_done && !flush_done_before && !rx_in_reset && !sdram_in_reset
         && (receiver.core.staged_count != '0 || update_fifo.wr_bin != update_fifo.rd_bin
-            || update_fifo.ram_valid || update_fifo.rd_valid || update_stage_empty != 2'b11 || pool.held != '0))
+            || update_fifo.ram_valid || update_fifo.rank_busy || update_fifo.rd_valid || update_stage_empty != 2'b11 || pool.held != '0))
       $error("fulton_emb_top: flush ended with updates in flight (staged %0d, FIFO %0d, stages %b, pool %0d)",
              receiver.core.staged_count, update_fifo.wr_bin - update_fifo.rd_bin, ~update_stage_empty, pool.held);
   end
