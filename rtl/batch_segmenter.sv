@@ -143,11 +143,18 @@ module batch_segmenter
 
   // open batch as the last stage sees it
   logic        open_valid, open_dropped;
+  // open_valid && !open_dropped, and per slot slot_state == SLOT_FREE, kept in
+  // flops for the stall of the last stage
+  logic        open_live;
+  logic [2:0]  slot_free;
+  logic        alloc_free;
   logic [1:0]  open_slot;
   logic [12:0] sequence_number;
   // sequence_number == LOOKUPS_MAX, kept in a flop beside the count so that
   // the lookup check at stage 3 does not wait for a 13-bit compare
   logic        sequence_full;
+  // sequence_number == LOOKUPS_MAX - 1, for the flags of stage 3
+  logic        sequence_last;
 
   flush_state_t flush_state;
   logic [7:0]   flush_cause;
@@ -219,7 +226,7 @@ module batch_segmenter
   // An OPEN enters only once the copy it will take is clean, so the bag-state
   // reads of its lookups never race the clear of that copy.
   assign take      = rec_valid && rec_ready && !flushing;
-  assign rec_ready = flushing || (advance && !(rec_data[49:48] == REC_OPEN && slot_state[view_next] != SLOT_FREE));
+  assign rec_ready = flushing || (advance && !(rec_data[49:48] == REC_OPEN && !slot_free[view_next]));
 
   // The registers take a record as it leaves stage 1, and the record still in
   // stage 1 is applied on top of them. We do it this way so that the stall,
@@ -406,6 +413,40 @@ module batch_segmenter
     if (!rst_n)       l3_valid <= 1'b0;
     else if (advance) l3_valid <= l2_valid && !flushing;
 
+  // stage 3 decodes
+  // The last stage's stall is built from flags set as the record enters it.
+  // They take the open batch and the full flag as the leaving record leaves
+  // them, and neither changes while a record other than OPEN waits in the
+  // stage. A held OPEN sees the live flags instead.
+  logic l3_multi, l3_go, l3_free, l3_open;
+  logic enter_valid, enter_live, enter_full;
+  logic enter_multi, enter_go, enter_open;
+
+  assign enter_valid   = l2_valid && !flushing;
+  assign enter_live    = l3_open || (open_live && !l3_multi);
+  assign enter_full    = l3_open ? 1'b0
+                       : (l3_valid && l3_lookup_ok && open_live && !sequence_full) ? sequence_last
+                       : sequence_full;
+  assign enter_open    = enter_valid && l2_kind == REC_OPEN;
+  assign enter_multi   = enter_valid && enter_live
+                         && (l2_kind == REC_CLOSE || l2_kind == REC_ABORT
+                             || (l2_kind == REC_LOOKUP && l2_live && (!l2_bag_ok || enter_full)));
+  assign enter_go      = enter_valid && enter_live && !enter_full
+                         && l2_kind == REC_LOOKUP && l2_live && l2_bag_ok && l2_in_range;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      l3_multi <= 1'b0;
+      l3_go    <= 1'b0;
+      l3_free  <= 1'b1;
+      l3_open  <= 1'b0;
+    end else if (advance) begin
+      l3_multi <= enter_multi;
+      l3_go    <= enter_go;
+      l3_free  <= !enter_open && !enter_multi && !enter_go;
+      l3_open  <= enter_open;
+    end
+
   always_ff @(posedge clk)
     if (advance) begin
       l3_kind     <= l2_kind;
@@ -439,9 +480,9 @@ module batch_segmenter
   // lookups outside an open batch, or of a dropped one, are discarded
   assign lookup_skip = !l3_live || !open_valid || open_dropped;
   assign lookup_bad  = !l3_bag_ok || sequence_full;
-  assign lookup_go   = l3_valid && l3_lookup_ok && open_valid && !open_dropped && !sequence_full && l3_in_range;
+  assign lookup_go   = l3_go;
 
-  assign open_ok = serve_enable && slot_state[alloc_ptr] == SLOT_FREE && !buf_busy[l3_data[28]];
+  assign open_ok = serve_enable && alloc_free && !buf_busy[l3_data[28]];
 
   // the open batch must be dropped by this record
   always_comb begin
@@ -472,7 +513,7 @@ module batch_segmenter
   end
 
   assign all_sent = &(bank_sent | bank_cmd_ready);
-  assign multi_active = drop_now || (l3_valid && l3_kind == REC_CLOSE && open_valid && !open_dropped);
+  assign multi_active = l3_multi || (open_live && (l3_open || (flush_drain && !l3_valid)));
   assign multi_op     = drop_now ? BANK_DROP : BANK_CLOSE;
 
   // record finished this cycle
@@ -490,8 +531,15 @@ module batch_segmenter
   end
 
   // In a flush the records still in the pipeline are thrown away, but the last
-  // stage first finishes a bank command it has started.
-  assign advance = !l3_valid || l3_done || (flushing && !multi_active && !lookup_go);
+  // stage first finishes a bank command it has started. All bank ready inputs
+  // and the one of the lookup's channel come in as separate terms.
+  logic multi_sent, lookup_sent, open_enter;
+
+  assign multi_sent  = l3_multi && all_sent;
+  assign lookup_sent = l3_go && bank_cmd_ready[channel];
+  assign open_enter  = l3_open && ((!open_valid && serve_enable && alloc_free && !buf_busy[l3_data[28]])
+                                   || (!open_live && flushing));
+  assign advance     = l3_free || multi_sent || lookup_sent || open_enter;
 
   // a dropped batch ends with its CLOSE, ABORT or the next OPEN
   assign end_dropped = open_valid && open_dropped
@@ -646,6 +694,32 @@ module batch_segmenter
 
   logic       log_found;
   logic [1:0] log_slot;
+  logic       close_done, clear_last;
+
+  assign close_done = l3_valid && l3_kind == REC_CLOSE && open_valid && !open_dropped && all_sent && !drop_now;
+  assign clear_last = {1'b0, clear_bag} + 9'd1 >= slot_bags[clear_ptr];
+
+  // stall flags of the open batch and the free slots
+  // A slot leaves SLOT_FREE only by an OPEN and enters it only at the end of
+  // its clear, and the open batch goes live and dead only by the events below.
+  logic [2:0] slot_free_next;
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++)
+      slot_free_next[s] = (clear_we && clear_last && clear_ptr == 2'(s))
+                          || (slot_free[s] && !(open_go && alloc_ptr == 2'(s)));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      open_live  <= 1'b0;
+      slot_free  <= '0;
+      alloc_free <= 1'b0;
+    end else begin
+      if (open_go)                     open_live <= 1'b1;
+      else if (close_done || drop_done) open_live <= 1'b0;
+      slot_free  <= slot_free_next;
+      alloc_free <= slot_free_next[open_go ? next_slot(alloc_ptr) : alloc_ptr];
+    end
 
   always_comb begin
     log_found = 1'b0;
@@ -691,6 +765,7 @@ module batch_segmenter
       open_slot       <= '0;
       sequence_number <= '0;
       sequence_full   <= 1'b0;
+      sequence_last   <= 1'b0;
       clear_bag       <= '0;
       err_valid       <= 1'b0;
       err_data        <= '0;
@@ -723,15 +798,17 @@ module batch_segmenter
         open_slot       <= alloc_ptr;
         sequence_number <= '0;
         sequence_full   <= 1'b0;
+        sequence_last   <= 1'b0;
       end
 
       if (l3_valid && l3_done && l3_kind == REC_LOOKUP && !lookup_skip && !lookup_bad) begin
         sequence_number <= sequence_number + 13'd1;
-        sequence_full   <= sequence_number == 13'(LOOKUPS_MAX - 1);
+        sequence_full   <= sequence_last;
+        sequence_last   <= sequence_number == 13'(LOOKUPS_MAX - 2);
       end
 
       // close sent to every bank
-      if (l3_valid && l3_kind == REC_CLOSE && open_valid && !open_dropped && all_sent && !drop_now) begin
+      if (close_done) begin
         slot_state[open_slot] <= SLOT_CLOSED;
         slot_ended[open_slot] <= 1'b1;
         open_valid            <= 1'b0;
@@ -799,7 +876,7 @@ module batch_segmenter
       // copy cleared, bags 0 to bag count - 1 only because no other bag is counted
       if (clear_we) begin
         clear_bag <= clear_bag + 8'd1;
-        if ({1'b0, clear_bag} + 9'd1 >= slot_bags[clear_ptr]) begin
+        if (clear_last) begin
           slot_state[clear_ptr] <= SLOT_FREE;
           clear_ptr <= next_slot(clear_ptr);
           clear_bag <= '0;
@@ -900,6 +977,58 @@ module batch_segmenter
   always @(posedge clk)
     if (sequence_full != (sequence_number == 13'(LOOKUPS_MAX)))
       $error("batch_segmenter: sequence_full %0d with sequence_number %0d", sequence_full, sequence_number);
+
+  always @(posedge clk)
+    if (sequence_last != (sequence_number == 13'(LOOKUPS_MAX - 1)))
+      $error("batch_segmenter: sequence_last %0d with sequence_number %0d", sequence_last, sequence_number);
+
+  // So do the stall flags for the live state, and the stall built from them
+  // for the one built from that state.
+  logic advance_live, multi_live, go_live;
+
+  assign multi_live = drop_now || (l3_valid && l3_kind == REC_CLOSE && open_valid && !open_dropped);
+  assign go_live    = l3_valid && l3_lookup_ok && open_valid && !open_dropped && !sequence_full && l3_in_range;
+
+  always_comb begin
+    advance_live = !l3_valid || (flushing && !multi_live && !go_live);
+    if (l3_valid)
+      if (multi_live)
+        advance_live |= all_sent && l3_kind != REC_OPEN;
+      else case (l3_kind)
+        REC_LOOKUP:
+          advance_live |= go_live ? bank_cmd_ready[channel] : 1'b1;
+        REC_OPEN:
+          advance_live |= serve_enable && slot_state[alloc_ptr] == SLOT_FREE && !buf_busy[l3_data[28]]
+                          && !open_valid;
+        default: advance_live = 1'b1;
+      endcase
+  end
+
+  // checked from the first reset on
+  logic reset_seen;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_seen <= 1'b1;
+
+  always @(posedge clk) if (reset_seen) begin
+    if (open_live != (open_valid && !open_dropped))
+      $error("batch_segmenter: open_live %0d, open_valid %0d, open_dropped %0d", open_live, open_valid, open_dropped);
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_free[s] != (slot_state[s] == SLOT_FREE))
+        $error("batch_segmenter: slot_free[%0d] %0d in slot state %0d", s, slot_free[s], slot_state[s]);
+    if (alloc_free != (slot_state[alloc_ptr] == SLOT_FREE))
+      $error("batch_segmenter: alloc_free %0d in slot state %0d", alloc_free, slot_state[alloc_ptr]);
+    if (l3_go != go_live)
+      $error("batch_segmenter: l3_go %0d for a live lookup go %0d", l3_go, go_live);
+    if (l3_multi != (l3_valid && l3_kind != REC_OPEN && multi_live))
+      $error("batch_segmenter: l3_multi %0d, kind %0d, drop_now %0d", l3_multi, l3_kind, drop_now);
+    if (l3_open != (l3_valid && l3_kind == REC_OPEN))
+      $error("batch_segmenter: l3_open %0d, kind %0d", l3_open, l3_kind);
+    if (multi_active != multi_live)
+      $error("batch_segmenter: multi_active %0d, live %0d", multi_active, multi_live);
+    if (advance != advance_live)
+      $error("batch_segmenter: advance %0d, live stall gives %0d", advance, advance_live);
+  end
 
   // So do the flush flags for the state decodes.
   always @(posedge clk)
