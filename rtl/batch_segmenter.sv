@@ -129,7 +129,9 @@ module batch_segmenter
   logic        slot_logged  [SLOTS];
 
   logic [1:0] alloc_ptr, scatter_ptr, out_ptr, clear_ptr;
-  logic [1:0] done_ptr, done_next;
+  logic [1:0] done_ptr, done_next, done_ptr_next;
+  // slot_epoch[done_ptr], valid while a scatter runs
+  logic [11:0] done_epoch;
   logic [1:0] scatter_lag, done_lag, out_lag;
 
   // hash buffers
@@ -588,7 +590,15 @@ module batch_segmenter
   logic       scatter_running, scatter_end;
 
   assign scatter_running = done_lag != 2'd0;
-  assign scatter_end     = scat_done && scatter_running && scat_done_epoch == slot_epoch[done_ptr];
+  assign scatter_end     = scat_done && scatter_running && scat_done_epoch == done_epoch;
+
+  // A slot in scatter keeps its epoch, so the epoch the scatter reports at its
+  // end is compared against a copy taken when the slot enters the queue.
+  always_comb begin
+    done_ptr_next = done_ptr;
+    if (start_go && (done_lag == 2'd0 || (done_lag == 2'd1 && scatter_end))) done_ptr_next = scatter_ptr;
+    if (scatter_end) done_ptr_next = (start_go && done_lag == 2'd1) ? scatter_ptr : done_next;
+  end
 
   always_comb begin
     release_buf_mask = '0;
@@ -749,6 +759,7 @@ module batch_segmenter
       scatter_ptr     <= '0;
       done_ptr        <= '0;
       done_next       <= '0;
+      done_epoch      <= '0;
       out_ptr         <= '0;
       clear_ptr       <= '0;
       scatter_lag     <= '0;
@@ -828,12 +839,14 @@ module batch_segmenter
         open_valid            <= 1'b0;
       end
 
+      done_ptr   <= done_ptr_next;
+      done_epoch <= slot_epoch[done_ptr_next];
+
       // scatter start
       // Dropped open batches never scatter, so the slots in scatter are kept
       // in a two-entry queue (done_ptr, done_next) rather than found by a pointer.
       if (start_go) begin
-        if (done_lag == 2'd0 || (done_lag == 2'd1 && scatter_end)) done_ptr  <= scatter_ptr;
-        else                                                     done_next <= scatter_ptr;
+        if (!(done_lag == 2'd0 || (done_lag == 2'd1 && scatter_end))) done_next <= scatter_ptr;
         slot_acc[scatter_ptr] <= acc_next;
         acc_busy[acc_next]    <= 1'b1;
         acc_next              <= !acc_next;
@@ -854,7 +867,6 @@ module batch_segmenter
           slot_state[done_ptr]  <= SLOT_FAILED;
           slot_reason[done_ptr] <= scat_failed ? scat_failed_reason : REASON_SDRAM_RESET;
         end
-        done_ptr <= (start_go && done_lag == 2'd1) ? scatter_ptr : done_next;
       end
 
       // hash buffers released
@@ -1024,6 +1036,8 @@ module batch_segmenter
       $error("batch_segmenter: l3_multi %0d, kind %0d, drop_now %0d", l3_multi, l3_kind, drop_now);
     if (l3_open != (l3_valid && l3_kind == REC_OPEN))
       $error("batch_segmenter: l3_open %0d, kind %0d", l3_open, l3_kind);
+    if (scatter_running && done_epoch != slot_epoch[done_ptr])
+      $error("batch_segmenter: done_epoch %0d, slot %0d has epoch %0d", done_epoch, done_ptr, slot_epoch[done_ptr]);
     if (multi_active != multi_live)
       $error("batch_segmenter: multi_active %0d, live %0d", multi_active, multi_live);
     if (advance != advance_live)
