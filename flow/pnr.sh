@@ -6,11 +6,11 @@ build=${BUILD:-build}
 out=$build/pnr/seed$seed
 mkdir -p "$out"
 
-# The unit regions of flow/floorplan.py lost 7 to 12 % on the core clock in
-# every trial, although the last two met the receive clock, so they are only
-# used with FLOORPLAN=1.
+# The unit regions of flow/floorplan.py hold each SDRAM channel, the
+# receiver and the transmitter beside their banks. FLOORPLAN=0 places
+# without them, for comparison.
 pre_place=(--pre-place flow/pad_flops.py)
-if [ "${FLOORPLAN:-0}" = 1 ]; then
+if [ "${FLOORPLAN:-1}" = 1 ]; then
   pre_place+=(--pre-place flow/floorplan.py)
 fi
 
