@@ -34,9 +34,12 @@ block. The section on SDRAM channels below explains why the channel FIFOs and
 fetch logic are not kept at the banks.
 
 The floorplan is the nextpnr pre-place script ``flow/floorplan.py``, which
-``flow/pnr.sh`` runs when ``FLOORPLAN=1`` is set. Every version so far has
-lost 7 to 12 % on the core clock against the same netlist without regions
-(runs 014 and 022), so the default flow places without it. It reads the device and the
+``flow/pnr.sh`` runs unless ``FLOORPLAN=0`` is set. Up to run 033 every
+version lost 7 to 12 % on the core clock against the same netlist without
+regions (runs 014, 022 and 033), so the flow placed without it. Once the
+core paths of runs 032 and 034 had been cut, the regions met the receive
+clock on three seeds of four in run 035, where no seed without them had met
+it since the eye search went in, and they became the default. It reads the device and the
 packed netlist in the run itself, so the regions follow the netlist when a
 unit grows or shrinks, and it holds no coordinate typed by hand.
 
