@@ -479,10 +479,11 @@ on a flag that shows an earlier state. Three rules keep it safe.
 * The flush acknowledge is taken only from the sixteenth SDRAM cycle after
   the request arrives, and the idle flag only from the eighth cycle of a
   stop. The flush acknowledge needs six registers to show a request (the
-  request flop, the channel's input and output flops, two tree levels and
-  the final flop or capture), and the idle flag seven, because a channel
-  takes the stop and close requests through two input flops. An earlier
-  request can therefore never answer this one.
+  request flop, the channel's input flop, its flush-seen and output flops,
+  the pair register and the final flop). The idle flag needs seven (the
+  request flop, the channel's two input flops for the stop and close
+  requests and its output flop, two tree levels and the controller's
+  capture). An earlier request can therefore never answer this one.
 * The update path is idle when the receiver's staging holds no update, the
   update FIFO and the two stages in front of the pool are empty and every
   slot the pool allocated has been freed. An update keeps the path busy
