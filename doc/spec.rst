@@ -334,13 +334,13 @@ domain.
    ALL, two AUTO REFRESH, LOAD MODE).
 
 The close ends within 40 ``clk_sdram`` cycles (300 ns) of the fall of
-``reset_n``. The close request reaches a channel's scheduler 4 cycles after
-the fall (two synchroniser flops, the controller and the channel's input
-flop). The worst case is a READ issued in that cycle. Its burst ends 18
+``reset_n``. The close request reaches a channel's scheduler 5 cycles after
+the fall (two synchroniser flops, the controller and the channel's two input
+flops). The worst case is a READ issued in that cycle. Its burst ends 18
 cycles later, and its last word is in the channel 8 cycles after that, so
-the channel's own flag rises at about cycle 30. Another 5 registers (the
+the channel's own flag rises at about cycle 31. Another 5 registers (the
 tree, the controller and its reset output) bring the reset to the pins at
-about cycle 36. A WRITE committed in the same cycle ends earlier, because
+about cycle 37. A WRITE committed in the same cycle ends earlier, because
 its PRECHARGE ALL only waits for tWR. Within a channel the bound is 30
 cycles from its close request input to its flag, which the channel unit
 testbench checks. Once started, a close always ends in a domain reset, so a
