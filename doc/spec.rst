@@ -508,8 +508,12 @@ cut update, because the receiver writes nothing into the update FIFO until
 its RESYNC at the end of the flush.
 
 A simulation assertion in the top level checks, at the end of every flush,
-that no update is left in staging, the FIFO (judged by its pointers), the
-stages or the pool.
+that no update is left in staging, the FIFO (its pointers, its block RAM
+output, the register rank behind it and its output pair), the stages or the
+pool. The rank sits between the FIFO's block RAM slices and its output pair,
+because the slices spread over a wide area. It adds one SDRAM cycle to the
+FIFO's latency and one entry to what the FIFO holds, and the FIFO counts as
+empty only when the rank is empty too.
 
 
 Receive link
