@@ -1273,13 +1273,16 @@ back to stage R for the next group (``h + 1 mod 512``). The insert that was
 behind it in R is held and read again after it, and the bank takes no input
 meanwhile. A refused next-pointer write stalls all three stages.
 
-The close-time scan visits occupied groups only and emits one entry per cycle
-while the request FIFO accepts, clearing the entry and, when the group is
-empty, its occupancy bit. The way EBRs are read in every cycle, because a
-read enable driven by the scan's handshake was too slow for the core clock.
-A group is therefore read again each cycle until the emit registers take it,
-and the next group is read only after that. A group with one entry takes two
-cycles, and a group with more takes one cycle per entry.
+The close-time scan visits occupied groups only and emits at most one entry
+per cycle while the request FIFO accepts, clearing the entry and, when the
+group is empty, its occupancy bit. The way EBRs are read in every cycle,
+because a read enable driven by the scan's handshake was too slow for the
+core clock. A group is therefore read again each cycle until the emit
+registers take it, and the next group is read only after that. A group with
+one entry takes two cycles, and a group with more takes one cycle per entry.
+A scan stopped by a drop after close emits nothing and still reads each
+group before clearing it, so it clears one group every two cycles. A drop
+before close clears one group per cycle without reading it.
 
 
 Reference walk and readout
