@@ -683,16 +683,21 @@ The logic is a transition checker, an eye tracker and three delay control
 flip-flops per lane, with one sequencer for all lanes. The control
 flip-flops sit in each lane beside its DELAYF and are fed from registers,
 and every path of the search in ``clk_rx`` starts and ends at a register.
-The sequencer never drives the enables of the tracker, eye, sweep-position
-or delay-control registers from its state directly. It sets a one-cycle
-strobe for each write (tracker clear, verdict, trailing run, the three
-centre steps, the static load, the end of a MOVE pulse) a cycle ahead, in a
-cycle from which no state can leave except on a retrain, and a retrain in
-that cycle drops the strobe. The verdict strobe takes the lanes' absent
-flags one register earlier than the sequencer's own check, so both see the
-same value. The writes happen in the same cycles as before, and a
-simulation check compares each strobe with the state decode it replaces in
-every cycle.
+The sequencer drives the enables of the tracker, eye and sweep-position
+registers and of the MOVE controls from strobes, never from its state
+directly. It sets a one-cycle strobe for each write (tracker clear, verdict,
+trailing run, the three centre steps, the static load, the start of a MOVE
+on each lane or on all lanes for the next sweep tap, and the end of a MOVE
+pulse) a cycle ahead, in a cycle from which no state can leave except on a
+retrain, and a retrain in that cycle drops the strobe. Only the delay-line
+load (LOADN and the tap counts, in the load state) follows the state
+directly, and a retrain releases LOADN and MOVE at once. The verdict strobe
+takes the lanes' absent flags one register earlier than the sequencer's own
+check, so both see the same value. The lanes' at-target flags are combined
+one cycle before the check at the end of each move, so every write happens
+in the cycle that the state decode gives it. Simulation checks compare each
+write strobe with the state decode it stands for in every cycle, and each
+move strobe with the live tap compare in the cycle it is used.
 
 
 Credits
