@@ -659,7 +659,8 @@ Resets against traffic and accesses
      - Status 0x5. The register file is reset with the core, so the written
        value does not survive even if it reached the register first. An
        action it had already started (a retrain, a domain soft reset) has
-       taken place.
+       taken place, except a retrain request still in its crossing to the
+       receiver, which the core reset clears on both sides and so loses.
    * - A core or board reset during a QSPI read
      - Status 0x5 and zero data, as in Where requests meet. An ERRLOG_DATA
        read pops nothing, and the reset empties the log anyway.
