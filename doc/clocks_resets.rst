@@ -226,6 +226,12 @@ nets.
      - each side's own
      - both sides' resets ANDed
      - both pointers, so neither side moves while the other is in reset
+   * - ``cdc_pulse`` of the retrain request, the receive events and the
+       lost updates
+     - each side's own
+     - both sides' resets ANDed
+     - both event counts, so a reset of one side replays no event and
+       loses only those still in the synchronizer
    * - ``out_unit``, core side
      - ``clk_core``
      - ``rst_core_n`` and ``rst_tx_n``
