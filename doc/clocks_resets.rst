@@ -147,7 +147,7 @@ Clocks at the pins
 The SDRAM clock pins carry ``clk_sdram`` inverted through an ODDRX1F, so a
 device samples command, address and write data half a period (3.75 ns) after
 we launch them. Read data is caught on ``clk_sdram_capture`` and taken into
-``clk_sdram`` on the next edge, which leaves 7.5 - 2.5 = 5.0 ns for that
+``clk_sdram`` on the next edge, which leaves 7.5 - 1.25 = 6.25 ns for that
 path. ``tx_clk`` is a 300 MHz clock driven by its own ODDRX2F on
 ``clk_tx_edge``. It is edge-aligned with the data, so the ASIC shifts it by
 half a bit (0.83 ns) to sample in the middle of the eye. The receive link is
