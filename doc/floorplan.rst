@@ -99,8 +99,7 @@ The owner of a cell comes from these prefixes, the longest match winning:
 Region       Prefixes
 ============ ==========================================================
 ``sdramN``   ``channelN.phy.``, ``channelN.scheduler.``
-``receive``  ``receiver.``, ``record_fifo.``, ``update_fifo.``,
-             ``rx_error_fifo.``, ``clocks.sync_rx.``
+``receive``  ``receiver.``, ``rx_error_fifo.``, ``clocks.sync_rx.``
 ``transmit`` ``output_unit.``, ``clocks.sync_tx.``
 ``core``     ``segmenter.``, ``record_stage.``, ``references.``,
              ``scatter_unit.``, ``reduction.``, ``output_unit.core.``,
