@@ -516,9 +516,16 @@ module rx_align (
   // stale flag checks
   // Each registered flag must still match its live compare in the cycle
   // that uses it, or the sequencer has outrun the settling argument above.
+  logic all_at_target_live;
+
+  always_comb begin
+    all_at_target_live = 1'b1;
+    for (int k = 0; k < LANES; k++) if (tap[k] != target[k]) all_at_target_live = 1'b0;
+  end
+
   always @(posedge clk)
     if (!relink) begin
-      if (state == S_GOTO && (goto_done || timer[2:0] == 3'd7) && goto_done != (tap == target))
+      if (state == S_GOTO && (goto_done || timer[2:0] == 3'd7) && goto_done != all_at_target_live)
         $error("rx_align: all_at_target stale at the goto check");
       if (state == S_GOTO)
         for (int k = 0; k < LANES; k++)
