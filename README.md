@@ -51,8 +51,8 @@ three at a time.
 | `make -C formal mutants` | planted faults in the Murphi models, each of which must be caught |
 | `make -C tb/unit/update_pool faults` | four planted faults in copies of the update pool, each of which its unit testbench must catch (outside CI) |
 | `make ooc` | out-of-context timing of each unit |
-| `make pnr SEED=n` | place and route of the whole design with one seed, with the hold check on its SDF |
-| `make pnr-seeds` | seeds 1 to 4 side by side and the four-seed summary |
+| `make pnr SEED=n` | place and route of the whole design with one seed, with the floorplan regions (`FLOORPLAN=0` without them) and the hold check on its SDF |
+| `make pnr-seeds` | seeds 4, 1, 2 and 3 side by side (seed 4 is the committed seed) and the four-seed summary |
 | `make crossings SEED=n` | clock crossing check of a routed seed against `flow/crossings.tsv` |
 | `python3 flow/setup_paths.py --sdf FILE` | every endpoint below its clock's target in a routed SDF, grouped by the units at both ends (diagnostic) |
 | `make hold-probe` | the hold check on a late-capture and a late-launch probe and two broken SDF files (part of CI) |
@@ -68,84 +68,87 @@ inputs changes (`flow/stage.py`), not their dates.
 
 ## Status
 
-Figures name the commit and the run record they come from. Commit 2c9221d
-is the netlist of the last place and route (run 034); the commits after it
-change no logic (documents and run records). `make full` last ran from a
-clean checkout at commit 88ab52e (run 032), whose netlist differs from
-2c9221d in the register read mux and the record stage only. The CI run
-(`.ci/run` on a clean clone with an empty HOME) passed at commits 21a04e7,
-7bb87df and d7c7ac2 in 9.1, 8.3 and 8.7 minutes, with place-and-route runs going on the
-same machine. The placement of the committed seed (seed 1) of run 034 is
-`runs/034-placement-seed1.png`.
+Figures name the commit and the run record they come from. Commit 24905d1
+is the netlist of the last place and route (run 037); the commits after it
+change documents, the crossing list's descriptions and one simulation-only
+check. `make full` last ran from a clean checkout at commit 88ab52e (run
+032); every stage of it has since run on the RTL of 24905d1 one by one
+(run 037). The CI run (`.ci/run` on a clean clone with an empty HOME)
+passed at commits 21a04e7, 7bb87df and d7c7ac2 in 9.1, 8.3 and 8.7
+minutes, with place-and-route runs going on the same machine. The
+committed seed is seed 4, the only seed to meet every clock; its placement
+with the floorplan regions drawn is `runs/037-placement-seed4.png`.
 
-Release 1.0 is not named: no seed meets every clock (known issue 1).
+Release 1.0 is not named: only one seed meets every clock, with 0.2 % of
+margin on the core clock, and one SDRAM output-enable route of that seed
+is over its budget (known issue 1).
 
 ### Met
 
 | Item | Figure | Commit | Record |
 |---|---|---|---|
-| Short top-level cases against the reference model | 69 of 70 pass (functional, error, credit, register, reset, walk, readout, hard SDRAM reset, PLL lock loss, lane training and 17 numbered-update cases); `resume_after_retrain` is a listed miss (known issue 7) | 2c9221d | `make sim` |
-| Unit testbenches | 12 of 12 pass; the update pool's queue-full, head-latency and flush checks catch their 4 planted faults (`make -C tb/unit/update_pool faults`) | 88ab52e, b1e1fc4 | runs/032 |
-| Model unit tests | 157 pass | 21a04e7 | `make model-test` |
+| Short top-level cases against the reference model | 70 of 71 pass (functional, error, credit, register, reset, walk, readout, hard SDRAM reset, PLL lock loss, lane training, retrain requests across resets and 17 numbered-update cases); `resume_after_retrain` is a listed miss (known issue 6) | 24905d1 | `make sim` |
+| Unit testbenches | 12 of 12 pass, among them the error-log read swept over every cycle of an ERRLOG_DATA access (seen failing on the RTL of d8fd5ef); the update pool's queue-full, head-latency and flush checks catch their 4 planted faults (`make -C tb/unit/update_pool faults`) | 24905d1, b1e1fc4 | `make unit` |
+| Model unit tests | 158 pass | 24905d1 | `make model-test` |
 | Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | 21a04e7 | `make mutate` |
 | Murphi models | update path 3,593,479 states in 123 s, insert pipeline 697,551 states in 15 s, no error | 9f28964 | `make model` |
 | Murphi model of the UPDATE frame numbering | 5,165,461 states in 79 s, and 6,486,715 states in 107 s for the copy with a batch, no error; 17 of 17 planted faults in the models caught | 80a1720 | `make model`, runs/012 |
-| Steady-state rate at the rated mix | 80.80 M lookups/s against 72 (walk busy 82.1 %) | 2c9221d, 88ab52e | `make full-sim`, runs/032 |
-| Rate with 256-lookup batches | 75.29 M lookups/s against 72 | 2c9221d, 88ab52e | runs/032 |
-| Rate with one row in every lookup | 81.79 M lookups/s against 72 | 2c9221d, 88ab52e | runs/032 |
-| Rate with every lookup in one bag | 79.87 M lookups/s against 72 | 2c9221d, 88ab52e | runs/032 |
-| Rate with Zipf at 16 duplicates | 81.86 M lookups/s against 72 | 2c9221d, 88ab52e | runs/032 |
-| All-distinct rate | 28.14 M lookups/s against 18 | 2c9221d, 88ab52e | runs/032 |
-| Bag values, row counts and SDRAM reads in the full-length cases | all six cases exact, ROWS_READ equal to each channel's READ count | 2c9221d, 88ab52e | runs/032 |
-| Last-in to last-out latency at the rated mix | 109.4 us against 200 us | 2c9221d, 88ab52e | runs/032 |
-| Numbered UPDATE frames (go-back-N) | built; 17 short cases and the full-length update stream with an SDRAM reset pass, 6,144 updated slots hold their newest contents | 2c9221d | runs/019, runs/021, runs/032 |
+| Steady-state rate at the rated mix | 80.81 M lookups/s against 72 (walk busy 82.1 %) | 24905d1 | `make full-sim`, runs/037 |
+| Rate with 256-lookup batches | 75.29 M lookups/s against 72 | 24905d1 | runs/037 |
+| Rate with one row in every lookup | 81.79 M lookups/s against 72 | 24905d1 | runs/037 |
+| Rate with every lookup in one bag | 79.87 M lookups/s against 72 | 24905d1 | runs/037 |
+| Rate with Zipf at 16 duplicates | 81.86 M lookups/s against 72 | 24905d1 | runs/037 |
+| All-distinct rate | 28.14 M lookups/s against 18 | 24905d1 | runs/037 |
+| Bag values, row counts and SDRAM reads in the full-length cases | all six cases exact, ROWS_READ equal to each channel's READ count | 24905d1 | runs/037 |
+| Last-in to last-out latency at the rated mix | 109.4 us against 200 us | 24905d1 | runs/037 |
+| Numbered UPDATE frames (go-back-N) | built; 17 short cases and the full-length update stream with an SDRAM reset pass, 6,144 updated slots hold their newest contents; serving resumed 102.8 us after LINK_UP in the update stream | 24905d1 | runs/019, runs/021, runs/037 |
 | Hard SDRAM reset and PLL lock loss | a board reset finishes the burst, closes every bank and keeps CKE high; an SDRAM PLL lock loss during read bursts and a core PLL lock loss with a batch in flight give the specification's cut flags, log entries and PRECHARGE ALL, and the untouched channels stay exact | 2c9221d | runs/018, `make sim` |
 | Receive lane training | per-lane eye search, full after a reset and narrow on a retrain; the receive budget closes with +354 ps on assumed figures (one static tap count: -396 ps); the four lane-training cases pass, and a static count cannot bring up the testbench's skewed lanes | 2c9221d | `doc/io_budgets.rst`, `make sim` |
 | Pins | 239 ports on their balls and standards, checked against the package database and the netlist | 2c9221d | `make pins`, `doc/pins.rst` |
-| Transmit clock in the full device | 174.09 to 181.82 MHz on the four seeds of run 032, against 150; every seed of runs 028 to 032 but one (139.53 MHz, run 028 seed 2) | 88ab52e | runs/032, runs/028 |
-| Hold in the full device | no violation on any seed of runs 028, 029 and 032, worst slack 0.017 ns with an assumed 0.30 ns clock skew (known issue 3) | 88ab52e, acdaffe, 646b2c7 | runs/032, runs/029, runs/028 |
-| Routed delay and skew of the clock crossings | 1216 paths in 71 listed crossings on every seed of run 032, each timed one within its bound, none unlisted or through forbidden logic | 88ab52e, list of 2c9221d | runs/032 |
-| SDRAM write routes and output-enable budget | data 563 to 1029 ps against 1500, release path to T 184 to 1166 ps against 1270, on all four seeds of run 032; budget margins +590 ps (data) and +104 ps (enable) on assumed figures; one release path over its limit on run 034 seed 4 and run 033 seed 1 (known issue 10) | 88ab52e | runs/032, runs/034, `doc/io_budgets.rst` |
-| Line coverage of the RTL over the passing short cases | 97.8 % (4266 of 4360 counted lines) against 90 % | 2c9221d | `make coverage` |
+| Transmit clock in the full device | 173.31 to 179.12 MHz on every finished seed of run 037, with and without regions, against 150 | 24905d1 | runs/037 |
+| Hold in the full device | no violation on any finished seed of runs 035 to 037, worst slack 0.017 ns with an assumed 0.30 ns clock skew (known issue 2) | 24905d1, fdb3eae, 2c9221d | runs/037, runs/036, runs/035 |
+| Routed delay and skew of the clock crossings | 1218 paths in 71 listed crossings on every finished seed of run 037, each timed one within its bound, none unlisted or through forbidden logic | 24905d1 | runs/037 |
+| SDRAM write routes and output-enable budget | budget margins +590 ps (data) and +104 ps (enable) on assumed figures, from the routes of run 032; every data route within its 1500 ps limit on every finished seed of runs 035 to 037; enable routes over their 1270 ps limit on one seed each of runs 033 to 035 and on seeds 3 and 4 of run 037 (open, known issue 9) | 88ab52e, 24905d1 | runs/032, runs/037, `doc/io_budgets.rst` |
+| Line coverage of the RTL over the passing short cases | 97.8 % (4393 of 4493 counted lines) against 90 % | f6d82d7 | `make coverage`, runs/037 |
 | SDRAM bus efficiency on random slots | 96.2 to 97.1 % of cycles carry data (unit testbench) | 9f28964 | `tb/unit/sdram_channel` |
 | Tristate pad enables | 132 tristate pads, 129 enable nets, one release flop per SDRAM pad straight into its I/O cell's T, none constant; the check fails on an I/O cell with T tied low and on the old elaboration of BB cells | 2c9221d | `make pad-oe`, runs/030 |
-| Gate-level smoke test | passes on the netlist, every DQ pin of the four channels toggles, no DQ contention | 2c9221d | `make gate`, runs/032 |
-| Four-state run | no unknown control output in 240 us from the release of every reset, 228,030 pin checks; the planted unknown is caught | 2c9221d | `make icarus-x`, runs/032 |
+| Gate-level smoke test | passes on the netlist, every DQ pin of the four channels toggles, no DQ contention | 24905d1 | `make gate`, runs/037 |
+| Four-state run | no unknown control output in 240 us from the release of every reset, 228,030 pin checks; the planted unknown is caught | 3ed9ed6 | `make icarus-x`, runs/037 |
 | I/O budgets | transmit +323 ps, QSPI +2916 ps, SDRAM read capture setup +264 ps and hold +157 ps (unloaded tOH), SDRAM write as above, on assumed figures | 88ab52e | `doc/io_budgets.rst` |
-| Bitstream | `ecppack` packs the routed seed 1 of runs 028 and 032 (1.7 MB) | 88ab52e | runs/032 |
+| Bitstream | `ecppack` packs the routed seed 4 of run 037 (1.7 MB, `make bitstream`), and seed 1 of runs 028 and 032 before it | 24905d1 | runs/037 |
+| Floorplan regions in the flow | `flow/floorplan.py` derives a region beside its bank for each SDRAM channel, the receiver and the transmitter from the device and the netlist, and the flow places with it by default since commit 24905d1; the receive clock met on every finished seed with regions in runs 035 and 037 | 24905d1 | runs/035, runs/037, `doc/floorplan.rst` |
 
 ### Open
 
 | Item | Best figure | Target | Commit | Record |
 |---|---|---|---|---|
-| Core clock in the full device, committed seed and one other | 93.33 MHz on seed 3 of run 034, 88.88 and 88.32 on seeds 1 and 4; 97.93 and 90.58 on seeds 3 and 4 of run 029 | 90 MHz on the committed seed and one other | 2c9221d, acdaffe | runs/034, runs/029 |
-| SDRAM clock in the full device | 138.60 MHz on seed 3 of run 032, the only seed to meet it; 131.41 best of run 034, 130.09 best of run 029 | 133.33 MHz | 88ab52e, 2c9221d | runs/032, runs/034 |
-| Receive clock in the full device | 156.86 MHz on floorplan seed 2 of run 033; 149.12 best without regions (run 034 seed 1) | 150 MHz on the committed seed and one other | 88ab52e, 2c9221d | runs/033, runs/034 |
-| Four-seed sign-off | every seed of runs 028, 029 and 032 finished (37 to 137 minutes of routing), no seed meets every clock | every seed finished, committed seed and one other meet every clock | 88ab52e | runs/032 |
-| Floorplan regions in the flow | met the receive clock on one of two seeds of run 033, core 76.99 and 86.24 MHz, routing twice as slow; option only | each unit in a region beside its pads, timing no worse | 88ab52e | runs/033 |
-| Resume after a retrain | 103.21 us at the worst point (`resume_after_retrain`), LINK_UP 19.58 us after the first TRAIN word | 100 us | 3fdf976 | runs/017, `make sim` |
+| Every clock, setup and hold, on the committed seed and one other | seed 4 of run 037 meets every clock (core 90.21, SDRAM 134.16, receive 166.53, transmit 179.12 MHz, hold 0.059 ns); no second seed does | committed seed and one other, with a few percent of margin | 24905d1 | runs/037 |
+| Core clock | 97.05 and 94.42 MHz without regions (run 036); 90.21 best with regions (run 037 seed 4), 77.98 and 83.07 on seeds 3 and 2 where the reduction engines' multipliers were placed away from their flops | 90 MHz | fdb3eae, 24905d1 | runs/036, runs/037 |
+| SDRAM clock | 134.16 MHz on seed 4 of run 037 and 138.60 on seed 3 of run 032; 120.51 to 129.23 on the other seeds of run 037 | 133.33 MHz | 24905d1, 88ab52e | runs/037, runs/032 |
+| Receive clock | met on every finished seed with regions (156.15 to 166.53 MHz, run 037); 134.54 without them | 150 MHz | 24905d1 | runs/037 |
+| SDRAM write enable routes | over the 1270 ps limit on seeds 3 and 4 of run 037 (1379 and 1399 ps), within it on the other finished seeds | within the limit on every seed | 24905d1 | runs/037 |
+| Four-seed sign-off | seeds 2, 3 and 4 of run 037 finished in 57 to 65 minutes of routing; seed 1 was still routing after 80 minutes when this was written | every seed finished, committed seed and one other meet every clock | 24905d1 | runs/037 |
+| Resume after a retrain | 103.21 us at the worst point (`resume_after_retrain`), LINK_UP 19.58 us after the first TRAIN word | 100 us | 3fdf976, 24905d1 | runs/017, `make sim` |
 | Transmit side out of context | 177.4 to 188.5 MHz | 200 MHz | 54a7dea | runs/003 |
-| `make full` from a clean checkout, release 1.0 | run 032 at 88ab52e: every stage ran; the four-state run did not build there (fixed in 21a04e7, then passed) and the bitstream stage was not reached because no seed met timing (packed by hand) | every stage passes | 88ab52e | runs/032 |
+| `make full` from a clean checkout, release 1.0 | run 032 at 88ab52e: every stage ran; the four-state run did not build there (fixed in 21a04e7, then passed) and the bitstream stage was not reached because no seed met timing (packed by hand); at 24905d1 the stages ran one by one (run 037) | every stage passes | 88ab52e, 24905d1 | runs/032, runs/037 |
 
 ## Known issues
 
-1. **Timing is not closed in the full device.** No seed of any netlist meets every clock. On the last netlist (commit 2c9221d, run 034) the core clock meets on seed 3 (93.33 MHz) and reaches 88.88 and 88.32 on seeds 1 and 4, the SDRAM clock reaches 124.21 to 131.41 MHz and the receive clock 133.16 to 149.12; the transmit clock meets on every seed. The SDRAM clock met once, at 138.60 MHz on seed 3 of run 032. The SDRAM clock has now had six netlists of targeted fixes, each removing the paths the run before found, with best figures of 119.60 (run 022), 129.45 (run 023), 123.59 (run 025, one seed), 130.09 (run 029), 138.60 (run 032) and 131.41 MHz (run 034), and what is left moves from seed to seed: the channels' return word select (5 ns of route on run 034 seed 1), the pool's slot read path and its input decision loop with the near update stage, and the scheduler's 10-level paths. The receive clock fails in the parser's frame decode (5 to 9 LUT levels with a high-fanout net) and, since the eye search went in, in its per-lane flags (runs 032 and 034); the floorplan regions met it on one seed of run 033. The core lost 13 to 21 MHz to the RX_EYE read mux and the record stage in run 032, which commit 2c9221d fixed. `flow/setup_paths.py` lists every failing endpoint from the SDF, and each run record gives the groups that are left (runs/028 to runs/034). Seed 2 of run 034 was stopped after 113 minutes of routing with 14,045 overused wires.
-2. **The floorplan is only an option.** `flow/floorplan.py`, a nextpnr pre-place script, derives regions beside each bank from the device and the netlist (`FLOORPLAN=1 make pnr`, `doc/floorplan.rst`). Version 4 holds only the side units and leaves the core free. On the netlist of 88ab52e (run 033) it met the receive clock on seed 2 (156.86 MHz, 147.56 on seed 1), gained 8.5 and 18.9 MHz on the receive clock over the same seeds without regions, and routed in 124 and 131 minutes, about twice as slowly. Earlier netlists showed the same pattern with a larger core loss (runs 022 and 023). The flow runs without regions, so the committed picture has none to draw.
-3. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives global clock arcs zero delay in its SDF and gets hold wrong for clocks taken through fabric, so `flow/hold_check.py` checks minimum delays from the SDF and adds 0.30 ns of skew, a figure of ours and not the data sheet's. Every seed of runs 028, 029 and 032 passes with a worst slack of 0.017 ns, within that assumption. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
-4. **Three RTL files stay under 90 % line coverage** although the total is 97.8 %: `fe_pkg` 0 %, `rx_queue` 68.4 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a reset sequence that no case drives (`make coverage` at 2c9221d).
-5. **The gate-level smoke test and the four-state run are narrow.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. The pool's free-order assertion is not compiled in the four-state run, because Icarus has no queues of arrays. Neither run is part of CI (runs/024).
-6. **Routing time varies widely between seeds.** Every seed of runs 028, 029 and 032 finished, in 37 to 86 minutes of routing but one (137 minutes, run 028 seed 2), and the floorplan seeds of run 033 took 124 and 131 minutes. In runs 022 to 025, before the reduction engines read through the block RAM output registers, three of four seeds were still routing after 80 to 120 minutes. A heat map of the router's overuse on the netlist of run 023 put the peaks in the rows beside the block RAM rows, where 196 of the 208 block RAMs sit, with the scatter's row multiplexer selects and the output unit's run-start enables as the most congested nets (runs/025).
-7. **Serving resumes 103.21 us after a retrain at the worst point, against 100 us.** `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). A fourth bag-state copy is the likely fix and has not been tried. `credit_retrain_fifo_full` measures 100.57 us but has no limit line. The case is listed in `tests/known_failures.txt`.
-8. **Events in a crossing synchronizer at a receive reset are lost.** The receive event counts and the update-loss count now cross with both sides reset together (`JOINT_RESET` of `cdc_pulse`), which removed the overcount of up to 63 that made UPDATES_LOST read 128 and UPDATES_IN 56 too many (`drop_after_close_full_registers` and `drop_at_scatter_end_sweep` pass since commit 1cdf9d8). The price is that a few events still in the synchronizer at the reset are not counted; no case measures it.
-9. **A PLL lock loss is simulated in two cases only.** A lock loss leaves no clock to close the channels, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). `sdram_lock_loss_open_pages` drops the SDRAM PLL's lock during read bursts on channels 0 and 2 and checks the drop, flush, log entries, cut flags, the first command of every channel after relock, the untouched channels' rows, and the reload and clear; `core_lock_loss_survivors` covers a slow-clock cut with the pages closed and a core lock loss with a batch in flight. Both pass. The design cannot tell how long the lock was lost, a second cut of a channel already flagged is not logged again, a board reset shorter than about 300 ns runs a second flush, and updates lost to a board reset are not counted, because the register file is reset as well. No case covers these four.
-10. **The SDRAM write budget rests on assumed buffer figures.** Since each DQ pad's release flop drives its I/O cell's T input directly (commit f3e8294), every write route of run 032 is within its limit on all four seeds (enable +104 ps, data +590 ps), but one release path of run 034 seed 4 (1417 ps) and one of floorplan seed 1 of run 033 (1521 ps) are over the 1270 ps limit, so the pad placement does not hold the route on every seed. The 1270 ps enable limit counts an output-enable buffer 349 ps slower than the output buffer, a figure from the Trellis timing data, not from a measurement. The read capture moved one VCO step earlier (1.25 ns) and passes RTL simulation from 2400 to 7100 ps of round trip, but no timing simulation with pad delays was run (runs/020, runs/032, `doc/io_budgets.rst`).
-11. **Receive lane training has run only against the testbench's link model.** Every training searches each lane's eye and samples it in the middle (specification, section Lane training), which closes the receive budget with +354 ps on assumed figures. The model's eyes have exact edges and its taps are exactly 25 ps, so the search has not met the jitter of a real eye, and no case lets a lane drift out of its eye while the link is up. The reference model refuses a core or SDRAM reset while a failed search holds the link down, so that state is not checked against it.
-12. **Numbered UPDATE frames: corner cases not covered.** LINK_UP bit 17 misses a receive retrain that lies wholly inside a transmit reset. A transmit reset can look to the receiver like FLUSH having left, and end its flush wait early. An update with an out-of-range slot puts the pool's write count out of step with the ASIC's until the next flush. The write count assumes each channel frees its slots in queue order, which a Verilator-only assertion checks (runs/019, runs/021).
-13. **An SDRAM soft reset cancelled early drops queued reads without a flush.** If the host clears CONTROL[1] before the channels stop, the reads already queued are dropped and a batch could miss rows. The interface document gives the host rule (keep the bit set until STATUS[2] reads 0); no case covers it.
-14. **The model's error-log order can differ from the RTL's.** When the record FIFO is empty, the segmenter's drop entry can be logged before the receiver's entry for the same drop; the model assumes the receiver's comes first, which holds only when records are queued ahead of the ABORT.
-15. **Unit LUT counts exceed the requirements' estimates** (dedup bank 2,347 against 1,600, output unit about 5,000 against 3,000, receiver 3,149 against 2,500); the design uses 196 block RAMs against the estimated 150. The receiver count was taken before the per-lane eye search was added (the whole design grew by about 1,400 LUT4 with it, run 032) and has not been measured again. The estimates are not targets.
-16. **Mean-pooling mode is not built.** Its result is defined in the specification, and the rounding stage has its insertion point; the output unit's growth limit of one tenth has not been measured against an implementation.
-17. **Most unit testbenches run only in Verilator.** Icarus lacks the queues of structs and associative arrays they use.
-18. **An error-log read can race a new entry.** A read of ERRLOG_DATA while the log is empty returns 0, but if an entry reaches the head in the last two core cycles of that read, the read can return the new entry without popping it, or the entry popped before, and the next read returns the new entry again. `pop_armed` is sampled in the ACCESS state and the head value two cycles later, and the registered head lags its valid flag by a cycle. The interface document gives the host rule (read ERRLOG_DATA only once ERRLOG_COUNT or STATUS[7] shows an entry); no case covers the race, which a short simulation of the register file showed.
-19. **The retrain request crossing replays requests after a reset.** The crossing of CONTROL[8] into the receive domain (`retrain_crossing`, a `cdc_pulse` without `JOINT_RESET`) sent 14 pulses after a receive reset and 2 after a reset of its source side, in a short simulation of the crossing alone. The effect is a spurious retrain after a receive reset, which only restarts the training, and one after a core soft reset or core PLL lock loss once any retrain has been requested, where the link may go down with LINK_LOSS detail 3 rather than 4. `JOINT_RESET` would remove it; it has not been tried.
-20. **The receiver drops coincident error-log entries.** When a LINK_LOSS, a rejected frame, a COUNT and a PROTOCOL detail 7 entry fall in one cycle, only the first is written, and the others are not counted as an overflow, against the specification's rule that every rejected frame and every link loss is logged. The interface document states the behaviour; no case covers it.
+1. **Timing closes on one seed only.** Seed 4 of run 037 (netlist of commit 24905d1, with the floorplan regions) meets every clock, setup and hold, but with 0.026 ns (0.2 %) of margin on the core clock, and one output-enable route of its channel 0 is over the SDRAM write budget (known issue 9). No second seed meets every clock, so the target of the committed seed and one other with a few percent of margin is not met. With the regions the receive clock met on every finished seed (156.15 to 166.53 MHz), while the core and SDRAM clocks varied from 77.98 to 90.21 and from 120.51 to 134.16 MHz: on seeds 2 and 3 the reduction engines' operand and product flops were placed far from their multipliers (4.5 ns of route to the MULT18X18D and 4.9 ns from it), and the SDRAM channels still fail in the scheduler's command decision and the pool's queue heads. Without regions the core reached 94.42 to 97.05 MHz (run 036) but the receive clock missed in the parser by up to 15 MHz (run 037 seed 3 without regions: 134.54). The next fixes are the multipliers' own input and output registers and the scheduler's `closing` and state flags a cycle ahead. The SDRAM clock had seven netlists of targeted fixes before it met (best figures 119.60, 129.45, 130.09, 138.60, 131.41, 132.40 and 134.16 MHz, runs 022 to 037). `flow/setup_paths.py` lists every failing endpoint from the SDF, and each run record gives the groups that are left.
+2. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives global clock arcs zero delay in its SDF and gets hold wrong for clocks taken through fabric, so `flow/hold_check.py` checks minimum delays from the SDF and adds 0.30 ns of skew, a figure of ours and not the data sheet's. Every seed of runs 028, 029 and 032 passes with a worst slack of 0.017 ns, within that assumption. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
+3. **Three RTL files stay under 90 % line coverage** although the total is 97.8 % (f6d82d7): `fe_pkg` 0 %, `rx_queue` 68.4 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a reset sequence that no case drives (`make coverage` at f6d82d7).
+4. **The gate-level smoke test and the four-state run are narrow.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. The pool's free-order assertion is not compiled in the four-state run, because Icarus has no queues of arrays. Neither run is part of CI (runs/024).
+5. **Routing time varies between seeds and settings.** Every seed of runs 028, 029 and 032 finished in 37 to 86 minutes of routing but one (137 minutes, run 028 seed 2); with the floorplan regions the seeds of run 035 took 72 to 97 minutes and the finished seeds of run 037 57 to 65 minutes, with eight runs sharing the machine. Two seeds of run 036 were stopped after 79 minutes to free the machine, and a trial of `--router router2 --tmg-ripup` was stopped after 16 iterations with its overuse growing (runs/036). In runs 022 to 025 most seeds were still routing after 80 to 120 minutes; a heat map of the router's overuse then put the peaks in the rows beside the block RAM rows (runs/025).
+6. **Serving resumes 103.21 us after a retrain at the worst point, against 100 us.** `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). A fourth bag-state copy is the likely fix and has not been tried. The specification's sum for this point also leaves out the wait of the open batch's drop for the close-time scan of the batch before it, which takes up to 5.7 us since the dedup banks' read enables were tied high (commit 727944e), and the channel reads of batches closed before the loss. `credit_retrain_fifo_full` measures 100.57 us but has no limit line. The case is listed in `tests/known_failures.txt`.
+7. **Events in a crossing synchronizer at a reset are lost.** The receive event counts, the update-loss count and, since commit dec9d33, the retrain request from CONTROL[8] cross with both sides reset together (`JOINT_RESET` of `cdc_pulse`), which removed the overcount of up to 63 that made UPDATES_LOST read 128 and UPDATES_IN 56 too many (`drop_after_close_full_registers` and `drop_at_scatter_end_sweep` pass since commit 1cdf9d8). The price is that a few events still in the synchronizer at the reset are not counted, and a retrain request still in it is dropped; no case measures either. A retrain request written in the same access that clears the receive reset (CONTROL[2]) can, by a reading of the RTL, pass one or two of its seven pulse cycles and restart the new training; the interface document does not give that case and no case covers it.
+8. **A PLL lock loss is simulated in two cases only.** A lock loss leaves no clock to close the channels, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). `sdram_lock_loss_open_pages` drops the SDRAM PLL's lock during read bursts on channels 0 and 2 and checks the drop, flush, log entries, cut flags, the first command of every channel after relock, the untouched channels' rows, and the reload and clear; `core_lock_loss_survivors` covers a slow-clock cut with the pages closed and a core lock loss with a batch in flight. Both pass. The design cannot tell how long the lock was lost, a second cut of a channel already flagged is not logged again, a board reset shorter than about 300 ns runs a second flush, and updates lost to a board reset are not counted, because the register file is reset as well. No case covers these four.
+9. **The SDRAM write budget rests on assumed buffer figures.** Since each DQ pad's release flop drives its I/O cell's T input directly (commit f3e8294), every write route of run 032 is within its limit on all four seeds (enable +104 ps, data +590 ps), but release paths are over the 1270 ps limit on run 034 seed 4 (1417 ps), run 033 seed 1 (1521 ps), run 035 seed 2 and seeds 3 and 4 of run 037 (1379 and 1399 ps), so the pad placement does not hold the route on every seed, the committed seed included. The 1270 ps enable limit counts an output-enable buffer 349 ps slower than the output buffer, a figure from the Trellis timing data, not from a measurement. The read capture moved one VCO step earlier (1.25 ns) and passes RTL simulation from 2400 to 7100 ps of round trip, but no timing simulation with pad delays was run (runs/020, runs/032, `doc/io_budgets.rst`).
+10. **Receive lane training has run only against the testbench's link model.** Every training searches each lane's eye and samples it in the middle (specification, section Lane training), which closes the receive budget with +354 ps on assumed figures. The model's eyes have exact edges and its taps are exactly 25 ps, so the search has not met the jitter of a real eye, and no case lets a lane drift out of its eye while the link is up. The reference model refuses a core or SDRAM reset while a failed search holds the link down, so that state is not checked against it.
+11. **Numbered UPDATE frames: corner cases not covered.** LINK_UP bit 17 misses a receive retrain that lies wholly inside a transmit reset. A transmit reset can look to the receiver like FLUSH having left, and end its flush wait early. An update with an out-of-range slot puts the pool's write count out of step with the ASIC's until the next flush. The write count assumes each channel frees its slots in queue order, which a Verilator-only assertion checks (runs/019, runs/021).
+12. **An SDRAM soft reset cancelled early drops queued reads without a flush.** If the host clears CONTROL[1] before the channels stop, the reads already queued are dropped and a batch could miss rows. The interface document gives the host rule (keep the bit set until STATUS[2] reads 0); no case covers it.
+13. **The model's error-log order can differ from the RTL's.** When the record FIFO is empty, the segmenter's drop entry can be logged before the receiver's entry for the same drop; the model assumes the receiver's comes first, which holds only when records are queued ahead of the ABORT.
+14. **Unit LUT counts exceed the requirements' estimates** (dedup bank 2,347 against 1,600, output unit about 5,000 against 3,000, receiver 3,149 against 2,500); the design uses 196 block RAMs against the estimated 150. The receiver count was taken before the per-lane eye search was added (the whole design grew by about 1,400 LUT4 with it, run 032) and has not been measured again. The estimates are not targets.
+15. **Mean-pooling mode is not built.** Its result is defined in the specification, and the rounding stage has its insertion point; the output unit's growth limit of one tenth has not been measured against an implementation.
+16. **Most unit testbenches run only in Verilator.** Icarus lacks the queues of structs and associative arrays they use.
+17. **The receiver drops coincident error-log entries.** When a LINK_LOSS, a rejected frame, a COUNT and a PROTOCOL detail 7 entry fall in one cycle, only the first is written, and the others are not counted as an overflow, against the specification's rule that every rejected frame and every link loss is logged. The interface document states the behaviour; no case covers it.
+18. **Some new checks have no failing stimulus.** A planted fault in the update pool's drain flag is not caught by the pool's unit testbench. The simulation check of the pool's ready stayed silent over every short case, which shows that the RTL agrees with the full decision but not that the check can see that fault. In the eye search, a verdict taken with the lanes' absent flags a cycle late is not caught, because no stimulus makes a lane absent on the last observed nibble. The SDRAM channel testbench's 30-cycle close check measures a close during a write burst, not the worst case of a READ that the specification derives.
