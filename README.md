@@ -74,8 +74,8 @@ change documents, the crossing list's descriptions and one simulation-only
 check. `make full` last ran from a clean checkout at commit 88ab52e (run
 032); every stage of it has since run on the RTL of 24905d1 one by one
 (run 037). The CI run (`.ci/run` on a clean clone with an empty HOME)
-passed at commits 21a04e7, 7bb87df and d7c7ac2 in 9.1, 8.3 and 8.7
-minutes, with place-and-route runs going on the same machine. The
+passed at commits 21a04e7, 7bb87df, d7c7ac2 and 744d854 in 9.1, 8.3, 8.7
+and 8.2 minutes, with place-and-route runs going on the same machine. The
 committed seed is seed 4, the only seed to meet every clock; its placement
 with the floorplan regions drawn is `runs/037-placement-seed4.png`.
 
