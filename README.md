@@ -105,10 +105,10 @@ is over its budget (known issue 1).
 | Hard SDRAM reset and PLL lock loss | a board reset finishes the burst, closes every bank and keeps CKE high; an SDRAM PLL lock loss during read bursts and a core PLL lock loss with a batch in flight give the specification's cut flags, log entries and PRECHARGE ALL, and the untouched channels stay exact | 2c9221d | runs/018, `make sim` |
 | Receive lane training | per-lane eye search, full after a reset and narrow on a retrain; the receive budget closes with +354 ps on assumed figures (one static tap count: -396 ps); the four lane-training cases pass, and a static count cannot bring up the testbench's skewed lanes | 2c9221d | `doc/io_budgets.rst`, `make sim` |
 | Pins | 239 ports on their balls and standards, checked against the package database and the netlist | 2c9221d | `make pins`, `doc/pins.rst` |
-| Transmit clock in the full device | 173.31 to 179.12 MHz on every finished seed of run 037, with and without regions, against 150 | 24905d1 | runs/037 |
+| Transmit clock in the full device | 173.31 to 181.46 MHz on every finished seed of run 037, with and without regions, against 150 | 24905d1 | runs/037 |
 | Hold in the full device | no violation on any finished seed of runs 035 to 037, worst slack 0.017 ns with an assumed 0.30 ns clock skew (known issue 2) | 24905d1, fdb3eae, 2c9221d | runs/037, runs/036, runs/035 |
 | Routed delay and skew of the clock crossings | 1218 paths in 71 listed crossings on every finished seed of run 037, each timed one within its bound, none unlisted or through forbidden logic | 24905d1 | runs/037 |
-| SDRAM write routes and output-enable budget | budget margins +590 ps (data) and +104 ps (enable) on assumed figures, from the routes of run 032; every data route within its 1500 ps limit on every finished seed of runs 035 to 037; enable routes over their 1270 ps limit on one seed each of runs 033 to 035 and on seeds 3 and 4 of run 037 (open, known issue 9) | 88ab52e, 24905d1 | runs/032, runs/037, `doc/io_budgets.rst` |
+| SDRAM write routes and output-enable budget | budget margins +590 ps (data) and +104 ps (enable) on assumed figures, from the routes of run 032; every data route within its 1500 ps limit on every finished seed of runs 035 to 037; enable routes over their 1270 ps limit on one seed each of runs 033 to 035 and on seeds 1, 3 and 4 of run 037 (open, known issue 9) | 88ab52e, 24905d1 | runs/032, runs/037, `doc/io_budgets.rst` |
 | Line coverage of the RTL over the passing short cases | 97.8 % (4393 of 4493 counted lines) against 90 % | f6d82d7 | `make coverage`, runs/037 |
 | SDRAM bus efficiency on random slots | 96.2 to 97.1 % of cycles carry data (unit testbench) | 9f28964 | `tb/unit/sdram_channel` |
 | Tristate pad enables | 132 tristate pads, 129 enable nets, one release flop per SDRAM pad straight into its I/O cell's T, none constant; the check fails on an I/O cell with T tied low and on the old elaboration of BB cells | 2c9221d | `make pad-oe`, runs/030 |
@@ -123,26 +123,26 @@ is over its budget (known issue 1).
 | Item | Best figure | Target | Commit | Record |
 |---|---|---|---|---|
 | Every clock, setup and hold, on the committed seed and one other | seed 4 of run 037 meets every clock (core 90.21, SDRAM 134.16, receive 166.53, transmit 179.12 MHz, hold 0.059 ns); no second seed does | committed seed and one other, with a few percent of margin | 24905d1 | runs/037 |
-| Core clock | 97.05 and 94.42 MHz without regions (run 036); 90.21 best with regions (run 037 seed 4), 77.98 and 83.07 on seeds 3 and 2 where the reduction engines' multipliers were placed away from their flops | 90 MHz | fdb3eae, 24905d1 | runs/036, runs/037 |
-| SDRAM clock | 134.16 MHz on seed 4 of run 037 and 138.60 on seed 3 of run 032; 120.51 to 129.23 on the other seeds of run 037 | 133.33 MHz | 24905d1, 88ab52e | runs/037, runs/032 |
-| Receive clock | met on every finished seed with regions (156.15 to 166.53 MHz, run 037); 134.54 without them | 150 MHz | 24905d1 | runs/037 |
-| SDRAM write enable routes | over the 1270 ps limit on seeds 3 and 4 of run 037 (1379 and 1399 ps), within it on the other finished seeds | within the limit on every seed | 24905d1 | runs/037 |
-| Four-seed sign-off | seeds 2, 3 and 4 of run 037 finished in 57 to 65 minutes of routing; seed 1 was still routing after 80 minutes when this was written | every seed finished, committed seed and one other meet every clock | 24905d1 | runs/037 |
+| Core clock | 97.05 and 94.42 MHz without regions (run 036); 90.21 best with regions (run 037 seed 4), 77.53 to 83.07 on seeds 1 to 3, where the reduction engines' multipliers were placed away from their flops | 90 MHz | fdb3eae, 24905d1 | runs/036, runs/037 |
+| SDRAM clock | 134.16 MHz on seed 4 of run 037 and 138.60 on seed 3 of run 032; 120.51 to 128.04 on the other seeds of run 037 | 133.33 MHz | 24905d1, 88ab52e | runs/037, runs/032 |
+| Receive clock | met on every seed with regions (156.15 to 167.25 MHz, run 037); 134.54 without them | 150 MHz | 24905d1 | runs/037 |
+| SDRAM write enable routes | over the 1270 ps limit on seeds 1, 3 and 4 of run 037 (1376, 1379 and 1399 ps), within it on seed 2 | within the limit on every seed | 24905d1 | runs/037 |
+| Four-seed sign-off | all four seeds of run 037 finished in 57 to 92 minutes of routing; one meets every clock | every seed finished, committed seed and one other meet every clock | 24905d1 | runs/037 |
 | Resume after a retrain | 103.21 us at the worst point (`resume_after_retrain`), LINK_UP 19.58 us after the first TRAIN word | 100 us | 3fdf976, 24905d1 | runs/017, `make sim` |
 | Transmit side out of context | 177.4 to 188.5 MHz | 200 MHz | 54a7dea | runs/003 |
 | `make full` from a clean checkout, release 1.0 | run 032 at 88ab52e: every stage ran; the four-state run did not build there (fixed in 21a04e7, then passed) and the bitstream stage was not reached because no seed met timing (packed by hand); at 24905d1 the stages ran one by one (run 037) | every stage passes | 88ab52e, 24905d1 | runs/032, runs/037 |
 
 ## Known issues
 
-1. **Timing closes on one seed only.** Seed 4 of run 037 (netlist of commit 24905d1, with the floorplan regions) meets every clock, setup and hold, but with 0.026 ns (0.2 %) of margin on the core clock, and one output-enable route of its channel 0 is over the SDRAM write budget (known issue 9). No second seed meets every clock, so the target of the committed seed and one other with a few percent of margin is not met. With the regions the receive clock met on every finished seed (156.15 to 166.53 MHz), while the core and SDRAM clocks varied from 77.98 to 90.21 and from 120.51 to 134.16 MHz: on seeds 2 and 3 the reduction engines' operand and product flops were placed far from their multipliers (4.5 ns of route to the MULT18X18D and 4.9 ns from it), and the SDRAM channels still fail in the scheduler's command decision and the pool's queue heads. Without regions the core reached 94.42 to 97.05 MHz (run 036) but the receive clock missed in the parser by up to 15 MHz (run 037 seed 3 without regions: 134.54). The next fixes are the multipliers' own input and output registers and the scheduler's `closing` and state flags a cycle ahead. The SDRAM clock had seven netlists of targeted fixes before it met (best figures 119.60, 129.45, 130.09, 138.60, 131.41, 132.40 and 134.16 MHz, runs 022 to 037). `flow/setup_paths.py` lists every failing endpoint from the SDF, and each run record gives the groups that are left.
+1. **Timing closes on one seed only.** Seed 4 of run 037 (netlist of commit 24905d1, with the floorplan regions) meets every clock, setup and hold, but with 0.026 ns (0.2 %) of margin on the core clock, and one output-enable route of its channel 0 is over the SDRAM write budget (known issue 9). No second seed meets every clock, so the target of the committed seed and one other with a few percent of margin is not met. With the regions the receive clock met on every seed (156.15 to 167.25 MHz), while the core and SDRAM clocks varied from 77.53 to 90.21 and from 120.51 to 134.16 MHz: on seeds 1 to 3 the reduction engines' operand and product flops were placed far from their multipliers (4.5 ns of route to the MULT18X18D and 4.9 ns from it), and the SDRAM channels still fail in the scheduler's command decision and the pool's queue heads. Without regions the core reached 94.42 to 97.05 MHz (run 036) but the receive clock missed in the parser by up to 15 MHz (run 037 seed 3 without regions: 134.54). The next fixes are the multipliers' own input and output registers and the scheduler's `closing` and state flags a cycle ahead. The SDRAM clock had seven netlists of targeted fixes before it met (best figures 119.60, 129.45, 130.09, 138.60, 131.41, 132.40 and 134.16 MHz, runs 022 to 037). `flow/setup_paths.py` lists every failing endpoint from the SDF, and each run record gives the groups that are left.
 2. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives global clock arcs zero delay in its SDF and gets hold wrong for clocks taken through fabric, so `flow/hold_check.py` checks minimum delays from the SDF and adds 0.30 ns of skew, a figure of ours and not the data sheet's. Every seed of runs 028, 029 and 032 passes with a worst slack of 0.017 ns, within that assumption. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
 3. **Three RTL files stay under 90 % line coverage** although the total is 97.8 % (f6d82d7): `fe_pkg` 0 %, `rx_queue` 68.4 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a reset sequence that no case drives (`make coverage` at f6d82d7).
 4. **The gate-level smoke test and the four-state run are narrow.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. The pool's free-order assertion is not compiled in the four-state run, because Icarus has no queues of arrays. Neither run is part of CI (runs/024).
-5. **Routing time varies between seeds and settings.** Every seed of runs 028, 029 and 032 finished in 37 to 86 minutes of routing but one (137 minutes, run 028 seed 2); with the floorplan regions the seeds of run 035 took 72 to 97 minutes and the finished seeds of run 037 57 to 65 minutes, with eight runs sharing the machine. Two seeds of run 036 were stopped after 79 minutes to free the machine, and a trial of `--router router2 --tmg-ripup` was stopped after 16 iterations with its overuse growing (runs/036). In runs 022 to 025 most seeds were still routing after 80 to 120 minutes; a heat map of the router's overuse then put the peaks in the rows beside the block RAM rows (runs/025).
+5. **Routing time varies between seeds and settings.** Every seed of runs 028, 029 and 032 finished in 37 to 86 minutes of routing but one (137 minutes, run 028 seed 2); with the floorplan regions the seeds of run 035 took 72 to 97 minutes and those of run 037 57 to 92 minutes, with eight runs sharing the machine. Two seeds of run 036 were stopped after 79 minutes to free the machine, and a trial of `--router router2 --tmg-ripup` was stopped after 16 iterations with its overuse growing (runs/036). In runs 022 to 025 most seeds were still routing after 80 to 120 minutes; a heat map of the router's overuse then put the peaks in the rows beside the block RAM rows (runs/025).
 6. **Serving resumes 103.21 us after a retrain at the worst point, against 100 us.** `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). A fourth bag-state copy is the likely fix and has not been tried. The specification's sum for this point also leaves out the wait of the open batch's drop for the close-time scan of the batch before it, which takes up to 5.7 us since the dedup banks' read enables were tied high (commit 727944e), and the channel reads of batches closed before the loss. `credit_retrain_fifo_full` measures 100.57 us but has no limit line. The case is listed in `tests/known_failures.txt`.
 7. **Events in a crossing synchronizer at a reset are lost.** The receive event counts, the update-loss count and, since commit dec9d33, the retrain request from CONTROL[8] cross with both sides reset together (`JOINT_RESET` of `cdc_pulse`), which removed the overcount of up to 63 that made UPDATES_LOST read 128 and UPDATES_IN 56 too many (`drop_after_close_full_registers` and `drop_at_scatter_end_sweep` pass since commit 1cdf9d8). The price is that a few events still in the synchronizer at the reset are not counted, and a retrain request still in it is dropped; no case measures either. A retrain request written in the same access that clears the receive reset (CONTROL[2]) can, by a reading of the RTL, pass one or two of its seven pulse cycles and restart the new training; the interface document does not give that case and no case covers it.
 8. **A PLL lock loss is simulated in two cases only.** A lock loss leaves no clock to close the channels, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). `sdram_lock_loss_open_pages` drops the SDRAM PLL's lock during read bursts on channels 0 and 2 and checks the drop, flush, log entries, cut flags, the first command of every channel after relock, the untouched channels' rows, and the reload and clear; `core_lock_loss_survivors` covers a slow-clock cut with the pages closed and a core lock loss with a batch in flight. Both pass. The design cannot tell how long the lock was lost, a second cut of a channel already flagged is not logged again, a board reset shorter than about 300 ns runs a second flush, and updates lost to a board reset are not counted, because the register file is reset as well. No case covers these four.
-9. **The SDRAM write budget rests on assumed buffer figures.** Since each DQ pad's release flop drives its I/O cell's T input directly (commit f3e8294), every write route of run 032 is within its limit on all four seeds (enable +104 ps, data +590 ps), but release paths are over the 1270 ps limit on run 034 seed 4 (1417 ps), run 033 seed 1 (1521 ps), run 035 seed 2 and seeds 3 and 4 of run 037 (1379 and 1399 ps), so the pad placement does not hold the route on every seed, the committed seed included. The 1270 ps enable limit counts an output-enable buffer 349 ps slower than the output buffer, a figure from the Trellis timing data, not from a measurement. The read capture moved one VCO step earlier (1.25 ns) and passes RTL simulation from 2400 to 7100 ps of round trip, but no timing simulation with pad delays was run (runs/020, runs/032, `doc/io_budgets.rst`).
+9. **The SDRAM write budget rests on assumed buffer figures.** Since each DQ pad's release flop drives its I/O cell's T input directly (commit f3e8294), every write route of run 032 is within its limit on all four seeds (enable +104 ps, data +590 ps), but release paths are over the 1270 ps limit on run 034 seed 4 (1417 ps), run 033 seed 1 (1521 ps), run 035 seed 2 and seeds 1, 3 and 4 of run 037 (1376, 1379 and 1399 ps), so the pad placement does not hold the route on every seed, the committed seed included. The 1270 ps enable limit counts an output-enable buffer 349 ps slower than the output buffer, a figure from the Trellis timing data, not from a measurement. The read capture moved one VCO step earlier (1.25 ns) and passes RTL simulation from 2400 to 7100 ps of round trip, but no timing simulation with pad delays was run (runs/020, runs/032, `doc/io_budgets.rst`).
 10. **Receive lane training has run only against the testbench's link model.** Every training searches each lane's eye and samples it in the middle (specification, section Lane training), which closes the receive budget with +354 ps on assumed figures. The model's eyes have exact edges and its taps are exactly 25 ps, so the search has not met the jitter of a real eye, and no case lets a lane drift out of its eye while the link is up. The reference model refuses a core or SDRAM reset while a failed search holds the link down, so that state is not checked against it.
 11. **Numbered UPDATE frames: corner cases not covered.** LINK_UP bit 17 misses a receive retrain that lies wholly inside a transmit reset. A transmit reset can look to the receiver like FLUSH having left, and end its flush wait early. An update with an out-of-range slot puts the pool's write count out of step with the ASIC's until the next flush. The write count assumes each channel frees its slots in queue order, which a Verilator-only assertion checks (runs/019, runs/021).
 12. **An SDRAM soft reset cancelled early drops queued reads without a flush.** If the host clears CONTROL[1] before the channels stop, the reads already queued are dropped and a batch could miss rows. The interface document gives the host rule (keep the bit set until STATUS[2] reads 0); no case covers it.

@@ -13,7 +13,7 @@ and seeds 1 and 3 without them for comparison, eight runs side by side.
 
 | Seed | Regions | clk_core (90) | clk_sdram (133.33) | clk_rx (150) | clk_tx (150) | Routing | Hold | Crossings | Pad routes over limit |
 |---|---|---|---|---|---|---|---|---|---|
-| 1 | yes | still routing after 80 minutes with 2,503 overused wires when this record was written | | | | | | | |
+| 1 | yes | 77.53 | 128.04 | **167.25** | 181.46 | 92 min | pass, 0.059 ns | pass | 1 (enable, 1376 ps) |
 | 2 | yes | 83.07 | 120.67 | **156.15** | 173.31 | 64 min | pass, 0.059 ns | pass | 0 |
 | 3 | yes | 77.98 | 120.51 | **163.48** | 178.44 | 57 min | pass, 0.059 ns | pass | 1 (enable, 1379 ps) |
 | 4 | yes | **90.21** | **134.16** | **166.53** | **179.12** | 65 min | pass, 0.059 ns | pass | 1 (enable, 1399 ps) |
@@ -26,11 +26,17 @@ of channel 0 (1399 ps) is over the 1270 ps limit of the SDRAM write
 budget. `make bitstream SEED=4` packs it (1.7 MB). No second seed meets
 every clock, so the target of the committed seed and one other is not met.
 
-With regions the receive clock met on every finished seed, 6 to 16 MHz
+The four seeds with regions finished in 57 to 92 minutes of routing. Their
+summary still named seed 1 as the committed seed, because the flow listed
+seed 1 first when the run started; the committed seed is seed 4 since
+commit 744d854.
+
+With regions the receive clock met on every seed, 6 to 17 MHz
 above its target, and without them it missed by 15 MHz on seed 3. The core
 and SDRAM clocks vary much more between seeds with regions than without:
 
 ```
+seed 1  clk_core   -1.787 ns  reduction engines 6, 5, 4, 2 and 1, the same multiplier path
 seed 2  clk_core   -0.927 ns  reduction engine 6 multiplier operand flop -> MULT18X18D -> product flop
 seed 3  clk_core   -1.713 ns  reduction engine 5, the same path: 4.5 ns of route to the multiplier, 4.9 ns from it
 seed 2  clk_sdram  -0.787 ns  pool -> pool queue 2, and channel 1 -> channel 1
