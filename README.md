@@ -70,10 +70,11 @@ inputs changes (`flow/stage.py`), not their dates.
 
 Figures name the commit and the run record they come from. Commit 24905d1
 is the netlist of the last place and route (run 037); the commits after it
-change documents, the crossing list's descriptions and one simulation-only
-check. `make full` last ran from a clean checkout at commit 88ab52e (run
-032); every stage of it has since run on the RTL of 24905d1 one by one
-(run 037). The CI run (`.ci/run` on a clean clone with an empty HOME)
+change documents, the crossing list's descriptions, the committed seed and
+one simulation-only check, and the netlist synthesized after them has the
+same cells. `make full` last ran from a clean checkout at commit 88ab52e
+(run 032); every stage of it has since run one by one on the RTL of
+24905d1 or of its simulation-only fix 3ed9ed6 (run 037). The CI run (`.ci/run` on a clean clone with an empty HOME)
 passed at commits 21a04e7, 7bb87df, d7c7ac2 and 744d854 in 9.1, 8.3, 8.7
 and 8.2 minutes, with place-and-route runs going on the same machine. The
 committed seed is seed 4, the only seed to meet every clock; its placement
