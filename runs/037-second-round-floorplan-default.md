@@ -17,7 +17,7 @@ and seeds 1 and 3 without them for comparison, eight runs side by side.
 | 2 | yes | 83.07 | 120.67 | **156.15** | 173.31 | 64 min | pass, 0.059 ns | pass | 0 |
 | 3 | yes | 77.98 | 120.51 | **163.48** | 178.44 | 57 min | pass, 0.059 ns | pass | 1 (enable, 1379 ps) |
 | 4 | yes | **90.21** | **134.16** | **166.53** | **179.12** | 65 min | pass, 0.059 ns | pass | 1 (enable, 1399 ps) |
-| 1 | no | still routing after 81 minutes with 21,336 overused wires when this record was written | | | | | | | |
+| 1 | no | 88.34 | 120.50 | 128.80 | 181.59 | 109 min | pass, 0.059 ns | pass | 0 |
 | 3 | no | 89.11 | 129.23 | 134.54 | 173.40 | 71 min | pass, 0.017 ns | pass | 0 |
 
 Seed 4 meets every clock, setup and hold, the first seed of any netlist
@@ -32,7 +32,8 @@ seed 1 first when the run started; the committed seed is seed 4 since
 commit 744d854.
 
 With regions the receive clock met on every seed, 6 to 17 MHz
-above its target, and without them it missed by 15 MHz on seed 3. The core
+above its target, and without them it missed by 15 and 21 MHz on seeds 3
+and 1 in the parser. The core
 and SDRAM clocks vary much more between seeds with regions than without:
 
 ```
