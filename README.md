@@ -135,7 +135,7 @@ is over its budget (known issue 1).
 
 ## Known issues
 
-1. **Timing closes on one seed only.** Seed 4 of run 037 (netlist of commit 24905d1, with the floorplan regions) meets every clock, setup and hold, but with 0.026 ns (0.2 %) of margin on the core clock, and one output-enable route of its channel 0 is over the SDRAM write budget (known issue 9). No second seed meets every clock, so the target of the committed seed and one other with a few percent of margin is not met. With the regions the receive clock met on every seed (156.15 to 167.25 MHz), while the core and SDRAM clocks varied from 77.53 to 90.21 and from 120.51 to 134.16 MHz: on seeds 1 to 3 the reduction engines' operand and product flops were placed far from their multipliers (4.5 ns of route to the MULT18X18D and 4.9 ns from it), and the SDRAM channels still fail in the scheduler's command decision and the pool's queue heads. Without regions the core reached 94.42 to 97.05 MHz (run 036) but the receive clock missed in the parser by up to 15 MHz (run 037 seeds 1 and 3 without regions: 128.80 and 134.54). The next fixes are the multipliers' own input and output registers and the scheduler's `closing` and state flags a cycle ahead. The SDRAM clock had seven netlists of targeted fixes before it met (best figures 119.60, 129.45, 130.09, 138.60, 131.41, 132.40 and 134.16 MHz, runs 022 to 037). `flow/setup_paths.py` lists every failing endpoint from the SDF, and each run record gives the groups that are left.
+1. **Timing closes on one seed only.** Seed 4 of run 037 (netlist of commit 24905d1, with the floorplan regions) meets every clock, setup and hold, but with 0.026 ns (0.2 %) of margin on the core clock, and one output-enable route of its channel 0 is over the SDRAM write budget (known issue 9). No second seed meets every clock, so the target of the committed seed and one other with a few percent of margin is not met. With the regions the receive clock met on every seed (156.15 to 167.25 MHz), while the core and SDRAM clocks varied from 77.53 to 90.21 and from 120.51 to 134.16 MHz: on seeds 1 to 3 the reduction engines' operand and product flops were placed far from their multipliers (4.5 ns of route to the MULT18X18D and 4.9 ns from it), and the SDRAM channels still fail in the scheduler's command decision and the pool's queue heads. Without regions the core reached 94.42 to 97.05 MHz (run 036) but the receive clock missed in the parser by up to 15 MHz (run 037 seeds 1 and 3 without regions: 128.80 and 134.54). The next fixes are the multipliers' own input and output registers and the scheduler's `closing` and state flags a cycle ahead. The SDRAM clock has met on one seed each of runs 032 and 037 only, after seven netlists of targeted fixes (best figures 119.60, 129.45, 130.09, 138.60, 131.41, 132.40 and 134.16 MHz, runs 022 to 037). `flow/setup_paths.py` lists every failing endpoint from the SDF, and each run record gives the groups that are left.
 2. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives global clock arcs zero delay in its SDF and gets hold wrong for clocks taken through fabric, so `flow/hold_check.py` checks minimum delays from the SDF and adds 0.30 ns of skew, a figure of ours and not the data sheet's. Every seed of runs 028, 029 and 032 passes with a worst slack of 0.017 ns, within that assumption. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
 3. **Three RTL files stay under 90 % line coverage** although the total is 97.8 % (f6d82d7): `fe_pkg` 0 %, `rx_queue` 68.4 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a reset sequence that no case drives (`make coverage` at f6d82d7).
 4. **The gate-level smoke test and the four-state run are narrow.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. The pool's free-order assertion is not compiled in the four-state run, because Icarus has no queues of arrays. Neither run is part of CI (runs/024).
