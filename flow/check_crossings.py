@@ -315,10 +315,21 @@ def cell_pins(netlist, name):
             sources[port] = ("clock", clock("CLK" + side))
 
     elif kind == "MULT18X18D":
-        if any(p.startswith("CLK") for p in inputs):
-            raise CheckError(f"cell {name}: registered multiplier not handled")
-        for port in outputs:
-            arcs[port] = inputs
+        # either no register at all, or input and output registers on CLK0
+        clocks = sorted(p for p in inputs if p.startswith("CLK"))
+        stages = [str(params.get(f"REG_{stage}_CLK", "NONE")) for stage in ("INPUTA", "INPUTB", "PIPELINE", "OUTPUT")]
+        if not clocks and stages == ["NONE"] * 4:
+            for port in outputs:
+                arcs[port] = inputs
+        elif clocks == ["CLK0"] and stages in (["CLK0", "CLK0", "NONE", "CLK0"], ["CLK0", "CLK0", "CLK0", "CLK0"]):
+            clk = clock("CLK0")
+            for port in inputs:
+                if port != "CLK0":
+                    endpoints[port] = (clk, "data")
+            for port in outputs:
+                sources[port] = ("clock", clk)
+        else:
+            raise CheckError(f"cell {name}: multiplier registers {stages} on clocks {clocks} not handled")
 
     elif kind in ("IOLOGIC", "SIOLOGIC"):
         clk = clock("CLK") if "CLK" in inputs else None

@@ -35,8 +35,9 @@ CONSTANT_CELLS = {"$PACKER_GND", "$PACKER_VCC"}
 # assumption, not a data sheet value, and is added to every same-clock path.
 ASSUMED_SKEW_NS = 0.30
 
-# The SDF times these cells as combinational only, so their pipeline
-# registers must not be in use.
+# A multiplier's registers are timed only if the SDF gives its setup and
+# hold checks. The path between its input and output registers lies inside
+# the block and is in neither the SDF nor nextpnr's timing data.
 DSP_CELLS = {"MULT18X18D", "ALU54B"}
 
 
@@ -124,9 +125,10 @@ class Design:
             raise CannotCheck(f"{path}: no TIMESCALE")
         if not self.driver:
             raise CannotCheck(f"{path}: no INTERCONNECT entries, so no connectivity")
+        timed = {(cell, clock) for cell, _, clock in self.checks}
         for cell, port in self.driver:
-            if self.cell_type.get(cell) in DSP_CELLS and port.startswith("CLK"):
-                raise CannotCheck(f"{cell} uses its clock {port}, and its registers are not timed in the SDF")
+            if self.cell_type.get(cell) in DSP_CELLS and port.startswith("CLK") and (cell, port) not in timed:
+                raise CannotCheck(f"{cell} uses its clock {port}, and the SDF has no setup or hold check for it")
 
     def is_clock_pin(self, pin):
         return pin[1] in self.clock_ports.get(self.cell_type.get(pin[0]), ())

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Hold check on the clock-skew probe pair and on two damaged SDF files
+# Hold check on the clock-skew probes and on three damaged SDF files
 set -uo pipefail
 build=${BUILD:-build}
 out=$build/hold_probe
@@ -23,7 +23,7 @@ expect() {
 }
 
 # The LUT4 cells are read as black boxes so that the clock delay chain is kept.
-for top in hold_probe_late_capture hold_probe_late_launch; do
+for top in hold_probe_late_capture hold_probe_late_launch hold_probe_multiplier; do
   yosys -q -l "$out/$top.synth.log" -p "read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v; \
     read_verilog -sv $cases/hold_probe.sv; synth_ecp5 -nowidelut -top $top -json $out/$top.json" \
     || { echo "hold-probe: synthesis of $top failed"; exit 1; }
@@ -39,12 +39,15 @@ done
 
 expect late_capture 1 python3 flow/hold_check.py --sdf "$out/hold_probe_late_capture.sdf"
 expect late_launch 0 python3 flow/hold_check.py --sdf "$out/hold_probe_late_launch.sdf"
+expect multiplier 1 python3 flow/hold_check.py --sdf "$out/hold_probe_multiplier.sdf"
 
 # damaged inputs must stop the check
 sed '0,/(IOPATH/s//(IOPTH/' "$out/hold_probe_late_launch.sdf" > "$out/unreadable.sdf"
 expect unreadable 2 python3 flow/hold_check.py --sdf "$out/unreadable.sdf"
 grep -v 'INTERCONNECT launch_TRELLIS_FF_Q/Q' "$out/hold_probe_late_capture.sdf" > "$out/no_paths.sdf"
 expect no_paths 2 python3 flow/hold_check.py --sdf "$out/no_paths.sdf"
+grep -v 'SETUPHOLD.*CLK0' "$out/hold_probe_multiplier.sdf" > "$out/untimed_multiplier.sdf"
+expect untimed_multiplier 2 python3 flow/hold_check.py --sdf "$out/untimed_multiplier.sdf"
 
-[ $failed -eq 0 ] && echo "hold-probe: all four outcomes as expected"
+[ $failed -eq 0 ] && echo "hold-probe: all six outcomes as expected"
 exit $((failed > 0))

@@ -61,22 +61,22 @@ module reduce_engine (
     );
   end
 
-  // stage B: operands moved next to the multipliers
-  // The products are formed between B and C, so the operand registers of
-  // stage A can sit by the array's inputs and those of B by the multipliers.
-  logic         b_valid, b_add;
+  // stage B: operands in the multipliers' input registers
+  // Each lane's product is formed in one MULT18X18D between its input and
+  // output registers, which hold stages B and C. Only routes then remain
+  // between fabric flops and the multiplier rows, so the engine keeps its
+  // timing wherever the placer puts the multipliers. A readout read zeroes
+  // the products through the output register's synchronous reset.
+  logic         b_valid, b_add, b_drop;
   logic [8:0]   b_address;
-  logic [63:0]  b_elem;
-  logic [15:0]  b_mult;
 
   always_ff @(posedge clk) begin
     b_add     <= a_add;
     b_address <= a_address;
-    b_elem    <= a_elem;
   end
 
   (* keep *)
-  always_ff @(posedge clk) b_mult <= a_mult;
+  always_ff @(posedge clk) b_drop <= !a_add;
 
   // stage C: adder operands. Stage D holds the new sum, written at the next
   // edge, and E and F keep the two writes before it for the reads that were
@@ -129,8 +129,61 @@ module reduce_engine (
   always_ff @(posedge clk) begin
     c_add     <= b_add;
     c_address <= b_address;
-    for (int j = 0; j < 8; j++)
-      c_product[j] <= b_add ? 36'($signed(b_elem[8*j +: 8]) * $signed({1'b0, b_mult})) : 36'd0;
+  end
+
+  // products, stages B and C
+  for (genvar j = 0; j < 8; j++) begin : g_lane
+    logic [17:0] operand_a, operand_b;
+    logic [35:0] product;
+
+    assign operand_a = {{10{a_elem[8*j+7]}}, a_elem[8*j +: 8]};
+    assign operand_b = {2'b00, a_mult};
+    assign c_product[j] = product;
+
+    MULT18X18D #(
+      .REG_INPUTA_CLK  ("CLK0"),
+      .REG_INPUTA_CE   ("CE0"),
+      .REG_INPUTA_RST  ("RST1"),
+      .REG_INPUTB_CLK  ("CLK0"),
+      .REG_INPUTB_CE   ("CE0"),
+      .REG_INPUTB_RST  ("RST1"),
+      .REG_PIPELINE_CLK("NONE"),
+      .REG_OUTPUT_CLK  ("CLK0"),
+      .REG_OUTPUT_CE   ("CE0"),
+      .REG_OUTPUT_RST  ("RST0"),
+      .CLK0_DIV        ("ENABLED"),
+      .SOURCEB_MODE    ("B_INPUT"),
+      .MULT_BYPASS     ("DISABLED"),
+      .GSR             ("DISABLED"),
+      .RESETMODE       ("SYNC")
+    ) multiplier (
+      .A17(operand_a[17]), .A16(operand_a[16]), .A15(operand_a[15]), .A14(operand_a[14]),
+      .A13(operand_a[13]), .A12(operand_a[12]), .A11(operand_a[11]), .A10(operand_a[10]),
+      .A9(operand_a[9]), .A8(operand_a[8]), .A7(operand_a[7]), .A6(operand_a[6]),
+      .A5(operand_a[5]), .A4(operand_a[4]), .A3(operand_a[3]), .A2(operand_a[2]),
+      .A1(operand_a[1]), .A0(operand_a[0]),
+      .B17(operand_b[17]), .B16(operand_b[16]), .B15(operand_b[15]), .B14(operand_b[14]),
+      .B13(operand_b[13]), .B12(operand_b[12]), .B11(operand_b[11]), .B10(operand_b[10]),
+      .B9(operand_b[9]), .B8(operand_b[8]), .B7(operand_b[7]), .B6(operand_b[6]),
+      .B5(operand_b[5]), .B4(operand_b[4]), .B3(operand_b[3]), .B2(operand_b[2]),
+      .B1(operand_b[1]), .B0(operand_b[0]),
+      .C17(1'b0), .C16(1'b0), .C15(1'b0), .C14(1'b0), .C13(1'b0), .C12(1'b0), .C11(1'b0),
+      .C10(1'b0), .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0), .C5(1'b0), .C4(1'b0),
+      .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
+      .SIGNEDA(1'b1), .SIGNEDB(1'b0), .SOURCEA(1'b0), .SOURCEB(1'b0),
+      .CLK0(clk), .CE3(1'b0), .CE2(1'b0), .CE1(1'b0), .CE0(1'b1),
+      .RST3(1'b0), .RST2(1'b0), .RST1(1'b0), .RST0(b_drop),
+      .P35(product[35]), .P34(product[34]), .P33(product[33]), .P32(product[32]),
+      .P31(product[31]), .P30(product[30]), .P29(product[29]), .P28(product[28]),
+      .P27(product[27]), .P26(product[26]), .P25(product[25]), .P24(product[24]),
+      .P23(product[23]), .P22(product[22]), .P21(product[21]), .P20(product[20]),
+      .P19(product[19]), .P18(product[18]), .P17(product[17]), .P16(product[16]),
+      .P15(product[15]), .P14(product[14]), .P13(product[13]), .P12(product[12]),
+      .P11(product[11]), .P10(product[10]), .P9(product[9]), .P8(product[8]),
+      .P7(product[7]), .P6(product[6]), .P5(product[5]), .P4(product[4]),
+      .P3(product[3]), .P2(product[2]), .P1(product[1]), .P0(product[0]),
+      .SIGNEDP()
+    );
   end
 
   // forwarding and add
