@@ -63,14 +63,15 @@ must reach down to row 22 for its first block RAM. With 90 % of the block
 RAMs in use, the block RAM columns that the side regions take away decide
 whether the core still has room.
 
-The multiplier rows are cut the same way. The reduction engines use 65
-multipliers without their input and output registers, so each product
-runs from an operand flop through the multiplier into a product flop. On
-three of the four seeds of run 037 the placer left some engines' flops
-several nanoseconds of route away from their multipliers, and the core
-clock fell to 77.53 to 83.07 MHz, while the seed whose engines stayed
-compact met every clock. Taking the operand and product flops into the
-multipliers' own registers would remove both routes.
+The multiplier rows are cut the same way. Until commit 15f6ccb the
+reduction engines used their 64 multipliers without the input and output
+registers, so each product ran from an operand flop through the multiplier
+into a product flop. On three of the four seeds of run 037 the placer left
+some engines' flops several nanoseconds of route away from their
+multipliers, and the core clock fell to 77.53 to 83.07 MHz, while the seed
+whose engines stayed compact met every clock. Since then the operands and
+the product of each lane sit in the multiplier's own registers, so a far
+multiplier costs only a route on each side, with no logic behind it.
 
 Deriving the regions
 --------------------

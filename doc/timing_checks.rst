@@ -156,9 +156,11 @@ fails the seed, as it fails nextpnr, but the hold figures come from our check.
 Probe test
 ----------
 
-``make hold-probe`` (part of ``make ci``, about 7 s) places and routes both
-variants with seed 1 and runs the check on their SDF files and on two damaged
-copies. The results below are from commit b8f9b32.
+``make hold-probe`` (part of ``make ci``, about 10 s) places and routes both
+variants and a third with a registered multiplier clocked through the LUT
+chain, with seed 1, and runs the check on their SDF files and on three
+damaged copies. The results below are from commit b8f9b32, with the
+multiplier rows from commit 15f6ccb.
 
 ==================== ====== ===================================================
 Input                Status Result
@@ -167,6 +169,8 @@ late capture         1      slack -3.465 ns at the capture flip-flop's M input
 late launch          0      worst slack 0.169 ns
 one IOPATH misspelt  2      line not understood
 launch nets removed  2      no register-to-register path within one clock
+late multiplier      1      slack -6.970 ns at the multiplier's A0 input
+multiplier untimed   2      no setup or hold check for a clocked multiplier
 ==================== ====== ===================================================
 
 nextpnr's exit status is not used by the probe, because its false hold error
@@ -181,8 +185,11 @@ Paths between the two edges of one clock (the QSPI slave's 37 falling-edge
 flip-flops) are checked as if both used the same edge, which is pessimistic
 by half a period. The SDF has no arc from a distributed RAM's write clock to
 its read output, so a write followed by a read in the next cycle is not a
-launch. DSP registers are not timed in the SDF, and the check stops if a
-MULT18X18D or ALU54B has its clock connected (this design uses none). The
+launch. A clocked MULT18X18D is checked at its inputs and launches from its output
+register with the setup, hold and clock-to-output figures that nextpnr
+writes into the SDF, and the check stops if a clocked multiplier has no
+such figures. The path between a multiplier's input and output registers
+lies inside the block and is timed neither by nextpnr nor by this check. The
 I/O gearing on the edge clocks is not timed by nextpnr and is not in the SDF.
 The minimum figures are the lower bound of nextpnr's -8 delay model, not a
 separate fast-process corner, and no derate is applied.
