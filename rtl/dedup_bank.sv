@@ -232,21 +232,13 @@ module dedup_bank
   // The link queue is never full when stage 5 writes: an insert is taken only
   // while the queue holds at most 9 of its 16 entries, which leaves room for
   // the five lookups in the pipeline and the new one.
-  logic [1:0] busy_buf;
+  logic [1:0] busy_buf, busy_next;
+  logic       link_empty;
   logic       insert_ok, scan_ok, take_insert, take_scan;
-
-  always_comb begin
-    busy_buf = '0;
-    if (s1_valid) busy_buf[s1_buf] = 1'b1;
-    if (s2_valid) busy_buf[s2_buf] = 1'b1;
-    if (s3_valid) busy_buf[s3_buf] = 1'b1;
-    if (s4_valid) busy_buf[s4_buf] = 1'b1;
-    if (s5_valid) busy_buf[s5_buf] = 1'b1;
-  end
 
   assign insert_ok = !init_active && !(s5_valid && s5_probe) && link_count < 5'd10
                      && !(scan_active && scan_buf == cmd_buf);
-  assign scan_ok   = !init_active && !scan_active && !busy_buf[cmd_buf] && link_count == 5'd0;
+  assign scan_ok   = !init_active && !scan_active && !busy_buf[cmd_buf] && link_empty;
 
   always_comb begin
     cmd_ready = 1'b0;
@@ -257,8 +249,29 @@ module dedup_bank
     endcase
   end
 
-  assign take_insert = cmd_valid && cmd_ready && cmd_op == BANK_INSERT;
-  assign take_scan   = cmd_valid && cmd_ready && (cmd_op == BANK_CLOSE || cmd_op == BANK_DROP);
+  // Built from the ready terms of their own op, because yosys keeps the whole
+  // of cmd_ready, insert terms too, in front of the summary enables otherwise.
+  assign take_insert = cmd_valid && insert_ok && cmd_op == BANK_INSERT;
+  assign take_scan   = cmd_valid && scan_ok && (cmd_op == BANK_CLOSE || cmd_op == BANK_DROP);
+
+  // busy and empty flags, a cycle ahead
+  // A close decided from the five stage compares and the link count took ten
+  // LUT levels into the summary enables. Both are registered from the state
+  // the pipeline and the link queue will have in the next cycle instead.
+  always_comb
+    for (int b = 0; b < 2; b++)
+      busy_next[b] = (s1_valid && s1_buf == 1'(b)) || (s2_valid && s2_buf == 1'(b)) || (s3_valid && s3_buf == 1'(b))
+                     || (s4_valid && s4_buf == 1'(b)) || (s5_valid && s5_probe && s5_buf == 1'(b))
+                     || (take_insert && cmd_buf == 1'(b));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      busy_buf   <= '0;
+      link_empty <= 1'b1;
+    end else begin
+      busy_buf   <= busy_next;
+      link_empty <= !link_push && link_count == 5'(link_pop);
+    end
 
   // stage 1, group address
   always_ff @(posedge clk or negedge rst_n)
@@ -667,5 +680,31 @@ module dedup_bank
 
     assign bank_idle[b] = !init_active && summary[b] == 0 && !busy_buf[b] && !scan_on[b];
   end
+
+`ifndef SYNTHESIS
+  // early flag checks
+  logic [1:0] busy_live;
+
+  always_comb begin
+    busy_live = '0;
+    if (s1_valid) busy_live[s1_buf] = 1'b1;
+    if (s2_valid) busy_live[s2_buf] = 1'b1;
+    if (s3_valid) busy_live[s3_buf] = 1'b1;
+    if (s4_valid) busy_live[s4_buf] = 1'b1;
+    if (s5_valid) busy_live[s5_buf] = 1'b1;
+  end
+
+  // Flags and stages are unknown until the first reset, so the check waits
+  // for one.
+  /* verilator lint_off PROCASSINIT */
+  logic check_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) check_armed <= 1'b1;
+    else if (check_armed && (busy_buf != busy_live || link_empty != (link_count == 5'd0)))
+      $error("dedup_bank: busy %b with stages busy %b, link_empty %b with %0d links queued",
+             busy_buf, busy_live, link_empty, link_count);
+`endif
 
 endmodule
