@@ -232,13 +232,12 @@ module dedup_bank
   // The link queue is never full when stage 5 writes: an insert is taken only
   // while the queue holds at most 9 of its 16 entries, which leaves room for
   // the five lookups in the pipeline and the new one.
-  logic [1:0] busy_buf, busy_next;
-  logic       link_empty;
-  logic       insert_ok, scan_ok, take_insert, take_scan;
+  logic [1:0] busy_buf, busy_next, scan_free;
+  logic       insert_ok, scan_ok, take_insert, take_scan, scan_end;
 
   assign insert_ok = !init_active && !(s5_valid && s5_probe) && link_count < 5'd10
                      && !(scan_active && scan_buf == cmd_buf);
-  assign scan_ok   = !init_active && !scan_active && !busy_buf[cmd_buf] && link_empty;
+  assign scan_ok   = scan_free[cmd_buf];
 
   always_comb begin
     cmd_ready = 1'b0;
@@ -254,23 +253,27 @@ module dedup_bank
   assign take_insert = cmd_valid && insert_ok && cmd_op == BANK_INSERT;
   assign take_scan   = cmd_valid && scan_ok && (cmd_op == BANK_CLOSE || cmd_op == BANK_DROP);
 
-  // busy and empty flags, a cycle ahead
-  // A close decided from the five stage compares and the link count took ten
-  // LUT levels into the summary enables. Both are registered from the state
-  // the pipeline and the link queue will have in the next cycle instead.
+  // close acceptance, a cycle ahead
+  // A close decided from the five stage compares, the link count and the scan
+  // state took ten LUT levels into the summary enables. Each buffer's flag is
+  // registered from the state the bank will have in the next cycle instead.
   always_comb
     for (int b = 0; b < 2; b++)
       busy_next[b] = (s1_valid && s1_buf == 1'(b)) || (s2_valid && s2_buf == 1'(b)) || (s3_valid && s3_buf == 1'(b))
                      || (s4_valid && s4_buf == 1'(b)) || (s5_valid && s5_probe && s5_buf == 1'(b))
                      || (take_insert && cmd_buf == 1'(b));
 
+  assign scan_end = scan_wait_end && req_pop && req_data[45] == REQ_END;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      busy_buf   <= '0;
-      link_empty <= 1'b1;
+      busy_buf  <= '0;
+      scan_free <= '0;
     end else begin
-      busy_buf   <= busy_next;
-      link_empty <= !link_push && link_count == 5'(link_pop);
+      busy_buf <= busy_next;
+      for (int b = 0; b < 2; b++)
+        scan_free[b] <= !(init_active && init_group != 9'(GROUPS - 1)) && !take_scan && !(scan_active && !scan_end)
+                        && !busy_next[b] && !link_push && link_count == 5'(link_pop);
     end
 
   // stage 1, group address
@@ -551,7 +554,7 @@ module dedup_bank
       if (emit_send) scan_count <= scan_count + 13'd1;
 
       if (end_push) scan_wait_end <= 1'b1;
-      if (scan_wait_end && req_pop && req_data[45] == REQ_END) begin
+      if (scan_end) begin
         scan_active   <= 1'b0;
         scan_wait_end <= 1'b0;
       end
@@ -572,7 +575,7 @@ module dedup_bank
       scan_done     <= 1'b0;
       scan_done_buf <= 1'b0;
     end else begin
-      scan_done     <= scan_wait_end && req_pop && req_data[45] == REQ_END;
+      scan_done     <= scan_end;
       scan_done_buf <= scan_buf;
     end
 
@@ -683,7 +686,7 @@ module dedup_bank
 
 `ifndef SYNTHESIS
   // early flag checks
-  logic [1:0] busy_live;
+  logic [1:0] busy_live, scan_free_live;
 
   always_comb begin
     busy_live = '0;
@@ -692,6 +695,8 @@ module dedup_bank
     if (s3_valid) busy_live[s3_buf] = 1'b1;
     if (s4_valid) busy_live[s4_buf] = 1'b1;
     if (s5_valid) busy_live[s5_buf] = 1'b1;
+    for (int b = 0; b < 2; b++)
+      scan_free_live[b] = !init_active && !scan_active && !busy_live[b] && link_count == 5'd0;
   end
 
   // Flags and stages are unknown until the first reset, so the check waits
@@ -702,9 +707,9 @@ module dedup_bank
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n) check_armed <= 1'b1;
-    else if (check_armed && (busy_buf != busy_live || link_empty != (link_count == 5'd0)))
-      $error("dedup_bank: busy %b with stages busy %b, link_empty %b with %0d links queued",
-             busy_buf, busy_live, link_empty, link_count);
+    else if (check_armed && (busy_buf != busy_live || scan_free != scan_free_live))
+      $error("dedup_bank: busy %b with stages busy %b, scan_free %b against %b (%0d links queued)",
+             busy_buf, busy_live, scan_free, scan_free_live, link_count);
 `endif
 
 endmodule
