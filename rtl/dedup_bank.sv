@@ -248,10 +248,18 @@ module dedup_bank
     endcase
   end
 
-  // Built from the ready terms of their own op, because yosys keeps the whole
-  // of cmd_ready, insert terms too, in front of the summary enables otherwise.
+  // The takes are built from the ready terms of their own op, because yosys
+  // keeps the whole of cmd_ready in front of the summary enables otherwise.
+  // The close of each buffer is a kept net, or abc chains it through a shared
+  // take_scan and the summary enables end up five LUTs deep.
+  (* keep *) logic [1:0] take_close;
+
+  for (genvar b = 0; b < 2; b++) begin : g_take
+    assign take_close[b] = cmd_valid && cmd_buf == b && scan_free[b] && (cmd_op == BANK_CLOSE || cmd_op == BANK_DROP);
+  end
+
   assign take_insert = cmd_valid && insert_ok && cmd_op == BANK_INSERT;
-  assign take_scan   = cmd_valid && scan_ok && (cmd_op == BANK_CLOSE || cmd_op == BANK_DROP);
+  assign take_scan   = |take_close;
 
   // close acceptance, a cycle ahead
   // A close decided from the five stage compares, the link count and the scan
@@ -676,7 +684,7 @@ module dedup_bank
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n)
         summary[b] <= '0;
-      else if (take_scan && cmd_buf == b)
+      else if (take_close[b])
         summary[b] <= '0;
       else if (s5_write && s5_buf == b)
         summary[b][s5_group[8:4]] <= 1'b1;
