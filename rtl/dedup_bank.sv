@@ -596,8 +596,11 @@ module dedup_bank
       if (emit_pick[w]) emit_chosen = emit_chosen | emit_entry[w*ENTRY +: ENTRY];
   end
 
+  // A row needs a nonzero emit mask and an END an empty one, so the mask picks
+  // the word. Selecting on end_push put the whole drain test in front of the
+  // queue's data inputs.
   always_comb begin
-    if (end_push)
+    if (emit_mask == 0)
       // The top slot bit marks the END of a batch dropped before it closed:
       // the channel takes it for its marker order but returns nothing,
       // because no scatter waits for that batch.
