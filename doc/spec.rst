@@ -1197,6 +1197,17 @@ acted on from the head's registered kind alone, without the update intake
 decision, which gives the same result because an update head can never be
 taken as one.
 
+The command decision reads flops alone. Whether the scheduler is closing (a
+refresh due, a stop with no write queued, or a close), whether power-up has
+finished and whether the last cycle carried a command are all registered a
+cycle ahead, and so are three bank summaries (a bank open, every open bank
+past tRAS and tWR, every bank past tRC, tRP and tRFC). The stop and close
+requests reach the scheduler from the channel's first input flops for this,
+and the bank summaries follow from the command just decided. For example,
+any ACTIVATE, PRECHARGE, AUTO REFRESH or LOAD MODE clears the last summary
+for the next cycle. No command moves, and a simulation check compares each
+flag with the state it stands for.
+
 .. list-table:: SDRAM timing used by the scheduler (clk_sdram cycles of 7.5 ns)
    :header-rows: 1
 

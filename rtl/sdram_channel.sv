@@ -80,7 +80,8 @@ module sdram_channel
   // inputs from shared logic, registered on arrival
   // The stop and close requests come from one flop for all four channels
   // and take two flops here, so that the last one can sit beside the
-  // scheduler.
+  // scheduler. The scheduler also reads the first, to set its closing flag
+  // a cycle ahead.
   logic        flush_q, reset_req_q, close_q, reset_req_far, close_far;
   logic [1:0]  queue_kind;
   logic [11:0] queue_data;
@@ -397,7 +398,8 @@ module sdram_channel
   ) scheduler (
     .clk, .rst_n,
     .job_valid, .job_ready, .job_write, .job_bank, .job_row, .job_column, .job_tag,
-    .read_room_next, .drain(reset_req_q), .close(close_q), .cut_open(had_open),
+    .read_room_next, .drain(reset_req_q), .drain_next(reset_req_far), .close(close_q), .close_next(close_far),
+    .cut_open(had_open),
     .read_issue, .beat_header, .beat_data, .beat_idle, .beat_row, .beat_low, .beat_tag,
     .wr_word_valid, .wr_word, .write_done, .write_done_tag,
     .reads_idle, .idle(scheduler_idle), .closed(scheduler_closed), .busy(scheduler_busy), .init_done,

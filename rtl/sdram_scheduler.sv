@@ -27,7 +27,9 @@ module sdram_scheduler #(
 
   input  logic                 read_room_next,
   input  logic                 drain,
+  input  logic                 drain_next,
   input  logic                 close,
+  input  logic                 close_next,
   input  logic                 cut_open,
 
   output logic                 read_issue,
@@ -101,7 +103,7 @@ module sdram_scheduler #(
   logic [12:0] bank_row  [4];
   logic [3:0]  act_wait  [4];
   logic [4:0]  pre_wait  [4];
-  logic [3:0]  act_ok, pre_ok, rcd_ok;
+  logic [3:0]  act_ok, pre_ok, rcd_ok, act_wait_done, pre_wait_done;
   logic        rrd_ok;
   logic [1:0]  write_wait;
   logic        write_ok;
@@ -144,8 +146,8 @@ module sdram_scheduler #(
   localparam int RW = $clog2(REFRESH_CYCLES);
 
   logic [RW-1:0] refresh_count;
-  logic        refresh_pending;
-  logic        has_write;
+  logic        refresh_pending, refresh_pending_next;
+  logic        has_write, has_write_next;
 
   // reads in flight
   logic [READ_LATENCY-1:0] read_shift;
@@ -169,6 +171,13 @@ module sdram_scheduler #(
       end
     end
     read_entries = entry_valid & ~entry_write;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      act_wait_done[b] = act_wait[b] <= 4'd1;
+      pre_wait_done[b] = pre_wait[b] <= 5'd1;
+    end
   end
 
   // Pick the oldest eligible job with an open row, else the oldest on a
@@ -211,7 +220,7 @@ module sdram_scheduler #(
   logic        issue_read, issue_write, issue_commit, issue_terminate;
   logic        issue_activate, issue_precharge, issue_precharge_all, issue_refresh, issue_mode;
   logic        sel_open, sel_hit, sel_rcd_ok, sel_pre_ok, sel_act_ok, sel_bursting, sel_usable;
-  logic        closing, any_open, precharge_all_ok, all_rested, command_last;
+  logic        running, closing, quiet, any_open, precharge_all_ok, all_rested;
   logic        column_ready_next, write_ok_next, column_go_q, activate_ready, precharge_ready, column_go;
 
   assign sel_usable       = sel_valid && !sel_new && !(drain && !sel_write);
@@ -221,10 +230,6 @@ module sdram_scheduler #(
   assign sel_act_ok       = |(act_ok & sel_hot);
   assign sel_bursting     = burst_active && |(burst_hot & sel_hot);
   assign sel_hit          = sel_open && sel_match;
-  assign closing          = refresh_pending || (drain && !has_write) || close;
-  assign any_open         = |bank_open;
-  assign precharge_all_ok = &(pre_ok | ~bank_open);
-  assign all_rested       = &act_ok;
 
   // The readiness of the selected job is registered to keep the decision
   // shallow. A flag is one cycle old, so a job that was just issued is
@@ -249,8 +254,7 @@ module sdram_scheduler #(
     end
   end
 
-  assign command_last = {ras_n, cas_n, we_n} != CMD_NOP;
-  assign column_go    = column_go_q && sel_valid;
+  assign column_go = column_go_q && sel_valid;
 
   always_comb begin
     issue_read          = 1'b0;
@@ -263,7 +267,7 @@ module sdram_scheduler #(
     issue_refresh       = 1'b0;
     issue_mode          = 1'b0;
 
-    if (init_state != RUN) begin
+    if (!running) begin
       case (init_state)
         INIT_WAIT: issue_precharge_all = cut_close;
         INIT_PRECHARGE: issue_precharge_all = 1'b1;
@@ -285,7 +289,7 @@ module sdram_scheduler #(
     end else if (!burst_active && column_go) begin
       if (sel_write) issue_commit = 1'b1;
       else issue_read = 1'b1;
-    end else if (!closing && !command_last) begin
+    end else if (!closing && quiet) begin
       issue_activate  = activate_ready;
       issue_precharge = precharge_ready;
     end
@@ -305,7 +309,7 @@ module sdram_scheduler #(
     command_bank = commit ? commit_bank : sel_bank;
     if (init_state == INIT_MODE)                                        command_addr = MODE_REGISTER;
     else if (commit)                                                    command_addr = {4'b0000, commit_column};
-    else if (init_state != RUN || (closing && !burst_active))          command_addr = 13'h0400;
+    else if (!running || (closing && !burst_active))                   command_addr = 13'h0400;
     else if (sel_hit)                                                   command_addr = {4'b0000, sel_column};
     else if (sel_open)                                                  command_addr = 13'h0000;
     else                                                                command_addr = sel_row;
@@ -360,7 +364,7 @@ module sdram_scheduler #(
           older[i] <= older[i] & ~free_slot;
         end
       end
-      has_write <= |(entry_valid & entry_write) || (job_valid && job_write);
+      has_write <= has_write_next;
 
       // Pick one cycle, load the next. The candidate sets of the cycle after
       // an issue still see the old burst bank and the issued job, so that
@@ -387,6 +391,34 @@ module sdram_scheduler #(
           end
         end
       end
+    end
+  end
+
+  // Decision flags, registered a cycle ahead so that the command decision
+  // reads flops alone. The stop and close requests come in a cycle early
+  // for this. The bank flags follow from the command just decided. Any
+  // ACTIVATE, PRECHARGE, REFRESH or MODE leaves a bank unrested, and a bank
+  // being precharged is past tRAS already, because its flag was loaded with
+  // no command in between.
+  assign has_write_next       = |(entry_valid & entry_write) || (job_valid && job_write);
+  assign refresh_pending_next = (refresh_pending || (running && refresh_count == '0)) && !(issue_refresh && running);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running          <= 1'b0;
+      closing          <= 1'b0;
+      quiet            <= 1'b1;
+      any_open         <= 1'b0;
+      precharge_all_ok <= 1'b1;
+      all_rested       <= 1'b1;
+    end else begin
+      running          <= running || (init_state == INIT_MODE && issue_mode);
+      closing          <= refresh_pending_next || (drain_next && !has_write_next) || close_next;
+      quiet            <= command == CMD_NOP;
+      any_open         <= issue_activate || (!issue_precharge_all && (issue_precharge ? |(bank_open & ~sel_hot) : any_open));
+      precharge_all_ok <= !issue_activate && !issue_write
+                       && (issue_precharge_all || &(pre_wait_done | ~bank_open));
+      all_rested       <= &act_wait_done && command[2];
     end
   end
 
@@ -424,8 +456,8 @@ module sdram_scheduler #(
       for (int b = 0; b < 4; b++) begin
         if (act_wait[b] != '0) act_wait[b] <= act_wait[b] - 1'b1;
         if (pre_wait[b] != '0) pre_wait[b] <= pre_wait[b] - 1'b1;
-        act_ok[b] <= act_wait[b] <= 4'd1;
-        pre_ok[b] <= pre_wait[b] <= 5'd1;
+        act_ok[b] <= act_wait_done[b];
+        pre_ok[b] <= pre_wait_done[b];
         rcd_ok[b] <= 1'b1;
       end
       rrd_ok <= 1'b1;
@@ -450,17 +482,9 @@ module sdram_scheduler #(
       endcase
 
       // refresh interval
-      if (init_state == RUN) begin
-        if (refresh_count == '0) begin
-          refresh_count   <= RW'(REFRESH_CYCLES - 1);
-          refresh_pending <= 1'b1;
-        end else begin
-          refresh_count <= refresh_count - 1'b1;
-        end
-      end else begin
-        refresh_count <= RW'(REFRESH_CYCLES - 1);
-      end
-      if (issue_refresh && init_state == RUN) refresh_pending <= 1'b0;
+      refresh_pending <= refresh_pending_next;
+      if (running && refresh_count != '0) refresh_count <= refresh_count - 1'b1;
+      else                                refresh_count <= RW'(REFRESH_CYCLES - 1);
 
       // T_RCD and T_RRD are two cycles, so their flags are low for one cycle.
       if (issue_activate) begin
@@ -674,6 +698,15 @@ module sdram_scheduler #(
     if (check_armed
         && column_go != (column_ready_check && sel_valid && (sel_write ? write_ok : read_room_check)))
       $error("sdram_scheduler: column flag disagrees with its live terms");
+  end
+
+  // decision flags against the state they stand for
+  always @(posedge clk) begin
+    if (check_armed && (running != (init_state == RUN)
+        || closing != (refresh_pending || (drain && !has_write) || close)
+        || quiet != ({ras_n, cas_n, we_n} == CMD_NOP) || any_open != |bank_open
+        || precharge_all_ok != &(pre_ok | ~bank_open) || all_rested != &act_ok))
+      $error("sdram_scheduler: decision flags disagree with the bank and request state");
   end
 `endif
 
