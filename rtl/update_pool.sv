@@ -159,6 +159,32 @@ module update_pool
 
   assign drain_step = discard && flush_phase;
 
+  // The drain pop of each queue is a flop, so that the head enables see no
+  // priority logic. A drain pop always follows a cycle of the discard
+  // without one, in which a head can only be filled from behind and the
+  // fill state holds, so the flop is set from those flops alone.
+  logic [3:0] drain_pop, drain_next, head_free;
+
+  always_comb begin
+    logic [3:0] waiting;
+    waiting    = head_valid | out_pending;
+    drain_next = '0;
+    for (int c = 3; c >= 0; c--) begin
+      if (waiting[c]) drain_next = 4'(1) << c;
+    end
+    if (!(flush && discard && !flush_phase && !filling)) drain_next = '0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_pop <= '0;
+      head_free <= '1;
+    end else begin
+      drain_pop <= drain_next;
+      head_free <= ~head_valid_next | drain_next;
+    end
+  end
+
   // No transfer is accepted while the pool is in reset. A flop says it is
   // out of reset, so the reset net drives reset pins only.
   logic running, arriving;
@@ -277,18 +303,27 @@ module update_pool
   // Queue heads are popped by their channel, or by the drain during a
   // discard. A channel never pops while the SDRAM reset request is up, so
   // its pops never meet the drain.
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      head_pop[c] = discard ? drain_step && !filling && drain_found && drain_queue == 2'(c)
-                            : pop_in[c];
-    end
-  end
+  assign head_pop = drain_pop | (pop_in & {4{!discard}});
 
 `ifndef SYNTHESIS
+  // The early drain flags are unknown until the first reset, so their
+  // check waits for one.
+  /* verilator lint_off PROCASSINIT */
+  logic check_armed = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) check_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    for (int c = 0; c < 4; c++)
+    for (int c = 0; c < 4; c++) begin
       if (pop_in[c] && (discard || !head_valid[c]))
         $error("update_pool: channel %0d popped %s", c, discard ? "during a discard" : "an empty queue");
+      if (check_armed && (drain_pop[c] != (drain_step && !filling && drain_found && drain_queue == 2'(c))
+          || head_free[c] != (!head_valid[c] || drain_pop[c])))
+        $error("update_pool: early drain flags of queue %0d disagree with the heads", c);
+    end
   end
 `endif
 
@@ -320,7 +355,7 @@ module update_pool
     logic [ENTRY_WIDTH-1:0] memory_out;
     logic                   memory_out_valid, move, fetch;
 
-    assign move  = memory_out_valid && (!head_valid[c] || head_pop[c]);
+    assign move  = memory_out_valid && (head_free[c] || head_pop[c]);
     assign fetch = queue_stored[c] && (!memory_out_valid || move);
 
     always_ff @(posedge clk) begin
