@@ -1256,6 +1256,16 @@ near update stage looks up the head's kind in flops that are set a cycle
 ahead from the pool's next state, so the stage's head mux and pointers
 never wait on the whole input decision.
 
+An entry pushed into an empty queue shows at the queue head at the sixth
+cycle after the pool accepts it. It passes the push register, the write
+pointer, the stored flag, the block RAM output, a stage beside the block RAM
+and the head register. The stage is there because the head sits towards the
+channel and the block RAM's clock-to-output leaves too little of the cycle
+for that route. The stage refills in time for a pop every other cycle, the
+fastest that a channel or the discard pops. Whether a head is free
+and which head the discard drains next are registered a cycle ahead, so a
+head's enable is one LUT of flops.
+
 A channel sees its queue head one cycle after the pool shows it, and pops
 it with a one-cycle pulse from a flop that the pool registers before use.
 The next head reaches the channel three cycles after the pop, and the

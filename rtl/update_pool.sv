@@ -159,15 +159,16 @@ module update_pool
 
   assign drain_step = discard && flush_phase;
 
-  // The drain pop of each queue is a flop, so that the head enables see no
-  // priority logic. A drain pop always follows a cycle of the discard
-  // without one, in which a head can only be filled from behind and the
-  // fill state holds, so the flop is set from those flops alone.
-  logic [3:0] drain_pop, drain_next, head_free;
+  // The drain pop of each queue is a flop, and so is whether its head can
+  // take an entry (empty, or drained in this cycle), so that each head
+  // enable is one LUT of flops. A drain pop always follows a cycle of the
+  // discard without one, in which a head can only be filled from behind and
+  // the fill state holds, so the flop is set from those flops alone.
+  logic [3:0] drain_pop, drain_next, head_free, stage_full;
 
   always_comb begin
     logic [3:0] waiting;
-    waiting    = head_valid | out_pending;
+    waiting    = head_valid | stage_full;
     drain_next = '0;
     for (int c = 3; c >= 0; c--) begin
       if (waiting[c]) drain_next = 4'(1) << c;
@@ -303,7 +304,10 @@ module update_pool
   // Queue heads are popped by their channel, or by the drain during a
   // discard. A channel never pops while the SDRAM reset request is up, so
   // its pops never meet the drain.
-  assign head_pop = drain_pop | (pop_in & {4{!discard}});
+  logic [3:0] channel_pop;
+
+  assign channel_pop = pop_in & {4{!discard}};
+  assign head_pop    = drain_pop | channel_pop;
 
 `ifndef SYNTHESIS
   // The early drain flags are unknown until the first reset, so their
@@ -350,17 +354,23 @@ module update_pool
       if (push_q[c]) queue_mem[queue_write_ptr[c][QUEUE_DEPTH_LOG2-1:0]] <= push_entry_q;
     end
 
-    // The block RAM output is moved into a separate head register, so the
-    // channels never see the block RAM's slow clock-to-output.
-    logic [ENTRY_WIDTH-1:0] memory_out;
-    logic                   memory_out_valid, move, fetch;
+    // The block RAM output goes through a stage beside the block RAM before
+    // the head register, because the head is pulled towards the channel and
+    // the block RAM's clock-to-output leaves no time for that route. The
+    // stage fills only while it is empty, so the fetch and the stage enable
+    // are flops alone. A pop at most every other cycle still finds the stage
+    // full.
+    logic [ENTRY_WIDTH-1:0] memory_out, staged;
+    logic                   memory_out_valid, staged_valid, advance, move, fetch;
 
-    assign move  = memory_out_valid && (head_free[c] || head_pop[c]);
-    assign fetch = queue_stored[c] && (!memory_out_valid || move);
+    assign move    = staged_valid && (head_free[c] || channel_pop[c]);
+    assign advance = memory_out_valid && !staged_valid;
+    assign fetch   = queue_stored[c] && !(memory_out_valid && staged_valid);
 
     always_ff @(posedge clk) begin
-      if (fetch) memory_out <= queue_mem[queue_read_ptr[c][QUEUE_DEPTH_LOG2-1:0]];
-      if (move)  head <= memory_out;
+      if (fetch)   memory_out <= queue_mem[queue_read_ptr[c][QUEUE_DEPTH_LOG2-1:0]];
+      if (advance) staged <= memory_out;
+      if (move)    head <= staged;
     end
     assign head_entry[c] = head;
 
@@ -380,6 +390,7 @@ module update_pool
         queue_stored[c]    <= 1'b0;
         head_valid[c]      <= 1'b0;
         memory_out_valid   <= 1'b0;
+        staged_valid       <= 1'b0;
       end else begin
         if (push_q[c]) queue_write_ptr[c] <= queue_write_ptr[c] + 1'b1;
         if (fetch) begin
@@ -388,7 +399,8 @@ module update_pool
         end
         queue_stored[c] <= fetch ? queue_write_ptr[c] != read_ptr_next
                                  : queue_write_ptr[c] != queue_read_ptr[c];
-        memory_out_valid <= fetch || (memory_out_valid && !move);
+        memory_out_valid <= fetch || (memory_out_valid && !advance);
+        staged_valid     <= advance || (staged_valid && !move);
         head_valid[c] <= head_valid_next[c];
       end
     end
@@ -400,7 +412,8 @@ module update_pool
     end
 `endif
 
-    assign out_pending[c]     = memory_out_valid;
+    assign out_pending[c]     = memory_out_valid || staged_valid;
+    assign stage_full[c]      = staged_valid;
     assign head_valid_next[c] = move || (head_valid[c] && !head_pop[c]);
 
     assign q_valid[c]            = head_valid[c];

@@ -54,10 +54,11 @@ module tb;
 
   // Head latency of an empty queue, counted in clock edges from the accept.
   // The documented stages are the push register, the write pointer, the
-  // stored flag, the block RAM output register and the head register, so the
-  // head shows at the fifth edge. It can never show before the fourth,
-  // because the entry is written only a cycle after the decision.
-  localparam int HEAD_LATENCY_LOW = 4, HEAD_LATENCY_HIGH = 5;
+  // stored flag, the block RAM output register, the stage beside it and the
+  // head register, so the head shows at the sixth edge. It can never show
+  // before the fourth, because the entry is written only a cycle after the
+  // decision.
+  localparam int HEAD_LATENCY_LOW = 4, HEAD_LATENCY_HIGH = 6;
   int latency_age [4] = '{-1, -1, -1, -1};
   int latency_seen [4] = '{0, 0, 0, 0};
   int latency_low = 1000, latency_high = 0;
