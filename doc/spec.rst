@@ -1197,6 +1197,17 @@ acted on from the head's registered kind alone, without the update intake
 decision, which gives the same result because an update head can never be
 taken as one.
 
+The command decision reads flops alone. Whether the scheduler is closing (a
+refresh due, a stop with no write queued, or a close), whether power-up has
+finished and whether the last cycle carried a command are all registered a
+cycle ahead, and so are three bank summaries (a bank open, every open bank
+past tRAS and tWR, every bank past tRC, tRP and tRFC). The stop and close
+requests reach the scheduler from the channel's first input flops for this,
+and the bank summaries follow from the command just decided. For example,
+any ACTIVATE, PRECHARGE, AUTO REFRESH or LOAD MODE clears the last summary
+for the next cycle. No command moves, and a simulation check compares each
+flag with the state it stands for.
+
 .. list-table:: SDRAM timing used by the scheduler (clk_sdram cycles of 7.5 ns)
    :header-rows: 1
 
@@ -1244,6 +1255,16 @@ The pool takes one entry of the update stream per cycle. Its ready to the
 near update stage looks up the head's kind in flops that are set a cycle
 ahead from the pool's next state, so the stage's head mux and pointers
 never wait on the whole input decision.
+
+An entry pushed into an empty queue shows at the queue head at the sixth
+cycle after the pool accepts it. It passes the push register, the write
+pointer, the stored flag, the block RAM output, a stage beside the block RAM
+and the head register. The stage is there because the head sits towards the
+channel and the block RAM's clock-to-output leaves too little of the cycle
+for that route. The stage refills in time for a pop every other cycle, the
+fastest that a channel or the discard pops. Whether a head is free
+and which head the discard drains next are registered a cycle ahead, so a
+head's enable is one LUT of flops.
 
 A channel sees its queue head one cycle after the pool shows it, and pops
 it with a one-cycle pulse from a flop that the pool registers before use.
