@@ -8,6 +8,3 @@ lint_off -rule BLKSEQ -file "*tb/prims/*"
 lint_off -rule UNUSEDPARAM -file "*rtl/fe_pkg.sv"
 // the command encodings and timing table are kept whole for reading
 lint_off -rule UNUSEDPARAM -file "*rtl/sdram_scheduler.sv"
-// The multipliers' shift inputs stay open, because they are fed only from
-// the neighbouring multiplier and a constant on them cannot be routed.
-lint_off -rule PINMISSING -file "*rtl/reduce_engine.sv"

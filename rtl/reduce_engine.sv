@@ -140,6 +140,9 @@ module reduce_engine (
     assign operand_b = {2'b00, a_mult};
     assign c_product[j] = product;
 
+    // The shift inputs stay open, because they are fed only from the
+    // neighbouring multiplier and a constant on them cannot be routed.
+    /* verilator lint_off PINMISSING */
     MULT18X18D #(
       .REG_INPUTA_CLK  ("CLK0"),
       .REG_INPUTA_CE   ("CE0"),
@@ -171,8 +174,21 @@ module reduce_engine (
       .C10(1'b0), .C9(1'b0), .C8(1'b0), .C7(1'b0), .C6(1'b0), .C5(1'b0), .C4(1'b0),
       .C3(1'b0), .C2(1'b0), .C1(1'b0), .C0(1'b0),
       .SIGNEDA(1'b1), .SIGNEDB(1'b0), .SOURCEA(1'b0), .SOURCEB(1'b0),
-      .CLK0(clk), .CE3(1'b0), .CE2(1'b0), .CE1(1'b0), .CE0(1'b1),
+      .CLK3(1'b0), .CLK2(1'b0), .CLK1(1'b0), .CLK0(clk),
+      .CE3(1'b0), .CE2(1'b0), .CE1(1'b0), .CE0(1'b1),
       .RST3(1'b0), .RST2(1'b0), .RST1(1'b0), .RST0(b_drop),
+      .SROA17(), .SROA16(), .SROA15(), .SROA14(), .SROA13(), .SROA12(), .SROA11(), .SROA10(),
+      .SROA9(), .SROA8(), .SROA7(), .SROA6(), .SROA5(), .SROA4(), .SROA3(), .SROA2(), .SROA1(),
+      .SROA0(),
+      .SROB17(), .SROB16(), .SROB15(), .SROB14(), .SROB13(), .SROB12(), .SROB11(), .SROB10(),
+      .SROB9(), .SROB8(), .SROB7(), .SROB6(), .SROB5(), .SROB4(), .SROB3(), .SROB2(), .SROB1(),
+      .SROB0(),
+      .ROA17(), .ROA16(), .ROA15(), .ROA14(), .ROA13(), .ROA12(), .ROA11(), .ROA10(), .ROA9(),
+      .ROA8(), .ROA7(), .ROA6(), .ROA5(), .ROA4(), .ROA3(), .ROA2(), .ROA1(), .ROA0(),
+      .ROB17(), .ROB16(), .ROB15(), .ROB14(), .ROB13(), .ROB12(), .ROB11(), .ROB10(), .ROB9(),
+      .ROB8(), .ROB7(), .ROB6(), .ROB5(), .ROB4(), .ROB3(), .ROB2(), .ROB1(), .ROB0(),
+      .ROC17(), .ROC16(), .ROC15(), .ROC14(), .ROC13(), .ROC12(), .ROC11(), .ROC10(), .ROC9(),
+      .ROC8(), .ROC7(), .ROC6(), .ROC5(), .ROC4(), .ROC3(), .ROC2(), .ROC1(), .ROC0(),
       .P35(product[35]), .P34(product[34]), .P33(product[33]), .P32(product[32]),
       .P31(product[31]), .P30(product[30]), .P29(product[29]), .P28(product[28]),
       .P27(product[27]), .P26(product[26]), .P25(product[25]), .P24(product[24]),
@@ -184,6 +200,7 @@ module reduce_engine (
       .P3(product[3]), .P2(product[2]), .P1(product[1]), .P0(product[0]),
       .SIGNEDP()
     );
+    /* verilator lint_on PINMISSING */
   end
 
   // forwarding and add
