@@ -380,7 +380,7 @@ module tb_top;
         ok = tokens.size() == 1;
       end else if (word == "replay_timer" || word == "cut_next" || word == "expect_go_back") begin
         ok = tokens.size() == 2 && number(1) >= 0;
-      end else if (word == "beyond_credit") begin
+      end else if (word == "beyond_credit" || word == "record_overrun") begin
         ok = tokens.size() == 3 && number(1) >= 1 && number(2) >= 0;
       end else if (word == "gap") begin
         ok = tokens.size() == 2 && number(1) >= 1;
@@ -1613,7 +1613,7 @@ module tb_top;
       asic.push_go_back();
     end else if (word == "replay_timer") begin
       asic.push_replay_timer(int'(number(1)));
-    end else if (word == "beyond_credit") begin
+    end else if (word == "beyond_credit" || word == "record_overrun") begin
       asic.push_beyond_credit(int'(number(1)));
     end else if (word == "cut_next") begin
       asic.push_cut(int'(number(1)));

@@ -65,6 +65,7 @@ module asic_link (
   localparam int KEPT_FRAMES = 512;
   localparam int UPDATE_FRAME_WORDS = 83;
   localparam int UPDATE_CREDIT = 128;
+  localparam int RECORD_CREDIT = 512;
   localparam int WINDOW = 127;
   localparam int CUT_WORDS = 200;
 
@@ -802,6 +803,10 @@ module asic_link (
     credit_held = update_limit - update_total;
     if (credit_held != 32'(UPDATE_CREDIT))
       tb_error($sformatf("asic: %0d of the %0d update credits back at the end", credit_held, UPDATE_CREDIT));
+    credit_held = record_limit - record_total;
+    if (credit_held != 32'(RECORD_CREDIT))
+      tb_error($sformatf("asic: %0d of the %0d record credits back at the end", $signed(credit_held),
+                         RECORD_CREDIT));
     if (kept_count != 0)
       tb_error($sformatf("asic: %0d UPDATE frames still not confirmed at the end, %0d of them below E", kept_count,
                          accepted));

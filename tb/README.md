@@ -235,6 +235,7 @@ CREDIT frame has arrived.
 | `go_back` | goes back to the last E seen, at once |
 | `replay_timer WORDS` | goes back only every WORDS words while a frame is not below E, 0 restores the CREDIT rule |
 | `beyond_credit FRAMES DROPPED` | the next FRAMES frames ignore the credit, DROPPED is for the model |
+| `record_overrun FRAMES INDEX` | as `beyond_credit`, and the model takes frame INDEX of them as the one that overruns the record path |
 | `cut_next WORDS` | stops the link clock after WORDS words of the next frame, then retrains |
 | `corrupt_flush` | the model drops the next FLUSH as damaged, the checker still matches it |
 | `expect_go_back NUMBER` | fails unless a CREDIT frame sent the model back to frame NUMBER since the last such line |
@@ -257,6 +258,7 @@ case. A flush is any receive, core, SDRAM or board reset.
 | write count not past the updates below E, and not past the WRITE commands on the SDRAM pins since the restart | every CREDIT frame |
 | update limit at most 128 past the running total | every CREDIT frame |
 | all update credit back, nothing kept, and E, F and write count of the last CREDIT frame equal to the model's own | end |
+| all 512 record credits back | end |
 | UPDATE_SEQ_EXPECTED equal to E and the restart bit of the last CREDIT frame | end |
 | every slot updated in the run holds its newest update in the SDRAM model | end |
 | UPDATES_IN equal to the updates below E, and UPDATE_FRAMES_OUT_OF_ORDER at most the copies not taken | end, without a flush or core reset |
