@@ -48,6 +48,7 @@ LANE_EVENTS = {"rx_lane", "rx_insertion"}
 # inside a range rather than at one value, so each keeps a low and a high.
 UPDATE_COUNTERS = ["UPDATES_IN", "UPDATES_LOST", "UPDATE_FRAMES_OUT_OF_ORDER"]
 NO_LIMIT = 0xFFFFFFFF
+RECORD_OVERRUN = 7
 OPEN_NOT_E = 8
 
 
@@ -139,6 +140,10 @@ class Engine:
         self.frames_since_idle = 0
         self.cut_pending = False
 
+        # record overrun while serve enable holds the OPEN back
+        self.overrun_in = 0
+        self.overrun_batches = []
+
         # SDRAM cuts and the rows of the last batch read out
         self.suspect = 0
         self.suspect_logged = 0
@@ -204,6 +209,11 @@ class Engine:
                 self.timer_only = numbers(args, 1)[0] > 0
             elif name == "beyond_credit":
                 self.beyond_credit(*numbers(args, 2))
+            elif name == "record_overrun":
+                frames, index = numbers(args, 2)
+                if not 1 <= index <= frames:
+                    raise ScenarioError("record_overrun needs the overrunning frame among those sent beyond credit")
+                self.overrun_in = index
             elif name == "cut_next":
                 numbers(args, 1)
                 self.cut_pending = True
@@ -251,6 +261,8 @@ class Engine:
                 raise ScenarioError(f"CONTROL write 0x{value:08X} is not modelled, only serve enable, mean mode, "
                                     "retrain request, clear counters and clear TABLE_SUSPECT are")
             self.serving = bool(value & SERVE_ENABLE)
+            if self.serving:
+                self.release_overruns()
             if value & CLEAR_SUSPECT:
                 self.suspect = 0
             if value & CLEAR_COUNTERS:
@@ -298,6 +310,11 @@ class Engine:
         for byte, xor in self.pending_corrupt:
             words[byte // 8] ^= xor << (8 * (byte % 8))
         self.pending_corrupt = []
+
+        overrun = False
+        if self.overrun_in:
+            self.overrun_in -= 1
+            overrun = self.overrun_in == 0
 
         if self.link_down:
             raise ScenarioError("frame sent after a header error without a retrain")
@@ -348,7 +365,11 @@ class Engine:
                 records = link.parse_lookups(frame.payload)
             except link.PayloadError:
                 records = None
-            if records is not None:
+            if records is not None and overrun:
+                written = len(records)
+                self.records.write(written)
+                self.record_overrun(frame, len(records))
+            elif records is not None:
                 written = len(records)
                 self.records.write(written)
                 for record in records:
@@ -357,6 +378,8 @@ class Engine:
                     self.lookup(record)
             elif frame.crc_ok:
                 self.abort(link.PROTOCOL)
+        if overrun and not (frame.kind == link.LOOKUPS and was_open):
+            raise ScenarioError("a record overrun is modelled only in a LOOKUPS frame of an open batch")
 
         if not frame.crc_ok:
             self.counters["CRC_ERRORS"] += 1
@@ -499,16 +522,39 @@ class Engine:
         self.open_batch = None
         self.drop(batch, reason)
 
-    def drop(self, batch, reason):
+    def drop(self, batch, reason, logged=False):
         if batch.outcome == "drop":
             return
         if batch.either_reason:
             raise ScenarioError(f"batch {batch.batch_id} is dropped after a reset already made it uncertain")
         batch.outcome, batch.reason = "drop", reason
         self.counters["BATCHES_DROPPED"] += 1
-        if reason in (link.PROTOCOL, link.COUNT):
+        if reason in (link.PROTOCOL, link.COUNT) and not logged:
             self.note_unmodelled("a protocol or count drop")
         self.log(reason, batch.batch_id, 0)
+
+    def record_overrun(self, frame, records):
+        """A LOOKUPS frame that finds no room in the receiver's record path.
+
+        The receiver rejects the frame and closes the batch at once, so later
+        frames of it are discarded. Its ABORT queues behind the records the
+        held OPEN keeps in the record FIFO, and the segmenter drops the batch
+        when serve enable lets it read on. Somewhere in the frame a record
+        was lost, so at most all but one of its records were counted.
+        """
+        if self.serving:
+            raise ScenarioError("a record overrun is modelled only while serve enable holds the OPEN back")
+        if not frame.crc_ok:
+            raise ScenarioError("a record overrun in a frame with a bad CRC is not modelled")
+        batch, self.open_batch = self.open_batch, None
+        self.log(link.PROTOCOL, batch.batch_id, RECORD_OVERRUN)
+        self.spread["LOOKUPS_IN"] = self.spread.get("LOOKUPS_IN", 0) + records - 1
+        self.overrun_batches.append(batch)
+
+    def release_overruns(self):
+        for batch in self.overrun_batches:
+            self.drop(batch, link.PROTOCOL, logged=True)
+        self.overrun_batches = []
 
     # segmenter
 
@@ -683,6 +729,8 @@ class Engine:
             self.link_went_down = True
         elif not idle_core:
             self.note_unmodelled(f"a {domain} reset")
+        if domain == "tx" and self.overrun_batches:
+            raise ScenarioError("a transmit reset with a record overrun waiting is not modelled")
         if domain == "tx":
             self.mark_either(link.TX_RESET)
             return
@@ -696,7 +744,12 @@ class Engine:
         if domain in ("core", "board"):
             self.receiver.reset_registers()
 
+        # The flush reads past the held OPEN and throws away the ABORT of
+        # an overrun, if the reset left one.
         reason = FLUSH_REASONS[domain]
+        for batch in self.overrun_batches:
+            batch.outcome = "either"
+        self.overrun_batches = []
         self.mark_either(reason)
         if self.open_batch is not None:
             batch, self.open_batch = self.open_batch, None
@@ -741,6 +794,8 @@ class Engine:
         if len(args) < 3 or args[0] not in LOCK_PLLS or args[2] not in LOCK_MODES:
             raise ScenarioError(f"bad lock loss event {' '.join(args)}")
         pll, hold_ns, extra = args[0], int(args[1], 0), args[3:]
+        if self.overrun_batches:
+            raise ScenarioError("a lock loss with a record overrun waiting is not modelled")
         if hold_ns < 1 or len(extra) != (1 if pll == "sdram" else 0):
             raise ScenarioError(f"bad lock loss event {' '.join(args)}")
         if pll == "sdram":

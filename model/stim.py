@@ -105,6 +105,10 @@ class StimWriter:
     def beyond_credit(self, frames, dropped=0):
         self.lines.append(f"beyond_credit {frames} {dropped}")
 
+    def record_overrun(self, frames, index):
+        """The next frames ignore the credit, and frame `index` of them finds the record path full."""
+        self.lines.append(f"record_overrun {frames} {index}")
+
     def gap(self, words):
         self.lines.append(f"gap {words}")
 

@@ -363,6 +363,65 @@ def test_unknown_command_fails():
         engine.run("frame 0 0 3 00\n")
 
 
+def overrun_burst(scenario, batch_id, frames=3):
+    records = [scenario.lookup(0, row % 20, row % 2) for row in range(256 * frames)]
+    scenario.load([scenario.g(0, row) for row in range(20)])
+    scenario.stim.reg_write(engine.CONTROL, 0)
+    scenario.stim.record_overrun(1 + frames, 1 + frames)
+    scenario.stim.open(batch_id, 2)
+    scenario.stim.lookups(records)
+
+
+def test_record_overrun_drops_the_batch_once_serving_resumes():
+    scenario = setup()
+    overrun_burst(scenario, 4)
+    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+    scenario.stim.close(4, 768)
+    scenario.batch(5, 1, [scenario.lookup(0, 1, 0)])
+    scenario.stim.wait_idle()
+    model = run(scenario)
+    assert [(b.outcome, b.reason) for b in model.batches()] == [("drop", link.PROTOCOL), ("complete", 0)]
+    assert model.log_entries() == [0x03000407, 0x03000400]
+    assert model.counter_ranges()["LOOKUPS_IN"] == (512 + 1, 512 + 1 + 255)
+    assert model.exact_counters()["FRAMES_DISCARDED"] == 1
+    assert "LOOKUPS_IN" not in model.exact_counters()
+
+
+def test_reset_leaves_a_record_overrun_either_way():
+    scenario = setup()
+    overrun_burst(scenario, 4)
+    scenario.stim.event("reset", "rx", 16)
+    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+    scenario.stim.wait_idle()
+    model = run(scenario)
+    batch = model.batches()[0]
+    assert (batch.outcome, batch.reason) == ("either", link.RX_RESET)
+
+
+@pytest.mark.parametrize("frames, index, message", [
+    (4, 2, "LOOKUPS frame of an open batch"),
+    (4, 5, "overrunning frame"),
+])
+def test_record_overrun_must_name_a_lookups_frame(frames, index, message):
+    scenario = setup()
+    scenario.stim.reg_write(engine.CONTROL, 0)
+    scenario.stim.lines.append(f"record_overrun {frames} {index}")
+    scenario.stim.nop()
+    scenario.stim.open(1, 1)
+    scenario.stim.lookups([scenario.lookup(0, 1, 0)])
+    with pytest.raises(ScenarioError, match=message):
+        run(scenario)
+
+
+def test_record_overrun_needs_the_open_held_back():
+    scenario = setup()
+    scenario.stim.record_overrun(2, 2)
+    scenario.stim.open(1, 1)
+    scenario.stim.lookups([scenario.lookup(0, 1, 0)])
+    with pytest.raises(ScenarioError, match="serve enable"):
+        run(scenario)
+
+
 def test_retrain_logs_link_loss_then_drop():
     scenario = setup()
     records = [scenario.lookup(0, 1, 0)] * 10
