@@ -1736,6 +1736,70 @@ def update_tx_reset_frame_report(scenario):
     read_back(scenario, 2, pool[:16], bags=4)
 
 
+# record path past its credit
+
+def overrun_burst(scenario, batch_id, pool, bags):
+    """OPEN and three LOOKUPS frames of 256 sent past the record credit.
+
+    Serve enable is cleared first, so the OPEN waits in the segmenter and
+    nothing behind it is read. The first two frames fill the 512 entries of
+    the record FIFO, and the third finds the record path full.
+    """
+    stim = scenario.stim
+    stim.reg_write(engine.CONTROL, 0)
+    stim.record_overrun(4, 4)
+    stim.open(batch_id, bags)
+    stim.lookups(zipf_batch(scenario, 3 * link.LOOKUPS_PER_FRAME, 4, pool, bags))
+    stim.gap(300)
+
+
+@case("short")
+def record_queue_overrun(scenario):
+    stim = scenario.stim
+    pool = row_pool(scenario, 256)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+
+    # The CLOSE finds the batch already closed by the overrun.
+    overrun_burst(scenario, 1, pool, 16)
+    stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+    stim.close(1, 3 * link.LOOKUPS_PER_FRAME)
+    scenario.batch(2, 8, zipf_batch(scenario, 256, 4, pool, 8))
+    stim.wait_idle()
+    model_registers(scenario)
+    scenario.batch(3, 4, records_for(scenario, pool[:8], [i % 4 for i in range(8)]))
+
+
+@case("short")
+def record_queue_rx_reset(scenario):
+    stim = scenario.stim
+    pool = row_pool(scenario, 256)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+
+    overrun_burst(scenario, 1, pool, 16)
+    stim.event("reset", "rx", 32)
+    stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+    scenario.batch(2, 8, zipf_batch(scenario, 256, 4, pool, 8))
+    scenario.batch(3, 4, records_for(scenario, pool[:8], [i % 4 for i in range(8)]))
+
+
+@case("short")
+def record_queue_core_reset(scenario):
+    stim = scenario.stim
+    pool = row_pool(scenario, 256)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+
+    # The core reset clears the record FIFO and sets serve enable again,
+    # while the receiver still holds the records it could not pass on.
+    overrun_burst(scenario, 1, pool, 16)
+    stim.event("reset", "core", 16)
+    describe_tables(scenario)
+    scenario.batch(2, 8, zipf_batch(scenario, 256, 4, pool, 8))
+    scenario.batch(3, 4, records_for(scenario, pool[:8], [i % 4 for i in range(8)]))
+
+
 # full cases
 
 def rated(scenario, batches, lookups, bags, ratio, pool_size, updates_per_batch=0):
