@@ -1983,7 +1983,9 @@ every frame with the model. Cases are files in ``tests/cases``.
    * - Credit
      - update path model
      - ``crc_error_credit``, ``tiny_batches_credit``,
-       ``credit_retrain_fifo_full``, ``update_header_error_idle``
+       ``credit_retrain_fifo_full``, ``update_header_error_idle``,
+       ``record_queue_overrun``, ``record_queue_rx_reset``,
+       ``record_queue_core_reset``
    * - Drops and flush
      - update path model, insert model
      - ``drop_after_close_sdram_reset``, ``sdram_reset_open_batch``,
