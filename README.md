@@ -88,7 +88,7 @@ is over its budget (known issue 1).
 
 | Item | Figure | Commit | Record |
 |---|---|---|---|
-| Short top-level cases against the reference model | 70 of 71 pass (functional, error, credit, register, reset, walk, readout, hard SDRAM reset, PLL lock loss, lane training, retrain requests across resets and 17 numbered-update cases); `resume_after_retrain` is a listed miss (known issue 6) | 24905d1 | `make sim` |
+| Short top-level cases against the reference model | 72 of 74 pass (functional, error, credit, record path past its credit, register, reset, walk, readout, hard SDRAM reset, PLL lock loss, lane training, retrain requests across resets and 17 numbered-update cases); `resume_after_retrain` and `record_queue_overrun` are listed misses (known issues 6 and 19) | 0555783, with the open MULT18X18D pins of `reduce_engine` tied for the testbench build | `make sim` |
 | Unit testbenches | 12 of 12 pass, among them the error-log read swept over every cycle of an ERRLOG_DATA access (seen failing on the RTL of d8fd5ef); the update pool's queue-full, head-latency and flush checks catch their 4 planted faults (`make -C tb/unit/update_pool faults`) | 24905d1, b1e1fc4 | `make unit` |
 | Model unit tests | 158 pass | 24905d1 | `make model-test` |
 | Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | 21a04e7 | `make mutate` |
@@ -137,7 +137,7 @@ is over its budget (known issue 1).
 
 1. **Timing closes on one seed only.** Seed 4 of run 037 (netlist of commit 24905d1, with the floorplan regions) meets every clock, setup and hold, but with 0.026 ns (0.2 %) of margin on the core clock, and one output-enable route of its channel 0 is over the SDRAM write budget (known issue 9). No second seed meets every clock, so the target of the committed seed and one other with a few percent of margin is not met. With the regions the receive clock met on every seed (156.15 to 167.25 MHz), while the core and SDRAM clocks varied from 77.53 to 90.21 and from 120.51 to 134.16 MHz: on seeds 1 to 3 the reduction engines' operand and product flops were placed far from their multipliers (4.5 ns of route to the MULT18X18D and 4.9 ns from it), and the SDRAM channels still fail in the scheduler's command decision and the pool's queue heads. Without regions the core reached 94.42 to 97.05 MHz (run 036) but the receive clock missed in the parser by up to 15 MHz (run 037 seeds 1 and 3 without regions: 128.80 and 134.54). The next fixes are the multipliers' own input and output registers and the scheduler's `closing` and state flags a cycle ahead. The SDRAM clock has met on one seed each of runs 032 and 037 only, after seven netlists of targeted fixes (best figures 119.60, 129.45, 130.09, 138.60, 131.41, 132.40 and 134.16 MHz, runs 022 to 037). `flow/setup_paths.py` lists every failing endpoint from the SDF, and each run record gives the groups that are left.
 2. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives global clock arcs zero delay in its SDF and gets hold wrong for clocks taken through fabric, so `flow/hold_check.py` checks minimum delays from the SDF and adds 0.30 ns of skew, a figure of ours and not the data sheet's. Every seed of runs 028, 029 and 032 passes with a worst slack of 0.017 ns, within that assumption. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
-3. **Three RTL files stay under 90 % line coverage** although the total is 97.8 % (f6d82d7): `fe_pkg` 0 %, `rx_queue` 68.4 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a reset sequence that no case drives (`make coverage` at f6d82d7).
+3. **Three RTL files stay under 90 % line coverage** although the total is 97.8 % (f6d82d7): `fe_pkg` 0 %, `rx_queue` 68.4 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a reset sequence that no case drives (`make coverage` at f6d82d7). The record queue cases fill `rx_queue` past its credit, which takes it to 73.7 % and `rx_core` from 92.7 to 94.4 % (0555783, total 4,416 of 4,514 lines against 4,413 without them). The five lines left in `rx_queue` are its `clear` branch, whose input (`rec_path_reset` of `rx_core`) is tied to 0 in `link_rx`, so no stimulus can reach them. The same holds for `upd_path_reset` and the path reset of `rx_update_stage`.
 4. **The gate-level smoke test and the four-state run are narrow.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. The pool's free-order assertion is not compiled in the four-state run, because Icarus has no queues of arrays. Neither run is part of CI (runs/024).
 5. **Routing time varies between seeds and settings.** Every seed of runs 028, 029 and 032 finished in 37 to 86 minutes of routing but one (137 minutes, run 028 seed 2); with the floorplan regions the seeds of run 035 took 72 to 97 minutes and those of run 037 57 to 92 minutes, with eight runs sharing the machine. Two seeds of run 036 were stopped after 79 minutes to free the machine, and a trial of `--router router2 --tmg-ripup` was stopped after 16 iterations with its overuse growing (runs/036). In runs 022 to 025 most seeds were still routing after 80 to 120 minutes; a heat map of the router's overuse then put the peaks in the rows beside the block RAM rows (runs/025).
 6. **Serving resumes 103.21 us after a retrain at the worst point, against 100 us.** `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). A fourth bag-state copy is the likely fix and has not been tried. The specification's sum for this point also leaves out the wait of the open batch's drop for the close-time scan of the batch before it, which takes up to 5.7 us since the dedup banks' read enables were tied high (commit 727944e), and the channel reads of batches closed before the loss. `credit_retrain_fifo_full` measures 100.57 us but has no limit line. The case is listed in `tests/known_failures.txt`.
@@ -153,3 +153,4 @@ is over its budget (known issue 1).
 16. **Most unit testbenches run only in Verilator.** Icarus lacks the queues of structs and associative arrays they use.
 17. **The receiver drops coincident error-log entries.** When a LINK_LOSS, a rejected frame, a COUNT and a PROTOCOL detail 7 entry fall in one cycle, only the first is written, and the others are not counted as an overflow, against the specification's rule that every rejected frame and every link loss is logged. The interface document states the behaviour; no case covers it.
 18. **Some new checks have no failing stimulus.** A planted fault in the update pool's drain flag is not caught by the pool's unit testbench. The simulation check of the pool's ready stayed silent over every short case, which shows that the RTL agrees with the full decision but not that the check can see that fault. In the eye search, a verdict taken with the lanes' absent flags a cycle late is not caught, because no stimulus makes a lane absent on the last observed nibble. The SDRAM channel testbench's 30-cycle close check measures a close during a write burst, not the worst case of a READ that the specification derives.
+19. **A record overrun is not rejected.** An ASIC past its record credit fills the record FIFO and then the receiver's 16-entry record queue, after which the receiver loses records one at a time and logs a PROTOCOL detail 7 entry for each (221 entries for 235 lost records in `record_queue_overrun`, commit c6b702d). The batch is not aborted, so it completes from 533 of its 768 lookups and sends partial bags, its CLOSE is taken instead of discarded, and the lost records stay held against the record credit until the next service flush (277 of the 512 credits back at the end of the case). The specification logs such a frame as rejected (PROTOCOL, detail 7), counts in the credit only the entries written, and never lets a bag leave partial. It does not say in so many words how the overrun ends the batch, and the model takes it as the receiver rules take a LOOKUPS frame with a bad layout, as an ABORT (PROTOCOL). The case is listed in `tests/known_failures.txt`.
