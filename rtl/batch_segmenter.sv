@@ -656,26 +656,57 @@ module batch_segmenter
   end
 
   // readout and reports, in batch order
+  // A slot is ready for the output unit when it has finished its scatter, or
+  // has failed or been dropped and no longer holds its hash buffer. One flag
+  // per slot keeps that in a flop, set from the events that lead there and
+  // cleared when the slot is handed over.
+  logic [SLOTS-1:0] out_ready, out_ready_next;
+  logic [SLOTS-1:0] buf_held, buf_held_next, scattered_next, ended_next, ready_set;
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++) begin
+      buf_held[s]       = buf_busy[slot_epoch[s][0]] && buf_owner[slot_epoch[s][0]] == 2'(s);
+      buf_held_next[s]  = buf_held[s] && !release_buf_mask[slot_epoch[s][0]];
+      scattered_next[s] = slot_scattered[s] || (scatter_end && done_ptr == 2'(s));
+      ended_next[s]     = slot_ended[s] || (end_dropped && open_slot == 2'(s));
+      ready_set[s]      = scatter_end && done_ptr == 2'(s) && slot_state[s] == SLOT_SCATTER
+                          && !scat_done_dropped && !scat_failed && !flush_drain;
+      // A slot that enters SLOT_FAILED or SLOT_DROPPED still holds its buffer
+      // in that cycle, so only the held states count here.
+      out_ready_next[s] = !(out_go && out_ptr == 2'(s))
+                          && (slot_state[s] == SLOT_READY || ready_set[s]
+                              || (!buf_held_next[s]
+                                  && ((slot_state[s] == SLOT_FAILED && scattered_next[s])
+                                      || (slot_state[s] == SLOT_DROPPED && ended_next[s]))));
+    end
+
+  // SLOT_DROPPED and SLOT_FAILED per slot, for the command kind
+  logic [SLOTS-1:0] out_dropped, out_failed, failed_set;
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++)
+      failed_set[s] = (flush_drain && (slot_state[s] == SLOT_CLOSED || slot_state[s] == SLOT_SCATTER))
+                      || (scatter_running && done_ptr == 2'(s) && slot_state[s] == SLOT_SCATTER
+                          && (scat_failed || (scatter_end && scat_done_dropped)));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      out_ready   <= '0;
+      out_dropped <= '0;
+      out_failed  <= '0;
+    end else begin
+      out_ready <= out_ready_next;
+      for (int s = 0; s < SLOTS; s++) begin
+        out_dropped[s] <= (drop_done && open_slot == 2'(s))
+                          || (out_dropped[s] && !(out_go && out_ptr == 2'(s)));
+        out_failed[s]  <= failed_set[s] || (out_failed[s] && !(out_go && out_ptr == 2'(s)));
+      end
+    end
+
   always_comb begin
-    out_ready_slot = 1'b0;
-    kind_sel       = OUT_READOUT;
-    discard_sel    = 1'b0;
-    if (out_lag != 2'd0)
-      case (slot_state[out_ptr])
-        SLOT_READY:
-          out_ready_slot = 1'b1;
-        SLOT_FAILED: begin
-          out_ready_slot = slot_scattered[out_ptr] && !(buf_busy[slot_epoch[out_ptr][0]]
-                           && buf_owner[slot_epoch[out_ptr][0]] == out_ptr);
-          discard_sel    = 1'b1;
-        end
-        SLOT_DROPPED: begin
-          out_ready_slot = slot_ended[out_ptr] && !(buf_busy[slot_epoch[out_ptr][0]]
-                           && buf_owner[slot_epoch[out_ptr][0]] == out_ptr);
-          kind_sel       = OUT_DROP_REPORT;
-        end
-        default: ;
-      endcase
+    out_ready_slot = out_lag != 2'd0 && out_ready[out_ptr];
+    kind_sel       = out_dropped[out_ptr] ? OUT_DROP_REPORT : OUT_READOUT;
+    discard_sel    = out_failed[out_ptr];
   end
 
   assign report_go = flush_state == FLUSH_REPORT && out_lag == 2'd0;
@@ -699,7 +730,9 @@ module batch_segmenter
   assign clear_addr   = {clear_ptr, clear_bag};
 
   // batch life
-  assign open_go   = l3_valid && l3_kind == REC_OPEN && l3_done && !flushing;
+  // An OPEN in the last stage is never part of a multi-bank command, so its
+  // go reduces to the open checks, which come straight from flops.
+  assign open_go   = l3_open && !open_valid && open_ok && !flushing;
   assign drop_done = drop_now && all_sent;
 
   logic       log_found;
@@ -712,12 +745,25 @@ module batch_segmenter
   // stall flags of the open batch and the free slots
   // A slot leaves SLOT_FREE only by an OPEN and enters it only at the end of
   // its clear, and the open batch goes live and dead only by the events below.
-  logic [2:0] slot_free_next;
+  // The stall reaches these flags and the slot states only through
+  // update_we. The terms without it are kept as nets of their own, so that
+  // synthesis leaves update_we for the last gate before each flop.
+  logic             clear_finish;
+  (* keep *) logic [SLOTS-1:0] free_hold, free_set, free_now;
+  logic [1:0]       alloc_after;
+  (* keep *) logic  alloc_hold, alloc_set;
+
+  assign clear_finish = clear_active && clear_last;
+  assign alloc_after  = open_go ? next_slot(alloc_ptr) : alloc_ptr;
+  assign alloc_hold   = open_go ? slot_free[next_slot(alloc_ptr)] : alloc_free;
+  assign alloc_set    = clear_finish && clear_ptr == alloc_after;
 
   always_comb
-    for (int s = 0; s < SLOTS; s++)
-      slot_free_next[s] = (clear_we && clear_last && clear_ptr == 2'(s))
-                          || (slot_free[s] && !(open_go && alloc_ptr == 2'(s)));
+    for (int s = 0; s < SLOTS; s++) begin
+      free_hold[s] = slot_free[s] && !(open_go && alloc_ptr == 2'(s));
+      free_set[s]  = clear_finish && clear_ptr == 2'(s);
+      free_now[s]  = free_set[s] && !update_we;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -727,8 +773,8 @@ module batch_segmenter
     end else begin
       if (open_go)                     open_live <= 1'b1;
       else if (close_done || drop_done) open_live <= 1'b0;
-      slot_free  <= slot_free_next;
-      alloc_free <= slot_free_next[open_go ? next_slot(alloc_ptr) : alloc_ptr];
+      slot_free  <= free_hold | free_now;
+      alloc_free <= alloc_hold || (alloc_set && !update_we);
     end
 
   always_comb begin
@@ -885,16 +931,6 @@ module batch_segmenter
         if (slot_scattered[out_done_copy]) acc_busy[slot_acc[out_done_copy]] <= 1'b0;
       end
 
-      // copy cleared, bags 0 to bag count - 1 only because no other bag is counted
-      if (clear_we) begin
-        clear_bag <= clear_bag + 8'd1;
-        if (clear_last) begin
-          slot_state[clear_ptr] <= SLOT_FREE;
-          clear_ptr <= next_slot(clear_ptr);
-          clear_bag <= '0;
-        end
-      end
-
       // flush: every batch that has not finished scatter is dropped
       if (flush_drain)
         for (int s = 0; s < SLOTS; s++)
@@ -902,6 +938,19 @@ module batch_segmenter
             slot_state[s]  <= SLOT_FAILED;
             slot_reason[s] <= flush_cause;
           end
+
+      // copy cleared, bags 0 to bag count - 1 only because no other bag is counted
+      // Only the clear leaves SLOT_CLEAR and nothing else enters it in the
+      // same cycle, so the clear goes last, next to the flops.
+      if (clear_we) begin
+        clear_bag <= clear_bag + 8'd1;
+        if (clear_last) begin
+          clear_ptr <= next_slot(clear_ptr);
+          clear_bag <= '0;
+        end
+      end
+      for (int s = 0; s < SLOTS; s++)
+        if (free_now[s]) slot_state[s] <= SLOT_FREE;
 
       // one error-log entry and drop count per dropped batch
       if (log_found) begin
@@ -1042,6 +1091,32 @@ module batch_segmenter
       $error("batch_segmenter: multi_active %0d, live %0d", multi_active, multi_live);
     if (advance != advance_live)
       $error("batch_segmenter: advance %0d, live stall gives %0d", advance, advance_live);
+  end
+
+  // So do the ready flags of the output unit and the reduced open go.
+  logic [SLOTS-1:0] out_ready_live;
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++)
+      case (slot_state[s])
+        SLOT_READY:   out_ready_live[s] = 1'b1;
+        SLOT_FAILED:  out_ready_live[s] = slot_scattered[s] && !buf_held[s];
+        SLOT_DROPPED: out_ready_live[s] = slot_ended[s] && !buf_held[s];
+        default:      out_ready_live[s] = 1'b0;
+      endcase
+
+  always @(posedge clk) if (reset_seen) begin
+    for (int s = 0; s < SLOTS; s++)
+      if (out_ready[s] != out_ready_live[s])
+        $error("batch_segmenter: out_ready[%0d] %0d in slot state %0d", s, out_ready[s], slot_state[s]);
+    for (int s = 0; s < SLOTS; s++)
+      if (out_dropped[s] != (slot_state[s] == SLOT_DROPPED) || out_failed[s] != (slot_state[s] == SLOT_FAILED))
+        $error("batch_segmenter: out_dropped[%0d] %0d, out_failed %0d in slot state %0d",
+               s, out_dropped[s], out_failed[s], slot_state[s]);
+    if (out_lag == 2'd0 && out_ready_live[out_ptr])
+      $error("batch_segmenter: slot %0d ready with no batch waiting for output", out_ptr);
+    if (open_go != (l3_valid && l3_kind == REC_OPEN && l3_done && !flushing))
+      $error("batch_segmenter: open_go %0d, done %0d", open_go, l3_done);
   end
 
   // So do the flush flags for the state decodes.
