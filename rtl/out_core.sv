@@ -125,8 +125,24 @@ module out_core #(
   assign read_limit = cmd_discard ? 9'd256 : cmd_bags;
   assign capturing  = !cmd_discard && cmd_kind == OUT_READOUT;
 
+  // issue_bag < read_limit, kept in a flop because the compare sits in front
+  // of the read handshake
+  logic issue_more;
+  logic take_discard;
+
+  assign take_discard = out_cmd_discard && out_cmd_kind != OUT_FLUSH_REPORT;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      issue_more <= 1'b0;
+    else if (state == IDLE)
+      issue_more <= (out_cmd_valid && out_cmd_ready) ? take_discard || out_cmd_bags != '0 : read_limit != '0;
+    else if (read_fire)
+      issue_more <= {1'b0, issue_bag} + 10'd1 < {1'b0, read_limit};
+  end
+
   always_comb begin
-    issue_ok = state == READ && issue_bag < read_limit;
+    issue_ok = state == READ && issue_more;
     // A captured bag's sums must land after the staging register has passed
     // its bag on, so one read is in flight at a time.
     if (capturing) begin
@@ -303,7 +319,7 @@ module out_core #(
             state       <= READ;
           end
         end
-        READ:  if (issue_bag >= read_limit && !read_fire) state <= DRAIN;
+        READ:  if (!issue_more && !read_fire) state <= DRAIN;
         DRAIN: if (outstanding == '0 && !pipe_busy) state <= FINAL;
         FINAL: if (final_done) state <= DONE;
         DONE: begin
@@ -441,5 +457,17 @@ module out_core #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // checked from the first reset on
+  logic reset_seen;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (reset_seen && issue_more != (issue_bag < read_limit))
+      $error("out_core: issue_more %0d, issue_bag %0d, read_limit %0d", issue_more, issue_bag, read_limit);
+`endif
 
 endmodule
