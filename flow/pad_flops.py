@@ -13,8 +13,13 @@ PADS = re.compile(r"^sd\d_dq\[\d+\]$")
 SEARCH_PS = 1200
 SEARCH_WIRES = 20000
 
-# The search counts pip delays only and misses the length of long wires, so
-# sites further than this from the pad are not taken.
+# Pads of one tile share the few fast wires into it, so a path found for
+# one pad may not reuse a wire of an earlier pad's path. Each path is kept
+# on its driver as PAD_ROUTE and bound by flow/pad_routes.py before routing,
+# because the router treats these nets as unconstrained and detours them.
+ROUTE_ATTR = "PAD_ROUTE"
+
+# Only nearby sites are taken, to keep the flops out of the core regions.
 NEAR_TILES = 5
 
 
@@ -48,8 +53,9 @@ def near(bel, pio):
     return abs(site.x - pad.x) + abs(site.y - pad.y) <= NEAR_TILES
 
 
-def nearest(sink, kind, pin, used, pio):
+def nearest(sink, kind, pin, used, pio, taken):
     best = {sink: 0}
+    toward = {}
     heap = [(0, sink)]
     visited = 0
     while heap and visited < SEARCH_WIRES:
@@ -60,14 +66,30 @@ def nearest(sink, kind, pin, used, pio):
         for bel_pin in ctx.getWireBelPins(wire):
             bel = str(bel_pin.bel)
             if str(bel_pin.pin) == pin and ctx.getBelType(bel) == kind and bel not in used and near(bel, pio):
-                return cost, bel
+                route = []
+                while wire != sink:
+                    route.append(toward[wire])
+                    wire = ctx.getPipDstWire(toward[wire])
+                return cost, bel, route
         for pip in ctx.getPipsUphill(wire):
             source = ctx.getPipSrcWire(pip)
+            if source in taken:
+                continue
             step = cost + ctx.getPipDelay(pip).maxDelay()
             if step <= SEARCH_PS and step < best.get(source, SEARCH_PS + 1):
                 best[source] = step
+                toward[source] = pip
                 heapq.heappush(heap, (step, source))
     raise PadFlopError(f"no free {kind} within {SEARCH_PS} ps of {sink}")
+
+
+def claim(cell, cost, bel, route, used, taken):
+    used.add(bel)
+    taken.update(ctx.getPipSrcWire(pip) for pip in route)
+    taken.update(ctx.getPipDstWire(pip) for pip in route)
+    cell.setAttr("BEL", bel)
+    cell.setAttr(ROUTE_ATTR, " ".join(route))
+    return f"{bel} ({cost} ps)"
 
 
 # pads with their data flop, release flop and any inverter
@@ -89,24 +111,24 @@ for name, cell in pairs(ctx.cells):
 if not pads:
     raise PadFlopError("no SDRAM DQ pad found")
 
-# release flop (or inverter, then flop) next to T, data flop next to I
+# Enable paths are found first, because their limit is the tighter one.
 used = set()
+taken = set()
+sites = {}
 for name, pio, data, release, inverter in sorted(pads, key=lambda pad: pad[0]):
     note = ""
     sink = ctx.getBelPinWire(pio, "T")
+    taken.add(sink)
     if inverter is not None:
-        lut_cost, lut = nearest(sink, "TRELLIS_COMB", "F", used, pio)
-        used.add(lut)
-        inverter.setAttr("BEL", lut)
+        lut_cost, lut, lut_route = nearest(sink, "TRELLIS_COMB", "F", used, pio, taken)
+        note = f", inverter {claim(inverter, lut_cost, lut, lut_route, used, taken)}"
         sink = ctx.getBelPinWire(lut, "A")
-        note = f", inverter {lut} ({lut_cost} ps)"
-    release_cost, release_bel = nearest(sink, "TRELLIS_FF", "Q", used, pio)
-    used.add(release_bel)
-    data_cost, data_bel = nearest(ctx.getBelPinWire(pio, "I"), "TRELLIS_FF", "Q", used, pio)
-    used.add(data_bel)
+    sites[name] = claim(release, *nearest(sink, "TRELLIS_FF", "Q", used, pio, taken), used, taken) + note
 
-    release.setAttr("BEL", release_bel)
-    data.setAttr("BEL", data_bel)
-    print(f"pad flops: {name} {pio} data {data_bel} ({data_cost} ps), release {release_bel} "
-          f"({release_cost} ps){note}")
+# data flop next to I
+for name, pio, data, release, inverter in sorted(pads, key=lambda pad: pad[0]):
+    sink = ctx.getBelPinWire(pio, "I")
+    taken.add(sink)
+    data_site = claim(data, *nearest(sink, "TRELLIS_FF", "Q", used, pio, taken), used, taken)
+    print(f"pad flops: {name} {pio} data {data_site}, release {sites[name]}")
 print(f"pad flops: {len(pads)} pads fixed")

@@ -16,7 +16,8 @@ yosys -q -l "$out/synth.log" -p "read_slang --allow-lib-module-redef -I $cells -
 grep -E '"(sd[0-3]_(clk|a|ba|ras_n|cas_n|we_n|dq)|clk_osc)[]["]' constraints/fulton_emb.lpf > "$out/phy_pads.lpf"
 
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/phy_pads.json" --lpf "$out/phy_pads.lpf" \
-  --lpf-allow-unconstrained --pre-place flow/pad_flops.py --placer static --seed "$seed" \
+  --lpf-allow-unconstrained --pre-place flow/pad_flops.py \
+  --pre-route flow/pad_routes.py --placer static --seed "$seed" \
   --sdf "$out/routed.sdf" --log "$out/pnr.log" > /dev/null 2>&1
 
 python3 flow/check_pad_routes.py --sdf "$out/routed.sdf" | tee "$out/pad_routes.txt"

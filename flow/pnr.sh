@@ -20,7 +20,7 @@ fi
 status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$build/synth/fulton_emb_top.json" --lpf constraints/fulton_emb.lpf \
-  "${pre_place[@]}" --placer static --seed "$seed" ${PNR_OPTIONS:-} \
+  "${pre_place[@]}" --pre-route flow/pad_routes.py --placer static --seed "$seed" ${PNR_OPTIONS:-} \
   --textcfg "$out/fulton_emb.config" --report "$out/report.json" --detailed-timing-report --sdf "$out/routed.sdf" \
   --write "$out/routed.json" > "$out/pnr.log" 2>&1 || status=$?
 
