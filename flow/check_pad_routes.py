@@ -110,12 +110,13 @@ def main():
                          f"first sd{missing[0][0]}_dq[{missing[0][1]}]")
 
     print("channel  data to pad (ps)  enable to pad (ps)  pad to IDDRX1F (ps)  IDDRX1F to re-time (ps)  over limit")
-    failed = 0
+    failed = []
     for channel in range(CHANNELS):
         row = figures[channel]
-        over = [pin for delay, pin in row["data"] if delay > args.data_limit_ps]
-        over += [pin for delay, pin in row["enable"] if delay > args.enable_limit_ps]
-        failed += len(over)
+        over = [(f"sd{channel}_dq[{pin}] data", delay) for delay, pin in row["data"] if delay > args.data_limit_ps]
+        over += [(f"sd{channel}_dq[{pin}] enable", delay) for delay, pin in row["enable"]
+                 if delay > args.enable_limit_ps]
+        failed += over
 
         def span(kind):
             values = [delay for delay, _ in row[kind]]
@@ -125,7 +126,9 @@ def main():
               f"{span('retime'):>23}  {len(over)}")
     limits = f"{args.data_limit_ps:.0f} ps for data, {args.enable_limit_ps:.0f} ps for the enable"
     if failed:
-        print(f"check_pad_routes: {failed} write paths over the limit ({limits})")
+        for path, delay in failed:
+            print(f"check_pad_routes: {path} {delay:.0f} ps")
+        print(f"check_pad_routes: {len(failed)} write paths over the limit ({limits})")
         return 1
     print(f"check_pad_routes: every write path within its limit ({limits})")
     return 0
