@@ -173,6 +173,16 @@ command scheduler at each bank. A registered request and grant between the
 channels and the pool would let the whole channel move to its bank, and that
 is a change of the RTL.
 
+The write data and release flip-flops of the DQ pads are not placed through
+the regions. ``flow/pad_flops.py`` runs before ``flow/floorplan.py`` and
+fixes them in columns 2 and 3 beside the left pads and in row 3 under the
+top pads, and the floorplan leaves every cell that already has a bel out of
+its counts. Their routes are bound before routing (see the I/O timing
+budgets, SDRAM channels), so the router cannot move them onto slower wires
+while the logic packed beside the banks competes for the same tiles. In run
+037 it detoured one enable path on each of three seeds, up to 129 ps over
+its limit.
+
 Version 4
 ---------
 

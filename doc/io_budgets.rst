@@ -12,9 +12,10 @@ All terms are worst case and add linearly, jitter included, so the margins
 are pessimistic. Every figure carries its source.
 
 * **data sheet**: a figure read from a cited data sheet.
-* **routed**: a delay of our routed design. The SDRAM figures are taken
-  from the SDF of run 020, the other interfaces' from run 006 seed 1
-  (netlist of commit 8fa1819).
+* **routed**: a delay of our routed design. The SDRAM write paths are
+  bound before routing and have the same delay on every seed. The other
+  SDRAM figures are taken from the SDF of run 020, the other interfaces'
+  from run 006 seed 1 (netlist of commit 8fa1819).
 * **assumed**: everything else. The source column says where an assumed
   figure comes from when it is more than a guess, for example the vendor's
   technical note or the Project Trellis timing database.
@@ -40,20 +41,21 @@ are pessimistic. Every figure carries its source.
      - closes on assumed figures
    * - SDRAM, worst of four channels
      - 133.33 MHz
-     - +104 ps on the whole device
-     - closes on assumed figures and the routes of run 032
+     - +157 ps
+     - closes on assumed figures
    * - QSPI port
      - 25 MHz
      - +2916 ps
      - closes on assumed figures
 
-The SDRAM figure is the output enable, whose path from its flip-flop to
-the pad's T input must stay within 1270 ps. On the whole device (run 032,
-commit 88ab52e, all four seeds) the release paths route in 184 to 1166 ps
-and the write data in up to 1029 ps, so the worst enable keeps 104 ps.
-Before commit f3e8294 an inverter stood in the enable path, and on the
-whole device 21 to 42 enable paths per seed reached up to 1645 ps (run
-029); only the four PHYs placed alone closed then, by 37 ps (run 020).
+The SDRAM figure is the read capture with the devices' no-load hold time.
+The output enable, whose path from its flip-flop to the pad's T input must
+stay within 1270 ps, used to be the tighter term. The router chose these
+paths itself until commit bf10191, and on the whole device they reached
+1166 ps in run 032 and 1376 to 1399 ps, over the limit, on three seeds of
+run 037. Since then the write paths are bound before routing (see Command,
+address and write data) and route in at most 756 ps for the enable and
+743 ps for the data on every seed, which leaves 514 ps on the enable.
 
 
 Where the figures come from
@@ -313,7 +315,8 @@ pad) is driven straight from its release flip-flop, which holds the inverse
 of the drive. Written as a plain tristate, the pad got an inverter in front
 of T from nextpnr, which cost a LUT and a second route. Before placement
 ``flow/pad_flops.py`` fixes both flip-flops to the free sites within five
-tiles that have the fastest path to their sink in the routing graph. Read data is
+tiles that have the fastest path to their sink in the routing graph, and
+before routing ``flow/pad_routes.py`` binds those paths. Read data is
 captured by an IDDRX1F on ``clk_sdram_capture``, the second PLL output, one
 VCO step (1250 ps) after ``clk_sdram``, and is moved back to ``clk_sdram``
 by a fabric flip-flop.
@@ -330,12 +333,27 @@ falling edge. So the DQ cells keep the capture, and the write flip-flops sit
 beside them.
 
 Where the sites are makes a large difference. Only some slices have a
-direct wire to a given pad's T input (about 180 ps against 700 to 1100 ps
-for the others in the same tile), so the script searches the routing graph
-backwards from each sink, adding pip delays, and takes the first free site.
-Pip delays leave out the length of long wires, which is why the search stops
-at five tiles. On the four PHYs alone (run 020) one enable path routed at
-1271 ps with four tiles, and the worst was 1233 ps with five.
+direct wire to a given pad's T input (184 ps against 576 to 756 ps for the
+others nearby), so the script searches the routing graph backwards from
+each sink, adding pip delays, and takes the first free site. The four pads
+of an I/O tile share the few fast wires into it, so the search skips every
+wire that an earlier path already uses. It places all release flip-flops
+before the data flip-flops, because the enable limit is the tighter one.
+The five-tile limit only keeps the flip-flops beside their pads.
+
+The path found for each flip-flop is kept in its ``PAD_ROUTE`` attribute,
+and ``flow/pad_routes.py`` (nextpnr ``--pre-route``) binds it with locked
+strength, so the router neither detours it nor rips it up. A path that
+cannot be bound stops the run. We need this because the router sees these
+nets as unconstrained and takes whatever path is cheapest for it. In run 037
+seed 4, for example, the release flip-flop of ``sd0_dq[23]`` (pad X0/Y68
+PIOD, flip-flop X2/Y68 SLICEC) was expected at 737 ps on a path through
+the wire ``X2/Y68/H01W0100``. The release path of ``sd0_dq[20]`` in the same
+tile took that wire, and the router went round through X1/Y67 to X1/Y70 in
+1399 ps. Seeds 1 and 3 failed the same way on ``sd0_dq[7]`` (1376 ps) and
+``sd1_dq[31]`` (1379 ps), both the fourth pad of their tile. With the paths
+bound, the routed delay of every one of the 256 paths equals the sum of pip
+delays that the search found, so the limits hold on every seed.
 
 Terms shared by the tables below, all assumed:
 
@@ -399,10 +417,10 @@ in front of T as well (166 to 180 ps, counted in its path).
    * - Flip-flop to pad, worst pad of four channels
      -
      -
-     - -1029
+     - -743
      - 563
-     - -1166
-     - routed (run 032, four seeds)
+     - -756
+     - routed (bound paths, every seed)
    * - Output enable buffer slower than the output buffer
      -
      -
@@ -455,9 +473,9 @@ in front of T as well (166 to 180 ps, counted in its path).
    * - **Margin left**
      - **+1175**
      - **+1875**
-     - **+590**
+     - **+876**
      - **+1924**
-     - **+104**
+     - **+514**
      -
 
 So the write data keeps 1619 ps of setup minus its longest route, and the
@@ -468,34 +486,25 @@ or an enable path above 1270 ps. The enable only has to be on before the
 first word of a burst, since it changes with the data, so this is a setup
 limit alone.
 
-.. list-table:: Write routes of run 020, the four PHYs alone, seed 1 (ps)
+.. list-table:: Longest write routes before and after binding the paths (ps)
    :header-rows: 1
 
-   * - Channel
+   * - Design, seeds
+     - Paths
      - Data flip-flop to pad
      - Enable flip-flop to pad
-     - Data setup margin
-     - Enable setup margin
-   * - 0
-     - 563 to 954
-     - 538 to 1194
-     - +665
-     - +76
-   * - 1
-     - 563 to 974
-     - 538 to 1233
-     - +645
-     - +37
-   * - 2
-     - 684
-     - 1090 to 1215
-     - +935
-     - +55
-   * - 3
-     - 684
-     - 1090 to 1215
-     - +935
-     - +55
+   * - Four PHYs alone, seeds 1 to 4
+     - routed freely
+     - 931 to 932
+     - 993 to 996
+   * - Four PHYs alone, seeds 1 to 4
+     - bound
+     - 743
+     - 756
+   * - Whole device, run 037, seeds 1 to 4
+     - routed freely
+     - 1156 to 1419
+     - 1258 to 1399
 
 For comparison, seed 1 of run 013 (netlist of commit 9f28964), where
 nothing placed these flip-flops and each channel had one enable flip-flop,
