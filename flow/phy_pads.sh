@@ -15,9 +15,10 @@ yosys -q -l "$out/synth.log" -p "read_slang --allow-lib-module-redef -I $cells -
 # nextpnr to place.
 grep -E '"(sd[0-3]_(clk|a|ba|ras_n|cas_n|we_n|dq)|clk_osc)[]["]' constraints/fulton_emb.lpf > "$out/phy_pads.lpf"
 
+# The pad scripts print their sites, paths and errors on standard output.
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$out/phy_pads.json" --lpf "$out/phy_pads.lpf" \
   --lpf-allow-unconstrained --pre-place flow/pad_flops.py \
   --pre-route flow/pad_routes.py --placer static --seed "$seed" \
-  --sdf "$out/routed.sdf" --log "$out/pnr.log" > /dev/null 2>&1
+  --sdf "$out/routed.sdf" --log "$out/pnr.log" > "$out/pnr.out" 2>&1
 
 python3 flow/check_pad_routes.py --sdf "$out/routed.sdf" | tee "$out/pad_routes.txt"
