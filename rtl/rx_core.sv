@@ -154,12 +154,14 @@ module rx_core (
     .err_data          (err_data)
   );
 
+  // CLOSE and ABORT are the record kinds with bit 49 set
   rx_queue #(.WIDTH(50), .DEPTH(16)) records (
     .clk      (clk),
     .rst_n    (rst_n),
     .clear    (rec_path_reset),
     .push     (rec_push),
     .push_data(rec_entry),
+    .push_last(rec_entry[49]),
     .overflow (queue_overflow),
     .out_valid(rec_valid),
     .out_ready(rec_ready),
@@ -246,6 +248,7 @@ module rx_core (
     .sync_upd_commit(credit_upd_commit),
     .batch_open     (batch_open),
     .rec_push       (rec_push),
+    .rec_lost       (queue_overflow),
     .fresh          (fresh),
     .rec_popped     (rec_popped),
     .upd_freed      (upd_freed),

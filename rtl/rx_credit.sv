@@ -8,12 +8,14 @@
 //   rec_limit = rec_total + 512 - reserved - (rec_written - rec_popped)
 //   upd_limit = upd_total + 128 - (upd_written - upd_freed)
 //
-// rec_written counts every record entry the parser has pushed, but moves into
-// the limit only at a sync, together with the totals and the reservation, so
-// entries of a frame whose CRC is still unknown are covered by the far end's
-// own unreturned credit. Their credit comes back through the popped count and
+// rec_written counts the record entries written into the record queue, which
+// are those pushed less those the queue refused. It moves into the limit only
+// at a sync, together with the totals and the reservation, so entries of a
+// frame whose CRC is still unknown are covered by the far end's own
+// unreturned credit. Their credit comes back through the popped count and
 // never as lost credit, because the next good frame's total already includes
-// them. A retrain zeroes the totals and keeps what is still held.
+// them. A refused entry is never held, so its credit comes back with that
+// total. A retrain zeroes the totals and keeps what is still held.
 //
 // The write count is the pool's count of updates known to be written, taken
 // from the end of the last service flush. It never moves back, because an
@@ -29,6 +31,7 @@ module rx_credit (
   input  logic [3:0]  sync_upd_commit,
   input  logic        batch_open,
   input  logic        rec_push,
+  input  logic        rec_lost,
 
   input  logic        fresh,
   input  logic [31:0] rec_popped,
@@ -53,6 +56,11 @@ module rx_credit (
   logic [31:0] rec_written;
   logic [31:0] upd_written;
   logic        reserved;
+  logic [1:0]  rec_step;
+
+  // The queue refuses an entry a cycle after its push, so a refused entry
+  // counts +1 and then -1.
+  assign rec_step = {rec_lost && !rec_push, rec_push != rec_lost};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,7 +71,7 @@ module rx_credit (
       upd_written <= '0;
       reserved    <= 1'b0;
     end else begin
-      rec_pushed <= rec_pushed + {31'd0, rec_push};
+      rec_pushed <= rec_pushed + {{30{rec_step[1]}}, rec_step};
 
       if (sync) begin
         rec_written <= rec_pushed;

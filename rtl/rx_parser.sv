@@ -487,6 +487,11 @@ module rx_parser (
   logic        frame_error;
   logic [31:0] frame_error_data;
   logic        lookup_error;
+  logic        overrun_error;
+
+  // A record lost at the record queue closes its batch at once, and the
+  // ABORT follows one cycle later, behind the last lookup already pushed.
+  logic        overrun_stage;
 
   // sync request
   logic        sync_pending;
@@ -640,6 +645,8 @@ module rx_parser (
       frame_error         <= 1'b0;
       frame_error_data    <= '0;
       lookup_error        <= 1'b0;
+      overrun_error       <= 1'b0;
+      overrun_stage       <= 1'b0;
     end else begin
       lookup_push        <= 1'b0;
       control_push       <= 1'b0;
@@ -653,6 +660,8 @@ module rx_parser (
       link_error         <= 1'b0;
       frame_error        <= 1'b0;
       lookup_error       <= 1'b0;
+      overrun_error      <= 1'b0;
+      overrun_stage      <= 1'b0;
       link_fail          <= 1'b0;
       credit_sync        <= 1'b0;
       frame_end          <= 1'b0;
@@ -670,7 +679,7 @@ module rx_parser (
       else                               rec_entry <= abort_entry(control_id, control_reason);
 
       // error log merge, one entry per cycle
-      err_valid <= link_error || frame_error || lookup_error || queue_overflow;
+      err_valid <= link_error || frame_error || lookup_error || overrun_error;
       if (link_error)        err_data <= link_error_data;
       else if (frame_error)  err_data <= frame_error_data;
       else if (lookup_error) err_data <= log_entry(REASON_COUNT, batch_id, 8'd0);
@@ -724,6 +733,21 @@ module rx_parser (
           batch_count  <= batch_count + 13'd1;
           batch_full   <= (batch_count == 13'(LOOKUPS_MAX - 1));
         end
+      end
+
+      // record queue overrun
+      if (queue_overflow && batch_open && !count_over) begin
+        batch_open    <= 1'b0;
+        overrun_stage <= 1'b1;
+        overrun_error <= 1'b1;
+        sync_pending  <= 1'b1;
+        sync_wait     <= 3'd4;
+      end
+      if (overrun_stage) begin
+        control_push   <= 1'b1;
+        control_kind   <= REC_ABORT;
+        control_id     <= batch_id;
+        control_reason <= REASON_PROTOCOL;
       end
 
       if (layout_compare) begin

@@ -8,6 +8,7 @@ module rx_queue #(
   input  logic             clear,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
+  input  logic             push_last,
   output logic             overflow,
   output logic             out_valid,
   input  logic             out_ready,
@@ -20,33 +21,45 @@ module rx_queue #(
   logic [AW-1:0]    write_index;
   logic [AW-1:0]    read_index;
   logic [AW:0]      count;
+  logic [AW:0]      count_next;
   logic             full;
+  logic             last_free;
+  logic             take;
   logic             pop;
 
-  assign full      = (count == (AW + 1)'(DEPTH));
-  assign pop       = out_valid && out_ready;
-  assign out_valid = (count != 0);
-  assign out_data  = entries[read_index];
+  // Entries without push_last leave the last entry free, so that the CLOSE
+  // or ABORT of the open batch always finds room, as its reserved credit does.
+  assign take       = push && !full && !(last_free && !push_last);
+  assign pop        = out_valid && out_ready;
+  assign out_valid  = (count != 0);
+  assign out_data   = entries[read_index];
+  assign count_next = count + (AW + 1)'(take) - (AW + 1)'(pop);
 
   always_ff @(posedge clk)
-    if (push && !full) entries[write_index] <= push_data;
+    if (take) entries[write_index] <= push_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
       read_index  <= '0;
       count       <= '0;
+      full        <= 1'b0;
+      last_free   <= 1'b0;
       overflow    <= 1'b0;
     end else if (clear) begin
       write_index <= '0;
       read_index  <= '0;
       count       <= '0;
+      full        <= 1'b0;
+      last_free   <= 1'b0;
       overflow    <= 1'b0;
     end else begin
-      overflow <= push && full;
-      if (push && !full) write_index <= write_index + 1'b1;
+      overflow  <= push && !take;
+      if (take) write_index <= write_index + 1'b1;
       if (pop) read_index <= read_index + 1'b1;
-      count <= count + (AW + 1)'(push && !full) - (AW + 1)'(pop);
+      count     <= count_next;
+      full      <= (count_next == (AW + 1)'(DEPTH));
+      last_free <= (count_next == (AW + 1)'(DEPTH - 1));
     end
   end
 

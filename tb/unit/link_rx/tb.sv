@@ -15,7 +15,7 @@ module tb;
   localparam logic [1:0] UPD_HDR = 2'd0, UPD_WORD = 2'd1, MARKER = 2'd2, RESYNC = 2'd3;
   localparam logic [7:0] F_OPEN = 8'h01, F_LOOKUPS = 8'h02, F_CLOSE = 8'h03, F_UPDATE = 8'h04, F_NOP = 8'h05;
   localparam logic [7:0] R_CRC = 8'd1, R_HEADER = 8'd2, R_PROTOCOL = 8'd3, R_COUNT = 8'd4;
-  localparam logic [7:0] DETAIL_OPEN_NUMBER = 8'd8;
+  localparam logic [7:0] DETAIL_QUEUE_FULL = 8'd7, DETAIL_OPEN_NUMBER = 8'd8;
 
   // 300 MHz edge clock from the forwarded clock and its half
   logic clk_edge = 0, clk = 0, rst_n = 0;
@@ -275,9 +275,10 @@ module tb;
   int          records_taken = 0, updates_taken = 0, update_headers_taken = 0;
   int          record_fifo = 0;
   bit          resync_due = 0;
+  bit          records_held = 0;
 
   always @(negedge clk) begin
-    rec_ready = (rand32() % 10) != 0;
+    rec_ready = (rand32() % 10) != 0 && !records_held;
     upd_ready = (rand32() % 10) != 0;
   end
 
@@ -343,10 +344,15 @@ module tb;
 
   // event counts
   int crc_events = 0, header_events = 0, update_events = 0, discard_events = 0, retrain_events = 0;
-  int out_of_order_events = 0, open_number_logs = 0;
+  int out_of_order_events = 0, open_number_logs = 0, overrun_logs = 0;
   always @(posedge clk) if (rst_n) begin
     if (ev_out_of_order) out_of_order_events++;
     if (err_valid && err_data[31:24] == R_PROTOCOL && err_data[7:0] == DETAIL_OPEN_NUMBER) open_number_logs++;
+    if (err_valid && err_data[31:24] == R_PROTOCOL && err_data[7:0] == DETAIL_QUEUE_FULL) begin
+      overrun_logs++;
+      checks++;
+      if (err_data[23:8] != current_id) fail($sformatf("overrun logged for batch %h, expected %h", err_data[23:8], current_id));
+    end
     if (ev_crc_error) crc_events++;
     if (ev_header_error) header_events++;
     if (ev_update_in) update_events++;
@@ -626,6 +632,34 @@ module tb;
     send_nop();
     wait_quiet("batch after the flush");
     check_credit("after the flush");
+
+    // Record queue overrun: with the record FIFO not ready, the OPEN and 14
+    // lookups fill all but the last entry of the queue, the 15th lookup is
+    // lost, and the ABORT takes the last entry. One entry is logged, the
+    // rest of the batch is discarded, and the lost records hold no credit.
+    records_held = 1;
+    send_open(16'h0300, 6, GOOD);
+    send_lookups(40, GOOD);
+    records_due = records_due[0:14];
+    records_due.push_back({ABORT, 24'd0, R_PROTOCOL, current_id});
+    batch_open = 0;
+    send_lookups(7, GOOD);
+    send_close(47, GOOD);
+    send_nop();
+    while (to_send.size() != 0) @(posedge clk);
+    repeat (200) @(posedge clk);
+    begin
+      logic [31:0] rec_want;
+      rec_want = total_records + 32'd512 - 32'd16 - (32'(records_taken) - rec_popped);
+      checks++;
+      if (rec_limit !== rec_want)
+        fail($sformatf("record limit %0d with the queue full after an overrun, expected %0d", rec_limit, rec_want));
+    end
+    records_held = 0;
+    wait_quiet("record queue overrun");
+    check_credit("record queue overrun");
+    checks++;
+    if (overrun_logs != 1) fail($sformatf("%0d overrun entries logged, expected 1", overrun_logs));
 
     repeat (100) @(posedge clk);
     checks++;
