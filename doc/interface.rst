@@ -352,8 +352,8 @@ concerned.
      - a frame was rejected by the receiver
      - 1 OPEN while a batch was open, 2 bag count out of range, 3 CLOSE with
        a wrong batch id, 4 LOOKUPS layout wrong, 5 update slot out of range,
-       6 update staging full, 7 record queue overrun, 8 OPEN whose update
-       number was not ``E``
+       6 update staging full, 7 record queue overrun (once per batch, which
+       is dropped), 8 OPEN whose update number was not ``E``
    * - 4 COUNT
      - a batch passed 4096 lookups, or its CLOSE count did not match
      - 0
@@ -453,6 +453,14 @@ Where requests meet
    * - Clearing serve enable during a batch
      - Batches already open finish. The next OPEN waits in the record FIFO,
        and the ASIC stops when its credit runs out.
+   * - LOOKUPS frames past the record credit
+     - Once the record FIFO and the receiver's record queue are full, the
+       next record is lost and the batch is dropped (PROTOCOL). The receiver
+       logs one PROTOCOL entry with detail 7, and the segmenter logs the drop
+       when it reads the batch's ABORT. The rest of the batch's frames, its
+       CLOSE included, are discarded and counted in FRAMES_DISCARDED, apart
+       from the frame that lost the record. Lost records hold no credit, so
+       every record credit is back once the FIFO has drained.
    * - A counter read while the counter counts
      - The read returns the value before or after that event, never a mix.
        Reading ``LAST_BATCH_ROWS`` one channel at a time can straddle the end

@@ -772,7 +772,8 @@ frames, which keep coming while the transmit link is up.
        batch. Its marker goes into the update stream in link order.
    * - LOOKUPS
      - records go into the record FIFO. A record count outside 1 to 256, or
-       a length other than ``1 + ceil(6n/8)``, aborts (PROTOCOL).
+       a length other than ``1 + ceil(6n/8)``, aborts (PROTOCOL), and so
+       does a record that the record queue cannot take.
      - discarded and counted in FRAMES_DISCARDED
    * - CLOSE
      - batch id and count match: write CLOSE. Count differs: ABORT (COUNT).
@@ -802,6 +803,24 @@ pool takes one entry of the update FIFO per SDRAM cycle, 19 entries per
 update, which is 7.0 M updates/s against the 7.2 M/s of back-to-back UPDATE
 frames of eight. The update FIFO is therefore 4096 entries deep, enough for
 the whole credit of 128 updates (2432 entries) and the markers between them.
+
+Records reach the record FIFO through a 16-entry record queue in the
+receive domain, which covers the cycles in which the FIFO's write side is
+not ready. An ASIC within its credit never fills it. LOOKUP and OPEN entries
+are taken only while two entries are free, so the last entry is kept for
+the CLOSE or ABORT of the open batch, as the reserved credit is. An ASIC that
+sends past its record credit fills the FIFO and then the queue, and the
+first record the queue refuses is lost. The receiver then logs PROTOCOL
+detail 7 once, with the batch id, and aborts the batch (PROTOCOL) as for a
+LOOKUPS frame with a bad layout. The ABORT goes into the last entry, behind
+the records already taken, and the segmenter drops the batch when it reads
+it. The rest of that frame and the later frames of the batch, its CLOSE
+included, are discarded, and the later frames count in FRAMES_DISCARDED.
+``rec_written`` counts only the entries written into the queue, so the
+credit of the lost records comes back with the frame's own running total,
+and the entries written come back as they are read. If the entry refused is
+an OPEN, the batch is closed in the receiver alone, and its ABORT, if it
+finds room, reaches a segmenter with no batch open, which ignores it.
 
 Lost batches and updates
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2002,7 +2021,7 @@ every frame with the model. Cases are files in ``tests/cases``.
      - update path model
      - ``update_then_read``, ``skewed_updates``
    * - Credit
-     - update path model
+     - update path model, receiver testbench (record queue overrun)
      - ``crc_error_credit``, ``tiny_batches_credit``,
        ``credit_retrain_fifo_full``, ``update_header_error_idle``,
        ``record_queue_overrun``, ``record_queue_rx_reset``,
