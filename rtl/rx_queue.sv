@@ -21,7 +21,6 @@ module rx_queue #(
   logic [AW-1:0]    write_index;
   logic [AW-1:0]    read_index;
   logic [AW:0]      count;
-  logic [AW:0]      count_next;
   logic             full;
   logic             last_free;
   logic             take;
@@ -29,11 +28,19 @@ module rx_queue #(
 
   // Entries without push_last leave the last entry free, so that the CLOSE
   // or ABORT of the open batch always finds room, as its reserved credit does.
-  assign take       = push && !full && !(last_free && !push_last);
-  assign pop        = out_valid && out_ready;
-  assign out_valid  = (count != 0);
-  assign out_data   = entries[read_index];
-  assign count_next = count + (AW + 1)'(take) - (AW + 1)'(pop);
+  assign take      = push && !full && !(last_free && !push_last);
+  assign pop       = out_valid && out_ready;
+  assign out_valid = (count != 0);
+  assign out_data  = entries[read_index];
+
+  // The count never passes DEPTH, a power of two, so its top bit alone marks
+  // a full queue, and the flags need no compare behind the count adder.
+  assign full      = count[AW];
+  assign last_free = (count[AW-1:0] == '1);
+
+  if (DEPTH != 1 << AW) begin : depth_check
+    $error("rx_queue: DEPTH must be a power of two");
+  end
 
   always_ff @(posedge clk)
     if (take) entries[write_index] <= push_data;
@@ -43,23 +50,17 @@ module rx_queue #(
       write_index <= '0;
       read_index  <= '0;
       count       <= '0;
-      full        <= 1'b0;
-      last_free   <= 1'b0;
       overflow    <= 1'b0;
     end else if (clear) begin
       write_index <= '0;
       read_index  <= '0;
       count       <= '0;
-      full        <= 1'b0;
-      last_free   <= 1'b0;
       overflow    <= 1'b0;
     end else begin
-      overflow  <= push && !take;
+      overflow <= push && !take;
       if (take) write_index <= write_index + 1'b1;
       if (pop) read_index <= read_index + 1'b1;
-      count     <= count_next;
-      full      <= (count_next == (AW + 1)'(DEPTH));
-      last_free <= (count_next == (AW + 1)'(DEPTH - 1));
+      count <= count + (AW + 1)'(take) - (AW + 1)'(pop);
     end
   end
 
