@@ -55,26 +55,26 @@ module rx_credit (
   logic [31:0] rec_pushed;
   logic [31:0] rec_written;
   logic [31:0] upd_written;
+  logic [31:0] rec_refused;
   logic        reserved;
-  logic [1:0]  rec_step;
 
-  // The queue refuses an entry a cycle after its push, so a refused entry
-  // counts +1 and then -1.
-  assign rec_step = {rec_lost && !rec_push, rec_push != rec_lost};
-
+  // Refused entries have their own count, so that neither count has logic
+  // in front of its adder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_total   <= '0;
       upd_total   <= '0;
       rec_pushed  <= '0;
+      rec_refused <= '0;
       rec_written <= '0;
       upd_written <= '0;
       reserved    <= 1'b0;
     end else begin
-      rec_pushed <= rec_pushed + {{30{rec_step[1]}}, rec_step};
+      rec_pushed  <= rec_pushed + {31'd0, rec_push};
+      rec_refused <= rec_refused + {31'd0, rec_lost};
 
       if (sync) begin
-        rec_written <= rec_pushed;
+        rec_written <= rec_pushed - rec_refused;
         upd_written <= upd_written + {28'd0, sync_upd_commit};
         reserved    <= batch_open;
         if (sync_mode == SYNC_FRAME) begin
@@ -90,6 +90,7 @@ module rx_credit (
       // wrote before is held any more
       if (rec_path_reset || fresh) begin
         rec_pushed  <= rec_popped;
+        rec_refused <= '0;
         rec_written <= rec_popped;
       end
       if (upd_path_reset || fresh) upd_written <= upd_freed;
