@@ -88,8 +88,8 @@ is over its budget (known issue 1).
 
 | Item | Figure | Commit | Record |
 |---|---|---|---|
-| Short top-level cases against the reference model | 72 of 74 pass (functional, error, credit, record path past its credit, register, reset, walk, readout, hard SDRAM reset, PLL lock loss, lane training, retrain requests across resets and 17 numbered-update cases); `resume_after_retrain` and `record_queue_overrun` are listed misses (known issues 6 and 19) | 0555783, with the open MULT18X18D pins of `reduce_engine` tied for the testbench build | `make sim` |
-| Unit testbenches | 12 of 12 pass, among them the error-log read swept over every cycle of an ERRLOG_DATA access (seen failing on the RTL of d8fd5ef); the update pool's queue-full, head-latency and flush checks catch their 4 planted faults (`make -C tb/unit/update_pool faults`) | 24905d1, b1e1fc4 | `make unit` |
+| Short top-level cases against the reference model | 73 of 74 pass (functional, error, credit, record path past its credit, register, reset, walk, readout, hard SDRAM reset, PLL lock loss, lane training, retrain requests across resets and 17 numbered-update cases); `resume_after_retrain` is a listed miss (known issue 6) | 7314abd | `make sim` |
+| Unit testbenches | 12 of 12 pass, among them the error-log read swept over every cycle of an ERRLOG_DATA access (seen failing on the RTL of d8fd5ef) and the receiver's record queue overrun (records, one log entry, discards and limits, seen failing with five mismatches on the RTL of 971e763); the update pool's queue-full, head-latency and flush checks catch their 4 planted faults (`make -C tb/unit/update_pool faults`) | 24905d1, b1e1fc4, 7314abd | `make unit` |
 | Model unit tests | 158 pass | 24905d1 | `make model-test` |
 | Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | 21a04e7 | `make mutate` |
 | Murphi models | update path 3,593,479 states in 123 s, insert pipeline 697,551 states in 15 s, no error | 9f28964 | `make model` |
@@ -153,4 +153,4 @@ is over its budget (known issue 1).
 16. **Most unit testbenches run only in Verilator.** Icarus lacks the queues of structs and associative arrays they use.
 17. **The receiver drops coincident error-log entries.** When a LINK_LOSS, a rejected frame, a COUNT and a PROTOCOL detail 7 entry fall in one cycle, only the first is written, and the others are not counted as an overflow, against the specification's rule that every rejected frame and every link loss is logged. The interface document states the behaviour; no case covers it.
 18. **Some new checks have no failing stimulus.** A planted fault in the update pool's drain flag is not caught by the pool's unit testbench. The simulation check of the pool's ready stayed silent over every short case, which shows that the RTL agrees with the full decision but not that the check can see that fault. In the eye search, a verdict taken with the lanes' absent flags a cycle late is not caught, because no stimulus makes a lane absent on the last observed nibble. The SDRAM channel testbench's 30-cycle close check measures a close during a write burst, not the worst case of a READ that the specification derives.
-19. **A record overrun is not rejected.** An ASIC past its record credit fills the record FIFO and then the receiver's 16-entry record queue, after which the receiver loses records one at a time and logs a PROTOCOL detail 7 entry for each (221 entries for 235 lost records in `record_queue_overrun`, commit c6b702d). The batch is not aborted, so it completes from 533 of its 768 lookups and sends partial bags, its CLOSE is taken instead of discarded, and the lost records stay held against the record credit until the next service flush (277 of the 512 credits back at the end of the case). The specification logs such a frame as rejected (PROTOCOL, detail 7), counts in the credit only the entries written, and never lets a bag leave partial. It does not say in so many words how the overrun ends the batch, and the model takes it as the receiver rules take a LOOKUPS frame with a bad layout, as an ABORT (PROTOCOL). The case is listed in `tests/known_failures.txt`.
+19. **A record overrun is tested in one form only.** An ASIC past its record credit fills the record FIFO and then the receiver's 16-entry record queue. Since commit 2cbb9a0 the queue keeps its last entry for a CLOSE or ABORT, and the first record it refuses aborts the batch (PROTOCOL) with a single PROTOCOL detail 7 entry. The rest of the batch's frames, its CLOSE included, are discarded, and the credit counts only the entries written, so every record credit comes back (specification, section Receiver rules). `record_queue_overrun` and the receiver testbench overrun the queue in a LOOKUPS frame with the FIFO not ready. No case loses an OPEN at the queue, loses a record in a frame whose CRC then fails (the reference model does not take that case), or loses the link in the cycle of the overrun, which sends a second ABORT that the segmenter ignores. Out of context (`flow/ooc.sh`, 200 MHz target) `link_rx` reached 183.12, 185.08 and 193.20 MHz on placer seeds 1 to 3 at 7314abd, against 199.36, 196.89 and 191.13 MHz at 971e763. The worst paths after the change run through the parser's header decode and not through the new logic, but the drop has not been explained or measured in the full device.
