@@ -153,4 +153,4 @@ is over its budget (known issue 1).
 16. **Most unit testbenches run only in Verilator.** Icarus lacks the queues of structs and associative arrays they use.
 17. **The receiver drops coincident error-log entries.** When a LINK_LOSS, a rejected frame, a COUNT and a PROTOCOL detail 7 entry fall in one cycle, only the first is written, and the others are not counted as an overflow, against the specification's rule that every rejected frame and every link loss is logged. The interface document states the behaviour; no case covers it.
 18. **Some new checks have no failing stimulus.** A planted fault in the update pool's drain flag is not caught by the pool's unit testbench. The simulation check of the pool's ready stayed silent over every short case, which shows that the RTL agrees with the full decision but not that the check can see that fault. In the eye search, a verdict taken with the lanes' absent flags a cycle late is not caught, because no stimulus makes a lane absent on the last observed nibble. The SDRAM channel testbench's 30-cycle close check measures a close during a write burst, not the worst case of a READ that the specification derives.
-19. **A record overrun is tested in one form only.** An ASIC past its record credit fills the record FIFO and then the receiver's 16-entry record queue. Since commit 2cbb9a0 the queue keeps its last entry for a CLOSE or ABORT, and the first record it refuses aborts the batch (PROTOCOL) with a single PROTOCOL detail 7 entry. The rest of the batch's frames, its CLOSE included, are discarded, and the credit counts only the entries written, so every record credit comes back (specification, section Receiver rules). `record_queue_overrun` and the receiver testbench overrun the queue in a LOOKUPS frame with the FIFO not ready. No case loses an OPEN at the queue, loses a record in a frame whose CRC then fails (the reference model does not take that case), or loses the link in the cycle of the overrun, which sends a second ABORT that the segmenter ignores. Out of context (`flow/ooc.sh`, 200 MHz target) `link_rx` reached 183.12, 185.08 and 193.20 MHz on placer seeds 1 to 3 at 7314abd, against 199.36, 196.89 and 191.13 MHz at 971e763. The worst paths after the change run through the parser's header decode and not through the new logic, but the drop has not been explained or measured in the full device.
+19. **A record overrun is tested in one form only.** An ASIC past its record credit fills the record FIFO and then the receiver's 16-entry record queue. Since commit 2cbb9a0 the queue keeps its last entry for a CLOSE or ABORT, and the first record it refuses aborts the batch (PROTOCOL) with a single PROTOCOL detail 7 entry. The rest of the batch's frames, its CLOSE included, are discarded, and the credit counts only the entries written, so every record credit comes back (specification, section Receiver rules). `record_queue_overrun` and the receiver testbench overrun the queue in a LOOKUPS frame with the FIFO not ready. No case loses an OPEN at the queue, loses a record in a frame whose CRC then fails (the reference model does not take that case), or loses the link in the cycle of the overrun, which sends a second ABORT that the segmenter ignores. Out of context (`flow/ooc.sh`, 200 MHz target) `link_rx` reached 183.12, 185.08, 193.20, 196.08 and 173.46 MHz on placer seeds 1 to 5 at 7314abd, against 199.36, 196.89, 191.13, 191.24 and 202.18 MHz at 971e763, about 10 MHz less on average. The worst paths after the change run from the header pair check into the frame field registers of the parser, logic that the change did not touch, and none runs through the new logic, but the drop has not been explained or measured in the full device.
