@@ -8,12 +8,14 @@
 //   rec_limit = rec_total + 512 - reserved - (rec_written - rec_popped)
 //   upd_limit = upd_total + 128 - (upd_written - upd_freed)
 //
-// rec_written counts every record entry the parser has pushed, but moves into
-// the limit only at a sync, together with the totals and the reservation, so
-// entries of a frame whose CRC is still unknown are covered by the far end's
-// own unreturned credit. Their credit comes back through the popped count and
+// rec_written counts the record entries written into the record queue, which
+// are those pushed less those the queue refused. It moves into the limit only
+// at a sync, together with the totals and the reservation, so entries of a
+// frame whose CRC is still unknown are covered by the far end's own
+// unreturned credit. Their credit comes back through the popped count and
 // never as lost credit, because the next good frame's total already includes
-// them. A retrain zeroes the totals and keeps what is still held.
+// them. A refused entry is never held, so its credit comes back with that
+// total. A retrain zeroes the totals and keeps what is still held.
 //
 // The write count is the pool's count of updates known to be written, taken
 // from the end of the last service flush. It never moves back, because an
@@ -29,6 +31,7 @@ module rx_credit (
   input  logic [3:0]  sync_upd_commit,
   input  logic        batch_open,
   input  logic        rec_push,
+  input  logic        rec_lost,
 
   input  logic        fresh,
   input  logic [31:0] rec_popped,
@@ -52,21 +55,26 @@ module rx_credit (
   logic [31:0] rec_pushed;
   logic [31:0] rec_written;
   logic [31:0] upd_written;
+  logic [31:0] rec_refused;
   logic        reserved;
 
+  // Refused entries have their own count, so that neither count has logic
+  // in front of its adder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_total   <= '0;
       upd_total   <= '0;
       rec_pushed  <= '0;
+      rec_refused <= '0;
       rec_written <= '0;
       upd_written <= '0;
       reserved    <= 1'b0;
     end else begin
-      rec_pushed <= rec_pushed + {31'd0, rec_push};
+      rec_pushed  <= rec_pushed + {31'd0, rec_push};
+      rec_refused <= rec_refused + {31'd0, rec_lost};
 
       if (sync) begin
-        rec_written <= rec_pushed;
+        rec_written <= rec_pushed - rec_refused;
         upd_written <= upd_written + {28'd0, sync_upd_commit};
         reserved    <= batch_open;
         if (sync_mode == SYNC_FRAME) begin
@@ -82,6 +90,7 @@ module rx_credit (
       // wrote before is held any more
       if (rec_path_reset || fresh) begin
         rec_pushed  <= rec_popped;
+        rec_refused <= '0;
         rec_written <= rec_popped;
       end
       if (upd_path_reset || fresh) upd_written <= upd_freed;
