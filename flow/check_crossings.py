@@ -315,12 +315,16 @@ def cell_pins(netlist, name):
             sources[port] = ("clock", clock("CLK" + side))
 
     elif kind == "MULT18X18D":
-        # either no register at all, or input and output registers on CLK0
+        # Either no register at all, or input and output registers on CLK0.
+        # The two multipliers of a block share their clock, enable and reset
+        # wires, so an unregistered one can have them connected; they do
+        # nothing there and are left out of its arcs.
         clocks = sorted(p for p in inputs if p.startswith("CLK"))
         stages = [str(params.get(f"REG_{stage}_CLK", "NONE")) for stage in ("INPUTA", "INPUTB", "PIPELINE", "OUTPUT")]
-        if not clocks and stages == ["NONE"] * 4:
+        if stages == ["NONE"] * 4:
+            data = [p for p in inputs if not p.startswith(("CLK", "CE", "RST"))]
             for port in outputs:
-                arcs[port] = inputs
+                arcs[port] = data
         elif clocks == ["CLK0"] and stages in (["CLK0", "CLK0", "NONE", "CLK0"], ["CLK0", "CLK0", "CLK0", "CLK0"]):
             clk = clock("CLK0")
             for port in inputs:

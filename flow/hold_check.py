@@ -37,7 +37,9 @@ ASSUMED_SKEW_NS = 0.30
 
 # A multiplier's registers are timed only if the SDF gives its setup and
 # hold checks. The path between its input and output registers lies inside
-# the block and is in neither the SDF nor nextpnr's timing data.
+# the block and is in neither the SDF nor nextpnr's timing data. The two
+# multipliers of a block share their clock wire, so an unregistered one can
+# have its clock connected; the SDF then times it through its data arcs.
 DSP_CELLS = {"MULT18X18D", "ALU54B"}
 
 
@@ -126,8 +128,10 @@ class Design:
         if not self.driver:
             raise CannotCheck(f"{path}: no INTERCONNECT entries, so no connectivity")
         timed = {(cell, clock) for cell, _, clock in self.checks}
+        combinational = {cell for cell, source, _, _, _ in self.iopaths if not source.startswith("CLK")}
         for cell, port in self.driver:
-            if self.cell_type.get(cell) in DSP_CELLS and port.startswith("CLK") and (cell, port) not in timed:
+            if self.cell_type.get(cell) in DSP_CELLS and port.startswith("CLK") and (cell, port) not in timed \
+                    and cell not in combinational:
                 raise CannotCheck(f"{cell} uses its clock {port}, and the SDF has no setup or hold check for it")
 
     def is_clock_pin(self, pin):
