@@ -23,7 +23,7 @@ ci:
 	$(MAKE) -j3 --output-sync=target ci-stages
 	@echo "make ci: all stages passed"
 
-ci-stages: lint model-test cases-check unit sim synth pack pins pad-oe mutate hold-probe
+ci-stages: lint model-test cases-check unit sim synth pack pins pad-oe mutate hold-probe cdc-probe
 
 lint:
 	verilator --lint-only -Wall -Wno-MULTITOP -Wno-PINCONNECTEMPTY --top-module $(TOP) flow/lint.vlt $(PRIMS) $(RTL)
