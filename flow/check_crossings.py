@@ -325,10 +325,11 @@ def cell_pins(netlist, name):
             data = [p for p in inputs if not p.startswith(("CLK", "CE", "RST"))]
             for port in outputs:
                 arcs[port] = data
-        elif clocks == ["CLK0"] and stages in (["CLK0", "CLK0", "NONE", "CLK0"], ["CLK0", "CLK0", "CLK0", "CLK0"]):
+        elif "CLK0" in clocks and stages in (["CLK0", "CLK0", "NONE", "CLK0"], ["CLK0", "CLK0", "CLK0", "CLK0"]):
+            # the spare clock pins clock no register
             clk = clock("CLK0")
             for port in inputs:
-                if port != "CLK0":
+                if not port.startswith("CLK"):
                     endpoints[port] = (clk, "data")
             for port in outputs:
                 sources[port] = ("clock", clk)

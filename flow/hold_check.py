@@ -127,10 +127,13 @@ class Design:
             raise CannotCheck(f"{path}: no TIMESCALE")
         if not self.driver:
             raise CannotCheck(f"{path}: no INTERCONNECT entries, so no connectivity")
-        timed = {(cell, clock) for cell, _, clock in self.checks}
+        # Spare clock pins tied to a constant or shared with the other
+        # multiplier of the block carry no arc, so only a multiplier with
+        # neither checks nor data arcs stops the check.
+        timed = {cell for cell, _, _ in self.checks}
         combinational = {cell for cell, source, _, _, _ in self.iopaths if not source.startswith("CLK")}
         for cell, port in self.driver:
-            if self.cell_type.get(cell) in DSP_CELLS and port.startswith("CLK") and (cell, port) not in timed \
+            if self.cell_type.get(cell) in DSP_CELLS and port.startswith("CLK") and cell not in timed \
                     and cell not in combinational:
                 raise CannotCheck(f"{cell} uses its clock {port}, and the SDF has no setup or hold check for it")
 
