@@ -155,7 +155,6 @@ module reduce_engine (
       .REG_OUTPUT_CE   ("CE0"),
       .REG_OUTPUT_RST  ("RST0"),
       .CLK0_DIV        ("ENABLED"),
-      .SOURCEB_MODE    ("B_INPUT"),
       .MULT_BYPASS     ("DISABLED"),
       .GSR             ("DISABLED"),
       .RESETMODE       ("SYNC")
