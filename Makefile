@@ -11,7 +11,7 @@ export BUILD
 
 NEXTPNR_DEVICE := --85k --package CABGA756 --speed 8
 # committed seed, listed first in pnr-seeds
-SEED ?= 4
+SEED ?= 2
 
 .PHONY: ci ci-stages full model lint model-test cases-check sim unit synth pack pins pad-oe mutate hold-probe \
         pnr pnr-seeds ooc coverage coverage-selftest gate icarus-x bitstream full-sim clean
@@ -90,7 +90,7 @@ pnr: synth
 	flow/pnr.sh $(SEED)
 
 pnr-seeds: synth
-	flow/pnr_seeds.sh 4 1 2 3
+	flow/pnr_seeds.sh 2 1 3 4
 
 full-sim:
 	python3 -m model.gen_cases --full --out $(BUILD)/full_cases

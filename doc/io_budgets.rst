@@ -505,6 +505,10 @@ limit alone.
      - routed freely
      - 1156 to 1419
      - 1258 to 1399
+   * - Whole device, run 039, seed 2
+     - bound
+     - 743
+     - 756
 
 For comparison, seed 1 of run 013 (netlist of commit 9f28964), where
 nothing placed these flip-flops and each channel had one enable flip-flop,

@@ -39,7 +39,8 @@ the short top-level cases in Verilator, synthesizes the whole design, packs it
 for the device with nextpnr, checks the pins against the package database and
 the netlist, checks that every tristate pad of the netlist has a live output
 enable, plants the faults of `flow/mutations.tsv`, each of which its check
-must catch, and runs the hold check on its two probe designs. The stages run
+must catch, runs the hold check on its three probe designs and the crossing
+check on its two-clock probe. The stages run
 three at a time.
 
 | Command | What it does |
@@ -52,12 +53,12 @@ three at a time.
 | `make -C tb/unit/update_pool faults` | four planted faults in copies of the update pool, each of which its unit testbench must catch (outside CI) |
 | `make ooc` | out-of-context timing of each unit |
 | `make pnr SEED=n` | place and route of the whole design with one seed, with the floorplan regions (`FLOORPLAN=0` without them) and the hold check on its SDF |
-| `make pnr-seeds` | seeds 4, 1, 2 and 3 side by side (seed 4 is the committed seed) and the four-seed summary |
+| `make pnr-seeds` | seeds 2, 1, 3 and 4 side by side (seed 2 is the committed seed) and the four-seed summary |
 | `make crossings SEED=n` | clock crossing check of a routed seed against `flow/crossings.tsv` |
 | `python3 flow/setup_paths.py --sdf FILE` | every endpoint below its clock's target in a routed SDF, grouped by the units at both ends (diagnostic) |
-| `make hold-probe` | the hold check on a late-capture and a late-launch probe and two broken SDF files (part of CI) |
+| `make hold-probe` | the hold check on a late-capture, a late-launch and a late-clocked multiplier probe and three broken SDF files (part of CI) |
 | `make pad-oe` | tristate pad enables of the netlist, then the broken netlists the check must fail (part of CI) |
-| `make cdc-probe` | the crossing check on a two-clock probe, seen to pass and to fail on three bad inputs (about a minute) |
+| `make cdc-probe` | the crossing check on a two-clock probe, seen to pass and to fail on three bad inputs (about a minute, part of CI) |
 | `make coverage` | line coverage of the RTL over the short cases, with its self-test |
 | `make gate` | smoke case on the synthesized netlist, with the SDRAM DQ pad monitor (about 9 minutes) |
 | `make icarus-x` | four-state run of the whole top level in Icarus, then the planted unknown it must catch (about 20 minutes) |
@@ -68,82 +69,88 @@ inputs changes (`flow/stage.py`), not their dates.
 
 ## Status
 
-Figures name the commit and the run record they come from. Commit 24905d1
-is the netlist of the last place and route (run 037); the commits after it
-change documents, the crossing list's descriptions, the committed seed and
-one simulation-only check, and the netlist synthesized after them has the
-same cells. `make full` last ran from a clean checkout at commit 88ab52e
-(run 032); every stage of it has since run one by one on the RTL of
-24905d1 or of its simulation-only fix 3ed9ed6 (run 037). The CI run (`.ci/run` on a clean clone with an empty HOME)
-passed at commits 21a04e7, 7bb87df, d7c7ac2 and 744d854 in 9.1, 8.3, 8.7
-and 8.2 minutes, with place-and-route runs going on the same machine. The
-committed seed is seed 4, the only seed to meet every clock; its placement
-with the floorplan regions drawn is `runs/037-placement-seed4.png`.
+Figures name the commit and the run record they come from. Commit 0709456
+is the netlist of the last place and route, run 039, a `make full` from a
+clean clone with an empty build folder. The commits after it change the
+post-route checks, the crossing probe, the CI stage list, documents and
+one parameter of the 64 reduction-engine multipliers (SOURCEB_MODE back to
+its default, because ecppack knows no other value, commit 935762b). The
+netlist synthesized at 935762b differs from that of 0709456 in that
+parameter only, and with seed 2 it places every one of its 98,322 cells on
+the same site as run 039 seed 2 did; its routing was not run again. The CI
+run (`.ci/run` on a clean clone with an empty HOME) passed at commits
+0709456 and 54fa354 in 10.2 and 9.9 minutes, with place-and-route runs
+going on the same machine. The committed seed is seed 2, the first seed of
+this netlist to meet every clock; its placement with the floorplan regions
+drawn is `runs/039-placement-seed2.png`.
 
-Release 1.0 is not named: only one seed meets every clock, with 0.2 % of
-margin on the core clock, and one SDRAM output-enable route of that seed
-is over its budget (known issue 1).
+Release 1.0 is not named. Seed 2 of run 039 meets every clock with 3 to
+9 % of margin, but seeds 1, 3 and 4 were still routing when this status was
+written (known issue 1), so the target of the committed seed and one other
+is not shown on this netlist; and `make full` has not passed every stage at
+one commit (the bitstream needs the SOURCEB_MODE fix of 935762b, which came
+after the run). Run 038, on the netlist before the third round of fixes,
+met every clock on seed 4 (core 93.97, SDRAM 135.98 MHz).
 
 ### Met
 
 | Item | Figure | Commit | Record |
 |---|---|---|---|
-| Short top-level cases against the reference model | 73 of 74 pass (functional, error, credit, record path past its credit, register, reset, walk, readout, hard SDRAM reset, PLL lock loss, lane training, retrain requests across resets and 17 numbered-update cases); `resume_after_retrain` is a listed miss (known issue 6) | 7314abd | `make sim` |
-| Unit testbenches | 12 of 12 pass, among them the error-log read swept over every cycle of an ERRLOG_DATA access (seen failing on the RTL of d8fd5ef) and the receiver's record queue overrun (records, one log entry, discards and limits, seen failing with five mismatches on the RTL of 971e763); the update pool's queue-full, head-latency and flush checks catch their 4 planted faults (`make -C tb/unit/update_pool faults`) | 24905d1, b1e1fc4, 7314abd | `make unit` |
-| Model unit tests | 158 pass | 24905d1 | `make model-test` |
-| Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | 21a04e7 | `make mutate` |
+| Short top-level cases against the reference model | 73 of 74 pass (functional, error, credit, record path past its credit, register, reset, walk, readout, hard SDRAM reset, PLL lock loss, lane training, retrain requests across resets and 17 numbered-update cases); `resume_after_retrain` is a listed miss (known issue 6) | 0709456 | `make sim`, runs/039 |
+| Unit testbenches | 12 of 12 pass, among them the error-log read swept over every cycle of an ERRLOG_DATA access and the receiver's record queue overrun (records, one log entry, discards and limits, seen failing with five mismatches on the RTL of 971e763); the update pool's queue-full, head-latency and flush checks catch their 4 planted faults (`make -C tb/unit/update_pool faults`) | 0709456, b1e1fc4 | `make unit`, runs/039 |
+| Model unit tests | 163 pass | 0709456 | `make model-test`, runs/039 |
+| Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | 0709456 | `make mutate` (CI) |
 | Murphi models | update path 3,593,479 states in 123 s, insert pipeline 697,551 states in 15 s, no error | 9f28964 | `make model` |
 | Murphi model of the UPDATE frame numbering | 5,165,461 states in 79 s, and 6,486,715 states in 107 s for the copy with a batch, no error; 17 of 17 planted faults in the models caught | 80a1720 | `make model`, runs/012 |
-| Steady-state rate at the rated mix | 80.81 M lookups/s against 72 (walk busy 82.1 %) | 24905d1 | `make full-sim`, runs/037 |
-| Rate with 256-lookup batches | 75.29 M lookups/s against 72 | 24905d1 | runs/037 |
-| Rate with one row in every lookup | 81.79 M lookups/s against 72 | 24905d1 | runs/037 |
-| Rate with every lookup in one bag | 79.87 M lookups/s against 72 | 24905d1 | runs/037 |
-| Rate with Zipf at 16 duplicates | 81.86 M lookups/s against 72 | 24905d1 | runs/037 |
-| All-distinct rate | 28.14 M lookups/s against 18 | 24905d1 | runs/037 |
-| Bag values, row counts and SDRAM reads in the full-length cases | all six cases exact, ROWS_READ equal to each channel's READ count | 24905d1 | runs/037 |
-| Last-in to last-out latency at the rated mix | 109.4 us against 200 us | 24905d1 | runs/037 |
-| Numbered UPDATE frames (go-back-N) | built; 17 short cases and the full-length update stream with an SDRAM reset pass, 6,144 updated slots hold their newest contents; serving resumed 102.8 us after LINK_UP in the update stream | 24905d1 | runs/019, runs/021, runs/037 |
-| Hard SDRAM reset and PLL lock loss | a board reset finishes the burst, closes every bank and keeps CKE high; an SDRAM PLL lock loss during read bursts and a core PLL lock loss with a batch in flight give the specification's cut flags, log entries and PRECHARGE ALL, and the untouched channels stay exact | 2c9221d | runs/018, `make sim` |
-| Receive lane training | per-lane eye search, full after a reset and narrow on a retrain; the receive budget closes with +354 ps on assumed figures (one static tap count: -396 ps); the four lane-training cases pass, and a static count cannot bring up the testbench's skewed lanes | 2c9221d | `doc/io_budgets.rst`, `make sim` |
-| Pins | 239 ports on their balls and standards, checked against the package database and the netlist | 2c9221d | `make pins`, `doc/pins.rst` |
-| Transmit clock in the full device | 173.31 to 181.46 MHz on every finished seed of run 037, with and without regions, against 150 | 24905d1 | runs/037 |
-| Hold in the full device | no violation on any finished seed of runs 035 to 037, worst slack 0.017 ns with an assumed 0.30 ns clock skew (known issue 2) | 24905d1, fdb3eae, 2c9221d | runs/037, runs/036, runs/035 |
-| Routed delay and skew of the clock crossings | 1218 paths in 71 listed crossings on every finished seed of run 037, each timed one within its bound, none unlisted or through forbidden logic | 24905d1 | runs/037 |
-| SDRAM write routes and output-enable budget | budget margins +590 ps (data) and +104 ps (enable) on assumed figures, from the routes of run 032; every data route within its 1500 ps limit on every finished seed of runs 035 to 037; enable routes over their 1270 ps limit on one seed each of runs 033 to 035 and on seeds 1, 3 and 4 of run 037 (open, known issue 9) | 88ab52e, 24905d1 | runs/032, runs/037, `doc/io_budgets.rst` |
-| Line coverage of the RTL over the passing short cases | 97.8 % (4393 of 4493 counted lines) against 90 % | f6d82d7 | `make coverage`, runs/037 |
+| Steady-state rate at the rated mix | 80.81 M lookups/s against 72 (walk busy 82.1 %) | 0709456 | `make full-sim`, runs/039 |
+| Rate with 256-lookup batches | 75.29 M lookups/s against 72 | 0709456 | runs/039 |
+| Rate with one row in every lookup | 81.79 M lookups/s against 72 | 0709456 | runs/039 |
+| Rate with every lookup in one bag | 79.87 M lookups/s against 72 | 0709456 | runs/039 |
+| Rate with Zipf at 16 duplicates | 81.86 M lookups/s against 72 | 0709456 | runs/039 |
+| All-distinct rate | 28.14 M lookups/s against 18 | 0709456 | runs/039 |
+| Bag values, row counts and SDRAM reads in the full-length cases | all six cases exact, ROWS_READ equal to each channel's READ count | 0709456 | runs/039 |
+| Last-in to last-out latency at the rated mix | 109.4 us against 200 us | 0709456 | runs/039 |
+| Numbered UPDATE frames (go-back-N) | built; 17 short cases and the full-length update stream with an SDRAM reset pass, 6,144 updated slots hold their newest contents; serving resumed 102.8 us after LINK_UP in the update stream | 0709456 | runs/019, runs/021, runs/039 |
+| Record overrun | the first record refused at the receiver's queue aborts the batch once (PROTOCOL, detail 7), its later frames are discarded and every record credit comes back (`record_queue_overrun`, receiver testbench) | 0709456 | `make sim`, known issue 19 |
+| Hard SDRAM reset and PLL lock loss | a board reset finishes the burst, closes every bank and keeps CKE high; an SDRAM PLL lock loss during read bursts and a core PLL lock loss with a batch in flight give the specification's cut flags, log entries and PRECHARGE ALL, and the untouched channels stay exact | 0709456 | runs/018, `make sim` |
+| Receive lane training | per-lane eye search, full after a reset and narrow on a retrain; the receive budget closes with +354 ps on assumed figures (one static tap count: -396 ps); the four lane-training cases pass, and a static count cannot bring up the testbench's skewed lanes | 0709456 | `doc/io_budgets.rst`, `make sim` |
+| Pins | 239 ports on their balls and standards, checked against the package database and the netlist | 0709456 | `make pins`, `doc/pins.rst` |
+| Every clock on the committed seed | seed 2 of run 039: core 95.84, SDRAM 139.98, receive 163.80, transmit 163.32 MHz, hold pass (worst 0.059 ns with the assumed 0.30 ns skew), crossings and pad routes within their limits, 83 minutes of routing | core 90, SDRAM 133.33, receive and transmit 150 MHz | 0709456 | runs/039 |
+| Transmit clock in the full device | 163.32 MHz on seed 2 of run 039, 166.22 to 178.95 on every seed of run 038 | 150 MHz | 0709456, 15f6ccb | runs/039, runs/038 |
+| Hold in the full device | no violation on any finished seed of runs 035 to 039, worst slack 0.017 ns with an assumed 0.30 ns clock skew (known issue 2); since commit 0efb3a0 the multipliers' input registers are checked too | 0709456 | runs/039, runs/038 |
+| Bitstream | `ecppack` packs the routed configuration of run 039 seed 2 once its 64 SOURCEB_MODE lines are left out, which is the configuration the netlist of 935762b gives (1.7 MB, by hand, known issue 20); seed 4 of run 037 before it | 0709456, 935762b | runs/039 |
+| Routed delay and skew of the clock crossings | 1218 paths in 71 listed crossings on every finished seed of run 039, each timed one within its bound, none unlisted or through forbidden logic; the crossing probe passes and fails on its three bad inputs (CI since 54fa354) | 0709456, 54fa354 | runs/039, `make cdc-probe` |
+| SDRAM write routes and output-enable budget | every DQ write path bound before routing: at most 743 ps data and 756 ps enable on every finished seed of run 039, against 1500 and 1270 ps; budget margins +876 ps (data setup) and +514 ps (enable) on assumed figures | 0709456 | runs/039, `doc/io_budgets.rst` |
+| Line coverage of the RTL over the passing short cases | 97.9 % (4,511 of 4,609 counted lines) against 90 % | 0709456 | `make coverage`, runs/039 |
 | SDRAM bus efficiency on random slots | 96.2 to 97.1 % of cycles carry data (unit testbench) | 9f28964 | `tb/unit/sdram_channel` |
-| Tristate pad enables | 132 tristate pads, 129 enable nets, one release flop per SDRAM pad straight into its I/O cell's T, none constant; the check fails on an I/O cell with T tied low and on the old elaboration of BB cells | 2c9221d | `make pad-oe`, runs/030 |
-| Gate-level smoke test | passes on the netlist, every DQ pin of the four channels toggles, no DQ contention | 24905d1 | `make gate`, runs/037 |
-| Four-state run | no unknown control output in 240 us from the release of every reset, 228,030 pin checks; the planted unknown is caught | 3ed9ed6 | `make icarus-x`, runs/037 |
-| I/O budgets | transmit +323 ps, QSPI +2916 ps, SDRAM read capture setup +264 ps and hold +157 ps (unloaded tOH), SDRAM write as above, on assumed figures | 88ab52e | `doc/io_budgets.rst` |
-| Bitstream | `ecppack` packs the routed seed 4 of run 037 (1.7 MB, `make bitstream`), and seed 1 of runs 028 and 032 before it | 24905d1 | runs/037 |
-| Floorplan regions in the flow | `flow/floorplan.py` derives a region beside its bank for each SDRAM channel, the receiver and the transmitter from the device and the netlist, and the flow places with it by default since commit 24905d1; the receive clock met on every finished seed with regions in runs 035 and 037 | 24905d1 | runs/035, runs/037, `doc/floorplan.rst` |
+| Tristate pad enables | 132 tristate pads, 129 enable nets, one release flop per SDRAM pad straight into its I/O cell's T, none constant; the check fails on an I/O cell with T tied low and on the old elaboration of BB cells | 0709456 | `make pad-oe`, runs/039 |
+| Gate-level smoke test | passes on the netlist, every DQ pin of the four channels toggles, no DQ contention | 0709456 | `make gate`, runs/039 |
+| Four-state run | no unknown control output in 240 us from the release of every reset, 228,030 pin checks; the planted unknown is caught | 0709456 | `make icarus-x`, runs/039 |
+| Hold check | the check reads registered multipliers from the SDF and stops on one without timing; its probe catches a late-clocked multiplier and stops on an SDF with the multiplier's checks removed, beside its four earlier outcomes (CI) | 832fd92 | `make hold-probe`, `doc/timing_checks.rst` |
+| I/O budgets | transmit +323 ps, QSPI +2916 ps, SDRAM read capture setup +264 ps and hold +157 ps (unloaded tOH), SDRAM write as above, on assumed figures | 0709456 | `doc/io_budgets.rst` |
+| Floorplan regions in the flow | `flow/floorplan.py` derives a region beside its bank for each SDRAM channel, the receiver and the transmitter from the device and the netlist, and the flow places with it by default; the receive clock met on every finished seed with regions in runs 035 and 037 to 039 | 0709456 | runs/039, `doc/floorplan.rst` |
 
 ### Open
 
 | Item | Best figure | Target | Commit | Record |
 |---|---|---|---|---|
-| Every clock, setup and hold, on the committed seed and one other | seed 4 of run 037 meets every clock (core 90.21, SDRAM 134.16, receive 166.53, transmit 179.12 MHz, hold 0.059 ns); no second seed does | committed seed and one other, with a few percent of margin | 24905d1 | runs/037 |
-| Core clock | 97.05 and 94.42 MHz without regions (run 036); 90.21 best with regions (run 037 seed 4), 77.53 to 83.07 on seeds 1 to 3, where the reduction engines' multipliers were placed away from their flops | 90 MHz | fdb3eae, 24905d1 | runs/036, runs/037 |
-| SDRAM clock | 134.16 MHz on seed 4 of run 037 and 138.60 on seed 3 of run 032; 120.51 to 128.04 on the other seeds of run 037 | 133.33 MHz | 24905d1, 88ab52e | runs/037, runs/032 |
-| Receive clock | met on every seed with regions (156.15 to 167.25 MHz, run 037); 128.80 and 134.54 without them | 150 MHz | 24905d1 | runs/037 |
-| SDRAM write enable routes | over the 1270 ps limit on seeds 1, 3 and 4 of run 037 (1376, 1379 and 1399 ps), within it on seed 2 | within the limit on every seed | 24905d1 | runs/037 |
-| Four-seed sign-off | all four seeds of run 037 finished in 57 to 92 minutes of routing; one meets every clock | every seed finished, committed seed and one other meet every clock | 24905d1 | runs/037 |
-| Resume after a retrain | 103.21 us at the worst point (`resume_after_retrain`), LINK_UP 19.58 us after the first TRAIN word | 100 us | 3fdf976, 24905d1 | runs/017, `make sim` |
+| Every clock, setup and hold, on the committed seed and one other | seed 2 of run 039 meets every clock; seeds 1, 3 and 4 unfinished (known issue 1); on the netlist before, seed 4 of run 038 met every clock and seeds 1 to 3 missed by 0.188 to 0.608 ns in paths that run 039's netlist changes | committed seed and one other, with a few percent of margin | 0709456, 15f6ccb | runs/039, runs/038 |
+| Four-seed sign-off | seed 2 of run 039 finished in 83 minutes; seeds 1, 3 and 4 were still routing after FILL minutes; all four seeds of run 038 finished, in 132 to 203 minutes | every seed finished | 0709456, 15f6ccb | runs/039, runs/038 |
+| Resume after a retrain | 103.21 us at the worst point (`resume_after_retrain`), LINK_UP 19.58 us after the first TRAIN word; a fourth bag-state copy was tried and moves the worst point instead (known issue 6) | 100 us | 0709456 | runs/017, runs/039 |
 | Transmit side out of context | 177.4 to 188.5 MHz | 200 MHz | 54a7dea | runs/003 |
-| `make full` from a clean checkout, release 1.0 | run 032 at 88ab52e: every stage ran; the four-state run did not build there (fixed in 21a04e7, then passed) and the bitstream stage was not reached because no seed met timing (packed by hand); at 24905d1 the stages ran one by one (run 037) | every stage passes | 88ab52e, 24905d1 | runs/032, runs/037 |
+| `make full` from a clean checkout, release 1.0 | run 039 at 0709456: every stage before place and route passed; the post-route checks were fixed during routing (54fa354, 832fd92) and the bitstream stage stops on ecppack's SOURCEB_MODE, fixed in 935762b after the run | every stage passes at one commit | 0709456 | runs/039 |
 
 ## Known issues
 
-1. **Timing closes on one seed only.** Seed 4 of run 037 (netlist of commit 24905d1, with the floorplan regions) meets every clock, setup and hold, but with 0.026 ns (0.2 %) of margin on the core clock, and one output-enable route of its channel 0 is over the SDRAM write budget (known issue 9). No second seed meets every clock, so the target of the committed seed and one other with a few percent of margin is not met. With the regions the receive clock met on every seed (156.15 to 167.25 MHz), while the core and SDRAM clocks varied from 77.53 to 90.21 and from 120.51 to 134.16 MHz: on seeds 1 to 3 the reduction engines' operand and product flops were placed far from their multipliers (4.5 ns of route to the MULT18X18D and 4.9 ns from it), and the SDRAM channels still fail in the scheduler's command decision and the pool's queue heads. Without regions the core reached 94.42 to 97.05 MHz (run 036) but the receive clock missed in the parser by up to 15 MHz (run 037 seeds 1 and 3 without regions: 128.80 and 134.54). The next fixes are the multipliers' own input and output registers and the scheduler's `closing` and state flags a cycle ahead. The SDRAM clock has met on one seed each of runs 032 and 037 only, after seven netlists of targeted fixes (best figures 119.60, 129.45, 130.09, 138.60, 131.41, 132.40 and 134.16 MHz, runs 022 to 037). `flow/setup_paths.py` lists every failing endpoint from the SDF, and each run record gives the groups that are left.
+1. **Timing is shown on one seed of the current netlist.** Seed 2 of run 039 (netlist of commit 0709456, with the floorplan regions and the bound pad routes) meets every clock, setup and hold, with 6.5 % of margin on the core clock (95.84 MHz), 5.0 % on the SDRAM clock (139.98), 9.2 % on receive (163.80) and 8.9 % on transmit (163.32). Seeds 1, 3 and 4 were still routing, after FILL minutes, with about SEEDS_OVERUSE overused wires left, when this status had to be written, so whether a second seed meets is not known, and the target of the committed seed and one other is not met on this netlist. On the netlist of run 038, which lacks only the third round of fixes, seed 4 met every clock and seeds 1 to 3 missed by 0.188 to 0.608 ns in the segmenter and the SDRAM scheduler, the paths that the third round changes; the reduction engines' multiplier paths, which had cost up to 1.8 ns on three seeds of run 037, are gone since their products sit in the multipliers' own registers (commit 15f6ccb). Routing took 132 to 203 minutes on run 038 (known issue 5). `flow/setup_paths.py` lists every failing endpoint from the SDF, and each run record gives the groups that are left.
 2. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives global clock arcs zero delay in its SDF and gets hold wrong for clocks taken through fabric, so `flow/hold_check.py` checks minimum delays from the SDF and adds 0.30 ns of skew, a figure of ours and not the data sheet's. Every seed of runs 028, 029 and 032 passes with a worst slack of 0.017 ns, within that assumption. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
-3. **Three RTL files stay under 90 % line coverage** although the total is 97.8 % (f6d82d7): `fe_pkg` 0 %, `rx_queue` 68.4 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines have no caller (three CRC functions of `fe_pkg`), can only be reached by an ASIC that exceeds its credit, or need a reset sequence that no case drives (`make coverage` at f6d82d7). The record queue cases fill `rx_queue` past its credit, which takes it to 73.7 % and `rx_core` from 92.7 to 94.4 % (0555783, total 4,416 of 4,514 lines against 4,413 without them). The five lines left in `rx_queue` are its `clear` branch, whose input (`rec_path_reset` of `rx_core`) is tied to 0 in `link_rx`, so no stimulus can reach them. The same holds for `upd_path_reset` and the path reset of `rx_update_stage`.
+3. **Three RTL files stay under 90 % line coverage** although the total is 97.9 % (4,511 of 4,609 lines, commit 0709456, run 039): `fe_pkg` 0 %, `rx_queue` 76.2 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines have no caller (three CRC functions of `fe_pkg`) or need a reset sequence that no case drives. The record queue cases fill `rx_queue` past its credit, which took it from 68.4 to 73.7 % and `rx_core` from 92.7 to 94.4 % (0555783), and the overrun rule of commit 2cbb9a0 added lines that they cover. The five lines left in `rx_queue` are its `clear` branch, whose input (`rec_path_reset` of `rx_core`) is tied to 0 in `link_rx`, so no stimulus can reach them. The same holds for `upd_path_reset` and the path reset of `rx_update_stage`.
 4. **The gate-level smoke test and the four-state run are narrow.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. The pool's free-order assertion is not compiled in the four-state run, because Icarus has no queues of arrays. Neither run is part of CI (runs/024).
-5. **Routing time varies between seeds and settings.** Every seed of runs 028, 029 and 032 finished in 37 to 86 minutes of routing but one (137 minutes, run 028 seed 2); with the floorplan regions the seeds of run 035 took 72 to 97 minutes and those of run 037 57 to 92 minutes, with eight runs sharing the machine. Two seeds of run 036 were stopped after 79 minutes to free the machine, and a trial of `--router router2 --tmg-ripup` was stopped after 16 iterations with its overuse growing (runs/036). In runs 022 to 025 most seeds were still routing after 80 to 120 minutes; a heat map of the router's overuse then put the peaks in the rows beside the block RAM rows (runs/025).
-6. **Serving resumes 103.21 us after a retrain at the worst point, against 100 us.** `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). A fourth bag-state copy is the likely fix and has not been tried. The specification's sum for this point also leaves out the wait of the open batch's drop for the close-time scan of the batch before it, which takes up to 5.7 us since the dedup banks' read enables were tied high (commit 727944e), and the channel reads of batches closed before the loss. `credit_retrain_fifo_full` measures 100.57 us but has no limit line. The case is listed in `tests/known_failures.txt`.
+5. **Routing time varies between seeds and settings.** Every seed of runs 028, 029 and 032 finished in 37 to 86 minutes of routing but one (137 minutes, run 028 seed 2); with the floorplan regions the seeds of run 035 took 72 to 97 minutes, those of run 037 57 to 92 minutes with eight runs sharing the machine, and those of run 038 132 to 203 minutes with five runs and the simulations of five branches sharing it. A trial seed of the bound pad routes on the netlist of run 037 was stopped after 225 minutes with about 4,000 overused wires left, while seed 2 of run 039, with the same binding, finished in 83 minutes. Two seeds of run 036 were stopped after 79 minutes to free the machine, and a trial of `--router router2 --tmg-ripup` was stopped after 16 iterations with its overuse growing (runs/036). In runs 022 to 025 most seeds were still routing after 80 to 120 minutes; a heat map of the router's overuse then put the peaks in the rows beside the block RAM rows (runs/025).
+6. **Serving resumes 103.21 us after a retrain at the worst point, against 100 us.** `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). A fourth bag-state copy was tried and is not in the design. With it this case resumed in 57.45 us, but the worst point only moves one batch deeper: with four 256-bag batches live and a fifth OPEN waiting, the first new batch again waits for two readouts, because the fourth batch holds its hash buffer until its own scatter, which follows the second readout, so by the specification's sum that point takes about 108 us. The trial also lowered the segmenter's out-of-context figure from 156.67 to 148.63 MHz and lengthened the rated mix's latency from 109.4 to 115.2 us, so it was left out; no case was built at the deeper point. The specification's sum for this point also leaves out the wait of the open batch's drop for the close-time scan of the batch before it, which takes up to 5.7 us since the dedup banks' read enables were tied high (commit 727944e), and the channel reads of batches closed before the loss. `credit_retrain_fifo_full` measures 100.57 us but has no limit line. The case is listed in `tests/known_failures.txt`.
 7. **Events in a crossing synchronizer at a reset are lost.** The receive event counts, the update-loss count and, since commit dec9d33, the retrain request from CONTROL[8] cross with both sides reset together (`JOINT_RESET` of `cdc_pulse`), which removed the overcount of up to 63 that made UPDATES_LOST read 128 and UPDATES_IN 56 too many (`drop_after_close_full_registers` and `drop_at_scatter_end_sweep` pass since commit 1cdf9d8). The price is that a few events still in the synchronizer at the reset are not counted, and a retrain request still in it is dropped; no case measures either. A retrain request written in the same access that clears the receive reset (CONTROL[2]) can, by a reading of the RTL, pass one or two of its seven pulse cycles and restart the new training; the interface document does not give that case and no case covers it.
 8. **A PLL lock loss is simulated in two cases only.** A lock loss leaves no clock to close the channels, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). `sdram_lock_loss_open_pages` drops the SDRAM PLL's lock during read bursts on channels 0 and 2 and checks the drop, flush, log entries, cut flags, the first command of every channel after relock, the untouched channels' rows, and the reload and clear; `core_lock_loss_survivors` covers a slow-clock cut with the pages closed and a core lock loss with a batch in flight. Both pass. The design cannot tell how long the lock was lost, a second cut of a channel already flagged is not logged again, a board reset shorter than about 300 ns runs a second flush, and updates lost to a board reset are not counted, because the register file is reset as well. No case covers these four.
-9. **The SDRAM write budget rests on assumed buffer figures.** Since each DQ pad's release flop drives its I/O cell's T input directly (commit f3e8294), every write route of run 032 is within its limit on all four seeds (enable +104 ps, data +590 ps), but release paths are over the 1270 ps limit on run 034 seed 4 (1417 ps), run 033 seed 1 (1521 ps), run 035 seed 2 and seeds 1, 3 and 4 of run 037 (1376, 1379 and 1399 ps), so the pad placement does not hold the route on every seed, the committed seed included. The 1270 ps enable limit counts an output-enable buffer 349 ps slower than the output buffer, a figure from the Trellis timing data, not from a measurement. The read capture moved one VCO step earlier (1.25 ns) and passes RTL simulation from 2400 to 7100 ps of round trip, but no timing simulation with pad delays was run (runs/020, runs/032, `doc/io_budgets.rst`).
+9. **The SDRAM write budget rests on assumed buffer figures.** Release paths were over the 1270 ps limit on run 034 seed 4 (1417 ps), run 033 seed 1 (1521 ps), run 035 seed 2 and seeds 1, 3 and 4 of run 037 (1376, 1379 and 1399 ps), because the router detoured these unconstrained nets and two pads of a tile could share one fast wire. Since commit bf10191 each DQ write path is chosen wire-disjoint with its flop and bound with locked strength before routing (`flow/pad_routes.py`), so every seed has the same routes, at most 743 ps for data and 756 ps for the enable (run 039). The 1270 ps enable limit counts an output-enable buffer 349 ps slower than the output buffer, a figure from the Trellis timing data, not from a measurement. The read capture moved one VCO step earlier (1.25 ns) and passes RTL simulation from 2400 to 7100 ps of round trip, but no timing simulation with pad delays was run (runs/020, runs/032, `doc/io_budgets.rst`).
 10. **Receive lane training has run only against the testbench's link model.** Every training searches each lane's eye and samples it in the middle (specification, section Lane training), which closes the receive budget with +354 ps on assumed figures. The model's eyes have exact edges and its taps are exactly 25 ps, so the search has not met the jitter of a real eye, and no case lets a lane drift out of its eye while the link is up. The reference model refuses a core or SDRAM reset while a failed search holds the link down, so that state is not checked against it.
 11. **Numbered UPDATE frames: corner cases not covered.** LINK_UP bit 17 misses a receive retrain that lies wholly inside a transmit reset. A transmit reset can look to the receiver like FLUSH having left, and end its flush wait early. An update with an out-of-range slot puts the pool's write count out of step with the ASIC's until the next flush. The write count assumes each channel frees its slots in queue order, which a Verilator-only assertion checks (runs/019, runs/021).
 12. **An SDRAM soft reset cancelled early drops queued reads without a flush.** If the host clears CONTROL[1] before the channels stop, the reads already queued are dropped and a batch could miss rows. The interface document gives the host rule (keep the bit set until STATUS[2] reads 0); no case covers it.
@@ -152,5 +159,6 @@ is over its budget (known issue 1).
 15. **Mean-pooling mode is not built.** Its result is defined in the specification, and the rounding stage has its insertion point; the output unit's growth limit of one tenth has not been measured against an implementation.
 16. **Most unit testbenches run only in Verilator.** Icarus lacks the queues of structs and associative arrays they use.
 17. **The receiver drops coincident error-log entries.** When a LINK_LOSS, a rejected frame, a COUNT and a PROTOCOL detail 7 entry fall in one cycle, only the first is written, and the others are not counted as an overflow, against the specification's rule that every rejected frame and every link loss is logged. The interface document states the behaviour; no case covers it.
-18. **Some new checks have no failing stimulus.** A planted fault in the update pool's drain flag is not caught by the pool's unit testbench. The simulation check of the pool's ready stayed silent over every short case, which shows that the RTL agrees with the full decision but not that the check can see that fault. In the eye search, a verdict taken with the lanes' absent flags a cycle late is not caught, because no stimulus makes a lane absent on the last observed nibble. The SDRAM channel testbench's 30-cycle close check measures a close during a write burst, not the worst case of a READ that the specification derives.
+18. **Some new checks have no failing stimulus.** A planted fault in the update pool's drain flag is not caught by the pool's unit testbench. The simulation check of the pool's ready stayed silent over every short case, which shows that the RTL agrees with the full decision but not that the check can see that fault. In the eye search, a verdict taken with the lanes' absent flags a cycle late is not caught, because no stimulus makes a lane absent on the last observed nibble. The SDRAM channel testbench's 30-cycle close check measures a close during a write burst, not the worst case of a READ that the specification derives. The crossing check's rules for multipliers (registered on CLK0, or unregistered with the clock and reset wires of the block shared, commits 0efb3a0 and 832fd92) have run only on routed designs that pass; no bad crossing through a multiplier was planted. The early flags of the dedup bank, the segmenter, the SDRAM scheduler and the update pool each have a simulation check that was seen failing on a planted stale version, but those plants were made in copies and are not part of any committed fault table.
 19. **A record overrun is tested in one form only.** An ASIC past its record credit fills the record FIFO and then the receiver's 16-entry record queue. Since commit 2cbb9a0 the queue keeps its last entry for a CLOSE or ABORT, and the first record it refuses aborts the batch (PROTOCOL) with a single PROTOCOL detail 7 entry. The rest of the batch's frames, its CLOSE included, are discarded, and the credit counts only the entries written, so every record credit comes back (specification, section Receiver rules). `record_queue_overrun` and the receiver testbench overrun the queue in a LOOKUPS frame with the FIFO not ready. No case loses an OPEN at the queue, loses a record in a frame whose CRC then fails (the reference model does not take that case), or loses the link in the cycle of the overrun, which sends a second ABORT that the segmenter ignores. Out of context (`flow/ooc.sh`, 200 MHz target) `link_rx` reached 183.12, 185.08, 193.20, 196.08 and 173.46 MHz on placer seeds 1 to 5 at 7314abd, against 199.36, 196.89, 191.13, 191.24 and 202.18 MHz at 971e763, about 10 MHz less on average. The worst paths after the change run from the header pair check into the frame field registers of the parser, logic that the change did not touch, and none runs through the new logic, but the drop has not been explained or measured in the full device.
+20. **The bitstream of run 039 was packed from an edited configuration.** The netlist of 0709456 set SOURCEB_MODE to B_INPUT on the 64 engine multipliers, a value the Trellis database lacks, so `ecppack` stopped. Commit 935762b keeps the default, B_SHIFT, which with SOURCEB tied low also takes the B inputs; the netlist synthesized at 935762b differs only in that parameter and places with seed 2 exactly as run 039 did (98,322 cells on the same sites). The bitstream was packed by hand from run 039 seed 2's configuration without its SOURCEB_MODE lines (1.7 MB). Its routing was not run again at 935762b, and nothing has been loaded into a device.

@@ -56,8 +56,8 @@ remove both routes. That change, and the SDRAM channel paths that are left
 fixes. Whether the regions stay the default is decided by them: they meet
 the receive clock everywhere, and without them the parser still misses.
 
-The picture of seed 4 with its regions drawn is
-`runs/037-placement-seed4.png`.
+The picture of seed 4 with its regions drawn was
+`runs/037-placement-seed4.png`, replaced by that of run 039 seed 2.
 
 The netlist synthesized at commit f6d82d7, after the simulation-only fix
 below, has the same cells, cell names and parameters as that of 24905d1.
