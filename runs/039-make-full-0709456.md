@@ -45,13 +45,14 @@ the walk.
 | Seed | clk_core (90) | clk_sdram (133.33) | clk_rx (150) | clk_tx (150) | Routing | Hold | Crossings | Pad routes |
 |---|---|---|---|---|---|---|---|---|
 | 2 | **95.84** | **139.98** | **163.80** | **163.32** | 83 min | pass, 0.059 ns | pass, 1218 paths | data at most 743 ps, enable 756 ps |
-| 1 | still routing after FILL1 | | | | | | | |
-| 3 | still routing after FILL3 | | | | | | | |
-| 4 | still routing after FILL4 | | | | | | | |
+| 1 | **95.17** | **133.82** | **163.51** | **173.34** | 146 min | pass, 0.017 ns | pass, 1218 paths | data at most 743 ps, enable 756 ps |
+| 3 | still routing after about 150 min, about 10,000 overused wires left | | | | | | | |
+| 4 | still routing after about 150 min, about 21,000 overused wires left | | | | | | | |
 
-Seed 2 meets every clock, setup and hold, with 6.5 % of margin on the core
-clock, 5.0 % on the SDRAM clock and about 9 % on both links, and no
-endpoint below its target:
+Seeds 2 and 1 meet every clock, setup and hold, the first two seeds of one
+netlist to do so. Seed 2 has 6.5 % of margin on the core clock, 5.0 % on
+the SDRAM clock and about 9 % on both links; seed 1 has 5.7 % on the core
+clock and 0.4 % on the SDRAM clock. Seed 2's endpoints:
 
 ```
 clk_core: target 90.00 MHz, 65871 endpoints, 0 failing, worst slack 0.677 ns (95.84 MHz)
@@ -60,16 +61,14 @@ clk_sdram: target 133.33 MHz, 23095 endpoints, 0 failing, worst slack 0.356 ns (
 clk_tx: target 150.00 MHz, 3416 endpoints, 0 failing, worst slack 0.544 ns (163.32 MHz)
 ```
 
-The other three seeds had not finished when the status had to be
-written, with SEEDS_LEFT overused wires left, so the second seed that
-the timing target needs is not shown on this netlist. The three routed
-beside the last seeds of run 038 for their first 90 minutes and alone
-after that.
+Seeds 3 and 4 had not finished when the status had to be written, and
+their figures are missing. The three slower seeds routed beside the last
+seeds of run 038 for their first 90 minutes and alone after that.
 
-Every DQ write path was bound before routing, and the routed delays equal
-the bound ones (at most 743 ps from data flop to pad, 756 ps from release
-flop to pad, on every channel), where run 037 had enable routes up to
-1399 ps. A trial of the binding on run 037's netlist, seed 4, was stopped
+Every DQ write path was bound before routing. On seeds 2 and 1 the routed
+write delays are at most 743 ps from data flop to pad and 756 ps from
+release flop to pad, the figures of the bound paths, where run 037 had
+enable routes up to 1399 ps. A trial of the binding on run 037's netlist, seed 4, was stopped
 after 225 minutes of routing with about 4,000 overused wires left, so the
 binding is not shown to route faster or slower.
 
@@ -85,7 +84,8 @@ and the hold check and the crossing check took them for clocks of
 registers with no timing. Commit 832fd92 lets the hold check stop only
 on a multiplier with neither setup and hold checks nor data arcs, and the
 crossing check time a multiplier registered on CLK0 whatever its spare
-clock pins carry. The same checks, run again on seed 2's files, pass.
+clock pins carry. The same checks, run again on seed 2's files, pass. Seed 1 finished
+after the fix and ran the fixed checks itself.
 
 ## Bitstream
 
@@ -110,5 +110,6 @@ again.
 
 ## Not run or not finished
 
-Seeds 1, 3 and 4 (above). `make full` did not reach its end, so the run
-has no closing line.
+Seeds 1, 3 and 4 (above). `make full` had not reached its end when the
+record was written, and its bitstream stage would not run without seeds 3
+and 4, so the run has no closing line.
