@@ -117,7 +117,7 @@ committed seed and on seed 1 of run 039.
 | Every clock, setup and hold, on the committed seed and one other | seed 2 of run 039: core 95.84, SDRAM 139.98, receive 163.80, transmit 163.32 MHz, hold pass (worst 0.059 ns with the assumed 0.30 ns skew), 83 minutes of routing; seed 1: core 95.17, SDRAM 133.82, receive 163.51, transmit 173.34 MHz, hold pass (0.017 ns), 146 minutes; crossings and pad routes within their limits on both; no allow-fail option | core 90, SDRAM 133.33, receive and transmit 150 MHz | 0709456 | runs/039 |
 | Transmit clock in the full device | 163.32 and 173.34 MHz on seeds 2 and 1 of run 039, 166.22 to 178.95 on every seed of run 038 | 150 MHz | 0709456, 15f6ccb | runs/039, runs/038 |
 | Hold in the full device | no violation on any finished seed of runs 035 to 039, worst slack 0.017 ns with an assumed 0.30 ns clock skew (known issue 2); since commit 0efb3a0 the multipliers' input registers are checked too | 0709456 | runs/039, runs/038 |
-| Bitstream | `ecppack` packs the routed configuration of run 039 seed 2 once its 64 SOURCEB_MODE lines are left out, which is the configuration the netlist of 935762b gives (1.7 MB, by hand, known issue 20); seed 4 of run 037 before it | 0709456, 935762b | runs/039 |
+| Bitstream | `ecppack` packs the routed configuration of run 039 seed 2 once its 64 SOURCEB_MODE lines are left out, the one parameter in which the netlist of 935762b differs (1.7 MB, by hand, known issue 20); seed 4 of run 037 before it | 0709456, 935762b | runs/039 |
 | Routed delay and skew of the clock crossings | 1218 paths in 71 listed crossings on every finished seed of run 039, each timed one within its bound, none unlisted or through forbidden logic; the crossing probe passes and fails on its three bad inputs (CI since 54fa354) | 0709456, 54fa354 | runs/039, `make cdc-probe` |
 | SDRAM write routes and output-enable budget | every DQ write path bound before routing: at most 743 ps data and 756 ps enable on every finished seed of run 039, against 1500 and 1270 ps; budget margins +876 ps (data setup) and +514 ps (enable) on assumed figures | 0709456 | runs/039, `doc/io_budgets.rst` |
 | Line coverage of the RTL over the passing short cases | 97.9 % (4,511 of 4,609 counted lines) against 90 % | 0709456 | `make coverage`, runs/039 |
@@ -136,7 +136,7 @@ committed seed and on seed 1 of run 039.
 | Four-seed sign-off | seeds 2 and 1 of run 039 finished in 83 and 146 minutes and meet every clock; seeds 3 and 4 were still routing after about 150 minutes (known issue 1); all four seeds of run 038 finished, in 132 to 203 minutes, and one met every clock | every seed finished and reported | 0709456, 15f6ccb | runs/039, runs/038 |
 | Resume after a retrain | 103.21 us at the worst point (`resume_after_retrain`), LINK_UP 19.58 us after the first TRAIN word; a fourth bag-state copy was tried and moves the worst point instead (known issue 6) | 100 us | 0709456 | runs/017, runs/039 |
 | Transmit side out of context | 177.4 to 188.5 MHz | 200 MHz | 54a7dea | runs/003 |
-| `make full` from a clean checkout, release 1.0 | run 039 at 0709456: every stage before place and route passed; the post-route checks were fixed during routing (54fa354, 832fd92) and the bitstream stage stops on ecppack's SOURCEB_MODE, fixed in 935762b after the run | every stage passes at one commit | 0709456 | runs/039 |
+| `make full` from a clean checkout, release 1.0 | run 039 at 0709456: every stage before place and route passed and seeds 2 and 1 meet every clock; the post-route checks were fixed during routing (54fa354, 832fd92), seeds 3 and 4 had not finished, so the bitstream stage had not run, and packing seed 2 by hand stopped on ecppack's SOURCEB_MODE, fixed in 935762b after the run | every stage passes at one commit | 0709456 | runs/039 |
 
 ## Known issues
 
