@@ -79,8 +79,8 @@ netlist synthesized at 935762b differs from that of 0709456 in that
 parameter only, and with seed 2 it places every one of its 98,322 cells on
 the same site as run 039 seed 2 did; its routing was not run again. The CI
 run (`.ci/run` on a clean clone with an empty HOME) passed at commits
-0709456 and 54fa354 in 10.2 and 9.9 minutes, with place-and-route runs
-going on the same machine. The committed seed is seed 2, which meets every
+0709456, 54fa354 and eb6b384 in 10.2, 9.9 and 10.6 minutes, with
+place-and-route runs going on the same machine. The committed seed is seed 2, which meets every
 clock with 5 to 9 % of margin, and seed 1 meets every clock as well; the
 placement of seed 2 with the floorplan regions drawn is
 `runs/039-placement-seed2.png`.
