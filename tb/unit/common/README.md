@@ -25,7 +25,8 @@ folder. Verilator builds with its default warnings fatal. The primitive models
 in `tb/prims/` are exempt from lint, and so are the variable clock delays of the
 crossing testbench (`waivers.vlt`).
 
-Block RAMs and LUTs come from the project models in `tb/prims/`, because the
+Block RAMs, LUTs and the reduction engines' multipliers (with their input and
+output registers) come from the project models in `tb/prims/`, because the
 `DP16KD` in yosys' own ECP5 simulation library is only a black box.
 
 `UNIT_REPLACE` is how we show that a testbench catches a broken design: copy an
