@@ -130,9 +130,12 @@ end of this document, which is generated together with the LPF.
      - QSPI data
 
 Every output is low or high from the first cycle after configuration. While
-its domain is in reset, ``tx_data`` carries TRAIN words, the SDRAM pins hold
-NOP with ``sd_cke`` low and ``sdN_dq`` not driven, ``irq_n`` is high and
-``qspi_io`` is not driven.
+its domain is in reset, ``tx_data`` is held low (zero bytes) while
+``tx_clk`` keeps running, the SDRAM pins hold NOP with ``sd_cke`` low and
+``sdN_dq`` not driven, and ``irq_n`` is high. The transmitter starts its
+TRAIN words when its reset ends. ``qspi_io`` is driven only in the answer
+nibbles of an access, and an access during a core reset is answered with
+status 0x5.
 
 When ``reset_n`` falls with the SDRAM PLL locked, the SDRAM pins do not
 follow at once. Each channel finishes its burst in progress with ``sd_cke``
@@ -218,7 +221,8 @@ handshakes have crossed again.
      - UPDATE_SEQ_EXPECTED
      - RO
      - [7:0] expected update number ``E``, [8] restart bit. A retrain keeps
-       both, and a service flush sets ``E`` to 0 and the bit.
+       both. A receive reset and every service flush set ``E`` to 0 and the
+       bit, so the register then reads 0x00000100.
    * - 0x008
      - TABLE_SUSPECT
      - RO
@@ -460,7 +464,10 @@ Where requests meet
        when it reads the batch's ABORT. The rest of the batch's frames, its
        CLOSE included, are discarded and counted in FRAMES_DISCARDED, apart
        from the frame that lost the record. Lost records hold no credit, so
-       every record credit is back once the FIFO has drained.
+       every record credit is back once the FIFO has drained. When the record
+       lost is an OPEN, the batch never reaches the segmenter and gets no
+       BATCH_DROP. The result of a later batch then shows that it was
+       dropped, as for any batch without a result.
    * - A counter read while the counter counts
      - The read returns the value before or after that event, never a mix.
        Reading ``LAST_BATCH_ROWS`` one channel at a time can straddle the end
@@ -493,7 +500,9 @@ Where requests meet
        transmit bits hold their domain in reset until they are written back
        to 0 or a core reset clears CONTROL.
    * - A read in flight when the core enters reset (board, lock or soft)
-     - Status 0x5 and zero data.
+     - Status 0x5 and zero data if the reset begins before the status
+       nibble. Once 0xA has gone out, the eight data nibbles still carry the
+       value read.
    * - A retrain request during traffic
      - As a link loss: the open batch is dropped (LINK_LOSS), closed batches
        carry on, and the link trains again.
@@ -592,6 +601,12 @@ Registers
      - The request is lost, because its crossing is held in reset with the
        receive domain. The training that the receive reset begins takes its
        place. Nothing is logged.
+   * - CONTROL[8] written in the write that clears CONTROL[2]
+     - The crossing leaves reset about 55 to 70 ns after the write, while
+       the seven-cycle request is still up, so up to two of its cycles can
+       pass and start the training that the receive reset began once more.
+       Either way the link trains. Nothing is logged and RETRAINS does not
+       count it.
    * - CONTROL[0] written together with any of CONTROL[3:1]
      - The domain bits take effect when the write reaches the core, and
        the core reset clears them again about nine QSPI clocks later, after
@@ -670,11 +685,12 @@ Resets against traffic and accesses
        taken place, except a retrain request still in its crossing to the
        receiver, which the core reset clears on both sides and so loses.
    * - A core or board reset during a QSPI read
-     - Status 0x5 and zero data, as in Where requests meet. An ERRLOG_DATA
-       read pops nothing, and the reset empties the log anyway.
+     - As in Where requests meet. An ERRLOG_DATA read pops nothing, and the
+       reset empties the log anyway.
    * - The first access after a core reset
      - Answered normally. The slave's own reset releases on the first three
-       SCK edges of that access, inside its command phase.
+       SCK edges of that access (the command and the first address nibble),
+       and the slave is ready from the fourth, before the request goes out.
    * - An SDRAM, receive or transmit reset during a QSPI access
      - The access completes normally. Registers fed by that domain (STATUS,
        UPDATES_WRITTEN) may change between two reads.
