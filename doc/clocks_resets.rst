@@ -182,22 +182,26 @@ in the same cycle. The inputs are ANDed in ``clock_reset`` as shown below.
      - ``clk_core``
      - ``reset_n`` low, PLL A unlocked
      - core ends of the event pulses, error FIFO, lost-update and
-       write-count crossings, link and lock status synchronizers,
-       LAST_BATCH_ROWS
+       write-count crossings, of the handshakes that carry
+       UPDATE_SEQ_EXPECTED with RX_EYE and TABLE_SUSPECT, link and lock
+       status synchronizers, LAST_BATCH_ROWS
    * - ``rst_core_n``
      - ``clk_core``
      - as above, or CONTROL[0]
      - segmenter, banks, reference store, scatter, reduction array, output
        core, register file with counters and error log, core ends of the
-       record, request and return FIFOs
-   * - ``rst_sdram_hard_n``
+       record, request, return and vector FIFOs
+   * - ``rst_sdram_lock_n``
      - ``clk_sdram``
-     - ``reset_n`` low, PLL B unlocked
-     - SDRAM reset control and the synchronizer of CONTROL[1]
+     - PLL B unlocked
+     - SDRAM reset control, the synchronizers of CONTROL[1], of the board
+       reset level and of the TABLE_SUSPECT clear, TABLE_SUSPECT's handshake
+       and the SDRAM end of the lost-update crossing
    * - ``rst_sdram_n``, ``rst_sdram_pool_n``, ``rst_sdram_channel_n[3:0]``
      - ``clk_sdram``
-     - as above, or the SDRAM reset control once a soft reset reaches
-       its last step
+     - PLL B unlocked, or the SDRAM reset control once a soft reset has
+       stopped the channels and let the pool discard, or once a board
+       reset has closed the channels
      - SDRAM channels, update pool, flush flags, UPDATES_WRITTEN counts,
        SDRAM ends of the request, return and update FIFOs (six copies of one
        synchronizer)
@@ -210,7 +214,9 @@ in the same cycle. The inputs are ANDed in ``clock_reset`` as shown below.
    * - ``rst_tx_n``
      - ``clk_tx``
      - ``reset_n`` low, PLL C unlocked, CONTROL[3]
-     - framer, transmit PHY, read side of the vector FIFO
+     - framer and read side of the vector FIFO. The gearing cells of the
+       transmit PHY take no reset, and the framer drives zero bytes into
+       them while it is reset.
 
 A few more synchronizers sit inside units and take a combination of these
 nets.
@@ -373,18 +379,20 @@ these registers after a receive reset with nothing in flight.
 ``reset_n`` has no filter and asserts every synchronizer asynchronously, so
 a glitch on it resets the whole device, including a hard SDRAM reset.
 
-The QSPI slave leaves reset only on SCK edges. After a core reset its first
-three rising edges release it, which fall in the command phase of the first
-access, so that access is answered normally.
+The QSPI slave leaves reset only on SCK edges. After a core reset the first
+three rising edges of the next access release it (the two command nibbles
+and the first address nibble), and it is ready from the fourth, well before
+the access is handed to the core, so that access is answered normally.
 
-A board reset closes the SDRAM channels before their domain reset: the
-burst in progress finishes, PRECHARGE ALL closes every bank and CKE stays
-high until then, within 40 ``clk_sdram`` cycles of ``reset_n`` falling. A
-loss of the PLL B lock leaves no clock for that, so each channel reports the
-cut after relock in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry
-(specification, section Hard SDRAM reset). The short case
-``board_reset_mid_traffic`` covers the board reset, and no case loses the
-lock.
+A board reset closes the SDRAM channels before their domain reset: the burst
+in progress finishes, PRECHARGE ALL closes every bank and CKE stays high until
+then, within 40 ``clk_sdram`` cycles of ``reset_n`` falling. A loss of the PLL
+B lock leaves no clock for that, so each channel reports the cut after relock
+in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry (specification, section
+Hard SDRAM reset). The short case ``board_reset_mid_traffic`` covers the board
+reset. ``sdram_lock_loss_open_pages`` drops the PLL B lock during read bursts,
+and ``core_lock_loss_survivors`` drops it with the pages closed and also drops
+the PLL A lock with a batch in flight.
 
 ``LAST_BATCH_ROWS`` sits on ``rst_core_hard_n`` and so survives a core soft
 reset, as the interface document (section Registers) states. No short case

@@ -39,9 +39,9 @@ The DQ pins are the exception. Their I/O cells capture read data on the
 capture phase, and an I/O cell has one clock, so write data and its enable
 come from fabric flip-flops. The enable flip-flop drives the pad's T input
 directly. Before placement ``flow/pad_flops.py`` fixes each pad's
-flip-flops within five tiles of the pad, on
-the sites with the fastest routing to it (I/O timing budgets, section SDRAM
-channels).
+flip-flops within five tiles of the pad, on the sites with the fastest
+routing to it, and before routing ``flow/pad_routes.py`` binds the paths it
+found (I/O timing budgets, section SDRAM channels).
 
 Differential pairs
 ------------------
