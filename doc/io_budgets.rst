@@ -766,13 +766,14 @@ Limits
 ------
 
 These budgets were worked by hand from the figures above. No timing tool
-checked them, and no board or silicon was measured. The routed figures of
-the links and the QSPI port are those of one seed of run 006, whose netlist
-predates the plain tristate DQ pads. The SDRAM write routes are those of the
-four PHYs placed and routed alone (run 020), which leaves the rest of the
-device out of the routing around the pads. The clock networks, the pad
-buffers and the delay line step are assumed throughout, and the ECP5 generic
-DDR figures come from the technical note rather than the data sheet's
-tables. Not budgeted: the release of the DQ output enable at bus
-turnaround, ``sd_cke``, the board controller's exact part, and the ASIC,
-whose figures are all assumed.
+checked them, and no board or silicon was measured. The routed figures of the
+links and the QSPI port are those of one seed of run 006, whose netlist
+predates the plain tristate DQ pads. The SDRAM write routes are the paths
+bound before routing, the same on every seed of the whole device (run 039).
+The read re-time routes are those of the four PHYs placed and routed alone
+(run 020), which leaves the rest of the device out of the routing around the
+pads. The clock networks, the pad buffers and the delay line step are assumed
+throughout, and the ECP5 generic DDR figures come from the technical note
+rather than the data sheet's tables. Not budgeted: the release of the DQ
+output enable at bus turnaround, ``sd_cke``, the board controller's exact
+part, and the ASIC, whose figures are all assumed.
