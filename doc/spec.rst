@@ -168,9 +168,8 @@ from the source flip-flop's clock edge to the first destination flip-flop.
   ``clk_core``).
 * A two-flop level synchroniser must be fed straight from a flip-flop, and
   its first flip-flop must be reached within one destination period. A LUT
-  with a single input is accepted, because it cannot glitch. The inverters in
-  front of ``resets_to_core`` are the only ones. A PLL lock output has no
-  launch edge, so the lock levels have no delay bound.
+  with a single input is accepted, because it cannot glitch. A PLL lock
+  output has no launch edge, so the lock levels have no delay bound.
 * A handshake loads its data in the source cycle that toggles the request.
   The destination takes the data two of its own cycles after the request
   reached the first synchroniser flip-flop, so the data must arrive before the
@@ -211,26 +210,22 @@ enters the same reset synchronisers as the PLL lock outputs and, for the
 SDRAM reset controller, a two-flop level synchroniser. The delays are
 nextpnr's arrival times at the destination pin, counted from the source
 flip-flop's clock pin, so clock skew between domains is not in them.
-``flow/pnr.sh`` runs the check at the end of a place and route that meets its
-clocks, ``make crossings`` runs it on any routed seed, and ``make cdc-probe``
-shows it failing on a probe with a counter read straight into another clock.
+``flow/pnr.sh`` runs the check at the end of every place and route, whether or
+not it meets its clocks, ``make crossings`` runs it on any routed seed, and
+``make cdc-probe`` shows it failing on a probe with a counter read straight
+into another clock.
 
-In run 009 (seed 1, RTL of commit b0521be) every timed crossing stays well
-inside its bound. The closest is ``rx_up`` into the transmit domain, 4.06 ns
-against 6.67 ns, and the largest pointer skew is 1.21 ns against 7.50 ns. Two
-crossings do not yet follow the rules, and the check fails on the first.
-
-* The flush acknowledge and the initialisation done level reach
-  ``sdram_to_core`` through AND gates of several SDRAM-domain flip-flops
-  (``flush_sdram_ack_sdram`` and ``sdram_init_done`` in the top level), and
-  the check fails on them. A channel's acknowledge drops and returns while it
-  maps an update during the flush, so two channels can change at the same
-  edge and the AND can glitch into the synchroniser. Whether an acknowledge
-  taken from such a glitch does harm has not been worked out. Registering both
-  ANDs in the SDRAM domain before the synchroniser removes the logic.
-* RX_DELAY and RX_TRAIN now cross together in one handshake, and the
-  RX_EYE values ride with the expected update number in the other
-  direction, so neither can be taken half written.
+In run 039 (seed 2, netlist of commit 0709456) the check passes on 1218
+paths in the 71 listed crossings. The closest timed crossing is the SDRAM
+read capture, 1.82 ns against 5.00 ns, and the largest pointer skew is
+1.28 ns against 7.50 ns. Run 009 had failed on the flush acknowledge and the
+initialisation done level, which then reached ``sdram_to_core`` through AND
+gates of several SDRAM-domain flip-flops, so two channels changing at one
+edge could glitch into the synchroniser. Both are now registered in the
+SDRAM domain, in the pair registers and a final flop, before the
+synchroniser. RX_DELAY and RX_TRAIN cross together in one handshake, and
+the RX_EYE values ride with the expected update number in the other
+direction, so neither can be taken half written.
 
 
 Resets
@@ -337,15 +332,16 @@ The close ends within 40 ``clk_sdram`` cycles (300 ns) of the fall of
 ``reset_n``. The close request reaches a channel's scheduler 5 cycles after
 the fall (two synchroniser flops, the controller and the channel's two input
 flops). The worst case is a READ issued in that cycle. Its burst ends 18
-cycles later, and its last word is in the channel 8 cycles after that, so
-the channel's own flag rises at about cycle 31. Another 5 registers (the
-tree, the controller and its reset output) bring the reset to the pins at
-about cycle 37. A WRITE committed in the same cycle ends earlier, because
-its PRECHARGE ALL only waits for tWR. Within a channel the bound is 30
-cycles from its close request input to its flag, which the channel unit
-testbench checks. Once started, a close always ends in a domain reset, so a
-board reset shorter than the close still resets the SDRAM domain. The core,
-which left reset earlier, then sees the SDRAM reset as a second flush
+cycles later, and its last word is in the channel 8 cycles after that, so the
+channel's own flag rises at about cycle 31. Another 5 registers (the tree, the
+controller and its reset output) bring the reset to the pins at about cycle
+37. A WRITE committed in the same cycle ends earlier, because its PRECHARGE
+ALL only waits for tWR. Within a channel the bound is 30 cycles from its close
+request input to its flag. The channel unit testbench checks it for a close in
+the middle of a write burst and one during an update fetch, but not for the
+READ of the worst case. Once started, a close always ends in a domain reset,
+so a board reset shorter than the close still resets the SDRAM domain. The
+core, which left reset earlier, then sees the SDRAM reset as a second flush
 (reason SDRAM_RESET) after its own.
 
 A board reset with the SDRAM PLL locked leaves every table row as it was last
@@ -527,7 +523,7 @@ cycles.
 While the link is down the ASIC sends TRAIN words (every byte 0x0F) with an
 ALIGN word (every byte 0xF0) every 16th word. The receiver first sets each
 lane's input delay by an eye search (Lane training), then finds the bit slip
-of each lane on TRAIN, deskews the lanes on ALIGN (up to two words of skew),
+of each lane on TRAIN, deskews the lanes on ALIGN (up to three words of skew),
 and declares lock after 64 correct words in a row. The transmitter then
 sends LINK_UP and fresh limits, and the ASIC sends IDLE words (all zero)
 between frames. Anything else between frames is a framing error, which takes
@@ -719,8 +715,9 @@ still held, and offers these limits (mod 2^32):
 
 ``rec_written`` counts the record entries the receiver has written and
 ``rec_popped`` the entries read out of the record FIFO's block RAM. Up to
-three of those can still wait in the FIFO's output stage for the segmenter,
-so the limit may run up to three entries ahead of the segmenter's own reads.
+five of those can still wait for the segmenter, three in the FIFO's output
+stage and two in the record stage in front of the segmenter, so the limit
+may run up to five entries ahead of the segmenter's own reads.
 It never offers space the block RAM does not have.
 ``reserved`` is 1 while a batch is open, because an OPEN costs two credits
 and the second one is kept for the ABORT that the receiver may have to write
@@ -739,8 +736,8 @@ Every good frame carries the sender's totals, so the credit that went into a
 rejected or unseen frame comes back with the next good frame. A retrain sets
 the totals at both ends to zero but keeps what is still held. For example,
 with 500 records still waiting in the record FIFO and a batch open, the first
-limit after the retrain is 512 - 1 - 500 = 11, or up to 14 if the last
-three entries read from the block RAM still sit in the output stage.
+limit after the retrain is 512 - 1 - 500 = 11, or up to 16 if the last
+five entries read from the block RAM still sit in the output stages.
 
 An ASIC that is short of credit sends NOP frames. Credit lost in a rejected
 frame comes back only with the next good frame, and an ASIC with nothing
@@ -1303,20 +1300,25 @@ Dedup insert pipeline
 
 A bank buffer is 512 groups of 8 ways (eight 512 x 36 EBRs), each entry
 ``{valid, key[19:0], head[11:0]}``. The group of key ``s`` is ``s[8:0] ^
-s[17:9] ^ {s[19:18], 7'b0}``. An insert reads the group in stage R, compares
-in stage C and writes in stage W, and each stage takes one cycle. The EBR
-data arrives one cycle after the read, and a read in the same cycle as a
-write to that address returns the old entry.
+s[17:9] ^ {s[19:18], 7'b0}``. An insert passes five stages of one cycle
+each: the group address and EBR read (1), the EBR data into flops (2), the
+key compare in two halves (3), the way select (4) and the write of the entry
+and its next pointer (5). The write lands four cycles after the read. An EBR
+read in the same cycle as a write to that address returns an undefined word,
+which the pipeline never uses.
 
-Stage C therefore forwards from two writes, the one done in the previous
-advancing cycle and the one in W now, with the newer winning. The register
-holding the previous write must keep its value through a stall, because the
-read data in C does not change either. A hit makes the new reference the
-head and links it to the old head. A miss takes the first free way and
-starts a one-reference list. A full group without a hit sends the insert
-back to stage R for the next group (``h + 1 mod 512``). The insert that was
-behind it in R is held and read again after it, and the bank takes no input
-meanwhile. A refused next-pointer write stalls all three stages.
+Stage 3 therefore takes every way written by one of the last three writes
+(the one in stage 5 now and the two before it) from that write instead of
+the EBR data, the newest winning. Stage 4 takes the way of the insert just
+ahead, which writes at the end of that cycle, from the stage 5 registers. A
+hit makes the new reference the head and links it to the old head. A miss
+takes the first free way and starts a one-reference list. A full group
+without a hit sends the insert from stage 5 back into stage 1 for the next
+group (``h + 1 mod 512``), and the bank takes no new insert in that cycle.
+The pipeline never stalls. Next-pointer writes wait in a 16-entry link queue
+in front of the reference store, and an insert is taken only while that
+queue holds at most 9 entries, which leaves room for the five inserts in the
+pipeline and the new one.
 
 The close-time scan visits occupied groups only and emits at most one entry
 per cycle while the request FIFO accepts, clearing the entry and, when the
@@ -1776,7 +1778,9 @@ its bag-state copy, so it moves LINK_UP but hardly the first read.
 The case fails on the 100 us limit and is a listed miss. Every batch result,
 counter and register it reads matched the model. A fourth bag-state copy
 would let the new batch open while the second readout runs, at the cost of
-the flag and count memory of one more batch. It has not been tried.
+the flag and count memory of one more batch. A trial of it resumed this case
+in 57.45 us but only moved the worst point one batch deeper, where the first
+new batch again waits for two readouts, so it was left out.
 
 The testbench times every retrain of every short case, and only
 ``resume_after_retrain`` checks the limit. The run of all short cases at
@@ -1828,8 +1832,9 @@ synthesis at commit a1f384f the design uses 195 DP16KD, 39,765 LUT4 plus
 fills 57% of the logic cells. The walk and readout rework added eight
 DP16KD for the 144-bit return FIFOs, about 3,800 LUT4 and 5,300
 flip-flops, most of them in the back row registers, the output unit's
-staging register and the wider FIFO output stages. The exact figures of
-each run are in the run records.
+staging register and the wider FIFO output stages. Placement in run 039
+(netlist of commit 0709456) reports 196 DP16KD and 65 MULT18X18D. The exact
+figures of each run are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -1848,13 +1853,14 @@ each run are in the run records.
      - 208
    * - MULT18X18D
      - 80
-     - 65 planned
+     - 65
      - 156
 
-The EBR count is above the estimate because, among other things, a bank
-needs 16 EBRs for two 4096 x 36 buffers (not 12) and the update FIFO takes
-8 to hold the whole update credit. The multiplier count is below it because
-each engine needs one multiplier per lane (8) and the scatter one.
+The EBR count is above the estimate because, among other things, a bank needs
+16 EBRs for two 4096 x 36 buffers (not 12) and the update FIFO takes 9 (4096 x
+34 bits in 4-bit slices) to hold the whole update credit. The multiplier count
+is below it because each engine needs one multiplier per lane (8) and the
+scatter one.
 
 The one-tenth growth limit of the mean mode is hard to meet at full rate.
 The output unit produces 4.5 M bags x 64 = 288 M elements/s, 3.2 per core
@@ -1911,12 +1917,15 @@ receiver accepted. The built flush matches this by counting the updates
 still in the receiver's staging (see Flags of the SDRAM domain).
 
 The pipeline model (``formal/insert_pipeline.m``) runs cycle by cycle with
-the three stages, the forwarding above, the probe and a refusable
-next-pointer write, on 2 groups of 2 ways, 4 keys that all hash to group 0
+the three stages of the plan (read, compare, write), forwarding from the two
+writes that such a pipeline needs, the probe and a refusable next-pointer
+write, on 2 groups of 2 ways, 4 keys that all hash to group 0
 and 6 references per batch. Two batches use the same buffer, the first one
 possibly stopped during its scan. It checks one entry per key, every
 reference reachable exactly once from its key's head, each key emitted once
-by the scan, and an empty table after every scan.
+by the scan, and an empty table after every scan. The built bank has five
+stages and never stalls (Dedup insert pipeline), and the model was not
+redrawn for it.
 
 The times below are wall-clock times with two verifier threads on a
 machine shared with other jobs.
@@ -1996,7 +2005,7 @@ every frame with the model. Cases are files in ``tests/cases``.
      - dedup bank testbench, insert model
      - ``zipf_dup4``, ``one_row``, dedup_bank unit testbench
    * - Accumulator forwarding
-     - reduction engine testbench
+     - reduction array testbench
      - ``one_bag``, ``same_bag_1_2``
    * - One-cycle list walk
      - scatter testbench, out-of-context timing of the scatter and the
@@ -2016,7 +2025,8 @@ every frame with the model. Cases are files in ``tests/cases``.
      - ``readout_under_full_walk``, ``one_row_full``, ``one_bag_full``
    * - Resets during a walk
      -
-     - ``reset_mid_walk``, ``core_reset_mid_traffic``
+     - ``sdram_reset_mid_walk``, ``core_reset_mid_walk``,
+       ``core_reset_mid_traffic``
    * - Update order
      - update path model
      - ``update_then_read``, ``skewed_updates``
@@ -2034,9 +2044,10 @@ every frame with the model. Cases are files in ``tests/cases``.
    * - Hard SDRAM reset
      - SDRAM device model (tRAS max at every edge, clock enable low inside a
        burst or with a bank open, write bursts cut short or run on)
-     - ``board_reset_mid_traffic``, ``board_reset_idle``. A loss of the
-       SDRAM PLL lock is not simulated, because the testbench's PLL model
-       never drops its lock.
+     - ``board_reset_mid_traffic``, ``board_reset_idle``,
+       ``sdram_lock_loss_open_pages`` (SDRAM PLL lock lost during read
+       bursts), ``core_lock_loss_survivors`` (SDRAM PLL lock lost with the
+       pages closed, core PLL lock lost with a batch in flight)
    * - Numbering of UPDATE frames
      - replay model, receive link testbench (order, drops, OPEN number,
        header number, flush wait), update pool testbench (write count,
@@ -2067,8 +2078,9 @@ every frame with the model. Cases are files in ``tests/cases``.
      - ``rated_mix``, ``all_distinct_full``, ``batch256``, ``one_row_full``,
        ``one_bag_full``, ``zipf_dup16_full``
    * - Arithmetic
-     - rounding testbench against the model
-     - bf16 unit tests of the model, model unit tests, model unit tests
+     - output unit testbench (bf16 rounding against its own reference,
+       which is checked on fixed values), bf16 unit tests of the model
+     - every case, whose bags are compared exactly with the model
 
 The rate cases have the shapes of the table in the section on core sizes.
 ``one_bag_full`` alternates batches of one bag with batches of 256 bags
@@ -2077,11 +2089,12 @@ batches of 4096 lookups with 256 distinct rows each. Every rate case
 checks the bags exactly, compares LAST_BATCH_ROWS with the model and gives
 the rate in the steady state, after the SDRAM power-up and one batch.
 
-CI (``make ci``) lints, runs the model's unit tests and the short top-level
-cases (stalls, CRC errors, link loss, each reset alone, drifting receive
-clock), synthesises the design, packs it for the device, checks the pins
-and the tristate pad enables of the netlist, checks the planted faults and
-runs the hold check on its two probe designs. The full run (``make full``) adds the full-length Verilator
+CI (``make ci``) lints, runs the model's unit tests, checks that the
+committed cases match the generator, runs the unit testbenches and the short
+top-level cases (stalls, CRC errors, link loss, each reset alone, drifting
+receive clock), synthesises the design, packs it for the device, checks the
+pins and the tristate pad enables of the netlist, checks the planted faults
+and runs the hold check and the crossing check on their probe designs. The full run (``make full``) adds the full-length Verilator
 runs at the stated rates, line coverage of at least 90%, place and route on
 four seeds with the hold check on each, the gate-level smoke test, the four-state Icarus run and the
 bitstream. ``make model`` runs the Murphi models and is not part of CI.
