@@ -1,7 +1,9 @@
-// Two-clock probe for the crossing check: one crossing of each kind, and with
-// DIRECT_BUS set, a counter read straight into the other clock
+// Two-clock probe for the crossing check: one crossing of each kind and a
+// multiplier on clk_b, each bad variant adding one unsynchronized path
 module cdc_probe #(
-  parameter bit DIRECT_BUS = 1'b0
+  parameter bit DIRECT_BUS = 1'b0,
+  parameter bit RAW_OPERANDS = 1'b0,
+  parameter bit SPLIT_MULTIPLIER = 1'b0
 ) (
   input  logic       clk_a,
   input  logic       clk_b,
@@ -77,6 +79,55 @@ module cdc_probe #(
     end
   end
 
-  assign out_data = sum_b ^ direct_b;
+  // multiplier on clk_b
+  // With RAW_OPERANDS the operands come straight from clk_a flops into the
+  // input registers, and with SPLIT_MULTIPLIER the output register runs on clk_a.
+  logic [7:0]  operand_a, operand_b;
+  logic [15:0] product;
+
+  assign operand_a = RAW_OPERANDS ? word_a : word_b;
+  assign operand_b = RAW_OPERANDS ? count_a : sum_b;
+
+  probe_multiplier #(.OUTPUT_CLOCK(SPLIT_MULTIPLIER ? "CLK1" : "CLK0")) multiplier (
+    .clk(clk_b), .clk_output(SPLIT_MULTIPLIER ? clk_a : 1'b0),
+    .operand_a, .operand_b, .product
+  );
+
+  assign out_data = sum_b ^ direct_b ^ product[15:8];
+
+endmodule
+
+// MULT18X18D with input registers on CLK0 and the output register on OUTPUT_CLOCK
+module probe_multiplier #(
+  parameter OUTPUT_CLOCK = "CLK0"
+) (
+  input  logic        clk,
+  input  logic        clk_output,
+  input  logic [7:0]  operand_a,
+  input  logic [7:0]  operand_b,
+  output logic [15:0] product
+);
+
+  MULT18X18D #(
+    .REG_INPUTA_CLK("CLK0"), .REG_INPUTB_CLK("CLK0"), .REG_PIPELINE_CLK("NONE"),
+    .REG_OUTPUT_CLK(OUTPUT_CLOCK), .GSR("DISABLED"), .RESETMODE("SYNC")
+  ) multiplier (
+    .A0(operand_a[0]), .A1(operand_a[1]), .A2(operand_a[2]), .A3(operand_a[3]),
+    .A4(operand_a[4]), .A5(operand_a[5]), .A6(operand_a[6]), .A7(operand_a[7]),
+    .A8(1'b0), .A9(1'b0), .A10(1'b0), .A11(1'b0), .A12(1'b0), .A13(1'b0), .A14(1'b0),
+    .A15(1'b0), .A16(1'b0), .A17(1'b0),
+    .B0(operand_b[0]), .B1(operand_b[1]), .B2(operand_b[2]), .B3(operand_b[3]),
+    .B4(operand_b[4]), .B5(operand_b[5]), .B6(operand_b[6]), .B7(operand_b[7]),
+    .B8(1'b0), .B9(1'b0), .B10(1'b0), .B11(1'b0), .B12(1'b0), .B13(1'b0), .B14(1'b0),
+    .B15(1'b0), .B16(1'b0), .B17(1'b0),
+    .SIGNEDA(1'b0), .SIGNEDB(1'b0), .SOURCEA(1'b0), .SOURCEB(1'b0),
+    .CLK0(clk), .CLK1(clk_output), .CLK2(1'b0), .CLK3(1'b0),
+    .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
+    .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
+    .P0(product[0]), .P1(product[1]), .P2(product[2]), .P3(product[3]),
+    .P4(product[4]), .P5(product[5]), .P6(product[6]), .P7(product[7]),
+    .P8(product[8]), .P9(product[9]), .P10(product[10]), .P11(product[11]),
+    .P12(product[12]), .P13(product[13]), .P14(product[14]), .P15(product[15])
+  );
 
 endmodule
