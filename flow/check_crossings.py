@@ -30,6 +30,8 @@ CLOCK_OUTPUTS = {"CLKO", "ECLKO", "CDIVX", "ECSOUT", "CLKOP", "CLKOS", "CLKOS2",
                  "INTLOCK"}
 CLOCK_BUFFERS = {"DCCA": "CLKI", "TRELLIS_ECLKBUF": "ECLKI"}
 
+STAGE_NAMES = {"INPUTA": "input A", "INPUTB": "input B", "PIPELINE": "pipeline", "OUTPUT": "output"}
+
 
 class CheckError(Exception):
     pass
@@ -320,8 +322,22 @@ def cell_pins(netlist, name):
         # wires, so an unregistered one can have them connected; they do
         # nothing there and are left out of its arcs.
         clocks = sorted(p for p in inputs if p.startswith("CLK"))
-        stages = [str(params.get(f"REG_{stage}_CLK", "NONE")) for stage in ("INPUTA", "INPUTB", "PIPELINE", "OUTPUT")]
-        if stages == ["NONE"] * 4:
+        selects = {stage: str(params.get(f"REG_{stage}_CLK", "NONE"))
+                   for stage in ("INPUTA", "INPUTB", "PIPELINE", "OUTPUT")}
+        registered = {stage: pin for stage, pin in selects.items() if pin != "NONE"}
+        stages = list(selects.values())
+
+        # Registers on different clocks pass data between them inside the
+        # block, where no synchronizer can be, so this is never a listed
+        # crossing.
+        register_clocks = {stage: netlist.clock_name(clock(pin)) for stage, pin in registered.items()
+                           if not netlist.is_constant(clock(pin))}
+        if len(set(register_clocks.values())) > 1:
+            detail = ", ".join(f"{STAGE_NAMES[stage]} on {clk}" for stage, clk in register_clocks.items())
+            raise CheckError(f"cell {name}: multiplier registers on different clocks ({detail}), an unsynchronized "
+                             "crossing inside the block")
+
+        if not registered:
             data = [p for p in inputs if not p.startswith(("CLK", "CE", "RST"))]
             for port in outputs:
                 arcs[port] = data
