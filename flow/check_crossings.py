@@ -30,7 +30,8 @@ CLOCK_OUTPUTS = {"CLKO", "ECLKO", "CDIVX", "ECSOUT", "CLKOP", "CLKOS", "CLKOS2",
                  "INTLOCK"}
 CLOCK_BUFFERS = {"DCCA": "CLKI", "TRELLIS_ECLKBUF": "ECLKI"}
 
-STAGE_NAMES = {"INPUTA": "input A", "INPUTB": "input B", "PIPELINE": "pipeline", "OUTPUT": "output"}
+STAGE_NAMES = {"INPUTA": "input A", "INPUTB": "input B", "INPUTC": "input C", "PIPELINE": "pipeline",
+               "OUTPUT": "output"}
 
 
 class CheckError(Exception):
@@ -317,15 +318,15 @@ def cell_pins(netlist, name):
             sources[port] = ("clock", clock("CLK" + side))
 
     elif kind == "MULT18X18D":
-        # Either no register at all, or input and output registers on CLK0.
-        # The two multipliers of a block share their clock, enable and reset
-        # wires, so an unregistered one can have them connected; they do
-        # nothing there and are left out of its arcs.
+        # Either no register at all, or input and output registers on CLK0,
+        # with input C unregistered or on CLK0 too. The two multipliers of a
+        # block share their clock, enable and reset wires, so an unregistered
+        # one can have them connected; they do nothing there and are left out
+        # of its arcs.
         clocks = sorted(p for p in inputs if p.startswith("CLK"))
         selects = {stage: str(params.get(f"REG_{stage}_CLK", "NONE"))
-                   for stage in ("INPUTA", "INPUTB", "PIPELINE", "OUTPUT")}
+                   for stage in ("INPUTA", "INPUTB", "INPUTC", "PIPELINE", "OUTPUT")}
         registered = {stage: pin for stage, pin in selects.items() if pin != "NONE"}
-        stages = list(selects.values())
 
         # Registers on different clocks pass data between them inside the
         # block, where no synchronizer can be, so this is never a listed
@@ -341,7 +342,8 @@ def cell_pins(netlist, name):
             data = [p for p in inputs if not p.startswith(("CLK", "CE", "RST"))]
             for port in outputs:
                 arcs[port] = data
-        elif "CLK0" in clocks and stages in (["CLK0", "CLK0", "NONE", "CLK0"], ["CLK0", "CLK0", "CLK0", "CLK0"]):
+        elif "CLK0" in clocks and selects["INPUTC"] in ("NONE", "CLK0") and selects["PIPELINE"] in ("NONE", "CLK0") \
+                and selects["INPUTA"] == selects["INPUTB"] == selects["OUTPUT"] == "CLK0":
             # the spare clock pins clock no register
             clk = clock("CLK0")
             for port in inputs:
@@ -350,7 +352,9 @@ def cell_pins(netlist, name):
             for port in outputs:
                 sources[port] = ("clock", clk)
         else:
-            raise CheckError(f"cell {name}: multiplier registers {stages} on clocks {clocks} not handled")
+            detail = ", ".join(f"{STAGE_NAMES[stage]} {pin}" for stage, pin in selects.items())
+            raise CheckError(f"cell {name}: multiplier registers ({detail}) on clock pins {', '.join(clocks)}"
+                             " not handled")
 
     elif kind in ("IOLOGIC", "SIOLOGIC"):
         clk = clock("CLK") if "CLK" in inputs else None
