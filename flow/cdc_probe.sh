@@ -1,5 +1,5 @@
 #!/bin/bash
-# Crossing check on the two-clock probe: the good variant passes, five bad inputs fail
+# Crossing check on the two-clock probe: the good variant passes, six bad inputs fail
 set -euo pipefail
 build=${BUILD:-build}
 out=$build/cdc_probe
@@ -10,9 +10,10 @@ mkdir -p "$out"
 # the list and the specification's table agree
 python3 flow/check_crossings.py table --crossings flow/crossings.tsv --out doc/crossing_table.rst --compare
 
-# Each bad variant adds one path to the good one: a counter of clk_a read
+# Each bad variant changes one thing in the good one: a counter of clk_a read
 # straight into clk_b (direct), clk_a operands into the multiplier's clk_b input
-# registers (raw), or its output register on clk_a (split).
+# registers (raw), its output register on clk_a (split), or its clock moved to
+# CLK1 by nextpnr (tied).
 sources="$(echo rtl/cdc_*.sv) $cases/probe.sv"
 synthesize() {
   local variant=$1
@@ -30,6 +31,7 @@ synthesize good
 synthesize direct -G DIRECT_BUS=1
 synthesize raw -G RAW_OPERANDS=1
 synthesize split -G SPLIT_MULTIPLIER=1
+synthesize tied -G TIED_PLAIN_CLOCK=1
 
 check() {
   python3 flow/check_crossings.py check --netlist "$out/routed_$1.json" --report "$2" --crossings "$3"
@@ -57,6 +59,7 @@ expect_failure direct_bus "clk_a -> clk_b: direct_b" direct "$out/report_direct.
 expect_failure raw_operands "clk_a -> clk_b: multiplier.multiplier.A0" raw "$out/report_raw.json" $cases/crossings.tsv
 expect_failure split_multiplier "input A on clk_b, input B on clk_b, output on clk_a" split "$out/report_split.json" \
   $cases/crossings.tsv
+expect_failure tied_clock "input A on CLK1" tied "$out/report_tied.json" $cases/crossings.tsv
 
 python3 -c "import json, sys; report = json.load(open(sys.argv[1])); del report['detailed_net_timings']; \
 json.dump(report, open(sys.argv[2], 'w'))" "$out/report_good.json" "$out/report_short.json"

@@ -351,6 +351,10 @@ def cell_pins(netlist, name):
                     endpoints[port] = (clk, "data")
             for port in outputs:
                 sources[port] = ("clock", clk)
+        elif set(registered.values()) != {"CLK0"}:
+            detail = ", ".join(f"{STAGE_NAMES[stage]} on {pin}" for stage, pin in registered.items())
+            raise CheckError(f"cell {name}: multiplier registers not on CLK0 ({detail}), and nextpnr times a"
+                             " multiplier only on CLK0")
         else:
             detail = ", ".join(f"{STAGE_NAMES[stage]} {pin}" for stage, pin in selects.items())
             raise CheckError(f"cell {name}: multiplier registers ({detail}) on clock pins {', '.join(clocks)}"

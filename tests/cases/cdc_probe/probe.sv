@@ -1,9 +1,10 @@
 // Two-clock probe for the crossing check: one crossing of each kind and a
-// multiplier on clk_b, each bad variant adding one unsynchronized path
+// multiplier block on clk_b, with a parameter for each bad variant
 module cdc_probe #(
   parameter bit DIRECT_BUS = 1'b0,
   parameter bit RAW_OPERANDS = 1'b0,
-  parameter bit SPLIT_MULTIPLIER = 1'b0
+  parameter bit SPLIT_MULTIPLIER = 1'b0,
+  parameter bit TIED_PLAIN_CLOCK = 1'b0
 ) (
   input  logic       clk_a,
   input  logic       clk_b,
@@ -79,27 +80,44 @@ module cdc_probe #(
     end
   end
 
-  // multiplier on clk_b
+  // multipliers on clk_b
   // With RAW_OPERANDS the operands come straight from clk_a flops into the
   // input registers, and with SPLIT_MULTIPLIER the output register runs on clk_a.
-  logic [7:0]  operand_a, operand_b;
-  logic [15:0] product;
+  // The unregistered multiplier is placed in the same block, whose two
+  // multipliers share their clock, enable and reset wires. Its clock pin is
+  // given clk_b, because with the pin tied low (TIED_PLAIN_CLOCK, as yosys ties
+  // an inferred multiplier) nextpnr puts the low level on the block's CLK0 and
+  // moves clk_b to CLK1, where nextpnr does not time it.
+  logic [7:0]  operand_a, operand_b, scaled_b;
+  logic [15:0] product, plain_product;
 
   assign operand_a = RAW_OPERANDS ? word_a : word_b;
   assign operand_b = RAW_OPERANDS ? count_a : sum_b;
 
-  probe_multiplier #(.OUTPUT_CLOCK(SPLIT_MULTIPLIER ? "CLK1" : "CLK0")) multiplier (
+  probe_multiplier #(
+    .OUTPUT_CLOCK(SPLIT_MULTIPLIER ? "CLK1" : "CLK0"), .PLACE("X59/Y58/MULT18_1")
+  ) multiplier (
     .clk(clk_b), .clk_output(SPLIT_MULTIPLIER ? clk_a : 1'b0),
     .operand_a, .operand_b, .product
   );
 
-  assign out_data = sum_b ^ direct_b ^ product[15:8];
+  probe_multiplier #(.INPUT_CLOCK("NONE"), .OUTPUT_CLOCK("NONE"), .PLACE("X58/Y58/MULT18_0")) plain (
+    .clk(TIED_PLAIN_CLOCK ? 1'b0 : clk_b), .clk_output(1'b0),
+    .operand_a(word_b), .operand_b(sum_b), .product(plain_product)
+  );
+
+  always_ff @(posedge clk_b) scaled_b <= plain_product[15:8];
+
+  assign out_data = sum_b ^ direct_b ^ product[15:8] ^ scaled_b;
 
 endmodule
 
-// MULT18X18D with input registers on CLK0 and the output register on OUTPUT_CLOCK
+// MULT18X18D with input registers on INPUT_CLOCK and the output register on
+// OUTPUT_CLOCK, placed at PLACE
 module probe_multiplier #(
-  parameter OUTPUT_CLOCK = "CLK0"
+  parameter INPUT_CLOCK = "CLK0",
+  parameter OUTPUT_CLOCK = "CLK0",
+  parameter string PLACE = ""
 ) (
   input  logic        clk,
   input  logic        clk_output,
@@ -108,8 +126,9 @@ module probe_multiplier #(
   output logic [15:0] product
 );
 
+  (* BEL = PLACE *)
   MULT18X18D #(
-    .REG_INPUTA_CLK("CLK0"), .REG_INPUTB_CLK("CLK0"), .REG_PIPELINE_CLK("NONE"),
+    .REG_INPUTA_CLK(INPUT_CLOCK), .REG_INPUTB_CLK(INPUT_CLOCK), .REG_PIPELINE_CLK("NONE"),
     .REG_OUTPUT_CLK(OUTPUT_CLOCK), .GSR("DISABLED"), .RESETMODE("SYNC")
   ) multiplier (
     .A0(operand_a[0]), .A1(operand_a[1]), .A2(operand_a[2]), .A3(operand_a[3]),
