@@ -189,7 +189,12 @@ launch. A clocked MULT18X18D is checked at its inputs and launches from its outp
 register with the setup, hold and clock-to-output figures that nextpnr
 writes into the SDF, and the check stops if a clocked multiplier has no
 such figures. The path between a multiplier's input and output registers
-lies inside the block and is timed neither by nextpnr nor by this check. The
+lies inside the block and is timed neither by nextpnr nor by this check.
+nextpnr times a multiplier's registers only on CLK0, so the crossing check
+(``flow/check_crossings.py``) stops on a multiplier with registers on two
+clocks or on another clock pin, which nextpnr makes when a multiplier with its
+clock pins tied low shares the block from MULT18_0. ``make cdc-probe`` plants
+both, and a multiplier fed straight from the other clock. The
 I/O gearing on the edge clocks is not timed by nextpnr and is not in the SDF.
 The minimum figures are the lower bound of nextpnr's -8 delay model, not a
 separate fast-process corner, and no derate is applied.
