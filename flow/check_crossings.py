@@ -30,6 +30,9 @@ CLOCK_OUTPUTS = {"CLKO", "ECLKO", "CDIVX", "ECSOUT", "CLKOP", "CLKOS", "CLKOS2",
                  "INTLOCK"}
 CLOCK_BUFFERS = {"DCCA": "CLKI", "TRELLIS_ECLKBUF": "ECLKI"}
 
+STAGE_NAMES = {"INPUTA": "input A", "INPUTB": "input B", "INPUTC": "input C", "PIPELINE": "pipeline",
+               "OUTPUT": "output"}
+
 
 class CheckError(Exception):
     pass
@@ -315,17 +318,32 @@ def cell_pins(netlist, name):
             sources[port] = ("clock", clock("CLK" + side))
 
     elif kind == "MULT18X18D":
-        # Either no register at all, or input and output registers on CLK0.
-        # The two multipliers of a block share their clock, enable and reset
-        # wires, so an unregistered one can have them connected; they do
-        # nothing there and are left out of its arcs.
+        # Either no register at all, or input and output registers on CLK0,
+        # with input C unregistered or on CLK0 too. The two multipliers of a
+        # block share their clock, enable and reset wires, so an unregistered
+        # one can have them connected; they do nothing there and are left out
+        # of its arcs.
         clocks = sorted(p for p in inputs if p.startswith("CLK"))
-        stages = [str(params.get(f"REG_{stage}_CLK", "NONE")) for stage in ("INPUTA", "INPUTB", "PIPELINE", "OUTPUT")]
-        if stages == ["NONE"] * 4:
+        selects = {stage: str(params.get(f"REG_{stage}_CLK", "NONE"))
+                   for stage in ("INPUTA", "INPUTB", "INPUTC", "PIPELINE", "OUTPUT")}
+        registered = {stage: pin for stage, pin in selects.items() if pin != "NONE"}
+
+        # Registers on different clocks pass data between them inside the
+        # block, where no synchronizer can be, so this is never a listed
+        # crossing.
+        register_clocks = {stage: netlist.clock_name(clock(pin)) for stage, pin in registered.items()
+                           if not netlist.is_constant(clock(pin))}
+        if len(set(register_clocks.values())) > 1:
+            detail = ", ".join(f"{STAGE_NAMES[stage]} on {clk}" for stage, clk in register_clocks.items())
+            raise CheckError(f"cell {name}: multiplier registers on different clocks ({detail}), an unsynchronized "
+                             "crossing inside the block")
+
+        if not registered:
             data = [p for p in inputs if not p.startswith(("CLK", "CE", "RST"))]
             for port in outputs:
                 arcs[port] = data
-        elif "CLK0" in clocks and stages in (["CLK0", "CLK0", "NONE", "CLK0"], ["CLK0", "CLK0", "CLK0", "CLK0"]):
+        elif "CLK0" in clocks and selects["INPUTC"] in ("NONE", "CLK0") and selects["PIPELINE"] in ("NONE", "CLK0") \
+                and selects["INPUTA"] == selects["INPUTB"] == selects["OUTPUT"] == "CLK0":
             # the spare clock pins clock no register
             clk = clock("CLK0")
             for port in inputs:
@@ -333,8 +351,14 @@ def cell_pins(netlist, name):
                     endpoints[port] = (clk, "data")
             for port in outputs:
                 sources[port] = ("clock", clk)
+        elif set(registered.values()) != {"CLK0"}:
+            detail = ", ".join(f"{STAGE_NAMES[stage]} on {pin}" for stage, pin in registered.items())
+            raise CheckError(f"cell {name}: multiplier registers not on CLK0 ({detail}), and nextpnr times a"
+                             " multiplier only on CLK0")
         else:
-            raise CheckError(f"cell {name}: multiplier registers {stages} on clocks {clocks} not handled")
+            detail = ", ".join(f"{STAGE_NAMES[stage]} {pin}" for stage, pin in selects.items())
+            raise CheckError(f"cell {name}: multiplier registers ({detail}) on clock pins {', '.join(clocks)}"
+                             " not handled")
 
     elif kind in ("IOLOGIC", "SIOLOGIC"):
         clk = clock("CLK") if "CLK" in inputs else None
