@@ -213,7 +213,9 @@ flip-flop's clock pin, so clock skew between domains is not in them.
 ``flow/pnr.sh`` runs the check at the end of every place and route, whether or
 not it meets its clocks, ``make crossings`` runs it on any routed seed, and
 ``make cdc-probe`` shows it failing on a probe with a counter read straight
-into another clock.
+into another clock, and on multipliers whose operands come from the other
+clock, whose registers sit on two clocks, or whose registers nextpnr has
+moved off CLK0.
 
 In run 039 (seed 2, netlist of commit 0709456) the check passes on 1218
 paths in the 71 listed crossings. The closest timed crossing is the SDRAM

@@ -58,7 +58,7 @@ three at a time.
 | `python3 flow/setup_paths.py --sdf FILE` | every endpoint below its clock's target in a routed SDF, grouped by the units at both ends (diagnostic) |
 | `make hold-probe` | the hold check on a late-capture, a late-launch and a late-clocked multiplier probe and three broken SDF files (part of CI) |
 | `make pad-oe` | tristate pad enables of the netlist, then the broken netlists the check must fail (part of CI) |
-| `make cdc-probe` | the crossing check on a two-clock probe, seen to pass and to fail on three bad inputs (about a minute, part of CI) |
+| `make cdc-probe` | the crossing check on a two-clock probe, seen to pass and to fail on six bad inputs, three of them multipliers fed or clocked across the domains (about a minute, part of CI) |
 | `make coverage` | line coverage of the RTL over the short cases, with its self-test |
 | `make gate` | smoke case on the synthesized netlist, with the SDRAM DQ pad monitor (about 9 minutes) |
 | `make icarus-x` | four-state run of the whole top level in Icarus, then the planted unknown it must catch (about 20 minutes) |
@@ -118,7 +118,7 @@ committed seed and on seed 1 of run 039.
 | Transmit clock in the full device | 163.32 and 173.34 MHz on seeds 2 and 1 of run 039, 166.22 to 178.95 on every seed of run 038 | 150 MHz | 0709456, 15f6ccb | runs/039, runs/038 |
 | Hold in the full device | no violation on any finished seed of runs 035 to 039, worst slack 0.017 ns with an assumed 0.30 ns clock skew (known issue 2); since commit 0efb3a0 the multipliers' input registers are checked too | 0709456 | runs/039, runs/038 |
 | Bitstream | `ecppack` packs the routed configuration of run 039 seed 2 once its 64 SOURCEB_MODE lines are left out, the one parameter in which the netlist of 935762b differs (1.7 MB, by hand, known issue 20); seed 4 of run 037 before it | 0709456, 935762b | runs/039 |
-| Routed delay and skew of the clock crossings | 1218 paths in 71 listed crossings on every finished seed of run 039, each timed one within its bound, none unlisted or through forbidden logic; the crossing probe passes and fails on its three bad inputs (CI since 54fa354) | 0709456, 54fa354 | runs/039, `make cdc-probe` |
+| Routed delay and skew of the clock crossings | 1218 paths in 71 listed crossings on every finished seed of run 039, each timed one within its bound, none unlisted or through forbidden logic; the crossing probe passes and fails on its six bad inputs (CI since 54fa354, multiplier variants since 1515151) | 0709456, 54fa354 | runs/039, `make cdc-probe` |
 | SDRAM write routes and output-enable budget | every DQ write path bound before routing: at most 743 ps data and 756 ps enable on every finished seed of run 039, against 1500 and 1270 ps; budget margins +876 ps (data setup) and +514 ps (enable) on assumed figures | 0709456 | runs/039, `doc/io_budgets.rst` |
 | Line coverage of the RTL over the passing short cases | 97.9 % (4,511 of 4,609 counted lines) against 90 % | 0709456 | `make coverage`, runs/039 |
 | SDRAM bus efficiency on random slots | 96.2 to 97.1 % of cycles carry data (unit testbench) | 9f28964 | `tb/unit/sdram_channel` |
