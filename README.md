@@ -146,7 +146,7 @@ committed seed and on seed 1 of run 039.
 4. **The gate-level smoke test and the four-state run are narrow.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. The pool's free-order assertion is not compiled in the four-state run, because Icarus has no queues of arrays. Neither run is part of CI (runs/024).
 5. **Routing time varies between seeds and settings.** Every seed of runs 028, 029 and 032 finished in 37 to 86 minutes of routing but one (137 minutes, run 028 seed 2); with the floorplan regions the seeds of run 035 took 72 to 97 minutes, those of run 037 57 to 92 minutes with eight runs sharing the machine, and those of run 038 132 to 203 minutes with five runs and the simulations of five branches sharing it. Seeds 2 and 1 of run 039 took 83 and 146 minutes, and seeds 3 and 4 had not finished after about 150 minutes. A trial seed of the bound pad routes on the netlist of run 037 was stopped after 225 minutes with about 4,000 overused wires left, while seed 2 of run 039, with the same binding, finished in 83 minutes. Two seeds of run 036 were stopped after 79 minutes to free the machine, and a trial of `--router router2 --tmg-ripup` was stopped after 16 iterations with its overuse growing (runs/036). In runs 022 to 025 most seeds were still routing after 80 to 120 minutes; a heat map of the router's overuse then put the peaks in the rows beside the block RAM rows (runs/025).
 6. **Serving resumes 103.21 us after a retrain at the worst point, against 100 us.** `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). A fourth bag-state copy was tried and is not in the design. With it this case resumed in 57.45 us, but the worst point only moves one batch deeper: with four 256-bag batches live and a fifth OPEN waiting, the first new batch again waits for two readouts, because the fourth batch holds its hash buffer until its own scatter, which follows the second readout, so by the specification's sum that point takes about 108 us. The trial also lowered the segmenter's out-of-context figure from 156.67 to 148.63 MHz and lengthened the rated mix's latency from 109.4 to 115.2 us, so it was left out; no case was built at the deeper point. The specification's sum for this point also leaves out the wait of the open batch's drop for the close-time scan of the batch before it, which takes up to 5.7 us since the dedup banks' read enables were tied high (commit 727944e), and the channel reads of batches closed before the loss. `credit_retrain_fifo_full` measures 100.57 us but has no limit line. The case is listed in `tests/known_failures.txt`.
-7. **Events in a crossing synchronizer at a reset are lost.** The receive event counts, the update-loss count and, since commit dec9d33, the retrain request from CONTROL[8] cross with both sides reset together (`JOINT_RESET` of `cdc_pulse`), which removed the overcount of up to 63 that made UPDATES_LOST read 128 and UPDATES_IN 56 too many (`drop_after_close_full_registers` and `drop_at_scatter_end_sweep` pass since commit 1cdf9d8). The price is that a few events still in the synchronizer at the reset are not counted, and a retrain request still in it is dropped; no case measures either. A retrain request written in the same access that clears the receive reset (CONTROL[2]) can, by a reading of the RTL, pass one or two of its seven pulse cycles and restart the new training; the interface document does not give that case and no case covers it.
+7. **Events in a crossing synchronizer at a reset are lost.** The receive event counts, the update-loss count and, since commit dec9d33, the retrain request from CONTROL[8] cross with both sides reset together (`JOINT_RESET` of `cdc_pulse`), which removed the overcount of up to 63 that made UPDATES_LOST read 128 and UPDATES_IN 56 too many (`drop_after_close_full_registers` and `drop_at_scatter_end_sweep` pass since commit 1cdf9d8). The price is that a few events still in the synchronizer at the reset are not counted, and a retrain request still in it is dropped; no case measures either. A retrain request written in the same access that clears the receive reset (CONTROL[2]) can, by a reading of the RTL, pass one or two of its seven pulse cycles and restart the new training; the interface document gives that outcome, and no case covers it.
 8. **A PLL lock loss is simulated in two cases only.** A lock loss leaves no clock to close the channels, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). `sdram_lock_loss_open_pages` drops the SDRAM PLL's lock during read bursts on channels 0 and 2 and checks the drop, flush, log entries, cut flags, the first command of every channel after relock, the untouched channels' rows, and the reload and clear; `core_lock_loss_survivors` covers a slow-clock cut with the pages closed and a core lock loss with a batch in flight. Both pass. The design cannot tell how long the lock was lost, a second cut of a channel already flagged is not logged again, a board reset shorter than about 300 ns runs a second flush, and updates lost to a board reset are not counted, because the register file is reset as well. No case covers these four.
 9. **The SDRAM write budget rests on assumed buffer figures.** Release paths were over the 1270 ps limit on run 034 seed 4 (1417 ps), run 033 seed 1 (1521 ps), run 035 seed 2 and seeds 1, 3 and 4 of run 037 (1376, 1379 and 1399 ps), because the router detoured these unconstrained nets and two pads of a tile could share one fast wire. Since commit bf10191 each DQ write path is chosen wire-disjoint with its flop and bound with locked strength before routing (`flow/pad_routes.py`), so every seed has the same routes, at most 743 ps for data and 756 ps for the enable (run 039). The 1270 ps enable limit counts an output-enable buffer 349 ps slower than the output buffer, a figure from the Trellis timing data, not from a measurement. The read capture moved one VCO step earlier (1.25 ns) and passes RTL simulation from 2400 to 7100 ps of round trip, but no timing simulation with pad delays was run (runs/020, runs/032, `doc/io_budgets.rst`).
 10. **Receive lane training has run only against the testbench's link model.** Every training searches each lane's eye and samples it in the middle (specification, section Lane training), which closes the receive budget with +354 ps on assumed figures. The model's eyes have exact edges and its taps are exactly 25 ps, so the search has not met the jitter of a real eye, and no case lets a lane drift out of its eye while the link is up. The reference model refuses a core or SDRAM reset while a failed search holds the link down, so that state is not checked against it.
