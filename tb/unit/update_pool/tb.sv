@@ -55,10 +55,8 @@ module tb;
   // Head latency of an empty queue, counted in clock edges from the accept.
   // The documented stages are the push register, the write pointer, the
   // stored flag, the block RAM output register, the stage beside it and the
-  // head register, so the head shows at the sixth edge. It can never show
-  // before the fourth, because the entry is written only a cycle after the
-  // decision.
-  localparam int HEAD_LATENCY_LOW = 4, HEAD_LATENCY_HIGH = 6;
+  // head register, so the head shows at the sixth edge and at no other.
+  localparam int HEAD_LATENCY_LOW = 6, HEAD_LATENCY_HIGH = 6;
   int latency_age [4] = '{-1, -1, -1, -1};
   int latency_seen [4] = '{0, 0, 0, 0};
   int latency_low = 1000, latency_high = 0;
@@ -72,8 +70,7 @@ module tb;
         if (latency_age[c] < latency_low) latency_low = latency_age[c];
         if (latency_age[c] > latency_high) latency_high = latency_age[c];
         if (latency_age[c] < HEAD_LATENCY_LOW)
-          fail($sformatf("head of queue %0d shown %0d cycles after the accept, before it was written", c,
-                         latency_age[c]));
+          fail($sformatf("head of queue %0d shown %0d cycles after the accept, early", c, latency_age[c]));
         latency_age[c] = -1;
       end else if (latency_age[c] >= HEAD_LATENCY_HIGH) begin
         checks++;
@@ -438,6 +435,118 @@ module tb;
     repeat (10) @(posedge clk);
   endtask
 
+  // Waits until the stream is empty and every queue shows a head, with the
+  // channels not popping
+  task automatic wait_heads(input string what);
+    int waited;
+    waited = 0;
+    while ((stream.size() != 0 || q_valid != 4'hF) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (20) @(posedge clk);
+    checks++;
+    if (q_valid != 4'hF) fail($sformatf("%s: queue heads %b before the flush", what, q_valid));
+  endtask
+
+  // A flush while an update is half filled and the queues hold entries. The
+  // first drain step drops the fill, and the drain of the queue heads must
+  // follow it at once. Every queued update and the partial one count as
+  // lost, and the freed count does not move.
+  task automatic flush_during_fill(input int queued, input int words);
+    string what;
+    int lost_before, waited;
+    logic [31:0] freed_before;
+    what = $sformatf("flush with %0d words of an update filled", words);
+    set_pops(100);
+    gap_percent = 0;
+    wait_drained(what, 200000);
+    set_pops(0);
+    for (int k = 0; k < queued; k++) send_update(22'(rand32() % 3670016));
+    send_broadcast(UPD_MARKER, 12'(next_epoch++));
+    wait_heads(what);
+    lost_before  = lost_events;
+    freed_before = freed_count;
+
+    put({UPD_HDR, 10'd0, 22'(rand32() % 3670016)}, -1);
+    for (int w = 0; w < words; w++) put({UPD_WORD, rand32()}, -1);
+    while (stream.size() != 0) @(posedge clk);
+    repeat (3) @(posedge clk);
+    checks++;
+    if (!filling) fail($sformatf("%s: the partial update is not being filled", what));
+
+    @(negedge clk) flush = 1;
+    waited = 0;
+    while (!flush_done && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    checks++;
+    if (!flush_done || q_valid != 0 || filling)
+      fail($sformatf("%s: flush_done %0d with queue heads %b and filling %0d", what, flush_done, q_valid, filling));
+    repeat (40) @(posedge clk);
+    checks++;
+    if (lost_events - lost_before != queued + 1 || freed_count != freed_before)
+      fail($sformatf("%s: %0d updates lost of %0d, freed count moved by %0d", what, lost_events - lost_before,
+                     queued + 1, freed_count - freed_before));
+    @(negedge clk) flush = 0;
+    for (int c = 0; c < 4; c++) begin
+      due[c].delete();
+      popped[c] = pushed[c];
+    end
+    repeat (10) @(posedge clk);
+  endtask
+
+  // A board reset during the discard of an SDRAM soft reset withdraws the
+  // flush before flush_done. The pool registers the flush and pops a head
+  // only in a cycle of the discard that follows one without a pop, so a
+  // flush held n cycles drains at most n / 2 heads (rounded down). Every
+  // queue then still shows the rest of its entries in order. Markers alone
+  // are queued, so that the epoch of a head tells how far the drain went.
+  task automatic flush_withdrawn(input int held_cycles);
+    string what;
+    int lost_before, drained;
+    what = $sformatf("flush withdrawn after %0d cycles", held_cycles);
+    set_pops(100);
+    gap_percent = 0;
+    wait_drained(what, 200000);
+    set_pops(0);
+    for (int m = 0; m < 12; m++) send_broadcast(UPD_MARKER, 12'(next_epoch++));
+    wait_heads(what);
+    lost_before = lost_events;
+
+    @(negedge clk) flush = 1;
+    repeat (held_cycles) @(negedge clk);
+    flush = 0;
+    repeat (20) @(posedge clk);
+
+    drained = 0;
+    for (int c = 0; c < 4; c++) begin
+      int found;
+      found = -1;
+      foreach (due[c][k]) if (found < 0 && due[c][k].epoch == q_data[12*c +: 12]) found = k;
+      checks++;
+      if (!q_valid[c] || q_kind[2*c +: 2] != UPD_MARKER || found < 0) begin
+        fail($sformatf("%s: queue %0d shows head %0d kind %0d epoch %0d, which was not queued", what, c, q_valid[c],
+                       q_kind[2*c +: 2], q_data[12*c +: 12]));
+        found = 0;
+      end
+      drained += found;
+      for (int k = 0; k < found; k++) begin
+        void'(due[c].pop_front());
+        popped[c]++;
+      end
+    end
+    checks++;
+    if (drained > held_cycles / 2 || (held_cycles >= 4 && drained == 0) || lost_events != lost_before)
+      fail($sformatf("%s: %0d heads drained and %0d updates lost", what, drained, lost_events - lost_before));
+    checks++;
+    if (flush_done) fail($sformatf("%s: flush_done with heads left", what));
+
+    set_pops(100);
+    wait_drained(what, 200000);
+  endtask
+
   initial begin
     #20ms;
     fail("global time-out");
@@ -643,6 +752,10 @@ module tb;
     end
     set_pops(50);
     wait_drained("flush after a push", 200000);
+
+    // flush during a fill, and a flush withdrawn in mid-drain
+    for (int k = 0; k < 6; k++) flush_during_fill(1 + k, 1 + 3 * k);
+    for (int held_cycles = 2; held_cycles < 10; held_cycles++) flush_withdrawn(held_cycles);
 
     $display("%0d updates, %0d read back, %0d lost in the flush, most slots held %0d", updates_sent, slots_read,
              lost_events, max_held);
