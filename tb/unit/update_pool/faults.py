@@ -25,7 +25,9 @@ FAULTS = {
         [(STORED_LINE,
           "        queue_stored[c] <= push_queue[c] || (fetch ? queue_write_ptr[c] != read_ptr_next\n"
           "                                                   : queue_write_ptr[c] != queue_read_ptr[c]);\n")],
-        r"ERROR head of queue \d shown \d+ cycles after the accept, before it was written",
+        # The fetch then reads the block RAM in the cycle of the write, which
+        # the pool's own simulation check reports before the head shows.
+        r"queue \d entry read while written|ERROR head of queue \d shown \d+ cycles after the accept, early",
     ),
     "stored_late": (
         "stored flag compares a registered copy of the write pointer, a cycle late",
@@ -42,6 +44,20 @@ FAULTS = {
         "flush_done does not wait for the registered push",
         [(" && push_q == '0\n", "\n")],
         r"ERROR flush \d cycles after an? (marker|update): flush_done",
+    ),
+    "drain_fill_late": (
+        "drain flag takes the fill state a cycle late, so the drain after a dropped fill is missed",
+        [("  logic [3:0] drain_pop, drain_next, head_free, stage_full;\n",
+          "  logic [3:0] drain_pop, drain_next, head_free, stage_full;\n"
+          "  logic       filling_late;\n"
+          "  always_ff @(posedge clk) filling_late <= filling;\n"),
+         ("!flush_phase && !filling)) drain_next = '0;", "!flush_phase && !filling_late)) drain_next = '0;")],
+        r"early drain flags of queue \d disagree with the heads",
+    ),
+    "drain_after_flush": (
+        "drain flag set from the registered discard alone, so it still pops once the flush is withdrawn",
+        [("if (!(flush && discard && !flush_phase && !filling))", "if (!(discard && !flush_phase && !filling))")],
+        r"early drain flags of queue \d disagree with the heads|ERROR flush withdrawn after \d+ cycles: \d+ heads drained",
     ),
 }
 
@@ -109,7 +125,7 @@ def main():
         else:
             verdict = "caught" if good else "MISSED"
         failed += not good
-        print(f"{name:14} {verdict:7} {line}")
+        print(f"{name:17} {verdict:7} {line}")
     print(f"{len(FAULTS)} faults, {failed} problems")
     return 1 if failed else 0
 

@@ -50,7 +50,7 @@ three at a time.
 | `make full-sim` | the seven full-length cases: six with their rate and latency targets, and the update stream with an SDRAM reset |
 | `make model` | Murphi models with rumur, outside CI (each under five minutes) |
 | `make -C formal mutants` | planted faults in the Murphi models, each of which must be caught |
-| `make -C tb/unit/update_pool faults` | four planted faults in copies of the update pool, each of which its unit testbench must catch (outside CI) |
+| `make -C tb/unit/update_pool faults` | six planted faults in copies of the update pool, each of which its unit testbench must catch (outside CI) |
 | `make ooc` | out-of-context timing of each unit |
 | `make pnr SEED=n` | place and route of the whole design with one seed, with the floorplan regions (`FLOORPLAN=0` without them) and the hold check on its SDF |
 | `make pnr-seeds` | seeds 2, 1, 3 and 4 side by side (seed 2 is the committed seed) and the four-seed summary |
