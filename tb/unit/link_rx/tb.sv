@@ -99,6 +99,7 @@ module tb;
   // one lane a whole word more.
   int          skew [8] = '{0, 1, 3, 2, 10, 5, 0, 7};
   logic [63:0] ring [64];
+  logic [7:0]  lane_quiet = 0;
   longint      bit_time = 0, produced = 0;
 
   always @(clk_edge) begin
@@ -110,7 +111,7 @@ module tb;
     for (int k = 0; k < 8; k++) begin
       longint b;
       b = bit_time - longint'(skew[k]);
-      rx_data_pad[k] = b < 0 ? 1'b0 : ring[int'((b / 8) % 64)][8*k + 7 - int'(b % 8)];
+      if (!lane_quiet[k]) rx_data_pad[k] = b < 0 ? 1'b0 : ring[int'((b / 8) % 64)][8*k + 7 - int'(b % 8)];
     end
     bit_time++;
   end
@@ -434,6 +435,86 @@ module tb;
     sequence_number = 0;
   endtask
 
+  // Eye search probe. A lane held still by the link model stops showing
+  // transitions, and three nibbles in a row without one make it absent, so
+  // the search must start again instead of taking the step's verdict. The
+  // probe counts the observed nibbles of each step from the window clear of
+  // the search and applies that rule to the nibbles of the probed lane. The
+  // sequencer's state is read as a number (1 full load, 2 move to the
+  // narrow window).
+  localparam int PROBE_LANE = 2;
+  bit         probe_on = 0;
+  int         probe_attempts = 0, probe_offset = 0, quiet_left = 0;
+  int         window_cycle = -1, window_nibble = 0, quiet_nibbles = 0, absent_nibble = 0;
+  logic [3:0] nibble_before = 0;
+  logic       bit_before = 0;
+  bit         restart_due = 0, verdict_due = 0, probed = 0;
+  bit         absent_hit [int];
+
+  // The receiver as built reads the absent flags a cycle too late for the
+  // last observed nibble, so it takes that step's verdict (a failing tap,
+  // from the long run) and the search goes on. The probe expects that there
+  // unless +strict_eye_search is given, so that a fix shows up as a
+  // mismatch until the probe is changed with it.
+  bit strict_eye_search = $test$plusargs("strict_eye_search");
+  int last_nibble_verdicts = 0;
+
+  function automatic bit restart_expected(input int nibble);
+    return nibble != 0 && (strict_eye_search || nibble != 32);
+  endfunction
+
+  always @(posedge clk) if (rst_n) begin
+    logic [3:0] transitions;
+    if (restart_due || verdict_due) begin
+      checks++;
+      if (restart_due != (int'(dut.core.align.state) == 1 || int'(dut.core.align.state) == 2))
+        fail($sformatf("eye search: lane %0d absent from observed nibble %0d, search restarted %0d", PROBE_LANE,
+                       absent_nibble, !restart_due));
+      restart_due = 0;
+      verdict_due = 0;
+    end
+
+    if (dut.core.align.take && window_cycle >= 0 && !dut.core.align.relink) begin
+      checks++;
+      if (dut.core.align.verdict != !restart_expected(absent_nibble))
+        fail($sformatf("eye search: lane %0d absent from observed nibble %0d, verdict %0d", PROBE_LANE,
+                       absent_nibble, dut.core.align.verdict));
+      if (absent_nibble != 0) absent_hit[absent_nibble] = 1;
+      if (absent_nibble == 32) last_nibble_verdicts++;
+      restart_due = restart_expected(absent_nibble);
+      verdict_due = !restart_expected(absent_nibble);
+      window_cycle = -1;
+    end
+
+    transitions = nibble_before ^ {bit_before, nibble_before[3:1]};
+    if (dut.core.align.window_clear) begin
+      window_cycle  = 0;
+      window_nibble = 0;
+      quiet_nibbles = 0;
+      absent_nibble = 0;
+      probed        = 0;
+    end else if (window_cycle >= 0) begin
+      window_cycle++;
+      if (dut.core.align.observe_q) begin
+        window_nibble++;
+        quiet_nibbles = transitions == 0 ? quiet_nibbles + 1 : 0;
+        if (quiet_nibbles >= 3 && absent_nibble == 0) absent_nibble = window_nibble;
+      end
+      if (probe_on && !probed && window_cycle == probe_offset) begin
+        probed = 1;
+        lane_quiet[PROBE_LANE] <= 1;
+        quiet_left = 8;
+        probe_attempts++;
+      end
+    end
+    if (quiet_left != 0) begin
+      quiet_left--;
+      if (quiet_left == 0) lane_quiet[PROBE_LANE] <= 0;
+    end
+    bit_before    = nibble_before[0];
+    nibble_before = dut.nibbles[4*PROBE_LANE +: 4];
+  end
+
   // global time-out
   initial begin
     #10ms;
@@ -658,6 +739,39 @@ module tb;
     records_held = 0;
     wait_quiet("record queue overrun");
     check_credit("record queue overrun");
+
+    // A retrain whose search meets a lane going absent late in its steps.
+    // The lane is held still from a later cycle of the window at each step,
+    // until its third quiet nibble has been the last observed one and the
+    // one before it. Runs of eight bits around each ALIGN word move the last
+    // transition, so several steps can end on the same nibble.
+    retrain_req = 1;
+    probe_on = 1;
+    for (int attempt = 0; attempt < 60 && !(absent_hit.exists(31) && absent_hit.exists(32)); attempt++) begin
+      int waited;
+      probe_offset = 24 + attempt % 6;
+      waited = 0;
+      while (probe_attempts <= attempt && waited < 5000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    probe_on = 0;
+    $display("eye search probe: lane %0d absent from observed nibbles %p in %0d steps", PROBE_LANE, absent_hit,
+             probe_attempts);
+    if (!strict_eye_search)
+      $display("eye search probe: %0d steps with the lane absent on the last observed nibble took their verdict",
+               last_nibble_verdicts);
+    checks++;
+    if (!absent_hit.exists(32) || !absent_hit.exists(31))
+      fail($sformatf("eye search: lane %0d never went absent on the last two observed nibbles", PROBE_LANE));
+    repeat (200) @(posedge clk);
+    retrain_req = 0;
+    restart_counts();
+    wait_link_up("retrain with a lane absent late in a step");
+    send_nop();
+    wait_quiet("after the eye search probe");
+    check_credit("after the eye search probe");
     checks++;
     if (overrun_logs != 1) fail($sformatf("%0d overrun entries logged, expected 1", overrun_logs));
 

@@ -1,0 +1,53 @@
+# Receiver testbench
+
+The testbench drives the eight data pads of `link_rx` from a model of the
+ASIC, with a few bits of skew on each lane and one lane a whole word behind.
+While the link is down the model sends TRAIN with an ALIGN every sixteenth
+word, and once it is up it sends the frames that the test queues. Records and
+update entries are compared in order with what each frame must produce, and
+the credit limits, frame and update numbers, write count and event counts are
+checked after each phase.
+
+| Phase | What is checked |
+|---|---|
+| reset and first training | no output in reset or in the first cycle after it, the link held down until the flush, limits of 512 records and 128 updates |
+| good and open batches | records, markers and updates in link order, and the ABORT credit of an open batch |
+| CRC, header, count and protocol errors | ABORT reasons, discarded frames, link down and a retrain from zero after a header error |
+| update numbering | damaged and out-of-order UPDATE frames, an OPEN with a wrong number |
+| service flush | RESYNC first, epochs and counts from zero, no restart before FLUSH has left |
+| record queue overrun | the queue full with the record FIFO not ready, one log entry, the batch discarded |
+| eye search probe | a lane going absent late in a search step |
+
+## Eye search probe
+
+At every tap of a search the probe counts the 32 observed nibbles from the
+window clear, and applies the rule of the specification (section Lane
+training) to the nibbles of lane 2. Three nibbles in a row without a
+transition make the lane absent, and the search must then start again
+without a verdict for that tap. A lane that stays present must get its
+verdict. The probe checks both at every tap of every search in the run.
+
+For the probe itself, a retrain starts a narrow search, and at each step the
+link model holds lane 2 still for eight cycles from cycle 24 to 29 of the
+window. The probe goes on until the lane has gone absent on the 31st and on
+the 32nd observed nibble, and fails if that does not happen in 60 steps.
+
+The receiver as built misses an absence that starts on the 32nd nibble. Its
+absent flags reach the sequencer a cycle after the verdict is taken, so the
+tap is judged failing (from the long run) and the search goes on. The probe
+expects that behaviour at the 32nd nibble, so that a fix shows up as a
+mismatch. With `+strict_eye_search` on the simulator's command line it holds
+the receiver to the rule instead, and the run fails:
+
+```
+ERROR eye search: lane 2 absent from observed nibble 32, verdict 1
+ERROR eye search: lane 2 absent from observed nibble 32, search restarted 0
+```
+
+A verdict strobe that takes the absent flags a cycle late (`!absent_any`
+instead of `absent_q == '0` in `rtl/rx_align.sv`) is caught at the 31st
+nibble. The receiver's own check of the strobe stops the run first
+(`rx_align: verdict strobe stale`), and with that check silenced the probe
+reports `lane 2 absent from observed nibble 31, verdict 1`. To repeat it,
+copy `rtl/rx_align.sv` into the build folder, make that change and run the
+unit with `UNIT_REPLACE=rtl/rx_align.sv=<copy>`.
