@@ -96,7 +96,7 @@ committed seed and on seed 1 of run 039.
 | Item | Figure | Commit | Record |
 |---|---|---|---|
 | Short top-level cases against the reference model | 73 of 74 pass (functional, error, credit, record path past its credit, register, reset, walk, readout, hard SDRAM reset, PLL lock loss, lane training, retrain requests across resets and 17 numbered-update cases); `resume_after_retrain` is a listed miss (known issue 6) | 0709456 | `make sim`, runs/039 |
-| Unit testbenches | 12 of 12 pass, among them the error-log read swept over every cycle of an ERRLOG_DATA access and the receiver's record queue overrun (records, one log entry, discards and limits, seen failing with five mismatches on the RTL of 971e763); the update pool's queue-full, head-latency and flush checks catch their 4 planted faults (`make -C tb/unit/update_pool faults`) | 0709456, b1e1fc4 | `make unit`, runs/039 |
+| Unit testbenches | 12 of 12 pass, among them the error-log read swept over every cycle of an ERRLOG_DATA access and the receiver's record queue overrun (records, one log entry, discards and limits, seen failing with five mismatches on the RTL of 971e763); the update pool's queue-full, head-latency and flush checks catch their 6 planted faults, two of them stale drain flags caught in a flush during a fill and a flush withdrawn in mid-drain (`make -C tb/unit/update_pool faults`); the receiver's eye search probe catches a verdict strobe with the absent flags a cycle late | 0709456, b1e1fc4, a353355 | `make unit`, runs/039 |
 | Model unit tests | 163 pass | 0709456 | `make model-test`, runs/039 |
 | Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | 0709456 | `make mutate` (CI) |
 | Murphi models | update path 3,593,479 states in 123 s, insert pipeline 697,551 states in 15 s, no error | 9f28964 | `make model` |
@@ -157,6 +157,7 @@ committed seed and on seed 1 of run 039.
 15. **Mean-pooling mode is not built.** Its result is defined in the specification, and the rounding stage has its insertion point; the output unit's growth limit of one tenth has not been measured against an implementation.
 16. **Most unit testbenches run only in Verilator.** Icarus lacks the queues of structs and associative arrays they use.
 17. **The receiver drops coincident error-log entries.** When a LINK_LOSS, a rejected frame, a COUNT and a PROTOCOL detail 7 entry fall in one cycle, only the first is written, and the others are not counted as an overflow, against the specification's rule that every rejected frame and every link loss is logged. The interface document states the behaviour; no case covers it.
-18. **Some new checks have no failing stimulus.** A planted fault in the update pool's drain flag is not caught by the pool's unit testbench. The simulation check of the pool's ready stayed silent over every short case, which shows that the RTL agrees with the full decision but not that the check can see that fault. In the eye search, a verdict taken with the lanes' absent flags a cycle late is not caught, because no stimulus makes a lane absent on the last observed nibble. The SDRAM channel testbench's 30-cycle close check measures a close during a write burst, not the worst case of a READ that the specification derives. The crossing check's rules for multipliers (registered on CLK0, or unregistered with the clock and reset wires of the block shared, commits 0efb3a0 and 832fd92) have run only on routed designs that pass; no bad crossing through a multiplier was planted. The early flags of the dedup bank, the segmenter, the SDRAM scheduler and the update pool each have a simulation check that was seen failing on a planted stale version, but those plants were made in copies and are not part of any committed fault table.
+18. **Some new checks have no failing stimulus.** The simulation check of the pool's ready stayed silent over every short case, which shows that the RTL agrees with the full decision but not that the check can see that fault. The SDRAM channel testbench's 30-cycle close check measures a close during a write burst, not the worst case of a READ that the specification derives. The crossing check's rules for multipliers (registered on CLK0, or unregistered with the clock and reset wires of the block shared, commits 0efb3a0 and 832fd92) have run only on routed designs that pass; no bad crossing through a multiplier was planted. The early flags of the dedup bank, the segmenter, the SDRAM scheduler and the update pool each have a simulation check that was seen failing on a planted stale version, but those plants were made in copies and are not part of any committed fault table.
 19. **A record overrun is tested in one form only.** An ASIC past its record credit fills the record FIFO and then the receiver's 16-entry record queue. Since commit 2cbb9a0 the queue keeps its last entry for a CLOSE or ABORT, and the first record it refuses aborts the batch (PROTOCOL) with a single PROTOCOL detail 7 entry. The rest of the batch's frames, its CLOSE included, are discarded, and the credit counts only the entries written, so every record credit comes back (specification, section Receiver rules). `record_queue_overrun` and the receiver testbench overrun the queue in a LOOKUPS frame with the FIFO not ready. No case loses an OPEN at the queue, loses a record in a frame whose CRC then fails (the reference model does not take that case), or loses the link in the cycle of the overrun, which sends a second ABORT that the segmenter ignores. Out of context (`flow/ooc.sh`, 200 MHz target) `link_rx` reached 183.12, 185.08, 193.20, 196.08 and 173.46 MHz on placer seeds 1 to 5 at 7314abd, against 199.36, 196.89, 191.13, 191.24 and 202.18 MHz at 971e763, about 10 MHz less on average. The worst paths after the change run from the header pair check into the frame field registers of the parser, logic that the change did not touch, and none runs through the new logic, but the drop has not been explained or measured in the full device.
 20. **The bitstream of run 039 was packed from an edited configuration.** The netlist of 0709456 set SOURCEB_MODE to B_INPUT on the 64 engine multipliers, a value the Trellis database lacks, so `ecppack` stopped. Commit 935762b keeps the default, B_SHIFT, which with SOURCEB tied low also takes the B inputs; the netlist synthesized at 935762b differs only in that parameter and places with seed 2 exactly as run 039 did (98,322 cells on the same sites). The bitstream was packed by hand from run 039 seed 2's configuration without its SOURCEB_MODE lines (1.7 MB). Its routing was not run again at 935762b, and nothing has been loaded into a device.
+21. **The eye search misses a lane that goes absent on the last observed nibble.** The specification (section Lane training) restarts the search when a lane sees three nibbles in a row without a transition. In `rx_align` the absent flags pass two registers before the sequencer reads them at the verdict, so an absence that the 32nd observed nibble completes arrives a cycle after the verdict. The tap is then judged failing, from the run of eight bits that the 30th and 31st nibbles already show, and the search goes on. The next step sees the lane absent if it stays still, so the search restarts one tap later. The receiver testbench's eye search probe shows it at the 32nd nibble and expects this behaviour there, and with `+strict_eye_search` it fails (`lane 2 absent from observed nibble 32, verdict 1`). The RTL is unchanged.
