@@ -1,7 +1,7 @@
 # Murphi protocol models, checked with rumur
 
 BUILD ?= ../build/formal
-MODELS := update_path update_replay update_replay_batch insert_pipeline
+MODELS := update_path update_replay update_replay_batch insert_pipeline insert_pipeline_queue
 THREADS ?= 2
 TIME_LIMIT ?= 300
 
@@ -22,7 +22,14 @@ $(BUILD)/update_replay_batch.m: update_replay.m | $(BUILD)
 	sed '$(REPLAY_BATCH)' $< > $@
 	grep -q '^  BATCH: true;' $@ && grep -q '^  UPDATES: 3;' $@
 
-$(BUILD)/update_replay_batch.c: $(BUILD)/update_replay_batch.m
+# the insert pipeline with one key and enough references to fill the link queue
+INSERT_QUEUE := s/^  QUEUE: false;/  QUEUE: true;/; s/^  KEYS: 4;/  KEYS: 1;/; s/^  REFS: 6;/  REFS: 17;/
+
+$(BUILD)/insert_pipeline_queue.m: insert_pipeline.m | $(BUILD)
+	sed '$(INSERT_QUEUE)' $< > $@
+	grep -q '^  QUEUE: true;' $@ && grep -q '^  KEYS: 1;' $@ && grep -q '^  REFS: 17;' $@
+
+$(BUILD)/update_replay_batch.c $(BUILD)/insert_pipeline_queue.c: $(BUILD)/%.c: $(BUILD)/%.m
 	rumur --threads $(THREADS) --deadlock-detection off --output $@ $<
 
 $(BUILD)/%.verifier: $(BUILD)/%.c

@@ -1,10 +1,9 @@
 -- Dedup bank insert pipeline and close-time scan, one rule firing per cycle.
 --
--- Stage R issues the group read, stage C compares the read data with the
--- key and picks the way, stage W writes the entry and sends the link to the
--- reference store. The EBR returns data one cycle after the read and a read
--- in the cycle of a write returns the old entry, so C forwards from the
--- write of the previous advancing cycle and from the write in W.
+-- The five stages are those of the built bank: group read (1), EBR data into
+-- flops (2), compare (3), way select (4) and write (5). A read in the cycle of
+-- a write to its way returns an undefined word, which the compare must have
+-- replaced by forwarding before it looks at it.
 
 const
   GROUPS: 2;
@@ -12,13 +11,22 @@ const
   KEYS: 4;
   REFS: 6;
   BATCHES: 2;
+  LINK_DEPTH: 16;
+  LINK_TAKE_MAX: 9;
+  -- make model also runs a copy with QUEUE set, one key and 17 references,
+  -- because 6 references cannot fill the link queue up to its threshold
+  QUEUE: false;
 
 type
   group_t: 0..GROUPS-1;
   way_t: 0..WAYS-1;
-  key_t: 0..KEYS-1;
+  -- every key hashes alike, so states that differ by a renaming of keys
+  -- are explored once
+  key_t: scalarset(KEYS);
   ref_t: 0..REFS-1;
   count_t: 0..REFS;
+  queue_count_t: 0..LINK_DEPTH;
+  queue_index_t: 0..LINK_DEPTH-1;
 
   entry_t: record
     valid: boolean;
@@ -26,6 +34,7 @@ type
     head: ref_t;
   end;
   group_data_t: array [way_t] of entry_t;
+  word_flags_t: array [way_t] of boolean;
 
   slot_t: record
     valid: boolean;
@@ -34,11 +43,23 @@ type
     group: group_t;
   end;
 
-  write_t: record
+  -- stage 3 result of one way, head only on a hit
+  compare_t: record
+    used: boolean;
+    hit: boolean;
+    head: ref_t;
+  end;
+  compare_data_t: array [way_t] of compare_t;
+
+  written_t: record
     valid: boolean;
     group: group_t;
     way: way_t;
-    entry: entry_t;
+    key: key_t;
+    ref: ref_t;
+  end;
+
+  link_t: record
     ref: ref_t;
     last: boolean;
     next: ref_t;
@@ -49,15 +70,31 @@ type
 var
   table: array [group_t] of group_data_t;
   occupied: array [group_t] of boolean;
+
+  -- reference store
   link_next: array [ref_t] of ref_t;
   link_last: array [ref_t] of boolean;
 
-  stage_r: slot_t;
-  stage_c: slot_t;
-  stage_c_data: group_data_t;
-  stage_w: write_t;
-  written_last: write_t;
-  held: slot_t;
+  stage1: slot_t;
+  stage2: slot_t;
+  stage2_data: group_data_t;
+  stage3: slot_t;
+  stage3_data: group_data_t;
+  stage4: slot_t;
+  stage4_compare: compare_data_t;
+  stage4_follow: boolean;
+  stage4_same_key: boolean;
+  stage5: slot_t;
+  stage5_probe: boolean;
+  stage5_hit: boolean;
+  stage5_way: way_t;
+  stage5_next: ref_t;
+  last1: written_t;
+  last2: written_t;
+
+  -- link queue, oldest first
+  queue: array [queue_index_t] of link_t;
+  queue_count: queue_count_t;
 
   phase: phase_t;
   batch_number: 1..BATCHES;
@@ -65,6 +102,8 @@ var
   scan_stopped: boolean;
 
   -- ghost
+  stage2_collided: word_flags_t;
+  stage3_collided: word_flags_t;
   key_of_ref: array [ref_t] of key_t;
   emitted: array [key_t] of boolean;
   first_scan_stopped: boolean;
@@ -82,44 +121,75 @@ begin
   s.valid := false;
 end;
 
-procedure clear_write(var w: write_t);
+procedure clear_written(var w: written_t);
 begin
   undefine w;
   w.valid := false;
 end;
 
--- Newest data of a group as C sees it: the EBR data patched by the write of
--- the previous cycle, then by the write happening now.
-function forwarded(g: group_t; data: group_data_t): group_data_t;
-var d: group_data_t;
+function stage5_writes(): boolean;
 begin
-  d := data;
-  if written_last.valid & written_last.group = g then
-    d[written_last.way] := written_last.entry;
-  end;
-  if stage_w.valid & stage_w.group = g then
-    d[stage_w.way] := stage_w.entry;
-  end;
-  return d;
+  return stage5.valid & !stage5_probe;
+end;
+
+-- An insert is refused while a probe re-enters stage 1 and while the link
+-- queue holds more than LINK_TAKE_MAX entries.
+function insert_ok(): boolean;
+begin
+  return !(stage5.valid & stage5_probe) & queue_count <= LINK_TAKE_MAX;
+end;
+
+-- Newest of the three writes on a way of the group, as stage 3 sees them
+function forwarded_by(g: group_t; w: way_t): 0..3;
+begin
+  if stage5_writes() & stage5.group = g & stage5_way = w then return 1; end;
+  if last1.valid & last1.group = g & last1.way = w then return 2; end;
+  if last2.valid & last2.group = g & last2.way = w then return 3; end;
+  return 0;
+end;
+
+function compare_written(k: key_t; key: key_t; ref: ref_t): compare_t;
+var c: compare_t;
+begin
+  c.used := true;
+  c.hit := key = k;
+  if c.hit then c.head := ref; else undefine c.head; end;
+  return c;
+end;
+
+function compare_word(k: key_t; e: entry_t): compare_t;
+var c: compare_t;
+begin
+  c.used := e.valid;
+  c.hit := e.valid & e.key = k;
+  if c.hit then c.head := e.head; else undefine c.head; end;
+  return c;
 end;
 
 procedure start_batch();
 begin
-  for g: group_t do
-    for w: way_t do
-      undefine table[g][w];
-      table[g][w].valid := false;
-    end;
-    occupied[g] := false;
-  end;
   undefine link_next;
   undefine link_last;
-  clear_slot(stage_r);
-  clear_slot(stage_c);
-  undefine stage_c_data;
-  clear_write(stage_w);
-  clear_write(written_last);
-  clear_slot(held);
+  clear_slot(stage1);
+  clear_slot(stage2);
+  undefine stage2_data;
+  undefine stage2_collided;
+  clear_slot(stage3);
+  undefine stage3_data;
+  undefine stage3_collided;
+  clear_slot(stage4);
+  undefine stage4_compare;
+  undefine stage4_follow;
+  undefine stage4_same_key;
+  clear_slot(stage5);
+  undefine stage5_probe;
+  undefine stage5_hit;
+  undefine stage5_way;
+  undefine stage5_next;
+  clear_written(last1);
+  clear_written(last2);
+  undefine queue;
+  queue_count := 0;
   phase := P_INSERT;
   next_ref := 0;
   scan_stopped := false;
@@ -127,9 +197,12 @@ begin
   for k: key_t do emitted[k] := false; end;
 end;
 
+-- The write registers age out before the scan here. The built close does not
+-- wait for them, but its scan takes longer than their two cycles.
 function pipe_empty(): boolean;
 begin
-  return !stage_r.valid & !stage_c.valid & !stage_w.valid & !held.valid;
+  return !stage1.valid & !stage2.valid & !stage3.valid & !stage4.valid
+         & !stage5.valid & !last1.valid & !last2.valid;
 end;
 
 -- Follow the list of an emitted entry and check it holds exactly the
@@ -165,132 +238,227 @@ startstate
 begin
   batch_number := 1;
   first_scan_stopped := false;
+  for g: group_t do
+    for w: way_t do
+      undefine table[g][w];
+      table[g][w].valid := false;
+    end;
+    occupied[g] := false;
+  end;
   start_batch();
 end;
 
 
--- One cycle of the insert pipeline. The input offers key k (k = KEYS means
--- no insert this cycle) and the reference store takes or refuses the link.
-ruleset k: 0..KEYS do
-  ruleset link_ready: boolean do
-    rule "insert cycle"
-      (phase = P_INSERT | phase = P_DRAIN)
-      & (k < KEYS -> (phase = P_INSERT & next_ref < REFS))
-    ==>
-    var data_next: group_data_t;
-    var decided: write_t;
-    var probe: slot_t;
-    var d: group_data_t;
-    var hit: boolean;
-    var free: boolean;
-    var way: way_t;
-    begin
-      -- a refused link stalls every stage, and nothing is read or written
-      if !stage_w.valid | link_ready then
+-- One cycle of the bank. The slot entering stage 1 is the probe in stage 5,
+-- the insert taken from the input, or none. The reference store takes the
+-- oldest link or refuses it.
+procedure cycle(entering: slot_t; link_ready: boolean);
+var read_data: group_data_t;
+var read_collided: word_flags_t;
+var compare: compare_data_t;
+var follow: boolean;
+var same_key: boolean;
+var c: compare_t;
+var selected: compare_data_t;
+var hits: 0..WAYS;
+var any_hit: boolean;
+var full: boolean;
+var free: boolean;
+var way: way_t;
+var old_head: ref_t;
+var probe_group: group_t;
+var link: link_t;
+var writes: boolean;
+begin
+  writes := stage5_writes();
 
-        -- read in R, before this cycle's write
-        if stage_r.valid then
-          data_next := table[stage_r.group];
-        else
-          undefine data_next;
-        end;
+  -- stage 1, EBR read before this cycle's write
+  undefine read_data;
+  undefine read_collided;
+  if stage1.valid then
+    for w: way_t do
+      if writes & stage5.group = stage1.group & stage5_way = w then
+        read_collided[w] := true;
+      else
+        read_data[w] := table[stage1.group][w];
+        read_collided[w] := false;
+      end;
+    end;
+  end;
 
-        -- compare in C against forwarded data
-        clear_write(decided);
-        clear_slot(probe);
-        if stage_c.valid then
-          d := forwarded(stage_c.group, stage_c_data);
-          hit := false;
-          free := false;
-          for w: way_t do
-            if !hit & d[w].valid & d[w].key = stage_c.key then
-              hit := true;
-              way := w;
-            end;
-          end;
-          if !hit then
-            for w: way_t do
-              if !free & !d[w].valid then
-                free := true;
-                way := w;
-              end;
-            end;
-          end;
-          if hit then
-            decided.valid := true;
-            decided.group := stage_c.group;
-            decided.way := way;
-            decided.entry.valid := true;
-            decided.entry.key := stage_c.key;
-            decided.entry.head := stage_c.ref;
-            decided.ref := stage_c.ref;
-            decided.last := false;
-            decided.next := d[way].head;
-          elsif free then
-            decided.valid := true;
-            decided.group := stage_c.group;
-            decided.way := way;
-            decided.entry.valid := true;
-            decided.entry.key := stage_c.key;
-            decided.entry.head := stage_c.ref;
-            decided.ref := stage_c.ref;
-            decided.last := true;
-          else
-            probe := stage_c;
-            probe.group := (stage_c.group + 1) % GROUPS;
-            assert probe.group != hash(stage_c.key) "table full";
-          end;
-        end;
+  -- stage 3, compare with the last three writes patched in
+  undefine compare;
+  undefine follow;
+  undefine same_key;
+  if stage3.valid then
+    for w: way_t do
+      switch forwarded_by(stage3.group, w)
+      case 1:
+        compare[w] := compare_written(stage3.key, stage5.key, stage5.ref);
+      case 2:
+        compare[w] := compare_written(stage3.key, last1.key, last1.ref);
+      case 3:
+        compare[w] := compare_written(stage3.key, last2.key, last2.ref);
+      else
+        assert !stage3_collided[w] "compare uses an undefined read word";
+        compare[w] := compare_word(stage3.key, stage3_data[w]);
+      end;
+    end;
+    follow := stage4.valid & stage4.group = stage3.group;
+    if follow then same_key := stage4.key = stage3.key; end;
+  end;
 
-        -- write in W
-        if stage_w.valid then
-          table[stage_w.group][stage_w.way] := stage_w.entry;
-          occupied[stage_w.group] := true;
-          link_last[stage_w.ref] := stage_w.last;
-          if stage_w.last then
-            undefine link_next[stage_w.ref];
-          else
-            link_next[stage_w.ref] := stage_w.next;
-          end;
-        end;
-        written_last := stage_w;
-
-        -- shift, and a probe re-enters R while the insert behind it waits
-        stage_w := decided;
-        if probe.valid then
-          if stage_r.valid then
-            assert !held.valid "two inserts held";
-            held := stage_r;
-          end;
-          clear_slot(stage_c);
-          undefine stage_c_data;
-          stage_r := probe;
-        else
-          stage_c := stage_r;
-          stage_c_data := data_next;
-          if !stage_c.valid then undefine stage_c_data; end;
-          if held.valid then
-            stage_r := held;
-            clear_slot(held);
-          elsif k < KEYS then
-            stage_r.valid := true;
-            stage_r.key := k;
-            stage_r.ref := next_ref;
-            stage_r.group := hash(k);
-            key_of_ref[next_ref] := k;
-            next_ref := next_ref + 1;
-          else
-            clear_slot(stage_r);
-          end;
+  -- stage 4, way select with the insert ahead taken from stage 5
+  if stage4.valid then
+    hits := 0;
+    for w: way_t do
+      if stage4_follow & writes & stage5_way = w then
+        c.used := true;
+        c.hit := stage4_same_key;
+        if c.hit then c.head := stage5.ref; else undefine c.head; end;
+      else
+        c := stage4_compare[w];
+      end;
+      if c.hit then
+        hits := hits + 1;
+        way := w;
+        old_head := c.head;
+      end;
+      selected[w] := c;
+    end;
+    assert hits <= 1 "two ways hit one key";
+    any_hit := hits = 1;
+    full := forall w: way_t do selected[w].used end;
+    if !any_hit then
+      free := false;
+      for w: way_t do
+        if !free & !selected[w].used then
+          free := true;
+          way := w;
         end;
       end;
+    end;
+    if !any_hit & full then
+      probe_group := (stage4.group + 1) % GROUPS;
+      assert probe_group != hash(stage4.key) "table full";
+    end;
+  end;
+
+  -- stage 5, write the entry and queue its link
+  if link_ready then
+    link := queue[0];
+    link_last[link.ref] := link.last;
+    if link.last then
+      undefine link_next[link.ref];
+    else
+      link_next[link.ref] := link.next;
+    end;
+    for i: queue_index_t do
+      if i + 1 < queue_count then queue[i] := queue[i + 1]; end;
+    end;
+    queue_count := queue_count - 1;
+    undefine queue[queue_count];
+  end;
+  if writes then
+    table[stage5.group][stage5_way].valid := true;
+    table[stage5.group][stage5_way].key := stage5.key;
+    table[stage5.group][stage5_way].head := stage5.ref;
+    occupied[stage5.group] := true;
+    assert queue_count < LINK_DEPTH "link queue overflows";
+    queue[queue_count].ref := stage5.ref;
+    queue[queue_count].last := !stage5_hit;
+    if stage5_hit then
+      queue[queue_count].next := stage5_next;
+    else
+      undefine queue[queue_count].next;
+    end;
+    queue_count := queue_count + 1;
+  end;
+  last2 := last1;
+  if writes then
+    last1.valid := true;
+    last1.group := stage5.group;
+    last1.way := stage5_way;
+    last1.key := stage5.key;
+    last1.ref := stage5.ref;
+  else
+    clear_written(last1);
+  end;
+
+  -- shift
+  stage5 := stage4;
+  if stage4.valid then
+    stage5_probe := !any_hit & full;
+    stage5_hit := any_hit;
+    if !any_hit & full then
+      stage5.group := probe_group;
+      undefine stage5_way;
+    else
+      stage5_way := way;
+    end;
+    if any_hit then stage5_next := old_head; else undefine stage5_next; end;
+  else
+    undefine stage5_probe;
+    undefine stage5_hit;
+    undefine stage5_way;
+    undefine stage5_next;
+  end;
+
+  stage4 := stage3;
+  stage4_compare := compare;
+  undefine stage4_follow;
+  undefine stage4_same_key;
+  if stage3.valid then
+    stage4_follow := follow;
+    if follow then stage4_same_key := same_key; end;
+  end;
+
+  stage3 := stage2;
+  stage3_data := stage2_data;
+  stage3_collided := stage2_collided;
+
+  stage2 := stage1;
+  stage2_data := read_data;
+  stage2_collided := read_collided;
+
+  stage1 := entering;
+end;
+
+ruleset k: key_t do
+  ruleset link_ready: boolean do
+    rule "insert cycle"
+      phase = P_INSERT & next_ref < REFS & insert_ok()
+      & (link_ready -> queue_count > 0)
+    ==>
+    var entering: slot_t;
+    begin
+      entering.valid := true;
+      entering.key := k;
+      entering.ref := next_ref;
+      entering.group := hash(k);
+      key_of_ref[next_ref] := k;
+      next_ref := next_ref + 1;
+      cycle(entering, link_ready);
     end;
   end;
 end;
 
--- The held insert must not take a new key's place, so input waits.
-invariant "no input while an insert is held"
-  held.valid -> stage_r.valid;
+-- no insert offered, or one refused
+ruleset link_ready: boolean do
+  rule "idle cycle"
+    (phase = P_INSERT | phase = P_DRAIN)
+    & (link_ready -> queue_count > 0)
+  ==>
+  var entering: slot_t;
+  begin
+    if stage5.valid & stage5_probe then
+      entering := stage5;
+    else
+      clear_slot(entering);
+    end;
+    cycle(entering, link_ready);
+  end;
+end;
 
 rule "close"
   phase = P_INSERT & next_ref > 0
@@ -299,11 +467,12 @@ begin
   phase := P_DRAIN;
 end;
 
+-- The close waits for the pipeline and the link queue to empty, so every
+-- list is complete before its row is requested.
 rule "scan starts"
-  phase = P_DRAIN & pipe_empty()
+  phase = P_DRAIN & pipe_empty() & queue_count = 0
 ==>
 begin
-  clear_write(written_last);
   phase := P_SCAN;
 end;
 
@@ -370,21 +539,9 @@ begin
     end;
   end;
   if batch_number < BATCHES then
-    batch_number := batch_number + 1;
     -- keep the table as the scan left it, so a stale entry would show
-    undefine link_next;
-    undefine link_last;
-    clear_slot(stage_r);
-    clear_slot(stage_c);
-    undefine stage_c_data;
-    clear_write(stage_w);
-    clear_write(written_last);
-    clear_slot(held);
-    phase := P_INSERT;
-    next_ref := 0;
-    scan_stopped := false;
-    undefine key_of_ref;
-    for k: key_t do emitted[k] := false; end;
+    batch_number := batch_number + 1;
+    start_batch();
   else
     phase := P_DONE;
   end;
@@ -405,22 +562,31 @@ invariant "occupancy bit matches the group"
 liveness "every batch scanned"
   phase = P_DONE;
 
-cover "probe with an insert held behind it"
-  held.valid;
+-- Each copy hits the covers of its own part.
+cover "probe re-enters with inserts behind it"
+  QUEUE | stage5.valid & stage5_probe & stage4.valid & stage3.valid;
 
-cover "compare needs the write of the previous cycle"
-  stage_c.valid & written_last.valid & written_last.group = stage_c.group
-  & stage_c_data[written_last.way] != written_last.entry;
+cover "collided read word replaced by the oldest write"
+  stage3.valid & exists w: way_t do stage3_collided[w] end;
 
-cover "compare needs the write in W"
-  stage_c.valid & stage_w.valid & stage_w.group = stage_c.group;
+cover "compare patched by all three writes"
+  stage3.valid & stage5_writes() & last1.valid & last2.valid
+  & stage5.group = stage3.group & last1.group = stage3.group & last2.group = stage3.group;
 
-cover "link refused with a write waiting"
-  stage_w.valid & stage_c.valid;
+cover "way select takes a free way from the bypass"
+  QUEUE | stage4.valid & stage4_follow & stage5_writes() & !stage4_same_key
+  & !stage4_compare[stage5_way].used;
 
 cover "key found in the next group"
-  stage_c.valid & stage_c.group != hash(stage_c.key)
-  & exists w: way_t do table[stage_c.group][w].valid & table[stage_c.group][w].key = stage_c.key end;
+  QUEUE | stage3.valid & stage3.group != hash(stage3.key)
+  & exists w: way_t do table[stage3.group][w].valid & table[stage3.group][w].key = stage3.key end;
 
 cover "second batch scanned after a stopped scan"
   phase = P_DONE & first_scan_stopped;
+
+-- five inserts in the pipeline and the one taken at the threshold
+cover "link queue as full as its threshold lets it"
+  !QUEUE | queue_count = LINK_TAKE_MAX + 6;
+
+cover "insert refused by the link queue"
+  !QUEUE | phase = P_INSERT & next_ref < REFS & queue_count > LINK_TAKE_MAX;
