@@ -6,38 +6,56 @@ build=$(cd "${1:-../build/formal}" && pwd)
 cd "$(dirname "$0")"
 failed=0
 
-plant() {
-  name=$1 model=$2 expr=$3 config=${4:-}
+# Write the model with one fault and its configuration, build it and run it.
+build_mutant() {
+  name=$1 model=$2 expr=$3 config=$4
   out=$build/mutant_$name
   if ! perl -0pe "$expr" "$model.m" > "$out.m"; then
     echo "$name: could not read $model.m"
-    failed=1
-    return
+    return 1
   fi
   if cmp -s "$out.m" "$model.m"; then
     echo "$name: the fault did not apply to $model.m"
-    failed=1
-    return
+    return 1
   fi
   if [ -n "$config" ] && ! sed -i "$config" "$out.m"; then
     echo "$name: could not set its configuration"
-    failed=1
-    return
+    return 1
   fi
   if ! rumur --threads 2 --deadlock-detection off --output "$out.c" "$out.m" > "$out.build.log" 2>&1 \
      || ! gcc -O2 -mcx16 -o "$out" "$out.c" -lpthread >> "$out.build.log" 2>&1; then
     echo "$name: did not build, see $out.build.log"
-    failed=1
-    return
+    return 1
   fi
   timeout 300 "$out" > "$out.log" 2>&1
   status=$?
+}
+
+plant() {
+  if ! build_mutant "$1" "$2" "$3" "${4:-}"; then
+    failed=1
+    return
+  fi
   # a cover left unhit is an error too, but it does not count as a catch
   if [ $status -ne 0 ] && [ $status -ne 124 ] && grep -q 'error(s) found' "$out.log" \
      && grep -qE 'Assertion failed|failed|violated|undefined' "$out.log"; then
     echo "$name: caught, $(grep -m1 -E 'Assertion failed|failed|violated|undefined' "$out.log" | sed 's/^[[:space:]]*//')"
   else
     echo "$name: NOT caught (exit $status)"
+    failed=1
+  fi
+}
+
+# A change that must not be caught, because the model shows it is safe.
+same() {
+  if ! build_mutant "$1" "$2" "$3" "${4:-}"; then
+    failed=1
+    return
+  fi
+  if [ $status -eq 0 ] && grep -q 'No error found' "$out.log"; then
+    echo "$name: equivalent, no error"
+  else
+    echo "$name: found an error (exit $status), see $out.log"
     failed=1
   fi
 }
@@ -60,15 +78,45 @@ plant sdram_reset_keeps_ends update_path \
 
 # no forwarding from the write of the previous cycle
 plant no_previous_write_forward insert_pipeline \
-  's/  if written_last.valid & written_last.group = g then\n    d\[written_last.way\] := written_last.entry;\n  end;\n//'
+  's/  if last1\.valid & last1\.group = g & last1\.way = w then return 2; end;\n//'
 
-# a stalled cycle drops the previous-write register
-plant stall_clears_forward insert_pipeline \
-  's/(      if !stage_w.valid \| link_ready then\n)/      if !(!stage_w.valid | link_ready) then clear_write(written_last); end;\n$1/'
+# forwarding from two writes, not the one in the cycle of the read
+plant forward_two_writes insert_pipeline \
+  's/  if last2\.valid & last2\.group = g & last2\.way = w then return 3; end;\n//'
+
+# the oldest of the three writes wins
+plant oldest_write_wins insert_pipeline \
+  's/(  if stage5_writes\(\) .*\n)(  if last1\.valid .*\n)(  if last2\.valid .*\n)/$3$2$1/'
+
+# way select without the bypass from stage 5
+plant no_way_bypass insert_pipeline \
+  's/if stage4_follow & writes & stage5_way = w then/if false then/'
+
+# an insert taken in the cycle a probe re-enters stage 1
+plant probe_cycle_takes_insert insert_pipeline \
+  's/return !\(stage5\.valid & stage5_probe\) & queue_count/return queue_count/'
+
+# scan starts with links still queued for the reference store
+plant scan_before_links insert_pipeline \
+  's/  phase = P_DRAIN & pipe_empty\(\) & queue_count = 0\n/  phase = P_DRAIN & pipe_empty()\n/'
 
 # a stopped scan ends at once instead of clearing
 plant stopped_scan_ends insert_pipeline \
   's/rule "scan ends"\n  phase = P_SCAN & forall/rule "scan ends"\n  phase = P_SCAN & scan_stopped | phase = P_SCAN & forall/'
+
+# The queue faults run in the copy with one key and 17 references, as make
+# model does.
+queue='s/^  QUEUE: false;/  QUEUE: true;/; s/^  KEYS: 4;/  KEYS: 1;/; s/^  REFS: 6;/  REFS: 17;/'
+
+# insert taken with two more links queued than the threshold allows
+plant queue_threshold_two_high insert_pipeline \
+  's/queue_count <= LINK_TAKE_MAX;/queue_count <= LINK_TAKE_MAX + 2;/' \
+  "$queue"
+
+# One more than the threshold is no fault: the queue then fills exactly.
+same queue_threshold_one_high insert_pipeline \
+  's/queue_count <= LINK_TAKE_MAX;/queue_count <= LINK_TAKE_MAX + 1;/' \
+  "$queue"
 
 # receiver accepts any number inside the window ahead of the expected one
 plant accept_ahead update_replay \
