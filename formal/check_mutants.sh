@@ -76,6 +76,10 @@ plant flush_leaves_records update_path \
 plant sdram_reset_keeps_ends update_path \
   's/          batch\[b\].ends\[c\] := E_BACK;\n          batch\[b\].dropped := true;\n//'
 
+# no forwarding from the write in stage 5
+plant no_stage5_write_forward insert_pipeline \
+  's/  if stage5_writes\(\) & stage5\.group = g & stage5_way = w then return 1; end;\n//'
+
 # no forwarding from the write of the previous cycle
 plant no_previous_write_forward insert_pipeline \
   's/  if last1\.valid & last1\.group = g & last1\.way = w then return 2; end;\n//'
