@@ -1877,11 +1877,13 @@ Protocol models
 ---------------
 
 The update path and the dedup insert pipeline were model-checked in Murphi
-before their RTL was written. ``make model`` builds both with rumur, compiles
-the generated C with ``gcc -O2 -mcx16`` and runs them, and it fails when a
-model finds an error, misses a cover, or runs past five minutes.
+before their RTL was written, and the pipeline model was redrawn for the
+built bank later. ``make model`` builds the models with rumur, compiles the
+generated C with ``gcc -O2 -mcx16`` and runs them, and it fails when a model
+finds an error, misses a cover, or runs past five minutes.
 ``make -C formal mutants`` plants one known fault for each check and fails
-unless every one is caught.
+unless every one is caught. It also runs one change that must pass, a link
+queue threshold of 10 (see below).
 
 ``make model`` also runs the replay model of numbered UPDATE frames,
 described in Numbered update frames.
@@ -1918,16 +1920,57 @@ FIFO in the same step, so the model's flush waits for every update the
 receiver accepted. The built flush matches this by counting the updates
 still in the receiver's staging (see Flags of the SDRAM domain).
 
-The pipeline model (``formal/insert_pipeline.m``) runs cycle by cycle with
-the three stages of the plan (read, compare, write), forwarding from the two
-writes that such a pipeline needs, the probe and a refusable next-pointer
-write, on 2 groups of 2 ways, 4 keys that all hash to group 0
-and 6 references per batch. Two batches use the same buffer, the first one
-possibly stopped during its scan. It checks one entry per key, every
-reference reachable exactly once from its key's head, each key emitted once
-by the scan, and an empty table after every scan. The built bank has five
-stages and never stalls (Dedup insert pipeline), and the model was not
-redrawn for it.
+The pipeline model (``formal/insert_pipeline.m``) runs the five stages
+described in Dedup insert pipeline cycle by cycle. The read of stage 1 sees
+every write that landed before its cycle, and a way written in the cycle of
+the read comes back undefined. Stage 3 patches in the last three writes, the
+newest winning, and stage 4 takes the way of the insert ahead from stage 5.
+A full group sends the insert from stage 5 back into stage 1 while the input
+waits. Every write pushes its link into the link queue, which has the built
+depth and threshold, and the reference store takes or refuses the oldest
+link in every cycle. The model uses 2 groups of 2 ways, 4 keys that all hash
+to group 0 and 6 references per batch. Two batches use the same buffer, the
+first one possibly stopped during its scan. It checks one entry per key,
+every reference reachable exactly once from its key's head, each key emitted
+once by the scan, an empty table after every scan, that the compare never
+takes an undefined word, that no two ways hit one key and that the link
+queue never overflows. As a liveness property, every batch can reach the end
+of its scan.
+
+The undefined word is Murphi's undefined value, and the read also flags it.
+The compare asserts that a word it takes from the EBR carries no flag before
+it reads the word, and rumur stops on any read of an undefined value as
+well. A nondeterministic choice of the word would show a use only when some
+value later broke another check, and it would multiply the states. Keys are
+a scalarset, so states that differ only by a renaming of keys are explored
+once.
+
+Six references cannot fill the link queue up to its threshold, so
+``make model`` also runs a copy with one key and 17 references
+(``insert_pipeline_queue``). The depth and the threshold are the built
+ones. An insert taken with at most 9 links queued has at most five inserts
+ahead of it in the pipeline, so with its own link the queue holds at most
+15. A threshold of 10 would still fit, filling all 16 entries, and
+``make -C formal mutants`` runs it as an equivalent change. A threshold of
+11 overflows once 17 references are in the batch, which is why the copy has
+17. One key is enough, because a key only decides whether an insert probes,
+and a probe pushes no link and keeps the input out for a cycle, which can
+only lower the count.
+
+The pipeline model leaves out the buffer bit. The pipeline holds the
+inserts of one buffer at a time, because a close waits for its buffer's
+stages and the link queue to empty, so the other buffer shows only in the
+buffer bit of the forwarding compares. It also leaves out the two halves of
+the key compare (taken as one compare), the occupancy words and their
+summary (one bit per group), the init sweep and the drop before close. The
+scan is taken as one entry per step, without its cycles, its EBR reads or
+the request FIFO. It never meets an insert, because the bank refuses
+inserts to the buffer it scans. The two write registers age out before the
+modelled scan starts, while the built close does not wait for them, which
+changes nothing because the scan lasts longer than their two cycles. With
+one key the queue copy never probes, and with 6 references the main model
+never reaches the threshold, so a probe in a cycle in which the queue also
+refuses the input is in neither run.
 
 The times below are wall-clock times with two verifier threads on a
 machine shared with other jobs.
@@ -1944,9 +1987,13 @@ machine shared with other jobs.
      - 16,989,782
      - 159 s
    * - insert_pipeline
-     - 697,551
-     - 2,132,850
-     - 17 s
+     - 1,424,930
+     - 3,999,198
+     - 53 s
+   * - insert_pipeline_queue
+     - 83,404
+     - 270,682
+     - 3 s
 
 Faults the models found, and the rules that fix them:
 
@@ -1977,15 +2024,21 @@ Faults the models found, and the rules that fix them:
      - ``sdram_reset_two_batches``
 
 The model also forced these rules, each written into the model first and
-then shown to matter by removing it: the core counts the ENDs an SDRAM
-reset cleared as returned, the flush waits for the record and update FIFOs
-to empty before markers are cleared, a CLOSE with no open batch is passed to
+then shown to matter by removing it: the core counts the ENDs an SDRAM reset
+cleared as returned, the flush waits for the record and update FIFOs to
+empty before markers are cleared, a CLOSE with no open batch is passed to
 the segmenter, forwarding covers the previous write as well as the write in
-W, and the forwarding register holds through a stall. The built receiver
-discards a CLOSE with no open batch instead of passing it on, because the
-LINK_UP frame now tells the ASIC which OPEN was the last one passed on. The
-built core does not count cleared ENDs. The top level answers the scatter
-with dropped ENDs while the link is held down, which has the same effect.
+W, and the forwarding register holds through a stall. Those last two came
+from the plan's three-stage pipeline, and the built bank has no stall. In
+the model of the built bank, the planted faults show that each of these is
+needed: forwarding from every one of the three writes, the newest of them
+winning, the bypass in stage 4, no insert taken in a probe cycle, and a
+close that waits for the link queue to empty. That model found no fault in
+the built bank. The built receiver discards a CLOSE with no open batch
+instead of passing it on, because the LINK_UP frame now tells the ASIC which
+OPEN was the last one passed on. The built core does not count cleared ENDs.
+The top level answers the scatter with dropped ENDs while the link is held
+down, which has the same effect.
 
 
 Verification plan
