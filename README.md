@@ -49,7 +49,7 @@ three at a time.
 | `make full` | full-length cases, place and route on four seeds, coverage, gate-level smoke test, four-state run, bitstream (outside CI) |
 | `make full-sim` | the seven full-length cases: six with their rate and latency targets, and the update stream with an SDRAM reset |
 | `make model` | Murphi models with rumur, outside CI (each under five minutes) |
-| `make -C formal mutants` | planted faults in the Murphi models, each of which must be caught |
+| `make -C formal mutants` | planted faults in the Murphi models, each of which must be caught, and one equivalent change that must pass |
 | `make -C tb/unit/update_pool faults` | six planted faults in copies of the update pool, each of which its unit testbench must catch (outside CI) |
 | `make ooc` | out-of-context timing of each unit |
 | `make pnr SEED=n` | place and route of the whole design with one seed, with the floorplan regions (`FLOORPLAN=0` without them) and the hold check on its SDF |
@@ -99,8 +99,8 @@ committed seed and on seed 1 of run 039.
 | Unit testbenches | 12 of 12 pass, among them the error-log read swept over every cycle of an ERRLOG_DATA access and the receiver's record queue overrun (records, one log entry, discards and limits, seen failing with five mismatches on the RTL of 971e763); the update pool's queue-full, head-latency and flush checks catch their 6 planted faults, two of them stale drain flags caught in a flush during a fill and a flush withdrawn in mid-drain (`make -C tb/unit/update_pool faults`); the receiver's eye search probe catches a verdict strobe with the absent flags a cycle late | 0709456, b1e1fc4, a353355 | `make unit`, runs/039 |
 | Model unit tests | 163 pass | 0709456 | `make model-test`, runs/039 |
 | Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | 0709456 | `make mutate` (CI) |
-| Murphi models | update path 3,593,479 states in 123 s, insert pipeline 697,551 states in 15 s, no error; the insert pipeline model has the plan's three stages, not the built five (known issue 22) | 9f28964 | `make model` |
-| Murphi model of the UPDATE frame numbering | 5,165,461 states in 79 s, and 6,486,715 states in 107 s for the copy with a batch, no error; 17 of 17 planted faults in the models caught | 80a1720 | `make model`, runs/012 |
+| Murphi models | update path 3,593,479 states in 123 s (9f28964); insert pipeline of the built five-stage dedup bank 1,424,930 states in 53 s and its link queue copy (one key, 17 references) 83,404 states in 3 s, no error; 23 of 23 planted faults in the models caught, and a link queue threshold of 10 passes as an equivalent change | 9f28964, PENDING | `make model`, `make -C formal mutants` |
+| Murphi model of the UPDATE frame numbering | 5,165,461 states in 79 s, and 6,486,715 states in 107 s for the copy with a batch, no error | 80a1720 | `make model`, runs/012 |
 | Steady-state rate at the rated mix | 80.81 M lookups/s against 72 (walk busy 82.1 %) | 0709456 | `make full-sim`, runs/039 |
 | Rate with 256-lookup batches | 75.29 M lookups/s against 72 | 0709456 | runs/039 |
 | Rate with one row in every lookup | 81.79 M lookups/s against 72 | 0709456 | runs/039 |
@@ -161,4 +161,3 @@ committed seed and on seed 1 of run 039.
 19. **A record overrun is tested in one form only.** An ASIC past its record credit fills the record FIFO and then the receiver's 16-entry record queue. Since commit 2cbb9a0 the queue keeps its last entry for a CLOSE or ABORT, and the first record it refuses aborts the batch (PROTOCOL) with a single PROTOCOL detail 7 entry. The rest of the batch's frames, its CLOSE included, are discarded, and the credit counts only the entries written, so every record credit comes back (specification, section Receiver rules). `record_queue_overrun` and the receiver testbench overrun the queue in a LOOKUPS frame with the FIFO not ready. No case loses an OPEN at the queue, loses a record in a frame whose CRC then fails (the reference model does not take that case), or loses the link in the cycle of the overrun, which sends a second ABORT that the segmenter ignores. Out of context (`flow/ooc.sh`, 200 MHz target) `link_rx` reached 183.12, 185.08, 193.20, 196.08 and 173.46 MHz on placer seeds 1 to 5 at 7314abd, against 199.36, 196.89, 191.13, 191.24 and 202.18 MHz at 971e763, about 10 MHz less on average. The worst paths after the change run from the header pair check into the frame field registers of the parser, logic that the change did not touch, and none runs through the new logic, but the drop has not been explained or measured in the full device.
 20. **The bitstream of run 039 was packed from an edited configuration.** The netlist of 0709456 set SOURCEB_MODE to B_INPUT on the 64 engine multipliers, a value the Trellis database lacks, so `ecppack` stopped. Commit 935762b keeps the default, B_SHIFT, which with SOURCEB tied low also takes the B inputs; the netlist synthesized at 935762b differs only in that parameter and places with seed 2 exactly as run 039 did (98,322 cells on the same sites). The bitstream was packed by hand from run 039 seed 2's configuration without its SOURCEB_MODE lines (1.7 MB). Its routing was not run again at 935762b, and nothing has been loaded into a device.
 21. **The eye search misses a lane that goes absent on the last observed nibble.** The specification (section Lane training) restarts the search when a lane sees three nibbles in a row without a transition. In `rx_align` the absent flags pass two registers before the sequencer reads them at the verdict, so an absence that the 32nd observed nibble completes arrives a cycle after the verdict. The tap is then judged failing, from the run of eight bits that the 30th and 31st nibbles already show, and the search goes on. The next step sees the lane absent if it stays still, so the search restarts one tap later. The receiver testbench's eye search probe shows it at the 32nd nibble and expects this behaviour there, and with `+strict_eye_search` it fails (`lane 2 absent from observed nibble 32, verdict 1`). The RTL is unchanged.
-22. **The insert pipeline model is the plan's, not the built bank's.** The Murphi model of the dedup insert pipeline runs three stages (read, compare, write) with forwarding from two writes and a refusable next-pointer write. The dedup bank as built has five stages, forwards from the last three writes with a bypass in the way select, never stalls, and takes an insert only while its 16-entry link queue holds at most 9 entries (specification, section Dedup insert pipeline). The model's checks (one entry per key, every reference reachable once, each key emitted once by the scan, an empty table after every scan) therefore do not cover the built forwarding; the dedup bank testbench and the short cases exercise it in simulation only.
