@@ -99,7 +99,7 @@ committed seed and on seed 1 of run 039.
 | Unit testbenches | 12 of 12 pass, among them the error-log read swept over every cycle of an ERRLOG_DATA access and the receiver's record queue overrun (records, one log entry, discards and limits, seen failing with five mismatches on the RTL of 971e763); the update pool's queue-full, head-latency and flush checks catch their 6 planted faults, two of them stale drain flags caught in a flush during a fill and a flush withdrawn in mid-drain (`make -C tb/unit/update_pool faults`); the receiver's eye search probe catches a verdict strobe with the absent flags a cycle late | 0709456, b1e1fc4, a353355 | `make unit`, runs/039 |
 | Model unit tests | 163 pass | 0709456 | `make model-test`, runs/039 |
 | Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | 0709456 | `make mutate` (CI) |
-| Murphi models | update path 3,593,479 states in 123 s (9f28964); insert pipeline of the built five-stage dedup bank 1,424,930 states in 53 s and its link queue copy (one key, 17 references) 83,404 states in 3 s, no error; 23 of 23 planted faults in the models caught, and a link queue threshold of 10 passes as an equivalent change | 9f28964, PENDING | `make model`, `make -C formal mutants` |
+| Murphi models | update path 3,593,479 states in 123 s (9f28964); insert pipeline of the built five-stage dedup bank 1,424,930 states in 53 s and its link queue copy (one key, 17 references) 83,404 states in 3 s, no error; 23 of 23 planted faults in the models caught, and a link queue threshold of 10 passes as an equivalent change | 9f28964, 3f06f2a | `make model`, `make -C formal mutants` |
 | Murphi model of the UPDATE frame numbering | 5,165,461 states in 79 s, and 6,486,715 states in 107 s for the copy with a batch, no error | 80a1720 | `make model`, runs/012 |
 | Steady-state rate at the rated mix | 80.81 M lookups/s against 72 (walk busy 82.1 %) | 0709456 | `make full-sim`, runs/039 |
 | Rate with 256-lookup batches | 75.29 M lookups/s against 72 | 0709456 | runs/039 |
