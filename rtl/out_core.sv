@@ -1,14 +1,15 @@
 // Core side of the output unit. Commands are taken in order, and a readout
-// reads each bag from the accumulators into a staging register, rounds four
-// elements a cycle and writes a descriptor and sixteen data entries per bag
-// into the vector FIFO. A read waits for a cycle the walk leaves free and
-// asks the walk for one with rd_urgent when it has waited too long.
+// reads each bag from the accumulators into a staging register, rounds eight
+// elements a cycle and writes nine vector FIFO words per bag, the descriptor
+// alone and then two data entries a word. A read goes out while the FIFO has
+// room, waits for a cycle the walk leaves free, and asks the walk for one
+// with rd_urgent only when the FIFO is about to run dry.
 // Every batch-final frame waits in a pending queue until the transmitter
 // confirms it, and after a transmit reset the unconfirmed ones go out again
 // as BATCH_DROP (TX_RESET).
 module out_core #(
   parameter int READ_LATENCY = 2,
-  parameter int SPACE_LOG2   = 9
+  parameter int SPACE_LOG2   = 8
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -42,7 +43,7 @@ module out_core #(
 
   // vector FIFO write side
   output logic                fifo_valid,
-  output logic [64:0]         fifo_data,
+  output logic [129:0]        fifo_data,
   input  logic [SPACE_LOG2:0] fifo_space,
   output logic                frame_written,
 
@@ -58,15 +59,18 @@ module out_core #(
   import fe_pkg::*;
 
   localparam int PENDING = 8;
-  localparam int GROUPS  = 16;
+  localparam int GROUPS  = 8;
   localparam int STAGES  = 6;
+  localparam int DEPTH   = 1 << SPACE_LOG2;
 
-  // Entries a readout may still write after a read is issued: the bag being
-  // rounded, the pipeline, the staged bag and the new bag.
-  localparam int READ_SPACE = 64;
+  // Words a readout may still write after a read is issued: the last word
+  // of the bag before, the bag being rounded, the staged bag and the new bag.
+  localparam int READ_SPACE = 32;
 
-  // cycles a read waits for a free port before it asks the walk for one
-  localparam int URGENT_WAIT = 8;
+  // A waiting read asks the walk for a cycle once the FIFO holds fewer
+  // words than this, four BAG frames or about 57 core cycles of the link.
+  // From that point its own frame is complete about 30 cycles later.
+  localparam int URGENT_FILL = 36;
 
   typedef enum logic [2:0] {IDLE, READ, DRAIN, FINAL, DONE} state_t;
 
@@ -80,7 +84,8 @@ module out_core #(
   logic [8:0]  cmd_bags, read_limit;
   logic [7:0]  cmd_reason;
 
-  // descriptor layout shared with the framer
+  // Descriptor layout shared with the framer. A descriptor always fills a
+  // FIFO word alone, in its low half.
   function automatic logic [64:0] descriptor(input logic [7:0] kind, input logic [15:0] batch,
                                              input logic [7:0] bag, input logic flag,
                                              input logic [7:0] reason, input logic [16:0] extra);
@@ -107,7 +112,7 @@ module out_core #(
   logic [4:0]  outstanding;
   logic        read_flag, flag_sample, run_active, run_flag;
   logic [7:0]  read_bag, run_bag;
-  logic [4:0]  slot;
+  logic [3:0]  slot;
   logic [GROUPS-1:0] group_hot;
   logic [64*36-1:0]  capture, staged;
   logic        staged_valid, staged_flag, run_start;
@@ -168,50 +173,47 @@ module out_core #(
   assign bs_rd_bag  = issue_bag[7:0];
   assign read_fire  = rd_valid && rd_ready;
 
-  // Urgent once per read, after URGENT_WAIT cycles, or at once when nothing
-  // is rounded or staged. The walk then leaves the port free four cycles
-  // later, inside the read's window.
-  logic [3:0] wait_count;
-  logic       urgent_sent, urgent_now;
+  // Urgent once per read, when the FIFO runs low, and at once for a read
+  // whose bag is not written. The walk then leaves the port free four
+  // cycles later.
+  logic urgent_sent, urgent_now, fill_low;
 
-  assign urgent_now = rd_valid && !rd_ready && !urgent_sent
-                      && (!capturing || (!run_active && !staged_valid) || int'(wait_count) == URGENT_WAIT - 1);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) fill_low <= 1'b1;
+    else        fill_low <= 32'(fifo_space) > DEPTH - URGENT_FILL;
+  end
+
+  assign urgent_now = rd_valid && !rd_ready && !urgent_sent && (!capturing || cur_lost || fill_low);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_urgent   <= 1'b0;
-      wait_count  <= '0;
       urgent_sent <= 1'b0;
     end else begin
       rd_urgent <= urgent_now;
-      if (read_fire || !rd_valid) begin
-        wait_count  <= '0;
-        urgent_sent <= 1'b0;
-      end else begin
-        if (wait_count != 4'd15) wait_count <= wait_count + 4'd1;
-        if (urgent_now) urgent_sent <= 1'b1;
-      end
+      if (read_fire || !rd_valid) urgent_sent <= 1'b0;
+      else if (urgent_now)        urgent_sent <= 1'b1;
     end
   end
 
   // rounding pipeline: mux stage, then the five rounder stages
-  logic [143:0] lanes;
+  logic [287:0] lanes;
   logic [STAGES-1:0] meta_valid, meta_header, meta_last, meta_flag;
   logic [7:0]   meta_bag [STAGES];
-  logic [63:0]  values;
+  logic [127:0] values;
   logic         pipe_busy;
 
   always_comb begin
     lanes = '0;
-    for (int g = 0; g < GROUPS; g++) if (group_hot[g]) lanes = lanes | capture[144*g +: 144];
+    for (int g = 0; g < GROUPS; g++) if (group_hot[g]) lanes = lanes | capture[288*g +: 288];
   end
 
-  logic [143:0] lanes_q;
+  logic [287:0] lanes_q;
 
   // A bag's sums land in the staging register and move to the rounding
   // register when the run before it ends, so a read can go out a whole run
   // ahead.
-  assign run_start = staged_valid && (!run_active || slot == 5'd16);
+  assign run_start = staged_valid && (!run_active || slot == 4'(GROUPS));
 
   always_ff @(posedge clk) begin
     lanes_q <= lanes;
@@ -219,7 +221,7 @@ module out_core #(
     if (run_start) capture <= staged;
   end
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_round
+  for (genvar lane = 0; lane < 8; lane++) begin : g_round
     out_round round (.clk(clk), .sum(lanes_q[36*lane +: 36]), .value(values[16*lane +: 16]));
   end
 
@@ -260,16 +262,16 @@ module out_core #(
     if (pipe_write) begin
       fifo_valid    = 1'b1;
       fifo_data     = meta_header[STAGES-1]
-                      ? descriptor(TX_BAG, cmd_batch, meta_bag[STAGES-1], meta_flag[STAGES-1], 8'd0, 17'd0)
-                      : {1'b0, meta_flag[STAGES-1] ? 64'd0 : values};
+                      ? {65'd0, descriptor(TX_BAG, cmd_batch, meta_bag[STAGES-1], meta_flag[STAGES-1], 8'd0, 17'd0)}
+                      : meta_flag[STAGES-1] ? '0 : {1'b0, values[127:64], 1'b0, values[63:0]};
       frame_written = meta_last[STAGES-1];
     end else if (final_write) begin
       fifo_valid    = 1'b1;
-      fifo_data     = final_entry;
+      fifo_data     = {65'd0, final_entry};
       frame_written = 1'b1;
     end else if (resend_write) begin
       fifo_valid    = 1'b1;
-      fifo_data     = resend_entry;
+      fifo_data     = {65'd0, resend_entry};
       frame_written = 1'b1;
     end
   end
@@ -363,7 +365,7 @@ module out_core #(
       if (read_fire) read_bag <= issue_bag[7:0];
       if (flag_sample) read_flag <= bs_flag;
 
-      // Slot 0 is the bag descriptor and slots 1 to 16 carry four elements each.
+      // Slot 0 is the bag descriptor and slots 1 to 8 carry eight elements each.
       meta_valid[0]  <= 1'b0;
       meta_header[0] <= 1'b0;
       meta_last[0]   <= 1'b0;
@@ -382,21 +384,21 @@ module out_core #(
         slot       <= '0;
       end else if (run_active) begin
         slot <= slot + 1'b1;
-        if (slot == 5'd16) run_active <= 1'b0;
+        if (slot == 4'(GROUPS)) run_active <= 1'b0;
       end
 
       group_hot <= '0;
       if (run_active) begin
         meta_valid[0] <= 1'b1;
-        if (slot == 5'd0) begin
+        if (slot == '0) begin
           meta_header[0] <= 1'b1;
           meta_flag[0]   <= run_flag;
           meta_bag[0]    <= run_bag;
-          group_hot      <= 16'd1;
+          group_hot      <= GROUPS'(1);
         end else begin
           meta_flag[0] <= run_flag;
           meta_bag[0]  <= run_bag;
-          meta_last[0] <= slot == 5'd16;
+          meta_last[0] <= slot == 4'(GROUPS);
           group_hot    <= {group_hot[GROUPS-2:0], 1'b0};
         end
       end

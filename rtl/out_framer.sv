@@ -10,7 +10,7 @@ module out_framer (
   // vector FIFO read side
   input  logic         fifo_valid,
   output logic         fifo_ready,
-  input  logic [64:0]  fifo_data,
+  input  logic [129:0] fifo_data,
   input  logic         frame_ready,
 
   input  logic [31:0]  rec_limit,
@@ -43,18 +43,21 @@ module out_framer (
   logic        phase, take;
   logic [10:0] train_count;
   logic [95:0] out_word;
-  logic [95:0] word_slot [2];
-  logic [1:0]  word_confirm, word_flush;
-  logic        word_write, word_read, word_valid;
-  logic [1:0]  word_count;
+  logic [95:0] word_slot [4];
+  logic [3:0]  word_confirm, word_flush;
+  logic [1:0]  word_write, word_read;
+  logic        word_valid;
+  logic [2:0]  word_count;
   logic        push, push_confirm, push_flush, push_ok;
   logic [95:0] push_data;
   logic [1:0]  confirm_delay, flush_delay;
 
-  // Two finished words wait for the serializer. The push side looks only at
-  // the registered count, which keeps the word multiplexer short.
+  // Four finished words wait for the serializer. The push side looks only at
+  // the registered count, which keeps the word multiplexer short. With two
+  // the eight framer cycles between the last data word of a BAG frame and
+  // the header of the next left one idle word on the link per frame.
   assign take       = phase;
-  assign push_ok    = word_count != 2'd2;
+  assign push_ok    = word_count != 3'd4;
   assign word_valid = word_count != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -67,8 +70,8 @@ module out_framer (
       word_flush    <= '0;
       flush_delay   <= '0;
       flush_sent    <= 1'b0;
-      word_write    <= 1'b0;
-      word_read     <= 1'b0;
+      word_write    <= '0;
+      word_read     <= '0;
       word_count    <= '0;
       confirm_delay <= '0;
     end else begin
@@ -77,10 +80,10 @@ module out_framer (
       if (push) begin
         word_confirm[word_write] <= push_confirm;
         word_flush[word_write]   <= push_flush;
-        word_write <= ~word_write;
+        word_write <= word_write + 1'b1;
       end
-      if (take && tx_up && word_valid) word_read <= ~word_read;
-      word_count <= word_count + 2'(push) - 2'(take && tx_up && word_valid);
+      if (take && tx_up && word_valid) word_read <= word_read + 1'b1;
+      word_count <= word_count + 3'(push) - 3'(take && tx_up && word_valid);
 
       confirm_delay <= {confirm_delay[0], take && tx_up && word_valid && word_confirm[word_read]};
       flush_delay   <= {flush_delay[0], take && tx_up && word_valid && word_flush[word_read]};
@@ -116,35 +119,40 @@ module out_framer (
     end
   end
 
-  // Four-entry prefetch after the vector FIFO, with its head in a register.
-  // The block RAM output feeds the slot flip-flops directly, because its
-  // clock-to-output time leaves no room for logic in front of them. The
-  // prefetch empties with the FIFO on a core reset as well.
-  (* ram_style = "logic" *) logic [64:0] slot [4];
-  logic [1:0]  slot_write, slot_read;
-  logic [2:0]  slot_count;
-  logic        main_valid, entry_pop, slot_fill, slot_take;
+  // Two-word prefetch after the vector FIFO, with the entry at its head in a
+  // register. The FIFO output feeds the word flip-flops directly, and the
+  // halves are picked on the way to the head register, where the prefetch
+  // of single entries had its multiplexer already. A word holds a
+  // descriptor alone in its low half, or two data entries, low half first.
+  // The prefetch empties with the FIFO on a core reset as well.
+  (* ram_style = "logic" *) logic [129:0] slot [2];
+  logic        slot_write, slot_read, slot_half;
+  logic [1:0]  slot_count;
+  logic        main_valid, entry_pop, slot_fill, slot_take, slot_done;
   logic [64:0] main_data;
 
-  assign fifo_ready = slot_count != 3'd4;
+  assign fifo_ready = slot_count != 2'd2;
   assign slot_fill  = fifo_valid && fifo_ready;
   assign slot_take  = slot_count != '0 && (!main_valid || entry_pop);
+  assign slot_done  = slot_take && (slot_half || slot[slot_read][64]);
 
   always_ff @(posedge clk) begin
     if (slot_fill) slot[slot_write] <= fifo_data;
-    if (slot_take) main_data <= slot[slot_read];
+    if (slot_take) main_data <= slot[slot_read][65*slot_half +: 65];
   end
 
   always_ff @(posedge clk or negedge rst_queue_n) begin
     if (!rst_queue_n) begin
-      slot_write <= '0;
-      slot_read  <= '0;
+      slot_write <= 1'b0;
+      slot_read  <= 1'b0;
+      slot_half  <= 1'b0;
       slot_count <= '0;
       main_valid <= 1'b0;
     end else begin
-      if (slot_fill) slot_write <= slot_write + 1'b1;
-      if (slot_take) slot_read  <= slot_read + 1'b1;
-      slot_count <= slot_count + 3'(slot_fill) - 3'(slot_take);
+      if (slot_fill) slot_write <= ~slot_write;
+      if (slot_done) slot_read  <= ~slot_read;
+      if (slot_take) slot_half  <= !slot_done;
+      slot_count <= slot_count + 2'(slot_fill) - 2'(slot_done);
       if (slot_take)      main_valid <= 1'b1;
       else if (entry_pop) main_valid <= 1'b0;
     end

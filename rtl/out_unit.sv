@@ -72,10 +72,10 @@ module out_unit #(
 
   // core side
   logic        fifo_wr_valid, fifo_wr_ready, frame_written, confirm_core;
-  logic [64:0] fifo_wr_data;
-  logic [9:0]  fifo_space;
+  logic [129:0] fifo_wr_data;
+  logic [8:0]   fifo_space;
 
-  out_core #(.READ_LATENCY(READ_LATENCY), .SPACE_LOG2(9)) core (
+  out_core #(.READ_LATENCY(READ_LATENCY), .SPACE_LOG2(8)) core (
     .clk(clk_core), .rst_n(rst_core_n),
     .out_cmd_valid, .out_cmd_ready, .out_cmd_kind, .out_cmd_batch, .out_cmd_acc_buf,
     .out_cmd_copy, .out_cmd_bags, .out_cmd_reason, .out_cmd_discard,
@@ -87,12 +87,12 @@ module out_unit #(
     .ev_batch_done, .err_valid, .err_data
   );
 
-  // vector FIFO
-  logic        fifo_rd_valid, fifo_rd_ready, fifo_rd_empty;
-  logic [64:0] fifo_rd_data;
-  logic [31:0] fifo_popped;
+  // vector FIFO, two entries a word
+  logic         fifo_rd_valid, fifo_rd_ready, fifo_rd_empty;
+  logic [129:0] fifo_rd_data;
+  logic [31:0]  fifo_popped;
 
-  cdc_async_fifo #(.WIDTH(65), .DEPTH_LOG2(9), .OUT_REG(1)) vector_fifo (
+  cdc_async_fifo #(.WIDTH(130), .DEPTH_LOG2(8), .OUT_REG(1)) vector_fifo (
     .clk_wr(clk_core), .rst_wr_n(rst_core_n),
     .wr_valid(fifo_wr_valid), .wr_ready(fifo_wr_ready), .wr_data(fifo_wr_data),
     .wr_space(fifo_space), .rd_popped(fifo_popped),

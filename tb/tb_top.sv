@@ -813,6 +813,7 @@ module tb_top;
   longint references_walked;
   longint references_at_stop;
   int     read_wait;
+  int     urgent_age;
   bit     read_urgent_seen;
   logic [7:0] reads_accepted;
   bit     stop_before;
@@ -827,6 +828,7 @@ module tb_top;
     references_walked = 0;
     references_at_stop = -1;
     read_wait = 0;
+    urgent_age = 0;
     read_urgent_seen = 0;
     reads_accepted = '0;
     stop_before = 0;
@@ -851,6 +853,7 @@ module tb_top;
       scatter_running = 0;
       reads_accepted = '0;
       read_wait = 0;
+      urgent_age = 0;
       read_urgent_seen = 0;
     end else begin
       // scatter
@@ -880,8 +883,18 @@ module tb_top;
         read_urgent_seen = 0;
       end else if (dut.rd_valid) begin
         read_wait++;
+`ifdef READOUT_URGENT
+        // A read waits while the vector FIFO keeps the link busy, and once
+        // it raises rd_urgent the walk frees the port four cycles later.
+        if (read_urgent_seen) urgent_age++;
+        if (urgent_age == 5)
+          fail($sformatf("a read of bag %0d was not taken four cycles after its rd_urgent", dut.rd_bag));
+        if (read_wait == 601) fail($sformatf("a read of bag %0d waited more than 600 cycles", dut.rd_bag));
+`else
         if (read_wait == 13) fail($sformatf("a read of bag %0d waited more than 12 cycles", dut.rd_bag));
+`endif
       end
+      if (!dut.rd_valid || dut.rd_ready) urgent_age = 0;
       reads_accepted = {reads_accepted[6:0], dut.rd_valid && dut.rd_ready};
       if (dut.rd_data_valid != reads_accepted[dut.READ_LATENCY])
         fail($sformatf("rd_data_valid is %b, expected %b %0d cycles after the read", dut.rd_data_valid,

@@ -122,8 +122,8 @@ module tb;
   end
 
   // The port is free when the walk leaves a cycle, at random, and always
-  // four cycles after rd_urgent. Every read must be accepted within 12
-  // cycles of being raised, with at most one rd_urgent.
+  // four cycles after rd_urgent. A read may wait as long as the vector FIFO
+  // keeps the link busy, and raises at most one rd_urgent.
   longint core_cycle = 0;
   longint free_at [$];
   longint raised_at = -1;
@@ -140,7 +140,6 @@ module tb;
     if (rd_valid && raised_at < 0) raised_at = core_cycle;
     if (rd_valid && rd_ready && rst_core_n) begin
       checks++;
-      if (core_cycle - raised_at > 12) fail($sformatf("read accepted %0d cycles after it was raised", core_cycle - raised_at));
       if (int'(core_cycle - raised_at) > longest_wait) longest_wait = int'(core_cycle - raised_at);
       if (urgent_this_read > 1) fail($sformatf("%0d rd_urgent pulses for one read", urgent_this_read));
       raised_at = -1;
@@ -320,9 +319,16 @@ module tb;
 
   bit trace = $test$plusargs("trace_words");
 
+  // Idle words between the first and the last BAG frame of a watched batch.
+  // The framer needs three cycles more for a CREDIT frame than the link
+  // does, so each CREDIT frame between them may leave one.
+  bit          watch_idle = 0, watch_started = 0;
+  int          watch_idle_words = 0, watch_credits = 0, idle_pending = 0;
+
   function automatic void take_word(input logic [95:0] word);
     if (trace) $display("[%0t] word %h in_frame %0d left %0d", $time, word, in_frame, frame_words_left);
     if (tx_up) words_since_credit++;
+    if (!in_frame && word == '0 && watch_started) idle_pending++;
     if (!in_frame) begin
       if (word == {12{8'h0F}} || word == {12{8'hF0}}) begin
         if (!expect_training) fail("training word while the link was up");
@@ -388,6 +394,7 @@ module tb;
       end
       CREDIT: begin
         credits++;
+        if (watch_started) watch_credits++;
         credit_rec = field32(8);
         credit_upd = field32(12);
         credit_accepted = field32(16);
@@ -408,7 +415,14 @@ module tb;
         got.reason = frame_bytes[6];
         got.extra = field32(8);
         for (int j = 0; j < 64 && kind == BAG; j++) got.values[16*j +: 16] = {frame_bytes[13 + 2*j], frame_bytes[12 + 2*j]};
-        if (kind == BAG) bag_frames++;
+        if (kind == BAG) begin
+          bag_frames++;
+          if (watch_idle) begin
+            watch_idle_words += idle_pending;
+            watch_started = 1;
+          end
+        end
+        idle_pending = 0;
         compare_frame(got);
       end
     endcase
@@ -579,6 +593,7 @@ module tb;
     fill_bags(1, 1, 256, 5);
     send_command(readout(16'hB002, 1, 1, 256));
     wait_frames("first two batches", 200000);
+    $display("first two batches: %0d rd_urgent for %0d reads, longest read wait %0d", urgent_total, 24 + 256, longest_wait);
 
     // dropped after close: all 256 bags read in discard mode, only BATCH_DROP
     fill_bags(0, 2, 256, 0);
@@ -591,22 +606,34 @@ module tb;
     wait_frames("drops and flush", 100000);
 
     // The walk busy in every cycle, so only rd_urgent frees the port. The
-    // rounding still runs bag after bag at 17 cycles each, and a discard
+    // link still sends BAG frames back to back, 24 transmit cycles (14.4
+    // core cycles) each, with a CREDIT frame every 240 words, and a discard
     // readout takes at most six cycles a bag.
     ready_percent = 0;
     begin
       longint started;
-      int dones_before;
+      int dones_before, urgent_before;
       fill_bags(1, 3, 256, 2);
       dones_before = dones;
+      urgent_before = urgent_total;
       started = core_cycle;
+      watch_idle = 1;
+      watch_idle_words = 0;
+      watch_credits = 0;
+      watch_started = 0;
       send_command(readout(16'hB00A, 1, 3, 256));
       wait_frames("readout with the walk always busy", 200000);
+      watch_idle = 0;
+      watch_started = 0;
       checks++;
-      if (dones != dones_before + 1 || core_cycle - started > 17 * 256 + 80)
+      if (dones != dones_before + 1 || core_cycle - started > 256 * 144 * 102 / 1000 + 80)
         fail($sformatf("256 bags with the walk always busy took %0d cycles", core_cycle - started));
-      $display("256 bags with the walk always busy: %0d cycles to the last frame, longest read wait %0d",
-               core_cycle - started, longest_wait);
+      checks++;
+      if (watch_idle_words > watch_credits)
+        fail($sformatf("%0d idle words on the link between BAG frames of one readout, %0d CREDIT frames",
+                       watch_idle_words, watch_credits));
+      $display("256 bags with the walk always busy: %0d cycles to the last frame, %0d rd_urgent, %0d idle words, %0d CREDIT frames",
+               core_cycle - started, urgent_total - urgent_before, watch_idle_words, watch_credits);
       fill_bags(0, 3, 256, 0);
       dones_before = dones;
       started = core_cycle;

@@ -83,7 +83,7 @@ is not checked.
 | scatter ends | Scatters end in batch order, dropped or not, and a complete batch must not end dropped. A batch listed as dropped by a flush (reasons 7 to 9) was closed, so its scatter may end, and it must end dropped. At a scatter end that is not dropped, the references taken by the array since `scat_start` must equal the batch's `references` line. A FLUSH moves the check past every batch before it, because a flush drops each batch whose scatter has not ended. |
 | every scatter seen | A complete batch whose scatter end was never seen fails the case. |
 | no stray reference | No reference reaches the array while no scatter runs. |
-| read timing | A read (`rd_valid`) is accepted within 12 cycles, never in a cycle with a reference, and its data (`rd_data_valid`) comes exactly 4 cycles later. |
+| read timing | A read (`rd_valid`) is accepted within 600 cycles and no later than 4 cycles after its `rd_urgent`, never in a cycle with a reference, and its data (`rd_data_valid`) comes exactly 4 cycles later. A design without `rd_urgent` must take every read within 12 cycles. |
 | read after scatter | No bag is read from the accumulator buffer of the scatter in progress. |
 | urgent once | `rd_urgent` is raised at most once for a read. |
 
