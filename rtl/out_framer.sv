@@ -46,18 +46,18 @@ module out_framer (
   logic [95:0] word_slot [4];
   logic [3:0]  word_confirm, word_flush;
   logic [1:0]  word_write, word_read;
-  logic        word_valid;
+  logic        word_valid, word_full;
   logic [2:0]  word_count;
   logic        push, push_confirm, push_flush, push_ok;
   logic [95:0] push_data;
   logic [1:0]  confirm_delay, flush_delay;
 
   // Four finished words wait for the serializer. The push side looks only at
-  // the registered count, which keeps the word multiplexer short. With two
+  // a registered full flag, which keeps the word multiplexer short. With two
   // the eight framer cycles between the last data word of a BAG frame and
   // the header of the next left one idle word on the link per frame.
   assign take       = phase;
-  assign push_ok    = word_count != 3'd4;
+  assign push_ok    = !word_full;
   assign word_valid = word_count != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -73,6 +73,7 @@ module out_framer (
       word_write    <= '0;
       word_read     <= '0;
       word_count    <= '0;
+      word_full     <= 1'b0;
       confirm_delay <= '0;
     end else begin
       phase <= ~phase;
@@ -84,6 +85,7 @@ module out_framer (
       end
       if (take && tx_up && word_valid) word_read <= word_read + 1'b1;
       word_count <= word_count + 3'(push) - 3'(take && tx_up && word_valid);
+      word_full  <= word_count + 3'(push) - 3'(take && tx_up && word_valid) == 3'd4;
 
       confirm_delay <= {confirm_delay[0], take && tx_up && word_valid && word_confirm[word_read]};
       flush_delay   <= {flush_delay[0], take && tx_up && word_valid && word_flush[word_read]};
