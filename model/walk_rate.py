@@ -14,12 +14,64 @@ import statistics
 from model.scenario import zipf_rows
 
 CLOCK_MHZ = 90
-ROUNDING = 17          # core cycles to round one bag
+ROUNDING = 9           # core cycles to round one bag, one FIFO word each
 READOUT_FIXED = 18     # first read, drain, BATCH_END entry, release
-WAIT_LIMIT = 8         # cycles a read waits before it asks for a cycle
+READ_TO_ROUNDING = 6   # accepted read to the first rounding cycle
+ROUNDING_TO_FIFO = 6   # rounding cycle to its FIFO write
+FIFO_WORDS = 256       # vector FIFO
+READ_SPACE = 32        # free words a read needs
+URGENT_FILL = 36       # a waiting read asks for a cycle below this fill
 HOLD_TO_PORT = 4       # rd_urgent to a free port
 ISSUE_TO_PORT = 3      # walk read to the reduction array's port
 SCATTER_FIXED = 13     # links held, pipeline drain, done and next start
+# A BAG frame is 12 words of two transmit cycles. While the record limit
+# moves, a CREDIT frame of 2 words and the idle word the framer leaves
+# behind it come every 24 words, so a bag takes 13.5 words on the link.
+LINK_BAG = 13.5 * 2 * CLOCK_MHZ / 150
+LINK_END = 2 * 2 * CLOCK_MHZ / 150
+
+
+class Readout:
+    """Reads of one batch's readout through the vector FIFO to the link,
+    one read in flight and one bag staged, reads paced by the FIFO's room."""
+
+    def __init__(self, bags):
+        self.bags = bags
+        self.reads = 0
+        self.read_at = 0
+        self.rounding_free = 0
+        self.written = []      # cycle each bag's last word is in the FIFO
+        self.sent = 0          # bags taken by the link
+        self.link_free = 0.0
+        self.urgent_sent = False
+
+    def fill(self, t):
+        # A frame's words leave the FIFO as the link starts it.
+        while self.sent < len(self.written) and self.written[self.sent] <= t and self.link_free <= t:
+            self.link_free = max(self.link_free, self.written[self.sent]) + LINK_BAG
+            self.sent += 1
+        return ROUNDING * (sum(1 for w in self.written if w <= t) - self.sent)
+
+    def waiting(self, t):
+        return self.reads < self.bags and t >= self.read_at and self.fill(t) <= FIFO_WORDS - READ_SPACE
+
+    def accept(self, t):
+        start = max(t + READ_TO_ROUNDING, self.rounding_free)
+        self.rounding_free = start + ROUNDING
+        self.written.append(start + ROUNDING - 1 + ROUNDING_TO_FIFO)
+        self.reads += 1
+        # the staging register frees when the bag before starts rounding
+        self.read_at = max(t + 1, start - READ_TO_ROUNDING + 1)
+        self.urgent_sent = False
+
+    def urgent(self, t):
+        if self.urgent_sent or self.fill(t) >= URGENT_FILL:
+            return False
+        self.urgent_sent = True
+        return True
+
+    def done(self):
+        return self.written[-1] + READOUT_FIXED - ROUNDING if self.written else READOUT_FIXED
 
 
 def list_lengths(rng, lookups, ratio):
@@ -49,21 +101,16 @@ def walk(lengths, channels, bags, reads_per_row):
     total = sum(lengths)
     port = set()
     holds = set()
-    read_at = 0
-    urgent_at = None
-    reads = 0
+    readout = Readout(bags)
     held = 0
     t = 0
     last = 0
     while issued < total:
-        # readout of the previous batch, one read per rounding at most
-        if reads < bags and t >= read_at:
+        # readout of the previous batch
+        if readout.waiting(t):
             if t not in port:
-                reads += 1
-                read_at += ROUNDING
-                urgent_at = None
-            elif urgent_at is None and (t - read_at >= WAIT_LIMIT or reads == 0):
-                urgent_at = t
+                readout.accept(t)
+            elif readout.urgent(t):
                 holds.add(t + 1)
                 held += 1
 
@@ -130,6 +177,19 @@ def walk(lengths, channels, bags, reads_per_row):
     return last + 1, held
 
 
+def readout_cycles(bags):
+    """Cycles from the first read to the release of the accumulator buffer
+    with the port free in every cycle and the FIFO empty at the start, and
+    the link cycles of the batch's frames."""
+    readout = Readout(bags)
+    t = 0
+    while readout.reads < bags:
+        if readout.waiting(t):
+            readout.accept(t)
+        t += 1
+    return readout.done(), round(bags * LINK_BAG + LINK_END)
+
+
 TRAFFIC = [
     ("Rated mix (Zipf, four duplicates)", 4096, 4, 256),
     ("256-lookup batches", 256, 4, 16),
@@ -150,7 +210,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
     reads_per_row = 10 // args.pairs
     rng = random.Random(args.seed)
-    print("traffic | walk cycles mean/max | held reads | readout cycles | limit M/s | over period")
+    print("traffic | walk cycles mean/max | held reads | readout cycles | link cycles | limit M/s | over period")
     for name, lookups, ratio, bags in TRAFFIC:
         spans = []
         held = []
@@ -160,12 +220,14 @@ def main(argv=None):
             cycles, holds = walk(lengths, channels, bags, reads_per_row)
             spans.append(cycles + SCATTER_FIXED)
             held.append(holds)
-        readout = ROUNDING * bags + READOUT_FIXED
-        periods = [max(span, readout) for span in spans]
+        # Readouts follow each other through the link, so its cycles bound
+        # the period as well.
+        readout, link = readout_cycles(bags)
+        periods = [max(span, readout, link) for span in spans]
         limit = CLOCK_MHZ * lookups / statistics.mean(periods)
         over = sum(1 for p in periods if p > 1.25 * lookups)
         print(f"{name} | {statistics.mean(spans):.0f} / {max(spans)} | {statistics.mean(held):.0f} of {bags}"
-              f" | {readout} | {limit:.1f} | {over} of {args.trials}")
+              f" | {readout} | {link} | {limit:.1f} | {over} of {args.trials}")
 
 
 if __name__ == "__main__":
