@@ -1067,7 +1067,7 @@ Batch life
 
 A batch is open while its lookups arrive, closed while its rows are fetched
 and scattered, and then in readout. At the rated mix the close-to-last-out
-time (about 101 us) is longer than the 57 us batch period, so three batches
+time (about 99 us) is longer than the 57 us batch period, so three batches
 are live at once, and every piece of batch state is kept as deep as it
 lives.
 
@@ -1452,43 +1452,67 @@ its port, so ``rd_ready`` is the inverse of ``ref_valid``. The sums and the
 touched bit come back exactly 4 cycles after the accepted read. The read
 clears the bag's touched bit, and an untouched bag reads as zero.
 
-The output unit rounds a bag in 17 cycles (a descriptor and 16 data entries
-of the vector FIFO) from one sum register and keeps a staging register
-behind it. A read may go out once its sums would land after the staging
-register has passed its bag on, and it must go out within 17 cycles of that
-for the rounding to continue without a break. When the walk waits for
-returns from the SDRAM, reads use the cycles it leaves free. When it is
-behind, free cycles come in bunches after long lists, and most reads hold
-it instead.
+The output unit rounds eight elements a cycle and writes one vector FIFO
+word per cycle. The FIFO is 130 bits wide and 256 words deep, and a word
+holds two 65-bit entries. A BAG descriptor or a batch-final descriptor fills
+a word alone, in its low half, and every other word carries two data
+entries of four bf16 values, low half first. A bag is therefore nine words
+and nine core cycles, against 14.4 core cycles (24 transmit cycles) for its
+BAG frame on the link, so the readout of a batch is paced by the link and
+the room in the FIFO, not by the rounding. The framer reads a word, sends
+its low half and then, unless the low half is a descriptor, its high half.
+The frames on the link are the same as with one entry a word. The FIFO
+takes four DP16KD, two more than the 65-bit FIFO of 512 entries before it
+with the same storage, because a DP16KD writes at most 36 bits a cycle.
 
-A read that has waited 8 cycles raises ``rd_urgent`` for one cycle. So does
-a read made while nothing is rounded or staged (the first bag of a batch and
-every read of a discard readout), at once, because the vector FIFO would
-otherwise run dry. The scatter answers ``rd_urgent`` by holding the walk for
-one cycle (``walk_load`` and ``walk_step`` low), which leaves the port free
-four cycles later. A read is therefore accepted at most 12 cycles after it
-is raised, inside its window, and the rounding never stops for the walk.
-Each read raises ``rd_urgent`` at most once, so the readout takes at most
-one walk cycle per bag and none when the walk leaves a cycle free in time.
-A read goes out only while the vector FIFO has room for 64 more entries,
-which covers the bag being rounded, the staged bag, the new bag and the
-rounding pipeline.
+The sums land in a staging register, from which a bag moves to the
+rounding register when the bag before has finished. A read may go out when
+its sums would land after the staging register has passed its bag on, that
+is while nothing is staged, nothing is rounded, or the bag being rounded is
+in its fifth cycle or later. One read is in flight at a time. A read of a
+captured bag also needs 32 free words in the FIFO, which covers the last
+word of the bag before, the bag being rounded, the staged bag and the new
+bag, with one word to spare for the free count that is read one cycle late.
+
+A read waits for a cycle the walk leaves free. It raises ``rd_urgent`` for
+one cycle when the FIFO holds fewer than 36 words (four BAG frames, 57 core
+cycles of the link), and at once in a discard readout or when the
+transmit link went down during the readout. The scatter answers
+``rd_urgent`` by holding the walk for one cycle (``walk_load`` and
+``walk_step`` low), which leaves the port free four cycles later. The
+bag's frame is then complete in the FIFO about 30 cycles after the FIFO ran
+low, before the four frames in it have gone out, so the link does not wait
+for the readout. Each read raises ``rd_urgent`` at most once, so the readout
+takes at most one walk cycle per bag, as before, and none when the walk
+leaves a cycle free before the FIFO runs low. When the link is the
+bottleneck, a read is raised with about 220 words in the FIFO and can wait
+about 350 cycles for a free walk cycle.
+
+The framer keeps four finished words ahead of the serializer. A BAG frame
+takes the framer 23 cycles and the link 24, and with two words the eight
+framer cycles between the last data word of one frame and the header of
+the next left an idle word on the link after every frame. A CREDIT frame
+between BAG frames still leaves one idle word behind it.
 
 .. list-table:: Readout timing
    :header-rows: 1
 
    * - Step
      - Core cycles
-   * - Rounding of one bag
-     - 17
-   * - Read window before the rounding would break
-     - 17
-   * - Longest wait before ``rd_urgent``
-     - 8 (0 with nothing rounded or staged)
+   * - Rounding of one bag (nine FIFO words)
+     - 9
+   * - Read allowed before the bag being rounded ends
+     - 4
+   * - FIFO room a read needs
+     - 32 words
+   * - FIFO fill below which a waiting read raises ``rd_urgent``
+     - 36 words
    * - ``rd_urgent`` to a free port
      - 4
    * - Accepted read to sums
      - 4
+   * - BAG frame on the link
+     - 14.4
 
 
 Registers, counters and error log
@@ -1565,10 +1589,16 @@ random channel and keeps every return FIFO full from the first cycle, which
 is the walk's best case. It adds 13 cycles a batch for the links held at
 the start, the pipeline drain and the hand-over to the next batch.
 
-The readout needs ``17 x bags + 18`` cycles: 17 a bag, and 18 for the first
-read, the pipeline drain, the BATCH_END entry and the release of the
-accumulator buffer. The scatter of batch ``n+2`` waits for the readout of
-batch ``n``, so the slower of the two sets the batch period.
+The readout needs ``9 x bags + 18`` cycles with the FIFO empty: 9 a bag,
+and 18 for the first read, the pipeline drain, the BATCH_END entry and the
+release of the accumulator buffer. Its frames take the link 14.4 cycles a
+BAG frame, or 16.2 while the record limit moves, because a CREDIT frame
+and the idle word behind it then come every 24 words. Readouts follow each
+other through the link, so a readout that starts behind a full FIFO ends
+later, and the link cycles of a batch bound the period as well. The model
+runs the readout through the FIFO and the link at 16.2 cycles a bag. The
+scatter of batch ``n+2`` waits for the readout of batch ``n``, so the
+slowest of the walk, the readout and the link sets the batch period.
 
 .. list-table:: Walk and readout per batch
    :header-rows: 1
@@ -1579,30 +1609,34 @@ batch ``n``, so the slower of the two sets the batch period.
      - Walk cycles, mean and worst
      - Busy at 72 M/s
      - Readout cycles
+     - Link cycles
      - Limit
      - Margin
    * - Rated mix (Zipf, four duplicates)
      - 4096
      - 256
-     - 4410, 4502
+     - 4414, 4513
      - 86%
-     - 4370
-     - 83.6 M/s
+     - 3754
+     - 4150
+     - 83.5 M/s
      - 16%
    * - 256-lookup batches
      - 256
      - 16
-     - 295, 315
+     - 295, 316
      - 92%
-     - 290
+     - 164
+     - 262
      - 78.1 M/s
      - 8.5%
    * - One row in every lookup
      - 4096
      - 256
-     - 4370, 4370
+     - 4369, 4369
      - 85%
-     - 4370
+     - 3754
+     - 4150
      - 84.4 M/s
      - 17%
    * - Every lookup in one bag, bag count 1
@@ -1610,37 +1644,43 @@ batch ``n``, so the slower of the two sets the batch period.
      - 1
      - 4154, 4279
      - 81%
-     - 35
+     - 29
+     - 19
      - 88.7 M/s
      - 23%
    * - Every lookup in one bag, bag count 256
      - 4096
      - 256
-     - 4402, 4483
+     - 4405, 4491
      - 86%
-     - 4370
+     - 3754
+     - 4150
      - 83.7 M/s
      - 16%
    * - Zipf, 16 duplicates
      - 4096
      - 256
-     - 4372, 4386
+     - 4372, 4389
      - 85%
-     - 4370
+     - 3754
+     - 4150
      - 84.3 M/s
      - 17%
 
-Busy is the mean walk cycles over ``1.25 N``. The limit is ``90 M/s x N``
-over the mean of the larger of the two cycle counts per batch, and the
-margin is the limit over 72 M/s. No batch of these kinds ran past its
-period in the model. The segmenter's one lookup per cycle caps every case
-at 90 M/s.
+Busy is the mean walk cycles over ``1.25 N``. The readout cycles run from
+the first read to the release of the accumulator buffer with the FIFO
+empty at the start, and the FIFO still holds about 24 bags when they end.
+The limit is ``90 M/s x N`` over the mean of the largest of the three cycle
+counts per batch, and the margin is the limit over 72 M/s. No batch of
+these kinds ran past its period in the model. The segmenter's one lookup
+per cycle caps every case at 90 M/s.
 
-The model holds the walk for 252 of the 256 reads of a batch at the rated
+The model holds the walk for 254 of the 256 reads of a batch at the rated
 mix, because with every return waiting the walk is free only in short
-bunches. In the device it also waits for the SDRAM (see Latency), and
-reads go out in those cycles. With one row in every lookup the walk is
-never free, and every read holds it once.
+bunches, and the link asks for a bag every 16.2 cycles. In the device it
+also waits for the SDRAM (see Latency), and reads go out in those cycles.
+With one row in every lookup the walk is never free, and every read that
+finds the FIFO low holds it once.
 
 Latency at the rated mix
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1649,13 +1689,15 @@ A full batch of 4096 lookups has 1024 distinct rows, 256 per channel, and
 about 14 updates per channel arrive during its 57 us period. The fetch takes
 (256 + 14) x 18 cycles / 133.33 MHz / 0.7 = 52.1 us and overlaps the scan
 (at most 512 cycles, 5.7 us, two for each group of one entry) and the
-scatter, which follows the returns. The readout then takes 256 x 17 + 18 =
-4370 core cycles, 48.6 us, longer than the 41.0 us that the transmit link
-needs for 256 BAG frames. The readout of the batch before has finished by
-then, because it started a batch period earlier. The fixed path (crossings,
-first SDRAM access, last list walk, pipeline drain) is about 0.6 us, an
-assumed figure. Last lookup in to last vector out is therefore about 101 us,
-within the 200 us limit.
+scatter, which follows the returns. The readout then rounds 256 bags in
+256 x 9 + 18 = 2322 core cycles (25.8 us), and the link sends their frames
+in 41.0 us, or 46.1 us with a CREDIT frame and an idle word every 24 words
+while records arrive. The frames of the batch before have left by then,
+because its readout started a batch period earlier. The fixed path
+(crossings, first SDRAM access, last list walk, pipeline drain) is about
+0.6 us, an assumed figure. Last lookup in to last vector out is therefore
+about 99 us, within the 200 us limit. With 17 cycles a bag, as before the
+two-entry FIFO words, the readout took 48.6 us and the sum was 101 us.
 
 Smallest batch at full rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1679,11 +1721,11 @@ Batches of 160 lookups or more run at 72 M/s. Below that the rate is
 which stays below 512 records.
 
 The walk and the readout must also fit in ``1.25 N`` cycles. For 160
-lookups in 10 bags the cycle model of the section on core sizes gives 192
-walk cycles on average and 209 at worst, and 188 for the readout, against
-200. Eleven of its 100 batches ran over by a few cycles, which the record
-FIFO absorbs, and the mean rate is 75.0 M/s, so they do not move this
-bound.
+lookups in 10 bags the cycle model of the section on core sizes gives 191
+walk cycles on average and 210 at worst, 110 for the readout and 164 for
+its frames on the link, against 200. Ten of its 100 batches ran over by a
+few cycles, which the record FIFO absorbs, and the mean rate is 75.3 M/s,
+so they do not move this bound.
 
 All-distinct traffic and updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1720,10 +1762,10 @@ the record FIFO (512 entries, 5.7 us), for the update FIFO (at most the 2432
 entries of a full update credit, 18 us) and for two discard readouts (2 x
 2.8 us). The first new batch then reads behind the updates that survived, at
 worst 128 updates on one channel at about 0.2 us each (26 us). The link
-trains again only after FLUSH has left, behind at most the 512 entries of
-the vector FIFO (32 BAG frames of 12 words at 13.3 ns a word, with the CREDIT
-frames between them about 5.5 us). These steps add up to 91 us, 20 us of
-them the eye search.
+trains again only after FLUSH has left, behind at most the 256 words of
+the vector FIFO (28 BAG frames of 12 words at 13.3 ns a word, with the
+CREDIT frames between them about 5.0 us). These steps add up to 90 us,
+20 us of them the eye search.
 
 After a receive or board reset the search is a full one (48.0 us), but the
 flush waits above then lie before the first TRAIN word, because the ASIC
@@ -1735,14 +1777,27 @@ That sum leaves out the bag state. An OPEN waits for its bag-state copy,
 and the copy is freed only at the end of the readout of the batch three
 before it (see Batch life). When the loss lands just as a 256-bag batch
 starts its readout and two more batches wait behind it, the first new batch
-takes the copy of the batch right behind it, so it waits for two readouts of
-256 x 17 + 18 = 4370 core cycles (48.6 us each). Its records wait in the
-record FIFO meanwhile. With about 10 us for the new batch to pass the
-segmenter, its bank and its channel, the resume time at that point is about
-1.3 + 2 x 48.6 + 10 = 108 us, above the limit. The narrow eye search runs
-while the two readouts go on and ends long before the copy is free, so it
-adds nothing at this point. Where the link and not the bag state decides,
-it adds at most its own 19.7 us.
+takes the copy of the batch right behind it, so it waits for two readouts.
+Its records wait in the record FIFO meanwhile. A readout is paced by the
+transmit link (see Readout), and its copy is freed once its last bag is in
+the vector FIFO, about 24 BAG frames (4.3 us) before they have all gone
+out. The first readout sends a CREDIT frame only every 240 words, because
+the records behind the waiting OPEN do not move the record limit, so its
+frames take about 41.5 us. During the second the limits move, and a CREDIT
+frame with the idle word behind it comes every 24 words (46.1 us). With
+about 10 us for the new batch to pass the segmenter, its bank and its
+channel, the resume time at that point is about 1.3 + 41.5 + 46.1 - 4.3 +
+10 = 94.6 us. With 17 cycles a bag the two readouts took 48.6 us each and
+the sum was 108 us. The narrow eye search runs while the two readouts go
+on and ends long before the copy is free, so it adds nothing at this
+point. Where the link and not the bag state decides, it adds at most its
+own 19.7 us.
+
+The sum is larger when the loss lands while the vector FIFO is still full
+of the frames of the batch before, because the two readouts then wait for
+those frames as well, about 1.3 + 41.5 + 46.1 + 10 = 98.9 us. If the limits
+moved through both readouts, so that CREDIT frames came every 24 words in
+the first one too, it would be 103.5 us. No case is built at that point.
 
 The short case ``resume_after_retrain`` sets up that point. Batch 1 has 256
 bags and 256 distinct rows on channel 0, so its readout starts late, and
@@ -1760,23 +1815,27 @@ IRQ_STATUS and STATUS against the model afterwards.
    * - Event
      - 4349fe4
      - 3fdf976, with the narrow eye search
+     - d2fd1e3, two entries a FIFO word
    * - LINK_UP at the ASIC
      - 1.23 us
      - 19.58 us
+     - 19.72 us
    * - OPEN of batch 5 on the link
      - 1.28 us
      - 19.63 us
+     - 19.76 us
    * - First READ of batch 5
      - 101.95 us
      - 103.21 us
+     - 92.62 us
 
 The eye search of a retrain ends while the new batch would still wait for
-its bag-state copy, so it moves LINK_UP but hardly the first read.
-
-The case fails on the 100 us limit and is a listed miss. Every batch result,
-counter and register it reads matched the model. A fourth bag-state copy
-would let the new batch open while the second readout runs, at the cost of
-the flag and count memory of one more batch. It has not been tried.
+its bag-state copy, so it moves LINK_UP but hardly the first read. With
+the readout paced by the link the case meets the 100 us limit, and every
+batch result, counter and register it reads matches the model. A fourth
+bag-state copy, which would let the new batch open while the second
+readout runs, moves the worst point one batch deeper instead, and it is
+not in the design.
 
 The testbench times every retrain of every short case, and only
 ``resume_after_retrain`` checks the limit. The run of all short cases at
@@ -2012,7 +2071,8 @@ every frame with the model. Cases are files in ``tests/cases``.
        ``zipf_dup16_full``, ``batch256``
    * - Readout in free walk cycles
      - reduction array testbench (reads only on a free port), output unit
-       testbench (``rd_urgent`` within its bound, rounding without a break)
+       testbench (one ``rd_urgent`` a read, BAG frames back to back with the
+       walk always busy, at most one idle word per CREDIT frame)
      - ``readout_under_full_walk``, ``one_row_full``, ``one_bag_full``
    * - Resets during a walk
      -
