@@ -1470,9 +1470,11 @@ rounding register when the bag before has finished. A read may go out when
 its sums would land after the staging register has passed its bag on, that
 is while nothing is staged, nothing is rounded, or the bag being rounded is
 in its fifth cycle or later. One read is in flight at a time. A read of a
-captured bag also needs 32 free words in the FIFO, which covers the last
-word of the bag before, the bag being rounded, the staged bag and the new
-bag, with one word to spare for the free count that is read one cycle late.
+captured bag also needs 32 free words in the FIFO. The free count is read
+one cycle late, and from that cycle on at most 30 words can still be
+written: up to three of the bag before in the rounding pipeline (with a bag
+staged and the read in the fifth rounding cycle), the bag being rounded,
+the staged bag and the new bag.
 
 A read waits for a cycle the walk leaves free. It raises ``rd_urgent`` for
 one cycle when the FIFO holds fewer than 36 words (four BAG frames, 57 core

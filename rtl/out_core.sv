@@ -63,8 +63,9 @@ module out_core #(
   localparam int STAGES  = 6;
   localparam int DEPTH   = 1 << SPACE_LOG2;
 
-  // Words a readout may still write after a read is issued: the last word
-  // of the bag before, the bag being rounded, the staged bag and the new bag.
+  // Words a readout may still write after a read is issued: up to three of
+  // the bag before in the rounding pipeline, the bag being rounded, the
+  // staged bag and the new bag, 30 in all.
   localparam int READ_SPACE = 32;
 
   // A waiting read asks the walk for a cycle once the FIFO holds fewer
