@@ -1840,38 +1840,46 @@ readout runs, moves the worst point one batch deeper instead, and it is
 not in the design.
 
 The testbench times every retrain of every short case, and only
-``resume_after_retrain`` checks the limit. The run of all short cases at
-commit 63c8169 shows that ``credit_retrain_fifo_full``, a link loss with 502
-entries in the record FIFO behind an OPEN that waits for its bag state, is
-over the limit as well.
+``resume_after_retrain`` checks the limit. ``credit_retrain_fifo_full``, a
+link loss with 502 entries in the record FIFO behind an OPEN that waits for
+its bag state, was over the limit as well with 17 cycles a bag. An SDRAM or
+board reset is not held to the limit.
 
-.. list-table:: Resume times in the short cases at commit 63c8169
+.. list-table:: Resume times in the short cases at commits 0709456 and d2fd1e3
    :header-rows: 1
 
    * - Case
      - Cause of the retrain
-     - Resume time
+     - 0709456
+     - d2fd1e3
    * - ``resume_after_retrain``
      - ASIC retrain at the worst point above
-     - 101.95 us
+     - 103.21 us
+     - 92.62 us
    * - ``credit_retrain_fifo_full``
      - link loss, record FIFO full
-     - 100.57 us
+     - 100.59 us
+     - 87.21 us
    * - ``link_loss_in_long_walk``
      - link loss during a long walk
-     - 89.05 us
+     - 89.11 us
+     - 87.69 us
    * - ``crc_error_credit``
      - header error
-     - 8.74 us
+     - 25.66 us
+     - 25.66 us
    * - ``first_cycle_after_reset``
      - receive reset, core reset, SDRAM reset
-     - 2.57, 9.96 and 199.78 us
+     - 49.09, 64.48 and 199.77 us
+     - 49.09, 64.50 and 199.78 us
    * - ``sdram_reset_during_update``
      - SDRAM reset
-     - 199.77 us
+     - 258.55 us
+     - 258.55 us
    * - ``board_reset_idle``
      - board reset
-     - 187.36 us
+     - 187.39 us
+     - 187.39 us
 
 Accumulators
 ~~~~~~~~~~~~
