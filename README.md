@@ -95,20 +95,20 @@ committed seed and on seed 1 of run 039.
 
 | Item | Figure | Commit | Record |
 |---|---|---|---|
-| Short top-level cases against the reference model | 73 of 74 pass (functional, error, credit, record path past its credit, register, reset, walk, readout, hard SDRAM reset, PLL lock loss, lane training, retrain requests across resets and 17 numbered-update cases); `resume_after_retrain` is a listed miss (known issue 6) | 0709456 | `make sim`, runs/039 |
+| Short top-level cases against the reference model | 74 of 74 pass (functional, error, credit, record path past its credit, register, reset, walk, readout, hard SDRAM reset, PLL lock loss, lane training, retrain requests across resets and 17 numbered-update cases); `resume_after_retrain` passes since the two-entry vector FIFO words (92.62 us) | 18062f0 | `make sim`, runs/040 |
 | Unit testbenches | 12 of 12 pass, among them the error-log read swept over every cycle of an ERRLOG_DATA access and the receiver's record queue overrun (records, one log entry, discards and limits, seen failing with five mismatches on the RTL of 971e763); the update pool's queue-full, head-latency and flush checks catch their 4 planted faults (`make -C tb/unit/update_pool faults`) | 0709456, b1e1fc4 | `make unit`, runs/039 |
 | Model unit tests | 163 pass | 0709456 | `make model-test`, runs/039 |
 | Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | 0709456 | `make mutate` (CI) |
 | Murphi models | update path 3,593,479 states in 123 s, insert pipeline 697,551 states in 15 s, no error | 9f28964 | `make model` |
 | Murphi model of the UPDATE frame numbering | 5,165,461 states in 79 s, and 6,486,715 states in 107 s for the copy with a batch, no error; 17 of 17 planted faults in the models caught | 80a1720 | `make model`, runs/012 |
-| Steady-state rate at the rated mix | 80.81 M lookups/s against 72 (walk busy 82.1 %) | 0709456 | `make full-sim`, runs/039 |
+| Steady-state rate at the rated mix | 81.72 M lookups/s against 72 (walk busy 83.3 %), the rated-mix case alone; 80.81 M/s and 82.1 % at 0709456 | d2fd1e3 | `make full-sim`, runs/040, runs/039 |
 | Rate with 256-lookup batches | 75.29 M lookups/s against 72 | 0709456 | runs/039 |
 | Rate with one row in every lookup | 81.79 M lookups/s against 72 | 0709456 | runs/039 |
 | Rate with every lookup in one bag | 79.87 M lookups/s against 72 | 0709456 | runs/039 |
 | Rate with Zipf at 16 duplicates | 81.86 M lookups/s against 72 | 0709456 | runs/039 |
 | All-distinct rate | 28.14 M lookups/s against 18 | 0709456 | runs/039 |
 | Bag values, row counts and SDRAM reads in the full-length cases | all six cases exact, ROWS_READ equal to each channel's READ count | 0709456 | runs/039 |
-| Last-in to last-out latency at the rated mix | 109.4 us against 200 us | 0709456 | runs/039 |
+| Last-in to last-out latency at the rated mix | 99.9 us against 200 us (109.4 us at 0709456) | d2fd1e3 | runs/040, runs/039 |
 | Numbered UPDATE frames (go-back-N) | built; 17 short cases and the full-length update stream with an SDRAM reset pass, 6,144 updated slots hold their newest contents; serving resumed 102.8 us after LINK_UP in the update stream | 0709456 | runs/019, runs/021, runs/039 |
 | Record overrun | the first record refused at the receiver's queue aborts the batch once (PROTOCOL, detail 7), its later frames are discarded and every record credit comes back (`record_queue_overrun`, receiver testbench) | 0709456 | `make sim`, known issue 19 |
 | Hard SDRAM reset and PLL lock loss | a board reset finishes the burst, closes every bank and keeps CKE high; an SDRAM PLL lock loss during read bursts and a core PLL lock loss with a batch in flight give the specification's cut flags, log entries and PRECHARGE ALL, and the untouched channels stay exact | 0709456 | runs/018, `make sim` |
@@ -134,7 +134,7 @@ committed seed and on seed 1 of run 039.
 | Item | Best figure | Target | Commit | Record |
 |---|---|---|---|---|
 | Four-seed sign-off | seeds 2 and 1 of run 039 finished in 83 and 146 minutes and meet every clock; seeds 3 and 4 were still routing after about 150 minutes (known issue 1); all four seeds of run 038 finished, in 132 to 203 minutes, and one met every clock | every seed finished and reported | 0709456, 15f6ccb | runs/039, runs/038 |
-| Resume after a retrain | 103.21 us at the worst point (`resume_after_retrain`), LINK_UP 19.58 us after the first TRAIN word; a fourth bag-state copy was tried and moves the worst point instead (known issue 6) | 100 us | 0709456 | runs/017, runs/039 |
+| Resume after a retrain | 92.62 us at the point of `resume_after_retrain`, which now passes; estimated 98.9 to 103.5 us where the vector FIFO is still full when the link is lost, no case (known issue 6) | 100 us | d2fd1e3 | runs/040, runs/017 |
 | Transmit side out of context | 177.4 to 188.5 MHz | 200 MHz | 54a7dea | runs/003 |
 | `make full` from a clean checkout, release 1.0 | run 039 at 0709456: every stage before place and route passed and seeds 2 and 1 meet every clock; the post-route checks were fixed during routing (54fa354, 832fd92), seeds 3 and 4 had not finished, so the bitstream stage had not run, and packing seed 2 by hand stopped on ecppack's SOURCEB_MODE, fixed in 935762b after the run | every stage passes at one commit | 0709456 | runs/039 |
 
@@ -145,7 +145,7 @@ committed seed and on seed 1 of run 039.
 3. **Three RTL files stay under 90 % line coverage** although the total is 97.9 % (4,511 of 4,609 lines, commit 0709456, run 039): `fe_pkg` 0 %, `rx_queue` 76.2 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines have no caller (three CRC functions of `fe_pkg`) or need a reset sequence that no case drives. The record queue cases fill `rx_queue` past its credit, which took it from 68.4 to 73.7 % and `rx_core` from 92.7 to 94.4 % (0555783), and the overrun rule of commit 2cbb9a0 added lines that they cover. The five lines left in `rx_queue` are its `clear` branch, whose input (`rec_path_reset` of `rx_core`) is tied to 0 in `link_rx`, so no stimulus can reach them. The same holds for `upd_path_reset` and the path reset of `rx_update_stage`.
 4. **The gate-level smoke test and the four-state run are narrow.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. The pool's free-order assertion is not compiled in the four-state run, because Icarus has no queues of arrays. Neither run is part of CI (runs/024).
 5. **Routing time varies between seeds and settings.** Every seed of runs 028, 029 and 032 finished in 37 to 86 minutes of routing but one (137 minutes, run 028 seed 2); with the floorplan regions the seeds of run 035 took 72 to 97 minutes, those of run 037 57 to 92 minutes with eight runs sharing the machine, and those of run 038 132 to 203 minutes with five runs and the simulations of five branches sharing it. Seeds 2 and 1 of run 039 took 83 and 146 minutes, and seeds 3 and 4 had not finished after about 150 minutes. A trial seed of the bound pad routes on the netlist of run 037 was stopped after 225 minutes with about 4,000 overused wires left, while seed 2 of run 039, with the same binding, finished in 83 minutes. Two seeds of run 036 were stopped after 79 minutes to free the machine, and a trial of `--router router2 --tmg-ripup` was stopped after 16 iterations with its overuse growing (runs/036). In runs 022 to 025 most seeds were still routing after 80 to 120 minutes; a heat map of the router's overuse then put the peaks in the rows beside the block RAM rows (runs/025).
-6. **Serving resumes 103.21 us after a retrain at the worst point, against 100 us.** `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). A fourth bag-state copy was tried and is not in the design. With it this case resumed in 57.45 us, but the worst point only moves one batch deeper: with four 256-bag batches live and a fifth OPEN waiting, the first new batch again waits for two readouts, because the fourth batch holds its hash buffer until its own scatter, which follows the second readout, so by the specification's sum that point takes about 108 us. The trial also lowered the segmenter's out-of-context figure from 156.67 to 148.63 MHz and lengthened the rated mix's latency from 109.4 to 115.2 us, so it was left out; no case was built at the deeper point. The specification's sum for this point also leaves out the wait of the open batch's drop for the close-time scan of the batch before it, which takes up to 5.7 us since the dedup banks' read enables were tied high (commit 727944e), and the channel reads of batches closed before the loss. `credit_retrain_fifo_full` measures 100.57 us but has no limit line. The case is listed in `tests/known_failures.txt`.
+6. **Serving may resume later than 100 us after a retrain at a point no case covers.** `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). Two earlier attempts missed the limit: the narrow eye search on a retrain (103.21 us, it moved LINK_UP but not the first read) and a fourth bag-state copy (57.45 us on the case, but the worst point moves one batch deeper, about 108 us by the specification's sum, and the segmenter's out-of-context figure fell from 156.67 to 148.63 MHz), which is not in the design. The third writes two entries a vector FIFO word, so a bag is rounded in 9 core cycles instead of 17 and a readout is paced by the transmit link; the case now passes at 92.62 us and `credit_retrain_fifo_full` takes 87.21 us (100.59 us before). By the specification's sum the case's point takes 94.6 us. Where the vector FIFO is still full of the batch before's frames when the link is lost, the two readouts also wait for those frames, about 98.9 us, and 103.5 us if CREDIT frames came every 24 words through both readouts; no case has been built at that point. The sum also leaves out the wait of the open batch's drop for the close-time scan of the batch before it (up to 5.7 us since commit 727944e) and the channel reads of batches closed before the loss.
 7. **Events in a crossing synchronizer at a reset are lost.** The receive event counts, the update-loss count and, since commit dec9d33, the retrain request from CONTROL[8] cross with both sides reset together (`JOINT_RESET` of `cdc_pulse`), which removed the overcount of up to 63 that made UPDATES_LOST read 128 and UPDATES_IN 56 too many (`drop_after_close_full_registers` and `drop_at_scatter_end_sweep` pass since commit 1cdf9d8). The price is that a few events still in the synchronizer at the reset are not counted, and a retrain request still in it is dropped; no case measures either. A retrain request written in the same access that clears the receive reset (CONTROL[2]) can, by a reading of the RTL, pass one or two of its seven pulse cycles and restart the new training; the interface document does not give that case and no case covers it.
 8. **A PLL lock loss is simulated in two cases only.** A lock loss leaves no clock to close the channels, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). `sdram_lock_loss_open_pages` drops the SDRAM PLL's lock during read bursts on channels 0 and 2 and checks the drop, flush, log entries, cut flags, the first command of every channel after relock, the untouched channels' rows, and the reload and clear; `core_lock_loss_survivors` covers a slow-clock cut with the pages closed and a core lock loss with a batch in flight. Both pass. The design cannot tell how long the lock was lost, a second cut of a channel already flagged is not logged again, a board reset shorter than about 300 ns runs a second flush, and updates lost to a board reset are not counted, because the register file is reset as well. No case covers these four.
 9. **The SDRAM write budget rests on assumed buffer figures.** Release paths were over the 1270 ps limit on run 034 seed 4 (1417 ps), run 033 seed 1 (1521 ps), run 035 seed 2 and seeds 1, 3 and 4 of run 037 (1376, 1379 and 1399 ps), because the router detoured these unconstrained nets and two pads of a tile could share one fast wire. Since commit bf10191 each DQ write path is chosen wire-disjoint with its flop and bound with locked strength before routing (`flow/pad_routes.py`), so every seed has the same routes, at most 743 ps for data and 756 ps for the enable (run 039). The 1270 ps enable limit counts an output-enable buffer 349 ps slower than the output buffer, a figure from the Trellis timing data, not from a measurement. The read capture moved one VCO step earlier (1.25 ns) and passes RTL simulation from 2400 to 7100 ps of round trip, but no timing simulation with pad delays was run (runs/020, runs/032, `doc/io_budgets.rst`).
@@ -153,8 +153,8 @@ committed seed and on seed 1 of run 039.
 11. **Numbered UPDATE frames: corner cases not covered.** LINK_UP bit 17 misses a receive retrain that lies wholly inside a transmit reset. A transmit reset can look to the receiver like FLUSH having left, and end its flush wait early. An update with an out-of-range slot puts the pool's write count out of step with the ASIC's until the next flush. The write count assumes each channel frees its slots in queue order, which a Verilator-only assertion checks (runs/019, runs/021).
 12. **An SDRAM soft reset cancelled early drops queued reads without a flush.** If the host clears CONTROL[1] before the channels stop, the reads already queued are dropped and a batch could miss rows. The interface document gives the host rule (keep the bit set until STATUS[2] reads 0); no case covers it.
 13. **The model's error-log order can differ from the RTL's.** When the record FIFO is empty, the segmenter's drop entry can be logged before the receiver's entry for the same drop; the model assumes the receiver's comes first, which holds only when records are queued ahead of the ABORT.
-14. **Unit LUT counts exceed the requirements' estimates** (dedup bank 2,347 against 1,600, output unit about 5,000 against 3,000, receiver 3,149 against 2,500); the design uses 196 block RAMs against the estimated 150. The receiver count was taken before the per-lane eye search was added (the whole design grew by about 1,400 LUT4 with it, run 032) and has not been measured again. The estimates are not targets.
-15. **Mean-pooling mode is not built.** Its result is defined in the specification, and the rounding stage has its insertion point; the output unit's growth limit of one tenth has not been measured against an implementation.
+14. **Unit LUT counts exceed the requirements' estimates** (dedup bank 2,347 against 1,600, output unit about 5,700 against 3,000, receiver 3,149 against 2,500); the design used 196 block RAMs against the estimated 150 at 0709456, and the 130-bit vector FIFO adds two more (198, not synthesized as a whole since). The output core grew from 2,767 to 3,416 LUT4 out of context with the second set of four rounders. The receiver count was taken before the per-lane eye search was added (the whole design grew by about 1,400 LUT4 with it, run 032) and has not been measured again. The estimates are not targets.
+15. **Mean-pooling mode is not built.** Its result is defined in the specification, and the rounding stage has its insertion point; the output unit's growth limit of one tenth has not been measured against an implementation. Since the readout rounds eight elements a cycle, a mean mode at that insertion point needs eight dividers instead of four.
 16. **Most unit testbenches run only in Verilator.** Icarus lacks the queues of structs and associative arrays they use.
 17. **The receiver drops coincident error-log entries.** When a LINK_LOSS, a rejected frame, a COUNT and a PROTOCOL detail 7 entry fall in one cycle, only the first is written, and the others are not counted as an overflow, against the specification's rule that every rejected frame and every link loss is logged. The interface document states the behaviour; no case covers it.
 18. **Some new checks have no failing stimulus.** A planted fault in the update pool's drain flag is not caught by the pool's unit testbench. The simulation check of the pool's ready stayed silent over every short case, which shows that the RTL agrees with the full decision but not that the check can see that fault. In the eye search, a verdict taken with the lanes' absent flags a cycle late is not caught, because no stimulus makes a lane absent on the last observed nibble. The SDRAM channel testbench's 30-cycle close check measures a close during a write burst, not the worst case of a READ that the specification derives. The crossing check's rules for multipliers (registered on CLK0, or unregistered with the clock and reset wires of the block shared, commits 0efb3a0 and 832fd92) have run only on routed designs that pass; no bad crossing through a multiplier was planted. The early flags of the dedup bank, the segmenter, the SDRAM scheduler and the update pool each have a simulation check that was seen failing on a planted stale version, but those plants were made in copies and are not part of any committed fault table.

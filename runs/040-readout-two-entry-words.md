@@ -1,0 +1,68 @@
+# Run 040: readout with two entries a vector FIFO word
+
+`resume_after_retrain` failed at 103.21 us against the 100 us limit. The
+first batch opened after the retrain waits for a bag-state copy that is
+freed only when two 256-bag readouts have ended, and the output core wrote
+one 65-bit entry a core cycle, so a bag took 17 cycles and a readout 4370
+cycles (48.6 us), while the link needs 41.0 us for the 256 BAG frames.
+
+The vector FIFO is now 130 bits wide and 256 words deep (commit 6634d8e).
+A descriptor fills a word alone and every other word carries two data
+entries, so the core writes a bag in nine words and nine cycles with eight
+rounders, and the framer reads a word one half at a time. Reads are paced
+by the FIFO's room (32 free words), and a waiting read raises `rd_urgent`
+only when the FIFO holds fewer than 36 words, so it can wait a long time for
+a cycle the walk leaves free. With the rounding faster than the link, the
+framer became the limit: its two-word queue left an idle word on the link
+after every BAG frame (26 instead of 24 transmit cycles a frame), and a
+queue of four words sends them back to back. A CREDIT frame still leaves one
+idle word behind it. The full flag of the queue is a register since
+d2fd1e3, with the same cycles.
+
+| Figure | 09f0f18 (0709456 for run 039) | d2fd1e3 |
+|---|---|---|
+| `resume_after_retrain` | 103.21 us (listed miss) | 92.62 us (pass) |
+| `credit_retrain_fifo_full` | 100.59 us | 87.21 us |
+| `link_loss_in_long_walk` | 89.11 us | 87.69 us |
+| rated mix, steady-state rate | 80.81 M/s | 81.72 M/s |
+| rated mix, whole run | 74.89 M/s | 75.93 M/s |
+| rated mix, walk busy from the 2nd batch | 82.1 % | 83.3 % |
+| rated mix, readout hold from the 2nd batch | 4.7 % | 4.6 % |
+| rated mix, worst last-in to last-out latency | 109.4 us | 99.9 us |
+| `out_core` out of context, 120 MHz target | 173.52 MHz, 2,767 LUT4, 5,795 FF | 166.20 MHz, 3,416 LUT4, 6,530 FF |
+| `out_framer` out of context, 200 MHz target | 217.06 MHz, 1,593 LUT4 | 201.13 MHz, 1,609 LUT4 |
+| vector FIFO block RAMs | 2 DP16KD | 4 DP16KD |
+
+```
+[475271333] resume after the retrain at 382650000: 92.62 us, LINK_UP after 19.72 us, batch 5 opened at 19.76 us
+[2403400000] worst last-in to last-out latency 99.9 us
+[2403400000] steady-state rate 81.72 M lookups/s, 94208 lookups in 1152.9 us
+scatter walk, from the second batch: 23 batches, 113052 cycles, busy 83.3%, ... readout hold 4.6%, ...
+ooc out_core at 120 MHz: exit 0; Max frequency for clock 'clk': 166.20 MHz (PASS at 120.00 MHz);
+ooc out_framer at 200 MHz: exit 0; Max frequency for clock 'clk': 201.13 MHz (PASS at 200.00 MHz);
+```
+
+Most reads of the rated mix still hold the walk, because the link asks for
+a bag every 14.4 to 16.2 core cycles and the walk is free less often than
+that, but no read holds it more than once, and the walk lost fewer cycles
+than before. The out-of-context figure of `out_framer` fell to 201.13 MHz;
+its worst path runs from the word queue's full logic through the prefetch's
+take into the enable of the 65-bit head register. A version that loaded
+the head register whenever it was free gave 201.09 MHz and was not kept.
+The figures of run 039 for the base are those of its logs; the two resume
+cases and the OOC runs of the base were run again at 09f0f18 and agree.
+
+`make lint`, `make unit` (12 of 12, run as `make -C tb/unit all -j2`),
+`make sim` (74 of 74, through `tb/run_cases.py --jobs 2`) and `make
+model-test` (163) pass. The output unit testbench now checks that the link
+sends the BAG frames of a 256-bag readout with the walk always busy with no
+more idle words than CREDIT frames between them; with the urgent fill set
+to 4 words in a copy of `out_core` it failed (5025 cycles, 1051 idle words
+for 17 CREDIT frames). The top-level testbench checks that a read is taken
+four cycles after its `rd_urgent` and within 600 cycles.
+
+Not run: the other six full-length cases, synthesis of the whole design,
+place and route, coverage, the gate-level and four-state runs. The
+transmit and core clocks of the full device have not been measured with
+this change, and no case is built at the point where the vector FIFO is
+full when the link is lost (specification, Resume after a retrain).
