@@ -1897,8 +1897,10 @@ synthesis at commit a1f384f the design uses 195 DP16KD, 39,765 LUT4 plus
 fills 57% of the logic cells. The walk and readout rework added eight
 DP16KD for the 144-bit return FIFOs, about 3,800 LUT4 and 5,300
 flip-flops, most of them in the back row registers, the output unit's
-staging register and the wider FIFO output stages. The exact figures of
-each run are in the run records.
+staging register and the wider FIFO output stages. The vector FIFO of
+130-bit words added two DP16KD, about 700 LUT4 and 850 flip-flops, most of
+them in the second set of four rounders, for 198 DP16KD of 208 at commit
+480ab14. The exact figures of each run are in the run records.
 
 .. list-table::
    :header-rows: 1

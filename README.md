@@ -153,7 +153,7 @@ committed seed and on seed 1 of run 039.
 11. **Numbered UPDATE frames: corner cases not covered.** LINK_UP bit 17 misses a receive retrain that lies wholly inside a transmit reset. A transmit reset can look to the receiver like FLUSH having left, and end its flush wait early. An update with an out-of-range slot puts the pool's write count out of step with the ASIC's until the next flush. The write count assumes each channel frees its slots in queue order, which a Verilator-only assertion checks (runs/019, runs/021).
 12. **An SDRAM soft reset cancelled early drops queued reads without a flush.** If the host clears CONTROL[1] before the channels stop, the reads already queued are dropped and a batch could miss rows. The interface document gives the host rule (keep the bit set until STATUS[2] reads 0); no case covers it.
 13. **The model's error-log order can differ from the RTL's.** When the record FIFO is empty, the segmenter's drop entry can be logged before the receiver's entry for the same drop; the model assumes the receiver's comes first, which holds only when records are queued ahead of the ABORT.
-14. **Unit LUT counts exceed the requirements' estimates** (dedup bank 2,347 against 1,600, output unit about 5,700 against 3,000, receiver 3,149 against 2,500); the design used 196 block RAMs against the estimated 150 at 0709456, and the 130-bit vector FIFO adds two more (198, not synthesized as a whole since). The output core grew from 2,767 to 3,416 LUT4 out of context with the second set of four rounders. The receiver count was taken before the per-lane eye search was added (the whole design grew by about 1,400 LUT4 with it, run 032) and has not been measured again. The estimates are not targets.
+14. **Unit LUT counts exceed the requirements' estimates** (dedup bank 2,347 against 1,600, output unit about 5,700 against 3,000, receiver 3,149 against 2,500); the design used 196 block RAMs against the estimated 150 at 0709456, and 198 at 480ab14 with the 130-bit vector FIFO (42,812 LUT4 against 42,103). The output core grew from 2,767 to 3,416 LUT4 out of context with the second set of four rounders. The receiver count was taken before the per-lane eye search was added (the whole design grew by about 1,400 LUT4 with it, run 032) and has not been measured again. The estimates are not targets.
 15. **Mean-pooling mode is not built.** Its result is defined in the specification, and the rounding stage has its insertion point; the output unit's growth limit of one tenth has not been measured against an implementation. Since the readout rounds eight elements a cycle, a mean mode at that insertion point needs eight dividers instead of four.
 16. **Most unit testbenches run only in Verilator.** Icarus lacks the queues of structs and associative arrays they use.
 17. **The receiver drops coincident error-log entries.** When a LINK_LOSS, a rejected frame, a COUNT and a PROTOCOL detail 7 entry fall in one cycle, only the first is written, and the others are not counted as an overflow, against the specification's rule that every rejected frame and every link loss is logged. The interface document states the behaviour; no case covers it.

@@ -32,6 +32,7 @@ d2fd1e3, with the same cycles.
 | `out_core` out of context, 120 MHz target | 173.52 MHz, 2,767 LUT4, 5,795 FF | 166.20 MHz, 3,416 LUT4, 6,530 FF |
 | `out_framer` out of context, 200 MHz target | 217.06 MHz, 1,593 LUT4 | 201.13 MHz, 1,609 LUT4 |
 | vector FIFO block RAMs | 2 DP16KD | 4 DP16KD |
+| whole design after synthesis (`make synth`, 480ab14) | 196 DP16KD, 42,103 LUT4, 44,783 FF | 198 DP16KD, 42,812 LUT4, 45,637 FF |
 
 ```
 [475271333] resume after the retrain at 382650000: 92.62 us, LINK_UP after 19.72 us, batch 5 opened at 19.76 us
@@ -61,8 +62,12 @@ to 4 words in a copy of `out_core` it failed (5025 cycles, 1051 idle words
 for 17 CREDIT frames). The top-level testbench checks that a read is taken
 four cycles after its `rd_urgent` and within 600 cycles.
 
-Not run: the other six full-length cases, synthesis of the whole design,
-place and route, coverage, the gate-level and four-state runs. The
+Synthesis of the whole design and packing pass (`make synth pack`, 198 of
+208 DP16KD, 63 % of the logic cells). The two resume cases and
+`readout_under_full_walk` pass again at 480ab14 with the same times.
+
+Not run: the other six full-length cases, place and route, coverage, the
+planted faults, the gate-level and four-state runs. The
 transmit and core clocks of the full device have not been measured with
 this change, and no case is built at the point where the vector FIFO is
 full when the link is lost (specification, Resume after a retrain).
