@@ -175,8 +175,8 @@ module out_core #(
   assign read_fire  = rd_valid && rd_ready;
 
   // Urgent once per read, when the FIFO runs low, and at once for a read
-  // whose bag is not written. The walk then leaves the port free four
-  // cycles later.
+  // whose bag is not written (a discard readout, or the transmit link lost).
+  // The walk then leaves the port free four cycles later.
   logic urgent_sent, urgent_now, fill_low;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -123,10 +123,9 @@ module out_framer (
 
   // Two-word prefetch after the vector FIFO, with the entry at its head in a
   // register. The FIFO output feeds the word flip-flops directly, and the
-  // halves are picked on the way to the head register, where the prefetch
-  // of single entries had its multiplexer already. A word holds a
-  // descriptor alone in its low half, or two data entries, low half first.
-  // The prefetch empties with the FIFO on a core reset as well.
+  // halves are picked by the multiplexer in front of the head register. A
+  // word holds a descriptor alone in its low half, or two data entries, low
+  // half first. The prefetch empties with the FIFO on a core reset as well.
   (* ram_style = "logic" *) logic [129:0] slot [2];
   logic        slot_write, slot_read, slot_half;
   logic [1:0]  slot_count;
