@@ -1462,8 +1462,8 @@ BAG frame on the link, so the readout of a batch is paced by the link and
 the room in the FIFO, not by the rounding. The framer reads a word, sends
 its low half and then, unless the low half is a descriptor, its high half.
 The frames on the link are the same as with one entry a word. The FIFO
-takes four DP16KD, two more than the 65-bit FIFO of 512 entries before it
-with the same storage, because a DP16KD writes at most 36 bits a cycle.
+takes four DP16KD, where 512 entries of 65 bits with the same storage would
+take two, because a DP16KD writes at most 36 bits a cycle.
 
 The sums land in a staging register, from which a bag moves to the
 rounding register when the bag before has finished. A read may go out when
@@ -1485,7 +1485,7 @@ transmit link went down during the readout. The scatter answers
 bag's frame is then complete in the FIFO about 30 cycles after the FIFO ran
 low, before the four frames in it have gone out, so the link does not wait
 for the readout. Each read raises ``rd_urgent`` at most once, so the readout
-takes at most one walk cycle per bag, as before, and none when the walk
+takes at most one walk cycle per bag, and none when the walk
 leaves a cycle free before the FIFO runs low. When the link is the
 bottleneck, a read is raised with about 220 words in the FIFO and can wait
 about 350 cycles for a free walk cycle.
