@@ -1488,7 +1488,7 @@ for the readout. Each read raises ``rd_urgent`` at most once, so the readout
 takes at most one walk cycle per bag, and none when the walk
 leaves a cycle free before the FIFO runs low. When the link is the
 bottleneck, a read is raised with about 220 words in the FIFO and can wait
-about 350 cycles for a free walk cycle.
+about 300 cycles for a free walk cycle.
 
 The framer keeps four finished words ahead of the serializer. A BAG frame
 takes the framer 23 cycles and the link 24, and with two words the eight
