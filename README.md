@@ -102,8 +102,8 @@ committed seed and on seed 1 of run 039.
 | Murphi models | update path 3,593,479 states in 123 s, insert pipeline 697,551 states in 15 s, no error | 9f28964 | `make model` |
 | Murphi model of the UPDATE frame numbering | 5,165,461 states in 79 s, and 6,486,715 states in 107 s for the copy with a batch, no error; 17 of 17 planted faults in the models caught | 80a1720 | `make model`, runs/012 |
 | Steady-state rate at the rated mix | 81.72 M lookups/s against 72 (walk busy 83.3 %), the rated-mix case alone; 80.81 M/s and 82.1 % at 0709456 | d2fd1e3 | `make full-sim`, runs/040, runs/039 |
-| Rate with 256-lookup batches | 75.29 M lookups/s against 72 | 0709456 | runs/039 |
-| Rate with one row in every lookup | 81.79 M lookups/s against 72 | 0709456 | runs/039 |
+| Rate with 256-lookup batches | 76.02 M lookups/s against 72 (75.29 at 0709456) | d2fd1e3 | runs/040, runs/039 |
+| Rate with one row in every lookup | 84.99 M lookups/s against 72 (81.79 at 0709456) | d2fd1e3 | runs/040, runs/039 |
 | Rate with every lookup in one bag | 79.87 M lookups/s against 72 | 0709456 | runs/039 |
 | Rate with Zipf at 16 duplicates | 81.86 M lookups/s against 72 | 0709456 | runs/039 |
 | All-distinct rate | 28.14 M lookups/s against 18 | 0709456 | runs/039 |

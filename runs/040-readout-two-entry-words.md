@@ -29,6 +29,8 @@ d2fd1e3, with the same cycles.
 | rated mix, walk busy from the 2nd batch | 82.1 % | 83.3 % |
 | rated mix, readout hold from the 2nd batch | 4.7 % | 4.6 % |
 | rated mix, worst last-in to last-out latency | 109.4 us | 99.9 us |
+| one_row_full: steady rate, walk busy, readout hold, latency | 81.79 M/s, 79.5 %, 4.8 %, 215.9 us | 84.99 M/s, 82.6 %, 5.1 %, 208.8 us |
+| batch256: steady rate, walk busy, readout hold, latency | 75.29 M/s, 78.2 %, 3.7 %, 20.4 us | 76.02 M/s, 78.9 %, 3.7 %, 20.0 us |
 | `out_core` out of context, 120 MHz target | 173.52 MHz, 2,767 LUT4, 5,795 FF | 166.20 MHz, 3,416 LUT4, 6,530 FF |
 | `out_framer` out of context, 200 MHz target | 217.06 MHz, 1,593 LUT4 | 201.13 MHz, 1,609 LUT4 |
 | vector FIFO block RAMs | 2 DP16KD | 4 DP16KD |
@@ -46,7 +48,12 @@ ooc out_framer at 200 MHz: exit 0; Max frequency for clock 'clk': 201.13 MHz (PA
 Most reads of the rated mix still hold the walk, because the link asks for
 a bag every 14.4 to 16.2 core cycles and the walk is free less often than
 that, but no read holds it more than once, and the walk lost fewer cycles
-than before. The out-of-context figure of `out_framer` fell to 201.13 MHz;
+than before (about 5,200 against 5,390 over 23 batches). With one row in
+every lookup, where the walk is never free, it lost slightly more: 3,792
+cycles over 15 batches against 3,711, 253 of 256 reads a batch against
+247, within the bound of one per bag. Its walk busy fraction still rose,
+from 79.5 to 82.6 %, because the shorter readout no longer holds back the
+scatter of the batch after next. The out-of-context figure of `out_framer` fell to 201.13 MHz;
 its worst path runs from the word queue's full logic through the prefetch's
 take into the enable of the 65-bit head register. A version that loaded
 the head register whenever it was free gave 201.09 MHz and was not kept.
@@ -66,8 +73,9 @@ Synthesis of the whole design and packing pass (`make synth pack`, 198 of
 208 DP16KD, 63 % of the logic cells). The two resume cases and
 `readout_under_full_walk` pass again at 480ab14 with the same times.
 
-Not run: the other six full-length cases, place and route, coverage, the
-planted faults, the gate-level and four-state runs. The
+Not run: the full-length cases `all_distinct_full`, `one_bag_full`,
+`zipf_dup16_full` and `update_stream_reset_resume`, place and route,
+coverage, the planted faults, the gate-level and four-state runs. The
 transmit and core clocks of the full device have not been measured with
 this change, and no case is built at the point where the vector FIFO is
 full when the link is lost (specification, Resume after a retrain).
