@@ -52,8 +52,9 @@ than before (about 5,200 against 5,390 over 23 batches). With one row in
 every lookup, where the walk is never free, it lost slightly more: 3,792
 cycles over 15 batches against 3,711, 253 of 256 reads a batch against
 247, within the bound of one per bag. Its walk busy fraction still rose,
-from 79.5 to 82.6 %, because the shorter readout no longer holds back the
-scatter of the batch after next. The out-of-context figure of `out_framer` fell to 201.13 MHz;
+from 79.5 to 82.6 %, and the cycles with no batch to walk fell from 15.4 to
+12.0 %, as the scatter of the batch after next waits less for the shorter
+readout. The out-of-context figure of `out_framer` fell to 201.13 MHz;
 its worst path runs from the word queue's full logic through the prefetch's
 take into the enable of the 65-bit head register. A version that loaded
 the head register whenever it was free gave 201.09 MHz and was not kept.
