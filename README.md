@@ -95,20 +95,20 @@ committed seed and on seed 1 of run 039.
 
 | Item | Figure | Commit | Record |
 |---|---|---|---|
-| Short top-level cases against the reference model | 74 of 74 pass (functional, error, credit, record path past its credit, register, reset, walk, readout, hard SDRAM reset, PLL lock loss, lane training, retrain requests across resets and 17 numbered-update cases); `resume_after_retrain` passes since the two-entry vector FIFO words (92.62 us) | 18062f0 | `make sim`, runs/040 |
+| Short top-level cases against the reference model | 74 of 74 pass (functional, error, credit, record path past its credit, register, reset, walk, readout, hard SDRAM reset, PLL lock loss, lane training, retrain requests across resets and 17 numbered-update cases); `resume_after_retrain` passes since the two-entry vector FIFO words (92.62 us) | 18062f0 | `make sim`, runs/041 |
 | Unit testbenches | 12 of 12 pass, among them the error-log read swept over every cycle of an ERRLOG_DATA access and the receiver's record queue overrun (records, one log entry, discards and limits, seen failing with five mismatches on the RTL of 971e763); the update pool's queue-full, head-latency and flush checks catch their 4 planted faults (`make -C tb/unit/update_pool faults`) | 0709456, b1e1fc4 | `make unit`, runs/039 |
 | Model unit tests | 163 pass | 0709456 | `make model-test`, runs/039 |
 | Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | 0709456 | `make mutate` (CI) |
 | Murphi models | update path 3,593,479 states in 123 s, insert pipeline 697,551 states in 15 s, no error | 9f28964 | `make model` |
 | Murphi model of the UPDATE frame numbering | 5,165,461 states in 79 s, and 6,486,715 states in 107 s for the copy with a batch, no error; 17 of 17 planted faults in the models caught | 80a1720 | `make model`, runs/012 |
-| Steady-state rate at the rated mix | 81.72 M lookups/s against 72 (walk busy 83.3 %), the rated-mix case alone; 80.81 M/s and 82.1 % at 0709456 | d2fd1e3 | `make full-sim`, runs/040, runs/039 |
-| Rate with 256-lookup batches | 76.02 M lookups/s against 72 (75.29 at 0709456) | d2fd1e3 | runs/040, runs/039 |
-| Rate with one row in every lookup | 84.99 M lookups/s against 72 (81.79 at 0709456) | d2fd1e3 | runs/040, runs/039 |
+| Steady-state rate at the rated mix | 81.72 M lookups/s against 72 (walk busy 83.3 %), the rated-mix case alone; 80.81 M/s and 82.1 % at 0709456 | d2fd1e3 | `make full-sim`, runs/041, runs/039 |
+| Rate with 256-lookup batches | 76.02 M lookups/s against 72 (75.29 at 0709456) | d2fd1e3 | runs/041, runs/039 |
+| Rate with one row in every lookup | 84.99 M lookups/s against 72 (81.79 at 0709456) | d2fd1e3 | runs/041, runs/039 |
 | Rate with every lookup in one bag | 79.87 M lookups/s against 72 | 0709456 | runs/039 |
 | Rate with Zipf at 16 duplicates | 81.86 M lookups/s against 72 | 0709456 | runs/039 |
 | All-distinct rate | 28.14 M lookups/s against 18 | 0709456 | runs/039 |
 | Bag values, row counts and SDRAM reads in the full-length cases | all six cases exact, ROWS_READ equal to each channel's READ count | 0709456 | runs/039 |
-| Last-in to last-out latency at the rated mix | 99.9 us against 200 us (109.4 us at 0709456) | d2fd1e3 | runs/040, runs/039 |
+| Last-in to last-out latency at the rated mix | 99.9 us against 200 us (109.4 us at 0709456) | d2fd1e3 | runs/041, runs/039 |
 | Numbered UPDATE frames (go-back-N) | built; 17 short cases and the full-length update stream with an SDRAM reset pass, 6,144 updated slots hold their newest contents; serving resumed 102.8 us after LINK_UP in the update stream | 0709456 | runs/019, runs/021, runs/039 |
 | Record overrun | the first record refused at the receiver's queue aborts the batch once (PROTOCOL, detail 7), its later frames are discarded and every record credit comes back (`record_queue_overrun`, receiver testbench) | 0709456 | `make sim`, known issue 19 |
 | Hard SDRAM reset and PLL lock loss | a board reset finishes the burst, closes every bank and keeps CKE high; an SDRAM PLL lock loss during read bursts and a core PLL lock loss with a batch in flight give the specification's cut flags, log entries and PRECHARGE ALL, and the untouched channels stay exact | 0709456 | runs/018, `make sim` |
@@ -134,7 +134,7 @@ committed seed and on seed 1 of run 039.
 | Item | Best figure | Target | Commit | Record |
 |---|---|---|---|---|
 | Four-seed sign-off | seeds 2 and 1 of run 039 finished in 83 and 146 minutes and meet every clock; seeds 3 and 4 were still routing after about 150 minutes (known issue 1); all four seeds of run 038 finished, in 132 to 203 minutes, and one met every clock | every seed finished and reported | 0709456, 15f6ccb | runs/039, runs/038 |
-| Resume after a retrain | 92.62 us at the point of `resume_after_retrain`, which now passes; estimated 98.9 to 103.5 us where the vector FIFO is still full when the link is lost, no case (known issue 6) | 100 us | d2fd1e3 | runs/040, runs/017 |
+| Resume after a retrain | 92.62 us at the point of `resume_after_retrain`, which now passes; estimated 98.9 to 103.5 us where the vector FIFO is still full when the link is lost, no case (known issue 6) | 100 us | d2fd1e3 | runs/041, runs/017 |
 | Transmit side out of context | 177.4 to 188.5 MHz | 200 MHz | 54a7dea | runs/003 |
 | `make full` from a clean checkout, release 1.0 | run 039 at 0709456: every stage before place and route passed and seeds 2 and 1 meet every clock; the post-route checks were fixed during routing (54fa354, 832fd92), seeds 3 and 4 had not finished, so the bitstream stage had not run, and packing seed 2 by hand stopped on ecppack's SOURCEB_MODE, fixed in 935762b after the run | every stage passes at one commit | 0709456 | runs/039 |
 

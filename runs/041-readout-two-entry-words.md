@@ -1,4 +1,4 @@
-# Run 040: readout with two entries a vector FIFO word
+# Run 041: readout with two entries a vector FIFO word
 
 `resume_after_retrain` failed at 103.21 us against the 100 us limit. The
 first batch opened after the retrain waits for a bag-state copy that is
