@@ -505,7 +505,7 @@ limit alone.
      - routed freely
      - 1156 to 1419
      - 1258 to 1399
-   * - Whole device, run 039, seed 2
+   * - Whole device, runs 039 and 040, seed 2
      - bound
      - 743
      - 756
@@ -769,7 +769,7 @@ These budgets were worked by hand from the figures above. No timing tool
 checked them, and no board or silicon was measured. The routed figures of the
 links and the QSPI port are those of one seed of run 006, whose netlist
 predates the plain tristate DQ pads. The SDRAM write routes are the paths
-bound before routing, the same on every seed of the whole device (run 039).
+bound before routing, the same on every seed of the whole device (runs 039 and 040).
 The read re-time routes are those of the four PHYs placed and routed alone
 (run 020), which leaves the rest of the device out of the routing around the
 pads. The clock networks, the pad buffers and the delay line step are assumed

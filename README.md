@@ -69,86 +69,99 @@ inputs changes (`flow/stage.py`), not their dates.
 
 ## Status
 
-Figures name the commit and the run record they come from. Commit 0709456
-is the netlist of the last place and route, run 039, a `make full` from a
-clean clone with an empty build folder. The commits after it change the
-post-route checks, the crossing probe, the CI stage list, documents and
-one parameter of the 64 reduction-engine multipliers (SOURCEB_MODE back to
-its default, because ecppack knows no other value, commit 935762b). The
-netlist synthesized at 935762b differs from that of 0709456 in that
-parameter only, and with seed 2 it places every one of its 98,322 cells on
-the same site as run 039 seed 2 did; its routing was not run again. The CI
-run (`.ci/run` on a clean clone with an empty HOME) passed at commits
-0709456, 54fa354 and eb6b384 in 10.2, 9.9 and 10.6 minutes, with
-place-and-route runs going on the same machine. The committed seed is seed 2, which meets every
-clock with 5 to 9 % of margin, and seed 1 meets every clock as well; the
+Release 1.0 is commit 09f0f18. `make full` ran on a clean clone of it with
+an empty build folder (run 040) and every stage passed: lint, model tests,
+unit testbenches, the short cases (73 of 74, `resume_after_retrain` a
+listed miss), synthesis, pins and pad enables, the seven full-length
+cases, place and route on all four seeds, coverage, the gate-level smoke
+test, the four-state run and the bitstream. All four seeds finished, in 97
+to 238 minutes of routing. The committed seed 2 meets every clock, setup
+and hold, with 5 to 9 % of margin, and seed 1 meets every clock too; seeds
+3 and 4 miss the core clock in the dedup bank (85.91 and 88.94 MHz). The
 placement of seed 2 with the floorplan regions drawn is
-`runs/039-placement-seed2.png`.
+`runs/040-placement-seed2.png`. The release misses one target: serving
+resumes 103.21 us after a retrain at the worst point, against 100 us
+(known issue 6).
 
-Release 1.0 is not named. `make full` has not passed every stage at one
-commit: its bitstream stage needs the SOURCEB_MODE fix of 935762b, which
-came after the run, and seeds 3 and 4 of run 039 were still routing when
-this status was written. Every clock is met, setup and hold, on the
-committed seed and on seed 1 of run 039.
+The commits after the release correct the documents against the RTL, add
+planted multiplier crossings to the crossing probe (and one rule to the
+check), add the unit testbench stimuli of known issue 18, redraw the
+insert pipeline model for the built five-stage dedup bank, and merge one
+RTL change, the two-entry readout (693d575, run 041). With it
+`resume_after_retrain` passes at 92.62 us and all 74 short and seven
+full-length cases pass, and seed 1 of its place and route meets the core,
+receive and transmit clocks but misses the SDRAM clock by 0.011 ns in a
+path the change does not touch. It has not been through `make full`, so
+its figures stand in a section of their own below the release's. The CI
+run (`.ci/run` on a clean clone with an empty HOME) passed at f7dc4db and
+at 693d575 in 10.5 and 9.2 minutes.
 
-### Met
+### Met by release 1.0
 
 | Item | Figure | Commit | Record |
 |---|---|---|---|
-| Short top-level cases against the reference model | 73 of 74 pass (functional, error, credit, record path past its credit, register, reset, walk, readout, hard SDRAM reset, PLL lock loss, lane training, retrain requests across resets and 17 numbered-update cases); `resume_after_retrain` is a listed miss (known issue 6) | 0709456 | `make sim`, runs/039 |
-| Unit testbenches | 12 of 12 pass, among them the error-log read swept over every cycle of an ERRLOG_DATA access and the receiver's record queue overrun (records, one log entry, discards and limits, seen failing with five mismatches on the RTL of 971e763); the update pool's queue-full, head-latency and flush checks catch their 6 planted faults, two of them stale drain flags caught in a flush during a fill and a flush withdrawn in mid-drain (`make -C tb/unit/update_pool faults`); the receiver's eye search probe catches a verdict strobe with the absent flags a cycle late | 0709456, b1e1fc4, a353355 | `make unit`, runs/039 |
-| Model unit tests | 163 pass | 0709456 | `make model-test`, runs/039 |
-| Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | 0709456 | `make mutate` (CI) |
+| Short top-level cases against the reference model | 73 of 74 pass (functional, error, credit, record path past its credit, register, reset, walk, readout, hard SDRAM reset, PLL lock loss, lane training, retrain requests across resets and 17 numbered-update cases); `resume_after_retrain` is a listed miss (known issue 6) | 09f0f18 | `make sim`, runs/040 |
+| Unit testbenches | 12 of 12 pass, among them the error-log read swept over every cycle of an ERRLOG_DATA access and the receiver's record queue overrun (records, one log entry, discards and limits, seen failing with five mismatches on the RTL of 971e763); the update pool's queue-full, head-latency and flush checks catch their 6 planted faults, two of them stale drain flags caught in a flush during a fill and a flush withdrawn in mid-drain (`make -C tb/unit/update_pool faults`); the receiver's eye search probe catches a verdict strobe with the absent flags a cycle late | 09f0f18 (12 of 12), b1e1fc4, 8be1465 (six pool faults), a353355 (eye search probe) | `make unit`, runs/040 |
+| Model unit tests | 163 pass | 09f0f18 | `make model-test`, runs/040 |
+| Planted faults | 4 of 4 caught (3 RTL, 1 constraint) | 09f0f18 | `make mutate` (CI) |
 | Murphi models | update path 3,593,479 states in 123 s (9f28964); insert pipeline of the built five-stage dedup bank 1,424,930 states in 53 s and its link queue copy (one key, 17 references) 83,404 states in 3 s, no error; 23 of 23 planted faults in the models caught, and a link queue threshold of 10 passes as an equivalent change | 9f28964, 3f06f2a | `make model`, `make -C formal mutants` |
 | Murphi model of the UPDATE frame numbering | 5,165,461 states in 79 s, and 6,486,715 states in 107 s for the copy with a batch, no error | 80a1720 | `make model`, runs/012 |
-| Steady-state rate at the rated mix | 80.81 M lookups/s against 72 (walk busy 82.1 %) | 0709456 | `make full-sim`, runs/039 |
-| Rate with 256-lookup batches | 75.29 M lookups/s against 72 | 0709456 | runs/039 |
-| Rate with one row in every lookup | 81.79 M lookups/s against 72 | 0709456 | runs/039 |
-| Rate with every lookup in one bag | 79.87 M lookups/s against 72 | 0709456 | runs/039 |
-| Rate with Zipf at 16 duplicates | 81.86 M lookups/s against 72 | 0709456 | runs/039 |
-| All-distinct rate | 28.14 M lookups/s against 18 | 0709456 | runs/039 |
-| Bag values, row counts and SDRAM reads in the full-length cases | all six cases exact, ROWS_READ equal to each channel's READ count | 0709456 | runs/039 |
-| Last-in to last-out latency at the rated mix | 99.9 us against 200 us (109.4 us at 0709456) | d2fd1e3 | runs/041, runs/039 |
-| Numbered UPDATE frames (go-back-N) | built; 17 short cases and the full-length update stream with an SDRAM reset pass, 6,144 updated slots hold their newest contents; serving resumed 102.8 us after LINK_UP in the update stream | 0709456 | runs/019, runs/021, runs/039 |
-| Record overrun | the first record refused at the receiver's queue aborts the batch once (PROTOCOL, detail 7), its later frames are discarded and every record credit comes back (`record_queue_overrun`, receiver testbench) | 0709456 | `make sim`, known issue 19 |
-| Hard SDRAM reset and PLL lock loss | a board reset finishes the burst, closes every bank and keeps CKE high; an SDRAM PLL lock loss during read bursts and a core PLL lock loss with a batch in flight give the specification's cut flags, log entries and PRECHARGE ALL, and the untouched channels stay exact | 0709456 | runs/018, `make sim` |
-| Receive lane training | per-lane eye search, full after a reset and narrow on a retrain; the receive budget closes with +354 ps on assumed figures (one static tap count: -396 ps); the four lane-training cases pass, and a static count cannot bring up the testbench's skewed lanes | 0709456 | `doc/io_budgets.rst`, `make sim` |
-| Pins | 239 ports on their balls and standards, checked against the package database and the netlist | 0709456 | `make pins`, `doc/pins.rst` |
-| Every clock, setup and hold, on the committed seed and one other | seed 2 of run 039: core 95.84, SDRAM 139.98, receive 163.80, transmit 163.32 MHz, hold pass (worst 0.059 ns with the assumed 0.30 ns skew), 83 minutes of routing; seed 1: core 95.17, SDRAM 133.82, receive 163.51, transmit 173.34 MHz, hold pass (0.017 ns), 146 minutes; crossings and pad routes within their limits on both; no allow-fail option | core 90, SDRAM 133.33, receive and transmit 150 MHz | 0709456 | runs/039 |
-| Transmit clock in the full device | 163.32 and 173.34 MHz on seeds 2 and 1 of run 039, 166.22 to 178.95 on every seed of run 038 | 150 MHz | 0709456, 15f6ccb | runs/039, runs/038 |
-| Hold in the full device | no violation on any finished seed of runs 035 to 039, worst slack 0.017 ns with an assumed 0.30 ns clock skew (known issue 2); since commit 0efb3a0 the multipliers' input registers are checked too | 0709456 | runs/039, runs/038 |
-| Bitstream | `ecppack` packs the routed configuration of run 039 seed 2 once its 64 SOURCEB_MODE lines are left out, the one parameter in which the netlist of 935762b differs (1.7 MB, by hand, known issue 20); seed 4 of run 037 before it | 0709456, 935762b | runs/039 |
-| Routed delay and skew of the clock crossings | 1218 paths in 71 listed crossings on every finished seed of run 039, each timed one within its bound, none unlisted or through forbidden logic; the crossing probe passes and fails on its six bad inputs (CI since 54fa354, multiplier variants since 1515151) | 0709456, 54fa354 | runs/039, `make cdc-probe` |
-| SDRAM write routes and output-enable budget | every DQ write path bound before routing: at most 743 ps data and 756 ps enable on every finished seed of run 039, against 1500 and 1270 ps; budget margins +876 ps (data setup) and +514 ps (enable) on assumed figures | 0709456 | runs/039, `doc/io_budgets.rst` |
-| Line coverage of the RTL over the passing short cases | 97.9 % (4,511 of 4,609 counted lines) against 90 % | 0709456 | `make coverage`, runs/039 |
+| Steady-state rate at the rated mix | 80.81 M lookups/s against 72 (walk busy 82.1 %) | 09f0f18 | `make full-sim`, runs/040 |
+| Rate with 256-lookup batches | 75.29 M lookups/s against 72 | 09f0f18 | runs/040 |
+| Rate with one row in every lookup | 81.79 M lookups/s against 72 | 09f0f18 | runs/040 |
+| Rate with every lookup in one bag | 79.87 M lookups/s against 72 | 09f0f18 | runs/040 |
+| Rate with Zipf at 16 duplicates | 81.86 M lookups/s against 72 | 09f0f18 | runs/040 |
+| All-distinct rate | 28.14 M lookups/s against 18 | 09f0f18 | runs/040 |
+| Bag values, row counts and SDRAM reads in the full-length cases | all six cases exact, ROWS_READ equal to each channel's READ count | 09f0f18 | runs/040 |
+| Last-in to last-out latency at the rated mix | 109.4 us against 200 us | 09f0f18 | runs/040 |
+| Numbered UPDATE frames (go-back-N) | built; 17 short cases and the full-length update stream with an SDRAM reset pass, 6,144 updated slots hold their newest contents; serving resumed 102.8 us after LINK_UP in the update stream | 09f0f18 | runs/019, runs/021, runs/040 |
+| Record overrun | the first record refused at the receiver's queue aborts the batch once (PROTOCOL, detail 7), its later frames are discarded and every record credit comes back (`record_queue_overrun`, receiver testbench) | 09f0f18 | `make sim`, known issue 19 |
+| Hard SDRAM reset and PLL lock loss | a board reset finishes the burst, closes every bank and keeps CKE high; an SDRAM PLL lock loss during read bursts and a core PLL lock loss with a batch in flight give the specification's cut flags, log entries and PRECHARGE ALL, and the untouched channels stay exact | 09f0f18 | runs/018, `make sim` |
+| Receive lane training | per-lane eye search, full after a reset and narrow on a retrain; the receive budget closes with +354 ps on assumed figures (one static tap count: -396 ps); the four lane-training cases pass, and a static count cannot bring up the testbench's skewed lanes | 09f0f18 | `doc/io_budgets.rst`, `make sim` |
+| Pins | 239 ports on their balls and standards, checked against the package database and the netlist | 09f0f18 | `make pins`, `doc/pins.rst` |
+| Every clock, setup and hold, on the committed seed and one other | seed 2 of run 040: core 95.84, SDRAM 139.98, receive 163.80, transmit 163.32 MHz, hold pass (worst 0.059 ns with the assumed 0.30 ns skew), 97 minutes of routing; seed 1: core 95.17, SDRAM 133.82, receive 163.51, transmit 173.34 MHz, hold pass (0.017 ns), 148 minutes; crossings and pad routes within their limits on both; no allow-fail option | core 90, SDRAM 133.33, receive and transmit 150 MHz | 09f0f18 | runs/040 |
+| Transmit clock in the full device | 163.32 to 173.76 MHz on every seed of run 040, 166.22 to 178.95 on every seed of run 038 | 150 MHz | 09f0f18, 15f6ccb | runs/040, runs/038 |
+| Hold in the full device | no violation on any finished seed of runs 035 to 040, worst slack 0.017 ns with an assumed 0.30 ns clock skew (known issue 2); since commit 0efb3a0 the multipliers' input registers are checked too | 09f0f18 | runs/040, runs/038 |
+| Bitstream | `make bitstream` packs the routed configuration of run 040 seed 2 (`ecppack --compress`, 1.7 MB), as the last stage of `make full`; nothing has been loaded into a device | 09f0f18 | runs/040 |
+| Routed delay and skew of the clock crossings | 1218 paths in 71 listed crossings on every seed of run 040, each timed one within its bound, none unlisted or through forbidden logic; the crossing probe passes and fails on its six bad inputs (CI since 54fa354, multiplier variants since 1515151) | 09f0f18, 1515151 | runs/040, `make cdc-probe` |
+| SDRAM write routes and output-enable budget | every DQ write path bound before routing: at most 743 ps data and 756 ps enable on every seed of run 040, against 1500 and 1270 ps; budget margins +876 ps (data setup) and +514 ps (enable) on assumed figures | 09f0f18 | runs/040, `doc/io_budgets.rst` |
+| Line coverage of the RTL over the passing short cases | 97.9 % (4,511 of 4,609 counted lines) against 90 % | 09f0f18 | `make coverage`, runs/040 |
 | SDRAM bus efficiency on random slots | 96.2 to 97.1 % of cycles carry data (unit testbench) | 9f28964 | `tb/unit/sdram_channel` |
-| Tristate pad enables | 132 tristate pads, 129 enable nets, one release flop per SDRAM pad straight into its I/O cell's T, none constant; the check fails on an I/O cell with T tied low and on the old elaboration of BB cells | 0709456 | `make pad-oe`, runs/039 |
-| Gate-level smoke test | passes on the netlist, every DQ pin of the four channels toggles, no DQ contention | 0709456 | `make gate`, runs/039 |
-| Four-state run | no unknown control output in 240 us from the release of every reset, 228,030 pin checks; the planted unknown is caught | 0709456 | `make icarus-x`, runs/039 |
+| Tristate pad enables | 132 tristate pads, 129 enable nets, one release flop per SDRAM pad straight into its I/O cell's T, none constant; the check fails on an I/O cell with T tied low and on the old elaboration of BB cells | 09f0f18 | `make pad-oe`, runs/040 |
+| Gate-level smoke test | passes on the netlist, every DQ pin of the four channels toggles, no DQ contention | 09f0f18 | `make gate`, runs/040 |
+| Four-state run | no unknown control output in 240 us from the release of every reset, 228,030 pin checks; the planted unknown is caught | 09f0f18 | `make icarus-x`, runs/040 |
 | Hold check | the check reads registered multipliers from the SDF and stops on one without timing; its probe catches a late-clocked multiplier and stops on an SDF with the multiplier's checks removed, beside its four earlier outcomes (CI) | 832fd92 | `make hold-probe`, `doc/timing_checks.rst` |
-| I/O budgets | transmit +323 ps, QSPI +2916 ps, SDRAM read capture setup +264 ps and hold +157 ps (unloaded tOH), SDRAM write as above, on assumed figures | 0709456 | `doc/io_budgets.rst` |
-| Floorplan regions in the flow | `flow/floorplan.py` derives a region beside its bank for each SDRAM channel, the receiver and the transmitter from the device and the netlist, and the flow places with it by default; the receive clock met on every finished seed with regions in runs 035 and 037 to 039 | 0709456 | runs/039, `doc/floorplan.rst` |
+| I/O budgets | transmit +323 ps, QSPI +2916 ps, SDRAM read capture setup +264 ps and hold +157 ps (unloaded tOH), SDRAM write as above, on assumed figures | 09f0f18 | `doc/io_budgets.rst` |
+| Floorplan regions in the flow | `flow/floorplan.py` derives a region beside its bank for each SDRAM channel, the receiver and the transmitter from the device and the netlist, and the flow places with it by default; the receive clock met on every finished seed with regions in runs 035 and 037 to 040 | 09f0f18 | runs/040, `doc/floorplan.rst` |
+
+### Since release 1.0, on main
+
+| Item | Figure | Commit | Record |
+|---|---|---|---|
+| Resume after a retrain | `resume_after_retrain` 92.62 us against 100 us (passes, 103.21 us at the release), `credit_retrain_fifo_full` 87.21 us; 98.9 to 103.5 us by the specification's sum at a point with the vector FIFO full, no case (known issue 6) | 693d575 | runs/041 |
+| Short top-level cases | 74 of 74 pass | 693d575 | `make sim` (CI), runs/041 |
+| Full-length cases | 7 of 7 pass: rated mix 81.72 M lookups/s (walk busy 83.3 %), 256-lookup batches 76.02, one row in every lookup 84.99, one bag 81.27, Zipf at 16 duplicates 84.95, all distinct 28.18; rated-mix latency 99.9 us | 6b83390 | runs/041 |
+| Place and route | seed 1: core 97.14, SDRAM 133.14 (misses by 0.011 ns, channel 1 slot map), receive 167.84, transmit 172.38 MHz, hold pass, crossings pass; seed 2 unfinished when this status was written; 198 DP16KD | 6b83390 | runs/041 |
 
 ### Open
 
 | Item | Best figure | Target | Commit | Record |
 |---|---|---|---|---|
-| Four-seed sign-off | seeds 2 and 1 of run 039 finished in 83 and 146 minutes and meet every clock; seeds 3 and 4 were still routing after about 150 minutes (known issue 1); all four seeds of run 038 finished, in 132 to 203 minutes, and one met every clock | every seed finished and reported | 0709456, 15f6ccb | runs/039, runs/038 |
-| Resume after a retrain | 92.62 us at the point of `resume_after_retrain`, which now passes; estimated 98.9 to 103.5 us where the vector FIFO is still full when the link is lost, no case (known issue 6) | 100 us | d2fd1e3 | runs/041, runs/017 |
-| Transmit side out of context | 177.4 to 188.5 MHz | 200 MHz | 54a7dea | runs/003 |
-| `make full` from a clean checkout, release 1.0 | run 039 at 0709456: every stage before place and route passed and seeds 2 and 1 meet every clock; the post-route checks were fixed during routing (54fa354, 832fd92), seeds 3 and 4 had not finished, so the bitstream stage had not run, and packing seed 2 by hand stopped on ecppack's SOURCEB_MODE, fixed in 935762b after the run | every stage passes at one commit | 0709456 | runs/039 |
+| Resume after a retrain in the release | 103.21 us at the worst point (`resume_after_retrain`); passes at 92.62 us since the two-entry readout, which has not been through `make full` (known issue 6) | 100 us | 09f0f18, 693d575 | runs/040, runs/041 |
+| Transmit side out of context | 177.4 to 188.5 MHz; the framer 201.13 MHz since the two-entry readout | 200 MHz | 54a7dea, d2fd1e3 | runs/003, runs/041 |
+| `make full` on main | the two-entry readout has seed 1 of place and route only | every stage passes at one commit | 693d575 | runs/041 |
 
 ## Known issues
 
-1. **Two of the four seeds of run 039 are reported.** Seeds 2 and 1 of run 039 (netlist of commit 0709456, with the floorplan regions and the bound pad routes) meet every clock, setup and hold. Seed 2, the committed seed, has 6.5 % of margin on the core clock (95.84 MHz), 5.0 % on the SDRAM clock (139.98), 9.2 % on receive (163.80) and 8.9 % on transmit (163.32); seed 1 has 5.7 % on the core clock but only 0.4 % on the SDRAM clock (133.82 MHz, 0.027 ns). Seeds 3 and 4 were still routing after about 150 minutes, with about 10,000 and 21,000 overused wires left, when this status had to be written, so their figures are missing. On the netlist of run 038, which lacks only the third round of fixes, all four seeds finished, seed 4 met every clock and seeds 1 to 3 missed by 0.188 to 0.608 ns in the segmenter and the SDRAM scheduler, the paths that the third round changes. The SDRAM clock has the least margin of the four on both meeting seeds. `flow/setup_paths.py` lists every failing endpoint from the SDF, and each run record gives the groups that are left.
+1. **Two of the four seeds of the release miss the core clock.** In run 040 (release 1.0, commit 09f0f18) every seed finished and every seed meets the SDRAM, receive and transmit clocks and hold. Seeds 2 and 1 meet the core clock too (95.84 and 95.17 MHz), but seed 3 reaches 85.91 MHz (10 endpoints, -0.529 ns) and seed 4 88.94 MHz (14 endpoints, -0.133 ns), both in one dedup bank's stage 4: from the stage 5 probe flag through the link queue push, the follow decision, the way select and the hit summary into the stage 5 group register, ten LUT levels. Taking the probe and follow terms into stage 4 a cycle ahead would shorten it; that has not been tried. The SDRAM clock has the least margin of the four on the meeting seeds: 5.0 % on seed 2 but 0.4 % on seed 1 (133.82 MHz), and seed 1 of run 041 misses it by 0.011 ns in channel 1's slot map, a path that run 041's change does not touch. `flow/setup_paths.py` lists every failing endpoint from the SDF.
 2. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives global clock arcs zero delay in its SDF and gets hold wrong for clocks taken through fabric, so `flow/hold_check.py` checks minimum delays from the SDF and adds 0.30 ns of skew, a figure of ours and not the data sheet's. Every seed of runs 028, 029 and 032 passes with a worst slack of 0.017 ns, within that assumption. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
-3. **Three RTL files stay under 90 % line coverage** although the total is 97.9 % (4,511 of 4,609 lines, commit 0709456, run 039): `fe_pkg` 0 %, `rx_queue` 76.2 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines have no caller (three CRC functions of `fe_pkg`) or need a reset sequence that no case drives. The record queue cases fill `rx_queue` past its credit, which took it from 68.4 to 73.7 % and `rx_core` from 92.7 to 94.4 % (0555783), and the overrun rule of commit 2cbb9a0 added lines that they cover. The five lines left in `rx_queue` are its `clear` branch, whose input (`rec_path_reset` of `rx_core`) is tied to 0 in `link_rx`, so no stimulus can reach them. The same holds for `upd_path_reset` and the path reset of `rx_update_stage`.
+3. **Three RTL files stay under 90 % line coverage** although the total is 97.9 % (4,511 of 4,609 lines, commit 09f0f18, run 040): `fe_pkg` 0 %, `rx_queue` 76.2 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines have no caller (three CRC functions of `fe_pkg`) or need a reset sequence that no case drives. The record queue cases fill `rx_queue` past its credit, which took it from 68.4 to 73.7 % and `rx_core` from 92.7 to 94.4 % (0555783), and the overrun rule of commit 2cbb9a0 added lines that they cover. The five lines left in `rx_queue` are its `clear` branch, whose input (`rec_path_reset` of `rx_core`) is tied to 0 in `link_rx`, so no stimulus can reach them. The same holds for `upd_path_reset` and the path reset of `rx_update_stage`.
 4. **The gate-level smoke test and the four-state run are narrow.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. The pool's free-order assertion is not compiled in the four-state run, because Icarus has no queues of arrays. Neither run is part of CI (runs/024).
-5. **Routing time varies between seeds and settings.** Every seed of runs 028, 029 and 032 finished in 37 to 86 minutes of routing but one (137 minutes, run 028 seed 2); with the floorplan regions the seeds of run 035 took 72 to 97 minutes, those of run 037 57 to 92 minutes with eight runs sharing the machine, and those of run 038 132 to 203 minutes with five runs and the simulations of five branches sharing it. Seeds 2 and 1 of run 039 took 83 and 146 minutes, and seeds 3 and 4 had not finished after about 150 minutes. A trial seed of the bound pad routes on the netlist of run 037 was stopped after 225 minutes with about 4,000 overused wires left, while seed 2 of run 039, with the same binding, finished in 83 minutes. Two seeds of run 036 were stopped after 79 minutes to free the machine, and a trial of `--router router2 --tmg-ripup` was stopped after 16 iterations with its overuse growing (runs/036). In runs 022 to 025 most seeds were still routing after 80 to 120 minutes; a heat map of the router's overuse then put the peaks in the rows beside the block RAM rows (runs/025).
-6. **Serving may resume later than 100 us after a retrain at a point no case covers.** `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). Two earlier attempts missed the limit: the narrow eye search on a retrain (103.21 us, it moved LINK_UP but not the first read) and a fourth bag-state copy (57.45 us on the case, but the worst point moves one batch deeper, about 108 us by the specification's sum, and the segmenter's out-of-context figure fell from 156.67 to 148.63 MHz), which is not in the design. The third writes two entries a vector FIFO word, so a bag is rounded in 9 core cycles instead of 17 and a readout is paced by the transmit link; the case now passes at 92.62 us and `credit_retrain_fifo_full` takes 87.21 us (100.59 us before). By the specification's sum the case's point takes 94.6 us. Where the vector FIFO is still full of the batch before's frames when the link is lost, the two readouts also wait for those frames, about 98.9 us, and 103.5 us if CREDIT frames came every 24 words through both readouts; no case has been built at that point. The sum also leaves out the wait of the open batch's drop for the close-time scan of the batch before it (up to 5.7 us since commit 727944e) and the channel reads of batches closed before the loss.
+5. **Routing takes up to four hours a seed.** The seeds of run 040 took 97, 148, 189 and 238 minutes of routing (seeds 2, 1, 3 and 4), with up to six place-and-route runs and other simulations on the machine, so `make full` took 258 minutes. Seeds 2 and 1 of run 039 took 83 and 146 minutes, and its seeds 3 and 4 had not finished after about 150 minutes; the seeds of run 038 took 132 to 203 minutes, and those of runs 028 to 037 37 to 137 minutes. Router1's overuse falls slowly on seeds 3 and 4 (about 15,000 wires left after 10,000 s on seed 4) and then collapses. A trial of `--router router2 --tmg-ripup` was stopped after 16 iterations with its overuse growing (runs/036). In runs 022 to 025 a heat map of the router's overuse put the peaks in the rows beside the block RAM rows (runs/025).
+6. **Serving resumes 103.21 us after a retrain in release 1.0, and may still take more than 100 us on main at a point no case covers.** In release 1.0 `resume_after_retrain` is a listed miss (`tests/known_failures.txt`) at 103.21 us. `resume_after_retrain` measures from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, with a 256-bag batch early in its readout, two more behind it, the record FIFO full and 128 updates pending on one channel. The new batch waits for a bag-state copy, which is freed only when two 256-bag readouts have ended (specification, section Resume after a retrain). Two earlier attempts missed the limit: the narrow eye search on a retrain (103.21 us, it moved LINK_UP but not the first read) and a fourth bag-state copy (57.45 us on the case, but the worst point moves one batch deeper, about 108 us by the specification's sum, and the segmenter's out-of-context figure fell from 156.67 to 148.63 MHz), which is not in the design. The third writes two entries a vector FIFO word, so a bag is rounded in 9 core cycles instead of 17 and a readout is paced by the transmit link; the case now passes at 92.62 us and `credit_retrain_fifo_full` takes 87.21 us (100.59 us before). By the specification's sum the case's point takes 94.6 us. Where the vector FIFO is still full of the batch before's frames when the link is lost, the two readouts also wait for those frames, about 98.9 us, and 103.5 us if CREDIT frames came every 24 words through both readouts; no case has been built at that point. The sum also leaves out the wait of the open batch's drop for the close-time scan of the batch before it (up to 5.7 us since commit 727944e) and the channel reads of batches closed before the loss.
 7. **Events in a crossing synchronizer at a reset are lost.** The receive event counts, the update-loss count and, since commit dec9d33, the retrain request from CONTROL[8] cross with both sides reset together (`JOINT_RESET` of `cdc_pulse`), which removed the overcount of up to 63 that made UPDATES_LOST read 128 and UPDATES_IN 56 too many (`drop_after_close_full_registers` and `drop_at_scatter_end_sweep` pass since commit 1cdf9d8). The price is that a few events still in the synchronizer at the reset are not counted, and a retrain request still in it is dropped; no case measures either. A retrain request written in the same access that clears the receive reset (CONTROL[2]) can, by a reading of the RTL, pass one or two of its seven pulse cycles and restart the new training; the interface document gives that outcome, and no case covers it.
 8. **A PLL lock loss is simulated in two cases only.** A lock loss leaves no clock to close the channels, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). `sdram_lock_loss_open_pages` drops the SDRAM PLL's lock during read bursts on channels 0 and 2 and checks the drop, flush, log entries, cut flags, the first command of every channel after relock, the untouched channels' rows, and the reload and clear; `core_lock_loss_survivors` covers a slow-clock cut with the pages closed and a core lock loss with a batch in flight. Both pass. The design cannot tell how long the lock was lost, a second cut of a channel already flagged is not logged again, a board reset shorter than about 300 ns runs a second flush, and updates lost to a board reset are not counted, because the register file is reset as well. No case covers these four.
-9. **The SDRAM write budget rests on assumed buffer figures.** Release paths were over the 1270 ps limit on run 034 seed 4 (1417 ps), run 033 seed 1 (1521 ps), run 035 seed 2 and seeds 1, 3 and 4 of run 037 (1376, 1379 and 1399 ps), because the router detoured these unconstrained nets and two pads of a tile could share one fast wire. Since commit bf10191 each DQ write path is chosen wire-disjoint with its flop and bound with locked strength before routing (`flow/pad_routes.py`), so every seed has the same routes, at most 743 ps for data and 756 ps for the enable (run 039). The 1270 ps enable limit counts an output-enable buffer 349 ps slower than the output buffer, a figure from the Trellis timing data, not from a measurement. The read capture moved one VCO step earlier (1.25 ns) and passes RTL simulation from 2400 to 7100 ps of round trip, but no timing simulation with pad delays was run (runs/020, runs/032, `doc/io_budgets.rst`).
+9. **The SDRAM write budget rests on assumed buffer figures.** Release paths were over the 1270 ps limit on run 034 seed 4 (1417 ps), run 033 seed 1 (1521 ps), run 035 seed 2 and seeds 1, 3 and 4 of run 037 (1376, 1379 and 1399 ps), because the router detoured these unconstrained nets and two pads of a tile could share one fast wire. Since commit bf10191 each DQ write path is chosen wire-disjoint with its flop and bound with locked strength before routing (`flow/pad_routes.py`), so every seed has the same routes, at most 743 ps for data and 756 ps for the enable (runs 039 and 040). The 1270 ps enable limit counts an output-enable buffer 349 ps slower than the output buffer, a figure from the Trellis timing data, not from a measurement. The read capture moved one VCO step earlier (1.25 ns) and passes RTL simulation from 2400 to 7100 ps of round trip, but no timing simulation with pad delays was run (runs/020, runs/032, `doc/io_budgets.rst`).
 10. **Receive lane training has run only against the testbench's link model.** Every training searches each lane's eye and samples it in the middle (specification, section Lane training), which closes the receive budget with +354 ps on assumed figures. The model's eyes have exact edges and its taps are exactly 25 ps, so the search has not met the jitter of a real eye, and no case lets a lane drift out of its eye while the link is up. The reference model refuses a core or SDRAM reset while a failed search holds the link down, so that state is not checked against it.
 11. **Numbered UPDATE frames: corner cases not covered.** LINK_UP bit 17 misses a receive retrain that lies wholly inside a transmit reset. A transmit reset can look to the receiver like FLUSH having left, and end its flush wait early. An update with an out-of-range slot puts the pool's write count out of step with the ASIC's until the next flush. The write count assumes each channel frees its slots in queue order, which a Verilator-only assertion checks (runs/019, runs/021).
 12. **An SDRAM soft reset cancelled early drops queued reads without a flush.** If the host clears CONTROL[1] before the channels stop, the reads already queued are dropped and a batch could miss rows. The interface document gives the host rule (keep the bit set until STATUS[2] reads 0); no case covers it.
@@ -159,5 +172,5 @@ committed seed and on seed 1 of run 039.
 17. **The receiver drops coincident error-log entries.** When a LINK_LOSS, a rejected frame, a COUNT and a PROTOCOL detail 7 entry fall in one cycle, only the first is written, and the others are not counted as an overflow, against the specification's rule that every rejected frame and every link loss is logged. The interface document states the behaviour; no case covers it.
 18. **Some new checks have no failing stimulus.** The simulation check of the pool's ready stayed silent over every short case, which shows that the RTL agrees with the full decision but not that the check can see that fault. The SDRAM channel testbench's 30-cycle close check measures a close during a write burst, not the worst case of a READ that the specification derives. The crossing probe now plants multipliers: its good variant has a registered and an unregistered multiplier sharing one block's clock and reset wires, and the check fails on operands taken straight from the other clock, on an output register on the other clock and on a block whose clock nextpnr moved to CLK1. The early flags of the dedup bank, the segmenter and the SDRAM scheduler each have a simulation check that was seen failing on a planted stale version, but those plants were made in copies and are not part of any committed fault table; the update pool's two drain flag plants are in its fault table since commit 8be1465.
 19. **A record overrun is tested in one form only.** An ASIC past its record credit fills the record FIFO and then the receiver's 16-entry record queue. Since commit 2cbb9a0 the queue keeps its last entry for a CLOSE or ABORT, and the first record it refuses aborts the batch (PROTOCOL) with a single PROTOCOL detail 7 entry. The rest of the batch's frames, its CLOSE included, are discarded, and the credit counts only the entries written, so every record credit comes back (specification, section Receiver rules). `record_queue_overrun` and the receiver testbench overrun the queue in a LOOKUPS frame with the FIFO not ready. No case loses an OPEN at the queue, loses a record in a frame whose CRC then fails (the reference model does not take that case), or loses the link in the cycle of the overrun, which sends a second ABORT that the segmenter ignores. Out of context (`flow/ooc.sh`, 200 MHz target) `link_rx` reached 183.12, 185.08, 193.20, 196.08 and 173.46 MHz on placer seeds 1 to 5 at 7314abd, against 199.36, 196.89, 191.13, 191.24 and 202.18 MHz at 971e763, about 10 MHz less on average. The worst paths after the change run from the header pair check into the frame field registers of the parser, logic that the change did not touch, and none runs through the new logic, but the drop has not been explained or measured in the full device.
-20. **The bitstream of run 039 was packed from an edited configuration.** The netlist of 0709456 set SOURCEB_MODE to B_INPUT on the 64 engine multipliers, a value the Trellis database lacks, so `ecppack` stopped. Commit 935762b keeps the default, B_SHIFT, which with SOURCEB tied low also takes the B inputs; the netlist synthesized at 935762b differs only in that parameter and places with seed 2 exactly as run 039 did (98,322 cells on the same sites). The bitstream was packed by hand from run 039 seed 2's configuration without its SOURCEB_MODE lines (1.7 MB). Its routing was not run again at 935762b, and nothing has been loaded into a device.
+20. **The bitstream has not been loaded into a device.** Run 040 packs seed 2's configuration with `make bitstream` (1.7 MB). The netlist of 0709456 (run 039) set SOURCEB_MODE to B_INPUT on the 64 engine multipliers, a value the Trellis database lacks, so `ecppack` stopped there; since commit 935762b the parameter keeps its default, B_SHIFT, which with SOURCEB tied low also takes the B inputs. That reading of the multiplier's mode comes from the Trellis database and the simulation model, not from a device.
 21. **The eye search misses a lane that goes absent on the last observed nibble.** The specification (section Lane training) restarts the search when a lane sees three nibbles in a row without a transition. In `rx_align` the absent flags pass two registers before the sequencer reads them at the verdict, so an absence that the 32nd observed nibble completes arrives a cycle after the verdict. The tap is then judged failing, from the run of eight bits that the 30th and 31st nibbles already show, and the search goes on. The next step sees the lane absent if it stays still, so the search restarts one tap later. The receiver testbench's eye search probe shows it at the 32nd nibble and expects this behaviour there, and with `+strict_eye_search` it fails (`lane 2 absent from observed nibble 32, verdict 1`). The RTL is unchanged.

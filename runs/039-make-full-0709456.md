@@ -74,7 +74,7 @@ binding is not shown to route faster or slower.
 
 The committed seed is now seed 2 (`SEED ?= 2`, and `make pnr-seeds` runs
 seeds 2, 1, 3 and 4). Its placement picture with the regions drawn is
-`runs/039-placement-seed2.png`.
+`runs/040-placement-seed2.png` (run 040 gives the same picture).
 
 ## Checks fixed during the run
 

@@ -74,9 +74,48 @@ Synthesis of the whole design and packing pass (`make synth pack`, 198 of
 208 DP16KD, 63 % of the logic cells). The two resume cases and
 `readout_under_full_walk` pass again at 480ab14 with the same times.
 
-Not run: the full-length cases `all_distinct_full`, `one_bag_full`,
-`zipf_dup16_full` and `update_stream_reset_resume`, place and route,
-coverage, the planted faults, the gate-level and four-state runs. The
-transmit and core clocks of the full device have not been measured with
-this change, and no case is built at the point where the vector FIFO is
-full when the link is lost (specification, Resume after a retrain).
+## Full-length cases and place and route at 6b83390
+
+All seven full-length cases pass at 6b83390 (the branch head, RTL as
+d2fd1e3):
+
+| Case | Steady state (M/s) | Target | Worst latency (us) | Walk busy from the 2nd batch |
+|---|---|---|---|---|
+| rated_mix | 81.72 | 72 | 99.9 | 83.3 % |
+| batch256 | 76.02 | 72 | 20.0 | 78.9 % |
+| one_row_full | 84.99 | 72 | 208.8 | 82.6 % |
+| one_bag_full | 81.27 | 72 | 99.3 | 83.9 % |
+| zipf_dup16_full | 84.95 | 72 | 100.8 | 82.6 % |
+| all_distinct_full | 28.18 | 18 | 301.6 | 29.4 % |
+
+`update_stream_reset_resume` passes; serving resumed 113.3 us after
+LINK_UP following its SDRAM reset (102.8 us at 09f0f18), where the 100 us
+limit does not apply.
+
+Seeds 2 and 1 were placed and routed side by side with run 040 (`make
+synth`, then `flow/pnr_seeds.sh 2 1`). Synthesis gives 198 DP16KD and
+53,442 logic cells after packing.
+
+| Seed | clk_core (90) | clk_sdram (133.33) | clk_rx (150) | clk_tx (150) | Routing | Hold | Crossings |
+|---|---|---|---|---|---|---|---|
+| 1 | **97.14** | 133.14 | **167.84** | **172.38** | 144 min | pass, 0.017 ns | pass, 1218 paths |
+| 2 | still routing after 178 minutes, about 9,500 overused wires left | | | | | | |
+
+```
+clk_core: target 90.00 MHz, 66803 endpoints, 0 failing, worst slack 0.817 ns (97.14 MHz)
+clk_sdram: target 133.33 MHz, 23095 endpoints, 2 failing, worst slack -0.011 ns (133.14 MHz)
+clk_tx: target 150.00 MHz, 3783 endpoints, 0 failing, worst slack 0.866 ns (172.38 MHz)
+   -0.011 ns      2 endpoints  channel1 -> channel1.slot_map
+```
+
+The core and transmit clocks, the two that the change touches, meet with
+7.9 % and 14.9 % of margin on seed 1. The SDRAM clock misses by 0.011 ns on
+a path inside channel 1, from the map write flag to the enable of a slot
+map register, which the change does not touch; at 09f0f18 the same seed
+met the SDRAM clock by 0.027 ns (run 040). One seed is no sign-off: the
+change has not been through `make full`.
+
+Not run: coverage, the planted faults, the gate-level and four-state runs
+and seeds 3 and 4, and seed 2 had not finished when this record was
+written. No case is built at the point where the vector FIFO is full when
+the link is lost (specification, Resume after a retrain).
