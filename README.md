@@ -141,7 +141,7 @@ at 693d575 in 10.5 and 9.2 minutes.
 | Resume after a retrain | `resume_after_retrain` 92.62 us against 100 us (passes, 103.21 us at the release), `credit_retrain_fifo_full` 87.21 us; 98.9 to 103.5 us by the specification's sum at a point with the vector FIFO full, no case (known issue 6) | 693d575 | runs/041 |
 | Short top-level cases | 74 of 74 pass | 693d575 | `make sim` (CI), runs/041 |
 | Full-length cases | 7 of 7 pass: rated mix 81.72 M lookups/s (walk busy 83.3 %), 256-lookup batches 76.02, one row in every lookup 84.99, one bag 81.27, Zipf at 16 duplicates 84.95, all distinct 28.18; rated-mix latency 99.9 us | 6b83390 | runs/041 |
-| Place and route | seed 1: core 97.14, SDRAM 133.14 (misses by 0.011 ns, channel 1 slot map), receive 167.84, transmit 172.38 MHz, hold pass, crossings pass; seed 2 unfinished when this status was written; 198 DP16KD | 6b83390 | runs/041 |
+| Place and route | seed 1: core 97.14, SDRAM 133.14 (misses by 0.011 ns, channel 1 slot map), receive 167.84, transmit 172.38 MHz, hold pass, crossings pass; seed 2: core 100.20, SDRAM 133.01 (misses by 0.018 ns), receive 165.45, transmit 165.51 MHz, 222 minutes; 198 DP16KD | 6b83390 | runs/041 |
 
 ### Open
 

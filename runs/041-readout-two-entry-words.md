@@ -99,7 +99,7 @@ synth`, then `flow/pnr_seeds.sh 2 1`). Synthesis gives 198 DP16KD and
 | Seed | clk_core (90) | clk_sdram (133.33) | clk_rx (150) | clk_tx (150) | Routing | Hold | Crossings |
 |---|---|---|---|---|---|---|---|
 | 1 | **97.14** | 133.14 | **167.84** | **172.38** | 144 min | pass, 0.017 ns | pass, 1218 paths |
-| 2 | still routing after 178 minutes, about 9,500 overused wires left | | | | | | |
+| 2 | **100.20** | 133.01 | **165.45** | **165.51** | 222 min | pass, 0.059 ns | pass, 1218 paths |
 
 ```
 clk_core: target 90.00 MHz, 66803 endpoints, 0 failing, worst slack 0.817 ns (97.14 MHz)
@@ -116,6 +116,7 @@ met the SDRAM clock by 0.027 ns (run 040). One seed is no sign-off: the
 change has not been through `make full`.
 
 Not run: coverage, the planted faults, the gate-level and four-state runs
-and seeds 3 and 4, and seed 2 had not finished when this record was
-written. No case is built at the point where the vector FIFO is full when
+and seeds 3 and 4. Seed 2 finished after the first version of this record
+and misses the SDRAM clock by 0.018 ns (one endpoint), so on this netlist no
+seed yet meets every clock. No case is built at the point where the vector FIFO is full when
 the link is lost (specification, Resume after a retrain).
