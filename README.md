@@ -153,7 +153,7 @@ at 693d575 in 10.5 and 9.2 minutes.
 
 ## Known issues
 
-1. **Two of the four seeds of the release miss the core clock.** In run 040 (release 1.0, commit 09f0f18) every seed finished and every seed meets the SDRAM, receive and transmit clocks and hold. Seeds 2 and 1 meet the core clock too (95.84 and 95.17 MHz), but seed 3 reaches 85.91 MHz (10 endpoints, -0.529 ns) and seed 4 88.94 MHz (14 endpoints, -0.133 ns), both in one dedup bank's stage 4: from the stage 5 probe flag through the link queue push, the follow decision, the way select and the hit summary into the stage 5 group register, ten LUT levels. Taking the probe and follow terms into stage 4 a cycle ahead would shorten it; that has not been tried. The SDRAM clock has the least margin of the four on the meeting seeds: 5.0 % on seed 2 but 0.4 % on seed 1 (133.82 MHz), and seed 1 of run 041 misses it by 0.011 ns in channel 1's slot map, a path that run 041's change does not touch. `flow/setup_paths.py` lists every failing endpoint from the SDF.
+1. **Two of the four seeds of the release miss the core clock.** In run 040 (release 1.0, commit 09f0f18) every seed finished and every seed meets the SDRAM, receive and transmit clocks and hold. Seeds 2 and 1 meet the core clock too (95.84 and 95.17 MHz), but seed 3 reaches 85.91 MHz (10 endpoints, -0.529 ns) and seed 4 88.94 MHz (14 endpoints, -0.133 ns), both in one dedup bank's stage 4: from the stage 5 probe flag through the link queue push, the follow decision, the way select and the hit summary into the stage 5 group register, ten LUT levels. Taking the probe and follow terms into stage 4 a cycle ahead would shorten it; that has not been tried. The SDRAM clock has the least margin of the four on the meeting seeds: 5.0 % on seed 2 but 0.4 % on seed 1 (133.82 MHz), and seed 1 of run 041 misses it by 0.011 ns in channel 1's slot map, and seed 2 by 0.018 ns into the update pool's data memory, paths that run 041's change does not touch. `flow/setup_paths.py` lists every failing endpoint from the SDF.
 2. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives global clock arcs zero delay in its SDF and gets hold wrong for clocks taken through fabric, so `flow/hold_check.py` checks minimum delays from the SDF and adds 0.30 ns of skew, a figure of ours and not the data sheet's. Every seed of runs 028, 029 and 032 passes with a worst slack of 0.017 ns, within that assumption. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
 3. **Three RTL files stay under 90 % line coverage** although the total is 97.9 % (4,511 of 4,609 lines, commit 09f0f18, run 040): `fe_pkg` 0 %, `rx_queue` 76.2 % and `sdram_reset_ctrl` 84.8 %. Their remaining lines have no caller (three CRC functions of `fe_pkg`) or need a reset sequence that no case drives. The record queue cases fill `rx_queue` past its credit, which took it from 68.4 to 73.7 % and `rx_core` from 92.7 to 94.4 % (0555783), and the overrun rule of commit 2cbb9a0 added lines that they cover. The five lines left in `rx_queue` are its `clear` branch, whose input (`rec_path_reset` of `rx_core`) is tied to 0 in `link_rx`, so no stimulus can reach them. The same holds for `upd_path_reset` and the path reset of `rx_update_stage`.
 4. **The gate-level smoke test and the four-state run are narrow.** The gate-level run is zero-delay and two-state, and its smoke case reads only one or two slots per channel. The four-state run sends no frame, so the SDRAM data path and the reduction are not run in four-state, and Verilog's X-optimism in `if` and `case` can hide an unknown before it reaches a pin. The pool's free-order assertion is not compiled in the four-state run, because Icarus has no queues of arrays. Neither run is part of CI (runs/024).
