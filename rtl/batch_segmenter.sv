@@ -724,6 +724,7 @@ module batch_segmenter
   // bag-state clear of freed copies, in the cycles the update leaves free
   logic       clear_active;
   logic [7:0] clear_bag;
+  logic [8:0] clear_count, clear_bags;
 
   assign clear_active = slot_state[clear_ptr] == SLOT_CLEAR;
   assign clear_we     = clear_active && !update_we;
@@ -740,7 +741,15 @@ module batch_segmenter
   logic       close_done, clear_last;
 
   assign close_done = l3_valid && l3_kind == REC_CLOSE && open_valid && !open_dropped && all_sent && !drop_now;
-  assign clear_last = {1'b0, clear_bag} + 9'd1 >= slot_bags[clear_ptr];
+  // The clear keeps its bag number plus one in a counter of its own, and the
+  // bag count of the copy it clears in a register that follows the next
+  // clear pointer, so the last-bag compare that frees the slot starts from
+  // flops. A copy's count is written only by its OPEN, which needs the copy
+  // free, so the register holds the count of every copy while it is cleared.
+  logic [1:0] clear_ptr_next;
+
+  assign clear_last     = clear_count >= clear_bags;
+  assign clear_ptr_next = (clear_we && clear_last) ? next_slot(clear_ptr) : clear_ptr;
 
   // stall flags of the open batch and the free slots
   // A slot leaves SLOT_FREE only by an OPEN and enters it only at the end of
@@ -824,6 +833,8 @@ module batch_segmenter
       sequence_full   <= 1'b0;
       sequence_last   <= 1'b0;
       clear_bag       <= '0;
+      clear_count     <= 9'd1;
+      clear_bags      <= 9'd256;
       err_valid       <= 1'b0;
       err_data        <= '0;
       ev_batch_drop   <= 1'b0;
@@ -942,11 +953,15 @@ module batch_segmenter
       // copy cleared, bags 0 to bag count - 1 only because no other bag is counted
       // Only the clear leaves SLOT_CLEAR and nothing else enters it in the
       // same cycle, so the clear goes last, next to the flops.
+      clear_bags <= slot_bags[clear_ptr_next];
+
       if (clear_we) begin
-        clear_bag <= clear_bag + 8'd1;
+        clear_bag   <= clear_bag + 8'd1;
+        clear_count <= clear_count + 9'd1;
         if (clear_last) begin
-          clear_ptr <= next_slot(clear_ptr);
-          clear_bag <= '0;
+          clear_ptr   <= next_slot(clear_ptr);
+          clear_bag   <= '0;
+          clear_count <= 9'd1;
         end
       end
       for (int s = 0; s < SLOTS; s++)
@@ -1091,6 +1106,10 @@ module batch_segmenter
       $error("batch_segmenter: multi_active %0d, live %0d", multi_active, multi_live);
     if (advance != advance_live)
       $error("batch_segmenter: advance %0d, live stall gives %0d", advance, advance_live);
+    if (clear_count != {1'b0, clear_bag} + 9'd1)
+      $error("batch_segmenter: clear_count %0d for clear bag %0d", clear_count, clear_bag);
+    if (clear_active && clear_bags != slot_bags[clear_ptr])
+      $error("batch_segmenter: clear_bags %0d, copy %0d has %0d bags", clear_bags, clear_ptr, slot_bags[clear_ptr]);
   end
 
   // So do the ready flags of the output unit and the reduced open go.

@@ -19,7 +19,7 @@ module sdram_slot_map (
   // into the remainder, so each step only compares against 7.
   localparam int STEPS = 9;
 
-  logic        running;
+  logic        running, last_step;
   logic [3:0]  step;
   logic [17:0] dividend;
   logic [12:0] quotient;
@@ -37,8 +37,10 @@ module sdram_slot_map (
   assign first_step  = divide_step(remainder, dividend[17]);
   assign second_step = divide_step(first_step[2:0], dividend[16]);
 
-  assign busy      = running || done_valid;
-  assign done_next = (done_valid && !done_ready) || (running && step == 4'(STEPS - 1));
+  // The busy flag and the last step are flops of their own, a cycle ahead,
+  // because the channel's intake decision and the queue pops behind it
+  // start from the busy flag.
+  assign done_next = (done_valid && !done_ready) || (running && last_step);
 
   // last step result
   logic [14:0] quotient_next;
@@ -52,6 +54,8 @@ module sdram_slot_map (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running    <= 1'b0;
+      last_step  <= 1'b0;
+      busy       <= 1'b0;
       done_valid <= 1'b0;
       step       <= '0;
       dividend   <= '0;
@@ -63,9 +67,11 @@ module sdram_slot_map (
       column     <= '0;
     end else begin
       done_valid <= done_next;
+      busy       <= (start && !busy) || running || (done_valid && !done_ready);
+      last_step  <= running && step == 4'(STEPS - 2);
 
-      if (start && !busy)                       running <= 1'b1;
-      else if (running && step == 4'(STEPS - 1)) running <= 1'b0;
+      if (start && !busy)          running <= 1'b1;
+      else if (running && last_step) running <= 1'b0;
 
       if (!running) begin
         step      <= '0;
@@ -80,12 +86,19 @@ module sdram_slot_map (
         step      <= step + 1'b1;
       end
 
-      if (running && step == 4'(STEPS - 1)) begin
+      if (running && last_step) begin
         bank   <= quotient_next[1:0];
         row    <= quotient_next[14:2];
         column <= 9'({slot_in_page, 4'b0000}) + 9'({slot_in_page, 1'b0});
       end
     end
   end
+
+`ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n && (busy != (running || done_valid) || last_step != (running && step == 4'(STEPS - 1))))
+      $error("sdram_slot_map: early flags busy %0d last_step %0d disagree with the divider state", busy, last_step);
+  end
+`endif
 
 endmodule
