@@ -197,6 +197,24 @@ module sdram_channel
   // intake decisions
   logic take_row, void_row, take_end, pop_queue, take_update;
 
+  // The END waits for the scheduler's read queue to be empty, which is taken
+  // from a flop. A read can only join the queue from a map job, and the map
+  // is busy in the cycle it hands one over, so the flag of the cycle before
+  // is current whenever the map was free then as well.
+  logic reads_idle_q, map_busy_q, end_idle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reads_idle_q <= 1'b0;
+      map_busy_q   <= 1'b1;
+    end else begin
+      reads_idle_q <= reads_idle;
+      map_busy_q   <= map_busy;
+    end
+  end
+
+  assign end_idle = reads_idle_q && !map_busy_q;
+
   always_comb begin
     take_row = 1'b0;
     void_row = 1'b0;
@@ -206,7 +224,7 @@ module sdram_channel
         void_row = flush_q;
         take_row = !flush_q && epoch_allowed && !map_busy;
       end else begin
-        take_end = (flush_q || epoch_allowed) && reads_idle && !map_busy && reserved_zero
+        take_end = (flush_q || epoch_allowed) && end_idle && !map_busy && reserved_zero
                 && !row_beat && ret_ready && end_room;
       end
     end
@@ -294,6 +312,11 @@ module sdram_channel
   end
 
 `ifndef SYNTHESIS
+  always @(posedge clk) begin
+    if (rst_n && end_idle && !map_busy && !reads_idle)
+      $error("sdram_channel: registered read idle %0d with reads still queued", end_idle);
+  end
+
   // the registered epoch check must equal the live one wherever it is used
   always @(posedge clk) begin
     if (rst_n && req_valid && epoch_allowed && (epoch_offset < marker_offset) != allowed_q)
