@@ -25,6 +25,7 @@ module sdram_slot_map (
   logic [12:0] quotient;
   logic [2:0]  remainder;
   logic [1:0]  low_bits;
+  logic [4:0]  page_slot;
 
   function automatic logic [3:0] divide_step(input logic [2:0] partial, input logic next_bit);
     logic [3:0] shifted;
@@ -64,7 +65,7 @@ module sdram_slot_map (
       low_bits   <= '0;
       bank       <= '0;
       row        <= '0;
-      column     <= '0;
+      page_slot  <= '0;
     end else begin
       done_valid <= done_next;
       busy       <= (start && !busy) || running || (done_valid && !done_ready);
@@ -87,12 +88,17 @@ module sdram_slot_map (
       end
 
       if (running && last_step) begin
-        bank   <= quotient_next[1:0];
-        row    <= quotient_next[14:2];
-        column <= 9'({slot_in_page, 4'b0000}) + 9'({slot_in_page, 1'b0});
+        bank      <= quotient_next[1:0];
+        row       <= quotient_next[14:2];
+        page_slot <= slot_in_page;
       end
     end
   end
+
+  // The column is formed after the register, because the divider's last
+  // step and the multiply by 18 behind it were too long for one cycle. The
+  // scheduler only stores it with the job.
+  assign column = 9'({page_slot, 4'b0000}) + 9'({page_slot, 1'b0});
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
