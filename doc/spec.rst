@@ -1743,6 +1743,74 @@ words in mean mode instead of 32. The ``rd_urgent`` mark of 36 words stays,
 because the FIFO drains more slowly in mean mode and the read has more time
 to get through.
 
+Divider
+~~~~~~~
+
+The divider (``out_mean_divider``) runs in the transmit domain and takes
+one element a cycle. The whole pipeline moves one stage in a cycle with
+``advance`` high and holds, outputs included, while it is low. Every input
+is sampled only when ``advance`` is high.
+
+.. list-table:: Divider ports
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - ``clk_tx``
+   * - ``rst_n``
+     - 1
+     - in
+     - asynchronous, active low, the reset of the framer's prefetch
+   * - ``advance``
+     - 1
+     - in
+     - the pipeline moves one stage
+   * - ``divisor_load``
+     - 1
+     - in
+     - a BAG descriptor, take the bag's divisor
+   * - ``divisor_m``
+     - 11
+     - in
+     - ``M[10:0]``, with ``M[11] = 1`` implied
+   * - ``divisor_k``
+     - 4
+     - in
+     - ``k``, the index of the count's leading one (0 to 12)
+   * - ``element_valid``
+     - 1
+     - in
+     - a dividend word enters
+   * - ``element``
+     - 32
+     - in
+     - dividend word, laid out as in the Dividend word table
+   * - ``result_valid``
+     - 1
+     - out
+     - ``result`` holds a rounded quotient
+   * - ``result``
+     - 16
+     - out
+     - bf16, rounded once to nearest with ties to even, +0 when
+       ``element[28]`` is 0
+
+``divisor_load`` and ``element_valid`` are never high in the same advancing
+cycle. Every element is divided by the divisor of the last ``divisor_load``
+before it, also while elements of the bag before are still in the pipeline,
+so two bags with different counts can follow each other without a gap. A
+result leaves exactly ``LATENCY`` advancing cycles after its element
+entered, counting the cycle of its entry, and results leave in entry order.
+``LATENCY`` is a parameter of the module, 12 (ten steps, the rounding
+fields and the result register), and it must not be overridden. The reset
+clears every valid flag.
+
+
 Mode changes
 ~~~~~~~~~~~~
 
