@@ -28,6 +28,7 @@ module batch_segmenter
   input  logic [21:0]  desc_base,
   input  logic [21:0]  desc_count,
   input  logic         serve_enable,
+  input  logic         mean_mode,
 
   output logic [3:0]   bank_cmd_valid,
   input  logic [3:0]   bank_cmd_ready,
@@ -68,6 +69,7 @@ module batch_segmenter
   output logic [8:0]   out_cmd_bags,
   output logic [7:0]   out_cmd_reason,
   output logic         out_cmd_discard,
+  output logic         out_cmd_mean,
   input  logic         out_done,
   input  logic [1:0]   out_done_copy,
   input  logic [1:0]   bs_rd_copy,
@@ -124,6 +126,7 @@ module batch_segmenter
   logic [8:0]  slot_bags    [SLOTS];
   logic [7:0]  slot_reason  [SLOTS];
   logic        slot_acc     [SLOTS];
+  logic        slot_mean    [SLOTS];
   logic        slot_ended   [SLOTS];
   logic        slot_scattered [SLOTS];
   logic        slot_logged  [SLOTS];
@@ -719,6 +722,7 @@ module batch_segmenter
   assign out_cmd_bags    = slot_bags[out_ptr];
   assign out_cmd_reason  = out_ready_slot ? slot_reason[out_ptr] : flush_cause;
   assign out_cmd_discard = out_ready_slot && discard_sel;
+  assign out_cmd_mean    = slot_mean[out_ptr];
   assign out_go          = out_ready_slot && out_cmd_ready;
 
   // bag-state clear of freed copies, in the cycles the update leaves free
@@ -797,6 +801,7 @@ module batch_segmenter
         slot_bags[s]    <= 9'd256;
         slot_reason[s]  <= '0;
         slot_acc[s]     <= 1'b0;
+        slot_mean[s]    <= 1'b0;
         slot_ended[s]   <= 1'b0;
         slot_scattered[s] <= 1'b0;
         slot_logged[s]  <= 1'b0;
@@ -842,6 +847,7 @@ module batch_segmenter
         slot_epoch[alloc_ptr]   <= l3_data[39:28];
         slot_bags[alloc_ptr]    <= l3_data[24:16];
         slot_reason[alloc_ptr]  <= '0;
+        slot_mean[alloc_ptr]    <= mean_mode;
         slot_ended[alloc_ptr]   <= 1'b0;
         slot_scattered[alloc_ptr] <= 1'b0;
         slot_logged[alloc_ptr]  <= 1'b0;

@@ -304,9 +304,7 @@ module fulton_emb_top (
 
   // descriptors and control
   logic        desc_wr, desc_enable, serve_enable, flushing;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic        mean_mode;  // reserved mode bit, not built yet
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic        mean_mode;
   logic [5:0]  desc_table;
   logic [21:0] desc_base, desc_count;
 
@@ -329,7 +327,7 @@ module fulton_emb_top (
   logic [7:0]  scat_failed_reason;
 
   // output control
-  logic        out_cmd_valid, out_cmd_ready, out_cmd_acc_buf, out_cmd_discard, out_done;
+  logic        out_cmd_valid, out_cmd_ready, out_cmd_acc_buf, out_cmd_discard, out_cmd_mean, out_done;
   logic [1:0]  out_cmd_kind, out_cmd_copy, out_done_copy, bs_rd_copy;
   logic [15:0] out_cmd_batch;
   logic [8:0]  out_cmd_bags;
@@ -344,14 +342,14 @@ module fulton_emb_top (
   batch_segmenter segmenter (
     .clk(clk_core), .rst_n(rst_core_n),
     .rec_valid(seg_rec_valid), .rec_ready(seg_rec_ready), .rec_data(seg_rec_data),
-    .desc_wr, .desc_table, .desc_enable, .desc_base, .desc_count, .serve_enable,
+    .desc_wr, .desc_table, .desc_enable, .desc_base, .desc_count, .serve_enable, .mean_mode,
     .bank_cmd_valid, .bank_cmd_ready, .bank_cmd_op, .bank_cmd_buf, .bank_cmd_key, .bank_cmd_ref,
     .bank_cmd_epoch, .bank_scan_stop, .bank_scan_done, .bank_scan_done_buf, .bank_idle,
     .rw_valid, .rw_buf, .rw_ref, .rw_bag, .rw_weight,
     .scat_start_valid, .scat_start_ready, .scat_start_buf, .scat_start_acc_buf, .scat_start_epoch,
     .scat_done, .scat_done_epoch, .scat_done_dropped, .scat_failed, .scat_failed_reason, .scat_stop,
     .out_cmd_valid, .out_cmd_ready, .out_cmd_kind, .out_cmd_batch, .out_cmd_acc_buf, .out_cmd_copy,
-    .out_cmd_bags, .out_cmd_reason, .out_cmd_discard, .out_done, .out_done_copy,
+    .out_cmd_bags, .out_cmd_reason, .out_cmd_discard, .out_cmd_mean, .out_done, .out_done_copy,
     .bs_rd_copy, .bs_rd_bag, .bs_flag, .bs_count,
     .flush_req, .flush_reason, .link_hold, .flush_sdram, .flush_sdram_ack, .flush_done, .queues_empty,
     .ev_lookup, .ev_out_of_range, .ev_batch_drop, .err_valid(seg_err_valid), .err_data(seg_err_data)
@@ -729,7 +727,7 @@ module fulton_emb_top (
   out_unit #(.READ_LATENCY(READ_LATENCY)) output_unit (
     .clk_core, .rst_core_n, .clk_tx, .clk_tx_edge, .rst_tx_n,
     .out_cmd_valid, .out_cmd_ready, .out_cmd_kind, .out_cmd_batch, .out_cmd_acc_buf, .out_cmd_copy,
-    .out_cmd_bags, .out_cmd_reason, .out_cmd_discard, .out_done, .out_done_copy,
+    .out_cmd_bags, .out_cmd_reason, .out_cmd_discard, .out_cmd_mean, .out_done, .out_done_copy,
     .bs_rd_copy, .bs_rd_bag, .bs_flag, .bs_count,
     .rd_valid, .rd_ready, .rd_urgent, .rd_buf, .rd_bag, .rd_data_valid, .rd_touched, .rd_sum,
     .rec_limit(rec_limit_tx), .upd_limit(upd_limit_tx), .write_count(write_count_tx), .frame_next(frame_next_tx),

@@ -1,7 +1,9 @@
 // Core side of the output unit. Commands are taken in order, and a readout
 // reads each bag from the accumulators into a staging register, rounds eight
 // elements a cycle and writes nine vector FIFO words per bag, the descriptor
-// alone and then two data entries a word. A read goes out while the FIFO has
+// alone and then two data entries a word. In mean mode each group of eight
+// goes through the rounders twice, and a bag is 17 words, the descriptor with
+// the aligned count and then four dividend words a word. A read goes out while the FIFO has
 // room, waits for a cycle the walk leaves free, and asks the walk for one
 // with rd_urgent only when the FIFO is about to run dry.
 // Every batch-final frame waits in a pending queue until the transmitter
@@ -24,6 +26,7 @@ module out_core #(
   input  logic [8:0]          out_cmd_bags,
   input  logic [7:0]          out_cmd_reason,
   input  logic                out_cmd_discard,
+  input  logic                out_cmd_mean,
   output logic                out_done,
   output logic [1:0]          out_done_copy,
 
@@ -31,6 +34,7 @@ module out_core #(
   output logic [1:0]          bs_rd_copy,
   output logic [7:0]          bs_rd_bag,
   input  logic                bs_flag,
+  input  logic [12:0]         bs_count,
 
   // accumulator readout
   output logic                rd_valid,
@@ -66,8 +70,9 @@ module out_core #(
 
   // Words a readout may still write after a read is issued: up to three of
   // the bag before in the rounding pipeline, the bag being rounded, the
-  // staged bag and the new bag, 30 in all.
-  localparam int READ_SPACE = 32;
+  // staged bag and the new bag, 30 in all, and 57 in mean mode.
+  localparam int READ_SPACE      = 32;
+  localparam int READ_SPACE_MEAN = 60;
 
   // A waiting read asks the walk for a cycle once the FIFO holds fewer
   // words than this, four BAG frames or about 57 core cycles of the link.
@@ -81,7 +86,7 @@ module out_core #(
   state_t      state;
   logic [1:0]  cmd_kind;
   logic [15:0] cmd_batch;
-  logic        cmd_acc_buf, cmd_discard, cur_lost;
+  logic        cmd_acc_buf, cmd_discard, cmd_mean, cur_lost;
   logic [1:0]  cmd_copy;
   logic [8:0]  cmd_bags, read_limit;
   logic [7:0]  cmd_reason;
@@ -90,8 +95,9 @@ module out_core #(
   // FIFO word alone, in its low half.
   function automatic logic [64:0] descriptor(input logic [7:0] kind, input logic [15:0] batch,
                                              input logic [7:0] bag, input logic flag,
-                                             input logic [7:0] reason, input logic [16:0] extra);
-    return {1'b1, 6'd0, extra, reason, flag, bag, batch, kind};
+                                             input logic [7:0] reason, input logic [16:0] extra,
+                                             input logic mean);
+    return {1'b1, 5'd0, mean, extra, reason, flag, bag, batch, kind};
   endfunction
 
   // pending queue of batch-final frames
@@ -114,10 +120,11 @@ module out_core #(
   logic [4:0]  outstanding;
   logic        read_flag, flag_sample, run_active, run_flag;
   logic [7:0]  read_bag, run_bag;
-  logic [3:0]  slot;
+  logic [4:0]  slot, last_slot;
   logic [GROUPS-1:0] group_hot;
   logic [64*36-1:0]  capture, staged;
-  logic        staged_valid, staged_flag, run_start;
+  logic        staged_valid, staged_flag, run_start, run_upper;
+  logic [12:0] read_count, staged_count, count_lane;
   logic [7:0]  staged_bag;
   logic        issue_ok, read_fire, capturing;
   logic [SPACE_LOG2:0] space;
@@ -130,6 +137,7 @@ module out_core #(
   end
 
   assign read_limit = cmd_discard ? 9'd256 : cmd_bags;
+  assign last_slot  = cmd_mean ? 5'(2 * GROUPS) : 5'(GROUPS);
   assign capturing  = !cmd_discard && cmd_kind == OUT_READOUT;
 
   // issue_bag < read_limit, kept in a flop because the compare sits in front
@@ -154,8 +162,8 @@ module out_core #(
     // its bag on, so one read is in flight at a time.
     if (capturing) begin
       issue_ok = issue_ok && outstanding == '0
-                 && (!staged_valid || !run_active || int'(slot) >= GROUPS - READ_LATENCY)
-                 && (cur_lost || 32'(space) >= READ_SPACE);
+                 && (!staged_valid || !run_active || slot >= last_slot - 5'(READ_LATENCY))
+                 && (cur_lost || 32'(space) >= (cmd_mean ? READ_SPACE_MEAN : READ_SPACE));
     end
   end
 
@@ -200,13 +208,17 @@ module out_core #(
 
   // rounding pipeline: mux stage, then the five rounder stages
   logic [287:0] lanes;
-  logic [STAGES-1:0] meta_valid, meta_header, meta_last, meta_flag;
+  logic [STAGES-1:0] meta_valid, meta_header, meta_last, meta_flag, meta_upper;
   logic [7:0]   meta_bag [STAGES];
   logic [127:0] values;
+  logic [8*32-1:0] dividends;
   logic         pipe_busy;
 
+  // The lanes carry nothing in the descriptor's slot, so lane 2 takes the
+  // bag count there in mean mode, and its rounder aligns it into the upper
+  // half of the descriptor's word.
   always_comb begin
-    lanes = '0;
+    lanes = {203'd0, count_lane, 72'd0};
     for (int g = 0; g < GROUPS; g++) if (group_hot[g]) lanes = lanes | capture[288*g +: 288];
   end
 
@@ -215,7 +227,7 @@ module out_core #(
   // A bag's sums land in the staging register and move to the rounding
   // register when the run before it ends, so a read can go out a whole run
   // ahead.
-  assign run_start = staged_valid && (!run_active || slot == 4'(GROUPS));
+  assign run_start = staged_valid && (!run_active || slot == last_slot);
 
   always_ff @(posedge clk) begin
     lanes_q <= lanes;
@@ -224,7 +236,9 @@ module out_core #(
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_round
-    out_round round (.clk(clk), .sum(lanes_q[36*lane +: 36]), .value(values[16*lane +: 16]));
+    out_round round (.clk(clk), .sum(lanes_q[36*lane +: 36]), .mean(cmd_mean),
+                     .dividend_keep(cmd_mean && meta_upper[STAGES-2] == (lane >= 4)),
+                     .value(values[16*lane +: 16]), .dividend(dividends[32*lane +: 32]));
   end
 
   assign pipe_busy = run_active || staged_valid || |meta_valid;
@@ -240,22 +254,31 @@ module out_core #(
 
   always_comb begin
     final_kind  = PEND_DROP;
-    final_entry = descriptor(TX_BATCH_DROP, cmd_batch, 8'd0, 1'b0, cmd_reason, 17'd0);
+    final_entry = descriptor(TX_BATCH_DROP, cmd_batch, 8'd0, 1'b0, cmd_reason, 17'd0, 1'b0);
     if (cmd_kind == OUT_FLUSH_REPORT) begin
       final_kind  = PEND_FLUSH;
-      final_entry = descriptor(TX_FLUSH, cmd_batch, 8'd0, 1'b0, cmd_reason, 17'd0);
+      final_entry = descriptor(TX_FLUSH, cmd_batch, 8'd0, 1'b0, cmd_reason, 17'd0, 1'b0);
     end else if (cmd_kind == OUT_READOUT && !cmd_discard) begin
       final_kind  = PEND_END;
-      final_entry = descriptor(TX_BATCH_END, cmd_batch, 8'd0, 1'b0, 8'd0, 17'(cmd_bags));
+      final_entry = descriptor(TX_BATCH_END, cmd_batch, 8'd0, 1'b0, 8'd0, 17'(cmd_bags), 1'b0);
     end
   end
 
   assign final_write = state == FINAL && write_allowed && resend_idle && space > 2;
 
   assign resend_entry = pend_kind[resend[2:0]] == PEND_FLUSH
-                        ? descriptor(TX_FLUSH, pend_batch[resend[2:0]], 8'd0, 1'b0, pend_reason[resend[2:0]], 17'd0)
-                        : descriptor(TX_BATCH_DROP, pend_batch[resend[2:0]], 8'd0, 1'b0, REASON_TX_RESET, 17'd0);
+                        ? descriptor(TX_FLUSH, pend_batch[resend[2:0]], 8'd0, 1'b0, pend_reason[resend[2:0]], 17'd0, 1'b0)
+                        : descriptor(TX_BATCH_DROP, pend_batch[resend[2:0]], 8'd0, 1'b0, REASON_TX_RESET, 17'd0, 1'b0);
   assign resend_write = state == IDLE && tx_ok && !resend_idle && space > 2;
+
+  // A data word is the values in sum mode and four dividend words in mean
+  // mode, lanes 0 to 3 in the first pass over a group and 4 to 7 in the
+  // second. Whatever a mode does not use is zero, so the two are ORed. A
+  // mean descriptor's word carries the aligned count in its upper half.
+  logic [129:0] data_word;
+
+  assign data_word = {1'b0, values[127:64] | dividends[64 +: 64] | dividends[192 +: 64],
+                      1'b0, values[63:0] | dividends[0 +: 64] | dividends[128 +: 64]};
 
   always_comb begin
     fifo_valid    = 1'b0;
@@ -264,8 +287,9 @@ module out_core #(
     if (pipe_write) begin
       fifo_valid    = 1'b1;
       fifo_data     = meta_header[STAGES-1]
-                      ? {65'd0, descriptor(TX_BAG, cmd_batch, meta_bag[STAGES-1], meta_flag[STAGES-1], 8'd0, 17'd0)}
-                      : meta_flag[STAGES-1] ? '0 : {1'b0, values[127:64], 1'b0, values[63:0]};
+                      ? data_word | {65'd0, descriptor(TX_BAG, cmd_batch, meta_bag[STAGES-1], meta_flag[STAGES-1],
+                                                       8'd0, 17'd0, cmd_mean)}
+                      : meta_flag[STAGES-1] ? '0 : data_word;
       frame_written = meta_last[STAGES-1];
     end else if (final_write) begin
       fifo_valid    = 1'b1;
@@ -293,6 +317,7 @@ module out_core #(
       cmd_batch     <= '0;
       cmd_acc_buf   <= 1'b0;
       cmd_discard   <= 1'b0;
+      cmd_mean      <= 1'b0;
       cmd_copy      <= '0;
       cmd_bags      <= '0;
       cmd_reason    <= '0;
@@ -311,6 +336,7 @@ module out_core #(
           cmd_copy    <= out_cmd_copy;
           cmd_bags    <= out_cmd_bags;
           cmd_reason  <= out_cmd_reason;
+          cmd_mean    <= out_cmd_mean;
           cur_lost    <= 1'b0;
           if (out_cmd_kind == OUT_FLUSH_REPORT) begin
             cmd_discard <= 1'b0;
@@ -350,12 +376,17 @@ module out_core #(
       staged_valid <= 1'b0;
       staged_flag  <= 1'b0;
       staged_bag   <= '0;
+      read_count   <= '0;
+      staged_count <= '0;
+      count_lane   <= '0;
+      run_upper    <= 1'b0;
       slot        <= '0;
       group_hot   <= '0;
       meta_valid  <= '0;
       meta_header <= '0;
       meta_last   <= '0;
       meta_flag   <= '0;
+      meta_upper  <= '0;
       for (int i = 0; i < STAGES; i++) meta_bag[i] <= '0;
     end else begin
       if (state == IDLE) issue_bag <= '0;
@@ -365,16 +396,23 @@ module out_core #(
 
       flag_sample <= read_fire && capturing;
       if (read_fire) read_bag <= issue_bag[7:0];
-      if (flag_sample) read_flag <= bs_flag;
+      if (flag_sample) begin
+        read_flag  <= bs_flag;
+        read_count <= bs_count;
+      end
 
-      // Slot 0 is the bag descriptor and slots 1 to 8 carry eight elements each.
+      // Slot 0 is the bag descriptor and slots 1 to 8 carry eight elements
+      // each. In mean mode slots 1 to 16 carry four, each group twice.
       meta_valid[0]  <= 1'b0;
       meta_header[0] <= 1'b0;
       meta_last[0]   <= 1'b0;
+      meta_upper[0]  <= 1'b0;
+      count_lane     <= run_start && cmd_mean ? staged_count : 13'd0;
       if (rd_data_valid && capturing) begin
         staged_valid <= 1'b1;
         staged_flag  <= read_flag;
         staged_bag   <= read_bag;
+        staged_count <= read_count;
       end else if (run_start) begin
         staged_valid <= 1'b0;
       end
@@ -384,9 +422,11 @@ module out_core #(
         run_flag   <= staged_flag;
         run_bag    <= staged_bag;
         slot       <= '0;
+        run_upper  <= 1'b0;
       end else if (run_active) begin
         slot <= slot + 1'b1;
-        if (slot == 4'(GROUPS)) run_active <= 1'b0;
+        if (slot != '0) run_upper <= cmd_mean && !run_upper;
+        if (slot == last_slot) run_active <= 1'b0;
       end
 
       group_hot <= '0;
@@ -398,10 +438,11 @@ module out_core #(
           meta_bag[0]    <= run_bag;
           group_hot      <= GROUPS'(1);
         end else begin
-          meta_flag[0] <= run_flag;
-          meta_bag[0]  <= run_bag;
-          meta_last[0] <= slot == 4'(GROUPS);
-          group_hot    <= {group_hot[GROUPS-2:0], 1'b0};
+          meta_flag[0]  <= run_flag;
+          meta_bag[0]   <= run_bag;
+          meta_last[0]  <= slot == last_slot;
+          meta_upper[0] <= run_upper;
+          group_hot     <= run_upper || !cmd_mean ? {group_hot[GROUPS-2:0], 1'b0} : group_hot;
         end
       end
 
@@ -411,6 +452,7 @@ module out_core #(
       meta_header[STAGES-1:1] <= meta_header[STAGES-2:0];
       meta_last[STAGES-1:1]   <= meta_last[STAGES-2:0];
       meta_flag[STAGES-1:1]   <= meta_flag[STAGES-2:0];
+      meta_upper[STAGES-1:1]  <= meta_upper[STAGES-2:0];
       for (int i = 1; i < STAGES; i++) meta_bag[i] <= meta_bag[i-1];
     end
   end

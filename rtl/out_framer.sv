@@ -2,6 +2,8 @@
 // one 96-bit word every two cycles, idle between frames. A FIFO frame starts
 // only when all of its entries are in the FIFO, so it never stalls on the
 // wire. Credit and LINK_UP frames are built here and go out between frames.
+// A mean-mode bag is divided here one element a cycle, and its frame waits
+// in the word queue until its last word is in.
 module out_framer (
   input  logic         clk,
   input  logic         rst_n,
@@ -39,27 +41,39 @@ module out_framer (
   localparam int CREDIT_INTERVAL = 240;
   localparam int CREDIT_SPACING  = 24;
 
+  typedef enum logic [3:0] {IDLE, LOAD, HEAD0, HEAD1, HEAD2, HEAD_PUSH, LAST, GROUP0, GROUP1, GROUP2,
+                            TAIL_POP, TAIL_CRC, TAIL_PUSH} state_t;
+
+  typedef enum logic [1:0] {PICK_LINKUP, PICK_CREDIT, PICK_FIFO} pick_t;
+
+  (* fsm_encoding = "one-hot" *) state_t state;
+  pick_t       pick;
+
   // serializer and word queue
 
   logic        phase, take;
   logic [10:0] train_count;
   logic [95:0] out_word;
-  logic [95:0] word_slot [4];
-  logic [3:0]  word_confirm;
-  logic [1:0]  word_write, word_read;
-  logic        word_valid, word_full;
-  logic [2:0]  word_count;
+  logic [96:0] word_slot [16];
+  logic [3:0]  word_write, word_read, hold_at;
+  logic        word_valid, word_full, word_hold, hold_valid, is_mean;
+  logic [4:0]  word_count, word_count_next;
   logic        push, push_confirm, push_ok;
   logic [95:0] push_data;
   logic [1:0]  confirm_delay;
 
-  // Four finished words wait for the serializer. The push side looks only at
-  // a registered full flag, which keeps the word multiplexer short. With two
-  // the eight framer cycles between the last data word of a BAG frame and
-  // the header of the next left one idle word on the link per frame.
-  assign take       = phase;
-  assign push_ok    = !word_full;
-  assign word_valid = word_count != '0;
+  // Four finished words wait for the serializer, and sixteen in a mean
+  // frame. The push side looks only at a registered full flag, which keeps
+  // the word multiplexer short. With two the eight framer cycles between the
+  // last data word of a BAG frame and the header of the next left one idle
+  // word on the link per frame. The serializer stops at the header of a mean
+  // frame until the frame's last word is in, because the frame is built at
+  // the divider's pace and must not stall on the wire.
+  assign take            = phase;
+  assign push_ok         = !word_full;
+  assign word_hold       = hold_valid && word_read == hold_at;
+  assign word_valid      = word_count != '0 && !word_hold;
+  assign word_count_next = word_count + 5'(push) - 5'(take && tx_up && word_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,24 +81,29 @@ module out_framer (
       train_count   <= '0;
       tx_up         <= 1'b0;
       out_word      <= '0;
-      word_confirm  <= '0;
       word_write    <= '0;
       word_read     <= '0;
       word_count    <= '0;
       word_full     <= 1'b0;
+      hold_valid    <= 1'b0;
+      hold_at       <= '0;
       confirm_delay <= '0;
     end else begin
       phase <= ~phase;
 
-      if (push) begin
-        word_confirm[word_write] <= push_confirm;
-        word_write <= word_write + 1'b1;
-      end
+      if (push) word_write <= word_write + 1'b1;
       if (take && tx_up && word_valid) word_read <= word_read + 1'b1;
-      word_count <= word_count + 3'(push) - 3'(take && tx_up && word_valid);
-      word_full  <= word_count + 3'(push) - 3'(take && tx_up && word_valid) == 3'd4;
+      word_count <= word_count_next;
+      word_full  <= is_mean ? word_count_next[4] : word_count_next[4:2] != '0;
 
-      confirm_delay <= {confirm_delay[0], take && tx_up && word_valid && word_confirm[word_read]};
+      if (push && state == HEAD_PUSH && is_mean) begin
+        hold_valid <= 1'b1;
+        hold_at    <= word_write;
+      end else if (push && state == TAIL_PUSH) begin
+        hold_valid <= 1'b0;
+      end
+
+      confirm_delay <= {confirm_delay[0], take && tx_up && word_valid && word_slot[word_read][96]};
 
       if (take) begin
         if (!tx_up) begin
@@ -92,7 +111,7 @@ module out_framer (
           train_count <= train_count + 1'b1;
           if (train_count == 11'd1023) tx_up <= 1'b1;
         end else if (word_valid) begin
-          out_word <= word_slot[word_read];
+          out_word <= word_slot[word_read][95:0];
         end else begin
           out_word <= {12{IDLE_BYTE}};
         end
@@ -100,7 +119,7 @@ module out_framer (
     end
   end
 
-  always_ff @(posedge clk) if (push) word_slot[word_write] <= push_data;
+  always_ff @(posedge clk) if (push) word_slot[word_write] <= {push_confirm, push_data};
 
   // A batch-final frame is confirmed on the edge that loads the second half
   // of its last word into the pad registers. A transmit reset before that
@@ -124,13 +143,15 @@ module out_framer (
   (* ram_style = "logic" *) logic [129:0] slot [2];
   logic        slot_write, slot_read, slot_half;
   logic [1:0]  slot_count;
-  logic        main_valid, entry_pop, slot_fill, slot_take, slot_done;
+  logic        main_valid, main_pop, entry_pop, slot_fill, slot_take, slot_done;
   logic [64:0] main_data;
 
   assign fifo_ready = slot_count != 2'd2;
   assign slot_fill  = fifo_valid && fifo_ready;
-  assign slot_take  = slot_count != '0 && (!main_valid || entry_pop);
-  assign slot_done  = slot_take && (slot_half || slot[slot_read][64]);
+  assign slot_take  = slot_count != '0 && (!main_valid || main_pop);
+  // A descriptor's word ends with its low half, except in mean mode, where
+  // the upper half carries the aligned count.
+  assign slot_done  = slot_take && (slot_half || slot[slot_read][64] && !slot[slot_read][58]);
 
   always_ff @(posedge clk) begin
     if (slot_fill) slot[slot_write] <= fifo_data;
@@ -149,10 +170,105 @@ module out_framer (
       if (slot_done) slot_read  <= ~slot_read;
       if (slot_take) slot_half  <= !slot_done;
       slot_count <= slot_count + 2'(slot_fill) - 2'(slot_done);
-      if (slot_take)      main_valid <= 1'b1;
-      else if (entry_pop) main_valid <= 1'b0;
+      if (slot_take)     main_valid <= 1'b1;
+      else if (main_pop) main_valid <= 1'b0;
     end
   end
+
+  // mean division
+
+  // The divider takes the aligned count from the entry after a mean BAG
+  // descriptor, which is the upper half of the descriptor's word, and then
+  // the two dividend words of each entry in turn up to the next descriptor.
+  // Its values are gathered in fours for the frame. It follows the prefetch
+  // reset, so a core reset in mid-bag empties it.
+  logic        mean_first, mean_second, mean_take, mean_advance, mean_result_valid, mean_cut;
+  logic        mean_ready, mean_entry_pop, element_valid, divisor_load;
+  logic [15:0] mean_result;
+  logic [31:0] mean_word, mean_element, element;
+  logic [47:0] mean_fill;
+  logic [1:0]  mean_filled, shift;
+  logic [22:0] coarse;
+  logic        dropped;
+  logic [63:0] mean_entry;
+
+  assign mean_take = is_mean && main_valid && !main_data[64];
+  assign mean_word = mean_second ? main_data[63:32] : main_data[31:0];
+
+  // The word's leading one is up to three places short of its place, and
+  // the bits it still has to shift out below the dividend join the dropped
+  // flag.
+  assign shift   = mean_word[24:23];
+  assign coarse  = mean_word[22:0];
+  assign dropped = mean_word[29] || (shift == 2'd0 && coarse[2:0] != '0)
+                   || (shift == 2'd1 && coarse[1:0] != '0) || (shift == 2'd2 && coarse[0]);
+
+  always_comb begin
+    mean_element = '0;
+    mean_element[19:0]  = 20'(coarse << shift >> 3);
+    mean_element[25:20] = 6'd34 - mean_word[28:23];
+    mean_element[26]    = dropped;
+    mean_element[28:27] = mean_word[31:30];
+  end
+
+  // A result waits only when the entry being filled and the finished entry
+  // are both full. The framer takes a finished entry at the latest in the
+  // cycle after it is complete, so this costs no cycle while it waits for one.
+  assign mean_advance = !mean_result_valid || mean_filled != 2'd3 || !mean_ready;
+
+  // The word enters a register first, to keep the shift out of the first
+  // step of the divider.
+  always_ff @(posedge clk or negedge rst_queue_n) begin
+    if (!rst_queue_n) begin
+      element_valid <= 1'b0;
+      divisor_load  <= 1'b0;
+    end else if (mean_advance) begin
+      element_valid <= mean_take && !mean_first;
+      divisor_load  <= mean_take && mean_first;
+    end
+  end
+
+  always_ff @(posedge clk) if (mean_advance) element <= mean_element;
+
+  out_mean_divider divider (
+    .clk, .rst_n(rst_queue_n), .advance(mean_advance),
+    .divisor_load, .divisor_m(element[19:9]), .divisor_k(element[23:20]),
+    .element_valid, .element,
+    .result_valid(mean_result_valid), .result(mean_result)
+  );
+
+  always_ff @(posedge clk or negedge rst_queue_n) begin
+    if (!rst_queue_n) begin
+      mean_first  <= 1'b0;
+      mean_second <= 1'b0;
+      mean_filled <= '0;
+      mean_ready  <= 1'b0;
+    end else begin
+      if (state == LOAD && pick == PICK_FIFO && main_data[58]) mean_first <= 1'b1;
+      else if (mean_take && mean_advance)                      mean_first <= 1'b0;
+      if (mean_take && mean_advance && !mean_first) mean_second <= !mean_second;
+      if (mean_result_valid && mean_advance) mean_filled <= mean_filled + 1'b1;
+      if (mean_result_valid && mean_advance && mean_filled == 2'd3) mean_ready <= 1'b1;
+      else if (mean_entry_pop)                                      mean_ready <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mean_result_valid && mean_advance) mean_fill <= {mean_result, mean_fill[47:16]};
+    if (mean_result_valid && mean_advance && mean_filled == 2'd3) mean_entry <= {mean_result, mean_fill};
+  end
+
+  // Set by the prefetch reset, so the framer stops waiting for values that
+  // will never come and finishes its frame with a wrong CRC.
+  always_ff @(posedge clk or negedge rst_queue_n)
+    if (!rst_queue_n)       mean_cut <= 1'b1;
+    else if (state == LOAD) mean_cut <= 1'b0;
+
+  logic unused_count;
+  assign unused_count = ^{element[31:24], element[8:0]};
+
+  assign main_pop = mean_take ? mean_advance && (mean_second || mean_first)
+                             : entry_pop && (state == LOAD || !is_mean);
 
   // complete frames waiting in the FIFO
   logic [5:0] frames_waiting;
@@ -176,13 +292,6 @@ module out_framer (
 
   // frame sequence
 
-  typedef enum logic [3:0] {IDLE, LOAD, HEAD0, HEAD1, HEAD2, HEAD_PUSH, LAST, GROUP0, GROUP1, GROUP2,
-                            TAIL_POP, TAIL_CRC, TAIL_PUSH} state_t;
-
-  typedef enum logic [1:0] {PICK_LINKUP, PICK_CREDIT, PICK_FIFO} pick_t;
-
-  (* fsm_encoding = "one-hot" *) state_t state;
-  pick_t       pick;
   logic        is_credit, is_bag, is_final;
   logic [95:0] header;
   logic [7:0]  frame_type;
@@ -210,8 +319,15 @@ module out_framer (
   // mid-frame. The frame is then finished with whatever the prefetch holds
   // and a wrong CRC, so the far end discards it. The data is not gated, to
   // keep that logic level out of the word path.
-  assign entry_ok = main_valid && !main_data[64];
-  assign entry    = main_data[63:0];
+  // In a mean frame the entries come from the divider, and the frame waits
+  // for each one unless the prefetch reset has cut the bag.
+  logic mean_wait, group_ok;
+
+  assign entry_ok       = is_mean ? mean_ready : main_valid && !main_data[64];
+  assign entry          = is_mean ? mean_entry : main_data[63:0];
+  assign mean_wait      = is_mean && !mean_ready && !mean_cut;
+  assign group_ok       = push_ok && !mean_wait;
+  assign mean_entry_pop = is_mean && entry_pop && state != LOAD;
 
   // Credit is held back in the cycle the link comes up, because LINK_UP is
   // flagged only from the next cycle and must reach the far end first.
@@ -238,11 +354,11 @@ module out_framer (
       end
       GROUP0:   entry_pop = entry_ok;
       GROUP1: begin
-        entry_pop = entry_ok && push_ok;
+        entry_pop = entry_ok && group_ok;
         push_data = {entry[31:0], low};
       end
       GROUP2: begin
-        entry_pop = entry_ok && push_ok;
+        entry_pop = entry_ok && group_ok;
         push_data = {entry, high};
       end
       TAIL_POP:  entry_pop = entry_ok;
@@ -251,8 +367,8 @@ module out_framer (
     endcase
   end
 
-  assign push = push_ok && (state == HEAD_PUSH || state == LAST || state == GROUP1
-                            || state == GROUP2 || state == TAIL_PUSH);
+  assign push = push_ok && (state == HEAD_PUSH || state == LAST || state == TAIL_PUSH)
+                || group_ok && (state == GROUP1 || state == GROUP2);
 
   // The CRC takes its 8-byte chunk from a register, one cycle behind the
   // sequence, so only the XOR tree lies between flip-flops. The step is
@@ -353,6 +469,7 @@ module out_framer (
       pick           <= PICK_FIFO;
       is_credit      <= 1'b0;
       is_bag         <= 1'b0;
+      is_mean        <= 1'b0;
       is_final       <= 1'b0;
       header         <= '0;
       frame_type     <= '0;
@@ -434,6 +551,7 @@ module out_framer (
           state     <= HEAD0;
           is_credit <= pick == PICK_CREDIT;
           is_bag    <= pick == PICK_FIFO && main_data[7:0] == TX_BAG;
+          is_mean   <= pick == PICK_FIFO && main_data[58];
           is_final  <= pick == PICK_FIFO && (main_data[7:0] == TX_BATCH_END
                                              || main_data[7:0] == TX_BATCH_DROP || main_data[7:0] == TX_FLUSH);
           case (pick)
@@ -480,23 +598,23 @@ module out_framer (
           end
           state <= IDLE;
         end
-        GROUP0: begin
+        GROUP0: if (!mean_wait) begin
           low    <= entry;
           poison <= poison | !entry_ok;
           state  <= GROUP1;
         end
-        GROUP1: if (push_ok) begin
+        GROUP1: if (group_ok) begin
           high   <= entry[63:32];
           poison <= poison | !entry_ok;
           state  <= GROUP2;
         end
-        GROUP2: if (push_ok) begin
+        GROUP2: if (group_ok) begin
           poison <= poison | !entry_ok;
           group  <= group + 1'b1;
           if (group == 3'd4) state <= TAIL_POP;
           else               state <= GROUP0;
         end
-        TAIL_POP: begin
+        TAIL_POP: if (!mean_wait) begin
           low    <= entry;
           poison <= poison | !entry_ok;
           state  <= TAIL_CRC;

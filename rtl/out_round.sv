@@ -1,8 +1,13 @@
-// One 36-bit bag sum to bf16, round to nearest even, five register stages
+// One 36-bit bag sum to bf16, round to nearest even, five register stages.
+// In mean mode the partly normalized magnitude leaves as a dividend word
+// instead, and the value is held at zero.
 module out_round (
   input  logic        clk,
   input  logic [35:0] sum,
-  output logic [15:0] value
+  input  logic        mean,
+  input  logic        dividend_keep,
+  output logic [15:0] value,
+  output logic [31:0] dividend
 );
 
   // sign and magnitude
@@ -14,10 +19,6 @@ module out_round (
     sign1      <= sum[35];
     magnitude1 <= sum[35] ? 35'(-sum) : sum[34:0];
   end
-
-  // A mean mode would divide magnitude1 by the bag count at this point and
-  // hand on the quotient with a nonzero remainder ORed into the sticky bit,
-  // so the value is still rounded exactly once.
 
   // The leading one is brought to bit 34 in three stages of two shifts each,
   // to keep each stage within a core clock.
@@ -54,9 +55,11 @@ module out_round (
     nonzero3 <= nonzero2;
   end
 
-  logic       sign4, nonzero4, guard4, sticky4;
-  logic [7:0] exponent4;
-  logic [6:0] mantissa4;
+  logic        sign4, nonzero4, guard4, sticky4, dropped4;
+  logic [7:0]  exponent4;
+  logic [6:0]  mantissa4;
+  logic [5:0]  leading4;
+  logic [22:0] coarse4;
 
   always_ff @(posedge clk) begin
     logic [34:0] m;
@@ -71,6 +74,9 @@ module out_round (
     sticky4   <= |m[25:0];
     sign4     <= sign3;
     nonzero4  <= nonzero3;
+    leading4  <= leading;
+    coarse4   <= shifted3[33:11];
+    dropped4  <= |shifted3[10:0];
   end
 
   // round, carry runs into the exponent
@@ -78,8 +84,16 @@ module out_round (
   assign round_up = guard4 & (sticky4 | mantissa4[0]);
 
   always_ff @(posedge clk) begin
-    if (!nonzero4) value <= 16'h0000;
-    else           value <= {sign4, exponent4, mantissa4} + 16'(round_up);
+    if (!nonzero4 || mean) value <= 16'h0000;
+    else                   value <= {sign4, exponent4, mantissa4} + 16'(round_up);
+  end
+
+  // The last shift of up to three places is left to the transmit side, which
+  // does it once for all lanes. A word that is not taken, or of a zero sum,
+  // is all zero, so the FIFO word can OR it with the values.
+  always_ff @(posedge clk) begin
+    if (!nonzero4 || !dividend_keep) dividend <= '0;
+    else                             dividend <= {nonzero4, sign4, dropped4, leading4, coarse4};
   end
 
 endmodule

@@ -20,6 +20,7 @@ module out_unit #(
   input  logic [8:0]        out_cmd_bags,
   input  logic [7:0]        out_cmd_reason,
   input  logic              out_cmd_discard,
+  input  logic              out_cmd_mean,
   output logic              out_done,
   output logic [1:0]        out_done_copy,
   output logic [1:0]        bs_rd_copy,
@@ -57,10 +58,10 @@ module out_unit #(
   output logic [31:0]       err_data
 );
 
-  // The bag count is kept for the mean mode. An untouched bag already reads
-  // as zero sums, so the touched bit adds nothing here.
+  // An untouched bag already reads as zero sums, so the touched bit adds
+  // nothing here.
   logic unused;
-  assign unused = ^{bs_count, rd_touched};
+  assign unused = rd_touched;
 
   // resets of the crossing logic follow both domains
   logic rst_link_core_n, rst_queue_n;
@@ -79,9 +80,9 @@ module out_unit #(
   out_core #(.READ_LATENCY(READ_LATENCY), .SPACE_LOG2(8)) core (
     .clk(clk_core), .rst_n(rst_core_n),
     .out_cmd_valid, .out_cmd_ready, .out_cmd_kind, .out_cmd_batch, .out_cmd_acc_buf,
-    .out_cmd_copy, .out_cmd_bags, .out_cmd_reason, .out_cmd_discard,
+    .out_cmd_copy, .out_cmd_bags, .out_cmd_reason, .out_cmd_discard, .out_cmd_mean,
     .out_done, .out_done_copy,
-    .bs_rd_copy, .bs_rd_bag, .bs_flag,
+    .bs_rd_copy, .bs_rd_bag, .bs_flag, .bs_count,
     .rd_valid, .rd_ready, .rd_urgent, .rd_buf, .rd_bag, .rd_data_valid, .rd_sum,
     .fifo_valid(fifo_wr_valid), .fifo_data(fifo_wr_data), .fifo_space, .frame_written,
     .tx_ok, .confirm(confirm_core), .flush_open,

@@ -20,7 +20,7 @@ module tb;
   logic         desc_wr = 0, desc_enable = 0;
   logic [5:0]   desc_table = 0;
   logic [21:0]  desc_base = 0, desc_count = 0;
-  logic         serve_enable = 1;
+  logic         serve_enable = 1, mean_mode = 0;
   logic [3:0]   bank_cmd_valid, bank_cmd_ready = 0;
   logic [7:0]   bank_cmd_op;
   logic [3:0]   bank_cmd_buf;
@@ -41,7 +41,7 @@ module tb;
   logic         out_cmd_valid, out_cmd_ready = 0;
   logic [1:0]   out_cmd_kind, out_cmd_copy;
   logic [15:0]  out_cmd_batch;
-  logic         out_cmd_acc_buf, out_cmd_discard;
+  logic         out_cmd_acc_buf, out_cmd_discard, out_cmd_mean;
   logic [8:0]   out_cmd_bags;
   logic [7:0]   out_cmd_reason;
   logic         out_done = 0;
@@ -57,6 +57,13 @@ module tb;
   logic [31:0]  err_data;
 
   batch_segmenter dut (.*);
+
+  // The mode bit changes at random, and each batch must keep the value it
+  // had in the cycle that the batch opened.
+  bit mean_at_open [int];
+
+  always @(negedge clk) mean_mode = 1'(rand32());
+  always @(posedge clk) if (rst_n && dut.open_go) mean_at_open[int'(dut.l3_data[15:0])] = mean_mode;
 
   // descriptors as the testbench wrote them
   logic        table_enable [64];
@@ -347,9 +354,9 @@ module tb;
         logic [15:0] id;
         logic [8:0] bags;
         logic [7:0] reason;
-        logic acc, discard;
+        logic acc, discard, mean;
         kind = out_cmd_kind; copy = out_cmd_copy; id = out_cmd_batch; bags = out_cmd_bags;
-        reason = out_cmd_reason; acc = out_cmd_acc_buf; discard = out_cmd_discard;
+        reason = out_cmd_reason; acc = out_cmd_acc_buf; discard = out_cmd_discard; mean = out_cmd_mean;
         @(negedge clk);
         out_cmd_ready = 0;
         checks++;
@@ -374,6 +381,8 @@ module tb;
                   $sformatf("batch %0d: kind %0d reason %0d, expected a drop report with reason %0d", id, kind, reason, batches[k].reason));
           end else begin
             check(kind == OUT_READOUT && !discard, $sformatf("batch %0d: kind %0d discard %b, expected a readout", id, kind, discard));
+            check(mean_at_open.exists(int'(id)) && mean == mean_at_open[int'(id)],
+                  $sformatf("batch %0d readout in mean mode %b, not the mode taken when it opened", id, mean));
             check(batches[k].scattered, $sformatf("batch %0d read out before its scatter was done", id));
             check(acc == batches[k].acc, $sformatf("batch %0d readout of accumulator buffer %0d, scattered into %0d", id, acc, batches[k].acc));
             check(bags == batches[k].bags, $sformatf("batch %0d readout of %0d bags, expected %0d", id, bags, batches[k].bags));

@@ -1,4 +1,4 @@
-// Output unit: readout, bf16 rounding, framing, CRC, credit, training and transmit reset
+// Output unit: readout, bf16 rounding, mean mode, framing, CRC, credit, training and transmit reset
 `timescale 1ns/1ps
 module tb;
   import unit_pkg::*;
@@ -22,7 +22,7 @@ module tb;
   always #1.6667 clk_tx_edge = ~clk_tx_edge;
   always @(posedge clk_tx_edge) clk_tx = ~clk_tx;
 
-  logic        out_cmd_valid, out_cmd_ready, out_cmd_acc_buf, out_cmd_discard;
+  logic        out_cmd_valid, out_cmd_ready, out_cmd_acc_buf, out_cmd_discard, out_cmd_mean;
   logic [1:0]  out_cmd_kind, out_cmd_copy;
   logic [15:0] out_cmd_batch;
   logic [8:0]  out_cmd_bags;
@@ -75,6 +75,30 @@ module tb;
     return {value < 0, 8'(127 + msb), kept[6:0]};
   endfunction
 
+  // bf16 of the exact quotient |sum| / count, rounded once to nearest even.
+  // The scaled quotient has at least nine bits, so it holds the kept bits
+  // and the guard, and the sticky is every bit below them and the remainder.
+  function automatic logic [15:0] bf16_mean(input logic signed [35:0] value, input int count);
+    logic [63:0] magnitude, scaled, rest, kept;
+    int msb;
+    bit guard, sticky;
+    if (value == 0 || count == 0) return 16'h0000;
+    magnitude = value < 0 ? 64'(-value) : 64'(value);
+    scaled = (magnitude << 20) / 64'(count);
+    rest = (magnitude << 20) % 64'(count);
+    msb = 0;
+    for (int i = 0; i < 64; i++) if (scaled[i]) msb = i;
+    kept = scaled >> (msb - 7);
+    guard = scaled[msb - 8];
+    sticky = rest != 0 || (scaled & ((64'd1 << (msb - 8)) - 1)) != 0;
+    if (guard && (sticky || kept[0])) kept++;
+    if (kept == 64'd256) begin
+      kept = 64'd128;
+      msb++;
+    end
+    return {value < 0, 8'(127 + msb - 20), kept[6:0]};
+  endfunction
+
   // CRC-32 as zlib
   function automatic logic [31:0] crc32(input logic [7:0] bytes [$], input int length);
     logic [31:0] c;
@@ -90,6 +114,7 @@ module tb;
   logic [64*36-1:0] sums [2][256];
   bit               touched [2][256];
   bit               flags [4][256];
+  int               counts [4][256];
   bit               read_seen [2][256];
   int               reads_this_command = 0;
   int               ready_percent = 80;
@@ -100,7 +125,7 @@ module tb;
 
   always @(posedge clk_core) begin
     bs_flag  <= flags[bs_rd_copy][bs_rd_bag];
-    bs_count <= 13'(bs_rd_bag);
+    bs_count <= 13'(counts[bs_rd_copy][bs_rd_bag]);
 
     rd_data_valid <= pipe_valid[READ_LATENCY-1];
     rd_touched    <= pipe_valid[READ_LATENCY-1] && touched[pipe_buf[READ_LATENCY-1]][pipe_bag[READ_LATENCY-1]];
@@ -160,7 +185,7 @@ module tb;
   // commands
   typedef struct {
     logic [1:0] kind; logic [15:0] batch; logic acc_buf; logic [1:0] copy;
-    logic [8:0] bags; logic [7:0] reason; logic discard;
+    logic [8:0] bags; logic [7:0] reason; logic discard; logic mean;
   } command_t;
   command_t commands [$];
   command_t running [$];
@@ -174,6 +199,7 @@ module tb;
     out_cmd_bags    = out_cmd_valid ? commands[0].bags : '0;
     out_cmd_reason  = out_cmd_valid ? commands[0].reason : '0;
     out_cmd_discard = out_cmd_valid ? commands[0].discard : '0;
+    out_cmd_mean    = out_cmd_valid ? commands[0].mean : '0;
   end
 
   always @(posedge clk_core) begin
@@ -239,8 +265,9 @@ module tb;
           f.bag = 8'(g);
           f.status = {7'd0, flags[command.copy][g]};
           for (int j = 0; j < 64; j++)
-            f.values[16*j +: 16] = flags[command.copy][g] || !touched[command.acc_buf][g]
-                                   ? 16'h0000 : bf16_of(sums[command.acc_buf][g][36*j +: 36]);
+            f.values[16*j +: 16] = flags[command.copy][g] || !touched[command.acc_buf][g] ? 16'h0000
+                                   : command.mean ? bf16_mean(sums[command.acc_buf][g][36*j +: 36], counts[command.copy][g])
+                                   : bf16_of(sums[command.acc_buf][g][36*j +: 36]);
           expected.push_back(f);
         end
         f.kind = BATCH_END;
@@ -519,8 +546,28 @@ module tb;
   endtask
 
   function automatic command_t readout(input logic [15:0] batch, input int buffer, input int copy, input int bags);
-    return '{READOUT, batch, 1'(buffer), 2'(copy), 9'(bags), 8'd0, 1'b0};
+    return '{READOUT, batch, 1'(buffer), 2'(copy), 9'(bags), 8'd0, 1'b0, 1'b0};
   endfunction
+
+  function automatic command_t mean_readout(input logic [15:0] batch, input int buffer, input int copy, input int bags);
+    return '{READOUT, batch, 1'(buffer), 2'(copy), 9'(bags), 8'd0, 1'b0, 1'b1};
+  endfunction
+
+  // Lookup counts of a copy: the ends, small odd counts, powers of two and
+  // random ones, with an empty bag now and then.
+  task automatic fill_counts(input int copy);
+    for (int g = 0; g < 256; g++) begin
+      case (rand32() % 10)
+        0: counts[copy][g] = 0;
+        1: counts[copy][g] = 1;
+        2: counts[copy][g] = 4096;
+        3: counts[copy][g] = 4095;
+        4: counts[copy][g] = 1 << (rand32() % 13);
+        5: counts[copy][g] = 2 * int'(rand32() % 8) + 1;
+        default: counts[copy][g] = 1 + int'(rand32() % 4096);
+      endcase
+    end
+  endtask
 
   // global time-out
   initial begin
@@ -555,7 +602,7 @@ module tb;
 
     // A flush report waits at the port through the reset and is taken from
     // the first cycle after it, with no BATCH_END sent yet.
-    send_command('{FLUSH_REPORT, 16'h0000, 1'b0, 2'd0, 9'd0, 8'd8, 1'b0});
+    send_command('{FLUSH_REPORT, 16'h0000, 1'b0, 2'd0, 9'd0, 8'd8, 1'b0, 1'b0});
     core_cycles(20);
     @(posedge clk_core) begin
       rst_core_n = 1;
@@ -606,9 +653,9 @@ module tb;
     // dropped after close: all 256 bags read in discard mode, only BATCH_DROP
     fill_bags(0, 2, 256, 0);
     for (int g = 0; g < 256; g++) touched[0][g] = 1;
-    send_command('{DROP_REPORT, 16'hB003, 1'b0, 2'd2, 9'd256, 8'd9, 1'b1});
-    send_command('{DROP_REPORT, 16'hB004, 1'b1, 2'd3, 9'd10, 8'd1, 1'b0});
-    send_command('{FLUSH_REPORT, 16'hB005, 1'b0, 2'd0, 9'd0, 8'd7, 1'b0});
+    send_command('{DROP_REPORT, 16'hB003, 1'b0, 2'd2, 9'd256, 8'd9, 1'b1, 1'b0});
+    send_command('{DROP_REPORT, 16'hB004, 1'b1, 2'd3, 9'd10, 8'd1, 1'b0, 1'b0});
+    send_command('{FLUSH_REPORT, 16'hB005, 1'b0, 2'd0, 9'd0, 8'd7, 1'b0, 1'b0});
     fill_bags(1, 0, 7, 20);
     send_command(readout(16'hB006, 1, 0, 7));
     wait_frames("drops and flush", 100000);
@@ -645,7 +692,7 @@ module tb;
       fill_bags(0, 3, 256, 0);
       dones_before = dones;
       started = core_cycle;
-      send_command('{READOUT, 16'hB00B, 1'b0, 2'd3, 9'd256, 8'd9, 1'b1});
+      send_command('{READOUT, 16'hB00B, 1'b0, 2'd3, 9'd256, 8'd9, 1'b1, 1'b0});
       while (dones == dones_before && core_cycle - started < 100000) @(posedge clk_core);
       checks++;
       if (core_cycle - started > 6 * 256 + 40)
@@ -735,6 +782,62 @@ module tb;
     fill_bags(1, 2, 12, 10);
     send_command(readout(16'hB008, 1, 2, 12));
     wait_frames("batch after the transmit reset", 100000);
+
+    // Mean mode: ties and one sticky unit away from them, the largest
+    // magnitudes, counts of 0, 1, 3, 4095 and 4096, flagged bags, bags of
+    // different counts back to back, and a sum batch between mean batches.
+    fill_bags(0, 0, 40, 10);
+    fill_counts(0);
+    for (int j = 0; j < 64; j++) begin
+      logic signed [35:0] v;
+      case (j % 8)
+        0: v = 36'sd771;
+        1: v = 36'sd772;
+        2: v = -36'sd771;
+        3: v = 36'sd770;
+        4: v = 36'sh7_FFFF_FFFF;
+        5: v = -36'sh7_FFFF_FFFF;
+        6: v = 36'sd3;
+        default: v = 36'sd1 << (j % 35);
+      endcase
+      sums[0][0][36*j +: 36] = v;
+      sums[0][1][36*j +: 36] = v;
+      sums[0][2][36*j +: 36] = v;
+    end
+    counts[0][0] = 3;
+    counts[0][1] = 4095;
+    counts[0][2] = 1;
+    for (int g = 0; g < 3; g++) begin
+      touched[0][g] = 1;
+      flags[0][g] = 0;
+    end
+    checks++;
+    if (bf16_mean(36'sd771, 3) !== 16'h4380 || bf16_mean(36'sd772, 3) !== 16'h4381 || bf16_mean(36'sd257, 5) !== 16'h424E)
+      fail("testbench mean rounding is wrong");
+    for (int g = 0; g < 256; g++) if (counts[0][g] == 0) touched[0][g] = 0;
+    send_command(mean_readout(16'hB010, 0, 0, 40));
+    fill_bags(1, 1, 256, 2);
+    fill_counts(1);
+    for (int g = 0; g < 256; g++) if (counts[1][g] == 0) touched[1][g] = 0;
+    begin
+      longint started;
+      int bags_before;
+      wait_frames("first mean batch", 200000);
+      bags_before = bag_frames;
+      started = core_cycle;
+      send_command(mean_readout(16'hB011, 1, 1, 256));
+      wait_frames("mean batch of 256 bags", 400000);
+      $display("256 mean bags: %0d core cycles, %0d a bag", core_cycle - started, (core_cycle - started) / 256);
+      checks++;
+      if (bag_frames != bags_before + 256) fail($sformatf("%0d BAG frames of 256", bag_frames - bags_before));
+    end
+    fill_bags(0, 2, 20, 5);
+    send_command(readout(16'hB012, 0, 2, 20));
+    fill_bags(1, 3, 9, 20);
+    fill_counts(3);
+    for (int g = 0; g < 256; g++) if (counts[3][g] == 0) touched[1][g] = 0;
+    send_command(mean_readout(16'hB013, 1, 3, 9));
+    wait_frames("sum and mean batches in turn", 200000);
 
     // A receive retrain wholly inside a transmit reset sets bit 17 of the
     // LINK_UP that follows.
