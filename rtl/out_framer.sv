@@ -56,7 +56,7 @@ module out_framer (
   logic [95:0] out_word;
   logic [96:0] word_slot [16];
   logic [3:0]  word_write, word_read, hold_at;
-  logic        word_valid, word_full, word_hold, hold_valid, is_mean;
+  logic        word_valid, word_full, word_hold, hold_valid, is_mean, preloaded, preload_go;
   logic [4:0]  word_count, word_count_next;
   logic        push, push_confirm, push_ok;
   logic [95:0] push_data;
@@ -244,8 +244,8 @@ module out_framer (
       mean_filled <= '0;
       mean_ready  <= 1'b0;
     end else begin
-      if (state == LOAD && pick == PICK_FIFO && main_data[58]) mean_first <= 1'b1;
-      else if (mean_take && mean_advance)                      mean_first <= 1'b0;
+      if (state == LOAD && !preloaded && pick == PICK_FIFO && main_data[58] || preload_go) mean_first <= 1'b1;
+      else if (mean_take && mean_advance)                                                mean_first <= 1'b0;
       if (mean_take && mean_advance && !mean_first) mean_second <= !mean_second;
       if (mean_result_valid && mean_advance) mean_filled <= mean_filled + 1'b1;
       if (mean_result_valid && mean_advance && mean_filled == 2'd3) mean_ready <= 1'b1;
@@ -261,14 +261,23 @@ module out_framer (
   // Set by the prefetch reset, so the framer stops waiting for values that
   // will never come and finishes its frame with a wrong CRC.
   always_ff @(posedge clk or negedge rst_queue_n)
-    if (!rst_queue_n)       mean_cut <= 1'b1;
-    else if (state == LOAD) mean_cut <= 1'b0;
+    if (!rst_queue_n)                                  mean_cut <= 1'b1;
+    else if (state == LOAD && !preloaded || preload_go) mean_cut <= 1'b0;
 
   logic unused_count;
   assign unused_count = ^{element[31:24], element[8:0]};
 
   assign main_pop = mean_take ? mean_advance && (mean_second || mean_first)
-                             : entry_pop && (state == LOAD || !is_mean);
+                             : entry_pop && (state == LOAD || !is_mean) || preload_go;
+
+`ifndef SYNTHESIS
+  // The divisor is taken only in an advancing cycle, which holds because a
+  // bag's count follows the last value of the bag before only once that
+  // value has left the divider or has room in the entries.
+  always @(posedge clk)
+    if (divisor_load && !mean_advance)
+      $error("out_framer: divisor load held by a stalled divider");
+`endif
 
   // complete frames waiting in the FIFO
   logic [5:0] frames_waiting;
@@ -276,7 +285,7 @@ module out_framer (
 
   always_ff @(posedge clk or negedge rst_queue_n) begin
     if (!rst_queue_n) frames_waiting <= '0;
-    else              frames_waiting <= frames_waiting + 6'(frame_ready) - 6'(frame_start);
+    else              frames_waiting <= frames_waiting + 6'(frame_ready) - 6'(frame_start || preload_go);
   end
 
   // credit and link-up scheduling
@@ -336,6 +345,16 @@ module out_framer (
   assign frame_start  = state == IDLE && tx_up && !linkup_due && !credit_due
                         && frames_waiting != '0 && main_valid;
 
+  // Once the divider has taken the last element of a mean bag, the next
+  // mean BAG descriptor is loaded into the header register, which the frame
+  // no longer needs, and the divider goes on with the next bag while the
+  // last values of this one are framed. That frame then starts at once,
+  // without IDLE, so no credit may be due when the load is made.
+  assign preload_go = is_mean && !preloaded && !mean_cut && main_valid && main_data[64] && main_data[58]
+                      && frames_waiting != '0 && !linkup_due && !credit_due
+                      && (state == GROUP0 || state == GROUP1 || state == GROUP2 || state == TAIL_POP
+                          || state == TAIL_CRC);
+
   // The word is chosen by state alone and push_ok only enables the write.
   always_comb begin
     push_data    = '0;
@@ -343,7 +362,7 @@ module out_framer (
     entry_pop    = 1'b0;
     chunk        = entry;
     case (state)
-      LOAD:  entry_pop = pick == PICK_FIFO;
+      LOAD:  entry_pop = pick == PICK_FIFO && !preloaded;
       HEAD0: chunk = {header[31:0], 32'd0};
       HEAD1: chunk = header[95:32];
       HEAD2: chunk = credit_body;
@@ -470,6 +489,7 @@ module out_framer (
       is_credit      <= 1'b0;
       is_bag         <= 1'b0;
       is_mean        <= 1'b0;
+      preloaded      <= 1'b0;
       is_final       <= 1'b0;
       header         <= '0;
       frame_type     <= '0;
@@ -527,9 +547,39 @@ module out_framer (
       feed    <= state == HEAD0 || state == HEAD1 || state == HEAD2 || (entry_pop && state != LOAD);
       chunk_q <= chunk;
 
+      if (preload_go) preloaded <= 1'b1;
+
+      // The choice is registered before the header is built, so the wide
+      // header load hangs off a single state decode and the early load.
+      if (state == LOAD && !preloaded || preload_go) begin
+        case (pick)
+          PICK_LINKUP: begin
+            frame_type <= TX_LINK_UP;
+            header     <= {14'd0, rx_retrained, last_open, 48'd0, TX_LINK_UP, SOF_BYTE};
+          end
+          PICK_CREDIT: begin
+            rec_sent      <= rec_limit;
+            upd_sent      <= upd_limit;
+            write_sent    <= write_count;
+            expected_sent <= update_expected;
+            status_sent   <= rx_up;
+            restart_sent  <= update_restart;
+            credit_body   <= {write_count, upd_limit};
+            frame_type    <= TX_CREDIT;
+            header        <= {rec_limit, 16'd0, 6'd0, update_restart, rx_up, update_expected, frame_next,
+                              TX_CREDIT, SOF_BYTE};
+          end
+          default: begin
+            frame_type <= main_data[7:0];
+            // descriptor: type, batch, bag, flag, reason, 17-bit extra
+            header <= {main_data[7:0] == TX_FLUSH ? {15'd0, !last_end_valid, last_end_batch}
+                                                  : {15'd0, main_data[57:41]},
+                       8'd0, main_data[40:33], 7'd0, main_data[32], main_data[31:0], SOF_BYTE};
+          end
+        endcase
+      end
+
       case (state)
-        // The choice is registered before the header is built, so the wide
-        // header load hangs off a single state decode.
         IDLE: begin
           poison <= 1'b0;
           group  <= '0;
@@ -549,37 +599,15 @@ module out_framer (
         end
         LOAD: begin
           state     <= HEAD0;
-          is_credit <= pick == PICK_CREDIT;
-          is_bag    <= pick == PICK_FIFO && main_data[7:0] == TX_BAG;
-          is_mean   <= pick == PICK_FIFO && main_data[58];
-          is_final  <= pick == PICK_FIFO && (main_data[7:0] == TX_BATCH_END
-                                             || main_data[7:0] == TX_BATCH_DROP || main_data[7:0] == TX_FLUSH);
-          case (pick)
-            PICK_LINKUP: begin
-              frame_type <= TX_LINK_UP;
-              header     <= {14'd0, rx_retrained, last_open, 48'd0, TX_LINK_UP, SOF_BYTE};
-            end
-            PICK_CREDIT: begin
-              rec_sent    <= rec_limit;
-              upd_sent    <= upd_limit;
-              write_sent    <= write_count;
-              expected_sent <= update_expected;
-              status_sent   <= rx_up;
-              restart_sent  <= update_restart;
-              credit_body   <= {write_count, upd_limit};
-              frame_type    <= TX_CREDIT;
-              header        <= {rec_limit, 16'd0, 6'd0, update_restart, rx_up, update_expected, frame_next,
-                                TX_CREDIT, SOF_BYTE};
-            end
-            default: begin
-              frame_type <= main_data[7:0];
-              // descriptor: type, batch, bag, flag, reason, 17-bit extra
-              header <= {main_data[7:0] == TX_FLUSH ? {15'd0, !last_end_valid, last_end_batch}
-                                                    : {15'd0, main_data[57:41]},
-                         8'd0, main_data[40:33], 7'd0, main_data[32], main_data[31:0], SOF_BYTE};
-              if (!main_data[64]) state <= IDLE;
-            end
-          endcase
+          preloaded <= 1'b0;
+          if (!preloaded) begin
+            is_credit <= pick == PICK_CREDIT;
+            is_bag    <= pick == PICK_FIFO && main_data[7:0] == TX_BAG;
+            is_mean   <= pick == PICK_FIFO && main_data[58];
+            is_final  <= pick == PICK_FIFO && (main_data[7:0] == TX_BATCH_END
+                                               || main_data[7:0] == TX_BATCH_DROP || main_data[7:0] == TX_FLUSH);
+            if (pick == PICK_FIFO && !main_data[64]) state <= IDLE;
+          end
         end
         HEAD0: state <= HEAD1;
         HEAD1: begin
@@ -620,7 +648,11 @@ module out_framer (
           state  <= TAIL_CRC;
         end
         TAIL_CRC: state <= TAIL_PUSH;
-        TAIL_PUSH: if (push_ok) state <= IDLE;
+        TAIL_PUSH: if (push_ok) begin
+          poison <= 1'b0;
+          group  <= '0;
+          state  <= preloaded ? LOAD : IDLE;
+        end
         default: state <= IDLE;
       endcase
     end
