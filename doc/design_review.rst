@@ -438,10 +438,11 @@ affected.
        divider waits up to 8 cycles a bag, 73 cycles for bags of one lookup
        and 69 at 16 lookups a bag (34.8 M lookups/s), not 65.
      - serious
-     - The core aligns the count through lane 0 in the descriptor's slot,
-       and the descriptor carries ``M[10:0]`` and ``k``. A count of 0 gives
-       an undefined divisor, which is harmless because every element of an
-       empty bag is 0.
+     - The core aligns the count through lane 2 in the descriptor's slot,
+       and the descriptor's word carries it in its upper half, which the
+       prefetch hands on as the entry after the descriptor. A count of 0
+       gives an undefined divisor, which is harmless because every element
+       of an empty bag is 0.
      - mean-mode short case of back-to-back bags of one lookup, and the
        divider testbench with a new divisor every bag (both to be written)
    * - A mean BAG descriptor carries its divisor in the 17-bit extra
@@ -449,7 +450,9 @@ affected.
        but FLUSH, so a mean BAG frame would carry it where the frame table
        gives 0.
      - serious
-     - The framer sends 0 in header [95:64] of every BAG frame.
+     - The count travels in the upper half of the descriptor's word, and
+       the extra field of a BAG descriptor stays 0, so the header is built
+       as in sum mode.
      - mean-mode short cases, whose frames are compared whole with the
        model (to be written)
    * - A core reset while the framer gathers a mean BAG frame. The framer
@@ -470,9 +473,12 @@ affected.
        lookups/s, 125 us for the output of a 256-bag batch instead of 111,
        and about 181 us close to last out instead of 167.
      - serious
-     - Open. Two more entries ahead of the framer would hide it, at a cost
-       not yet measured against the limit. Otherwise the mode's rate
-       figure is 32.9 M. The specification states the assumption.
+     - Partly fixed. The framer loads the next mean descriptor early, so
+       the divider goes on with the next bag while the last values are
+       framed, but it still waits for the framer at each frame's tail and
+       header: 71.9 transmit cycles a bag in the ``out_unit`` testbench,
+       33.4 M lookups/s at 16 lookups a bag. Two more entries ahead of the
+       framer would hide most of it, at a cost not measured.
      - mean-mode full-length rated-mix case reporting transmit cycles a
        bag (to be written)
    * - CONTROL[5] written while OPENs wait in the record FIFO (up to 256)
@@ -508,10 +514,14 @@ affected.
        transmit divider is then about 720 to 750 LUT4 against the limit of
        582.
      - serious
-     - Open. No placement of the study is shown within the limit. A
-       cheaper dividend format or path must be found and measured before
-       the RTL, or the mode cannot be built within the limit, which holds.
-     - ``make divider-study`` (commit d9a48ae)
+     - The rounders hand on the magnitude before their last two shifts,
+       the transmit side finishes the shift once, and every word that a
+       pass does not write is zero, so the FIFO word ORs words and values
+       with no multiplexer. ``out_core`` grows by 126 LUT4 instead of 413,
+       and the mode's growth is 525 LUT4 against 582 (specification,
+       Resources).
+     - ``make divider-study`` (commit d9a48ae), ``make unit-size`` with
+       ``flow/unit_size.py --base``
    * - Two transmit dividers with the cheapest connection found: inputs from
        the framer's existing choice of a FIFO word's half, one count
        aligned in the core, the quotient inversion taken into the rounding.

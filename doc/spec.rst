@@ -1645,12 +1645,21 @@ Placement and rate
 
 The division sits in the transmit domain behind the vector FIFO, in one
 divider that yields one quotient a transmit cycle. In mean mode the core
-writes each element as a 32-bit dividend word, four to a FIFO word, and the
-BAG descriptor carries the bag's divisor and the mode in bit 58, one of its
-spare bits. A bag is then 17 FIFO words (17 core cycles) instead of 9, and
-the 256-word FIFO holds 15 bags.
+writes each element as a 32-bit FIFO dividend word, four to a FIFO word, and
+the BAG descriptor carries the mode in bit 58, one of its spare bits. The
+descriptor's word carries the bag's aligned count in its upper half, which a
+sum-mode descriptor leaves at 0. A bag is then 17 FIFO words (17 core
+cycles) instead of 9, and the 256-word FIFO holds 15 bags.
 
-.. list-table:: Dividend word (one element, mean mode)
+The divider takes the dividend word of the table below. Each of the eight
+rounders already brings the leading one of its sum to bit 34 in shifts of
+32, 16, 8, 4, 2 and 1, so the core hands on the magnitude after the shifts
+of 4 and before the last two. Its leading one then lies up to three places
+short of bit 34, and the transmit side makes the last shift once for all
+lanes. Finishing the shift in every rounder would cost about 30 LUT4 a
+lane, against about 40 LUT4 for one shift in the transmit domain.
+
+.. list-table:: Dividend word (one element, divider input)
    :header-rows: 1
 
    * - Bits
@@ -1668,29 +1677,66 @@ the 256-word FIFO holds 15 bags.
    * - [31:29]
      - 0
 
-The four dividend words of a FIFO word sit at bits [31:0], [63:32],
-[96:65] and [128:97], so bits 64 and 129, which mark a descriptor, stay 0.
+.. list-table:: FIFO dividend word (one element, vector FIFO)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [22:0]
+     - magnitude bits 33 to 11 after the shifts of 32, 16, 8 and 4
+   * - [28:23]
+     - ``z = 34 - l``, the number of leading zeros of the 35-bit magnitude
+   * - [29]
+     - one of the magnitude bits 10 to 0 is set
+   * - [30]
+     - sign of the sum
+   * - [31]
+     - the sum is not 0
+
+The last shift is ``z[1:0]`` places. ``D`` is bits [22:3] of the 23-bit field
+shifted left by it, and ``d`` is bit 29 ORed with the field bits that the
+shift leaves below bit 3. For example, a sum of 772 has ``z = 25``, so the
+field holds 772 shifted left by 24 and then right by 11, and the last shift
+is one place. A FIFO dividend word is all zero when its sum is 0, and so is
+every word that a pass does not write. The four words of a FIFO word sit
+at bits [31:0], [63:32], [96:65] and [128:97], so bits 64 and 129, which
+mark a descriptor, stay 0.
+
+The rounders take each group of eight sums twice in mean mode. Lanes 0 to 3
+write their words in the first pass and lanes 4 to 7 in the second, and a
+rounder holds its bf16 value at 0 in mean mode. The FIFO word is then the
+values ORed with the words of both halves, and the mode adds no
+multiplexer in front of the FIFO.
 
 The core aligns the count as it aligns a sum. In the descriptor's slot of
-a bag's run the lanes carry no sums, so the count goes through lane 0
-there, and the descriptor's 17-bit extra field takes ``M[10:0]`` (bits
-[19:9] of the count's ``D``) in bits [10:0] and ``k`` (the count's ``l``) in
-bits [14:11]. The count must be aligned before it reaches the transmit side,
-because behind the framer's two-word prefetch the descriptor is read there
-at most five cycles before the bag's first element, and aligning by one
-shift a cycle would take up to 12 (a count of 1). A count of 0 has no
-leading one and gives an undefined divisor, which does no harm because
-every element of an empty bag is 0 and gives +0.
+a bag's run the lanes carry no sums, so the count goes through lane 2
+there, and its word lands at bits [96:65], the low word of the
+descriptor's upper half. The count must be aligned before it reaches the
+transmit side, because aligning by one shift a cycle would take up to 12
+(a count of 1). A count of 0 has no leading one and gives an undefined
+divisor, which does no harm because every element of an empty bag is 0 and
+gives +0.
 
-On the transmit side the divider takes ``M`` and forms ``-M`` in the cycle
-after the descriptor, the elements are divided one a cycle, and the rounded
-values go to the framer in entries of four. A BAG frame goes on the link
-only once all 12 of its words are in the framer's word queue, which is 16
-words deep in mean mode, so a frame never stalls on the wire although the
-divider gives one value a cycle and the link takes three. The framer sends
-0 in header [95:64] of every BAG frame in either mode, so the divisor in the
-descriptor never reaches the link. Sum mode keeps its own paths and its
+On the transmit side the framer's prefetch passes on the upper half of a
+mean descriptor's word as the entry after the descriptor. The divider takes
+the count from it through the same final shift as an element, ``M[10:0]``
+as ``D[19:9]`` and ``k`` as ``l``, and then the elements one a cycle, each
+through a register after the shift. The rounded values go to the framer in
+entries of four. A BAG frame goes on the link only once all 12 of its words
+are in the framer's word queue, which is 16 words deep in mean mode, so a
+frame never stalls on the wire although the divider gives one value a
+cycle and the link takes three. The serializer stops at the header of a
+mean frame until its last word is in, and sends idle words meanwhile. The
+count never reaches the link, because the framer builds the header from
+the descriptor's low half alone. Sum mode keeps its own paths and its
 timing.
+
+Once the divider has taken the last element of a bag, the framer loads the
+next mean BAG descriptor into its header register, which the frame no
+longer needs, and the divider goes on with the next bag while the last
+values of this one are framed. The next frame then starts without passing
+through IDLE, so the load is made only while no CREDIT or LINK_UP frame is
+due and the next frame is whole in the FIFO.
 
 The divider, its divisor and the entries it has rounded follow the reset of
 the framer's prefetch, which is the core reset and the transmit reset
@@ -1702,38 +1748,44 @@ The divider is a non-restoring one with a register after each of its ten
 steps. Each step is one 13-bit chain of seven CCU2C cells whose LUTs add the
 divisor to a negative remainder and subtract it from any other, so no LUT
 outside the chain picks the operation. The division is exact when the last
-remainder is 0 or ``-M``, because a negative last remainder falls short of
-the true one by ``M``. The first step takes the top 11 bits of ``D`` as its
-remainder, which is below any divisor, so all ten steps are alike.
+remainder ``r`` is 0 or ``-M``, because a negative last remainder falls short
+of the true one by ``M``. The second test is ``r + M = 0`` in 13 bits, which
+holds exactly when ``r ^ M`` equals ``(r | M) << 1``, so it needs one LUT a
+bit and no adder, and ``-M`` is never formed. The first step takes the top
+11 bits of ``D`` as its remainder, which is below any divisor, so all ten
+steps are alike.
 
 One quotient a transmit cycle gives 64 cycles a bag plus one for its
-descriptor, 150 MHz / 65 = 2.31 M bags/s, which is 36.9 M lookups/s at 16
-lookups a bag. These 65 cycles assume that the divider never waits for the
-framer. While frames wait and the record limit moves, a CREDIT frame goes
-out between every two mean BAG frames, because a mean bag takes longer than
-the credit spacing of 24 words, and the framer takes no entry during its 7
-cycles. With the rounded values held only in the entry being filled and
-one finished entry, the divider waits about 7 cycles for each, 73 cycles a
-bag or 32.9 M lookups/s. Two more entries ahead of the framer would hide
-it. The rated 72 M lookups/s is not met in mean mode. Its cause is the
-growth limit, derived with the other candidates under Resources. At
-the rated mix a batch of 256 bags then needs 256 x 65 transmit cycles, 111
-us, on the output side against about 44 us in sum mode. With lookups
-offered at no more than the mean-mode rate the close-to-last-out time grows
-by about 67 us to an estimated 167 us. At the full 72 M lookups/s the
-record credit holds the ASIC back, batches queue behind the divider, and
-the 200 us bound does not hold. With bags of one lookup the output is 2.31
-M bags/s against 6.25 M on the link in sum mode. Every figure in this
-paragraph is an estimate until the mode is built.
+count, 150 MHz / 65 = 2.31 M bags/s, which is 36.9 M lookups/s at 16
+lookups a bag, if the divider never waits for the framer. It does wait.
+The framer takes the first entry of a bag only after the tail of the frame
+before and the next header, about 8 cycles after the last entry of that
+frame, and the divider can hold only the entry being filled and one
+finished entry (8 values) meanwhile. The ``out_unit`` testbench measures
+11,043 core cycles for 256 mean bags at commit 0dc12bf, 43.1 core cycles or
+71.9 transmit cycles a bag, so 2.09 M bags/s or 33.4 M lookups/s at 16
+lookups a bag. Two more entries ahead of the framer would hide most of the
+wait. The rated 72 M lookups/s is not met in mean mode. Its cause is the
+growth limit, derived with the other candidates under Resources.
+
+At the rated mix a batch of 256 bags then needs about 123 us on the output
+side against about 44 us in sum mode. With lookups offered at no more than
+the mean-mode rate the close-to-last-out time grows by about 79 us to an
+estimated 178 us. At the full 72 M lookups/s the record credit holds the
+ASIC back, batches queue behind the divider, and the 200 us bound does not
+hold. With bags of one lookup the output is 2.09 M bags/s against 6.25 M on
+the link in sum mode. The rated-mix figures are estimates from the
+testbench figure above, and the full-length mean-mode cases give the
+measured ones.
 
 The divider also paces the readouts that a retrain waits for (Resume after
 a retrain). The vector FIFO holds 15 mean bags, so a 256-bag readout that
 starts behind a full FIFO frees its bag-state copy after 256 bags have
-passed the divider, 111 us instead of 41.5 to 46.1. The bag-state chain
-then takes 111 + 111 + 2.8 + 1.5 = 226 us, and the channel chain 108 + 27.4
-+ 128 x 0.20 + 0.5 = 162 us, against the limit of 100 us. In mean mode the
-limit holds only for batches of up to about 110 bags, and it is not met at
-the rated mix.
+passed the divider, about 123 us instead of 41.5 to 46.1. The bag-state
+chain then takes 123 + 123 + 2.8 + 1.5 = 250 us, and the channel chain 108
++ 27.4 + 128 x 0.20 + 0.5 = 162 us, against the limit of 100 us. In mean
+mode the limit holds only for batches of up to about 100 bags, and it is
+not met at the rated mix.
 
 The readout needs more room in the vector FIFO in mean mode. A read may
 still be followed by up to six words of the bag before (two for each of the

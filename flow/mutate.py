@@ -44,6 +44,7 @@ UNIT_OF = {
     "dedup_bank": "dedup_bank", "batch_segmenter": "batch_segmenter", "ref_store": "ref_store",
     "scatter": "scatter", "reduce_engine": "reduce_array", "reduce_array": "reduce_array",
     "out_round": "out_unit", "out_core": "out_unit", "out_framer": "out_unit", "out_unit": "out_unit",
+    "out_mean_divider": "out_unit",
     "reg_file": "reg_file", "reg_qspi": "reg_file", "reg_errlog": "reg_file",
     "sdram_channel": "sdram_channel", "sdram_scheduler": "sdram_channel", "update_pool": "update_pool",
     "cdc_async_fifo": "cdc", "cdc_pulse": "cdc", "cdc_handshake": "cdc",

@@ -20,6 +20,8 @@ units=(
   "update_pool 177"
   "link_rx 200 -G PRIMITIVES=0"
   "reg_file 120"
+  "out_mean_divider 200 -v flow/ecp5_carry_blackbox.v"
+  "out_framer 200 -v flow/ecp5_carry_blackbox.v"
 )
 if [ $# -gt 0 ]; then
   units=("$@")

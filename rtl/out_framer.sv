@@ -39,6 +39,11 @@ module out_framer (
   localparam logic [31:0] CRC_PRESET_PAD = 32'h9226F562;
 
   localparam int CREDIT_INTERVAL = 240;
+
+  // A mean frame is built at the divider's pace, about 36 words of link
+  // time, and the one loaded early may follow it before a credit can go, so
+  // the interval credit is due earlier while mean frames are sent.
+  localparam int CREDIT_INTERVAL_MEAN = 160;
   localparam int CREDIT_SPACING  = 24;
 
   typedef enum logic [3:0] {IDLE, LOAD, HEAD0, HEAD1, HEAD2, HEAD_PUSH, LAST, GROUP0, GROUP1, GROUP2,
@@ -280,12 +285,21 @@ module out_framer (
 `endif
 
   // complete frames waiting in the FIFO
+  // A frame loaded early is taken off the count a cycle later, from a flop,
+  // to keep the early load out of the count's adder. The count is only
+  // looked at in IDLE and a cycle before the early load, which that cycle
+  // never is.
   logic [5:0] frames_waiting;
-  logic       frame_start;
+  logic       frame_start, preload_taken;
 
   always_ff @(posedge clk or negedge rst_queue_n) begin
-    if (!rst_queue_n) frames_waiting <= '0;
-    else              frames_waiting <= frames_waiting + 6'(frame_ready) - 6'(frame_start || preload_go);
+    if (!rst_queue_n) begin
+      frames_waiting <= '0;
+      preload_taken  <= 1'b0;
+    end else begin
+      frames_waiting <= frames_waiting + 6'(frame_ready) - 6'(frame_start || preload_taken);
+      preload_taken  <= preload_go;
+    end
   end
 
   // credit and link-up scheduling
@@ -350,8 +364,18 @@ module out_framer (
   // no longer needs, and the divider goes on with the next bag while the
   // last values of this one are framed. That frame then starts at once,
   // without IDLE, so no credit may be due when the load is made.
-  assign preload_go = is_mean && !preloaded && !mean_cut && main_valid && main_data[64] && main_data[58]
-                      && frames_waiting != '0 && !linkup_due && !credit_due
+  // The conditions are registered a cycle ahead, to keep them out of the
+  // header's enable. None of them can fall in that cycle, because nothing
+  // but the load pops a descriptor in these states. A credit that becomes
+  // due meanwhile waits for the one frame.
+  logic preload_ready;
+
+  always_ff @(posedge clk or negedge rst_queue_n)
+    if (!rst_queue_n) preload_ready <= 1'b0;
+    else              preload_ready <= is_mean && !mean_cut && main_valid && main_data[64] && main_data[58]
+                                       && frames_waiting != '0 && !linkup_due && !credit_due;
+
+  assign preload_go = preload_ready && !preloaded
                       && (state == GROUP0 || state == GROUP1 || state == GROUP2 || state == TAIL_POP
                           || state == TAIL_CRC);
 
@@ -540,7 +564,7 @@ module out_framer (
       numbers_changed <= write_count != write_sent || update_expected != expected_sent;
       status_changed <= rx_up != status_sent || update_restart != restart_sent;
       spacing_done   <= 32'(words_since) >= CREDIT_SPACING || frames_waiting == '0;
-      interval_due   <= 32'(words_since) >= CREDIT_INTERVAL;
+      interval_due   <= 32'(words_since) >= (is_mean ? CREDIT_INTERVAL_MEAN : CREDIT_INTERVAL);
       credit_due     <= tx_up && (credit_force || status_changed || interval_due
                                   || ((limits_changed || numbers_changed) && spacing_done));
 
