@@ -2489,6 +2489,85 @@ about 39 cycles a bag, 62 M lookups/s, not 72, because a CREDIT frame then
 costs 7 divider cycles every 48. The count, the header mask and the gate
 have not been synthesized.
 
+Three ways of packing the dividend words were then measured, each module
+alone with the whole-design settings (``read_slang``, ``synth_ecp5
+-nowidelut``, LUT4 with each CCU2C as two). The first is the prototype
+above. The second finished the normalization in every rounder and chose
+between lanes 0 to 3 and 4 to 7 at the FIFO input. It was built in a working
+copy that was not committed, and ``make unit-size`` gave a growth of 738
+LUT4 with it. The third is the built one (Placement and rate). Each rounder
+hands on its magnitude before the last two shifts, one shift on the
+transmit side finishes them, and the words that a pass does not write are
+zero, so the FIFO word ORs the words with the values.
+
+.. list-table:: Dividend packing candidates (LUT4 + 2 x CCU2C, alone)
+   :header-rows: 1
+
+   * - Candidate
+     - Measured piece
+     - Before
+     - With the packing
+     - Added
+   * - Words chosen at the FIFO input (``flow/ooc_mean_pack.sv``, d9a48ae)
+     - FIFO word
+     - 66
+     - 359
+     - 293
+   * - Full normalization in each rounder, choice at the FIFO input
+       (working copy)
+     - ``out_round``, ``out_core``
+     - 234, 3,918
+     - 264, 4,331
+     - 30 a rounder, 413
+   * - Magnitude before the last two shifts, words ORed (ebf6244)
+     - ``out_round``, ``out_core``
+     - 234, 3,918
+     - 242, 4,044
+     - 8 a rounder, 126
+
+The third costs the transmit side about 40 LUT4 for the final shift of one
+element a cycle, against 30 a rounder for eight rounders in the second. It
+is the cheapest exact packing measured, and the mode is built with it.
+
+The built mode was measured at commit ebf6244 against the base report of
+``out_unit`` taken at commit 2ec1d82, where the mode's RTL starts.
+
+.. list-table:: Mean mode as built (LUT4 + 2 x CCU2C)
+   :header-rows: 1
+
+   * - Piece
+     - 2ec1d82
+     - ebf6244
+     - Growth
+   * - ``out_unit`` (``make unit-size``)
+     - 5,255 + 2 x 288 = 5,831
+     - 5,560 + 2 x 385 = 6,330
+     - 499, and 6 for one more distributed RAM
+   * - of which ``out_core`` alone
+     - 3,918
+     - 4,044
+     - 126
+   * - of which ``out_framer`` alone
+     - 1,631
+     - 2,046
+     - 415, of which the divider alone 43 + 2 x 85 = 213
+   * - ``batch_segmenter`` alone (the mode bit per batch)
+     - 1,308
+     - 1,323
+     - 15
+   * - Whole design (``make synth``)
+     - 43,153 + 2 x 3,313 = 49,779
+     - 43,556 + 2 x 3,411 = 50,378
+     - 599, and 6 for the distributed RAM
+
+The mode's growth is 505 LUT4 in the output unit and 15 in the segmenter,
+520 against the limit of 582, with no EBR and no multiplier added. The
+whole design grew by 605, 85 more. The mapping of the whole design moves by
+tens of LUT4 with small changes, as the unit does (it gave a growth of 539
+LUT4 at 0dc12bf, whose framer had two flops and a compare fewer).
+The difference has not been traced further, and on the whole-design figure
+alone the mode would be 23 LUT4 over the limit.
+
 Protocol models
 ---------------
 

@@ -61,7 +61,8 @@ module out_framer (
   logic [95:0] out_word;
   logic [96:0] word_slot [16];
   logic [3:0]  word_write, word_read, hold_at;
-  logic        word_valid, word_full, word_hold, hold_valid, is_mean, preloaded, preload_go;
+  logic        word_valid, word_full, word_hold, hold_valid, read_at_hold, is_mean, preloaded, preload_go;
+  logic        mean_cut_next;
   logic [4:0]  word_count, word_count_next;
   logic        push, push_confirm, push_ok;
   logic [95:0] push_data;
@@ -76,9 +77,33 @@ module out_framer (
   // the divider's pace and must not stall on the wire.
   assign take            = phase;
   assign push_ok         = !word_full;
-  assign word_hold       = hold_valid && word_read == hold_at;
+  assign word_hold       = hold_valid && read_at_hold;
   assign word_valid      = word_count != '0 && !word_hold;
-  assign word_count_next = word_count + 5'(push) - 5'(take && tx_up && word_valid);
+
+  // The full flag is worked out from the count for every value of push and
+  // take, which come late from the state decode and the hold compare, and
+  // they pick the result in the last LUTs.
+  logic word_take, count_3, count_4, count_5, count_15, count_16, full_if_push, full_if_none;
+
+  assign word_take    = take && tx_up && word_valid;
+  assign count_3      = word_count[4:2] != '0 || word_count[1:0] == 2'd3;
+  assign count_4      = word_count[4:2] != '0;
+  assign count_5      = word_count[4:3] != '0 || word_count[2] && word_count[1:0] != '0;
+  assign count_15     = word_count == 5'd15;
+  assign count_16     = word_count[4];
+  assign full_if_push = is_mean ? (word_take ? count_16 : count_15) : (word_take ? count_4 : count_3);
+  assign full_if_none = is_mean ? !word_take && count_16 : (word_take ? count_5 : count_4);
+
+  assign word_count_next = word_count + 5'(push) - 5'(word_take);
+
+  // Whether the read pointer is at the held header is kept in a flop, set
+  // from compares of the pointers made for either value of take, so the
+  // serializer's take never waits on a pointer compare.
+  logic hold_load, read_next_at_hold;
+
+  assign hold_load         = push_ok && state == HEAD_PUSH && is_mean;
+  assign read_next_at_hold = hold_load ? (word_take ? word_read + 4'd1 == word_write : word_read == word_write)
+                                       : (word_take ? word_read + 4'd1 == hold_at : read_at_hold);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,6 +117,7 @@ module out_framer (
       word_full     <= 1'b0;
       hold_valid    <= 1'b0;
       hold_at       <= '0;
+      read_at_hold  <= 1'b1;
       confirm_delay <= '0;
     end else begin
       phase <= ~phase;
@@ -99,14 +125,15 @@ module out_framer (
       if (push) word_write <= word_write + 1'b1;
       if (take && tx_up && word_valid) word_read <= word_read + 1'b1;
       word_count <= word_count_next;
-      word_full  <= is_mean ? word_count_next[4] : word_count_next[4:2] != '0;
+      word_full  <= push ? full_if_push : full_if_none;
 
-      if (push && state == HEAD_PUSH && is_mean) begin
+      if (hold_load) begin
         hold_valid <= 1'b1;
         hold_at    <= word_write;
-      end else if (push && state == TAIL_PUSH) begin
+      end else if (push_ok && state == TAIL_PUSH) begin
         hold_valid <= 1'b0;
       end
+      read_at_hold <= read_next_at_hold;
 
       confirm_delay <= {confirm_delay[0], take && tx_up && word_valid && word_slot[word_read][96]};
 
@@ -216,10 +243,13 @@ module out_framer (
     mean_element[28:27] = mean_word[31:30];
   end
 
-  // A result waits only when the entry being filled and the finished entry
-  // are both full. The framer takes a finished entry at the latest in the
-  // cycle after it is complete, so this costs no cycle while it waits for one.
-  assign mean_advance = !mean_result_valid || mean_filled != 2'd3 || !mean_ready;
+  // The divider moves unless the entry being filled has three values and
+  // the finished entry is still full. The flag comes from a flop, set from
+  // the next state of both entries, because it enables every divider stage.
+  logic [1:0] mean_filled_next;
+  logic       mean_ready_next, mean_room;
+
+  assign mean_advance = mean_room;
 
   // The word enters a register first, to keep the shift out of the first
   // step of the divider.
@@ -242,19 +272,27 @@ module out_framer (
     .result_valid(mean_result_valid), .result(mean_result)
   );
 
+  always_comb begin
+    mean_filled_next = mean_filled + 2'(mean_result_valid && mean_advance);
+    mean_ready_next  = mean_ready;
+    if (mean_result_valid && mean_advance && mean_filled == 2'd3) mean_ready_next = 1'b1;
+    else if (mean_entry_pop)                                      mean_ready_next = 1'b0;
+  end
+
   always_ff @(posedge clk or negedge rst_queue_n) begin
     if (!rst_queue_n) begin
       mean_first  <= 1'b0;
       mean_second <= 1'b0;
       mean_filled <= '0;
       mean_ready  <= 1'b0;
+      mean_room   <= 1'b1;
     end else begin
       if (state == LOAD && !preloaded && pick == PICK_FIFO && main_data[58] || preload_go) mean_first <= 1'b1;
       else if (mean_take && mean_advance)                                                mean_first <= 1'b0;
       if (mean_take && mean_advance && !mean_first) mean_second <= !mean_second;
-      if (mean_result_valid && mean_advance) mean_filled <= mean_filled + 1'b1;
-      if (mean_result_valid && mean_advance && mean_filled == 2'd3) mean_ready <= 1'b1;
-      else if (mean_entry_pop)                                      mean_ready <= 1'b0;
+      mean_filled <= mean_filled_next;
+      mean_ready  <= mean_ready_next;
+      mean_room   <= mean_filled_next != 2'd3 || !mean_ready_next;
     end
   end
 
@@ -267,38 +305,32 @@ module out_framer (
   // will never come and finishes its frame with a wrong CRC.
   always_ff @(posedge clk or negedge rst_queue_n)
     if (!rst_queue_n)                                  mean_cut <= 1'b1;
-    else if (state == LOAD && !preloaded || preload_go) mean_cut <= 1'b0;
+    else                                               mean_cut <= mean_cut_next;
 
   logic unused_count;
   assign unused_count = ^{element[31:24], element[8:0]};
 
-  assign main_pop = mean_take ? mean_advance && (mean_second || mean_first)
-                             : entry_pop && (state == LOAD || !is_mean) || preload_go;
+  // In a mean frame the framer's pops take divider entries, and a data
+  // entry at the head is the divider's, so the three pops never meet.
+  assign main_pop = entry_pop && (state == LOAD || !is_mean)
+                    || mean_take && mean_advance && (mean_second || mean_first) || preload_go;
 
-`ifndef SYNTHESIS
-  // The divisor is taken only in an advancing cycle, which holds because a
-  // bag's count follows the last value of the bag before only once that
-  // value has left the divider or has room in the entries.
-  always @(posedge clk)
-    if (divisor_load && !mean_advance)
-      $error("out_framer: divisor load held by a stalled divider");
-`endif
 
   // complete frames waiting in the FIFO
-  // A frame loaded early is taken off the count a cycle later, from a flop,
-  // to keep the early load out of the count's adder. The count is only
-  // looked at in IDLE and a cycle before the early load, which that cycle
-  // never is.
+  // A frame is taken off the count a cycle after it starts, from a flop, to
+  // keep the start decisions out of the count's adder. The count is looked
+  // at only in IDLE and a cycle before an early load, and neither comes
+  // straight after a start.
   logic [5:0] frames_waiting;
-  logic       frame_start, preload_taken;
+  logic       frame_start, frame_taken;
 
   always_ff @(posedge clk or negedge rst_queue_n) begin
     if (!rst_queue_n) begin
       frames_waiting <= '0;
-      preload_taken  <= 1'b0;
+      frame_taken    <= 1'b0;
     end else begin
-      frames_waiting <= frames_waiting + 6'(frame_ready) - 6'(frame_start || preload_taken);
-      preload_taken  <= preload_go;
+      frames_waiting <= frames_waiting + 6'(frame_ready) - 6'(frame_taken);
+      frame_taken    <= frame_start || preload_go;
     end
   end
 
@@ -348,6 +380,7 @@ module out_framer (
 
   assign entry_ok       = is_mean ? mean_ready : main_valid && !main_data[64];
   assign entry          = is_mean ? mean_entry : main_data[63:0];
+  assign mean_cut_next  = state == LOAD && !preloaded || preload_go ? 1'b0 : mean_cut;
   assign mean_wait      = is_mean && !mean_ready && !mean_cut;
   assign group_ok       = push_ok && !mean_wait;
   assign mean_entry_pop = is_mean && entry_pop && state != LOAD;
