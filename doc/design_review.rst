@@ -476,9 +476,9 @@ affected.
      - Partly fixed. The framer loads the next mean descriptor early, so
        the divider goes on with the next bag while the last values are
        framed, but it still waits for the framer at each frame's tail and
-       header: 71.9 transmit cycles a bag in the ``out_unit`` testbench,
-       33.4 M lookups/s at 16 lookups a bag. Two more entries ahead of the
-       framer would hide most of it, at a cost not measured.
+       header: 74.8 transmit cycles a bag in the ``out_unit`` testbench at
+       f874f46, 32.1 M lookups/s at 16 lookups a bag. Two more entries ahead
+       of the framer would hide most of it, at a cost not measured.
      - mean-mode full-length rated-mix case reporting transmit cycles a
        bag (to be written)
    * - CONTROL[5] written while OPENs wait in the record FIFO (up to 256)
@@ -518,8 +518,8 @@ affected.
        the transmit side finishes the shift once, and every word that a
        pass does not write is zero, so the FIFO word ORs words and values
        with no multiplexer. ``out_core`` grows by 126 LUT4 instead of 413,
-       and the mode's growth is 525 LUT4 against 582 (specification,
-       Resources).
+       and the mode's growth is 564 LUT4 against 582 at commit f874f46
+       (specification, Resources), a margin inside the mapping's spread.
      - ``make divider-study`` (commit d9a48ae), ``make unit-size`` with
        ``flow/unit_size.py --base``
    * - Two transmit dividers with the cheapest connection found: inputs from
@@ -547,8 +547,17 @@ affected.
        limit of 100 us. The mode's section did not mention it.
      - serious
      - Open. The specification now gives the arithmetic and says that the
-       limit holds in mean mode only for batches of up to about 110 bags.
-       Meeting it at the rated mix needs a faster divider path, which the
-       growth limit rules out, so it is a miss to be listed with the mode.
+       limit holds in mean mode only for batches of up to about 95 bags
+       (128 us a 256-bag readout as built, 260 us in all). Meeting it at the
+       rated mix needs a faster divider path, which the growth limit rules
+       out, so it is a miss to be listed with the mode.
      - mean-mode resume case at the worst point of the bag-state chain (to
        be written)
+   * - 256 mean bags read out with the credit limits still. The interval
+       CREDIT frame is due after 240 words, but a mean frame is built at the
+       divider's pace (about 36 words of link time) and the frame loaded
+       early may follow it, so 269 words passed between CREDIT frames.
+     - minor
+     - While mean frames go, the interval CREDIT frame is due after 160
+       words.
+     - ``out_unit`` testbench (at most 268 words between CREDIT frames)

@@ -191,8 +191,8 @@ handshakes have crossed again.
      - RW
      - [0] core soft reset (self-clearing, reads 0), [1] SDRAM soft reset,
        [2] receive soft reset, [3] transmit soft reset, [4] serve enable
-       (1 after reset), [5] mean mode (reads back, no effect until the
-       mode is built, then taken per batch at OPEN),
+       (1 after reset), [5] mean mode (taken per batch as it opens,
+       cleared by a core reset),
        [8] retrain request (self-clearing, reads 0), [9] clear counters
        and STATUS[8] (self-clearing, reads 0), [10] clear TABLE_SUSPECT
        (self-clearing, reads 0)

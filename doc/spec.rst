@@ -1067,8 +1067,7 @@ bag gives 64 zeros with status bit 0 set, never a partial sum.
 
 In the mean-pooling mode (CONTROL bit 5) each element is instead the exact
 quotient of the bag sum by the bag's lookup count, rounded once in the same
-way. The mode is specified under Mean-pooling mode and is not built in this
-release, where the bit reads back and has no effect.
+way. The mode is described under Mean-pooling mode.
 
 
 Batch life
@@ -1761,19 +1760,23 @@ lookups a bag, if the divider never waits for the framer. It does wait.
 The framer takes the first entry of a bag only after the tail of the frame
 before and the next header, about 8 cycles after the last entry of that
 frame, and the divider can hold only the entry being filled and one
-finished entry (8 values) meanwhile. The ``out_unit`` testbench measures
-11,043 core cycles for 256 mean bags at commit 0dc12bf, 43.1 core cycles or
-71.9 transmit cycles a bag, so 2.09 M bags/s or 33.4 M lookups/s at 16
-lookups a bag. Two more entries ahead of the framer would hide most of the
-wait. The rated 72 M lookups/s is not met in mean mode. Its cause is the
+finished entry (8 values) meanwhile. It moves unless the entry being filled
+has three values and the finished entry is full. A CREDIT frame also holds
+it for about 7 cycles. While mean frames go, the interval CREDIT frame is
+due after 160 words instead of 240, because the frame in progress and the
+one loaded early can each take about 36 words of link time before a CREDIT
+frame gets its turn. The ``out_unit`` testbench measures 11,488 core cycles
+for 256 mean bags at commit f874f46, 44.9 core cycles or 74.8 transmit
+cycles a bag, so 2.01 M bags/s or 32.1 M lookups/s at 16 lookups a bag. Two
+more entries ahead of the framer would hide most of the wait. The rated 72 M lookups/s is not met in mean mode. Its cause is the
 growth limit, derived with the other candidates under Resources.
 
-At the rated mix a batch of 256 bags then needs about 123 us on the output
+At the rated mix a batch of 256 bags then needs about 128 us on the output
 side against about 44 us in sum mode. With lookups offered at no more than
-the mean-mode rate the close-to-last-out time grows by about 79 us to an
-estimated 178 us. At the full 72 M lookups/s the record credit holds the
+the mean-mode rate the close-to-last-out time grows by about 84 us to an
+estimated 183 us. At the full 72 M lookups/s the record credit holds the
 ASIC back, batches queue behind the divider, and the 200 us bound does not
-hold. With bags of one lookup the output is 2.09 M bags/s against 6.25 M on
+hold. With bags of one lookup the output is about 2 M bags/s against 6.25 M on
 the link in sum mode. The rated-mix figures are estimates from the
 testbench figure above, and the full-length mean-mode cases give the
 measured ones.
@@ -1781,10 +1784,10 @@ measured ones.
 The divider also paces the readouts that a retrain waits for (Resume after
 a retrain). The vector FIFO holds 15 mean bags, so a 256-bag readout that
 starts behind a full FIFO frees its bag-state copy after 256 bags have
-passed the divider, about 123 us instead of 41.5 to 46.1. The bag-state
-chain then takes 123 + 123 + 2.8 + 1.5 = 250 us, and the channel chain 108
+passed the divider, about 128 us instead of 41.5 to 46.1. The bag-state
+chain then takes 128 + 128 + 2.8 + 1.5 = 260 us, and the channel chain 108
 + 27.4 + 128 x 0.20 + 0.5 = 162 us, against the limit of 100 us. In mean
-mode the limit holds only for batches of up to about 100 bags, and it is
+mode the limit holds only for batches of up to about 95 bags, and it is
 not met at the rated mix.
 
 The readout needs more room in the vector FIFO in mean mode. A read may
@@ -2529,7 +2532,7 @@ The third costs the transmit side about 40 LUT4 for the final shift of one
 element a cycle, against 30 a rounder for eight rounders in the second. It
 is the cheapest exact packing measured, and the mode is built with it.
 
-The built mode was measured at commit ebf6244 against the base report of
+The built mode was measured at commit f874f46 against the base report of
 ``out_unit`` taken at commit 2ec1d82, where the mode's RTL starts.
 
 .. list-table:: Mean mode as built (LUT4 + 2 x CCU2C)
@@ -2537,36 +2540,44 @@ The built mode was measured at commit ebf6244 against the base report of
 
    * - Piece
      - 2ec1d82
-     - ebf6244
+     - f874f46
      - Growth
    * - ``out_unit`` (``make unit-size``)
      - 5,255 + 2 x 288 = 5,831
-     - 5,560 + 2 x 385 = 6,330
-     - 499, and 6 for one more distributed RAM
+     - 5,604 + 2 x 385 = 6,374
+     - 543, and 6 for one more distributed RAM
    * - of which ``out_core`` alone
      - 3,918
      - 4,044
      - 126
    * - of which ``out_framer`` alone
      - 1,631
-     - 2,046
-     - 415, of which the divider alone 43 + 2 x 85 = 213
+     - 2,086
+     - 455, of which the divider alone 43 + 2 x 85 = 213
    * - ``batch_segmenter`` alone (the mode bit per batch)
      - 1,308
      - 1,323
      - 15
    * - Whole design (``make synth``)
      - 43,153 + 2 x 3,313 = 49,779
-     - 43,556 + 2 x 3,411 = 50,378
-     - 599, and 6 for the distributed RAM
+     - WHOLE_AFTER
+     - WHOLE_GROWTH
 
-The mode's growth is 505 LUT4 in the output unit and 15 in the segmenter,
-520 against the limit of 582, with no EBR and no multiplier added. The
-whole design grew by 605, 85 more. The mapping of the whole design moves by
-tens of LUT4 with small changes, as the unit does (it gave a growth of 539
-LUT4 at 0dc12bf, whose framer had two flops and a compare fewer).
-The difference has not been traced further, and on the whole-design figure
-alone the mode would be 23 LUT4 over the limit.
+The mode's growth is 549 LUT4 in the output unit and 15 in the segmenter,
+564 against the limit of 582, with no EBR and no multiplier added.
+WHOLE_SENTENCE The figure is sensitive to the mapping. Rewrites of the
+framer that change no function moved the unit's growth between 521 and 581
+LUT4 at this commit's logic, so the margin of 18 LUT4 is smaller than that
+spread, which has not been reduced.
+
+Out of context (``flow/ooc.sh``, 200 MHz target, placer seeds 1 to 3) the
+divider alone reaches 287.94 MHz on seed 1, and ``out_framer`` with it
+204.04, 168.89 and 189.04 MHz, against 199.36, 205.76 and 199.12 MHz at
+2ec1d82. The worst path on seed 2 runs from the framer's state through the
+push decision, whose net reaches every word-queue write, into the word
+count. The transmit clock is 150 MHz, so the framer misses the target's
+margin on two seeds, and the mode has not been placed and routed in the
+whole design.
 
 Protocol models
 ---------------

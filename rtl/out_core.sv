@@ -236,8 +236,12 @@ module out_core #(
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_round
-    out_round round (.clk(clk), .sum(lanes_q[36*lane +: 36]), .mean(cmd_mean),
-                     .dividend_keep(cmd_mean && meta_upper[STAGES-2] == (lane >= 4)),
+    localparam bit UPPER = lane >= 4;
+    logic keep;
+
+    assign keep = cmd_mean && meta_upper[STAGES-2] == UPPER;
+
+    out_round round (.clk(clk), .sum(lanes_q[36*lane +: 36]), .mean(cmd_mean), .dividend_keep(keep),
                      .value(values[16*lane +: 16]), .dividend(dividends[32*lane +: 32]));
   end
 

@@ -708,7 +708,8 @@ module out_framer (
         TAIL_PUSH: if (push_ok) begin
           poison <= 1'b0;
           group  <= '0;
-          state  <= preloaded ? LOAD : IDLE;
+          if (preloaded) state <= LOAD;
+          else           state <= IDLE;
         end
         default: state <= IDLE;
       endcase

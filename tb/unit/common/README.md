@@ -27,7 +27,8 @@ crossing testbench (`waivers.vlt`).
 
 Block RAMs, LUTs and the reduction engines' multipliers (with their input and
 output registers) come from the project models in `tb/prims/`, because the
-`DP16KD` in yosys' own ECP5 simulation library is only a black box.
+`DP16KD` in yosys' own ECP5 simulation library is only a black box. The
+carry cells that the mean divider places by hand come from `tb/prims/` too.
 
 `UNIT_REPLACE` is how we show that a testbench catches a broken design: copy an
 RTL file into the build folder, break it, and run the unit against the copy.
