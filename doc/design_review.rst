@@ -477,7 +477,7 @@ affected.
        the divider goes on with the next bag while the last values are
        framed, but it still waits for the framer at each frame's tail and
        header: 74.8 transmit cycles a bag in the ``out_unit`` testbench at
-       f874f46, 32.1 M lookups/s at 16 lookups a bag. Two more entries ahead
+       6eed81a, 32.1 M lookups/s at 16 lookups a bag. Two more entries ahead
        of the framer would hide most of it, at a cost not measured.
      - mean-mode full-length rated-mix case reporting transmit cycles a
        bag (to be written)
@@ -518,7 +518,7 @@ affected.
        the transmit side finishes the shift once, and every word that a
        pass does not write is zero, so the FIFO word ORs words and values
        with no multiplexer. ``out_core`` grows by 126 LUT4 instead of 413,
-       and the mode's growth is 564 LUT4 against 582 at commit f874f46
+       and the mode's growth is 570 LUT4 against 582 at commit 6eed81a
        (specification, Resources), a margin inside the mapping's spread.
      - ``make divider-study`` (commit d9a48ae), ``make unit-size`` with
        ``flow/unit_size.py --base``

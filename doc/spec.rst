@@ -1766,7 +1766,7 @@ it for about 7 cycles. While mean frames go, the interval CREDIT frame is
 due after 160 words instead of 240, because the frame in progress and the
 one loaded early can each take about 36 words of link time before a CREDIT
 frame gets its turn. The ``out_unit`` testbench measures 11,488 core cycles
-for 256 mean bags at commit f874f46, 44.9 core cycles or 74.8 transmit
+for 256 mean bags at commit 6eed81a, 44.9 core cycles or 74.8 transmit
 cycles a bag, so 2.01 M bags/s or 32.1 M lookups/s at 16 lookups a bag. Two
 more entries ahead of the framer would hide most of the wait. The rated 72 M lookups/s is not met in mean mode. Its cause is the
 growth limit, derived with the other candidates under Resources.
@@ -2532,7 +2532,7 @@ The third costs the transmit side about 40 LUT4 for the final shift of one
 element a cycle, against 30 a rounder for eight rounders in the second. It
 is the cheapest exact packing measured, and the mode is built with it.
 
-The built mode was measured at commit f874f46 against the base report of
+The built mode was measured at commit 6eed81a against the base report of
 ``out_unit`` taken at commit 2ec1d82, where the mode's RTL starts.
 
 .. list-table:: Mean mode as built (LUT4 + 2 x CCU2C)
@@ -2540,42 +2540,45 @@ The built mode was measured at commit f874f46 against the base report of
 
    * - Piece
      - 2ec1d82
-     - f874f46
+     - 6eed81a
      - Growth
    * - ``out_unit`` (``make unit-size``)
      - 5,255 + 2 x 288 = 5,831
-     - 5,604 + 2 x 385 = 6,374
-     - 543, and 6 for one more distributed RAM
+     - 5,610 + 2 x 385 = 6,380
+     - 549, and 6 for one more distributed RAM
    * - of which ``out_core`` alone
      - 3,918
      - 4,044
      - 126
    * - of which ``out_framer`` alone
      - 1,631
-     - 2,086
-     - 455, of which the divider alone 43 + 2 x 85 = 213
+     - 2,065
+     - 434, of which the divider alone 43 + 2 x 85 = 213
    * - ``batch_segmenter`` alone (the mode bit per batch)
      - 1,308
      - 1,323
      - 15
    * - Whole design (``make synth``)
      - 43,153 + 2 x 3,313 = 49,779
-     - WHOLE_AFTER
-     - WHOLE_GROWTH
+     - 43,525 + 2 x 3,410 = 50,345
+     - 566, and 6 for the distributed RAM
 
-The mode's growth is 549 LUT4 in the output unit and 15 in the segmenter,
-564 against the limit of 582, with no EBR and no multiplier added.
-WHOLE_SENTENCE The figure is sensitive to the mapping. Rewrites of the
-framer that change no function moved the unit's growth between 521 and 581
-LUT4 at this commit's logic, so the margin of 18 LUT4 is smaller than that
-spread, which has not been reduced.
+The mode's growth is 555 LUT4 in the output unit and 15 in the segmenter,
+570 against the limit of 582, with no EBR and no multiplier added, and the
+whole design grew by 572, which agrees. The figure is sensitive to the
+mapping. Rewrites of the framer that change no function moved the unit's
+growth between 521 and 581 LUT4, so the margin of 12 LUT4 is smaller than
+that spread, which has not been reduced. At ebf6244 the whole design had
+grown by 605 against 520 for the unit and the segmenter, for the same
+reason.
 
 Out of context (``flow/ooc.sh``, 200 MHz target, placer seeds 1 to 3) the
 divider alone reaches 287.94 MHz on seed 1, and ``out_framer`` with it
-204.04, 168.89 and 189.04 MHz, against 199.36, 205.76 and 199.12 MHz at
-2ec1d82. The worst path on seed 2 runs from the framer's state through the
-push decision, whose net reaches every word-queue write, into the word
-count. The transmit clock is 150 MHz, so the framer misses the target's
+167.90, 174.46 and 190.77 MHz at 6eed81a, against 199.36, 205.76 and
+199.12 MHz at 2ec1d82. The same logic at f874f46, whose text differs only
+in two lines, gave 204.04, 168.89 and 189.04 MHz. The worst paths run from
+the framer's state through the push decision, whose net reaches every
+word-queue write, into the word count. The transmit clock is 150 MHz, so the framer misses the target's
 margin on two seeds, and the mode has not been placed and routed in the
 whole design.
 

@@ -2,10 +2,11 @@
 // reads each bag from the accumulators into a staging register, rounds eight
 // elements a cycle and writes nine vector FIFO words per bag, the descriptor
 // alone and then two data entries a word. In mean mode each group of eight
-// goes through the rounders twice, and a bag is 17 words, the descriptor with
-// the aligned count and then four dividend words a word. A read goes out while the FIFO has
-// room, waits for a cycle the walk leaves free, and asks the walk for one
-// with rd_urgent only when the FIFO is about to run dry.
+// goes through the rounders twice, and a bag is 17 words, the descriptor
+// with the aligned count and then four dividend words a word. A read goes
+// out while the FIFO has room, waits for a cycle the walk leaves free, and
+// asks the walk for one with rd_urgent only when the FIFO is about to run
+// dry.
 // Every batch-final frame waits in a pending queue until the transmitter
 // confirms it, and after a transmit reset the unconfirmed ones go out again
 // as BATCH_DROP (TX_RESET).

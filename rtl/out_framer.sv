@@ -39,12 +39,12 @@ module out_framer (
   localparam logic [31:0] CRC_PRESET_PAD = 32'h9226F562;
 
   localparam int CREDIT_INTERVAL = 240;
+  localparam int CREDIT_SPACING  = 24;
 
   // A mean frame is built at the divider's pace, about 36 words of link
   // time, and the one loaded early may follow it before a credit can go, so
   // the interval credit is due earlier while mean frames are sent.
   localparam int CREDIT_INTERVAL_MEAN = 160;
-  localparam int CREDIT_SPACING  = 24;
 
   typedef enum logic [3:0] {IDLE, LOAD, HEAD0, HEAD1, HEAD2, HEAD_PUSH, LAST, GROUP0, GROUP1, GROUP2,
                             TAIL_POP, TAIL_CRC, TAIL_PUSH} state_t;
@@ -304,8 +304,8 @@ module out_framer (
   // Set by the prefetch reset, so the framer stops waiting for values that
   // will never come and finishes its frame with a wrong CRC.
   always_ff @(posedge clk or negedge rst_queue_n)
-    if (!rst_queue_n)                                  mean_cut <= 1'b1;
-    else                                               mean_cut <= mean_cut_next;
+    if (!rst_queue_n) mean_cut <= 1'b1;
+    else              mean_cut <= mean_cut_next;
 
   logic unused_count;
   assign unused_count = ^{element[31:24], element[8:0]};
@@ -315,8 +315,8 @@ module out_framer (
   assign main_pop = entry_pop && (state == LOAD || !is_mean)
                     || mean_take && mean_advance && (mean_second || mean_first) || preload_go;
 
-
   // complete frames waiting in the FIFO
+
   // A frame is taken off the count a cycle after it starts, from a flop, to
   // keep the start decisions out of the count's adder. The count is looked
   // at only in IDLE and a cycle before an early load, and neither comes
@@ -397,10 +397,11 @@ module out_framer (
   // no longer needs, and the divider goes on with the next bag while the
   // last values of this one are framed. That frame then starts at once,
   // without IDLE, so no credit may be due when the load is made.
-  // The conditions are registered a cycle ahead, to keep them out of the
-  // header's enable. None of them can fall in that cycle, because nothing
-  // but the load pops a descriptor in these states. A credit that becomes
-  // due meanwhile waits for the one frame.
+
+  // The load's conditions are registered a cycle ahead, to keep them out of
+  // the header's enable. None of them can fall in that cycle, because
+  // nothing but the load pops a descriptor in these states, and a credit
+  // that becomes due meanwhile only waits for the one frame.
   logic preload_ready;
 
   always_ff @(posedge clk or negedge rst_queue_n)
