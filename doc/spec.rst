@@ -1768,16 +1768,17 @@ one loaded early can each take about 36 words of link time before a CREDIT
 frame gets its turn. The ``out_unit`` testbench measures 11,488 core cycles
 for 256 mean bags at commit 6eed81a, 44.9 core cycles or 74.8 transmit
 cycles a bag, so 2.01 M bags/s or 32.1 M lookups/s at 16 lookups a bag. Two
-more entries ahead of the framer would hide most of the wait. The rated 72 M lookups/s is not met in mean mode. Its cause is the
-growth limit, derived with the other candidates under Resources.
+more entries ahead of the framer would hide most of the wait. The rated 72
+M lookups/s is not met in mean mode. Its cause is the growth limit, derived
+with the other candidates under Resources.
 
 At the rated mix a batch of 256 bags then needs about 128 us on the output
 side against about 44 us in sum mode. With lookups offered at no more than
 the mean-mode rate the close-to-last-out time grows by about 84 us to an
 estimated 183 us. At the full 72 M lookups/s the record credit holds the
 ASIC back, batches queue behind the divider, and the 200 us bound does not
-hold. With bags of one lookup the output is about 2 M bags/s against 6.25 M on
-the link in sum mode. The rated-mix figures are estimates from the
+hold. With bags of one lookup the output is about 2 M bags/s against 6.25
+M on the link in sum mode. The rated-mix figures are estimates from the
 testbench figure above, and the full-length mean-mode cases give the
 measured ones.
 
