@@ -2,6 +2,8 @@
 // one 96-bit word every two cycles, idle between frames. A FIFO frame starts
 // only when all of its entries are in the FIFO, so it never stalls on the
 // wire. Credit and LINK_UP frames are built here and go out between frames.
+// A mean-mode bag is divided here one element a cycle, and its frame waits
+// in the word queue until its last word is in.
 module out_framer (
   input  logic         clk,
   input  logic         rst_n,
@@ -39,27 +41,69 @@ module out_framer (
   localparam int CREDIT_INTERVAL = 240;
   localparam int CREDIT_SPACING  = 24;
 
+  // A mean frame is built at the divider's pace, about 36 words of link
+  // time, and the one loaded early may follow it before a credit can go, so
+  // the interval credit is due earlier while mean frames are sent.
+  localparam int CREDIT_INTERVAL_MEAN = 160;
+
+  typedef enum logic [3:0] {IDLE, LOAD, HEAD0, HEAD1, HEAD2, HEAD_PUSH, LAST, GROUP0, GROUP1, GROUP2,
+                            TAIL_POP, TAIL_CRC, TAIL_PUSH} state_t;
+
+  typedef enum logic [1:0] {PICK_LINKUP, PICK_CREDIT, PICK_FIFO} pick_t;
+
+  (* fsm_encoding = "one-hot" *) state_t state;
+  pick_t       pick;
+
   // serializer and word queue
 
   logic        phase, take;
   logic [10:0] train_count;
   logic [95:0] out_word;
-  logic [95:0] word_slot [4];
-  logic [3:0]  word_confirm;
-  logic [1:0]  word_write, word_read;
-  logic        word_valid, word_full;
-  logic [2:0]  word_count;
+  logic [96:0] word_slot [16];
+  logic [3:0]  word_write, word_read, hold_at;
+  logic        word_valid, word_full, word_hold, hold_valid, read_at_hold, is_mean, preloaded, preload_go;
+  logic        mean_cut_next;
+  logic [4:0]  word_count, word_count_next;
   logic        push, push_confirm, push_ok;
   logic [95:0] push_data;
   logic [1:0]  confirm_delay;
 
-  // Four finished words wait for the serializer. The push side looks only at
-  // a registered full flag, which keeps the word multiplexer short. With two
-  // the eight framer cycles between the last data word of a BAG frame and
-  // the header of the next left one idle word on the link per frame.
-  assign take       = phase;
-  assign push_ok    = !word_full;
-  assign word_valid = word_count != '0;
+  // Four finished words wait for the serializer, and sixteen in a mean
+  // frame. The push side looks only at a registered full flag, which keeps
+  // the word multiplexer short. With two the eight framer cycles between the
+  // last data word of a BAG frame and the header of the next left one idle
+  // word on the link per frame. The serializer stops at the header of a mean
+  // frame until the frame's last word is in, because the frame is built at
+  // the divider's pace and must not stall on the wire.
+  assign take            = phase;
+  assign push_ok         = !word_full;
+  assign word_hold       = hold_valid && read_at_hold;
+  assign word_valid      = word_count != '0 && !word_hold;
+
+  // The full flag is worked out from the count for every value of push and
+  // take, which come late from the state decode and the hold compare, and
+  // they pick the result in the last LUTs.
+  logic word_take, count_3, count_4, count_5, count_15, count_16, full_if_push, full_if_none;
+
+  assign word_take    = take && tx_up && word_valid;
+  assign count_3      = word_count[4:2] != '0 || word_count[1:0] == 2'd3;
+  assign count_4      = word_count[4:2] != '0;
+  assign count_5      = word_count[4:3] != '0 || word_count[2] && word_count[1:0] != '0;
+  assign count_15     = word_count == 5'd15;
+  assign count_16     = word_count[4];
+  assign full_if_push = is_mean ? (word_take ? count_16 : count_15) : (word_take ? count_4 : count_3);
+  assign full_if_none = is_mean ? !word_take && count_16 : (word_take ? count_5 : count_4);
+
+  assign word_count_next = word_count + 5'(push) - 5'(word_take);
+
+  // Whether the read pointer is at the held header is kept in a flop, set
+  // from compares of the pointers made for either value of take, so the
+  // serializer's take never waits on a pointer compare.
+  logic hold_load, read_next_at_hold;
+
+  assign hold_load         = push_ok && state == HEAD_PUSH && is_mean;
+  assign read_next_at_hold = hold_load ? (word_take ? word_read + 4'd1 == word_write : word_read == word_write)
+                                       : (word_take ? word_read + 4'd1 == hold_at : read_at_hold);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,24 +111,31 @@ module out_framer (
       train_count   <= '0;
       tx_up         <= 1'b0;
       out_word      <= '0;
-      word_confirm  <= '0;
       word_write    <= '0;
       word_read     <= '0;
       word_count    <= '0;
       word_full     <= 1'b0;
+      hold_valid    <= 1'b0;
+      hold_at       <= '0;
+      read_at_hold  <= 1'b1;
       confirm_delay <= '0;
     end else begin
       phase <= ~phase;
 
-      if (push) begin
-        word_confirm[word_write] <= push_confirm;
-        word_write <= word_write + 1'b1;
-      end
+      if (push) word_write <= word_write + 1'b1;
       if (take && tx_up && word_valid) word_read <= word_read + 1'b1;
-      word_count <= word_count + 3'(push) - 3'(take && tx_up && word_valid);
-      word_full  <= word_count + 3'(push) - 3'(take && tx_up && word_valid) == 3'd4;
+      word_count <= word_count_next;
+      word_full  <= push ? full_if_push : full_if_none;
 
-      confirm_delay <= {confirm_delay[0], take && tx_up && word_valid && word_confirm[word_read]};
+      if (hold_load) begin
+        hold_valid <= 1'b1;
+        hold_at    <= word_write;
+      end else if (push_ok && state == TAIL_PUSH) begin
+        hold_valid <= 1'b0;
+      end
+      read_at_hold <= read_next_at_hold;
+
+      confirm_delay <= {confirm_delay[0], take && tx_up && word_valid && word_slot[word_read][96]};
 
       if (take) begin
         if (!tx_up) begin
@@ -92,7 +143,7 @@ module out_framer (
           train_count <= train_count + 1'b1;
           if (train_count == 11'd1023) tx_up <= 1'b1;
         end else if (word_valid) begin
-          out_word <= word_slot[word_read];
+          out_word <= word_slot[word_read][95:0];
         end else begin
           out_word <= {12{IDLE_BYTE}};
         end
@@ -100,7 +151,7 @@ module out_framer (
     end
   end
 
-  always_ff @(posedge clk) if (push) word_slot[word_write] <= push_data;
+  always_ff @(posedge clk) if (push) word_slot[word_write] <= {push_confirm, push_data};
 
   // A batch-final frame is confirmed on the edge that loads the second half
   // of its last word into the pad registers. A transmit reset before that
@@ -124,13 +175,15 @@ module out_framer (
   (* ram_style = "logic" *) logic [129:0] slot [2];
   logic        slot_write, slot_read, slot_half;
   logic [1:0]  slot_count;
-  logic        main_valid, entry_pop, slot_fill, slot_take, slot_done;
+  logic        main_valid, main_pop, entry_pop, slot_fill, slot_take, slot_done;
   logic [64:0] main_data;
 
   assign fifo_ready = slot_count != 2'd2;
   assign slot_fill  = fifo_valid && fifo_ready;
-  assign slot_take  = slot_count != '0 && (!main_valid || entry_pop);
-  assign slot_done  = slot_take && (slot_half || slot[slot_read][64]);
+  assign slot_take  = slot_count != '0 && (!main_valid || main_pop);
+  // A descriptor's word ends with its low half, except in mean mode, where
+  // the upper half carries the aligned count.
+  assign slot_done  = slot_take && (slot_half || slot[slot_read][64] && !slot[slot_read][58]);
 
   always_ff @(posedge clk) begin
     if (slot_fill) slot[slot_write] <= fifo_data;
@@ -149,18 +202,136 @@ module out_framer (
       if (slot_done) slot_read  <= ~slot_read;
       if (slot_take) slot_half  <= !slot_done;
       slot_count <= slot_count + 2'(slot_fill) - 2'(slot_done);
-      if (slot_take)      main_valid <= 1'b1;
-      else if (entry_pop) main_valid <= 1'b0;
+      if (slot_take)     main_valid <= 1'b1;
+      else if (main_pop) main_valid <= 1'b0;
     end
   end
 
-  // complete frames waiting in the FIFO
-  logic [5:0] frames_waiting;
-  logic       frame_start;
+  // mean division
+
+  // The divider takes the aligned count from the entry after a mean BAG
+  // descriptor, which is the upper half of the descriptor's word, and then
+  // the two dividend words of each entry in turn up to the next descriptor.
+  // Its values are gathered in fours for the frame. It follows the prefetch
+  // reset, so a core reset in mid-bag empties it.
+  logic        mean_first, mean_second, mean_take, mean_advance, mean_result_valid, mean_cut;
+  logic        mean_ready, mean_entry_pop, element_valid, divisor_load;
+  logic [15:0] mean_result;
+  logic [31:0] mean_word, mean_element, element;
+  logic [47:0] mean_fill;
+  logic [1:0]  mean_filled, shift;
+  logic [22:0] coarse;
+  logic        dropped;
+  logic [63:0] mean_entry;
+
+  assign mean_take = is_mean && main_valid && !main_data[64];
+  assign mean_word = mean_second ? main_data[63:32] : main_data[31:0];
+
+  // The word's leading one is up to three places short of its place, and
+  // the bits it still has to shift out below the dividend join the dropped
+  // flag.
+  assign shift   = mean_word[24:23];
+  assign coarse  = mean_word[22:0];
+  assign dropped = mean_word[29] || (shift == 2'd0 && coarse[2:0] != '0)
+                   || (shift == 2'd1 && coarse[1:0] != '0) || (shift == 2'd2 && coarse[0]);
+
+  always_comb begin
+    mean_element = '0;
+    mean_element[19:0]  = 20'(coarse << shift >> 3);
+    mean_element[25:20] = 6'd34 - mean_word[28:23];
+    mean_element[26]    = dropped;
+    mean_element[28:27] = mean_word[31:30];
+  end
+
+  // The divider moves unless the entry being filled has three values and
+  // the finished entry is still full. The flag comes from a flop, set from
+  // the next state of both entries, because it enables every divider stage.
+  logic [1:0] mean_filled_next;
+  logic       mean_ready_next, mean_room;
+
+  assign mean_advance = mean_room;
+
+  // The word enters a register first, to keep the shift out of the first
+  // step of the divider.
+  always_ff @(posedge clk or negedge rst_queue_n) begin
+    if (!rst_queue_n) begin
+      element_valid <= 1'b0;
+      divisor_load  <= 1'b0;
+    end else if (mean_advance) begin
+      element_valid <= mean_take && !mean_first;
+      divisor_load  <= mean_take && mean_first;
+    end
+  end
+
+  always_ff @(posedge clk) if (mean_advance) element <= mean_element;
+
+  out_mean_divider divider (
+    .clk, .rst_n(rst_queue_n), .advance(mean_advance),
+    .divisor_load, .divisor_m(element[19:9]), .divisor_k(element[23:20]),
+    .element_valid, .element,
+    .result_valid(mean_result_valid), .result(mean_result)
+  );
+
+  always_comb begin
+    mean_filled_next = mean_filled + 2'(mean_result_valid && mean_advance);
+    mean_ready_next  = mean_ready;
+    if (mean_result_valid && mean_advance && mean_filled == 2'd3) mean_ready_next = 1'b1;
+    else if (mean_entry_pop)                                      mean_ready_next = 1'b0;
+  end
 
   always_ff @(posedge clk or negedge rst_queue_n) begin
-    if (!rst_queue_n) frames_waiting <= '0;
-    else              frames_waiting <= frames_waiting + 6'(frame_ready) - 6'(frame_start);
+    if (!rst_queue_n) begin
+      mean_first  <= 1'b0;
+      mean_second <= 1'b0;
+      mean_filled <= '0;
+      mean_ready  <= 1'b0;
+      mean_room   <= 1'b1;
+    end else begin
+      if (state == LOAD && !preloaded && pick == PICK_FIFO && main_data[58] || preload_go) mean_first <= 1'b1;
+      else if (mean_take && mean_advance)                                                mean_first <= 1'b0;
+      if (mean_take && mean_advance && !mean_first) mean_second <= !mean_second;
+      mean_filled <= mean_filled_next;
+      mean_ready  <= mean_ready_next;
+      mean_room   <= mean_filled_next != 2'd3 || !mean_ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mean_result_valid && mean_advance) mean_fill <= {mean_result, mean_fill[47:16]};
+    if (mean_result_valid && mean_advance && mean_filled == 2'd3) mean_entry <= {mean_result, mean_fill};
+  end
+
+  // Set by the prefetch reset, so the framer stops waiting for values that
+  // will never come and finishes its frame with a wrong CRC.
+  always_ff @(posedge clk or negedge rst_queue_n)
+    if (!rst_queue_n) mean_cut <= 1'b1;
+    else              mean_cut <= mean_cut_next;
+
+  logic unused_count;
+  assign unused_count = ^{element[31:24], element[8:0]};
+
+  // In a mean frame the framer's pops take divider entries, and a data
+  // entry at the head is the divider's, so the three pops never meet.
+  assign main_pop = entry_pop && (state == LOAD || !is_mean)
+                    || mean_take && mean_advance && (mean_second || mean_first) || preload_go;
+
+  // complete frames waiting in the FIFO
+
+  // A frame is taken off the count a cycle after it starts, from a flop, to
+  // keep the start decisions out of the count's adder. The count is looked
+  // at only in IDLE and a cycle before an early load, and neither comes
+  // straight after a start.
+  logic [5:0] frames_waiting;
+  logic       frame_start, frame_taken;
+
+  always_ff @(posedge clk or negedge rst_queue_n) begin
+    if (!rst_queue_n) begin
+      frames_waiting <= '0;
+      frame_taken    <= 1'b0;
+    end else begin
+      frames_waiting <= frames_waiting + 6'(frame_ready) - 6'(frame_taken);
+      frame_taken    <= frame_start || preload_go;
+    end
   end
 
   // credit and link-up scheduling
@@ -176,13 +347,6 @@ module out_framer (
 
   // frame sequence
 
-  typedef enum logic [3:0] {IDLE, LOAD, HEAD0, HEAD1, HEAD2, HEAD_PUSH, LAST, GROUP0, GROUP1, GROUP2,
-                            TAIL_POP, TAIL_CRC, TAIL_PUSH} state_t;
-
-  typedef enum logic [1:0] {PICK_LINKUP, PICK_CREDIT, PICK_FIFO} pick_t;
-
-  (* fsm_encoding = "one-hot" *) state_t state;
-  pick_t       pick;
   logic        is_credit, is_bag, is_final;
   logic [95:0] header;
   logic [7:0]  frame_type;
@@ -210,8 +374,16 @@ module out_framer (
   // mid-frame. The frame is then finished with whatever the prefetch holds
   // and a wrong CRC, so the far end discards it. The data is not gated, to
   // keep that logic level out of the word path.
-  assign entry_ok = main_valid && !main_data[64];
-  assign entry    = main_data[63:0];
+  // In a mean frame the entries come from the divider, and the frame waits
+  // for each one unless the prefetch reset has cut the bag.
+  logic mean_wait, group_ok;
+
+  assign entry_ok       = is_mean ? mean_ready : main_valid && !main_data[64];
+  assign entry          = is_mean ? mean_entry : main_data[63:0];
+  assign mean_cut_next  = state == LOAD && !preloaded || preload_go ? 1'b0 : mean_cut;
+  assign mean_wait      = is_mean && !mean_ready && !mean_cut;
+  assign group_ok       = push_ok && !mean_wait;
+  assign mean_entry_pop = is_mean && entry_pop && state != LOAD;
 
   // Credit is held back in the cycle the link comes up, because LINK_UP is
   // flagged only from the next cycle and must reach the far end first.
@@ -220,6 +392,27 @@ module out_framer (
   assign frame_start  = state == IDLE && tx_up && !linkup_due && !credit_due
                         && frames_waiting != '0 && main_valid;
 
+  // Once the divider has taken the last element of a mean bag, the next
+  // mean BAG descriptor is loaded into the header register, which the frame
+  // no longer needs, and the divider goes on with the next bag while the
+  // last values of this one are framed. That frame then starts at once,
+  // without IDLE, so no credit may be due when the load is made.
+
+  // The load's conditions are registered a cycle ahead, to keep them out of
+  // the header's enable. None of them can fall in that cycle, because
+  // nothing but the load pops a descriptor in these states, and a credit
+  // that becomes due meanwhile only waits for the one frame.
+  logic preload_ready;
+
+  always_ff @(posedge clk or negedge rst_queue_n)
+    if (!rst_queue_n) preload_ready <= 1'b0;
+    else              preload_ready <= is_mean && !mean_cut && main_valid && main_data[64] && main_data[58]
+                                       && frames_waiting != '0 && !linkup_due && !credit_due;
+
+  assign preload_go = preload_ready && !preloaded
+                      && (state == GROUP0 || state == GROUP1 || state == GROUP2 || state == TAIL_POP
+                          || state == TAIL_CRC);
+
   // The word is chosen by state alone and push_ok only enables the write.
   always_comb begin
     push_data    = '0;
@@ -227,7 +420,7 @@ module out_framer (
     entry_pop    = 1'b0;
     chunk        = entry;
     case (state)
-      LOAD:  entry_pop = pick == PICK_FIFO;
+      LOAD:  entry_pop = pick == PICK_FIFO && !preloaded;
       HEAD0: chunk = {header[31:0], 32'd0};
       HEAD1: chunk = header[95:32];
       HEAD2: chunk = credit_body;
@@ -238,11 +431,11 @@ module out_framer (
       end
       GROUP0:   entry_pop = entry_ok;
       GROUP1: begin
-        entry_pop = entry_ok && push_ok;
+        entry_pop = entry_ok && group_ok;
         push_data = {entry[31:0], low};
       end
       GROUP2: begin
-        entry_pop = entry_ok && push_ok;
+        entry_pop = entry_ok && group_ok;
         push_data = {entry, high};
       end
       TAIL_POP:  entry_pop = entry_ok;
@@ -251,8 +444,8 @@ module out_framer (
     endcase
   end
 
-  assign push = push_ok && (state == HEAD_PUSH || state == LAST || state == GROUP1
-                            || state == GROUP2 || state == TAIL_PUSH);
+  assign push = push_ok && (state == HEAD_PUSH || state == LAST || state == TAIL_PUSH)
+                || group_ok && (state == GROUP1 || state == GROUP2);
 
   // The CRC takes its 8-byte chunk from a register, one cycle behind the
   // sequence, so only the XOR tree lies between flip-flops. The step is
@@ -353,6 +546,8 @@ module out_framer (
       pick           <= PICK_FIFO;
       is_credit      <= 1'b0;
       is_bag         <= 1'b0;
+      is_mean        <= 1'b0;
+      preloaded      <= 1'b0;
       is_final       <= 1'b0;
       header         <= '0;
       frame_type     <= '0;
@@ -403,16 +598,46 @@ module out_framer (
       numbers_changed <= write_count != write_sent || update_expected != expected_sent;
       status_changed <= rx_up != status_sent || update_restart != restart_sent;
       spacing_done   <= 32'(words_since) >= CREDIT_SPACING || frames_waiting == '0;
-      interval_due   <= 32'(words_since) >= CREDIT_INTERVAL;
+      interval_due   <= 32'(words_since) >= (is_mean ? CREDIT_INTERVAL_MEAN : CREDIT_INTERVAL);
       credit_due     <= tx_up && (credit_force || status_changed || interval_due
                                   || ((limits_changed || numbers_changed) && spacing_done));
 
       feed    <= state == HEAD0 || state == HEAD1 || state == HEAD2 || (entry_pop && state != LOAD);
       chunk_q <= chunk;
 
+      if (preload_go) preloaded <= 1'b1;
+
+      // The choice is registered before the header is built, so the wide
+      // header load hangs off a single state decode and the early load.
+      if (state == LOAD && !preloaded || preload_go) begin
+        case (pick)
+          PICK_LINKUP: begin
+            frame_type <= TX_LINK_UP;
+            header     <= {14'd0, rx_retrained, last_open, 48'd0, TX_LINK_UP, SOF_BYTE};
+          end
+          PICK_CREDIT: begin
+            rec_sent      <= rec_limit;
+            upd_sent      <= upd_limit;
+            write_sent    <= write_count;
+            expected_sent <= update_expected;
+            status_sent   <= rx_up;
+            restart_sent  <= update_restart;
+            credit_body   <= {write_count, upd_limit};
+            frame_type    <= TX_CREDIT;
+            header        <= {rec_limit, 16'd0, 6'd0, update_restart, rx_up, update_expected, frame_next,
+                              TX_CREDIT, SOF_BYTE};
+          end
+          default: begin
+            frame_type <= main_data[7:0];
+            // descriptor: type, batch, bag, flag, reason, 17-bit extra
+            header <= {main_data[7:0] == TX_FLUSH ? {15'd0, !last_end_valid, last_end_batch}
+                                                  : {15'd0, main_data[57:41]},
+                       8'd0, main_data[40:33], 7'd0, main_data[32], main_data[31:0], SOF_BYTE};
+          end
+        endcase
+      end
+
       case (state)
-        // The choice is registered before the header is built, so the wide
-        // header load hangs off a single state decode.
         IDLE: begin
           poison <= 1'b0;
           group  <= '0;
@@ -432,36 +657,15 @@ module out_framer (
         end
         LOAD: begin
           state     <= HEAD0;
-          is_credit <= pick == PICK_CREDIT;
-          is_bag    <= pick == PICK_FIFO && main_data[7:0] == TX_BAG;
-          is_final  <= pick == PICK_FIFO && (main_data[7:0] == TX_BATCH_END
-                                             || main_data[7:0] == TX_BATCH_DROP || main_data[7:0] == TX_FLUSH);
-          case (pick)
-            PICK_LINKUP: begin
-              frame_type <= TX_LINK_UP;
-              header     <= {14'd0, rx_retrained, last_open, 48'd0, TX_LINK_UP, SOF_BYTE};
-            end
-            PICK_CREDIT: begin
-              rec_sent    <= rec_limit;
-              upd_sent    <= upd_limit;
-              write_sent    <= write_count;
-              expected_sent <= update_expected;
-              status_sent   <= rx_up;
-              restart_sent  <= update_restart;
-              credit_body   <= {write_count, upd_limit};
-              frame_type    <= TX_CREDIT;
-              header        <= {rec_limit, 16'd0, 6'd0, update_restart, rx_up, update_expected, frame_next,
-                                TX_CREDIT, SOF_BYTE};
-            end
-            default: begin
-              frame_type <= main_data[7:0];
-              // descriptor: type, batch, bag, flag, reason, 17-bit extra
-              header <= {main_data[7:0] == TX_FLUSH ? {15'd0, !last_end_valid, last_end_batch}
-                                                    : {15'd0, main_data[57:41]},
-                         8'd0, main_data[40:33], 7'd0, main_data[32], main_data[31:0], SOF_BYTE};
-              if (!main_data[64]) state <= IDLE;
-            end
-          endcase
+          preloaded <= 1'b0;
+          if (!preloaded) begin
+            is_credit <= pick == PICK_CREDIT;
+            is_bag    <= pick == PICK_FIFO && main_data[7:0] == TX_BAG;
+            is_mean   <= pick == PICK_FIFO && main_data[58];
+            is_final  <= pick == PICK_FIFO && (main_data[7:0] == TX_BATCH_END
+                                               || main_data[7:0] == TX_BATCH_DROP || main_data[7:0] == TX_FLUSH);
+            if (pick == PICK_FIFO && !main_data[64]) state <= IDLE;
+          end
         end
         HEAD0: state <= HEAD1;
         HEAD1: begin
@@ -480,29 +684,34 @@ module out_framer (
           end
           state <= IDLE;
         end
-        GROUP0: begin
+        GROUP0: if (!mean_wait) begin
           low    <= entry;
           poison <= poison | !entry_ok;
           state  <= GROUP1;
         end
-        GROUP1: if (push_ok) begin
+        GROUP1: if (group_ok) begin
           high   <= entry[63:32];
           poison <= poison | !entry_ok;
           state  <= GROUP2;
         end
-        GROUP2: if (push_ok) begin
+        GROUP2: if (group_ok) begin
           poison <= poison | !entry_ok;
           group  <= group + 1'b1;
           if (group == 3'd4) state <= TAIL_POP;
           else               state <= GROUP0;
         end
-        TAIL_POP: begin
+        TAIL_POP: if (!mean_wait) begin
           low    <= entry;
           poison <= poison | !entry_ok;
           state  <= TAIL_CRC;
         end
         TAIL_CRC: state <= TAIL_PUSH;
-        TAIL_PUSH: if (push_ok) state <= IDLE;
+        TAIL_PUSH: if (push_ok) begin
+          poison <= 1'b0;
+          group  <= '0;
+          if (preloaded) state <= LOAD;
+          else           state <= IDLE;
+        end
         default: state <= IDLE;
       endcase
     end
