@@ -54,6 +54,14 @@ case "$sim" in
     ;;
 esac
 
+# A unit with its own generator gets its vectors written here and named to
+# the simulator. UNIT_VECTORS passes options to the generator.
+if [ -f "$here/$unit/vectors.py" ]; then
+  python3 "$here/$unit/vectors.py" "$out/vectors.txt" ${UNIT_VECTORS:-} > "$out/vectors.log" 2>&1 \
+    || finish "FAIL vector generator (see $out/vectors.log)"
+  run+=("+vectors=$out/vectors.txt")
+fi
+
 # run
 timeout "${UNIT_TIMEOUT:-900}" "${run[@]}" > "$out/sim.log" 2>&1
 status=$?

@@ -1,0 +1,1 @@
+rtl/out_mean_divider.sv
