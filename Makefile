@@ -114,6 +114,12 @@ icarus-x:
 early-flag-faults:
 	python3 tb/unit/common/early_flag_faults.py --work $(abspath $(BUILD))/unit/early_flag_faults --jobs 4
 
+# a fault in the mean divider's sticky bit and one in its tie rule, each of
+# which its unit testbench must catch
+.PHONY: mean-divider-faults
+mean-divider-faults:
+	$(MAKE) -C tb/unit/mean_divider faults BUILD=$(abspath $(BUILD))
+
 bitstream:
 	flow/bitstream.sh $(SEED)
 

@@ -68,7 +68,7 @@ module tb;
   pending_t pending [$];
   record_t  bag;
   longint   step = 0;
-  int       results = 0, bags = 0, resets = 0, stalled = 0, cycles = 0, zeros = 0;
+  int       results = 0, bags = 0, resets = 0, stalled = 0, cycles = 0, zeros = 0, overlaps = 0;
 
   function automatic string describe(input pending_t entry);
     return $sformatf("sum %0d / count %0d (word %h, M %h, k %0d)", $signed(entry.element.total),
@@ -119,6 +119,7 @@ module tb;
     element_valid = 0;
     if (idle || !have_upcoming) return;
     if (upcoming.descriptor) begin
+      if (pending.size() != 0 && pending[$].bag.word[14:0] != upcoming.word[14:0]) overlaps++;
       divisor_load = 1;
       {divisor_k, divisor_m} = upcoming.word[14:0];
       bag = upcoming;
@@ -240,8 +241,13 @@ module tb;
 
     checks++;
     check(results == file_elements, $sformatf("%0d results for %0d elements", results, file_elements));
-    $display("mean_divider: %0d elements (%0d zero) in %0d bags, %0d resets, %0d of %0d cycles stalled, LATENCY %0d",
-             results, zeros, bags, resets, stalled, cycles, latency);
+    $display("mean_divider: %0d elements (%0d zero) in %0d bags, %0d with the bag before still inside",
+             results, zeros, bags, overlaps);
+    $display("mean_divider: %0d resets, %0d of %0d cycles stalled, LATENCY %0d", resets, stalled, cycles, latency);
+
+    // the run must have reached the cases it is meant for
+    checks++;
+    check(overlaps > 0 && resets > 0 && stalled > 0, "no overlapping bags, resets or stalls");
     verdict("mean_divider", checks);
     $finish;
   end

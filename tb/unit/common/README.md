@@ -19,6 +19,12 @@ as "RTL missing", and a build error fails it as "does not compile".
 | `VERILATOR_JOBS` | 1 | C++ build jobs per unit |
 | `UNIT_TIMEOUT` | 900 | seconds before the simulator process is killed and the unit fails |
 | `UNIT_REPLACE` | empty | `rtl/a.sv=/path/b.sv` pairs that swap in a modified copy of a file |
+| `UNIT_VECTORS` | empty | options for the unit's vector generator |
+
+A unit that holds a `vectors.py` has it write `vectors.txt` into its output
+folder before the simulation, which gets the file as `+vectors=<path>`. The
+mean divider is checked that way, with the expected values from the reference
+model, so they never come from the RTL. A generator that fails fails the unit.
 
 Each unit leaves `build.log`, `sim.log` and a one-line `result` in its output
 folder. Verilator builds with its default warnings fatal. The primitive models
@@ -58,3 +64,17 @@ A late `l3_open` is reported by the `open_go` check, which reads it and
 runs first in the same cycle, so that row takes either message. The
 segmenter's stall (`advance`), `multi_active` and `open_go` are built from
 these flags without a register of their own, so they have no plant.
+
+## Mean divider faults
+
+The mean divider's testbench runs every count from 1 to 4096 with its edge
+sums (0, 1, the count, the ends of the 36-bit range, the largest sums the
+specification allows, exact ties and one unit either side of them) and a
+million random pairs, in bags of 1 to 64 elements. Its generator counts the
+vectors in which a tie, the remainder, the dropped bit or the quotient's low
+bit alone decides the rounding, and fails if any of them has none.
+`make -C tb/unit/mean_divider faults` plants a fault in the sticky bit and
+one in the tie rule (`faults.tsv`), each in a copy of `rtl/out_mean_divider.sv`,
+and fails unless the clean design passes and both copies fail with a wrong
+value. A pattern that no longer matches exactly once stops the target before
+anything runs.
