@@ -65,16 +65,34 @@ runs first in the same cycle, so that row takes either message. The
 segmenter's stall (`advance`), `multi_active` and `open_go` are built from
 these flags without a register of their own, so they have no plant.
 
-## Mean divider faults
+## Mean divider
 
 The mean divider's testbench runs every count from 1 to 4096 with its edge
 sums (0, 1, the count, the ends of the 36-bit range, the largest sums the
 specification allows, exact ties and one unit either side of them) and a
-million random pairs, in bags of 1 to 64 elements. Its generator counts the
-vectors in which a tie, the remainder, the dropped bit or the quotient's low
-bit alone decides the rounding, and fails if any of them has none.
-`make -C tb/unit/mean_divider faults` plants a fault in the sticky bit and
-one in the tie rule (`faults.tsv`), each in a copy of `rtl/out_mean_divider.sv`,
-and fails unless the clean design passes and both copies fail with a wrong
-value. A pattern that no longer matches exactly once stops the target before
-anything runs.
+million random pairs, in bags of 1 to 64 elements, with empty bags and bags
+that follow the one before without a gap. The stalls come in stretches of
+0 to 95% and the resets at random, and the elements that a reset catches
+inside the divider are offered again behind their bag's descriptor. Every
+result must come exactly `LATENCY` advancing cycles after its element, and
+nothing may change on an edge that does not advance. The generator counts
+the vectors in which a tie, the remainder, the dropped bit or the quotient's
+low bit alone decides the rounding, and fails if any of them has none. The
+whole unit takes about 30 s (10 s to build, 7 s to write the vectors, 8 s to
+simulate), so the million pairs stay in `make unit`.
+
+`make -C tb/unit/mean_divider faults` (or `make mean-divider-faults`) plants
+each row of `faults.tsv` in a copy of `rtl/out_mean_divider.sv`. It fails
+unless the clean design passes and every copy fails with a wrong value. A
+pattern that does not match exactly once stops the target before anything
+runs. At the divider of commit 62b0683 every plant was caught. The
+dropped-bit, low-bit and tie-away plants failed on the vectors that the
+generator counts for their term, and on no others.
+
+| Plant | Change | Mismatches |
+|---|---|---|
+| `sticky_dropped` | the dropped bit left out of the sticky bit | 33,034 |
+| `sticky_remainder` | a last remainder of `-M` taken as inexact | 43,013 |
+| `sticky_low_bit` | `Q[0]` left out of the sticky bit of a 10-bit quotient | 30,963 |
+| `tie_away` | every tie rounded up | 64,313 |
+| `tie_odd` | ties rounded to odd | 128,515 |
