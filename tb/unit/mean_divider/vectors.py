@@ -20,6 +20,24 @@ EXACT_MEANS = (257, 259, 385, 511, 513, 515, 1021, 1023)
 DESCRIPTOR, ELEMENT = 0, 1
 
 
+def rational_mean(total, count):
+    """bf16 of total / count rounded to nearest even in integers, apart from the model's steps."""
+    if total == 0 or count == 0:
+        return 0
+    magnitude = abs(total)
+    exponent = magnitude.bit_length() - count.bit_length()
+    if magnitude << max(0, -exponent) < count << max(0, exponent):
+        exponent -= 1
+    kept, rest = divmod(magnitude << max(0, 7 - exponent), count << max(0, exponent - 7))
+    divisor = count << max(0, exponent - 7)
+    if 2 * rest > divisor or (2 * rest == divisor and kept & 1):
+        kept += 1
+        if kept == 0x100:
+            kept = 0x80
+            exponent += 1
+    return (0x8000 if total < 0 else 0) | (127 + exponent) << 7 | kept & 0x7F
+
+
 def divisor_fields(count):
     """M[10:0] and k of a count, as the descriptor carries them."""
     if count == 0:
@@ -85,6 +103,7 @@ class Writer:
         self.file = open(path, "w")
         self.elements = 0
         self.bags = 0
+        self.disagreements = []
         self.cases = dict.fromkeys(("tie", "remainder", "dropped", "low quotient bit", "carry"), 0)
 
     def bag(self, count, rng):
@@ -99,6 +118,8 @@ class Writer:
         if word is None:
             word = dividend_word(total, count)
         expected = bf16.mean(total, count)
+        if expected != rational_mean(total, count):
+            self.disagreements.append((total, count))
         self.file.write(f"{ELEMENT} {word:08x} {expected:04x} {total & ((1 << 36) - 1):09x}\n")
         self.elements += 1
         if total != 0 and count != 0:
@@ -144,6 +165,8 @@ def main():
         for total in sums:
             writer.element(total, count)
 
+    edges = writer.elements
+
     # Random bags of 1 to 64 elements. Short bags change the divisor while
     # the bag before is still in the divider.
     pairs = 0
@@ -169,8 +192,15 @@ def main():
 
     writer.close()
     cases = ", ".join(f"{number} {name}" for name, number in writer.cases.items())
-    print(f"vectors: {writer.bags} bags, {writer.elements} elements ({pairs} random) in {args.out}")
+    empty = writer.elements - edges - pairs
+    print(f"vectors: {writer.bags} bags, {writer.elements} elements ({edges} edge, {pairs} random, "
+          f"{empty} in empty bags) in {args.out}")
     print(f"vectors: deciding cases: {cases}")
+    if writer.disagreements:
+        total, count = writer.disagreements[0]
+        print(f"vectors: FAIL model.bf16.mean differs from the rational mean for {len(writer.disagreements)} "
+              f"vectors, first sum {total} / count {count}")
+        return 1
     missing = [name for name, number in writer.cases.items() if number == 0]
     if missing:
         print(f"vectors: FAIL no vector where {', '.join(missing)} alone decides the rounding")

@@ -77,9 +77,11 @@ inside the divider are offered again behind their bag's descriptor. Every
 result must come exactly `LATENCY` advancing cycles after its element, and
 nothing may change on an edge that does not advance. The generator counts
 the vectors in which a tie, the remainder, the dropped bit or the quotient's
-low bit alone decides the rounding, and fails if any of them has none. The
-whole unit takes about 30 s (10 s to build, 7 s to write the vectors, 8 s to
-simulate), so the million pairs stay in `make unit`.
+low bit alone decides the rounding, and fails if any of them has none. It
+also rounds every quotient again from the exact fraction in integers and
+fails where that differs from `model.bf16.mean`. The whole unit takes about
+30 s (10 s to build, 10 s to write the vectors, 8 s to simulate), so the
+million pairs stay in `make unit`.
 
 `make -C tb/unit/mean_divider faults` (or `make mean-divider-faults`) plants
 each row of `faults.tsv` in a copy of `rtl/out_mean_divider.sv`. It fails
