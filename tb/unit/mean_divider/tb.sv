@@ -133,24 +133,27 @@ module tb;
   endtask
 
   // Elements caught in the divider by a reset are offered again, each behind
-  // its own bag's descriptor, so that every vector is checked once.
+  // its own bag's descriptor, so that every vector is checked once. They go
+  // ahead of any replay that an earlier reset left unfinished.
   task automatic reset_pulse();
     bit first = 1;
     record_t last;
+    record_t again [$];
     resets++;
     rst_n = 0;
     #1;
     checks++;
     check(result_valid === 1'b0, "result_valid not cleared at once by reset");
     foreach (pending[i]) begin
-      if (first || pending[i].bag.word != last.word || pending[i].bag.value != last.value) replay.push_back(pending[i].bag);
-      replay.push_back(pending[i].element);
+      if (first || pending[i].bag.word != last.word || pending[i].bag.value != last.value) again.push_back(pending[i].bag);
+      again.push_back(pending[i].element);
       last = pending[i].bag;
       first = 0;
     end
     if (have_upcoming && !upcoming.descriptor && (first || bag.word != last.word || bag.value != last.value))
-      replay.push_back(bag);
-    if (have_upcoming) replay.push_back(upcoming);
+      again.push_back(bag);
+    if (have_upcoming) again.push_back(upcoming);
+    replay = {again, replay};
     pending.delete();
     fetch();
 
