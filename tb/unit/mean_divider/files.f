@@ -1,0 +1,2 @@
+rtl/out_mean_divider.sv
+tb/prims/CCU2C.v
