@@ -83,6 +83,12 @@ class Batch:
     received: int = 0
     references: int = 0
     drained: bool = False
+    mean: bool = False
+    # Opened with at most one batch ahead, so that neither its bag state nor
+    # its hash buffer holds the OPEN back. A settled OPEN has been taken by
+    # the next register write, and a held one waits for serve enable.
+    settled: bool = False
+    held: bool = False
     dropped_in_segmenter: bool = False
     also_reason: int = 0
     flushed: bool = False
@@ -115,8 +121,8 @@ class Replay:
 
 
 class Engine:
-    def __init__(self, mean=False):
-        self.mean = mean
+    def __init__(self):
+        self.mean_mode = False
         self.descriptors = [slots.Descriptor() for _ in range(slots.TABLES)]
         self.base_registers = [0] * slots.TABLES
         self.history = {}
@@ -273,11 +279,11 @@ class Engine:
                                                        count=value & 0x3FFFFF)
         elif address == CONTROL:
             # Clearing serve enable only holds OPENs back in the record FIFO,
-            # so it changes timing and credit but no result. Mean mode is
-            # reserved and reads back with no effect.
+            # so it changes timing and credit but no result.
             if value & ~(SERVE_ENABLE | MEAN_MODE | RETRAIN_REQUEST | CLEAR_COUNTERS | CLEAR_SUSPECT):
                 raise ScenarioError(f"CONTROL write 0x{value:08X} is not modelled, only serve enable, mean mode, "
                                     "retrain request, clear counters and clear TABLE_SUSPECT are")
+            self.mode_write(bool(value & MEAN_MODE), bool(value & SERVE_ENABLE))
             self.serving = bool(value & SERVE_ENABLE)
             if self.serving:
                 self.release_overruns()
@@ -308,6 +314,25 @@ class Engine:
             pass
         else:
             raise ScenarioError(f"register write to 0x{address:03X} is not modelled")
+
+    def mode_write(self, mean, serving):
+        # The segmenter takes CONTROL[5] as a batch opens. An OPEN that may
+        # still wait for its bag state or its hash buffer could take either
+        # mode, so the model refuses a change while one does. An OPEN held by
+        # serve enable alone takes the mode of the write that sets it again.
+        if mean != self.mean_mode:
+            live = [b for b in self.in_flight() if b.outcome != "drop"]
+            waiting = [b for b in live if not (b.settled or b.held)] + self.overrun_batches
+            if waiting:
+                raise ScenarioError(f"CONTROL[5] changed while the OPEN of batch {waiting[0].batch_id} "
+                                    "may still wait in the record FIFO or the segmenter")
+            for batch in live:
+                if batch.held:
+                    batch.mean = mean
+            self.mean_mode = mean
+        if serving:
+            for batch in self.in_flight():
+                batch.settled, batch.held = batch.settled or batch.held, False
 
     def retrain_request(self):
         if self.eye_failed:
@@ -517,7 +542,9 @@ class Engine:
         for batch in self.order:
             if isinstance(batch, Batch) and batch.batch_id == batch_id and not batch.drained:
                 raise ScenarioError(f"batch id {batch_id} reused before the earlier one drained")
-        self.open_batch = Batch(batch_id=batch_id, bags=bags, open_version=self.version)
+        clear_way = len(self.in_flight()) <= 1 and not self.overrun_batches
+        self.open_batch = Batch(batch_id=batch_id, bags=bags, open_version=self.version, mean=self.mean_mode,
+                                settled=clear_way and self.serving, held=clear_way and not self.serving)
         self.order.append(self.open_batch)
 
     def close(self, batch_id, count):
@@ -876,6 +903,7 @@ class Engine:
             self.log_cut()
         if domain in ("core", "board"):
             self.serving = True
+            self.mean_mode = False
             self.descriptors = [None] * slots.TABLES
             self.base_registers = [None] * slots.TABLES
         if held_down:
@@ -1036,6 +1064,7 @@ class Engine:
         self.suspect_logged = 0
         self.flush_numbering("core")
         self.serving = True
+        self.mean_mode = False
         self.descriptors = [None] * slots.TABLES
         self.base_registers = [None] * slots.TABLES
         self.retrain()
@@ -1175,7 +1204,7 @@ class Engine:
     def bag_values(self, batch, bag):
         if bag in batch.flags:
             return 1, [0] * slots.ELEMENTS
-        if self.mean:
+        if batch.mean:
             return 0, [bf16.mean(s, batch.counts[bag]) for s in batch.sums[bag]]
         return 0, [bf16.from_int(s) for s in batch.sums[bag]]
 
@@ -1238,5 +1267,5 @@ class Engine:
         return lines
 
 
-def run(text, mean=False):
-    return Engine(mean=mean).run(text)
+def run(text):
+    return Engine().run(text)

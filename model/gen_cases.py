@@ -791,7 +791,7 @@ def register_access(scenario):
     scenario.batch(1, 4, zipf_batch(scenario, 64, 2, pool, 4))
     stim.reg_write(RX_DELAY, 0)
 
-    # mean mode is reserved and changes no result
+    # one batch averaged, taken as it opens
     stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | engine.MEAN_MODE)
     stim.reg_expect(engine.CONTROL, engine.SERVE_ENABLE | engine.MEAN_MODE)
     scenario.batch(2, 4, zipf_batch(scenario, 64, 2, pool, 4))
@@ -2163,6 +2163,304 @@ def error_log_empty_fifo_order(scenario):
     seal(scenario, 20, pool)
     model_registers(scenario)
 
+# mean-pooling mode
+
+def mean_mode(scenario, on=True):
+    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | (engine.MEAN_MODE if on else 0))
+
+
+# A designed bag reaches a chosen sum in every lane. Its first three lookups
+# read rows of multiplier 1, 255 and 255 x 255 (scale x weight), whose
+# elements are the balanced base-255 digits of the sum. The other lookups
+# read one bulk row at scale 255, with weights that add up to a chosen total.
+DIGIT_FACTORS = ((1, 1), (255, 1), (255, 255))
+DIGIT_REACH = 127 * (1 + 255 + 255 * 255)
+DESIGNED_ROWS = 900_000
+TIE_ODDS = (257, 259, 385, 511)
+
+
+def digits(total, places):
+    """Balanced base-255 digits of total, lowest first, or None when out of reach."""
+    result = []
+    for _ in range(places - 1):
+        digit = (total + 127) % 255 - 127
+        result.append(digit)
+        total = (total - digit) // 255
+    return result + [total] if -128 <= total <= 127 else None
+
+
+def bulk_weights(rng, lookups, total):
+    full, rest = divmod(total, 255)
+    weights = [255] * full + ([rest] if rest else [])
+    if len(weights) > lookups:
+        raise engine.ScenarioError(f"a bulk weight of {total} needs more than {lookups} lookups")
+    weights += [0] * (lookups - len(weights))
+    rng.shuffle(weights)
+    return weights
+
+
+def designed_row(scenario, elements, scale):
+    row = DESIGNED_ROWS + scenario.designed_rows
+    scenario.designed_rows += 1
+    scenario.write([(scenario.g(0, row), slots.pack_slot(elements, scale))])
+    return row
+
+
+def designed_bag(scenario, bag, count, sums, bulk_weight=0):
+    """Rows and lookups giving exactly these 64 bag sums from count lookups."""
+    places = min(count, len(DIGIT_FACTORS))
+    bulk = count - places
+    multiplier = 255 * bulk_weight
+    columns = []
+    for total in sums:
+        share = max(-128, min(127, round(total / multiplier))) if multiplier else 0
+        for candidate in (share, share - 1, share + 1) if multiplier else (0,):
+            column = digits(total - candidate * multiplier, places) if -128 <= candidate <= 127 else None
+            if column is not None:
+                columns.append(column + [candidate])
+                break
+        else:
+            raise engine.ScenarioError(f"bag sum {total} is out of reach of {count} lookups")
+
+    factors = list(DIGIT_FACTORS[:places]) + ([(255, None)] if bulk else [])
+    records = []
+    for place, (scale, weight) in enumerate(factors):
+        row = designed_row(scenario, [column[place] if place < places else column[-1] for column in columns],
+                           scale)
+        weights = [weight] if weight is not None else bulk_weights(scenario.rng, bulk, bulk_weight)
+        records += [scenario.lookup(0, row, bag, weight=w) for w in weights]
+    scenario.rng.shuffle(records)
+    return records
+
+
+def tie_sums(count, reach):
+    """Sums whose mean lies exactly halfway between two bf16 values, each
+    with the sums one unit either side, at the smallest and largest scale
+    within reach."""
+    twos = (count & -count).bit_length() - 1
+    sums = []
+    for n, odd in enumerate(TIE_ODDS):
+        smallest = count * odd >> twos
+        largest = smallest
+        while largest * 2 <= reach:
+            largest *= 2
+        for k, tie in enumerate(dict.fromkeys((smallest, largest))):
+            sign = -1 if (n + k) % 2 else 1
+            sums += [sign * tie, sign * tie + 1, sign * tie - 1]
+    return sums
+
+
+def largest_tie(count, limit):
+    """The largest sum up to limit whose mean by count is a tie."""
+    twos = (count & -count).bit_length() - 1
+    best = 0
+    for odd in range(257, 512, 2):
+        tie = count * odd >> twos
+        while tie * 2 <= limit:
+            tie *= 2
+        if tie <= limit:
+            best = max(best, tie)
+    return best
+
+
+def mean_lanes(scenario, count, reach, extra=()):
+    """64 lane sums: ties and their neighbours, the ends of the reach, small
+    values around 0 and the count, and random fill."""
+    sums = tie_sums(count, reach) + [0, 1, -1, count, -count, count - 1, count + 1, reach, -reach]
+    sums = list(dict.fromkeys(list(extra) + [s for s in sums if abs(s) <= reach]))[:slots.ELEMENTS]
+    while len(sums) < slots.ELEMENTS:
+        sums.append(scenario.rng.randint(-reach, reach) >> scenario.rng.randrange(24))
+    return sums
+
+
+@case("short")
+def mean_ties_small(scenario):
+    # Bags of 1 to 48 lookups, each lane a tie, one unit beside one, or an
+    # edge, with a bag flagged among duplicates, empty bags and a bag of
+    # weight-0 lookups between them. The same lookups then go once in sum mode.
+    pool = row_pool(scenario, 32)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+    mean_mode(scenario)
+
+    records = []
+    for bag, count in enumerate((2, 3, 7, 16, 48)):
+        bulk_weight = 0 if count <= 7 else 40 * count
+        reach = 127 * 255 * bulk_weight + DIGIT_REACH if count > 3 else 127 * (255 ** count - 1) // 254
+        records += designed_bag(scenario, bag, count, mean_lanes(scenario, count, reach), bulk_weight)
+
+    # one lookup of factor 7 x 37 = 259, so every lane of a power of two is a tie
+    elements = [(1 << (j % 7)) * (-1 if j % 14 >= 7 else 1) for j in range(61)] + [3, 127, -128]
+    records.append(scenario.lookup(0, designed_row(scenario, elements, 7), 5, weight=37))
+
+    # bag 6 empty, bag 7 flagged, bag 8 weight 0 only, bag 9 sums to 0
+    pair = pool[0]
+    records += [scenario.lookup(*pair, 7), scenario.lookup(*pool[1], 7), scenario.lookup(*pair, 7),
+                scenario.lookup(0, 1 << 20, 7), scenario.lookup(*pair, 7)]
+    records += [scenario.lookup(*p, 8, weight=0) for p in pool[2:5]]
+    elements, scale = slots.unpack_slot(scenario.loaded[scenario.g(*pool[5])])
+    row = designed_row(scenario, [max(-127, -e) for e in elements], scale)
+    records += [scenario.lookup(*pool[5], 9, weight=9), scenario.lookup(0, row, 9, weight=9)]
+    scenario.rng.shuffle(records)
+    scenario.batch(1, 10, records)
+    stim = scenario.stim
+    stim.wait_idle()
+    mean_mode(scenario, False)
+    scenario.batch(2, 10, records)
+
+
+@case("short")
+def mean_large_counts(scenario):
+    # Counts of 4096 and 4095 with ties near the largest sums, the ties
+    # within the digit rows' reach, and the specification's bound of the bag
+    # sum (4096 lookups of -128 x 255 x 255) in one row read by every lookup.
+    stim = scenario.stim
+    mean_mode(scenario)
+    for batch_id, count, negative in ((1, 4096, True), (2, 4095, False)):
+        top = (128 if negative else 127) * 255 * 255 * (count - 3)
+        tie = largest_tie(count, top)
+        bulk_weight = round(tie / ((128 if negative else 127) * 255))
+        multiplier = 255 * bulk_weight
+        near = [tie, tie + 1, tie - 1]
+        near = [-s for s in near] if negative else near
+        near += [127 * multiplier + DIGIT_REACH, -128 * multiplier - DIGIT_REACH]
+        records = designed_bag(scenario, 0, count, mean_lanes(scenario, count, DIGIT_REACH, near), bulk_weight)
+        if count < link.BATCH_LOOKUPS:
+            records.append(scenario.lookup(*row_pool(scenario, 1)[0], 1, weight=255))
+        scenario.batch(batch_id, 1 if count == 4096 else 2, records)
+        stim.wait_idle()
+
+    elements = [-128, 127, -1, 1, 0] + [scenario.rng.randint(-128, 127) for _ in range(59)]
+    row = designed_row(scenario, elements, 255)
+    bound = [scenario.lookup(0, row, 0, weight=255)] * 4096
+    scenario.batch(3, 1, bound)
+    stim.wait_idle()
+    scenario.batch(4, 3, bound[:4095] + [scenario.lookup(0, row, 2, weight=1)])
+    stim.wait_idle()
+
+
+@case("short")
+def mean_zipf_dup4(scenario):
+    mean_mode(scenario)
+    zipf_case(scenario, 4)
+
+
+@case("short")
+def mean_mode_change_open(scenario):
+    # CONTROL[5] written a LOOKUPS frame after the OPEN, when the segmenter
+    # has taken it, changes only the batch behind. An OPEN held by serve
+    # enable takes the mode set while it waits.
+    stim = scenario.stim
+    pool = row_pool(scenario, 300)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+    for batch_id, mean in ((1, True), (3, False)):
+        records = zipf_batch(scenario, 512, 4, pool, 32)
+        stim.open(batch_id, 32)
+        stim.lookups(records[:256])
+        mean_mode(scenario, mean)
+        stim.lookups(records[256:])
+        stim.close(batch_id, len(records))
+        scenario.batch(batch_id + 1, 32, zipf_batch(scenario, 512, 4, pool, 32))
+        stim.wait_idle()
+
+    for batch_id, mean in ((5, True), (6, False)):
+        stim.reg_write(engine.CONTROL, engine.MEAN_MODE if not mean else 0)
+        scenario.batch(batch_id, 16, zipf_batch(scenario, 256, 4, pool, 16))
+        stim.gap(200)
+        stim.reg_write(engine.CONTROL, engine.MEAN_MODE if mean else 0)
+        stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | (engine.MEAN_MODE if mean else 0))
+        stim.wait_idle()
+
+
+# from the CLOSE of the batch behind a 256-bag readout into that readout
+MEAN_READOUT_WAIT_US = 20
+
+
+@case("short")
+def mean_mode_change_readout(scenario):
+    # Written during a 256-bag readout, CONTROL[5] changes neither that batch
+    # nor the one closed behind it, in both directions.
+    stim = scenario.stim
+    pool = row_pool(scenario, 300)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+    for first, mean in ((1, True), (4, False)):
+        mean_mode(scenario, mean)
+        big_readout(scenario, first, pool)
+        scenario.batch(first + 1, 64, zipf_batch(scenario, 256, 4, pool, 64))
+        stim.event("wait_us", MEAN_READOUT_WAIT_US)
+        mean_mode(scenario, not mean)
+        scenario.batch(first + 2, 16, zipf_batch(scenario, 256, 4, pool, 16))
+        stim.wait_idle()
+
+
+@case("short")
+def mean_core_reset(scenario):
+    # A core reset in the middle of a mean bag, with the divider busy, then
+    # CONTROL[5] written in the first access after it. A second core reset
+    # clears the mode again.
+    stim = scenario.stim
+    pool = row_pool(scenario, 300)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+    mean_mode(scenario)
+    big_readout(scenario, 1, pool)
+    stim.event("wait_us", MEAN_READOUT_WAIT_US)
+    stim.event("reset", "core", 16)
+    mean_mode(scenario)
+    describe_tables(scenario)
+    scenario.batch(2, 32, zipf_batch(scenario, 512, 4, pool, 32))
+    stim.wait_idle()
+    stim.reg_expect(engine.CONTROL, engine.SERVE_ENABLE | engine.MEAN_MODE)
+
+    stim.event("reset", "core", 16)
+    stim.reg_expect(engine.CONTROL, engine.SERVE_ENABLE)
+    describe_tables(scenario)
+    scenario.batch(3, 32, zipf_batch(scenario, 512, 4, pool, 32))
+    stim.wait_idle()
+
+
+@case("short")
+def mean_tx_reset(scenario):
+    mean_mode(scenario)
+    tx_reset_mid_batch(scenario)
+
+
+@case("short")
+def mean_one_lookup_bags(scenario):
+    # Back-to-back 256-bag batches of one lookup a bag at the link's rate,
+    # so the divider takes a new divisor for every bag.
+    rng = scenario.rng
+    pool = row_pool(scenario, 1024)
+    scenario.load([scenario.g(*p) for p in pool])
+    mean_mode(scenario)
+    for batch_id in range(3):
+        scenario.batch(batch_id, 256, records_for(scenario, rng.sample(pool, 256), list(range(256))))
+    # then bags of one and two lookups between empty ones
+    bags = rng.sample(range(256), 96)
+    bags = sorted(bags + bags[:32])
+    scenario.batch(3, 256, records_for(scenario, rng.sample(pool, len(bags)), bags))
+    scenario.stim.wait_idle()
+
+
+@case("short")
+def mean_fifo_room_full_walk(scenario):
+    # The divider drains the vector FIFO at 65 transmit cycles a bag, so the
+    # FIFO stays full through the readouts, while the one-row walks behind
+    # leave no free cycle and every read waits for its 60 free words.
+    mean_mode(scenario)
+    rng = scenario.rng
+    pool = row_pool(scenario, 600)
+    scenario.load([scenario.g(*p) for p in pool])
+    for batch_id, pair in enumerate(pool[:3]):
+        scenario.batch(batch_id, 256, records_for(scenario, [pair] * 4096, spread_bags(rng, 4096, 256)))
+    scenario.batch(3, 1, zipf_batch(scenario, 2048, 4, pool, 1))
+    pairs = zipf_rows(rng, 2048, 4, pool)
+    scenario.batch(4, 256, records_for(scenario, pairs, [rng.randrange(256)] * 2048))
+    scenario.stim.wait_idle()
+
+
 # full cases
 
 def rated(scenario, batches, lookups, bags, ratio, pool_size, updates_per_batch=0):
@@ -2263,6 +2561,25 @@ def update_stream_reset_resume(scenario):
     # An SDRAM reset is not a link fault, so the bound is the 200 us
     # initialisation plus the 71 us of the resume derivation.
     return ["flush_resume_us 271"]
+
+
+
+@case("full")
+def rated_mix_mean(scenario):
+    mean_mode(scenario)
+    return rated_mix(scenario)
+
+
+@case("full")
+def one_row_full_mean(scenario):
+    mean_mode(scenario)
+    return one_row_full(scenario)
+
+
+@case("full")
+def one_bag_full_mean(scenario):
+    mean_mode(scenario)
+    return one_bag_full(scenario)
 
 
 # output

@@ -11,6 +11,7 @@ class Scenario:
         self.stim = StimWriter()
         self.tables = {}
         self.loaded = {}
+        self.designed_rows = 0
 
     def table(self, table, base, count, enable=True):
         self.stim.descriptor(table, base, count, enable)

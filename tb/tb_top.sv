@@ -1362,6 +1362,12 @@ module tb_top;
     if (value != irq_enable_shadow) register_write(REG_IRQ_ENABLE, irq_enable_shadow);
   endtask
 
+  // A core reset sets serve enable and clears the mean mode, so the later
+  // writes made from the shadow must not set the mode again.
+  function automatic void core_reset_control();
+    control_shadow = (control_shadow & ~32'h20) | 32'h10;
+  endfunction
+
   task automatic reset_event(input string domain, input longint cycles);
     logic [31:0] restore;
     case (reset_domain(domain))
@@ -1373,6 +1379,7 @@ module tb_top;
         // cycles, so the requested length cannot be set from the port.
         $display("[%0t] core soft reset, a fixed pulse (%0d cycles asked)", $time, cycles);
         soft_reset(0, 16 * CORE_PERIOD);
+        core_reset_control();
       end
       1: begin
         flush_events++;
@@ -1429,6 +1436,7 @@ module tb_top;
         report_walk("soft reset 0 and 1 write starting");
         register_write(REG_CONTROL, restore | 32'h3);
         control_shadow = restore;
+        core_reset_control();
         #(cycles * CORE_PERIOD);
         refresh_waiver = 0;
       end
@@ -1450,6 +1458,7 @@ module tb_top;
         asic.hold_link();
         report_walk("soft reset 0 write starting, with a retrain request");
         register_write(REG_CONTROL, control_shadow | 32'h101);
+        core_reset_control();
         #(cycles * CORE_PERIOD);
       end
       default: qspi_abort(int'(cycles));

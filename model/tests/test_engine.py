@@ -13,8 +13,12 @@ def setup(seed=1):
     return scenario
 
 
-def run(scenario, mean=False):
-    return engine.run(scenario.stim.text(), mean=mean)
+def run(scenario):
+    return engine.run(scenario.stim.text())
+
+
+def mean_on(scenario, on=True):
+    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | (engine.MEAN_MODE if on else 0))
 
 
 def slot(elements, scale):
@@ -330,13 +334,97 @@ def test_clear_counters_restarts_every_count():
     assert counters["CRC_ERRORS"] == 0 and counters["LOOKUPS_IN"] == 2 and counters["BATCHES_DONE"] == 1
 
 
-def test_mean_mode_bit_changes_no_result():
+def mean_bag(scenario, records):
+    sums = [0] * 64
+    for r in records:
+        elements, scale = slots.unpack_slot(scenario.loaded[scenario.g(r.table, r.row)])
+        for j in range(64):
+            sums[j] += elements[j] * scale * r.weight
+    return [bf16.mean(s, len(records)) for s in sums]
+
+
+def modes(model):
+    return [b.mean for b in model.batches()]
+
+
+def test_mean_mode_taken_as_the_batch_opens():
     scenario = setup()
-    records = [scenario.lookup(0, row, 0) for row in range(4)]
-    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | engine.MEAN_MODE)
+    records = [scenario.lookup(0, row, 0) for row in range(1, 4)]
     scenario.batch(1, 1, records)
+    scenario.stim.wait_idle()
+
+    # written while batch 2 is open, and while batch 3 is read out
+    scenario.stim.open(2, 1)
+    scenario.stim.lookups(records[:2])
+    mean_on(scenario)
+    scenario.stim.lookups(records[2:])
+    scenario.stim.close(2, 3)
+    scenario.stim.wait_idle()
+    scenario.batch(3, 1, records)
+    mean_on(scenario, False)
+    scenario.batch(4, 1, records)
     model = run(scenario)
-    assert model.bag_values(model.batches()[0], 0) == (0, expected_bag(scenario, records))
+    assert modes(model) == [False, False, True, False]
+    batches = model.batches()
+    assert model.bag_values(batches[1], 0) == (0, expected_bag(scenario, records))
+    assert model.bag_values(batches[2], 0) == (0, mean_bag(scenario, records))
+    assert mean_bag(scenario, records) != expected_bag(scenario, records)
+
+
+def test_core_reset_clears_mean_mode():
+    scenario = setup()
+    records = [scenario.lookup(0, row, 0) for row in range(1, 4)]
+    mean_on(scenario)
+    scenario.batch(1, 1, records)
+    scenario.stim.wait_idle()
+    scenario.stim.event("reset", "core", 16)
+    scenario.table(0, 0, 1000)
+    scenario.batch(2, 1, records)
+    scenario.stim.wait_idle()
+    scenario.stim.event("reset", "core", 16)
+    mean_on(scenario)
+    scenario.table(0, 0, 1000)
+    scenario.batch(3, 1, records)
+    scenario.stim.wait_idle()
+    scenario.stim.event("lock_loss", "core", 1000, "stop")
+    scenario.table(0, 0, 1000)
+    scenario.batch(4, 1, records)
+    assert modes(run(scenario)) == [True, False, True, False]
+
+
+def test_mean_mode_change_refused_while_an_open_may_wait():
+    # Batch 3 opens behind two batches, and the first may still hold its
+    # hash buffer.
+    scenario = setup()
+    records = [scenario.lookup(0, row, 0) for row in range(1, 4)]
+    for batch_id in range(1, 4):
+        scenario.batch(batch_id, 1, records)
+    mean_on(scenario)
+    with pytest.raises(ScenarioError, match="CONTROL\\[5\\] changed while the OPEN of batch 3"):
+        run(scenario)
+
+    # an OPEN held back by serve enable behind two batches
+    scenario = setup()
+    scenario.batch(1, 1, records)
+    scenario.batch(2, 1, records)
+    scenario.stim.reg_write(engine.CONTROL, 0)
+    scenario.batch(3, 1, records)
+    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | engine.MEAN_MODE)
+    with pytest.raises(ScenarioError, match="batch 3"):
+        run(scenario)
+
+    # The same write once the batch has drained, or keeping the mode, is taken.
+    scenario = setup()
+    for batch_id in range(1, 4):
+        scenario.batch(batch_id, 1, records)
+    mean_on(scenario, False)
+    scenario.stim.wait_idle()
+    mean_on(scenario)
+    scenario.batch(4, 1, records)
+    scenario.batch(5, 1, records)
+    mean_on(scenario, False)
+    scenario.batch(6, 1, records)
+    assert modes(run(scenario)) == [False, False, False, True, True, False]
 
 
 def test_frame_with_lookup_4097_is_not_discarded():
@@ -351,8 +439,9 @@ def test_frame_with_lookup_4097_is_not_discarded():
 def test_mean_mode():
     scenario = setup()
     scenario.write([(3, slot([1] * 63 + [-1], 1))])
+    mean_on(scenario)
     scenario.batch(1, 1, [scenario.lookup(0, 3, 0, weight=1)] * 3 + [scenario.lookup(0, 3, 0, weight=0)] * 4)
-    model = run(scenario, mean=True)
+    model = run(scenario)
     assert model.bag_values(model.batches()[0], 0)[1] == [0x3EDB] * 63 + [0xBEDB]
 
 
@@ -364,8 +453,9 @@ def test_mean_mode_counts_every_lookup_of_a_bag():
                scenario.lookup(0, 2, 0, weight=7), scenario.lookup(2, 1, 0, weight=9),
                scenario.lookup(0, 1, 1, weight=1), scenario.lookup(0, 1, 1, weight=1),
                scenario.lookup(0, 2, 1, weight=7)]
+    mean_on(scenario)
     scenario.batch(1, 2, records)
-    model = run(scenario, mean=True)
+    model = run(scenario)
     batch = model.batches()[0]
     assert batch.counts == [4, 3]
     assert model.bag_values(batch, 0) == (1, [0] * 64)
@@ -786,3 +876,19 @@ def test_retrain_request_with_a_reset_leaves_no_entry(domain):
     scenario.stim.event("reset", domain, 16)
     model = run(scenario)
     assert model.log_entries() == [] and model.retrains == 0
+
+
+def test_open_held_by_serve_enable_takes_the_mode_it_is_released_in():
+    scenario = setup()
+    records = [scenario.lookup(0, row, 0) for row in range(1, 4)]
+    scenario.stim.reg_write(engine.CONTROL, 0)
+    scenario.batch(1, 1, records)
+    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE | engine.MEAN_MODE)
+    scenario.stim.wait_idle()
+    scenario.stim.reg_write(engine.CONTROL, engine.MEAN_MODE)
+    scenario.batch(2, 1, records)
+    scenario.stim.reg_write(engine.CONTROL, 0)
+    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+    scenario.batch(3, 1, records)
+    mean_on(scenario)
+    assert modes(run(scenario)) == [True, False, False]

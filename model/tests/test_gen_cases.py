@@ -1,8 +1,9 @@
+from fractions import Fraction
 from pathlib import Path
 
 import pytest
 
-from model import gen_cases, link
+from model import bf16, gen_cases, link
 
 CASES_FOLDER = Path(gen_cases.SHORT_FOLDER)
 SHORT = [name for name, (tag, _) in gen_cases.CASES.items() if tag == "short"]
@@ -113,9 +114,10 @@ def test_cases_stay_small(built):
     # the numbered-update cases add their frames, the two resume cases at the
     # worst points add four 256-bag batches each, and the cases of the reset
     # and error-log rules add their frames, which put the short cases near
-    # 10.6 MB.
+    # 10.6 MB. The mean-mode cases add 2.3 MB, most of it in the 256-bag
+    # readouts of their expect files.
     total = sum(len(stim) + len(expect) for _, stim, expect, _ in built.values())
-    assert total < 11_000_000
+    assert total < 13_500_000
 
 
 def test_protocol_model_cases(built):
@@ -187,3 +189,68 @@ def test_lock_loss_cases(built):
     assert outcomes[3] == ("either", link.CORE_RESET)
     stim = built["core_lock_loss_survivors"][1]
     assert "event lock_loss sdram 20000 slow 0" in stim and "reg_expect_set 0x031 0x0B00000F 0x06000004" in stim
+
+
+def halfway(total, count):
+    """True when total / count lies exactly halfway between two bf16 values."""
+    if total == 0:
+        return False
+    value = Fraction(abs(total), count)
+    msb = value.numerator.bit_length() - value.denominator.bit_length()
+    if Fraction(2) ** msb > value:
+        msb -= 1
+    scaled = value * Fraction(2) ** (7 - msb)
+    return scaled - scaled.numerator // scaled.denominator == Fraction(1, 2)
+
+
+def test_mean_bags_against_the_rational_mean(built):
+    """Every averaged bag of the tie cases against the rational rounding, with
+    ties at every designed count and their neighbours wherever a bag has more
+    than one lookup."""
+    tie_counts, beside_counts = set(), set()
+    for name in ("mean_ties_small", "mean_large_counts"):
+        model = built[name][3]
+        for batch in model.batches():
+            for bag in range(batch.bags):
+                status, values = model.bag_values(batch, bag)
+                count, sums = batch.counts[bag], batch.sums[bag]
+                if not batch.mean or status or count == 0:
+                    continue
+                assert values == [bf16.from_fraction(Fraction(s, count)) if s else 0 for s in sums]
+                ties = [s for s in sums if halfway(s, count)]
+                beside = [s for s in sums if halfway(s - 1, count) or halfway(s + 1, count)]
+                if len(ties) >= 8:
+                    tie_counts.add(count)
+                if len(beside) >= 16:
+                    beside_counts.add(count)
+    assert tie_counts >= {1, 2, 3, 7, 16, 48, 4095, 4096}
+    assert beside_counts >= {2, 3, 7, 16, 48, 4095, 4096}
+
+    largest = [max(abs(s) for s in b.sums[0]) for b in built["mean_large_counts"][3].batches()]
+    assert 4096 * 128 * 255 * 255 in largest
+    assert min(largest) > 2 ** 34
+
+
+def test_mean_special_bags(built):
+    model = built["mean_ties_small"][3]
+    mean, summed = [b for b in model.batches() if b.bags == 10]
+    assert mean.mean and not summed.mean
+    assert mean.counts[6] == 0 and model.bag_values(mean, 6) == (0, [0] * 64)
+    assert mean.counts[7] == 5 and model.bag_values(mean, 7) == (1, [0] * 64)
+    assert mean.counts[8] == 3 and model.bag_values(mean, 8) == (0, [0] * 64)
+    assert model.bag_values(mean, 1) != model.bag_values(summed, 1)
+
+
+@pytest.mark.parametrize("name, modes", [
+    ("mean_mode_change_open", [False, False, True, True, False, True, False]),
+    ("mean_mode_change_readout", [False, True, True, False, False, False, True]),
+    ("mean_core_reset", [False, True, True, False]),
+    ("register_access", [False, False, True, False, False, False, False, False]),
+])
+def test_mean_mode_follows_the_batch_open(built, name, modes):
+    assert [b.mean for b in batches(built, name)] == modes
+
+
+def test_mean_one_lookup_bags(built):
+    full = [b for b in batches(built, "mean_one_lookup_bags") if b.received == 256]
+    assert len(full) == 3 and all(b.mean and b.counts == [1] * 256 for b in full)
