@@ -13,8 +13,9 @@ covered by the numbered-update cases named there. The short ones pass at
 commit 38b2e96; the full-length one has not been run on the built rule. The
 last rows come from the study of the mean-pooling mode before its RTL
 (specification, Mean-pooling mode) and from a review of that study, whose
-open rows still need a decision. The mode is not built yet, so the cases
-they name are still to be written.
+open rows still need a decision. The mode's top-level cases are written and
+checked against the reference model, and they fail on an RTL without the
+mode (commit 2ec1d82).
 Severity is serious when a result can be
 wrong, lost or late, and minor when only a margin or a build step is
 affected.
@@ -381,8 +382,8 @@ affected.
      - The growth limit holds. One divider in the transmit domain, estimated
        at 490 to 590, gives 36.9 M lookups/s, a known miss, and the rated-mix
        latency holds only for lookups offered at that rate.
-     - ``make divider-study``, the mean-mode full-length cases (to be
-       written)
+     - ``make divider-study``, ``rated_mix_mean``, ``one_row_full_mean``
+       and ``one_bag_full_mean`` (full length)
    * - A restoring step maps to a subtractor and a restore LUT per bit, and
        a generic non-restoring step to two adders and a multiplexer, 275 and
        402 LUT4 for one divider.
@@ -403,28 +404,28 @@ affected.
      - In mean mode a BAG frame starts only once all 12 of its words are in
        the framer's word queue, which is 16 deep in mean mode within the same
        24 distributed RAMs.
-     - mean-mode short cases with bags of one lookup (to be written)
+     - ``mean_one_lookup_bags``
    * - CONTROL[5] had no rule for when it takes effect, so a write during a
        readout could send one batch with summed and averaged bags.
      - serious
      - The segmenter takes the bit at OPEN and keeps it with the batch. A
        core reset clears it.
-     - mode-change short cases at OPEN, in readout and in the first cycle
-       after a core reset (to be written)
+     - ``mean_mode_change_open``, ``mean_mode_change_readout``,
+       ``mean_core_reset``
    * - The count was not defined for duplicates, weight-0 and out-of-range
        lookups.
      - minor
      - Every lookup that passes steps 1 to 3 of the segmenter check counts,
        duplicates and weight 0 included. An out-of-range lookup flags the
        bag, which gives zeros anyway.
-     - the reference model's bag counts, mean-mode short cases (to be
-       written)
+     - the reference model's bag counts, ``mean_ties_small`` (a flagged
+       bag with duplicates, a bag of weight-0 lookups)
    * - A mean bag is 17 vector FIFO words instead of 9, so a read that
        needs 32 free words could overrun the FIFO.
      - serious
      - A read needs 60 free words in mean mode (6 + 3 x 17 = 57 can follow
        it).
-     - mean-mode short cases with a slow link (to be written)
+     - ``mean_fifo_room_full_walk``
    * - A sum of -2^35 gives +0 in the rounder, whose first stage keeps the
        magnitude in 35 bits.
      - minor
@@ -442,16 +443,16 @@ affected.
        and the descriptor carries ``M[10:0]`` and ``k``. A count of 0 gives
        an undefined divisor, which is harmless because every element of an
        empty bag is 0.
-     - mean-mode short case of back-to-back bags of one lookup, and the
-       divider testbench with a new divisor every bag (both to be written)
+     - ``mean_one_lookup_bags``, and the divider testbench with a new
+       divisor every bag (to be written)
    * - A mean BAG descriptor carries its divisor in the 17-bit extra
        field, which the framer copies into header [95:64] of every frame
        but FLUSH, so a mean BAG frame would carry it where the frame table
        gives 0.
      - serious
      - The framer sends 0 in header [95:64] of every BAG frame.
-     - mean-mode short cases, whose frames are compared whole with the
-       model (to be written)
+     - every mean-mode short case, because the testbench's link model
+       rejects a BAG frame with header [95:64] not 0
    * - A core reset while the framer gathers a mean BAG frame. The framer
        waits for each entry from the divider, which the reset empties, and
        nothing said that it stops waiting, so the frame and every frame
@@ -460,7 +461,7 @@ affected.
      - The divider, its divisor and its entries take the prefetch's reset
        (core and transmit), and the framer finishes a begun frame without
        waiting, with an inverted CRC.
-     - mean-mode core reset case in mid-bag (to be written)
+     - ``mean_core_reset``
    * - The rated mix in mean mode with frames waiting. The record limit
        moves with nearly every lookup, and a mean bag (65 cycles) outlasts
        the credit spacing of 24 words (48 cycles), so a CREDIT frame goes
@@ -473,8 +474,8 @@ affected.
      - Open. Two more entries ahead of the framer would hide it, at a cost
        not yet measured against the limit. Otherwise the mode's rate
        figure is 32.9 M. The specification states the assumption.
-     - mean-mode full-length rated-mix case reporting transmit cycles a
-       bag (to be written)
+     - ``rated_mix_mean`` for rate and latency. The transmit cycles a bag
+       are not reported yet.
    * - CONTROL[5] written while OPENs wait in the record FIFO (up to 256)
        or in the segmenter for a bag-state copy or serve enable. Those
        batches take the new mode, but BAG frames are alike in both modes
@@ -488,20 +489,20 @@ affected.
        mode bit in the BAG and BATCH_END headers (a frame format change)
        or a register naming the first batch of the new mode. Until then the
        mode can only change with no batch queued or open.
-     - mode-change cases at OPEN, in readout and after a core reset, with
-       the record FIFO empty at the write (to be written)
+     - ``mean_mode_change_open`` (also an OPEN held by serve enable),
+       ``mean_mode_change_readout``, ``mean_core_reset``, each with at most
+       one batch ahead of the OPEN at the write
    * - ``register_access`` writes CONTROL[5] and expects its next batch
        summed, and the model takes the mode for a whole run
        (``Engine(mean=...)``) and ignores the bit. Once the mode is built
        that sum-mode case fails, and no model predicts a mode change at
        OPEN or the clear by a core reset.
      - minor
-     - Open until the RTL lands, because the present RTL ignores the bit
-       and the case passes on it. With the RTL, the model takes CONTROL[5]
-       per batch as it opens and clears it on a core reset, and
-       ``register_access`` expects the mean values of its batch.
-     - ``register_access``, a model unit test of a mode change at OPEN (to
-       be written)
+     - The model takes CONTROL[5] per batch as it opens and clears it on a
+       core reset, and ``register_access`` expects its batch 2 averaged. An
+       RTL without the mode fails that case.
+     - ``register_access``, ``model/tests/test_engine.py`` (mode taken at
+       OPEN, cleared by a core reset, held OPEN)
    * - The readout's FIFO word with dividend words
        (``flow/ooc_mean_pack.sv``) is 359 LUT4 against 66 without, so the
        packing adds 293 LUT4, not the 60 to 130 of the estimate. The single
