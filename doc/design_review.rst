@@ -503,6 +503,16 @@ affected.
        RTL without the mode fails that case.
      - ``register_access``, ``model/tests/test_engine.py`` (mode taken at
        OPEN, cleared by a core reset, held OPEN)
+   * - CONTROL[5] written during the readout of batch ``n`` with batches
+       ``n+1`` to ``n+3`` closed behind it. The OPEN of ``n+3`` waits for
+       the bag-state copy of ``n`` while its lookups and CLOSE sit behind it
+       in the record FIFO, so ``n+3`` takes the new mode, but the interface
+       said that every batch closed behind the readout keeps its own.
+     - serious
+     - The interface now says that a closed batch keeps its mode only once
+       its OPEN has been taken. The reference model refuses a change of the
+       bit while an OPEN has two or more batches ahead of it.
+     - ``model/tests/test_engine.py`` (change refused behind two batches)
    * - The readout's FIFO word with dividend words
        (``flow/ooc_mean_pack.sv``) is 359 LUT4 against 66 without, so the
        packing adds 293 LUT4, not the 60 to 130 of the estimate. The single

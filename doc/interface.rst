@@ -715,7 +715,10 @@ Registers
        copy or serve enable. No batch mixes summed and averaged bags.
    * - CONTROL[5] written while a batch is in readout
      - The batch is read out and sent to its last frame in the mode it was
-       opened with. Batches already closed behind it keep theirs too.
+       opened with. A batch closed behind it keeps its mode only if its
+       OPEN has been taken. With three batches live, the OPEN of the fourth
+       waits for a bag-state copy even after its CLOSE has arrived, and
+       that batch takes the new mode.
    * - CONTROL[5] written in the first cycle after a core reset
      - The write is taken like any other. The reset cleared CONTROL, so until
        then the mode is off, and the written mode applies to the first batch
