@@ -564,6 +564,10 @@ module tb_top;
   int     last_rows_entry;
   bit     rows_cleared;
   longint last_bag_time;
+  longint first_bag_time;
+  real    spacing_sum_ns;
+  real    slowest_spacing_ns;
+  int     spacing_batches;
   longint last_end_time;
   longint first_end_time;
   longint steady_lookups;
@@ -587,6 +591,10 @@ module tb_top;
     last_rows_entry = -1;
     rows_cleared = 0;
     last_bag_time = -1;
+    first_bag_time = -1;
+    spacing_sum_ns = 0.0;
+    slowest_spacing_ns = 0.0;
+    spacing_batches = 0;
     last_end_time = -1;
     first_end_time = -1;
     steady_lookups = 0;
@@ -643,12 +651,13 @@ module tb_top;
                        frame[96 + 16*j +: 16], wanted[16*j +: 16]));
         break;
       end
+    if (bag == 0) first_bag_time = at;
     last_bag_time = at;
   endfunction
 
   function automatic void check_end_frame(input logic [1151:0] frame, input longint at);
     int id, entry;
-    real latency;
+    real latency, spacing;
     entry = expect_position;
     id = int'(frame[31:16]);
     if (entry >= expect_kind.size() || (expect_kind[entry] != EXPECT_COMPLETE && expect_kind[entry] != EXPECT_EITHER)
@@ -662,6 +671,13 @@ module tb_top;
     if (last_lookup_time[id] >= 0 && last_bag_time >= 0) begin
       latency = real'(last_bag_time - last_lookup_time[id]) / 1.0e6;
       if (latency > worst_latency_us) worst_latency_us = latency;
+    end
+    // BAG frame spacing of long readouts, which the mean divider paces
+    if (expect_bags[entry] >= 64 && next_bag == expect_bags[entry] && first_bag_time >= 0) begin
+      spacing = real'(last_bag_time - first_bag_time) / 1.0e3 / real'(expect_bags[entry] - 1);
+      spacing_sum_ns += spacing;
+      spacing_batches++;
+      if (spacing > slowest_spacing_ns) slowest_spacing_ns = spacing;
     end
     last_complete_entry = entry;
     rows_cleared = 0;
@@ -1859,6 +1875,10 @@ module tb_top;
     // full-run figures
     if (latency_given || rate_given)
       $display("[%0t] worst last-in to last-out latency %0.1f us", $time, worst_latency_us);
+    if ((latency_given || rate_given) && spacing_batches > 0)
+      $display("[%0t] BAG frames every %0.1f ns (%0.1f transmit cycles) in %0d readouts of 64 bags or more, slowest %0.1f ns",
+               $time, spacing_sum_ns / spacing_batches, spacing_sum_ns / spacing_batches * 1.0e3 / LINK_PERIOD,
+               spacing_batches, slowest_spacing_ns);
     if (latency_given) begin
       if (worst_latency_us > latency_limit_us)
         fail($sformatf("latency %0.1f us above %0.1f us", worst_latency_us, latency_limit_us));

@@ -142,7 +142,10 @@ batch, which fills the pipeline. The steady-state window starts after both,
 so it needs at least two complete batches. The latency of a batch runs
 from the end of its last LOOKUPS frame on the link to its last BAG frame.
 The worst one is printed for every case with a rate, and a case with a
-`latency_us` line fails when it is above that.
+`latency_us` line fails when it is above that. The same cases print the mean
+spacing of BAG frames over the readouts of 64 bags or more, from the first
+bag to the last, in ns and in transmit cycles, which shows the pace of the
+mean-mode divider. It is only reported and checks nothing.
 
 ## Resume after a retrain
 
