@@ -474,8 +474,8 @@ affected.
      - Open. Two more entries ahead of the framer would hide it, at a cost
        not yet measured against the limit. Otherwise the mode's rate
        figure is 32.9 M. The specification states the assumption.
-     - ``rated_mix_mean`` for rate and latency. The transmit cycles a bag
-       are not reported yet.
+     - ``rated_mix_mean``, which reports rate, latency and the BAG frame
+       spacing in transmit cycles
    * - CONTROL[5] written while OPENs wait in the record FIFO (up to 256)
        or in the segmenter for a bag-state copy or serve enable. Those
        batches take the new mode, but BAG frames are alike in both modes
