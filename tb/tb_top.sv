@@ -1394,6 +1394,7 @@ module tb_top;
         // The core soft reset bit is a self-clearing pulse of at least 16
         // cycles, so the requested length cannot be set from the port.
         $display("[%0t] core soft reset, a fixed pulse (%0d cycles asked)", $time, cycles);
+        asic.allow_core_cut();
         soft_reset(0, 16 * CORE_PERIOD);
         core_reset_control();
       end
@@ -1449,6 +1450,7 @@ module tb_top;
         asic.hold_link();
         refresh_waiver = 1;
         restore = control_shadow;
+        asic.allow_core_cut();
         report_walk("soft reset 0 and 1 write starting");
         register_write(REG_CONTROL, restore | 32'h3);
         control_shadow = restore;
@@ -1472,6 +1474,7 @@ module tb_top;
         flush_events++;
         core_resets++;
         asic.hold_link();
+        asic.allow_core_cut();
         report_walk("soft reset 0 write starting, with a retrain request");
         register_write(REG_CONTROL, control_shadow | 32'h101);
         core_reset_control();
@@ -1671,6 +1674,7 @@ module tb_top;
       flush_events++;
       core_resets++;
       asic.hold_link();
+      asic.allow_core_cut();
       activity = "in the core PLL lock loss";
       dut.clocks.pll_core.drop_lock(hold_ns * 1000, mode_code, LOCK_SETTLE_PS);
       control_shadow = 32'h10;

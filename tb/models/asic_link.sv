@@ -969,6 +969,7 @@ module asic_link (
   int          words_since_credit;
   int          cut_state;
   int          frames_cut;
+  bit          core_cut_open;
   int          relocks;
 
   // decoded frames for the testbench, 144 bytes each; the count is what a
@@ -995,6 +996,7 @@ module asic_link (
     words_since_credit = 0;
     cut_state = 0;
     frames_cut = 0;
+    core_cut_open = 0;
     relocks = 0;
   end
 
@@ -1002,6 +1004,13 @@ module asic_link (
   // is then expected to fail its CRC once.
   function automatic void allow_cut();
     cut_state = 1;
+  endfunction
+
+  // A core reset finishes the frame on the wire with an inverted CRC. One
+  // such frame is let through until the FLUSH of that reset arrives, because
+  // the reset lands somewhere in the register write that starts it.
+  function automatic void allow_core_cut();
+    core_cut_open = 1;
   endfunction
 
   function automatic int frame_words_of(input logic [7:0] frame_type);
@@ -1043,7 +1052,12 @@ module asic_link (
     crc = 32'hFFFFFFFF;
     for (int b = 0; b < body; b++) crc = crc32_step(crc, bytes[8*b +: 8]);
     good = 1;
-    if (~crc != bytes[8*body +: 32]) begin
+    if (~crc != bytes[8*body +: 32] && core_cut_open && cut_state == 0) begin
+      core_cut_open = 0;
+      frames_cut++;
+      $display("[%0t] asic: frame type %02h with a bad CRC after a core reset, ignored", $time, frame_type);
+      good = 0;
+    end else if (~crc != bytes[8*body +: 32]) begin
       link_error($sformatf("frame type %02h has CRC %08h, computed %08h", frame_type, bytes[8*body +: 32], ~crc));
       good = 0;
     end else begin
@@ -1084,6 +1098,7 @@ module asic_link (
           $display("[%0t] asic: FLUSH damaged on the link as the stimulus asks, ignored", $time);
         end else begin
           flush_seen = 1;
+          core_cut_open = 0;
           if (held) begin
             $display("[%0t] asic: FLUSH received, retraining", $time);
             retrain();

@@ -232,7 +232,9 @@ The receive side samples each lane half a bit after every forwarded clock
 edge, locks each lane's bit phase on eight TRAIN bytes in a row and deskews
 the lanes on ALIGN. A frame with a bad CRC, non-zero padding or a word between
 frames that is not IDLE, TRAIN, ALIGN or a frame start is an error, except for
-the one frame a transmit or board reset may cut short.
+the one frame a transmit or board reset may cut short. A core reset finishes
+the frame on the wire with an inverted CRC, so one frame with a bad CRC is
+let through from the start of a core reset until its FLUSH arrives.
 
 ## Numbered UPDATE frames
 
