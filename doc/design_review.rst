@@ -513,6 +513,15 @@ affected.
        its OPEN has been taken. The reference model refuses a change of the
        bit while an OPEN has two or more batches ahead of it.
      - ``model/tests/test_engine.py`` (change refused behind two batches)
+   * - A read of a captured bag at the rated mix in mean mode. The vector
+       FIFO drains one 17-word bag every 605 ns on 6ea6b93, so a read raised
+       with the FIFO nearly full waits for about 15 bags (some 800 core
+       cycles) before the fill falls below the ``rd_urgent`` mark, against
+       the testbench's 600 cycles from the sum-mode readout.
+     - minor
+     - Open. No result is wrong, but the specification gives no bound on
+       the wait in mean mode, so the check has none to hold it to.
+     - ``rated_mix_mean``, ``one_bag_full_mean`` (runs/048)
    * - The readout's FIFO word with dividend words
        (``flow/ooc_mean_pack.sv``) is 359 LUT4 against 66 without, so the
        packing adds 293 LUT4, not the 60 to 130 of the estimate. The single
