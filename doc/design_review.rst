@@ -513,14 +513,15 @@ affected.
        its OPEN has been taken. The reference model refuses a change of the
        bit while an OPEN has two or more batches ahead of it.
      - ``model/tests/test_engine.py`` (change refused behind two batches)
-   * - A read of a captured bag at the rated mix in mean mode. The vector
-       FIFO drains one 17-word bag every 605 ns on 6ea6b93, so a read raised
-       with the FIFO nearly full waits for about 15 bags (some 800 core
-       cycles) before the fill falls below the ``rd_urgent`` mark, against
-       the testbench's 600 cycles from the sum-mode readout.
+   * - A read of a captured bag at the rated mix in mean mode. It is raised
+       at 60 free words, up to 57 words follow it, and it waits for a free
+       walk cycle until the fill falls below the ``rd_urgent`` mark of 36
+       words, about 12.8 bags. That is 503 core cycles at 65 transmit
+       cycles a bag but 610 at the 79.4 measured on 0dc12bf, against the
+       testbench's 600 cycles from the sum-mode readout.
      - minor
      - Open. No result is wrong, but the specification gives no bound on
-       the wait in mean mode, so the check has none to hold it to.
+       the wait in mean mode, and the bag time is above its estimate.
      - ``rated_mix_mean``, ``one_bag_full_mean`` (runs/048)
    * - The readout's FIFO word with dividend words
        (``flow/ooc_mean_pack.sv``) is 359 LUT4 against 66 without, so the

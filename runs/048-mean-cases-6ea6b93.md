@@ -41,38 +41,50 @@ write landed in the readout of batch 1, which still came out averaged, and
 batch 2, closed behind it, came out summed.
 
 The full-length cases ran from `python3 -m model.gen_cases --full`, and
-`rated_mix` ran beside them on the same RTL.
+`rated_mix` ran beside them on the same RTL. They ran again on commit
+0dc12bf, where the framer loads the next mean descriptor as soon as the
+divider has taken the last element of a bag. The short suite gave the same
+97 passes there.
 
 ```
 [4922525000] BAG frames every 604.9 ns (90.7 transmit cycles) in 24 readouts of 64 bags or more, slowest 614.1 ns
-[4922525000] steady-state rate 26.45 M lookups/s, 94208 lookups in 3561.9 us
+[4462325000] BAG frames every 529.7 ns (79.4 transmit cycles) in 24 readouts of 64 bags or more, slowest 545.3 ns
+[4462325000] steady-state rate 30.20 M lookups/s, 94208 lookups in 3119.2 us
 [1157571111] %Error: ... a read of bag 19 waited more than 600 cycles
 ```
 
-| Case | Steady state (M/s) | Whole run (M/s) | Worst latency (us) | BAG spacing (transmit cycles) | Result |
-|---|---|---|---|---|---|
-| `rated_mix_mean` | 26.45 | 25.77 | 426.0 (limit 200) | 90.7 | fails rate, latency, read wait |
-| `one_row_full_mean` | 26.56 | 24.55 | 428.5 | 90.4 | fails rate |
-| `one_bag_full_mean` | 39.50 | 39.80 | 308.1 | 90.8 | fails rate, read wait |
-| `rated_mix` (sum) | 81.86 | 76.05 | 98.7 | 26.7 | pass, as on main in run 043 |
+| Case | Figure | 6ea6b93 | 0dc12bf |
+|---|---|---|---|
+| `rated_mix_mean` | steady state, whole run (M/s) | 26.45, 25.77 | 30.20, 29.30 |
+| | worst latency (limit 200 us) | 426.0 us | 368.6 us |
+| | BAG spacing (transmit cycles) | 90.7 | 79.4 |
+| | result | fails rate, latency, read wait | the same |
+| `one_row_full_mean` | steady state, whole run (M/s) | 26.56, 24.55 | 30.47, 27.83 |
+| | worst latency, BAG spacing | 428.5 us, 90.4 | 388.9 us, 78.8 |
+| | result | fails rate | the same |
+| `one_bag_full_mean` | steady state, whole run (M/s) | 39.50, 39.80 | 43.57, 43.65 |
+| | worst latency, BAG spacing | 308.1 us, 90.8 | 272.9 us, 79.5 |
+| | result | fails rate, read wait | the same |
+| `rated_mix` (sum) | steady state, latency, spacing | 81.86 M/s, 98.7 us, 26.7 | the same, pass, as on main in run 043 |
 
 Every bag value, row count and scatter end matched the model in the three
 mean cases. The specification estimates 65 transmit cycles a mean bag (36.9
 M lookups/s at 16 lookups a bag), or 73 with a CREDIT frame between every
-two BAG frames. The measured 90.7 is close to 65 plus the 24 cycles a BAG
-frame takes on the link, which suggests that the division of a bag does not
-overlap the sending of the frame before it, but the cause has not been
-traced. The rated 72 M lookups/s and the 200 us latency are not met in mean
-mode, as the specification expects, and the figures above are below its
-estimate.
+two BAG frames. At 6ea6b93 the spacing was close to 65 plus the 24 cycles a
+BAG frame takes on the link, and the preload of 0dc12bf took 11 cycles
+off. The remaining 14 cycles above the estimate have not been traced. The
+rated 72 M lookups/s and the 200 us latency are not met in mean mode, as
+the specification expects, and the figures are below its estimate.
 
 A read waits in the testbench at most 600 core cycles, the figure of the
-sum-mode readout (specification, section Readout). In mean mode the FIFO
-drains one 17-word bag every 605 ns, so a read raised when the FIFO is
-nearly full can wait for about 15 bags, some 9 us or 800 cycles, before
-the fill falls below the `rd_urgent` mark of 36 words. The specification
-gives no bound on this wait in mean mode. The check was left as it is, and
-both failures stay until the specification states the bound.
+sum-mode readout (specification, section Readout). A mean-mode read is
+raised at 60 free words, up to 57 more words can be written behind it, and
+it then waits for a free walk cycle until the fill falls below the
+`rd_urgent` mark of 36 words. That is about 217 words or 12.8 bags, 503
+core cycles at the estimated 65 transmit cycles a bag but 610 at 79.4 and
+700 at 90.7. The specification gives no bound on the wait in mean mode, so
+the check was left as it is, and both failures stay until the bag time or
+the bound is settled.
 
 Not run: the full-length sum cases other than `rated_mix` on 6ea6b93, the
 mean cases under Icarus and on the netlist, and a mean-mode resume case at
