@@ -80,9 +80,9 @@ A read waits in the testbench at most 600 core cycles, the figure of the
 sum-mode readout (specification, section Readout). A mean-mode read is
 raised at 60 free words, up to 57 more words can be written behind it, and
 it then waits for a free walk cycle until the fill falls below the
-`rd_urgent` mark of 36 words. That is about 217 words or 12.8 bags, 503
-core cycles at the estimated 65 transmit cycles a bag but 610 at 79.4 and
-700 at 90.7. The specification gives no bound on the wait in mean mode, so
+`rd_urgent` mark of 36 words. That is about 217 words or 12.8 bags, 498
+core cycles at the estimated 65 transmit cycles a bag but 608 at 79.4 and
+694 at 90.7. The specification gives no bound on the wait in mean mode, so
 the check was left as it is, and both failures stay until the bag time or
 the bound is settled.
 
