@@ -43,8 +43,10 @@ batch 2, closed behind it, came out summed.
 The full-length cases ran from `python3 -m model.gen_cases --full`, and
 `rated_mix` ran beside them on the same RTL. They ran again on commit
 0dc12bf, where the framer loads the next mean descriptor as soon as the
-divider has taken the last element of a bag. The short suite gave the same
-97 passes there.
+divider has taken the last element of a bag, and on commit ebf6244, which
+registers those conditions a cycle ahead and spaces the interval CREDIT
+frames at 160 words while mean frames go. The short suite gave the same 97
+passes on both.
 
 ```
 [4922525000] BAG frames every 604.9 ns (90.7 transmit cycles) in 24 readouts of 64 bags or more, slowest 614.1 ns
@@ -53,28 +55,31 @@ divider has taken the last element of a bag. The short suite gave the same
 [1157571111] %Error: ... a read of bag 19 waited more than 600 cycles
 ```
 
-| Case | Figure | 6ea6b93 | 0dc12bf |
-|---|---|---|---|
-| `rated_mix_mean` | steady state, whole run (M/s) | 26.45, 25.77 | 30.20, 29.30 |
-| | worst latency (limit 200 us) | 426.0 us | 368.6 us |
-| | BAG spacing (transmit cycles) | 90.7 | 79.4 |
-| | result | fails rate, latency, read wait | the same |
-| `one_row_full_mean` | steady state, whole run (M/s) | 26.56, 24.55 | 30.47, 27.83 |
-| | worst latency, BAG spacing | 428.5 us, 90.4 | 388.9 us, 78.8 |
-| | result | fails rate | the same |
-| `one_bag_full_mean` | steady state, whole run (M/s) | 39.50, 39.80 | 43.57, 43.65 |
-| | worst latency, BAG spacing | 308.1 us, 90.8 | 272.9 us, 79.5 |
-| | result | fails rate, read wait | the same |
-| `rated_mix` (sum) | steady state, latency, spacing | 81.86 M/s, 98.7 us, 26.7 | the same, pass, as on main in run 043 |
+| Case | Figure | 6ea6b93 | 0dc12bf | ebf6244 |
+|---|---|---|---|---|
+| `rated_mix_mean` | steady state, whole run (M/s) | 26.45, 25.77 | 30.20, 29.30 | 29.30, 28.46 |
+| | worst latency (limit 200 us) | 426.0 us | 368.6 us | 381.6 us |
+| | BAG spacing (transmit cycles) | 90.7 | 79.4 | 81.9 |
+| | result | fails rate, latency, read wait | the same | the same |
+| `one_row_full_mean` | steady state, whole run (M/s) | 26.56, 24.55 | 30.47, 27.83 | 29.62, 27.12 |
+| | worst latency, BAG spacing | 428.5 us, 90.4 | 388.9 us, 78.8 | 396.2 us, 81.0 |
+| | result | fails rate | the same | the same |
+| `one_bag_full_mean` | steady state, whole run (M/s) | 39.50, 39.80 | 43.57, 43.65 | 42.69, 42.82 |
+| | worst latency, BAG spacing | 308.1 us, 90.8 | 272.9 us, 79.5 | 81.8 |
+| | result | fails rate, read wait | the same | the same |
+| `rated_mix` (sum) | steady state, latency, spacing | 81.86 M/s, 98.7 us, 26.7 | the same | the same |
+
+`rated_mix` passes on all three, with the figures of main in run 043.
 
 Every bag value, row count and scatter end matched the model in the three
 mean cases. The specification estimates 65 transmit cycles a mean bag (36.9
 M lookups/s at 16 lookups a bag), or 73 with a CREDIT frame between every
 two BAG frames. At 6ea6b93 the spacing was close to 65 plus the 24 cycles a
 BAG frame takes on the link, and the preload of 0dc12bf took 11 cycles
-off. The remaining 14 cycles above the estimate have not been traced. The
-rated 72 M lookups/s and the 200 us latency are not met in mean mode, as
-the specification expects, and the figures are below its estimate.
+off. ebf6244 gives back 2.5 of them at the top level. The cycles above
+the estimate have not been traced. The rated 72 M lookups/s and the 200 us
+latency are not met in mean mode, as the specification expects, and the
+figures are below its estimate.
 
 A read waits in the testbench at most 600 core cycles, the figure of the
 sum-mode readout (specification, section Readout). A mean-mode read is
