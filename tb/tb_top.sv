@@ -564,6 +564,10 @@ module tb_top;
   int     last_rows_entry;
   bit     rows_cleared;
   longint last_bag_time;
+  longint first_bag_time;
+  real    spacing_sum_ns;
+  real    slowest_spacing_ns;
+  int     spacing_batches;
   longint last_end_time;
   longint first_end_time;
   longint steady_lookups;
@@ -587,6 +591,10 @@ module tb_top;
     last_rows_entry = -1;
     rows_cleared = 0;
     last_bag_time = -1;
+    first_bag_time = -1;
+    spacing_sum_ns = 0.0;
+    slowest_spacing_ns = 0.0;
+    spacing_batches = 0;
     last_end_time = -1;
     first_end_time = -1;
     steady_lookups = 0;
@@ -643,12 +651,13 @@ module tb_top;
                        frame[96 + 16*j +: 16], wanted[16*j +: 16]));
         break;
       end
+    if (bag == 0) first_bag_time = at;
     last_bag_time = at;
   endfunction
 
   function automatic void check_end_frame(input logic [1151:0] frame, input longint at);
     int id, entry;
-    real latency;
+    real latency, spacing;
     entry = expect_position;
     id = int'(frame[31:16]);
     if (entry >= expect_kind.size() || (expect_kind[entry] != EXPECT_COMPLETE && expect_kind[entry] != EXPECT_EITHER)
@@ -662,6 +671,13 @@ module tb_top;
     if (last_lookup_time[id] >= 0 && last_bag_time >= 0) begin
       latency = real'(last_bag_time - last_lookup_time[id]) / 1.0e6;
       if (latency > worst_latency_us) worst_latency_us = latency;
+    end
+    // BAG frame spacing of long readouts, which the mean divider paces
+    if (expect_bags[entry] >= 64 && next_bag == expect_bags[entry] && first_bag_time >= 0) begin
+      spacing = real'(last_bag_time - first_bag_time) / 1.0e3 / real'(expect_bags[entry] - 1);
+      spacing_sum_ns += spacing;
+      spacing_batches++;
+      if (spacing > slowest_spacing_ns) slowest_spacing_ns = spacing;
     end
     last_complete_entry = entry;
     rows_cleared = 0;
@@ -1362,6 +1378,12 @@ module tb_top;
     if (value != irq_enable_shadow) register_write(REG_IRQ_ENABLE, irq_enable_shadow);
   endtask
 
+  // A core reset sets serve enable and clears the mean mode, so the later
+  // writes made from the shadow must not set the mode again.
+  function automatic void core_reset_control();
+    control_shadow = (control_shadow & ~32'h20) | 32'h10;
+  endfunction
+
   task automatic reset_event(input string domain, input longint cycles);
     logic [31:0] restore;
     case (reset_domain(domain))
@@ -1372,7 +1394,9 @@ module tb_top;
         // The core soft reset bit is a self-clearing pulse of at least 16
         // cycles, so the requested length cannot be set from the port.
         $display("[%0t] core soft reset, a fixed pulse (%0d cycles asked)", $time, cycles);
+        asic.allow_core_cut();
         soft_reset(0, 16 * CORE_PERIOD);
+        core_reset_control();
       end
       1: begin
         flush_events++;
@@ -1426,9 +1450,11 @@ module tb_top;
         asic.hold_link();
         refresh_waiver = 1;
         restore = control_shadow;
+        asic.allow_core_cut();
         report_walk("soft reset 0 and 1 write starting");
         register_write(REG_CONTROL, restore | 32'h3);
         control_shadow = restore;
+        core_reset_control();
         #(cycles * CORE_PERIOD);
         refresh_waiver = 0;
       end
@@ -1448,8 +1474,10 @@ module tb_top;
         flush_events++;
         core_resets++;
         asic.hold_link();
+        asic.allow_core_cut();
         report_walk("soft reset 0 write starting, with a retrain request");
         register_write(REG_CONTROL, control_shadow | 32'h101);
+        core_reset_control();
         #(cycles * CORE_PERIOD);
       end
       default: qspi_abort(int'(cycles));
@@ -1646,6 +1674,7 @@ module tb_top;
       flush_events++;
       core_resets++;
       asic.hold_link();
+      asic.allow_core_cut();
       activity = "in the core PLL lock loss";
       dut.clocks.pll_core.drop_lock(hold_ns * 1000, mode_code, LOCK_SETTLE_PS);
       control_shadow = 32'h10;
@@ -1850,6 +1879,10 @@ module tb_top;
     // full-run figures
     if (latency_given || rate_given)
       $display("[%0t] worst last-in to last-out latency %0.1f us", $time, worst_latency_us);
+    if ((latency_given || rate_given) && spacing_batches > 0)
+      $display("[%0t] BAG frames every %0.1f ns (%0.1f transmit cycles) in %0d readouts of 64 bags or more, slowest %0.1f ns",
+               $time, spacing_sum_ns / spacing_batches, spacing_sum_ns / spacing_batches * 1.0e3 / LINK_PERIOD,
+               spacing_batches, slowest_spacing_ns);
     if (latency_given) begin
       if (worst_latency_us > latency_limit_us)
         fail($sformatf("latency %0.1f us above %0.1f us", worst_latency_us, latency_limit_us));
