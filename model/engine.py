@@ -172,6 +172,8 @@ class Engine:
         self.eye_failed = False
         self.link_first_up = False
         self.just_requested = False
+        # batch id of an OPEN that the record queue refused in the frame just before
+        self.open_just_lost = None
         self.tx_held = False
         self.sdram_held = False
 
@@ -193,6 +195,7 @@ class Engine:
     def command(self, tokens):
         name, args = tokens[0], tokens[1:]
         requested, self.just_requested = self.just_requested, False
+        open_lost, self.open_just_lost = self.open_just_lost, None
         try:
             # The first training starts as the receiver leaves reset, so only
             # lane settings at the very top of a stimulus come before it.
@@ -241,6 +244,9 @@ class Engine:
                 numbers(args, 1)
             elif name == "gap":
                 numbers(args, 1)
+            elif name == "train_next":
+                numbers(args, 0)
+                self.train_next(open_lost)
             elif name == "wait_idle":
                 self.wait_idle()
             elif name == "event" and args == ["retrain"] and requested:
@@ -603,6 +609,7 @@ class Engine:
         if not 1 <= bags <= link.BATCH_BAGS:
             raise ScenarioError("OPEN with a bag count outside 1 to 256 is not modelled")
         self.log(link.PROTOCOL, batch_id, RECORD_OVERRUN)
+        self.open_just_lost = batch_id
 
     def release_overruns(self):
         for batch in self.overrun_batches:
@@ -776,6 +783,32 @@ class Engine:
             numbers(args[1:], 1)
         else:
             raise ScenarioError(f"unknown event {kind}")
+
+    def train_next(self, open_lost):
+        """The ASIC trains from the word after the last frame.
+
+        Behind an OPEN that the record queue refused, the first TRAIN word
+        takes the link down in the receive cycle of the refusal, while the
+        batch is still open in the receiver. Its LINK_LOSS entry then
+        carries the batch id and arises in the same cycle as the PROTOCOL
+        entry, so it is written first, in the receiver's source order.
+        """
+        if self.eye_failed:
+            raise ScenarioError("train_next while a failed eye search holds the link down is not modelled")
+        if open_lost is None:
+            self.link_down_entry(LOSS_TRAINING)
+        else:
+            overrun = link.PROTOCOL << 24 | open_lost << 8 | RECORD_OVERRUN
+            if not self.error_log or self.error_log[-1][0] != overrun:
+                raise ScenarioError("train_next behind a lost OPEN with a full error log is not modelled")
+            self.error_log.pop()
+            self.log(link.LINK_LOSS, open_lost, LOSS_TRAINING)
+            self.retrains += 1
+            self.link_went_down = True
+            self.log(link.PROTOCOL, open_lost, RECORD_OVERRUN)
+        self.abort(link.LINK_LOSS)
+        self.retrain()
+        self.take_replay()
 
     def retrain(self):
         self.link_down = False

@@ -2131,6 +2131,35 @@ def record_queue_overrun_link_loss(scenario):
 
 
 @case("short")
+def record_queue_open_lost_link_loss(scenario):
+    # The OPEN of batch 2 is refused as in record_queue_open_lost, and the
+    # ASIC trains from the word after that OPEN. The queue refuses the
+    # OPEN in the receive cycle in which the first TRAIN word takes the
+    # link down, so the receiver's LINK_LOSS and PROTOCOL detail 7 entries
+    # arise in one cycle. LINK_LOSS goes first in source order, with the id
+    # of batch 2, which is still open in the receiver in that cycle. A
+    # record lost in a LOOKUPS frame cannot meet a loss from the link in
+    # one cycle, because the first word after the frame is two receive
+    # cycles behind the refusal of its last record at the earliest.
+    stim = scenario.stim
+    pool = row_pool(scenario, 256)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+    stim.reg_write(engine.CONTROL, 0)
+    stim.record_overrun(6, 6)
+    records = zipf_batch(scenario, 531, 4, pool, 16)
+    stim.open(1, 16)
+    stim.lookups(records)
+    stim.close(1, len(records))
+    stim.open(2, 8)
+    stim.train_next()
+    stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+    scenario.batch(3, 8, zipf_batch(scenario, 64, 2, pool, 8))
+    stim.wait_idle()
+    model_registers(scenario)
+
+
+@case("short")
 def error_log_empty_fifo_order(scenario):
     # Each drop comes 600 words after the last record of its batch, so the
     # record FIFO is empty and the segmenter idle when the receiver writes

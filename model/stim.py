@@ -88,6 +88,11 @@ class StimWriter:
         self.lines.append(f"cut_next {words}")
         self.cut_pending = True
 
+    def train_next(self):
+        """The ASIC trains from the word after the frame before, with no IDLE between."""
+        self.lines.append("train_next")
+        self.restart()
+
     def corrupt_flush(self):
         self.lines.append("corrupt_flush")
 

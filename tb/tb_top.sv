@@ -385,7 +385,8 @@ module tb_top;
         ok = tokens.size() == 3;
         value = number(1);
         value = number(2);
-      end else if (word == "go_back" || word == "corrupt_flush" || word == "expect_window_stop") begin
+      end else if (word == "go_back" || word == "corrupt_flush" || word == "expect_window_stop"
+                   || word == "train_next") begin
         ok = tokens.size() == 1;
       end else if (word == "replay_timer" || word == "cut_next" || word == "expect_go_back") begin
         ok = tokens.size() == 2 && number(1) >= 0;
@@ -953,6 +954,29 @@ module tb_top;
       $display("[%0t] %s with no scatter running", $time, what);
 `endif
   endfunction
+
+  // +rx_log_trace prints every receive cycle in which one of the
+  // receiver's four log sources writes, the record queue refuses an entry
+  // or the link goes down, so a log shows which of them fell in one cycle.
+`ifndef GATE_LEVEL
+  bit     rx_log_trace;
+  longint rx_cycle;
+
+  initial begin
+    rx_log_trace = $test$plusargs("rx_log_trace");
+    rx_cycle = 0;
+  end
+
+  always @(posedge dut.clk_rx) begin
+    rx_cycle++;
+    if (rx_log_trace && (dut.receiver.core.parser.log_arrive != '0 || dut.receiver.core.parser.queue_overflow
+                         || dut.receiver.core.parser.go_down))
+      $display("[%0t] rx cycle %0d %s: log sources %b (protocol 7, count, frame, link loss), queue refused %b, link down %b, batch open %b",
+               $time, rx_cycle, dut.receiver.core.parser.w_cycle ? "W" : "O",
+               dut.receiver.core.parser.log_arrive, dut.receiver.core.parser.queue_overflow,
+               dut.receiver.core.parser.go_down, dut.receiver.core.parser.batch_open);
+  end
+`endif
 
   // slot reads seen by the SDRAM devices since the last counter clear
   longint reads_at_clear [4];
@@ -1743,6 +1767,8 @@ module tb_top;
       asic.push_beyond_credit(int'(number(1)));
     end else if (word == "cut_next") begin
       asic.push_cut(int'(number(1)));
+    end else if (word == "train_next") begin
+      asic.push_train();
     end else if (word == "corrupt_flush") begin
       asic.damage_next_flush();
     end else if (word == "expect_go_back") begin

@@ -457,6 +457,32 @@ def test_retrain_logs_link_loss_then_drop():
     assert model.link_counts() == (1, [0, 1, 2, 1])
 
 
+def lost_open_then(scenario, between):
+    scenario.stim.reg_write(engine.CONTROL, 0)
+    scenario.stim.record_overrun(1, 1)
+    scenario.stim.open(9, 2)
+    between(scenario.stim)
+    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+    scenario.batch(10, 1, [scenario.lookup(0, 1, 0)])
+    scenario.stim.wait_idle()
+    return run(scenario)
+
+
+def test_train_next_behind_a_lost_open_logs_the_loss_first():
+    model = lost_open_then(setup(), lambda stim: stim.train_next())
+    assert model.log_entries() == [0x06000902, 0x03000907]
+    assert model.link_counts()[0] == 1
+
+
+@pytest.mark.parametrize("between", [
+    lambda stim: (stim.gap(1), stim.train_next()),
+    lambda stim: stim.event("retrain"),
+])
+def test_later_training_behind_a_lost_open_logs_the_overrun_first(between):
+    model = lost_open_then(setup(), between)
+    assert model.log_entries() == [0x03000907, 0x06000002]
+
+
 def test_log_after_reset_is_not_modelled():
     scenario = setup()
     scenario.batch(1, 1, [scenario.lookup(0, 1, 0)])

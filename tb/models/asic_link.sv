@@ -80,6 +80,7 @@ module asic_link (
   localparam int CMD_REPLAY_TIMER  = 5;
   localparam int CMD_BEYOND_CREDIT = 6;
   localparam int CMD_CUT           = 7;
+  localparam int CMD_TRAIN         = 8;
 
   int          command_kind [$];
   int          command_arg0 [$];
@@ -303,6 +304,10 @@ module asic_link (
 
   function automatic void push_cut(input int words);
     push_command(CMD_CUT, words, 0, 0);
+  endfunction
+
+  function automatic void push_train();
+    push_command(CMD_TRAIN, 0, 0, 0);
   endfunction
 
   function automatic void pop_command();
@@ -573,7 +578,8 @@ module asic_link (
       blocked = 1;
     end else begin
       blocked = 0;
-      while (command_kind.size() > 0 && command_kind[0] != CMD_FRAME && command_kind[0] != CMD_GAP) begin
+      while (command_kind.size() > 0 && command_kind[0] != CMD_FRAME && command_kind[0] != CMD_GAP
+             && command_kind[0] != CMD_TRAIN) begin
         case (command_kind[0])
           CMD_CORRUPT: begin
             corrupt_pending = 1;
@@ -603,6 +609,7 @@ module asic_link (
         pop_command();
         return 0;
       end
+      if (command_kind.size() > 0 && command_kind[0] == CMD_TRAIN) return 0;
       if (command_kind.size() > 0) begin
         head_word = frame_words[0];
         if (head_word[15:8] == TYPE_UPDATE && !window_allows()) begin
@@ -660,6 +667,13 @@ module asic_link (
         retrain();
       end
       return word;
+    end
+    // A retrain queued behind a frame sends its first TRAIN word in the
+    // word after the frame's last, which an event after the drain cannot.
+    if (!sending && gap_left == 0 && link_up && command_kind.size() > 0 && command_kind[0] == CMD_TRAIN) begin
+      pop_command();
+      $display("[%0t] asic: training from the word after the last frame, as the stimulus asks", $time);
+      retrain();
     end
     if (training) begin
       word = (train_words % 16 == 15) ? ALIGN_WORD : TRAIN_WORD;

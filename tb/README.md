@@ -35,6 +35,7 @@ appears anywhere in its log, so an assertion in the RTL fails the case too.
 | `+sdram_round_trip_ps=N` | 6200 | board and pad delay added to SDRAM read data |
 | `+sdram_trace` | off | print every SDRAM command |
 | `+pll_lock_ps=N` | 5000000 | PLL lock time |
+| `+rx_log_trace` | off | print each receive cycle in which a receiver log source writes, the record queue refuses an entry or the link goes down |
 
 ## Checking
 
@@ -199,6 +200,10 @@ stays wrong by the same bits. `corrupt_next` is applied after that rewrite,
 to the next frame taken from the stimulus, never to a resent copy.
 
 The model retrains when the stimulus asks for it (`retrain`, `link_loss`).
+Those events wait until every queued frame has left and then act up to
+100 ns later, so a few IDLE words can come first. `train_next` is queued
+with the frames instead, and its first TRAIN word follows the last word of
+the frame before it, with no IDLE between.
 When the stimulus resets the receive, core, SDRAM or whole FPGA, the model
 stops sending frames and sends IDLE until the FPGA reports the flush, then
 retrains. TRAIN words sent earlier could reach a receiver that is still up
