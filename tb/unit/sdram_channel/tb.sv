@@ -190,15 +190,19 @@ module tb;
   end_t        ends_due [4][$];
   int          end_count [4][int];
 
+  // An empty request FIFO still shows the entry it gave last, as the
+  // output register of the top level's FIFO can.
+  logic [45:0] last_request [4] = '{default: '0};
+
   always_comb for (int c = 0; c < 4; c++) begin
     req_valid[c] = requests[c].size() != 0;
-    req_data[c]  = req_valid[c] ? requests[c][0] : '0;
+    req_data[c]  = req_valid[c] ? requests[c][0] : last_request[c];
   end
 
   longint first_request_cycle [4];
   always @(posedge clk) for (int c = 0; c < 4; c++) if (req_valid[c] && req_ready[c] && rst_n) begin
     if (first_request_cycle[c] < 0) first_request_cycle[c] = cycle;
-    void'(requests[c].pop_front());
+    last_request[c] = requests[c].pop_front();
   end
 
   function automatic int key_of(input int epoch, input int head);
@@ -816,6 +820,25 @@ module tb;
       send_update(int'(rand32() % 3670016), random_slot());
       wait_done("closing traffic", 50000);
     end
+
+    // A head that the epoch window does not allow arrives one cycle after
+    // the queue emptied, while the FIFO output still shows the ROW taken
+    // last, which the window allowed. The registered check was made from
+    // that ROW, so the head must wait for its own check, and then for its
+    // marker, which never comes. The head stands outside the request order
+    // on purpose, because in order the two checks always agree.
+    send_marker(41);
+    send_read(2, 41, random_channel_slot());
+    wait (requests[2].size() == 0);
+    @(posedge clk);
+    @(negedge clk) requests[2].push_back({REQ_ROW, 1'b0, 12'd42, random_channel_slot(), 12'(next_head[2])});
+    wait_cycles(40);
+    checks++;
+    if (requests[2].size() != 1) fail("channel 2 took a ROW of epoch 42 ahead of marker 42");
+    requests[2].delete();
+    for (int c = 0; c < 4; c++) send_end(c, 41);
+    wait_done("epoch window probe", 50000);
+
     close_refresh_window();
     for (int c = 0; c < 4; c++) begin
       real average;

@@ -52,7 +52,13 @@ before anything runs.
 |---|---|
 | `dedup_bank` | `busy_buf`, `scan_free`, `s3_follow`, `s4_bypass` |
 | `batch_segmenter` | `sequence_full`, `sequence_last`, `open_live`, `slot_free`, `alloc_free`, `l3_go`, `l3_multi`, `l3_open`, `done_epoch`, `out_ready`, `out_dropped`, `out_failed`, `flushing`, `flush_drain` |
-| `sdram_channel` | the scheduler's `beat_header`, `beat_data`, `beat_idle`, `beat_row`, `beat_low`, `beat_tag`, `column_go_q`, `running`, `closing`, `quiet`, `any_open`, `precharge_all_ok`, `all_rested`, and the channel's `job_valid` |
+| `sdram_channel` | the scheduler's `beat_header`, `beat_data`, `beat_idle`, `beat_row`, `beat_low`, `beat_tag`, `column_go_q`, `running`, `closing`, `quiet`, `any_open`, `precharge_all_ok`, `all_rested`, and the channel's `job_valid` and `head_arrived` |
+
+A late `head_arrived` is seen only by the channel testbench's probe, a head
+outside the epoch window that arrives one cycle after the request queue
+emptied while the FIFO output still shows an allowed ROW. With heads in
+request order the stale check and the live one always agree, which is why
+no top-level case showed the check failing.
 
 A late `l3_open` is reported by the `open_go` check, which reads it and
 runs first in the same cycle, so that row takes either message. The
