@@ -14,7 +14,7 @@ from . import bf16, lanes, link, slots
 
 FLUSH_REASONS = {"rx": link.RX_RESET, "core": link.CORE_RESET,
                  "sdram": link.SDRAM_RESET, "board": link.CORE_RESET}
-RESET_DOMAINS = {"rx", "core", "sdram", "tx", "qspi", "board", "core_sdram", "sdram_board",
+RESET_DOMAINS = {"rx", "core", "sdram", "tx", "qspi", "board", "core_sdram", "sdram_board", "sdram_board_cut",
                  "rx_with_retrain", "rx_retrain", "core_retrain"}
 # A retrain request in the write that sets or clears a receive reset is
 # lost in its crossing or only restarts the training that the reset began,
@@ -86,6 +86,7 @@ class Batch:
     dropped_in_segmenter: bool = False
     also_reason: int = 0
     flushed: bool = False
+    held_reason: int = 0
     sums: list = field(default_factory=list)
     counts: list = field(default_factory=list)
     flags: set = field(default_factory=set)
@@ -156,6 +157,7 @@ class Engine:
 
         # record overrun while serve enable holds the OPEN back
         self.overrun_in = 0
+        self.overrun_last = False
         self.overrun_batches = []
 
         # SDRAM cuts and the rows of the last batch read out
@@ -231,7 +233,8 @@ class Engine:
             elif name == "beyond_credit":
                 self.beyond_credit(*numbers(args, 2))
             elif name == "record_overrun":
-                frames, index = numbers(args, 2)
+                self.overrun_last = args[2:] == ["last"]
+                frames, index = numbers(args[:2] if self.overrun_last else args, 2)
                 if not 1 <= index <= frames:
                     raise ScenarioError("record_overrun needs the overrunning frame among those sent beyond credit")
                 self.overrun_in = index
@@ -393,7 +396,13 @@ class Engine:
                 records = link.parse_lookups(frame.payload)
             except link.PayloadError:
                 records = None
-            if records is not None and overrun:
+            if records is not None and overrun and not frame.crc_ok:
+                written = len(records)
+                self.records.write(written)
+                self.overrun_crc_error(frame, len(records))
+                self.lose_frame(sent)
+                return
+            elif records is not None and overrun:
                 written = len(records)
                 self.records.write(written)
                 self.record_overrun(frame, len(records))
@@ -594,6 +603,31 @@ class Engine:
         self.spread["LOOKUPS_IN"] = self.spread.get("LOOKUPS_IN", 0) + records - 1
         self.overrun_batches.append(batch)
 
+    def overrun_crc_error(self, frame, records):
+        """A LOOKUPS frame whose last record the record path refuses, and
+        whose CRC then fails.
+
+        The queue refuses the record in the receive cycle in which the frame
+        is found bad, so the CRC entry and the overrun's PROTOCOL entry
+        arise in one cycle, the CRC entry first in source order, both with
+        the batch id. The ABORT of the CRC error takes the queue's last
+        entry and the overrun's ABORT finds the queue full, so the
+        segmenter drops the batch for the CRC error once serve enable lets
+        it read on.
+        """
+        if self.serving:
+            raise ScenarioError("a record overrun is modelled only while serve enable holds the OPEN back")
+        if not self.overrun_last:
+            raise ScenarioError("a record overrun in a frame with a bad CRC is modelled only when the record "
+                                "lost is the last of the frame")
+        batch, self.open_batch = self.open_batch, None
+        self.counters["CRC_ERRORS"] += 1
+        self.log(link.CRC, batch.batch_id, frame.kind)
+        self.log(link.PROTOCOL, batch.batch_id, RECORD_OVERRUN)
+        self.spread["LOOKUPS_IN"] = self.spread.get("LOOKUPS_IN", 0) + records - 1
+        batch.held_reason = link.CRC
+        self.overrun_batches.append(batch)
+
     def lose_open(self, frame, batch_id, bags):
         """An OPEN that the full record queue refuses.
 
@@ -613,7 +647,7 @@ class Engine:
 
     def release_overruns(self):
         for batch in self.overrun_batches:
-            self.drop(batch, link.PROTOCOL, logged=True)
+            self.drop(batch, batch.held_reason or link.PROTOCOL, logged=True)
         self.overrun_batches = []
 
     # segmenter
@@ -845,7 +879,7 @@ class Engine:
         link_was_up = domain != "core_retrain"
         if domain in RETRAIN_WITH_RESET:
             domain = RETRAIN_WITH_RESET[domain]
-        if domain == "sdram_board" or (domain == "board" and self.sdram_held):
+        if domain in ("sdram_board", "sdram_board_cut") or (domain == "board" and self.sdram_held):
             # The board reset takes over an SDRAM soft reset in its stop,
             # discard or hold. The domain may leave reset after the core,
             # which then flushes once more (SDRAM_RESET).

@@ -1961,6 +1961,25 @@ def sdram_reset_board_in_discard(scenario):
 
 
 @case("short")
+def sdram_reset_board_in_stop(scenario):
+    # CONTROL[1] goes in a write cut after its last data nibble, which the
+    # port performs, and the board reset follows 0.1 us after the cut. Every
+    # channel is still writing updates then, one row of bank 0 each (a page
+    # is 28 slots and pages go round the four banks), so the stop lasts
+    # until their write buffers are empty. The board reset meets the SDRAM
+    # reset control in the stop and turns it into a close.
+    stim = scenario.stim
+    pool = row_pool(scenario, 32)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+    slots_bank0 = [4 * 28 * row for row in range(100, 130)]
+    scenario.load([scenario.g(*pair) for s in slots_bank0 for channel in range(4)
+                   for pair in slot_rows(channel, [s])])
+    stim.event("reset", "sdram_board_cut", 16)
+    reload_after_board_reset(scenario, 1, pool)
+
+
+@case("short")
 def retrain_request_with_resets(scenario):
     # CONTROL[8] in the write that sets CONTROL[2], in the write that
     # clears it, and together with CONTROL[0], each on an idle link. The
@@ -2126,6 +2145,37 @@ def record_queue_overrun_link_loss(scenario):
     stim.event("retrain")
     stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
     scenario.batch(3, 8, zipf_batch(scenario, 64, 2, pool, 8))
+    stim.wait_idle()
+    model_registers(scenario)
+
+
+@case("short")
+def record_queue_overrun_crc_error(scenario):
+    # The record refused at the queue is the last of its frame, as in
+    # record_queue_overrun_link_loss, and that frame fails its CRC. The
+    # refusal and the CRC verdict fall in one receive cycle, so the CRC and
+    # PROTOCOL detail 7 entries arise together and leave in source order,
+    # CRC first, both with the batch id. The CRC error's ABORT takes the
+    # queue's last entry, and the segmenter drops the batch for it once
+    # serve enable is set again. The CLOSE is discarded.
+    stim = scenario.stim
+    pool = row_pool(scenario, 256)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+    stim.reg_write(engine.CONTROL, 0)
+    stim.record_overrun(4, 4, last=True)
+    stim.open(1, 16)
+    records = zipf_batch(scenario, 533, 4, pool, 16)
+    stim.lookups(records[:2 * link.LOOKUPS_PER_FRAME])
+
+    # a bit of the CRC word, so that every record of the frame stays as sent
+    tail = records[2 * link.LOOKUPS_PER_FRAME:]
+    stim.corrupt_next(8 * (3 + (6 * len(tail) + 7) // 8), 0x20)
+    stim.lookups(tail)
+    stim.gap(300)
+    stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+    stim.close(1, len(records))
+    scenario.batch(2, 8, zipf_batch(scenario, 64, 2, pool, 8))
     stim.wait_idle()
     model_registers(scenario)
 

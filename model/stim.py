@@ -3,7 +3,7 @@ from . import link
 from .engine import CONTROL, RETRAIN_REQUEST
 
 RETRAIN_EVENTS = {"link_loss", "retrain", "retrain_request"}
-RETRAIN_RESETS = {"rx", "core", "sdram", "board", "core_sdram", "sdram_board", "rx_with_retrain",
+RETRAIN_RESETS = {"rx", "core", "sdram", "board", "core_sdram", "sdram_board", "sdram_board_cut", "rx_with_retrain",
                   "rx_retrain", "core_retrain"}
 RESET_EVENTS = {"reset", "reset_walk_end"}
 
@@ -111,9 +111,13 @@ class StimWriter:
     def beyond_credit(self, frames, dropped=0):
         self.lines.append(f"beyond_credit {frames} {dropped}")
 
-    def record_overrun(self, frames, index):
-        """The next frames ignore the credit, and frame `index` of them finds the record path full."""
-        self.lines.append(f"record_overrun {frames} {index}")
+    def record_overrun(self, frames, index, last=False):
+        """The next frames ignore the credit, and frame `index` of them finds the record path full.
+
+        With `last`, the stimulus has the record path refuse exactly the last
+        record of that frame.
+        """
+        self.lines.append(f"record_overrun {frames} {index}" + (" last" if last else ""))
 
     def gap(self, words):
         self.lines.append(f"gap {words}")

@@ -391,7 +391,8 @@ module tb_top;
       end else if (word == "replay_timer" || word == "cut_next" || word == "expect_go_back") begin
         ok = tokens.size() == 2 && number(1) >= 0;
       end else if (word == "beyond_credit" || word == "record_overrun") begin
-        ok = tokens.size() == 3 && number(1) >= 1 && number(2) >= 0;
+        ok = (tokens.size() == 3 || (word == "record_overrun" && tokens.size() == 4 && tokens[3] == "last"))
+             && number(1) >= 1 && number(2) >= 0;
       end else if (word == "gap") begin
         ok = tokens.size() == 2 && number(1) >= 1;
       end else if (word == "wait_idle") begin
@@ -976,6 +977,18 @@ module tb_top;
                dut.receiver.core.parser.log_arrive, dut.receiver.core.parser.queue_overflow,
                dut.receiver.core.parser.go_down, dut.receiver.core.parser.batch_open);
   end
+
+  // +sdram_reset_trace prints each state change of the SDRAM reset control
+  // with its two requests, so a log shows where a board reset met a soft one.
+  bit sdram_reset_trace;
+
+  initial sdram_reset_trace = $test$plusargs("sdram_reset_trace");
+
+  always @(posedge dut.clk_sdram)
+    if (sdram_reset_trace && dut.sdram_reset.state_next != dut.sdram_reset.state)
+      $display("[%0t] SDRAM reset control %s to %s, soft request %b, board reset %b", $time,
+               dut.sdram_reset.state.name(), dut.sdram_reset.state_next.name(),
+               dut.sdram_reset.soft_req, dut.sdram_reset.hard_req);
 `endif
 
   // slot reads seen by the SDRAM devices since the last counter clear
@@ -1303,6 +1316,7 @@ module tb_top;
     if (name == "rx_with_retrain") return 8;
     if (name == "rx_retrain") return 9;
     if (name == "core_retrain") return 10;
+    if (name == "sdram_board_cut") return 11;
     return -1;
   endfunction
 
@@ -1416,12 +1430,21 @@ module tb_top;
         asic.expect_tx_reset();
         soft_reset(3, cycles * LINK_PERIOD);
       end
-      4, 7: begin
+      4, 7, 11: begin
         // An SDRAM soft reset set just before the board reset meets the
         // SDRAM reset control in its stop or its discard.
         if (reset_domain(domain) == 7) begin
           report_walk("soft reset 1 write starting, board reset behind it");
           register_write(REG_CONTROL, control_shadow | 32'h2);
+        end
+        // The port performs a write cut after its last data nibble. The cut
+        // skips the dummy clocks and the status nibble (0.45 us), so this
+        // board reset reaches the SDRAM reset control early in the stop of
+        // the soft one, where after a full write it can already be in the discard.
+        if (reset_domain(domain) == 11) begin
+          report_walk("soft reset 1 write cut after its data, board reset behind it");
+          host.abort_write(16'(REG_CONTROL), control_shadow | 32'h2, 14);
+          #(100000);
         end
         core_resets++;
         board_resets++;

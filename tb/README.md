@@ -120,6 +120,7 @@ make. Each domain below is written from the current CONTROL value.
 |---|---|
 | `event reset core_sdram CYCLES` | CONTROL[0] and CONTROL[1] in one write, so the core reset clears CONTROL[1] after the status nibble |
 | `event reset sdram_board CYCLES` | CONTROL[1], then a board reset of CYCLES oscillator cycles as soon as the write is acknowledged |
+| `event reset sdram_board_cut CYCLES` | CONTROL[1] in a write cut after its last data nibble, which the port performs, then the board reset 0.1 us after the cut |
 | `event reset rx_with_retrain CYCLES` | CONTROL[2] and CONTROL[8] in one write, CONTROL[2] cleared after CYCLES |
 | `event reset rx_retrain CYCLES` | CONTROL[2], then CONTROL[8] in the write that clears it |
 | `event reset core_retrain CYCLES` | CONTROL[0] and CONTROL[8] in one write |
