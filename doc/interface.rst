@@ -499,6 +499,29 @@ Where requests meet
        lost is an OPEN, the batch never reaches the segmenter and gets no
        BATCH_DROP. The result of a later batch then shows that it was
        dropped, as for any batch without a result.
+   * - A record lost at the queue in a LOOKUPS frame whose CRC fails
+     - The outcome depends on where the first record lost lies. Four
+       records take three words, and the fourth is pushed a cycle after its
+       word. A record lost before the last word closes the batch before the
+       CRC is checked, so the CRC entry carries batch id 0 and the batch is
+       dropped for PROTOCOL as above. A record lost in the last word (other
+       than a fourth) is refused in the cycle of the CRC verdict, so the log
+       gets the CRC entry and then the PROTOCOL entry with detail 7, both
+       with the batch id. A fourth record lost in the last word is refused
+       a cycle after the CRC error closed the batch, and only the CRC entry
+       is written, with the batch id. In the last two forms the CRC error's
+       ABORT takes the queue's last entry, and the batch is dropped for the
+       CRC error (BATCH_DROP reason 1).
+   * - A lost OPEN and a link loss in the cycle of its refusal
+     - When the first word after an OPEN frame takes the link down (a
+       TRAIN word, or any word that is not IDLE or a start byte), the queue
+       refuses that OPEN in the receive cycle in which the link goes down.
+       The log gets LINK_LOSS with the id of the lost batch and then the
+       PROTOCOL entry with detail 7. A loss one word later or more comes
+       after the refusal, and LINK_LOSS then follows the PROTOCOL entry with
+       batch id 0. A record lost in a LOOKUPS frame is refused at least two
+       receive cycles before the first word after the frame can take the
+       link down, so those two entries never arise together.
    * - A counter read while the counter counts
      - The read returns the value before or after that event, never a mix.
        Reading ``LAST_BATCH_ROWS`` one channel at a time can straddle the end

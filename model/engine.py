@@ -607,13 +607,15 @@ class Engine:
         """A LOOKUPS frame whose last record the record path refuses, and
         whose CRC then fails.
 
-        The queue refuses the record in the receive cycle in which the frame
-        is found bad, so the CRC entry and the overrun's PROTOCOL entry
-        arise in one cycle, the CRC entry first in source order, both with
-        the batch id. The ABORT of the CRC error takes the queue's last
-        entry and the overrun's ABORT finds the queue full, so the
-        segmenter drops the batch for the CRC error once serve enable lets
-        it read on.
+        Four records take three words, and the last of the four is pushed a
+        cycle after its word. Any other last record is refused in the
+        receive cycle in which the frame is found bad, so the CRC entry and
+        the overrun's PROTOCOL entry arise in one cycle, the CRC entry first
+        in source order, both with the batch id. A fourth record is refused
+        a cycle later, when the CRC error has closed the batch, and logs
+        nothing. Either way the ABORT of the CRC error takes the queue's
+        last entry, so the segmenter drops the batch for the CRC error once
+        serve enable lets it read on.
         """
         if self.serving:
             raise ScenarioError("a record overrun is modelled only while serve enable holds the OPEN back")
@@ -623,7 +625,8 @@ class Engine:
         batch, self.open_batch = self.open_batch, None
         self.counters["CRC_ERRORS"] += 1
         self.log(link.CRC, batch.batch_id, frame.kind)
-        self.log(link.PROTOCOL, batch.batch_id, RECORD_OVERRUN)
+        if records % 4 != 0:
+            self.log(link.PROTOCOL, batch.batch_id, RECORD_OVERRUN)
         self.spread["LOOKUPS_IN"] = self.spread.get("LOOKUPS_IN", 0) + records - 1
         batch.held_reason = link.CRC
         self.overrun_batches.append(batch)

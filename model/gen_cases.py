@@ -2151,31 +2151,39 @@ def record_queue_overrun_link_loss(scenario):
 
 @case("short")
 def record_queue_overrun_crc_error(scenario):
-    # The record refused at the queue is the last of its frame, as in
-    # record_queue_overrun_link_loss, and that frame fails its CRC. The
-    # refusal and the CRC verdict fall in one receive cycle, so the CRC and
-    # PROTOCOL detail 7 entries arise together and leave in source order,
-    # CRC first, both with the batch id. The CRC error's ABORT takes the
-    # queue's last entry, and the segmenter drops the batch for it once
-    # serve enable is set again. The CLOSE is discarded.
+    # Twice the record refused at the queue is the last of its frame, as in
+    # record_queue_overrun_link_loss, and that frame fails its CRC. In
+    # batch 1 the frame ends on the first record of a word (21 records), so
+    # the refusal and the CRC verdict fall in one receive cycle, and the CRC
+    # and PROTOCOL detail 7 entries arise together and leave in source
+    # order, CRC first, both with the batch id. In batch 2 it ends on the
+    # fourth record of three words (24 records), which is pushed a cycle
+    # after its word, so the CRC error has closed the batch when the record
+    # is refused, and only the CRC entry is written. Each time the CRC
+    # error's ABORT takes the queue's last entry, and the segmenter drops
+    # the batch for it once serve enable is set again. The CLOSE is
+    # discarded.
     stim = scenario.stim
     pool = row_pool(scenario, 256)
     scenario.load([scenario.g(*p) for p in pool])
     seal(scenario, 0, pool)
-    stim.reg_write(engine.CONTROL, 0)
-    stim.record_overrun(4, 4, last=True)
-    stim.open(1, 16)
-    records = zipf_batch(scenario, 533, 4, pool, 16)
-    stim.lookups(records[:2 * link.LOOKUPS_PER_FRAME])
+    for batch_id, first in ((1, 256), (2, 253)):
+        stim.reg_write(engine.CONTROL, 0)
+        stim.record_overrun(4, 4, last=True)
+        stim.open(batch_id, 16)
+        records = zipf_batch(scenario, 533, 4, pool, 16)
+        stim.lookups(records[:first])
+        stim.lookups(records[first:first + link.LOOKUPS_PER_FRAME])
 
-    # a bit of the CRC word, so that every record of the frame stays as sent
-    tail = records[2 * link.LOOKUPS_PER_FRAME:]
-    stim.corrupt_next(8 * (3 + (6 * len(tail) + 7) // 8), 0x20)
-    stim.lookups(tail)
-    stim.gap(300)
-    stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
-    stim.close(1, len(records))
-    scenario.batch(2, 8, zipf_batch(scenario, 64, 2, pool, 8))
+        # a bit of the CRC word, so that every record of the frame stays as sent
+        tail = records[first + link.LOOKUPS_PER_FRAME:]
+        stim.corrupt_next(8 * (3 + (6 * len(tail) + 7) // 8), 0x20)
+        stim.lookups(tail)
+        stim.gap(300)
+        stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+        stim.close(batch_id, len(records))
+        stim.wait_idle()
+    scenario.batch(3, 8, zipf_batch(scenario, 64, 2, pool, 8))
     stim.wait_idle()
     model_registers(scenario)
 

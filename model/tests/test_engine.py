@@ -405,8 +405,8 @@ def test_record_overrun_drops_the_batch_once_serving_resumes():
     assert "LOOKUPS_IN" not in model.exact_counters()
 
 
-def crc_overrun(scenario, last):
-    records = [scenario.lookup(0, row % 20, row % 2) for row in range(300)]
+def crc_overrun(scenario, last, count=301):
+    records = [scenario.lookup(0, row % 20, row % 2) for row in range(count)]
     scenario.load([scenario.g(0, row) for row in range(20)])
     scenario.stim.reg_write(engine.CONTROL, 0)
     scenario.stim.record_overrun(3, 3, last=last)
@@ -415,7 +415,7 @@ def crc_overrun(scenario, last):
     scenario.stim.corrupt_next(8 * 10, 0x01)
     scenario.stim.lookups(records[256:])
     scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
-    scenario.stim.close(4, 300)
+    scenario.stim.close(4, count)
     scenario.stim.wait_idle()
     return run(scenario)
 
@@ -426,6 +426,12 @@ def test_last_record_lost_in_a_crc_error_logs_the_crc_entry_first():
     assert model.log_entries() == [0x01000402, 0x03000407, 0x01000400]
     assert model.exact_counters()["CRC_ERRORS"] == 1
     assert model.exact_counters()["FRAMES_DISCARDED"] == 1
+
+
+def test_fourth_record_lost_in_a_crc_error_logs_the_crc_entry_alone():
+    model = crc_overrun(setup(), last=True, count=256 + 24)
+    assert [(b.outcome, b.reason) for b in model.batches()] == [("drop", link.CRC)]
+    assert model.log_entries() == [0x01000402, 0x01000400]
 
 
 def test_record_lost_anywhere_in_a_crc_error_is_not_modelled():
