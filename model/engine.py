@@ -14,7 +14,7 @@ from . import bf16, lanes, link, slots
 
 FLUSH_REASONS = {"rx": link.RX_RESET, "core": link.CORE_RESET,
                  "sdram": link.SDRAM_RESET, "board": link.CORE_RESET}
-RESET_DOMAINS = {"rx", "core", "sdram", "tx", "qspi", "board", "core_sdram", "sdram_board",
+RESET_DOMAINS = {"rx", "core", "sdram", "tx", "qspi", "board", "core_sdram", "sdram_board", "sdram_board_cut",
                  "rx_with_retrain", "rx_retrain", "core_retrain"}
 # A retrain request in the write that sets or clears a receive reset is
 # lost in its crossing or only restarts the training that the reset began,
@@ -92,6 +92,7 @@ class Batch:
     dropped_in_segmenter: bool = False
     also_reason: int = 0
     flushed: bool = False
+    held_reason: int = 0
     sums: list = field(default_factory=list)
     counts: list = field(default_factory=list)
     flags: set = field(default_factory=set)
@@ -162,6 +163,7 @@ class Engine:
 
         # record overrun while serve enable holds the OPEN back
         self.overrun_in = 0
+        self.overrun_last = False
         self.overrun_batches = []
 
         # SDRAM cuts and the rows of the last batch read out
@@ -178,6 +180,8 @@ class Engine:
         self.eye_failed = False
         self.link_first_up = False
         self.just_requested = False
+        # batch id of an OPEN that the record queue refused in the frame just before
+        self.open_just_lost = None
         self.tx_held = False
         self.sdram_held = False
 
@@ -199,6 +203,7 @@ class Engine:
     def command(self, tokens):
         name, args = tokens[0], tokens[1:]
         requested, self.just_requested = self.just_requested, False
+        open_lost, self.open_just_lost = self.open_just_lost, None
         try:
             # The first training starts as the receiver leaves reset, so only
             # lane settings at the very top of a stimulus come before it.
@@ -234,7 +239,8 @@ class Engine:
             elif name == "beyond_credit":
                 self.beyond_credit(*numbers(args, 2))
             elif name == "record_overrun":
-                frames, index = numbers(args, 2)
+                self.overrun_last = args[2:] == ["last"]
+                frames, index = numbers(args[:2] if self.overrun_last else args, 2)
                 if not 1 <= index <= frames:
                     raise ScenarioError("record_overrun needs the overrunning frame among those sent beyond credit")
                 self.overrun_in = index
@@ -247,6 +253,9 @@ class Engine:
                 numbers(args, 1)
             elif name == "gap":
                 numbers(args, 1)
+            elif name == "train_next":
+                numbers(args, 0)
+                self.train_next(open_lost)
             elif name == "wait_idle":
                 self.wait_idle()
             elif name == "event" and args == ["retrain"] and requested:
@@ -412,7 +421,13 @@ class Engine:
                 records = link.parse_lookups(frame.payload)
             except link.PayloadError:
                 records = None
-            if records is not None and overrun:
+            if records is not None and overrun and not frame.crc_ok:
+                written = len(records)
+                self.records.write(written)
+                self.overrun_crc_error(frame, len(records))
+                self.lose_frame(sent)
+                return
+            elif records is not None and overrun:
                 written = len(records)
                 self.records.write(written)
                 self.record_overrun(frame, len(records))
@@ -615,6 +630,34 @@ class Engine:
         self.spread["LOOKUPS_IN"] = self.spread.get("LOOKUPS_IN", 0) + records - 1
         self.overrun_batches.append(batch)
 
+    def overrun_crc_error(self, frame, records):
+        """A LOOKUPS frame whose last record the record path refuses, and
+        whose CRC then fails.
+
+        Four records take three words, and the last of the four is pushed a
+        cycle after its word. Any other last record is refused in the
+        receive cycle in which the frame is found bad, so the CRC entry and
+        the overrun's PROTOCOL entry arise in one cycle, the CRC entry first
+        in source order, both with the batch id. A fourth record is refused
+        a cycle later, when the CRC error has closed the batch, and logs
+        nothing. Either way the ABORT of the CRC error takes the queue's
+        last entry, so the segmenter drops the batch for the CRC error once
+        serve enable lets it read on.
+        """
+        if self.serving:
+            raise ScenarioError("a record overrun is modelled only while serve enable holds the OPEN back")
+        if not self.overrun_last:
+            raise ScenarioError("a record overrun in a frame with a bad CRC is modelled only when the record "
+                                "lost is the last of the frame")
+        batch, self.open_batch = self.open_batch, None
+        self.counters["CRC_ERRORS"] += 1
+        self.log(link.CRC, batch.batch_id, frame.kind)
+        if records % 4 != 0:
+            self.log(link.PROTOCOL, batch.batch_id, RECORD_OVERRUN)
+        self.spread["LOOKUPS_IN"] = self.spread.get("LOOKUPS_IN", 0) + records - 1
+        batch.held_reason = link.CRC
+        self.overrun_batches.append(batch)
+
     def lose_open(self, frame, batch_id, bags):
         """An OPEN that the full record queue refuses.
 
@@ -630,10 +673,11 @@ class Engine:
         if not 1 <= bags <= link.BATCH_BAGS:
             raise ScenarioError("OPEN with a bag count outside 1 to 256 is not modelled")
         self.log(link.PROTOCOL, batch_id, RECORD_OVERRUN)
+        self.open_just_lost = batch_id
 
     def release_overruns(self):
         for batch in self.overrun_batches:
-            self.drop(batch, link.PROTOCOL, logged=True)
+            self.drop(batch, batch.held_reason or link.PROTOCOL, logged=True)
         self.overrun_batches = []
 
     # segmenter
@@ -804,6 +848,32 @@ class Engine:
         else:
             raise ScenarioError(f"unknown event {kind}")
 
+    def train_next(self, open_lost):
+        """The ASIC trains from the word after the last frame.
+
+        Behind an OPEN that the record queue refused, the first TRAIN word
+        takes the link down in the receive cycle of the refusal, while the
+        batch is still open in the receiver. Its LINK_LOSS entry then
+        carries the batch id and arises in the same cycle as the PROTOCOL
+        entry, so it is written first, in the receiver's source order.
+        """
+        if self.eye_failed:
+            raise ScenarioError("train_next while a failed eye search holds the link down is not modelled")
+        if open_lost is None:
+            self.link_down_entry(LOSS_TRAINING)
+        else:
+            overrun = link.PROTOCOL << 24 | open_lost << 8 | RECORD_OVERRUN
+            if not self.error_log or self.error_log[-1][0] != overrun:
+                raise ScenarioError("train_next behind a lost OPEN with a full error log is not modelled")
+            self.error_log.pop()
+            self.log(link.LINK_LOSS, open_lost, LOSS_TRAINING)
+            self.retrains += 1
+            self.link_went_down = True
+            self.log(link.PROTOCOL, open_lost, RECORD_OVERRUN)
+        self.abort(link.LINK_LOSS)
+        self.retrain()
+        self.take_replay()
+
     def retrain(self):
         self.link_down = False
         self.sequence = 0
@@ -839,7 +909,7 @@ class Engine:
         link_was_up = domain != "core_retrain"
         if domain in RETRAIN_WITH_RESET:
             domain = RETRAIN_WITH_RESET[domain]
-        if domain == "sdram_board" or (domain == "board" and self.sdram_held):
+        if domain in ("sdram_board", "sdram_board_cut") or (domain == "board" and self.sdram_held):
             # The board reset takes over an SDRAM soft reset in its stop,
             # discard or hold. The domain may leave reset after the core,
             # which then flushes once more (SDRAM_RESET).

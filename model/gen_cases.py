@@ -1961,6 +1961,25 @@ def sdram_reset_board_in_discard(scenario):
 
 
 @case("short")
+def sdram_reset_board_in_stop(scenario):
+    # CONTROL[1] goes in a write cut after its last data nibble, which the
+    # port performs, and the board reset follows 0.1 us after the cut. Every
+    # channel is still writing updates then, one row of bank 0 each (a page
+    # is 28 slots and pages go round the four banks), so the stop lasts
+    # until their write buffers are empty. The board reset meets the SDRAM
+    # reset control in the stop and turns it into a close.
+    stim = scenario.stim
+    pool = row_pool(scenario, 32)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+    slots_bank0 = [4 * 28 * row for row in range(100, 130)]
+    scenario.load([scenario.g(*pair) for s in slots_bank0 for channel in range(4)
+                   for pair in slot_rows(channel, [s])])
+    stim.event("reset", "sdram_board_cut", 16)
+    reload_after_board_reset(scenario, 1, pool)
+
+
+@case("short")
 def retrain_request_with_resets(scenario):
     # CONTROL[8] in the write that sets CONTROL[2], in the write that
     # clears it, and together with CONTROL[0], each on an idle link. The
@@ -2124,6 +2143,74 @@ def record_queue_overrun_link_loss(scenario):
     stim.lookups(zipf_batch(scenario, 533, 4, pool, 16))
     stim.gap(1)
     stim.event("retrain")
+    stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+    scenario.batch(3, 8, zipf_batch(scenario, 64, 2, pool, 8))
+    stim.wait_idle()
+    model_registers(scenario)
+
+
+@case("short")
+def record_queue_overrun_crc_error(scenario):
+    # Twice the record refused at the queue is the last of its frame, as in
+    # record_queue_overrun_link_loss, and that frame fails its CRC. In
+    # batch 1 the frame ends on the first record of a word (21 records), so
+    # the refusal and the CRC verdict fall in one receive cycle, and the CRC
+    # and PROTOCOL detail 7 entries arise together and leave in source
+    # order, CRC first, both with the batch id. In batch 2 it ends on the
+    # fourth record of three words (24 records), which is pushed a cycle
+    # after its word, so the CRC error has closed the batch when the record
+    # is refused, and only the CRC entry is written. Each time the CRC
+    # error's ABORT takes the queue's last entry, and the segmenter drops
+    # the batch for it once serve enable is set again. The CLOSE is
+    # discarded.
+    stim = scenario.stim
+    pool = row_pool(scenario, 256)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+    for batch_id, first in ((1, 256), (2, 253)):
+        stim.reg_write(engine.CONTROL, 0)
+        stim.record_overrun(4, 4, last=True)
+        stim.open(batch_id, 16)
+        records = zipf_batch(scenario, 533, 4, pool, 16)
+        stim.lookups(records[:first])
+        stim.lookups(records[first:first + link.LOOKUPS_PER_FRAME])
+
+        # a bit of the CRC word, so that every record of the frame stays as sent
+        tail = records[first + link.LOOKUPS_PER_FRAME:]
+        stim.corrupt_next(8 * (3 + (6 * len(tail) + 7) // 8), 0x20)
+        stim.lookups(tail)
+        stim.gap(300)
+        stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+        stim.close(batch_id, len(records))
+        stim.wait_idle()
+    scenario.batch(3, 8, zipf_batch(scenario, 64, 2, pool, 8))
+    stim.wait_idle()
+    model_registers(scenario)
+
+
+@case("short")
+def record_queue_open_lost_link_loss(scenario):
+    # The OPEN of batch 2 is refused as in record_queue_open_lost, and the
+    # ASIC trains from the word after that OPEN. The queue refuses the
+    # OPEN in the receive cycle in which the first TRAIN word takes the
+    # link down, so the receiver's LINK_LOSS and PROTOCOL detail 7 entries
+    # arise in one cycle. LINK_LOSS goes first in source order, with the id
+    # of batch 2, which is still open in the receiver in that cycle. A
+    # record lost in a LOOKUPS frame cannot meet a loss from the link in
+    # one cycle, because the first word after the frame is two receive
+    # cycles behind the refusal of its last record at the earliest.
+    stim = scenario.stim
+    pool = row_pool(scenario, 256)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+    stim.reg_write(engine.CONTROL, 0)
+    stim.record_overrun(6, 6)
+    records = zipf_batch(scenario, 531, 4, pool, 16)
+    stim.open(1, 16)
+    stim.lookups(records)
+    stim.close(1, len(records))
+    stim.open(2, 8)
+    stim.train_next()
     stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
     scenario.batch(3, 8, zipf_batch(scenario, 64, 2, pool, 8))
     stim.wait_idle()

@@ -385,12 +385,14 @@ module tb_top;
         ok = tokens.size() == 3;
         value = number(1);
         value = number(2);
-      end else if (word == "go_back" || word == "corrupt_flush" || word == "expect_window_stop") begin
+      end else if (word == "go_back" || word == "corrupt_flush" || word == "expect_window_stop"
+                   || word == "train_next") begin
         ok = tokens.size() == 1;
       end else if (word == "replay_timer" || word == "cut_next" || word == "expect_go_back") begin
         ok = tokens.size() == 2 && number(1) >= 0;
       end else if (word == "beyond_credit" || word == "record_overrun") begin
-        ok = tokens.size() == 3 && number(1) >= 1 && number(2) >= 0;
+        ok = (tokens.size() == 3 || (word == "record_overrun" && tokens.size() == 4 && tokens[3] == "last"))
+             && number(1) >= 1 && number(2) >= 0;
       end else if (word == "gap") begin
         ok = tokens.size() == 2 && number(1) >= 1;
       end else if (word == "wait_idle") begin
@@ -970,6 +972,41 @@ module tb_top;
 `endif
   endfunction
 
+  // +rx_log_trace prints every receive cycle in which one of the
+  // receiver's four log sources writes, the record queue refuses an entry
+  // or the link goes down, so a log shows which of them fell in one cycle.
+`ifndef GATE_LEVEL
+  bit     rx_log_trace;
+  longint rx_cycle;
+
+  initial begin
+    rx_log_trace = $test$plusargs("rx_log_trace");
+    rx_cycle = 0;
+  end
+
+  always @(posedge dut.clk_rx) begin
+    rx_cycle++;
+    if (rx_log_trace && (dut.receiver.core.parser.log_arrive != '0 || dut.receiver.core.parser.queue_overflow
+                         || dut.receiver.core.parser.go_down))
+      $display("[%0t] rx cycle %0d %s: log sources %b (protocol 7, count, frame, link loss), queue refused %b, link down %b, batch open %b",
+               $time, rx_cycle, dut.receiver.core.parser.w_cycle ? "W" : "O",
+               dut.receiver.core.parser.log_arrive, dut.receiver.core.parser.queue_overflow,
+               dut.receiver.core.parser.go_down, dut.receiver.core.parser.batch_open);
+  end
+
+  // +sdram_reset_trace prints each state change of the SDRAM reset control
+  // with its two requests, so a log shows where a board reset met a soft one.
+  bit sdram_reset_trace;
+
+  initial sdram_reset_trace = $test$plusargs("sdram_reset_trace");
+
+  always @(posedge dut.clk_sdram)
+    if (sdram_reset_trace && dut.sdram_reset.state_next != dut.sdram_reset.state)
+      $display("[%0t] SDRAM reset control %s to %s, soft request %b, board reset %b", $time,
+               dut.sdram_reset.state.name(), dut.sdram_reset.state_next.name(),
+               dut.sdram_reset.soft_req, dut.sdram_reset.hard_req);
+`endif
+
   // slot reads seen by the SDRAM devices since the last counter clear
   longint reads_at_clear [4];
 
@@ -1295,6 +1332,7 @@ module tb_top;
     if (name == "rx_with_retrain") return 8;
     if (name == "rx_retrain") return 9;
     if (name == "core_retrain") return 10;
+    if (name == "sdram_board_cut") return 11;
     return -1;
   endfunction
 
@@ -1416,12 +1454,21 @@ module tb_top;
         asic.expect_tx_reset();
         soft_reset(3, cycles * LINK_PERIOD);
       end
-      4, 7: begin
+      4, 7, 11: begin
         // An SDRAM soft reset set just before the board reset meets the
         // SDRAM reset control in its stop or its discard.
         if (reset_domain(domain) == 7) begin
           report_walk("soft reset 1 write starting, board reset behind it");
           register_write(REG_CONTROL, control_shadow | 32'h2);
+        end
+        // The port performs a write cut after its last data nibble. The cut
+        // skips the dummy clocks and the status nibble (0.45 us), so this
+        // board reset reaches the SDRAM reset control early in the stop of
+        // the soft one, where after a full write it can already be in the discard.
+        if (reset_domain(domain) == 11) begin
+          report_walk("soft reset 1 write cut after its data, board reset behind it");
+          host.abort_write(16'(REG_CONTROL), control_shadow | 32'h2, 14);
+          #(100000);
         end
         core_resets++;
         board_resets++;
@@ -1772,6 +1819,8 @@ module tb_top;
       asic.push_beyond_credit(int'(number(1)));
     end else if (word == "cut_next") begin
       asic.push_cut(int'(number(1)));
+    end else if (word == "train_next") begin
+      asic.push_train();
     end else if (word == "corrupt_flush") begin
       asic.damage_next_flush();
     end else if (word == "expect_go_back") begin

@@ -495,6 +495,40 @@ def test_record_overrun_drops_the_batch_once_serving_resumes():
     assert "LOOKUPS_IN" not in model.exact_counters()
 
 
+def crc_overrun(scenario, last, count=301):
+    records = [scenario.lookup(0, row % 20, row % 2) for row in range(count)]
+    scenario.load([scenario.g(0, row) for row in range(20)])
+    scenario.stim.reg_write(engine.CONTROL, 0)
+    scenario.stim.record_overrun(3, 3, last=last)
+    scenario.stim.open(4, 2)
+    scenario.stim.lookups(records[:256])
+    scenario.stim.corrupt_next(8 * 10, 0x01)
+    scenario.stim.lookups(records[256:])
+    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+    scenario.stim.close(4, count)
+    scenario.stim.wait_idle()
+    return run(scenario)
+
+
+def test_last_record_lost_in_a_crc_error_logs_the_crc_entry_first():
+    model = crc_overrun(setup(), last=True)
+    assert [(b.outcome, b.reason) for b in model.batches()] == [("drop", link.CRC)]
+    assert model.log_entries() == [0x01000402, 0x03000407, 0x01000400]
+    assert model.exact_counters()["CRC_ERRORS"] == 1
+    assert model.exact_counters()["FRAMES_DISCARDED"] == 1
+
+
+def test_fourth_record_lost_in_a_crc_error_logs_the_crc_entry_alone():
+    model = crc_overrun(setup(), last=True, count=256 + 24)
+    assert [(b.outcome, b.reason) for b in model.batches()] == [("drop", link.CRC)]
+    assert model.log_entries() == [0x01000402, 0x01000400]
+
+
+def test_record_lost_anywhere_in_a_crc_error_is_not_modelled():
+    with pytest.raises(ScenarioError, match="last of the frame"):
+        crc_overrun(setup(), last=False)
+
+
 def test_reset_leaves_a_record_overrun_either_way():
     scenario = setup()
     overrun_burst(scenario, 4)
@@ -545,6 +579,32 @@ def test_retrain_logs_link_loss_then_drop():
     # the first entry was read, the drop entry of batch 7 and the NOP's CRC entry remain
     assert model.log_entries() == [0x06000700, 0x01000005]
     assert model.link_counts() == (1, [0, 1, 2, 1])
+
+
+def lost_open_then(scenario, between):
+    scenario.stim.reg_write(engine.CONTROL, 0)
+    scenario.stim.record_overrun(1, 1)
+    scenario.stim.open(9, 2)
+    between(scenario.stim)
+    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+    scenario.batch(10, 1, [scenario.lookup(0, 1, 0)])
+    scenario.stim.wait_idle()
+    return run(scenario)
+
+
+def test_train_next_behind_a_lost_open_logs_the_loss_first():
+    model = lost_open_then(setup(), lambda stim: stim.train_next())
+    assert model.log_entries() == [0x06000902, 0x03000907]
+    assert model.link_counts()[0] == 1
+
+
+@pytest.mark.parametrize("between", [
+    lambda stim: (stim.gap(1), stim.train_next()),
+    lambda stim: stim.event("retrain"),
+])
+def test_later_training_behind_a_lost_open_logs_the_overrun_first(between):
+    model = lost_open_then(setup(), between)
+    assert model.log_entries() == [0x03000907, 0x06000002]
 
 
 def test_log_after_reset_is_not_modelled():

@@ -35,6 +35,7 @@ appears anywhere in its log, so an assertion in the RTL fails the case too.
 | `+sdram_round_trip_ps=N` | 6200 | board and pad delay added to SDRAM read data |
 | `+sdram_trace` | off | print every SDRAM command |
 | `+pll_lock_ps=N` | 5000000 | PLL lock time |
+| `+rx_log_trace` | off | print each receive cycle in which a receiver log source writes, the record queue refuses an entry or the link goes down |
 
 ## Checking
 
@@ -119,6 +120,7 @@ make. Each domain below is written from the current CONTROL value.
 |---|---|
 | `event reset core_sdram CYCLES` | CONTROL[0] and CONTROL[1] in one write, so the core reset clears CONTROL[1] after the status nibble |
 | `event reset sdram_board CYCLES` | CONTROL[1], then a board reset of CYCLES oscillator cycles as soon as the write is acknowledged |
+| `event reset sdram_board_cut CYCLES` | CONTROL[1] in a write cut after its last data nibble, which the port performs, then the board reset 0.1 us after the cut |
 | `event reset rx_with_retrain CYCLES` | CONTROL[2] and CONTROL[8] in one write, CONTROL[2] cleared after CYCLES |
 | `event reset rx_retrain CYCLES` | CONTROL[2], then CONTROL[8] in the write that clears it |
 | `event reset core_retrain CYCLES` | CONTROL[0] and CONTROL[8] in one write |
@@ -202,6 +204,10 @@ stays wrong by the same bits. `corrupt_next` is applied after that rewrite,
 to the next frame taken from the stimulus, never to a resent copy.
 
 The model retrains when the stimulus asks for it (`retrain`, `link_loss`).
+Those events wait until every queued frame has left and then act up to
+100 ns later, so a few IDLE words can come first. `train_next` is queued
+with the frames instead, and its first TRAIN word follows the last word of
+the frame before it, with no IDLE between.
 When the stimulus resets the receive, core, SDRAM or whole FPGA, the model
 stops sending frames and sends IDLE until the FPGA reports the flush, then
 retrains. TRAIN words sent earlier could reach a receiver that is still up
