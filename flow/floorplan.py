@@ -303,10 +303,22 @@ regions[with_nested] = regions[CORE]
 lines = ["Floorplan regions (cells used / sites)",
          f"{'region':10s} {'x0':>4s} {'y0':>4s} {'x1':>4s} {'y1':>4s} {'cells':>6s}"
          + "".join(f" {LABELS[kind]:>18s}" for kind in SITES)]
+# The core's cells are not held in its region (see below), so its block RAMs
+# and multipliers may also take the sites that a side region leaves unused.
+spare = collections.Counter()
+for unit, _, _ in UNITS:
+    if unit in sides["top"]:
+        continue
+    room = capacity(regions[unit])
+    for kind in ("DP16KD", "MULT18X18D"):
+        spare[kind] += max(room[kind] - need[unit][kind], 0)
+
 over = []
 for unit in order + [with_nested]:
     rect = regions[unit]
     room = capacity(rect)
+    if unit in (CORE, with_nested):
+        room = collections.Counter(room) + spare
     row = f"{unit:10s} {rect[0]:4d} {rect[1]:4d} {rect[2]:4d} {rect[3]:4d} {sum(need[unit].values()):6d}"
     for kind in SITES:
         used = need[unit][kind]
