@@ -547,8 +547,9 @@ affected.
        limit of 100 us. The mode's section did not mention it.
      - serious
      - Open. The specification now gives the arithmetic and says that the
-       limit holds in mean mode only for batches of up to about 95 bags
-       (128 us a 256-bag readout as built, 260 us in all). Meeting it at the
+       limit holds in mean mode only for batches of up to about 87 bags
+       (140 us a 256-bag readout at the rated mix as built, 284 us in
+       all). Meeting it at the
        rated mix needs a faster divider path, which the growth limit rules
        out, so it is a miss to be listed with the mode.
      - mean-mode resume case at the worst point of the bag-state chain (to

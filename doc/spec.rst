@@ -1772,23 +1772,31 @@ more entries ahead of the framer would hide most of the wait. The rated 72
 M lookups/s is not met in mean mode. Its cause is the growth limit, derived
 with the other candidates under Resources.
 
-At the rated mix a batch of 256 bags then needs about 128 us on the output
-side against about 44 us in sum mode. With lookups offered at no more than
-the mean-mode rate the close-to-last-out time grows by about 84 us to an
-estimated 183 us. At the full 72 M lookups/s the record credit holds the
-ASIC back, batches queue behind the divider, and the 200 us bound does not
-hold. With bags of one lookup the output is about 2 M bags/s against 6.25
-M on the link in sum mode. The rated-mix figures are estimates from the
-testbench figure above, and the full-length mean-mode cases give the
-measured ones.
+The full-length case ``rated_mix_mean`` (generator of commit e575f44, RTL
+of 6eed81a) sends BAG frames every 81.9 transmit cycles in its readouts of
+64 bags or more, with more CREDIT frames than the testbench above, and
+reaches 29.30 M lookups/s in the steady state. Every bag is exact. A batch
+of 256 bags then needs about 140 us on the output side against about 44 us
+in sum mode. With lookups offered at no more than the mean-mode rate the
+close-to-last-out time grows by about 96 us to an estimated 195 us. At the
+full 72 M lookups/s the record credit holds the ASIC back, batches queue
+behind the divider, and the case measures 381.6 us from last in to last
+out against the bound of 200 us. The case also trips the testbench's
+bound of 600 core cycles on a waiting read (bag 19), which allows for the
+sum-mode drain of the vector FIFO. In mean mode a read raises
+``rd_urgent`` only once the FIFO is nearly empty, and at 17 words in 82
+transmit cycles the FIFO drains about four times more slowly, so a read
+may wait well over 600 cycles without the FIFO running dry. With bags of
+one lookup the output is about 1.8 M bags/s against 6.25 M on the link in
+sum mode.
 
 The divider also paces the readouts that a retrain waits for (Resume after
 a retrain). The vector FIFO holds 15 mean bags, so a 256-bag readout that
 starts behind a full FIFO frees its bag-state copy after 256 bags have
-passed the divider, about 128 us instead of 41.5 to 46.1. The bag-state
-chain then takes 128 + 128 + 2.8 + 1.5 = 260 us, and the channel chain 108
+passed the divider, about 140 us instead of 41.5 to 46.1. The bag-state
+chain then takes 140 + 140 + 2.8 + 1.5 = 284 us, and the channel chain 108
 + 27.4 + 128 x 0.20 + 0.5 = 162 us, against the limit of 100 us. In mean
-mode the limit holds only for batches of up to about 95 bags, and it is
+mode the limit holds only for batches of up to about 87 bags, and it is
 not met at the rated mix.
 
 The readout needs more room in the vector FIFO in mean mode. A read may
