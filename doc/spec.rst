@@ -1786,9 +1786,13 @@ bound of 600 core cycles on a waiting read (bag 19), which allows for the
 sum-mode drain of the vector FIFO. In mean mode a read raises
 ``rd_urgent`` only once the FIFO is nearly empty, and at 17 words in 82
 transmit cycles the FIFO drains about four times more slowly, so a read
-may wait well over 600 cycles without the FIFO running dry. With bags of
-one lookup the output is about 1.8 M bags/s against 6.25 M on the link in
-sum mode.
+may wait well over 600 cycles without the FIFO running dry. The other two
+full-length mean cases on the same RTL get every bag exact as well.
+``one_row_full_mean`` sends a BAG frame every 81.0 transmit cycles and
+reaches 29.62 M lookups/s, and ``one_bag_full_mean`` (batches of one bag
+between batches of 256) every 81.8 cycles and 42.69 M lookups/s, tripping
+the same read-wait bound. With bags of one lookup the output is about 1.8
+M bags/s against 6.25 M on the link in sum mode.
 
 The divider also paces the readouts that a retrain waits for (Resume after
 a retrain). The vector FIFO holds 15 mean bags, so a 256-bag readout that

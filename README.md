@@ -188,7 +188,7 @@ change only the README and run records.
 12. **An SDRAM soft reset cut short: checked, not cancelled.** The specification has the reset run to its end once its stop has begun. `sdram_reset_cut_short` writes CONTROL[0] and CONTROL[1] together, so the core reset clears CONTROL[1] about nine QSPI clocks later while channel 0 still writes the updates in its window and a batch's reads wait behind them. A trace of the case at commit f6fbd60 shows the SDRAM reset control leaving idle 0.73 us after the write starts, CONTROL[1] clearing 0.44 us later in the pool's discard, the domain reset 0.56 us after that and the core's copy of UPDATES_WRITTEN[0] at 0 within 30 ns, so the RTL was right. The case read UPDATES_WRITTEN during the stop and got the count before the reset (0x5F); it now reads 3 us after the write and passes, and it fails (0x6E) on a copy of the reset control that returns to idle when the request falls in the discard. Two plain writes are at least 0.92 us apart, and no case has a stop that lasts that long, so a cancel by a second write is not covered.
 13. **The model's error-log order has been checked with an empty record FIFO.** The interface document lets the segmenter's drop entry come first when the record FIFO is empty. In `error_log_empty_fifo_order` (a CRC error, a link loss, an OPEN in an open batch, a wrong CLOSE count and a wrong CLOSE batch id, each 600 words after the batch's last record) the RTL of 961754e writes the receiver's entry first every time, which the model predicts, and the model now also gives the receiver's PROTOCOL and COUNT entries with their details. No stimulus has been found that puts the segmenter's entry first.
 14. **Unit LUT counts exceed the requirements' estimates** (dedup bank 2,347 against 1,600, output unit about 5,700 against 3,000, receiver 3,149 against 2,500); the design used 196 block RAMs against the estimated 150 at 0709456, and 198 at 480ab14 with the 130-bit vector FIFO (42,812 LUT4 against 42,103). The output core grew from 2,767 to 3,416 LUT4 out of context with the second set of four rounders. The receiver count was taken before the per-lane eye search was added (the whole design grew by about 1,400 LUT4 with it, run 032) and has not been measured again. The estimates are not targets.
-15. **Mean-pooling mode: built within its growth limit, its rate misses 72 M lookups/s.** The mode follows the specification (section Mean-pooling mode): the segmenter takes CONTROL[5] as a batch opens, the core writes each bag's magnitudes before their last two shifts and its aligned count, and one divider in the transmit domain divides and rounds one element a cycle (`rtl/out_mean_divider.sv`). At 6eed81a the growth is 555 LUT4 in the output unit (`make unit-size` against the base report of 2ec1d82, 5,831) and 15 in the segmenter, 570 against the limit of 582, with no EBR or multiplier, and the whole design grew by 572. The margin is inside the mapping's spread: functionally equal rewrites of the framer gave a unit growth between 521 and 581 (specification, Resources). The `out_unit` testbench checks mean bags against the exact rational mean and measures 11,488 core cycles for 256 mean bags, 74.8 transmit cycles a bag, 32.1 M lookups/s at 16 lookups a bag, against the rated 72 M: the limit holds one divider, and that divider still waits for the framer at each frame's tail and header. The full-length `rated_mix_mean` case (generator of e575f44, RTL of 6eed81a) gets every bag exact and sends a BAG frame every 81.9 transmit cycles, 29.30 M lookups/s in the steady state, and with lookups offered at 72 M/s its last-in to last-out time is 381.6 us against 200 us; it also trips the testbench's 600-cycle bound on a waiting read, which assumes the sum-mode drain of the vector FIFO (specification, Placement and rate). With lookups offered at the mean-mode rate the rated-mix latency is estimated at about 195 us, and serving would resume about 284 us after a retrain at the rated mix (the 100 us limit holds for batches of up to about 87 bags). No frame or register tells the far end which batches a CONTROL[5] write changed. Out of context the framer with the divider reaches 167.90 to 190.77 MHz on three placer seeds against the 200 MHz target (199.12 to 205.76 before), from the push decision into the word count. The short cases pass at 6eed81a except `register_access`, whose committed expectation still treats CONTROL[5] as reserved; with the reference model that takes the bit per batch, that case and the nine mean-mode short cases pass on this RTL. The four-state Icarus run passes on this RTL in sum mode (228,624 pin checks, no unknown, the planted X caught), and the planted-fault table passes with a fifth row in the divider's sticky, caught by the `out_unit` testbench. Place and route has not been run on the built mode.
+15. **Mean-pooling mode: built within its growth limit, its rate misses 72 M lookups/s.** The mode follows the specification (section Mean-pooling mode): the segmenter takes CONTROL[5] as a batch opens, the core writes each bag's magnitudes before their last two shifts and its aligned count, and one divider in the transmit domain divides and rounds one element a cycle (`rtl/out_mean_divider.sv`). At 6eed81a the growth is 555 LUT4 in the output unit (`make unit-size` against the base report of 2ec1d82, 5,831) and 15 in the segmenter, 570 against the limit of 582, with no EBR or multiplier, and the whole design grew by 572. The margin is inside the mapping's spread: functionally equal rewrites of the framer gave a unit growth between 521 and 581 (specification, Resources). The `out_unit` testbench checks mean bags against the exact rational mean and measures 11,488 core cycles for 256 mean bags, 74.8 transmit cycles a bag, 32.1 M lookups/s at 16 lookups a bag, against the rated 72 M: the limit holds one divider, and that divider still waits for the framer at each frame's tail and header. The full-length `rated_mix_mean` case (generator of e575f44, RTL of 6eed81a) gets every bag exact and sends a BAG frame every 81.9 transmit cycles, 29.30 M lookups/s in the steady state, and with lookups offered at 72 M/s its last-in to last-out time is 381.6 us against 200 us; it also trips the testbench's 600-cycle bound on a waiting read, which assumes the sum-mode drain of the vector FIFO (specification, Placement and rate). `one_row_full_mean` (29.62 M lookups/s) and `one_bag_full_mean` (42.69 M, the read-wait bound tripped too) get every bag exact. With lookups offered at the mean-mode rate the rated-mix latency is estimated at about 195 us, and serving would resume about 284 us after a retrain at the rated mix (the 100 us limit holds for batches of up to about 87 bags). No frame or register tells the far end which batches a CONTROL[5] write changed. Out of context the framer with the divider reaches 167.90 to 190.77 MHz on three placer seeds against the 200 MHz target (199.12 to 205.76 before), from the push decision into the word count. The short cases pass at 6eed81a except `register_access`, whose committed expectation still treats CONTROL[5] as reserved; with the reference model that takes the bit per batch, that case and the nine mean-mode short cases pass on this RTL. The four-state Icarus run passes on this RTL in sum mode (228,624 pin checks, no unknown, the planted X caught), and the planted-fault table passes with a fifth row in the divider's sticky, caught by the `out_unit` testbench. Place and route has not been run on the built mode.
 16. **Most unit testbenches run only in Verilator.** Icarus lacks the queues of structs and associative arrays they use.
 17. **The receiver's log entries have no top-level case, and two short cases expect the old log.** Since runs/042 each of the receiver's four log sources (LINK_LOSS, a rejected frame, COUNT, PROTOCOL detail 7) holds one entry, and the entries leave one a receive cycle in the order they arose, those of one cycle in that source order (interface document, section Registers). A source that logs again while its entry waits loses the new one, and the next entry out sets the log's overflow. The core's log takes a receiver entry only when it is out of reset and its holding register is free. The receiver testbench checks a link loss in the cycle of a CRC error and entries held while the error FIFO refuses; no top-level case covers coincident entries. Because entries now wait through a core reset, the LINK_LOSS entry (detail 4) of the flush that follows a core reset, soft or by a core PLL lock loss, is logged after the reset, where the RTL before dropped it. The interface document (section Registers) now gives that entry, and the reference model predicts it, so `retrain_request_resets` and `core_lock_loss_survivors` pass again. The entry carries the id of a batch still open in the receiver, which depends on where the ASIC's frames stand at the reset, so `core_lock_loss_survivors` waits 2 us after its last CLOSE before the lock loss, and the model still refuses a core lock loss with a batch open.
 18. **Some new checks have no failing stimulus.** The simulation check of the pool's ready stayed silent over every short case, which shows that the RTL agrees with the full decision but not that the check can see that fault. The SDRAM channel testbench's 30-cycle close check measures a close during a write burst, not the worst case of a READ that the specification derives. The crossing probe now plants multipliers: its good variant has a registered and an unregistered multiplier sharing one block's clock and reset wires, and the check fails on operands taken straight from the other clock, on an output register on the other clock and on a block whose clock nextpnr moved to CLK1. The early flags of the dedup bank, the segmenter and the SDRAM scheduler each have a simulation check that was seen failing on a planted stale version, but those plants were made in copies and are not part of any committed fault table; the update pool's two drain flag plants are in its fault table since commit 8be1465.
