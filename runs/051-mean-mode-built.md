@@ -1,4 +1,4 @@
-# Run 049: the mean-pooling mode built, its growth, timing and cases
+# Run 051: the mean-pooling mode built, its growth, timing and cases
 
 The runs were made on the branch `meanrtl`, based on main at 2ec1d82, while
 other simulations and place-and-route runs shared the machine at a load of
