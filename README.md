@@ -96,7 +96,7 @@ timing fixes of the SDRAM scheduler, update pool and dedup bank stage 4,
 run 046), two update write buffers a channel, the receiver, reset and
 update rules of the specification with their cases, the channel's head
 check (which lets the four-state run finish its batch), the gate-level
-`mixed_bags` case, a fault table of 33 early-flag plants, a route test in
+`mixed_bags` case, a fault table of 37 early-flag plants, a route test in
 the hold check, and the specification, model and design review of the
 mean-pooling mode, which is not built. Figures after the release are in
 their own table below, each with the commit or run that made it. The CI
@@ -146,10 +146,10 @@ change only the README and run records.
 
 | Item | Figure | Commit | Record |
 |---|---|---|---|
-| Short top-level cases | 91 of 92 pass (run under `make coverage`); `resume_behind_queued_batch` a listed miss (known issue 6) | 80f543a | `make coverage`, runs/049 |
-| Line coverage of the RTL over the passing short cases | 98.4 % (4,572 of 4,645 counted lines), every file at 90 % or more | 80f543a | `make coverage`, runs/049 |
-| Unit testbenches | 14 of 14 pass (new: SDRAM reset control, joint-reset crossings) | 66f0778 | `make unit` |
-| Model unit tests | 195 pass | 80f543a | `make model-test` |
+| Short top-level cases | 91 of 92 pass (run under `make coverage`); `resume_behind_queued_batch` a listed miss (known issue 6) | b6ac3d0 | `make coverage`, runs/049 |
+| Line coverage of the RTL over the passing short cases | 98.4 % (4,588 of 4,661 counted lines), every file at 90 % or more | b6ac3d0 | `make coverage`, runs/049 |
+| Unit testbenches | 14 of 14 pass (new: SDRAM reset control, joint-reset crossings; the channel testbench's head probe) | b6ac3d0 | `make unit` |
+| Model unit tests | 195 pass | b6ac3d0 | `make model-test` |
 | Full-length cases | 7 of 7 pass: rated mix 81.86 M lookups/s, 256-lookup batches 76.11, one row in every lookup 84.99, one bag 81.27, Zipf at 16 duplicates 84.95, all distinct 28.18; rated-mix latency 98.7 us | 69f3cc1 | runs/043 |
 | Resume after a retrain | `resume_after_retrain` 80.87 us, `resume_worst_point` 92.79 us, `credit_retrain_fifo_full` 87.20 us against 100 us; `resume_behind_queued_batch` 112.63 us (listed miss) | 69f3cc1 | runs/043 |
 | Place and route of the timing fixes | seeds 1 and 3 meet every clock (core 96.46 and 96.07, SDRAM 145.45 and 142.37 MHz); seed 2 misses SDRAM (130.14 MHz), seed 4 misses core (88.20 MHz); 61 to 177 minutes of routing | 8bb91c2 | runs/044 |
@@ -157,7 +157,7 @@ change only the README and run records.
 | Routing congestion | the products leave the multiplier row in 24 bits; seed 4 routed in 68 minutes against 187 on main | 0e9929b | runs/046 |
 | Four-state run | one UPDATE frame and one five-bag batch in Icarus: batch answered, 5 bags compared, 228,624 pin checks, no unknown; the planted unknown caught | 66f0778 | `make icarus-x`, runs/047 |
 | Gate-level cases | `smoke` and `mixed_bags` pass on the netlist, 28 slot reads | 2e4ea74 netlist | `make gate`, runs/047 |
-| Early-flag plants | 33 of 33 caught, clean units pass (new: the channel's `head_arrived`) | 80f543a | `make early-flag-faults`, runs/049 |
+| Early-flag plants | 37 of 37 caught, clean units pass (new: the channel's `head_arrived`, the slot map's `busy` and `last_step`, the segmenter's `clear_count` and `clear_bags`) | b6ac3d0 | `make early-flag-faults`, runs/049 |
 | Murphi models | insert pipeline with the stage 4 bypass 1,424,930 states in 60 s; 26 of 26 model faults caught | 0aca072 | `make -C formal mutants` |
 | Hold check | reads the routed netlist and stops when a global clock leaves the clock network; seed 2 of 961754e passes with a skew limit of 0.359 ns on every clock | 568d9f2 | `doc/timing_checks.rst` |
 | Mean-pooling specification | growth limit 582 LUT4; cheapest checked divider 168 LUT4 a quotient a cycle; no placement yet shown within the limit (known issue 15) | 0d1720f | `make divider-study`, `make unit-size` |
@@ -177,8 +177,8 @@ change only the README and run records.
 
 1. **Main misses the SDRAM clock on its committed seed.** In run 040 (release 1.0) seeds 3 and 4 missed the core clock in one dedup bank's stage 4, and in run 041 the two-entry readout missed SDRAM by 0.011 and 0.018 ns in channel 1's slot map and the pool's data memory. Commits 350c2ad (job flag and pool write from flops), 64fe1e3 (stage 4 bypass a cycle ahead) and 8bb91c2 (24-bit products) removed those paths: in run 044 seeds 1 and 3 meet every clock and no seed fails in stage 4, but seed 2 misses SDRAM at 130.14 MHz (channel 1, `map_busy` through the tag pop, slot map and queue pop into the request and return FIFOs, seven LUT levels) and seed 4 misses core at 88.20 MHz (a bank's write address through the segmenter's `advance`, update write enable and `free_now` into the scatter pointer, ten levels). At 5ab08e1, with the receiver rules and the update write buffers, seeds 2 and 1 meet every clock but SDRAM, 133.10 and 131.49 MHz, from the slot map into the channel (run 045). None of these paths has been shortened. `flow/setup_paths.py` lists every failing endpoint.
 2. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives every sink of a global clock net zero delay in its SDF, and the Trellis timing database has no delay for the primary clock network, so no per-path skew can be derived; the data sheet's primary clock skew for the -8 grade was not found in the material searched and has not been read. `flow/hold_check.py` therefore still adds 0.30 ns, a figure of ours, and reports each clock's skew limit. On seed 2 of 961754e every clock meets hold with a worst slack of 0.059 ns, a limit of 0.359 ns (0.383 ns between registers in different tiles). Since 3a59470 the check reads `routed.json` and stops if a global clock leaves the clock network. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
-3. **Line coverage is measured over the short cases alone.** Every RTL file is at 90 % of its lines or more since `sdram_reset_board_in_stop` reached the last line of `sdram_reset_ctrl` (a board reset during the stop of an SDRAM soft reset). The total is 98.4 % (4,572 of 4,645 counted lines over the 91 passing short cases, commits d3d1163 and 80f543a, runs/049), against 98.4 % (4,570) at 2ec1d82 and 97.9 % at release 1.0. The lowest files are `fulton_emb_top` (94.4 %, 14 port connections and nets that do not toggle both ways, among them the PLL lock inputs and the receiver's error-log connections) and `reg_errlog` (94.6 %, its two overflow lines: an entry that the receiver marks lost, and a source offering while its holding register is still full). No short case reaches either. For the first, a receiver source must write twice while the error FIFO is held in reset by a core PLL lock loss, and the ASIC model sends no frame during a lock loss. `sdram_reset_ctrl` was at 96.8 % (30 of 31) at 2ec1d82, against 84.8 % in runs/042 at 0d19c5c, and commit 14aeb92 rewrote it between the two. `fe_pkg` has no counted line: its two CRC functions are evaluated only by the elaborator (constant functions of `out_framer`), and the coverage report names such a package instead of failing it. A package with no code at all still fails the report, as its self-test checks.
-4. **The gate-level run is two-state, and the four-state run sends one batch.** `make icarus-x` sends `four_state_batch` (one UPDATE frame, one five-bag batch). At 2e4ea74 the batch was not answered: the channel's registered epoch check was taken from the request FIFO's output while it was empty, which is unknown in four-state and stale in the device, so a head arriving in an empty queue could use the check of the entry before it. Since 66f0778 such a head waits one cycle, and the run passes (5 bags compared, 228,624 pin checks, no unknown). The simulation check added with it stayed silent over the 84 short cases run without the fix, because with heads in request order the stale check and the live one always agree: the epoch window is either empty, so no entry passes, or holds the epoch of the next head. So the harm of the old RTL was the unknown in four-state. The channel testbench now shows the last entry at the output of an empty request FIFO and probes a head outside the window one cycle after the queue emptied. The check fires there on a copy without the fix and on a copy with `head_arrived` a cycle late (row `channel_head_arrived` of the early-flag fault table), and the fixed channel passes. Verilog's X-optimism in `if` and `case` can still hide an unknown. The pool's free-order check is not compiled in Icarus. The gate-level run (`smoke` and `mixed_bags`) is zero-delay and two-state. Neither run is part of CI (runs/047).
+3. **Line coverage is measured over the short cases alone.** Every RTL file is at 90 % of its lines or more since `sdram_reset_board_in_stop` reached the last line of `sdram_reset_ctrl` (a board reset during the stop of an SDRAM soft reset). The total is 98.4 % (4,588 of 4,661 counted lines over the 91 passing short cases, commit b6ac3d0, runs/049), against 98.4 % (4,570 of 4,645) at 2ec1d82 and 97.9 % at release 1.0. The lowest files are `fulton_emb_top` (94.4 %, 14 port connections and nets that do not toggle both ways, among them the PLL lock inputs and the receiver's error-log connections) and `reg_errlog` (94.6 %, its two overflow lines: an entry that the receiver marks lost, and a source offering while its holding register is still full). No short case reaches either. For the first, a receiver source must write twice while the error FIFO is held in reset by a core PLL lock loss, and the ASIC model sends no frame during a lock loss. `sdram_reset_ctrl` was at 96.8 % (30 of 31) at 2ec1d82, against 84.8 % in runs/042 at 0d19c5c, and commit 14aeb92 rewrote it between the two. `fe_pkg` has no counted line: its two CRC functions are evaluated only by the elaborator (constant functions of `out_framer`), and the coverage report names such a package instead of failing it. A package with no code at all still fails the report, as its self-test checks.
+4. **The gate-level run is two-state, and the four-state run sends one batch.** `make icarus-x` sends `four_state_batch` (one UPDATE frame, one five-bag batch). At 2e4ea74 the batch was not answered: the channel's registered epoch check was taken from the request FIFO's output while it was empty, which is unknown in four-state and stale in the device, so a head arriving in an empty queue could use the check of the entry before it. Since 66f0778 such a head waits one cycle, and the run passes (5 bags compared, 228,624 pin checks, no unknown). The simulation check added with it stayed silent over the 84 short cases run without the fix, because with heads in request order the stale check and the live one always agree: the epoch window is either empty, so no entry passes, or holds the epoch of the next head. So the harm of the old RTL was the unknown in four-state. The channel testbench now shows the last entry at the output of an empty request FIFO and probes a head outside the window one cycle after the queue emptied. The check fires there on a copy without the fix and on a copy with `head_arrived` a cycle late (row `channel_head_arrived` of the early-flag fault table), and the fixed channel passes (runs/049). Verilog's X-optimism in `if` and `case` can still hide an unknown. The pool's free-order check is not compiled in Icarus. The gate-level run (`smoke` and `mixed_bags`) is zero-delay and two-state. Neither run is part of CI (runs/047).
 5. **Routing takes up to four hours a seed.** The seeds of run 040 took 97, 148, 189 and 238 minutes of routing (seeds 2, 1, 3 and 4), with up to six place-and-route runs and other simulations on the machine, so `make full` took 258 minutes; seed 4 of main took 187 minutes in run 046. Router1's queue of arcs falls slowly on the slow seeds (about 6,500 arcs every ten minutes) and then runs out. Run 046 estimated the demand per tile (`flow/congestion_map.py`) and read router2's overuse on seed 4: it sits in the multiplier row that holds 50 of the engines' 64 multipliers and the rows between it and the block RAM row below, where the products travel to the adders and the 2,304-bit readout bus reaches the output core, and on some seeds in the top block RAM row, where a dedup bank's way memories land beside the SDRAM-side FIFOs and the pool. The engines now take 24 product bits from each multiplier (commit 0e9929b), and seed 4 of that netlist routed in 68 minutes and met every clock, but with 1.5 % of margin on the core against 9 % on main, and seeds 1 to 3 have not been routed. Seed 2's new placement has the top-row spot. `FLOORPLAN_WAYS=1` holds the way memories out of that row and removes it in the estimate (342 to 231 tiles over supply), but no routed run has used it (runs/046).
 6. **Serving does not resume within 100 us of a retrain at every point.** In release 1.0 `resume_after_retrain` was a listed miss at 103.21 us. The resume time runs from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, and the first new batch waits behind the batches live at the loss along two chains (specification, section Resume after a retrain): the bag-state copies, which free only when a link-paced 256-bag readout has gone into the vector FIFO (41.5 to 46.1 us each), and its channel, where the rows of the batch closed before the loss wait for the accumulators of the batch in readout and the 128 updates of a full update credit follow them. The specification's earlier sum missed the channel chain and took 0.2 us an update where a channel with one write buffer needed 0.40 us. At commit c8857c4 `resume_worst_point` (the worst point of the channel chain, 117.8 us by the sum) took 117.43 us and `resume_behind_queued_batch` 137.47 us. Two write buffers per channel (the next update is fetched from the pool while the one before is written) bring an update to 0.20 us: `resume_worst_point` now passes at 92.79 us (92.2 us by the sum), and the worst point of the sum without queued batches is the bag-state chain at 96.5 us, 3.5 us of margin, which no case builds. `resume_behind_queued_batch` stays a listed miss at 112.63 us (`tests/known_failures.txt`). When a complete batch waits in the record FIFO for its bag-state copy at the loss, each such batch adds one more readout, and the credit rules let the ASIC queue many, so no design change of the core bounds the resume time there; meeting the limit needs a rule on what the ASIC may queue, which the requirements do not give. Three earlier attempts: the narrow eye search on a retrain (103.21 us, it moved LINK_UP but not the first read), a fourth bag-state copy (57.45 us on `resume_after_retrain`, but the worst point moves one batch deeper; the segmenter's out-of-context figure fell from 156.67 to 148.63 MHz; not in the design) and two entries a vector FIFO word (693d575, `resume_after_retrain` 92.62 us, 80.87 us with two write buffers).
 7. **Events in a crossing synchronizer at a reset are lost, and no top-level case measures it.** The receive event counts, the update-loss count and, since commit dec9d33, the retrain request from CONTROL[8] cross with both sides reset together (`JOINT_RESET` of `cdc_pulse`), which removed the overcount of up to 63 that made UPDATES_LOST read 128 and UPDATES_IN 56 too many (`drop_after_close_full_registers` and `drop_at_scatter_end_sweep` pass since commit 1cdf9d8). The price is that events still in the synchronizer at the reset are not counted and a retrain request still in it is dropped. Since commit 73dbe7a the interface document (Collisions by resource, Registers) gives the outcome: a receive reset can leave HEADER_ERRORS up to 3 short, CRC_ERRORS, FRAMES_DISCARDED and UPDATE_FRAMES_OUT_OF_ORDER up to 2, RETRAINS and UPDATES_IN up to 1, a loss of the SDRAM PLL lock in a discard UPDATES_LOST up to 5, and a retrain request can be lost only to CONTROL[2] in the same write, a board reset or a core PLL lock loss. A request written in the access that clears CONTROL[2] passes three of its seven cycles (the earlier reading of one or two was wrong) and restarts the first training. The `cdc_joint` unit testbench (14aeb92) measures the window (48 and 51 ns in zero-delay simulation against bounds of 51.1 and 51.9 ns) and the three cycles at 200 clock phases; the late-resolving synchronizer flop that the bounds allow for is not simulated, and no top-level case has been written.

@@ -1,8 +1,11 @@
 # Run 049: coincident receiver log entries, the SDRAM reset stop and the channel's head check
 
 The runs were made on the branch `gaps16`, based on main at 2ec1d82, whose
-RTL they did not change. The machine ran other simulations beside them, at a
-load of 8 to 16 on 15 cores.
+RTL they did not change. Main's slot map, segmenter and channel changes
+(3c42c87, 895abae, 992c0e3) were merged into the branch afterwards (2bad4ff,
+b6ac3d0), and the new cases, the fault table and coverage were run again on
+them. The machine ran other simulations beside them, at a load of 8 to 16 on
+15 cores.
 
 ## Which receiver entries can arise in one cycle
 
@@ -127,12 +130,21 @@ early-flag fault table.
 | `make early-flag-faults` | 80f543a | 33 of 33 caught, the three clean units pass, 486 s |
 | `make model-test` | 80f543a | 195 pass |
 | `make cases-check` | 80f543a | pass |
+| the three new cases with both traces | 2bad4ff, b6ac3d0 | pass, the traces above unchanged to the cycle |
+| `make early-flag-faults` | 2bad4ff | 37 of 37 caught (four rows came with main), clean units pass, 563 s |
+| `make coverage` | 2bad4ff | 91 pass, one listed miss; 98.4 % (4,581 of 4,654), every file at 90 % or more |
+| `make unit` | 2bad4ff | 14 of 14 pass |
+| `make early-flag-faults` | b6ac3d0 | 37 of 37 caught, clean units pass, 591 s |
+| `make coverage` | b6ac3d0 | 91 pass, one listed miss; 98.4 % (4,588 of 4,661), every file at 90 % or more, the same uncovered lines as at 80f543a |
+| channel testbench on a copy without `!head_arrived` | b6ac3d0 | fails with the epoch check at 1329.84 us |
+| `make model-test`, `make cases-check` | b6ac3d0 | 195 pass, pass |
+| `make unit` | b6ac3d0 | 14 of 14 pass |
 
-Line coverage by file at 80f543a (counted lines, covered):
+Line coverage by file at b6ac3d0, with main's changes merged (counted lines, covered):
 
 | File | Lines | Covered | Percent |
 |---|---|---|---|
-| batch_segmenter | 466 | 453 | 97.2 % |
+| batch_segmenter | 472 | 459 | 97.2 % |
 | cdc_async_fifo, cdc_handshake, cdc_pulse, cdc_reset_sync, cdc_sync | 149 | 149 | 100 % |
 | clock_reset | 24 | 23 | 95.8 % |
 | dedup_bank | 323 | 313 | 96.9 % |
@@ -153,11 +165,11 @@ Line coverage by file at 80f543a (counted lines, covered):
 | rx_crc_pkg, rx_credit, rx_lane, rx_queue, rx_update_stage | 206 | 206 | 100 % |
 | rx_parser | 634 | 629 | 99.2 % |
 | scatter | 202 | 200 | 99.0 % |
-| sdram_channel, sdram_phy, sdram_reset_ctrl, sdram_scheduler | 569 | 569 | 100 % |
-| sdram_slot_map | 37 | 36 | 97.3 % |
+| sdram_channel, sdram_phy, sdram_reset_ctrl, sdram_scheduler | 575 | 575 | 100 % |
+| sdram_slot_map | 41 | 40 | 97.6 % |
 | skid_buffer | 20 | 20 | 100 % |
 | update_pool | 304 | 297 | 97.7 % |
-| total | 4,645 | 4,572 | 98.4 % |
+| total | 4,661 | 4,588 | 98.4 % |
 
 `fe_pkg` has no counted line (its functions are evaluated only by the
 elaborator). `reg_errlog`'s two uncovered lines are its overflow on an entry

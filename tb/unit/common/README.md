@@ -51,8 +51,8 @@ before anything runs.
 | Unit | Flags planted |
 |---|---|
 | `dedup_bank` | `busy_buf`, `scan_free`, `s3_follow`, `s4_bypass` |
-| `batch_segmenter` | `sequence_full`, `sequence_last`, `open_live`, `slot_free`, `alloc_free`, `l3_go`, `l3_multi`, `l3_open`, `done_epoch`, `out_ready`, `out_dropped`, `out_failed`, `flushing`, `flush_drain` |
-| `sdram_channel` | the scheduler's `beat_header`, `beat_data`, `beat_idle`, `beat_row`, `beat_low`, `beat_tag`, `column_go_q`, `running`, `closing`, `quiet`, `any_open`, `precharge_all_ok`, `all_rested`, and the channel's `job_valid` and `head_arrived` |
+| `batch_segmenter` | `sequence_full`, `sequence_last`, `open_live`, `slot_free`, `alloc_free`, `l3_go`, `l3_multi`, `l3_open`, `done_epoch`, `out_ready`, `out_dropped`, `out_failed`, `flushing`, `flush_drain`, `clear_count`, `clear_bags` |
+| `sdram_channel` | the scheduler's `beat_header`, `beat_data`, `beat_idle`, `beat_row`, `beat_low`, `beat_tag`, `column_go_q`, `running`, `closing`, `quiet`, `any_open`, `precharge_all_ok`, `all_rested`, the slot map's `busy` and `last_step`, and the channel's `job_valid` and `head_arrived` |
 
 A late `head_arrived` is seen only by the channel testbench's probe, a head
 outside the epoch window that arrives one cycle after the request queue
