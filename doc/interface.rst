@@ -191,8 +191,8 @@ handshakes have crossed again.
      - RW
      - [0] core soft reset (self-clearing, reads 0), [1] SDRAM soft reset,
        [2] receive soft reset, [3] transmit soft reset, [4] serve enable
-       (1 after reset), [5] mean mode (reads back, no effect until the
-       mode is built, then taken per batch at OPEN),
+       (1 after reset), [5] mean mode (taken per batch as it opens,
+       cleared by a core reset),
        [8] retrain request (self-clearing, reads 0), [9] clear counters
        and STATUS[8] (self-clearing, reads 0), [10] clear TABLE_SUSPECT
        (self-clearing, reads 0)
@@ -738,7 +738,10 @@ Registers
        copy or serve enable. No batch mixes summed and averaged bags.
    * - CONTROL[5] written while a batch is in readout
      - The batch is read out and sent to its last frame in the mode it was
-       opened with. Batches already closed behind it keep theirs too.
+       opened with. A batch closed behind it keeps its mode only if its
+       OPEN has been taken. With three batches live, the OPEN of the fourth
+       waits for a bag-state copy even after its CLOSE has arrived, and
+       that batch takes the new mode.
    * - CONTROL[5] written in the first cycle after a core reset
      - The write is taken like any other. The reset cleared CONTROL, so until
        then the mode is off, and the written mode applies to the first batch

@@ -98,7 +98,7 @@ update rules of the specification with their cases, the channel's head
 check (which lets the four-state run finish its batch), the gate-level
 `mixed_bags` case, a fault table of 37 early-flag plants, a route test in
 the hold check, and the specification, model and design review of the
-mean-pooling mode, which is not built. Figures after the release are in
+mean-pooling mode, and the mode itself (known issue 15). Figures after the release are in
 their own table below, each with the commit or run that made it. The CI
 run (`.ci/run` on a clean clone with an empty HOME) passed at 17a4928 in
 13.3 minutes (88 short cases pass, one listed miss); the commits after it
@@ -169,9 +169,9 @@ change only the README and run records.
 | Every clock on the committed seed and one other, on main | SDRAM 133.10 MHz on seed 2, 131.49 on seed 1 | 133.33 MHz | 5ab08e1 | runs/045 |
 | `make full` on main, release 1.1 | not run | every stage passes at one commit | | |
 | Resume behind a queued batch | 112.63 us | 100 us | 69f3cc1 | runs/043 |
-| Mean-pooling mode | not built; 36.9 M lookups/s estimated within the limit | 72 M lookups/s, growth within 582 LUT4 | 0d1720f | known issue 15 |
+| Mean-pooling mode | built; growth 570 LUT4; 32.1 M lookups/s at 16 lookups a bag in the `out_unit` testbench | 72 M lookups/s, growth within 582 LUT4 | 6eed81a | known issue 15 |
 | Hold skew from a supported source | assumed 0.30 ns; limit 0.359 ns | data sheet or database figure | 568d9f2 | known issue 2 |
-| Transmit side out of context | the framer 201.13 MHz | 200 MHz | d2fd1e3 | runs/041 |
+| Transmit side out of context | the framer with the mean divider 167.90, 174.46 and 190.77 MHz on placer seeds 1 to 3 (199.36, 205.76 and 199.12 at 2ec1d82) | 200 MHz | 6eed81a | known issue 15 |
 
 ## Known issues
 
@@ -189,7 +189,7 @@ change only the README and run records.
 12. **An SDRAM soft reset cut short: checked, not cancelled.** The specification has the reset run to its end once its stop has begun. `sdram_reset_cut_short` writes CONTROL[0] and CONTROL[1] together, so the core reset clears CONTROL[1] about nine QSPI clocks later while channel 0 still writes the updates in its window and a batch's reads wait behind them. A trace of the case at commit f6fbd60 shows the SDRAM reset control leaving idle 0.73 us after the write starts, CONTROL[1] clearing 0.44 us later in the pool's discard, the domain reset 0.56 us after that and the core's copy of UPDATES_WRITTEN[0] at 0 within 30 ns, so the RTL was right. The case read UPDATES_WRITTEN during the stop and got the count before the reset (0x5F); it now reads 3 us after the write and passes, and it fails (0x6E) on a copy of the reset control that returns to idle when the request falls in the discard. Two plain writes are at least 0.92 us apart, and no case has a stop that lasts that long, so a cancel by a second write is not covered.
 13. **The model's error-log order has been checked with an empty record FIFO.** The interface document lets the segmenter's drop entry come first when the record FIFO is empty. In `error_log_empty_fifo_order` (a CRC error, a link loss, an OPEN in an open batch, a wrong CLOSE count and a wrong CLOSE batch id, each 600 words after the batch's last record) the RTL of 961754e writes the receiver's entry first every time, which the model predicts, and the model now also gives the receiver's PROTOCOL and COUNT entries with their details. No stimulus has been found that puts the segmenter's entry first.
 14. **Unit LUT counts exceed the requirements' estimates** (dedup bank 2,347 against 1,600, output unit about 5,700 against 3,000, receiver 3,149 against 2,500); the design used 196 block RAMs against the estimated 150 at 0709456, and 198 at 480ab14 with the 130-bit vector FIFO (42,812 LUT4 against 42,103). The output core grew from 2,767 to 3,416 LUT4 out of context with the second set of four rounders. The receiver count was taken before the per-lane eye search was added (the whole design grew by about 1,400 LUT4 with it, run 032) and has not been measured again. The estimates are not targets.
-15. **Mean-pooling mode is not built, and its rate will miss 72 M lookups/s.** The specification (section Mean-pooling mode) fixes its result, its operands and rounding, its placement and the CONTROL[5] rule, and the reference model forms the result in the divider's steps, checked against the rational mean over every count from 1 to 4096. The growth limit is 582 LUT4, a tenth of the output unit's 5,824 at commit 2e4ea74 (`make unit-size`). The cheapest checked divider is 168 LUT4 for one quotient a cycle (`make divider-study`, commit 4b96cea), so four in the core are 672 alone, and two in the transmit domain are estimated at 650 to 750 with what joins them. The limit holds: one divider in the transmit domain, estimated at 490 to 590 LUT4, gives 36.9 M lookups/s at 16 lookups a bag, and the 200 us rated-mix latency then holds only for lookups offered at that rate. These figures are estimates until the mode is built; the count preparation and rounding pieces were synthesized but not simulated. A prototype of the readout's FIFO word with dividend words since measures the packing at 293 LUT4 instead of 60 to 130 (`make divider-study`, commit d9a48ae), which puts the single divider at about 720 to 750 LUT4, so no placement is yet shown within the limit. A CREDIT frame between every two mean BAG frames would also hold the divider about 7 cycles a bag (32.9 M lookups/s) unless two more entries wait ahead of the framer, and no frame or register tells the far end which batches a CONTROL[5] write changed. Serving would also resume about 226 us after a retrain at the rated mix in mean mode (the 100 us limit holds only for batches of up to about 110 bags), because the divider paces the two readouts that the first new batch waits for. These are open rows of the design review.
+15. **Mean-pooling mode: built within its growth limit, its rate misses 72 M lookups/s.** The mode follows the specification (section Mean-pooling mode): the segmenter takes CONTROL[5] as a batch opens, the core writes each bag's magnitudes before their last two shifts and its aligned count, and one divider in the transmit domain divides and rounds one element a cycle (`rtl/out_mean_divider.sv`). At 6eed81a the growth is 555 LUT4 in the output unit (`make unit-size` against the base report of 2ec1d82, 5,831) and 15 in the segmenter, 570 against the limit of 582, with no EBR or multiplier, and the whole design grew by 572. The margin is inside the mapping's spread: functionally equal rewrites of the framer gave a unit growth between 521 and 581 (specification, Resources). The `out_unit` testbench checks mean bags against the exact rational mean and measures 11,488 core cycles for 256 mean bags, 74.8 transmit cycles a bag, 32.1 M lookups/s at 16 lookups a bag, against the rated 72 M: the limit holds one divider, and that divider still waits for the framer at each frame's tail and header. With lookups offered at the mean-mode rate the rated-mix latency is estimated at about 183 us, and serving would resume about 260 us after a retrain at the rated mix (the 100 us limit holds for batches of up to about 95 bags). No frame or register tells the far end which batches a CONTROL[5] write changed. Out of context the framer with the divider reaches 167.90 to 190.77 MHz on three placer seeds against the 200 MHz target (199.12 to 205.76 before), from the push decision into the word count. The short cases pass at 6eed81a except `register_access`, whose committed expectation still treats CONTROL[5] as reserved; with the reference model that takes the bit per batch, that case and the nine mean-mode short cases pass on this RTL. The four-state Icarus run passes on this RTL in sum mode (228,624 pin checks, no unknown, the planted X caught), and the planted-fault table passes with a fifth row in the divider's sticky, caught by the `out_unit` testbench. Place and route has not been run on the built mode.
 16. **Most unit testbenches run only in Verilator.** Icarus lacks the queues of structs and associative arrays they use.
 17. **The receiver's log entries have no top-level case, and two short cases expect the old log.** Since runs/042 each of the receiver's four log sources (LINK_LOSS, a rejected frame, COUNT, PROTOCOL detail 7) holds one entry, and the entries leave one a receive cycle in the order they arose, those of one cycle in that source order (interface document, section Registers). A source that logs again while its entry waits loses the new one, and the next entry out sets the log's overflow. The core's log takes a receiver entry only when it is out of reset and its holding register is free. The receiver testbench checks a link loss in the cycle of a CRC error and entries held while the error FIFO refuses. At top level the stimulus can make two of the four sources write in one receive cycle, and two cases do: `record_queue_open_lost_link_loss` (LINK_LOSS and PROTOCOL detail 7, a TRAIN word right after an OPEN that the record queue refuses) and `record_queue_overrun_crc_error` (CRC and PROTOCOL detail 7, the last record of a frame lost and its CRC failing). Both log in source order, as the model predicts, and `+rx_log_trace` shows the two sources writing in one cycle. COUNT and PROTOCOL detail 7 never write in one cycle, because an overrun is not taken in the cycle after a 4097th lookup, and a COUNT comes at least one cycle before the errors of its frame's end. A link loss caused by a word on the link writes three receive cycles after that word, when no other source can write but the overrun of an OPEN just before it. Three or four entries in one cycle would need a loss from a retrain request or a service flush in the cycle of a trailer, and the stimulus cannot aim one because register writes wait for the link to drain. Because entries now wait through a core reset, the LINK_LOSS entry (detail 4) of the flush that follows a core reset, soft or by a core PLL lock loss, is logged after the reset, where the RTL before dropped it. The interface document (section Registers) now gives that entry, and the reference model predicts it, so `retrain_request_resets` and `core_lock_loss_survivors` pass again. The entry carries the id of a batch still open in the receiver, which depends on where the ASIC's frames stand at the reset, so `core_lock_loss_survivors` waits 2 us after its last CLOSE before the lock loss, and the model still refuses a core lock loss with a batch open.
 18. **Some new checks have no failing stimulus.** The simulation check of the pool's ready stayed silent over every short case, which shows that the RTL agrees with the full decision but not that the check can see that fault. The SDRAM channel testbench's 30-cycle close check measures a close during a write burst, not the worst case of a READ that the specification derives. The crossing probe now plants multipliers: its good variant has a registered and an unregistered multiplier sharing one block's clock and reset wires, and the check fails on operands taken straight from the other clock, on an output register on the other clock and on a block whose clock nextpnr moved to CLK1. The early flags of the dedup bank, the segmenter and the SDRAM scheduler each have a simulation check that was seen failing on a planted stale version, but those plants were made in copies and are not part of any committed fault table; the update pool's two drain flag plants are in its fault table since commit 8be1465.

@@ -144,7 +144,10 @@ batch, which fills the pipeline. The steady-state window starts after both,
 so it needs at least two complete batches. The latency of a batch runs
 from the end of its last LOOKUPS frame on the link to its last BAG frame.
 The worst one is printed for every case with a rate, and a case with a
-`latency_us` line fails when it is above that.
+`latency_us` line fails when it is above that. The same cases print the mean
+spacing of BAG frames over the readouts of 64 bags or more, from the first
+bag to the last, in ns and in transmit cycles, which shows the pace of the
+mean-mode divider. It is only reported and checks nothing.
 
 ## Resume after a retrain
 
@@ -235,7 +238,9 @@ The receive side samples each lane half a bit after every forwarded clock
 edge, locks each lane's bit phase on eight TRAIN bytes in a row and deskews
 the lanes on ALIGN. A frame with a bad CRC, non-zero padding or a word between
 frames that is not IDLE, TRAIN, ALIGN or a frame start is an error, except for
-the one frame a transmit or board reset may cut short.
+the one frame a transmit or board reset may cut short. A core reset finishes
+the frame on the wire with an inverted CRC, so one frame with a bad CRC is
+let through from the start of a core reset until its FLUSH arrives.
 
 ## Numbered UPDATE frames
 
