@@ -139,6 +139,7 @@ early-flag fault table.
 | channel testbench on a copy without `!head_arrived` | b6ac3d0 | fails with the epoch check at 1329.84 us |
 | `make model-test`, `make cases-check` | b6ac3d0 | 195 pass, pass |
 | `make unit` | b6ac3d0 | 14 of 14 pass |
+| the three new cases, `make cases-check`, `make model-test` | 3d38a2a (main's mean mode merged) | 3 pass with the same traces; pass; 205 pass |
 
 Line coverage by file at b6ac3d0, with main's changes merged (counted lines, covered):
 
