@@ -186,3 +186,6 @@ four-state runs were not run, as the RTL did not change. The four-state
 testbench and `tb_top` were compiled in Icarus with the changed link model
 and monitors, and not run there. No top-level case has three or four
 receiver sources writing in one cycle, or an entry lost in the receiver.
+With main's mean mode merged (3d38a2a) only the three new cases, the case
+check and the model tests were run, not the rest of the short cases,
+coverage, the unit testbenches or the fault table.
