@@ -1,4 +1,4 @@
-# Run 048: mean-mode cases on the first wired mean mode
+# Run 048: mean-mode cases on the wired mean mode
 
 The mean-mode cases of the case generator (nine short, three full length)
 ran with the testbench of commit a6150e9 against the RTL of commit 6ea6b93,
@@ -45,8 +45,10 @@ The full-length cases ran from `python3 -m model.gen_cases --full`, and
 0dc12bf, where the framer loads the next mean descriptor as soon as the
 divider has taken the last element of a bag, and on commit ebf6244, which
 registers those conditions a cycle ahead and spaces the interval CREDIT
-frames at 160 words while mean frames go. The short suite gave the same 97
-passes on both.
+frames at 160 words while mean frames go. Commit 6eed81a, the head of the
+mode's RTL when this record was written, gave the figures of ebf6244 to the
+last digit in every case of the table. The short suite gave the same 97
+passes on all three.
 
 ```
 [4922525000] BAG frames every 604.9 ns (90.7 transmit cycles) in 24 readouts of 64 bags or more, slowest 614.1 ns
@@ -65,11 +67,15 @@ passes on both.
 | | worst latency, BAG spacing | 428.5 us, 90.4 | 388.9 us, 78.8 | 396.2 us, 81.0 |
 | | result | fails rate | the same | the same |
 | `one_bag_full_mean` | steady state, whole run (M/s) | 39.50, 39.80 | 43.57, 43.65 | 42.69, 42.82 |
-| | worst latency, BAG spacing | 308.1 us, 90.8 | 272.9 us, 79.5 | 81.8 |
+| | worst latency, BAG spacing | 308.1 us, 90.8 | 272.9 us, 79.5 | 280.2 us, 81.8 |
 | | result | fails rate, read wait | the same | the same |
 | `rated_mix` (sum) | steady state, latency, spacing | 81.86 M/s, 98.7 us, 26.7 | the same | the same |
 
-`rated_mix` passes on all three, with the figures of main in run 043.
+`rated_mix` passes on every commit, with the figures of main in run 043.
+The `out_unit` testbench gives 74.8 transmit cycles a mean bag at 6eed81a,
+so the whole design adds about 7 cycles a bag to it, most of them the
+CREDIT frames of the rated mix and the readout's wait for free walk
+cycles.
 
 Every bag value, row count and scatter end matched the model in the three
 mean cases. The specification estimates 65 transmit cycles a mean bag (36.9
