@@ -517,7 +517,7 @@ affected.
        at 60 free words, up to 57 words follow it, and it waits for a free
        walk cycle until the fill falls below the ``rd_urgent`` mark of 36
        words, about 12.8 bags. That is 498 core cycles at 65 transmit
-       cycles a bag but 608 at the 79.4 measured on 0dc12bf, against the
+       cycles a bag but 627 at the 81.9 measured on 6eed81a, against the
        testbench's 600 cycles from the sum-mode readout.
      - minor
      - Open. No result is wrong, but the specification gives no bound on

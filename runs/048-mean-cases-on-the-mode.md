@@ -73,9 +73,8 @@ passes on all three.
 
 `rated_mix` passes on every commit, with the figures of main in run 043.
 The `out_unit` testbench gives 74.8 transmit cycles a mean bag at 6eed81a,
-so the whole design adds about 7 cycles a bag to it, most of them the
-CREDIT frames of the rated mix and the readout's wait for free walk
-cycles.
+so the whole design adds about 7 cycles a bag to it. Where they go has
+not been traced.
 
 Every bag value, row count and scatter end matched the model in the three
 mean cases. The specification estimates 65 transmit cycles a mean bag (36.9
@@ -92,8 +91,8 @@ sum-mode readout (specification, section Readout). A mean-mode read is
 raised at 60 free words, up to 57 more words can be written behind it, and
 it then waits for a free walk cycle until the fill falls below the
 `rd_urgent` mark of 36 words. That is about 217 words or 12.8 bags, 498
-core cycles at the estimated 65 transmit cycles a bag but 608 at 79.4 and
-694 at 90.7. The specification gives no bound on the wait in mean mode, so
+core cycles at the estimated 65 transmit cycles a bag but 608 at 79.4, 627
+at 81.9 and 694 at 90.7. The specification gives no bound on the wait in mean mode, so
 the check was left as it is, and both failures stay until the bag time or
 the bound is settled.
 
