@@ -5,7 +5,8 @@ ran with the testbench of commit a6150e9 against the RTL of commit 6ea6b93,
 the first in which CONTROL[5] reaches the segmenter, the output core and the
 framer's divider. Every averaged bag came out exact, in every case. The
 mode misses its rate and latency by more than the specification's estimate,
-because a mean bag takes about 91 transmit cycles instead of 65.
+because a mean bag takes about 82 transmit cycles at the head of the mode's
+RTL (91 at 6ea6b93) instead of 65.
 
 Before the run, main's RTL (commit 2ec1d82, where the bit has no effect)
 failed all nine mean cases and `register_access`, each at its first
@@ -57,7 +58,7 @@ passes on all three.
 [1157571111] %Error: ... a read of bag 19 waited more than 600 cycles
 ```
 
-| Case | Figure | 6ea6b93 | 0dc12bf | ebf6244 |
+| Case | Figure | 6ea6b93 | 0dc12bf | ebf6244, 6eed81a |
 |---|---|---|---|---|
 | `rated_mix_mean` | steady state, whole run (M/s) | 26.45, 25.77 | 30.20, 29.30 | 29.30, 28.46 |
 | | worst latency (limit 200 us) | 426.0 us | 368.6 us | 381.6 us |
@@ -92,10 +93,10 @@ raised at 60 free words, up to 57 more words can be written behind it, and
 it then waits for a free walk cycle until the fill falls below the
 `rd_urgent` mark of 36 words. That is about 217 words or 12.8 bags, 498
 core cycles at the estimated 65 transmit cycles a bag but 608 at 79.4, 627
-at 81.9 and 694 at 90.7. The specification gives no bound on the wait in mean mode, so
-the check was left as it is, and both failures stay until the bag time or
-the bound is settled.
+at 81.9 and 694 at 90.7. The specification gives no bound on the wait in
+mean mode, so the check was left as it is, and both failures stay until the
+bag time or the bound is settled.
 
-Not run: the full-length sum cases other than `rated_mix` on 6ea6b93, the
+Not run: the full-length sum cases other than `rated_mix` on the mode's RTL, the
 mean cases under Icarus and on the netlist, and a mean-mode resume case at
 the worst point of the bag-state chain, which is not written.
