@@ -1,11 +1,12 @@
-# Run 048: mean-mode cases on the first wired mean mode
+# Run 048: mean-mode cases on the wired mean mode
 
 The mean-mode cases of the case generator (nine short, three full length)
 ran with the testbench of commit a6150e9 against the RTL of commit 6ea6b93,
 the first in which CONTROL[5] reaches the segmenter, the output core and the
 framer's divider. Every averaged bag came out exact, in every case. The
 mode misses its rate and latency by more than the specification's estimate,
-because a mean bag takes about 91 transmit cycles instead of 65.
+because a mean bag takes about 82 transmit cycles at the head of the mode's
+RTL (91 at 6ea6b93) instead of 65.
 
 Before the run, main's RTL (commit 2ec1d82, where the bit has no effect)
 failed all nine mean cases and `register_access`, each at its first
@@ -45,8 +46,10 @@ The full-length cases ran from `python3 -m model.gen_cases --full`, and
 0dc12bf, where the framer loads the next mean descriptor as soon as the
 divider has taken the last element of a bag, and on commit ebf6244, which
 registers those conditions a cycle ahead and spaces the interval CREDIT
-frames at 160 words while mean frames go. The short suite gave the same 97
-passes on both.
+frames at 160 words while mean frames go. Commit 6eed81a, the head of the
+mode's RTL when this record was written, gave the figures of ebf6244 to the
+last digit in every case of the table. The short suite gave the same 97
+passes on all three.
 
 ```
 [4922525000] BAG frames every 604.9 ns (90.7 transmit cycles) in 24 readouts of 64 bags or more, slowest 614.1 ns
@@ -55,7 +58,7 @@ passes on both.
 [1157571111] %Error: ... a read of bag 19 waited more than 600 cycles
 ```
 
-| Case | Figure | 6ea6b93 | 0dc12bf | ebf6244 |
+| Case | Figure | 6ea6b93 | 0dc12bf | ebf6244, 6eed81a |
 |---|---|---|---|---|
 | `rated_mix_mean` | steady state, whole run (M/s) | 26.45, 25.77 | 30.20, 29.30 | 29.30, 28.46 |
 | | worst latency (limit 200 us) | 426.0 us | 368.6 us | 381.6 us |
@@ -65,11 +68,14 @@ passes on both.
 | | worst latency, BAG spacing | 428.5 us, 90.4 | 388.9 us, 78.8 | 396.2 us, 81.0 |
 | | result | fails rate | the same | the same |
 | `one_bag_full_mean` | steady state, whole run (M/s) | 39.50, 39.80 | 43.57, 43.65 | 42.69, 42.82 |
-| | worst latency, BAG spacing | 308.1 us, 90.8 | 272.9 us, 79.5 | 81.8 |
+| | worst latency, BAG spacing | 308.1 us, 90.8 | 272.9 us, 79.5 | 280.2 us, 81.8 |
 | | result | fails rate, read wait | the same | the same |
 | `rated_mix` (sum) | steady state, latency, spacing | 81.86 M/s, 98.7 us, 26.7 | the same | the same |
 
-`rated_mix` passes on all three, with the figures of main in run 043.
+`rated_mix` passes on every commit, with the figures of main in run 043.
+The `out_unit` testbench gives 74.8 transmit cycles a mean bag at 6eed81a,
+so the whole design adds about 7 cycles a bag to it. Where they go has
+not been traced.
 
 Every bag value, row count and scatter end matched the model in the three
 mean cases. The specification estimates 65 transmit cycles a mean bag (36.9
@@ -86,11 +92,11 @@ sum-mode readout (specification, section Readout). A mean-mode read is
 raised at 60 free words, up to 57 more words can be written behind it, and
 it then waits for a free walk cycle until the fill falls below the
 `rd_urgent` mark of 36 words. That is about 217 words or 12.8 bags, 498
-core cycles at the estimated 65 transmit cycles a bag but 608 at 79.4 and
-694 at 90.7. The specification gives no bound on the wait in mean mode, so
-the check was left as it is, and both failures stay until the bag time or
-the bound is settled.
+core cycles at the estimated 65 transmit cycles a bag but 608 at 79.4, 627
+at 81.9 and 694 at 90.7. The specification gives no bound on the wait in
+mean mode, so the check was left as it is, and both failures stay until the
+bag time or the bound is settled.
 
-Not run: the full-length sum cases other than `rated_mix` on 6ea6b93, the
+Not run: the full-length sum cases other than `rated_mix` on the mode's RTL, the
 mean cases under Icarus and on the netlist, and a mean-mode resume case at
 the worst point of the bag-state chain, which is not written.
