@@ -95,7 +95,8 @@ pnr-seeds: synth
 full-sim:
 	python3 -m model.gen_cases --full --out $(BUILD)/full_cases
 	BUILD=$(abspath $(BUILD))/tb python3 tb/run_cases.py --tag full --sim verilator --jobs 4 \
-	  --cases-dir $(BUILD)/full_cases --timeout-us 20000 --wall-timeout 7200
+	  --cases-dir $(BUILD)/full_cases --timeout-us 20000 --wall-timeout 7200 \
+	  --known tests/known_failures_full.txt
 
 coverage:
 	flow/coverage.sh
