@@ -47,11 +47,12 @@ three at a time.
 |---|---|
 | `make ci` | the CI run |
 | `make full` | full-length cases, place and route on four seeds, coverage, gate-level smoke test, four-state run, bitstream (outside CI) |
-| `make full-sim` | the seven full-length cases: six with their rate and latency targets, and the update stream with an SDRAM reset |
+| `make full-sim` | the ten full-length cases: six in sum mode with their rate and latency targets, the update stream with an SDRAM reset, and three in mean mode, which are listed misses (`tests/known_failures_full.txt`) |
 | `make model` | Murphi models with rumur, outside CI (each under five minutes) |
 | `make -C formal mutants` | planted faults in the Murphi models, each of which must be caught, and one equivalent change that must pass |
+| `make mean-divider-faults` | five planted faults in copies of the mean divider, three in the sticky bit and two in the tie rule, each of which its unit testbench must catch (outside CI) |
 | `make -C tb/unit/update_pool faults` | six planted faults in copies of the update pool, each of which its unit testbench must catch (outside CI) |
-| `make early-flag-faults` | each of the 32 early flags of `tb/unit/common/early_flags.tsv` (dedup bank, segmenter, SDRAM scheduler, the channel's job valid) planted a cycle late in a copy, which its simulation check must report; the clean units must pass (8.5 minutes, 19 at a load of about 25 on 15 cores, outside CI) |
+| `make early-flag-faults` | each of the 37 early flags of `tb/unit/common/early_flags.tsv` (dedup bank, segmenter, SDRAM scheduler and slot map, the channel's job valid and head check) planted a cycle late in a copy, which its simulation check must report; the clean units must pass (8.5 minutes, 19 at a load of about 25 on 15 cores, outside CI) |
 | `make ooc` | out-of-context timing of each unit |
 | `make unit-size` | the output unit synthesized alone, LUT4 with each CCU2C counted as two (the base of the mean mode's growth limit); `flow/unit_size.py STAT --base BASE_STAT` gives the growth and fails above a tenth |
 | `make divider-study` | the four mean divider prototypes of `flow/ooc_divider_*.sv` against exact division and the rational mean (1,431,229 vectors each), their size alone, the size of the pieces around them (count, rounding, and the readout's FIFO word with and without dividend words), and out-of-context timing at 120 and 200 MHz (outside CI, about three minutes) |
@@ -66,7 +67,7 @@ three at a time.
 | `make cdc-probe` | the crossing check on a two-clock probe, seen to pass and to fail on six bad inputs, three of them multipliers fed or clocked across the domains (about a minute, part of CI) |
 | `make coverage` | line coverage of the RTL over the short cases, with its self-test |
 | `make gate` | `smoke` and `mixed_bags` on the synthesized netlist, with the SDRAM DQ pad monitor (about 13 minutes with synthesis) |
-| `make icarus-x` | four-state run of the whole top level in Icarus with the case `four_state_batch`, then the planted unknown it must catch (about 20 minutes; fails at present, known issue 4) |
+| `make icarus-x` | four-state run of the whole top level in Icarus with the case `four_state_batch`, then the planted unknown it must catch (about 20 minutes) |
 | `python3 -m model.gen_cases` | regenerate `tests/cases/` (`--full --out DIR` for the full-length cases) |
 
 `build/` holds every output. Stages are redone when the content of their
