@@ -46,10 +46,10 @@ The full-length cases ran from `python3 -m model.gen_cases --full`, and
 0dc12bf, where the framer loads the next mean descriptor as soon as the
 divider has taken the last element of a bag, and on commit ebf6244, which
 registers those conditions a cycle ahead and spaces the interval CREDIT
-frames at 160 words while mean frames go. Commit 6eed81a, the head of the
-mode's RTL when this record was written, gave the figures of ebf6244 to the
-last digit in every case of the table. The short suite gave the same 97
-passes on all three.
+frames at 160 words while mean frames go. Commits 6eed81a and 90a3b4c,
+the latter the head of the mode's RTL when this record was written, gave
+the figures of ebf6244 to the last digit in every case of the table. The
+short suite gave the same 97 passes on all four.
 
 ```
 [4922525000] BAG frames every 604.9 ns (90.7 transmit cycles) in 24 readouts of 64 bags or more, slowest 614.1 ns
@@ -58,7 +58,7 @@ passes on all three.
 [1157571111] %Error: ... a read of bag 19 waited more than 600 cycles
 ```
 
-| Case | Figure | 6ea6b93 | 0dc12bf | ebf6244, 6eed81a |
+| Case | Figure | 6ea6b93 | 0dc12bf | ebf6244 to 90a3b4c |
 |---|---|---|---|---|
 | `rated_mix_mean` | steady state, whole run (M/s) | 26.45, 25.77 | 30.20, 29.30 | 29.30, 28.46 |
 | | worst latency (limit 200 us) | 426.0 us | 368.6 us | 381.6 us |
