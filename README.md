@@ -180,7 +180,7 @@ change only the README and run records.
 2. **The hold check rests on an assumed clock skew.** nextpnr 0.11 gives every sink of a global clock net zero delay in its SDF, and the Trellis timing database has no delay for the primary clock network, so no per-path skew can be derived; the data sheet's primary clock skew for the -8 grade was not found in the material searched and has not been read. `flow/hold_check.py` therefore still adds 0.30 ns, a figure of ours, and reports each clock's skew limit. On seed 2 of 961754e every clock meets hold with a worst slack of 0.059 ns, a limit of 0.359 ns (0.383 ns between registers in different tiles). Since 3a59470 the check reads `routed.json` and stops if a global clock leaves the clock network. Mixed-edge paths of the QSPI slave are checked as same-edge, and paths between clocks, from pads, and through the edge-clock gearing are left out (`doc/timing_checks.rst`).
 3. **Line coverage is measured over the short cases alone.** Every RTL file is at 90 % of its lines or more since `sdram_reset_board_in_stop` reached the last line of `sdram_reset_ctrl` (a board reset during the stop of an SDRAM soft reset). The total is 98.4 % (4,588 of 4,661 counted lines over the 91 passing short cases, commit b6ac3d0, runs/049), against 98.4 % (4,570 of 4,645) at 2ec1d82 and 97.9 % at release 1.0. The lowest files are `fulton_emb_top` (94.4 %, 14 port connections and nets that do not toggle both ways, among them the PLL lock inputs and the receiver's error-log connections) and `reg_errlog` (94.6 %, its two overflow lines: an entry that the receiver marks lost, and a source offering while its holding register is still full). No short case reaches either. For the first, a receiver source must write twice while the error FIFO is held in reset by a core PLL lock loss, and the ASIC model sends no frame during a lock loss. `sdram_reset_ctrl` was at 96.8 % (30 of 31) at 2ec1d82, against 84.8 % in runs/042 at 0d19c5c, and commit 14aeb92 rewrote it between the two. `fe_pkg` has no counted line: its two CRC functions are evaluated only by the elaborator (constant functions of `out_framer`), and the coverage report names such a package instead of failing it. A package with no code at all still fails the report, as its self-test checks.
 4. **The gate-level run is two-state, and the four-state run sends one batch.** `make icarus-x` sends `four_state_batch` (one UPDATE frame, one five-bag batch). At 2e4ea74 the batch was not answered: the channel's registered epoch check was taken from the request FIFO's output while it was empty, which is unknown in four-state and stale in the device, so a head arriving in an empty queue could use the check of the entry before it. Since 66f0778 such a head waits one cycle, and the run passes (5 bags compared, 228,624 pin checks, no unknown). The simulation check added with it stayed silent over the 84 short cases run without the fix, because with heads in request order the stale check and the live one always agree: the epoch window is either empty, so no entry passes, or holds the epoch of the next head. So the harm of the old RTL was the unknown in four-state. The channel testbench now shows the last entry at the output of an empty request FIFO and probes a head outside the window one cycle after the queue emptied. The check fires there on a copy without the fix and on a copy with `head_arrived` a cycle late (row `channel_head_arrived` of the early-flag fault table), and the fixed channel passes (runs/049). Verilog's X-optimism in `if` and `case` can still hide an unknown. The pool's free-order check is not compiled in Icarus. The gate-level run (`smoke` and `mixed_bags`) is zero-delay and two-state. Neither run is part of CI (runs/047).
-5. **Routing takes up to four hours a seed.** The seeds of run 040 took 97, 148, 189 and 238 minutes of routing (seeds 2, 1, 3 and 4), with up to six place-and-route runs and other simulations on the machine, so `make full` took 258 minutes; seed 4 of main took 187 minutes in run 046. Router1's queue of arcs falls slowly on the slow seeds (about 6,500 arcs every ten minutes) and then runs out. Run 046 estimated the demand per tile (`flow/congestion_map.py`) and read router2's overuse on seed 4: it sits in the multiplier row that holds 50 of the engines' 64 multipliers and the rows between it and the block RAM row below, where the products travel to the adders and the 2,304-bit readout bus reaches the output core, and on some seeds in the top block RAM row, where a dedup bank's way memories land beside the SDRAM-side FIFOs and the pool. The engines now take 24 product bits from each multiplier (commit 0e9929b), and seed 4 of that netlist routed in 68 minutes and met every clock, but with 1.5 % of margin on the core against 9 % on main, and seeds 1 to 3 have not been routed. Seed 2's new placement has the top-row spot. `FLOORPLAN_WAYS=1` holds the way memories out of that row and removes it in the estimate (342 to 231 tiles over supply), but no routed run has used it (runs/046).
+5. **Routing took up to four hours a seed.** In run 050 (release 1.1) the seeds routed in 35.5, 42.6, 36.7 and 82.8 minutes (seeds 2, 1, 3 and 4) and `make full` took 115 minutes. The seeds of run 040 took 97, 148, 189 and 238 minutes of routing (seeds 2, 1, 3 and 4), with up to six place-and-route runs and other simulations on the machine, so `make full` took 258 minutes; seed 4 of main took 187 minutes in run 046. Router1's queue of arcs falls slowly on the slow seeds (about 6,500 arcs every ten minutes) and then runs out. Run 046 estimated the demand per tile (`flow/congestion_map.py`) and read router2's overuse on seed 4: it sits in the multiplier row that holds 50 of the engines' 64 multipliers and the rows between it and the block RAM row below, where the products travel to the adders and the 2,304-bit readout bus reaches the output core, and on some seeds in the top block RAM row, where a dedup bank's way memories land beside the SDRAM-side FIFOs and the pool. The engines now take 24 product bits from each multiplier (commit 0e9929b), and seed 4 of that netlist routed in 68 minutes and met every clock, but with 1.5 % of margin on the core against 9 % on main, and seeds 1 to 3 have not been routed. Seed 2's new placement has the top-row spot. `FLOORPLAN_WAYS=1` holds the way memories out of that row and removes it in the estimate (342 to 231 tiles over supply), but no routed run has used it (runs/046).
 6. **Serving does not resume within 100 us of a retrain at every point.** In release 1.0 `resume_after_retrain` was a listed miss at 103.21 us. The resume time runs from the ASIC's first TRAIN word to the first SDRAM read of the first batch opened after the retrain, and the first new batch waits behind the batches live at the loss along two chains (specification, section Resume after a retrain): the bag-state copies, which free only when a link-paced 256-bag readout has gone into the vector FIFO (41.5 to 46.1 us each), and its channel, where the rows of the batch closed before the loss wait for the accumulators of the batch in readout and the 128 updates of a full update credit follow them. The specification's earlier sum missed the channel chain and took 0.2 us an update where a channel with one write buffer needed 0.40 us. At commit c8857c4 `resume_worst_point` (the worst point of the channel chain, 117.8 us by the sum) took 117.43 us and `resume_behind_queued_batch` 137.47 us. Two write buffers per channel (the next update is fetched from the pool while the one before is written) bring an update to 0.20 us: `resume_worst_point` now passes at 92.79 us (92.2 us by the sum), and the worst point of the sum without queued batches is the bag-state chain at 96.5 us, 3.5 us of margin, which no case builds. `resume_behind_queued_batch` stays a listed miss at 112.63 us (`tests/known_failures.txt`). When a complete batch waits in the record FIFO for its bag-state copy at the loss, each such batch adds one more readout, and the credit rules let the ASIC queue many, so no design change of the core bounds the resume time there; meeting the limit needs a rule on what the ASIC may queue, which the requirements do not give. Three earlier attempts: the narrow eye search on a retrain (103.21 us, it moved LINK_UP but not the first read), a fourth bag-state copy (57.45 us on `resume_after_retrain`, but the worst point moves one batch deeper; the segmenter's out-of-context figure fell from 156.67 to 148.63 MHz; not in the design) and two entries a vector FIFO word (693d575, `resume_after_retrain` 92.62 us, 80.87 us with two write buffers).
 7. **Events in a crossing synchronizer at a reset are lost, and no top-level case measures it.** The receive event counts, the update-loss count and, since commit dec9d33, the retrain request from CONTROL[8] cross with both sides reset together (`JOINT_RESET` of `cdc_pulse`), which removed the overcount of up to 63 that made UPDATES_LOST read 128 and UPDATES_IN 56 too many (`drop_after_close_full_registers` and `drop_at_scatter_end_sweep` pass since commit 1cdf9d8). The price is that events still in the synchronizer at the reset are not counted and a retrain request still in it is dropped. Since commit 73dbe7a the interface document (Collisions by resource, Registers) gives the outcome: a receive reset can leave HEADER_ERRORS up to 3 short, CRC_ERRORS, FRAMES_DISCARDED and UPDATE_FRAMES_OUT_OF_ORDER up to 2, RETRAINS and UPDATES_IN up to 1, a loss of the SDRAM PLL lock in a discard UPDATES_LOST up to 5, and a retrain request can be lost only to CONTROL[2] in the same write, a board reset or a core PLL lock loss. A request written in the access that clears CONTROL[2] passes three of its seven cycles (the earlier reading of one or two was wrong) and restarts the first training. The `cdc_joint` unit testbench (14aeb92) measures the window (48 and 51 ns in zero-delay simulation against bounds of 51.1 and 51.9 ns) and the three cycles at 200 clock phases; the late-resolving synchronizer flop that the bounds allow for is not simulated, and no top-level case has been written.
 8. **A PLL lock loss is simulated in two cases only.** A lock loss leaves no clock to close the channels, so the rows of open pages may be corrupt. Each channel then reports the cut in TABLE_SUSPECT, STATUS[9] and an SDRAM_CUT log entry, and issues an early PRECHARGE ALL after relock (specification, section Hard SDRAM reset). `sdram_lock_loss_open_pages` drops the SDRAM PLL's lock during read bursts on channels 0 and 2 and checks the drop, flush, log entries, cut flags, the first command of every channel after relock, the untouched channels' rows, and the reload and clear; `core_lock_loss_survivors` covers a slow-clock cut with the pages closed and a core lock loss with a batch in flight. Both pass. The design cannot tell how long the lock was lost, a second cut of a channel already flagged is not logged again, a board reset shorter than about 300 ns runs a second flush, and updates lost to a board reset are not counted, because the register file is reset as well. No case covers these four.
@@ -193,7 +193,7 @@ change only the README and run records.
 15. **Mean-pooling mode: built within its growth limit, its rate misses 72 M lookups/s.** The mode follows the specification (section Mean-pooling mode): the segmenter takes CONTROL[5] as a batch opens, the core writes each bag's magnitudes before their last two shifts and its aligned count, and one divider in the transmit domain divides and rounds one element a cycle (`rtl/out_mean_divider.sv`). At 6eed81a the growth is 555 LUT4 in the output unit (`make unit-size` against the base report of 2ec1d82, 5,831) and 15 in the segmenter, 570 against the limit of 582, with no EBR or multiplier, and the whole design grew by 572. The margin is inside the mapping's spread: functionally equal rewrites of the framer gave a unit growth between 521 and 581 (specification, Resources). The `out_unit` testbench checks mean bags against the exact rational mean and measures 11,488 core cycles for 256 mean bags, 74.8 transmit cycles a bag, 32.1 M lookups/s at 16 lookups a bag, against the rated 72 M: the limit holds one divider, and that divider still waits for the framer at each frame's tail and header. The full-length `rated_mix_mean` case (generator of e575f44, RTL of 6eed81a) gets every bag exact and sends a BAG frame every 81.9 transmit cycles, 29.30 M lookups/s in the steady state, and with lookups offered at 72 M/s its last-in to last-out time is 381.6 us against 200 us; it also trips the testbench's 600-cycle bound on a waiting read, which assumes the sum-mode drain of the vector FIFO (specification, Placement and rate). `one_row_full_mean` (29.62 M lookups/s) and `one_bag_full_mean` (42.69 M, the read-wait bound tripped too) get every bag exact. With lookups offered at the mean-mode rate the rated-mix latency is estimated at about 195 us, and serving would resume about 284 us after a retrain at the rated mix (the 100 us limit holds for batches of up to about 87 bags). No frame or register tells the far end which batches a CONTROL[5] write changed. Out of context the framer with the divider reaches 167.90 to 190.77 MHz on three placer seeds against the 200 MHz target (199.12 to 205.76 before), from the push decision into the word count. The short cases pass at 6eed81a except `register_access`, whose committed expectation still treats CONTROL[5] as reserved; with the reference model that takes the bit per batch, that case and the nine mean-mode short cases pass on this RTL. The four-state Icarus run passes on this RTL in sum mode (228,624 pin checks, no unknown, the planted X caught), and the planted-fault table passes with a fifth row in the divider's sticky, caught by the `out_unit` testbench. Place and route has not been run on the built mode.
 16. **Most unit testbenches run only in Verilator.** Icarus lacks the queues of structs and associative arrays they use.
 17. **The receiver's log entries have no top-level case, and two short cases expect the old log.** Since runs/042 each of the receiver's four log sources (LINK_LOSS, a rejected frame, COUNT, PROTOCOL detail 7) holds one entry, and the entries leave one a receive cycle in the order they arose, those of one cycle in that source order (interface document, section Registers). A source that logs again while its entry waits loses the new one, and the next entry out sets the log's overflow. The core's log takes a receiver entry only when it is out of reset and its holding register is free. The receiver testbench checks a link loss in the cycle of a CRC error and entries held while the error FIFO refuses. At top level the stimulus can make two of the four sources write in one receive cycle, and two cases do: `record_queue_open_lost_link_loss` (LINK_LOSS and PROTOCOL detail 7, a TRAIN word right after an OPEN that the record queue refuses) and `record_queue_overrun_crc_error` (CRC and PROTOCOL detail 7, the last record of a frame lost and its CRC failing). Both log in source order, as the model predicts, and `+rx_log_trace` shows the two sources writing in one cycle. COUNT and PROTOCOL detail 7 never write in one cycle, because an overrun is not taken in the cycle after a 4097th lookup, and a COUNT comes at least one cycle before the errors of its frame's end. A link loss caused by a word on the link writes three receive cycles after that word, when no other source can write but the overrun of an OPEN just before it. Three or four entries in one cycle would need a loss from a retrain request or a service flush in the cycle of a trailer, and the stimulus cannot aim one because register writes wait for the link to drain. Because entries now wait through a core reset, the LINK_LOSS entry (detail 4) of the flush that follows a core reset, soft or by a core PLL lock loss, is logged after the reset, where the RTL before dropped it. The interface document (section Registers) now gives that entry, and the reference model predicts it, so `retrain_request_resets` and `core_lock_loss_survivors` pass again. The entry carries the id of a batch still open in the receiver, which depends on where the ASIC's frames stand at the reset, so `core_lock_loss_survivors` waits 2 us after its last CLOSE before the lock loss, and the model still refuses a core lock loss with a batch open.
-18. **Some new checks have no failing stimulus.** The simulation check of the pool's ready stayed silent over every short case, which shows that the RTL agrees with the full decision but not that the check can see that fault. The SDRAM channel testbench's 30-cycle close check measures a close during a write burst, not the worst case of a READ that the specification derives. The crossing probe now plants multipliers: its good variant has a registered and an unregistered multiplier sharing one block's clock and reset wires, and the check fails on operands taken straight from the other clock, on an output register on the other clock and on a block whose clock nextpnr moved to CLK1. The early flags of the dedup bank, the segmenter and the SDRAM scheduler each have a simulation check that was seen failing on a planted stale version, but those plants were made in copies and are not part of any committed fault table; the update pool's two drain flag plants are in its fault table since commit 8be1465.
+18. **Some new checks have no failing stimulus.** The simulation check of the pool's ready stayed silent over every short case, which shows that the RTL agrees with the full decision but not that the check can see that fault. The SDRAM channel testbench's 30-cycle close check measures a close during a write burst, not the worst case of a READ that the specification derives. The crossing probe now plants multipliers: its good variant has a registered and an unregistered multiplier sharing one block's clock and reset wires, and the check fails on operands taken straight from the other clock, on an output register on the other clock and on a block whose clock nextpnr moved to CLK1. The early flags of the dedup bank, the segmenter, the SDRAM scheduler, the slot map and the channel are planted a cycle late by `make early-flag-faults` (37 of 37 caught at dbc818e), and the update pool's two drain flag plants are in its own fault table since commit 8be1465. The registered read-idle term of the channel's END (895abae) was seen failing in the channel testbench with its map term removed, by hand, and is not in the table.
 19. **A record overrun: two forms are not tested.** An ASIC past its record credit fills the record FIFO and then the receiver's 16-entry record queue. Since commit 2cbb9a0 the queue keeps its last entry for a CLOSE or ABORT, and the first record it refuses aborts the batch (PROTOCOL) with a single PROTOCOL detail 7 entry. The rest of the batch's frames, its CLOSE included, are discarded, and the credit counts only the entries written, so every record credit comes back (specification, section Receiver rules). `record_queue_overrun` and the receiver testbench overrun the queue in a LOOKUPS frame with the FIFO not ready. `record_queue_open_lost` loses an OPEN at the queue: the batch is lost as specified, with one PROTOCOL detail 7 entry, and FRAMES_DISCARDED counts both of the batch's later frames. Up to commit bdc3c43 it counted only the CLOSE, because the queue refuses the OPEN two cycles after its frame ends, when the LOOKUPS frame behind it had already started with the batch open, and such a frame was neither taken nor counted. The parser now marks the frame in progress, or one starting in the cycle of the refusal, as a frame of a batch not open when the entry refused is an OPEN. `record_queue_overrun_link_loss` takes the link down a few receive cycles after an overrun on the last record of a frame and passes. `record_queue_overrun_crc_error` loses the last record of a frame whose CRC then fails, in both forms the interface document gives (section Collisions by resource), and `record_queue_open_lost_link_loss` takes the link down in the receive cycle in which the queue refuses an OPEN. A record lost in a LOOKUPS frame is refused at least two receive cycles before a word after the frame can take the link down, so a loss from the link cannot land in the cycle of that overrun. The model still refuses a record lost earlier in a frame whose CRC fails. Out of context (`flow/ooc.sh`, 200 MHz target) `link_rx` reached 183.12, 185.08, 193.20, 196.08 and 173.46 MHz on placer seeds 1 to 5 at 7314abd, against 199.36, 196.89, 191.13, 191.24 and 202.18 MHz at 971e763, about 10 MHz less on average. The worst paths after the change run from the header pair check into the frame field registers of the parser, logic that the change did not touch, and none runs through the new logic, but the drop has not been explained or measured in the full device.
 20. **The bitstream has not been loaded into a device.** Run 040 packs seed 2's configuration with `make bitstream` (1.7 MB). The netlist of 0709456 (run 039) set SOURCEB_MODE to B_INPUT on the 64 engine multipliers, a value the Trellis database lacks, so `ecppack` stopped there; since commit 935762b the parameter keeps its default, B_SHIFT, which with SOURCEB tied low also takes the B inputs. That reading of the multiplier's mode comes from the Trellis database and the simulation model, not from a device.
 21. **The eye search's last observed nibble is checked only in the receiver testbench.** Since runs/042 a tap's verdict is taken in cycle 4 of the next slot, so an absence completed by the 32nd observed nibble restarts the search as the specification (section Lane training) requires, and the probe expects that at every step. It probes one lane in narrow searches only, and no top-level case lets a lane go absent during a search.
