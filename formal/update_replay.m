@@ -92,7 +92,7 @@ var
   applied: index_t;            -- ghost, next update due at the receiver
 
 
--- modular helpers
+-- modular arithmetic
 
 function wrap_total(x: 0..2*TOTALS): total_t;
 begin

@@ -1,6 +1,6 @@
 # Run 049: coincident receiver log entries, the SDRAM reset stop and the channel's head check
 
-The runs were made on the branch `gaps16`, based on main at 2ec1d82, whose
+The runs were made on a branch based on main at 2ec1d82, whose
 RTL they did not change. Main's slot map, segmenter and channel changes
 (3c42c87, 895abae, 992c0e3) were merged into the branch afterwards (2bad4ff,
 b6ac3d0), and the new cases, the fault table and coverage were run again on

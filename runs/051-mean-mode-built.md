@@ -1,6 +1,6 @@
 # Run 051: the mean-pooling mode built, its growth, timing and cases
 
-The runs were made on the branch `meanrtl`, based on main at 2ec1d82, while
+The runs were made on a branch based on main at 2ec1d82, while
 other simulations and place-and-route runs shared the machine at a load of
 11 to 15 on 15 cores. The RTL that the figures below name is that of
 6eed81a. Later commits of the branch change comments and documents only.
