@@ -62,6 +62,7 @@ module out_framer (
   logic [96:0] word_slot [16];
   logic [3:0]  word_write, word_read, hold_at;
   logic        word_valid, word_full, word_hold, hold_valid, read_at_hold, is_mean, preloaded, preload_go;
+  logic        word_nonempty;
   logic        mean_cut_next;
   logic [4:0]  word_count, word_count_next;
   logic        push, push_confirm, push_ok;
@@ -78,7 +79,7 @@ module out_framer (
   assign take            = phase;
   assign push_ok         = !word_full;
   assign word_hold       = hold_valid && read_at_hold;
-  assign word_valid      = word_count != '0 && !word_hold;
+  assign word_valid      = word_nonempty && !word_hold;
 
   // The full flag is worked out from the count for every value of push and
   // take, which come late from the state decode and the hold compare, and
@@ -94,7 +95,13 @@ module out_framer (
   assign full_if_push = is_mean ? (word_take ? count_16 : count_15) : (word_take ? count_4 : count_3);
   assign full_if_none = is_mean ? !word_take && count_16 : (word_take ? count_5 : count_4);
 
-  assign word_count_next = word_count + 5'(push) - 5'(word_take);
+  // The count is stepped both ways ahead of push, which picks in the last
+  // LUT, so the push decision stays out of the adder.
+  logic [4:0] count_if_push, count_if_none;
+
+  assign count_if_push   = word_take ? word_count : word_count + 5'd1;
+  assign count_if_none   = word_take ? word_count - 5'd1 : word_count;
+  assign word_count_next = push ? count_if_push : count_if_none;
 
   // Whether the read pointer is at the held header is kept in a flop, set
   // from compares of the pointers made for either value of take, so the
@@ -114,6 +121,7 @@ module out_framer (
       word_write    <= '0;
       word_read     <= '0;
       word_count    <= '0;
+      word_nonempty <= 1'b0;
       word_full     <= 1'b0;
       hold_valid    <= 1'b0;
       hold_at       <= '0;
@@ -125,6 +133,7 @@ module out_framer (
       if (push) word_write <= word_write + 1'b1;
       if (take && tx_up && word_valid) word_read <= word_read + 1'b1;
       word_count <= word_count_next;
+      word_nonempty <= push || (word_take ? word_count != 5'd1 : word_count != '0);
       word_full  <= push ? full_if_push : full_if_none;
 
       if (hold_load) begin
@@ -175,7 +184,7 @@ module out_framer (
   (* ram_style = "logic" *) logic [129:0] slot [2];
   logic        slot_write, slot_read, slot_half;
   logic [1:0]  slot_count;
-  logic        main_valid, main_pop, entry_pop, slot_fill, slot_take, slot_done;
+  logic        main_valid, main_pop, entry_pop, slot_fill, slot_take, slot_done, fifo_load;
   logic [64:0] main_data;
 
   assign fifo_ready = slot_count != 2'd2;
@@ -287,8 +296,8 @@ module out_framer (
       mean_ready  <= 1'b0;
       mean_room   <= 1'b1;
     end else begin
-      if (state == LOAD && !preloaded && pick == PICK_FIFO && main_data[58] || preload_go) mean_first <= 1'b1;
-      else if (mean_take && mean_advance)                                                mean_first <= 1'b0;
+      if (fifo_load && main_data[58] || preload_go) mean_first <= 1'b1;
+      else if (mean_take && mean_advance)             mean_first <= 1'b0;
       if (mean_take && mean_advance && !mean_first) mean_second <= !mean_second;
       mean_filled <= mean_filled_next;
       mean_ready  <= mean_ready_next;
@@ -311,8 +320,14 @@ module out_framer (
   assign unused_count = ^{element[31:24], element[8:0]};
 
   // In a mean frame the framer's pops take divider entries, and a data
-  // entry at the head is the divider's, so the three pops never meet.
-  assign main_pop = entry_pop && (state == LOAD || !is_mean)
+  // entry at the head is the divider's, so the three pops never meet. The
+  // sum-mode pops are written out apart from entry_pop, to keep the
+  // divider's flags out of the prefetch enables.
+  logic sum_pop;
+
+  assign sum_pop  = !is_mean && main_valid && !main_data[64]
+                    && (state == GROUP0 || state == TAIL_POP || !word_full && (state == GROUP1 || state == GROUP2));
+  assign main_pop = fifo_load || sum_pop
                     || mean_take && mean_advance && (mean_second || mean_first) || preload_go;
 
   // complete frames waiting in the FIFO
@@ -420,7 +435,7 @@ module out_framer (
     entry_pop    = 1'b0;
     chunk        = entry;
     case (state)
-      LOAD:  entry_pop = pick == PICK_FIFO && !preloaded;
+      LOAD:  entry_pop = fifo_load;
       HEAD0: chunk = {header[31:0], 32'd0};
       HEAD1: chunk = header[95:32];
       HEAD2: chunk = credit_body;
@@ -553,6 +568,7 @@ module out_framer (
       frame_type     <= '0;
       chunk_q        <= '0;
       feed           <= 1'b0;
+      fifo_load      <= 1'b0;
       credit_body    <= '0;
       low            <= '0;
       high           <= '0;
@@ -603,6 +619,12 @@ module out_framer (
                                   || ((limits_changed || numbers_changed) && spacing_done));
 
       feed    <= state == HEAD0 || state == HEAD1 || state == HEAD2 || (entry_pop && state != LOAD);
+
+      // A FIFO frame always starts with LOAD, so the start, registered, marks
+      // the LOAD that pops its descriptor. A preloaded frame passes LOAD
+      // without a pop.
+      fifo_load <= frame_start;
+
       chunk_q <= chunk;
 
       if (preload_go) preloaded <= 1'b1;
@@ -716,5 +738,15 @@ module out_framer (
       endcase
     end
   end
+
+`ifndef SYNTHESIS
+  // registered flags against the terms they stand for
+  always @(posedge clk) begin
+    if (rst_n && fifo_load != (state == LOAD && pick == PICK_FIFO && !preloaded))
+      $error("out_framer: fifo_load %0d in state %s", fifo_load, state.name());
+    if (rst_n && word_nonempty != (word_count != '0))
+      $error("out_framer: word_nonempty %0d with %0d words queued", word_nonempty, word_count);
+  end
+`endif
 
 endmodule
