@@ -943,7 +943,8 @@ it sees it, and a CREDIT frame follows at once with the first limits of the
 session. CREDIT frames go out whenever the transmit link is up, whether the
 receive link is up or not: when a limit changes, when the receive link up
 bit changes, and at least every 240 words. While frames wait in the vector
-FIFO, a limit change alone sends CREDIT at most once every 24 words. The
+FIFO, a limit change alone sends CREDIT at most once every 24 words, or
+every 160 words while mean-mode frames go (Placement and rate). The
 record limit moves with nearly every lookup, and CREDIT frames would
 otherwise take a third of the framer's time from BAG frames. LINK_UP and
 CREDIT are sent between frames only, ahead of any frame waiting in the

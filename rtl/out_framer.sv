@@ -43,7 +43,10 @@ module out_framer (
 
   // A mean frame is built at the divider's pace, about 36 words of link
   // time, and the one loaded early may follow it before a credit can go, so
-  // the interval credit is due earlier while mean frames are sent.
+  // the interval credit is due earlier while mean frames are sent. A credit
+  // between mean frames also stops the early load, and the divider then
+  // waits for the next header and refills its pipeline, so a limit change
+  // alone waits for the interval while mean frames wait.
   localparam int CREDIT_INTERVAL_MEAN = 160;
 
   typedef enum logic [3:0] {IDLE, LOAD, HEAD0, HEAD1, HEAD2, HEAD_PUSH, LAST, GROUP0, GROUP1, GROUP2,
@@ -613,7 +616,7 @@ module out_framer (
       limits_changed <= rec_limit != rec_sent || upd_limit != upd_sent;
       numbers_changed <= write_count != write_sent || update_expected != expected_sent;
       status_changed <= rx_up != status_sent || update_restart != restart_sent;
-      spacing_done   <= 32'(words_since) >= CREDIT_SPACING || frames_waiting == '0;
+      spacing_done   <= 32'(words_since) >= (is_mean ? CREDIT_INTERVAL_MEAN : CREDIT_SPACING) || frames_waiting == '0;
       interval_due   <= 32'(words_since) >= (is_mean ? CREDIT_INTERVAL_MEAN : CREDIT_INTERVAL);
       credit_due     <= tx_up && (credit_force || status_changed || interval_due
                                   || ((limits_changed || numbers_changed) && spacing_done));
