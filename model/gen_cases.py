@@ -2671,6 +2671,14 @@ def one_bag_full_mean(scenario):
     return one_bag_full(scenario)
 
 
+# The retrain at the worst point of resume_worst_point, in mean mode, where
+# the readouts that the retrain waits for go at the divider's pace.
+@case("full")
+def resume_worst_point_mean(scenario):
+    mean_mode(scenario)
+    return resume_at_point(scenario, WORST_POINT_WAIT_US)
+
+
 # output
 
 def build(name):
