@@ -573,8 +573,8 @@ affected.
        all). Meeting it at the
        rated mix needs a faster divider path, which the growth limit rules
        out, so it is a miss to be listed with the mode.
-     - mean-mode resume case at the worst point of the bag-state chain (to
-       be written)
+     - ``resume_worst_point_mean`` (full-length), a listed miss at 337.00
+       us at commit ba38800
    * - 256 mean bags read out with the credit limits still. The interval
        CREDIT frame is due after 240 words, but a mean frame is built at the
        divider's pace (about 36 words of link time) and the frame loaded
@@ -583,3 +583,15 @@ affected.
      - While mean frames go, the interval CREDIT frame is due after 160
        words.
      - ``out_unit`` testbench (at most 268 words between CREDIT frames)
+   * - The full-length mean cases sent a BAG frame every 81.9 transmit
+       cycles against 74.8 in the ``out_unit`` testbench. The record limit
+       moves with nearly every lookup, so a limit change sent CREDIT after
+       almost every mean frame. A CREDIT frame that is due stops the early
+       load of the next mean header, and the divider then drains and
+       refills its pipeline, about 40 transmit cycles each time.
+     - minor
+     - While mean frames go, a limit change alone waits for the 160-word
+       interval. Sum-mode frames keep the 24-word spacing. The BAG frame
+       spacing of the full-length mean cases falls to 74.4 transmit cycles.
+     - ``rated_mix_mean``, ``one_row_full_mean``, ``one_bag_full_mean``
+       (BAG frame spacing and rate reported)

@@ -1762,47 +1762,60 @@ The framer takes the first entry of a bag only after the tail of the frame
 before and the next header, about 8 cycles after the last entry of that
 frame, and the divider can hold only the entry being filled and one
 finished entry (8 values) meanwhile. It moves unless the entry being filled
-has three values and the finished entry is full. A CREDIT frame also holds
-it for about 7 cycles. While mean frames go, the interval CREDIT frame is
-due after 160 words instead of 240, because the frame in progress and the
-one loaded early can each take about 36 words of link time before a CREDIT
-frame gets its turn. The ``out_unit`` testbench measures 11,488 core cycles
-for 256 mean bags at commit 6eed81a, 44.9 core cycles or 74.8 transmit
-cycles a bag, so 2.01 M bags/s or 32.1 M lookups/s at 16 lookups a bag. Two
-more entries ahead of the framer would hide most of the wait. The rated 72
-M lookups/s is not met in mean mode. Its cause is the growth limit, derived
-with the other candidates under Resources.
+has three values and the finished entry is full. A CREDIT frame costs far
+more. While it is due the next mean header is not loaded early, so the
+divider finishes the bag, drains its pipeline, waits through the CREDIT
+frame and the next header, and fills its pipeline again, about 40 cycles
+in all. While mean frames go, the interval CREDIT frame is therefore due
+after 160 words instead of 240, because the frame in progress and the one
+loaded early can each take about 36 words of link time before a CREDIT
+frame gets its turn, and a limit change alone waits for that interval
+instead of 24 words. With the 24-word spacing the record limit, which moves
+with nearly every lookup, sent CREDIT after almost every mean frame. The
+``out_unit`` testbench measures 11,488 core cycles for 256 mean bags at
+commit 6eed81a, 44.9 core cycles or 74.8 transmit cycles a bag, so 2.01 M
+bags/s or 32.1 M lookups/s at 16 lookups a bag, and its limits stand still
+while it runs. Two more entries ahead of the framer would hide the wait at
+a frame's tail, and a second descriptor register would let the divider go
+on through a CREDIT frame, but each needs a multiplexer 64 bits or more
+wide, which the growth limit does not leave room for. The rated 72 M lookups/s is not met in mean mode.
+Its cause is the growth limit, derived with the other candidates under
+Resources.
 
-The full-length case ``rated_mix_mean`` (generator of commit e575f44, RTL
-of 6eed81a) sends BAG frames every 81.9 transmit cycles in its readouts of
-64 bags or more, with more CREDIT frames than the testbench above, and
-reaches 29.30 M lookups/s in the steady state. Every bag is exact. A batch
-of 256 bags then needs about 140 us on the output side against about 44 us
-in sum mode. With lookups offered at no more than the mean-mode rate the
-close-to-last-out time grows by about 96 us to an estimated 195 us. At the
-full 72 M lookups/s the record credit holds the ASIC back, batches queue
-behind the divider, and the case measures 381.6 us from last in to last
-out against the bound of 200 us. The case also trips the testbench's
-bound of 600 core cycles on a waiting read (bag 19), which allows for the
-sum-mode drain of the vector FIFO. In mean mode a read raises
-``rd_urgent`` only once the FIFO is nearly empty, and at 17 words in 82
-transmit cycles the FIFO drains about four times more slowly, so a read
-may wait well over 600 cycles without the FIFO running dry. The other two
-full-length mean cases on the same RTL get every bag exact as well.
-``one_row_full_mean`` sends a BAG frame every 81.0 transmit cycles and
-reaches 29.62 M lookups/s, and ``one_bag_full_mean`` (batches of one bag
-between batches of 256) every 81.8 cycles and 42.69 M lookups/s, tripping
-the same read-wait bound. With bags of one lookup the output is about 1.8
-M bags/s against 6.25 M on the link in sum mode.
+The full-length case ``rated_mix_mean`` (commit 5dd04ef, generator of
+dbc818e) sends BAG frames every 74.4 transmit cycles in its readouts of
+64 bags or more and reaches 32.20 M lookups/s in the steady state, against
+81.9 cycles and 29.30 M lookups/s with the 24-word spacing in mean mode
+(6eed81a). Every bag is exact. A batch of 256 bags then needs about 127 us
+on the output side against about 44 us in sum mode. With lookups offered at
+no more than the mean-mode rate the close-to-last-out time grows by about
+83 us to an estimated 182 us. At the full 72 M lookups/s the record credit
+holds the ASIC back, batches queue behind the divider, and the case
+measures 337.7 us from last in to last out against the bound of 200 us.
+In mean mode a read raises ``rd_urgent`` only once the FIFO is nearly
+empty, and at 17 words in 74 transmit cycles the FIFO drains about four
+times more slowly than in sum mode, so a read may wait longer than the
+testbench's bound of 600 core cycles without the FIFO running dry. At
+6eed81a two mean cases tripped that bound, and at 5dd04ef none does, so
+the bound stays. The other two full-length mean cases on the same RTL get
+every bag exact as well. ``one_row_full_mean`` reaches 32.20 M lookups/s
+and ``one_bag_full_mean`` (batches of one bag between batches of 256)
+45.71 M lookups/s, both with a BAG frame every 74.4 transmit cycles. With
+bags of one lookup the output is about 2.0 M bags/s against 6.25 M on the
+link in sum mode.
 
 The divider also paces the readouts that a retrain waits for (Resume after
 a retrain). The vector FIFO holds 15 mean bags, so a 256-bag readout that
 starts behind a full FIFO frees its bag-state copy after 256 bags have
-passed the divider, about 140 us instead of 41.5 to 46.1. The bag-state
-chain then takes 140 + 140 + 2.8 + 1.5 = 284 us, and the channel chain 108
-+ 27.4 + 128 x 0.20 + 0.5 = 162 us, against the limit of 100 us. In mean
-mode the limit holds only for batches of up to about 87 bags, and it is
-not met at the rated mix.
+passed the divider, about 127 us at 74.4 transmit cycles a bag instead of
+41.5 to 46.1. The bag-state chain then takes 127 + 127 + 2.8 + 1.5 = 258
+us, and the channel chain 108 + 27.4 + 128 x 0.20 + 0.5 = 162 us, against
+the limit of 100 us. By this estimate the limit holds in mean mode only
+for batches of up to about 96 bags, and it is not met at the rated mix.
+The full-length case ``resume_worst_point_mean`` (the retrain point of
+``resume_worst_point`` in mean mode, commit ba38800) measures 337.00 us,
+79 us more than the estimate, and every bag in it is exact. The difference
+has not been traced, so the batch size of 96 bags is optimistic.
 
 The readout needs more room in the vector FIFO in mean mode. A read may
 still be followed by up to six words of the bag before (two for each of the

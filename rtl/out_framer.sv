@@ -616,7 +616,8 @@ module out_framer (
       limits_changed <= rec_limit != rec_sent || upd_limit != upd_sent;
       numbers_changed <= write_count != write_sent || update_expected != expected_sent;
       status_changed <= rx_up != status_sent || update_restart != restart_sent;
-      spacing_done   <= 32'(words_since) >= (is_mean ? CREDIT_INTERVAL_MEAN : CREDIT_SPACING) || frames_waiting == '0;
+      spacing_done   <= frames_waiting == '0 || 32'(words_since) >= CREDIT_INTERVAL_MEAN
+                        || !is_mean && 32'(words_since) >= CREDIT_SPACING;
       interval_due   <= 32'(words_since) >= (is_mean ? CREDIT_INTERVAL_MEAN : CREDIT_INTERVAL);
       credit_due     <= tx_up && (credit_force || status_changed || interval_due
                                   || ((limits_changed || numbers_changed) && spacing_done));
