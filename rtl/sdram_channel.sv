@@ -127,7 +127,6 @@ module sdram_channel
   logic [11:0] marker_epoch, served_epoch, served_next;
   logic        resync_wait, flush_seen;
   logic        epoch_allowed, updates_allowed;
-  logic [11:0] epoch_offset, marker_offset;
 
   // An epoch is live when it lies after the last END we returned and not
   // after the last marker we passed, counted modulo 4096. Both checks are
@@ -140,8 +139,19 @@ module sdram_channel
   logic        end_served;
   logic [11:0] end_epoch;
 
-  assign epoch_offset    = req_epoch - served_next;
-  assign marker_offset   = marker_epoch - served_epoch;
+  // The head's epoch comes through the request FIFO's output mux, so it is
+  // compared with the two window ends directly, with one carry chain each side
+  // by side, rather than through a subtraction and then a compare. A window
+  // whose marker is below served_epoch has wrapped.
+  logic after_served, up_to_marker, window_plain, window_wrapped, epoch_live;
+
+  assign after_served   = req_epoch > served_epoch;
+  assign up_to_marker   = req_epoch <= marker_epoch;
+  assign window_plain   = marker_epoch > served_epoch;
+  assign window_wrapped = marker_epoch < served_epoch;
+  assign epoch_live     = (window_plain && after_served && up_to_marker)
+                       || (window_wrapped && (after_served || up_to_marker));
+
   assign epoch_allowed   = allowed_q && !tracking_hold && !head_arrived && !resync_wait;
   assign updates_allowed = !tracking_hold && (resync_wait || updates_q);
 
@@ -277,7 +287,7 @@ module sdram_channel
       end_epoch     <= '0;
     end else begin
       flush_seen    <= flush_q;
-      allowed_q     <= epoch_offset < marker_offset;
+      allowed_q     <= epoch_live;
       updates_q     <= marker_epoch == served_epoch;
       tracking_hold <= req_ready || pop_queue || (flush_q && !flush_seen) || end_served;
       head_arrived  <= !req_valid;
@@ -317,7 +327,14 @@ module sdram_channel
       $error("sdram_channel: registered read idle %0d with reads still queued", end_idle);
   end
 
-  // the registered epoch check must equal the live one wherever it is used
+  // The registered epoch check must equal the live one wherever it is used.
+  // The live one here is the offset form, so the window compares are checked
+  // against it too (they rely on served_next being served_epoch + 1).
+  logic [11:0] epoch_offset, marker_offset;
+
+  assign epoch_offset  = req_epoch - served_next;
+  assign marker_offset = marker_epoch - served_epoch;
+
   always @(posedge clk) begin
     if (rst_n && req_valid && epoch_allowed && (epoch_offset < marker_offset) != allowed_q)
       $error("sdram_channel: epoch check %0d used for a head it was not made for", allowed_q);
