@@ -1209,6 +1209,15 @@ full-page burst after 18 words, and BURST TERMINATE ends the last one. A row
 goes back only when the return FIFO has room for all ten beats, because a
 burst cannot be stalled.
 
+An END is taken when the return FIFO has eight beats of room, without its
+ready, which would put the FIFO's full flag on the request FIFO's pop. The
+room the channel sees is two cycles old and the END is written a cycle
+after it is taken, so up to three other words can go in first, and four
+free words always leave one for the END. The FIFO's write side leaves reset
+with the request FIFO's read side, long before a request can arrive. A
+simulation check in the return FIFO reports an END that finds it not ready
+while both sides are out of reset.
+
 The scheduler works out a cycle ahead which word the channel returns next
 (header, data or END) and registers the choice one-hot, together with the
 beat flag and the header's tag, so the return word is built from flops

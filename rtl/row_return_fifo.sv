@@ -49,6 +49,15 @@ module row_return_fifo
     else              ret_space <= {wr_space, 1'b0} - 10'(held);
   end
 
+`ifndef SYNTHESIS
+  // The channel writes an END on its own room check, not on the ready, so
+  // with both sides out of reset an END must always find the FIFO ready.
+  always @(posedge clk_sdram) begin
+    if (rst_sdram_n && rst_core_n && ret_valid && end_beat && !ret_ready)
+      $error("row_return_fifo: END written while the FIFO is not ready");
+  end
+`endif
+
   cdc_async_fifo #(.WIDTH(144), .DEPTH_LOG2(8), .OUT_REG(1)) fifo (
     .clk_wr(clk_sdram), .rst_wr_n(rst_sdram_n), .wr_valid, .wr_ready(ret_ready),
     .wr_data(held ? {ret_data, held_beat} : {72'd0, ret_data}),

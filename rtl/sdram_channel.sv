@@ -28,7 +28,10 @@ module sdram_channel
   output logic        req_ready,
   input  logic [45:0] req_data,
   output logic        ret_valid,
+  // The END room check stands in for the ready (see the return beats).
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        ret_ready,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [71:0] ret_data,
   input  logic [9:0]  ret_space,
 
@@ -235,7 +238,7 @@ module sdram_channel
         take_row = !flush_q && epoch_allowed && !map_busy;
       end else begin
         take_end = (flush_q || epoch_allowed) && end_idle && !map_busy && reserved_zero
-                && !row_beat && ret_ready && end_room;
+                && !row_beat && end_room;
       end
     end
   end
@@ -487,12 +490,18 @@ module sdram_channel
   // The scheduler registers the room flag into its column flag.
   assign read_room_next = {1'b0, ret_space} >= room_needed;
 
+  // An END is taken without the FIFO's ready, which would put the full flag
+  // on the request FIFO's pop. Its room flag stands two cycles behind the
+  // write pointer and the END is written a cycle after it is taken, so up to
+  // three other words can go in first. Eight beats are four free words,
+  // which leaves one for the END. The FIFO's write side leaves reset with the
+  // request FIFO's read side, long before a request can be shown.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_room      <= 1'b0;
       reserved_zero <= 1'b1;
     end else begin
-      end_room      <= ret_space >= 10'd5;
+      end_room      <= ret_space >= 10'd8;
       reserved_zero <= reserved == '0 && !read_issue && !read_issued;
     end
   end
