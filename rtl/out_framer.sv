@@ -751,13 +751,15 @@ module out_framer (
   end
 
 `ifndef SYNTHESIS
-  // registered flags against the terms they stand for
+  // Registered flags against the terms they stand for. Both sides hold
+  // their reset values in reset, so the checks run then too, which keeps
+  // the resets out of the checks' logic.
   always @(posedge clk) begin
-    if (rst_n && fifo_load != (state == LOAD && pick == PICK_FIFO && !preloaded))
+    if (fifo_load != (state == LOAD && pick == PICK_FIFO && !preloaded))
       $error("out_framer: fifo_load %0d in state %s", fifo_load, state.name());
-    if (rst_n && word_nonempty != (word_count != '0))
+    if (word_nonempty != (word_count != '0))
       $error("out_framer: word_nonempty %0d with %0d words queued", word_nonempty, word_count);
-    if (rst_n && rst_queue_n && mean_wait != (is_mean && !mean_ready && !mean_cut))
+    if (mean_wait != (is_mean && !mean_ready && !mean_cut))
       $error("out_framer: mean_wait %0d against the divider's flags", mean_wait);
   end
 `endif
