@@ -595,3 +595,16 @@ affected.
        spacing of the full-length mean cases falls to 74.4 transmit cycles.
      - ``rated_mix_mean``, ``one_row_full_mean``, ``one_bag_full_mean``
        (BAG frame spacing and rate reported)
+   * - A flush with ENDs back to back while the core side of channel 2's
+       return FIFO reads slowly. The channel took an END on the FIFO's ready
+       and five beats of room, but the END is written a cycle after it is
+       taken and the room flag stands two cycles behind the write pointer,
+       so up to three words could go in first and an END could find the
+       FIFO full. 17 of 2,400 ENDs were lost on the channel of release 1.1.
+     - serious
+     - The END waits for eight beats of room and no longer looks at the
+       ready, which also takes the full flag off the request FIFO's pop.
+       The return FIFO checks in simulation that an END never finds it not
+       ready (commit 442328b).
+     - ``channel_fifos`` unit testbench (seen failing with five beats, with
+       and without the ready)
