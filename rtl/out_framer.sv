@@ -394,19 +394,12 @@ module out_framer (
   // keep that logic level out of the word path.
   // In a mean frame the entries come from the divider, and the frame waits
   // for each one unless the prefetch reset has cut the bag.
-  logic mean_wait, mean_wait_next, is_mean_next, group_ok;
+  logic mean_wait, group_ok;
 
   assign entry_ok       = is_mean ? mean_ready : main_valid && !main_data[64];
   assign entry          = is_mean ? mean_entry : main_data[63:0];
   assign mean_cut_next  = state == LOAD && !preloaded || preload_go ? 1'b0 : mean_cut;
-  assign is_mean_next   = state == LOAD && !preloaded ? pick == PICK_FIFO && main_data[58] : is_mean;
-  assign mean_wait_next = is_mean_next && !mean_ready_next && !mean_cut_next;
-
-  // The wait is a flop, set from the next values of its terms, because it
-  // gates the push that enables every word-queue write.
-  always_ff @(posedge clk or negedge rst_queue_n)
-    if (!rst_queue_n) mean_wait <= 1'b0;
-    else              mean_wait <= mean_wait_next;
+  assign mean_wait      = is_mean && !mean_ready && !mean_cut;
   assign group_ok       = push_ok && !mean_wait;
   assign mean_entry_pop = is_mean && entry_pop && state != LOAD;
 
@@ -759,8 +752,6 @@ module out_framer (
       $error("out_framer: fifo_load %0d in state %s", fifo_load, state.name());
     if (word_nonempty != (word_count != '0))
       $error("out_framer: word_nonempty %0d with %0d words queued", word_nonempty, word_count);
-    if (mean_wait != (is_mean && !mean_ready && !mean_cut))
-      $error("out_framer: mean_wait %0d against the divider's flags", mean_wait);
   end
 `endif
 
