@@ -1224,6 +1224,14 @@ The scheduler works out a cycle ahead which word the channel returns next
 beat flag and the header's tag, so the return word is built from flops
 alone. The return timing is unchanged by this.
 
+The request FIFO ends in two two-entry buffers in a row. The channel reads
+the second one through its mux, and its ready, which it makes from the head
+it reads, goes back only to that buffer's pointers. The placer can then keep
+that buffer beside the channel while the first one stays by the block RAM,
+and every net between the two comes from a flop, so the route between them
+has a whole cycle. A request reaches the channel one SDRAM cycle (7.5 ns)
+later than through one buffer.
+
 Whether the selected job may take its READ or WRITE is also registered a
 cycle ahead, in one flag that folds together the open row, tRCD, the return
 room and the read-to-write turnaround. Each term is the value that its own

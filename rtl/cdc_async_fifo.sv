@@ -199,16 +199,16 @@ module cdc_async_fifo #(
   // An optional two-entry output stage takes the block RAM clock-to-output
   // time off the reader's first path and, because its ready is a flop, the
   // reader's ready logic off the memory's read enable.
-  // With OUT_REG 3 one plain register rank sits between the block RAM and
+  // With OUT_REG 3 or 4 one plain register rank sits between the block RAM and
   // the pair, loaded whenever the pair has room, so that the block RAM's
   // slow clock-to-output only ever meets a short route to flops that the
   // placer keeps beside it.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic             pair_in_valid, pair_in_ready, rank_busy;  // unused without a pair
+  logic             pair_in_valid, pair_in_ready, rank_busy, pair_busy;  // unused without a pair
   logic [WIDTH-1:0] pair_in_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  if (OUT_REG == 3) begin : g_ram_rank
+  if (OUT_REG >= 3) begin : g_ram_rank
     logic             rank_valid;
     logic [WIDTH-1:0] rank_data;
     logic             rank_load;
@@ -239,7 +239,7 @@ module cdc_async_fifo #(
     end
   end
 
-  if (OUT_REG == 2 || OUT_REG == 3) begin : g_out_pair
+  if (OUT_REG >= 2) begin : g_out_pair
     // Two entries loaded straight from the block RAM output (or its register
     // rank) and read through a mux, so neither the reader's ready nor a mux
     // sits between the slow source and a flop. The reader sees the mux
@@ -247,12 +247,37 @@ module cdc_async_fifo #(
     /* verilator lint_off UNUSEDSIGNAL */
     logic pair_empty;  // the pair's valid stands for it
     /* verilator lint_on UNUSEDSIGNAL */
+    logic             pair_out_valid, pair_out_ready;
+    logic [WIDTH-1:0] pair_out_data;
 
     pair_buffer #(.WIDTH(WIDTH)) pair (
       .clk(clk_rd), .rst_n(rd_rst_n),
       .in_valid(pair_in_valid), .in_ready(pair_in_ready), .in_data(pair_in_data),
-      .out_valid(rd_valid), .out_ready(rd_ready), .out_data(rd_data), .empty(pair_empty)
+      .out_valid(pair_out_valid), .out_ready(pair_out_ready), .out_data(pair_out_data), .empty(pair_empty)
     );
+
+    // With OUT_REG 4 a second pair is left free to sit beside the reader,
+    // because the reader's ready, made from the head it reads, runs back to
+    // the pair's pointers in the same cycle. Between the two pairs every net
+    // comes from a flop, so the route between the memory and the reader
+    // takes a whole cycle.
+    if (OUT_REG == 4) begin : g_reader_pair
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic reader_empty;  // rd_valid stands for it
+      /* verilator lint_on UNUSEDSIGNAL */
+
+      pair_buffer #(.WIDTH(WIDTH)) reader_pair (
+        .clk(clk_rd), .rst_n(rd_rst_n),
+        .in_valid(pair_out_valid), .in_ready(pair_out_ready), .in_data(pair_out_data),
+        .out_valid(rd_valid), .out_ready(rd_ready), .out_data(rd_data), .empty(reader_empty)
+      );
+      assign pair_busy = pair_out_valid;
+    end else begin : g_reader_direct
+      assign rd_valid       = pair_out_valid;
+      assign rd_data        = pair_out_data;
+      assign pair_out_ready = rd_ready;
+      assign pair_busy      = 1'b0;
+    end
   end else if (OUT_REG == 1) begin : g_out_reg
     logic             skid_valid;
     logic [WIDTH-1:0] skid_data;
@@ -260,6 +285,7 @@ module cdc_async_fifo #(
 
     assign out_free  = !rd_valid || rd_ready;
     assign ram_ready = !skid_valid;
+    assign pair_busy = 1'b0;
 
     always_ff @(posedge clk_rd or negedge rd_rst_n) begin
       if (!rd_rst_n) begin
@@ -290,8 +316,9 @@ module cdc_async_fifo #(
     assign rd_valid  = ram_valid;
     assign rd_data   = ram_data;
     assign ram_ready = rd_ready;
+    assign pair_busy = 1'b0;
   end
 
-  assign rd_empty = !stored && !ram_valid && !rank_busy && !rd_valid;
+  assign rd_empty = !stored && !ram_valid && !rank_busy && !pair_busy && !rd_valid;
 
 endmodule

@@ -29,7 +29,7 @@ module fifo_bench #(
 
   // wr_space and rd_popped follow the words that leave the memory, so they
   // run ahead of the reader by as many words as the output stages hold
-  localparam int STAGES = OUT_REG == 0 ? 1 : OUT_REG == 3 ? 4 : 3;
+  localparam int STAGES = OUT_REG == 0 ? 1 : OUT_REG == 4 ? 6 : OUT_REG == 3 ? 4 : 3;
 
   string tag;
   initial tag = $sformatf("OUT_REG %0d SLICE %0d", OUT_REG, SLICE);
@@ -369,7 +369,7 @@ endmodule
 module tb;
   import unit_pkg::*;
 
-  localparam int BENCHES = 6;
+  localparam int BENCHES = 7;
 
   // clocks
   realtime half_wr = 5.0, half_rd = 5.0, half_pair = 4.0;
@@ -407,6 +407,10 @@ module tb;
   fifo_bench #(.WIDTH(46), .OUT_REG(3), .SEED(32'h5EED0003)) mode_3 (
     .clk_wr, .clk_rd, .rst_wr_n, .rst_rd_n, .traffic, .write_percent, .read_percent, .measure, .settle,
     .checks(checks[3]), .words(words[3]), .windows(windows[3]), .pressure(pressure[3])
+  );
+  fifo_bench #(.WIDTH(46), .OUT_REG(4), .SEED(32'h5EED0006)) mode_4 (
+    .clk_wr, .clk_rd, .rst_wr_n, .rst_rd_n, .traffic, .write_percent, .read_percent, .measure, .settle,
+    .checks(checks[6]), .words(words[6]), .windows(windows[6]), .pressure(pressure[6])
   );
   // 34 bits leave a last slice of two
   fifo_bench #(.WIDTH(34), .OUT_REG(2), .SLICE(4), .SEED(32'h5EED0004)) mode_2_sliced (
