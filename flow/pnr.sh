@@ -17,8 +17,10 @@ fi
 # PNR_OPTIONS adds nextpnr options for a trial run, such as --tmg-ripup.
 # The floorplan script prints its region table on standard output, so the
 # log is taken from there rather than from --log.
+# A seed that is still routing after PNR_LIMIT_MIN minutes is stopped and
+# fails, so that one stalled seed cannot hold up the others' results.
 status=0
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
+timeout --signal=TERM "${PNR_LIMIT_MIN:-240}m" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$build/synth/fulton_emb_top.json" --lpf constraints/fulton_emb.lpf \
   "${pre_place[@]}" --pre-route flow/pad_routes.py --placer static --seed "$seed" ${PNR_OPTIONS:-} \
   --textcfg "$out/fulton_emb.config" --report "$out/report.json" --detailed-timing-report --sdf "$out/routed.sdf" \

@@ -127,6 +127,9 @@ def main():
     lines, verdict = summarize(data, args.seed)
     if args.exit_status and data["finished"]:
         verdict = False
+    if args.exit_status == 124:
+        lines.append("  stopped at the time limit of flow/pnr.sh  FAIL")
+        verdict = False
     sdf = args.sdf or os.path.join(os.path.dirname(args.log), "routed.sdf")
     routed = args.routed or os.path.join(os.path.dirname(args.log), "routed.json")
     hold_lines, hold_ok = hold(sdf, routed, os.path.join(os.path.dirname(args.out), "hold.txt"))
