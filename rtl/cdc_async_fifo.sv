@@ -217,7 +217,7 @@ module cdc_async_fifo #(
     assign ram_ready     = !rank_valid || pair_in_ready;
     assign pair_in_valid = rank_valid;
     assign pair_in_data  = rank_data;
-    assign rank_busy     = rank_valid;
+    assign rank_busy     = rank_valid || pair_busy;
 
     always_ff @(posedge clk_rd or negedge rd_rst_n) begin
       if (!rd_rst_n)                  rank_valid <= 1'b0;
@@ -319,6 +319,6 @@ module cdc_async_fifo #(
     assign pair_busy = 1'b0;
   end
 
-  assign rd_empty = !stored && !ram_valid && !rank_busy && !pair_busy && !rd_valid;
+  assign rd_empty = !stored && !ram_valid && !rank_busy && !rd_valid;
 
 endmodule
