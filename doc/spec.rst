@@ -2616,6 +2616,13 @@ that spread, which has not been reduced. At ebf6244 the whole design had
 grown by 605 against 520 for the unit and the segmenter, for the same
 reason.
 
+Edits outside the unit move it as well. The second output pair of the
+request FIFO (f90d12c) changes no logic in ``out_unit``, whose vector FIFO
+has neither rank nor pair, yet the unit's growth went from 555 to 590 LUT4,
+over the limit. Writing the empty flag so that the FIFOs without a rank see
+the old expression (4161ffd) gave 540, and 540 + 15 = 555 LUT4 is the
+figure of that commit.
+
 Out of context (``flow/ooc.sh``, 200 MHz target, placer seeds 1 to 3) the
 divider alone reaches 287.94 MHz on seed 1, and ``out_framer`` with it
 167.90, 174.46 and 190.77 MHz at 6eed81a, against 199.36, 205.76 and
