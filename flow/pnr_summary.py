@@ -124,6 +124,10 @@ def main():
         sys.exit(0 if committed_ok and passes >= 2 else 1)
 
     data = parse(args.log, args.report)
+    if args.exit_status == 124:
+        # the log of a stopped run holds only the placer's estimates
+        data["fmax"] = {}
+        data["crossings"] = {}
     lines, verdict = summarize(data, args.seed)
     if args.exit_status and data["finished"]:
         verdict = False
