@@ -75,7 +75,7 @@ inputs changes (`flow/stage.py`), not their dates.
 
 ## Status
 
-Release 1.1 (commit 3c42c87, run 050) is the latest release. Main at 4161ffd carries the mean-pooling mode (CONTROL[5]), exact in every case and within its growth limit (540 LUT4 in the output unit and 15 in the segmenter, 555 against 582), the mean-mode credit spacing, the channel's END room check, which also fixes ENDs lost in a flush when the core side reads slowly (shown by the `channel_fifos` testbench), the channel's epoch window compares and a second two-entry buffer at the end of each request FIFO, beside the channel. The registered mean wait of d76e11e is taken back out (5cc8801). `make full` ran on a clean clone of 4161ffd with an empty build folder (run 055, 206.9 minutes). Every simulation and check stage passed: lint, model tests, 16 unit testbenches, 100 short cases with one listed miss, synthesis, pins and pad enables, eleven full-length cases with four listed misses in mean mode, coverage, the gate-level cases and the four-state run. No seed meets every clock, so the run stopped before the bitstream and release 2.0 is not named. Channel 2's intake, which failed every seed of run 054, is gone from every finished seed, and seed 3 meets SDRAM at 134.44 MHz. Transmit fails on seeds 1, 3 and 6 (149.70, 136.65 and 137.48 MHz) through the framer's push into its word count (known issue 15), SDRAM misses by 0.033 to 0.107 ns on seeds 1 and 6 in the update pool and the update FIFO (known issue 1), and seeds 2, 4 and 5 were stopped at the new routing time limit. The mode's rate misses the rated 72 M lookups/s (32.20 M lookups/s at the rated mix), and so do its rated-mix latency and its resume after a retrain (known issue 15). The placement of seed 3 is `runs/055-placement-seed3.png`. The CI run (`.ci/run` on a clean clone with an empty HOME) passed at CI_COMMIT in CI_MIN minutes (100 short cases pass, one listed miss); the commits after it change only documents and run records.
+Release 1.1 (commit 3c42c87, run 050) is the latest release. Main at 4161ffd carries the mean-pooling mode (CONTROL[5]), exact in every case and within its growth limit (540 LUT4 in the output unit and 15 in the segmenter, 555 against 582), the mean-mode credit spacing, the channel's END room check, which also fixes ENDs lost in a flush when the core side reads slowly (shown by the `channel_fifos` testbench), the channel's epoch window compares and a second two-entry buffer at the end of each request FIFO, beside the channel. The registered mean wait of d76e11e is taken back out (5cc8801). `make full` ran on a clean clone of 4161ffd with an empty build folder (run 055, 206.9 minutes). Every simulation and check stage passed: lint, model tests, 16 unit testbenches, 100 short cases with one listed miss, synthesis, pins and pad enables, eleven full-length cases with four listed misses in mean mode, coverage, the gate-level cases and the four-state run. No seed meets every clock, so the run stopped before the bitstream and release 2.0 is not named. Channel 2's intake, which failed every seed of run 054, is gone from every finished seed, and seed 3 meets SDRAM at 134.44 MHz. Transmit fails on seeds 1, 3 and 6 (149.70, 136.65 and 137.48 MHz) through the framer's push into its word count (known issue 15), SDRAM misses by 0.033 to 0.107 ns on seeds 1 and 6 in the update pool and the update FIFO (known issue 1), and seeds 2, 4 and 5 were stopped at the new routing time limit. The mode's rate misses the rated 72 M lookups/s (32.20 M lookups/s at the rated mix), and so do its rated-mix latency and its resume after a retrain (known issue 15). The placement of seed 3 is `runs/055-placement-seed3.png`. The CI run (`.ci/run` on a clean clone with an empty HOME) passed at 11a05a2 in 14.8 minutes (100 short cases pass, one listed miss); the commits after it change only documents and run records.
 
 ### Main at 4161ffd
 
