@@ -64,30 +64,36 @@ module out_framer (
   logic [95:0] out_word;
   logic [96:0] word_slot [16];
   logic [3:0]  word_write, word_read, hold_at;
-  logic        word_valid, word_full, word_hold, hold_valid, read_at_hold, is_mean, preloaded, preload_go;
+  logic        word_valid, word_full, word_room, word_hold, hold_valid, read_at_hold, is_mean, preloaded, preload_go;
   logic        word_nonempty;
   logic        mean_cut_next;
   logic [4:0]  word_count, word_count_next;
-  logic        push, push_confirm, push_ok;
+  logic        push, push_count, push_confirm, push_ok;
   logic [95:0] push_data;
   logic [1:0]  confirm_delay;
 
   // Four finished words wait for the serializer, and sixteen in a mean
   // frame. The push side looks only at a registered full flag, which keeps
-  // the word multiplexer short. With two the eight framer cycles between the
-  // last data word of a BAG frame and the header of the next left one idle
-  // word on the link per frame. The serializer stops at the header of a mean
-  // frame until the frame's last word is in, because the frame is built at
-  // the divider's pace and must not stall on the wire.
+  // the word multiplexer short. The flag has two flops, word_room beside the
+  // state machine and the queue's write enables and word_full beside the
+  // count, because the transmit region is tall and a single flop between the
+  // two took a long route each way. With two words the eight framer cycles
+  // between the last data word of a BAG frame and the header of the next
+  // left one idle word on the link per frame. The serializer stops at the
+  // header of a mean frame until the frame's last word is in, because the
+  // frame is built at the divider's pace and must not stall on the wire.
   assign take            = phase;
-  assign push_ok         = !word_full;
+  assign push_ok         = word_room;
   assign word_hold       = hold_valid && read_at_hold;
   assign word_valid      = word_nonempty && !word_hold;
 
   // The full flag is worked out from the count for every value of push and
   // take, which come late from the state decode and the hold compare, and
-  // they pick the result in the last LUTs.
-  logic word_take, count_3, count_4, count_5, count_15, count_16, full_if_push, full_if_none;
+  // they pick the result in the last LUTs. Both results and the wish to
+  // push are kept nets, because abc otherwise pulls the push into the
+  // compares and leaves several LUTs behind it.
+  logic word_take, count_3, count_4, count_5, count_15, count_16;
+  (* keep *) logic full_if_push, full_if_none;
 
   assign word_take    = take && tx_up && word_valid;
   assign count_3      = word_count[4:2] != '0 || word_count[1:0] == 2'd3;
@@ -104,7 +110,7 @@ module out_framer (
 
   assign count_if_push   = word_take ? word_count : word_count + 5'd1;
   assign count_if_none   = word_take ? word_count - 5'd1 : word_count;
-  assign word_count_next = push ? count_if_push : count_if_none;
+  assign word_count_next = push_count ? count_if_push : count_if_none;
 
   // Whether the read pointer is at the held header is kept in a flop, set
   // from compares of the pointers made for either value of take, so the
@@ -126,6 +132,7 @@ module out_framer (
       word_count    <= '0;
       word_nonempty <= 1'b0;
       word_full     <= 1'b0;
+      word_room     <= 1'b1;
       hold_valid    <= 1'b0;
       hold_at       <= '0;
       read_at_hold  <= 1'b1;
@@ -136,8 +143,9 @@ module out_framer (
       if (push) word_write <= word_write + 1'b1;
       if (take && tx_up && word_valid) word_read <= word_read + 1'b1;
       word_count <= word_count_next;
-      word_nonempty <= push || (word_take ? word_count != 5'd1 : word_count != '0);
-      word_full  <= push ? full_if_push : full_if_none;
+      word_nonempty <= push_count || (word_take ? word_count != 5'd1 : word_count != '0);
+      word_full  <= push_count ? full_if_push : full_if_none;
+      word_room  <= !(push ? full_if_push : full_if_none);
 
       if (hold_load) begin
         hold_valid <= 1'b1;
@@ -329,7 +337,7 @@ module out_framer (
   logic sum_pop;
 
   assign sum_pop  = !is_mean && main_valid && !main_data[64]
-                    && (state == GROUP0 || state == TAIL_POP || !word_full && (state == GROUP1 || state == GROUP2));
+                    && (state == GROUP0 || state == TAIL_POP || word_room && (state == GROUP1 || state == GROUP2));
   assign main_pop = fifo_load || sum_pop
                     || mean_take && mean_advance && (mean_second || mean_first) || preload_go;
 
@@ -462,8 +470,12 @@ module out_framer (
     endcase
   end
 
-  assign push = push_ok && (state == HEAD_PUSH || state == LAST || state == TAIL_PUSH)
-                || group_ok && (state == GROUP1 || state == GROUP2);
+  (* keep *) logic push_want;
+
+  assign push_want  = state == HEAD_PUSH || state == LAST || state == TAIL_PUSH
+                      || !mean_wait && (state == GROUP1 || state == GROUP2);
+  assign push       = push_want && word_room;
+  assign push_count = push_want && !word_full;
 
   // The CRC takes its 8-byte chunk from a register, one cycle behind the
   // sequence, so only the XOR tree lies between flip-flops. The step is
@@ -746,12 +758,24 @@ module out_framer (
 `ifndef SYNTHESIS
   // Registered flags against the terms they stand for. Both sides hold
   // their reset values in reset, so the checks run then too, which keeps
-  // the resets out of the checks' logic.
+  // the resets out of the checks' logic. The two copies of the full flag
+  // differ before the first edge in reset, so theirs waits for the reset to
+  // end. The full flag follows the mode of the frame a cycle late, after
+  // LOAD, while no word is pushed.
+  logic mean_before;
+
+  always @(posedge clk) mean_before <= is_mean;
+
   always @(posedge clk) begin
     if (fifo_load != (state == LOAD && pick == PICK_FIFO && !preloaded))
       $error("out_framer: fifo_load %0d in state %s", fifo_load, state.name());
     if (word_nonempty != (word_count != '0))
       $error("out_framer: word_nonempty %0d with %0d words queued", word_nonempty, word_count);
+    if (is_mean == mean_before && word_full != (is_mean ? word_count[4] : word_count >= 5'd4))
+      $error("out_framer: word_full %0d with %0d words queued in %s mode", word_full, word_count,
+             is_mean ? "mean" : "sum");
+    if (rst_n && word_room == word_full)
+      $error("out_framer: word_room %0d with word_full %0d", word_room, word_full);
   end
 `endif
 
