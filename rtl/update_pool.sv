@@ -111,12 +111,17 @@ module update_pool
   // The push is written into the queue a cycle after the input decision,
   // so the decision drives two flops per queue rather than the queue's
   // pointer and block RAM enables.
-  logic [3:0]             push_q;
+  logic [3:0]             push_q, push_before;
   logic [ENTRY_WIDTH-1:0] push_entry_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) push_q <= '0;
-    else        push_q <= push_queue;
+    if (!rst_n) begin
+      push_q      <= '0;
+      push_before <= '0;
+    end else begin
+      push_q      <= push_queue;
+      push_before <= push_q;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -377,7 +382,11 @@ module update_pool
     // write pointer by a cycle, the write pointer lags the input decision
     // by a cycle, and the decision sees room through one more flop.
     assign used              = queue_write_ptr[c] - queue_read_ptr[c];
-    assign queue_nonempty[c] = queue_write_ptr[c] != queue_read_ptr[c];
+
+    // A queue holds an entry when one is stored or the write of the last
+    // cycle has not reached the stored flag yet. This keeps the pointer
+    // compare's carry chain out of the flush status.
+    assign queue_nonempty[c] = queue_stored[c] || push_before[c];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) queue_room[c] <= 1'b1;
@@ -443,6 +452,9 @@ module update_pool
       if (push_q[c] && fetch
           && queue_write_ptr[c][QUEUE_DEPTH_LOG2-1:0] == queue_read_ptr[c][QUEUE_DEPTH_LOG2-1:0])
         $error("update_pool: queue %0d entry read while written", c);
+      if (queue_nonempty[c] != (queue_write_ptr[c] != queue_read_ptr[c]))
+        $error("update_pool: queue %0d nonempty %0d with pointers %0d and %0d", c, queue_nonempty[c],
+               queue_write_ptr[c], queue_read_ptr[c]);
     end
 `endif
 
