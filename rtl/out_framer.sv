@@ -759,12 +759,18 @@ module out_framer (
   // Registered flags against the terms they stand for. Both sides hold
   // their reset values in reset, so the checks run then too, which keeps
   // the resets out of the checks' logic. The two copies of the full flag
-  // differ before the first edge in reset, so theirs waits for the reset to
-  // end. The full flag follows the mode of the frame a cycle late, after
-  // LOAD, while no word is pushed.
-  logic mean_before;
+  // can differ before the first reset edge, and they agree from the cycle
+  // after one without a push wish, so their check starts there. The full
+  // flag follows the mode of the frame a cycle late, after LOAD, while no
+  // word is pushed.
+  logic mean_before, room_settled;
 
-  always @(posedge clk) mean_before <= is_mean;
+  initial room_settled = 1'b0;
+
+  always @(posedge clk) begin
+    mean_before  <= is_mean;
+    room_settled <= room_settled || !push_want;
+  end
 
   always @(posedge clk) begin
     if (fifo_load != (state == LOAD && pick == PICK_FIFO && !preloaded))
@@ -774,7 +780,7 @@ module out_framer (
     if (is_mean == mean_before && word_full != (is_mean ? word_count[4] : word_count >= 5'd4))
       $error("out_framer: word_full %0d with %0d words queued in %s mode", word_full, word_count,
              is_mean ? "mean" : "sum");
-    if (rst_n && word_room == word_full)
+    if (room_settled && word_room == word_full)
       $error("out_framer: word_room %0d with word_full %0d", word_room, word_full);
   end
 `endif
