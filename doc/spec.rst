@@ -2623,6 +2623,13 @@ over the limit. Writing the empty flag so that the FIFOs without a rank see
 the old expression (4161ffd) gave 540, and 540 + 15 = 555 LUT4 is the
 figure of that commit.
 
+The framer's full flag has two flops since fc332fc, one for the push and
+one for the count, with the push wish and both next values kept as nets.
+At b405a67 ``make unit-size`` gives 5,569 LUT4 and 388 CCU2C, a growth of
+520 LUT4, so 520 + 15 = 535 LUT4 against the limit of 582. The same change
+with the two count steps kept as well gave 586, and with nothing kept 565,
+which again shows how much the mapping moves the figure.
+
 Out of context (``flow/ooc.sh``, 200 MHz target, placer seeds 1 to 3) the
 divider alone reaches 287.94 MHz on seed 1, and ``out_framer`` with it
 167.90, 174.46 and 190.77 MHz at 6eed81a, against 199.36, 205.76 and
