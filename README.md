@@ -52,7 +52,7 @@ three at a time.
 | `make -C formal mutants` | planted faults in the Murphi models, each of which must be caught, and one equivalent change that must pass |
 | `make mean-divider-faults` | five planted faults in copies of the mean divider, three in the sticky bit and two in the tie rule, each of which its unit testbench must catch (outside CI) |
 | `make -C tb/unit/update_pool faults` | six planted faults in copies of the update pool, each of which its unit testbench must catch (outside CI) |
-| `make early-flag-faults` | each of the 37 early flags of `tb/unit/common/early_flags.tsv` (dedup bank, segmenter, SDRAM scheduler and slot map, the channel's job valid and head check) planted a cycle late in a copy, which its simulation check must report; the clean units must pass (8.5 minutes, 19 at a load of about 25 on 15 cores, outside CI) |
+| `make early-flag-faults` | each of the 42 early flags of `tb/unit/common/early_flags.tsv` (dedup bank, segmenter, SDRAM scheduler and slot map, the channel's job valid and head check, update pool, framer) planted a cycle late in a copy, which its simulation check must report; the clean units must pass (8.5 minutes, 19 at a load of about 25 on 15 cores, outside CI) |
 | `make ooc` | out-of-context timing of each unit |
 | `make unit-size` | the output unit synthesized alone, LUT4 with each CCU2C counted as two (the base of the mean mode's growth limit); `flow/unit_size.py STAT --base BASE_STAT` gives the growth and fails above a tenth |
 | `make divider-study` | the four mean divider prototypes of `flow/ooc_divider_*.sv` against exact division and the rational mean (1,431,229 vectors each), their size alone, the size of the pieces around them (count, rounding, and the readout's FIFO word with and without dividend words), and out-of-context timing at 120 and 200 MHz (outside CI, about three minutes) |
