@@ -75,7 +75,7 @@ inputs changes (`flow/stage.py`), not their dates.
 
 ## Status
 
-Release 2.0 (commit b405a67, run 057) is the latest release. It adds the mean-pooling mode (CONTROL[5]) to release 1.1 (3c42c87, run 050): every bag is the exact mean rounded once to bf16, and the mode grows the output unit by 520 LUT4 and the segmenter by 15, 535 against the limit of 582, with no block RAM or multiplier. It also carries the channel's END room check, which fixes ENDs lost in a flush when the core side reads slowly (shown by the `channel_fifos` testbench), and a second two-entry buffer at the end of each request FIFO. The committed seed 2 meets every clock, setup and hold (core 99.12, SDRAM 140.04, receive 164.64, transmit 177.53 MHz), and so do seeds 5 and 6, placed and routed beside `make full` on the same netlist with the same script. Of the four seeds inside `make full` only seed 2 meets every clock (seed 1 misses SDRAM by 0.126 ns and seed 3 the core by 0.343 ns, known issue 1), so `make full` itself failed at its place-and-route stage, and the bitstream was packed from seed 2 after it. Every other stage of run 057 passed: lint, model tests, 16 unit testbenches, 100 short cases with one listed miss, synthesis, pins and pad enables, the full-length cases with four listed misses in mean mode, coverage, the gate-level cases and the four-state run. The framer's transmit loop that failed every seed of run 055 is gone (transmit 164.42 to 177.53 MHz on every finished seed). The mode's rate, its rated-mix latency and its resume after a retrain miss their targets after three attempts (32.20 M lookups/s against 72, 337.7 us against 200 us, 337.01 us against 100 us, known issue 15). Sum mode's rates and latencies are those of release 1.1, except 76.06 M lookups/s with 256-lookup batches (76.11 in release 1.1, a request reaches its channel one SDRAM cycle later). The placement of seed 2 is `runs/057-placement-seed2.png`. The CI run (`.ci/run` on a clean clone with an empty HOME) passed at 9ca1a0a in 18.1 minutes, beside a running `make full`; the commits after it change only documents and run records.
+Release 2.0 (commit b405a67, run 057) is the latest release. It adds the mean-pooling mode (CONTROL[5]) to release 1.1 (3c42c87, run 050): every bag is the exact mean rounded once to bf16, and the mode grows the output unit by 520 LUT4 and the segmenter by 15, 535 against the limit of 582, with no block RAM or multiplier. It also carries the channel's END room check, which fixes ENDs lost in a flush when the core side reads slowly (shown by the `channel_fifos` testbench), and a second two-entry buffer at the end of each request FIFO. The committed seed 2 meets every clock, setup and hold (core 99.12, SDRAM 140.04, receive 164.64, transmit 177.53 MHz), and so do seeds 5 and 6, placed and routed beside `make full` on the same netlist with the same script. Of the four seeds inside `make full` only seed 2 meets every clock (seed 1 misses SDRAM by 0.126 ns and seed 3 the core by 0.343 ns, known issue 1), so `make full` itself failed at its place-and-route stage, and the bitstream was packed from seed 2 after it. Every other stage of run 057 passed: lint, model tests, 16 unit testbenches, 100 short cases with one listed miss, synthesis, pins and pad enables, the full-length cases with four listed misses in mean mode, coverage, the gate-level cases and the four-state run. The framer's transmit loop that failed every seed of run 055 is gone (transmit 164.42 to 177.53 MHz on every finished seed). The mode's rate, its rated-mix latency and its resume after a retrain miss their targets after three attempts (32.20 M lookups/s against 72, 337.7 us against 200 us, 337.01 us against 100 us, known issue 15). Sum mode's rates and latencies are those of release 1.1, except 76.06 M lookups/s with 256-lookup batches (76.11 in release 1.1, a request reaches its channel one SDRAM cycle later). The placement of seed 2 is `runs/057-placement-seed2.png`. The CI run (`.ci/run` on a clean clone with an empty HOME) passed at f5100ff in 14.8 minutes; the commit after it changes only this sentence.
 
 ### Release 2.0
 
