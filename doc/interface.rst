@@ -445,7 +445,8 @@ concerned.
    * - 3 PROTOCOL
      - a frame was rejected by the receiver
      - 1 OPEN while a batch was open, 2 bag count out of range, 3 CLOSE with
-       a wrong batch id, 4 LOOKUPS layout wrong, 5 update slot out of range,
+       a wrong batch id, 4 LOOKUPS layout wrong, 5 update slot out of range
+       (one entry per frame),
        6 update staging full, 7 record queue overrun (once per batch, which
        is dropped), 8 OPEN whose update number was not ``E``
    * - 4 COUNT
@@ -669,8 +670,9 @@ Where requests meet
      - The bag is flagged and sent as zeros with status bit 0. The good
        rows are still read, because other bags may name them.
    * - An update whose slot is past the device, and the write count
-     - The update is dropped from its frame and logged (PROTOCOL, detail 5),
-       and the other updates of the frame are written. It is not counted in
+     - The update is dropped from its frame, and the other updates of the
+       frame are written. The frame logs one PROTOCOL entry (detail 5),
+       however many of its updates are dropped. It is not counted in
        UPDATES_IN, and its credit comes back with the frame's running total.
        It keeps its arrival index, so the write count passes it as soon as
        every update before it is written, and the ASIC confirms it without a

@@ -580,6 +580,9 @@ A frame is two header words, ``length`` payload words and a trailer word.
    * - trailer
      - [31:0]
      - CRC-32 (as zlib) over every header and payload byte in order
+   * - trailer
+     - [63:32]
+     - zero, any other value fails the CRC
 
 .. list-table:: Receive frame types
    :header-rows: 1
@@ -596,8 +599,9 @@ A frame is two header words, ``length`` payload words and a trailer word.
      - 0
    * - 0x02
      - LOOKUPS
-     - word 0: record count ``n`` (1 to 256), then ``n`` 6-byte records
-       packed from word 1, last word padded with zeros
+     - word 0: record count ``n`` in [8:0] (1 to 256), other bits zero,
+       then ``n`` 6-byte records packed from word 1, last word padded with
+       zeros
      - ``n``
      - 0
    * - 0x03
@@ -787,7 +791,10 @@ frames, which keep coming while the transmit link is up.
    * - LOOKUPS
      - records go into the record FIFO. A record count outside 1 to 256, or
        a length other than ``1 + ceil(6n/8)``, aborts (PROTOCOL), and so
-       does a record that the record queue cannot take.
+       does a record that the record queue cannot take. The records of a
+       malformed frame that arrived, ``min(n, records the payload holds)``
+       and none for ``n = 0``, are passed on ahead of the ABORT and count
+       in LOOKUPS_IN.
      - discarded and counted in FRAMES_DISCARDED
    * - CLOSE
      - batch id and count match: write CLOSE. Count differs: ABORT (COUNT).
@@ -808,8 +815,9 @@ LOOKUPS or CLOSE with a nonzero [31:24] fails its header as a bad length
 does. An OPEN whose bag count is 0 or above 256 opens nothing and is logged
 (PROTOCOL). If a batch was open, it is aborted as for any OPEN. The 4097th
 record of a batch is replaced by an ABORT (COUNT). An update whose ``g`` is
-3,670,016 or more is dropped from its frame and logged (PROTOCOL), and the
-other updates of the frame are written. It keeps its place in the arrival
+3,670,016 or more is dropped from its frame, and the other updates of the
+frame are written. One PROTOCOL entry is logged per frame (detail 5),
+however many of its updates are dropped. It keeps its place in the arrival
 index of the write count (Numbered update frames, CREDIT fields). Staging
 holds three UPDATE frames.
 An UPDATE frame that arrives while all three wait for the update FIFO is
@@ -845,7 +853,9 @@ Batches are reported in OPEN order, so a result for batch ``b`` also tells
 the ASIC that every earlier batch without a result was dropped. The newest
 batches need more care, because their frames can go into a link that is
 already down. The LINK_UP frame names the last batch whose OPEN the receiver
-passed on to the record FIFO. The ASIC treats every batch it opened after
+passed on to the record FIFO. A receive reset clears it, so the next LINK_UP
+names none. The flush of that reset has already reported every batch that
+reached the core. The ASIC treats every batch it opened after
 that one and before the link went down as never received, and it gets no
 report for them.
 
@@ -859,13 +869,15 @@ Transmit link
 -------------
 
 Twelve LVDS pairs at 600 Mb/s and an edge-aligned 300 MHz clock. A word is
-96 bits, two ``clk_tx`` cycles. Training and idle are as on the receive
-link, and the transmitter trains for at least 1024 words after its reset or
+96 bits, two ``clk_tx`` cycles, and ``tx_data[k]`` carries byte ``k`` of
+every word, most significant bit first. Training and idle are as on the
+receive link, and the transmitter trains for at least 1024 words after its reset or
 a PLL unlock.
 
 A frame is a body of ``L`` bytes, starting with a 12-byte header, then the
 CRC-32 (as zlib) over bytes 0 to ``L - 1`` in bytes ``L`` to ``L + 3``,
-then zeros up to the word boundary.
+then zeros up to the word boundary. Multi-byte fields, the CRC included,
+are least significant byte first.
 
 .. list-table:: Transmit header (12 bytes)
    :header-rows: 1
@@ -935,7 +947,8 @@ then zeros up to the word boundary.
    * - 0x16
      - LINK_UP
      - ``{14'b0, retrained, valid, batch id}``, the last batch whose OPEN the
-       receiver passed on, valid clear when there is none. Retrained is set
+       receiver passed on, valid clear when there is none (also after a
+       receive reset). Retrained is set
        when the receive link has trained since the previous LINK_UP.
      - none
      - 12
@@ -950,13 +963,28 @@ a new link session. The ASIC sets its running totals and limits to zero when
 it sees it, and a CREDIT frame follows at once with the first limits of the
 session. CREDIT frames go out whenever the transmit link is up, whether the
 receive link is up or not: when a limit changes, when the receive link up
-bit changes, and at least every 240 words. While frames wait in the vector
-FIFO, a limit change alone sends CREDIT at most once every 24 words, or
-every 160 words while mean-mode frames go (Placement and rate). The
-record limit moves with nearly every lookup, and CREDIT frames would
-otherwise take a third of the framer's time from BAG frames. LINK_UP and
-CREDIT are sent between frames only, ahead of any frame waiting in the
-vector FIFO. A late or lost CREDIT frame is harmless because limits are
+bit changes, and when the interval falls due. The framer counts every
+spacing from the start of the previous CREDIT frame in the framer. The
+interval falls due 240 words after it, or 160 words while mean-mode frames
+go (Placement and rate). While frames wait in the vector FIFO, a limit
+change alone sends CREDIT at most once every 24 words, or every 160 words
+while mean-mode frames go. The record limit moves with nearly every
+lookup, and CREDIT frames would otherwise take a third of the framer's
+time from BAG frames. LINK_UP and CREDIT are sent between frames only,
+ahead of any frame waiting in the vector FIFO, so a CREDIT that falls due
+goes out after the frame in progress.
+
+On the link the spacing differs from the framer's count in two ways. In
+mean mode up to 16 words of the framer's word queue still go out ahead of
+a CREDIT frame it has built, so just after mean frames the gap can be up to
+16 words shorter than the count. The frame in progress makes it longer. A
+sum frame holds the link for at most 12 words, so under sum traffic the
+gap is 240 to about 252 words. A mean BAG frame holds it until its divider
+has filled it, about 36 words, and the first one of a readout about 48
+words, because its divider starts empty (the count, 64 quotients one a
+cycle and the divider's 12-cycle pipeline). The largest gap is therefore
+about 290 words, where such a first mean frame starts just as a 240-word
+interval falls due. The far end relies on no least spacing. A late or lost CREDIT frame is harmless because limits are
 absolute. The ASIC retrains when it sees the status bit clear, and it
 ignores the limits until the next LINK_UP.
 
@@ -1793,7 +1821,7 @@ the interval CREDIT frame is therefore due after 160 words instead of 240,
 and a limit change alone waits for that interval instead of 24 words. The
 160 words allow for the frame in progress and the one loaded early, which
 can each take about 36 words of link time before a CREDIT frame gets its
-turn. Two more entries ahead of the framer would hide the wait at a frame's
+turn, so between mean frames the gap stays near 232 words (Transmit link). Two more entries ahead of the framer would hide the wait at a frame's
 tail, and a second descriptor register would let the divider go on through
 a CREDIT frame, but each needs a multiplexer 64 bits or more wide, which
 the growth limit does not leave room for either.

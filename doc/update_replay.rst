@@ -57,10 +57,14 @@ restart bit as a change of the link bit does.
        first UPDATE frame after it is accepted
    * - bytes 16 to 19
      - write count: the number of updates since the last flush below which
-       every update is in the SDRAM or was dropped for its slot
+       every update is in the SDRAM or was dropped for its slot. An update
+       counts as written once its WRITE has been issued.
 
 The write count is the arrival index, counted from the flush, of the oldest
-accepted update not yet written. The pool keeps, for each channel, a ring of
+accepted update not yet written. An update counts as written as soon as its
+WRITE command has gone out, while its 18-word burst still runs. Every reset
+but a loss of the SDRAM PLL lock lets a started burst finish, and a lock
+loss flags the channel in TABLE_SUSPECT. The pool keeps, for each channel, a ring of
 the indexes of the updates it has queued for that channel, and drops the
 front entry when the channel frees the slot. The write count is the least
 index at the front of the four rings, or the index of the next update to be
