@@ -810,15 +810,7 @@ does. An OPEN whose bag count is 0 or above 256 opens nothing and is logged
 record of a batch is replaced by an ABORT (COUNT). An update whose ``g`` is
 3,670,016 or more is dropped from its frame and logged (PROTOCOL), and the
 other updates of the frame are written. It keeps its place in the arrival
-index of the write count (Numbered update frames, CREDIT fields). Staging
-holds three UPDATE frames.
-An UPDATE frame that arrives while all three wait for the update FIFO is
-dropped and logged (PROTOCOL), and its credit comes back with the next good
-frame. This happens only when the ASIC sends beyond its update credit. The
-pool takes one entry of the update FIFO per SDRAM cycle, 19 entries per
-update, which is 7.0 M updates/s against the 7.2 M/s of back-to-back UPDATE
-frames of eight. The update FIFO is therefore 4096 entries deep, enough for
-the whole credit of 128 updates (2432 entries) and the markers between them.
+index of the write count (Numbered update frames, CREDIT fields).
 
 Records reach the record FIFO through a 16-entry record queue in the
 receive domain, which covers the cycles in which the FIFO's write side is
@@ -837,6 +829,49 @@ credit of the lost records comes back with the frame's own running total,
 and the entries written come back as they are read. If the entry refused is
 an OPEN, the batch is closed in the receiver alone, and its ABORT, if it
 finds room, reaches a segmenter with no batch open, which ignores it.
+
+Updates wait in a staging block RAM of 512 words until the CRC of their
+frame has passed. An update takes 20 words (its ``g`` word and nine slot
+words), and each UPDATE frame is written right behind the frame before it, so
+the RAM is a ring that wraps with its 9-bit address. A frame that fails its
+CRC or is dropped for its number is never committed, and the next frame is
+written over it. The streamer passes committed frames on in order, one entry
+of the update stream per receive cycle (19 entries for an update, one for an
+update dropped for its slot), and frees each update's 20 words as its last
+entry leaves. A frame is taken while staging holds 17 updates or fewer, so
+that its own eight still fit (25 updates, 500 words). The decision is a
+flop, set a cycle after the count changes and read by the parser with the
+frame's second header word.
+
+A sender within its update credit never finds staging full, whatever the mix
+of frame sizes. A frame of ``m`` updates is ``10m + 3`` words, which take
+``20m + 6`` receive cycles on the link. The streamer needs ``19m`` cycles for
+its entries and at most 7 more around them, which are the cycle that starts
+the job and the three-cycle marker wait after each job, restarted at most
+once by the next commit. Since ``19m + 7 <= 20m + 6`` for every ``m`` from 1
+to 8, the streamer never takes longer over a frame than the link took to
+bring it. In rates, the link's 75 M words/s bring 7.2 M updates/s in
+back-to-back frames of eight and 5.8 M/s in frames of one, against 7.9 M/s at
+19 cycles an update. An OPEN frame takes 8 receive cycles and its marker 4
+cycles of the streamer. Counted in streamer cycles, the work left just after
+a commit is therefore never more than the larger of the work left after the
+commit before and the work of the new frame alone, so it never passes the
+work of one frame of eight. That is at most nine updates held (one of them
+partly sent), against the 17 at which a frame is still taken.
+
+This holds while the update FIFO takes an entry in every cycle. The pool
+takes one entry of the update FIFO per SDRAM cycle, 19 entries per update,
+which is 7.0 M updates/s against the 7.2 M/s of back-to-back UPDATE frames of
+eight, so bursts wait in the FIFO. It is therefore 4096 entries deep, enough
+for the whole credit of 128 updates (2432 entries) and the markers between
+them, and within the credit it never fills.
+
+An UPDATE frame that arrives while staging holds more than 17 updates is
+dropped and logged (PROTOCOL, detail 6), and its credit comes back with the
+next good frame. This happens only when the ASIC sends beyond its update
+credit, so that the pool and the update FIFO fill and the streamer stops.
+With the streamer stopped, staging takes 18 frames of one, or two frames of
+eight behind nine of one, and refuses the next.
 
 Lost batches and updates
 ~~~~~~~~~~~~~~~~~~~~~~~~

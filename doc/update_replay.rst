@@ -255,7 +255,7 @@ Receiver outcomes
      - Outcome
    * - UPDATE numbered ``E``, staging free
      - accepted, ``E`` advances, restart bit cleared
-   * - UPDATE numbered ``E``, all three staging entries waiting
+   * - UPDATE numbered ``E``, staging holding more than 17 updates
      - refused and logged (PROTOCOL, detail 6). ``E`` stays, and the ASIC
        resends it as a lost frame.
    * - UPDATE with any other number, staging full or not

@@ -1,13 +1,12 @@
 // Update staging and the ordered update stream
 //
-// Update frames are written into one of three 160-word buffers of a single
-// block RAM and become jobs when their CRC passes. The streamer sends, in
-// order, a RESYNC after each flush, the MARKER of every OPEN accepted before
-// the job at the head, and then each good update of that job as UPD_HDR and
-// 18 UPD_WORD entries. An update dropped for its slot leaves a lone UPD_HDR
-// with bit 31 set, so that the pool counts its arrival index. Each job
-// remembers the epoch count at its commit, so a marker never overtakes an
-// update that arrived before its OPEN.
+// The staging block RAM is a ring of 20-word update places. Each UPDATE
+// frame is written just behind the one before it and becomes a job when its
+// CRC passes, while a frame that is not committed leaves the ring as it was.
+// The streamer sends a RESYNC after each flush, the MARKER of every OPEN
+// accepted before the job at the head, and then the job's updates, freeing
+// each place as its update finishes (an update dropped for its slot leaves a
+// lone UPD_HDR with bit 31 set).
 module rx_update_stage (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,15 +31,21 @@ module rx_update_stage (
 
   import fe_pkg::*;
 
-  localparam int BUFFERS    = 3;
   localparam int HALF_WORDS = 20;        // one update: g word and 9 slot words
+
+  // A frame is taken while at most 17 updates are held, so with its own
+  // eight they fill 500 of the 512 words, and the ring wraps with the 9-bit
+  // address alone. A job holds at least one update, so 32 jobs never fill.
+  localparam int HELD_LIMIT = 17;
+  localparam int JOBS       = 32;
 
   // staging RAM
   //
   // The block RAM is instantiated so that its output register can be used,
   // because the unregistered output alone takes most of a 200 MHz cycle. Read
   // data comes out two cycles after the address. A word is never read while
-  // it is written, because a job is read only after its frame has ended.
+  // it is written, because a job is read only after its frame has ended and
+  // a frame is written only into places that no job holds.
   logic [8:0]  read_address;
   logic [35:0] write_word;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -56,19 +61,23 @@ module rx_update_stage (
     .read_address, .read_data(read_word)
   );
 
-  // job ring
-  logic [3:0]  job_count_of [BUFFERS];
-  logic [7:0]  job_mask_of  [BUFFERS];
-  logic [11:0] job_epoch_of [BUFFERS];
-  logic [1:0]  fill;
-  logic [1:0]  head;
-  logic [1:0]  jobs;
+  // job queue in distributed RAM
+  logic [3:0]  job_count_of [JOBS];
+  logic [7:0]  job_mask_of  [JOBS];
+  logic [11:0] job_epoch_of [JOBS];
+  logic [4:0]  fill;
+  logic [4:0]  head;
+  logic [4:0]  jobs, jobs_next;
+  logic        any_job;
+  logic [4:0]  stale_jobs;
+  logic [4:0]  held, held_next;
 
-  function automatic logic [1:0] ring_next(input logic [1:0] index);
-    return (index == 2'(BUFFERS - 1)) ? 2'd0 : index + 2'd1;
-  endfunction
-
-  assign stage_space  = (jobs != 2'(BUFFERS));
+  always_ff @(posedge clk)
+    if (job_commit) begin
+      job_count_of[fill] <= job_updates;
+      job_mask_of[fill]  <= job_mask;
+      job_epoch_of[fill] <= epoch;
+    end
 
   // output queue of four, counting entries still in the RAM read pipeline
   logic [33:0] out_entry [4];
@@ -103,6 +112,7 @@ module rx_update_stage (
   logic [3:0]  job_left;
   logic        job_last_update;
   logic        job_last_half;
+  logic        update_done;
   logic        job_done;
   logic        issue_marker;
   logic        issue_resync;
@@ -110,13 +120,15 @@ module rx_update_stage (
   logic        issue_void;
 
   // The marker compare is two registers deep, so markers and job starts wait
-  // three cycles after anything that moves either side of it.
+  // three cycles after anything that moves either side of it. Jobs that
+  // were waiting at a flush count as epoch 0, because the marker count
+  // restarts and they need no markers in front of them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       marker_target <= '0;
       marker_owed   <= 1'b0;
     end else begin
-      marker_target <= (jobs != 0) ? job_epoch_of[head] : epoch;
+      marker_target <= !any_job ? epoch : (stale_jobs != 0) ? 12'd0 : job_epoch_of[head];
       marker_owed   <= (marker_next != marker_target);
     end
   end
@@ -127,9 +139,12 @@ module rx_update_stage (
                         (marker_hold == 2'd0);
   assign issue_read   = room && (stream_state == STREAM_JOB) && job_wanted;
   assign issue_void   = room && (stream_state == STREAM_JOB) && !job_wanted;
-  assign job_done     = room && (stream_state == STREAM_JOB) && job_last_update &&
-                        (!job_wanted || job_last_half);
+  assign update_done  = room && (stream_state == STREAM_JOB) && (!job_wanted || job_last_half);
+  assign job_done     = update_done && job_last_update;
   assign read_address = job_address;
+
+  assign jobs_next = jobs + 5'(job_commit) - 5'(job_done);
+  assign held_next = held + (job_commit ? {1'b0, job_updates} : 5'd0) - 5'(update_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,8 +160,12 @@ module rx_update_stage (
       job_last_half   <= 1'b0;
       fill            <= '0;
       stage_base      <= '0;
+      stage_space     <= 1'b1;
       head            <= '0;
       jobs            <= '0;
+      any_job         <= 1'b0;
+      stale_jobs      <= '0;
+      held            <= '0;
       issue_valid     <= 1'b0;
       issue_memory    <= 1'b0;
       issue_kind      <= UPD_WORD;
@@ -160,11 +179,6 @@ module rx_update_stage (
       out_count       <= '0;
       out_used        <= '0;
       ev_update_in    <= 1'b0;
-      for (int b = 0; b < BUFFERS; b++) begin
-        job_count_of[b] <= '0;
-        job_mask_of[b]  <= '0;
-        job_epoch_of[b] <= '0;
-      end
       for (int i = 0; i < 4; i++) out_entry[i] <= '0;
     end else begin
       issue_valid  <= issue_resync || issue_marker || issue_read || issue_void;
@@ -197,15 +211,13 @@ module rx_update_stage (
       if (issue_resync) resync_owed <= 1'b0;
       if (issue_marker) marker_next <= marker_next + 12'd1;
       if (room && stream_state == STREAM_IDLE && !resync_owed && !marker_owed &&
-          marker_hold == 2'd0 &&
-          jobs != 0) begin
+          marker_hold == 2'd0 && any_job) begin
         stream_state    <= STREAM_JOB;
         job_wanted_next <= job_mask_of[head];
         job_left        <= job_count_of[head];
         job_half        <= '0;
         job_last_half   <= 1'b0;
         job_last_update <= (job_count_of[head] == 4'd1);
-        job_address     <= {head, 7'd0} + {2'd0, head, 5'd0};
       end
       if (room && stream_state == STREAM_JOB) begin
         if (!job_wanted || job_last_half) begin
@@ -227,26 +239,28 @@ module rx_update_stage (
         end
       end
 
-      // job ring
+      // job queue and ring space
+      // A job starts where the one before it ended, so the streamer's address
+      // runs on from job to job and only the write base moves at a commit.
       if (job_done) begin
         stream_state <= STREAM_IDLE;
-        head         <= ring_next(head);
+        head         <= head + 5'd1;
       end
       if (job_commit) begin
-        job_count_of[fill] <= job_updates;
-        job_mask_of[fill]  <= job_mask;
-        job_epoch_of[fill] <= epoch;
-        fill               <= ring_next(fill);
+        fill       <= fill + 5'd1;
+        stage_base <= stage_base + {1'b0, job_updates, 4'd0} + {3'd0, job_updates, 2'd0};
       end
-      jobs <= jobs + {1'b0, job_commit} - {1'b0, job_done};
-      stage_base <= {fill, 7'd0} + {2'd0, fill, 5'd0};
+      jobs        <= jobs_next;
+      any_job     <= (jobs_next != 0);
+      held        <= held_next;
+      stage_space <= (held_next <= 5'(HELD_LIMIT));
+      if (job_done && stale_jobs != 0) stale_jobs <= stale_jobs - 5'd1;
 
-      // after a flush the marker count restarts and jobs still waiting need
-      // no markers in front of them
+      // flush
       if (flush_event) begin
         resync_owed <= 1'b1;
         marker_next <= '0;
-        for (int b = 0; b < BUFFERS; b++) job_epoch_of[b] <= '0;
+        stale_jobs  <= jobs_next;
       end
     end
   end

@@ -16,7 +16,8 @@ module tb;
   localparam logic [7:0] F_OPEN = 8'h01, F_LOOKUPS = 8'h02, F_CLOSE = 8'h03, F_UPDATE = 8'h04, F_NOP = 8'h05;
   localparam logic [7:0] R_CRC = 8'd1, R_HEADER = 8'd2, R_PROTOCOL = 8'd3, R_COUNT = 8'd4, R_LINK_LOSS = 8'd6;
   localparam logic [7:0] LOSS_RETRAIN = 8'd3;
-  localparam logic [7:0] DETAIL_UPDATE_SLOT = 8'd5, DETAIL_QUEUE_FULL = 8'd7, DETAIL_OPEN_NUMBER = 8'd8;
+  localparam logic [7:0] DETAIL_UPDATE_SLOT = 8'd5, DETAIL_STAGING_FULL = 8'd6, DETAIL_QUEUE_FULL = 8'd7;
+  localparam logic [7:0] DETAIL_OPEN_NUMBER = 8'd8;
 
   // 300 MHz edge clock from the forwarded clock and its half
   logic clk_edge = 0, clk = 0, rst_n = 0;
@@ -123,6 +124,7 @@ module tb;
   bit          markers_seen [int];
   int          crc_errors_due = 0, header_errors_due = 0, updates_in_due = 0, discarded_due = 0;
   int          out_of_order_due = 0, open_number_logs_due = 0, slot_logs_due = 0;
+  int          staging_logs_due = 0;
 
   typedef enum int {GOOD, BAD_CRC, BAD_HEADER} damage_t;
 
@@ -184,6 +186,9 @@ module tb;
   logic [15:0] current_id;
   int          lookups_in_batch;
 
+  // frame sizes of a mix that three whole-frame buffers refused
+  int          mix_sizes [7] = '{3, 6, 2, 7, 2, 1, 1};
+
   function automatic logic [47:0] random_record();
     return {8'(rand32()), 2'b00, 6'(rand32()), 8'(rand32()), 24'(rand32())};
   endfunction
@@ -226,12 +231,12 @@ module tb;
   // ASIC resends a damaged frame under the same number. An update whose
   // bit is set in out_of_range names a slot past the device. It is logged
   // and leaves only a void header (bit 31) in the update stream, which
-  // holds no credit.
+  // holds no credit. A frame refused for a full staging leaves E as it is.
   task automatic send_updates(input int m, input damage_t damage, input bit wrong_number = 0,
-                              input logic [7:0] out_of_range = 8'd0);
+                              input logic [7:0] out_of_range = 8'd0, input bit refused = 0);
     logic [63:0] payload [$];
     bit          taken;
-    taken = damage == GOOD && !wrong_number;
+    taken = damage == GOOD && !wrong_number && !refused;
     for (int u = 0; u < m; u++) begin
       logic [21:0] g;
       logic [7:0] slot [72];
@@ -256,6 +261,7 @@ module tb;
     expect_damage(damage);
     if (wrong_number) out_of_order_due++;
     if (taken && out_of_range != 0) slot_logs_due++;
+    if (refused) staging_logs_due++;
     send_frame(F_UPDATE, payload, 0, m, damage, wrong_number ? update_number - 8'd3 : update_number);
     if (taken) update_number++;
   endtask
@@ -285,9 +291,21 @@ module tb;
   bit          resync_due = 0;
   bit          records_held = 0;
 
+  // The update FIFO can also be always ready, as it is for an ASIC within
+  // its credit, or full.
+  bit updates_flowing = 0, updates_held = 0;
+
+  // With the FIFO always ready, the work left in staging after a commit is
+  // at most that of one frame of eight, so no more than nine updates are
+  // ever held, against the 17 at which a frame is still taken.
+  int most_held = 0;
+
+  always @(posedge clk) if (updates_flowing && int'(dut.core.updates.held) > most_held)
+    most_held = int'(dut.core.updates.held);
+
   always @(negedge clk) begin
     rec_ready = (rand32() % 10) != 0 && !records_held;
-    upd_ready = (rand32() % 10) != 0;
+    upd_ready = ((rand32() % 10) != 0 || updates_flowing) && !updates_held;
   end
 
   always @(posedge clk) begin
@@ -352,7 +370,7 @@ module tb;
 
   // event counts
   int crc_events = 0, header_events = 0, update_events = 0, discard_events = 0, retrain_events = 0;
-  int out_of_order_events = 0, open_number_logs = 0, overrun_logs = 0, slot_logs = 0;
+  int out_of_order_events = 0, open_number_logs = 0, overrun_logs = 0, slot_logs = 0, staging_logs = 0;
   logic [31:0] log_seen [$];
   bit          log_lost_seen [$];
   bit          log_watch = 0;
@@ -366,6 +384,8 @@ module tb;
     if (err_valid && err_ready && err_data[31:24] == R_PROTOCOL && err_data[7:0] == DETAIL_OPEN_NUMBER)
       open_number_logs++;
     if (err_valid && err_ready && err_data[31:24] == R_PROTOCOL && err_data[7:0] == DETAIL_UPDATE_SLOT) slot_logs++;
+    if (err_valid && err_ready && err_data[31:24] == R_PROTOCOL && err_data[7:0] == DETAIL_STAGING_FULL)
+      staging_logs++;
     if (err_valid && err_ready && err_data[31:24] == R_PROTOCOL && err_data[7:0] == DETAIL_QUEUE_FULL) begin
       overrun_logs++;
       checks++;
@@ -666,6 +686,55 @@ module tb;
     send_nop();
     wait_quiet("OPEN number");
     check_credit("OPEN number");
+
+    // UPDATE frames of mixed sizes back to back at the full link rate, with
+    // the update FIFO always ready: every one is staged.
+    updates_flowing = 1;
+    repeat (4) begin
+      send_updates(8, GOOD);
+      repeat (3) send_updates(1, GOOD);
+    end
+    foreach (mix_sizes[i]) send_updates(mix_sizes[i], GOOD);
+    repeat (3) send_updates(8, GOOD);
+    repeat (12) send_updates(1, GOOD);
+    send_nop();
+    wait_quiet("mixed update frames");
+    check_credit("mixed update frames");
+    checks++;
+    if (staging_logs != 0) fail($sformatf("%0d frames refused for staging in the update mix", staging_logs));
+    $display("update mix: at most %0d updates held in staging", most_held);
+    checks++;
+    if (most_held > 9) fail($sformatf("%0d updates held in staging in the update mix, at most 9 expected", most_held));
+    updates_flowing = 0;
+
+    // Beyond the credit, with the update FIFO full: staging takes a frame
+    // while it holds 17 updates or fewer, so it takes 18 frames of one, or
+    // two of eight behind nine of one, and refuses the next frame.
+    updates_held = 1;
+    repeat (18) send_updates(1, GOOD);
+    send_updates(1, GOOD, 0, 8'd0, 1);
+    send_nop();
+    while (to_send.size() != 0) @(posedge clk);
+    repeat (100) @(posedge clk);
+    checks++;
+    if (staging_logs != 1) fail($sformatf("%0d frames refused with 18 updates staged, expected 1", staging_logs));
+    updates_held = 0;
+    wait_quiet("staging full of single updates");
+    check_credit("staging full of single updates");
+    updates_held = 1;
+    repeat (9) send_updates(1, GOOD);
+    repeat (2) send_updates(8, GOOD);
+    send_updates(1, GOOD, 0, 8'd0, 1);
+    send_nop();
+    while (to_send.size() != 0) @(posedge clk);
+    repeat (100) @(posedge clk);
+    updates_held = 0;
+    wait_quiet("staging full of mixed frames");
+    check_credit("staging full of mixed frames");
+    checks++;
+    if (staging_logs != staging_logs_due)
+      fail($sformatf("%0d frames refused for staging, expected %0d", staging_logs, staging_logs_due));
+
 
     // the write count never moves back
     begin
