@@ -494,7 +494,11 @@ which a LOOKUPS frame of an open batch fails its CRC gives LINK_LOSS (detail
 3) and then CRC (detail 2), both with the batch id, in consecutive cycles. A
 source that writes again while its entry still waits, the cycle in which
 that entry moves included, loses the new entry. The next entry that moves
-from the receiver then sets the overflow when it reaches the log. Entries
+from the receiver then sets the overflow when it reaches the log. One frame
+can write two entries from the second source, an OPEN behind an open batch
+that is refused for its bag count (detail 1 and then 2) or carries a wrong
+update number (detail 1 and then 8). The second is written two receive
+cycles after the first, so both are logged while the FIFO has room. Entries
 wait only while the FIFO is full or held in reset by the core (a board reset
 or a core PLL lock loss, which empties the FIFO). During a soft core reset
 they wait in the FIFO and are logged after it. CRC_ERRORS and HEADER_ERRORS

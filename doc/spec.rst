@@ -806,11 +806,12 @@ An OPEN whose update number is not ``E`` opens its batch and aborts it at
 once (PROTOCOL, detail 8), after the ABORT of a batch that was open. A NOP,
 LOOKUPS or CLOSE with a nonzero [31:24] fails its header as a bad length
 does. An OPEN whose bag count is 0 or above 256 opens nothing and is logged
-(PROTOCOL). If a batch was open, it is aborted as for any OPEN. The 4097th
-record of a batch is replaced by an ABORT (COUNT). An update whose ``g`` is
-3,670,016 or more is dropped from its frame and logged (PROTOCOL), and the
-other updates of the frame are written. It keeps its place in the arrival
-index of the write count (Numbered update frames, CREDIT fields).
+(PROTOCOL, detail 2). If a batch was open, it is aborted as for any OPEN, and
+the ABORT's entry (detail 1) is logged first. The 4097th record of a batch is
+replaced by an ABORT (COUNT). An update whose ``g`` is 3,670,016 or more is
+dropped from its frame and logged (PROTOCOL), and the other updates of the
+frame are written. It keeps its place in the arrival index of the write
+count (Numbered update frames, CREDIT fields).
 
 Records reach the record FIFO through a 16-entry record queue in the
 receive domain, which covers the cycles in which the FIFO's write side is

@@ -471,6 +471,12 @@ module rx_parser (
   // entry, one cycle later when an ABORT of the old batch goes first.
   logic [1:0]  reject_stage;
 
+  // An OPEN refused for its bag count is logged a cycle late, or two behind
+  // the ABORT of an open batch, whose entry comes from the same log source
+  // and must have moved on first. Both late entries carry the OPEN's own id.
+  logic [1:0]  refuse_stage;
+  logic [7:0]  late_detail;
+
   // error log sources, merged one cycle later
   logic        link_error;
   logic [31:0] link_error_data;
@@ -551,6 +557,8 @@ module rx_parser (
       f_sequence_next     <= '0;
       end_in_order        <= 1'b0;
       reject_stage        <= '0;
+      refuse_stage        <= '0;
+      late_detail         <= '0;
       update_expected     <= '0;
       update_restart      <= 1'b1;
       sync_frame_next     <= '0;
@@ -665,6 +673,7 @@ module rx_parser (
       f_compare          <= 1'b0;
       f_layout_check     <= 1'b0;
       reject_stage       <= reject_stage >> 1;
+      refuse_stage       <= refuse_stage >> 1;
       if (w_cycle) lookup_armed <= 1'b0;
 
       // merge of the two push sources
@@ -1007,10 +1016,8 @@ module rx_parser (
             epoch       <= epoch + 12'd1;
           end
           if (end_open && !end_in_order) reject_stage <= end_abort ? 2'b10 : 2'b01;
-          if (end_refused && !end_abort) begin
-            frame_error      <= 1'b1;
-            frame_error_data <= log_entry(REASON_PROTOCOL, f_id, PROTO_BAG_COUNT);
-          end
+          if (end_refused) refuse_stage <= end_abort ? 2'b10 : 2'b01;
+          late_detail <= end_refused ? PROTO_BAG_COUNT : PROTO_OPEN_NUMBER;
 
           // The number is checked before the staging space. A frame out of
           // order is not logged, because a logged loss always comes first.
@@ -1043,6 +1050,12 @@ module rx_parser (
         open_epoch         <= second_epoch;
       end
 
+      // late entries of a refused OPEN and of one with a wrong number
+      if (refuse_stage[0] || reject_stage[0]) begin
+        frame_error      <= 1'b1;
+        frame_error_data <= log_entry(REASON_PROTOCOL, f_id, late_detail);
+      end
+
       // ABORT of an OPEN whose update number was wrong
       if (reject_stage[0]) begin
         control_push     <= 1'b1;
@@ -1050,8 +1063,6 @@ module rx_parser (
         control_id       <= batch_id;
         control_reason   <= REASON_PROTOCOL;
         batch_open       <= 1'b0;
-        frame_error      <= 1'b1;
-        frame_error_data <= log_entry(REASON_PROTOCOL, batch_id, PROTO_OPEN_NUMBER);
         sync_pending     <= 1'b1;
         sync_wait        <= 3'd4;
       end

@@ -16,6 +16,7 @@ module tb;
   localparam logic [7:0] F_OPEN = 8'h01, F_LOOKUPS = 8'h02, F_CLOSE = 8'h03, F_UPDATE = 8'h04, F_NOP = 8'h05;
   localparam logic [7:0] R_CRC = 8'd1, R_HEADER = 8'd2, R_PROTOCOL = 8'd3, R_COUNT = 8'd4, R_LINK_LOSS = 8'd6;
   localparam logic [7:0] LOSS_RETRAIN = 8'd3;
+  localparam logic [7:0] DETAIL_OPEN_WHILE_OPEN = 8'd1, DETAIL_BAG_COUNT = 8'd2;
   localparam logic [7:0] DETAIL_UPDATE_SLOT = 8'd5, DETAIL_STAGING_FULL = 8'd6, DETAIL_QUEUE_FULL = 8'd7;
   localparam logic [7:0] DETAIL_OPEN_NUMBER = 8'd8;
 
@@ -176,11 +177,14 @@ module tb;
     send_frame(F_OPEN, payload, 2, 0, GOOD, update_number + 8'd1);
   endtask
 
-  // a bag count of 0 or above 256 opens nothing
-  task automatic send_bad_open(input logic [15:0] id, input int bags);
+  // A bag count of 0 or above 256 opens nothing, whatever the number, and
+  // aborts a batch that was open.
+  task automatic send_bad_open(input logic [15:0] id, input int bags, input bit wrong_number = 0);
     logic [63:0] payload [$];
     payload = {{39'd0, 9'(bags), id}};
-    send_frame(F_OPEN, payload, 2, 0, GOOD);
+    if (batch_open) records_due.push_back({ABORT, 24'd0, R_PROTOCOL, current_id});
+    batch_open = 0;
+    send_frame(F_OPEN, payload, 2, 0, GOOD, wrong_number ? update_number + 8'd1 : update_number);
   endtask
 
   logic [15:0] current_id;
@@ -735,6 +739,48 @@ module tb;
     if (staging_logs != staging_logs_due)
       fail($sformatf("%0d frames refused for staging, expected %0d", staging_logs, staging_logs_due));
 
+    // A refused OPEN logs its own entry behind the ABORT of an open batch,
+    // whatever its number, and a wrong number alone behind an open batch
+    // logs both entries too.
+    send_open(16'h0120, 4, GOOD);
+    send_lookups(3, GOOD);
+    wait_quiet("before the refused OPEN");
+    log_seen.delete();
+    log_lost_seen.delete();
+    log_watch = 1;
+    send_bad_open(16'h0121, 0);
+    send_nop();
+    wait_quiet("refused OPEN behind an open batch");
+    expect_log("refused OPEN behind an open batch",
+               '{{R_PROTOCOL, 16'h0120, DETAIL_OPEN_WHILE_OPEN}, {R_PROTOCOL, 16'h0121, DETAIL_BAG_COUNT}}, 0);
+    log_seen.delete();
+    log_lost_seen.delete();
+    send_bad_open(16'h0122, 300);
+    send_nop();
+    wait_quiet("refused OPEN alone");
+    expect_log("refused OPEN alone", '{{R_PROTOCOL, 16'h0122, DETAIL_BAG_COUNT}}, 0);
+    send_open(16'h0123, 4, GOOD);
+    send_lookups(2, GOOD);
+    wait_quiet("before the refused OPEN with a wrong number");
+    log_seen.delete();
+    log_lost_seen.delete();
+    send_bad_open(16'h0124, 0, 1);
+    send_nop();
+    wait_quiet("refused OPEN with a wrong number");
+    expect_log("refused OPEN with a wrong number behind an open batch",
+               '{{R_PROTOCOL, 16'h0123, DETAIL_OPEN_WHILE_OPEN}, {R_PROTOCOL, 16'h0124, DETAIL_BAG_COUNT}}, 0);
+    send_open(16'h0125, 4, GOOD);
+    send_lookups(2, GOOD);
+    wait_quiet("before the OPEN with a wrong number");
+    log_seen.delete();
+    log_lost_seen.delete();
+    send_open_wrong_number(16'h0126, 4);
+    send_nop();
+    wait_quiet("OPEN with a wrong number");
+    expect_log("OPEN with a wrong number behind an open batch",
+               '{{R_PROTOCOL, 16'h0125, DETAIL_OPEN_WHILE_OPEN}, {R_PROTOCOL, 16'h0126, DETAIL_OPEN_NUMBER}}, 0);
+    log_watch = 0;
+    check_credit("refused OPEN");
 
     // the write count never moves back
     begin

@@ -16,6 +16,7 @@ checked after each phase.
 | update numbering | damaged and out-of-order UPDATE frames, an OPEN with a wrong number |
 | update slots past the device | first, middle and last updates of their frames and a frame of two: one PROTOCOL detail 5 entry a frame, a lone header with bit 31 set in each update's place in the stream, no credit held for it. Seen failing on the update stage and receiver core before void headers. |
 | update staging | frames of 8, 1, 1 and 1 updates and other mixes back to back with the update FIFO always ready: every frame staged, no more than nine updates held; with the FIFO full, 18 frames of one or two of eight behind nine of one taken and the next refused (PROTOCOL detail 6) |
+| refused OPEN | an OPEN with bag count 0 behind an open batch, with the expected and with a wrong update number: PROTOCOL detail 1 and then detail 2, neither lost; alone, detail 2 only; a wrong number alone behind an open batch, detail 1 and then 8 |
 | service flush | RESYNC first, epochs and counts from zero, no restart before `flush_done` rises |
 | record queue overrun | the queue full with the record FIFO not ready, one log entry, the batch discarded |
 | coincident log entries | a retrain request timed so that the link goes down in the cycle in which a frame of an open batch fails its CRC: LINK_LOSS and then CRC are logged, both with the batch id |
@@ -67,7 +68,7 @@ ERROR entries held with the error FIFO refusing: 0 log entries '{}, expected 2 '
 That run needs the `flush_sent` toggle of the old receiver driven by the
 testbench, which the current receiver no longer has.
 
-## Update staging
+## Update staging and the refused OPEN
 
 With `rtl/rx_update_stage.sv` of commit 98807e2, which held three frames
 whatever their size, the staging phase fails at its first mix (the fourth
@@ -78,3 +79,9 @@ ERROR mixed update frames: 0 words unsent, 0 records and 1748 update entries mis
 ERROR 1 frames refused for staging in the update mix
 ```
 
+With `rtl/rx_parser.sv` of the same commit, which dropped the refused OPEN's
+entry behind an ABORT, the refused OPEN phase fails:
+
+```
+ERROR refused OPEN behind an open batch: 1 log entries '{'h3012001}, expected 2 '{'h3012001, 'h3012102}
+```
