@@ -100,9 +100,9 @@ module fulton_emb_top #(
   // The pool takes one entry per SDRAM cycle, 19 per update, which is a little
   // slower than back-to-back UPDATE frames arrive. The FIFO therefore holds the
   // whole update credit (128 x 19 entries) and the markers, so the staging
-  // buffers never fill while the far end keeps to its credit. Its
-  // block RAM slices spread over a wide area, so a register rank sits behind
-  // them.
+  // streamer never waits and staging never fills while the far end keeps to
+  // its credit. Its block RAM slices spread over a wide area, so a register
+  // rank sits behind them.
   cdc_async_fifo #(.WIDTH(34), .DEPTH_LOG2(12), .OUT_REG(3), .SLICE(4)) update_fifo (
     .clk_wr(clk_rx), .rst_wr_n(rst_rx_n), .wr_valid(rx_upd_valid), .wr_ready(rx_upd_ready),
     .wr_data(rx_upd_data), .wr_space(), .rd_popped(),
