@@ -191,9 +191,6 @@ module fulton_emb_top #(
   cdc_sync #(.WIDTH(2)) status_to_core (
     .clk(clk_core), .rst_n(rst_core_hard_n), .d({rx_up, tx_up}), .q({rx_up_core, tx_up_core})
   );
-  // receive link state for the framer's LINK_UP and CREDIT status
-  cdc_sync #(.RESET_VALUE(1'b1)) rx_up_to_tx (.clk(clk_tx), .rst_n(rst_tx_n), .d(rx_up), .q(rx_up_tx));
-
   // A second copy feeds only the framer's flag for LINK_UP bit 17. It
   // follows the core reset alone, so it still sees a receive retrain that
   // lies wholly inside a transmit reset.
@@ -235,17 +232,24 @@ module fulton_emb_top #(
   logic [31:0] write_count, write_count_tx;
   logic [15:0] frame_next, frame_next_tx;
   logic [7:0]  update_expected, update_expected_tx;
-  logic        update_restart, update_restart_tx;
+  logic        update_restart, update_restart_tx, credit_up;
 
-  cdc_handshake #(.WIDTH(138)) limits_to_tx (
+  // The receive link state rides in the credit word, so the framer's LINK_UP
+  // and CREDIT status always go with the numbers of the same moment. The
+  // transmit copy reads zero, link down, while the receive domain is seen
+  // in reset.
+  cdc_handshake #(.WIDTH(139), .RESET_GUARD(1'b1), .CLEAR_ON_SOURCE_RESET(1'b1)) limits_to_tx (
     .clk_src(clk_rx), .rst_src_n(rst_rx_n),
-    .src_data({update_restart, update_expected, frame_next, last_open, write_count, upd_limit, rec_limit}),
+    .src_data({credit_up, update_restart, update_expected, frame_next, last_open, write_count, upd_limit,
+               rec_limit}),
     .clk_dst(clk_tx), .rst_dst_n(rst_tx_n),
-    .dst_data({update_restart_tx, update_expected_tx, frame_next_tx, last_open_tx, write_count_tx, upd_limit_tx,
-               rec_limit_tx}),
+    .dst_data({rx_up_tx, update_restart_tx, update_expected_tx, frame_next_tx, last_open_tx, write_count_tx,
+               upd_limit_tx, rec_limit_tx}),
     .dst_update()
   );
-  cdc_handshake #(.WIDTH(64)) freed_to_rx (
+  // The receiver keeps the last counts through an SDRAM reset and takes the
+  // cleared counts only once the domain is out of it.
+  cdc_handshake #(.WIDTH(64), .RESET_GUARD(1'b1)) freed_to_rx (
     .clk_src(clk_sdram), .rst_src_n(rst_sdram_n), .src_data({written_sdram, upd_freed_sdram}),
     .clk_dst(clk_rx), .rst_dst_n(rst_rx_n), .dst_data({written_rx, upd_freed_rx}), .dst_update()
   );
@@ -262,7 +266,7 @@ module fulton_emb_top #(
     .rec_valid(rx_rec_valid), .rec_ready(rx_rec_ready), .rec_data(rx_rec_data), .rec_popped,
     .upd_valid(rx_upd_valid), .upd_ready(rx_upd_ready), .upd_data(rx_upd_data), .upd_freed(upd_freed_rx),
     .written_total(written_rx), .upd_staged, .rec_limit, .upd_limit, .write_count, .frame_next,
-    .update_expected, .update_restart, .last_open, .rx_up,
+    .update_expected, .update_restart, .last_open, .rx_up, .credit_up,
     .link_hold(link_hold_rx), .flush_done(flush_done_rx), .retrain_req(retrain_req_rx),
     .rx_delay(rx_delay_rx), .train_enable(rx_train_rx[0]), .train_narrow(rx_train_rx[1]),
     .train_min_width(rx_train_rx[8:2]), .eye(rx_eye),

@@ -30,6 +30,7 @@ module link_rx #(
   output logic [16:0] last_open,
 
   output logic        rx_up,
+  output logic        credit_up,
   input  logic        link_hold,
   input  logic        flush_done,
   input  logic        retrain_req,
@@ -99,6 +100,7 @@ module link_rx #(
     .update_expected   (update_expected),
     .update_restart    (update_restart),
     .rx_up             (rx_up),
+    .credit_up         (credit_up),
     .link_hold         (link_hold),
     .flush_done        (flush_done),
     .retrain_req       (retrain_req),

@@ -28,6 +28,7 @@ module rx_core (
   output logic        update_restart,
 
   output logic        rx_up,
+  output logic        credit_up,
   input  logic        link_hold,
   input  logic        flush_done,
   input  logic        retrain_req,
@@ -232,6 +233,30 @@ module rx_core (
     if (staged_count == '0 && header_left)
       $error("rx_core: update header passed on with none staged");
 `endif
+
+  // The link state that goes with the credit numbers. After a flush the
+  // parser raises rx_up a cycle after the flush ends, while E, the restart
+  // bit and the rebased limits reach the credit outputs only after its next
+  // credit sync and the three limit stages, so the link reads up here only
+  // once those are through. A sync in the cycle after the flush still
+  // carries the old E and does not count. It falls with rx_up.
+  logic       renew_wait, renew_start;
+  logic [1:0] renew_settle;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      renew_wait   <= 1'b1;
+      renew_start  <= 1'b0;
+      renew_settle <= '0;
+      credit_up    <= 1'b0;
+    end else begin
+      renew_start <= flush_event;
+      if (flush_event)                       renew_wait <= 1'b1;
+      else if (credit_sync && !renew_start) renew_wait <= 1'b0;
+      if (renew_wait && credit_sync && !renew_start) renew_settle <= 2'd3;
+      else if (renew_settle != '0)                   renew_settle <= renew_settle - 2'd1;
+      credit_up <= rx_up && !renew_wait && renew_settle == '0;
+    end
 
   rx_credit credit (
     .clk            (clk),

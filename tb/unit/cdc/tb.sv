@@ -1,4 +1,4 @@
-// Crossing library: async FIFO, event pulses and the word handshake
+// Crossing library: async FIFO, event pulses and the word handshakes
 `timescale 1ns/1ps
 module tb;
   import unit_pkg::*;
@@ -176,6 +176,97 @@ module tb;
     check(dst_word == src_word, $sformatf("handshake holds %0d, source settled at %0d", dst_word, src_word));
   endtask
 
+  // Guarded handshakes with the two sides reset apart, clk_a to clk_b. Each
+  // word carries a count and its inverse, so a posted zero word or a mix of
+  // two words fails the pattern. The kept copy may only ever hold sent words
+  // in order. The cleared copy must also read zero while the source is in
+  // reset, and never read zero otherwise.
+  logic        rst_guard_src_n = 1, rst_guard_dst_n = 1;
+  logic [15:0] guard_count = 16'd1;
+  logic [31:0] guard_word, kept_word, cleared_word;
+  logic        kept_update, cleared_update;
+  bit          guard_moving = 0;
+
+  assign guard_word = {guard_count, ~guard_count};
+
+  cdc_handshake #(.WIDTH(32), .RESET_GUARD(1'b1)) kept (
+    .clk_src(clk_a), .rst_src_n(rst_guard_src_n), .src_data(guard_word),
+    .clk_dst(clk_b), .rst_dst_n(rst_guard_dst_n), .dst_data(kept_word), .dst_update(kept_update)
+  );
+  cdc_handshake #(.WIDTH(32), .RESET_GUARD(1'b1), .CLEAR_ON_SOURCE_RESET(1'b1)) cleared (
+    .clk_src(clk_a), .rst_src_n(rst_guard_src_n), .src_data(guard_word),
+    .clk_dst(clk_b), .rst_dst_n(rst_guard_dst_n), .dst_data(cleared_word), .dst_update(cleared_update)
+  );
+
+  always @(posedge clk_a) if (guard_moving) guard_count <= guard_count + 16'(1 + rand32() % 3);
+
+  function automatic bit word_ok(input logic [31:0] w);
+    return w[31:16] == ~w[15:0];
+  endfunction
+
+  bit          kept_fresh = 1;
+  logic [15:0] kept_last = 0;
+  int          source_down_cycles = 0, source_up_cycles = 100, guard_updates = 0;
+
+  // a reset may be shorter than a clk_b cycle
+  always @(negedge rst_guard_dst_n) begin
+    kept_fresh = 1;
+    kept_last  = 0;
+  end
+
+  always @(posedge clk_b) begin
+    if (!rst_guard_src_n) begin
+      source_down_cycles++;
+      source_up_cycles = 0;
+    end else begin
+      source_down_cycles = 0;
+      source_up_cycles++;
+    end
+    if (rst_guard_dst_n) begin
+      checks++;
+      if (kept_update) begin
+        guard_updates++;
+        check(word_ok(kept_word), $sformatf("kept copy took %h, never sent", kept_word));
+        check(kept_fresh || !(16'(kept_word[31:16] - kept_last) >= 16'h8000),
+              $sformatf("kept copy went back from %0d to %0d", kept_last, kept_word[31:16]));
+        kept_fresh = 0;
+        kept_last  = kept_word[31:16];
+      end else if (!kept_fresh) begin
+        check(word_ok(kept_word), $sformatf("kept copy reads %h, never sent", kept_word));
+      end
+      if (source_down_cycles >= 4)
+        check(cleared_word == '0, $sformatf("cleared copy reads %h with the source in reset", cleared_word));
+      else if (cleared_word != '0)
+        check(word_ok(cleared_word), $sformatf("cleared copy reads %h, never sent", cleared_word));
+      else if (cleared_update)
+        check(source_up_cycles < 6, "cleared copy took a zero word with the source out of reset");
+    end
+  end
+
+  // one side, or both, reset for a random time at a random phase
+  task automatic guard_resets(input int rounds);
+    int side, cycles;
+    guard_moving = 1;
+    repeat (rounds) begin
+      repeat (20 + rand32() % 60) @(posedge clk_a);
+      #(0.1 * (rand32() % 50));
+      side   = rand32() % 3;
+      cycles = 1 + rand32() % 12;
+      if (side != 1) rst_guard_src_n = 0;
+      if (side != 0) rst_guard_dst_n = 0;
+      repeat (cycles) @(posedge clk_a);
+      #(0.1 * (rand32() % 50));
+      rst_guard_src_n = 1;
+      rst_guard_dst_n = 1;
+    end
+    guard_moving = 0;
+    repeat (20) @(posedge clk_a);
+    repeat (20) @(posedge clk_b);
+    checks++;
+    check(kept_word == guard_word && cleared_word == guard_word,
+          $sformatf("guarded copies hold %h and %h, source settled at %h", kept_word, cleared_word, guard_word));
+  endtask
+
   task automatic check_events();
     event_percent = 0;
     repeat (20) @(posedge clk_a);
@@ -237,6 +328,16 @@ module tb;
     check_handshake_settles();
     checks++;
     check(events_sent > 1000, "too few events");
+
+    // guarded handshakes, sides reset apart, at three ratios
+    half_a = 3.75; half_b = 3.33;
+    guard_resets(300);
+    half_a = 3.3; half_b = 7.1;
+    guard_resets(300);
+    half_a = 7.1; half_b = 3.3;
+    guard_resets(300);
+    checks++;
+    check(guard_updates > 3000, $sformatf("only %0d guarded words moved", guard_updates));
 
     verdict("cdc", checks);
     $finish;

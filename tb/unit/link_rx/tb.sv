@@ -37,7 +37,7 @@ module tb;
   logic [7:0]  update_expected;
   logic        update_restart;
   logic [16:0] last_open;
-  logic        rx_up;
+  logic        rx_up, credit_up;
   logic        link_hold = 1, flush_done = 0, retrain_req = 0;
   logic [6:0]  rx_delay = 0;
   logic        train_enable = 1, train_narrow = 1;
@@ -393,6 +393,45 @@ module tb;
     end
   end
 
+  // The credit word may read the link up only with the numbers of the new
+  // session: after a flush E 0, the restart bit and a zero write count, and
+  // limits that no longer move once the link is up.
+  bit          flush_before_up = 1;
+  logic        credit_up_q = 0, rx_up_q = 0;
+  logic [31:0] rec_at_up, upd_at_up;
+  int          since_up = -1;
+  int          lock_wait;
+
+  always @(posedge clk) begin
+    credit_up_q <= credit_up;
+    rx_up_q     <= rx_up;
+    if (link_hold) flush_before_up = 1;
+    if (credit_up && !credit_up_q) begin
+      if (flush_before_up) begin
+        checks++;
+        if (update_expected !== 8'd0 || update_restart !== 1'b1 || write_count !== 32'd0 || frame_next !== 16'd0)
+          fail($sformatf("credit word up after a flush with E %0d, restart %b, write count %0d and F %0d",
+                         update_expected, update_restart, write_count, frame_next));
+        rec_at_up = rec_limit;
+        upd_at_up = upd_limit;
+        since_up  = 0;
+      end
+      flush_before_up = 0;
+    end
+    if (since_up >= 0) since_up++;
+    if (since_up == 8) begin
+      since_up = -1;
+      checks++;
+      if (rec_limit !== rec_at_up || upd_limit !== upd_at_up)
+        fail($sformatf("limits %0d/%0d when the credit word went up after a flush, %0d/%0d eight cycles later",
+                       rec_at_up, upd_at_up, rec_limit, upd_limit));
+    end
+    if (!rx_up && !rx_up_q && credit_up) begin
+      checks++;
+      fail("credit word link up two cycles after rx_up fell");
+    end
+  end
+
   task automatic wait_link_up(input string what);
     int waited;
     waited = 0;
@@ -739,8 +778,17 @@ module tb;
 
     // The link hold ends before the flush does, which in the full design
     // waits for the transmitter to confirm FLUSH, and the receiver restarts
-    // only once flush_done rises.
+    // only once flush_done rises. The ASIC trains meanwhile and the lanes
+    // lock first, so the link comes up a cycle after the flush ends.
     repeat (2000) @(posedge clk);
+    lock_wait = 0;
+    while (!dut.core.locked && lock_wait < 20000) begin
+      @(posedge clk);
+      lock_wait++;
+    end
+    checks++;
+    if (!dut.core.locked) fail("no lock during the flush in 20000 cycles");
+    repeat (10) @(posedge clk);
     checks++;
     if (rx_up || update_expected == 8'd0)
       fail($sformatf("link up %b and E %0d before the flush ended", rx_up, update_expected));
