@@ -254,8 +254,9 @@ nets.
    * - top level, receive link state for LINK_UP bit 17
      - ``clk_tx``
      - ``rst_core_n``
-     - the framer's own copy of ``rx_up``, so a receive retrain during a
-       transmit reset is still seen
+     - the framer's own copy of ``rx_up`` for that flag, so a receive
+       retrain during a transmit reset is still seen. LINK_UP itself and the
+       CREDIT status bit take the link state from the credit word.
    * - ``reg_qspi``
      - ``qspi_sck``
      - ``rst_core_n``
@@ -413,6 +414,79 @@ the PLL A lock with a batch in flight.
 ``LAST_BATCH_ROWS`` sits on ``rst_core_hard_n`` and so survives a core soft
 reset, as the interface document (section Registers) states. No short case
 reads it straight after a core soft reset.
+
+
+Words in flight at a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``cdc_handshake`` copies a held word to the destination when its request
+toggle changes. In its plain form each side takes only its own reset, so a
+source reset clears the held word and toggles the request back, and the
+destination copies that zero word as a new value. A short source reset can
+also reload the word while the destination still copies it. Two crossings
+must not see either, and take the handshake with ``RESET_GUARD``:
+
+* The credit word (receive to transmit). It carries the receive link state
+  with the numbers, so a zero word or a mix of two words could give a CREDIT
+  with the link up and numbers the receiver never had.
+* The freed and written counts (SDRAM to receive). The receiver's credit
+  logic samples them every cycle, and its write count never moves back, so
+  a garbled count would stay until the next flush.
+
+With ``RESET_GUARD`` each side keeps a flag that its own reset sets and its
+first cycle after the reset clears, and the other side sees that flag
+through a two-flop synchronizer. The held word and the acknowledge take no
+source reset, and the source loads a word only from a flop that a reset can
+clear but never set, so a copy in flight always finishes on a stable word.
+While the destination sees the source in reset it copies nothing and only
+follows the request, and while the source sees the destination in reset it
+loads nothing. The credit word also sets ``CLEAR_ON_SOURCE_RESET``. Its
+transmit copy is then cleared to zero in one transmit edge, with the link
+down, within four transmit cycles of a receive reset, and it takes the
+first word the receiver posts after the reset. The framer is never left
+with a word cleared by an asynchronous reset between its edges. The freed
+counts are kept through an SDRAM reset, and the receiver takes the cleared
+counts once the SDRAM domain is out of reset. Neither guard holds the other
+side in reset.
+
+The other handshakes are plain, because the zero word a source reset posts
+only reaches a register, and it is the value the source holds after that
+reset or is replaced by it within a round trip of the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Handshake
+     - Source reset
+     - What the zero word shows
+   * - ``delay_to_rx``
+     - core
+     - RX_DELAY 0 and RX_TRAIN at its reset value (the word crosses
+       flipped against it), as the register file holds after a core reset.
+       The receiver reads them only 32 cycles into a training.
+   * - ``sequence_to_core``
+     - receive
+     - UPDATE_SEQ_EXPECTED 0 and RX_EYE 0 while the receive domain is in
+       reset. The receiver's own word, with the restart bit set, follows
+       within a round trip of its release.
+   * - ``suspect_to_core``
+     - SDRAM PLL lock
+     - TABLE_SUSPECT 0, its reset value. A cut is reported after relock.
+   * - ``g_written[3:0]``
+     - SDRAM channel
+     - UPDATES_WRITTEN 0, as after every SDRAM reset.
+
+A plain handshake whose source is reset while a copy is in flight can still
+give the destination a mix of the last word and zero for one round trip
+(about ten destination cycles). Only a register read in that window can see
+it, and the next word replaces it. A destination reset alone is harmless in
+every handshake, because whatever reads the copy is reset with it.
+
+The ``cdc`` unit testbench resets the two sides of a guarded handshake apart
+at random lengths and phases, at three clock ratios, and checks that the
+kept copy only ever holds words that were sent, in order, and that the
+cleared copy reads zero while the source is in reset and never otherwise.
+The plain handshake fails the first check.
 
 
 Events in flight at a reset

@@ -633,7 +633,14 @@ Where requests meet
        whose status bit 0 is clear. CREDIT frames keep coming while the
        receive link is down, with that bit clear, and the ASIC ignores their
        limits. The first CREDIT after LINK_UP carries the limits of the new
-       session.
+       session, and after a service flush ``E`` = 0 with the restart bit.
+       The link bit and the numbers of a CREDIT frame are always of the
+       same moment.
+   * - A credit frame and a receive reset
+     - A CREDIT with status bit 0 set carries the receiver's numbers from
+       before the reset. Once the reset has cleared them, bit 0 is clear in
+       the same frame, and every number reads 0 until the receiver is out
+       of reset.
    * - A credit frame and a transmit reset
      - The frame may be lost, and the first CREDIT after the transmit link
        is up again carries the current limits. The receive link and its

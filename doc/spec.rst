@@ -139,12 +139,23 @@ vector FIFO (core to tx), the link state and credit word (rx to tx, one
 handshake), the flush and status levels, the register bus (qspi to core,
 toggle handshake), the event pulses and the resets. Clock crossings below
 lists every one. Both credit limits, the write count, the frame and update
-numbers of the CREDIT frame and the last OPEN passed on cross to the transmit
-domain together as one handshake word, and the receive link state crosses on
-its own synchroniser. The receiver
-zeroes its running totals when the link goes down, at least 64 training words
-before it can come up again, so the CREDIT that follows a LINK_UP always
-carries limits of the new link session.
+numbers and the restart bit of the CREDIT frame, the last OPEN passed on and
+the receive link state cross to the transmit domain together as one
+handshake word, so LINK_UP and the status bit of every CREDIT go with the
+numbers of one moment.
+
+The link bit of the word follows ``rx_up`` down one receive cycle later,
+before the running totals are zeroed. It rises only once the numbers of the
+new link session are in the word. After a retrain that is one cycle after
+``rx_up``, because the receiver zeroes its running totals when the link goes
+down, at least 64 training words before it can come up again. After a
+service flush the parser raises ``rx_up`` a cycle after the flush ends,
+while ``E`` = 0 and the restart bit come with the flush's credit sync three
+cycles after that, and the rebased limits pass three more stages. The link
+bit therefore rises two cycles after the limits have settled, eight receive
+cycles (53 ns) after ``rx_up``. The CREDIT that follows a LINK_UP thus
+always carries limits of the new link session, and after a flush ``E`` = 0
+with the restart bit.
 
 Clock crossings
 ~~~~~~~~~~~~~~~
@@ -266,7 +277,9 @@ QSPI slave answers status 0x5 (not accepted) while the core is in reset.
      - The link goes down and a service flush runs. The record FIFO and the
        update FIFO are cleared, so updates that had passed their CRC but not
        yet reached the pool whole are lost. Updates already in the pool are
-       written.
+       written. CREDIT frames loaded from four transmit cycles (27 ns)
+       after the reset begins show the receive link down with every number
+       0.
    * - core
      - Everything in flight in the core is lost. The register file gets the
        same reset, so CONTROL, the interrupt registers, the counters and the
@@ -946,7 +959,8 @@ them. FLUSH carries the flush reason. CREDIT carries ``F`` in the batch id
 field and ``E`` in the bag field.
 
 LINK_UP goes out when both links are up after either was down, and it starts
-a new link session. The ASIC sets its running totals and limits to zero when
+a new link session. The framer sees the receive link in the credit word,
+together with the numbers it sends (section Clocks). The ASIC sets its running totals and limits to zero when
 it sees it, and a CREDIT frame follows at once with the first limits of the
 session. CREDIT frames go out whenever the transmit link is up, whether the
 receive link is up or not: when a limit changes, when the receive link up

@@ -199,11 +199,11 @@ transmit domain, so they keep sampling through a transmit reset. A receive
 link loss that starts and ends while the transmit domain is held in reset
 therefore still sets bit 17 of the next LINK_UP, and a transmit reset alone
 never sets it. The flag misses a loss only if the transmit clock itself
-stops for all of it. The framer's other copy of the receive link state,
-which decides when LINK_UP goes out and sets the CREDIT status bit, is reset
-with the transmit domain. A copy that followed the core reset alone would,
-from its reset value, start a LINK_UP ahead of FLUSH after a core reset
-with the receive link down.
+stops for all of it. The receive link state that decides when LINK_UP goes
+out and sets the CREDIT status bit comes instead in the credit word, with
+``E``, ``F``, the restart bit, the write count and the limits of the same
+moment (specification, section Clocks). Its transmit copy reads zero, link
+down, during a transmit reset and while the receive domain is in reset.
 
 Flush
 -----
