@@ -191,7 +191,7 @@ module fulton_emb_top #(
   cdc_sync #(.WIDTH(2)) status_to_core (
     .clk(clk_core), .rst_n(rst_core_hard_n), .d({rx_up, tx_up}), .q({rx_up_core, tx_up_core})
   );
-  // A second copy feeds only the framer's flag for LINK_UP bit 17. It
+  // A copy of rx_up feeds only the framer's flag for LINK_UP bit 17. It
   // follows the core reset alone, so it still sees a receive retrain that
   // lies wholly inside a transmit reset.
   logic rst_rx_up_watch_n, rx_up_watch_tx;
