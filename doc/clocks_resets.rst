@@ -399,6 +399,13 @@ The QSPI slave leaves reset only on SCK edges. After a core reset the first
 three rising edges of the next access release it (the two command nibbles
 and the first address nibble), and it is ready from the fourth, well before
 the access is handed to the core, so that access is answered normally.
+The core reset keeps the slave's ready flag low for at least four SCK edges,
+so a reset that begins once an access has seen the flag high is always
+caught on a rising edge of that access. The slave then marks the access as
+cut until ``qspi_cs_n`` rises. A cut access sends no request and no commit
+and is answered 0x5, even when its request had reached the core before the
+reset. No new crossing is involved, because the mark is taken from the
+ready flag in the SCK domain.
 
 A board reset closes the SDRAM channels before their domain reset: the burst
 in progress finishes, PRECHARGE ALL closes every bank and CKE stays high until

@@ -898,8 +898,10 @@ Resets against traffic and accesses
 
    * - Requests
      - Outcome
-   * - A core or board reset during a QSPI write
-     - Status 0x5. The register file is reset with the core, so the written
+   * - A core reset (board, PLL A lock or soft) during a QSPI write
+     - Status 0x5 if the reset begins after the first rising SCK edge and
+       before the status nibble, and the write is not carried out after
+       the reset. The register file is reset with the core, so the written
        value does not survive even if it reached the register first. An
        action it had already started (a retrain, a domain soft reset) has
        taken place, except a retrain request still in its crossing to the
@@ -911,6 +913,8 @@ Resets against traffic and accesses
      - Answered normally. The slave's own reset releases on the first three
        SCK edges of that access (the command and the first address nibble),
        and the slave is ready from the fourth, before the request goes out.
+       A reset that begins after ``qspi_cs_n`` falls but before the first
+       rising SCK edge is taken as one before the access.
    * - An SDRAM, receive or transmit reset during a QSPI access
      - The access completes normally. Registers fed by that domain (STATUS,
        UPDATES_WRITTEN) may change between two reads.

@@ -1,7 +1,9 @@
 // QSPI slave in the SCK domain. A complete access goes to the core with a
 // request toggle and is answered with a status nibble and, for a read, eight
 // data nibbles. CS_N clears the access state, and the commit toggle marks an
-// access that ran to its last nibble, which read side effects wait for.
+// access that ran to its last nibble, which read side effects wait for. A
+// core reset that arrives once the access has seen the core ready cuts it,
+// and a cut access is not issued or committed and is answered 0x5.
 module reg_qspi (
   input  logic        qspi_sck,
   input  logic        qspi_cs_n,
@@ -40,11 +42,12 @@ module reg_qspi (
   // access state, cleared by CS_N
   logic [4:0]  count;
   logic [51:0] shift;
-  logic        issued, is_read, is_write;
+  logic        issued, is_read, is_write, ready_seen, cut;
   logic [7:0]  command;
-  logic        request, idle;
+  logic        request, idle, issue;
 
-  assign idle = ack_sync == req_toggle;
+  assign idle  = ack_sync == req_toggle;
+  assign issue = request && core_ready && idle && !cut;
 
   always_comb begin
     command = 8'h00;
@@ -62,15 +65,23 @@ module reg_qspi (
     if (qspi_cs_n) begin
       count    <= '0;
       shift    <= '0;
-      issued   <= 1'b0;
-      is_read  <= 1'b0;
-      is_write <= 1'b0;
+      issued     <= 1'b0;
+      is_read    <= 1'b0;
+      is_write   <= 1'b0;
+      ready_seen <= 1'b0;
+      cut        <= 1'b0;
     end else begin
       if (count != 5'd31) count <= count + 1'b1;
       shift <= {shift[47:0], qspi_io_in};
       if (count == 5'd5  && command == CMD_READ)  is_read  <= 1'b1;
       if (count == 5'd13 && command == CMD_WRITE) is_write <= 1'b1;
-      if (request && core_ready && idle) issued <= 1'b1;
+      if (issue) issued <= 1'b1;
+
+      // A reset holds core_ready low for at least four edges, so every
+      // reset after the first ready edge is seen here. One still pending as
+      // CS_N falls is taken as before the access.
+      if (core_ready)      ready_seen <= 1'b1;
+      else if (ready_seen) cut        <= 1'b1;
     end
   end
 
@@ -81,15 +92,15 @@ module reg_qspi (
       req_toggle    <= 1'b0;
       commit_toggle <= 1'b0;
     end else begin
-      if (request && core_ready && idle) req_toggle <= ~req_toggle;
-      if (count == 5'd22 && issued) commit_toggle <= ~commit_toggle;
+      if (issue) req_toggle <= ~req_toggle;
+      if (count == 5'd22 && issued && !cut) commit_toggle <= ~commit_toggle;
     end
   end
 
   // Held from the request until the next one, which the core has long
   // finished reading by then.
   always_ff @(posedge qspi_sck) begin
-    if (request && core_ready && idle) begin
+    if (issue) begin
       req_write <= count == 5'd13;
       req_addr  <= count == 5'd13 ? shift[43:28] : {shift[11:0], qspi_io_in};
       req_wdata <= {shift[27:0], qspi_io_in};
@@ -100,7 +111,7 @@ module reg_qspi (
   logic [31:0] out_shift;
   logic [3:0]  status;
 
-  assign status = issued && core_ready && idle ? STATUS_ACK : STATUS_NACK;
+  assign status = issued && core_ready && idle && !cut ? STATUS_ACK : STATUS_NACK;
 
   always_ff @(negedge qspi_sck or posedge qspi_cs_n) begin
     if (qspi_cs_n) begin

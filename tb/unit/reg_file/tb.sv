@@ -535,9 +535,52 @@ module tb;
     checks++;
     if (value[9] !== 1'b0) fail($sformatf("STATUS %h after the clear", value));
 
+    reset_during_access();
+
     verdict("reg_file", checks);
     $finish;
   end
+
+  // A core reset of 100 ns that starts at any point of an access from its
+  // first SCK edge to just before the status nibble. Both reads and writes
+  // are answered 0x5, and a write leaves IRQ_ENABLE at its reset value.
+  task automatic reset_during_access();
+    logic [3:0]  answer;
+    logic [31:0] data;
+    int          writes_cut, reads_cut;
+    realtime     start;
+    writes_cut = 0;
+    reads_cut = 0;
+    for (start = SCK_HALF + 1.0; start < 44 * SCK_HALF; start += 17.0) begin
+      fork
+        access(1, 16'h0005, 32'h0000_000C, 99, answer, data);
+        begin
+          #(start) rst_n = 0;
+          #100 rst_n = 1;
+        end
+      join
+      writes_cut++;
+      checks++;
+      if (answer !== NACK) fail($sformatf("write cut by a reset at %0.1f ns answered %h", start, answer));
+      expect_reg(16'h0005, 0, $sformatf("IRQ_ENABLE after a reset at %0.1f ns", start));
+    end
+
+    for (start = SCK_HALF + 1.0; start < 28 * SCK_HALF; start += 17.0) begin
+      fork
+        access(0, 16'h0000, 0, 99, answer, data);
+        begin
+          #(start) rst_n = 0;
+          #100 rst_n = 1;
+        end
+      join
+      reads_cut++;
+      checks++;
+      if (answer !== NACK) fail($sformatf("read cut by a reset at %0.1f ns answered %h", start, answer));
+    end
+
+    checks++;
+    if (writes_cut < 50 || reads_cut < 30) fail("reset sweep ran too few accesses");
+  endtask
 
   int clear_cycles = 0;
   always @(posedge clk) if (suspect_clear) clear_cycles++;
