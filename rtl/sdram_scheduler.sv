@@ -313,12 +313,14 @@ module sdram_scheduler #(
   end
 
   // Bank and address are chosen from state alone, because they only matter
-  // when a command goes out and the decision above is the long path.
+  // when a command goes out and the decision above is the long path. The
+  // initialisation takes bank 0, because LOAD MODE must carry BA 0 and the
+  // selection may already hold a queued job's bank then.
   logic [1:0]  command_bank;
   logic [12:0] command_addr;
 
   always_comb begin
-    command_bank = commit ? commit_bank : sel_bank;
+    command_bank = commit ? commit_bank : (running ? sel_bank : 2'b00);
     if (init_state == INIT_MODE)                                        command_addr = MODE_REGISTER;
     else if (commit)                                                    command_addr = {4'b0000, commit_column};
     else if (!running || (closing && !burst_active))                   command_addr = 13'h0400;

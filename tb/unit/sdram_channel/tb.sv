@@ -345,6 +345,28 @@ module tb;
     if (upd_valid && upd_ready) fail("update pool takes an update while in reset (upd_ready high)");
   end
 
+  // Every command of the power-up sequence carries bank 0, because the mode
+  // register takes BA as reserved bits. A channel is in that sequence from
+  // its reset to its LOAD MODE.
+  bit initialising [4] = '{1, 1, 1, 1};
+  int mode_loads [4] = '{0, 0, 0, 0};
+
+  for (genvar c = 0; c < 4; c++) begin : init_bank
+    always @(posedge sd_clk[c]) begin
+      logic [2:0] pins;
+      pins = {sd_ras_n[c], sd_cas_n[c], sd_we_n[c]};
+      if (!rst_n) initialising[c] = 1;
+      else if (cke[c] && initialising[c] && (pins == 3'b010 || pins == 3'b001 || pins == 3'b000)) begin
+        if (sd_ba[c] !== 2'b00)
+          fail($sformatf("channel %0d: power-up command %b with BA %0d", c, pins, sd_ba[c]));
+        if (pins == 3'b000) begin
+          mode_loads[c]++;
+          initialising[c] = 0;
+        end
+      end
+    end
+  end
+
   // Within the close bound of the specification, from the request at the
   // channel's input to its flag.
   localparam int CLOSE_CYCLES = 30;
@@ -477,6 +499,10 @@ module tb;
   end
 
   task automatic finish();
+    for (int c = 0; c < 4; c++) begin
+      checks++;
+      if (mode_loads[c] < 4) fail($sformatf("channel %0d: %0d LOAD MODE commands seen", c, mode_loads[c]));
+    end
     channel[0].memory.check_end();
     channel[1].memory.check_end();
     channel[2].memory.check_end();
