@@ -634,7 +634,12 @@ module out_framer (
       credit_due     <= tx_up && (credit_force || status_changed || interval_due
                                   || ((limits_changed || numbers_changed) && spacing_done));
 
-      feed    <= state == HEAD0 || state == HEAD1 || state == HEAD2 || (entry_pop && state != LOAD);
+      // Every chunk that goes into the frame is fed, also one that a core
+      // reset left without an entry, so a cut frame carries exactly the
+      // inverse of its CRC.
+      feed    <= state == HEAD0 || state == HEAD1 || state == HEAD2
+                 || (state == GROUP0 || state == TAIL_POP) && !mean_wait
+                 || (state == GROUP1 || state == GROUP2) && group_ok;
 
       // A FIFO frame always starts with LOAD, so the start, registered, marks
       // the LOAD that pops its descriptor. A preloaded frame passes LOAD

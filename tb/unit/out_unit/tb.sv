@@ -329,6 +329,10 @@ module tb;
   end
   bit          credit_status = 0;
 
+  // a BAG frame cut by a core reset ends with the inverse of its CRC
+  bit          cut_armed = 0;
+  int          cut_frames = 0;
+
   always @(tx_clk_pad) begin
     #0.8;
     take_bits(tx_data_pad);
@@ -417,6 +421,10 @@ module tb;
       return;
     end
     crc = crc32(frame_bytes, length);
+    if (cut_armed && kind == BAG && field32(length) === ~crc) begin
+      cut_frames++;
+      return;
+    end
     if (field32(length) !== crc) fail($sformatf("frame type %h: CRC %h, expected %h", kind, field32(length), crc));
     for (int i = length + 4; i < frame_bytes.size(); i++)
       if (frame_bytes[i] != 0) fail($sformatf("frame type %h: pad byte %0d is %h", kind, i, frame_bytes[i]));
@@ -924,6 +932,42 @@ module tb;
     wait_frames("transmit reset in a mean batch", 200000);
     checks++;
     if (link_ups != 5) fail($sformatf("%0d LINK_UP frames, 5 expected", link_ups));
+
+    // Core reset while a BAG frame is built, after its first seven entries,
+    // so that the reset empties the prefetch and the frame goes out short
+    // of entries. Its CRC field must be the inverse of the CRC of the bytes
+    // sent, and every other frame keeps a good CRC.
+    fill_bags(0, 1, 256, 3);
+    begin
+      int bags_before, waited;
+      bags_before = bag_frames;
+      send_command(readout(16'hB01C, 0, 1, 256));
+      waited = 0;
+      while (bag_frames < bags_before + 20 && waited < 100000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      waited = 0;
+      while (!(dut.framer.state == 8 && dut.framer.group == 3'd2) && waited < 10000) begin
+        @(posedge clk_tx);
+        waited++;
+      end
+      checks++;
+      if (waited >= 10000) fail("framer never reached the third group of a BAG frame");
+    end
+    cut_armed = 1;
+    @(negedge clk_core) rst_core_n = 0;
+    commands.delete();
+    running.delete();
+    repeat (16) @(posedge clk_core);
+    rst_core_n = 1;
+    core_cycles(2000);
+    cut_armed = 0;
+    checks++;
+    if (cut_frames != 1) fail($sformatf("%0d BAG frames with an inverted CRC after a core reset, 1 expected", cut_frames));
+    while (expected.size() != 0 && expected[0].batch == 16'hB01C) void'(expected.pop_front());
+    checks++;
+    if (expected.size() != 0) fail($sformatf("%0d frames expected after the cut batch", expected.size()));
 
     core_cycles(200);
     checks++;
