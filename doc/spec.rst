@@ -972,7 +972,10 @@ every batch whose final frame was not confirmed, including the batch in
 output at the time, is reported again as BATCH_DROP (TX_RESET) and logged,
 and an unconfirmed FLUSH is sent again as it was. The FLUSH header names the
 last BATCH_END the transmitter has sent since its own reset. A frame cut by a
-core reset is finished with an inverted CRC.
+core reset is finished with whatever the prefetch still holds, and every
+chunk that goes out in it, missing entries included, is fed to the CRC. Its
+CRC field is then the bitwise inverse of the CRC-32 of the bytes sent, so
+the ASIC rejects it every time.
 
 .. list-table:: Drop reasons and error codes
    :header-rows: 1
@@ -1300,6 +1303,13 @@ No command or return moves.
      - 933 (7.0 us)
    * - power-up wait
      - 26,667 (200 us)
+
+Every command of the power-up sequence (PRECHARGE ALL, AUTO REFRESH and
+LOAD MODE, also the early PRECHARGE ALL after a cut) carries bank address 0.
+The mode register takes BA1 and BA0 as reserved bits that must be 0, and
+after a reset the job selection may already hold a queued read's bank. The
+scheduler therefore drives bank 0 until its running flag is set by the LOAD
+MODE, which keeps the choice on a flop.
 
 Command and address leave through ODDRX1F registers. The SDRAM clock is
 ``clk_sdram`` inverted through an ODDRX1F, so the devices sample half a
