@@ -194,9 +194,14 @@ in the same cycle. The inputs are ANDed in ``clock_reset`` as shown below.
    * - ``rst_sdram_lock_n``
      - ``clk_sdram``
      - PLL B unlocked
-     - SDRAM reset control, the synchronizers of CONTROL[1], of the board
-       reset level and of the TABLE_SUSPECT clear, TABLE_SUSPECT's handshake
-       and the SDRAM end of the lost-update crossing
+     - SDRAM reset control, the synchronizers of CONTROL[1] and of the
+       TABLE_SUSPECT clear, TABLE_SUSPECT's handshake and the SDRAM end of
+       the lost-update crossing
+   * - ``board_reset_sdram`` (active high)
+     - ``clk_sdram``
+     - ``reset_n`` low, PLL B unlocked
+     - no reset pin. It is the board reset level of the SDRAM reset
+       control, which closes the channels before it resets the domain
    * - ``rst_sdram_n``, ``rst_sdram_pool_n``, ``rst_sdram_channel_n[3:0]``
      - ``clk_sdram``
      - PLL B unlocked, or the SDRAM reset control once a soft reset has
@@ -393,7 +398,13 @@ segmenter with reason RX_RESET. The short case ``rx_reset_idle_log`` reads
 these registers after a receive reset with nothing in flight.
 
 ``reset_n`` has no filter and asserts every synchronizer asynchronously, so
-a glitch on it resets the whole device, including a hard SDRAM reset.
+a glitch on it resets the whole device, including a hard SDRAM reset. The
+SDRAM domain takes it through the synchronizer of ``board_reset_sdram``,
+whose level lasts at least the three release cycles. That is enough, because
+the SDRAM reset control always finishes a close it has started and then
+resets the domain. The ``clock_reset`` unit testbench sweeps a 1 ns glitch
+across a ``clk_sdram`` period, and the ``sdram_reset_ctrl`` one gives the
+controller board reset levels of one to six cycles.
 
 The QSPI slave leaves reset only on SCK edges. After a core reset the first
 three rising edges of the next access release it (the two command nibbles

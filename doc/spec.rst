@@ -206,8 +206,8 @@ matches no path, on logic where the synchroniser forbids it, on a first
 synchroniser flip-flop that feeds anything but flip-flops of its own clock, on
 a delay or skew above its bound, and on any report or netlist it cannot read.
 Board inputs are left to the interface budgets, except ``reset_n``, which
-enters the same reset synchronisers as the PLL lock outputs and, for the
-SDRAM reset controller, a two-flop level synchroniser. The delays are
+enters the same reset synchronisers as the PLL lock outputs, the SDRAM reset
+controller's own among them. The delays are
 nextpnr's arrival times at the destination pin, counted from the source
 flip-flop's clock pin, so clock skew between domains is not in them.
 ``flow/pnr.sh`` runs the check at the end of every place and route, whether or
@@ -309,9 +309,12 @@ must not stay open longer than tRAS max (120 us, against the 200 us of the
 power-up wait). A write burst that is left running also goes on writing
 whatever is on DQ into the rest of its 512-column page. So the SDRAM domain
 is never reset with a page open while its clock runs. A board reset reaches
-the SDRAM reset controller as a level (``reset_n`` through a two-flop
-synchroniser), and the controller closes the devices before it resets the
-domain.
+the SDRAM reset controller through a reset synchroniser of its own in the
+SDRAM domain, which ``reset_n`` asserts asynchronously and which releases
+three ``clk_sdram`` cycles after ``reset_n`` rises. The controller reads its
+last flop as a level and closes the devices before it resets the domain. A
+glitch on ``reset_n`` shorter than a clock period therefore still gives the
+controller a level of three cycles.
 
 1. The controller raises the stop request and a close request to every
    channel. A channel takes no new request, pops nothing from its update
@@ -329,19 +332,21 @@ domain.
    cycle of the close on, and then resets the domain. Only now do ``sd_cke``
    fall, the command pins go to NOP and DQ float.
 5. The domain stays in reset while ``reset_n`` is low. The controller sees
-   ``reset_n`` rise two ``clk_sdram`` cycles later and lets the domain go,
-   which leaves reset three cycles after that. The channels then run the
+   ``reset_n`` rise three ``clk_sdram`` cycles later and lets the domain go,
+   which leaves reset three cycles after that. A board reset that ended
+   during the close holds the domain for one controller cycle and the three
+   of the domain's own synchroniser. The channels then run the
    normal power-up sequence (200 us of NOP with ``sd_cke`` high, PRECHARGE
    ALL, two AUTO REFRESH, LOAD MODE).
 
 The close ends within 40 ``clk_sdram`` cycles (300 ns) of the fall of
-``reset_n``. The close request reaches a channel's scheduler 5 cycles after
-the fall (two synchroniser flops, the controller and the channel's two input
-flops). The worst case is a READ issued in that cycle. Its burst ends 18
-cycles later, and its last word is in the channel 8 cycles after that, so the
-channel's own flag rises at about cycle 31. Another 5 registers (the tree, the
-controller and its reset output) bring the reset to the pins at about cycle
-37. A WRITE committed in the same cycle ends earlier, because its PRECHARGE
+``reset_n``. The synchroniser asserts at once, so the close request reaches
+a channel's scheduler 3 cycles after the fall (the controller and the
+channel's two input flops). The worst case is a READ issued in that cycle.
+Its burst ends 18 cycles later, and its last word is in the channel 8 cycles
+after that, so the channel's own flag rises at about cycle 29. Another 5
+registers (the tree, the controller and its reset output) bring the reset to
+the pins at about cycle 35. A WRITE committed in the same cycle ends earlier, because its PRECHARGE
 ALL only waits for tWR. Within a channel the bound is 30 cycles from its close
 request input to its flag. The channel unit testbench checks it for a close in
 the middle of a write burst and one during an update fetch, but not for the

@@ -128,9 +128,17 @@ module clock_reset #(
     .clk(clk_rx), .rst_in_n(rx_in_n), .rst_out_n({rst_rx_link_n, rst_rx_n})
   );
 
-  // board reset as a level for the SDRAM reset controller
-  cdc_sync #(.RESET_VALUE(1'b1)) sync_board_sdram (
-    .clk(clk_sdram), .rst_n(rst_sdram_lock_n), .d(!reset_n), .q(board_reset_sdram)
+  // Board reset for the SDRAM reset controller. It is taken asynchronously
+  // like every other reset, because a glitch between two clk_sdram edges
+  // would slip through a level synchronizer. The controller reads the held
+  // flop as a level and finishes its close even if the level lasts only the
+  // three release cycles.
+  logic board_sdram_n;
+
+  cdc_reset_sync sync_board_sdram (
+    .clk(clk_sdram), .rst_in_n(reset_n & lock_sdram), .rst_out_n(board_sdram_n)
   );
+
+  assign board_reset_sdram = !board_sdram_n;
 
 endmodule

@@ -125,6 +125,19 @@ module tb;
           $sformatf("board reset %0d cycles into a soft reset gave %0d domain resets", after, resets_seen - resets_before));
   endtask
 
+  // A board reset glitch reaches the controller as the synchronizer's
+  // shortest level, a few cycles, and must still close and reset once.
+  task automatic board_alone(input int length);
+    int resets_before = resets_seen;
+    @(negedge clk) hard_req = 1;
+    repeat (length) @(negedge clk);
+    hard_req = 0;
+    settle_idle(stop_cycles + 40);
+    checks++;
+    check(resets_seen == resets_before + 1,
+          $sformatf("board reset of %0d cycles gave %0d domain resets", length, resets_seen - resets_before));
+  endtask
+
   initial begin
     repeat (3) @(negedge clk);
     rst_n = 1;
@@ -135,6 +148,9 @@ module tb;
 
     // board reset in every cycle of a soft reset, the hold included
     for (int after = 0; after <= 60; after++) board_during_soft(after, 50);
+
+    // short board resets alone
+    for (int length = 1; length <= 6; length++) board_alone(length);
 
     // random stop and discard times, requests and withdrawals
     for (int round = 0; round < 400; round++) begin
