@@ -2608,9 +2608,10 @@ def rated(scenario, batches, lookups, bags, ratio, pool_size, updates_per_batch=
         records = zipf_batch(scenario, lookups, ratio, pool, bags)
         hooks = {}
         frames = (lookups + 255) // 256
-        for n in range(updates_per_batch):
+        updates = updates_per_batch(batch_id) if callable(updates_per_batch) else updates_per_batch
+        for n in range(updates):
             slot = scenario.g(*scenario.rng.choice(pool))
-            frame = 1 + n * frames // max(1, updates_per_batch)
+            frame = 1 + n * frames // updates
             hooks.setdefault(frame, []).append(slot)
         between = {f: (lambda gs=gs: scenario.load(gs, fresh=True)) for f, gs in hooks.items()}
         scenario.batch(batch_id, bags, records, between=between)
@@ -2648,6 +2649,32 @@ def one_row_full(scenario):
 def batch256(scenario):
     rated(scenario, 256, 256, 16, 4, 2048)
     return ["rate_mlps 72"]
+
+
+# Small batches at the rated mix, with one update per 72 lookups spread over
+# the batches, to find the smallest batch that keeps up with 72 M lookups/s.
+def small_rated(scenario, lookups, batches):
+    def updates(batch_id):
+        return (batch_id + 1) * lookups // 72 - batch_id * lookups // 72
+    rated(scenario, batches, lookups, lookups // 16, 4, 2048, updates_per_batch=updates)
+    return ["rate_mlps 72"]
+
+
+@case("full")
+def batch160(scenario):
+    return small_rated(scenario, 160, 90)
+
+
+
+
+@case("full")
+def batch192(scenario):
+    return small_rated(scenario, 192, 78)
+
+
+@case("full")
+def batch208(scenario):
+    return small_rated(scenario, 208, 70)
 
 
 @case("full")

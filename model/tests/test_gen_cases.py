@@ -161,6 +161,18 @@ def test_full_shapes(name, ratio, used_bags):
     assert {b.bags for b in model.batches()} == ({1, 256} if used_bags == 1 else {256})
 
 
+@pytest.mark.parametrize("name, lookups", [("batch160", 160), ("batch192", 192), ("batch208", 208)])
+def test_small_batches_carry_rated_updates(name, lookups):
+    tag, _, expect, model = gen_cases.build(name)
+    lines = expect.splitlines()
+    assert tag == "full" and "rate_mlps 72" in lines
+    done = model.batches()
+    assert all(b.outcome == "complete" and b.received == lookups and b.bags == lookups // 16 for b in done)
+    assert all(sum(b.rows()) * 4 == lookups for b in done)
+    # one update per 72 lookups on top of the 2048-row table load
+    assert f"counter UPDATES_IN {2048 + len(done) * lookups // 72}" in lines
+
+
 def test_walk_cases(built):
     small = [b for b in batches(built, "one_ref_lists_back_to_back") if b.received == 256]
     assert len(small) == 10 and all(b.rows() == [43, 43, 43, 43] for b in small)
