@@ -2674,30 +2674,119 @@ two-entry FIFO words, the readout took 48.6 us and the sum was 101 us.
 Smallest batch at full rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A batch of ``N`` lookups at 72 M/s arrives over ``T = N/72`` us. Its buffers
-are held from open to the end of scatter, which is its insert time plus
-``D``, the close-to-scatter time. With two buffers and a batch every ``T``,
-the segmenter keeps up when ``N/90 + D <= 2T``. The insert time is ``N/90``
-because lookups waiting in the record FIFO are inserted at one per core
-cycle. At the rated mix with updates, each channel fetches ``N/16 + N/288``
-slots of 0.193 us, so ``D = 0.6 + 0.01272 N`` us. Then
+A batch of ``N`` lookups at 72 M/s arrives over ``T = N/72`` us. It holds
+one of the two hash and reference buffers from its OPEN to the end of its
+scatter, and the OPEN of the batch two behind it waits for that buffer. The
+records of that batch are already in the record FIFO, so its inserts then
+run at one per core cycle and take ``N/90`` us. The batch period is
+therefore ``(N/90 + D)/2``, where ``D`` runs from a batch's CLOSE to the
+OPEN that takes its buffer, and the segmenter keeps up when ``N/90 + D <=
+2T``. At the rated mix with updates each channel fetches ``N/16 + N/288``
+slots of 0.193 us, and ``D`` measures ``0.78 + 0.01272 N`` us on
+``batch160``. Then
 
 .. math::
 
-   N \left(\frac{2}{72} - \frac{1}{90} - 0.01272\right) \ge 0.6
-   \quad\Rightarrow\quad N \ge 152.
+   N \left(\frac{2}{72} - \frac{1}{90} - 0.01272\right) \ge 0.78
+   \quad\Rightarrow\quad N \ge 198.
 
-Batches of 160 lookups or more run at 72 M/s. Below that the rate is
-``2N / (N/90 + 0.6 + 0.01272 N)`` M lookups/s: 70 M/s at 128, 60 M/s at 64,
-47 M/s at 32 and 33 M/s at 16 lookups. The record FIFO absorbs the lag,
-which stays below 512 records.
+The fixed 0.78 us is the mean over the steady state of ``batch160``, taken
+from the core's batch events and the SDRAM commands (``+sdram_trace``) in
+the testbench. It moves with how the rows fall on the channels, and the
+same fit gives 0.83 us on ``batch192`` and 0.72 us on ``batch208``. The full-length cases below send
+batches at the rated mix, four lookups a row and 16 a bag, with one update
+per 72 lookups, and the rate is the testbench's steady-state figure. The
+other seeds come from the same generator function under other case names,
+from which the generator takes its seed.
 
-The walk and the readout must also fit in ``1.25 N`` cycles. For 160
-lookups in 10 bags the cycle model of the section on core sizes gives 191
-walk cycles on average and 210 at worst, 110 for the readout and 164 for
-its frames on the link, against 200. Ten of its 100 batches ran over by a
-few cycles, which the record FIFO absorbs, and the mean rate is 75.3 M/s,
-so they do not move this bound.
+.. list-table:: Small batches at the rated mix
+   :header-rows: 1
+
+   * - Case
+     - Lookups
+     - Bags
+     - ``D``, mean
+     - Rate
+     - Other seeds
+   * - ``batch160``
+     - 160
+     - 10
+     - 2.82 us
+     - 69.69 M/s
+     - 69.95, 70.09, 70.56 M/s
+   * - ``batch192``
+     - 192
+     - 12
+     - 3.27 us
+     - 70.97 M/s
+     - 71.68, 72.16, 72.35 M/s
+   * - ``batch208``
+     - 208
+     - 13
+     - 3.37 us
+     - 73.12 M/s
+     - 73.21, 73.63, 73.65, 73.74 M/s
+
+Batches of 208 lookups or more run at 72 M/s. Batches of 160 do not (known
+issue in the README), and batches of 192 run at 72 M/s on some seeds only.
+Below 208 the rate is about ``2N / (N/90 + 0.78 + 0.01272 N)`` M
+lookups/s, 69.7 M/s at 160 and 71.7 M/s at 192, and the record credit holds
+the ASIC back to it. By the same estimate, which no case has measured,
+128 lookups give 66.8 M/s, 64 give 55.5, 32 give 41.5 and 16 give 27.6.
+
+The table shows where ``D`` goes in ``batch160``, following the channel
+whose END reaches the scatter last.
+
+.. list-table:: Close to the next OPEN in ``batch160`` (means)
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - CLOSE to the first READ on that channel
+     - 0.45 us
+   * - Its READs, 13.1 slots, with its update writes and refreshes
+     - 1.72 us
+   * - Last READ to its END at the scatter
+     - 0.44 us
+   * - END to the end of the scatter
+     - 0.18 us
+   * - End of the scatter to the OPEN two batches on
+     - 0.02 us
+   * - ``D``
+     - 2.82 us (2.58 to 3.60)
+
+The fixed part is spread over several steps, none longer than 0.2 us. The
+first READ on any channel comes 0.33 us after the CLOSE. The banks take the
+close up to 7 core cycles after the segmenter sends it, once their insert
+pipelines and link queues are empty, and each emits its first request 6
+cycles later. The request crosses to the SDRAM clock in about 10 SDRAM
+cycles, and the slot map's division by 28, the PRECHARGE and the ACTIVATE
+take about 23 more. At the other end, the END reaches the scatter at least
+0.26 us after the channel's last READ (CAS latency, the 18-word burst, the
+pairing, the
+crossing and five words of assembly), and 0.44 us on average, because the
+walk is still busy with the rows ahead of it. The scatter finishes at least
+9 cycles after the last END, for the last list, the walk pipeline, the
+reduction array's drain and the finish flop.
+
+Note that a channel chains its reads at 18 SDRAM cycles (0.135 us), faster
+than the 0.193 us a slot of the estimate. The busiest of the four channels
+fetches 13.1 of the 40 rows of a 160-lookup batch instead of 10, though, so
+the slope of the estimate still fits. A third hash and reference buffer
+would take the OPEN out of this loop, but it needs 40 more DP16KD (eight in
+each bank and eight in the reference store), where 10 are free, and a
+third input in the walk's read loop.
+
+The scatter runs one batch at a time and starts each one as soon as the
+batch before has finished, before most of its rows are back. In
+``batch160`` it is active for 206 cycles a batch, the whole period, of which
+160 walk references, 21 wait for a row being assembled, 6 for a row not yet
+returned, 5 go to list switches, 6 to readout holds and 8 to the drain (the
+scatter's loss counts from the second batch). The cycle model of the
+section on core sizes starts with every row in the return FIFOs and gives
+191 walk cycles on average and 210 at worst, 110 for the readout and 164
+for its frames on the link, a limit of 75.3 M/s. It leaves out the fetch
+and the buffer loop above, which set the rate at these sizes.
 
 All-distinct traffic and updates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
