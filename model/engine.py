@@ -55,6 +55,7 @@ UPDATE_COUNTERS = ["UPDATES_IN", "UPDATES_LOST", "UPDATE_FRAMES_OUT_OF_ORDER"]
 NO_LIMIT = 0xFFFFFFFF
 # receiver details of PROTOCOL entries
 OPEN_WHILE_OPEN = 1
+BAG_COUNT_RANGE = 2
 CLOSE_BATCH_ID = 3
 LOOKUPS_LAYOUT = 4
 UPDATE_SLOT_RANGE = 5
@@ -160,6 +161,7 @@ class Engine:
         self.stim_batch_open = False
         self.frames_since_idle = 0
         self.cut_pending = False
+        self.wrong_number_pending = False
 
         # record overrun while serve enable holds the OPEN back
         self.overrun_in = 0
@@ -256,6 +258,9 @@ class Engine:
             elif name == "train_next":
                 numbers(args, 0)
                 self.train_next(open_lost)
+            elif name == "wrong_number_next":
+                numbers(args, 0)
+                self.wrong_number_pending = True
             elif name == "wait_idle":
                 self.wait_idle()
             elif name == "event" and args == ["retrain"] and requested:
@@ -382,8 +387,10 @@ class Engine:
             raise ScenarioError(f"sequence number {frame.sequence}, expected {self.sequence}")
         self.sequence = (self.sequence + 1) & 0xFFFF
 
+        wrong_number = False
         if sent.kind == link.OPEN:
             self.stim_batch_open = True
+            wrong_number, self.wrong_number_pending = self.wrong_number_pending, False
         elif sent.kind == link.CLOSE:
             self.stim_batch_open = False
 
@@ -459,6 +466,14 @@ class Engine:
         try:
             if frame.kind == link.OPEN and lost_open:
                 self.lose_open(frame, *link.parse_open(frame.payload))
+            elif frame.kind == link.OPEN and wrong_number:
+                # The receiver's entries and the segmenter's drops of both
+                # batches meet in the log in free order.
+                self.free_order = True
+                self.log_group += 1
+                self.open(*link.parse_open(frame.payload))
+                self.receiver_abort(link.PROTOCOL, OPEN_NOT_E)
+                self.free_order = False
             elif frame.kind == link.OPEN:
                 batch_id, bags = link.parse_open(frame.payload)
                 if replay is None:
@@ -551,10 +566,11 @@ class Engine:
         self.spread["UPDATE_FRAMES_OUT_OF_ORDER"] = NO_LIMIT
 
     def open(self, batch_id, bags):
+        if not 1 <= bags <= link.BATCH_BAGS:
+            self.refuse_open(batch_id)
+            return
         if self.open_batch is not None:
             self.receiver_abort(link.PROTOCOL, OPEN_WHILE_OPEN)
-        if not 1 <= bags <= link.BATCH_BAGS:
-            raise ScenarioError("OPEN with a bag count outside 1 to 256 is not modelled")
         for batch in self.order:
             if isinstance(batch, Batch) and batch.batch_id == batch_id and not batch.drained:
                 raise ScenarioError(f"batch id {batch_id} reused before the earlier one drained")
@@ -562,6 +578,19 @@ class Engine:
         self.open_batch = Batch(batch_id=batch_id, bags=bags, open_version=self.version, mean=self.mean_mode,
                                 settled=clear_way and self.serving, held=clear_way and not self.serving)
         self.order.append(self.open_batch)
+
+    def refuse_open(self, batch_id):
+        """An OPEN whose bag count is out of range opens nothing.
+
+        The abort of a batch that was open and the refusal are logged by the
+        receiver, and the drop by the segmenter, so the three entries come
+        in free order.
+        """
+        self.free_order = True
+        self.log_group += 1
+        self.receiver_abort(link.PROTOCOL, OPEN_WHILE_OPEN)
+        self.log(link.PROTOCOL, batch_id, BAG_COUNT_RANGE)
+        self.free_order = False
 
     def close(self, batch_id, count):
         batch = self.open_batch

@@ -93,6 +93,10 @@ class StimWriter:
         self.lines.append("train_next")
         self.restart()
 
+    def wrong_number_next(self):
+        """The next OPEN carries the number after the one due, in a good frame."""
+        self.lines.append("wrong_number_next")
+
     def corrupt_flush(self):
         self.lines.append("corrupt_flush")
 

@@ -391,7 +391,7 @@ module tb_top;
         value = number(1);
         value = number(2);
       end else if (word == "go_back" || word == "corrupt_flush" || word == "expect_window_stop"
-                   || word == "train_next") begin
+                   || word == "train_next" || word == "wrong_number_next") begin
         ok = tokens.size() == 1;
       end else if (word == "replay_timer" || word == "cut_next" || word == "expect_go_back") begin
         ok = tokens.size() == 2 && number(1) >= 0;
@@ -1829,6 +1829,8 @@ module tb_top;
       asic.push_cut(int'(number(1)));
     end else if (word == "train_next") begin
       asic.push_train();
+    end else if (word == "wrong_number_next") begin
+      asic.push_wrong_number();
     end else if (word == "corrupt_flush") begin
       asic.damage_next_flush();
     end else if (word == "expect_go_back") begin

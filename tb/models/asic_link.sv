@@ -81,6 +81,7 @@ module asic_link (
   localparam int CMD_BEYOND_CREDIT = 6;
   localparam int CMD_CUT           = 7;
   localparam int CMD_TRAIN         = 8;
+  localparam int CMD_WRONG_NUMBER  = 9;
 
   int          command_kind [$];
   int          command_arg0 [$];
@@ -97,6 +98,7 @@ module asic_link (
   int          corrupt_byte;
   logic [7:0]  corrupt_xor;
   bit          corrupt_nop_pending;
+  bit          wrong_number_pending;
   int          corrupt_nop_byte;
   logic [7:0]  corrupt_nop_xor;
   int          cut_armed;
@@ -143,6 +145,13 @@ module asic_link (
   bit          credit_restart;
   logic [31:0] credit_write_count;
   bit          credit_seen;
+
+  // last CREDIT frame with the receive link up since LINK_UP
+  bit          session_up_seen;
+  bit          session_down_seen;
+  logic [31:0] session_record_limit, session_update_limit, session_write_count;
+  logic [15:0] session_frame_after;
+  logic [7:0]  session_expected;
 
   int          replay_timer_words;
   int          replay_timer_count;
@@ -202,6 +211,7 @@ module asic_link (
     gap_left = 0;
     corrupt_pending = 0;
     corrupt_nop_pending = 0;
+    wrong_number_pending = 0;
     cut_armed = -1;
     cut_at = -1;
     damaged = 0;
@@ -221,6 +231,8 @@ module asic_link (
     credit_restart = 0;
     credit_write_count = 0;
     credit_seen = 0;
+    session_up_seen = 0;
+    session_down_seen = 0;
     replay_timer_words = 0;
     replay_timer_count = 0;
     beyond_credit_frames = 0;
@@ -308,6 +320,10 @@ module asic_link (
 
   function automatic void push_train();
     push_command(CMD_TRAIN, 0, 0, 0);
+  endfunction
+
+  function automatic void push_wrong_number();
+    push_command(CMD_WRONG_NUMBER, 0, 0, 0);
   endfunction
 
   function automatic void pop_command();
@@ -482,6 +498,10 @@ module asic_link (
       rewrite_header(words, 1, next_number);
       next_number = next_number + 8'd1;
       next_index = next_index + 32'(updates);
+    end else if (frame_type == TYPE_OPEN && wrong_number_pending) begin
+      // the number after the one due, with a good header check and CRC
+      rewrite_header(words, 1, next_number + 8'd1);
+      wrong_number_pending = 0;
     end else begin
       rewrite_header(words, frame_type == TYPE_OPEN && !unnumbered, next_number);
     end
@@ -597,6 +617,7 @@ module asic_link (
             replay_timer_count = 0;
           end
           CMD_BEYOND_CREDIT: beyond_credit_frames = command_arg0[0];
+          CMD_WRONG_NUMBER: wrong_number_pending = 1;
           default: cut_armed = command_arg0[0];
         endcase
         pop_command();
@@ -832,6 +853,58 @@ module asic_link (
         go_back($sformatf("CREDIT shows E %0d and F %0d", expected, frame_after));
       end
     end
+  endfunction
+
+  // Every CREDIT frame with the receive link up carries the receiver's own
+  // numbers of one moment, so within a link session the limits and F never
+  // move back, and E and the write count start again only with the restart
+  // bit, which comes with E = 0. Once the link bit has read clear, a new
+  // session must begin with LINK_UP before it reads set again.
+  function automatic void check_session_credit(input logic [159:0] bytes);
+    logic [31:0] record_limit_now, update_limit_now, write_count_now;
+    logic [15:0] frame_after_now;
+    logic [7:0]  expected_now;
+    bit          restart_now;
+    string       shown;
+
+    if (!bytes[40]) begin
+      session_down_seen = 1;
+      return;
+    end
+    record_limit_now = bytes[95:64];
+    update_limit_now = bytes[127:96];
+    write_count_now = bytes[159:128];
+    frame_after_now = bytes[31:16];
+    expected_now = bytes[39:32];
+    restart_now = bytes[41];
+    shown = $sformatf("CREDIT with the link up (F %0d, E %0d, restart %0d, limits %0d and %0d, write count %0d)",
+                      frame_after_now, expected_now, restart_now, record_limit_now, update_limit_now,
+                      write_count_now);
+
+    if (session_down_seen)
+      tb_error($sformatf("asic: %s after one with the link down and no LINK_UP between", shown));
+    if (restart_now && expected_now != 0 && !unnumbered)
+      tb_error($sformatf("asic: %s shows the restart with E not 0", shown));
+
+    if (session_up_seen) begin
+      if ($signed(record_limit_now - session_record_limit) < 0)
+        tb_error($sformatf("asic: %s moves the record limit back from %0d", shown, session_record_limit));
+      if ($signed(update_limit_now - session_update_limit) < 0)
+        tb_error($sformatf("asic: %s moves the update limit back from %0d", shown, session_update_limit));
+      if (!unnumbered && 16'(frame_after_now - session_frame_after) >= 16'h8000)
+        tb_error($sformatf("asic: %s moves F back from %0d", shown, session_frame_after));
+      if (!unnumbered && !restart_now && $signed(write_count_now - session_write_count) < 0)
+        tb_error($sformatf("asic: %s moves the write count back from %0d", shown, session_write_count));
+      if (!unnumbered && !restart_now && 8'(expected_now - session_expected) > 8'(WINDOW + 1))
+        tb_error($sformatf("asic: %s moves E back from %0d", shown, session_expected));
+    end
+
+    session_up_seen = 1;
+    session_record_limit = record_limit_now;
+    session_update_limit = update_limit_now;
+    session_write_count = write_count_now;
+    session_frame_after = frame_after_now;
+    session_expected = expected_now;
   endfunction
 
   // state at the end of a case, after the quiet spell
@@ -1126,9 +1199,14 @@ module asic_link (
         if (flush_expected && !flush_seen && !flush_damaged && !flush_damage_armed && !restart_at_hold
             && bytes[41] && !unnumbered)
           tb_error("asic: CREDIT shows the restart bit before the FLUSH of its flush arrived");
+        check_session_credit(bytes[159:0]);
         if (!training) begin
           record_limit = bytes[95:64];
           update_limit = bytes[127:96];
+          // the limits of the session before would stand far past our totals
+          if (bytes[40] && link_up && $signed(record_limit - record_total) > RECORD_CREDIT)
+            tb_error($sformatf("asic: record limit %0d is %0d past the running total, above the credit",
+                               record_limit, record_limit - record_total));
           // numbering of a receive link that is down belongs to no session
           if (bytes[40] && link_up && !unnumbered) take_credit(bytes[159:0]);
         end
@@ -1151,6 +1229,8 @@ module asic_link (
       end
       TYPE_LINK_UP: begin
         words_since_credit = 0;
+        session_up_seen = 0;
+        session_down_seen = 0;
         last_link_up_time = $time;
         if (tx_reset_expected && retrain_in_tx_reset) begin
           tx_reset_expected = 0;

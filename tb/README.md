@@ -272,6 +272,7 @@ CREDIT frame has arrived.
 | `corrupt_flush` | the model drops the next FLUSH as damaged, the checker still matches it |
 | `expect_go_back NUMBER` | fails unless a CREDIT frame sent the model back to frame NUMBER since the last such line |
 | `expect_window_stop` | fails unless the window has stopped a frame |
+| `wrong_number_next` | the next OPEN carries the number after the one due, with a good header check and CRC |
 
 `wait_idle` also waits until E has passed every UPDATE frame sent, and, with
 no batch open in the stimulus, until the write count confirms every update.
@@ -291,6 +292,11 @@ case. A flush is any receive, core, SDRAM or board reset.
 | E equal to the number of the first frame kept and not yet below it | every CREDIT frame |
 | write count not past the updates below E, and not past the WRITE commands on the SDRAM pins since the restart plus the updates beyond the device (global slot 3,670,016 and up), which the receiver drops and confirms without a write | every CREDIT frame |
 | update limit at most 128 past the running total | every CREDIT frame |
+| record limit at most 512 past the running total | every CREDIT frame with the link up |
+| limits and F never behind those of the last CREDIT frame with the link up since LINK_UP | every CREDIT frame with the link up |
+| E and write count never behind the last CREDIT frame with the link up since LINK_UP, unless the restart bit is set | every CREDIT frame with the link up |
+| E 0 whenever the restart bit is set | every CREDIT frame with the link up |
+| no link up bit after a CREDIT frame with it clear, until the next LINK_UP | every CREDIT frame |
 | all update credit back, nothing kept, and E, F and write count of the last CREDIT frame equal to the model's own | end |
 | all 512 record credits back | end |
 | UPDATE_SEQ_EXPECTED equal to E and the restart bit of the last CREDIT frame | end |
@@ -307,7 +313,8 @@ more than N us after that LINK_UP.
 UPDATE_SEQ_EXPECTED or UPDATE_FRAMES_OUT_OF_ORDER, or with `--numbering on`,
 and prints which it chose. Otherwise it passes `+unnumbered_updates`, and the
 model sends zero numbers, never goes back, restarts its totals on every
-LINK_UP and skips every check of the table above except the slot contents.
+LINK_UP and skips every check of the table above except the slot contents and the
+limits and link up bit of CREDIT frames.
 UPDATE_SEQ_EXPECTED and UPDATE_FRAMES_OUT_OF_ORDER lines of the expect files
 are skipped too.
 
