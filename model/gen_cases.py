@@ -1861,6 +1861,172 @@ def update_slot_beyond_device(scenario):
     read_back(scenario, 2, pool[:10], bags=4)
 
 
+def sized_updates(scenario, pool, sizes, gaps=None):
+    """One UPDATE frame per size, each over fresh rows of the pool, with an optional gap before each."""
+    used = []
+    for index, size in enumerate(sizes):
+        if gaps and gaps[index]:
+            scenario.stim.gap(gaps[index])
+        pairs = pool[len(used):len(used) + size]
+        scenario.write([(scenario.g(*pair), scenario.random_slot()) for pair in pairs])
+        used += pairs
+    return used
+
+
+def expect_clean_log(scenario):
+    stim = scenario.stim
+    stim.reg_expect(ERRLOG_COUNT, 0)
+    stim.reg_expect(STATUS, LINKS_READY)
+
+
+@case("short")
+def update_mixed_sizes_power_up(scenario):
+    # Frames of 8, 1, 1 and 1 updates back to back as the link first comes
+    # up, 11 of the 128 update credits, and the OPEN of a batch that reads
+    # them right behind.
+    stim = scenario.stim
+    pool = row_pool(scenario, 11)
+    used = sized_updates(scenario, pool, [8, 1, 1, 1])
+    read_back(scenario, 1, used, bags=4)
+    stim.wait_idle()
+    stim.reg_expect(UPDATE_SEQ_EXPECTED, 4)
+    expect_clean_log(scenario)
+
+
+@case("short")
+def update_mixed_sizes_long(scenario):
+    # 60 updates in frames of 8, 1, 1 and 1, all within the credit
+    stim = scenario.stim
+    pool = numbered_start(scenario, 96)
+    first = expected_number(scenario)
+    sizes = [8, 1, 1, 1] * 5 + [5]
+    used = sized_updates(scenario, pool, sizes)
+    read_back(scenario, 1, used, bags=8)
+    stim.wait_idle()
+    stim.reg_expect(UPDATE_SEQ_EXPECTED, (first + len(sizes)) % link.UPDATE_NUMBERS)
+    expect_clean_log(scenario)
+
+
+@case("short")
+def update_mixed_sizes_tx_reset(scenario):
+    # After a transmit reset in a readout, frames of 3, 6, 2, 7, 2, 1 and 1
+    # updates 0.17 to 1 us apart (0 to 62 words between them), with the
+    # eight updates sent before the reset still in the pool.
+    stim = scenario.stim
+    pool = numbered_start(scenario, 96)
+    single_updates(scenario, pool[:8])
+    scenario.batch(1, 64, zipf_batch(scenario, 256, 4, pool, 64))
+    stim.gap(500)
+    stim.event("reset", "tx", 64)
+    sizes = [3, 6, 2, 7, 2, 1, 1]
+    gaps = [scenario.rng.randrange(1, 63) for _ in sizes]
+    used = sized_updates(scenario, pool[8:], sizes, gaps)
+    read_back(scenario, 2, pool[:8] + used, bags=8)
+    stim.wait_idle()
+    expect_clean_log(scenario)
+
+
+@case("short")
+def flush_first_credit_restart(scenario):
+    # 12 updates taken (E = 3), then CONTROL[1] set and cleared while a
+    # 256-bag mean batch is read out. The ASIC trains while the flush waits
+    # for its FLUSH behind the readout, so the receive link is ready as the
+    # flush ends, and the first CREDIT after that LINK_UP must already show
+    # E = 0 with the restart bit.
+    stim = scenario.stim
+    pool = row_pool(scenario, 12)
+    sized_updates(scenario, pool, [4, 4, 4])
+    seal(scenario, 0, pool)
+    stim.reg_expect(UPDATE_SEQ_EXPECTED, 3)
+    mean_mode(scenario)
+    pairs = [scenario.rng.choice(pool) for _ in range(2048)]
+    scenario.batch(1, 256, records_for(scenario, pairs, spread_bags(scenario.rng, 2048, 256)))
+    stim.gap(1500)
+    stim.event("wait_us", 14)
+    stim.event("reset", "sdram", 64)
+    stim.event("retrain")
+    stim.wait_idle()
+    single_updates(scenario, pool[:1])
+    read_back(scenario, 2, pool, bags=4)
+
+
+# Each round holds a one-bag batch in the record FIFO with serve enable
+# clear, sets serve enable, and resets the receiver about 1 us later, while
+# the segmenter empties the FIFO and the record limit moves with every
+# record. A drift of the ASIC's clock moves the reset against the receive
+# clock from round to round. The lanes are close enough for one static tap,
+# so each retrain takes a few us instead of a full search.
+CREDIT_SWEEP_ROUNDS = 20
+START_LANES["rx_reset_credit_sweep"] = START_LANES["lane_training_disabled"]
+
+
+@case("short")
+def rx_reset_credit_sweep(scenario):
+    stim = scenario.stim
+    rng = scenario.rng
+    pool = numbered_start(scenario, 64)
+    model = engine.run(stim.text())
+    stim.reg_write(RX_DELAY, lanes.static_tap(model.receiver.lanes, model.receiver.insertion))
+    stim.reg_write(lanes.RX_TRAIN, lanes.RX_TRAIN_RESET & ~1)
+    stim.event("retrain")
+    stim.event("rx_drift", 230)
+    seal(scenario, CREDIT_SWEEP_ROUNDS + 1, pool)
+
+    records = records_for(scenario, [rng.choice(pool) for _ in range(4096)], [0] * 4096)
+    for round_number in range(1, CREDIT_SWEEP_ROUNDS + 1):
+        stim.reg_write(engine.CONTROL, 0)
+        stim.open(round_number, 1)
+        stim.lookups(records[:rng.randrange(150, 480)])
+        stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+        stim.event("reset", "rx", rng.randrange(16, 80))
+        stim.wait_idle()
+    scenario.batch(CREDIT_SWEEP_ROUNDS + 2, 1, records)
+    stim.wait_idle()
+
+
+def expect_log_groups(scenario):
+    """The error log as the model has it, each group in free order, then no overflow."""
+    stim = scenario.stim
+    groups = engine.run(stim.text()).log_groups()
+    stim.reg_expect(ERRLOG_COUNT, sum(len(group) for group in groups))
+    for group in groups:
+        if len(group) == 1:
+            stim.reg_expect(ERRLOG_DATA, group[0])
+        else:
+            stim.reg_expect_set(ERRLOG_DATA, group)
+    stim.reg_expect(STATUS, LINKS_READY)
+
+
+@case("short")
+def open_bag_count_zero(scenario):
+    stim = scenario.stim
+    pool = numbered_start(scenario, 32)
+
+    # behind an open batch: its abort, the segmenter's drop and the refusal
+    stim.open(1, 4)
+    stim.lookups(records_for(scenario, pool[:16], [k % 4 for k in range(16)]))
+    stim.open(2, 0)
+    stim.wait_idle()
+    expect_log_groups(scenario)
+
+    # with no batch open, the refusal alone
+    stim.open(3, 0)
+    stim.wait_idle()
+    expect_log_groups(scenario)
+
+    # an OPEN numbered past E behind an open batch aborts both batches
+    stim.open(4, 4)
+    stim.lookups(records_for(scenario, pool[:16], [k % 4 for k in range(16)]))
+    stim.wrong_number_next()
+    stim.open(5, 4)
+    stim.wait_idle()
+    expect_log_groups(scenario)
+
+    read_back(scenario, 6, pool[:16], bags=4)
+    stim.wait_idle()
+    expect_clean_log(scenario)
+
+
 @case("short")
 def flush_wait_tx_reset(scenario):
     # The flush of an SDRAM reset queues FLUSH behind the BAG frames of a
