@@ -1929,10 +1929,10 @@ def update_mixed_sizes_tx_reset(scenario):
 @case("short")
 def flush_first_credit_restart(scenario):
     # 12 updates taken (E = 3), then CONTROL[1] set and cleared while a
-    # 256-bag mean batch is read out. The ASIC trains while the flush waits
-    # for its FLUSH behind the readout, so the receive link is ready as the
-    # flush ends, and the first CREDIT after that LINK_UP must already show
-    # E = 0 with the restart bit.
+    # 256-bag mean batch is read out. The ASIC trains once the flush holds
+    # the link, while the flush waits for its FLUSH behind the readout, so
+    # the receive link is ready as the flush ends, and the first CREDIT
+    # after that LINK_UP must already show E = 0 with the restart bit.
     stim = scenario.stim
     pool = row_pool(scenario, 12)
     sized_updates(scenario, pool, [4, 4, 4])
@@ -1944,6 +1944,7 @@ def flush_first_credit_restart(scenario):
     stim.gap(1500)
     stim.event("wait_us", 14)
     stim.event("reset", "sdram", 64)
+    stim.event("wait_us", 2)
     stim.event("retrain")
     stim.wait_idle()
     single_updates(scenario, pool[:1])
