@@ -856,10 +856,10 @@ module asic_link (
   endfunction
 
   // Every CREDIT frame with the receive link up carries the receiver's own
-  // numbers of one moment, so within a link session the limits and F never
-  // move back, and E and the write count start again only with the restart
-  // bit, which comes with E = 0. Once the link bit has read clear, a new
-  // session must begin with LINK_UP before it reads set again.
+  // numbers of one moment, so within a link session the update limit and F
+  // never move back, and E and the write count start again only with the
+  // restart bit, which comes with E = 0. Once the link bit has read clear, a
+  // new session must begin with LINK_UP before it reads set again.
   function automatic void check_session_credit(input logic [159:0] bytes);
     logic [31:0] record_limit_now, update_limit_now, write_count_now;
     logic [15:0] frame_after_now;
@@ -887,7 +887,11 @@ module asic_link (
       tb_error($sformatf("asic: %s shows the restart with E not 0", shown));
 
     if (session_up_seen) begin
-      if ($signed(record_limit_now - session_record_limit) < 0)
+      // The records of a LOOKUPS frame that fails its CRC are in the FIFO
+      // but not in the total, so the record limit can fall by up to the
+      // frame's records, and never by more than the whole credit and the
+      // 16 entries of the record queue.
+      if ($signed(record_limit_now - session_record_limit) < -(RECORD_CREDIT + 32))
         tb_error($sformatf("asic: %s moves the record limit back from %0d", shown, session_record_limit));
       if ($signed(update_limit_now - session_update_limit) < 0)
         tb_error($sformatf("asic: %s moves the update limit back from %0d", shown, session_update_limit));

@@ -293,7 +293,7 @@ case. A flush is any receive, core, SDRAM or board reset.
 | write count not past the updates below E, and not past the WRITE commands on the SDRAM pins since the restart plus the updates beyond the device (global slot 3,670,016 and up), which the receiver drops and confirms without a write | every CREDIT frame |
 | update limit at most 128 past the running total | every CREDIT frame |
 | record limit at most 512 past the running total | every CREDIT frame with the link up |
-| limits and F never behind those of the last CREDIT frame with the link up since LINK_UP | every CREDIT frame with the link up |
+| update limit and F never behind those of the last CREDIT frame with the link up since LINK_UP, and the record limit never more than 544 behind (a LOOKUPS frame that fails its CRC leaves its records in the FIFO and out of the total) | every CREDIT frame with the link up |
 | E and write count never behind the last CREDIT frame with the link up since LINK_UP, unless the restart bit is set | every CREDIT frame with the link up |
 | E 0 whenever the restart bit is set | every CREDIT frame with the link up |
 | no link up bit after a CREDIT frame with it clear, until the next LINK_UP | every CREDIT frame |
