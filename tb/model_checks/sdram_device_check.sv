@@ -108,6 +108,14 @@ module sdram_device_check;
     @(negedge clk); cmd <= ACTIVE; ba <= 0; a <= 3; @(posedge clk); cmd <= NOP; nop(8); c(PRECHARGE, 0, 0); nop(4);
     expect_errors("setup/hold", 1);
 
+    // LOAD MODE must carry bank 0 and the reserved bits clear
+    c(LOAD_MODE, 1, 13'h037); nop(4);
+    expect_errors("LOAD MODE bank address", 1);
+    c(LOAD_MODE, 0, 13'h437); nop(4);
+    expect_errors("LOAD MODE reserved bits", 1);
+    c(LOAD_MODE, 0, 13'h037); nop(4);
+    expect_errors("LOAD MODE legal", 0);
+
     // refresh interval: 64 refreshes at 7.0 us are fine, then a 20 us gap is not
     for (int k = 0; k < 70; k++) begin c(REFRESH); nop(931); end
     expect_errors("refresh at 7.0 us", 0);

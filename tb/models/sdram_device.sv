@@ -179,6 +179,10 @@ module sdram_device #(
   bit init_precharged, mode_set, early_command_seen;
   int init_refreshes;
 
+  // for the testbench's check of a board reset
+  int     mode_loads;
+  longint precharge_all_at;
+
   // Set by the testbench around a loss of the SDRAM PLL lock, when the
   // clock enable may fall inside a burst or with a bank open. The burst is
   // then suspended, and a write burst that resumes takes whatever is on DQ.
@@ -240,6 +244,8 @@ module sdram_device #(
     mode_set = 0;
     early_command_seen = 0;
     init_refreshes = 0;
+    mode_loads = 0;
+    precharge_all_at = -1;
     burst = BURST_NONE;
     slot_reads = 0;
     last_read_data_cycle = -100;
@@ -370,7 +376,11 @@ module sdram_device #(
     last_refresh = $time;
   endfunction
 
-  function automatic void load_mode();
+  // The data sheet reserves the mode bits above M9, and BA0 and BA1 with
+  // them, to be programmed 0.
+  function automatic void load_mode(input logic [1:0] bank);
+    if (bank != 2'd0)        violation(31, $sformatf("LOAD MODE with bank address %0d, 0 expected", bank));
+    if (mode[12:10] != 3'd0) violation(31, $sformatf("LOAD MODE with A[12:10] %b, reserved bits must be 0", mode[12:10]));
     if (mode[2:0] != 3'b111) violation(12, $sformatf("mode burst length %b, full page expected", mode[2:0]));
     if (mode[3])             violation(12, "mode burst type interleaved, sequential expected");
     if (mode[6:4] != 3'd3)   violation(12, $sformatf("mode CAS latency %0d, 3 expected", mode[6:4]));
@@ -441,6 +451,7 @@ module sdram_device #(
 
       CMD_PRECHARGE: begin
         if (a[10]) begin
+          precharge_all_at = $time;
           for (int k = 0; k < 4; k++) precharge_bank(k);
           if (!mode_set) init_precharged = 1;
         end else begin
@@ -465,8 +476,9 @@ module sdram_device #(
         if (!mode_set && init_refreshes < 2)
           violation(25, $sformatf("LOAD MODE after %0d AUTO REFRESH in the init sequence, 2 needed", init_refreshes));
         mode = a;
-        load_mode();
+        load_mode(ba);
         mode_set = 1;
+        mode_loads++;
         mode_cycle = cycle;
         refresh_run = 0;
       end
