@@ -1093,10 +1093,16 @@ module asic_link (
     crc = 32'hFFFFFFFF;
     for (int b = 0; b < body; b++) crc = crc32_step(crc, bytes[8*b +: 8]);
     good = 1;
+    // A frame cut by a core reset must carry exactly the inverse of the CRC
+    // of its bytes, which is the CRC register before its final inversion.
     if (~crc != bytes[8*body +: 32] && core_cut_open && cut_state == 0) begin
       core_cut_open = 0;
       frames_cut++;
-      $display("[%0t] asic: frame type %02h with a bad CRC after a core reset, ignored", $time, frame_type);
+      if (crc != bytes[8*body +: 32])
+        tb_error($sformatf("asic: frame type %02h cut by a core reset has CRC %08h, the inverse of its CRC is %08h",
+                           frame_type, bytes[8*body +: 32], crc));
+      else
+        $display("[%0t] asic: frame type %02h with an inverted CRC after a core reset, ignored", $time, frame_type);
       good = 0;
     end else if (~crc != bytes[8*body +: 32]) begin
       link_error($sformatf("frame type %02h has CRC %08h, computed %08h", frame_type, bytes[8*body +: 32], ~crc));
