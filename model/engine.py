@@ -184,6 +184,7 @@ class Engine:
         self.open_just_lost = None
         self.tx_held = False
         self.sdram_held = False
+        self.write_resets_running = False
 
     # stimulus
 
@@ -204,6 +205,8 @@ class Engine:
         name, args = tokens[0], tokens[1:]
         requested, self.just_requested = self.just_requested, False
         open_lost, self.open_just_lost = self.open_just_lost, None
+        write_resets_running = self.write_resets_running
+        self.write_resets_running = name == "event" and args[:1] == ["reset_in_write"]
         try:
             # The first training starts as the receiver leaves reset, so only
             # lane settings at the very top of a stimulus come before it.
@@ -263,6 +266,11 @@ class Engine:
                 # receiver that the request has already taken down, so
                 # nothing more is logged or counted.
                 pass
+            elif name == "event" and args[:1] == ["reset_in_write"] and write_resets_running:
+                # Writes with a reset in them, line after line, come a few us
+                # apart, before the transmitter is up again, so the FPGA
+                # sends one FLUSH for the whole run of board resets.
+                numbers(args[1:], 4)
             elif name == "event":
                 self.event(args)
             elif name != "mark":
@@ -844,8 +852,15 @@ class Engine:
             self.receiver.lanes[lane] = lanes.Lane(lag, jitter)
         elif kind == "rx_insertion":
             self.receiver.insertion = numbers(args[1:], 1)[0]
-        elif kind == "wait_us":
+        elif kind in ("wait_us", "wait_bags"):
             numbers(args[1:], 1)
+        elif kind in ("reset_pulse", "reset_in_write"):
+            # A pulse shorter than the close of the SDRAM channels lets the
+            # core out of reset first, which then flushes once more
+            # (SDRAM_RESET). The written register is not modelled.
+            numbers(args[1:], 2 if kind == "reset_pulse" else 4)
+            self.reset("board")
+            self.order[-1].optional = link.SDRAM_RESET
         else:
             raise ScenarioError(f"unknown event {kind}")
 

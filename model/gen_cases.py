@@ -2598,6 +2598,103 @@ def mode_per_batch(scenario):
     stim.wait_idle()
 
 
+# resets at the ports
+
+# The cases below send their first updates after the SDRAM power-up, so
+# that no update waits in a channel while it initialises and the LOAD MODE
+# bank is checked only where a case aims at it.
+POWER_UP_WAIT_US = 210
+
+
+def reset_pulse_sdram(scenario, width_ps):
+    # Eight updates written and read, then a pulse on reset_n that starts
+    # 0.3 ns after an SDRAM clock edge, so a 1 ns pulse falls between two
+    # edges of the SDRAM domain. The testbench checks the close, the
+    # registers and the power-up sequence after it.
+    stim = scenario.stim
+    stim.event("wait_us", POWER_UP_WAIT_US)
+    pool = row_pool(scenario, 8)
+    scenario.load([scenario.g(*p) for p in pool])
+    scenario.batch(0, 4, records_for(scenario, pool * 2, [i % 4 for i in range(16)]))
+    stim.wait_idle()
+    stim.event("reset_pulse", width_ps, 300)
+
+    describe_tables(scenario)
+    scenario.load([scenario.g(*p) for p in pool], fresh=True)
+    scenario.batch(1, 4, records_for(scenario, pool * 2, [i % 4 for i in range(16)]))
+
+
+@case("short")
+def reset_pulse_1ns_sdram(scenario):
+    reset_pulse_sdram(scenario, 1000)
+
+
+@case("short")
+def reset_pulse_3ns_sdram(scenario):
+    reset_pulse_sdram(scenario, 3000)
+
+
+QSPI_RESET_STEP_NS = 24
+QSPI_STATUS_NIBBLE_NS = 880
+
+
+@case("short")
+def reset_in_qspi_write(scenario):
+    # 0xC written to IRQ_ENABLE at 25 MHz with reset_n low for 100 ns from
+    # every 24 ns of the access before the status nibble. Each write must be
+    # answered 0x5 and leave IRQ_ENABLE at 0.
+    stim = scenario.stim
+    for start_ns in range(20, QSPI_STATUS_NIBBLE_NS, QSPI_RESET_STEP_NS):
+        stim.event("reset_in_write", IRQ_ENABLE, 0xC, start_ns * 1000, 100_000)
+
+    stim.event("wait_us", POWER_UP_WAIT_US)
+    describe_tables(scenario)
+    pool = row_pool(scenario, 8)
+    scenario.load([scenario.g(*p) for p in pool])
+    scenario.batch(0, 4, records_for(scenario, pool, [i % 4 for i in range(8)]))
+    stim.wait_idle()
+
+
+@case("short")
+def load_mode_after_sdram_reset(scenario):
+    # An SDRAM soft reset with a batch reading and updates going in. The
+    # channels initialise again, and every LOAD MODE must carry bank 0.
+    stim = scenario.stim
+    stim.event("wait_us", POWER_UP_WAIT_US)
+    pool = row_pool(scenario, 300)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+
+    scenario.load([scenario.g(*p) for p in pool[:16]], fresh=True)
+    scenario.batch(1, 64, zipf_batch(scenario, 1024, 4, pool, 64))
+    scenario.load([scenario.g(*p) for p in pool[16:32]], fresh=True)
+    stim.gap(200)
+    stim.event("reset", "sdram", 64)
+    stim.wait_idle()
+
+    scenario.batch(2, 16, zipf_batch(scenario, 256, 4, pool, 16))
+    stim.wait_idle()
+
+
+@case("short")
+def core_reset_in_readout(scenario):
+    # A core soft reset while the BAG frames of a 256-bag sum batch go out.
+    # The frame it cuts must end with the inverse of the CRC of its bytes.
+    stim = scenario.stim
+    stim.event("wait_us", POWER_UP_WAIT_US)
+    pool = row_pool(scenario, 300)
+    scenario.load([scenario.g(*p) for p in pool])
+    seal(scenario, 0, pool)
+    big_readout(scenario, 1, pool)
+    stim.event("wait_bags", 100)
+    stim.mark("core_reset")
+    stim.event("reset", "core", 16)
+
+    describe_tables(scenario)
+    scenario.batch(2, 32, zipf_batch(scenario, 512, 4, pool, 32))
+    stim.wait_idle()
+
+
 # full cases
 
 def rated(scenario, batches, lookups, bags, ratio, pool_size, updates_per_batch=0):

@@ -6,6 +6,7 @@ RETRAIN_EVENTS = {"link_loss", "retrain", "retrain_request"}
 RETRAIN_RESETS = {"rx", "core", "sdram", "board", "core_sdram", "sdram_board", "sdram_board_cut", "rx_with_retrain",
                   "rx_retrain", "core_retrain"}
 RESET_EVENTS = {"reset", "reset_walk_end"}
+BOARD_PULSES = {"reset_pulse", "reset_in_write"}
 
 
 def descriptor_writes(table, base, count, enable=True):
@@ -131,7 +132,7 @@ class StimWriter:
         # Both ends zero their counts on a retrain, so totals and sequence
         # numbers start again from zero.
         if (tokens[0] in RETRAIN_EVENTS or (tokens[0] in RESET_EVENTS and tokens[1] in RETRAIN_RESETS)
-                or tokens[0] == "lock_loss"):
+                or tokens[0] == "lock_loss" or tokens[0] in BOARD_PULSES):
             self.restart()
 
     def restart(self):

@@ -431,6 +431,12 @@ module tb_top;
           ok = tokens.size() == 3 && number(2) >= 0 && number(2) < 2300;
         else if (tokens[1] == "wait_us")
           ok = tokens.size() == 3 && number(2) >= 1;
+        else if (tokens[1] == "wait_bags")
+          ok = tokens.size() == 3 && number(2) >= 1;
+        else if (tokens[1] == "reset_pulse")
+          ok = tokens.size() == 4 && number(2) >= 1 && number(3) >= 0 && number(3) < 7500;
+        else if (tokens[1] == "reset_in_write")
+          ok = tokens.size() == 6 && number(2) >= 0 && number(4) >= 0 && number(5) >= 1;
         else
           ok = 0;
       end else begin
@@ -580,6 +586,7 @@ module tb_top;
   longint steady_lookups;
   real    worst_latency_us;
   int     flushes_seen;
+  int     bags_received;
   int     rows_position;
   int     rows_checked;
   int     scatter_position;
@@ -607,6 +614,7 @@ module tb_top;
     steady_lookups = 0;
     worst_latency_us = 0.0;
     flushes_seen = 0;
+    bags_received = 0;
     rows_position = 0;
     rows_checked = 0;
     scatter_position = 0;
@@ -661,6 +669,7 @@ module tb_top;
       end
     if (bag == 0) first_bag_time = at;
     last_bag_time = at;
+    bags_received++;
   endfunction
 
   function automatic void check_end_frame(input logic [1151:0] frame, input longint at);
@@ -1430,6 +1439,27 @@ module tb_top;
     control_shadow = (control_shadow & ~32'h20) | 32'h10;
   endfunction
 
+  // bookkeeping around any low pulse on reset_n
+  task automatic board_reset_begin();
+    core_resets++;
+    board_resets++;
+    clear_slot_table();
+    asic.clear_update_tallies(1);
+    asic.hold_link();
+    asic.receiver_reset();
+    asic.allow_cut();
+    refresh_waiver = 1;
+    xcheck_armed = 0;
+  endtask
+
+  task automatic board_reset_end();
+    power_up_flush = 1;
+    refresh_waiver = 0;
+    control_shadow = 32'h10;
+    irq_enable_shadow = 32'h0;
+    arm_xcheck();
+  endtask
+
   task automatic reset_event(input string domain, input longint cycles);
     logic [31:0] restore;
     case (reset_domain(domain))
@@ -1478,23 +1508,11 @@ module tb_top;
           host.abort_write(16'(REG_CONTROL), control_shadow | 32'h2, 14);
           #(100000);
         end
-        core_resets++;
-        board_resets++;
-        clear_slot_table();
-        asic.clear_update_tallies(1);
-        asic.hold_link();
-        asic.receiver_reset();
-        asic.allow_cut();
-        refresh_waiver = 1;
-        xcheck_armed = 0;
+        board_reset_begin();
         reset_n = 0;
         #(cycles * 2 * OSC_HALF_PERIOD);
         reset_n = 1;
-        power_up_flush = 1;
-        refresh_waiver = 0;
-        control_shadow = 32'h10;
-        irq_enable_shadow = 32'h0;
-        arm_xcheck();
+        board_reset_end();
       end
       // CONTROL[0] and CONTROL[1] in one write. The core reset clears
       // CONTROL[1] after the status nibble, which can be before the
@@ -1601,6 +1619,146 @@ module tb_top;
       $display("[%0t] stop reached the scatter with %0d of %0d references walked (%0d aimed at)", $time,
                references_at_stop, references, references - left);
 `endif
+  endtask
+
+  //--------------------------------------------------------------------------
+  // short reset_n pulses
+
+  localparam int     REG_STATUS           = 'h003;
+  localparam int     REG_UPDATES_WRITTEN  = 'h028;
+  localparam longint CLOSE_LIMIT_PS       = 40 * SDRAM_PERIOD;
+  localparam longint INIT_LIMIT_PS        = 250000000;
+  localparam longint STATUS_POLL_PS       = 10000000;
+  localparam longint READY_LIMIT_PS       = 10000000;
+  localparam longint QSPI_FAST_PERIOD     = 40000;
+  localparam int     STATUS_NIBBLE_CLOCK  = 22;
+
+  function automatic int mode_loads(input int channel);
+    case (channel)
+      0: return sdram0.mode_loads;
+      1: return sdram1.mode_loads;
+      2: return sdram2.mode_loads;
+      default: return sdram3.mode_loads;
+    endcase
+  endfunction
+
+  function automatic longint precharge_all_at(input int channel);
+    case (channel)
+      0: return sdram0.precharge_all_at;
+      1: return sdram1.precharge_all_at;
+      2: return sdram2.precharge_all_at;
+      default: return sdram3.precharge_all_at;
+    endcase
+  endfunction
+
+  function automatic bit banks_idle(input int channel);
+    case (channel)
+      0: return sdram0.all_idle();
+      1: return sdram1.all_idle();
+      2: return sdram2.all_idle();
+      default: return sdram3.all_idle();
+    endcase
+  endfunction
+
+  // A pulse on reset_n of any width must close and reset the SDRAM domain
+  // as a long board reset does. The pulse starts PHASE ps after a rising
+  // edge of the SDRAM clock pin, so it can fall between two edges of the
+  // domain clock.
+  task automatic reset_pulse(input longint width, input longint phase);
+    int          loads_before [4];
+    bit          open_before [4];
+    longint      fall_at, cke_low_at, start;
+    logic [31:0] value;
+    bit          loaded, early_ready;
+
+    @(posedge sd0_clk);
+    #(phase);
+    report_walk($sformatf("reset_n pulse of %0d ps, %0d ps after an SDRAM clock edge,", width, phase));
+    board_reset_begin();
+    for (int c = 0; c < 4; c++) begin
+      loads_before[c] = mode_loads(c);
+      open_before[c] = !banks_idle(c);
+    end
+    fall_at = $time;
+    reset_n = 0;
+    #(width);
+    reset_n = 1;
+    board_reset_end();
+
+    // close: PRECHARGE ALL on every channel with a bank open, then sd_cke low
+    activity = "waiting for sd_cke to fall after a reset_n pulse";
+    while (sd_cke !== 2'b00 && $time - fall_at < CLOSE_LIMIT_PS) #(100);
+    cke_low_at = $time;
+    if (sd_cke !== 2'b00)
+      fail($sformatf("sd_cke is %b %0d ns after a reset_n pulse of %0d ps, the SDRAM domain was not reset",
+                     sd_cke, CLOSE_LIMIT_PS / 1000, width));
+    else
+      for (int c = 0; c < 4; c++)
+        if (open_before[c] && precharge_all_at(c) < fall_at)
+          fail($sformatf("channel %0d had a bank open and no PRECHARGE ALL between the reset_n pulse and sd_cke falling", c));
+    $display("[%0t] reset_n pulse of %0d ps: sd_cke %b after %0d ps", $time, width, sd_cke, cke_low_at - fall_at);
+
+    // registers of the SDRAM domain while it initialises
+    register_read(REG_STATUS, value);
+    if (value[2]) fail($sformatf("STATUS reads %08h after a reset_n pulse, bit 2 must be clear", value));
+    for (int c = 0; c < 4; c++) begin
+      register_read(REG_UPDATES_WRITTEN + c, value);
+      if (value != 0) fail($sformatf("UPDATES_WRITTEN[%0d] reads %0d after a reset_n pulse, expected 0", c, value));
+    end
+
+    // power-up sequence again, with STATUS[2] clear until it ends
+    activity = "waiting for the channels to load their mode registers again";
+    start = $time;
+    early_ready = 0;
+    do begin
+      register_read(REG_STATUS, value);
+      loaded = 1;
+      for (int c = 0; c < 4; c++) if (mode_loads(c) == loads_before[c]) loaded = 0;
+      if (value[2] && !loaded && !early_ready) begin
+        fail($sformatf("STATUS reads %08h before every channel loaded its mode register again", value));
+        early_ready = 1;
+      end
+      if (!loaded) #(STATUS_POLL_PS);
+    end while (!loaded && $time - start < INIT_LIMIT_PS);
+    for (int c = 0; c < 4; c++)
+      if (mode_loads(c) == loads_before[c])
+        fail($sformatf("channel %0d did not load its mode register within %0d us of the reset_n pulse", c,
+                       INIT_LIMIT_PS / 1000000));
+    start = $time;
+    do register_read(REG_STATUS, value);
+    while (!value[2] && $time - start < READY_LIMIT_PS);
+    if (!value[2])
+      fail($sformatf("STATUS reads %08h %0d us after the channels loaded their mode registers", value,
+                     READY_LIMIT_PS / 1000000));
+  endtask
+
+  // A write at 25 MHz with reset_n low for HOLD ps from START ps after
+  // qspi_cs_n falls. A reset that falls before the status nibble must be
+  // answered 0x5, and the register then reads its reset value, 0.
+  task automatic reset_in_write(input int address, input logic [31:0] data, input longint start,
+                                input longint hold);
+    logic [3:0]  status;
+    logic [31:0] value;
+    activity = $sformatf("writing register 0x%03h with reset_n low %0d ns into the access", address, start / 1000);
+    fork
+      host.write_at_period(16'(address), data, QSPI_FAST_PERIOD, status);
+      begin
+        wait (qspi_cs_n === 1'b0);
+        #(start);
+        board_reset_begin();
+        reset_n = 0;
+        #(hold);
+        reset_n = 1;
+        board_reset_end();
+      end
+    join
+    if (start < STATUS_NIBBLE_CLOCK * QSPI_FAST_PERIOD && status !== 4'h5)
+      fail($sformatf("write of %08h to 0x%03h with reset_n falling %0d ns into the access answered %h, expected 5",
+                     data, address, start / 1000, status));
+    register_read(address, value);
+    if (value != 0)
+      fail($sformatf("register 0x%03h reads %08h after a reset_n pulse %0d ns into its write, expected 0",
+                     address, value, start / 1000));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1860,6 +2018,14 @@ module tb_top;
         lock_loss(tokens[2], number(3), tokens[4], tokens.size() > 5 ? int'(number(5)) : 0);
       else if (tokens[1] == "rx_lane") asic.set_lane(int'(number(2)), int'(number(3)), int'(number(4)));
       else if (tokens[1] == "rx_insertion") asic.set_insertion(int'(number(2)));
+      else if (tokens[1] == "wait_bags") begin
+        activity = $sformatf("waiting for %0d more BAG frames", number(2));
+        value = bags_received + number(2);
+        while (bags_received < value) #(1000);
+      end
+      else if (tokens[1] == "reset_pulse") reset_pulse(number(2), number(3));
+      else if (tokens[1] == "reset_in_write")
+        reset_in_write(int'(number(2)), 32'(number(3)), number(4), number(5));
       else if (tokens[1] == "wait_us") begin
         activity = "waiting as the stimulus asks";
         #(number(2) * 1000000);

@@ -287,3 +287,18 @@ def test_expect_files_mark_the_mode_of_every_batch(built):
 def test_mean_one_lookup_bags(built):
     full = [b for b in batches(built, "mean_one_lookup_bags") if b.received == 256]
     assert len(full) == 3 and all(b.mean and b.counts == [1] * 256 for b in full)
+
+
+def test_reset_in_write_run_is_one_board_reset(built):
+    _, stim, expect, _ = built["reset_in_qspi_write"]
+    writes = [line for line in stim.splitlines() if line.startswith("event reset_in_write")]
+    assert len(writes) == 36
+    lines = expect.splitlines()
+    assert lines.count("flush 8") == 1 and lines.count("flush_optional 9") == 1
+
+
+def test_reset_pulse_flush_and_either():
+    for name in ("reset_pulse_1ns_sdram", "reset_pulse_3ns_sdram"):
+        _, stim, expect, _ = gen_cases.build(name)
+        assert "event reset_pulse" in stim
+        assert "flush 8\nflush_optional 9\n" in expect

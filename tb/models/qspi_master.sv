@@ -20,7 +20,10 @@ module qspi_master #(
   logic       io_drive;
   assign io = io_drive ? io_out : 4'bz;
 
+  longint sck_period;
+
   initial begin
+    sck_period = SCK_PERIOD;
     sck = 1'b0;
     cs_n = 1'b1;
     io_out = 4'd0;
@@ -32,26 +35,26 @@ module qspi_master #(
   task automatic clock_out(input logic [3:0] nibble, input bit drive);
     io_drive = drive;
     io_out = nibble;
-    #(SCK_PERIOD / 2);
+    #(sck_period / 2);
     sck = 1'b1;
-    #(SCK_PERIOD / 2);
+    #(sck_period / 2);
     sck = 1'b0;
   endtask
 
   task automatic clock_in(output logic [3:0] nibble);
     io_drive = 1'b0;
-    #(SCK_PERIOD / 2);
+    #(sck_period / 2);
     sck = 1'b1;
     nibble = io;
-    #(SCK_PERIOD / 2);
+    #(sck_period / 2);
     sck = 1'b0;
   endtask
 
   task automatic finish_access();
     io_drive = 1'b0;
-    #(SCK_PERIOD / 2);
+    #(sck_period / 2);
     cs_n = 1'b1;
-    #(SCK_PERIOD);
+    #(sck_period);
   endtask
 
   // Sends the first clocks of an access; stops after `limit` clocks when
@@ -128,6 +131,15 @@ module qspi_master #(
         tb_error($sformatf("qspi: read 0x%03h answered status %h", address, status));
       else #(20 * SCK_PERIOD);
     end
+  endtask
+
+  // One write at another SCK period, for a reset aimed at a point of the
+  // access. The status is returned as sampled, without a retry.
+  task automatic write_at_period(input logic [15:0] address, input logic [31:0] data, input longint period,
+                                 output logic [3:0] status);
+    sck_period = period;
+    write_once(address, data, status);
+    sck_period = SCK_PERIOD;
   endtask
 
   // a write cut off by CS_N after `clocks` clocks

@@ -130,6 +130,33 @@ make. Each domain below is written from the current CONTROL value.
 | `event reset_release tx`, `event reset_release sdram` | clears it again (a board reset clears it too) |
 | `event retrain_request` | CONTROL[8] with the held bits kept |
 
+## Short pulses on reset_n
+
+Two commands put a board reset far shorter than `event reset board` on
+`reset_n`, with the same bookkeeping.
+
+`event reset_pulse WIDTH PHASE` takes `reset_n` low for WIDTH ps, starting
+PHASE ps (below one SDRAM cycle) after a rising edge of `sd0_clk`. A pulse
+of 1 ns can then fall between two edges of the SDRAM domain clock. The
+testbench checks that the SDRAM domain is reset as by any board reset:
+
+| Check | Limit |
+|---|---|
+| both `sd_cke` pins low | 40 SDRAM cycles (300 ns) after `reset_n` falls |
+| every channel with a bank open at the fall of `reset_n` issued PRECHARGE ALL before its `sd_cke` fell | |
+| STATUS[2] clear and every UPDATES_WRITTEN 0 | read once the pins are low |
+| STATUS[2] clear while a channel has not loaded its mode register again, read every 10 us | |
+| every channel loaded its mode register again | 250 us after the pulse |
+| STATUS[2] set | 10 us after the last LOAD MODE |
+
+`event reset_in_write ADDRESS VALUE START HOLD` writes VALUE to ADDRESS at
+25 MHz, the port's top rate, and takes `reset_n` low for HOLD ps from START
+ps after `qspi_cs_n` falls. When `reset_n` falls before the slave drives the
+status nibble (880 ns into the access), the write must be answered 0x5. The
+register is read afterwards and must read 0, so ADDRESS must be a register
+whose reset value is 0, such as IRQ_ENABLE. The master does not retry this
+write on a status of 0x5.
+
 ## Rate and latency
 
 A case with a `rate_mlps` line gets two rate figures, and the target applies
@@ -230,6 +257,7 @@ figures and wait for a search to end:
 | `event rx_lane LANE LAG JITTER` | lag and jitter of one lane in ps (LAG below 2000, JITTER below 800) |
 | `event rx_insertion PS` | clock insertion in ps, below 2300 so that one clock edge of each direction is in flight |
 | `event wait_us N` | waits N us, for instance for the 48 us full search after a receive reset |
+| `event wait_bags N` | waits until N more BAG frames have arrived, to aim the next line inside a readout |
 
 A copy of `lane_training_disabled` with these default lanes (its `rx_lane`,
 `rx_insertion` and RX_EYE lines removed) times out without a LINK_UP after
@@ -242,7 +270,9 @@ the lanes on ALIGN. A frame with a bad CRC, non-zero padding or a word between
 frames that is not IDLE, TRAIN, ALIGN or a frame start is an error, except for
 the one frame a transmit or board reset may cut short. A core reset finishes
 the frame on the wire with an inverted CRC, so one frame with a bad CRC is
-let through from the start of a core reset until its FLUSH arrives.
+let through from the start of a core reset until its FLUSH arrives. Its CRC
+field must be exactly the inverse of the CRC-32 of the bytes that went out,
+or the case fails.
 
 ## Numbered UPDATE frames
 
@@ -318,9 +348,10 @@ commands). Storage is a fixed open-addressing table of 256 K words per
 channel, which fails loudly when full. Words never written read as
 `0xDEADBEEF` xor their address. The model checks the init sequence, every
 command against the bank state and the -7E timing (tRCD, tRP, tRC, tRAS,
-tRRD, tRFC, tWR, tMRD, tIS, tIH), whole-slot writes of exactly 18 words that
-start on a slot, read data still due on the bus when a WRITE arrives, and the
-refresh rate. Refresh is checked two ways: no gap above two tREFI outside an
+tRRD, tRFC, tWR, tMRD, tIS, tIH), bank address 0 and A[12:10] clear with
+every LOAD MODE (the data sheet reserves those bits), whole-slot writes of
+exactly 18 words that start on a slot, read data still due on the bus when
+a WRITE arrives, and the refresh rate. Refresh is checked two ways: no gap above two tREFI outside an
 SDRAM or board reset, and every 64 consecutive refreshes within 64 times 7.0
 us plus 1 us. Retention follows the device's guarantee, so only AUTO REFRESH
 restores a row. Before the first refresh the rows are taken as refreshed in a
