@@ -254,6 +254,17 @@ module fulton_emb_top #(
     .clk_dst(clk_rx), .rst_dst_n(rst_rx_n), .dst_data({written_rx, upd_freed_rx}), .dst_update()
   );
 
+  // A core reset clears the record FIFO's write side, and with it the popped
+  // count in the record limit, at once. The credit word's link bit drops in
+  // the next receive cycle, ahead of the limit.
+  logic record_live_n, record_live;
+
+  cdc_reset_sync record_live_reset (.clk(clk_rx), .rst_in_n(rst_rx_n & rst_core_n), .rst_out_n(record_live_n));
+
+  always_ff @(posedge clk_rx or negedge record_live_n)
+    if (!record_live_n) record_live <= 1'b0;
+    else                record_live <= 1'b1;
+
   // receive link
   logic        rx_ev_crc, rx_ev_header, rx_ev_retrain, rx_ev_update_in, rx_ev_discarded, rx_ev_out_of_order;
   logic        rx_err_valid, rx_err_ready, rx_err_lost;
@@ -267,7 +278,7 @@ module fulton_emb_top #(
     .upd_valid(rx_upd_valid), .upd_ready(rx_upd_ready), .upd_data(rx_upd_data), .upd_freed(upd_freed_rx),
     .written_total(written_rx), .upd_staged, .rec_limit, .upd_limit, .write_count, .frame_next,
     .update_expected, .update_restart, .last_open, .rx_up, .credit_up,
-    .link_hold(link_hold_rx), .flush_done(flush_done_rx), .retrain_req(retrain_req_rx),
+    .link_hold(link_hold_rx), .record_live, .flush_done(flush_done_rx), .retrain_req(retrain_req_rx),
     .rx_delay(rx_delay_rx), .train_enable(rx_train_rx[0]), .train_narrow(rx_train_rx[1]),
     .train_min_width(rx_train_rx[8:2]), .eye(rx_eye),
     .ev_crc_error(rx_ev_crc), .ev_header_error(rx_ev_header), .ev_retrain(rx_ev_retrain),

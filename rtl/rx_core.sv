@@ -30,6 +30,7 @@ module rx_core (
   output logic        rx_up,
   output logic        credit_up,
   input  logic        link_hold,
+  input  logic        record_live,
   input  logic        flush_done,
   input  logic        retrain_req,
   input  logic [6:0]  rx_delay,
@@ -239,7 +240,10 @@ module rx_core (
   // bit and the rebased limits reach the credit outputs only after its next
   // credit sync and the three limit stages, so the link reads up here only
   // once those are through. A sync in the cycle after the flush still
-  // carries the old E and does not count. It falls with rx_up.
+  // carries the old E and does not count. It falls with rx_up, and at once
+  // with the link hold or a reset of the record FIFO, because a core reset
+  // clears the popped count that the record limit is made of at once, a few
+  // cycles before its hold takes the link down.
   logic       renew_wait, renew_start;
   logic [1:0] renew_settle;
 
@@ -255,7 +259,7 @@ module rx_core (
       else if (credit_sync && !renew_start) renew_wait <= 1'b0;
       if (renew_wait && credit_sync && !renew_start) renew_settle <= 2'd3;
       else if (renew_settle != '0)                   renew_settle <= renew_settle - 2'd1;
-      credit_up <= rx_up && !renew_wait && renew_settle == '0;
+      credit_up <= rx_up && record_live && !link_hold && !fresh && !renew_wait && renew_settle == '0;
     end
 
   rx_credit credit (

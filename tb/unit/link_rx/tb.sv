@@ -41,6 +41,7 @@ module tb;
   logic [16:0] last_open;
   logic        rx_up, credit_up;
   logic        link_hold = 1, flush_done = 0, retrain_req = 0;
+  logic        record_live = 1;
   logic [6:0]  rx_delay = 0;
   logic        train_enable = 1, train_narrow = 1;
   logic [6:0]  train_min_width = 7'd16;
