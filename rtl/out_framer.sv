@@ -371,6 +371,13 @@ module out_framer (
   assign link_both = tx_up && rx_up;
   assign link_rise = link_both && !link_both_q;
 
+  // A credit frame chosen just before the link came up is built after it.
+  // Its status shows the link down until the LINK_UP of the session has
+  // gone, so the far end never sees the new session's limits first.
+  logic credit_link;
+
+  assign credit_link = rx_up && !link_rise && !linkup_due;
+
   // frame sequence
 
   logic        is_credit, is_bag, is_final;
@@ -663,11 +670,11 @@ module out_framer (
             upd_sent      <= upd_limit;
             write_sent    <= write_count;
             expected_sent <= update_expected;
-            status_sent   <= rx_up;
+            status_sent   <= credit_link;
             restart_sent  <= update_restart;
             credit_body   <= {write_count, upd_limit};
             frame_type    <= TX_CREDIT;
-            header        <= {rec_limit, 16'd0, 6'd0, update_restart, rx_up, update_expected, frame_next,
+            header        <= {rec_limit, 16'd0, 6'd0, update_restart, credit_link, update_expected, frame_next,
                               TX_CREDIT, SOF_BYTE};
           end
           default: begin
