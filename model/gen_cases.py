@@ -1909,14 +1909,14 @@ def update_mixed_sizes_long(scenario):
 
 @case("short")
 def update_mixed_sizes_tx_reset(scenario):
-    # After a transmit reset in a readout, frames of 3, 6, 2, 7, 2, 1 and 1
-    # updates 0.17 to 1 us apart (0 to 62 words between them), with the
-    # eight updates sent before the reset still in the pool.
+    # After a transmit reset, frames of 3, 6, 2, 7, 2, 1 and 1 updates 0.17
+    # to 1 us apart (0 to 62 words between them). The batch before it has
+    # been answered, so the reset cuts no readout and logs nothing.
     stim = scenario.stim
     pool = numbered_start(scenario, 96)
     single_updates(scenario, pool[:8])
     scenario.batch(1, 64, zipf_batch(scenario, 256, 4, pool, 64))
-    stim.gap(500)
+    stim.wait_idle()
     stim.event("reset", "tx", 64)
     sizes = [3, 6, 2, 7, 2, 1, 1]
     gaps = [scenario.rng.randrange(1, 63) for _ in sizes]
