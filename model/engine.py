@@ -20,6 +20,7 @@ RESET_DOMAINS = {"rx", "core", "sdram", "tx", "qspi", "board", "core_sdram", "sd
 # lost in its crossing or only restarts the training that the reset began,
 # and with a core reset its entry and count go with the register file.
 RETRAIN_WITH_RESET = {"rx_with_retrain": "rx", "rx_retrain": "rx", "core_retrain": "core"}
+HELD_SLACK = 16
 CONTROL = 0x002
 SERVE_ENABLE = 1 << 4
 MEAN_MODE = 1 << 5
@@ -137,6 +138,8 @@ class Engine:
         self.serving = True
         self.sequence = 0
         self.records = link.CreditLedger(link.RECORD_CAPACITY)
+        self.held_entries = 0
+        self.credit_free_frames = 0
         self.updates = link.CreditLedger(link.UPDATE_CAPACITY)
         self.counters = dict.fromkeys(COUNTERS + ROW_COUNTERS, 0)
         self.inexact = set()
@@ -160,6 +163,7 @@ class Engine:
         self.unconfirmed_frames = 0
         self.stim_batch_open = False
         self.frames_since_idle = 0
+        self.recent_kinds = []
         self.cut_pending = False
         self.wrong_number_pending = False
 
@@ -240,12 +244,14 @@ class Engine:
                 self.timer_only = numbers(args, 1)[0] > 0
             elif name == "beyond_credit":
                 self.beyond_credit(*numbers(args, 2))
+                self.credit_free_frames = numbers(args, 2)[0]
             elif name == "record_overrun":
                 self.overrun_last = args[2:] == ["last"]
                 frames, index = numbers(args[:2] if self.overrun_last else args, 2)
                 if not 1 <= index <= frames:
                     raise ScenarioError("record_overrun needs the overrunning frame among those sent beyond credit")
                 self.overrun_in = index
+                self.credit_free_frames = frames
             elif name == "cut_next":
                 numbers(args, 1)
                 self.cut_pending = True
@@ -300,6 +306,7 @@ class Engine:
             self.mode_write(bool(value & MEAN_MODE), bool(value & SERVE_ENABLE))
             self.serving = bool(value & SERVE_ENABLE)
             if self.serving:
+                self.held_entries = 0
                 self.release_overruns()
             if value & CLEAR_SUSPECT:
                 self.suspect = 0
@@ -369,6 +376,8 @@ class Engine:
 
     def frame(self, words, record_cost, update_cost):
         sent = link.parse_rx_frame(words)
+        self.recent_kinds = (self.recent_kinds + [sent.kind])[-16:]
+        self.hold_records(sent.kind, record_cost)
         for byte, xor in self.pending_corrupt:
             words[byte // 8] ^= xor << (8 * (byte % 8))
         self.pending_corrupt = []
@@ -817,8 +826,17 @@ class Engine:
         kind = args[0]
         if kind == "reset":
             domain, cycles = args[1], int(args[2], 0)
-            if domain not in RESET_DOMAINS or cycles < 1:
+            if domain not in RESET_DOMAINS or cycles < 1 or len(args) > 4:
                 raise ScenarioError(f"bad reset event {' '.join(args)}")
+            # The frames still to send when the reset is written reach no
+            # open batch, so only LOOKUPS of the batch it drops may be among them.
+            if len(args) == 4:
+                left = int(args[3], 0)
+                recent = self.recent_kinds[-left - 1:] if left >= 0 else []
+                if (domain != "rx" or left < 0 or self.open_batch is None or len(recent) < left + 1
+                        or any(k != link.LOOKUPS for k in recent)):
+                    raise ScenarioError(f"bad reset event {' '.join(args)}, the frames still to send "
+                                        "must be LOOKUPS of the open batch")
             self.reset(domain)
         elif kind == "reset_hold":
             # A transmit reset held over later lines acts when it begins,
@@ -928,7 +946,28 @@ class Engine:
         """RX_EYE[k] as the last search left them."""
         return [eye.register() for eye in self.receiver.eyes]
 
+    def hold_records(self, kind, record_cost):
+        """Refuse a stimulus that a held OPEN stops for good.
+
+        With serve enable clear the record FIFO keeps the OPEN and everything
+        behind it, so their credit never comes back. The testbench drains the
+        link before the register write that would set serve enable again, so
+        a frame past the credit would wait for ever. The segmenter's first
+        stages take a few entries off the FIFO, which HELD_SLACK allows for.
+        """
+        if self.credit_free_frames:
+            self.credit_free_frames -= 1
+            return
+        if self.serving or (kind != link.OPEN and not self.held_entries):
+            return
+        self.held_entries += record_cost
+        if self.held_entries > link.RECORD_CAPACITY + HELD_SLACK:
+            raise ScenarioError(f"{self.held_entries} record credits sent behind an OPEN that serve enable holds, "
+                                f"above the {link.RECORD_CAPACITY} the ASIC has, so the link can never drain")
+
     def reset(self, domain):
+        if domain not in ("qspi", "tx"):
+            self.held_entries = 0
         if domain == "qspi":
             return
         if domain == "core_sdram":

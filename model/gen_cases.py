@@ -1985,6 +1985,31 @@ def rx_reset_credit_sweep(scenario):
     stim.wait_idle()
 
 
+# Each round opens a one-bag batch and streams lookups into it, then resets
+# the receiver. The first rounds write the reset once every frame has left
+# the ASIC, the later ones with the last frames still to send, so that the
+# reset lands inside the LOOKUPS stream and the frames behind it reach a
+# receiver with no batch open.
+@case("short")
+def rx_reset_mid_lookups(scenario):
+    stim = scenario.stim
+    rng = scenario.rng
+    pool = numbered_start(scenario, 64)
+
+    records = records_for(scenario, [rng.choice(pool) for _ in range(4096)], [0] * 4096)
+    rounds = ((300, None), (4096, None), (300, 1), (1100, 2), (2600, 3), (4096, 1))
+    for round_number, (count, frames_left) in enumerate(rounds, start=1):
+        stim.open(round_number, 1)
+        stim.lookups(records[:count])
+        if frames_left is None:
+            stim.event("reset", "rx", rng.randrange(16, 80))
+        else:
+            stim.event("reset", "rx", rng.randrange(16, 80), frames_left)
+        stim.wait_idle()
+    scenario.batch(len(rounds) + 1, 1, records)
+    stim.wait_idle()
+
+
 def expect_log_groups(scenario):
     """The error log as the model has it, each group in free order, then no overflow."""
     stim = scenario.stim

@@ -406,7 +406,8 @@ module tb_top;
         ok = tokens.size() == 2;
       end else if (word == "event" && tokens.size() >= 2) begin
         if (tokens[1] == "reset")
-          ok = tokens.size() == 4 && reset_domain(tokens[2]) >= 0 && number(3) >= 1;
+          ok = (tokens.size() == 4 && reset_domain(tokens[2]) >= 0 && number(3) >= 1)
+               || (tokens.size() == 5 && tokens[2] == "rx" && number(3) >= 1 && number(4) >= 0);
         else if (tokens[1] == "reset_walk_end")
           ok = tokens.size() == 6 && (tokens[2] == "rx" || tokens[2] == "sdram") && number(3) >= 1
                && number(4) >= 1;
@@ -1344,9 +1345,13 @@ module tb_top;
     return -1;
   endfunction
 
-  task automatic drain_link();
-    activity = "sending frames (waiting for credit or link up)";
-    while (asic.pending() != 0) #(POLL);
+  task automatic drain_link(input int left = 0);
+    activity = "sending frames";
+    while (asic.pending() > left) begin
+      activity = asic.link_up ? "sending frames (waiting for credit with the link up)"
+                              : "sending frames (waiting for the link to come up)";
+      #(POLL);
+    end
   endtask
 
   function automatic bit entry_pending(input int entry);
@@ -1397,7 +1402,7 @@ module tb_top;
 
   // The write that raises a level reset also updates the shadow, so the
   // value to restore is taken before it.
-  task automatic soft_reset(input int bit_index, input longint hold);
+  task automatic soft_reset(input int bit_index, input longint hold, input bit hold_link_after = 0);
     logic [31:0] restore;
     restore = control_shadow;
     report_walk($sformatf("soft reset %0d write starting", bit_index));
@@ -1405,6 +1410,15 @@ module tb_top;
     stop_watch_start = $time;
     references_at_stop = -1;
     register_write(REG_CONTROL, restore | (32'd1 << bit_index));
+    if (hold_link_after) begin
+      if (asic.sending)
+        $display("[%0t] receive reset set at word %0d of %0d of a frame, %0d frames still to send", $time,
+                 asic.send_position, asic.send_length, asic.pending() - 1);
+      else
+        $display("[%0t] receive reset set between frames, %0d frames still to send", $time, asic.pending());
+      asic.hold_link();
+      asic.receiver_reset();
+    end
     #(hold);
     if (bit_index != 0) register_write(REG_CONTROL, restore);
   endtask
@@ -1430,7 +1444,7 @@ module tb_top;
     control_shadow = (control_shadow & ~32'h20) | 32'h10;
   endfunction
 
-  task automatic reset_event(input string domain, input longint cycles);
+  task automatic reset_event(input string domain, input longint cycles, input bit in_stream = 0);
     logic [31:0] restore;
     case (reset_domain(domain))
       0: begin
@@ -1453,9 +1467,13 @@ module tb_top;
       end
       2: begin
         flush_events++;
-        asic.hold_link();
-        asic.receiver_reset();
-        soft_reset(2, cycles * LINK_PERIOD);
+        if (in_stream) begin
+          soft_reset(2, cycles * LINK_PERIOD, 1);
+        end else begin
+          asic.hold_link();
+          asic.receiver_reset();
+          soft_reset(2, cycles * LINK_PERIOD);
+        end
       end
       3: begin
         asic.allow_cut();
@@ -1844,29 +1862,36 @@ module tb_top;
     end else if (word == "mark") begin
       $display("[%0t] mark %s", $time, tokens[1]);
     end else if (word == "event") begin
-      drain_link();
-      if (tokens[1] == "reset") reset_event(tokens[2], number(3));
-      else if (tokens[1] == "reset_walk_end") reset_at_walk_end(tokens[2], number(3), number(4), number(5));
-      else if (tokens[1] == "reset_hold") reset_hold(tokens[2]);
-      else if (tokens[1] == "reset_release") reset_release(tokens[2]);
-      else if (tokens[1] == "retrain_request") begin
-        report_walk("retrain request");
-        register_write(REG_CONTROL, control_shadow | 32'h100);
+      // A receive reset with a frame count is written while that many
+      // frames are still to send, and the ASIC stops only once it is set.
+      if (tokens[1] == "reset" && tokens.size() > 4) begin
+        drain_link(int'(number(4)));
+        reset_event(tokens[2], number(3), 1);
+      end else begin
+        drain_link();
+        if (tokens[1] == "reset") reset_event(tokens[2], number(3));
+        else if (tokens[1] == "reset_walk_end") reset_at_walk_end(tokens[2], number(3), number(4), number(5));
+        else if (tokens[1] == "reset_hold") reset_hold(tokens[2]);
+        else if (tokens[1] == "reset_release") reset_release(tokens[2]);
+        else if (tokens[1] == "retrain_request") begin
+          report_walk("retrain request");
+          register_write(REG_CONTROL, control_shadow | 32'h100);
+        end
+        else if (tokens[1] == "link_loss") begin
+          report_walk("link loss");
+          asic.lose_link(int'(number(2)));
+        end
+        else if (tokens[1] == "rx_drift") asic.set_drift(int'(number(2)));
+        else if (tokens[1] == "lock_loss")
+          lock_loss(tokens[2], number(3), tokens[4], tokens.size() > 5 ? int'(number(5)) : 0);
+        else if (tokens[1] == "rx_lane") asic.set_lane(int'(number(2)), int'(number(3)), int'(number(4)));
+        else if (tokens[1] == "rx_insertion") asic.set_insertion(int'(number(2)));
+        else if (tokens[1] == "wait_us") begin
+          activity = "waiting as the stimulus asks";
+          #(number(2) * 1000000);
+        end
+        else asic.retrain();
       end
-      else if (tokens[1] == "link_loss") begin
-        report_walk("link loss");
-        asic.lose_link(int'(number(2)));
-      end
-      else if (tokens[1] == "rx_drift") asic.set_drift(int'(number(2)));
-      else if (tokens[1] == "lock_loss")
-        lock_loss(tokens[2], number(3), tokens[4], tokens.size() > 5 ? int'(number(5)) : 0);
-      else if (tokens[1] == "rx_lane") asic.set_lane(int'(number(2)), int'(number(3)), int'(number(4)));
-      else if (tokens[1] == "rx_insertion") asic.set_insertion(int'(number(2)));
-      else if (tokens[1] == "wait_us") begin
-        activity = "waiting as the stimulus asks";
-        #(number(2) * 1000000);
-      end
-      else asic.retrain();
     end
   endtask
 

@@ -291,6 +291,36 @@ def test_unmodelled_control_bits_are_refused(value):
         run(scenario)
 
 
+@pytest.mark.parametrize("lookups, refused", [(510, False), (770, True)])
+def test_held_open_limits_the_records_behind_it(lookups, refused):
+    scenario = setup()
+    scenario.stim.reg_write(engine.CONTROL, 0)
+    scenario.stim.open(1, 1)
+    scenario.stim.lookups([scenario.lookup(0, k % 100, 0) for k in range(lookups)])
+    scenario.stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
+    scenario.stim.event("reset", "rx", 40)
+    scenario.stim.wait_idle()
+    if refused:
+        with pytest.raises(ScenarioError, match="serve enable holds"):
+            run(scenario)
+    else:
+        run(scenario)
+
+
+@pytest.mark.parametrize("frames_left, refused", [(2, False), (3, True)])
+def test_reset_in_the_stream_only_behind_lookups(frames_left, refused):
+    scenario = setup()
+    scenario.stim.open(1, 1)
+    scenario.stim.lookups([scenario.lookup(0, k % 100, 0) for k in range(700)])
+    scenario.stim.event("reset", "rx", 40, frames_left)
+    scenario.stim.wait_idle()
+    if refused:
+        with pytest.raises(ScenarioError, match="LOOKUPS of the open batch"):
+            run(scenario)
+    else:
+        run(scenario)
+
+
 def test_serve_enable_must_be_set_again():
     scenario = setup()
     scenario.stim.reg_write(engine.CONTROL, 0)

@@ -84,6 +84,7 @@ def test_tiny_batches_turn_the_credit_over(built):
     ("sdram_reset_open_batch", link.SDRAM_RESET, True),
     ("tx_reset_mid_batch", link.TX_RESET, False),
     ("rx_reset_mid_traffic", link.RX_RESET, True),
+    ("rx_reset_mid_lookups", link.RX_RESET, True),
     ("core_reset_mid_traffic", link.CORE_RESET, True),
     ("sdram_reset_open_in_flight", link.SDRAM_RESET, True),
     ("sdram_reset_two_batches", link.SDRAM_RESET, True),

@@ -115,6 +115,15 @@ latency, so `stop` arrives with about `LEFT` references still to go
 (negative values land after the last one). The domain must have had a plain
 reset earlier in the case.
 
+Every event waits until the ASIC model has sent its queued frames, so a
+plain reset lands after the last frame before it. `event reset rx CYCLES
+FRAMES` starts the write once at most FRAMES frames are left to send (the one
+on the wire counts), and the model stops at a frame boundary only after the
+write, so the receive reset lands inside the stream. The frames still held
+go out after the retrain and reach a receiver with no batch open. The
+reference model takes this form only when those frames are LOOKUPS of the
+open batch.
+
 A few resets need writes that a plain `event reset DOMAIN CYCLES` does not
 make. Each domain below is written from the current CONTROL value.
 
