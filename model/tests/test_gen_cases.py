@@ -84,6 +84,7 @@ def test_tiny_batches_turn_the_credit_over(built):
     ("sdram_reset_open_batch", link.SDRAM_RESET, True),
     ("tx_reset_mid_batch", link.TX_RESET, False),
     ("rx_reset_mid_traffic", link.RX_RESET, True),
+    ("rx_reset_mid_lookups", link.RX_RESET, True),
     ("core_reset_mid_traffic", link.CORE_RESET, True),
     ("sdram_reset_open_in_flight", link.SDRAM_RESET, True),
     ("sdram_reset_two_batches", link.SDRAM_RESET, True),
@@ -115,9 +116,10 @@ def test_cases_stay_small(built):
     # worst points add four 256-bag batches each, and the cases of the reset
     # and error-log rules add their frames, which put the short cases near
     # 10.6 MB. The mean-mode cases add 2.3 MB, most of it in the 256-bag
-    # readouts of their expect files.
+    # readouts of their expect files. The cases of the staging, credit word,
+    # reset pulse and QSPI reset rules bring them to 13.8 MB.
     total = sum(len(stim) + len(expect) for _, stim, expect, _ in built.values())
-    assert total < 13_500_000
+    assert total < 14_500_000
 
 
 def test_protocol_model_cases(built):
