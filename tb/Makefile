@@ -31,6 +31,17 @@ endif
 SOURCES  := $(ROOT)/tb/tb_pkg.sv $(PRIMS) $(DESIGN) \
             $(wildcard $(ROOT)/tb/models/*.sv) $(ROOT)/tb/tb_top.sv
 
+# TRACE=1 binds the batch trace into tb_top and builds it in BUILD/trace,
+# so a normal run never picks up the traced simulator.
+TRACE ?= 0
+ifeq ($(TRACE),1)
+ifneq ($(NETLIST),)
+$(error TRACE=1 needs the RTL because the netlist has none of the traced names)
+endif
+override BUILD := $(BUILD)/trace
+SOURCES += $(ROOT)/tb/trace/batch_trace.sv
+endif
+
 # The testbench watches the reduction array's ports. A design with
 # rd_urgent takes references without a ready and gets the urgent checks.
 ifneq ($(shell grep -l rd_urgent $(ROOT)/rtl/fulton_emb_top.sv),)
@@ -57,7 +68,7 @@ LOG           := $(BUILD)/logs/$(CASE).$(SIM).log
 
 run: build
 	@mkdir -p $(BUILD)/logs
-	$(ROOT)/tb/run_one.sh $(SIM) $(CASE) $(CASES_DIR) $(TIMEOUT_US) $(LOG) $(PLUSARGS)
+	BUILD=$(BUILD) $(ROOT)/tb/run_one.sh $(SIM) $(CASE) $(CASES_DIR) $(TIMEOUT_US) $(LOG) $(PLUSARGS)
 
 ifeq ($(SIM),verilator)
 build: $(VERILATOR_BIN)
@@ -120,7 +131,7 @@ $(PROBE): $(GATES) $(ROOT)/tb/gate/dq_probe.py
 endif
 
 clean:
-	rm -rf $(BUILD)/verilator $(BUILD)/icarus $(BUILD)/logs $(BUILD)/cells
+	rm -rf $(BUILD)/verilator $(BUILD)/icarus $(BUILD)/logs $(BUILD)/cells $(BUILD)/trace
 
 # Directed checks of the SDRAM device model in both simulators. The broken
 # sequences print errors on purpose; only the closing line decides.
@@ -137,3 +148,13 @@ model-checks:
 	vvp -n $(BUILD)/model_checks/sim.vvp > $(BUILD)/model_checks/icarus.log 2>&1
 	grep -q "^SDRAM CHECKS PASS$$" $(BUILD)/model_checks/icarus.log
 	@echo "model checks passed in Verilator and Icarus"
+
+# batch period study
+PERIOD_CASES := batch160 batch192 batch208
+.PHONY: batch-period
+batch-period:
+	cd $(ROOT) && python3 -m model.gen_cases --full --out $(BUILD)/period_cases $(PERIOD_CASES)
+	BUILD=$(BUILD) python3 $(ROOT)/tb/run_cases.py --trace --jobs 3 --cases-dir $(BUILD)/period_cases \
+	  --timeout-us 20000 --wall-timeout 7200 --plusarg +sdram_trace \
+	  --known $(ROOT)/tests/known_failures_full.txt $(PERIOD_CASES)
+	python3 $(ROOT)/flow/batch_period.py $(PERIOD_CASES:%=$(BUILD)/trace/logs/%.verilator.log)

@@ -86,6 +86,8 @@ def main():
     parser.add_argument("--known", help="file of cases that are listed misses: NAME REASON per line")
     parser.add_argument("--coverage", action="store_true",
                         help="build with line coverage in BUILD/coverage, one data file per case")
+    parser.add_argument("--trace", action="store_true",
+                        help="build with the batch trace bound in, in BUILD/trace")
     parser.add_argument("--netlist", help="simulate this synthesized netlist in BUILD/gate instead of the RTL")
     parser.add_argument("--numbering", default="auto", choices=["auto", "on", "off"],
                         help="numbered UPDATE frames in the ASIC model, auto from the register file")
@@ -102,11 +104,16 @@ def main():
         parser.error("--coverage and --netlist need --sim verilator")
     if args.coverage and args.netlist:
         parser.error("--coverage measures the RTL and cannot take --netlist")
+    if args.trace and (args.coverage or args.netlist or args.sim != "verilator"):
+        parser.error("--trace needs --sim verilator on the RTL, without --coverage")
     if args.netlist and not os.path.isfile(args.netlist):
         parser.error(f"no netlist at {args.netlist}")
 
     build = os.environ.get("BUILD", os.path.join(ROOT, "build", "tb"))
     make_options = []
+    if args.trace:
+        build = os.path.join(build, "trace")
+        make_options.append("TRACE=1")
     if args.coverage:
         build = os.path.join(build, "coverage")
         make_options.append("COVERAGE=1")
@@ -126,7 +133,9 @@ def main():
         return 1
 
     os.makedirs(os.path.join(build, "logs"), exist_ok=True)
-    built = subprocess.run(["make", "-C", TB, "build", f"SIM={args.sim}", f"BUILD={build}"] + make_options,
+    # The Makefile moves a traced build into BUILD/trace by itself.
+    make_build = os.path.dirname(build) if args.trace else build
+    built = subprocess.run(["make", "-C", TB, "build", f"SIM={args.sim}", f"BUILD={make_build}"] + make_options,
                            capture_output=True, text=True)
     if built.returncode != 0:
         sys.stdout.write(built.stdout[-4000:] + built.stderr[-4000:])

@@ -283,6 +283,7 @@ output goes to `build/`.
 | `make pnr-seeds` | seeds 2, 1, 3 and 4 and their summary; a seed still routing after `PNR_LIMIT_MIN` minutes (240 unless set) fails | |
 | `make crossings SEED=n` | crossing check of a routed seed against `flow/crossings.tsv` | |
 | `make full-sim` | the ten full-length cases, with the misses of `tests/known_failures_full.txt` | |
+| `make -C tb batch-period` | `batch160`, `batch192` and `batch208` traced, with the steady-state rate and the close-to-OPEN time of each | about 4 min |
 | `make coverage` | line coverage of the RTL over the short cases | |
 | `make coverage-selftest` | the coverage report on its bad inputs | |
 | `make gate` | `smoke` and `mixed_bags` on the synthesized netlist | about 13 min |

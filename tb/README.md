@@ -178,6 +178,25 @@ spacing of BAG frames over the readouts of 64 bags or more, from the first
 bag to the last, in ns and in transmit cycles, which shows the pace of the
 mean-mode divider. It is only reported and checks nothing.
 
+## Batch period trace
+
+`make -C tb batch-period` measures the close-to-OPEN time `D` of small
+batches. It writes the full-length cases `batch160`, `batch192` and
+`batch208`, runs them three at a time with `+sdram_trace` on a testbench
+built with `TRACE=1`, and passes the logs to `flow/batch_period.py`, which
+prints per case the steady-state rate and the mean `D` from the CLOSE of a
+batch to the OPEN two batches on. `D` is split along the channel whose END
+reaches the scatter last, and the first three batches are left out. The run
+takes about 4 minutes.
+
+`TRACE=1` adds `trace/batch_trace.sv` to the Verilator sources and builds in
+`BUILD/trace`, apart from the normal build. The bound modules print a
+`TRACE` line, in ns, at every OPEN, CLOSE, scatter start and end, readout
+start and end, END reaching the scatter, and every row or END that an SDRAM
+channel takes. The script fails on a log without TRACE lines, SDRAM commands
+or a verdict, and when a channel issued a different number of READs than
+the rows it took.
+
 ## Resume after a retrain
 
 Every retrain after the link was first up is timed from the first TRAIN
