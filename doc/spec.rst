@@ -2784,8 +2784,8 @@ slots of 0.193 us, and ``D`` measures ``0.78 + 0.01272 N`` us on
    \quad\Rightarrow\quad N \ge 198.
 
 The fixed 0.78 us is the mean over the steady state of ``batch160``, taken
-from the core's batch events and the SDRAM commands (``+sdram_trace``) in
-the testbench. It moves with how the rows fall on the channels, and the
+from the core's batch events and the SDRAM commands by ``make -C tb
+batch-period`` (run 063). It moves with how the rows fall on the channels, and the
 same fit gives 0.83 us on ``batch192`` and 0.72 us on ``batch208``. The full-length cases below send
 batches at the rated mix, four lookups a row and 16 a bag, with one update
 per 72 lookups, and the rate is the testbench's steady-state figure. The

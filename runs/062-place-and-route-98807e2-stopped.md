@@ -3,7 +3,7 @@
 `make pnr-seeds` ran on a clean clone of main at 98807e2 with an empty
 build folder and `PNR_LIMIT_MIN=110`, to learn before the repairs whether
 the scatter's finish from a flop (d298f45) removes the core's drain family
-of run 059. It ran while six engineers' simulations and out-of-context runs
+of run 059. It ran while the simulations and out-of-context runs of the repairs
 shared the machine, at a load of 17 to 19 on 15 cores.
 
 Synthesis took 15 minutes and placement 10. The placer's estimates were
