@@ -15,7 +15,7 @@ from . import bf16, lanes, link, slots
 FLUSH_REASONS = {"rx": link.RX_RESET, "core": link.CORE_RESET,
                  "sdram": link.SDRAM_RESET, "board": link.CORE_RESET}
 RESET_DOMAINS = {"rx", "core", "sdram", "tx", "qspi", "board", "core_sdram", "sdram_board", "sdram_board_cut",
-                 "rx_with_retrain", "rx_retrain", "core_retrain"}
+                 "rx_with_retrain", "rx_retrain", "core_retrain", "rx_streaming"}
 # A retrain request in the write that sets or clears a receive reset is
 # lost in its crossing or only restarts the training that the reset began,
 # and with a core reset its entry and count go with the register file.
@@ -939,6 +939,9 @@ class Engine:
         link_was_up = domain != "core_retrain"
         if domain in RETRAIN_WITH_RESET:
             domain = RETRAIN_WITH_RESET[domain]
+        # The frame it cuts belongs to the open batch, which the flush drops.
+        if domain == "rx_streaming":
+            domain = "rx"
         if domain in ("sdram_board", "sdram_board_cut") or (domain == "board" and self.sdram_held):
             # The board reset takes over an SDRAM soft reset in its stop,
             # discard or hold. The domain may leave reset after the core,

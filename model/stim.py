@@ -4,7 +4,7 @@ from .engine import CONTROL, RETRAIN_REQUEST
 
 RETRAIN_EVENTS = {"link_loss", "retrain", "retrain_request"}
 RETRAIN_RESETS = {"rx", "core", "sdram", "board", "core_sdram", "sdram_board", "sdram_board_cut", "rx_with_retrain",
-                  "rx_retrain", "core_retrain"}
+                  "rx_retrain", "core_retrain", "rx_streaming"}
 RESET_EVENTS = {"reset", "reset_walk_end"}
 
 

@@ -1341,6 +1341,7 @@ module tb_top;
     if (name == "rx_retrain") return 9;
     if (name == "core_retrain") return 10;
     if (name == "sdram_board_cut") return 11;
+    if (name == "rx_streaming") return 12;
     return -1;
   endfunction
 
@@ -1534,6 +1535,19 @@ module tb_top;
         register_write(REG_CONTROL, control_shadow | 32'h101);
         core_reset_control();
         #(cycles * CORE_PERIOD);
+      end
+      // The frames queued before it keep going out during the write, so
+      // the reset lands in the frame on the link. Only then does the ASIC
+      // hold its later frames.
+      12: begin
+        flush_events++;
+        restore = control_shadow;
+        report_walk("soft reset 2 write starting, frames still going out");
+        register_write(REG_CONTROL, restore | 32'h4);
+        asic.hold_link();
+        asic.receiver_reset();
+        #(cycles * LINK_PERIOD);
+        register_write(REG_CONTROL, restore);
       end
       default: qspi_abort(int'(cycles));
     endcase
@@ -1844,7 +1858,7 @@ module tb_top;
     end else if (word == "mark") begin
       $display("[%0t] mark %s", $time, tokens[1]);
     end else if (word == "event") begin
-      drain_link();
+      if (!(tokens[1] == "reset" && tokens[2] == "rx_streaming")) drain_link();
       if (tokens[1] == "reset") reset_event(tokens[2], number(3));
       else if (tokens[1] == "reset_walk_end") reset_at_walk_end(tokens[2], number(3), number(4), number(5));
       else if (tokens[1] == "reset_hold") reset_hold(tokens[2]);

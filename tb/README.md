@@ -125,6 +125,7 @@ make. Each domain below is written from the current CONTROL value.
 | `event reset sdram_board_cut CYCLES` | CONTROL[1] in a write cut after its last data nibble, which the port performs, then the board reset 0.1 us after the cut |
 | `event reset rx_with_retrain CYCLES` | CONTROL[2] and CONTROL[8] in one write, CONTROL[2] cleared after CYCLES |
 | `event reset rx_retrain CYCLES` | CONTROL[2], then CONTROL[8] in the write that clears it |
+| `event reset rx_streaming CYCLES` | CONTROL[2] as for `rx`, but written at once instead of after the queued frames have left, so the reset lands in the frame on the link. The ASIC model finishes that frame and holds the ones behind it. |
 | `event reset core_retrain CYCLES` | CONTROL[0] and CONTROL[8] in one write |
 | `event reset_hold tx`, `event reset_hold sdram` | sets CONTROL[3] or CONTROL[1] and leaves it set for the lines that follow |
 | `event reset_release tx`, `event reset_release sdram` | clears it again (a board reset clears it too) |
