@@ -1926,38 +1926,57 @@ def update_mixed_sizes_tx_reset(scenario):
     expect_clean_log(scenario)
 
 
+def static_training(scenario):
+    """Load one RX_DELAY count for these lanes and turn the eye search off.
+
+    Each retrain then takes a few us instead of a full search. The settings
+    are read when the retrain that follows starts the training.
+    """
+    stim = scenario.stim
+    model = engine.run(stim.text())
+    stim.reg_write(RX_DELAY, lanes.static_tap(model.receiver.lanes, model.receiver.insertion))
+    stim.reg_write(lanes.RX_TRAIN, lanes.RX_TRAIN_RESET & ~1)
+    stim.event("retrain")
+
+
+# Each round takes one UPDATE frame, so E has left 0 and the restart bit is
+# clear, and then holds an SDRAM reset while the ASIC trains. The receive
+# link is therefore ready when the flush ends and comes up a few receive
+# cycles later, and the first CREDIT after that LINK_UP must already show
+# E = 0 with the restart bit. Each round waits until its update is
+# written, so the channels have finished the power-up that follows the last
+# SDRAM reset before the next one. A drift of the ASIC's clock moves the end
+# of each flush against the receive and transmit clocks.
+FLUSH_SWEEP_ROUNDS = 8
+START_LANES["flush_first_credit_restart"] = START_LANES["lane_training_disabled"]
+
+
 @case("short")
 def flush_first_credit_restart(scenario):
-    # 12 updates taken (E = 3), then CONTROL[1] set and cleared while a
-    # 256-bag mean batch is read out. The ASIC trains once the flush holds
-    # the link, while the flush waits for its FLUSH behind the readout, so
-    # the receive link is ready as the flush ends, and the first CREDIT
-    # after that LINK_UP must already show E = 0 with the restart bit.
     stim = scenario.stim
-    pool = row_pool(scenario, 12)
-    sized_updates(scenario, pool, [4, 4, 4])
-    seal(scenario, 0, pool)
-    stim.reg_expect(UPDATE_SEQ_EXPECTED, 3)
-    mean_mode(scenario)
-    pairs = [scenario.rng.choice(pool) for _ in range(2048)]
-    scenario.batch(1, 256, records_for(scenario, pairs, spread_bags(scenario.rng, 2048, 256)))
-    stim.gap(1500)
-    stim.event("wait_us", 14)
-    stim.event("reset", "sdram", 64)
-    stim.event("wait_us", 2)
-    stim.event("retrain")
+    rng = scenario.rng
+    pool = numbered_start(scenario, 64)
+    static_training(scenario)
+    stim.event("rx_drift", 230)
+
+    for round_number in range(FLUSH_SWEEP_ROUNDS):
+        single_updates(scenario, [pool[round_number]])
+        stim.wait_idle()
+        stim.event("reset_hold", "sdram")
+        stim.event("wait_us", 2)
+        stim.event("retrain")
+        stim.event("wait_us", rng.randrange(5, 9))
+        stim.event("reset_release", "sdram")
     stim.wait_idle()
-    single_updates(scenario, pool[:1])
-    read_back(scenario, 2, pool, bags=4)
+    read_back(scenario, 1, pool[:FLUSH_SWEEP_ROUNDS], bags=4)
 
 
-# Each round holds a one-bag batch in the record FIFO with serve enable
-# clear, sets serve enable, and resets the receiver about 1 us later, while
-# the segmenter empties the FIFO and the record limit moves with every
-# record. A drift of the ASIC's clock moves the reset against the receive
-# clock from round to round. The lanes are close enough for one static tap,
-# so each retrain takes a few us instead of a full search.
-CREDIT_SWEEP_ROUNDS = 20
+# Each round opens a one-bag batch, lets its first records in and then
+# resets the receiver while a LOOKUPS frame of 256 records streams in, so
+# the record limit moves and a CREDIT frame leaves every few words. The
+# reset lands 0.2 to 0.7 us into the frame, and a drift of the ASIC's clock
+# moves it against the transmit clock from round to round.
+CREDIT_SWEEP_ROUNDS = 100
 START_LANES["rx_reset_credit_sweep"] = START_LANES["lane_training_disabled"]
 
 
@@ -1966,20 +1985,18 @@ def rx_reset_credit_sweep(scenario):
     stim = scenario.stim
     rng = scenario.rng
     pool = numbered_start(scenario, 64)
-    model = engine.run(stim.text())
-    stim.reg_write(RX_DELAY, lanes.static_tap(model.receiver.lanes, model.receiver.insertion))
-    stim.reg_write(lanes.RX_TRAIN, lanes.RX_TRAIN_RESET & ~1)
-    stim.event("retrain")
+    static_training(scenario)
     stim.event("rx_drift", 230)
     seal(scenario, CREDIT_SWEEP_ROUNDS + 1, pool)
 
     records = records_for(scenario, [rng.choice(pool) for _ in range(4096)], [0] * 4096)
     for round_number in range(1, CREDIT_SWEEP_ROUNDS + 1):
-        stim.reg_write(engine.CONTROL, 0)
         stim.open(round_number, 1)
-        stim.lookups(records[:rng.randrange(150, 480)])
-        stim.reg_write(engine.CONTROL, engine.SERVE_ENABLE)
-        stim.event("reset", "rx", rng.randrange(16, 80))
+        stim.lookups(records[:rng.randrange(8, 64)])
+        stim.event("wait_us", 1)
+        stim.gap(rng.randrange(1, 40))
+        stim.lookups(records[:link.LOOKUPS_PER_FRAME])
+        stim.event("reset", "rx_streaming", rng.randrange(16, 80))
         stim.wait_idle()
     scenario.batch(CREDIT_SWEEP_ROUNDS + 2, 1, records)
     stim.wait_idle()
