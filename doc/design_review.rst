@@ -19,6 +19,10 @@ mode (commit 2ec1d82). The rows after the channel FIFO row come from a
 review of the board test modes, which are specified and not yet built
 (specification, Board test modes). Their cases and unit testbenches are
 still to be written, and the rows marked open still need a decision.
+The last two rows come from a review of the repairs at the ports (update
+staging by update, the receive link state in the credit word with the
+guarded handshakes, and the reset corner cases). Both are open, and the
+rest of those repairs held up against the cases worked through them.
 Severity is serious when a result can be
 wrong, lost or late, and minor when only a margin or a build step is
 affected.
@@ -868,3 +872,46 @@ affected.
        or the framer should stay in training while a receive test runs so
        that no CREDIT frame goes out.
      - the ASIC link model of the top-level testbench (to be written)
+   * - A board reset that falls within the input skew of a ``clk_sdram``
+       edge while an SDRAM soft reset is under way. ``board_reset_sdram``
+       is the last flop of a reset synchronizer, which ``reset_n`` sets
+       asynchronously, and it feeds the next-state logic of the SDRAM reset
+       control with no synchronizer in between. From RESETTING (3'b011)
+       the step to HOLDING (3'b101) changes two state bits. If bit 2 takes
+       the edge and bit 1 does not, the state becomes 7, and from
+       DISCARDING (3'b010) it can become 6. Neither has a case item, so the
+       control stays there with ``reset_req`` set and ``reset_now`` clear.
+       The end of the board reset does not release it and the SDRAM is
+       never initialised again, until a loss of the PLL B lock. From
+       STOPPING the same split gives HOLDING, which resets the domain
+       without the close.
+     - serious
+     - Open. A two-flop level synchronizer (reset value 1) should sit
+       between the reset synchronizer and the control, which keeps the
+       three-cycle level of a glitch and lets the control see it on its own
+       edge. The close request then reaches a scheduler 5 cycles after the
+       fall and the reset reaches the pins at about cycle 37, still within
+       the 40 cycles stated.
+     - ``sdram_reset_ctrl`` with its state forced to 6 after DISCARDING
+       still reads 6, with ``reset_req`` set, 2000 cycles after both
+       requests fell. The split capture itself cannot be simulated.
+   * - A second core reset inside the first QSPI access after a core reset.
+       The slave's ready flag is still low from the first reset when
+       ``qspi_cs_n`` falls and rises only on the fourth SCK edge, so
+       ``ready_seen`` is set on the fifth, and a reset that begins between
+       the first and fifth rising edges never marks the access as cut. A
+       write of 0xC to IRQ_ENABLE at 25 MHz with a 100 ns reset starting
+       21 to 171 ns into the access is carried out after the reset and
+       answered 0xA, where the interface gives 0x5 and no write. A read
+       does the same when a 5 ns reset begins between the first and second
+       rising edges. The known window of half an SCK period is eight times
+       wider here.
+     - minor
+     - Open. The slave should also mark the access as cut when the ready
+       flag reads low on any rising edge from the fifth on (access count 4
+       or more), because a reset pending at ``qspi_cs_n`` releases on the
+       first three edges. An access that begins inside a core reset which
+       ends in its command phase is then answered 0x5 as well.
+     - ``reg_file`` unit testbench, a second reset swept across the first
+       access after a reset (to be written with the fix). It fails on the
+       present slave with 36 mismatches and passes with the change above.
