@@ -881,10 +881,10 @@ affected.
        the edge and bit 1 does not, the state becomes 7, and from
        DISCARDING (3'b010) it can become 6. Neither has a case item, so the
        control stays there with ``reset_req`` set and ``reset_now`` clear.
-       The end of the board reset does not release it and the SDRAM is
-       never initialised again, until a loss of the PLL B lock. From
-       STOPPING the same split gives HOLDING, which resets the domain
-       without the close.
+       The channels then take no requests and the domain is never reset or
+       initialised again. The end of the board reset does not release it,
+       and only a loss of the PLL B lock does. From STOPPING the same split
+       gives HOLDING, which resets the domain without the close.
      - serious
      - Open. A two-flop level synchronizer (reset value 1) should sit
        between the reset synchronizer and the control, which keeps the
