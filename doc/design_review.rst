@@ -892,9 +892,11 @@ affected.
        edge. The close request then reaches a scheduler 5 cycles after the
        fall and the reset reaches the pins at about cycle 37, still within
        the 40 cycles stated.
-     - ``sdram_reset_ctrl`` with its state forced to 6 after DISCARDING
-       still reads 6, with ``reset_req`` set, 2000 cycles after both
-       requests fell. The split capture itself cannot be simulated.
+     - A row for ``board_reset_sdram`` in the crossing list, which has
+       none (to be written with the fix). The split capture cannot be
+       simulated, but ``sdram_reset_ctrl`` with its state forced to 6 after
+       DISCARDING still reads 6, with ``reset_req`` set, 2000 cycles after
+       both requests fell.
    * - A second core reset inside the first QSPI access after a core reset.
        The slave's ready flag is still low from the first reset when
        ``qspi_cs_n`` falls and rises only on the fourth SCK edge, so
