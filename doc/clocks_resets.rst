@@ -400,8 +400,9 @@ these registers after a receive reset with nothing in flight.
 
 ``reset_n`` has no filter and asserts every synchronizer asynchronously, so
 a glitch on it resets the whole device, including a hard SDRAM reset. The
-SDRAM domain takes it through the synchronizer of ``board_reset_sdram``,
-whose level lasts at least the three release cycles. That is enough, because
+SDRAM domain takes it through a reset synchronizer and then a level
+synchronizer into ``board_reset_sdram``, whose level lasts at least the three
+release cycles. That is enough, because
 the SDRAM reset control always finishes a close it has started and then
 resets the domain. The ``clock_reset`` unit testbench sweeps a 1 ns glitch
 across a ``clk_sdram`` period, and the ``sdram_reset_ctrl`` one gives the

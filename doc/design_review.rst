@@ -21,7 +21,7 @@ review of the board test modes, which are specified and not yet built
 still to be written, and the rows marked open still need a decision.
 The last two rows come from a review of the repairs at the ports (update
 staging by update, the receive link state in the credit word with the
-guarded handshakes, and the reset corner cases). Both are open, and the
+guarded handshakes, and the reset corner cases). Both are fixed, and the
 rest of those repairs held up against the cases worked through them.
 Severity is serious when a result can be
 wrong, lost or late, and minor when only a margin or a build step is
@@ -886,17 +886,18 @@ affected.
        and only a loss of the PLL B lock does. From STOPPING the same split
        gives HOLDING, which resets the domain without the close.
      - serious
-     - Open. A two-flop level synchronizer (reset value 1) should sit
-       between the reset synchronizer and the control, which keeps the
-       three-cycle level of a glitch and lets the control see it on its own
-       edge. The close request then reaches a scheduler 5 cycles after the
-       fall and the reset reaches the pins at about cycle 37, still within
-       the 40 cycles stated.
-     - A row for ``board_reset_sdram`` in the crossing list, which has
-       none (to be written with the fix). The split capture cannot be
-       simulated, but ``sdram_reset_ctrl`` with its state forced to 6 after
-       DISCARDING still reads 6, with ``reset_req`` set, 2000 cycles after
-       both requests fell.
+     - A two-flop level synchronizer (reset value 1) sits between the reset
+       synchronizer and the control, which keeps the three-cycle level of a
+       glitch and lets the control see it on its own edge. The close
+       request now reaches a scheduler 5 cycles after the fall and the
+       reset reaches the pins at about cycle 37, within the 40 cycles
+       stated. The reset synchronizer is the crossing row
+       ``reset-lock-sdram``, and the level synchronizer is inside
+       ``clk_sdram``.
+     - The split capture cannot be simulated. ``clock_reset`` and
+       ``sdram_reset_ctrl`` unit testbenches and the cases
+       ``reset_pulse_1ns_sdram`` and ``reset_pulse_3ns_sdram`` pass with
+       the synchronizer.
    * - A second core reset inside the first QSPI access after a core reset.
        The slave's ready flag is still low from the first reset when
        ``qspi_cs_n`` falls and rises only on the fourth SCK edge, so
@@ -909,11 +910,11 @@ affected.
        rising edges. The known window of half an SCK period is eight times
        wider here.
      - minor
-     - Open. The slave should also mark the access as cut when the ready
-       flag reads low on any rising edge from the fifth on (access count 4
-       or more), because a reset pending at ``qspi_cs_n`` releases on the
-       first three edges. An access that begins inside a core reset which
-       ends in its command phase is then answered 0x5 as well.
+     - The slave also marks the access as cut when the ready flag reads
+       low on any rising edge from the fifth on (access count 4 or more),
+       because a reset pending at ``qspi_cs_n`` releases on the first three
+       edges. An access that begins inside a core reset which ends in its
+       command phase is then answered 0x5 as well.
      - ``reg_file`` unit testbench, a second reset swept across the first
-       access after a reset (to be written with the fix). It fails on the
-       present slave with 36 mismatches and passes with the change above.
+       access after a reset. It fails on the slave without the change with
+       36 mismatches and passes with it.

@@ -324,10 +324,12 @@ whatever is on DQ into the rest of its 512-column page. So the SDRAM domain
 is never reset with a page open while its clock runs. A board reset reaches
 the SDRAM reset controller through a reset synchroniser of its own in the
 SDRAM domain, which ``reset_n`` asserts asynchronously and which releases
-three ``clk_sdram`` cycles after ``reset_n`` rises. The controller reads its
-last flop as a level and closes the devices before it resets the domain. A
-glitch on ``reset_n`` shorter than a clock period therefore still gives the
-controller a level of three cycles.
+three ``clk_sdram`` cycles after ``reset_n`` rises. Its last flop passes a
+two-flop level synchroniser, because its asynchronous set could otherwise
+reach the controller's state bits in different cycles and leave the
+controller in a state it has no way out of. The controller closes the
+devices before it resets the domain. A glitch on ``reset_n`` shorter than a
+clock period therefore still gives the controller a level of three cycles.
 
 1. The controller raises the stop request and a close request to every
    channel. A channel takes no new request, pops nothing from its update
@@ -345,7 +347,7 @@ controller a level of three cycles.
    cycle of the close on, and then resets the domain. Only now do ``sd_cke``
    fall, the command pins go to NOP and DQ float.
 5. The domain stays in reset while ``reset_n`` is low. The controller sees
-   ``reset_n`` rise three ``clk_sdram`` cycles later and lets the domain go,
+   ``reset_n`` rise five ``clk_sdram`` cycles later and lets the domain go,
    which leaves reset three cycles after that. A board reset that ended
    during the close holds the domain for one controller cycle and the three
    of the domain's own synchroniser. The channels then run the
@@ -353,13 +355,13 @@ controller a level of three cycles.
    ALL, two AUTO REFRESH, LOAD MODE).
 
 The close ends within 40 ``clk_sdram`` cycles (300 ns) of the fall of
-``reset_n``. The synchroniser asserts at once, so the close request reaches
-a channel's scheduler 3 cycles after the fall (the controller and the
-channel's two input flops). The worst case is a READ issued in that cycle.
+``reset_n``. The reset synchroniser asserts at once, so the close request
+reaches a channel's scheduler 5 cycles after the fall (the level
+synchroniser, the controller and the channel's two input flops). The worst case is a READ issued in that cycle.
 Its burst ends 18 cycles later, and its last word is in the channel 8 cycles
-after that, so the channel's own flag rises at about cycle 29. Another 5
+after that, so the channel's own flag rises at about cycle 31. Another 5
 registers (the tree, the controller and its reset output) bring the reset to
-the pins at about cycle 35. A WRITE committed in the same cycle ends earlier, because its PRECHARGE
+the pins at about cycle 37. A WRITE committed in the same cycle ends earlier, because its PRECHARGE
 ALL only waits for tWR. Within a channel the bound is 30 cycles from its close
 request input to its flag. The channel unit testbench checks it for a close in
 the middle of a write burst and one during an update fetch, but not for the

@@ -130,15 +130,17 @@ module clock_reset #(
 
   // Board reset for the SDRAM reset controller. It is taken asynchronously
   // like every other reset, because a glitch between two clk_sdram edges
-  // would slip through a level synchronizer. The controller reads the held
-  // flop as a level and finishes its close even if the level lasts only the
-  // three release cycles.
+  // would slip through a level synchronizer, and the held flop then passes
+  // a level synchronizer, because its asynchronous set would otherwise land
+  // on the controller's state bits unevenly. The controller finishes its
+  // close even if the level lasts only the three release cycles.
   logic board_sdram_n;
 
   cdc_reset_sync sync_board_sdram (
     .clk(clk_sdram), .rst_in_n(reset_n & lock_sdram), .rst_out_n(board_sdram_n)
   );
-
-  assign board_reset_sdram = !board_sdram_n;
+  cdc_sync #(.RESET_VALUE(1'b1)) settle_board_sdram (
+    .clk(clk_sdram), .rst_n(rst_sdram_lock_n), .d(!board_sdram_n), .q(board_reset_sdram)
+  );
 
 endmodule
