@@ -913,7 +913,8 @@ Resets against traffic and accesses
      - Outcome
    * - A core reset (board, PLL A lock or soft) during a QSPI write
      - Status 0x5 if the reset begins after the first rising SCK edge and
-       before the status nibble, and the write is not carried out after
+       before the status nibble (also in the first access after a reset,
+       whose ready flag is back by the fourth edge), and the write is not carried out after
        the reset. The register file is reset with the core, so the written
        value does not survive even if it reached the register first. An
        action it had already started (a retrain, a domain soft reset) has

@@ -2,8 +2,8 @@
 // request toggle and is answered with a status nibble and, for a read, eight
 // data nibbles. CS_N clears the access state, and the commit toggle marks an
 // access that ran to its last nibble, which read side effects wait for. A
-// core reset that arrives once the access has seen the core ready cuts it,
-// and a cut access is not issued or committed and is answered 0x5.
+// core reset that arrives in the access cuts it, and a cut access is not
+// issued or committed and is answered 0x5.
 module reg_qspi (
   input  logic        qspi_sck,
   input  logic        qspi_cs_n,
@@ -77,11 +77,12 @@ module reg_qspi (
       if (count == 5'd13 && command == CMD_WRITE) is_write <= 1'b1;
       if (issue) issued <= 1'b1;
 
-      // A reset holds core_ready low for at least four edges, so every
-      // reset after the first ready edge is seen here. One still pending as
-      // CS_N falls is taken as before the access.
-      if (core_ready)      ready_seen <= 1'b1;
-      else if (ready_seen) cut        <= 1'b1;
+      // A reset holds core_ready low for at least four edges, and after a
+      // reset before the access it is back by the fourth, so a low ready
+      // after the first ready edge or from the fifth edge on is a reset in
+      // the access. One still pending as CS_N falls is taken as before it.
+      if (core_ready)                         ready_seen <= 1'b1;
+      else if (ready_seen || count >= 5'd4) cut        <= 1'b1;
     end
   end
 

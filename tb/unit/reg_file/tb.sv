@@ -535,6 +535,7 @@ module tb;
     checks++;
     if (value[9] !== 1'b0) fail($sformatf("STATUS %h after the clear", value));
 
+    reset_in_first_access();
     reset_during_access();
 
     verdict("reg_file", checks);
@@ -580,6 +581,31 @@ module tb;
 
     checks++;
     if (writes_cut < 50 || reads_cut < 30) fail("reset sweep ran too few accesses");
+  endtask
+
+  // A core reset while CS_N is high, then a second one that begins after
+  // the first rising SCK edge of the next access.
+  task automatic reset_in_first_access();
+    logic [3:0]  answer;
+    logic [31:0] data;
+    realtime     start;
+    for (start = SCK_HALF + 1.0; start < 12 * SCK_HALF; start += 10.0) begin
+      rst_n = 0;
+      #100 rst_n = 1;
+      #200;
+      fork
+        access(1, 16'h0005, 32'h0000_000C, 99, answer, data);
+        begin
+          #(start) rst_n = 0;
+          #100 rst_n = 1;
+        end
+      join
+      checks++;
+      if (answer !== NACK) fail($sformatf("first access, reset at %0.1f ns answered %h", start, answer));
+      read_reg(16'h0005, data);
+      if (data !== 0) fail($sformatf("first access, reset at %0.1f ns: IRQ_ENABLE %h", start, data));
+      write_reg(16'h0005, 0);
+    end
   endtask
 
   int clear_cycles = 0;
