@@ -18,56 +18,82 @@ bag-state write from flops, a fix for a stale bag count that a flush could
 leave in a free copy, the scatter's finish from a flop, each batch's
 pooling mode in status bit 2 of the transmit header (case
 `mode_per_batch`), VERSION 0x00020001, BUILD_ID and the JTAG USERCODE from
-the commit, the SPI flash image, and the specification and design review
-of the board test modes, whose link and SDRAM tests are not built.
+the commit, the SPI flash image, the specification and design review of the
+board test modes, whose link and SDRAM tests are not built, and the repairs
+at the ports listed below.
 
-Run 059 (`make full` of 46a9a9a) closed the two paths that failed release
-2.0's run: SDRAM is met on every seed and seed 4 routed in 79.3 minutes,
-but the core misses on three seeds and the receive clock on the fourth.
-Run 061 (`make full` of 617a990, with the scatter's finish from a flop) was
-stopped with its four seeds still routing, so its clocks are not known; its
-full-length cases, coverage, gate-level and four-state runs pass with the
-figures of run 059 to within 0.11 M lookups/s.
+Run 064 (`make full` of 0719c39, the one layout run of the repairs) has no
+seed that meets every clock. Seed 3 routed in 83 minutes and meets the
+core (100.43 MHz), receive and transmit clocks, hold and every crossing,
+but misses SDRAM at 120.54 MHz on a path between channels 2 and 3. Seeds
+1, 2 and 4 were still routing at the run's 130-minute limit, so the
+committed seed has no figures and no bitstream was packed. Its short,
+full-length, coverage, gate-level and four-state runs pass with the listed
+misses.
 
-At the rated mix sum mode runs at 81.86 M lookups/s against 72, with 98.7
-us from last in to last out against 200 us (run 059). The CI run (`.ci/run`
-on a clean clone with an empty HOME) passed at 617a990 in 15.4 minutes.
+At the rated mix sum mode runs at 81.85 M lookups/s against 72, with
+98.8 us from last in to last out against 200 us (run 064). Batches of 208
+lookups or more run at 72 M lookups/s, and batches of 160 at 69.69 (run
+063, known issue 15). The CI run (`.ci/run` on a clean clone with an empty
+HOME) passed at 0719c39 in 20.5 minutes, beside `make full`.
 
 ### Open
 
 | Item | Best figure | Target | Record |
 |---|---|---|---|
-| `make full` passing its place-and-route rule | none of the four seeds of run 059 meets every clock (46a9a9a) | the committed seed and one other | runs 059 and 061, known issue 1 |
-| Every clock on all four seeds | two of four in release 1.1, one of four in release 2.0, none in run 059 | every seed | runs 050, 057 and 059, known issue 1 |
-| Core clock margin on the committed seed | 88.57 MHz on seed 2 (run 059, -1.6 %) | 3 % (92.7 MHz) | runs 059 and 061, known issue 1 |
+| `make full` passing its place-and-route rule | none in run 064: seed 3 misses SDRAM at 120.54 MHz, seeds 1, 2 and 4 stopped at the 130-minute limit (0719c39) | the committed seed and one other | runs 059 and 064, known issue 1 |
+| Every clock on all four seeds | two of four in release 1.1, one of four in release 2.0, none in runs 059 and 064 | every seed | runs 050, 057, 059 and 064, known issue 1 |
+| Core clock margin on the committed seed | 88.57 MHz on seed 2 (run 059, -1.6 %); seed 2 not routed in run 064, where seed 3 reaches 100.43 MHz | 3 % (92.7 MHz) | runs 059 and 064, known issue 1 |
 | Mean-mode rate | 32.20 M lookups/s, one divider caps it at 36.9 | 72 M lookups/s | run 059, known issue 2 |
 | Mean-mode latency at the rated mix | 337.7 us | 200 us | run 059, known issue 2 |
 | Mean-mode resume after a retrain | 337.01 us | 100 us | run 059, known issue 2 |
 | Resume behind a queued batch | 112.63 us | 100 us | run 059, known issue 3 |
+| Smallest batch at 72 M lookups/s | 208 lookups, `batch208` 73.21 M lookups/s; 160 lookups 69.69 | 160 lookups | runs 063 and 064, known issue 15 |
 | Hold skew from a supported source | assumed 0.30 ns, met up to 0.359 ns on every seed of run 059 | data sheet or database figure | run 059, known issue 4 |
 | `out_framer` out of context | 192.09, 205.25 and 187.20 MHz on placer seeds 1 to 3 (fc332fc) | 200 MHz | run 056 |
 | Board link and SDRAM tests | specified and reviewed, not built; 11 review findings open | built, each planted board fault found | known issue 14 |
 
-### Run 059 against release 2.0
+### Repairs at the ports
 
-Run 059 is `make full` of 46a9a9a (the closure fixes, the mode bit and
-VERSION), on a clean clone with an empty build folder.
+Main repairs eight rules that legal input at the ports broke at 98807e2.
+Each has a top-level case that fails there and passes at 0719c39.
 
-| Item | Run 059 (46a9a9a) | Release 2.0 (run 057) | Target |
-|---|---|---|---|
-| Seeds meeting every clock | none of four | seed 2 of four | the committed seed and one other |
-| Core, seeds 1 to 4 | 88.15, 88.57, 89.07, 92.62 MHz | 92.35, 99.12, 87.31, not routed | 90 MHz |
-| SDRAM, seeds 1 to 4 | 145.24, 138.64, 137.89, 143.29 MHz | 131.13, 140.04, 136.41, not routed | 133.33 MHz |
-| Receive, seeds 1 to 4 | 155.23, 155.88, 156.30, 148.92 MHz | 164.91, 164.64, 150.78, not routed | 150 MHz |
-| Transmit, seeds 1 to 4 | 157.53, 169.52, 173.73, 163.37 MHz | 173.49, 177.53, 170.33, not routed | 150 MHz |
-| Router time, seeds 1 to 4 | 61.4, 60.7, 89.5, 79.3 min | 54.2, 45.5, 75.9, stopped at 150 | within `PNR_LIMIT_MIN` (240) |
-| Hold, crossings, pad routes | met on every seed (worst 0.059 ns); 1220 paths in 71 crossings; at most 684 and 689 ps | met | |
-| Short cases, unit testbenches, model tests | 101 with one listed miss; 16 of 16; 214 | 100; 16; 205 | |
-| Sum-mode rates and latency | as release 2.0 | 81.86, 76.06, 84.99, 81.26, 84.95, all distinct 28.18 M lookups/s; 98.7 us | 72 (18 all distinct); 200 us |
-| Mean mode's growth | 563 of 582 LUT4 (548 in the output unit at 0affd6d, 15 in the segmenter) | 535 | 582 |
-| Coverage, gate level, four-state | 98.4 % (4,815 of 4,893), pass, pass | 98.4 %, pass, pass | 90 % |
-| Synthesis | 43,820 LUT4, 3,389 CCU2C, 47,476 FF, 198 DP16KD, 65 MULT18X18D | 43,895, 3,386, 47,436, 198, 65 | |
-| Early-flag plants | 46 of 46 (b4c9519, 969 s) | 42 of 42 | |
+| Rule | Case | At 98807e2 |
+|---|---|---|
+| Every UPDATE frame within the update credit is staged (staging by update, a ring of 20-word places in its 512-word block RAM) | `update_mixed_sizes_power_up`, `update_mixed_sizes_long` | fourth frame of 8, 1, 1, 1 refused (0x03000006) and the batch behind it dropped; 5 of 20 frames refused |
+| The first CREDIT after the LINK_UP that ends a flush shows E = 0 and the restart (the link bit travels in the credit word) | `flush_first_credit_restart` | E 1, restart clear, at the third of eight flushes |
+| A CREDIT with the link bit set carries the receiver's numbers (guarded handshakes, the bit falls with a receive or core reset) | `rx_reset_credit_sweep` | link up with every number 0 after 5 of 100 receive resets |
+| A glitch on `reset_n` resets the SDRAM domain | `reset_pulse_1ns_sdram`, `reset_pulse_3ns_sdram` | `sd_cke` still high 300 ns after a 1 ns or 3 ns pulse |
+| A core or board reset inside a QSPI write is answered 0x5 and undoes the write | `reset_in_qspi_write`, `reg_file` unit testbench | answered 0xA from 20 to 236 ns and from 548 to 596 ns into the write |
+| LOAD MODE and every initialisation command carry bank 0 (checked on every command of every case) | `load_mode_after_sdram_reset` | bank 1 after an SDRAM reset, and in 94 of 102 short cases at power-up |
+| A frame cut by a core reset ends with the exact inverse of its CRC (checked on every cut frame) | `core_reset_in_readout` | CRC 0x66cc6a7c where the inverse is 0xad251be1 |
+| A refused OPEN behind an open batch is logged | `open_bag_count_zero` | the PROTOCOL detail 2 entry missing |
+
+Two more cases, `update_mixed_sizes_tx_reset` and `rx_reset_mid_lookups`,
+pass on both. The review of the repairs found two faults in them, both fixed
+at be61af7 and 0719c39 (design review, last rows).
+
+### Runs 064 and 059 against release 2.0
+
+Run 064 is `make full` of 0719c39 (the repairs at the ports) and run 059
+of 46a9a9a (the closure fixes, the mode bit and VERSION), each on a clean
+clone with an empty build folder.
+
+| Item | Run 064 (0719c39) | Run 059 (46a9a9a) | Release 2.0 (run 057) | Target |
+|---|---|---|---|---|
+| Seeds meeting every clock | none; three of four stopped routing | none of four | seed 2 of four | the committed seed and one other |
+| Core, seeds 1 to 4 | -, -, 100.43, - MHz | 88.15, 88.57, 89.07, 92.62 MHz | 92.35, 99.12, 87.31, not routed | 90 MHz |
+| SDRAM, seeds 1 to 4 | -, -, 120.54, - MHz | 145.24, 138.64, 137.89, 143.29 MHz | 131.13, 140.04, 136.41, not routed | 133.33 MHz |
+| Receive, seeds 1 to 4 | -, -, 160.98, - MHz | 155.23, 155.88, 156.30, 148.92 MHz | 164.91, 164.64, 150.78, not routed | 150 MHz |
+| Transmit, seeds 1 to 4 | -, -, 160.62, - MHz | 157.53, 169.52, 173.73, 163.37 MHz | 173.49, 177.53, 170.33, not routed | 150 MHz |
+| Router time, seeds 1 to 4 | stopped at 130, 130, 83.1, stopped at 130 min | 61.4, 60.7, 89.5, 79.3 min | 54.2, 45.5, 75.9, stopped at 150 | within `PNR_LIMIT_MIN` |
+| Hold, crossings, pad routes | seed 3: met (worst 0.059 ns); 1228 paths in 74 crossings; at most 684 and 689 ps | met on every seed (worst 0.059 ns); 1220 paths in 71 crossings; at most 684 and 689 ps | met | |
+| Short cases, unit testbenches, model tests | 113 with one listed miss; 17 of 17; 224 | 101 with one listed miss; 16 of 16; 214 | 100; 16; 205 | |
+| Sum-mode rates and latency | 81.85, 75.95, 84.97, 81.25, 84.93, all distinct 28.18 M lookups/s; 98.8 us; 208-lookup batches 73.21 | as release 2.0 | 81.86, 76.06, 84.99, 81.26, 84.95, all distinct 28.18 M lookups/s; 98.7 us | 72 (18 all distinct); 200 us |
+| Mean mode's growth | 566 of 582 LUT4 (the output unit counts 6376 at 42fb2c4 against 6373 at 98807e2) | 563 of 582 LUT4 (548 in the output unit at 0affd6d, 15 in the segmenter) | 535 | 582 |
+| Coverage, gate level, four-state | 98.4 % (4,875 of 4,952), pass, pass | 98.4 % (4,815 of 4,893), pass, pass | 98.4 %, pass, pass | 90 % |
+| Synthesis | 44,146 LUT4, 3,409 CCU2C, 47,461 FF, 198 DP16KD, 65 MULT18X18D | 43,820 LUT4, 3,389 CCU2C, 47,476 FF, 198 DP16KD, 65 MULT18X18D | 43,895, 3,386, 47,436, 198, 65 | |
+| Early-flag plants | 46 of 46 (0719c39, 1955 s beside the run) | 46 of 46 (b4c9519, 969 s) | 42 of 42 | |
 
 ### Release 2.0
 
@@ -139,9 +165,15 @@ Release 1.0 is commit 09f0f18, run 040, unless the row names another.
    seed 4 misses the receive clock by 0.048 ns in the parser. The scatter's
    finish now comes from a flop (d298f45). The output core's path is not
    changed, because each variant tried took the output unit 40 to 44 LUT4
-   over its size, past the mean mode's growth limit (run 059).Run 061 of
-   617a990 was stopped before its seeds had finished routing, with seeds 2 and 3
-   routing far more slowly than in run 059 (run 061).
+   over its size, past the mean mode's growth limit (run 059). In run 064
+   (0719c39, the repairs at the ports) seed 3 meets the core at 100.43 MHz
+   with none of those paths, but misses SDRAM at 120.54 MHz on a path from
+   a flop at channel 3 into channel 2's close terms, slot map and request
+   FIFO, which crosses between the channels twice. The channels' copies of
+   the close request may have been merged in synthesis, which was not
+   confirmed. Seeds 1, 2 and 4 were stopped still routing at the run's
+   130-minute limit (known issue 5), so the committed seed has no figures
+   (run 064).
 2. **Mean mode: rate, latency and resume miss their targets.** In run 057
    `rated_mix_mean` runs at 32.20 M lookups/s against 72 and takes 337.7 us
    from last in to last out against 200 us, and `resume_worst_point_mean`
@@ -179,7 +211,8 @@ Release 1.0 is commit 09f0f18, run 040, unless the row names another.
    engine multipliers (64 wanting 50 columns of a 52-site row), which adds
    the most wire on the seeds that route slowest. Fixing each engine's
    multipliers beside each other (a trial setting) routed seed 4 slower, not
-   faster (run 060), so the cause stays.
+   faster (run 060), so the cause stays. In run 064 three of four seeds were
+   still routing after 130 minutes, seed 1 stalled near 24,000 arcs.
 6. **The bitstream has never been loaded into a device.** The engines'
    multipliers keep SOURCEB_MODE at B_SHIFT, which with SOURCEB tied low takes
    the B inputs according to the Trellis database and the simulation model,
@@ -238,6 +271,40 @@ Release 1.0 is commit 09f0f18, run 040, unless the row names another.
     part. No top-level case reads BUILD_ID, because RTL simulation reads 0
     and the gate-level netlist carries the real hash, and no design image
     with the USERCODE has been packed yet (the CI packs the blank device's).
+15. **Batches below 208 lookups run below 72 M lookups/s.** With updates at
+    the rated mix, `batch160` runs at 69.69 M lookups/s and `batch192` at
+    70.97 (69.95 to 70.56 and 71.68 to 72.35 on other seeds), against 72
+    for 160 lookups and more. A batch holds one of the two hash and
+    reference buffers from its OPEN to the end of its scatter, so the
+    period is ``(N/90 + D)/2``, and ``D``, from the CLOSE to the OPEN that
+    reuses the buffer, measures ``0.78 + 0.01272 N`` us against the assumed
+    ``0.6 + 0.01272 N``. The fixed part is spread over the banks' close, the
+    request crossing and slot division, the return path and the scatter's
+    drain in steps of 0.2 us at most, and a third buffer needs 40 block
+    RAMs with 10 free. `batch208` runs at 73.12 M lookups/s (run 063,
+    specification, Smallest batch at full rate). `batch160` and `batch192`
+    are listed misses in `tests/known_failures_full.txt`.
+16. **The repairs at the ports leave narrow windows.** A core reset that
+    falls after `qspi_cs_n` but before the first rising SCK edge is taken
+    as one before the access, so the access is answered normally (half an
+    SCK period). A receive reset that asserts exactly on a guarded load
+    edge of the credit handshake can still glitch its request, and a plain
+    handshake whose source is reset while a copy is in flight can show a
+    mix of its last word and zero for one round trip (clock and reset plan,
+    Words in flight at a reset). After an SDRAM reset the pool's counts
+    fall to 0 a few receive cycles before the flush holds the link, so the
+    update limit can dip in that window, and once the pool count passes
+    2^31 (about 36 minutes at 1 M updates/s) the write count's never-back
+    test would wrap there. No case reaches either of the last two. A late
+    PROTOCOL entry (a refused OPEN or one with the wrong number behind an
+    open batch) that meets a header error in the next cycle is lost as an
+    overflow. The flush of jobs made only of updates dropped for their slot
+    (counted as epoch 0) is not covered by a test.
+17. **An SDRAM soft reset written during the re-initialisation after
+    another waits for it.** A CONTROL[1] reset written within the 200 us
+    power-up wait that follows the previous one takes effect only when that
+    wait ends, about 190 us later, with the link up meanwhile. The
+    specification does not describe it, and no case checks it.
 
 ## Layout
 
@@ -265,7 +332,7 @@ output goes to `build/`.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the CI run | 15.4 min (617a990) |
+| `make ci` | the CI run | 20.5 min beside `make full` (0719c39) |
 | `make full` | lint, model tests, unit testbenches, short cases, synthesis, pins and pad enables, then the four seeds, the full-length cases, coverage, the gate-level and four-state runs, and the bitstream | 167 min (run 057) |
 | `make lint` | Verilator lint of the RTL | |
 | `make model-test` | unit tests of the reference model | |
@@ -282,7 +349,7 @@ output goes to `build/`.
 | `make pnr SEED=n` | place and route of one seed (`FLOORPLAN=0` without the regions), with the hold check | |
 | `make pnr-seeds` | seeds 2, 1, 3 and 4 and their summary; a seed still routing after `PNR_LIMIT_MIN` minutes (240 unless set) fails | |
 | `make crossings SEED=n` | crossing check of a routed seed against `flow/crossings.tsv` | |
-| `make full-sim` | the ten full-length cases, with the misses of `tests/known_failures_full.txt` | |
+| `make full-sim` | the thirteen full-length cases, with the misses of `tests/known_failures_full.txt` | |
 | `make -C tb batch-period` | `batch160`, `batch192` and `batch208` traced, with the steady-state rate and the close-to-OPEN time of each | about 4 min |
 | `make coverage` | line coverage of the RTL over the short cases | |
 | `make coverage-selftest` | the coverage report on its bad inputs | |
