@@ -169,9 +169,9 @@ Release 1.0 is commit 09f0f18, run 040, unless the row names another.
    (0719c39, the repairs at the ports) seed 3 meets the core at 100.43 MHz
    with none of those paths, but misses SDRAM at 120.54 MHz on a path from
    a flop at channel 3 into channel 2's close terms, slot map and request
-   FIFO, which crosses between the channels twice. The channels' copies of
-   the close request may have been merged in synthesis, which was not
-   confirmed. Seeds 1, 2 and 4 were stopped still routing at the run's
+   FIFO, which crosses between the channels twice. Each channel keeps its
+   own close-request flops in the netlist, and the shared term that brings
+   channel 3's flop into channel 2 was not found. Seeds 1, 2 and 4 were stopped still routing at the run's
    130-minute limit (known issue 5), so the committed seed has no figures
    (run 064).
 2. **Mean mode: rate, latency and resume miss their targets.** In run 057

@@ -36,12 +36,12 @@ paths. It misses SDRAM on five endpoints, all behind one flop:
              5.396  channel3.reads_idle_..._LUT4_Z_1/D
              8.446  g_channel[2].request_fifo...count_next_..._TRELLIS_FF_DI/DI
 
-A flop placed at channel 3 drives channel 2's close and drain terms and its
-slot map, and the path crosses between the two channels twice (2.1 and 1.8
-ns of route). Each channel has its own copies of the close request
-(`reset_req_far`), whose D inputs are the same, so synthesis may have merged
-them across channels. That was not confirmed in the netlist, and no fix was
-made in this run. Hold is met on seed 3 (worst 0.059 ns), its 1228 paths in
+A flop named in channel 3 drives the logic after channel 2's close request
+and its slot map, and the path crosses between the two channels twice (2.1
+and 1.8 ns of route). The synthesized netlist has a close-request flop
+(`reset_req_far`) in each channel, so the copies themselves were not
+merged, and which shared term brings channel 3's flop into channel 2 was
+not found in this run. No fix was made. Hold is met on seed 3 (worst 0.059 ns), its 1228 paths in
 74 listed crossings are within their bounds, and its DQ write paths are at
 most 684 ps for data and 689 ps for the enable.
 
