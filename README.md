@@ -212,7 +212,7 @@ Release 1.0 is commit 09f0f18, run 040, unless the row names another.
    the most wire on the seeds that route slowest. Fixing each engine's
    multipliers beside each other (a trial setting) routed seed 4 slower, not
    faster (run 060), so the cause stays. In run 064 three of four seeds were
-   still routing after 130 minutes, seed 1 stalled near 24,000 arcs.
+   still routing after 130 minutes, with 9,956 to 34,473 arcs queued.
 6. **The bitstream has never been loaded into a device.** The engines'
    multipliers keep SOURCEB_MODE at B_SHIFT, which with SOURCEB tied low takes
    the B inputs according to the Trellis database and the simulation model,

@@ -16,15 +16,15 @@ model tests, 17 unit testbenches and 113 short cases had passed. Both were
 fixed (be61af7, 0719c39) and this run started from the fixed commit.
 
 Seed 3 finished routing in 83.1 minutes. Seeds 1, 2 and 4 were still
-routing when the limit stopped them at 130 minutes; seed 1 had stalled near
-24,000 arcs for the last 20 minutes, and seed 2, the committed seed, was at
-23,454 arcs at 22:50 and slowing. No seed meets every clock, so `make full`
-fails its own rule and the bitstream, which waits for seed 2, was not made.
+routing when the limit stopped them at 130 minutes, with 9,956, 16,831 and
+34,473 arcs queued; seed 2 is the committed seed. No seed meets every
+clock, so `make full` fails its own rule (150.5 minutes in all), and the
+bitstream, which waits for seed 2, was not made.
 
 | Seed | Core | SDRAM | Receive | Transmit | Router |
 |---|---|---|---|---|---|
 | 3 | 100.43 MHz | 120.54 MHz | 160.98 MHz | 160.62 MHz | 83.1 min |
-| 1, 2, 4 | stopped | | | | 23,720, 23,454 and 46,307 arcs left at 22:50 |
+| 1, 2, 4 | stopped | | | | 9,956, 16,831 and 34,473 arcs queued at 130 min |
 
 Seed 3 meets the core clock with 11.6 % of margin, the first seed to do so
 since run 057, and the scatter's drain family of run 059 is not among its
