@@ -1324,7 +1324,12 @@ alone. The return timing is unchanged by this.
 
 The request FIFO ends in two two-entry buffers in a row. The channel reads
 the second one through its mux, and its ready, which it makes from the head
-it reads, goes back only to that buffer's pointers. The placer can then keep
+it reads, goes back only to that buffer's pointers. The head's kind, dropped
+flag and epoch (bits 45 to 32), which the intake decision and the epoch check
+read, come from a register of that buffer instead of its mux. The register
+is loaded with the next head's bits, and the channel's ready only chooses
+between the two candidates, so the read pointer, which drives the mux of all
+46 bits, is not at the start of the intake path. The placer can then keep
 that buffer beside the channel while the first one stays by the block RAM,
 and every net between the two comes from a flop, so the route between them
 has a whole cycle. A request reaches the channel one SDRAM cycle (7.5 ns)

@@ -17,6 +17,7 @@ units=(
   "reduce_engine 120"
   "batch_segmenter 120"
   "sdram_channel 177 -G PRIMITIVES=0"
+  "channel_intake_ooc 177"
   "update_pool 177"
   "link_rx 200 -G PRIMITIVES=0"
   "reg_file 120"

@@ -8,7 +8,10 @@ module cdc_async_fifo #(
   // The memory is cut into slices this wide, and the write goes through a
   // register stage, for a deep FIFO whose block RAMs spread along a row.
   // A slice of 4 bits keeps 4096 words in one block RAM with no depth mux.
-  parameter int SLICE      = 0
+  parameter int SLICE      = 0,
+  // With OUT_REG 4, this many top bits of rd_data come from a register of
+  // the reader's pair rather than its mux (pair_buffer).
+  parameter int HEAD_BITS  = 0
 ) (
   input  logic             clk_wr,
   input  logic             rst_wr_n,
@@ -266,7 +269,7 @@ module cdc_async_fifo #(
       logic reader_empty;  // rd_valid stands for it
       /* verilator lint_on UNUSEDSIGNAL */
 
-      pair_buffer #(.WIDTH(WIDTH)) reader_pair (
+      pair_buffer #(.WIDTH(WIDTH), .HEAD_BITS(HEAD_BITS)) reader_pair (
         .clk(clk_rd), .rst_n(rd_rst_n),
         .in_valid(pair_out_valid), .in_ready(pair_out_ready), .in_data(pair_out_data),
         .out_valid(rd_valid), .out_ready(rd_ready), .out_data(rd_data), .empty(reader_empty)

@@ -436,7 +436,9 @@ module fulton_emb_top #(
       .bank_idle(idle_raw), .ev_probe()
     );
 
-    cdc_async_fifo #(.WIDTH(46), .DEPTH_LOG2(9), .OUT_REG(4)) request_fifo (
+    // The channel's intake decision reads the head's kind, dropped flag and
+    // epoch (bits 45:32), so they come from a register of the reader's pair.
+    cdc_async_fifo #(.WIDTH(46), .DEPTH_LOG2(9), .OUT_REG(4), .HEAD_BITS(14)) request_fifo (
       .clk_wr(clk_core), .rst_wr_n(rst_core_n), .wr_valid(req_valid[c]), .wr_ready(req_ready[c]),
       .wr_data(req_data[c]), .wr_space(req_space[c]), .rd_popped(),
       .clk_rd(clk_sdram), .rst_rd_n(rst_sdram_channel_n[c]), .rd_valid(ch_req_valid[c]), .rd_ready(ch_req_ready[c]),

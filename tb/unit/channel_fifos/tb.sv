@@ -22,7 +22,7 @@ module tb;
   always #3.75 clk_sdram = ~clk_sdram;
   always #5.55 clk_core  = ~clk_core;
 
-  cdc_async_fifo #(.WIDTH(46), .DEPTH_LOG2(9), .OUT_REG(4)) request_fifo (
+  cdc_async_fifo #(.WIDTH(46), .DEPTH_LOG2(9), .OUT_REG(4), .HEAD_BITS(14)) request_fifo (
     .clk_wr(clk_core), .rst_wr_n(rst_core_n), .wr_valid(req_valid), .wr_ready(req_ready),
     .wr_data(req_data), .wr_space(), .rd_popped(),
     .clk_rd(clk_sdram), .rst_rd_n(rst_sdram_n), .rd_valid(ch_req_valid), .rd_ready(ch_req_ready),
