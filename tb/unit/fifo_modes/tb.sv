@@ -7,6 +7,7 @@ module fifo_bench #(
   parameter int          DEPTH_LOG2 = 4,
   parameter int          OUT_REG    = 0,
   parameter int          SLICE      = 0,
+  parameter int          HEAD_BITS  = 0,
   parameter logic [31:0] SEED       = 32'h1
 ) (
   input  logic clk_wr,
@@ -32,7 +33,7 @@ module fifo_bench #(
   localparam int STAGES = OUT_REG == 0 ? 1 : OUT_REG == 4 ? 6 : OUT_REG == 3 ? 4 : 3;
 
   string tag;
-  initial tag = $sformatf("OUT_REG %0d SLICE %0d", OUT_REG, SLICE);
+  initial tag = $sformatf("OUT_REG %0d SLICE %0d HEAD_BITS %0d", OUT_REG, SLICE, HEAD_BITS);
 
   logic [31:0] rng = SEED;
 
@@ -55,7 +56,9 @@ module fifo_bench #(
   logic [DEPTH_LOG2:0] wr_space;
   logic [31:0]         rd_popped;
 
-  cdc_async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .OUT_REG(OUT_REG), .SLICE(SLICE)) fifo (
+  cdc_async_fifo #(
+    .WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .OUT_REG(OUT_REG), .SLICE(SLICE), .HEAD_BITS(HEAD_BITS)
+  ) fifo (
     .clk_wr, .rst_wr_n, .wr_valid, .wr_ready, .wr_data, .wr_space, .rd_popped,
     .clk_rd, .rst_rd_n, .rd_valid, .rd_ready, .rd_data, .rd_empty
   );
@@ -174,6 +177,13 @@ module fifo_bench #(
             $sformatf("%s: output %b %h changed to %b %h before it was read",
                       tag, 1'b1, held_data, rd_valid, rd_data));
     end
+
+    // oldest word on every valid cycle
+    if (rd_valid === 1'b1 && rst_wr_n && rst_rd_n) begin
+      read_checks++;
+      if (expected.size() > 0)
+        check(rd_data === expected[0], $sformatf("%s: shows %h, oldest word %h", tag, rd_data, expected[0]));
+    end
     holding = rd_valid && !rd_ready && rst_wr_n && rst_rd_n;
     if (holding) read_waits++;
     held_data = rd_data;
@@ -220,22 +230,28 @@ endmodule
 
 // The pair buffer with its own writer, reader and scoreboard
 module pair_bench #(
-  parameter int          WIDTH = 34,
-  parameter logic [31:0] SEED  = 32'h1
+  parameter int          WIDTH     = 34,
+  parameter int          HEAD_BITS = 0,
+  parameter logic [31:0] SEED      = 32'h1
 ) (
   input  logic clk,
   input  logic rst_n,
   input  bit   traffic,
+  input  bit   offer_in_reset,
   input  int   write_percent,
   input  int   read_percent,
   input  bit   measure,
   input  bit   settle,
+  input  bit   done,
   output int   checks,
   output int   words,
   output int   windows,
   output int   pressure
 );
   import unit_pkg::*;
+
+  string tag;
+  initial tag = $sformatf("pair HEAD_BITS %0d of %0d", HEAD_BITS, WIDTH);
 
   logic [31:0] rng = SEED;
 
@@ -255,7 +271,7 @@ module pair_bench #(
   logic             in_valid = 0, in_ready, out_valid, out_ready = 0, empty;
   logic [WIDTH-1:0] in_data, out_data;
 
-  pair_buffer #(.WIDTH(WIDTH)) pair (
+  pair_buffer #(.WIDTH(WIDTH), .HEAD_BITS(HEAD_BITS)) pair (
     .clk, .rst_n, .in_valid, .in_ready, .in_data, .out_valid, .out_ready, .out_data, .empty
   );
 
@@ -263,10 +279,14 @@ module pair_bench #(
   logic [WIDTH-1:0] expected [$];
   logic [19:0]      serial = 1;
   int               loads = 0, measured = 0, stalls = 0;
-  bit               started = 0, holding = 0;
+  bit               started = 0, holding = 0, reset_seen = 0;
   logic [WIDTH-1:0] held_data;
   int               clock_checks = 0, event_checks = 0;
   int               written = 0, rate_windows = 0, write_waits = 0, read_waits = 0;
+
+  // pattern counts
+  int load_empty = 0, load_take = 0, load_behind = 0, take_last = 0, take_full = 0, full_held = 0;
+  int reset_loaded = 0, reset_full = 0, first_load = 0;
 
   initial begin
     logic [31:0] offset;
@@ -280,59 +300,84 @@ module pair_bench #(
   assign pressure = write_waits < read_waits ? write_waits : read_waits;
 
   always @(negedge rst_n) begin
+    if (expected.size() > 0) reset_loaded++;
+    if (expected.size() == 2) reset_full++;
     expected.delete();
     loads = 0;
     holding = 0;
     started = 1;
+    reset_seen = 1;
     #0.05;
     event_checks++;
     check(out_valid === 1'b0 && empty === 1'b1,
-          $sformatf("pair: out_valid %b empty %b just after a reset", out_valid, empty));
+          $sformatf("%s: out_valid %b empty %b just after a reset", tag, out_valid, empty));
   end
 
-  // The pair shows in_ready high during its own reset. Its writer is held in
-  // the same reset, as in the top level, so nothing is offered then and
-  // in_ready is only compared with the fill outside reset.
+  // The pair shows in_ready high during its own reset. In the top level its
+  // writer is held in the same reset, so in_ready is only compared with the
+  // fill outside reset. A word offered through the reset must not be taken
+  // until the reset ends.
   always @(posedge clk) begin
+    bit load, take;
+
     if (!rst_n) begin
       clock_checks++;
-      check(out_valid === 1'b0, "pair: out_valid high in reset");
+      check(out_valid === 1'b0, $sformatf("%s: out_valid high in reset", tag));
     end
 
     // flags against the fill
     if (started) begin
       clock_checks++;
-      check((^{in_ready, out_valid, empty}) !== 1'bx, "pair: unknown output");
+      check((^{in_ready, out_valid, empty}) !== 1'bx, $sformatf("%s: unknown output", tag));
       if (rst_n)
         check(in_ready === (expected.size() < 2),
-              $sformatf("pair: in_ready %b with %0d words held", in_ready, expected.size()));
+              $sformatf("%s: in_ready %b with %0d words held", tag, in_ready, expected.size()));
       check(out_valid === (expected.size() > 0),
-            $sformatf("pair: out_valid %b with %0d words held", out_valid, expected.size()));
-      check(empty === !out_valid, $sformatf("pair: empty %b with out_valid %b", empty, out_valid));
+            $sformatf("%s: out_valid %b with %0d words held", tag, out_valid, expected.size()));
+      check(empty === !out_valid, $sformatf("%s: empty %b with out_valid %b", tag, empty, out_valid));
+    end
+
+    // oldest word on every valid cycle, all bits
+    if (out_valid === 1'b1 && expected.size() > 0) begin
+      clock_checks++;
+      check(out_data === expected[0],
+            $sformatf("%s: shows %h with %0d held, oldest word %h (bits %h differ)",
+                      tag, out_data, expected.size(), expected[0], out_data ^ expected[0]));
     end
 
     // output held until read
     if (holding) begin
       clock_checks++;
       check(out_valid === 1'b1 && out_data === held_data,
-            $sformatf("pair: output %h changed to %b %h before it was read", held_data, out_valid, out_data));
+            $sformatf("%s: output %h changed to %b %h before it was read", tag, held_data, out_valid, out_data));
     end
     holding = out_valid && !out_ready && rst_n;
     if (holding) read_waits++;
     held_data = out_data;
 
-    if (out_valid && out_ready) begin
+    load = rst_n && in_valid && in_ready;
+    take = rst_n && out_valid && out_ready;
+    if (load && expected.size() == 0) load_empty++;
+    if (load && take) load_take++;
+    if (load && !take && expected.size() == 1) load_behind++;
+    if (take && !load && expected.size() == 1) take_last++;
+    if (take && expected.size() == 2) take_full++;
+    if (rst_n && !take && expected.size() == 2) full_held++;
+    if (load && reset_seen) first_load++;
+    if (rst_n) reset_seen = 0;
+
+    if (take) begin
       clock_checks++;
       if (expected.size() == 0) begin
-        fail($sformatf("pair: read %h with nothing written", out_data));
+        fail($sformatf("%s: read %h with nothing written", tag, out_data));
       end else begin
-        check(out_data === expected[0], $sformatf("pair: read %h, expected %h", out_data, expected[0]));
+        check(out_data === expected[0], $sformatf("%s: read %h, expected %h", tag, out_data, expected[0]));
         void'(expected.pop_front());
       end
     end
 
     if (rst_n && in_valid && !in_ready) write_waits++;
-    if (rst_n && in_valid && in_ready) begin
+    if (load) begin
       expected.push_back(in_data);
       loads++;
       written++;
@@ -343,25 +388,40 @@ module pair_bench #(
     // full-rate window
     if (measure) begin
       measured++;
-      if (!(out_valid && out_ready)) stalls++;
+      if (!take) stalls++;
     end else if (measured > 0) begin
       clock_checks++;
-      check(stalls == 0, $sformatf("pair: %0d empty cycles out of %0d at full rate", stalls, measured));
-      $display("[%0t] pair: %0d words in %0d cycles at full rate", $time, measured - stalls, measured);
+      check(stalls == 0, $sformatf("%s: %0d empty cycles out of %0d at full rate", tag, stalls, measured));
+      $display("[%0t] %s: %0d words in %0d cycles at full rate", $time, tag, measured - stalls, measured);
       rate_windows++;
       measured = 0;
       stalls = 0;
     end
 
-    in_valid  <= rst_n && ((in_valid && !in_ready) || (traffic && int'(rand32() % 100) < write_percent));
+    in_valid  <= (rst_n || offer_in_reset)
+                 && ((in_valid && !load) || (traffic && int'(rand32() % 100) < write_percent));
     out_ready <= int'(rand32() % 100) < read_percent;
   end
 
   always @(posedge settle) begin
     event_checks++;
-    check(expected.size() == 0, $sformatf("pair: %0d words never came out", expected.size()));
-    check(loads > 0, "pair: no word written since the last reset");
-    check(empty === 1'b1 && in_ready === 1'b1, $sformatf("pair: empty %b in_ready %b after the drain", empty, in_ready));
+    check(expected.size() == 0, $sformatf("%s: %0d words never came out", tag, expected.size()));
+    check(loads > 0, $sformatf("%s: no word written since the last reset", tag));
+    check(empty === 1'b1 && in_ready === 1'b1,
+          $sformatf("%s: empty %b in_ready %b after the drain", tag, empty, in_ready));
+  end
+
+  // Every head update and reset case must have been met, or the checks above
+  // prove little about the head register.
+  always @(posedge done) begin
+    event_checks++;
+    check(load_empty > 100 && load_take > 100 && load_behind > 100 && take_last > 100 && take_full > 100
+          && full_held > 100 && reset_loaded >= 3 && reset_full >= 1 && first_load >= 2,
+          $sformatf("%s: patterns too rare", tag));
+    $display("%s: %0d loads into empty, %0d with a take, %0d behind a word", tag, load_empty, load_take, load_behind);
+    $display("%s: %0d last takes, %0d takes from full, %0d full cycles", tag, take_last, take_full, full_held);
+    $display("%s: %0d resets with words held, %0d of them full, %0d loads in the first cycle after a reset",
+             tag, reset_loaded, reset_full, first_load);
   end
 
 endmodule
@@ -369,7 +429,12 @@ endmodule
 module tb;
   import unit_pkg::*;
 
-  localparam int BENCHES = 7;
+  localparam int BENCHES = 11;
+
+  // pairs make one full-rate window and FIFOs four
+  function automatic bit is_pair(input int bench);
+    return bench == 5 || bench >= 8;
+  endfunction
 
   // clocks
   realtime half_wr = 5.0, half_rd = 5.0, half_pair = 4.0;
@@ -383,7 +448,7 @@ module tb;
 
   bit traffic = 0, measure = 0, settle = 0;
   int write_percent = 70, read_percent = 70;
-  bit pair_traffic = 0, pair_measure = 0, pair_settle = 0, pair_done = 0;
+  bit pair_traffic = 0, pair_offer = 0, pair_measure = 0, pair_settle = 0, pair_done = 0;
   int pair_write_percent = 70, pair_read_percent = 70;
 
   int checks [BENCHES];
@@ -412,16 +477,40 @@ module tb;
     .clk_wr, .clk_rd, .rst_wr_n, .rst_rd_n, .traffic, .write_percent, .read_percent, .measure, .settle,
     .checks(checks[6]), .words(words[6]), .windows(windows[6]), .pressure(pressure[6])
   );
+  // 14 registered head bits, as in the request FIFOs of the top level
+  fifo_bench #(.WIDTH(46), .OUT_REG(4), .HEAD_BITS(14), .SEED(32'h5EED0007)) mode_4_head (
+    .clk_wr, .clk_rd, .rst_wr_n, .rst_rd_n, .traffic, .write_percent, .read_percent, .measure, .settle,
+    .checks(checks[7]), .words(words[7]), .windows(windows[7]), .pressure(pressure[7])
+  );
   // 34 bits leave a last slice of two
   fifo_bench #(.WIDTH(34), .OUT_REG(2), .SLICE(4), .SEED(32'h5EED0004)) mode_2_sliced (
     .clk_wr, .clk_rd, .rst_wr_n, .rst_rd_n, .traffic, .write_percent, .read_percent, .measure, .settle,
     .checks(checks[4]), .words(words[4]), .windows(windows[4]), .pressure(pressure[4])
   );
+  // pairs with no head register, a one-bit head, the top level's 14 of 46 and every bit registered
   pair_bench #(.WIDTH(34), .SEED(32'h5EED0005)) pair (
-    .clk(clk_pair), .rst_n(rst_pair_n), .traffic(pair_traffic),
+    .clk(clk_pair), .rst_n(rst_pair_n), .traffic(pair_traffic), .offer_in_reset(pair_offer),
     .write_percent(pair_write_percent), .read_percent(pair_read_percent),
-    .measure(pair_measure), .settle(pair_settle),
+    .measure(pair_measure), .settle(pair_settle), .done(pair_done),
     .checks(checks[5]), .words(words[5]), .windows(windows[5]), .pressure(pressure[5])
+  );
+  pair_bench #(.WIDTH(34), .HEAD_BITS(1), .SEED(32'h5EED0008)) pair_head_1 (
+    .clk(clk_pair), .rst_n(rst_pair_n), .traffic(pair_traffic), .offer_in_reset(pair_offer),
+    .write_percent(pair_write_percent), .read_percent(pair_read_percent),
+    .measure(pair_measure), .settle(pair_settle), .done(pair_done),
+    .checks(checks[8]), .words(words[8]), .windows(windows[8]), .pressure(pressure[8])
+  );
+  pair_bench #(.WIDTH(46), .HEAD_BITS(14), .SEED(32'h5EED0009)) pair_head_14 (
+    .clk(clk_pair), .rst_n(rst_pair_n), .traffic(pair_traffic), .offer_in_reset(pair_offer),
+    .write_percent(pair_write_percent), .read_percent(pair_read_percent),
+    .measure(pair_measure), .settle(pair_settle), .done(pair_done),
+    .checks(checks[9]), .words(words[9]), .windows(windows[9]), .pressure(pressure[9])
+  );
+  pair_bench #(.WIDTH(34), .HEAD_BITS(34), .SEED(32'h5EED000A)) pair_head_all (
+    .clk(clk_pair), .rst_n(rst_pair_n), .traffic(pair_traffic), .offer_in_reset(pair_offer),
+    .write_percent(pair_write_percent), .read_percent(pair_read_percent),
+    .measure(pair_measure), .settle(pair_settle), .done(pair_done),
+    .checks(checks[10]), .words(words[10]), .windows(windows[10]), .pressure(pressure[10])
   );
 
   // FIFO steps
@@ -491,14 +580,18 @@ module tb;
     pair_settle = 0;
   endtask
 
-  task automatic pair_reset(input int cycles, input int wp, input int rp);
+  // With offer set the writer keeps its word offered through the reset, so
+  // it is taken in the first cycle after the reset ends.
+  task automatic pair_reset(input int cycles, input int wp, input int rp, input bit offer);
     pair_run(wp, rp, 30);
+    pair_offer = offer;
     #0.37;
     rst_pair_n = 0;
     repeat (cycles) @(posedge clk_pair);
     #0.41;
     rst_pair_n = 1;
     pair_run(wp, rp, 60);
+    pair_offer = 0;
     pair_drain();
   endtask
 
@@ -533,10 +626,16 @@ module tb;
     repeat (2) @(posedge clk_pair);
     pair_drain();
 
-    pair_reset(1, 90, 20);
-    pair_reset(3, 60, 60);
-    pair_reset(2, 100, 100);
-    pair_reset(5, 30, 90);
+    // resets in mid-traffic, some shorter than a clock period
+    pair_reset(1, 90, 20, 0);
+    pair_reset(3, 60, 60, 0);
+    pair_reset(2, 100, 100, 0);
+    pair_reset(5, 30, 90, 0);
+    pair_reset(1, 90, 20, 1);
+    pair_reset(2, 100, 100, 1);
+    pair_reset(0, 80, 50, 1);
+    pair_reset(4, 100, 10, 1);
+    pair_reset(0, 100, 0, 0);
     pair_done = 1;
   end
 
@@ -596,13 +695,14 @@ module tb;
     reset_side(0, 0, 60, 90);
 
     wait (pair_done);
+    #1;
 
     // every bench moved words, met back-pressure on both sides and measured its full rate
     total_checks = 0;
     for (int b = 0; b < BENCHES; b++) begin
       total_checks += checks[b];
       check(words[b] > 3000, $sformatf("bench %0d moved only %0d words", b, words[b]));
-      check(windows[b] == (b == 5 ? 1 : 4), $sformatf("bench %0d made %0d full-rate windows", b, windows[b]));
+      check(windows[b] == (is_pair(b) ? 1 : 4), $sformatf("bench %0d made %0d full-rate windows", b, windows[b]));
       check(pressure[b] > 500, $sformatf("bench %0d was held up on only %0d cycles", b, pressure[b]));
       $display("bench %0d: %0d words, %0d checks, held up on %0d cycles", b, words[b], checks[b], pressure[b]);
     end
