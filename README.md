@@ -10,53 +10,53 @@ bag over a twelve-lane LVDS link at 72 M lookups/s. In the mean-pooling mode
 ## Status
 
 The current release is 2.0 (commit b405a67, run 057), which adds the
-mean-pooling mode to release 1.1. Release 2.1 is being closed and is not
-named, because no `make full` since has passed its own place-and-route rule
-(the committed seed and one more of the four meeting every clock). Main
-adds to release 2.0 the SDRAM channel's update decision and the segmenter's
-bag-state write from flops, a fix for a stale bag count that a flush could
-leave in a free copy, the scatter's finish from a flop, each batch's
-pooling mode in status bit 2 of the transmit header (case
-`mode_per_batch`), VERSION 0x00020001, BUILD_ID and the JTAG USERCODE from
-the commit, the SPI flash image, the specification and design review of the
-board test modes, whose link and SDRAM tests are not built, and the repairs
-at the ports listed below.
+mean-pooling mode to release 1.1. Main adds to it the SDRAM channel's
+update decision and the segmenter's bag-state write from flops, a fix for a
+stale bag count that a flush could leave in a free copy, the scatter's
+finish from a flop, each batch's pooling mode in status bit 2 of the
+transmit header (case `mode_per_batch`), VERSION 0x00020001, BUILD_ID and
+the JTAG USERCODE from the commit, the SPI flash image, the specification
+and design review of the board test modes, whose link and SDRAM tests are
+not built, the repairs at the ports listed below, and the request FIFO's
+head bits from a register. Main is not named as a release.
 
-Run 064 (`make full` of 0719c39, the one layout run of the repairs) has no
-seed that meets every clock. Seed 3 routed in 83 minutes and meets the
-core (100.43 MHz), receive and transmit clocks, hold and every crossing,
-but misses SDRAM at 120.54 MHz on a path between channels 2 and 3. Seeds
-1, 2 and 4 were still routing at the run's 130-minute limit, so the
-committed seed has no figures and no bitstream was packed. Its short,
-full-length, coverage, gate-level and four-state runs pass with the listed
-misses.
+Run 065 (`make full` of 7e2a305) passes its place-and-route rule. The
+committed seed 2 meets every clock (core 94.98 MHz, 5.5 % over its
+target, SDRAM 141.72, receive 150.65 and transmit 171.06 MHz) and hold,
+and so does seed 3. Seed 1
+misses the receive clock at 139.45 MHz in the update stage and seed 4 the
+transmit clock at 147.80 MHz in the framer (known issue 1). All four seeds
+routed within the flow's 240-minute limit, seed 4 in 191 minutes (known
+issue 5). The crossing and pad checks pass on every seed, and the
+bitstream and the SPI flash image were packed from seed 2 with USERCODE
+0x7e2a3050. Its short, full-length, coverage, gate-level and
+four-state runs pass with the listed misses.
 
 At the rated mix sum mode runs at 81.85 M lookups/s against 72, with
-98.8 us from last in to last out against 200 us (run 064). Batches of 208
+98.8 us from last in to last out against 200 us (run 065). Batches of 208
 lookups or more run at 72 M lookups/s, and batches of 160 at 69.69 (run
-063, known issue 15). The CI run (`.ci/run` on a clean clone with an empty
-HOME) passed at 0719c39 in 20.5 minutes, beside `make full`.
+065, known issue 15). The CI run (`.ci/run` on a clean clone with an empty
+HOME) passed at 5b25120 in 26.3 minutes, beside `make full`.
 
 ### Open
 
 | Item | Best figure | Target | Record |
 |---|---|---|---|
-| `make full` passing its place-and-route rule | none in run 064: seed 3 misses SDRAM at 120.54 MHz, seeds 1, 2 and 4 stopped at the 130-minute limit (0719c39) | the committed seed and one other | runs 059 and 064, known issue 1 |
-| Every clock on all four seeds | two of four in release 1.1, one of four in release 2.0, none in runs 059 and 064 | every seed | runs 050, 057, 059 and 064, known issue 1 |
-| Core clock margin on the committed seed | 88.57 MHz on seed 2 (run 059, -1.6 %); seed 2 not routed in run 064, where seed 3 reaches 100.43 MHz | 3 % (92.7 MHz) | runs 059 and 064, known issue 1 |
-| Mean-mode rate | 32.20 M lookups/s, one divider caps it at 36.9 | 72 M lookups/s | run 059, known issue 2 |
-| Mean-mode latency at the rated mix | 337.7 us | 200 us | run 059, known issue 2 |
-| Mean-mode resume after a retrain | 337.01 us | 100 us | run 059, known issue 2 |
-| Resume behind a queued batch | 112.63 us | 100 us | run 059, known issue 3 |
-| Smallest batch at 72 M lookups/s | 208 lookups, `batch208` 73.21 M lookups/s; 160 lookups 69.69 | 160 lookups | runs 063 and 064, known issue 15 |
-| Hold skew from a supported source | assumed 0.30 ns, met up to 0.359 ns on every seed of run 059 | data sheet or database figure | run 059, known issue 4 |
+| Every clock on all four seeds | two of four in run 065 (seeds 2 and 3); seed 1 receive 139.45 MHz, seed 4 transmit 147.80 MHz | every seed | run 065, known issue 1 |
+| Mean-mode rate | 32.20 M lookups/s, one divider caps it at 36.9 | 72 M lookups/s | run 065, known issue 2 |
+| Mean-mode latency at the rated mix | 337.7 us | 200 us | run 065, known issue 2 |
+| Mean-mode resume after a retrain | 336.77 us | 100 us | run 065, known issue 2 |
+| Resume behind a queued batch | 112.63 us | 100 us | run 065, known issue 3 |
+| Smallest batch at 72 M lookups/s | 208 lookups, `batch208` 73.21 M lookups/s; 160 lookups 69.69 | 160 lookups | runs 063 and 065, known issue 15 |
+| Hold skew from a supported source | assumed 0.30 ns, met up to 0.317 ns on every routed seed of run 065 | data sheet or database figure | run 065, known issue 4 |
 | `out_framer` out of context | 192.09, 205.25 and 187.20 MHz on placer seeds 1 to 3 (fc332fc) | 200 MHz | run 056 |
 | Board link and SDRAM tests | specified and reviewed, not built; 11 review findings open | built, each planted board fault found | known issue 14 |
 
 ### Repairs at the ports
 
 Main repairs eight rules that legal input at the ports broke at 98807e2.
-Each has a top-level case that fails there and passes at 0719c39.
+Each has a top-level case that fails there and passes at 0719c39 and in
+run 065.
 
 | Rule | Case | At 98807e2 |
 |---|---|---|
@@ -73,27 +73,27 @@ Two more cases, `update_mixed_sizes_tx_reset` and `rx_reset_mid_lookups`,
 pass on both. The review of the repairs found two faults in them, both fixed
 at be61af7 and 0719c39 (design review, last rows).
 
-### Runs 064 and 059 against release 2.0
+### Run 065 against release 2.0
 
-Run 064 is `make full` of 0719c39 (the repairs at the ports) and run 059
-of 46a9a9a (the closure fixes, the mode bit and VERSION), each on a clean
-clone with an empty build folder.
+Run 065 is `make full` of 7e2a305 on a clean clone with an empty build
+folder and the flow's 240-minute router limit.
 
-| Item | Run 064 (0719c39) | Run 059 (46a9a9a) | Release 2.0 (run 057) | Target |
-|---|---|---|---|---|
-| Seeds meeting every clock | none; three of four stopped routing | none of four | seed 2 of four | the committed seed and one other |
-| Core, seeds 1 to 4 | -, -, 100.43, - MHz | 88.15, 88.57, 89.07, 92.62 MHz | 92.35, 99.12, 87.31, not routed | 90 MHz |
-| SDRAM, seeds 1 to 4 | -, -, 120.54, - MHz | 145.24, 138.64, 137.89, 143.29 MHz | 131.13, 140.04, 136.41, not routed | 133.33 MHz |
-| Receive, seeds 1 to 4 | -, -, 160.98, - MHz | 155.23, 155.88, 156.30, 148.92 MHz | 164.91, 164.64, 150.78, not routed | 150 MHz |
-| Transmit, seeds 1 to 4 | -, -, 160.62, - MHz | 157.53, 169.52, 173.73, 163.37 MHz | 173.49, 177.53, 170.33, not routed | 150 MHz |
-| Router time, seeds 1 to 4 | stopped at 130, 130, 83.1, stopped at 130 min | 61.4, 60.7, 89.5, 79.3 min | 54.2, 45.5, 75.9, stopped at 150 | within `PNR_LIMIT_MIN` |
-| Hold, crossings, pad routes | seed 3: met (worst 0.059 ns); 1228 paths in 74 crossings; at most 684 and 689 ps | met on every seed (worst 0.059 ns); 1220 paths in 71 crossings; at most 684 and 689 ps | met | |
-| Short cases, unit testbenches, model tests | 113 with one listed miss; 17 of 17; 224 | 101 with one listed miss; 16 of 16; 214 | 100; 16; 205 | |
-| Sum-mode rates and latency | 81.85, 75.95, 84.97, 81.25, 84.93, all distinct 28.18 M lookups/s; 98.8 us; 208-lookup batches 73.21 | as release 2.0 | 81.86, 76.06, 84.99, 81.26, 84.95, all distinct 28.18 M lookups/s; 98.7 us | 72 (18 all distinct); 200 us |
-| Mean mode's growth | 566 of 582 LUT4 (the output unit counts 6376 at 42fb2c4 against 6373 at 98807e2) | 563 of 582 LUT4 (548 in the output unit at 0affd6d, 15 in the segmenter) | 535 | 582 |
-| Coverage, gate level, four-state | 98.4 % (4,875 of 4,952), pass, pass | 98.4 % (4,815 of 4,893), pass, pass | 98.4 %, pass, pass | 90 % |
-| Synthesis | 44,146 LUT4, 3,409 CCU2C, 47,461 FF, 198 DP16KD, 65 MULT18X18D | 43,820 LUT4, 3,389 CCU2C, 47,476 FF, 198 DP16KD, 65 MULT18X18D | 43,895, 3,386, 47,436, 198, 65 | |
-| Early-flag plants | 46 of 46 (0719c39, 1955 s beside the run) | 46 of 46 (b4c9519, 969 s) | 42 of 42 | |
+| Item | Run 065 (7e2a305) | Release 2.0 (run 057) | Target |
+|---|---|---|---|
+| Seeds meeting every clock | seeds 2 (committed) and 3 | seed 2 | the committed seed and one other |
+| Core, seeds 1 to 4 | 94.35, 94.98, 100.10, 92.89 MHz | 92.35, 99.12, 87.31, - MHz | 90 MHz, 3 % margin on the committed seed |
+| SDRAM, seeds 1 to 4 | 143.78, 141.72, 149.57, 154.15 MHz | 131.13, 140.04, 136.41, - MHz | 133.33 MHz |
+| Receive, seeds 1 to 4 | 139.45, 150.65, 155.91, 150.15 MHz | 164.91, 164.64, 150.78, - MHz | 150 MHz |
+| Transmit, seeds 1 to 4 | 171.97, 171.06, 166.36, 147.80 MHz | 173.49, 177.53, 170.33, - MHz | 150 MHz |
+| Router time, seeds 1 to 4 | 137.1, 128.3, 137.2, 191.4 min | 54.2, 45.5, 75.9 min, seed 4 stopped at 150 min | within `PNR_LIMIT_MIN` |
+| Hold, crossings, pad routes | met on every seed (worst 0.017 ns); 1228 paths in 74 crossings; at most 684 and 689 ps | met; 1220 paths in 71 crossings; at most 684 and 689 ps | |
+| Short cases, unit testbenches, model tests | 113 with one listed miss; 17 of 17; 224 | 100; 16; 205 | |
+| Sum-mode rates and latency | 81.85, 75.95, 84.97, 81.25, 84.93, all distinct 28.18 M lookups/s; 98.8 us; 208-lookup batches 73.21 | 81.86, 76.06, 84.99, 81.26, 84.95, all distinct 28.18 M lookups/s; 98.7 us | 72 (18 all distinct); 200 us |
+| Mean mode's growth | 566 of 582 LUT4 (the output unit counts 6376 at 42fb2c4 against 6373 at 98807e2) | 535 | 582 |
+| Coverage, gate level, four-state | 98.4 % (4,883 of 4,960), pass, pass | 98.4 %, pass, pass | 90 % |
+| Synthesis | 44,154 LUT4, 3,419 CCU2C, 47,517 FF, 198 DP16KD, 65 MULT18X18D | 43,895, 3,386, 47,436, 198, 65 | |
+| Bitstream | packed from seed 2 by `make full`, 1,780,901 bytes, USERCODE 0x7e2a3050, never loaded into a device | 1,762,154 bytes, packed after `make full` had stopped | |
+| Early-flag plants | 46 of 46 at 0719c39 (1955 s), not run at 7e2a305 | 42 of 42 | |
 
 ### Release 2.0
 
@@ -103,7 +103,7 @@ another commit or run. The run used `PNR_LIMIT_MIN=150`.
 | Item | Figure | Target | Record |
 |---|---|---|---|
 | Every clock, setup and hold, on the committed seed and one other | seed 2: core 99.12, SDRAM 140.04, receive 164.64, transmit 177.53 MHz, worst hold slack 0.017 ns; seeds 5 and 6, routed beside the run: 90.61 and 92.68, 141.24 and 140.67, 158.38 and 159.08, 165.62 and 164.42 MHz, hold met | core 90, SDRAM 133.33, receive and transmit 150 MHz | run 057 |
-| The other seeds of `make full` | seed 1 SDRAM 131.13 MHz, seed 3 core 87.31 MHz, seed 4 stopped at the limit with 9,687 arcs left | the committed seed and one other of the four | run 057, known issue 1 |
+| The other seeds of `make full` | seed 1 SDRAM 131.13 MHz, seed 3 core 87.31 MHz, seed 4 stopped at the limit with 9,687 arcs left | the committed seed and one other of the four | run 057 |
 | Rate at the rated mix, sum mode | 81.86 M lookups/s | 72 | run 057 |
 | Rate with 256-lookup batches, one row in every lookup, one bag, Zipf at 16 duplicates | 76.06, 84.99, 81.26 and 84.95 M lookups/s | 72 | run 057 |
 | All-distinct rate | 28.18 M lookups/s | 18 | run 057 |
@@ -152,28 +152,17 @@ Release 1.0 is commit 09f0f18, run 040, unless the row names another.
 
 ## Known issues
 
-1. **`make full` fails its own place-and-route rule.** The rule needs the
-   committed seed and one more of the four to meet every clock. In run 057
-   only seed 2 did, with SDRAM missed on seed 1 through channel 3's update
-   decision and the core on seed 3 through the segmenter's advance into the
-   bag-state clear. Both decisions were moved onto flops (20e6796, 98bb14e),
-   and in run 059 SDRAM is met on every seed with 3.4 % to 8.9 % of margin
-   and neither path is left, but no seed meets every clock. The core misses
-   by 0.116 to 0.233 ns on seeds 1 to 3 through the scatter's drain terms,
-   its finish and the walk picks (two routes of about 2.8 ns), seed 2 also by
-   0.180 ns from the output core's mode flop into the read room check, and
-   seed 4 misses the receive clock by 0.048 ns in the parser. The scatter's
-   finish now comes from a flop (d298f45). The output core's path is not
-   changed, because each variant tried took the output unit 40 to 44 LUT4
-   over its size, past the mean mode's growth limit (run 059). In run 064
-   (0719c39, the repairs at the ports) seed 3 meets the core at 100.43 MHz
-   with none of those paths, but misses SDRAM at 120.54 MHz on a path from
-   a flop at channel 3 into channel 2's close terms, slot map and request
-   FIFO, which crosses between the channels twice. Each channel keeps its
-   own close-request flops in the netlist, and the shared term that brings
-   channel 3's flop into channel 2 was not found. Seeds 1, 2 and 4 were stopped still routing at the run's
-   130-minute limit (known issue 5), so the committed seed has no figures
-   (run 064).
+1. **Not every seed meets every clock.** `make full` passes its rule with
+   the committed seed 2 and seed 3 (run 065). Seed 1 misses the receive
+   clock by 0.504 ns (139.45 MHz) on two endpoints in the update stage,
+   from the issue flags through the issued job's update count (distributed
+   RAM), `job_done` and the carry chain of `jobs_next` into the flags that
+   it loads. The same path is seed 2's worst receive path, met by 0.029
+   ns. Seed 4 misses the transmit clock by 0.099 ns (147.80 MHz) on four
+   endpoints in the framer, from `full_if_none` through `frame_start` and
+   `slot_take` into the clock enable of `main_data`, the unit that also
+   misses its out-of-context target (Open table). Neither path was changed
+   in run 065.
 2. **Mean mode: rate, latency and resume miss their targets.** In run 057
    `rated_mix_mean` runs at 32.20 M lookups/s against 72 and takes 337.7 us
    from last in to last out against 200 us, and `resume_worst_point_mean`
@@ -200,19 +189,22 @@ Release 1.0 is commit 09f0f18, run 040, unless the row names another.
 4. **The hold check rests on an assumed clock skew.** nextpnr's SDF gives
    every sink of a global clock zero delay, the Trellis database has no delay
    for the primary clock network, and the data sheet's figure was not found.
-   `flow/hold_check.py` adds 0.30 ns, a figure of ours, and every seed of run
-   059 meets hold up to 0.359 ns. Mixed-edge QSPI paths are checked as same-edge,
+   `flow/hold_check.py` adds 0.30 ns, a figure of ours, and every routed seed
+   of run 065 meets hold up to 0.317 ns, at block RAM address pins. Mixed-edge QSPI paths are checked as same-edge,
    and paths between clocks, from pads and through the edge-clock gearing are
    left out (Setup and hold checks).
-5. **Routing time depends on how the hard blocks legalise.** Seed 4 of run
-   057 was stopped at 150 minutes with 9,687 arcs queued, and on the netlist
-   of 46a9a9a it routed in 79.3 minutes (run 059). Run 060 found the cause in
-   the placer's legalising of the block RAMs (95 % of their sites) and the
-   engine multipliers (64 wanting 50 columns of a 52-site row), which adds
-   the most wire on the seeds that route slowest. Fixing each engine's
-   multipliers beside each other (a trial setting) routed seed 4 slower, not
-   faster (run 060), so the cause stays. In run 064 three of four seeds were
-   still routing after 130 minutes, with 9,956 to 34,473 arcs queued.
+5. **Routing time depends on how the hard blocks legalise.** In run 065
+   seeds 1 to 3 routed in 128 to 137 minutes and seed 4 in 191 minutes,
+   within the flow's 240-minute limit but with its last 21,514 arcs taking
+   64 minutes. Its placement has the hot spots of run 060: the engines'
+   product and multiplier buses in rows 57 to 69 and the dedup banks' read
+   buses in block RAM row 46. Run 060 traced them to the placer's
+   legalising of the block RAMs (95 % of their sites) and the engine
+   multipliers (64 wanting 50 columns of a 52-site row). Three attempts to
+   route faster missed: each engine's multipliers fixed beside each other
+   (run 060), one copy of each array-wide enable per engine (run 060), and
+   router2 (runs 057 and 065, whose overuse stopped falling at about
+   19,000 to 28,000 wires).
 6. **The bitstream has never been loaded into a device.** The engines'
    multipliers keep SOURCEB_MODE at B_SHIFT, which with SOURCEB tied low takes
    the B inputs according to the Trellis database and the simulation model,
@@ -269,8 +261,9 @@ Release 1.0 is commit 09f0f18, run 040, unless the row names another.
     image identity is built: BUILD_ID and the JTAG USERCODE carry the commit,
     and the flash image reads in quad mode at 38.8 MHz on an assumed flash
     part. No top-level case reads BUILD_ID, because RTL simulation reads 0
-    and the gate-level netlist carries the real hash, and no design image
-    with the USERCODE has been packed yet (the CI packs the blank device's).
+    and the gate-level netlist carries the real hash. The design image of
+    run 065 carries USERCODE 0x7e2a3050 and has never been loaded into a
+    device.
 15. **Batches below 208 lookups run below 72 M lookups/s.** With updates at
     the rated mix, `batch160` runs at 69.69 M lookups/s and `batch192` at
     70.97 (69.95 to 70.56 and 71.68 to 72.35 on other seeds), against 72
