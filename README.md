@@ -23,20 +23,21 @@ head bits from a register. Main is not named as a release.
 Run 065 (`make full` of 7e2a305) passes its place-and-route rule. The
 committed seed 2 meets every clock (core 94.98 MHz, 5.5 % over its
 target, SDRAM 141.72, receive 150.65 and transmit 171.06 MHz) and hold,
-and so does seed 3. Seed 1
-misses the receive clock at 139.45 MHz in the update stage and seed 4 the
-transmit clock at 147.80 MHz in the framer (known issue 1). All four seeds
-routed within the flow's 240-minute limit, seed 4 in 191 minutes (known
-issue 5). The crossing and pad checks pass on every seed, and the
-bitstream and the SPI flash image were packed from seed 2 with USERCODE
-0x7e2a3050. Its short, full-length, coverage, gate-level and
-four-state runs pass with the listed misses.
+and so does seed 3. Seed 1 misses the receive clock at 139.45 MHz in the
+update stage and seed 4 the transmit clock at 147.80 MHz in the framer
+(known issue 1). All four seeds routed within the flow's 240-minute
+limit, seed 4 in 191 minutes (known issue 5). The crossing and pad checks
+pass on every seed, and the bitstream and the SPI flash image were packed
+from seed 2 with USERCODE 0x7e2a3050. The run's short, full-length,
+coverage, gate-level and four-state runs pass with the listed misses.
 
 At the rated mix sum mode runs at 81.85 M lookups/s against 72, with
 98.8 us from last in to last out against 200 us (run 065). Batches of 208
 lookups or more run at 72 M lookups/s, and batches of 160 at 69.69 (run
 065, known issue 15). The CI run (`.ci/run` on a clean clone with an empty
-HOME) passed at 5b25120 in 26.3 minutes, beside `make full`.
+HOME) passed at 5b25120 in 26.3 minutes, beside `make full`, and at
+395abed, which differs from it only in the README and run records, in
+25.0 minutes.
 
 ### Open
 
@@ -93,7 +94,7 @@ folder and the flow's 240-minute router limit.
 | Coverage, gate level, four-state | 98.4 % (4,883 of 4,960), pass, pass | 98.4 %, pass, pass | 90 % |
 | Synthesis | 44,154 LUT4, 3,419 CCU2C, 47,517 FF, 198 DP16KD, 65 MULT18X18D | 43,895, 3,386, 47,436, 198, 65 | |
 | Bitstream | packed from seed 2 by `make full`, 1,780,901 bytes, USERCODE 0x7e2a3050, never loaded into a device | 1,762,154 bytes, packed after `make full` had stopped | |
-| Early-flag plants | 46 of 46 at 0719c39 (1955 s), not run at 7e2a305 | 42 of 42 | |
+| Early-flag plants | 46 of 46 at 7e2a305 (1722 s, beside place and route) | 42 of 42 | |
 
 ### Release 2.0
 
@@ -325,7 +326,7 @@ output goes to `build/`.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the CI run | 20.5 min beside `make full` (0719c39) |
+| `make ci` | the CI run | 25.0 min (395abed) |
 | `make full` | lint, model tests, unit testbenches, short cases, synthesis, pins and pad enables, then the four seeds, the full-length cases, coverage, the gate-level and four-state runs, and the bitstream | 167 min (run 057) |
 | `make lint` | Verilator lint of the RTL | |
 | `make model-test` | unit tests of the reference model | |

@@ -153,9 +153,11 @@ falling, so they were stopped, and router2 stays out of the flow.
 | Resume after a retrain | 80.50, 92.89 us; 112.63 us behind a queued batch |
 | Gate level, four-state | `smoke` and `mixed_bags` pass; four-state passes with 228,624 pin checks, planted unknown caught |
 | Line coverage over the short cases | 98.4 % (4,883 of 4,960) |
+| Early-flag plants | 46 of 46 caught (1722 s) |
 | Bitstream | packed from seed 2, 1,780,901 bytes (JTAG) and 1,780,905 bytes (SPI flash image), USERCODE 0x7e2a3050 in both |
 
 The placement of seed 2 is in `065-placement-seed2.png`. The early-flag
-plants were not run for this commit. The CI run (`.ci/run` on a clean
+plants of 7e2a305 (`make early-flag-faults`) were all caught, 46 of 46 in
+1722 s, beside the last part of routing. The CI run (`.ci/run` on a clean
 clone of 5b25120, which adds the `fifo_modes` testbench to 7e2a305, with
 an empty HOME) passed in 26.3 minutes beside the routers.
