@@ -583,6 +583,42 @@ module tb;
     end
   endtask
 
+  // A bag of mean ties with an even mantissa, each also with one bit set
+  // below its dividend, which alone must round it up. A tie is the quotient
+  // times the aligned count, with its leading one at bit l. Leads 23 to 26
+  // give every final shift a bit at each dropped place, and the higher
+  // leads the top dropped bit, the one that passes through the field. The
+  // second quotient takes the other sign.
+  task automatic fill_dropped_bits(input int bag, input int count, input int quotients [2], input bit negative);
+    int leads [7] = '{23, 24, 25, 26, 28, 32, 34};
+    longint divisor, tie;
+    logic signed [35:0] tie_sum, sum;
+    int lane;
+    divisor = longint'(count);
+    while (divisor < 2048) divisor <<= 1;
+    counts[0][bag] = count;
+    touched[0][bag] = 1;
+    flags[0][bag] = 0;
+    lane = 0;
+    for (int q = 0; q < 2; q++) foreach (leads[i]) begin
+      tie = (longint'(quotients[q]) * divisor) << (leads[i] - 20);
+      tie_sum = negative ^ (q == 1) ? -36'(tie) : 36'(tie);
+      checks++;
+      if (tie >> leads[i] != 1 || tie > 64'd34_091_827_200)
+        fail($sformatf("tie %0d x %0d does not lead at bit %0d", quotients[q], divisor, leads[i]));
+      sums[0][bag][36*lane +: 36] = tie_sum;
+      lane++;
+      for (int b = leads[i] - 21; b >= (leads[i] <= 26 ? 0 : leads[i] - 21); b--) begin
+        sum = tie_sum < 0 ? tie_sum - (36'sd1 << b) : tie_sum + (36'sd1 << b);
+        sums[0][bag][36*lane +: 36] = sum;
+        lane++;
+        checks++;
+        if (bf16_mean(sum, count) === bf16_mean(tie_sum, count))
+          fail($sformatf("sum %0d over %0d: dropped bit %0d does not change the mean", sum, count, b));
+      end
+    end
+  endtask
+
   // global time-out
   initial begin
     #20ms;
@@ -797,9 +833,10 @@ module tb;
     send_command(readout(16'hB008, 1, 2, 12));
     wait_frames("batch after the transmit reset", 100000);
 
-    // Mean mode: ties and one sticky unit away from them, the largest
-    // magnitudes, counts of 0, 1, 3, 4095 and 4096, flagged bags, bags of
-    // different counts back to back, and a sum batch between mean batches.
+    // Mean mode: ties and one sticky unit away from them, ties with one
+    // dropped bit, the largest magnitudes, counts of 0, 1, 3, 2731, 4095
+    // and 4096, flagged bags, bags of different counts back to back, and a
+    // sum batch between mean batches.
     fill_bags(0, 0, 40, 10);
     fill_counts(0);
     for (int j = 0; j < 64; j++) begin
@@ -825,8 +862,11 @@ module tb;
       touched[0][g] = 1;
       flags[0][g] = 0;
     end
+    fill_dropped_bits(3, 3, '{345, 514}, 0);
+    fill_dropped_bits(4, 2731, '{389, 514}, 1);
     checks++;
-    if (bf16_mean(36'sd771, 3) !== 16'h4380 || bf16_mean(36'sd772, 3) !== 16'h4381 || bf16_mean(36'sd257, 5) !== 16'h424E)
+    if (bf16_mean(36'sd771, 3) !== 16'h4380 || bf16_mean(36'sd772, 3) !== 16'h4381 || bf16_mean(36'sd257, 5) !== 16'h424E
+        || bf16_mean(36'sd16957440, 3) !== 16'h4AAC || bf16_mean(36'sd16957448, 3) !== 16'h4AAD)
       fail("testbench mean rounding is wrong");
     for (int g = 0; g < 256; g++) if (counts[0][g] == 0) touched[0][g] = 0;
     send_command(mean_readout(16'hB010, 0, 0, 40));
