@@ -30,7 +30,11 @@ OPERATORS = {
     "change-iotype": (re.compile(r"IO_TYPE=(LVDS|LVCMOS33)\b"),
                       lambda m: "IO_TYPE=LVCMOS25" if m.group(1) == "LVDS" else "IO_TYPE=LVCMOS18"),
     "change-frequency": (re.compile(r"(\d+(?:\.\d+)?) MHz"), lambda m: f"{float(m.group(1)) / 2:g} MHz"),
+    "decrement-last-sized": (re.compile(r"(\d+)'d([1-9]\d*)(?!.*\d'd\d)"),
+                             lambda m: f"{m.group(1)}'d{int(m.group(2)) - 1}"),
 }
+# decrement-last-sized is kept out of the draw, for faults that are found
+# outside it and added as rows of their own
 RTL_OPERATORS = ["negate-condition", "swap-equality", "swap-logic", "increment-constant", "swap-arithmetic"]
 LPF_OPERATORS = ["move-site", "change-iotype", "change-frequency"]
 
@@ -51,18 +55,21 @@ UNIT_OF = {
 }
 
 
-def check_command(check):
+def check_command(check, work):
     if check.startswith("unit:"):
-        return ["make", "-C", "tb/unit", check.split(":", 1)[1]]
+        return ["make", "-C", "tb/unit", check.split(":", 1)[1], "BUILD=" + os.path.join(work, "build")]
     return CHECKS[check]
 
 
-def check_failed(check, work, result):
+def check_verdict(check, work, result):
+    """'caught', 'survived', or why the check gave no verdict."""
     if check.startswith("unit:"):
         unit = check.split(":", 1)[1]
         verdict = os.path.join(work, "build", "unit", unit, "result")
-        return not (os.path.exists(verdict) and open(verdict).read().strip() == "PASS")
-    return result.returncode != 0
+        if not os.path.exists(verdict):
+            return f"no verdict in {verdict}"
+        return "survived" if open(verdict).read().strip() == "PASS" else "caught"
+    return "caught" if result.returncode != 0 else "survived"
 
 
 def read_table(path):
@@ -81,7 +88,7 @@ def read_table(path):
 
 def write_table(path, rows):
     with open(path, "w") as out:
-        out.write("# Planted faults, drawn by flow/mutate.py draw; rows are only ever added.\n")
+        out.write("# Planted faults, drawn by flow/mutate.py draw or added by hand; rows are only ever added.\n")
         out.write("#" + "\t".join(FIELDS) + "\n")
         for row in rows:
             out.write("\t".join(row[f] for f in FIELDS) + "\n")
@@ -166,15 +173,21 @@ def run(args):
             print(f"mutate {row['id']}: FAIL cannot plant: {problem}")
             failures += 1
             continue
-        command = check_command(row["check"])
-        env = dict(os.environ, BUILD=os.path.join(work, "build", "tb") if row["check"] == "sim"
-                   else os.path.join(work, "build"))
+        command = check_command(row["check"], work)
+        # A BUILD given to the calling make travels in MAKEFLAGS and would
+        # send the check's results to the caller's folder.
+        env = {k: v for k, v in os.environ.items() if k not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+        env["BUILD"] = os.path.join(work, "build", "tb") if row["check"] == "sim" else os.path.join(work, "build")
         result = subprocess.run(command, cwd=work, env=env, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 text=True, timeout=args.timeout)
         log = os.path.join(work, "check.log")
         open(log, "w").write(result.stdout)
-        if not check_failed(row["check"], work, result):
+        verdict = check_verdict(row["check"], work, result)
+        if verdict == "survived":
             print(f"mutate {row['id']}: FAIL fault survived ({row['operator']} in {row['file']}: {row['line']})")
+            failures += 1
+        elif verdict != "caught":
+            print(f"mutate {row['id']}: FAIL check gave no verdict: {verdict}")
             failures += 1
         else:
             print(f"mutate {row['id']}: caught by {row['check']} ({row['operator']} in {row['file']})")
