@@ -3496,10 +3496,15 @@ every frame with the model. Cases are files in ``tests/cases``.
      - every case, whose bags are compared exactly with the model
    * - Mean-pooling quotient
      - model tests against the rational mean over every count,
-       ``make divider-study`` for the prototypes (outside CI), and the
-       mean divider's unit testbench with its vectors from the model
+       ``make divider-study`` for the prototypes (outside CI), the
+       mean divider's unit testbench with its vectors from the model, and
+       the output unit testbench's ties with one dropped bit
      - mean-mode cases with ties, flagged and empty bags, a mode change at
-       OPEN, in readout and after a core reset, and full-length mean cases
+       OPEN, in readout and after a core reset, and full-length mean cases.
+       ``mean_dropped_bits`` holds ties on an even mantissa that one set bit
+       below ``D`` must round up, at every dropped place for leading ones
+       23 to 26 (each value of the last shift) and at each field place and
+       both ends of the bit 29 range for 27 to 33
 
 The rate cases have the shapes of the table in the section on core sizes.
 ``one_bag_full`` alternates batches of one bag with batches of 256 bags

@@ -18,7 +18,8 @@ transmit header (case `mode_per_batch`), VERSION 0x00020001, BUILD_ID and
 the JTAG USERCODE from the commit, the SPI flash image, the specification
 and design review of the board test modes, whose link and SDRAM tests are
 not built, the repairs at the ports listed below, and the request FIFO's
-head bits from a register. Main is not named as a release.
+head bits from a register. Main is not named as a release. Its RTL is that
+of 7e2a305, so run 065 gives its timing and its design image.
 
 Run 065 (`make full` of 7e2a305) passes its place-and-route rule. The
 committed seed 2 meets every clock (core 94.98 MHz, 5.5 % over its
@@ -35,9 +36,12 @@ At the rated mix sum mode runs at 81.85 M lookups/s against 72, with
 98.8 us from last in to last out against 200 us (run 065). Batches of 208
 lookups or more run at 72 M lookups/s, and batches of 160 at 69.69 (run
 065, known issue 15). The CI run (`.ci/run` on a clean clone with an empty
-HOME) passed at 5b25120 in 26.3 minutes, beside `make full`, and at
-395abed, which differs from it only in the README and run records, in
-25.0 minutes.
+HOME) passed at b168ee7 in 15.5 minutes, with 114 short cases passing and one
+listed miss, 17 of 17 unit testbenches, 224 model tests and 6 of 6 planted
+faults. The mean mode's dropped bit below the dividend has its own short
+case, `mean_dropped_bits`, and output unit vectors, and both fail on a
+planted fault in each of the four terms of the framer's dropped flag
+(run 066).
 
 ### Open
 
@@ -254,6 +258,9 @@ Release 1.0 is commit 09f0f18, run 040, unless the row names another.
     run is zero-delay and two-state (run 047). Most unit testbenches and the
     check that each channel frees its update slots in queue order run only in
     Verilator, because Icarus lacks queues of structs and associative arrays.
+    CI plants six one-line faults (`flow/mutations.tsv`), and no sweep of
+    one-line faults over the RTL has been run, so others may pass every
+    test.
 14. **The board test modes are specified and only partly built.** The link
     tests (PRBS-31 on every pair) and the per-channel SDRAM test are written
     into the specification (section Board test modes) and the interface
@@ -326,7 +333,7 @@ output goes to `build/`.
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the CI run | 25.0 min (395abed) |
+| `make ci` | the CI run | 15.5 min (b168ee7) |
 | `make full` | lint, model tests, unit testbenches, short cases, synthesis, pins and pad enables, then the four seeds, the full-length cases, coverage, the gate-level and four-state runs, and the bitstream | 167 min (run 057) |
 | `make lint` | Verilator lint of the RTL | |
 | `make model-test` | unit tests of the reference model | |
